@@ -1,0 +1,258 @@
+..
+   ===========================================================================
+   design_review.rst : review findings of the data cache and their fixes
+   ===========================================================================
+
+#############################################
+Vestryn-DC Data Cache: Design Review
+#############################################
+
+The architecture plan of the data cache was reviewed against the requirements
+before design work began. The review worked concrete cases through the plan,
+recomputed its budgets and reported only faults that it could show. A second
+review of the bank's hazards, the BIST start, the flush and the resets reported
+five more cases. The plan was then fixed, and the specification holds the
+result.
+
+Each table gives the failing case, its severity, the fix or the reason for
+none, and the run that is meant to cover it. Runs are named by the testbench's
+``+test`` argument. The last column does not say that a run has passed. The
+results stand in the run records.
+
+======================================
+1. Review of the architecture plan
+======================================
+
+Table 1 lists the findings of the first review.
+
+.. list-table:: Table 1. Findings of the first review
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With a queue entry's credit returned one or two cycles after issue, a
+       cycle model gives 3.59 or 3.51 accesses per cycle at Q = 4, below
+       3.6. The plan's 3.64 assumed that a freed entry could be granted in
+       the cycle it left.
+     - high
+     - Credit loop of 2 cycles (grant at t, issue at t+2, grant again at
+       t+2), two-iteration allocator, three-entry port buffers, Q not below
+       the loop (specification, section 5.2).
+     - throughput cycle model, ``full_load`` (accesses per cycle at least
+       3.6)
+   * - R2
+     - A load miss with a DIRTY victim reads word 0 at edge 6 and needs
+       word 1 in a slot that the next probe's hit on the same way also uses.
+       A flush of a DIRTY line fails alike.
+     - high
+     - The registered decision blocks one issue, and word 1 takes the data
+       slot that this frees (specification, section 3.6). The bubble is
+       counted in the throughput model.
+     - ``directed`` (dirty eviction and dirty flush followed every cycle by
+       hits and stores to the same way, writeback data checked)
+   * - R3
+     - Set s holds V, DIRTY and LRU. A load of C evicts V. A load of V one
+       cycle later misses, and its read reaches memory before V's
+       writeback, so it returns the old V.
+     - high
+     - The victim's line enters a pending-writeback table at the decision,
+       and a read of that line waits until the writeback's last beat is
+       accepted (specification, section 5.4).
+     - ``directed`` (evict, then reload in consecutive cycles), memory
+       model's read-after-write check in all runs
+   * - R4
+     - Thread 1 loads A (miss) and then B (hit) in one bank from one port.
+       B is answered first, against the plan's "served in order". A second
+       load of the thread before A's replay gives two responses with one
+       thread number.
+     - medium
+     - Probes in order, responses in any order. At most one request per
+       thread outstanding, and RETRY for a thread with a valid link entry
+       (interface specification, sections 2.3 and 2.4).
+     - testbench assertion of one outstanding request per thread,
+       ``directed`` (second request of a waiting thread)
+   * - R5
+     - Each probe reads both tag SRAMs, so SRAM power is
+       2 x 26.0 + 33.4 + 68.9 = 154.3 pJ per bank per cycle, 72 mW over four
+       banks, not 60 mW. A grid sized on 60 mW would miss the IR limit.
+     - medium
+     - Budget of 72 mW of SRAM power plus cell power. The IR shares stay at
+       1.0% and 0.6% (specification, sections 10.4 and 10.5).
+     - power of the routed design on ``full_load``, IR checks at both levels
+   * - R6
+     - BIST is started while thread 7 waits on a TRANSIENT line. March C-
+       and the clearing destroy the line, the fill matches nothing, and
+       thread 7 is never answered and refused from then on. A probe in the
+       cycle before BIST_EN rises breaks the SRAM datasheet's rule.
+     - high
+     - BIST start drains the cache first, MEN is low for a cycle on each side
+       of a BIST_EN change, and the arrays are cleared after BIST
+       (specification, section 7.2).
+     - ``mbist`` (start in mid-traffic with misses outstanding, all
+       requests answered, BIST passes, traffic resumes)
+   * - R7
+     - ``hresetn`` through a two-flop synchroniser keeps the registers in
+       reset for two edges after release, so a write in the first cycle is
+       lost and answered OKAY. A TAP behind a synchroniser on ``trst_n``
+       misses its first TMS edges.
+     - high
+     - ``hresetn`` is released in step with ``hclk`` and taken directly.
+       ``trst_n`` resets the TAP directly with ``tms`` high. Only
+       ``rst_core_n`` is synchronised (specification, section 6.3).
+     - ``resets`` (AHB write in the first cycle after ``hresetn``, TAP
+       instruction scan after ``trst_n``, each at minimum length)
+   * - R8
+     - A core reset alone, with a read outstanding at memory, lets a fill
+       from before the reset answer a later miss of the same line with stale
+       data. A reset between the two beats of a fill splits it.
+     - high
+     - The memory controller shares ``clk_core`` and ``rst_core_n``, so no
+       fill or writeback crosses a core reset (interface specification, section 3.3).
+     - ``resets`` (core reset in mid-traffic with misses outstanding and a
+       fill in mid-burst, memory model reset with the core)
+   * - R9
+     - Hold cells at about 450 SRAM inputs per bank and repeaters across
+       the L add 5 to 10% to the synthesized count, which Q (about 860
+       cells an entry) cannot absorb within the 76,000 cells as placed.
+     - medium
+     - Cells counted at first synthesis and first placement. Q is set within
+       2 to 8, not below the credit loop, to bring the placed total nearest
+       76,000. No logic is added to reach a size (specification,
+       section 10.6).
+     - run records of the first synthesis and first placement of each level
+   * - R10
+     - The two tag SRAMs (2 x 702.83 um) along the 1,650 um pin edge block
+       Metal1 to Metal3 and every straight Metal4 track. They leave 244 um
+       for at least 521 pins that need 250 um.
+     - medium
+     - A cell strip of about 60 um between the pin edge and the tag SRAMs,
+       so that the pins spread over the whole edge (specification,
+       section 9.2).
+     - bank floorplan and global route with no overflow along the pin edge,
+       floorplan check in CI on the pin side
+
+=================
+2. Second review
+=================
+
+Table 2 lists the cases of the second review.
+
+.. list-table:: Table 2. Cases of the second review
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A fill's second write and a victim's second read claim one data SRAM
+       cycle. Probe D latches its tags at edge 3 and decides at edge 5 to
+       evict a DIRTY line of way 0, with data reads at edges 6 and 9. A fill
+       for way 0 of another set that latched its tags at edge 5 writes at
+       edges 8 and 9.
+     - high
+     - No probe is issued in the two cycles before a fill's tag read, so
+       all older probes have decided and a bubble that it raises delays the
+       fill (specification, section 3.7).
+     - ``directed`` (fill two cycles after a dirty eviction in the same
+       way), pipeline model with and without the hold
+   * - C2
+     - Starting memory BIST during operation destroys all DIRTY lines.
+     - high
+     - After the drain and before BIST_EN rises, the banks walk all sets and
+       ways, write back each DIRTY line and wait until the last beat of
+       each is accepted (specification, section 3.10).
+     - ``mbist`` (stored data survive the run)
+   * - C3
+     - A flush is answered OK before memory has the data, when the dirty line
+       was already evicted and its writeback waits, or with the flush's
+       writeback still queued.
+     - high
+     - OK only when no writeback of the bank is outstanding. A flush that
+       hits a DIRTY line answers RETRY (specification, section 3.4).
+     - ``directed`` (flush OK only once memory has the data), flush check
+       of ``random`` seeds 1 and 2
+   * - C4
+     - Three stores to three lines of one set can be refused indefinitely,
+       because each fill is evicted by the next store's miss before its
+       store is resent.
+     - high
+     - A line fetched for a store is reserved for the storing thread until
+       that thread's store hits. Engines must resend refused stores
+       (specification, section 3.8).
+     - ``directed`` (three threads storing to three lines of one set,
+       resending at a fixed period), protocol model's liveness check
+   * - C5
+     - With no minimum reset length, an AHB read after a short ``hresetn``
+       can take the acknowledge of the read before the reset.
+     - medium
+     - Minimum length of each reset, derived from its handshakes:
+       ``hresetn`` 8 ``hclk`` cycles, ``rst_core_n`` 7 ``clk_core`` cycles,
+       ``trst_n`` 2 ``tck`` cycles (specification, section 6.3).
+     - ``resets`` (``hresetn`` at minimum length, released in each cycle of
+       a register handshake)
+
+================================================
+3. Findings from the specification's derivations
+================================================
+
+Deriving the specification's sizes and margins brought out the cases of
+Table 3.
+
+.. list-table:: Table 3. Findings from the derivations
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - A response credit is taken at issue (edge 3) and returned at the
+       earliest pop (edge 9), and the issue at edge 10 is the first to reuse
+       it. A response FIFO of 4 entries thus lets a bank issue at most 4
+       probes in 7 cycles, 2.29 accesses per cycle over four banks.
+     - high
+     - Response FIFO of 8 entries, one more than the 7-cycle loop
+       (specification, section 5.3). Four more entries cost about 2,400
+       cells over the four banks, which the choice of Q absorbs.
+     - throughput cycle model, ``full_load``
+   * - S2
+     - A flush is answered RETRY while any writeback of its bank is
+       outstanding. Under continuous dirty evictions in that bank, a flush
+       can be refused for as long as they last.
+     - low
+     - None. A flush answered OK must wait for memory in any case, and the
+       refusals end when the evictions pause. The limitation is stated in
+       the interface specification, section 7.
+     - ``random`` seeds 1 and 2 (flushes among dirty evictions)
+
+===================================
+4. Findings of the protocol models
+===================================
+
+Table 4 holds the cases that the protocol models of the specification,
+section 11, report. Each becomes a testbench case.
+
+.. list-table:: Table 4. Findings of the protocol models
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * -
+     - (none recorded)
+     -
+     -
+     -

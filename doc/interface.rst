@@ -1,0 +1,738 @@
+..
+   ===========================================================================
+   interface.rst : ports, registers and outcomes of the data cache
+   ===========================================================================
+
+################################################
+Vestryn-DC Data Cache: Interface Specification
+################################################
+
+The block ``dcache`` connects eight packet engines to a memory controller
+through four cache banks. The engines and the memory controller run on
+``clk_core``. The AHB-Lite registers run on ``hclk`` and the test access port
+on ``tck``. This document gives what is seen at the ports and registers of
+``dcache`` and of its bank partition ``dcache_bank``. The internal design is
+described in the specification.
+
+===========
+1. Ports
+===========
+
+All outputs of ``dcache`` are driven from flops, and the ``*_ready`` outputs
+are functions of registers only. There is no combinational path from an input
+to an output. All ports are scalars or packed vectors. Engine ports are flat,
+with N from 0 to 7 (``eng0_req_valid`` to ``eng7_rsp_status``).
+
+1.1 Clocks and resets
+---------------------
+
+Table 1 lists the clock and reset inputs.
+
+.. table:: Table 1. Clock and reset ports
+
+   ==============  =====  ====================================================
+   Port            Dir    Description
+   ==============  =====  ====================================================
+   ``clk_core``    in     core clock, 116.64 MHz
+   ``hclk``        in     AHB-Lite clock, 77.76 MHz, asynchronous to the core
+   ``tck``         in     test clock, 25 MHz
+   ``rst_core_n``  in     core reset, active low, asynchronous assertion
+   ``hresetn``     in     AHB-Lite reset, active low, released in step with ``hclk``
+   ``trst_n``      in     TAP reset, active low, asynchronous
+   ==============  =====  ====================================================
+
+1.2 Engine ports
+----------------
+
+Each engine port carries a 108-bit request and returns a 72-bit response, as
+Table 2 shows. All signals are timed on ``clk_core``.
+
+.. table:: Table 2. Engine port N
+
+   =====================  =====  ======  ===============================================
+   Port                   Dir    Width   Description
+   =====================  =====  ======  ===============================================
+   ``engN_req_valid``     in     1       request valid
+   ``engN_req_ready``     out    1       request accepted at this edge if valid
+   ``engN_req_addr``      in     28      byte address
+   ``engN_req_wdata``     in     64      store data, byte i in bits 8i+7 to 8i
+   ``engN_req_mask``      in     8       store byte mask, bit i enables byte i
+   ``engN_req_thread``    in     6       thread number
+   ``engN_req_op``        in     2       opcode (Table 7)
+   ``engN_rsp_valid``     out    1       response valid
+   ``engN_rsp_ready``     in     1       response accepted at this edge if valid
+   ``engN_rsp_rdata``     out    64      load data, the aligned doubleword
+   ``engN_rsp_thread``    out    6       thread number of the request
+   ``engN_rsp_status``    out    2       status (Table 8)
+   =====================  =====  ======  ===============================================
+
+1.3 Memory interface
+--------------------
+
+The memory interface has three valid/ready channels on ``clk_core``, listed in
+Table 3. Addresses are line addresses, ``addr[27:4]`` of the request, which is
+{tag, set, bank}.
+
+.. table:: Table 3. Memory interface
+
+   ======================  =====  ======  ==========================================
+   Port                    Dir    Width   Description
+   ======================  =====  ======  ==========================================
+   ``mem_req_valid``       out    1       line read request
+   ``mem_req_ready``       in     1       read accepted
+   ``mem_req_addr``        out    24      line address
+   ``mem_fill_valid``      in     1       fill beat valid
+   ``mem_fill_ready``      out    1       fill beat accepted
+   ``mem_fill_addr``       in     24      line address, the same on both beats
+   ``mem_fill_data``       in     64      word 0 on the first beat, word 1 on the second
+   ``mem_fill_last``       in     1       second beat of the line
+   ``mem_wb_valid``        out    1       writeback beat valid
+   ``mem_wb_ready``        in     1       writeback beat accepted
+   ``mem_wb_addr``         out    24      line address, the same on both beats
+   ``mem_wb_data``         out    64      word 0 on the first beat, word 1 on the second
+   ``mem_wb_last``         out    1       second beat of the line
+   ======================  =====  ======  ==========================================
+
+1.4 AHB-Lite
+------------
+
+The register slave follows AHB-Lite on ``hclk``. Table 4 lists its ports.
+
+.. table:: Table 4. AHB-Lite ports
+
+   ===============  =====  ======  =============================================
+   Port             Dir    Width   Description
+   ===============  =====  ======  =============================================
+   ``hsel``         in     1       slave select
+   ``haddr``        in     12      byte address
+   ``htrans``       in     2       transfer type
+   ``hwrite``       in     1       write
+   ``hsize``        in     3       transfer size
+   ``hready``       in     1       previous transfer complete on the bus
+   ``hwdata``       in     32      write data
+   ``hrdata``       out    32      read data
+   ``hreadyout``    out    1       this slave's transfer complete
+   ``hresp``        out    1       0 OKAY, 1 ERROR
+   ===============  =====  ======  =============================================
+
+1.5 Test
+--------
+
+Table 5 lists the test ports. ``test_mode`` is static. It is 1 during scan
+test and 0 in functional operation and memory BIST.
+
+.. table:: Table 5. Test ports
+
+   ===============  =====  ======  ==============================================
+   Port             Dir    Width   Description
+   ===============  =====  ======  ==============================================
+   ``test_mode``    in     1       scan test, bypasses the core reset synchroniser
+   ``scan_en``      in     1       scan shift, also opens all clock gates
+   ``scan_in``      in     12      chain inputs
+   ``scan_out``     out    12      chain outputs
+   ``tms``          in     1       TAP mode select
+   ``tdi``          in     1       TAP data in
+   ``tdo``          out    1       TAP data out
+   ===============  =====  ======  ==============================================
+
+Chains 0 to 7 belong to the banks, bank b having chains 2b and 2b+1. Chains 8
+to 10 hold the top level's ``clk_core`` flops and chain 11 its ``hclk`` flops.
+The TAP's flops are not on any chain. In scan shift all clocks run at 40 ns.
+
+1.6 Port timing
+---------------
+
+The budgets of Table 6 are the delays outside the block, at the slow corner.
+All ports are driven by an ``sg13g2_buf_4`` and loaded with 15 fF.
+
+.. table:: Table 6. External delays at the ports
+
+   ==========================  ============  ==============  ================
+   Ports                       Clock         Input delay     Output delay
+   ==========================  ============  ==============  ================
+   engine ports                ``clk_core``  3.9 ns          3.9 ns
+   memory interface            ``clk_core``  3.4 ns          3.4 ns
+   AHB-Lite                    ``hclk``      6.4 ns          6.4 ns
+   ``tms``, ``tdi``, ``tdo``   ``tck``       40% of period   40% of period
+   scan ports (shift mode)     each clock    40% of period   40% of period
+   ==========================  ============  ==============  ================
+
+===============
+2. Engine ports
+===============
+
+2.1 Handshakes
+--------------
+
+A request is taken at a rising edge of ``clk_core`` at which ``req_valid`` and
+``req_ready`` are both high. The cache samples the request fields only at that
+edge. ``req_ready`` does not depend on ``req_valid``. It is low while the core
+is in reset, while the banks clear their arrays, and from the start of a BIST
+run until the banks have cleared after it.
+
+A response is offered with ``rsp_valid`` high and is held, with its fields
+unchanged, until an edge at which ``rsp_ready`` is high. ``rsp_valid`` does not
+depend on ``rsp_ready``. Every request taken gets exactly one response, on the
+port that sent it and with its thread number.
+
+An uncontended load hit raises ``rsp_valid`` 8 cycles after the edge at which
+the request was taken, so the response can be taken 9 cycles after the
+request.
+
+2.2 Opcodes and status
+----------------------
+
+Table 7 gives the opcodes.
+
+.. table:: Table 7. Opcodes
+
+   ====  =========  ===================================================================
+   op    Name       Function
+   ====  =========  ===================================================================
+   0     load       returns the doubleword at ``addr[27:3]``
+   1     store      writes the bytes of ``wdata`` that ``mask`` selects
+   2     flush      writes the line at ``addr[27:4]`` back if dirty, then invalidates it
+   3     reserved   answered ERROR, nothing changed
+   ====  =========  ===================================================================
+
+Loads and flushes ignore ``mask`` and ``wdata``. A store with an all-zero mask
+writes no byte, but it still marks a line it hits as dirty. Table 8 gives the
+status codes.
+
+.. table:: Table 8. Status codes
+
+   ======  ======  =============================================================
+   Code    Name    Meaning
+   ======  ======  =============================================================
+   0       OK      load data valid, or store written, or flush complete
+   1       RETRY   the request has not completed and must be sent again
+   2       ERROR   reserved opcode
+   3       unused  never returned
+   ======  ======  =============================================================
+
+``rsp_rdata`` holds data only for a load answered OK. For other responses its
+value is not specified. A load or store answered RETRY has changed nothing. A
+flush answered RETRY may already have invalidated its line and started its
+writeback, and the same flush sent again is answered OK once memory has the
+data. The specification, section 3.4, lists the cases that give RETRY.
+
+2.3 Ordering and data
+---------------------
+
+Requests of one port to one bank are probed in the order in which they were
+taken. Requests of different ports, or to different banks, are probed in an
+order that the cache chooses. Responses return in any order, on one port too.
+A hit is answered before an earlier load of the same port that waits on a
+miss.
+
+Each load, and each store answered OK, takes effect at one instant, its
+probe, between the edge at which it was taken and the edge at which its
+response was offered. Requests of one port to one bank take effect in the
+order taken. A load returns, for each byte, the value of the store to that byte
+that took effect last before the load, or memory's value where no store did.
+A load therefore sees every store answered OK before the load was taken, unless
+a later store to the same byte has overwritten it. A load whose interval
+overlaps a store's can see the value before or after that store. Stores
+answered RETRY never change data. When a flush is answered OK, memory has
+accepted the line's data as of the flush's probe.
+
+2.4 Engine obligations
+----------------------
+
+The cache relies on these rules of the engines:
+
+1. A thread has at most one request outstanding over all ports, from the edge
+   at which the request is taken to the edge at which its response is taken.
+2. A thread whose store was answered RETRY sends that store again as its next
+   request, within a bounded time. A line fetched for the store stays reserved
+   for the thread until the store hits.
+3. ``rsp_ready`` does not depend on ``req_ready`` or ``req_valid``.
+4. Each response is taken within a bounded time.
+5. The engines are reset with ``rst_core_n``. A request taken before a core
+   reset gets no response.
+
+Rules 3 and 4 avoid a deadlock. When a port does not take its responses, its
+banks stop issuing and, in turn, all ports stop accepting requests.
+
+===================
+3. Memory interface
+===================
+
+3.1 Transfers
+-------------
+
+A beat or a read request is transferred at an edge of ``clk_core`` at which
+valid and ready are both high. A line takes two beats on ``mem_fill`` and on
+``mem_wb``, word 0 first with ``last`` low and word 1 second with ``last``
+high. Both beats carry the same address.
+
+3.2 Rules kept by the cache
+---------------------------
+
+The cache keeps these rules on the memory side:
+
+1. ``mem_req_valid`` and ``mem_wb_valid`` stay high, with their fields
+   unchanged, until accepted.
+2. The two beats of a writeback are sent back to back. The second is valid in
+   the cycle after the first is accepted, and the beats of two lines never
+   interleave.
+3. A line is not read while a writeback of that line waits to have its last
+   beat accepted. The line enters the pending-writeback table at the decision
+   that evicts or flushes it, before its data are read.
+4. A line has at most one read outstanding, and at most 64 reads are
+   outstanding in all, because each outstanding read belongs to a waiting
+   thread. At most two writebacks per bank are outstanding.
+5. ``mem_fill_ready`` is registered. It is low during a core reset, while the
+   banks clear their arrays, and from the start of the March test until the
+   banks have cleared after it. It can also fall for a while when a bank
+   replays a long chain.
+
+3.3 Rules kept by the memory controller
+---------------------------------------
+
+The memory controller must keep these rules:
+
+1. It runs on ``clk_core`` and is reset by ``rst_core_n`` together with the
+   cache, so no fill or writeback crosses a core reset.
+2. A read returns the data of every writeback whose last beat was accepted
+   before the read was accepted.
+3. Each read gets exactly one fill. Fills of different reads can return in any
+   order, but the two beats of one line are consecutive on ``mem_fill``.
+4. Reads and writebacks are accepted within a bounded time, whether or not the
+   cache takes fills at the time.
+
+The cache does not check the beat order of a fill. A fill that breaks rule 3
+gives results that are not specified.
+
+============
+4. Registers
+============
+
+4.1 Access
+----------
+
+A transfer is taken when ``hsel``, ``hready`` and ``htrans[1]`` are high
+(NONSEQ or SEQ). IDLE and BUSY transfers get a zero-wait OKAY. Registers are
+32 bits wide at word addresses, and ``haddr[1:0]`` are ignored. A read returns
+the whole word for any ``hsize``. A write to ERROR_CLEAR takes effect only if it
+writes byte lane 0 (a word, a halfword at ``haddr[1]`` = 0 or a byte at
+``haddr[1:0]`` = 0). Writes to read-only registers are ignored. Addresses not
+in Table 9 read as 0, ignore writes and answer OKAY.
+
+The registers marked core in Table 9 live in the ``clk_core`` domain and are
+reached by a request and acknowledge handshake. An access to them holds
+``hreadyout`` low for up to 8 ``hclk`` cycles, or up to 16 when it follows
+another core register access directly. While the core is in reset, an access
+to a core register ends with the two-cycle ERROR response (``hresp`` high with
+``hreadyout`` low for one cycle, then with ``hreadyout`` high).
+
+4.2 Register map
+----------------
+
+Table 9 gives the register map.
+
+.. table:: Table 9. Register map
+
+   ==============================  =============  ======  =====  ==============  ============================================
+   Offset                          Name           Access  Core   Reset           Description
+   ==============================  =============  ======  =====  ==============  ============================================
+   0x000                           ID             RO      no     0x56444301      block identity and version
+   0x004                           STATUS         RO      yes    0x00000000      Table 10
+   0x008                           ERROR_CLEAR    WO      yes                    write 1 to bit 4+b to clear bank b's fill error
+   0x010                           BIST_FAIL      RO      yes    0x00000000      bit 4b+k: bank b, SRAM k failed
+   0x100 + 0x10 b + 4 k            counters       RO      yes    0x00000000      Table 11
+   ==============================  =============  ======  =====  ==============  ============================================
+
+Table 10 gives the STATUS fields. The reset values are those after
+``rst_core_n``.
+
+.. table:: Table 10. STATUS
+
+   ======  ==================  ================================================================
+   Bits    Field               Meaning
+   ======  ==================  ================================================================
+   [0]     core ready          all banks ready and no BIST run, so the ports accept requests
+   [1]     bist busy           a BIST run is in progress, from its start until the banks clear
+   [2]     bist done           the last run has ended, cleared when a run starts
+   [3]     bist pass           done and no fail bit set
+   [7:4]   fill error          bit 4+b: bank b took a fill that matched no TRANSIENT line
+   [31:8]                      zero
+   ======  ==================  ================================================================
+
+The fill error bits are sticky and are cleared by ERROR_CLEAR or by a core
+reset. A new error in the cycle of its clear leaves the bit set. The SRAM index
+k of BIST_FAIL is 0 for the way 0 tag SRAM, 1 for way 1 tags, 2 for way 0 data
+and 3 for way 1 data.
+
+4.3 Counters
+------------
+
+Each bank has four 32-bit counters of its events, which wrap and are cleared
+only by a core reset. Counter k of bank b is at 0x100 + 0x10 b + 4 k. Table 11
+defines the events. A read returns a value captured in one ``clk_core`` cycle
+during its handshake.
+
+.. table:: Table 11. Bank counters
+
+   ===  ============  ==========================================================================
+   k    Name          Counts
+   ===  ============  ==========================================================================
+   0    hits          load and store probes that find their line CLEAN or DIRTY
+   1    misses        probes that allocate a line, one per line read sent to memory
+   2    retries       responses with status RETRY, replayed stores included
+   3    writebacks    lines whose writeback was started (victims, dirty flushes and drain)
+   ===  ============  ==========================================================================
+
+Loads that join a chain count neither as hits nor as misses, and flush hits are
+not counted as hits.
+
+======================
+5. Test access port
+======================
+
+5.1 Instructions
+----------------
+
+The TAP follows the IEEE 1149.1 state machine. The instruction register has
+4 bits, loads 0001 in Capture-IR and shifts least significant bit first.
+``tdo`` changes on the falling edge of ``tck`` and is 0 outside Shift-IR and
+Shift-DR. Table 12 lists the instructions.
+
+.. table:: Table 12. TAP instructions
+
+   =======  ========  ========  ==================================================
+   Code     Name      Length    Data register
+   =======  ========  ========  ==================================================
+   0001     IDCODE    32        0x1DC00A6B, loaded in Test-Logic-Reset
+   1000     MBIST     19        Table 13
+   1111     BYPASS    1         captures 0
+   others   BYPASS    1         captures 0
+   =======  ========  ========  ==================================================
+
+The IDCODE holds version 0x1 in bits 31:28, part number 0xDC00 in bits 27:12
+and 0x535 in the manufacturer field, bits 11:1. That field is not an assigned
+JEDEC code, and the chip's own code is to be set at chip integration.
+
+5.2 MBIST register
+------------------
+
+Table 13 gives the MBIST data register.
+
+.. table:: Table 13. MBIST data register
+
+   =======  ========  ==================================================================
+   Bits     Field     Meaning
+   =======  ========  ==================================================================
+   [0]      start     captures the current start bit, written by Update-DR
+   [1]      busy      a run is in progress
+   [2]      done      the last run has ended
+   [18:3]   fail      BIST_FAIL bits 15:0, zero until done is seen
+   =======  ========  ==================================================================
+
+A run is requested when Update-DR changes the start bit from 0 to 1, so a
+further run needs the bit written to 0 and then to 1 again. The other fields
+are ignored by Update-DR. A request that reaches the core while a run is
+in progress is dropped. If the banks are clearing, the run starts once they are
+ready. A Capture-DR from 10 ``tck`` cycles after that Update-DR shows busy high
+and done low until the run ends. A run takes the drain, then 7,168 cycles of
+March test, then the clearing of 256 cycles, about 64 us with an empty cache.
+
+5.3 A BIST run at the ports
+---------------------------
+
+Once a start reaches the core, ``req_ready`` falls on all ports. Requests
+already taken are served to the end, and each gets its response. Misses are
+filled and replayed, and all DIRTY lines are written back, so memory traffic
+continues for a while. ``mem_fill_ready`` then stays low until the banks have
+cleared after the March test. The registers stay readable, with STATUS
+showing busy. When the banks are ready, ``req_ready`` rises again. Data stored
+before the run are kept in memory, and the first requests after it miss.
+
+=========
+6. Resets
+=========
+
+6.1 Minimum lengths and release
+-------------------------------
+
+Each reset must be held for the minimum length of Table 14. The specification,
+section 6.3, derives these lengths.
+
+.. table:: Table 14. Reset lengths and release
+
+   ==============  ================================  ======================================================
+   Reset           Minimum length                    Release
+   ==============  ================================  ======================================================
+   ``rst_core_n``  7 ``clk_core`` cycles (60.0 ns)   at any time, through a two-flop synchroniser
+   ``hresetn``     8 ``hclk`` cycles (102.9 ns)      in step with ``hclk``, timed as an ``hclk`` input
+   ``trst_n``      2 ``tck`` cycles (80 ns)          with ``tms`` high
+   ==============  ================================  ======================================================
+
+The resets can be asserted and released in any order, alone or together.
+
+6.2 One reset alone
+-------------------
+
+Table 15 gives what a reset of one clock domain does when the others keep
+running. No port accepts a transfer while the logic behind it is in reset or
+while the banks clear their arrays.
+
+.. list-table:: Table 15. A reset of one domain
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset
+     - Cleared, and seen at the ports
+     - Kept
+   * - ``rst_core_n``
+     - Port buffers, queues, banks, miss and writeback queues, counters, fill
+       error bits, BIST controller and fail bits. Requests taken before the
+       reset get no response, and DIRTY lines are lost without writeback.
+       ``req_ready``, ``rsp_valid``, ``mem_req_valid``, ``mem_wb_valid`` and
+       ``mem_fill_ready`` are low. A BIST run in progress is abandoned.
+       Accesses to core registers end with ERROR.
+     - AHB-Lite slave state, ID register, TAP state and its instruction.
+   * - ``hresetn``
+     - AHB-Lite slave: ``hreadyout`` high, ``hresp`` OKAY, ``hrdata`` zero,
+       a transfer in progress abandoned. An ERROR_CLEAR write in progress may
+       or may not take effect.
+     - All core state, counters and fill error bits, the BIST run and the TAP.
+   * - ``trst_n``
+     - TAP in Test-Logic-Reset with IDCODE selected, start bit and start
+       request cleared. A start that the core has not yet taken may be lost.
+     - All core state, a BIST run in progress and the AHB-Lite slave.
+
+6.3 First access after release
+------------------------------
+
+After ``rst_core_n`` is released, the banks clear their arrays and
+``req_ready`` rises within 300 ``clk_core`` cycles. A request can be sent in
+the first cycle in which ``req_ready`` is high.
+
+After ``hresetn`` is released, a transfer whose address phase is sampled at the
+first ``hclk`` edge is taken. With the core running, a core register access
+made then completes with OKAY and the current value.
+
+After ``trst_n`` is released with ``tms`` high, the TAP is in Test-Logic-Reset.
+An instruction scan can begin at the first ``tck`` edge.
+
+==============================
+7. Requests that meet
+==============================
+
+Table 16 gives the outcome wherever requests can meet on one address or one
+resource, and says where the order is free. The cases name two
+different threads A and B.
+
+.. list-table:: Table 16. Outcomes where requests meet
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - One line from two ports in one cycle
+     - Both go to one bank, and the allocator's round-robin state decides
+       which is probed first. The order is free. Each is then served as if it
+       came alone in that order. Two loads of a missing line both get OK with
+       the filled data, the first by allocating the line and the second by
+       joining its chain. A load and a store to one word return the old or the
+       new value. Two stores to one byte leave the value of the one probed
+       last. Two stores to a missing line are both refused, the first at
+       replay with the line reserved for its thread.
+   * - Two requests of one port to one bank
+     - Probed in the order taken. Responses in any order.
+   * - A store (B) after a load (A) that waits on the line
+     - The store meets a TRANSIENT line and is answered RETRY, with nothing
+       changed. A's load gets the filled data. B's store, sent again after
+       the replay, hits and is answered OK.
+   * - A load that meets a line while its fill is written
+     - No probe is issued from two cycles before the fill's tag read until
+       its replay ends. A load probed before the fill's tag read is on the
+       chain and gets the filled word at replay. A later load hits after the
+       replay and gets the line's data. The fill gives no cause for RETRY,
+       and the load never gets data from before the fill.
+   * - A flush of a TRANSIENT line
+     - RETRY, with nothing changed. Sent again after the replay, the flush
+       finds the line CLEAN, invalidates it and is answered OK if the bank
+       has no writeback outstanding, else RETRY with the line already
+       invalid.
+   * - A flush of a DIRTY line
+     - The writeback starts, the line becomes INVALID and the answer is
+       RETRY. Sent again, the flush misses and is answered OK once memory has
+       accepted the last beat of every writeback of that bank.
+   * - A flush while another line's writeback is outstanding in its bank
+     - RETRY, even when its line is clean or absent. Under continuous
+       dirty evictions in that bank a flush can be refused for as long as they
+       last.
+   * - A flush of a reserved line
+     - The line is invalidated as usual and the reservation ends. The owner's
+       store, sent again, misses and fetches the line again.
+   * - Evict, then reload, of a DIRTY line
+     - The victim's line address enters the pending-writeback table at the
+       eviction's decision. A miss of the same line, even in the next cycle,
+       waits in the miss queue until memory accepts the writeback's last
+       beat, and the read returns the written data. Later misses of that bank
+       wait behind it.
+   * - A second request of a waiting thread
+     - If the thread waits in the bank that the request goes to, the answer is
+       RETRY, with nothing changed. A second request to another bank is
+       served as usual, which breaks engine rule 1 of section 2.4.
+   * - A fill for no TRANSIENT line
+     - Both beats are taken and dropped, nothing else changes, and the bank's
+       fill error bit (STATUS bit 4+b) is set.
+   * - A miss to a set whose ways are both TRANSIENT or reserved
+     - RETRY, until a fill arrives for one of the ways or an owner's store
+       hits.
+   * - A miss with the bank's two miss slots in use, or a DIRTY victim or
+       DIRTY flush with its two writeback slots in use
+     - RETRY, with nothing changed.
+   * - Three threads storing to three lines of one set
+     - Each store's fill is reserved for its thread. A third store that finds
+       both ways reserved is refused until an owner's store hits. Each store
+       completes when its thread sends it again (engine rule 2).
+   * - A fill and a dirty victim in one bank
+     - Not visible at the ports. The fill waits for older probes to decide,
+       so its data writes and the victim's reads never share a data SRAM
+       cycle.
+   * - A counter read while the counter counts
+     - The 32 bits are captured in one ``clk_core`` cycle during the
+       handshake, so the value is consistent. Which events of the handshake
+       cycles it includes is free.
+   * - A fill error and its clear in one cycle
+     - The bit stays set.
+   * - BIST started under traffic
+     - As section 5.3. All requests taken before the start are answered, and
+       stored data reach memory before the March test.
+   * - A second BIST start during a run
+     - Dropped.
+   * - A core register access and a core reset
+     - An access that meets the start of a core reset ends either with the
+       value read before the reset or with ERROR. The order is free. Accesses
+       during the reset end with ERROR.
+   * - A BIST start and a core reset
+     - A start written to the MBIST register during a core reset, or shortly
+       before it, can begin a run after the reset, once the banks are ready.
+       A run in progress at the reset is abandoned.
+   * - Each reset alone in mid-transfer
+     - As Table 15. A core reset drops engine requests and responses and
+       memory beats in flight together with the memory controller. An
+       ``hresetn`` drops the AHB transfer in progress. A ``trst_n`` ends a
+       scan in progress.
+
+==================================
+8. Bank partition ``dcache_bank``
+==================================
+
+8.1 Ports
+---------
+
+The bank is placed four times without parameter override. Its clock is
+``clk`` (``clk_core``) and its reset ``rst_n`` is the synchronised core reset,
+asserted asynchronously and released synchronously. All outputs are
+registered. Table 17 lists the ports. The two crossbar write ports,
+``wr0_*`` and ``wr1_*``, have the same fields.
+
+.. table:: Table 17. Ports of dcache_bank
+
+   ==================  =====  ======  ==================================================================
+   Port                Dir    Width   Description
+   ==================  =====  ======  ==================================================================
+   ``clk``             in     1       bank clock
+   ``rst_n``           in     1       bank reset, active low
+   ``test_mode``       in     1       scan test
+   ``scan_en``         in     1       scan shift, test enable of all clock gates
+   ``scan_in``         in     2       chain inputs, stitched in layout
+   ``scan_out``        out    2       chain outputs, stitched in layout
+   ``wake``            in     1       a request for this bank waits in a port input buffer
+   ``wrK_valid``       in     1       write into the request queue at this edge (K = 0, 1)
+   ``wrK_port``        in     3       source engine port
+   ``wrK_thread``      in     6       thread number
+   ``wrK_op``          in     2       opcode
+   ``wrK_tag``         in     14      ``addr[27:14]``
+   ``wrK_set``         in     8       ``addr[13:6]``
+   ``wrK_word``        in     1       ``addr[3]``
+   ``wrK_mask``        in     8       store byte mask
+   ``wrK_wdata``       in     64      store data
+   ``issued``          out    1       one queue entry left the queue at the last edge
+   ``rsp_valid``       out    1       response FIFO head valid
+   ``rsp_port``        out    3       engine port of the response
+   ``rsp_thread``      out    6       thread number
+   ``rsp_status``      out    2       status
+   ``rsp_rdata``       out    64      load data
+   ``rsp_ready``       in     1       the corner takes the head at this edge
+   ``miss_valid``      out    1       strobe, a line read enters the miss queue
+   ``miss_line``       out    22      {tag, set} of the line
+   ``miss_credit``     in     1       strobe, one of this bank's reads was sent to memory
+   ``wb_start``        out    1       strobe, a line enters the pending-writeback table
+   ``wb_line``         out    22      {tag, set} of that line
+   ``wb_valid``        out    1       writeback beat
+   ``wb_data``         out    64      writeback data
+   ``wb_last``         out    1       second beat (word 1)
+   ``wb_credit``       in     1       strobe, memory accepted the last beat of one writeback
+   ``fill_valid``      in     1       fill beat for this bank
+   ``fill_line``       in     22      {tag, set} of the fill
+   ``fill_data``       in     64      fill data, word 0 first
+   ``fill_last``       in     1       second beat
+   ``fill_ready``      out    1       the bank takes a fill beat at this edge
+   ``drain``           in     1       level, finish all work and write back DIRTY lines
+   ``drained``         out    1       level, nothing left to do and no DIRTY line
+   ``ready``           out    1       level, out of reset and not clearing
+   ``bist_en``         in     1       BIST enable of all four SRAMs
+   ``bist_addr``       in     9       BIST address
+   ``bist_men``        in     1       BIST memory enable
+   ``bist_wen``        in     1       BIST write enable
+   ``bist_ren``        in     1       BIST read enable
+   ``bist_pattern``    in     1       data background, 0 all zeros, 1 all ones
+   ``bist_compare``    in     1       compare the SRAM outputs with the background now
+   ``bist_clear``      in     1       clear the fail flags
+   ``bist_fail``       out    4       sticky fail flags, one per SRAM
+   ``evt_hit``         out    1       strobe, counted as a hit
+   ``evt_miss``        out    1       strobe, counted as a miss
+   ``evt_retry``       out    1       strobe, a RETRY response
+   ``evt_wb``          out    1       strobe, a writeback started
+   ``evt_fill_error``  out    1       strobe, a fill matched no TRANSIENT line
+   ==================  =====  ======  ==================================================================
+
+8.2 Bank handshakes
+-------------------
+
+The bank's interfaces to the top level rely on credits rather than
+backpressure. Table 18 gives the rule of each.
+
+.. list-table:: Table 18. Bank handshakes
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Interface
+     - Rule
+   * - Request queue
+     - The corner writes only when it holds a free-entry credit for the queue.
+       It starts with Q credits, spends one per write and gets one back with
+       each ``issued`` strobe. ``wr0`` is queued ahead of ``wr1`` in one cycle.
+   * - Response
+     - ``rsp_ready`` pops the head at the same edge. It is used only to move
+       the FIFO's read side.
+   * - Miss
+     - The bank starts with two miss credits and spends one per
+       ``miss_valid``. ``miss_credit`` returns one.
+   * - Writeback
+     - The bank starts with two writeback credits and spends one per
+       ``wb_start``. The two beats of the line follow on ``wb_valid`` with no
+       backpressure, because the slot is reserved. ``wb_credit`` returns one
+       credit when memory accepts the last beat, in the order of the
+       ``wb_start`` strobes.
+   * - Fill
+     - A beat is taken at an edge with ``fill_valid`` and ``fill_ready``
+       high. ``fill_ready`` is registered.
+   * - Drain
+     - ``drained`` rises when the queue, pipeline and response FIFO are empty,
+       no line is TRANSIENT or DIRTY and all credits are home, and stays high
+       while ``drain`` is high.
+   * - BIST
+     - The strobes act at the edge at which the SRAMs latch them.
+       ``bist_compare`` is high one cycle after the read strobe. The tag SRAMs
+       act only where ``bist_addr[8]`` is 0 and use bits 7:0. MEN is low for
+       a cycle on each side of a ``bist_en`` change.
+   * - Wake
+     - ``wake`` is combinational from the corner's port buffer registers and
+       goes only into the root clock gate's enable.
