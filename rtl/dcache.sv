@@ -201,7 +201,7 @@ module dcache import dcache_pkg::*; (
   logic        wr1_word    [BANKS];
   logic [7:0]  wr1_mask    [BANKS];
   logic [63:0] wr1_wdata   [BANKS];
-  logic        issued      [BANKS];
+  logic        issue       [BANKS];
   logic        brsp_valid  [BANKS];
   logic [2:0]  brsp_port   [BANKS];
   logic [5:0]  brsp_thread [BANKS];
@@ -430,7 +430,7 @@ module dcache import dcache_pkg::*; (
     .wr1_word    (wr1_word),
     .wr1_mask    (wr1_mask),
     .wr1_wdata   (wr1_wdata),
-    .issued      (issued),
+    .issue       (issue),
     .brsp_valid  (brsp_valid),
     .brsp_port   (brsp_port),
     .brsp_thread (brsp_thread),
@@ -472,7 +472,7 @@ module dcache import dcache_pkg::*; (
     .wr1_word       (wr1_word[0]),
     .wr1_mask       (wr1_mask[0]),
     .wr1_wdata      (wr1_wdata[0]),
-    .issued         (issued[0]),
+    .issue          (issue[0]),
     .rsp_valid      (brsp_valid[0]),
     .rsp_port       (brsp_port[0]),
     .rsp_thread     (brsp_thread[0]),
@@ -538,7 +538,7 @@ module dcache import dcache_pkg::*; (
     .wr1_word       (wr1_word[1]),
     .wr1_mask       (wr1_mask[1]),
     .wr1_wdata      (wr1_wdata[1]),
-    .issued         (issued[1]),
+    .issue          (issue[1]),
     .rsp_valid      (brsp_valid[1]),
     .rsp_port       (brsp_port[1]),
     .rsp_thread     (brsp_thread[1]),
@@ -604,7 +604,7 @@ module dcache import dcache_pkg::*; (
     .wr1_word       (wr1_word[2]),
     .wr1_mask       (wr1_mask[2]),
     .wr1_wdata      (wr1_wdata[2]),
-    .issued         (issued[2]),
+    .issue          (issue[2]),
     .rsp_valid      (brsp_valid[2]),
     .rsp_port       (brsp_port[2]),
     .rsp_thread     (brsp_thread[2]),
@@ -670,7 +670,7 @@ module dcache import dcache_pkg::*; (
     .wr1_word       (wr1_word[3]),
     .wr1_mask       (wr1_mask[3]),
     .wr1_wdata      (wr1_wdata[3]),
-    .issued         (issued[3]),
+    .issue          (issue[3]),
     .rsp_valid      (brsp_valid[3]),
     .rsp_port       (brsp_port[3]),
     .rsp_thread     (brsp_thread[3]),

@@ -5,7 +5,7 @@
 module bank_credit import dcache_pkg::*; (
   input  logic clk,
   input  logic rst_n,
-  input  logic issued,
+  input  logic issue,
   input  logic granted_first,
   input  logic granted_second,
   output logic room_one,
@@ -18,6 +18,7 @@ module bank_credit import dcache_pkg::*; (
   logic [COUNT_BITS-1:0] count_next;
   logic                  one_q;
   logic                  two_q;
+  logic                  issued;
 
   assign count_next = count_q + COUNT_BITS'(issued) - COUNT_BITS'(granted_first) - COUNT_BITS'(granted_second);
 
@@ -26,7 +27,9 @@ module bank_credit import dcache_pkg::*; (
       count_q <= COUNT_BITS'(QUEUE_DEPTH);
       one_q   <= 1'b1;
       two_q   <= 1'b1;
+      issued  <= 1'b0;
     end else begin
+      issued  <= issue;
       count_q <= count_next;
       one_q   <= count_next >= COUNT_BITS'(1);
       two_q   <= count_next >= COUNT_BITS'(2);

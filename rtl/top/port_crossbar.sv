@@ -43,7 +43,7 @@ module port_crossbar import dcache_pkg::*; (
   output logic        wr1_word    [BANKS],
   output logic [7:0]  wr1_mask    [BANKS],
   output logic [63:0] wr1_wdata   [BANKS],
-  input  logic        issued      [BANKS],
+  input  logic        issue       [BANKS],
   input  logic        brsp_valid  [BANKS],
   input  logic [2:0]  brsp_port   [BANKS],
   input  logic [5:0]  brsp_thread [BANKS],
@@ -125,7 +125,7 @@ module port_crossbar import dcache_pkg::*; (
     bank_credit u_credit (
       .clk            (clk),
       .rst_n          (rst_n),
-      .issued         (issued[b]),
+      .issue          (issue[b]),
       .granted_first  (wr0_valid[b]),
       .granted_second (wr1_valid[b]),
       .room_one       (room_one[b]),
