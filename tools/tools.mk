@@ -1,0 +1,39 @@
+# ============================================================================
+# tools.mk : commands of the synthesis, layout and verification tools
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Tools
+# ----------------------------------------------------------------------------
+
+SYNTH    ?= gatesyn
+PNR      ?= laypnr
+SIM      ?= poppy
+EQUIV    ?= eqcheck
+OPENROAD ?= openroad
+
+# Every tool run is held to this many threads.
+THREADS  ?= 4
+
+# ----------------------------------------------------------------------------
+# Commands
+# ----------------------------------------------------------------------------
+
+# Synthesis of one level. The script takes its inputs from SYNTH_TOP,
+# SYNTH_SOURCES, SYNTH_BLACKBOXES, SYNTH_SDC, SYNTH_LIBS, SYNTH_LEFS,
+# SYNTH_NETLIST and SYNTH_REPORTS in the environment.
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_CMD     = SYNTH_THREADS=$(THREADS) $(SYNTH) $(SYNTH_SCRIPT)
+
+# Layout session on one stage script: $(call PNR_CMD,script,log)
+PNR_CMD = $(PNR) -no_init -no_splash -threads $(THREADS) -exit -log $(2) $(1)
+
+# Layout picture. The layout tool draws none, so OpenROAD's GUI does,
+# without a window: $(call PICTURE_CMD,script,log)
+PICTURE_CMD = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -threads $(THREADS) -gui -exit -log $(2) $(1)
+
+# Simulation: $(call SIM_CMD,file list,top,seed,extra words)
+SIM_CMD = $(SIM) sim -f $(1) --top $(2) --seed $(3) $(4)
+
+# Equivalence check on a job file: $(call EQUIV_CMD,job)
+EQUIV_CMD = $(EQUIV) --threads $(THREADS) --config $(1)
