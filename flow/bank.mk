@@ -1,0 +1,150 @@
+# ============================================================================
+# bank.mk : bank partition build through placement
+# ============================================================================
+
+include tools/tools.mk
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+PDK_ROOT   ?= /opt/pdk
+FLOW_HOME  ?= /opt/orfs/flow
+KIT        := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM   := $(FLOW_HOME)/platforms/ihp-sg13g2
+TAG_MACRO  := RM_IHPSG13_2P_256x32_c2_bm_bist
+DATA_MACRO := RM_IHPSG13_1P_512x64_c2_bm_bist
+
+BANK_BUILD ?= build/dcache_bank
+BANK_RTL   ?= rtl/dcache_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/bank/*.sv))
+BANK_SDC   ?= constraints/dcache_bank/dcache_bank.sdc
+
+# Views as sign-off reads them: the flow platform's copy where it has one,
+# else the kit's own.
+view = $(firstword $(wildcard $(PLATFORM)/$(1)/$(2)) $(KIT)/$(3)/$(1)/$(2))
+BANK_LIBS  := $(call view,lib,sg13g2_stdcell_slow_1p08V_125C.lib,sg13g2_stdcell) \
+              $(call view,lib,$(TAG_MACRO)_slow_1p08V_125C.lib,sg13g2_sram) \
+              $(call view,lib,$(DATA_MACRO)_slow_1p08V_125C.lib,sg13g2_sram)
+BANK_LEFS  := $(call view,lef,sg13g2_tech.lef,sg13g2_stdcell) \
+              $(call view,lef,sg13g2_stdcell.lef,sg13g2_stdcell) \
+              $(call view,lef,$(TAG_MACRO).lef,sg13g2_sram) \
+              $(call view,lef,$(DATA_MACRO).lef,sg13g2_sram)
+
+BANK_NETLIST := $(BANK_BUILD)/1_synth.v
+STAMPS       := $(BANK_BUILD)/stamps
+LOGS         := $(BANK_BUILD)/logs
+FLOW_COMMON  := flow/bank/setup.tcl flow/bank/settings.tcl $(BANK_SDC)
+
+export BANK_BUILD BANK_SDC BANK_NETLIST PDK_ROOT FLOW_HOME
+
+# ----------------------------------------------------------------------------
+# Stamps
+# ----------------------------------------------------------------------------
+
+# A stamp holds the checksum of all that its stage reads, and is rewritten
+# only when that changes. A stage therefore reruns on a change of content,
+# never on a date alone.
+define stamp
+	@mkdir -p $(@D) $(LOGS)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+$(STAMPS)/synth: FORCE $(BANK_RTL) $(BANK_SDC) $(SYNTH_SCRIPT) $(BANK_LIBS)
+	$(call stamp,$(BANK_RTL))
+
+$(BANK_NETLIST): $(STAMPS)/synth
+	SYNTH_TOP=dcache_bank \
+	SYNTH_SOURCES="$(BANK_RTL)" \
+	SYNTH_BLACKBOXES=none \
+	SYNTH_SDC=$(BANK_SDC) \
+	SYNTH_LIBS="$(BANK_LIBS)" \
+	SYNTH_LEFS="$(BANK_LEFS)" \
+	SYNTH_NETLIST=$@ \
+	SYNTH_REPORTS=$(BANK_BUILD)/reports/synth \
+	$(SYNTH_CMD) > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; exit 1; }
+	@grep -E 'FLOW-040|PROOF-001' $(LOGS)/1_synth.log
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+
+# Each stage reads the database of the one before and writes its own
+# database and DEF, so any stage can be run again alone.
+define stage
+$(STAMPS)/$(2): FORCE $(3) flow/bank/$(1).tcl $(FLOW_COMMON)
+	$$(call stamp,$(2))
+
+$(BANK_BUILD)/$(2).odb: $(STAMPS)/$(2)
+	$$(call PNR_CMD,flow/bank/$(1).tcl,$(LOGS)/$(2).log) > /dev/null 2>&1 \
+		|| { tail -20 $(LOGS)/$(2).log; exit 1; }
+endef
+
+$(eval $(call stage,floorplan,2_1_floorplan,$(BANK_NETLIST)))
+$(eval $(call stage,macros,2_2_macros,$(BANK_BUILD)/2_1_floorplan.odb))
+$(eval $(call stage,pins,2_3_pins,$(BANK_BUILD)/2_2_macros.odb))
+$(eval $(call stage,scan,2_4_scan,$(BANK_BUILD)/2_3_pins.odb))
+$(eval $(call stage,pdn,2_5_pdn,$(BANK_BUILD)/2_4_scan.odb))
+$(eval $(call stage,place,3_place,$(BANK_BUILD)/2_5_pdn.odb))
+
+$(STAMPS)/abstract: FORCE $(BANK_BUILD)/3_place.odb flow/bank/abstract.tcl $(FLOW_COMMON)
+	$(call stamp,abstract)
+
+$(BANK_BUILD)/dcache_bank.lef: $(STAMPS)/abstract
+	$(call PNR_CMD,flow/bank/abstract.tcl,$(LOGS)/4_abstract.log) > /dev/null 2>&1 \
+		|| { tail -20 $(LOGS)/4_abstract.log; exit 1; }
+
+$(STAMPS)/picture: FORCE $(BANK_BUILD)/3_place.odb flow/bank/picture.tcl $(FLOW_COMMON)
+	$(call stamp,picture)
+
+$(BANK_BUILD)/dcache_bank.png: $(STAMPS)/picture
+	$(call PICTURE_CMD,flow/bank/picture.tcl,$(LOGS)/4_picture.log) > /dev/null 2>&1 \
+		|| { tail -20 $(LOGS)/4_picture.log; exit 1; }
+	@test -s $@
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+.PHONY: synth floorplan macros pins scan pdn place abstract picture check check-cases clean
+
+synth:     $(BANK_NETLIST)
+floorplan: $(BANK_BUILD)/2_1_floorplan.odb
+macros:    $(BANK_BUILD)/2_2_macros.odb
+pins:      $(BANK_BUILD)/2_3_pins.odb
+scan:      $(BANK_BUILD)/2_4_scan.odb
+pdn:       $(BANK_BUILD)/2_5_pdn.odb
+abstract:  $(BANK_BUILD)/dcache_bank.lef
+picture:   $(BANK_BUILD)/dcache_bank.png
+
+# Placement ends with the floorplan and scan check, which CI runs.
+place: $(BANK_BUILD)/3_place.odb
+	@grep -E '^(Floorplan|Placed|Scan chain)' $(LOGS)/2_1_floorplan.log $(LOGS)/3_place.log
+	@echo "Setup at the slow corner, placed, before timing repair:"
+	@cat $(BANK_BUILD)/reports/place_wns_before_repair.rpt $(BANK_BUILD)/reports/place_tns_before_repair.rpt
+	@echo "Setup at the slow corner, placed, after timing repair:"
+	@cat $(BANK_BUILD)/reports/place_wns.rpt $(BANK_BUILD)/reports/place_tns.rpt $(BANK_BUILD)/reports/place_worst_slack.rpt
+	$(MAKE) -f flow/bank.mk check
+
+check: $(BANK_BUILD)/3_place.odb
+	$(call PNR_CMD,flow/check_floorplan.tcl,$(LOGS)/check_floorplan.log) > /dev/null 2>&1; \
+		status=$$?; grep -E '^(pass|FAIL|All)' $(LOGS)/check_floorplan.log; exit $$status
+
+# Each bad layout in tests/cases must make the check fail.
+check-cases: $(BANK_BUILD)/3_place.odb
+	@for case in tests/cases/floorplan_*.tcl; do \
+		if CHECK_CASE=$$case $(call PNR_CMD,flow/check_floorplan.tcl,$(LOGS)/check_case.log) > /dev/null 2>&1; then \
+			echo "$$case: the check passed a bad layout"; exit 1; \
+		fi; \
+		echo "$$case: rejected"; grep '^FAIL' $(LOGS)/check_case.log; \
+	done
+
+clean:
+	rm -rf $(BANK_BUILD)

@@ -1,0 +1,333 @@
+# ============================================================================
+# check_floorplan.tcl : placed bank against its floorplan and scan targets
+# ============================================================================
+
+source flow/bank/setup.tcl
+
+set def_file [environment CHECK_DEF $build/3_place.def]
+set case     [environment CHECK_CASE ""]
+
+read_lef $tech_lef
+foreach lef $cell_lefs {
+    read_lef $lef
+}
+read_def $def_file
+
+# A bad input for the check itself is an edit of the layout, made here.
+if {$case ne ""} {
+    puts "Applying $case"
+    source $case
+}
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set core  [$block getCoreArea]
+set failures 0
+
+proc verdict {name failed detail} {
+    if {$failed} {
+        puts "FAIL  $name: $detail"
+        incr ::failures
+    } else {
+        puts "pass  $name: $detail"
+    }
+}
+
+proc um {value} {
+    expr {double($value) / $::dbu}
+}
+
+# ----------------------------------------------------------------------------
+# Utilisation
+# ----------------------------------------------------------------------------
+
+# Port buffers and repair add cells after the floorplan is sized, so the
+# placed figure may lie up to five points over the target.
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {![$master isFiller]} {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set placed    [expr {($cell_area + $macro_area) / $core_area}]
+verdict utilisation [expr {$placed < $utilisation - 0.02 || $placed > $utilisation + 0.05}] \
+    [format "%.1f%% placed against %.0f%% planned" [expr {100 * $placed}] [expr {100 * $utilisation}]]
+
+verdict core_width [expr {abs([um [$core dx]] - $core_width_um) > 0.001}] \
+    [format "%.2f um against %.2f um" [um [$core dx]] $core_width_um]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+verdict macro_count [expr {[llength $macros] != 4}] "[llength $macros] SRAMs"
+
+set grid [expr {int(round([[ord::get_db_tech] getManufacturingGrid]))}]
+foreach inst $macros {
+    set name   [$inst getName]
+    set box    [$inst getBBox]
+    set origin [$inst getOrigin]
+    regexp {u_(tag|data)([01])} $name -> kind way
+
+    set wanted [expr {$kind eq "tag" ? "R0" : "MX"}]
+    verdict "orientation $name" [expr {[$inst getOrient] ne $wanted}] "[$inst getOrient], wanted $wanted"
+
+    set inside [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] &&
+                      [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}]
+    verdict "inside $name" [expr {!$inside}] "box ([um [$box xMin]] [um [$box yMin]]) ([um [$box xMax]] [um [$box yMax]])"
+
+    set on_grid [expr {[lindex $origin 0] % $grid == 0 && [lindex $origin 1] % $grid == 0}]
+    verdict "grid $name" [expr {!$on_grid}] "origin [um [lindex $origin 0]] [um [lindex $origin 1]]"
+
+    verdict "fixed $name" [expr {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}}] [$inst getPlacementStatus]
+
+    set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set west     [expr {$centre_x < ([$core xMin] + [$core xMax]) / 2}]
+    set north    [expr {$centre_y > ([$core yMin] + [$core yMax]) / 2}]
+    verdict "side $name" [expr {$west != ($way == 0) || $north != ($kind eq "tag")}] \
+        "[expr {$north ? "north" : "south"}] [expr {$west ? "west" : "east"}]"
+
+    foreach other $macros {
+        if {$other eq $inst || [$other getName] < $name} continue
+        set other_box [$other getBBox]
+        set overlap [expr {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+                           [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]}]
+        verdict "overlap $name [$other getName]" $overlap ""
+    }
+}
+
+# Tag SRAMs lie behind the pin strip.
+foreach inst $macros {
+    if {![string match *tag* [$inst getName]]} continue
+    set strip [um [expr {[$core yMax] - [[$inst getBBox] yMax]}]]
+    verdict "strip [$inst getName]" [expr {abs($strip - $pin_strip_um) > 4}] [format "%.2f um to the pin edge" $strip]
+}
+
+# ----------------------------------------------------------------------------
+# Keep-outs
+# ----------------------------------------------------------------------------
+
+# No cell and no row may come within the keep-out of an SRAM.
+set halo [expr {int(round($halo_um * $dbu))}]
+set intruders {}
+set rows_inside 0
+foreach inst $macros {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $halo}]
+    set y0 [expr {[$box yMin] - $halo}]
+    set x1 [expr {[$box xMax] + $halo}]
+    set y1 [expr {[$box yMax] + $halo}]
+    foreach cell [$block getInsts] {
+        if {[[$cell getMaster] isBlock]} continue
+        set cell_box [$cell getBBox]
+        if {[$cell_box xMin] < $x1 && [$cell_box xMax] > $x0 && [$cell_box yMin] < $y1 && [$cell_box yMax] > $y0} {
+            lappend intruders [$cell getName]
+        }
+    }
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box xMin] < $x1 && [$row_box xMax] > $x0 && [$row_box yMin] < $y1 && [$row_box yMax] > $y0} {
+            incr rows_inside
+        }
+    }
+}
+verdict keep_out_cells [expr {[llength $intruders] > 0}] "[llength $intruders] cells inside [lrange $intruders 0 4]"
+verdict keep_out_rows  [expr {$rows_inside > 0}] "$rows_inside rows inside"
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set off_edge {}
+set supply_layers {}
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            if {[$bterm getSigType] in {POWER GROUND}} {
+                lappend supply_layers $layer
+            } elseif {[$box yMax] != [$die yMax] || $layer ne $pin_layer} {
+                lappend off_edge [$bterm getName]
+            }
+        }
+    }
+}
+verdict pin_side [expr {[llength $off_edge] > 0}] \
+    "[llength $off_edge] signal pins off the north edge or off $pin_layer [lrange $off_edge 0 4]"
+set supply_layers [lsort -unique $supply_layers]
+verdict supply_pins [expr {$supply_layers ne "TopMetal1"}] "supply pins on $supply_layers"
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+verdict signal_layers [expr {$signal_layers ne {Metal1 Metal5}}] "settings give [join $signal_layers -]"
+
+set top_level [[[ord::get_db_tech] findLayer [lindex $signal_layers 1]] getRoutingLevel]
+set above 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    foreach shape [$wire getShapes] {
+        set layer [$shape getTechLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+            incr above
+        }
+    }
+}
+verdict signal_wires [expr {$above > 0}] "$above signal shapes above [lindex $signal_layers 1]"
+
+set bad_tracks {}
+foreach layer_name {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    set grid_of [$block findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
+    if {$grid_of eq "NULL"} {
+        lappend bad_tracks $layer_name
+        continue
+    }
+    set x_pitch [um [lindex [$grid_of getGridPatternX 0] 2]]
+    set y_pitch [um [lindex [$grid_of getGridPatternY 0] 2]]
+    if {abs($x_pitch - $track_x_pitch) > 1e-6 || abs($y_pitch - $track_y_pitch) > 1e-6} {
+        lappend bad_tracks $layer_name
+    }
+}
+verdict tracks [expr {[llength $bad_tracks] > 0}] "layers off the $track_x_pitch x $track_y_pitch grid: $bad_tracks"
+
+# ----------------------------------------------------------------------------
+# Supply connections
+# ----------------------------------------------------------------------------
+
+set open_supplies {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type ni {POWER GROUND}} continue
+        set net [$iterm getNet]
+        set wanted [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+        if {$net eq "NULL" || [$net getName] ne $wanted} {
+            lappend open_supplies "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+verdict supply_connections [expr {[llength $open_supplies] > 0}] \
+    "[llength $open_supplies] supply pins open or on the wrong net [lrange $open_supplies 0 4]"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set plain {}
+set scan_flops {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $scan_twins $master]} {
+        lappend plain [$inst getName]
+    } elseif {[$inst findITerm SCD] ne "NULL"} {
+        lappend scan_flops $inst
+    }
+}
+verdict scan_flops [expr {[llength $plain] > 0 || [llength $scan_flops] == 0}] \
+    "[llength $scan_flops] scan flops, [llength $plain] plain flops [lrange $plain 0 4]"
+
+set scan_enable [[$block findBTerm scan_en] getNet]
+set loose_enable 0
+foreach inst $scan_flops {
+    set net [[$inst findITerm SCE] getNet]
+    if {$net eq "NULL"} {
+        incr loose_enable
+    }
+}
+verdict scan_enable [expr {$loose_enable > 0}] "$loose_enable scan flops with SCE open"
+
+# Follows a chain from its scan input to each SCD in turn, through the
+# buffers and inverters that repair puts on a flop's output. A link through
+# an odd number of inverters shifts the bit inverted and is counted.
+proc pass_through {inst} {
+    regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]
+}
+
+proc inverting {inst} {
+    string match sg13g2_inv* [[$inst getMaster] getName]
+}
+
+proc next_stops {net} {
+    set stops {}
+    set pending [list $net 0]
+    set seen {}
+    while {[llength $pending]} {
+        set pending [lassign $pending current parity]
+        if {[dict exists $seen $current]} continue
+        dict set seen $current 1
+        foreach bterm [$current getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+                lappend stops [list port [$bterm getName] $parity]
+            }
+        }
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SCD"} {
+                lappend stops [list flop $inst $parity]
+            } elseif {[pass_through $inst]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend pending [$output getNet] [expr {$parity ^ [inverting $inst]}]
+                    }
+                }
+            }
+        }
+    }
+    return $stops
+}
+
+set chained {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set length 0
+    set inverted 0
+    set end ""
+    set broken ""
+    while {$net ne "NULL" && $length <= [llength $scan_flops]} {
+        set stops [next_stops $net]
+        if {[llength $stops] != 1} {
+            set broken "[llength $stops] scan loads after $length flops"
+            break
+        }
+        lassign [lindex $stops 0] kind item parity
+        incr inverted $parity
+        if {$kind eq "port"} {
+            set end $item
+            break
+        }
+        incr length
+        dict set chained [$item getName] 1
+        set net [[$item findITerm Q] getNet]
+    }
+    verdict "chain $chain" [expr {$end ne "scan_out\[$chain\]"}] \
+        "$length flops from scan_in\[$chain\] to [expr {$end eq "" ? "nowhere" : $end}], $inverted links inverted $broken"
+}
+verdict chain_cover [expr {[dict size $chained] != [llength $scan_flops]}] \
+    "[dict size $chained] of [llength $scan_flops] scan flops on a chain"
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+
+if {$failures} {
+    error "$failures floorplan checks failed"
+}
+puts "All floorplan checks passed"
