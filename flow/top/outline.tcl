@@ -1,0 +1,71 @@
+# ============================================================================
+# outline.tcl : L-shaped outline, bank sites and logic regions
+# ============================================================================
+
+proc snap {value step} {
+  expr {round($value / $step) * $step}
+}
+
+# Bank size from its abstract
+set bank_master [[ord::get_db] findMaster dcache_bank]
+set bank_width  [ord::dbu_to_microns [$bank_master getWidth]]
+set bank_height [ord::dbu_to_microns [$bank_master getHeight]]
+
+# ----------------------------------------------------------------------------
+# Chosen sizes
+# ----------------------------------------------------------------------------
+
+set site_width   0.48
+set row_height   3.78
+set margin_x     [expr {10 * $site_width}]
+set margin_y     $row_height
+set corner_width 900.0
+set west_strip   60.0
+set channel      20.0
+set memory_strip 40.0
+set bank_halo    5.0
+
+# Band height: about 1,250 wires run along the band just east of the corner,
+# its busiest cut. Metal3 and Metal5 give 3.2 tracks per micron after the
+# router's reserve, and 15% stays free for the band's own logic, so the band
+# needs 1,250 / (3.2 x 0.85) = 460 um, or 122 rows.
+set band_rows    122
+set band_height  [expr {$band_rows * $row_height}]
+
+# ----------------------------------------------------------------------------
+# Derived outline, core coordinates in microns
+# ----------------------------------------------------------------------------
+
+set core_x0      $margin_x
+set core_y0      $margin_y
+set south_y      $core_y0
+set band_y       [expr {$south_y + $bank_height}]
+set north_y      [expr {$band_y + $band_height}]
+set core_top     [expr {$north_y + $bank_height}]
+
+set bank2_x      [snap [expr {$core_x0 + $corner_width}] $site_width]
+set bank3_x      [snap [expr {$bank2_x + $bank_width + $channel}] $site_width]
+set core_right   [snap [expr {$bank3_x + $bank_width + $site_width / 2}] $site_width]
+set bank0_x      [snap [expr {$core_x0 + $west_strip}] $site_width]
+set bank1_x      [snap [expr {$bank0_x + $bank_width + $channel}] $site_width]
+set notch_core_x [snap [expr {$bank1_x + $bank_width + $memory_strip}] $site_width]
+
+set die_right    [expr {$core_right + $margin_x}]
+set die_top      [expr {$core_top + $margin_y}]
+set notch_x      [expr {$notch_core_x + $margin_x}]
+set notch_y      [expr {$north_y + $margin_y}]
+
+# Bank sites: south row upright, north row mirrored about the x axis, so every
+# pin edge faces the band
+array set bank_site [list \
+  u_bank0 [list $bank0_x $north_y MX] \
+  u_bank1 [list $bank1_x $north_y MX] \
+  u_bank2 [list $bank2_x $south_y R0] \
+  u_bank3 [list $bank3_x $south_y R0]]
+
+# Logic regions {x0 y0 x1 y1}
+set corner_box     [list $core_x0 $south_y [expr {$bank2_x - $bank_halo}] $band_y]
+set band_box       [list $core_x0 $band_y $core_right $north_y]
+set band_east_box  [list [expr {$bank1_x + $bank_width}] $band_y $core_right $north_y]
+set west_strip_box [list $core_x0 $north_y [expr {$bank0_x - $bank_halo}] $core_top]
+set memory_box     [list [expr {$bank1_x + $bank_width + $bank_halo}] $north_y $notch_core_x $core_top]

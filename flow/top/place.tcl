@@ -1,0 +1,180 @@
+# ============================================================================
+# place.tcl : regions, global and detailed placement, reports
+# ============================================================================
+
+source flow/top/libraries.tcl
+load_stage 4_pdn
+source flow/top/outline.tcl
+
+set block [ord::get_db_block]
+
+# Cells that no repair may add
+set_dont_use {
+  sg13g2_decap_*  sg13g2_fill_*   sg13g2_antennanp  sg13g2_sighold
+  sg13g2_lgcp_1   sg13g2_dfrbp_2  sg13g2_sdfbbp_*
+  sg13g2_dlhq_*   sg13g2_dlhr_*   sg13g2_dlhrq_*    sg13g2_dllr_*   sg13g2_dllrq_*
+}
+
+# ----------------------------------------------------------------------------
+# Regions
+# ----------------------------------------------------------------------------
+
+# Register names carry their unit's instance path. The corner takes the port
+# buffers, crossbar, allocator, BIST controller, TAP, AHB registers and
+# counters. The band's east end, under the notch, takes the miss and
+# writeback queues and the fill distribution.
+set corner_units {u_xbar.* u_bist.* u_tap.* u_ahb.* u_reg_bridge.* u_counters.* u_reset_sync.*}
+set band_units   {u_miss_queue.* u_writeback_queue.* u_fill_router.*}
+
+proc make_region {name box patterns} {
+  set region [odb::dbRegion_create $::block $name]
+  $region setRegionType INCLUSIVE
+  lassign $box x0 y0 x1 y1
+  odb::dbBox_create $region {*}[lmap value $box { ord::microns_to_dbu $value }]
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  if {$members == 0} {
+    error "place: no cell matches the $name region's units"
+  }
+  puts [format "%-22s %8d cells" "$name region" $members]
+}
+
+make_region corner    $corner_box    $corner_units
+make_region band_east $band_east_box $band_units
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+# The logic areas are mostly wiring room, so cells may gather at a local
+# density well above the areas' average.
+global_placement -timing_driven -density 0.60
+
+# ----------------------------------------------------------------------------
+# Port buffers and electrical repair
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+buffer_ports
+repair_design
+
+# ----------------------------------------------------------------------------
+# Detailed placement
+# ----------------------------------------------------------------------------
+
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+global_connect
+set open_supplies 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr open_supplies
+    }
+  }
+}
+if {$open_supplies} {
+  error "place: $open_supplies supply pins are unconnected"
+}
+
+estimate_parasitics -placement
+with_output_to_variable unconstrained { check_setup -unconstrained_endpoints }
+if {[string trim $unconstrained] ne ""} {
+  puts $unconstrained
+  error "place: unconstrained endpoints"
+}
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+# Cell counts, without the banks
+set cells     0
+set registers 0
+set buffers   0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  incr cells
+  set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[string match sg13g2_*df* [$master getName]]} { incr registers }
+  if {[string match sg13g2_buf_* [$master getName]]} { incr buffers }
+}
+puts [format "%-28s %10d" "placed cells" $cells]
+puts [format "%-28s %10d" "registers" $registers]
+puts [format "%-28s %10d" "buffers" $buffers]
+puts [format "%-28s %10.0f um2" "cell area" $cell_area]
+
+# Utilisation of each logic area: cell area over row area inside it
+proc area_use {box} {
+  lassign [lmap value $box { ord::microns_to_dbu $value }] x0 y0 x1 y1
+  set rows 0.0
+  foreach row [$::block getRows] {
+    set bounds [$row getBBox]
+    set dx [expr {min($x1, [$bounds xMax]) - max($x0, [$bounds xMin])}]
+    set dy [expr {min($y1, [$bounds yMax]) - max($y0, [$bounds yMin])}]
+    if {$dx > 0 && $dy > 0} { set rows [expr {$rows + double($dx) * $dy}] }
+  }
+  set used 0.0
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set bounds [$inst getBBox]
+    set cx [expr {([$bounds xMin] + [$bounds xMax]) / 2}]
+    set cy [expr {([$bounds yMin] + [$bounds yMax]) / 2}]
+    if {$cx >= $x0 && $cx < $x1 && $cy >= $y0 && $cy < $y1} {
+      set used [expr {$used + double([$bounds dx]) * [$bounds dy]}]
+    }
+  }
+  list [expr {$rows / 1e6}] [expr {$rows > 0 ? 100.0 * $used / $rows : 0.0}]
+}
+
+puts [format "%-28s %12s %8s" "Logic area" "rows (um2)" "use (%)"]
+foreach {name box} [list corner $corner_box band $band_box band_east $band_east_box \
+                         west_strip $west_strip_box memory_strip $memory_box] {
+  lassign [area_use $box] rows use
+  puts [format "%-28s %12.0f %8.1f" $name $rows $use]
+}
+
+# Setup at the slow corner, ideal clocks, each clock its own path group
+report_checks -path_delay max -group_path_count 1 -format end
+with_output_to_variable ends {
+  report_checks -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0 -format end
+}
+set group ""
+array set tns {}
+array set wns {}
+foreach line [split $ends "\n"] {
+  if {[regexp {group (\S+)} $line -> group]} continue
+  if {$group ne "" && [regexp {\s(-?[0-9.]+)\s+\(VIOLATED\)} $line -> slack]} {
+    set tns($group) [expr {[info exists tns($group)] ? $tns($group) + $slack : $slack}]
+    if {![info exists wns($group)] || $slack < $wns($group)} { set wns($group) $slack }
+  }
+}
+# Clocks first, then the recovery and path-delay groups that fail
+puts [format "%-20s %10s %12s" "Path group" "WNS (ns)" "TNS (ns)"]
+foreach group [lsort -unique [concat {clk_core hclk tck} [array names wns]]] {
+  puts [format "%-20s %10.3f %12.3f" $group \
+    [expr {[info exists wns($group)] ? $wns($group) : 0.0}] \
+    [expr {[info exists tns($group)] ? $tns($group) : 0.0}]]
+}
+report_worst_slack -max
+report_tns
+
+write_db  $build/5_place.odb
+write_def $build/5_place.def
