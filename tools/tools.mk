@@ -35,5 +35,12 @@ PICTURE_CMD = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -threads
 # Simulation: $(call SIM_CMD,file list,top,seed,extra words)
 SIM_CMD = $(SIM) sim -f $(1) --top $(2) --seed $(3) $(4)
 
-# Equivalence check on a job file: $(call EQUIV_CMD,job)
-EQUIV_CMD = $(EQUIV) --threads $(THREADS) --config $(1)
+# Equivalence of a netlist with its RTL. The script takes its inputs from
+# EQUIV_TOP, EQUIV_SOURCES, EQUIV_LIBS, EQUIV_NETLIST, EQUIV_REMOVED_PORTS,
+# EQUIV_HINTS and EQUIV_FOLDER in the environment, and exits 0 only on a
+# proof. The checker takes its thread count from the job file alone.
+EQUIV_SCRIPT := tools/equiv.sh
+EQUIV_JOB    := tools/equiv_bank.yaml
+EQUIV_WALL   ?= 240
+EQUIV_CMD     = SYNTH=$(SYNTH) EQUIV=$(EQUIV) EQUIV_JOB=$(EQUIV_JOB) \
+                EQUIV_THREADS=$(THREADS) EQUIV_WALL=$(EQUIV_WALL) $(EQUIV_SCRIPT)
