@@ -101,6 +101,23 @@ $(BANK_BUILD)/dcache_bank.lef: $(STAMPS)/abstract
 	$(call PNR_CMD,flow/bank/abstract.tcl,$(LOGS)/4_abstract.log) > /dev/null 2>&1 \
 		|| { tail -20 $(LOGS)/4_abstract.log; exit 1; }
 
+# Timing views of the placed bank, one session a corner
+define timing_view
+$(STAMPS)/view_$(1): FORCE $(BANK_BUILD)/3_place.odb flow/bank/views.tcl $(FLOW_COMMON)
+	$$(call stamp,view_$(1))
+
+$(BANK_BUILD)/dcache_bank_$(1).lib: $(STAMPS)/view_$(1)
+	VIEW_CORNER=$(1) $$(call PNR_CMD,flow/bank/views.tcl,$(LOGS)/4_view_$(1).log) > /dev/null 2>&1 \
+		|| { tail -20 $(LOGS)/4_view_$(1).log; exit 1; }
+	@test -s $$@
+endef
+
+$(eval $(call timing_view,slow))
+$(eval $(call timing_view,fast))
+
+.PHONY: views
+views: $(BANK_BUILD)/dcache_bank_slow.lib $(BANK_BUILD)/dcache_bank_fast.lib
+
 $(STAMPS)/picture: FORCE $(BANK_BUILD)/3_place.odb flow/bank/picture.tcl $(FLOW_COMMON)
 	$(call stamp,picture)
 
@@ -108,6 +125,61 @@ $(BANK_BUILD)/dcache_bank.png: $(STAMPS)/picture
 	$(call PICTURE_CMD,flow/bank/picture.tcl,$(LOGS)/4_picture.log) > /dev/null 2>&1 \
 		|| { tail -20 $(LOGS)/4_picture.log; exit 1; }
 	@test -s $@
+
+# ----------------------------------------------------------------------------
+# Equivalence with the RTL
+# ----------------------------------------------------------------------------
+
+EQUIV_BUILD  ?= $(BANK_BUILD)_equiv
+EQUIV_STAMPS := $(EQUIV_BUILD)/stamps
+EQUIV_LOGS   := $(EQUIV_BUILD)/logs
+
+# The check takes a copy of the placed netlist without scan_out, which the
+# RTL ties to 0 and the layout drives from the chain ends.
+$(EQUIV_STAMPS)/netlist: FORCE $(BANK_BUILD)/3_place.odb flow/bank/netlist.tcl $(FLOW_COMMON)
+	$(call stamp,netlist)
+
+$(EQUIV_BUILD)/3_place.v: $(EQUIV_STAMPS)/netlist
+	@mkdir -p $(EQUIV_LOGS)
+	PLACED_NETLIST=$@ CHECK_NETLIST=$(EQUIV_BUILD)/3_place_check.v \
+	$(call PNR_CMD,flow/bank/netlist.tcl,$(EQUIV_LOGS)/netlist.log) > /dev/null 2>&1 \
+		|| { tail -20 $(EQUIV_LOGS)/netlist.log; exit 1; }
+
+$(EQUIV_BUILD)/3_place_check.v: $(EQUIV_BUILD)/3_place.v ;
+
+# Inputs of one check: $(call equiv_inputs,netlist,folder)
+equiv_inputs = EQUIV_TOP=dcache_bank \
+               EQUIV_SOURCES="$(BANK_RTL)" \
+               EQUIV_LIBS="$(BANK_LIBS)" \
+               EQUIV_NETLIST=$(1) \
+               EQUIV_REMOVED_PORTS=scan_out \
+               EQUIV_HINTS=$(BANK_BUILD)/reports/synth/stages \
+               EQUIV_FOLDER=$(2)
+
+$(EQUIV_STAMPS)/proof: FORCE $(EQUIV_BUILD)/3_place_check.v $(BANK_RTL) $(BANK_LIBS) $(EQUIV_SCRIPT) $(EQUIV_JOB)
+	$(call stamp,proof)
+
+# equiv.txt holds the verdict lines and is written only on a proof.
+$(EQUIV_BUILD)/equiv.txt: $(EQUIV_STAMPS)/proof
+	@rm -f $@
+	$(call equiv_inputs,$(EQUIV_BUILD)/3_place_check.v,$(EQUIV_BUILD)/proof) $(EQUIV_CMD)
+	cp $(EQUIV_BUILD)/proof/equiv.txt $@
+
+# Each netlist that a case in tests/cases makes must fail the check.
+equiv-cases: $(EQUIV_BUILD)/3_place_check.v
+	@mkdir -p $(EQUIV_BUILD)/cases
+	@for case in tests/cases/equiv_*.tcl; do \
+		name=$$(basename $$case .tcl); \
+		tclsh $$case $< $(EQUIV_BUILD)/cases/$$name.v || exit 1; \
+		if $(call equiv_inputs,$(EQUIV_BUILD)/cases/$$name.v,$(EQUIV_BUILD)/cases/$$name) $(EQUIV_CMD); then \
+			echo "$$case: the check passed a bad netlist"; exit 1; \
+		fi; \
+		echo "$$case: rejected"; \
+	done
+
+.PHONY: equiv equiv-cases
+equiv: $(EQUIV_BUILD)/equiv.txt
+	@cat $<
 
 # ----------------------------------------------------------------------------
 # Targets
