@@ -4,7 +4,7 @@
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place picture clean-top FORCE
+.PHONY: synth floorplan place probe picture clean-top FORCE
 .DELETE_ON_ERROR:
 
 # ----------------------------------------------------------------------------
@@ -47,8 +47,11 @@ endef
 $(TOP_BUILD):
 	mkdir -p $@
 
-$(BANK_LEF) $(BANK_LIB):
+$(BANK_LEF):
 	$(MAKE) -f flow/bank.mk abstract
+
+$(BANK_LIB):
+	$(MAKE) -f flow/bank.mk views
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -102,6 +105,18 @@ $(TOP_BUILD)/5_place.def: $(TOP_BUILD)/5_place.sums
 	$(call PNR_CMD,flow/top/place.tcl,$(TOP_BUILD)/5_place.log)
 
 place: $(TOP_BUILD)/5_place.def
+
+# ----------------------------------------------------------------------------
+# Bank interface timing and global route probe
+# ----------------------------------------------------------------------------
+
+# The probe's route is not kept: it only measures the placement's congestion.
+$(eval $(call input_sums,probe,flow/top/probe.tcl $(STAGE_SCRIPTS) $(TOP_BUILD)/5_place.def signoff/dcache_bank.toml))
+
+$(TOP_BUILD)/reports/bank_interfaces.rpt: $(TOP_BUILD)/probe.sums
+	$(call PNR_CMD,flow/top/probe.tcl,$(TOP_BUILD)/probe.log)
+
+probe: $(TOP_BUILD)/reports/bank_interfaces.rpt
 
 # ----------------------------------------------------------------------------
 # Picture

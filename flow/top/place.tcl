@@ -29,7 +29,6 @@ set band_units   {u_miss_queue.* u_writeback_queue.* u_fill_router.*}
 proc make_region {name box patterns} {
   set region [odb::dbRegion_create $::block $name]
   $region setRegionType INCLUSIVE
-  lassign $box x0 y0 x1 y1
   odb::dbBox_create $region {*}[lmap value $box { ord::microns_to_dbu $value }]
   set group [odb::dbGroup_create $region $name]
   set members 0
@@ -46,18 +45,28 @@ proc make_region {name box patterns} {
   if {$members == 0} {
     error "place: no cell matches the $name region's units"
   }
-  puts [format "%-22s %8d cells" "$name region" $members]
+  return $group
 }
 
-make_region corner    $corner_box    $corner_units
-make_region band_east $band_east_box $band_units
+set corner_group    [make_region corner    $corner_box    $corner_units]
+set band_east_group [make_region band_east $band_east_box $band_units]
+
+# Synthesis names only the registers after their unit, so only they are held
+# to a region and the gates between them are placed freely. Holding the
+# gates too, or letting the corner's registers into the band above it, made
+# the paths to the far banks longer and the global routes no emptier.
+foreach group [list $corner_group $band_east_group] {
+  puts [format "%-22s %8d cells" "[$group getName] region" [llength [$group getInsts]]]
+}
 
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 
 # The logic areas are mostly wiring room, so cells may gather at a local
-# density well above the areas' average.
+# density well above the areas' average. Spreading them to 0.45 with
+# routability-driven placement lengthened the far-bank paths and left the
+# global route overflow as it was.
 global_placement -timing_driven -density 0.60
 
 # ----------------------------------------------------------------------------
@@ -72,6 +81,18 @@ repair_design
 # Detailed placement
 # ----------------------------------------------------------------------------
 
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+puts "Setup at the slow corner before timing repair:"
+report_worst_slack -max
+report_tns
+
+repair_timing -setup
 detailed_placement
 check_placement -verbose
 
@@ -145,8 +166,10 @@ proc area_use {box} {
 }
 
 puts [format "%-28s %12s %8s" "Logic area" "rows (um2)" "use (%)"]
-foreach {name box} [list corner $corner_box band $band_box band_east $band_east_box \
-                         west_strip $west_strip_box memory_strip $memory_box] {
+set band_west_box   [list $core_x0 $band_y [lindex $corner_box 2] $north_y]
+set band_middle_box [list [lindex $corner_box 2] $band_y [lindex $band_east_box 0] $north_y]
+foreach {name box} [list corner $corner_box band_west $band_west_box band_middle $band_middle_box \
+                         band_east $band_east_box west_strip $west_strip_box memory_strip $memory_box] {
   lassign [area_use $box] rows use
   puts [format "%-28s %12.0f %8.1f" $name $rows $use]
 }
