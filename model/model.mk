@@ -1,0 +1,136 @@
+# ============================================================================
+# model.mk : protocol models and throughput cycle model
+# ============================================================================
+
+MODEL_SOURCE  ?= model
+MODEL_BUILD   ?= build/model
+RUMUR         ?= rumur
+RUMUR_THREADS ?= 4
+MODEL_CC      ?= cc
+MODEL_CFLAGS  ?= -std=gnu11 -O2 -mcx16
+VERILATOR     ?= verilator
+
+.PHONY: model model-faults throughput
+
+# ----------------------------------------------------------------------------
+# Murphi models
+# ----------------------------------------------------------------------------
+
+model: $(MODEL_BUILD)/protocol.log $(MODEL_BUILD)/pipeline.log
+
+$(MODEL_BUILD) $(MODEL_BUILD)/faults:
+	mkdir -p $@
+
+$(MODEL_BUILD)/%.c: $(MODEL_SOURCE)/%.m | $(MODEL_BUILD)
+	$(RUMUR) --quiet --threads $(RUMUR_THREADS) --output $@ $<
+
+$(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.c
+	$(MODEL_CC) $(MODEL_CFLAGS) -o $@ $< -lpthread
+
+$(MODEL_BUILD)/%.log: $(MODEL_BUILD)/%.verifier
+	$(abspath $<) > $@.part 2>&1 || { tail -60 $@.part; exit 1; }
+	grep -q 'No error found' $@.part
+	mv $@.part $@
+	@grep 'states,' $@ | sed 's|^[[:space:]]*|$*: |'
+
+# ----------------------------------------------------------------------------
+# Seeded faults
+# ----------------------------------------------------------------------------
+
+# Every fault must make its model fail with the listed message.
+FAULTS := protocol-raw-hold protocol-flush-wait protocol-store-reserve \
+          protocol-flush-reservation protocol-lost-store protocol-transient-hit \
+          protocol-chain-cut protocol-writeback-stuck \
+          pipeline-fill-hold pipeline-forward pipeline-bubble \
+          pipeline-lost-store pipeline-chain-cut
+
+fault_model_protocol-raw-hold           := protocol
+fault_edit_protocol-raw-hold            := s/^\(  RAW_HOLD *: \)true;/\1false;/
+fault_expect_protocol-raw-hold          := read of a line passed its pending writeback
+
+fault_model_protocol-flush-wait         := protocol
+fault_edit_protocol-flush-wait          := s/^\(  FLUSH_WAIT *: \)true;/\1false;/
+fault_expect_protocol-flush-wait        := flush answered OK before memory held the line
+
+fault_model_protocol-store-reserve      := protocol
+fault_edit_protocol-store-reserve       := s/^\(  STORE_RESERVE *: \)true;/\1false;/
+fault_expect_protocol-store-reserve     := reserved line lost before its owner resent the store
+
+fault_model_protocol-flush-reservation  := protocol
+fault_edit_protocol-flush-reservation   := s/^\(  RESERVATION_SURVIVES_FLUSH *: \)false;/\1true;/
+fault_expect_protocol-flush-reservation := reserved line lost before its owner resent the store
+
+fault_model_protocol-lost-store         := protocol
+fault_edit_protocol-lost-store          := s/^  tags\[w\]\.current := true;/  tags[w].current := false;/
+fault_expect_protocol-lost-store        := load hit returned stale data
+
+fault_model_protocol-transient-hit      := protocol
+fault_edit_protocol-transient-hit       := s/^    if tags\[i\]\.state != INVALID & tags\[i\]\.line = l then/    if tags[i].state != INVALID \& tags[i].state != TRANSIENT \& tags[i].line = l then/
+fault_expect_protocol-transient-hit     := one copy of a line in the set
+
+fault_model_protocol-chain-cut          := protocol
+fault_edit_protocol-chain-cut           := s/^      done := isundefined(link\[t\]\.next);/      done := true;/
+fault_expect_protocol-chain-cut         := liveness property "every request is answered" violated
+
+fault_model_protocol-writeback-stuck    := protocol
+fault_edit_protocol-writeback-stuck     := s/^  wb_count > 0$$/  wb_count > 0 \& false/
+fault_expect_protocol-writeback-stuck   := deadlock
+
+fault_model_pipeline-fill-hold          := pipeline
+fault_edit_pipeline-fill-hold           := s/^\(  FILL_HOLD *: \)true;/\1false;/
+fault_expect_pipeline-fill-hold         := two accesses to one data SRAM at one edge
+
+fault_model_pipeline-forward            := pipeline
+fault_edit_pipeline-forward             := s/^\(  FORWARD *: \)true;/\1false;/
+fault_expect_pipeline-forward           := one copy of a line in a set
+
+fault_model_pipeline-bubble             := pipeline
+fault_edit_pipeline-bubble              := s/^  bubble := two_reads;/  bubble := false;/
+fault_expect_pipeline-bubble            := two accesses to one data SRAM at one edge
+
+fault_model_pipeline-lost-store         := pipeline
+fault_edit_pipeline-lost-store          := s/^  data\[s\]\[w\]\[d\] := true;/  data[s][w][d] := false;/
+fault_expect_pipeline-lost-store        := load hit returned stale data
+
+fault_model_pipeline-chain-cut          := pipeline
+fault_edit_pipeline-chain-cut           := s/^  last := isundefined(link\[t\]\.next);/  last := true;/
+fault_expect_pipeline-chain-cut         := liveness property "every request is answered" violated
+
+model-faults: $(FAULTS:%=$(MODEL_BUILD)/faults/%.log)
+
+# A sed that matches nothing would leave a passing model, so it stops here.
+$(MODEL_BUILD)/faults/%.m: $(MODEL_SOURCE)/protocol.m $(MODEL_SOURCE)/pipeline.m | $(MODEL_BUILD)/faults
+	sed -e '$(fault_edit_$*)' $(MODEL_SOURCE)/$(fault_model_$*).m > $@
+	! cmp -s $@ $(MODEL_SOURCE)/$(fault_model_$*).m
+
+$(MODEL_BUILD)/faults/%.log: $(MODEL_BUILD)/faults/%.m
+	$(RUMUR) --quiet --threads $(RUMUR_THREADS) --output $(MODEL_BUILD)/faults/$*.c $<
+	$(MODEL_CC) $(MODEL_CFLAGS) -o $(MODEL_BUILD)/faults/$*.verifier $(MODEL_BUILD)/faults/$*.c -lpthread
+	! $(abspath $(MODEL_BUILD)/faults/$*.verifier) > $@.part 2>&1
+	grep -q -F '$(fault_expect_$*)' $@.part
+	mv $@.part $@
+	@echo "$*: failed as expected ($(fault_expect_$*))"
+
+# ----------------------------------------------------------------------------
+# Throughput cycle model
+# ----------------------------------------------------------------------------
+
+$(MODEL_BUILD)/throughput/throughput: $(MODEL_SOURCE)/throughput.sv | $(MODEL_BUILD)
+	$(VERILATOR) --binary -j 4 -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL \
+	  --Mdir $(MODEL_BUILD)/throughput -o throughput $<
+
+throughput: $(MODEL_BUILD)/throughput/throughput
+	$< | grep -v '^- ' | tee $(MODEL_BUILD)/throughput.log
+
+# One credit too many must overflow a bank queue.
+model-faults: $(MODEL_BUILD)/faults/throughput-extra-credit.log
+
+$(MODEL_BUILD)/faults/throughput-extra-credit.log: $(MODEL_SOURCE)/throughput.sv | $(MODEL_BUILD)/faults
+	sed -e 's/^\(      free_credits\[b\] *= \)queue_depth;/\1queue_depth + 1;/' $< > $(MODEL_BUILD)/faults/throughput_extra_credit.sv
+	! cmp -s $< $(MODEL_BUILD)/faults/throughput_extra_credit.sv
+	$(VERILATOR) --binary -j 4 -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL --top-module throughput \
+	  --Mdir $(MODEL_BUILD)/faults/throughput -o throughput $(MODEL_BUILD)/faults/throughput_extra_credit.sv
+	! $(abspath $(MODEL_BUILD)/faults/throughput/throughput) +queue_depth=4 +response_depth=7 +cycles=2000 > $@.part 2>&1
+	grep -q -F 'queue overflow' $@.part
+	mv $@.part $@
+	@echo "throughput-extra-credit: failed as expected (queue overflow)"

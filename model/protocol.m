@@ -1,0 +1,497 @@
+-- ============================================================================
+-- protocol.m : message-level model of misses, fills and writebacks
+-- ============================================================================
+
+-- ----------------------------------------------------------------------------
+-- Sizes and switches
+-- ----------------------------------------------------------------------------
+
+const
+  THREADS       : 3;
+  LINES         : 3;
+  WAYS          : 2;
+  MISS_SLOTS    : 2;
+  WB_SLOTS      : 2;
+  READS         : 2;
+
+  -- Each switch set false brings back the fault that its rule removes.
+  RAW_HOLD      : true;
+  FLUSH_WAIT    : true;
+  STORE_RESERVE : true;
+
+  -- Set true to demand that a reservation outlive a flush from another thread.
+  RESERVATION_SURVIVES_FLUSH : false;
+
+-- ----------------------------------------------------------------------------
+-- Types
+-- ----------------------------------------------------------------------------
+
+type
+  thread_t : scalarset(THREADS);
+  line_t   : scalarset(LINES);
+  way_t    : 0..WAYS-1;
+  op_t     : enum { LOAD, STORE, FLUSH };
+  state_t  : enum { INVALID, CLEAN, DIRTY, TRANSIENT };
+  phase_t  : enum { IDLE, REQUEST, WAIT };
+
+  -- Data is tracked as current or stale against the last store answered OK.
+  entry_t : record
+    state    : state_t;
+    line     : line_t;
+    current  : boolean;
+    reserved : boolean;
+    owner    : thread_t;
+    head     : thread_t;
+    tail     : thread_t;
+  end;
+
+  link_t : record
+    valid : boolean;
+    next  : thread_t;
+    store : boolean;
+  end;
+
+  engine_t : record
+    phase : phase_t;
+    op    : op_t;
+    line  : line_t;
+    owns  : boolean;
+  end;
+
+  copy_t : record
+    line    : line_t;
+    current : boolean;
+  end;
+
+-- ----------------------------------------------------------------------------
+-- State
+-- ----------------------------------------------------------------------------
+
+var
+  engine     : array [thread_t] of engine_t;
+
+  tags       : array [way_t] of entry_t;
+  lru        : way_t;
+  link       : array [thread_t] of link_t;
+
+  miss_queue : array [0..MISS_SLOTS-1] of line_t;
+  miss_count : 0..MISS_SLOTS;
+  wb_queue   : array [0..WB_SLOTS-1] of copy_t;
+  wb_count   : 0..WB_SLOTS;
+
+  memory     : array [line_t] of boolean;
+  reads      : array [0..READS-1] of copy_t;
+  read_count : 0..READS;
+
+-- ----------------------------------------------------------------------------
+-- Helpers
+-- ----------------------------------------------------------------------------
+
+function writeback_pending(l : line_t) : boolean;
+begin
+  for i : 0..WB_SLOTS-1 do
+    if i < wb_count & wb_queue[i].line = l then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+function usable_victim(w : way_t) : boolean;
+begin
+  return tags[w].state != TRANSIENT & !tags[w].reserved;
+end;
+
+procedure clear_entry(w : way_t);
+begin
+  tags[w].state    := INVALID;
+  tags[w].reserved := false;
+  undefine tags[w].line;
+  undefine tags[w].current;
+  undefine tags[w].owner;
+  undefine tags[w].head;
+  undefine tags[w].tail;
+end;
+
+-- A flush that invalidates a line also ends its owner's claim on it.
+procedure drop_claims(l : line_t);
+begin
+  if !RESERVATION_SURVIVES_FLUSH then
+    for u : thread_t do
+      if engine[u].owns & engine[u].line = l then
+        engine[u].owns := false;
+      end;
+    end;
+  end;
+end;
+
+procedure answer_ok(t : thread_t);
+begin
+  engine[t].phase := IDLE;
+  undefine engine[t].op;
+  undefine engine[t].line;
+end;
+
+procedure answer_retry(t : thread_t);
+begin
+  engine[t].phase := REQUEST;
+end;
+
+procedure push_writeback(l : line_t; current : boolean);
+begin
+  assert wb_count < WB_SLOTS "writeback queue overflow";
+  wb_queue[wb_count].line    := l;
+  wb_queue[wb_count].current := current;
+  wb_count := wb_count + 1;
+end;
+
+-- Every other copy of the line goes stale when a store is answered OK.
+procedure store_hit(w : way_t; l : line_t);
+begin
+  tags[w].state   := DIRTY;
+  tags[w].current := true;
+  memory[l] := false;
+  for i : 0..WB_SLOTS-1 do
+    if i < wb_count & wb_queue[i].line = l then
+      wb_queue[i].current := false;
+    end;
+  end;
+  for i : 0..READS-1 do
+    if i < read_count & reads[i].line = l then
+      reads[i].current := false;
+    end;
+  end;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Miss allocation
+-- ----------------------------------------------------------------------------
+
+procedure allocate(t : thread_t; l : line_t; store : boolean);
+var victim : way_t;
+begin
+  victim := lru;
+  if !usable_victim(victim) then
+    victim := WAYS - 1 - victim;
+  end;
+
+  if !usable_victim(victim)
+   | miss_count = MISS_SLOTS
+   | (tags[victim].state = DIRTY & wb_count = WB_SLOTS) then
+    answer_retry(t);
+    return;
+  end;
+
+  if tags[victim].state = DIRTY then
+    push_writeback(tags[victim].line, tags[victim].current);
+  end;
+
+  clear_entry(victim);
+  tags[victim].state := TRANSIENT;
+  tags[victim].line  := l;
+  tags[victim].head  := t;
+  tags[victim].tail  := t;
+  lru := WAYS - 1 - victim;
+
+  link[t].valid := true;
+  link[t].store := store;
+  undefine link[t].next;
+
+  miss_queue[miss_count] := l;
+  miss_count := miss_count + 1;
+
+  engine[t].phase := WAIT;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Probe
+-- ----------------------------------------------------------------------------
+
+procedure probe(t : thread_t);
+var
+  l   : line_t;
+  hit : boolean;
+  w   : way_t;
+begin
+  l   := engine[t].line;
+  hit := false;
+  for i : way_t do
+    if tags[i].state != INVALID & tags[i].line = l then
+      hit := true;
+      w   := i;
+    end;
+  end;
+
+  if link[t].valid then
+    answer_retry(t);
+    return;
+  end;
+
+  -- A store refused at replay must find its reserved line on the resend.
+  if engine[t].owns then
+    assert hit & tags[w].state != TRANSIENT "reserved line lost before its owner resent the store";
+    engine[t].owns := false;
+  end;
+
+  switch engine[t].op
+
+  case LOAD:
+    if hit & tags[w].state = TRANSIENT then
+      link[tags[w].tail].next := t;
+      tags[w].tail  := t;
+      link[t].valid := true;
+      link[t].store := false;
+      undefine link[t].next;
+      engine[t].phase := WAIT;
+    elsif hit then
+      assert tags[w].current "load hit returned stale data";
+      lru := WAYS - 1 - w;
+      answer_ok(t);
+    else
+      allocate(t, l, false);
+    end;
+
+  case STORE:
+    if hit & tags[w].state = TRANSIENT then
+      answer_retry(t);
+    elsif hit then
+      store_hit(w, l);
+      if tags[w].reserved & tags[w].owner = t then
+        tags[w].reserved := false;
+        undefine tags[w].owner;
+      end;
+      answer_ok(t);
+    else
+      allocate(t, l, true);
+    end;
+
+  case FLUSH:
+    if hit & tags[w].state = TRANSIENT then
+      answer_retry(t);
+    elsif hit & tags[w].state = DIRTY then
+      if wb_count = WB_SLOTS then
+        answer_retry(t);
+      else
+        push_writeback(l, tags[w].current);
+        clear_entry(w);
+        drop_claims(l);
+        if FLUSH_WAIT then
+          answer_retry(t);
+        else
+          assert memory[l] "flush answered OK before memory held the line";
+          answer_ok(t);
+        end;
+      end;
+    else
+      if hit then
+        clear_entry(w);
+        drop_claims(l);
+      end;
+      if FLUSH_WAIT & wb_count > 0 then
+        answer_retry(t);
+      else
+        assert memory[l] "flush answered OK before memory held the line";
+        answer_ok(t);
+      end;
+    end;
+
+  end;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Fill and replay
+-- ----------------------------------------------------------------------------
+
+procedure fill(l : line_t; current : boolean);
+var
+  found : boolean;
+  w     : way_t;
+  t     : thread_t;
+  done  : boolean;
+  next  : thread_t;
+begin
+  found := false;
+  for i : way_t do
+    if tags[i].state = TRANSIENT & tags[i].line = l then
+      found := true;
+      w     := i;
+    end;
+  end;
+  if !found then
+    error "fill matches no TRANSIENT way";
+  end;
+
+  t := tags[w].head;
+  tags[w].state   := CLEAN;
+  tags[w].current := current;
+  if STORE_RESERVE & link[t].store then
+    tags[w].reserved := true;
+    tags[w].owner    := t;
+  end;
+  undefine tags[w].head;
+  undefine tags[w].tail;
+
+  done := false;
+  for step : 1..THREADS do
+    if !done then
+      assert link[t].valid "chain reaches a free link entry";
+      if link[t].store then
+        engine[t].owns := true;
+        answer_retry(t);
+      else
+        assert current "replayed load returned stale data";
+        answer_ok(t);
+      end;
+      done := isundefined(link[t].next);
+      if !done then
+        next := link[t].next;
+      end;
+      link[t].valid := false;
+      link[t].store := false;
+      undefine link[t].next;
+      if !done then
+        t := next;
+      end;
+    end;
+  end;
+  assert done "chain longer than the thread count";
+end;
+
+-- ----------------------------------------------------------------------------
+-- Start state
+-- ----------------------------------------------------------------------------
+
+startstate "reset"
+begin
+  for t : thread_t do
+    engine[t].phase := IDLE;
+    engine[t].owns  := false;
+    undefine engine[t].op;
+    undefine engine[t].line;
+    link[t].valid := false;
+    link[t].store := false;
+    undefine link[t].next;
+  end;
+  for w : way_t do
+    clear_entry(w);
+  end;
+  lru := 0;
+  for l : line_t do
+    memory[l] := true;
+  end;
+  undefine miss_queue;
+  miss_count := 0;
+  undefine wb_queue;
+  wb_count := 0;
+  undefine reads;
+  read_count := 0;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Engines
+-- ----------------------------------------------------------------------------
+
+ruleset t : thread_t; o : op_t; l : line_t do
+  rule "engine sends a request"
+    engine[t].phase = IDLE
+  ==>
+  begin
+    engine[t].phase := REQUEST;
+    engine[t].op    := o;
+    engine[t].line  := l;
+  end;
+end;
+
+-- Requests of different threads reach the bank in any order.
+ruleset t : thread_t do
+  rule "bank probes a request"
+    engine[t].phase = REQUEST
+  ==>
+  begin
+    probe(t);
+  end;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Memory
+-- ----------------------------------------------------------------------------
+
+rule "memory accepts a read"
+  miss_count > 0 & (!RAW_HOLD | !writeback_pending(miss_queue[0]))
+==>
+begin
+  assert !writeback_pending(miss_queue[0]) "read of a line passed its pending writeback";
+  assert read_count < READS "more reads than TRANSIENT ways";
+  reads[read_count].line    := miss_queue[0];
+  reads[read_count].current := memory[miss_queue[0]];
+  read_count := read_count + 1;
+
+  for i : 0..MISS_SLOTS-2 do
+    if i + 1 < miss_count then
+      miss_queue[i] := miss_queue[i + 1];
+    else
+      undefine miss_queue[i];
+    end;
+  end;
+  undefine miss_queue[MISS_SLOTS - 1];
+  miss_count := miss_count - 1;
+end;
+
+rule "memory accepts a writeback"
+  wb_count > 0
+==>
+begin
+  memory[wb_queue[0].line] := wb_queue[0].current;
+  for i : 0..WB_SLOTS-2 do
+    if i + 1 < wb_count then
+      wb_queue[i] := wb_queue[i + 1];
+    else
+      undefine wb_queue[i];
+    end;
+  end;
+  undefine wb_queue[WB_SLOTS - 1];
+  wb_count := wb_count - 1;
+end;
+
+-- Fills come back in any order.
+ruleset r : 0..READS-1 do
+  rule "memory returns a fill"
+    r < read_count
+  ==>
+  var copy : copy_t;
+  begin
+    copy := reads[r];
+    for i : 0..READS-2 do
+      if i >= r & i + 1 < read_count then
+        reads[i] := reads[i + 1];
+      elsif i >= r then
+        undefine reads[i];
+      end;
+    end;
+    undefine reads[READS - 1];
+    read_count := read_count - 1;
+    fill(copy.line, copy.current);
+  end;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Properties
+-- ----------------------------------------------------------------------------
+
+invariant "one copy of a line in the set"
+  !(tags[0].state != INVALID & tags[1].state != INVALID & tags[0].line = tags[1].line);
+
+invariant "clean lines hold current data"
+  forall w : way_t do
+    tags[w].state = CLEAN -> tags[w].current
+  end;
+
+invariant "waiting threads hold a link entry"
+  forall t : thread_t do
+    (engine[t].phase = WAIT) = link[t].valid
+  end;
+
+liveness "every request is answered"
+  forall t : thread_t do
+    engine[t].phase = IDLE
+  end;
