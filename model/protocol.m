@@ -84,7 +84,7 @@ var
   read_count : 0..READS;
 
 -- ----------------------------------------------------------------------------
--- Helpers
+-- Functions and procedures
 -- ----------------------------------------------------------------------------
 
 function writeback_pending(l : line_t) : boolean;

@@ -69,7 +69,7 @@ module throughput;
   longint   issue_count   [BANKS];
 
   // --------------------------------------------------------------------------
-  // Helpers
+  // Functions
   // --------------------------------------------------------------------------
 
   function automatic int unsigned next_random();

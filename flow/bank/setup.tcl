@@ -1,5 +1,5 @@
 # ============================================================================
-# setup.tcl : paths, libraries and stage helpers of the bank flow
+# setup.tcl : paths, libraries and stage procedures of the bank flow
 # ============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
@@ -46,7 +46,7 @@ set slow_libs  [list \
 file mkdir $build/reports
 
 # ----------------------------------------------------------------------------
-# Stage helpers
+# Stage procedures
 # ----------------------------------------------------------------------------
 
 # Opens the netlist for the first stage, else the database of the stage before.
