@@ -115,6 +115,7 @@ module bank_data_path
     .clk     (clk),
     .enable  (writeback_now),
     .scan_en (scan_en),
+    .rst_n   (rst_n),
     .gclk    (deferred_clk)
   );
 
@@ -130,6 +131,7 @@ module bank_data_path
     .clk     (clk),
     .enable  (load_access),
     .scan_en (scan_en),
+    .rst_n   (rst_n),
     .gclk    (access_clk)
   );
 
@@ -199,6 +201,7 @@ module bank_data_path
     .clk     (clk),
     .enable  (response_now),
     .scan_en (scan_en),
+    .rst_n   (rst_n),
     .gclk    (r3_clk)
   );
 
@@ -213,6 +216,7 @@ module bank_data_path
     .clk     (clk),
     .enable  (r3_valid || b3_valid),
     .scan_en (scan_en),
+    .rst_n   (rst_n),
     .gclk    (r4_clk)
   );
 
@@ -228,6 +232,7 @@ module bank_data_path
     .clk     (clk),
     .enable  (r4_valid || b4_valid),
     .scan_en (scan_en),
+    .rst_n   (rst_n),
     .gclk    (r5_clk)
   );
 
@@ -279,6 +284,7 @@ module bank_data_path
     .clk     (clk),
     .enable  (read4_way0 || bist_capture),
     .scan_en (scan_en),
+    .rst_n   (rst_n),
     .gclk    (out0_clk)
   );
 
@@ -286,6 +292,7 @@ module bank_data_path
     .clk     (clk),
     .enable  (read4_way1 || bist_capture),
     .scan_en (scan_en),
+    .rst_n   (rst_n),
     .gclk    (out1_clk)
   );
 
@@ -326,6 +333,7 @@ module bank_data_path
     .clk     (clk),
     .enable  (b5_valid),
     .scan_en (scan_en),
+    .rst_n   (rst_n),
     .gclk    (wb_clk)
   );
 

@@ -36,6 +36,7 @@ module bank_fill_buffer (
     .clk     (clk),
     .enable  (accept_first),
     .scan_en (scan_en),
+    .rst_n   (rst_n),
     .gclk    (first_clk)
   );
 
@@ -47,6 +48,7 @@ module bank_fill_buffer (
     .clk     (clk),
     .enable  (accept_last),
     .scan_en (scan_en),
+    .rst_n   (rst_n),
     .gclk    (last_clk)
   );
 

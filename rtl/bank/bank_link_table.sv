@@ -65,6 +65,7 @@ module bank_link_table
       .clk     (clk),
       .enable  (clear || own_hit || next_hit || free_hit),
       .scan_en (scan_en),
+      .rst_n   (rst_n),
       .gclk    (entry_clk)
     );
 

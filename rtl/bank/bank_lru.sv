@@ -30,6 +30,7 @@ module bank_lru (
       .clk     (clk),
       .enable  (clear || word_write),
       .scan_en (scan_en),
+      .rst_n   (1'b1),  // LRU has no reset: the clear walker zeroes it
       .gclk    (word_clk)
     );
 

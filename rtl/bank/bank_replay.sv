@@ -50,6 +50,7 @@ module bank_replay
     .clk     (clk),
     .enable  (start || step),
     .scan_en (scan_en),
+    .rst_n   (rst_n),
     .gclk    (chain_clk)
   );
 
@@ -67,6 +68,7 @@ module bank_replay
     .clk     (clk),
     .enable  (step),
     .scan_en (scan_en),
+    .rst_n   (rst_n),
     .gclk    (response_clk)
   );
 

@@ -83,6 +83,7 @@ module bank_request_queue
       .clk     (clk),
       .enable  (take_wr0 || take_wr1),
       .scan_en (scan_en),
+      .rst_n   (rst_n),
       .gclk    (entry_clk)
     );
 

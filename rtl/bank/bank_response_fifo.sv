@@ -74,6 +74,7 @@ module bank_response_fifo #(
       .clk     (clk),
       .enable  (entry_write),
       .scan_en (scan_en),
+      .rst_n   (rst_n),
       .gclk    (entry_clk)
     );
 
@@ -112,6 +113,7 @@ module bank_response_fifo #(
     .clk     (clk),
     .enable  (head_load),
     .scan_en (scan_en),
+    .rst_n   (rst_n),
     .gclk    (head_clk)
   );
 

@@ -160,6 +160,7 @@ module bank_tag_pipeline
     .clk     (clk),
     .enable  (issue_any),
     .scan_en (scan_en),
+    .rst_n   (rst_n),
     .gclk    (p1_clk)
   );
 
@@ -216,6 +217,7 @@ module bank_tag_pipeline
     .clk     (clk),
     .enable  (p1_any || bist_capture),
     .scan_en (scan_en),
+    .rst_n   (rst_n),
     .gclk    (tag_out_clk)
   );
 
@@ -228,6 +230,7 @@ module bank_tag_pipeline
     .clk     (clk),
     .enable  (p1_any),
     .scan_en (scan_en),
+    .rst_n   (rst_n),
     .gclk    (p2_clk)
   );
 
@@ -409,6 +412,7 @@ module bank_tag_pipeline
     .clk     (clk),
     .enable  (p2_any),
     .scan_en (scan_en),
+    .rst_n   (rst_n),
     .gclk    (f1_clk)
   );
 
@@ -422,6 +426,7 @@ module bank_tag_pipeline
     .clk     (clk),
     .enable  (f1_we),
     .scan_en (scan_en),
+    .rst_n   (rst_n),
     .gclk    (f2_clk)
   );
 
@@ -472,6 +477,7 @@ module bank_tag_pipeline
     .clk     (clk),
     .enable  (p2_any),
     .scan_en (scan_en),
+    .rst_n   (rst_n),
     .gclk    (line_clk)
   );
 

@@ -116,6 +116,7 @@ module dcache_bank
     .clk     (clk),
     .enable  (root_enable),
     .scan_en (scan_en),
+    .rst_n   (rst_n),
     .gclk    (clk_bank)
   );
 

@@ -143,6 +143,7 @@ module ahb_regs (
     .clk     (hclk),
     .enable  (access && core_action),
     .scan_en (scan_en),
+    .rst_n   (hresetn),
     .gclk    (payload_clk)
   );
 
@@ -157,6 +158,7 @@ module ahb_regs (
     .clk     (hclk),
     .enable  (pending && request_write && !request),
     .scan_en (scan_en),
+    .rst_n   (hresetn),
     .gclk    (mask_clk)
   );
 
@@ -175,6 +177,7 @@ module ahb_regs (
     .clk     (hclk),
     .enable  (load_core_data || load_local_data),
     .scan_en (scan_en),
+    .rst_n   (hresetn),
     .gclk    (data_clk)
   );
 

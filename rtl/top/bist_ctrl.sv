@@ -114,6 +114,7 @@ module bist_ctrl import dcache_pkg::*; (
     .clk     (clk),
     .enable  (state != IDLE || start_event || start_pending),
     .scan_en (scan_en),
+    .rst_n   (rst_n),
     .gclk    (control_clk)
   );
 
@@ -266,6 +267,7 @@ module bist_ctrl import dcache_pkg::*; (
     .clk     (clk),
     .enable  (state == WAIT_READY && &bank_ready),
     .scan_en (scan_en),
+    .rst_n   (rst_n),
     .gclk    (result_clk)
   );
 

@@ -80,6 +80,7 @@ module core_reg_bridge import dcache_pkg::*; (
     .clk     (clk),
     .enable  (serve && !request_write),
     .scan_en (scan_en),
+    .rst_n   (rst_n),
     .gclk    (data_clk)
   );
 

@@ -16,6 +16,7 @@ module event_counter (
     .clk     (clk),
     .enable  (strobe),
     .scan_en (scan_en),
+    .rst_n   (rst_n),
     .gclk    (count_clk)
   );
 

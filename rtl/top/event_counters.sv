@@ -71,6 +71,7 @@ module event_counters import dcache_pkg::*; (
     .clk     (clk),
     .enable  (|(error_set | error_clear)),
     .scan_en (scan_en),
+    .rst_n   (rst_n),
     .gclk    (error_clk)
   );
 

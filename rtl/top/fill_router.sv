@@ -67,6 +67,7 @@ module fill_router import dcache_pkg::*; (
     .clk     (clk),
     .enable  (push || pop || !mem_fill_ready),
     .scan_en (scan_en),
+    .rst_n   (rst_n),
     .gclk    (control_clk)
   );
 
@@ -102,6 +103,7 @@ module fill_router import dcache_pkg::*; (
     .clk     (clk),
     .enable  (load_head),
     .scan_en (scan_en),
+    .rst_n   (rst_n),
     .gclk    (head_clk)
   );
 
@@ -109,6 +111,7 @@ module fill_router import dcache_pkg::*; (
     .clk     (clk),
     .enable  (load_spare),
     .scan_en (scan_en),
+    .rst_n   (rst_n),
     .gclk    (spare_clk)
   );
 

@@ -30,6 +30,7 @@ module miss_fifo import dcache_pkg::*; (
     .clk     (clk),
     .enable  (push | pop),
     .scan_en (scan_en),
+    .rst_n   (rst_n),
     .gclk    (control_clk)
   );
 
@@ -68,6 +69,7 @@ module miss_fifo import dcache_pkg::*; (
       .clk     (clk),
       .enable  (push && write_index == INDEX_BITS'(slot)),
       .scan_en (scan_en),
+      .rst_n   (rst_n),
       .gclk    (entry_clk)
     );
 

@@ -75,6 +75,7 @@ module miss_queue import dcache_pkg::*; (
     .clk     (clk),
     .enable  (load && (grant_valid || mem_req_valid)),
     .scan_en (scan_en),
+    .rst_n   (rst_n),
     .gclk    (output_clk)
   );
 

@@ -54,6 +54,7 @@ module port_in_buffer import dcache_pkg::*; #(
       .clk     (clk),
       .enable  (write[e]),
       .scan_en (scan_en),
+      .rst_n   (rst_n),
       .gclk    (entry_clk[e])
     );
 

@@ -48,6 +48,7 @@ module writeback_buffer import dcache_pkg::*; (
     .clk     (clk),
     .enable  (wb_start | (wb_valid & wb_last) | head_take | flight_done),
     .scan_en (scan_en),
+    .rst_n   (rst_n),
     .gclk    (control_clk)
   );
 
@@ -105,6 +106,7 @@ module writeback_buffer import dcache_pkg::*; (
       .clk     (clk),
       .enable  (wb_start && start_index == INDEX_BITS'(slot)),
       .scan_en (scan_en),
+      .rst_n   (rst_n),
       .gclk    (line_clk)
     );
 
@@ -112,6 +114,7 @@ module writeback_buffer import dcache_pkg::*; (
       .clk     (clk),
       .enable  (wb_valid && !wb_last && beat_index == INDEX_BITS'(slot)),
       .scan_en (scan_en),
+      .rst_n   (rst_n),
       .gclk    (data0_clk)
     );
 
@@ -119,6 +122,7 @@ module writeback_buffer import dcache_pkg::*; (
       .clk     (clk),
       .enable  (wb_valid && wb_last && beat_index == INDEX_BITS'(slot)),
       .scan_en (scan_en),
+      .rst_n   (rst_n),
       .gclk    (data1_clk)
     );
 

@@ -87,6 +87,7 @@ module writeback_queue import dcache_pkg::*; (
     .clk     (clk),
     .enable  (advance && (second_beat_due || grant_valid || mem_wb_valid)),
     .scan_en (scan_en),
+    .rst_n   (rst_n),
     .gclk    (output_clk)
   );
 
