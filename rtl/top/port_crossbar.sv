@@ -179,48 +179,55 @@ module port_crossbar import dcache_pkg::*; (
   // Response path
   // ---------------------------------------------------------------------------
 
-  logic [RESPONSE_BITS-1:0] bank_response [BANKS];
-  logic [RESPONSE_BITS-1:0] port_response [PORTS];
-  logic                     space_one     [PORTS];
-  logic                     space_two     [PORTS];
-  logic                     take_first    [PORTS];
-  logic                     take_second   [PORTS];
-  logic [BANKS-1:0]         first_pick    [PORTS];
-  logic [BANKS-1:0]         second_pick   [PORTS];
+  logic [RESPONSE_BITS-1:0] bank_response  [BANKS];
+  logic [RESPONSE_BITS-1:0] port_response  [PORTS];
+  logic                     space_one_stay [PORTS];
+  logic                     space_one_pop  [PORTS];
+  logic                     space_two_stay [PORTS];
+  logic                     space_two_pop  [PORTS];
+  logic                     take_first     [PORTS];
+  logic                     take_second    [PORTS];
+  logic [BANKS-1:0]         first_pick     [PORTS];
+  logic [BANKS-1:0]         second_pick    [PORTS];
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank_response
     assign bank_response[b] = {brsp_rdata[b], brsp_thread[b], brsp_status[b]};
   end
 
   response_router u_router (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .brsp_valid  (brsp_valid),
-    .brsp_port   (brsp_port),
-    .brsp_ready  (brsp_ready),
-    .space_one   (space_one),
-    .space_two   (space_two),
-    .take_first  (take_first),
-    .take_second (take_second),
-    .first_pick  (first_pick),
-    .second_pick (second_pick)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .brsp_valid     (brsp_valid),
+    .brsp_port      (brsp_port),
+    .brsp_ready     (brsp_ready),
+    .rsp_ready      (rsp_ready),
+    .space_one_stay (space_one_stay),
+    .space_one_pop  (space_one_pop),
+    .space_two_stay (space_two_stay),
+    .space_two_pop  (space_two_pop),
+    .take_first     (take_first),
+    .take_second    (take_second),
+    .first_pick     (first_pick),
+    .second_pick    (second_pick)
   );
 
   for (genvar p = 0; p < PORTS; p++) begin : g_port_response
     port_out_buffer #(.PAYLOAD_BITS(RESPONSE_BITS)) u_buffer (
-      .clk          (clk),
-      .rst_n        (rst_n),
-      .scan_en      (scan_en),
-      .take_first   (take_first[p]),
-      .take_second  (take_second[p]),
-      .first_pick   (first_pick[p]),
-      .second_pick  (second_pick[p]),
-      .bank_payload (bank_response),
-      .space_one    (space_one[p]),
-      .space_two    (space_two[p]),
-      .rsp_valid    (rsp_valid[p]),
-      .rsp_ready    (rsp_ready[p]),
-      .rsp_payload  (port_response[p])
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .scan_en        (scan_en),
+      .take_first     (take_first[p]),
+      .take_second    (take_second[p]),
+      .first_pick     (first_pick[p]),
+      .second_pick    (second_pick[p]),
+      .bank_payload   (bank_response),
+      .space_one_stay (space_one_stay[p]),
+      .space_one_pop  (space_one_pop[p]),
+      .space_two_stay (space_two_stay[p]),
+      .space_two_pop  (space_two_pop[p]),
+      .rsp_valid      (rsp_valid[p]),
+      .rsp_ready      (rsp_ready[p]),
+      .rsp_payload    (port_response[p])
     );
 
     assign {rsp_rdata[p], rsp_thread[p], rsp_status[p]} = port_response[p];

@@ -13,8 +13,10 @@ module port_out_buffer import dcache_pkg::*; #(
   input  logic [BANKS-1:0]        first_pick,
   input  logic [BANKS-1:0]        second_pick,
   input  logic [PAYLOAD_BITS-1:0] bank_payload [BANKS],
-  output logic                    space_one,
-  output logic                    space_two,
+  output logic                    space_one_stay,
+  output logic                    space_one_pop,
+  output logic                    space_two_stay,
+  output logic                    space_two_pop,
   output logic                    rsp_valid,
   input  logic                    rsp_ready,
   output logic [PAYLOAD_BITS-1:0] rsp_payload
@@ -34,9 +36,15 @@ module port_out_buffer import dcache_pkg::*; #(
   // A head popped this cycle frees its entry at once. Without this the
   // buffer takes only one response a cycle under load, and the bank
   // response FIFOs back up.
-  assign pop       = head_valid_q & rsp_ready;
-  assign space_one = ~tail_valid_q | pop;
-  assign space_two = ~head_valid_q | (pop & ~tail_valid_q);
+  assign pop = head_valid_q & rsp_ready;
+
+  // Room for one or two responses, given from the valid bits alone for a
+  // head that stays and for one that is popped. rsp_ready arrives late, so
+  // the router only chooses between the two.
+  assign space_one_stay = ~tail_valid_q;
+  assign space_one_pop  = ~tail_valid_q | head_valid_q;
+  assign space_two_stay = ~head_valid_q;
+  assign space_two_pop  = ~head_valid_q | ~tail_valid_q;
 
   // ---------------------------------------------------------------------------
   // Entry loads
@@ -52,6 +60,7 @@ module port_out_buffer import dcache_pkg::*; #(
     .clk     (clk),
     .enable  (load_head),
     .scan_en (scan_en),
+    .rst_n   (rst_n),
     .gclk    (head_clk)
   );
 
@@ -59,6 +68,7 @@ module port_out_buffer import dcache_pkg::*; #(
     .clk     (clk),
     .enable  (load_tail),
     .scan_en (scan_en),
+    .rst_n   (rst_n),
     .gclk    (tail_clk)
   );
 
