@@ -1,0 +1,2023 @@
+// ============================================================================
+// dcache_tb.sv : self-checking top-level testbench of the data cache
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module dcache_tb;
+
+  import dcache_tb_pkg::*;
+  import cache_model_pkg::*;
+
+  // --------------------------------------------------------------------------
+  // Clocks and resets
+  // --------------------------------------------------------------------------
+
+  real  core_period = 8.573;
+  real  ahb_period  = 12.860;
+  real  tap_period  = 40.0;
+
+  logic clk_core   = 0;
+  logic hclk       = 0;
+  logic tck        = 0;
+  logic rst_core_n = 1;
+  logic hresetn    = 1;
+  logic trst_n     = 1;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    forever #(core_period / 2.0) clk_core = ~clk_core;
+  end
+
+  // The three clocks start with unrelated phases.
+  initial begin
+    #1.3;
+    forever #(ahb_period / 2.0) hclk = ~hclk;
+  end
+
+  initial begin
+    #3.7;
+    forever #(tap_period / 2.0) tck = ~tck;
+  end
+
+  always @(posedge clk_core)
+    edge_count++;
+
+  // --------------------------------------------------------------------------
+  // Design and models
+  // --------------------------------------------------------------------------
+
+  logic        req_valid  [PORTS];
+  wire         req_ready  [PORTS];
+  logic [27:0] req_addr   [PORTS];
+  logic [63:0] req_wdata  [PORTS];
+  logic [7:0]  req_mask   [PORTS];
+  logic [5:0]  req_thread [PORTS];
+  logic [1:0]  req_op     [PORTS];
+  wire         rsp_valid  [PORTS];
+  logic        rsp_ready  [PORTS];
+  wire  [63:0] rsp_rdata  [PORTS];
+  wire  [5:0]  rsp_thread [PORTS];
+  wire  [1:0]  rsp_status [PORTS];
+
+  wire         mem_req_valid;
+  wire         mem_req_ready;
+  wire  [23:0] mem_req_addr;
+  wire         mem_fill_valid;
+  wire         mem_fill_ready;
+  wire  [23:0] mem_fill_addr;
+  wire  [63:0] mem_fill_data;
+  wire         mem_fill_last;
+  wire         mem_wb_valid;
+  wire         mem_wb_ready;
+  wire  [23:0] mem_wb_addr;
+  wire  [63:0] mem_wb_data;
+  wire         mem_wb_last;
+
+  wire         hsel;
+  wire  [11:0] haddr;
+  wire  [1:0]  htrans;
+  wire         hwrite;
+  wire  [2:0]  hsize;
+  wire  [31:0] hwdata;
+  wire  [31:0] hrdata;
+  wire         hreadyout;
+  wire         hresp;
+
+  wire         tms;
+  wire         tdi;
+  wire         tdo;
+  wire  [11:0] scan_out;
+
+  dcache dut (
+    .clk_core            (clk_core),
+    .hclk                (hclk),
+    .tck                 (tck),
+    .rst_core_n          (rst_core_n),
+    .hresetn             (hresetn),
+    .trst_n              (trst_n),
+
+    .eng0_req_valid      (req_valid[0]),
+    .eng0_req_ready      (req_ready[0]),
+    .eng0_req_addr       (req_addr[0]),
+    .eng0_req_wdata      (req_wdata[0]),
+    .eng0_req_mask       (req_mask[0]),
+    .eng0_req_thread     (req_thread[0]),
+    .eng0_req_op         (req_op[0]),
+    .eng0_rsp_valid      (rsp_valid[0]),
+    .eng0_rsp_ready      (rsp_ready[0]),
+    .eng0_rsp_rdata      (rsp_rdata[0]),
+    .eng0_rsp_thread     (rsp_thread[0]),
+    .eng0_rsp_status     (rsp_status[0]),
+
+    .eng1_req_valid      (req_valid[1]),
+    .eng1_req_ready      (req_ready[1]),
+    .eng1_req_addr       (req_addr[1]),
+    .eng1_req_wdata      (req_wdata[1]),
+    .eng1_req_mask       (req_mask[1]),
+    .eng1_req_thread     (req_thread[1]),
+    .eng1_req_op         (req_op[1]),
+    .eng1_rsp_valid      (rsp_valid[1]),
+    .eng1_rsp_ready      (rsp_ready[1]),
+    .eng1_rsp_rdata      (rsp_rdata[1]),
+    .eng1_rsp_thread     (rsp_thread[1]),
+    .eng1_rsp_status     (rsp_status[1]),
+
+    .eng2_req_valid      (req_valid[2]),
+    .eng2_req_ready      (req_ready[2]),
+    .eng2_req_addr       (req_addr[2]),
+    .eng2_req_wdata      (req_wdata[2]),
+    .eng2_req_mask       (req_mask[2]),
+    .eng2_req_thread     (req_thread[2]),
+    .eng2_req_op         (req_op[2]),
+    .eng2_rsp_valid      (rsp_valid[2]),
+    .eng2_rsp_ready      (rsp_ready[2]),
+    .eng2_rsp_rdata      (rsp_rdata[2]),
+    .eng2_rsp_thread     (rsp_thread[2]),
+    .eng2_rsp_status     (rsp_status[2]),
+
+    .eng3_req_valid      (req_valid[3]),
+    .eng3_req_ready      (req_ready[3]),
+    .eng3_req_addr       (req_addr[3]),
+    .eng3_req_wdata      (req_wdata[3]),
+    .eng3_req_mask       (req_mask[3]),
+    .eng3_req_thread     (req_thread[3]),
+    .eng3_req_op         (req_op[3]),
+    .eng3_rsp_valid      (rsp_valid[3]),
+    .eng3_rsp_ready      (rsp_ready[3]),
+    .eng3_rsp_rdata      (rsp_rdata[3]),
+    .eng3_rsp_thread     (rsp_thread[3]),
+    .eng3_rsp_status     (rsp_status[3]),
+
+    .eng4_req_valid      (req_valid[4]),
+    .eng4_req_ready      (req_ready[4]),
+    .eng4_req_addr       (req_addr[4]),
+    .eng4_req_wdata      (req_wdata[4]),
+    .eng4_req_mask       (req_mask[4]),
+    .eng4_req_thread     (req_thread[4]),
+    .eng4_req_op         (req_op[4]),
+    .eng4_rsp_valid      (rsp_valid[4]),
+    .eng4_rsp_ready      (rsp_ready[4]),
+    .eng4_rsp_rdata      (rsp_rdata[4]),
+    .eng4_rsp_thread     (rsp_thread[4]),
+    .eng4_rsp_status     (rsp_status[4]),
+
+    .eng5_req_valid      (req_valid[5]),
+    .eng5_req_ready      (req_ready[5]),
+    .eng5_req_addr       (req_addr[5]),
+    .eng5_req_wdata      (req_wdata[5]),
+    .eng5_req_mask       (req_mask[5]),
+    .eng5_req_thread     (req_thread[5]),
+    .eng5_req_op         (req_op[5]),
+    .eng5_rsp_valid      (rsp_valid[5]),
+    .eng5_rsp_ready      (rsp_ready[5]),
+    .eng5_rsp_rdata      (rsp_rdata[5]),
+    .eng5_rsp_thread     (rsp_thread[5]),
+    .eng5_rsp_status     (rsp_status[5]),
+
+    .eng6_req_valid      (req_valid[6]),
+    .eng6_req_ready      (req_ready[6]),
+    .eng6_req_addr       (req_addr[6]),
+    .eng6_req_wdata      (req_wdata[6]),
+    .eng6_req_mask       (req_mask[6]),
+    .eng6_req_thread     (req_thread[6]),
+    .eng6_req_op         (req_op[6]),
+    .eng6_rsp_valid      (rsp_valid[6]),
+    .eng6_rsp_ready      (rsp_ready[6]),
+    .eng6_rsp_rdata      (rsp_rdata[6]),
+    .eng6_rsp_thread     (rsp_thread[6]),
+    .eng6_rsp_status     (rsp_status[6]),
+
+    .eng7_req_valid      (req_valid[7]),
+    .eng7_req_ready      (req_ready[7]),
+    .eng7_req_addr       (req_addr[7]),
+    .eng7_req_wdata      (req_wdata[7]),
+    .eng7_req_mask       (req_mask[7]),
+    .eng7_req_thread     (req_thread[7]),
+    .eng7_req_op         (req_op[7]),
+    .eng7_rsp_valid      (rsp_valid[7]),
+    .eng7_rsp_ready      (rsp_ready[7]),
+    .eng7_rsp_rdata      (rsp_rdata[7]),
+    .eng7_rsp_thread     (rsp_thread[7]),
+    .eng7_rsp_status     (rsp_status[7]),
+    .mem_req_valid       (mem_req_valid),
+    .mem_req_ready       (mem_req_ready),
+    .mem_req_addr        (mem_req_addr),
+    .mem_fill_valid      (mem_fill_valid),
+    .mem_fill_ready      (mem_fill_ready),
+    .mem_fill_addr       (mem_fill_addr),
+    .mem_fill_data       (mem_fill_data),
+    .mem_fill_last       (mem_fill_last),
+    .mem_wb_valid        (mem_wb_valid),
+    .mem_wb_ready        (mem_wb_ready),
+    .mem_wb_addr         (mem_wb_addr),
+    .mem_wb_data         (mem_wb_data),
+    .mem_wb_last         (mem_wb_last),
+
+    .hsel                (hsel),
+    .haddr               (haddr),
+    .htrans              (htrans),
+    .hwrite              (hwrite),
+    .hsize               (hsize),
+    .hready              (hreadyout),
+    .hwdata              (hwdata),
+    .hrdata              (hrdata),
+    .hreadyout           (hreadyout),
+    .hresp               (hresp),
+
+    .test_mode           (1'b0),
+    .scan_en             (1'b0),
+    .scan_in             (12'h000),
+    .scan_out            (scan_out),
+    .tms                 (tms),
+    .tdi                 (tdi),
+    .tdo                 (tdo)
+  );
+
+  memory_model u_memory (
+    .clk        (clk_core),
+    .rst_n      (rst_core_n),
+    .req_valid  (mem_req_valid),
+    .req_ready  (mem_req_ready),
+    .req_addr   (mem_req_addr),
+    .fill_valid (mem_fill_valid),
+    .fill_ready (mem_fill_ready),
+    .fill_addr  (mem_fill_addr),
+    .fill_data  (mem_fill_data),
+    .fill_last  (mem_fill_last),
+    .wb_valid   (mem_wb_valid),
+    .wb_ready   (mem_wb_ready),
+    .wb_addr    (mem_wb_addr),
+    .wb_data    (mem_wb_data),
+    .wb_last    (mem_wb_last)
+  );
+
+  ahb_master u_ahb (
+    .hclk      (hclk),
+    .hresetn   (hresetn),
+    .hsel      (hsel),
+    .haddr     (haddr),
+    .htrans    (htrans),
+    .hwrite    (hwrite),
+    .hsize     (hsize),
+    .hwdata    (hwdata),
+    .hrdata    (hrdata),
+    .hreadyout (hreadyout),
+    .hresp     (hresp)
+  );
+
+  jtag_driver u_jtag (
+    .tck (tck),
+    .tms (tms),
+    .tdi (tdi),
+    .tdo (tdo)
+  );
+
+  // --------------------------------------------------------------------------
+  // Engine ports
+  // --------------------------------------------------------------------------
+
+  request_t    port_queue      [PORTS][$];
+  bit          drive_valid     [PORTS];
+  bit          seen_ready      [PORTS];
+  bit          seen_rsp_valid  [PORTS];
+  logic [63:0] seen_rsp_rdata  [PORTS];
+  logic [5:0]  seen_rsp_thread [PORTS];
+  logic [1:0]  seen_rsp_status [PORTS];
+  int          rsp_stall       [PORTS];
+  int          rsp_ready_percent = 100;
+
+  request_t    open_request [THREADS][$];
+  longint      open_sent    [THREADS][$];
+  bit          breach_allowed = 0;
+
+  int          finished_status [int];
+  logic [63:0] finished_rdata  [int];
+  longint      finished_sent   [int];
+  longint      finished_edge   [int];
+  event        responses_done;
+
+  int          next_id          = 1;
+  int          store_serial     = 0;
+  longint      accepted_total   = 0;
+  longint      answered_total   = 0;
+  longint      accepted_per_bank [BANKS];
+  int          retries_per_bank  [BANKS];
+  int          base_reads        [BANKS];
+  int          base_writebacks   [BANKS];
+  int          outcomes          [4][5];
+  longint      accept_edge       [int];
+  longint      load_latency_sum   = 0;
+  longint      load_latency_count = 0;
+
+  // Tag clearing takes one cycle a set, so no port may accept for this long
+  // after the core reset is released.
+  localparam int CLEAR_CYCLES = SETS;
+  localparam int OPEN_LIMIT   = 20000;
+
+  bit          core_reset_seen   = 0;
+  longint      core_release_edge = 0;
+  longint      not_ready_run     = 0;
+  longint      last_long_run     = 0;
+  bit          bist_expected     = 0;
+  int          bist_stretches    = 0;
+
+  initial begin
+    for (int p = 0; p < PORTS; p++) begin
+      req_valid[p]       = 0;
+      req_addr[p]        = '0;
+      req_wdata[p]       = '0;
+      req_mask[p]        = '0;
+      req_thread[p]      = '0;
+      req_op[p]          = '0;
+      rsp_ready[p]       = 0;
+      drive_valid[p]     = 0;
+      seen_ready[p]      = 0;
+      seen_rsp_valid[p]  = 0;
+      seen_rsp_rdata[p]  = '0;
+      seen_rsp_thread[p] = '0;
+      seen_rsp_status[p] = '0;
+      rsp_stall[p]       = 0;
+    end
+    for (int op = 0; op < 4; op++)
+      for (int status = 0; status < 5; status++)
+        outcomes[op][status] = 0;
+    for (int b = 0; b < BANKS; b++) begin
+      accepted_per_bank[b] = 0;
+      retries_per_bank[b]  = 0;
+      base_reads[b]        = 0;
+      base_writebacks[b]   = 0;
+    end
+  end
+
+  always @(negedge rst_core_n)
+    core_reset_seen = 1;
+
+  function automatic int open_count();
+    int total = 0;
+    for (int t = 0; t < THREADS; t++)
+      total += open_request[t].size();
+    return total;
+  endfunction
+
+  function automatic int queued_count();
+    int total = 0;
+    for (int p = 0; p < PORTS; p++)
+      total += port_queue[p].size();
+    return total;
+  endfunction
+
+  function automatic void accept(int p);
+    request_t r = port_queue[p].pop_front();
+    if (open_request[r.thread].size() > 0 && !breach_allowed)
+      fail($sformatf("bench sent a second request of thread %0d on port %0d", r.thread, p));
+    if (edge_count < core_release_edge + CLEAR_CYCLES)
+      fail($sformatf("port %0d accepted a request %0d edges after the core reset", p,
+                     edge_count - core_release_edge));
+    open_request[r.thread].push_back(r);
+    open_sent[r.thread].push_back(edge_count);
+    model.request(r, edge_count);
+    accept_edge[r.id] = edge_count;
+    accepted_total++;
+    accepted_per_bank[bank_of(r.addr)]++;
+  endfunction
+
+  function automatic void take_response(int p);
+    int       thread = int'(seen_rsp_thread[p]);
+    int       index  = -1;
+    request_t r;
+    longint   sent;
+    foreach (open_request[thread][i])
+      if (open_request[thread][i].port == p)
+        if (index < 0 || seen_rsp_status[p] == ST_RETRY)
+          index = i;
+    if (index < 0) begin
+      fail($sformatf("response on port %0d for thread %0d, which has no request open there",
+                     p, thread));
+      return;
+    end
+    r    = open_request[thread][index];
+    sent = open_sent[thread][index];
+    open_request[thread].delete(index);
+    open_sent[thread].delete(index);
+    model.response(r, sent, seen_rsp_status[p], seen_rsp_rdata[p], edge_count);
+    finished_status[r.id] = int'(seen_rsp_status[p]);
+    finished_rdata[r.id]  = seen_rsp_rdata[p];
+    finished_sent[r.id]   = sent;
+    finished_edge[r.id]   = edge_count;
+    answered_total++;
+    outcomes[r.op][seen_rsp_status[p]]++;
+    if (seen_rsp_status[p] == ST_RETRY)
+      retries_per_bank[bank_of(r.addr)]++;
+    if (r.op == OP_LOAD && seen_rsp_status[p] == ST_OK) begin
+      load_latency_sum += edge_count - sent;
+      load_latency_count++;
+    end
+  endfunction
+
+  // A core reset ends every open request without a response.
+  function automatic void drop_open();
+    for (int t = 0; t < THREADS; t++) begin
+      foreach (open_request[t][i]) begin
+        finished_status[open_request[t][i].id] = DROPPED;
+        finished_rdata[open_request[t][i].id]  = '0;
+        finished_sent[open_request[t][i].id]   = open_sent[t][i];
+        finished_edge[open_request[t][i].id]   = edge_count;
+      end
+      open_request[t].delete();
+      open_sent[t].delete();
+    end
+    model.core_reset();
+    for (int b = 0; b < BANKS; b++) begin
+      base_reads[b]       = u_memory.reads_per_bank[b];
+      base_writebacks[b]  = u_memory.writebacks_per_bank[b];
+      retries_per_bank[b] = 0;
+    end
+  endfunction
+
+  // The end of a long time with no port ready: BIST, when one was started.
+  function automatic void long_stretch_end();
+    last_long_run = not_ready_run;
+    if (bist_expected) begin
+      bist_stretches++;
+      if (open_count() != 0)
+        fail($sformatf("%0d requests still open when the ports accept again after BIST", open_count()));
+      model.expect_final_memory(edge_count);
+    end
+  endfunction
+
+  function automatic void watch_ports();
+    bit all_low = 1;
+    for (int p = 0; p < PORTS; p++) begin
+      if (seen_rsp_valid[p] && !rsp_ready[p] && rst_core_n)
+        if (rsp_valid[p] !== 1'b1 || rsp_rdata[p] !== seen_rsp_rdata[p] ||
+            rsp_thread[p] !== seen_rsp_thread[p] || rsp_status[p] !== seen_rsp_status[p])
+          fail($sformatf("response on port %0d changed before it was taken", p));
+      seen_ready[p]      = req_ready[p] === 1'b1;
+      seen_rsp_valid[p]  = rsp_valid[p] === 1'b1;
+      seen_rsp_rdata[p]  = rsp_rdata[p];
+      seen_rsp_thread[p] = rsp_thread[p];
+      seen_rsp_status[p] = rsp_status[p];
+      if (seen_ready[p])
+        all_low = 0;
+    end
+
+    // ports while the core is in reset or clearing its tags, judged once the
+    // first edges have applied the power-on reset
+    if (!rst_core_n && edge_count > 4) begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (req_ready[p] !== 1'b0)
+          fail($sformatf("eng%0d_req_ready is %b in core reset", p, req_ready[p]));
+        if (rsp_valid[p] !== 1'b0)
+          fail($sformatf("eng%0d_rsp_valid is %b in core reset", p, rsp_valid[p]));
+      end
+      if (mem_req_valid !== 1'b0 || mem_wb_valid !== 1'b0 || mem_fill_ready !== 1'b0)
+        fail($sformatf("memory channels in core reset: mem_req_valid %b, mem_wb_valid %b, mem_fill_ready %b",
+                       mem_req_valid, mem_wb_valid, mem_fill_ready));
+    end else if (rst_core_n && edge_count < core_release_edge + CLEAR_CYCLES) begin
+      for (int p = 0; p < PORTS; p++)
+        if (req_ready[p] === 1'b1)
+          fail($sformatf("eng%0d_req_ready high %0d edges after the core reset", p,
+                         edge_count - core_release_edge));
+    end
+
+    // long stretches with every port closed
+    if (all_low && rst_core_n) begin
+      not_ready_run++;
+    end else begin
+      if (not_ready_run >= 2000)
+        long_stretch_end();
+      not_ready_run = 0;
+    end
+
+    // requests that are never answered
+    for (int t = 0; t < THREADS; t++)
+      foreach (open_sent[t][i])
+        if (edge_count - open_sent[t][i] == OPEN_LIMIT)
+          fail($sformatf("thread %0d has waited %0d edges for a response", t, OPEN_LIMIT));
+  endfunction
+
+  function automatic void drive_ports();
+    for (int p = 0; p < PORTS; p++) begin
+      if (port_queue[p].size() > 0) begin
+        request_t r = port_queue[p][0];
+        req_valid[p]   = 1;
+        req_addr[p]    = r.addr;
+        req_wdata[p]   = r.wdata;
+        req_mask[p]    = r.mask;
+        req_thread[p]  = 6'(r.thread);
+        req_op[p]      = r.op;
+        drive_valid[p] = 1;
+      end else begin
+        req_valid[p]   = 0;
+        drive_valid[p] = 0;
+      end
+
+      // engines take a response within a bounded time
+      if (rsp_ready_percent >= 100 || rsp_stall[p] >= 6 || random_chance(rsp_ready_percent)) begin
+        rsp_ready[p] = 1;
+        rsp_stall[p] = 0;
+      end else begin
+        rsp_ready[p] = 0;
+        rsp_stall[p]++;
+      end
+    end
+  endfunction
+
+  // Handshakes are judged at the falling edge from what the rising edge saw.
+  always @(negedge clk_core) begin
+    for (int p = 0; p < PORTS; p++)
+      if (drive_valid[p] && seen_ready[p])
+        accept(p);
+    for (int p = 0; p < PORTS; p++)
+      if (seen_rsp_valid[p] && rsp_ready[p])
+        take_response(p);
+
+    if (core_reset_seen || !rst_core_n) begin
+      drop_open();
+      core_reset_seen = 0;
+    end
+
+    model.step(edge_count);
+    watch_ports();
+    -> responses_done;
+
+    // new requests of this edge are queued before the ports are driven
+    #0.001;
+    drive_ports();
+  end
+
+  // --------------------------------------------------------------------------
+  // Requests
+  // --------------------------------------------------------------------------
+
+  function automatic int post(int thread, int port, logic [1:0] op, logic [27:0] addr,
+                              logic [63:0] wdata = '0, logic [7:0] mask = 8'hFF);
+    request_t r;
+    r.id     = next_id++;
+    r.port   = port;
+    r.thread = thread;
+    r.op     = op;
+    r.addr   = addr;
+    r.wdata  = wdata;
+    r.mask   = mask;
+    port_queue[port].push_back(r);
+    return r.id;
+  endfunction
+
+  task automatic wait_for(int id, output int status, output logic [63:0] rdata,
+                          output longint sent, output longint answered);
+    while (!finished_status.exists(id))
+      @(responses_done);
+    status   = finished_status[id];
+    rdata    = finished_rdata[id];
+    sent     = finished_sent[id];
+    answered = finished_edge[id];
+    finished_status.delete(id);
+    finished_rdata.delete(id);
+    finished_sent.delete(id);
+    finished_edge.delete(id);
+    accept_edge.delete(id);
+  endtask
+
+  task automatic issue(int thread, int port, logic [1:0] op, logic [27:0] addr,
+                       logic [63:0] wdata, logic [7:0] mask, output int status,
+                       output logic [63:0] rdata);
+    longint sent;
+    longint answered;
+    int     id = post(thread, port, op, addr, wdata, mask);
+    wait_for(id, status, rdata, sent, answered);
+  endtask
+
+  function automatic logic [63:0] fresh_data(int thread);
+    store_serial++;
+    return {8'(thread), 24'(store_serial), random32()};
+  endfunction
+
+  task automatic cycles(int count);
+    repeat (count)
+      @(negedge clk_core);
+  endtask
+
+  // Load, store or flush that must end with the given status
+  task automatic expect_status(string what, int thread, int port, logic [1:0] op,
+                               logic [27:0] addr, int expected, logic [63:0] wdata = '0,
+                               logic [7:0] mask = 8'hFF);
+    int          status;
+    logic [63:0] rdata;
+    issue(thread, port, op, addr, wdata, mask, status, rdata);
+    if (status != expected)
+      fail($sformatf("%s: op %0d at %07h answered %0d, expected %0d", what, op, addr, status,
+                     expected));
+  endtask
+
+  // Store, resent while refused
+  task automatic store_until_ok(int thread, int port, logic [27:0] addr, logic [63:0] data,
+                                logic [7:0] mask = 8'hFF, int period = 2, int limit = 200);
+    int          status = ST_RETRY;
+    logic [63:0] rdata;
+    for (int attempt = 0; attempt < limit && status == ST_RETRY; attempt++) begin
+      issue(thread, port, OP_STORE, addr, data, mask, status, rdata);
+      if (status == ST_RETRY)
+        cycles(period);
+    end
+    if (status != ST_OK)
+      fail($sformatf("store to %07h by thread %0d not done, status %0d", addr, thread, status));
+  endtask
+
+  task automatic load_until_ok(int thread, int port, logic [27:0] addr, int limit = 200);
+    int          status = ST_RETRY;
+    logic [63:0] rdata;
+    for (int attempt = 0; attempt < limit && status == ST_RETRY; attempt++) begin
+      issue(thread, port, OP_LOAD, addr, '0, 8'hFF, status, rdata);
+      if (status == ST_RETRY)
+        cycles(2);
+    end
+    if (status != ST_OK)
+      fail($sformatf("load of %07h by thread %0d not done, status %0d", addr, thread, status));
+  endtask
+
+  task automatic flush_until_ok(int thread, int port, logic [27:0] addr, int limit = 400);
+    int          status = ST_RETRY;
+    logic [63:0] rdata;
+    for (int attempt = 0; attempt < limit && status == ST_RETRY; attempt++) begin
+      issue(thread, port, OP_FLUSH, addr, '0, 8'hFF, status, rdata);
+      if (status == ST_RETRY)
+        cycles(2);
+    end
+    if (status != ST_OK && status != DROPPED)
+      fail($sformatf("flush of %07h by thread %0d not done, status %0d", addr, thread, status));
+  endtask
+
+  // Every request answered and the memory idle
+  task automatic wait_quiet(int limit = 20000);
+    int waited = 0;
+    while (open_count() > 0 || queued_count() > 0 || !u_memory.idle()) begin
+      @(negedge clk_core);
+      if (++waited > limit) begin
+        fail($sformatf("no quiet state after %0d cycles: %0d open, %0d queued, %0d reads at memory",
+                       limit, open_count(), queued_count(), u_memory.reads.size()));
+        return;
+      end
+    end
+    cycles(16);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Traffic
+  // --------------------------------------------------------------------------
+
+  localparam int MODE_FULL    = 0;
+  localparam int MODE_QUARTER = 1;
+  localparam int MODE_RANDOM  = 2;
+  localparam int MODE_HITS    = 3;
+
+  // Working set of the load runs: 16 lines per bank, all resident after warm-up
+  localparam int HOT_TAG   = 14'h0A5;
+  localparam int HOT_LINES = 16;
+
+  bit          traffic_run     = 0;
+  int          traffic_mode    = MODE_RANDOM;
+  int          active_threads  = 0;
+  int          store_percent   = 12;
+  int          quarter_gap_max = 124;
+  int          pool_sets [$];
+  int          pool_tags [$];
+  logic [27:0] hit_lines [$];
+
+  function automatic logic [27:0] hot_addr(int bank, int index, int word);
+    return make_addr(HOT_TAG, index * 16 + 5, bank, word);
+  endfunction
+
+  function automatic logic [7:0] random_mask();
+    int pick = random_range(0, 99);
+    if (pick < 50)
+      return 8'hFF;
+    if (pick < 95)
+      return 8'(random32());
+    return 8'h00;
+  endfunction
+
+  task automatic hot_request(int thread);
+    int          bank = random_range(0, BANKS - 1);
+    logic [27:0] addr = hot_addr(bank, random_range(0, HOT_LINES - 1), random_range(0, 1));
+    int          status;
+    logic [63:0] rdata;
+    if (random_chance(store_percent))
+      issue(thread, thread % PORTS, OP_STORE, addr, fresh_data(thread), 8'hFF, status, rdata);
+    else
+      issue(thread, thread % PORTS, OP_LOAD, addr, '0, 8'hFF, status, rdata);
+    if (traffic_mode == MODE_QUARTER)
+      cycles(random_range(0, quarter_gap_max));
+  endtask
+
+  task automatic random_request(int thread);
+    int          port = random_range(0, PORTS - 1);
+    int          pick = random_range(0, 99);
+    logic [1:0]  op   = pick < 60 ? OP_LOAD : pick < 88 ? OP_STORE : pick < 97 ? OP_FLUSH : OP_RSVD;
+    logic [27:0] addr = make_addr(pool_tags[random_range(0, pool_tags.size() - 1)],
+                                  pool_sets[random_range(0, pool_sets.size() - 1)],
+                                  random_range(0, BANKS - 1), random_range(0, 1));
+    logic [63:0] data = fresh_data(thread);
+    logic [7:0]  mask = random_mask();
+    int          status;
+    logic [63:0] rdata;
+    issue(thread, port, op, addr, data, mask, status, rdata);
+
+    // A refused store is resent until it is done: a store miss reserves its
+    // line for the thread until then.
+    for (int attempt = 0; status == ST_RETRY && op == OP_STORE; attempt++) begin
+      if (attempt == 400) begin
+        fail($sformatf("store of thread %0d to %07h refused 400 times", thread, addr));
+        break;
+      end
+      cycles(random_range(0, 6));
+      issue(thread, port, op, addr, data, mask, status, rdata);
+    end
+    cycles(random_range(0, 4));
+  endtask
+
+  task automatic hit_request(int thread);
+    logic [27:0] addr = hit_lines[random_range(0, hit_lines.size() - 1)];
+    int          status;
+    logic [63:0] rdata;
+    addr[3] = random_range(0, 1);
+    if (random_chance(40))
+      issue(thread, thread % PORTS, OP_STORE, addr, fresh_data(thread), random_mask(), status, rdata);
+    else
+      issue(thread, thread % PORTS, OP_LOAD, addr, '0, 8'hFF, status, rdata);
+  endtask
+
+  task automatic traffic_thread(int thread);
+    active_threads++;
+    while (traffic_run) begin
+      case (traffic_mode)
+        MODE_FULL, MODE_QUARTER: hot_request(thread);
+        MODE_RANDOM:             random_request(thread);
+        default:                 hit_request(thread);
+      endcase
+    end
+    active_threads--;
+  endtask
+
+  task automatic start_traffic(int mode, int first = 0, int last = THREADS - 1);
+    traffic_mode = mode;
+    traffic_run  = 1;
+    for (int t = first; t <= last; t++) begin
+      automatic int thread = t;
+      fork
+        traffic_thread(thread);
+      join_none
+    end
+  endtask
+
+  task automatic stop_traffic(int limit = 40000);
+    int waited = 0;
+    traffic_run = 0;
+    while (active_threads > 0) begin
+      @(negedge clk_core);
+      if (++waited > limit) begin
+        fail($sformatf("%0d traffic threads still busy after %0d cycles", active_threads, limit));
+        return;
+      end
+    end
+  endtask
+
+  // Loads of the given addresses, on threads first to first + count - 1
+  task automatic load_all(logic [27:0] addresses [$], int first = 0, int count = THREADS);
+    for (int start = 0; start < addresses.size(); start += count) begin
+      int remaining = 0;
+      for (int i = start; i < addresses.size() && i < start + count; i++) begin
+        automatic int          thread = first + i - start;
+        automatic logic [27:0] addr   = addresses[i];
+        remaining++;
+        fork
+          begin
+            load_until_ok(thread, thread % PORTS, addr);
+            remaining--;
+          end
+        join_none
+      end
+      while (remaining > 0)
+        @(negedge clk_core);
+    end
+  endtask
+
+  // Flush of every line touched, then memory against the model
+  task automatic flush_all_and_check();
+    logic [23:0] lines [$];
+    int          remaining = THREADS;
+    foreach (model.touched_lines[line])
+      lines.push_back(line);
+    for (int t = 0; t < THREADS; t++) begin
+      automatic int thread = t;
+      fork
+        begin
+          for (int i = thread; i < lines.size(); i += THREADS)
+            flush_until_ok(thread, thread % PORTS, {lines[i], 4'h0});
+          remaining--;
+        end
+      join_none
+    end
+    while (remaining > 0)
+      @(negedge clk_core);
+    wait_quiet();
+    model.expect_final_memory(edge_count);
+    model.step(edge_count);
+    if (model.open_checks() != 0)
+      fail($sformatf("%0d model checks never decided", model.open_checks()));
+    $display("INFO %0d lines flushed, %0d values checked", lines.size(), model.values_checked);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Registers and test access port
+  // --------------------------------------------------------------------------
+
+  localparam logic [11:0] REG_ID          = 12'h000;
+  localparam logic [11:0] REG_STATUS      = 12'h004;
+  localparam logic [11:0] REG_ERROR_CLEAR = 12'h008;
+  localparam logic [11:0] REG_BIST_FAIL   = 12'h010;
+  localparam logic [31:0] ID_VALUE        = 32'h5644_4301;
+
+  localparam int AHB_OKAY    = 0;
+  localparam int AHB_ERROR   = 1;
+  localparam int AHB_ABORTED = 2;
+
+  localparam int COUNT_HITS       = 0;
+  localparam int COUNT_MISSES     = 1;
+  localparam int COUNT_RETRIES    = 2;
+  localparam int COUNT_WRITEBACKS = 3;
+
+  localparam logic [3:0]  IR_IDCODE = 4'b0001;
+  localparam logic [3:0]  IR_MBIST  = 4'b1000;
+  localparam logic [3:0]  IR_BYPASS = 4'b1111;
+  localparam logic [31:0] IDCODE    = 32'h1DC0_0A6B;
+
+  // March C- touches every word ten times; the tag clear follows.
+  localparam int BIST_MIN_CYCLES = 10 * 512 + SETS;
+
+  function automatic logic [11:0] counter_addr(int bank, int kind);
+    return 12'h100 + 12'(16 * bank + 4 * kind);
+  endfunction
+
+  function automatic int expected_count(int bank, int kind);
+    case (kind)
+      COUNT_MISSES:     return u_memory.reads_per_bank[bank] - base_reads[bank];
+      COUNT_RETRIES:    return retries_per_bank[bank];
+      COUNT_WRITEBACKS: return u_memory.writebacks_per_bank[bank] - base_writebacks[bank];
+      default:          return -1;
+    endcase
+  endfunction
+
+  task automatic ahb_read_expect(string what, logic [11:0] address, logic [31:0] expected,
+                                 logic [31:0] care = '1);
+    logic [31:0] data;
+    int          outcome;
+    u_ahb.read(address, data, outcome);
+    if (outcome != AHB_OKAY)
+      fail($sformatf("%s: read of %03h ended with outcome %0d", what, address, outcome));
+    else if (((data ^ expected) & care) != 0)
+      fail($sformatf("%s: read of %03h gave %08h, expected %08h (mask %08h)", what, address, data,
+                     expected, care));
+  endtask
+
+  task automatic ahb_outcome_expect(string what, bit write, logic [11:0] address, int expected);
+    logic [31:0] data;
+    int          outcome;
+    if (write)
+      u_ahb.write(address, '0, outcome);
+    else
+      u_ahb.read(address, data, outcome);
+    if (outcome != expected)
+      fail($sformatf("%s: %s of %03h ended with outcome %0d, expected %0d", what,
+                     write ? "write" : "read", address, outcome, expected));
+  endtask
+
+  // Polls STATUS until the selected bits hold the value
+  task automatic wait_status(string what, logic [31:0] care, logic [31:0] value, int limit = 60);
+    logic [31:0] data = '0;
+    int          outcome = AHB_ERROR;
+    for (int attempt = 0; attempt < limit; attempt++) begin
+      u_ahb.read(REG_STATUS, data, outcome);
+      if (outcome == AHB_OKAY && (data & care) == value)
+        return;
+    end
+    fail($sformatf("%s: STATUS is %08h (outcome %0d), wanted %08h under mask %08h", what, data,
+                   outcome, value, care));
+  endtask
+
+  task automatic check_counters(string what, bit with_hits, int hits [BANKS], bit with_misses = 1);
+    logic [31:0] data;
+    int          outcome;
+    for (int b = 0; b < BANKS; b++)
+      for (int kind = 0; kind < 4; kind++) begin
+        int expected = kind == COUNT_HITS ? hits[b] : expected_count(b, kind);
+        if (kind == COUNT_HITS && !with_hits || kind == COUNT_MISSES && !with_misses)
+          continue;
+        u_ahb.read(counter_addr(b, kind), data, outcome);
+        if (outcome != AHB_OKAY || data != 32'(expected))
+          fail($sformatf("%s: counter %0d of bank %0d reads %0d (outcome %0d), the bench counted %0d",
+                         what, kind, b, data, outcome, expected));
+      end
+  endtask
+
+  task automatic tap_instruction(logic [3:0] instruction);
+    logic [3:0] captured;
+    u_jtag.ir_scan(instruction, captured);
+    if (captured[1:0] !== 2'b01)
+      fail($sformatf("TAP: instruction register captured %b, not xx01", captured));
+  endtask
+
+  task automatic tap_check_idcode(string what);
+    logic [63:0] data;
+    u_jtag.dr_scan(32, '0, data);
+    if (data[31:0] !== IDCODE)
+      fail($sformatf("TAP %s: IDCODE reads %08h", what, data[31:0]));
+  endtask
+
+  task automatic tap_check_bypass(string what);
+    logic [63:0] data;
+    logic [15:0] pattern = 16'hB4C5;
+    // the one-bit register captures 0, then delays the pattern by one shift
+    u_jtag.dr_scan(17, {47'h0, pattern, 1'b0}, data);
+    if (data[16:0] !== {pattern[14:0], 2'b00})
+      fail($sformatf("TAP %s: BYPASS shifts out %05h for %05h", what, data[16:0], {pattern, 1'b0}));
+  endtask
+
+  task automatic tap_mbist(bit start, output logic busy, output logic done, output logic [15:0] fail_bits);
+    logic [63:0] data;
+    u_jtag.dr_scan(19, {45'h0, 18'h0, start}, data);
+    busy      = data[1];
+    done      = data[2];
+    fail_bits = data[18:3];
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Resets
+  // --------------------------------------------------------------------------
+  // Minimum lengths: rst_core_n 7 clk_core cycles (at least 4 hclk cycles),
+  // hresetn 8 hclk cycles, trst_n 2 tck cycles.
+
+  localparam int CORE_RESET_CYCLES = 7;
+  localparam int AHB_RESET_CYCLES  = 8;
+  localparam int TAP_RESET_CYCLES  = 2;
+
+  task automatic wait_core_ready(int limit = 4000);
+    for (int waited = 0; waited < limit; waited++) begin
+      for (int p = 0; p < PORTS; p++)
+        if (req_ready[p] === 1'b1)
+          return;
+      @(negedge clk_core);
+    end
+    fail($sformatf("no port ready %0d cycles after reset", limit));
+    finish_run();
+  endtask
+
+  // The resets start high and fall after 1 ns, so the reset pins see a
+  // falling edge in every simulator.
+  task automatic power_on();
+    #1;
+    rst_core_n = 0;
+    hresetn    = 0;
+    trst_n     = 0;
+    u_jtag.tms = 1;
+    fork
+      begin
+        repeat (12)
+          @(posedge clk_core);
+        #(core_period * 0.3);
+        rst_core_n        = 1;
+        core_release_edge = edge_count + 1;
+      end
+      begin
+        repeat (AHB_RESET_CYCLES + 2)
+          @(posedge hclk);
+        @(negedge hclk);
+        hresetn = 1;
+      end
+      begin
+        repeat (TAP_RESET_CYCLES + 1)
+          @(posedge tck);
+        #5;
+        trst_n = 1;
+      end
+    join
+    u_jtag.to_idle();
+    wait_core_ready();
+  endtask
+
+  // Asserted where the caller stands, which need not be near an edge
+  task automatic core_reset_pulse();
+    rst_core_n = 0;
+    #(CORE_RESET_CYCLES * core_period);
+    rst_core_n        = 1;
+    core_release_edge = edge_count + 1;
+  endtask
+
+  // Released at a falling edge of hclk. With first set to 1 or 2 a read or a
+  // write starts in that same cycle; offer drives a write to ERROR_CLEAR for
+  // the whole reset, which must be ignored.
+  task automatic ahb_reset_pulse(int first, logic [11:0] address, logic [31:0] value,
+                                 output logic [31:0] data, output int outcome, input bit offer = 0);
+    hresetn = 0;
+    data    = '0;
+    outcome = AHB_ABORTED;
+    #0.001;
+    if (offer) begin
+      u_ahb.hsel   = 1;
+      u_ahb.haddr  = REG_ERROR_CLEAR;
+      u_ahb.htrans = 2'b10;
+      u_ahb.hwrite = 1;
+      u_ahb.hwdata = '1;
+    end
+    repeat (AHB_RESET_CYCLES)
+      @(posedge hclk);
+    @(negedge hclk);
+    u_ahb.hsel   = 0;
+    u_ahb.htrans = 2'b00;
+    u_ahb.hwrite = 0;
+    hresetn      = 1;
+    if (first == 1)
+      u_ahb.read(address, data, outcome, 1);
+    else if (first == 2)
+      u_ahb.write(address, value, outcome, 1);
+  endtask
+
+  // Released while tms is high, half a tck cycle before tms may change
+  task automatic tap_reset_pulse();
+    u_jtag.tms = 1;
+    @(posedge tck);
+    #5;
+    trst_n = 0;
+    repeat (TAP_RESET_CYCLES)
+      @(posedge tck);
+    #5;
+    trst_n = 1;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Load runs
+  // --------------------------------------------------------------------------
+
+  localparam int FULL_CYCLES    = 8000;
+  localparam int QUARTER_CYCLES = 4000;
+  localparam int IDLE_CYCLES    = 3000;
+
+  task automatic test_load(bit quarter);
+    logic [27:0] warm [$];
+    longint      first_edge;
+    longint      first_count;
+    realtime     first_time;
+    real         rate;
+    longint      bank_first [BANKS];
+
+    power_on();
+    for (int b = 0; b < BANKS; b++)
+      for (int i = 0; i < HOT_LINES; i++)
+        warm.push_back(hot_addr(b, i, 0));
+    load_all(warm);
+    wait_quiet();
+
+    start_traffic(quarter ? MODE_QUARTER : MODE_FULL);
+    cycles(quarter ? 300 : 60);
+    first_edge  = edge_count;
+    first_count = accepted_total;
+    first_time  = $realtime;
+    for (int b = 0; b < BANKS; b++)
+      bank_first[b] = accepted_per_bank[b];
+    cycles(quarter ? QUARTER_CYCLES : FULL_CYCLES);
+    rate = real'(accepted_total - first_count) / real'(edge_count - first_edge);
+    $display("FIGURE window_start_ns %0.1f", first_time);
+    $display("FIGURE window_end_ns %0.1f", $realtime);
+    if (quarter)
+      $display("FIGURE quarter_accesses_per_cycle %0.3f", rate);
+    else
+      $display("FIGURE accesses_per_cycle %0.3f", rate);
+    for (int b = 0; b < BANKS; b++)
+      $display("INFO bank %0d took %0.3f requests per cycle", b,
+               real'(accepted_per_bank[b] - bank_first[b]) / real'(edge_count - first_edge));
+    if (load_latency_count > 0)
+      $display("INFO mean load latency %0.2f cycles", real'(load_latency_sum) / real'(load_latency_count));
+
+    stop_traffic();
+    wait_quiet();
+    flush_all_and_check();
+  endtask
+
+  task automatic test_idle();
+    int      faults = 0;
+    power_on();
+    cycles(100);
+    $display("FIGURE window_start_ns %0.1f", $realtime);
+    repeat (IDLE_CYCLES) begin
+      @(negedge clk_core);
+      for (int p = 0; p < PORTS; p++)
+        if (rsp_valid[p] !== 1'b0 || req_ready[p] !== 1'b1)
+          faults++;
+      if (mem_req_valid !== 1'b0 || mem_wb_valid !== 1'b0)
+        faults++;
+    end
+    $display("FIGURE window_end_ns %0.1f", $realtime);
+    if (faults > 0)
+      fail($sformatf("%0d port values out of place while idle", faults));
+  endtask
+
+  // Request handshake edge to the first edge that samples rsp_valid high
+  task automatic test_latency();
+    int          worst = 0;
+    int          status;
+    logic [63:0] rdata;
+    longint      sent;
+    longint      answered;
+    power_on();
+    for (int p = 0; p < PORTS; p++)
+      load_until_ok(p, p, make_addr(14'h0123, 8'h40 + p, p % BANKS, p % 2));
+    wait_quiet();
+    for (int p = 0; p < PORTS; p++) begin
+      int id;
+      cycles(20);
+      id = post(p, p, OP_LOAD, make_addr(14'h0123, 8'h40 + p, p % BANKS, p % 2));
+      wait_for(id, status, rdata, sent, answered);
+      if (status != ST_OK)
+        fail($sformatf("latency load on port %0d answered %0d", p, status));
+      $display("INFO load hit on port %0d, bank %0d: %0d cycles", p, p % BANKS, answered - sent);
+      if (answered - sent > worst)
+        worst = int'(answered - sent);
+    end
+    $display("FIGURE load_hit_cycles %0d", worst);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Random traffic
+  // --------------------------------------------------------------------------
+
+  localparam int PHASE_CYCLES = 700;
+
+  task automatic memory_defaults();
+    u_memory.req_ready_percent = 100;
+    u_memory.wb_ready_percent  = 100;
+    u_memory.latency_min       = 4;
+    u_memory.latency_max       = 24;
+    u_memory.line_gap_percent  = 20;
+    u_memory.beat_gap_percent  = 10;
+    u_memory.hold_fills        = 0;
+    u_memory.hold_line         = 0;
+    rsp_ready_percent          = 100;
+  endtask
+
+  // Every thread loads one missing line: one read, a chain of 64
+  task automatic chain_of_64(logic [27:0] addr);
+    logic [23:0] line         = line_of(addr);
+    int          reads_before = reads_of(addr);
+    int          remaining    = THREADS;
+    int          refused      = 0;
+    int          waited       = 0;
+    u_memory.held_line = line;
+    u_memory.hold_line = 1;
+    for (int t = 0; t < THREADS; t++) begin
+      automatic int          thread = t;
+      automatic int          port   = random_range(0, PORTS - 1);
+      automatic logic [27:0] word   = {addr[27:4], 1'(t), 3'b000};
+      fork
+        begin
+          int          status;
+          logic [63:0] rdata;
+          issue(thread, port, OP_LOAD, word, '0, 8'hFF, status, rdata);
+          if (status != ST_OK)
+            refused++;
+          remaining--;
+        end
+      join_none
+    end
+    while (open_count() < THREADS && waited < 1000) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    cycles(20);
+    if (open_count() != THREADS)
+      fail($sformatf("only %0d of 64 loads wait on line %06h", open_count(), line));
+    u_memory.hold_line = 0;
+    while (remaining > 0)
+      @(negedge clk_core);
+    if (refused > 0)
+      fail($sformatf("%0d loads of a chain were not answered OK", refused));
+    if (u_memory.reads_of_line[line] != reads_before + 1)
+      fail($sformatf("line %06h read %0d times for one chain", line, u_memory.reads_of_line[line] - reads_before));
+  endtask
+
+  task automatic test_random();
+    int order [$];
+    power_on();
+    pool_sets = '{5, 6, 160};
+    pool_tags = '{16, 17, 18, 19, 20};
+    for (int i = 0; i < 6; i++)
+      order.insert(random_range(0, order.size()), i);
+
+    memory_defaults();
+    start_traffic(MODE_RANDOM);
+    foreach (order[i]) begin
+      $display("INFO phase %0d at edge %0d", order[i], edge_count);
+      case (order[i])
+        1: u_memory.req_ready_percent = 8;
+        2: u_memory.wb_ready_percent = 8;
+        3: rsp_ready_percent = 40;
+        4: begin
+          u_memory.latency_min      = 40;
+          u_memory.latency_max      = 120;
+          u_memory.beat_gap_percent = 50;
+        end
+        5: begin
+          stop_traffic();
+          wait_quiet();
+          chain_of_64(make_addr(14'h0777, 8'h33, random_range(0, BANKS - 1), 0));
+          start_traffic(MODE_RANDOM);
+        end
+        default: ;
+      endcase
+      cycles(PHASE_CYCLES);
+      memory_defaults();
+    end
+    stop_traffic();
+    wait_quiet();
+
+    for (int op = 0; op < 4; op++)
+      $display("INFO op %0d: OK %0d, RETRY %0d, ERROR %0d", op, outcomes[op][ST_OK],
+               outcomes[op][ST_RETRY], outcomes[op][ST_ERROR]);
+    for (int b = 0; b < BANKS; b++)
+      $display("INFO bank %0d: %0d reads, %0d writebacks, %0d retries", b,
+               u_memory.reads_per_bank[b], u_memory.writebacks_per_bank[b], retries_per_bank[b]);
+    if (outcomes[OP_RSVD][ST_ERROR] == 0 || outcomes[OP_STORE][ST_RETRY] == 0 ||
+        outcomes[OP_FLUSH][ST_RETRY] == 0 || outcomes[OP_LOAD][ST_RETRY] == 0)
+      fail("random traffic missed an outcome: a reserved opcode, or a RETRY of some opcode");
+    flush_all_and_check();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Directed cases
+  // --------------------------------------------------------------------------
+
+  function automatic int reads_of(logic [27:0] addr);
+    return u_memory.reads_of_line.exists(line_of(addr)) ? u_memory.reads_of_line[line_of(addr)] : 0;
+  endfunction
+
+  function automatic int writebacks_of(logic [27:0] addr);
+    return u_memory.writebacks_of_line.exists(line_of(addr)) ? u_memory.writebacks_of_line[line_of(addr)] : 0;
+  endfunction
+
+  task automatic wait_accepted(int id, int limit = 2000);
+    for (int waited = 0; waited < limit; waited++) begin
+      if (accept_edge.exists(id) || finished_status.exists(id))
+        return;
+      @(negedge clk_core);
+    end
+    fail($sformatf("request %0d never accepted", id));
+  endtask
+
+  // A load hit sets the LRU to the other way, so after this V is DIRTY and
+  // the next victim of its set.
+  task automatic make_dirty_victim(int thread, int port, logic [27:0] victim, logic [27:0] other);
+    load_until_ok(thread, port, victim);
+    load_until_ok(thread, port, victim);
+    store_until_ok(thread, port, victim, fresh_data(thread));
+    load_until_ok(thread, port, victim);
+    load_until_ok(thread, port, other);
+    load_until_ok(thread, port, other);
+  endtask
+
+  // R2: dirty eviction and dirty flush under hits and stores every cycle
+  task automatic case_dirty_bubble();
+    logic [27:0] victim = make_addr(14'h1102, 8'h20, 0, 0);
+    logic [27:0] other  = make_addr(14'h1103, 8'h20, 0, 0);
+    logic [27:0] newer  = make_addr(14'h1104, 8'h20, 0, 0);
+    logic [27:0] flushed = make_addr(14'h1105, 8'h29, 0, 1);
+    int          status;
+    logic [63:0] rdata;
+    $display("INFO case R2 at edge %0d", edge_count);
+    hit_lines.delete();
+    for (int set = 8'h21; set <= 8'h28; set++)
+      for (int tag = 14'h1100; tag <= 14'h1101; tag++)
+        hit_lines.push_back(make_addr(tag, set, 0, 0));
+    load_all(hit_lines);
+    make_dirty_victim(0, 0, victim, other);
+    load_until_ok(1, 1, flushed);
+    store_until_ok(1, 1, flushed, fresh_data(1));
+
+    start_traffic(MODE_HITS, 8, 55);
+    cycles(20);
+    issue(2, 2, OP_LOAD, newer, '0, 8'hFF, status, rdata);
+    if (status != ST_OK)
+      fail($sformatf("R2: load evicting a DIRTY line answered %0d", status));
+    issue(1, 1, OP_FLUSH, flushed, '0, 8'hFF, status, rdata);
+    if (status != ST_RETRY)
+      fail($sformatf("R2: flush of a DIRTY line answered %0d, not RETRY", status));
+    cycles(20);
+    stop_traffic();
+    flush_until_ok(1, 1, flushed);
+    wait_quiet();
+    if (writebacks_of(victim) != 1 || writebacks_of(flushed) != 1)
+      fail($sformatf("R2: %0d writebacks of the victim and %0d of the flushed line, expected 1 and 1",
+                     writebacks_of(victim), writebacks_of(flushed)));
+  endtask
+
+  // R3: eviction of a DIRTY line and its reload in the next cycle
+  task automatic case_evict_reload();
+    logic [27:0] victim = make_addr(14'h1200, 8'h30, 1, 0);
+    logic [27:0] other  = make_addr(14'h1201, 8'h30, 1, 0);
+    logic [27:0] newer  = make_addr(14'h1202, 8'h30, 1, 0);
+    int          id_new;
+    int          id_reload;
+    int          status;
+    logic [63:0] rdata;
+    longint      sent_new;
+    longint      sent_reload;
+    longint      answered;
+    $display("INFO case R3 at edge %0d", edge_count);
+    make_dirty_victim(3, 3, victim, other);
+    u_memory.wb_ready_percent = 0;
+    id_new    = post(4, 5, OP_LOAD, newer);
+    id_reload = post(5, 5, OP_LOAD, victim);
+    cycles(40);
+    u_memory.wb_ready_percent = 100;
+    wait_for(id_new, status, rdata, sent_new, answered);
+    if (status != ST_OK)
+      fail($sformatf("R3: evicting load answered %0d", status));
+    wait_for(id_reload, status, rdata, sent_reload, answered);
+    if (status != ST_OK)
+      fail($sformatf("R3: reload answered %0d", status));
+    if (sent_reload != sent_new + 1)
+      fail($sformatf("R3: loads accepted at edges %0d and %0d, not in consecutive cycles", sent_new,
+                     sent_reload));
+    wait_quiet();
+    if (writebacks_of(victim) != 1 || reads_of(victim) != 2)
+      fail($sformatf("R3: victim written back %0d times and read %0d times, expected 1 and 2",
+                     writebacks_of(victim), reads_of(victim)));
+  endtask
+
+  // R4: a second request of a thread that waits on a miss is refused. The
+  // bench breaks the one-request rule on purpose here, so its own check of
+  // that rule is off for this case.
+  task automatic case_waiting_thread();
+    logic [27:0] missing = make_addr(14'h1300, 8'h31, 2, 0);
+    logic [27:0] present = make_addr(14'h1301, 8'h32, 2, 1);
+    int          id_first;
+    int          id_second;
+    int          status;
+    logic [63:0] rdata;
+    longint      sent;
+    longint      answered;
+    $display("INFO case R4 at edge %0d", edge_count);
+    load_until_ok(6, 3, present);
+    u_memory.held_line = line_of(missing);
+    u_memory.hold_line = 1;
+    breach_allowed     = 1;
+    id_first = post(6, 3, OP_LOAD, missing);
+    wait_accepted(id_first);
+    cycles(12);
+    id_second = post(6, 3, OP_LOAD, present);
+    wait_for(id_second, status, rdata, sent, answered);
+    if (status != ST_RETRY)
+      fail($sformatf("R4: second request of a waiting thread answered %0d, not RETRY", status));
+    u_memory.hold_line = 0;
+    wait_for(id_first, status, rdata, sent, answered);
+    if (status != ST_OK)
+      fail($sformatf("R4: waiting load answered %0d", status));
+    breach_allowed = 0;
+    wait_quiet();
+  endtask
+
+  // C1: a fill arriving around a dirty eviction in the same way
+  task automatic case_fill_after_eviction();
+    $display("INFO case C1 at edge %0d", edge_count);
+    u_memory.latency_min      = 1;
+    u_memory.latency_max      = 1;
+    u_memory.line_gap_percent = 0;
+    u_memory.beat_gap_percent = 0;
+    for (int offset = 0; offset < 10; offset++) begin
+      logic [27:0] victim  = make_addr(14'h1400 + offset, 8'h40 + offset, 3, 0);
+      logic [27:0] other   = make_addr(14'h1410 + offset, 8'h40 + offset, 3, 0);
+      logic [27:0] newer   = make_addr(14'h1420 + offset, 8'h40 + offset, 3, 1);
+      logic [27:0] missing = make_addr(14'h1430 + offset, 8'h60 + offset, 3, 0);
+      int          id_miss;
+      int          id_new;
+      int          status;
+      logic [63:0] rdata;
+      longint      sent;
+      longint      answered;
+      make_dirty_victim(7, 7, victim, other);
+      u_memory.held_line = line_of(missing);
+      u_memory.hold_line = 1;
+      id_miss = post(8, 6, OP_LOAD, missing);
+      wait_accepted(id_miss);
+      cycles(12);
+      id_new = post(9, 0, OP_LOAD, newer);
+      wait_accepted(id_new);
+      while (edge_count < accept_edge[id_new] + offset)
+        @(negedge clk_core);
+      u_memory.hold_line = 0;
+      wait_for(id_miss, status, rdata, sent, answered);
+      if (status != ST_OK)
+        fail($sformatf("C1: missing load answered %0d", status));
+      wait_for(id_new, status, rdata, sent, answered);
+      if (status != ST_OK)
+        fail($sformatf("C1: evicting load answered %0d", status));
+      wait_quiet();
+      if (writebacks_of(victim) != 1)
+        fail($sformatf("C1 offset %0d: victim written back %0d times", offset, writebacks_of(victim)));
+    end
+    memory_defaults();
+  endtask
+
+  // C3: flush OK only when memory holds the line
+  task automatic case_flush_order();
+    logic [27:0] dirty_line = make_addr(14'h1500, 8'h70, 2, 0);
+    logic [27:0] clean_line = make_addr(14'h1501, 8'h71, 2, 1);
+    int          reads_before;
+    $display("INFO case C3 at edge %0d", edge_count);
+    load_until_ok(10, 1, dirty_line);
+    load_until_ok(11, 2, clean_line);
+    store_until_ok(10, 1, dirty_line, fresh_data(10));
+    u_memory.wb_ready_percent = 0;
+    expect_status("C3: flush of a DIRTY line", 10, 1, OP_FLUSH, dirty_line, ST_RETRY);
+    cycles(4);
+    expect_status("C3: flush resent while the writeback waits", 10, 1, OP_FLUSH, dirty_line, ST_RETRY);
+    expect_status("C3: flush of a CLEAN line while a writeback waits", 11, 2, OP_FLUSH, clean_line, ST_RETRY);
+    cycles(30);
+    u_memory.wb_ready_percent = 100;
+    flush_until_ok(10, 1, dirty_line);
+    reads_before = reads_of(dirty_line);
+    load_until_ok(12, 3, dirty_line);
+    if (reads_of(dirty_line) != reads_before + 1)
+      fail("C3: the line was still present after its flush was answered OK");
+    flush_until_ok(11, 2, clean_line);
+    expect_status("C3: flush of a line not present", 11, 2, OP_FLUSH, make_addr(14'h1502, 8'h72, 2, 0), ST_OK);
+    wait_quiet();
+  endtask
+
+  // C4: three stores to three lines of one set, resent at a fixed period
+  task automatic case_three_stores();
+    $display("INFO case C4 at edge %0d", edge_count);
+    for (int round = 0; round < 3; round++) begin
+      int period    = 1 + 3 * round;
+      int remaining = 3;
+      for (int k = 0; k < 3; k++) begin
+        automatic int          thread = 13 + k;
+        automatic logic [27:0] addr   = make_addr(14'h1600 + 16 * round + k, 8'h78 + round, 1, 0);
+        fork
+          begin
+            store_until_ok(thread, k, addr, fresh_data(thread), 8'hFF, period, 400);
+            remaining--;
+          end
+        join_none
+      end
+      while (remaining > 0)
+        @(negedge clk_core);
+    end
+    wait_quiet();
+  endtask
+
+  // A fill that no TRANSIENT line asked for
+  task automatic case_stray_fill();
+    logic [27:0] stray = make_addr(14'h3FFF, 8'hEE, 2, 0);
+    int          outcome;
+    $display("INFO case stray fill at edge %0d", edge_count);
+    u_memory.inject_fill(line_of(stray), 64'hBAD0_BAD0_BAD0_BAD0, 64'hBAD1_BAD1_BAD1_BAD1);
+    cycles(40);
+    wait_status("stray fill", 32'h0000_00F0, 32'h0000_0040);
+    ahb_outcome_expect("ERROR_CLEAR", 1, REG_ERROR_CLEAR, AHB_OKAY);
+    wait_status("ERROR_CLEAR of nothing", 32'h0000_00F0, 32'h0000_0040);
+    u_ahb.write(REG_ERROR_CLEAR, 32'h0000_0040, outcome);
+    if (outcome != AHB_OKAY)
+      fail("ERROR_CLEAR write not OKAY");
+    wait_status("ERROR_CLEAR", 32'h0000_00F0, 32'h0000_0000);
+    load_until_ok(16, 4, stray);
+    load_until_ok(16, 4, {stray[27:4], 1'b1, 3'b000});
+    wait_quiet();
+  endtask
+
+  // Loads that meet a line while its fill is written
+  task automatic case_load_meets_fill();
+    $display("INFO case load meets fill at edge %0d", edge_count);
+    u_memory.latency_min      = 1;
+    u_memory.latency_max      = 1;
+    u_memory.line_gap_percent = 0;
+    u_memory.beat_gap_percent = 0;
+    for (int offset = 0; offset < 8; offset++) begin
+      logic [27:0] missing = make_addr(14'h1700 + offset, 8'h80 + offset, 2, 0);
+      int          ids [3];
+      int          status;
+      logic [63:0] rdata;
+      longint      sent;
+      longint      answered;
+      u_memory.held_line = line_of(missing);
+      u_memory.hold_line = 1;
+      ids[0] = post(17, 0, OP_LOAD, missing);
+      wait_accepted(ids[0]);
+      cycles(12);
+      u_memory.hold_line = 0;
+      cycles(offset);
+      ids[1] = post(18, 1, OP_LOAD, {missing[27:4], 1'b1, 3'b000});
+      ids[2] = post(19, 2, OP_LOAD, missing);
+      foreach (ids[i]) begin
+        wait_for(ids[i], status, rdata, sent, answered);
+        if (status != ST_OK)
+          fail($sformatf("load meeting a fill, offset %0d: answered %0d", offset, status));
+      end
+      if (reads_of(missing) != 1)
+        fail($sformatf("line read %0d times for loads that met its fill", reads_of(missing)));
+      wait_quiet();
+    end
+    memory_defaults();
+  endtask
+
+  // A store, and a flush, after a load that waits on the line
+  task automatic case_store_meets_miss();
+    logic [27:0] missing = make_addr(14'h1800, 8'h90, 3, 1);
+    logic [63:0] data    = fresh_data(21);
+    int          id;
+    int          status;
+    logic [63:0] rdata;
+    longint      sent;
+    longint      answered;
+    $display("INFO case store after a waiting load at edge %0d", edge_count);
+    u_memory.held_line = line_of(missing);
+    u_memory.hold_line = 1;
+    id = post(20, 3, OP_LOAD, missing);
+    wait_accepted(id);
+    cycles(10);
+    expect_status("store to a line that a load waits on", 21, 4, OP_STORE, missing, ST_RETRY, data);
+    expect_status("flush of a line that a load waits on", 22, 5, OP_FLUSH, missing, ST_RETRY);
+    u_memory.hold_line = 0;
+    wait_for(id, status, rdata, sent, answered);
+    if (status != ST_OK)
+      fail($sformatf("waiting load answered %0d", status));
+    store_until_ok(21, 4, missing, data);
+    load_until_ok(23, 6, missing);
+    wait_quiet();
+  endtask
+
+  // One line from several ports in one cycle
+  task automatic case_same_cycle();
+    logic [27:0] present = make_addr(14'h1900, 8'hA0, 0, 0);
+    logic [27:0] missing = make_addr(14'h1901, 8'hA1, 0, 1);
+    int          ids [5];
+    longint      edges [5];
+    int          status;
+    logic [63:0] rdata;
+    longint      answered;
+    $display("INFO case one line from several ports at edge %0d", edge_count);
+    load_until_ok(24, 0, present);
+    wait_quiet();
+    ids[0] = post(24, 0, OP_STORE, present, fresh_data(24), 8'hFF);
+    ids[1] = post(25, 4, OP_LOAD, present);
+    ids[2] = post(26, 5, OP_STORE, present, fresh_data(26), 8'h0F);
+    ids[3] = post(27, 1, OP_LOAD, missing);
+    ids[4] = post(28, 2, OP_LOAD, missing);
+    foreach (ids[i]) begin
+      wait_for(ids[i], status, rdata, edges[i], answered);
+      if (status != ST_OK)
+        fail($sformatf("same-cycle request %0d answered %0d", i, status));
+    end
+    if (edges[0] != edges[1] || edges[0] != edges[2] || edges[3] != edges[4])
+      fail("same-cycle requests were not accepted in one cycle");
+    if (reads_of(missing) != 1)
+      fail($sformatf("a line missed from two ports in one cycle was read %0d times", reads_of(missing)));
+    load_until_ok(29, 6, present);
+    wait_quiet();
+  endtask
+
+  task automatic test_directed();
+    power_on();
+    memory_defaults();
+    case_dirty_bubble();
+    case_evict_reload();
+    case_waiting_thread();
+    case_fill_after_eviction();
+    case_flush_order();
+    case_three_stores();
+    case_stray_fill();
+    case_load_meets_fill();
+    case_store_meets_miss();
+    case_same_cycle();
+    expect_status("reserved opcode", 30, 7, OP_RSVD, make_addr(14'h1A00, 8'hB0, 1, 0), ST_ERROR);
+    flush_all_and_check();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Reset run
+  // --------------------------------------------------------------------------
+
+  task automatic wait_mid_fill(int limit = 4000);
+    for (int waited = 0; waited < limit; waited++) begin
+      if (u_memory.mid_fill && u_memory.reads.size() > 0)
+        return;
+      @(negedge clk_core);
+    end
+    fail("resets: no fill between its beats with reads outstanding");
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] data;
+    int          outcome;
+    int          no_hits [BANKS] = '{default: 0};
+    logic [11:0] first_counter;
+    logic [11:0] second_counter;
+    int          first_value;
+    int          second_value;
+
+    power_on();
+    memory_defaults();
+    pool_sets = '{9, 10};
+    pool_tags = '{32, 33, 34};
+    tap_instruction(IR_BYPASS);
+
+    // core reset alone, reads outstanding and a fill between its beats
+    $display("INFO core reset alone at edge %0d", edge_count);
+    u_memory.beat_gap_percent = 100;
+    u_memory.latency_min      = 10;
+    u_memory.latency_max      = 40;
+    start_traffic(MODE_RANDOM);
+    cycles(500);
+    wait_mid_fill();
+    #(core_period * random_range(5, 95) / 100.0);
+    core_reset_pulse();
+    memory_defaults();
+    cycles(CLEAR_CYCLES + 400);
+    stop_traffic();
+    wait_quiet();
+    tap_check_bypass("after a core reset");
+    ahb_read_expect("ID after a core reset", REG_ID, ID_VALUE);
+    check_counters("after a core reset", 0, no_hits, 0);
+
+    // hresetn alone, mid-traffic
+    $display("INFO hresetn alone at edge %0d", edge_count);
+    u_memory.inject_fill(24'hFFFF_F1, 64'h0BAD, 64'h1BAD);
+    wait_status("stray fill in bank 1", 32'h0000_00F0, 32'h0000_0020);
+    start_traffic(MODE_RANDOM);
+    cycles(200);
+    #(ahb_period * random_range(5, 95) / 100.0);
+    ahb_reset_pulse(1, REG_STATUS, '0, data, outcome, 1);
+    if (outcome != AHB_OKAY || data[7:4] != 4'b0010)
+      fail($sformatf("first read after hresetn: outcome %0d, STATUS %08h", outcome, data));
+    cycles(50);
+    ahb_reset_pulse(2, REG_ERROR_CLEAR, 32'h0000_0020, data, outcome);
+    if (outcome != AHB_OKAY)
+      fail($sformatf("first write after hresetn ended with outcome %0d", outcome));
+    wait_status("write in the first cycle after hresetn", 32'h0000_00F0, 32'h0000_0000, 8);
+    cycles(200);
+    stop_traffic();
+    wait_quiet();
+    check_counters("after hresetn", 0, no_hits, 0);
+    tap_check_bypass("after hresetn");
+
+    // hresetn in each cycle of a core register read
+    first_counter  = counter_addr(0, COUNT_RETRIES);
+    second_counter = counter_addr(0, COUNT_WRITEBACKS);
+    first_value    = expected_count(0, COUNT_RETRIES);
+    second_value   = expected_count(0, COUNT_WRITEBACKS);
+    for (int b = 0; b < BANKS && first_value == second_value; b++) begin
+      second_counter = counter_addr(b, COUNT_RETRIES);
+      second_value   = expected_count(b, COUNT_RETRIES);
+    end
+    if (first_value == second_value)
+      fail("resets: no two counters differ, so a stale read would pass");
+    $display("INFO hresetn across a register read at edge %0d", edge_count);
+    for (int delay = 0; delay < 12; delay++) begin
+      fork
+        begin
+          logic [31:0] ignored;
+          int          ignored_outcome;
+          u_ahb.read(first_counter, ignored, ignored_outcome);
+        end
+        begin
+          repeat (delay + 1)
+            @(posedge hclk);
+          #(ahb_period * 0.3);
+          ahb_reset_pulse(1, second_counter, '0, data, outcome);
+          if (outcome != AHB_OKAY || data != 32'(second_value))
+            fail($sformatf("read after hresetn in cycle %0d of a read: %08h (outcome %0d), expected %08h",
+                           delay, data, outcome, second_value));
+        end
+      join
+      ahb_read_expect("counter after hresetn", first_counter, 32'(first_value));
+    end
+
+    // core reset in each cycle of a core register read
+    $display("INFO core reset across a register read at edge %0d", edge_count);
+    for (int delay = 0; delay < 10; delay++) begin
+      fork
+        begin
+          logic [31:0] ignored;
+          int          read_outcome;
+          u_ahb.read(first_counter, ignored, read_outcome);
+          if (read_outcome == AHB_ABORTED)
+            fail("register read across a core reset did not end");
+        end
+        begin
+          repeat (delay + 1)
+            @(posedge hclk);
+          #(ahb_period * 0.4);
+          core_reset_pulse();
+        end
+      join
+      wait_core_ready();
+      wait_status("core ready after reset", 32'h1, 32'h1);
+      ahb_read_expect("counter after a core reset", first_counter, 0);
+      ahb_read_expect("ID after a core reset", REG_ID, ID_VALUE);
+    end
+
+    // trst_n alone, mid-traffic, with an instruction scan right after
+    $display("INFO trst_n alone at edge %0d", edge_count);
+    start_traffic(MODE_RANDOM);
+    cycles(100);
+    tap_reset_pulse();
+    begin
+      logic unused;
+      u_jtag.step(0, 0, unused);
+    end
+    tap_instruction(IR_BYPASS);
+    tap_check_bypass("after trst_n");
+    tap_reset_pulse();
+    begin
+      logic unused;
+      u_jtag.step(0, 0, unused);
+    end
+    tap_check_idcode("after trst_n");
+    cycles(100);
+    stop_traffic();
+    wait_quiet();
+    check_counters("after trst_n", 0, no_hits, 0);
+
+    // all three together, from mid-traffic
+    $display("INFO all resets at edge %0d", edge_count);
+    start_traffic(MODE_RANDOM);
+    cycles(300);
+    fork
+      begin
+        #(core_period * random_range(5, 95) / 100.0);
+        core_reset_pulse();
+      end
+      begin
+        logic [31:0] id_data;
+        int          id_outcome;
+        #(ahb_period * random_range(5, 95) / 100.0);
+        ahb_reset_pulse(1, REG_ID, '0, id_data, id_outcome);
+        if (id_outcome != AHB_OKAY || id_data != ID_VALUE)
+          fail($sformatf("ID read in the first cycle after all resets: %08h (outcome %0d)", id_data,
+                         id_outcome));
+      end
+      begin
+        logic unused;
+        tap_reset_pulse();
+        u_jtag.step(0, 0, unused);
+        tap_instruction(IR_IDCODE);
+        tap_check_idcode("after all resets");
+      end
+    join
+    cycles(CLEAR_CYCLES + 300);
+    stop_traffic();
+    wait_quiet();
+    flush_all_and_check();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Registers
+  // --------------------------------------------------------------------------
+
+  // One request at a time, so each is a hit exactly when no read of its line
+  // went to memory while it was open.
+  task automatic counted(int bank, logic [1:0] op, logic [27:0] addr, ref int hits [BANKS]);
+    int          reads_before = u_memory.reads_per_bank[bank];
+    int          status;
+    logic [63:0] rdata;
+    issue(bank, bank, op, addr, fresh_data(bank), 8'hFF, status, rdata);
+    if (status == ST_OK && u_memory.reads_per_bank[bank] == reads_before)
+      hits[bank]++;
+    if (op == OP_STORE)
+      while (status == ST_RETRY) begin
+        cycles(3);
+        reads_before = u_memory.reads_per_bank[bank];
+        issue(bank, bank, op, addr, fresh_data(bank), 8'hFF, status, rdata);
+        if (status == ST_OK && u_memory.reads_per_bank[bank] == reads_before)
+          hits[bank]++;
+      end
+  endtask
+
+  task automatic counter_traffic(ref int hits [BANKS]);
+    for (int b = 0; b < BANKS; b++) begin
+      for (int i = 0; i < 2 + b; i++)
+        counted(b, OP_LOAD, make_addr(14'h1B00, 8'h10 + i, b, 0), hits);
+      for (int i = 0; i < 3 + 2 * b; i++)
+        counted(b, OP_LOAD, make_addr(14'h1B00, 8'h10, b, i % 2), hits);
+      for (int i = 0; i < 1 + b; i++)
+        counted(b, OP_STORE, make_addr(14'h1B00, 8'h30 + i, b, 0), hits);
+      for (int i = 0; i < b; i++) begin
+        logic [27:0] victim = make_addr(14'h1B10, 8'h50 + i, b, 0);
+        counted(b, OP_LOAD, victim, hits);
+        counted(b, OP_STORE, victim, hits);
+        counted(b, OP_LOAD, victim, hits);
+        counted(b, OP_LOAD, make_addr(14'h1B11, 8'h50 + i, b, 0), hits);
+        counted(b, OP_LOAD, make_addr(14'h1B11, 8'h50 + i, b, 0), hits);
+        counted(b, OP_LOAD, make_addr(14'h1B12, 8'h50 + i, b, 0), hits);
+      end
+      wait_quiet();
+    end
+  endtask
+
+  task automatic test_ahb();
+    int          hits [BANKS] = '{default: 0};
+    logic [11:0] unmapped [$] = '{12'h00C, 12'h014, 12'h020, 12'h0FC, 12'h140, 12'h800, 12'hFFC};
+    logic [31:0] data;
+    int          outcome;
+
+    power_on();
+    memory_defaults();
+    ahb_read_expect("ID", REG_ID, ID_VALUE);
+    ahb_read_expect("STATUS after reset", REG_STATUS, 32'h0000_0001, 32'h0000_00F7);
+    ahb_read_expect("BIST_FAIL after reset", REG_BIST_FAIL, 32'h0);
+    foreach (unmapped[i]) begin
+      ahb_read_expect("unmapped address", unmapped[i], 32'h0);
+      ahb_outcome_expect("unmapped address", 1, unmapped[i], AHB_OKAY);
+    end
+    u_ahb.write(REG_ID, 32'hFFFF_FFFF, outcome);
+    ahb_read_expect("ID after a write", REG_ID, ID_VALUE);
+    check_counters("after reset", 1, hits);
+
+    // counters against the bench's own counts
+    counter_traffic(hits);
+    check_counters("after counted traffic", 1, hits);
+    for (int b = 0; b < BANKS; b++)
+      $display("INFO bank %0d: hits %0d, misses %0d, retries %0d, writebacks %0d", b, hits[b],
+               expected_count(b, COUNT_MISSES), expected_count(b, COUNT_RETRIES),
+               expected_count(b, COUNT_WRITEBACKS));
+
+    // sticky fill error and its clear
+    u_memory.inject_fill(24'hFFFF_F3, 64'h0BAD, 64'h1BAD);
+    wait_status("stray fill in bank 3", 32'h0000_00F0, 32'h0000_0080);
+    ahb_outcome_expect("ERROR_CLEAR", 1, REG_ERROR_CLEAR, AHB_OKAY);
+    wait_status("ERROR_CLEAR of nothing", 32'h0000_00F0, 32'h0000_0080, 4);
+    u_ahb.write(REG_ERROR_CLEAR, 32'h0000_0080, outcome);
+    wait_status("ERROR_CLEAR", 32'h0000_00F0, 32'h0000_0000);
+    check_counters("after a stray fill", 1, hits);
+
+    // core registers while the core is in reset
+    #(core_period * random_range(5, 95) / 100.0);
+    rst_core_n = 0;
+    repeat (6)
+      @(posedge hclk);
+    ahb_outcome_expect("counter in core reset", 0, counter_addr(2, COUNT_MISSES), AHB_ERROR);
+    ahb_outcome_expect("STATUS in core reset", 0, REG_STATUS, AHB_ERROR);
+    ahb_outcome_expect("ERROR_CLEAR in core reset", 1, REG_ERROR_CLEAR, AHB_ERROR);
+    ahb_read_expect("ID in core reset", REG_ID, ID_VALUE);
+    ahb_read_expect("unmapped address in core reset", 12'h020, 32'h0);
+    ahb_outcome_expect("counter in core reset", 0, counter_addr(3, COUNT_HITS), AHB_ERROR);
+    rst_core_n        = 1;
+    core_release_edge = edge_count + 1;
+    wait_status("core ready after reset", 32'h0000_00F1, 32'h0000_0001, 200);
+    hits = '{default: 0};
+    check_counters("after a core reset", 1, hits);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Memory BIST
+  // --------------------------------------------------------------------------
+
+  task automatic test_mbist();
+    logic        busy;
+    logic        done;
+    logic [15:0] fail_bits;
+    int          polls = 0;
+    logic [27:0] kept [$];
+    int          writebacks_before;
+    int          writebacks_after;
+
+    power_on();
+    memory_defaults();
+    tap_check_idcode("after reset");
+    tap_instruction(IR_BYPASS);
+    tap_check_bypass("BYPASS");
+    tap_instruction(IR_IDCODE);
+    tap_check_idcode("IDCODE");
+    tap_instruction(IR_MBIST);
+    tap_mbist(0, busy, done, fail_bits);
+    if (busy !== 1'b0 || done !== 1'b0)
+      fail($sformatf("MBIST register before a start: busy %b done %b", busy, done));
+
+    // traffic with misses held at memory and DIRTY lines
+    pool_sets = '{12, 13, 200};
+    pool_tags = '{40, 41, 42, 43};
+    u_memory.latency_min = 10;
+    u_memory.latency_max = 60;
+    start_traffic(MODE_RANDOM, 0, 47);
+    cycles(800);
+
+    // DIRTY lines outside the random pool, which only the drain writes back
+    for (int b = 0; b < BANKS; b++)
+      for (int i = 0; i < 8; i++)
+        kept.push_back(make_addr(14'h1C00, 8'h64 + i, b, i % 2));
+    load_all(kept, 48, 16);
+    foreach (kept[i])
+      store_until_ok(48 + i % 16, i % PORTS, kept[i], fresh_data(48 + i % 16));
+    writebacks_before = 0;
+    for (int b = 0; b < BANKS; b++)
+      writebacks_before += u_memory.writebacks_per_bank[b];
+
+    u_memory.hold_fills = 1;
+    cycles(60);
+    if (u_memory.reads.size() == 0)
+      fail("MBIST: no miss outstanding at the start");
+    bist_expected = 1;
+    tap_mbist(1, busy, done, fail_bits);
+    $display("INFO MBIST started at edge %0d with %0d reads held", edge_count, u_memory.reads.size());
+    fork
+      begin
+        cycles(300);
+        u_memory.hold_fills = 0;
+      end
+    join_none
+    do begin
+      tap_mbist(1, busy, done, fail_bits);
+      polls++;
+    end while (done !== 1'b1 && polls < 200);
+    $display("INFO MBIST done at edge %0d after %0d polls", edge_count, polls);
+    if (done !== 1'b1 || busy !== 1'b0 || fail_bits !== 16'h0)
+      fail($sformatf("MBIST: done %b busy %b fail %04h", done, busy, fail_bits));
+    ahb_read_expect("STATUS after BIST", REG_STATUS, 32'h0000_000C, 32'h0000_000E);
+    ahb_read_expect("BIST_FAIL after BIST", REG_BIST_FAIL, 32'h0);
+
+    // traffic goes on after BIST
+    for (int waited = 0; waited < 20000 && bist_stretches == 0; waited++)
+      @(negedge clk_core);
+    writebacks_after = 0;
+    for (int b = 0; b < BANKS; b++)
+      writebacks_after += u_memory.writebacks_per_bank[b];
+    if (writebacks_after - writebacks_before < kept.size())
+      fail($sformatf("MBIST: %0d writebacks from the start of the drain, fewer than the %0d DIRTY lines",
+                     writebacks_after - writebacks_before, kept.size()));
+    cycles(1000);
+    stop_traffic();
+    wait_quiet();
+    bist_expected = 0;
+    tap_mbist(0, busy, done, fail_bits);
+    if (bist_stretches != 1)
+      fail($sformatf("MBIST: %0d long closures of the ports, expected 1", bist_stretches));
+    else if (last_long_run < BIST_MIN_CYCLES)
+      fail($sformatf("MBIST: ports closed for %0d cycles, shorter than the test", last_long_run));
+    $display("INFO ports closed for %0d cycles around BIST", last_long_run);
+    flush_all_and_check();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run selection and end
+  // --------------------------------------------------------------------------
+
+  string test_name = "random";
+  int    seed      = 1;
+
+  task automatic run_test();
+    case (test_name)
+      "full_load":    test_load(0);
+      "quarter_load": test_load(1);
+      "idle":         test_idle();
+      "latency":      test_latency();
+      "random":       test_random();
+      "directed":     test_directed();
+      "resets":       test_resets();
+      "ahb":          test_ahb();
+      "mbist":        test_mbist();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    model.step(edge_count);
+    if (model.open_checks() != 0)
+      fail($sformatf("%0d model checks never decided", model.open_checks()));
+  endtask
+
+  function automatic void finish_run();
+    $display("INFO %0d requests accepted, %0d answered, %0d values checked, %0d edges",
+             accepted_total, answered_total, model.values_checked, edge_count);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random_seed(seed);
+    $display("INFO test %s, seed %0d, clk_core %0.3f ns", test_name, seed, core_period);
+    run_test();
+    finish_run();
+  end
+
+  // watchdog
+  initial begin
+    real limit_ns;
+    #1;
+    limit_ns = test_name == "mbist" ? 250_000.0 : 200_000.0;
+    #(limit_ns);
+    fail($sformatf("watchdog: the run did not end within %0.0f ns", limit_ns));
+    finish_run();
+  end
+
+endmodule
