@@ -1,0 +1,99 @@
+# ============================================================================
+# Makefile : build, check and sign-off targets of the data cache
+# ============================================================================
+
+include tools/tools.mk
+
+.PHONY: all lint bench mutants place-bank place-top synth-top pictures \
+        equiv-bank early floorplan-check check-cases model ci clean
+
+all: place-bank place-top
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+
+RTL := rtl/dcache_pkg.sv \
+       $(sort $(wildcard rtl/lib/*.sv)) \
+       $(sort $(wildcard rtl/bank/*.sv)) \
+       $(sort $(wildcard rtl/top/*.sv)) \
+       rtl/dcache.sv
+
+# ----------------------------------------------------------------------------
+# Function: lint, bench and mutants through the sign-off command
+# ----------------------------------------------------------------------------
+
+# Kit models read in place: SRAM behaviour and the clock-gate cell
+PDK_ROOT ?= /opt/pdk
+SRAM_SIM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+CELL_SIM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+KIT_SIM  := -DFUNCTIONAL \
+            $(SRAM_SIM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+            $(SRAM_SIM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+            $(SRAM_SIM)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+            $(SRAM_SIM)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+            -v $(CELL_SIM)/sg13g2_udp.v -v $(CELL_SIM)/sg13g2_stdcell.v
+
+lint:
+	verilator --lint-only -Wall -Wno-TIMESCALEMOD -Wno-SPECIFYIGN --timescale 1ns/1ps --top-module dcache rtl/lint.vlt $(RTL) $(KIT_SIM)
+
+bench:
+	signoff lock
+	signoff run signoff/dcache.toml --only lock,design,bench
+	signoff run signoff/dcache_bank.toml --only lock,design,bench
+
+mutants:
+	signoff run signoff/dcache.toml --only mutants
+
+# ----------------------------------------------------------------------------
+# Layout through placement
+# ----------------------------------------------------------------------------
+
+place-bank:
+	$(MAKE) -f flow/bank.mk place abstract views picture
+
+synth-top: place-bank
+	$(MAKE) -f flow/top.mk synth
+
+place-top: place-bank
+	$(MAKE) -f flow/top.mk place picture
+
+pictures: place-bank place-top
+
+floorplan-check: place-bank
+	$(MAKE) -f flow/bank.mk check check-cases
+
+# ----------------------------------------------------------------------------
+# Equivalence of the placed bank with its RTL
+# ----------------------------------------------------------------------------
+
+equiv-bank: place-bank
+	$(MAKE) -f flow/bank.mk equiv
+
+# ----------------------------------------------------------------------------
+# Early sign-off: constraints and taps of each level before routing
+# ----------------------------------------------------------------------------
+
+early: place-bank synth-top
+	signoff run signoff/dcache_bank.toml --early build/dcache_bank/3_place.def
+	signoff run signoff/dcache.toml --early build/dcache/synth.v
+
+# ----------------------------------------------------------------------------
+# Protocol and throughput models (outside CI)
+# ----------------------------------------------------------------------------
+
+model:
+	$(MAKE) -f model/model.mk model throughput
+
+# Each project check rejects its bad inputs in tests/cases
+check-cases: place-bank
+	$(MAKE) -f flow/bank.mk check-cases equiv-cases
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+ci: bench place-bank equiv-bank early floorplan-check
+
+clean:
+	rm -rf build/*
