@@ -1,0 +1,33 @@
+..
+   ===========================================================================
+   README.rst : table of the implementation runs
+   ===========================================================================
+
+####################
+Implementation Runs
+####################
+
+Each row below is a run that decided something, failed ones included. Times
+are ns at the slow corner (1.08 V, 125 C) with 5% OCV and 0.26 ns setup
+uncertainty, ideal clocks, scan flops in place. Hold is at the slow corner
+unless the record says otherwise. Overflow is the global router's total over
+Metal2 to Metal5. DRC is not counted before detailed routing (n/r). Each run
+has a record of the same name in this folder.
+
+.. table:: Table 1. Runs
+
+   ==================  ===========  ============  ========  ==========  ========  ==========  =====  ==========  =======
+   Run                 Level        Stage         WNS       TNS         Hold      Overflow    DRC    Area um2    Cells
+   ==================  ===========  ============  ========  ==========  ========  ==========  =====  ==========  =======
+   bank_synth_1        dcache_bank  synthesis     -0.007    n/r         n/r       n/r         n/r    718,264     11,239
+   bank_place_1        dcache_bank  placement     +0.205    0.000       -0.539    n/r         n/r    296,489     14,773
+   top_place_1         dcache       placement     -2.14     -1,298.9    n/r       148% M2     n/r    697,058     37,470
+   top_place_2         dcache       placement     -1.14     -196.0      n/r       426,981     n/r    754,117     42,462
+   top_place_3         dcache       placement     -1.04     -141.1      n/r       435,049     n/r    n/r         n/r
+   top_place_4         dcache       placement     -2.04     -241.8      n/r       709,002     n/r    n/r         n/r
+   top_place_5         dcache       placement     -0.20     -0.20       +0.23     416,403     n/r    771,913     43,263
+   ==================  ===========  ============  ========  ==========  ========  ==========  =====  ==========  =======
+
+The synthesis row gives the synthesis tool's own estimate of the layout and the
+area of cells and SRAMs together. Placement rows give the cell area without
+the SRAMs. The top's cells exclude the four banks.
