@@ -7,7 +7,8 @@ design  = "designs/dcache_bank.json"
 
 [files]
 synth = "build/dcache_bank/1_synth.v"
-def   = "build/dcache_bank/3_place.def"
+def   = "build/dcache_bank/6_final.def"
+gds   = "build/dcache_bank/6_final.gds"
 
 # Modes
 [[mode]]
@@ -47,31 +48,31 @@ output_pct = [0.0, 40.0]
 [[timing.port]]
 name     = ["wr0_*", "wr1_*"]
 modes    = ["func", "mbist"]
-input_ns = [0.0, 5.6]
+input_ns = [0.0, 7.0]
 
 # Same-cycle pop from the corner's response router
 [[timing.port]]
 name     = ["rsp_ready"]
 modes    = ["func", "mbist"]
-input_ns = [0.0, 6.2]
+input_ns = [0.0, 6.8]
 
 # Root clock gate enable, from the port buffers at the corner
 [[timing.port]]
 name     = ["wake"]
 modes    = ["func", "mbist"]
-input_ns = [0.0, 4.3]
+input_ns = [0.0, 6.2]
 
 # Fill beats and credits from the band's east end
 [[timing.port]]
 name     = ["fill_valid", "fill_line*", "fill_data*", "fill_last", "miss_credit", "wb_credit"]
 modes    = ["func", "mbist"]
-input_ns = [0.0, 4.5]
+input_ns = [0.0, 5.9]
 
 # Registered controls from the corner
 [[timing.port]]
 name     = ["rst_n", "drain", "bist_en", "bist_addr*", "bist_men", "bist_wen", "bist_ren", "bist_pattern", "bist_compare", "bist_clear", "test_mode", "scan_en"]
 modes    = ["func", "mbist"]
-input_ns = [0.0, 3.5]
+input_ns = [0.0, 5.8]
 
 [[timing.port]]
 name       = ["scan_in*", "scan_out*"]
@@ -83,10 +84,10 @@ output_pct = [0.0, 40.0]
 [[timing.port]]
 name      = ["rsp_valid", "rsp_port*", "rsp_thread*", "rsp_status*", "rsp_rdata*", "miss_valid", "miss_line*", "wb_start", "wb_line*", "wb_valid", "wb_data*", "wb_last", "fill_ready", "drained", "ready", "bist_fail*", "evt_*"]
 modes     = ["func", "mbist"]
-output_ns = [0.0, 6.6]
+output_ns = [0.0, 7.45]
 
 # Unregistered issue decision, registered at the corner
 [[timing.port]]
 name      = ["issue"]
 modes     = ["func", "mbist"]
-output_ns = [0.0, 4.8]
+output_ns = [0.0, 4.2]

@@ -90,72 +90,78 @@ if {$mode eq "shift"} {
 
 } else {
 
+    # Each budget below lies between the latest arrival at the placed top
+    # (top runs 4 and 5, ideal clocks) and the time that the placed bank
+    # needs from its pin to a register, setup included, when held to that
+    # budget. Both count from the mean register clock, out of the
+    # 8.313 ns that the period leaves after the setup uncertainty. Where
+    # the two together exceed 8.313 ns, the budget splits the excess evenly
+    # and both sides miss it by their half.
+
     # Crossbar write ports (wr0_*, wr1_*)
-    #   corner register clock to output           0.5
-    #   allocator, two iterations                  2.3
-    #   crossbar select of 107 bits                0.8
-    #   repeated wire across the L, up to 3.3 mm   1.5
-    #   margin for the top                         0.5
-    #   arrival at the bank pin                    5.6  (bank keeps 2.7)
-    set_input_delay {*}$outside -max 5.6 $crossbar_inputs
+    #   top arrival, allocator and crossbar        7.34
+    #   bank pin to queue register                 1.66
+    #   excess over 8.313                          0.69
+    #   budget                                     7.0
+    set_input_delay {*}$outside -max 7.0 $crossbar_inputs
     set_input_delay {*}$outside -min 0.0 $crossbar_inputs
 
     # Response pop (rsp_ready), same cycle as the corner takes the head
-    #   bank rsp_valid at its pin                  2.0  (output budget below)
-    #   wire to the corner                         1.4
-    #   output buffer choice of two heads          1.3
-    #   wire back to the bank                      1.4
-    #   arrival at the bank pin                    6.2  (bank keeps 2.1)
-    set_input_delay {*}$outside -max 6.2 $pop_inputs
+    #   top arrival, engine rsp_ready across the L 6.86
+    #   bank pin to response FIFO register         1.63
+    #   excess over 8.313                          0.18
+    #   budget                                     6.8
+    set_input_delay {*}$outside -max 6.8 $pop_inputs
     set_input_delay {*}$outside -min 0.0 $pop_inputs
 
     # Wake (wake), OR of the port input buffers into the root clock gate
-    #   corner register clock to output            0.5
-    #   OR over 24 buffer entries                  0.7
-    #   repeated wire across the L                 1.5
-    #   margin for the top                         1.6
-    #   arrival at the bank pin                    4.3
-    # The bank keeps 4.0 ns because the gate's clock pin sits ahead of the
-    # tree below it, so its check loses that latency against the mean.
-    set_input_delay {*}$outside -max 4.3 $wake_inputs
+    #   top arrival                                5.29
+    #   bank pin to root gate, gate setup          1.01
+    #   room left                                  2.01
+    #   budget                                     6.2
+    # The root gate's clock pin sits ahead of the tree below it, so after
+    # the tree its check loses that latency against the mean. The room left
+    # must cover it.
+    set_input_delay {*}$outside -max 6.2 $wake_inputs
     set_input_delay {*}$outside -min 0.0 $wake_inputs
 
     # Memory side (fill_*, miss_credit, wb_credit), from the band's east end
-    #   skid buffer or queue register              0.5
-    #   bank select on line[1:0]                   0.4
-    #   repeated wire, up to two bank widths       1.8
-    #   margin for the top                         1.8
-    #   arrival at the bank pin                    4.5  (bank keeps 3.8)
-    set_input_delay {*}$outside -max 4.5 $memory_inputs
+    #   top arrival                                5.36
+    #   bank pin to fill buffer register           1.63
+    #   room left                                  1.32
+    #   budget                                     5.9
+    set_input_delay {*}$outside -max 5.9 $memory_inputs
     set_input_delay {*}$outside -min 0.0 $memory_inputs
 
     # Reset, drain and BIST broadcast (rst_n, drain, bist_*), registered
     # in the corner and spread to four banks
-    #   corner register clock to output            0.5
-    #   broadcast tree across the L                2.0
-    #   margin for the top                         1.0
-    #   arrival at the bank pin                    3.5  (bank keeps 4.8)
-    set_input_delay {*}$outside -max 3.5 $control_inputs
+    #   top arrival                                5.60
+    #   bank reset tree to recovery check          2.09
+    #   room left                                  0.62
+    #   budget                                     5.8
+    set_input_delay {*}$outside -max 5.8 $control_inputs
     set_input_delay {*}$outside -min 0.0 $control_inputs
 
     # Static test inputs, timed like the broadcast so that the scan_en tree
     # into every SCE pin has a bound
-    set_input_delay {*}$outside -max 3.5 $test_inputs
+    set_input_delay {*}$outside -max 5.8 $test_inputs
     set_input_delay {*}$outside -min 0.0 $test_inputs
 
     # Queue credit (issue), the bank's issue decision from its own
     # registers, registered in the corner
-    #   bank registers, decision and wire to pin   3.5
-    #   repeated wire across the L                 1.5
-    #   corner register setup and margin           3.3
-    #   left to the top                            4.8
-    set_output_delay {*}$outside -max 4.8 $credit_outputs
+    #   bank registers and decision to the pin     2.54
+    #   top, pin to corner register with setup     2.77
+    #   room left                                  3.00
+    #   left to the top                            4.2
+    set_output_delay {*}$outside -max 4.2 $credit_outputs
     set_output_delay {*}$outside -min 0.0 $credit_outputs
 
-    # Registered outputs leave early
-    #   bank register clock to output and wire     1.7
-    #   left to the top                            6.6
-    set_output_delay {*}$outside -max 6.6 $bank_outputs
+    # Registered outputs, of which the response head is the latest
+    #   bank register clock to output and wire     1.07
+    #   top, response router to the port buffers   7.56
+    #   excess over 8.313                          0.32
+    #   left to the top                            7.45
+    set_output_delay {*}$outside -max 7.45 $bank_outputs
     set_output_delay {*}$outside -min 0.0 $bank_outputs
 
     # Scan ports: 40% of the period, as at the top level
