@@ -209,6 +209,7 @@ module dcache import dcache_pkg::*; (
   logic [63:0] brsp_rdata  [BANKS];
   logic        brsp_ready  [BANKS];
   logic        accept;
+  logic        fill_accept;
   logic        ports_empty;
 
   // Banks to memory queues
@@ -392,6 +393,10 @@ module dcache import dcache_pkg::*; (
   // ----------------------------------------------------------------------------
 
   assign accept = &bank_ready && !bist_active;
+
+  // Fills stay open through the drain before BIST, because the drain waits
+  // for every outstanding miss; none is outstanding once bist_en is high.
+  assign fill_accept = &bank_ready && !bist_en;
 
   port_crossbar u_xbar (
     .clk         (clk_core),
@@ -750,6 +755,7 @@ module dcache import dcache_pkg::*; (
     .clk            (clk_core),
     .rst_n          (rst_sync_n),
     .scan_en        (scan_en),
+    .accept         (fill_accept),
     .mem_fill_valid (mem_fill_valid),
     .mem_fill_ready (mem_fill_ready),
     .mem_fill_addr  (mem_fill_addr),

@@ -6,6 +6,7 @@ module fill_router import dcache_pkg::*; (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        accept,
   input  logic        mem_fill_valid,
   output logic        mem_fill_ready,
   input  logic [23:0] mem_fill_addr,
@@ -62,10 +63,11 @@ module fill_router import dcache_pkg::*; (
   // ----------------------------------------------------------------------------
 
   // Ready is registered and low while the spare entry is in use, so a beat is
-  // never pushed while the spare is full.
+  // never pushed while the spare is full. It is also low while the banks
+  // clear their tags or run BIST, when no fill may be taken.
   clock_gate u_gate_control (
     .clk     (clk),
-    .enable  (push || pop || !mem_fill_ready),
+    .enable  (push || pop || !mem_fill_ready || !accept),
     .scan_en (scan_en),
     .rst_n   (rst_n),
     .gclk    (control_clk)
@@ -91,7 +93,7 @@ module fill_router import dcache_pkg::*; (
         spare_bank_valid <= '0;
       end
 
-      mem_fill_ready <= !load_spare && !(spare_valid && !pop);
+      mem_fill_ready <= accept && !load_spare && !(spare_valid && !pop);
     end
   end
 
