@@ -113,10 +113,11 @@ $(BANK_BUILD)/dcache_bank_$(1).lib: $(STAMPS)/view_$(1)
 endef
 
 $(eval $(call timing_view,slow))
+$(eval $(call timing_view,typ))
 $(eval $(call timing_view,fast))
 
 .PHONY: views
-views: $(BANK_BUILD)/dcache_bank_slow.lib $(BANK_BUILD)/dcache_bank_fast.lib
+views: $(BANK_BUILD)/dcache_bank_slow.lib $(BANK_BUILD)/dcache_bank_typ.lib $(BANK_BUILD)/dcache_bank_fast.lib
 
 $(STAMPS)/picture: FORCE $(BANK_BUILD)/3_place.odb flow/bank/picture.tcl $(FLOW_COMMON)
 	$(call stamp,picture)

@@ -5,7 +5,7 @@
 source flow/bank/setup.tcl
 
 set corner [environment VIEW_CORNER slow]
-if {$corner ni {slow fast}} {
+if {$corner ni {slow typ fast}} {
     error "views: unknown corner '$corner'"
 }
 
@@ -17,6 +17,7 @@ if {$corner ni {slow fast}} {
 # clock-to-output and hides hold misses at the top level.
 array set corner_name {
     slow,cells  slow_1p08V_125C   slow,sram  slow_1p08V_125C
+    typ,cells   typ_1p20V_25C     typ,sram   typ_1p20V_25C
     fast,cells  fast_1p32V_m40C   fast,sram  fast_1p32V_m55C
 }
 set cells_tag $corner_name($corner,cells)
