@@ -108,7 +108,8 @@
   "model": "tb/cache_model.sv",
   "macros": [
     "RM_IHPSG13_2P_256x32_c2_bm_bist",
-    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "dcache_bank"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

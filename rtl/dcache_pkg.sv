@@ -8,7 +8,7 @@ package dcache_pkg;
   localparam int PORTS       = 8;
   localparam int BANKS       = 4;
   localparam int THREADS     = 64;
-  localparam int QUEUE_DEPTH = 4;
+  localparam int QUEUE_DEPTH = 2;
   localparam int RSP_DEPTH   = 8;
   localparam int MISS_SLOTS  = 2;
   localparam int WB_SLOTS    = 2;
