@@ -27,6 +27,8 @@ has a record of the same name in this folder.
    top_place_3         dcache       placement     -1.04     -141.1      n/r       435,049     n/r    n/r         n/r
    top_place_4         dcache       placement     -2.04     -241.8      n/r       709,002     n/r    n/r         n/r
    top_place_5         dcache       placement     -0.20     -0.20       +0.23     416,403     n/r    771,913     43,263
+   top_place_6         dcache       placement     -0.34     -3.09       n/r       n/r         n/r    n/r         n/r
+   top_place_7         dcache       placement     -0.31     -1.27       +0.23     428,207     n/r    n/r         45,200
    ==================  ===========  ============  ========  ==========  ========  ==========  =====  ==========  =======
 
 The synthesis row gives the synthesis tool's own estimate of the layout and the

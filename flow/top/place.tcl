@@ -75,7 +75,12 @@ global_placement -timing_driven -density 0.60
 
 estimate_parasitics -placement
 buffer_ports
-repair_design
+
+# The library allows slews that leave long crossbar wires on weak gates
+# (a nand4_1 drove a bank pin with a 1.2 ns slew). A tighter limit here makes
+# the repair buffer them.
+set_max_transition 0.6 [current_design]
+repair_design -slew_margin 10
 
 # ----------------------------------------------------------------------------
 # Detailed placement
@@ -92,7 +97,7 @@ puts "Setup at the slow corner before timing repair:"
 report_worst_slack -max
 report_tns
 
-repair_timing -setup
+repair_timing -setup -repair_tns 100 -max_passes 2000
 detailed_placement
 check_placement -verbose
 
