@@ -29,6 +29,8 @@ module bank_decision
 
   output logic        tag_write0,
   output logic        tag_write1,
+  output logic        tag_rewrite0,
+  output logic        tag_rewrite1,
   output logic [31:0] tag_entry,
 
   output logic        lru_write,
@@ -200,8 +202,22 @@ module bank_decision
   assign hit_write     = load_hit || store_hit || flush_clean || flush_dirty;
   assign pending_write = load_join || fill_match;
 
-  assign tag_write0 = (hit_write && hit0) || (pending_write && pending0) || (allocate && !victim_way) || (walk_clean && !walk_way);
-  assign tag_write1 = (hit_write && hit1) || (pending_write && pending1) || (allocate && victim_way) || (walk_clean && walk_way);
+  // A probe that changes nothing still rewrites one entry as it stands: the
+  // hit way, else the waiting way, else the LRU way. The rewrite leaves the
+  // forwarding registers alone, because their early tag match assumes that a
+  // forwarded entry carries the deciding probe's tag.
+  logic        same_write;
+  logic        same_way;
+  logic [28:0] same_entry;
+
+  assign same_write = probe && !hit_write && !load_join && !allocate;
+  assign same_way   = hit ? hit_way : (pending ? pending_way : lru_way);
+  assign same_entry = same_way ? entry1 : entry0;
+
+  assign tag_write0   = (hit_write && hit0) || (pending_write && pending0) || (allocate && !victim_way) || (walk_clean && !walk_way);
+  assign tag_write1   = (hit_write && hit1) || (pending_write && pending1) || (allocate && victim_way) || (walk_clean && walk_way);
+  assign tag_rewrite0 = same_write && !same_way;
+  assign tag_rewrite1 = same_write && same_way;
 
   // A store by the owner of a reserved line releases the reservation
   assign owner_store = (hit_entry[22:17] == thread);
@@ -215,6 +231,9 @@ module bank_decision
 
   always_comb begin
     tag_entry = 32'h0;
+    if (same_write) begin
+      tag_entry[28:0] = same_entry;
+    end
     if (load_hit) begin
       tag_entry[28:0] = hit_entry;
     end

@@ -332,6 +332,8 @@ module bank_tag_pipeline
 
   logic        decision_write0;
   logic        decision_write1;
+  logic        decision_rewrite0;
+  logic        decision_rewrite1;
   logic [31:0] decision_entry;
   logic        decision_miss;
   logic [13:0] decision_wb_tag;
@@ -363,6 +365,8 @@ module bank_tag_pipeline
     .wb_window_busy   (bubble || bubble_late),
     .tag_write0       (decision_write0),
     .tag_write1       (decision_write1),
+    .tag_rewrite0     (decision_rewrite0),
+    .tag_rewrite1     (decision_rewrite1),
     .tag_entry        (decision_entry),
     .lru_write        (lru_write),
     .lru_value        (lru_value),
@@ -396,8 +400,8 @@ module bank_tag_pipeline
   assign data_word = decision_word_select && stage_word;
 
   // Tag write port; the clear walker owns it while the arrays are cleared
-  assign tag_write0     = clearing || decision_write0;
-  assign tag_write1     = clearing || decision_write1;
+  assign tag_write0     = clearing || decision_write0 || decision_rewrite0;
+  assign tag_write1     = clearing || decision_write1 || decision_rewrite1;
   assign tag_write_set  = clearing ? clear_set : stage_set;
   assign tag_write_data = clearing ? 32'h0 : decision_entry;
 
