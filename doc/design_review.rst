@@ -12,12 +12,15 @@ before design work began. The review worked concrete cases through the plan,
 recomputed its budgets and reported only faults that it could show. A second
 review of the bank's hazards, the BIST start, the flush and the resets reported
 five more cases. The plan was then fixed, and the specification holds the
-result.
+result. The protocol and throughput models added the cases of section 4, and
+section 5 lists the weaknesses that the design keeps.
 
 Each table gives the failing case, its severity, the fix or the reason for
-none, and the run that is meant to cover it. Runs are named by the testbench's
-``+test`` argument. The last column does not say that a run has passed. The
-results stand in the run records.
+none, and the run or check that covers it. Runs are named by the testbench's
+``+test`` argument, and all ten of them pass on the RTL (specification, section
+12). Implementation runs are named as in the run records. A check with no
+result recorded yet is marked so, and a case that no run covers is marked as
+not tested.
 
 ======================================
 1. Review of the architecture plan
@@ -38,20 +41,23 @@ Table 1 lists the findings of the first review.
      - With a queue entry's credit returned one or two cycles after issue, a
        cycle model gives 3.59 or 3.51 accesses per cycle at Q = 4, below
        3.6. The plan's 3.64 assumed that a freed entry could be granted in
-       the cycle it left.
+       the cycle it left. The project's throughput model did not reproduce
+       3.59 and 3.51. With the credit one cycle late it gives 3.735 at
+       Q = 4 (specification, section 11.5).
      - high
      - Credit loop of 2 cycles (grant at t, issue at t+2, grant again at
        t+2), two-iteration allocator, three-entry port buffers, Q not below
        the loop (specification, section 5.2).
-     - throughput cycle model, ``full_load`` (accesses per cycle at least
-       3.6)
+     - throughput model (3.750 at Q = 4), ``full_load`` (3.689)
    * - R2
      - A load miss with a DIRTY victim reads word 0 at edge 6 and needs
        word 1 in a slot that the next probe's hit on the same way also uses.
        A flush of a DIRTY line fails alike.
      - high
      - The registered decision blocks one issue, and word 1 takes the data
-       slot that this frees (specification, section 3.6). The bubble is
+       slot that this frees (specification, section 3.6). A second
+       writeback decided at either of the next two edges is answered RETRY,
+       so that the beats of two lines cannot interleave. The bubble is
        counted in the throughput model.
      - ``directed`` (dirty eviction and dirty flush followed every cycle by
        hits and stores to the same way, writeback data checked)
@@ -84,6 +90,7 @@ Table 1 lists the findings of the first review.
      - Budget of 72 mW of SRAM power plus cell power. The IR shares stay at
        1.0% and 0.6% (specification, sections 10.4 and 10.5).
      - power of the routed design on ``full_load``, IR checks at both levels
+       (no result recorded yet)
    * - R6
      - BIST is started while thread 7 waits on a TRANSIENT line. March C-
        and the clearing destroy the line, the fill matches nothing, and
@@ -120,11 +127,14 @@ Table 1 lists the findings of the first review.
        the L add 5 to 10% to the synthesized count, which Q (about 860
        cells an entry) cannot absorb within the 76,000 cells as placed.
      - medium
-     - Cells counted at first synthesis and first placement. Q is set within
-       2 to 8, not below the credit loop, to bring the placed total nearest
-       76,000. No logic is added to reach a size (specification,
-       section 10.6).
-     - run records of the first synthesis and first placement of each level
+     - Counted at first synthesis and first placement. A bank has 14,773
+       cells placed, within its estimate. The top level has 42,462 against
+       16,000, the crossbar alone about 22,000 at synthesis, and exceeds its
+       limit of 32,000. The block holds about 102,000 cells against 76,000,
+       which is an open miss. Q is set at 2, the smallest depth the
+       two-cycle credit loop allows, which saves about 3,100 cells and keeps
+       3.674 accesses per cycle (specification, section 10.6).
+     - bank_synth_1, bank_place_1, top_place_2, top_place_5, queue_depth
    * - R10
      - The two tag SRAMs (2 x 702.83 um) along the 1,650 um pin edge block
        Metal1 to Metal3 and every straight Metal4 track. They leave 244 um
@@ -133,8 +143,9 @@ Table 1 lists the findings of the first review.
      - A cell strip of about 60 um between the pin edge and the tag SRAMs,
        so that the pins spread over the whole edge (specification,
        section 9.2).
-     - bank floorplan and global route with no overflow along the pin edge,
-       floorplan check in CI on the pin side
+     - bank floorplan and global route with no overflow along the pin edge
+       (no global route recorded yet, bank_place_1), floorplan check in CI
+       on the pin side
 
 =================
 2. Second review
@@ -188,7 +199,7 @@ Table 2 lists the cases of the second review.
        that thread's store hits. Engines must resend refused stores
        (specification, section 3.8).
      - ``directed`` (three threads storing to three lines of one set,
-       resending at a fixed period), protocol model's liveness check
+       resending at a fixed period), message model's reservation check
    * - C5
      - With no minimum reset length, an AHB read after a short ``hresetn``
        can take the acknowledge of the read before the reset.
@@ -203,7 +214,7 @@ Table 2 lists the cases of the second review.
 3. Findings from the specification's derivations
 ================================================
 
-Deriving the specification's sizes and margins brought out the cases of
+Deriving the specification's sizes and margins brought out the case of
 Table 3.
 
 .. list-table:: Table 3. Findings from the derivations
@@ -222,27 +233,20 @@ Table 3.
        probes in 7 cycles, 2.29 accesses per cycle over four banks.
      - high
      - Response FIFO of 8 entries, one more than the 7-cycle loop
-       (specification, section 5.3). Four more entries cost about 2,400
-       cells over the four banks, which the choice of Q absorbs.
-     - throughput cycle model, ``full_load``
-   * - S2
-     - A flush is answered RETRY while any writeback of its bank is
-       outstanding. Under continuous dirty evictions in that bank, a flush
-       can be refused for as long as they last.
-     - low
-     - None. A flush answered OK must wait for memory in any case, and the
-       refusals end when the evictions pause. The limitation is stated in
-       the interface specification, section 7.
-     - ``random`` seeds 1 and 2 (flushes among dirty evictions)
+       (specification, section 5.3). At Q = 4 the throughput model gives
+       2.18 accesses per cycle with 4 entries, 3.24 with 6 and 3.75 with 7 or
+       more.
+     - throughput model, ``full_load`` (3.689)
 
-===================================
-4. Findings of the protocol models
-===================================
+=========================
+4. Findings of the models
+=========================
 
-Table 4 holds the cases that the protocol models of the specification,
-section 11, report. Each becomes a testbench case.
+Table 4 holds the cases that the protocol and throughput models report
+(specification, section 11). Cases M1 to M6 name the fault that plants the
+case back into its model.
 
-.. list-table:: Table 4. Findings of the protocol models
+.. list-table:: Table 4. Findings of the models
    :header-rows: 1
    :widths: 5 35 8 30 22
 
@@ -251,8 +255,91 @@ section 11, report. Each becomes a testbench case.
      - Severity
      - Fix
      - Covered by
-   * -
-     - (none recorded)
-     -
-     -
-     -
+   * - M1
+     - ``pipeline-fill-hold``. A flush of a DIRTY line in way 0 reads word 1
+       at the same edge at which a fill writes word 1 of another set into
+       way 0. This is case C1 found at the pipeline's own timing.
+     - high
+     - Issue hold of two cycles before a fill's tag read, and the dirty
+       bubble also blocks the fill (specification, section 3.7).
+     - ``directed`` (case C1), pipeline model
+   * - M2
+     - ``protocol-store-reserve``. Thread A's store miss fills L0 and A is
+       refused at replay. Thread C's store miss to L2 evicts L0 before A
+       resends, and A misses again.
+     - high
+     - Store reservation (specification, section 3.8), as C4.
+     - ``directed`` (case C4), message model
+   * - M3
+     - ``protocol-flush-reservation``. Thread B flushes L0 while it is
+       reserved for A, and A's resend misses again.
+     - low
+     - None. A flush must leave no copy of the line, so the reservation
+       ends with it. The weakness stands as W3.
+     - not tested in the testbench
+   * - M4
+     - ``protocol-flush-wait``. A DIRTY flush answered OK at its decision is
+       answered before memory holds the line.
+     - high
+     - OK only with no writeback outstanding in the bank, as C3
+       (specification, section 3.4).
+     - ``directed`` (case C3), message model
+   * - M5
+     - ``protocol-raw-hold``. A load miss of a line whose writeback is still
+       queued passes that writeback at memory.
+     - high
+     - Miss FIFO head held while its line is pending, as R3 (specification,
+       section 5.4).
+     - ``directed`` (case R3), message model
+   * - M6
+     - ``pipeline-forward``. Two loads of one missing line in consecutive
+       cycles make two copies of the line without forwarding.
+     - high
+     - Two forwarding registers (specification, section 4.2).
+     - ``directed`` (one missing line from two ports in one cycle, read
+       once), pipeline model
+   * - M7
+     - Response FIFO of four entries gives 2.18 accesses per cycle at Q = 4.
+     - high
+     - As S1.
+     - as S1
+
+===================
+5. Known weaknesses
+===================
+
+The cases of Table 5 were found by reasoning and are not tested. The design
+keeps them, for the reason given.
+
+.. list-table:: Table 5. Known weaknesses
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Reason for no fix
+     - Covered by
+   * - W1
+     - Two threads that keep missing in one set keep both ways TRANSIENT
+       and can refuse a third thread's miss without limit.
+     - low
+     - The third thread is refused only while the other two have a miss
+       outstanding in both ways whenever it resends. No bound is given.
+     - not tested
+   * - W2
+     - A flush is answered RETRY while any writeback of its bank is
+       outstanding, so under continuous dirty evictions in that bank it can
+       be refused for as long as they last.
+     - low
+     - A flush answered OK must wait for memory in any case, and the
+       refusals end when the writebacks pause (interface specification,
+       section 7).
+     - not tested
+   * - W3
+     - Flushes from other threads can end a line's reservation again and
+       again, so the owner's store can be refused without limit.
+     - low
+     - A flush must leave no copy of the line, so the reservation cannot
+       outlive it (specification, section 3.8).
+     - not tested

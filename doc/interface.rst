@@ -282,10 +282,12 @@ The cache keeps these rules on the memory side:
 4. A line has at most one read outstanding, and at most 64 reads are
    outstanding in all, because each outstanding read belongs to a waiting
    thread. At most two writebacks per bank are outstanding.
-5. ``mem_fill_ready`` is registered. It is low during a core reset, while the
-   banks clear their arrays, and from the start of the March test until the
-   banks have cleared after it. It can also fall for a while when a bank
-   replays a long chain.
+5. ``mem_fill_ready`` is registered. It is low during a core reset, while
+   any bank is not ready (clearing its arrays after a reset or after BIST) and
+   while the BIST enable is high. It stays high through the drain before the
+   March test, because the drain waits for every outstanding read. It can
+   also fall for a while when a bank replays a long chain, because a bank
+   buffers one fill line at a time.
 
 3.3 Rules kept by the memory controller
 ---------------------------------------
@@ -297,7 +299,8 @@ The memory controller must keep these rules:
 2. A read returns the data of every writeback whose last beat was accepted
    before the read was accepted.
 3. Each read gets exactly one fill. Fills of different reads can return in any
-   order, but the two beats of one line are consecutive on ``mem_fill``.
+   order. The two beats of one line can have idle cycles between them, but no
+   beat of another line.
 4. Reads and writebacks are accepted within a bounded time, whether or not the
    cache takes fills at the time.
 
@@ -378,13 +381,14 @@ during its handshake.
    k    Name          Counts
    ===  ============  ==========================================================================
    0    hits          load and store probes that find their line CLEAN or DIRTY
-   1    misses        probes that allocate a line, one per line read sent to memory
-   2    retries       responses with status RETRY, replayed stores included
+   1    misses        probes that allocate a line, and loads that join a chain
+   2    retries       responses with status RETRY, stores refused at replay included
    3    writebacks    lines whose writeback was started (victims, dirty flushes and drain)
    ===  ============  ==========================================================================
 
-Loads that join a chain count neither as hits nor as misses, and flush hits are
-not counted as hits.
+Flush hits are not counted as hits. The misses counter therefore exceeds the
+number of line reads sent to memory by the number of loads that joined a
+chain.
 
 ======================
 5. Test access port
@@ -546,11 +550,12 @@ different threads A and B.
        changed. A's load gets the filled data. B's store, sent again after
        the replay, hits and is answered OK.
    * - A load that meets a line while its fill is written
-     - No probe is issued from two cycles before the fill's tag read until
-       its replay ends. A load probed before the fill's tag read is on the
-       chain and gets the filled word at replay. A later load hits after the
-       replay and gets the line's data. The fill gives no cause for RETRY,
-       and the load never gets data from before the fill.
+     - No probe is issued from the fill's last beat until its replay ends,
+       and the fill reads its tags only after two cycles without issue. A
+       load probed before the fill's tag read is on the chain and gets the
+       filled word at replay. A later load hits after the replay and gets
+       the line's data. The fill gives no cause for RETRY, and the load
+       never gets data from before the fill.
    * - A flush of a TRANSIENT line
      - RETRY, with nothing changed. Sent again after the replay, the flush
        finds the line CLEAN, invalidates it and is answered OK if the bank
@@ -566,7 +571,9 @@ different threads A and B.
        last.
    * - A flush of a reserved line
      - The line is invalidated as usual and the reservation ends. The owner's
-       store, sent again, misses and fetches the line again.
+       store, sent again, misses and fetches the line again. Flushes from
+       other threads can repeat this, and the store can then be refused
+       without limit.
    * - Evict, then reload, of a DIRTY line
      - The victim's line address enters the pending-writeback table at the
        eviction's decision. A miss of the same line, even in the next cycle,
@@ -582,10 +589,15 @@ different threads A and B.
        fill error bit (STATUS bit 4+b) is set.
    * - A miss to a set whose ways are both TRANSIENT or reserved
      - RETRY, until a fill arrives for one of the ways or an owner's store
-       hits.
+       hits. Two threads that keep missing in one set can keep both ways
+       TRANSIENT and refuse a third thread's miss without limit.
    * - A miss with the bank's two miss slots in use, or a DIRTY victim or
        DIRTY flush with its two writeback slots in use
      - RETRY, with nothing changed.
+   * - Two DIRTY victims or DIRTY flushes in one bank at decisions less than
+       three cycles apart
+     - The later one is answered RETRY with nothing changed, so the beats of
+       the two lines cannot interleave.
    * - Three threads storing to three lines of one set
      - Each store's fill is reserved for its thread. A third store that finds
        both ways reserved is refused until an owner's store hits. Each store
@@ -629,7 +641,9 @@ different threads A and B.
 The bank is placed four times without parameter override. Its clock is
 ``clk`` (``clk_core``) and its reset ``rst_n`` is the synchronised core reset,
 asserted asynchronously and released synchronously. All outputs are
-registered. Table 17 lists the ports. The two crossbar write ports,
+registered except ``issue``, the bank's issue decision, which is formed from
+bank registers only. Table 17 lists the ports, and the specification,
+section 10.7, gives their timing budgets. The two crossbar write ports,
 ``wr0_*`` and ``wr1_*``, have the same fields.
 
 .. table:: Table 17. Ports of dcache_bank
@@ -653,7 +667,7 @@ registered. Table 17 lists the ports. The two crossbar write ports,
    ``wrK_word``        in     1       ``addr[3]``
    ``wrK_mask``        in     8       store byte mask
    ``wrK_wdata``       in     64      store data
-   ``issued``          out    1       one queue entry left the queue at the last edge
+   ``issue``           out    1       a queue entry leaves the queue at this edge, unregistered
    ``rsp_valid``       out    1       response FIFO head valid
    ``rsp_port``        out    3       engine port of the response
    ``rsp_thread``      out    6       thread number
@@ -708,7 +722,9 @@ backpressure. Table 18 gives the rule of each.
    * - Request queue
      - The corner writes only when it holds a free-entry credit for the queue.
        It starts with Q credits, spends one per write and gets one back with
-       each ``issued`` strobe. ``wr0`` is queued ahead of ``wr1`` in one cycle.
+       each ``issue`` strobe, which it registers at the issue edge and counts
+       in the next cycle's allocation. ``wr0`` is queued ahead of ``wr1`` in
+       one cycle.
    * - Response
      - ``rsp_ready`` pops the head at the same edge. It is used only to move
        the FIFO's read side.
@@ -723,16 +739,19 @@ backpressure. Table 18 gives the rule of each.
        ``wb_start`` strobes.
    * - Fill
      - A beat is taken at an edge with ``fill_valid`` and ``fill_ready``
-       high. ``fill_ready`` is registered.
+       high. ``fill_ready`` is registered. It is low from a fill's last beat
+       until the replay of that line ends, because the bank buffers one line.
    * - Drain
      - ``drained`` rises when the queue, pipeline and response FIFO are empty,
        no line is TRANSIENT or DIRTY and all credits are home, and stays high
        while ``drain`` is high.
    * - BIST
      - The strobes act at the edge at which the SRAMs latch them.
-       ``bist_compare`` is high one cycle after the read strobe. The tag SRAMs
-       act only where ``bist_addr[8]`` is 0 and use bits 7:0. MEN is low for
-       a cycle on each side of a ``bist_en`` change.
+       ``bist_compare`` is high one cycle after the read strobe, and a
+       mismatch sets ``bist_fail`` one cycle after the edge that samples
+       ``bist_compare``. The tag SRAMs act only where ``bist_addr[8]`` is 0
+       and use bits 7:0. MEN is low for a cycle on each side of a ``bist_en``
+       change.
    * - Wake
      - ``wake`` is combinational from the corner's port buffer registers and
        goes only into the root clock gate's enable.
