@@ -11,6 +11,7 @@ PNR      ?= laypnr
 SIM      ?= poppy
 EQUIV    ?= eqcheck
 OPENROAD ?= openroad
+KLAYOUT  ?= klayout
 
 # Every tool run is held to this many threads.
 THREADS  ?= 4
@@ -34,6 +35,14 @@ PICTURE_CMD = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -threads
 
 # Simulation: $(call SIM_CMD,file list,top,seed,extra words)
 SIM_CMD = $(SIM) sim -f $(1) --top $(2) --seed $(3) $(4)
+
+# Four-state simulation of a project check, with the kit's SRAM models in
+# their functional form: $(call CHECK_SIM_CMD,file list,top,plusargs)
+CHECK_SIM_CMD   = $(SIM) sim -f $(1) --top $(2) --seed 1 --threads $(THREADS) +define+FUNCTIONAL $(3)
+
+# The same on a netlist, with the timing paths of the kit's cell models
+# off: $(call NETLIST_SIM_CMD,file list,top,plusargs)
+NETLIST_SIM_CMD = $(SIM) sim -f $(1) --top $(2) --seed 1 --threads $(THREADS) +define+FUNCTIONAL -nospecify $(3)
 
 # Equivalence of a netlist with its RTL. The script takes its inputs from
 # EQUIV_TOP, EQUIV_SOURCES, EQUIV_LIBS, EQUIV_NETLIST, EQUIV_REMOVED_PORTS,
