@@ -5,7 +5,7 @@
 include tools/tools.mk
 
 .PHONY: all lint bench mutants place-bank place-top synth-top pictures \
-        equiv-bank early floorplan-check check-cases model ci clean
+        equiv-bank early floorplan-check check-cases checks model ci clean
 
 all: place-bank place-top
 
@@ -42,8 +42,10 @@ bench:
 	signoff run signoff/dcache.toml --only lock,design,bench
 	signoff run signoff/dcache_bank.toml --only lock,design,bench
 
+# Each level's mutants in a folder of their own, so the bench results stay
 mutants:
-	signoff run signoff/dcache.toml --only mutants
+	signoff run signoff/dcache.toml --only mutants -j 8 --out build/signoff/dcache_mutants
+	signoff run signoff/dcache_bank.toml --only mutants -j 8 --out build/signoff/dcache_bank_mutants
 
 # ----------------------------------------------------------------------------
 # Layout through placement
@@ -79,6 +81,13 @@ early: place-bank synth-top
 	signoff run signoff/dcache.toml --early build/dcache/synth.v
 
 # ----------------------------------------------------------------------------
+# The project's own checks: clock-gating share, reset, scan shift
+# ----------------------------------------------------------------------------
+
+checks: place-bank place-top
+	$(MAKE) -f checks/checks.mk gating xprop scan-shift checks-cases
+
+# ----------------------------------------------------------------------------
 # Protocol and throughput models (outside CI)
 # ----------------------------------------------------------------------------
 
@@ -93,7 +102,7 @@ check-cases: place-bank
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: bench place-bank equiv-bank early floorplan-check
+ci: bench mutants place-bank equiv-bank early floorplan-check
 
 clean:
 	rm -rf build/*

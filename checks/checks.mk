@@ -1,0 +1,160 @@
+# ============================================================================
+# checks.mk : clock gating, reset and scan shift checks
+# ============================================================================
+
+include tools/tools.mk
+
+.PHONY: gating xprop scan-shift checks-cases checks-inputs \
+        checks-bank-netlist checks-top-place
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+PDK_ROOT  ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+
+CHECKS_BUILD  ?= build/checks
+CHECKS_KIT    := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHECKS_LEFDIR := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+
+# Placed bank netlist with its stitched chains, and the placed top
+CHECKS_BANK_NETLIST ?= build/dcache_bank_equiv/3_place.v
+CHECKS_TOP_DB       ?= build/dcache/5_place.odb
+
+CHECKS_RTL := rtl/dcache_pkg.sv \
+              $(sort $(wildcard rtl/lib/*.sv)) \
+              $(sort $(wildcard rtl/bank/*.sv)) \
+              $(sort $(wildcard rtl/top/*.sv)) \
+              rtl/dcache.sv
+
+# Kit models: SRAM behaviour, and the cells as libraries
+CHECKS_SRAM_MODELS := $(addprefix $(CHECKS_KIT)/sg13g2_sram/verilog/, \
+                      RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                      RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                      RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+                      RM_IHPSG13_1P_512x64_c2_bm_bist.v)
+CHECKS_CELL_MODELS := $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                      $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+# The tag SRAM's LEF is in the kit alone.
+CHECKS_BANK_LEFS := $(CHECKS_LEFDIR)/sg13g2_tech.lef \
+                    $(CHECKS_LEFDIR)/sg13g2_stdcell.lef \
+                    $(CHECKS_KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
+                    $(CHECKS_LEFDIR)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+
+# Inputs come from the bank and top flows, which rebuild only on a change.
+checks-inputs: checks-bank-netlist checks-top-place
+
+checks-bank-netlist:
+	$(MAKE) -f flow/bank.mk $(CHECKS_BANK_NETLIST)
+
+checks-top-place:
+	$(MAKE) -f flow/top.mk place
+
+# ----------------------------------------------------------------------------
+# Clock gating
+# ----------------------------------------------------------------------------
+
+# Target from "Vestryn-DC Data Cache: Specification", section 1. A bank
+# flop behind the root gate alone does not count as gated.
+GATING_LIMIT := 90
+
+# $(call gating_run,design,top,log)
+gating_run = GATING_DESIGN=$(1) GATING_TOP=$(2) GATING_LIMIT=$(GATING_LIMIT) \
+             GATING_LEFS="$(CHECKS_BANK_LEFS)" \
+             $(call PNR_CMD,checks/gating.tcl,$(3)) > /dev/null 2>&1
+
+gating: checks-inputs
+	@mkdir -p $(CHECKS_BUILD)/gating
+	@status=0; \
+	for level in dcache_bank:$(CHECKS_BANK_NETLIST) dcache:$(CHECKS_TOP_DB); do \
+		top=$${level%%:*}; log=$(CHECKS_BUILD)/gating/$$top.log; \
+		$(call gating_run,$${level#*:},$$top,$$log) || status=1; \
+		grep -E '^(Clock gating|  |PASS|FAIL)' $$log || tail -3 $$log; \
+		grep -q '^PASS: clock gating' $$log || status=1; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Four-state reset check
+# ----------------------------------------------------------------------------
+
+XPROP_BENCH  := checks/xprop_tb.sv
+XPROP_PREFIX ?=
+
+# $(call xprop_files,rtl folder prefix,file list)
+define xprop_files
+	@mkdir -p $(dir $(2))
+	@{ for file in $(CHECKS_RTL); do echo $(1)$$file; done; \
+	   for file in $(CHECKS_SRAM_MODELS) $(CHECKS_CELL_MODELS) $(XPROP_BENCH); do echo $$file; done; } > $(2)
+endef
+
+# Only a run that prints its pass line passes.
+xprop:
+	$(call xprop_files,$(XPROP_PREFIX),$(CHECKS_BUILD)/xprop/files.f)
+	@$(call CHECK_SIM_CMD,$(CHECKS_BUILD)/xprop/files.f,xprop_tb) \
+		> $(CHECKS_BUILD)/xprop/sim.log 2>&1; status=$$?; \
+	grep 'XPROP' $(CHECKS_BUILD)/xprop/sim.log | head -40; \
+	test $$status -eq 0 && grep -qx 'XPROP PASS' $(CHECKS_BUILD)/xprop/sim.log
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+
+SCAN_BENCH := checks/scan_shift_tb.sv
+
+# Every flop of the netlist, scan or not, must be found on a chain.
+scan_flops = $$(grep -cE '^\s*sg13g2_s?df' $(1))
+
+# $(call scan_run,netlist,folder)
+define scan_run
+	@mkdir -p $(2)
+	@for file in $(CHECKS_SRAM_MODELS) $(CHECKS_CELL_MODELS) $(1) $(SCAN_BENCH); do echo $$file; done > $(2)/files.f
+	@$(call NETLIST_SIM_CMD,$(2)/files.f,scan_shift_tb,+flops=$(call scan_flops,$(1))) \
+		> $(2)/sim.log 2>&1; echo $$? > $(2)/status
+endef
+
+scan-shift: checks-bank-netlist
+	$(call scan_run,$(CHECKS_BANK_NETLIST),$(CHECKS_BUILD)/scan)
+	@grep 'SCAN' $(CHECKS_BUILD)/scan/sim.log; \
+	test "$$(cat $(CHECKS_BUILD)/scan/status)" = 0 && grep -qx 'SCAN PASS' $(CHECKS_BUILD)/scan/sim.log
+
+# ----------------------------------------------------------------------------
+# Bad inputs
+# ----------------------------------------------------------------------------
+
+# Each case in tests/cases makes a bad input that its check must reject,
+# with the check's own failure line.
+CHECKS_CASES := $(CHECKS_BUILD)/cases
+
+checks-cases: checks-bank-netlist
+	@mkdir -p $(CHECKS_CASES)
+	@for case in tests/cases/gating_*.tcl; do \
+		name=$$(basename $$case .tcl); \
+		tclsh $$case $(CHECKS_BANK_NETLIST) $(CHECKS_CASES)/$$name.v || exit 1; \
+		if $(call gating_run,$(CHECKS_CASES)/$$name.v,dcache_bank,$(CHECKS_CASES)/$$name.log); then \
+			echo "$$case: the check passed a bad netlist"; exit 1; \
+		fi; \
+		grep -q '^FAIL: clock gating' $(CHECKS_CASES)/$$name.log || { echo "$$case: the check did not run"; exit 1; }; \
+		echo "$$case: rejected"; grep '^FAIL' $(CHECKS_CASES)/$$name.log; \
+	done
+	@for case in tests/cases/xprop_*.patch; do \
+		name=$$(basename $$case .patch); \
+		rm -rf $(CHECKS_CASES)/$$name; mkdir -p $(CHECKS_CASES)/$$name; \
+		cp -r rtl $(CHECKS_CASES)/$$name/; \
+		patch -p1 -s -d $(CHECKS_CASES)/$$name < $$case || exit 1; \
+		$(MAKE) -s -f checks/checks.mk xprop CHECKS_BUILD=$(CHECKS_CASES)/$$name XPROP_PREFIX=$(CHECKS_CASES)/$$name/ \
+			> $(CHECKS_CASES)/$$name.log 2>&1 && { echo "$$case: the check passed a bad design"; exit 1; }; \
+		grep -q 'XPROP FAIL' $(CHECKS_CASES)/$$name.log || { echo "$$case: the check did not run"; exit 1; }; \
+		echo "$$case: rejected"; grep -m 3 '^XPROP' $(CHECKS_CASES)/$$name.log; \
+	done
+	@for case in tests/cases/scan_*.tcl; do \
+		name=$$(basename $$case .tcl); \
+		tclsh $$case $(CHECKS_BANK_NETLIST) $(CHECKS_CASES)/$$name.v || exit 1; \
+		$(MAKE) -s -f checks/checks.mk scan-shift -o checks-bank-netlist \
+			CHECKS_BUILD=$(CHECKS_CASES)/$$name CHECKS_BANK_NETLIST=$(CHECKS_CASES)/$$name.v \
+			> $(CHECKS_CASES)/$$name.log 2>&1 && { echo "$$case: the check passed a bad netlist"; exit 1; }; \
+		grep -q 'SCAN FAIL' $(CHECKS_CASES)/$$name.log || { echo "$$case: the check did not run"; exit 1; }; \
+		echo "$$case: rejected"; grep '^SCAN' $(CHECKS_CASES)/$$name.log; \
+	done
