@@ -93,6 +93,10 @@ $(eval $(call stage,pins,2_3_pins,$(BANK_BUILD)/2_2_macros.odb))
 $(eval $(call stage,scan,2_4_scan,$(BANK_BUILD)/2_3_pins.odb))
 $(eval $(call stage,pdn,2_5_pdn,$(BANK_BUILD)/2_4_scan.odb))
 $(eval $(call stage,place,3_place,$(BANK_BUILD)/2_5_pdn.odb))
+$(eval $(call stage,cts,4_cts,$(BANK_BUILD)/3_place.odb))
+$(eval $(call stage,grt,5_1_grt,$(BANK_BUILD)/4_cts.odb))
+$(eval $(call stage,route,5_2_route,$(BANK_BUILD)/5_1_grt.odb))
+$(eval $(call stage,final,6_final,$(BANK_BUILD)/5_2_route.odb))
 
 $(STAMPS)/abstract: FORCE $(BANK_BUILD)/3_place.odb flow/bank/abstract.tcl $(FLOW_COMMON)
 	$(call stamp,abstract)
@@ -126,6 +130,66 @@ $(BANK_BUILD)/dcache_bank.png: $(STAMPS)/picture
 	$(call PICTURE_CMD,flow/bank/picture.tcl,$(LOGS)/4_picture.log) > /dev/null 2>&1 \
 		|| { tail -20 $(LOGS)/4_picture.log; exit 1; }
 	@test -s $@
+
+# ----------------------------------------------------------------------------
+# Routed bank: GDS and hand-off views
+# ----------------------------------------------------------------------------
+
+FINAL_VIEWS := $(BANK_BUILD)/final
+BANK_GDS    := $(BANK_BUILD)/6_final.gds
+GDS_MAP     := $(PLATFORM)/sg13g2.map
+CELL_GDS    := $(call view,gds,sg13g2_stdcell.gds,sg13g2_stdcell) \
+               $(call view,gds,$(TAG_MACRO).gds,sg13g2_sram) \
+               $(call view,gds,$(DATA_MACRO).gds,sg13g2_sram)
+
+$(STAMPS)/gds: FORCE $(BANK_BUILD)/6_final.odb flow/bank/gds.py $(GDS_MAP) $(BANK_LEFS) $(CELL_GDS)
+	$(call stamp,gds)
+
+# The GDS is streamed from the final DEF, with every cell's own layout.
+$(BANK_GDS): $(STAMPS)/gds
+	GDS_DEF=$(BANK_BUILD)/6_final.def GDS_OUT=$@ GDS_TOP=dcache_bank GDS_MAP=$(GDS_MAP) \
+	GDS_LEFS="$(abspath $(BANK_LEFS))" GDS_CELLS="$(CELL_GDS)" \
+	$(KLAYOUT) -b -r flow/bank/gds.py > $(LOGS)/6_gds.log 2>&1 \
+		|| { tail -20 $(LOGS)/6_gds.log; exit 1; }
+	@grep '^GDS:' $(LOGS)/6_gds.log
+
+# Timing views of the routed bank, one session a corner
+define final_view
+$(STAMPS)/final_view_$(1): FORCE $(BANK_BUILD)/6_final.odb flow/bank/views.tcl $(FLOW_COMMON)
+	$$(call stamp,final_view_$(1))
+
+$(FINAL_VIEWS)/dcache_bank_$(1).lib: $(STAMPS)/final_view_$(1)
+	VIEW_CORNER=$(1) VIEW_STAGE=6_final VIEW_FOLDER=$(FINAL_VIEWS) \
+	$$(call PNR_CMD,flow/bank/views.tcl,$(LOGS)/6_view_$(1).log) > /dev/null 2>&1 \
+		|| { tail -20 $(LOGS)/6_view_$(1).log; exit 1; }
+	@test -s $$@
+endef
+
+$(eval $(call final_view,slow))
+$(eval $(call final_view,typ))
+$(eval $(call final_view,fast))
+
+$(STAMPS)/final_abstract: FORCE $(BANK_BUILD)/6_final.odb flow/bank/abstract.tcl $(FLOW_COMMON)
+	$(call stamp,final_abstract)
+
+$(FINAL_VIEWS)/dcache_bank.lef: $(STAMPS)/final_abstract
+	ABSTRACT_STAGE=6_final ABSTRACT_FOLDER=$(FINAL_VIEWS) \
+	$(call PNR_CMD,flow/bank/abstract.tcl,$(LOGS)/6_abstract.log) > /dev/null 2>&1 \
+		|| { tail -20 $(LOGS)/6_abstract.log; exit 1; }
+
+$(STAMPS)/final_picture: FORCE $(BANK_BUILD)/6_final.odb flow/bank/picture.tcl $(FLOW_COMMON)
+	$(call stamp,final_picture)
+
+$(FINAL_VIEWS)/dcache_bank.png: $(STAMPS)/final_picture
+	@mkdir -p $(@D)
+	PICTURE_STAGE=6_final PICTURE_FILE=$@ \
+	$(call PICTURE_CMD,flow/bank/picture.tcl,$(LOGS)/6_picture.log) > /dev/null 2>&1 \
+		|| { tail -20 $(LOGS)/6_picture.log; exit 1; }
+	@test -s $@
+
+.PHONY: final-views
+final-views: $(FINAL_VIEWS)/dcache_bank_slow.lib $(FINAL_VIEWS)/dcache_bank_typ.lib \
+             $(FINAL_VIEWS)/dcache_bank_fast.lib $(FINAL_VIEWS)/dcache_bank.lef
 
 # ----------------------------------------------------------------------------
 # Equivalence with the RTL
@@ -186,7 +250,8 @@ equiv: $(EQUIV_BUILD)/equiv.txt
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: synth floorplan macros pins scan pdn place abstract picture check check-cases clean
+.PHONY: synth floorplan macros pins scan pdn place abstract picture check check-cases clean \
+        cts grt route final gds routed
 
 synth:     $(BANK_NETLIST)
 floorplan: $(BANK_BUILD)/2_1_floorplan.odb
@@ -196,6 +261,18 @@ scan:      $(BANK_BUILD)/2_4_scan.odb
 pdn:       $(BANK_BUILD)/2_5_pdn.odb
 abstract:  $(BANK_BUILD)/dcache_bank.lef
 picture:   $(BANK_BUILD)/dcache_bank.png
+cts:       $(BANK_BUILD)/4_cts.odb
+grt:       $(BANK_BUILD)/5_1_grt.odb
+route:     $(BANK_BUILD)/5_2_route.odb
+final:     $(BANK_BUILD)/6_final.odb
+gds:       $(BANK_GDS)
+
+# Everything that the top level and sign-off take from the routed bank
+routed: final gds final-views $(FINAL_VIEWS)/dcache_bank.png
+	@grep -E '^(Global route|Supply stacks)' $(LOGS)/2_5_pdn.log $(LOGS)/5_1_grt.log
+	@echo "Timing of the routed bank, extracted, worst slack by group:"
+	@for check in slow_setup slow_hold fast_setup fast_hold; do \
+		echo "$$check"; grep -E '^(clk|asynchronous) ' $(BANK_BUILD)/reports/final_$$check.rpt; done
 
 # Placement ends with the floorplan and scan check, which CI runs.
 place: $(BANK_BUILD)/3_place.odb

@@ -5,6 +5,7 @@
 include = "signoff/dcache_bank.limits.toml"
 design  = "designs/dcache_bank.json"
 
+# The routed bank: the final database's DEF and the GDS streamed from it
 [files]
 synth = "build/dcache_bank/1_synth.v"
 def   = "build/dcache_bank/6_final.def"
@@ -32,6 +33,14 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+# The reset reaches the bank already synchronised, and the top level's
+# synchroniser takes the bypass, so the bank keeps test_mode in its fixed
+# port list without reading it.
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "fixed port of the partition; the reset bypass that reads it is at the top level"
 
 # ----------------------------------------------------------------------------
 # Port budgets of the partition, from the top level's floorplan

@@ -48,10 +48,66 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
 
+# The top rail lies on the pin edge. Where a TopMetal1 strap crosses it,
+# the via stack down to the rail can land beside a Metal4 pin, closer than
+# the spacing rule allows, and the router can move neither. Such a stack is
+# removed whole, with its landing pads, and the rail is fed from the straps
+# on either side.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set clearance [expr {round($pin_via_clearance_um * $dbu)}]
+set pin_boxes {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            lappend pin_boxes [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
+                                    [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
+        }
+    }
+}
+
+set stacks {}
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia]} continue
+            foreach pin_box $pin_boxes {
+                lassign $pin_box x0 y0 x1 y1
+                if {[$sbox xMin] < $x1 && [$sbox xMax] > $x0 && [$sbox yMin] < $y1 && [$sbox yMax] > $y0} {
+                    lappend stacks [list [$sbox xCenter] [$sbox yCenter]]
+                    break
+                }
+            }
+        }
+    }
+}
+
+# A stack's vias and pads share one centre. Pads are told from rails and
+# straps by their size.
+set near [expr {round(0.1 * $dbu)}]
+set pad  [expr {round(3.0 * $dbu)}]
+set removed 0
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia] && ([$sbox getDX] > $pad || [$sbox getDY] > $pad)} continue
+            foreach stack $stacks {
+                lassign $stack x y
+                if {abs([$sbox xCenter] - $x) <= $near && abs([$sbox yCenter] - $y) <= $near} {
+                    odb::dbSBox_destroy $sbox
+                    incr removed
+                    break
+                }
+            }
+        }
+    }
+}
+puts "Supply stacks removed beside signal pins: [llength [lsort -unique $stacks]], $removed shapes"
+
 # Rails and SRAM straps that touch the die edge come out as pin shapes
 # too. The pin is rebuilt from its TopMetal1 shapes alone, so the top level
 # joins the bank only there.
-set block [ord::get_db_block]
 foreach net {VDD VSS} {
     foreach bterm [[$block findNet $net] getBTerms] {
         set shapes {}

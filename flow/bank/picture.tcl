@@ -1,5 +1,5 @@
 # ============================================================================
-# picture.tcl : layout picture of the placed bank
+# picture.tcl : layout picture of the bank
 # ============================================================================
 
 source flow/bank/setup.tcl
@@ -9,7 +9,8 @@ read_lef $tech_lef
 foreach lef $cell_lefs {
     read_lef $lef
 }
-read_def $build/3_place.def
+set stage [environment PICTURE_STAGE 3_place]
+read_def $build/$stage.def
 
 gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Nets/Power" visible false
@@ -21,4 +22,4 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
 set area  [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {double($value) / $dbu} }]
-save_image -area $area -width 1600 [file normalize $build/dcache_bank.png]
+save_image -area $area -width 1600 [file normalize [environment PICTURE_FILE $build/dcache_bank.png]]

@@ -13,6 +13,28 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
+# Gap between the tag SRAMs
+# ----------------------------------------------------------------------------
+
+# Every wire between the pin strip and the bank's middle runs through the
+# gap between the tag SRAMs. At the placement's full density the gap's
+# cells took the tracks that these wires need, so it is held lower.
+set tag_boxes {}
+foreach inst [$block getInsts] {
+    if {[string match u_tag* [$inst getName]] && [[$inst getMaster] isBlock]} {
+        lappend tag_boxes [$inst getBBox]
+    }
+}
+if {[llength $tag_boxes] != 2} {
+    error "expected two tag SRAMs, found [llength $tag_boxes]"
+}
+lassign [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $tag_boxes] west_tag east_tag
+create_blockage -region [list \
+    [expr {double([$west_tag xMax]) / $dbu}] [expr {double([$west_tag yMin]) / $dbu}] \
+    [expr {double([$east_tag xMin]) / $dbu}] [expr {double([$west_tag yMax]) / $dbu}]] \
+    -max_density $gap_density_pct
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 

@@ -43,8 +43,12 @@ set signal_layers   {Metal1 Metal5}
 # ----------------------------------------------------------------------------
 
 # Cell strip between the pin edge and the tag SRAMs, and the keep-out
-# around every SRAM. Rows inside a keep-out are cut.
-set pin_strip_um    60.0
+# around every SRAM. Rows inside a keep-out are cut. Every interface wire
+# runs along the strip to the gap between the tag SRAMs, and a strip of
+# 60 um overflowed there at global route. At about twice that the gap's
+# lower corners are still within a track of full, and 117 um routed clean
+# where 120 and 126 um did not.
+set pin_strip_um    117.0
 set halo_um         10.0
 
 # ----------------------------------------------------------------------------
@@ -79,10 +83,67 @@ set sram_strap_width_um 1.60
 set sram_strap_pitch_um 12.60
 set sram_strap_offset_um 3.00
 
+# Supply via stacks that come closer than this to a signal pin are removed
+set pin_via_clearance_um 0.25
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 
 set place_density   0.62
+
+# Highest cell density between the tag SRAMs, in percent. At 50 the global
+# route still overflowed there.
+set gap_density_pct 35
 set scan_chains     2
 set scan_band_rows  4
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The library's fanout limit of 8 binds clock nets too, so no leaf cluster
+# may be larger. Clock pins may see at most 150 ps at the typical corner.
+# An aim of 0.25 ns at the slow corner gave 153 ps there, so it is 0.23.
+set cts_cluster_size    8
+set cts_max_skew_ns     0.15
+set cts_max_slew_ns     0.23
+
+# Hold into the SRAM inputs is checked against the macros' own hold times,
+# which leave no room for the difference between the flow's estimate and
+# sign-off's extraction.
+set hold_margin_ns      0.10
+
+# The global route stage repairs hold before its last full route, and
+# detailed routing then took up to 0.1 ns more off the SRAM data inputs at
+# the fast corner, so that stage keeps a wider margin.
+set route_hold_margin_ns 0.20
+
+# Setup slack kept in hand for the wires that routing adds
+set setup_margin_ns     0.10
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# Capacity kept back on each layer. Every wire between the pins and the
+# bank's middle crosses the gap between the tag SRAMs. With 0.65 on Metal2
+# and 0.5 on Metal3 that gap overflowed by thousands of tracks, and it is
+# still within a few tracks of full at the values below.
+set layer_adjustments {
+    Metal2  0.10
+    Metal3  0.15
+    Metal4  0.10
+    Metal5  0.15
+}
+
+set antenna_diode       sg13g2_antennanp
+set antenna_margin_pct  10
+
+# ----------------------------------------------------------------------------
+# Detailed route and fill
+# ----------------------------------------------------------------------------
+
+# Plain fill only. The decap cells break Metal1 spacing (M1.b) in the kit's
+# deck.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

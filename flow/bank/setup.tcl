@@ -42,6 +42,10 @@ set slow_libs  [list \
     [view lib sg13g2_stdcell_slow_1p08V_125C.lib sg13g2_stdcell] \
     [view lib ${tag_macro}_slow_1p08V_125C.lib sg13g2_sram] \
     [view lib ${data_macro}_slow_1p08V_125C.lib sg13g2_sram]]
+set fast_libs  [list \
+    [view lib sg13g2_stdcell_fast_1p32V_m40C.lib sg13g2_stdcell] \
+    [view lib ${tag_macro}_fast_1p32V_m55C.lib sg13g2_sram] \
+    [view lib ${data_macro}_fast_1p32V_m55C.lib sg13g2_sram]]
 
 file mkdir $build/reports
 
@@ -64,6 +68,20 @@ proc open_stage {previous} {
     } else {
         read_db $::build/$previous.odb
     }
+    source $::platform/setRC.tcl
+}
+
+# Opens the database of the stage before with the slow and the fast corner,
+# for the stages that repair hold.
+proc open_stage_corners {previous} {
+    define_corners slow fast
+    foreach lib $::slow_libs {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::fast_libs {
+        read_liberty -corner fast $lib
+    }
+    read_db $::build/$previous.odb
     source $::platform/setRC.tcl
 }
 
@@ -104,4 +122,15 @@ proc drop_if_unread {net} {
 
 proc report_to {name command} {
     tee -file $::build/reports/$name.rpt $command
+}
+
+# Setup and hold at each corner, after a repair step
+proc report_corners {stage} {
+    report_to ${stage}_wns  {report_wns -digits 3}
+    report_to ${stage}_tns  {report_tns -digits 3}
+    report_to ${stage}_hold {report_worst_slack -min -digits 3}
+    foreach corner {slow fast} {
+        report_to ${stage}_${corner}_setup [list report_check_types -max_delay -recovery -corner $corner -digits 3]
+        report_to ${stage}_${corner}_hold  [list report_check_types -min_delay -removal -corner $corner -digits 3]
+    }
 }

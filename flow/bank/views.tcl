@@ -1,5 +1,5 @@
 # ============================================================================
-# views.tcl : Liberty view of the placed bank, one corner
+# views.tcl : Liberty view of the bank, one corner
 # ============================================================================
 
 source flow/bank/setup.tcl
@@ -27,7 +27,15 @@ read_liberty [view lib sg13g2_stdcell_$cells_tag.lib sg13g2_stdcell]
 read_liberty [view lib ${tag_macro}_$sram_tag.lib sg13g2_sram]
 read_liberty [view lib ${data_macro}_$sram_tag.lib sg13g2_sram]
 
-read_db $build/3_place.odb
+# The placed bank is estimated from its placement. The routed bank is
+# read with its tree propagated and the final stage's extracted
+# parasitics, so that the top level sees the real clock latency.
+set stage  [environment VIEW_STAGE 3_place]
+set folder [environment VIEW_FOLDER $build]
+set routed [expr {$stage eq "6_final"}]
+file mkdir $folder
+
+read_db $build/$stage.odb
 
 # ----------------------------------------------------------------------------
 # Constraints without port drivers
@@ -40,7 +48,7 @@ set source [open $sdc_file r]
 set text   [read $source]
 close $source
 
-set view_sdc $build/views_$corner.sdc
+set view_sdc $folder/views_$corner.sdc
 set copy     [open $view_sdc w]
 puts $copy "# Written by flow/bank/views.tcl from $sdc_file, without set_driving_cell"
 set dropped 0
@@ -57,6 +65,7 @@ if {$dropped == 0} {
 }
 
 set ::SIGNOFF_MODE func
+set ::clock_tree_built $routed
 tee -variable ::sdc_messages -quiet [list read_sdc $view_sdc]
 puts -nonewline $::sdc_messages
 if {[regexp {WARNING} $::sdc_messages]} {
@@ -64,13 +73,17 @@ if {[regexp {WARNING} $::sdc_messages]} {
 }
 
 source $platform/setRC.tcl
-estimate_parasitics -placement
+if {$routed} {
+    read_spef $build/6_final.spef
+} else {
+    estimate_parasitics -placement
+}
 
 # ----------------------------------------------------------------------------
 # Timing model
 # ----------------------------------------------------------------------------
 
-set model $build/dcache_bank_$corner.lib
+set model $folder/dcache_bank_$corner.lib
 write_timing_model -library_name dcache_bank_$corner -cell_name dcache_bank $model
 
 report_checks -path_delay max -group_path_count 1 -format end
