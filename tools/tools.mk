@@ -24,6 +24,9 @@ THREADS  ?= 4
 # SYNTH_SOURCES, SYNTH_BLACKBOXES, SYNTH_SDC, SYNTH_LIBS, SYNTH_LEFS,
 # SYNTH_NETLIST and SYNTH_REPORTS in the environment.
 SYNTH_SCRIPT := tools/synth.tcl
+
+# Lines of the synthesis log that summarise the result
+SYNTH_SUMMARY := 'FLOW-040|PROOF-001'
 SYNTH_CMD     = SYNTH_THREADS=$(THREADS) $(SYNTH) $(SYNTH_SCRIPT)
 
 # Layout session on one stage script: $(call PNR_CMD,script,log)
