@@ -70,7 +70,7 @@ $(BANK_NETLIST): $(STAMPS)/synth
 	SYNTH_NETLIST=$@ \
 	SYNTH_REPORTS=$(BANK_BUILD)/reports/synth \
 	$(SYNTH_CMD) > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; exit 1; }
-	@grep -E 'FLOW-040|PROOF-001' $(LOGS)/1_synth.log
+	@grep -E $(SYNTH_SUMMARY) $(LOGS)/1_synth.log
 
 # ----------------------------------------------------------------------------
 # Layout stages
