@@ -69,19 +69,19 @@ input_ns = [0.0, 6.8]
 [[timing.port]]
 name     = ["wake"]
 modes    = ["func", "mbist"]
-input_ns = [0.0, 6.2]
+input_ns = [0.0, 5.0]
 
 # Fill beats and credits from the band's east end
 [[timing.port]]
 name     = ["fill_valid", "fill_line*", "fill_data*", "fill_last", "miss_credit", "wb_credit"]
 modes    = ["func", "mbist"]
-input_ns = [0.0, 5.9]
+input_ns = [0.0, 5.0]
 
 # Registered controls from the corner
 [[timing.port]]
 name     = ["rst_n", "drain", "bist_en", "bist_addr*", "bist_men", "bist_wen", "bist_ren", "bist_pattern", "bist_compare", "bist_clear", "test_mode", "scan_en"]
 modes    = ["func", "mbist"]
-input_ns = [0.0, 5.8]
+input_ns = [0.0, 5.0]
 
 [[timing.port]]
 name       = ["scan_in*", "scan_out*"]

@@ -114,32 +114,29 @@ if {$mode eq "shift"} {
     set_input_delay {*}$outside -max 6.8 $pop_inputs
     set_input_delay {*}$outside -min 0.0 $pop_inputs
 
-    # Wake (wake), OR of the port input buffers into the root clock gate
-    #   top arrival                                5.29
-    #   bank pin to root gate, gate setup          1.01
-    #   room left                                  2.01
-    #   budget                                     6.2
-    # The root gate's clock pin sits ahead of the tree below it, so after
-    # the tree its check loses that latency against the mean. The room left
-    # must cover it.
-    set_input_delay {*}$outside -max 6.2 $wake_inputs
+    # Root clock gate inputs. The gate's clock pin sits about 1.44 ns ahead
+    # of the mean register clock, because the tree hangs below it, and the
+    # gate takes its setup there. The routed bank missed by 0.47 ns with
+    # these inputs at 5.9 ns, so they must arrive by about 5.4 ns; 5.0 ns
+    # keeps 0.4 ns in hand. The top's own arrivals lie at 3.1 to 5.6 ns.
+
+    # Wake (wake), OR of the port input buffers
+    #   top arrival                                4.48 to 5.29
+    #   budget                                     5.0
+    set_input_delay {*}$outside -max 5.0 $wake_inputs
     set_input_delay {*}$outside -min 0.0 $wake_inputs
 
     # Memory side (fill_*, miss_credit, wb_credit), from the band's east end
-    #   top arrival                                5.36
-    #   bank pin to fill buffer register           1.63
-    #   room left                                  1.32
-    #   budget                                     5.9
-    set_input_delay {*}$outside -max 5.9 $memory_inputs
+    #   top arrival                                3.09 to 5.36
+    #   budget                                     5.0
+    set_input_delay {*}$outside -max 5.0 $memory_inputs
     set_input_delay {*}$outside -min 0.0 $memory_inputs
 
     # Reset, drain and BIST broadcast (rst_n, drain, bist_*), registered
     # in the corner and spread to four banks
-    #   top arrival                                5.60
-    #   bank reset tree to recovery check          2.09
-    #   room left                                  0.62
-    #   budget                                     5.8
-    set_input_delay {*}$outside -max 5.8 $control_inputs
+    #   top arrival                                5.32 to 5.60
+    #   budget                                     5.0
+    set_input_delay {*}$outside -max 5.0 $control_inputs
     set_input_delay {*}$outside -min 0.0 $control_inputs
 
     # Static test inputs, timed like the broadcast so that the scan_en tree

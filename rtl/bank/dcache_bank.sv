@@ -108,7 +108,10 @@ module dcache_bank
   logic clearing;
   logic bist_active;
 
-  assign root_enable = wake || wr0_valid || wr1_valid || fill_valid || miss_credit || wb_credit || drain || bist_en
+  // The crossbar writes the queue only from a port buffer entry for this
+  // bank, which holds wake high in the same cycle, so the late write ports
+  // stay off the root gate's enable (wake_check below)
+  assign root_enable = wake || fill_valid || miss_credit || wb_credit || drain || bist_en
                     || bist_clear || queue_valid || pipe_busy || data_busy || rsp_valid || fill_busy || replay_busy
                     || drain_busy || bist_busy || clearing || bist_active;
 
@@ -647,5 +650,8 @@ module dcache_bank
     .bist_fail    (bist_fail),
     .busy         (bist_busy)
   );
+
+  // Checks
+  wake_check : assert property (@(posedge clk) disable iff (!rst_n) (wr0_valid || wr1_valid) |-> wake);
 
 endmodule
