@@ -30,8 +30,12 @@ has a record of the same name in this folder.
    top_place_5         dcache       placement     -0.20     -0.20       +0.23     416,403     n/r    771,913     43,263
    top_place_6         dcache       placement     -0.34     -3.09       n/r       n/r         n/r    n/r         n/r
    top_place_7         dcache       placement     -0.31     -1.27       +0.23     428,207     n/r    n/r         45,200
+   band_1              dcache       placement     -0.91     -275.7      n/r       488,116     n/r    n/r         47,020
+   band_2              dcache       placement     -1.38     -453.1      n/r       578,873     n/r    n/r         47,233
+   band_3              dcache       placement     -0.98     -232.8      n/r       485,093     n/r    n/r         48,706
+   band_4              dcache       placement     -0.52     -76.5       n/r       466,142     n/r    n/r         50,257
    ==================  ===========  ============  ========  ==========  ========  ==========  =====  ==========  =======
 
-The synthesis row gives the synthesis tool's own estimate of the layout and the
+The four band runs share one record, band_study. The synthesis row gives the synthesis tool's own estimate of the layout and the
 area of cells and SRAMs together. Placement rows give the cell area without
 the SRAMs. The top's cells exclude the four banks.
