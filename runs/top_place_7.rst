@@ -24,9 +24,8 @@ that the long crossbar wires are buffered before timing repair starts.
    overflow total    n/r           428,207
    ================  ============  ============  ===========
 
-The worst path is now ``eng3_rsp_ready`` to ``u_bank3/rsp_ready``. The tool
-reports that it needs a period of 9.148 ns when port delays are counted as
-shares of the period. Against the bank's budgets the top still uses more than
+The worst path is now ``eng3_rsp_ready`` to ``u_bank3/rsp_ready``. With its port
+delays scaled with the period, it would need a period of 9.148 ns. Against the bank's budgets the top still uses more than
 its share on the write ports (7.33 ns against 7.0) and on the registered
 outputs (7.83 ns against 7.45), as the budgets' own derivation expected.
 

@@ -1,0 +1,28 @@
+..
+   ===========================================================================
+   bank_route_2.rst : bank build after the root gate change, stopped
+   ===========================================================================
+
+#################################################
+bank_route_2: global route one track short
+#################################################
+
+After the write ports left the root gate's enable and the gate's inputs were
+budgeted to 5.0 ns, the bank was built again from synthesis. Global routing
+stopped with an overflow of one track on Metal2, at the mouth of the gap
+between the tag SRAMs:
+
+.. code-block:: text
+
+   Metal2          214410         30705           14.32%             0 /  1 /  1
+   Error: grt.tcl, 63 global route overflows by 1 tracks
+
+The tightest gcells lay at (849.6, 576.0) to (878.4, 604.8) um, at 113% of
+the capacity that detailed routing can fill. The flow stops on any overflow, so detailed routing was not started. Three
+placements were tried: the gap's density held to 30% instead of 35%, and a
+second density hold 40 um deep under the gap's mouth, 40 um wider on each
+side. They moved the tight spot to (864, 576) and (950, 576) and left one or
+two tracks short, so they were reverted. The gap has been within one to three
+tracks of its capacity in every bank build since the pin strip was set to
+117 um. The next attempt is to give the gap's mouth more room in the
+floorplan rather than to tune densities.
