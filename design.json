@@ -101,7 +101,8 @@
       "+test=directed",
       "+test=resets",
       "+test=ahb",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=replacement"
     ]
   },
   "spec": "doc/specification.rst",

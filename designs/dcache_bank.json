@@ -80,7 +80,8 @@
       "+test=directed",
       "+test=resets",
       "+test=ahb",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=replacement"
     ]
   },
   "spec": "doc/specification.rst",

@@ -45,7 +45,8 @@ module ahb_master
   // One single transfer. With at_edge set the caller is already at a falling
   // edge of hclk and the address phase starts there.
   task automatic transfer(input bit write, input logic [11:0] address, input logic [31:0] data_out,
-                          output logic [31:0] data_in, output int outcome, input bit at_edge = 0);
+                          output logic [31:0] data_in, output int outcome, input bit at_edge = 0,
+                          input logic [2:0] size = 3'b010);
     int waits = 0;
     bit error_first = 0;
     data_in = '0;
@@ -67,13 +68,14 @@ module ahb_master
     haddr  = address;
     htrans = NONSEQ;
     hwrite = write;
-    hsize  = 3'b010;
+    hsize  = size;
     @(negedge hclk);
 
     // data phase
     hsel   = 0;
     htrans = IDLE;
     hwrite = 0;
+    hsize  = 3'b010;
     if (write)
       hwdata = data_out;
     waits = 0;
@@ -107,14 +109,14 @@ module ahb_master
   endtask
 
   task automatic read(input logic [11:0] address, output logic [31:0] data, output int outcome,
-                      input bit at_edge = 0);
-    transfer(0, address, '0, data, outcome, at_edge);
+                      input bit at_edge = 0, input logic [2:0] size = 3'b010);
+    transfer(0, address, '0, data, outcome, at_edge, size);
   endtask
 
   task automatic write(input logic [11:0] address, input logic [31:0] data, output int outcome,
-                       input bit at_edge = 0);
+                       input bit at_edge = 0, input logic [2:0] size = 3'b010);
     logic [31:0] unused;
-    transfer(1, address, data, unused, outcome, at_edge);
+    transfer(1, address, data, unused, outcome, at_edge, size);
   endtask
 
 endmodule

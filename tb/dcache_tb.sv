@@ -1585,6 +1585,166 @@ module dcache_tb;
     wait_quiet();
   endtask
 
+  // Request of one thread, answered within the limit or the run ends
+  task automatic wait_bounded(int id, string what, output int status, input int limit = 3000);
+    logic [63:0] rdata;
+    longint      sent;
+    longint      answered;
+    for (int waited = 0; waited < limit && !finished_status.exists(id); waited++)
+      @(negedge clk_core);
+    if (!finished_status.exists(id)) begin
+      fail($sformatf("%s: no response within %0d cycles", what, limit));
+      finish_run();
+    end
+    wait_for(id, status, rdata, sent, answered);
+  endtask
+
+  // Load of a held line, sent again while it is refused, so that it ends up
+  // waiting on the line
+  task automatic post_waiting(int thread, logic [27:0] addr, output int id);
+    int          status;
+    logic [63:0] rdata;
+    longint      sent;
+    longint      answered;
+    for (int attempt = 0; attempt < 50; attempt++) begin
+      id = post(thread, thread % PORTS, OP_LOAD, addr);
+      wait_accepted(id);
+      cycles(40);
+      if (!finished_status.exists(id))
+        return;
+      wait_for(id, status, rdata, sent, answered);
+      if (status != ST_RETRY)
+        fail($sformatf("load of held line %06h by thread %0d answered %0d", line_of(addr), thread, status));
+    end
+    fail($sformatf("load of held line %06h by thread %0d refused 50 times", line_of(addr), thread));
+  endtask
+
+  // R4 for every thread in every bank: threads wait in chains of three on
+  // held lines while other threads' misses are filled and replayed in the
+  // same bank, then each waiting thread sends a second request there.
+  task automatic case_waiting_threads();
+    $display("INFO case R4 for every thread at edge %0d", edge_count);
+    breach_allowed = 1;
+    for (int b = 0; b < BANKS; b++)
+      for (int round = 0; round < 2; round++) begin
+        int          first = 32 * round;
+        int          chain_ids [$];
+        int          second_ids [$];
+        int          second_threads [$];
+        logic [1:0]  second_ops [$];
+        int          status;
+
+        // chains: head, middle and tail threads, 16 lines
+        for (int i = 0; i < 16; i++)
+          u_memory.held_lines[line_of(make_addr(14'h1E40 + round, 8'hC0 + i, b, 0))] = 1;
+        for (int position = 0; position < 3; position++) begin
+          int remaining = 16;
+          for (int i = 0; i < 16; i++) begin
+            automatic int          thread = (first + 16 * position + i) % THREADS;
+            automatic logic [27:0] addr   = make_addr(14'h1E40 + round, 8'hC0 + i, b, position % 2);
+            fork
+              begin
+                int id;
+                post_waiting(thread, addr, id);
+                chain_ids.push_back(id);
+                remaining--;
+              end
+            join_none
+          end
+          while (remaining > 0)
+            @(negedge clk_core);
+        end
+
+        // misses of the other 16 threads, filled and replayed meanwhile
+        begin
+          int remaining = 16;
+          for (int i = 0; i < 16; i++) begin
+            automatic int thread = (first + 48 + i) % THREADS;
+            automatic int set    = 8'hD0 + i;
+            fork
+              begin
+                load_until_ok(thread, thread % PORTS, make_addr(14'h1E50 + round, set, b, 0));
+                remaining--;
+              end
+            join_none
+          end
+          while (remaining > 0)
+            @(negedge clk_core);
+        end
+
+        // second requests, on another port than the first
+        for (int k = 0; k < 48; k++) begin
+          int         thread = (first + k) % THREADS;
+          logic [1:0] op     = 2'((k + round) % 3);
+          second_threads.push_back(thread);
+          second_ops.push_back(op);
+          second_ids.push_back(post(thread, (thread + 1) % PORTS, op, make_addr(14'h1E60, 8'hE0 + k % 8, b, 0),
+                                    fresh_data(thread)));
+        end
+        foreach (second_ids[i]) begin
+          wait_bounded(second_ids[i], "R4 for every thread, a second request", status);
+          if (status != ST_RETRY)
+            fail($sformatf("R4 for every thread, bank %0d: op %0d of waiting thread %0d answered %0d, not RETRY",
+                           b, second_ops[i], second_threads[i], status));
+        end
+
+        u_memory.held_lines.delete();
+        foreach (chain_ids[i]) begin
+          wait_bounded(chain_ids[i], "R4 for every thread, a waiting load", status);
+          if (status != ST_OK)
+            fail($sformatf("R4 for every thread, bank %0d round %0d: waiting load %0d answered %0d", b, round, i,
+                           status));
+        end
+        wait_quiet();
+      end
+    breach_allowed = 0;
+  endtask
+
+  // LRU of a hit forwarded to a miss of the same set in the next cycle: the
+  // two requests go from one port to one bank, so they are probed in that
+  // order and back to back.
+  task automatic case_lru_forward();
+    int remaining = BANKS;
+    $display("INFO case LRU forwarding at edge %0d", edge_count);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      automatic int b = bank;
+      fork
+        begin
+          int thread = 40 + 2 * b;
+          for (int k = 0; k < 4; k++) begin
+            logic [27:0] line_a = make_addr(14'h1E80 + 4 * k, 8'hF0 + k, b, 0);
+            logic [27:0] line_b = make_addr(14'h1E81 + 4 * k, 8'hF0 + k, b, 1);
+            logic [27:0] line_c = make_addr(14'h1E82 + 4 * k, 8'hF0 + k, b, 0);
+            int          id_hit;
+            int          id_miss;
+            int          status;
+            int          reads_b;
+            load_until_ok(thread, b, line_a);
+            load_until_ok(thread, b, line_b);
+            load_until_ok(thread, b, line_a);
+            reads_b = reads_of(line_b);
+            id_hit  = post(thread, b, OP_LOAD, line_b);
+            id_miss = post(thread + 1, b, OP_LOAD, line_c);
+            wait_bounded(id_hit, "LRU forwarding, hit", status);
+            if (status != ST_OK || reads_of(line_b) != reads_b)
+              fail($sformatf("LRU forwarding, bank %0d: load hit answered %0d with %0d reads", b, status,
+                             reads_of(line_b) - reads_b));
+            wait_bounded(id_miss, "LRU forwarding, miss", status);
+            if (status != ST_OK)
+              fail($sformatf("LRU forwarding, bank %0d: load miss answered %0d", b, status));
+            load_until_ok(thread, b, line_b);
+            if (reads_of(line_b) != reads_b)
+              fail($sformatf("LRU forwarding, bank %0d set %02h: the miss evicted the line just hit", b, 8'hF0 + k));
+          end
+          remaining--;
+        end
+      join_none
+    end
+    while (remaining > 0)
+      @(negedge clk_core);
+    wait_quiet();
+  endtask
+
   task automatic test_directed();
     power_on();
     memory_defaults();
@@ -1598,6 +1758,8 @@ module dcache_tb;
     case_load_meets_fill();
     case_store_meets_miss();
     case_same_cycle();
+    case_waiting_threads();
+    case_lru_forward();
     expect_status("reserved opcode", 30, 7, OP_RSVD, make_addr(14'h1A00, 8'hB0, 1, 0), ST_ERROR);
     flush_all_and_check();
   endtask
@@ -1826,6 +1988,8 @@ module dcache_tb;
   task automatic test_ahb();
     int          hits [BANKS] = '{default: 0};
     logic [11:0] unmapped [$] = '{12'h00C, 12'h014, 12'h020, 12'h0FC, 12'h140, 12'h800, 12'hFFC};
+    logic [11:0] lane_address [4] = '{12'h00A, 12'h009, 12'h00A, 12'h00B};
+    logic [2:0]  lane_size    [4] = '{3'b001, 3'b000, 3'b000, 3'b000};
     logic [31:0] data;
     int          outcome;
 
@@ -1859,6 +2023,32 @@ module dcache_tb;
     wait_status("ERROR_CLEAR", 32'h0000_00F0, 32'h0000_0000);
     check_counters("after a stray fill", 1, hits);
 
+    // ERROR_CLEAR clears only when it writes byte lane 0
+    for (int b = 0; b < BANKS; b++)
+      u_memory.inject_fill(24'hFFFF_F0 + 24'(b), 64'h0BAD, 64'h1BAD);
+    wait_status("stray fill in every bank", 32'h0000_00F0, 32'h0000_00F0);
+    foreach (lane_address[i]) begin
+      u_ahb.write(lane_address[i], 32'hFFFF_FFFF, outcome, 0, lane_size[i]);
+      if (outcome != AHB_OKAY)
+        fail($sformatf("ERROR_CLEAR, size %0d at %03h: outcome %0d", lane_size[i], lane_address[i], outcome));
+      ahb_read_expect($sformatf("STATUS after ERROR_CLEAR outside lane 0, size %0d at %03h", lane_size[i],
+                                lane_address[i]), REG_STATUS, 32'h0000_00F0, 32'h0000_00F0);
+    end
+    u_ahb.write(REG_ERROR_CLEAR, 32'h0010_0010, outcome, 0, 3'b001);
+    ahb_read_expect("STATUS after a halfword ERROR_CLEAR", REG_STATUS, 32'h0000_00E0, 32'h0000_00F0);
+    u_ahb.write(REG_ERROR_CLEAR, 32'h2020_2020, outcome, 0, 3'b000);
+    ahb_read_expect("STATUS after a byte ERROR_CLEAR", REG_STATUS, 32'h0000_00C0, 32'h0000_00F0);
+    u_ahb.write(REG_ERROR_CLEAR, 32'h0000_00C0, outcome);
+    ahb_read_expect("STATUS after a word ERROR_CLEAR", REG_STATUS, 32'h0000_0000, 32'h0000_00F0);
+
+    // reads return the whole word for any size and byte address
+    u_ahb.read(REG_ID + 12'h3, data, outcome, 0, 3'b000);
+    if (outcome != AHB_OKAY || data != ID_VALUE)
+      fail($sformatf("byte read of ID at 003: %08h (outcome %0d)", data, outcome));
+    u_ahb.read(REG_ID + 12'h2, data, outcome, 0, 3'b001);
+    if (outcome != AHB_OKAY || data != ID_VALUE)
+      fail($sformatf("halfword read of ID at 002: %08h (outcome %0d)", data, outcome));
+
     // core registers while the core is in reset
     #(core_period * random_range(5, 95) / 100.0);
     rst_core_n = 0;
@@ -1887,6 +2077,8 @@ module dcache_tb;
     logic [15:0] fail_bits;
     int          polls = 0;
     logic [27:0] kept [$];
+    logic [27:0] idle_dirty [$];
+    int          idle_writebacks [$];
     int          writebacks_before;
     int          writebacks_after;
 
@@ -1963,6 +2155,254 @@ module dcache_tb;
     else if (last_long_run < BIST_MIN_CYCLES)
       fail($sformatf("MBIST: ports closed for %0d cycles, shorter than the test", last_long_run));
     $display("INFO ports closed for %0d cycles around BIST", last_long_run);
+
+    // second run from an idle cache, so every drain walk starts at once
+    for (int b = 0; b < BANKS; b++)
+      for (int i = 0; i < 6; i++)
+        idle_dirty.push_back(make_addr(14'h1D00, 8'h70 + i, b, i % 2));
+    load_all(idle_dirty, 0, idle_dirty.size());
+    foreach (idle_dirty[i])
+      store_until_ok(i, i % PORTS, idle_dirty[i], fresh_data(i));
+    wait_quiet();
+    foreach (idle_dirty[i])
+      idle_writebacks.push_back(writebacks_of(idle_dirty[i]));
+    bist_stretches = 0;
+    bist_expected  = 1;
+    tap_mbist(1, busy, done, fail_bits);
+    $display("INFO second MBIST started at edge %0d with the cache idle", edge_count);
+
+    // done of the first run stays visible until the start reaches the core
+    repeat (12)
+      @(posedge tck);
+    polls = 0;
+    do begin
+      tap_mbist(1, busy, done, fail_bits);
+      polls++;
+    end while (done !== 1'b1 && polls < 200);
+    if (done !== 1'b1 || busy !== 1'b0 || fail_bits !== 16'h0)
+      fail($sformatf("second MBIST: done %b busy %b fail %04h", done, busy, fail_bits));
+    for (int waited = 0; waited < 20000 && bist_stretches == 0; waited++)
+      @(negedge clk_core);
+    if (bist_stretches != 1)
+      fail($sformatf("second MBIST: %0d long closures of the ports, expected 1", bist_stretches));
+    foreach (idle_dirty[i])
+      if (writebacks_of(idle_dirty[i]) != idle_writebacks[i] + 1)
+        fail($sformatf("second MBIST: DIRTY line %06h written back %0d times by the drain",
+                       line_of(idle_dirty[i]), writebacks_of(idle_dirty[i]) - idle_writebacks[i]));
+    bist_expected = 0;
+    tap_mbist(0, busy, done, fail_bits);
+    $display("INFO second MBIST done at edge %0d", edge_count);
+    flush_all_and_check();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Replacement run
+  // --------------------------------------------------------------------------
+
+  // Each set of each bank is worked by one thread, one request at a time, so
+  // its two ways and its LRU bit follow from that thread's requests alone,
+  // whatever the other sets do. A request missed when its line was read from
+  // memory while it was open.
+  localparam int VICTIM_TAG   = 14'h2400;
+  localparam int VICTIM_STEPS = 12;
+
+  int victim_tag  [BANKS][SETS][2];
+  bit victim_lru  [BANKS][SETS];
+  bit victim_lost [BANKS][SETS];
+  int victim_hits      = 0;
+  int victim_misses    = 0;
+  int victim_evictions = 0;
+  int victim_refusals  = 0;
+
+  function automatic int resident_way(int bank, int set, int tag);
+    for (int way = 0; way < 2; way++)
+      if (victim_tag[bank][set][way] == tag)
+        return way;
+    return -1;
+  endfunction
+
+  // Outcome of one response against the set's model, which it then updates
+  function automatic void victim_judge(int bank, int set, int tag, logic [1:0] op, int status, bit read);
+    int    way   = resident_way(bank, set, tag);
+    string wrong = "";
+    if (victim_lost[bank][set])
+      return;
+
+    if (op == OP_FLUSH) begin
+      if (read)
+        wrong = "a flush read its line";
+      else if (status == ST_OK && way >= 0)
+        victim_tag[bank][set][way] = -1;
+      else if (status != ST_OK && status != ST_RETRY)
+        wrong = "a flush was not answered OK or RETRY";
+    end else if (status == ST_OK && !read) begin
+      if (way < 0)
+        wrong = "hit on a line that the LRU order had evicted";
+      else begin
+        victim_lru[bank][set] = !way[0];
+        victim_hits++;
+      end
+    end else if (read && (op == OP_LOAD ? status == ST_OK : status == ST_RETRY)) begin
+      if (way >= 0)
+        wrong = "miss on a line that should be present";
+      else begin
+        int victim = victim_lru[bank][set];
+        if (victim_tag[bank][set][victim] >= 0)
+          victim_evictions++;
+        victim_tag[bank][set][victim] = tag;
+        victim_lru[bank][set]         = !victim[0];
+        victim_misses++;
+      end
+    end else if (status == ST_RETRY && !read) begin
+      if (way >= 0)
+        wrong = "a hit was refused";
+      victim_refusals++;
+    end else begin
+      wrong = op == OP_LOAD ? "a load was refused after its line was read" :
+              "a store was answered OK after its line was read";
+    end
+
+    if (wrong != "") begin
+      fail($sformatf("replacement, bank %0d set %02h tag %04h op %0d status %0d: %s (ways hold %0d and %0d, LRU way %0d)",
+                     bank, set, tag, op, status, wrong, victim_tag[bank][set][0], victim_tag[bank][set][1],
+                     victim_lru[bank][set]));
+      victim_lost[bank][set] = 1;
+    end
+  endfunction
+
+  task automatic victim_request(int thread, int bank, int set, int tag, logic [1:0] op);
+    logic [27:0] addr  = make_addr(tag, set, bank, random_range(0, 1));
+    logic [63:0] data  = fresh_data(thread);
+    logic [7:0]  mask  = random_mask();
+    int          limit = op == OP_FLUSH ? 2000 : 400;
+    int          status;
+    logic [63:0] rdata;
+    for (int attempt = 0; attempt < limit; attempt++) begin
+      int reads_before = reads_of(addr);
+      issue(thread, thread % PORTS, op, addr, data, mask, status, rdata);
+      victim_judge(bank, set, tag, op, status, reads_of(addr) != reads_before);
+      if (status != ST_RETRY)
+        return;
+      cycles(random_range(0, 4));
+    end
+    fail($sformatf("replacement: op %0d at %07h by thread %0d refused %0d times", op, addr, thread, limit));
+  endtask
+
+  // Thread t works sets 4t to 4t+3 of every bank. The first two steps give
+  // each thread a load miss and a store miss in every bank.
+  task automatic victim_thread(int thread);
+    for (int step = 0; step < VICTIM_STEPS; step++)
+      for (int j = 0; j < 4 * BANKS; j++) begin
+        int         bank = j % BANKS;
+        int         set  = 4 * thread + j / BANKS;
+        int         tag  = VICTIM_TAG + random_range(0, 2);
+        int         pick = random_range(0, 99);
+        logic [1:0] op   = pick < 65 ? OP_LOAD : pick < 92 ? OP_STORE : OP_FLUSH;
+
+        // Half of the requests go to the line that is not present, so that
+        // most steps make the set choose a victim.
+        if (random_chance(50))
+          for (int other = 0; other < 3; other++)
+            if (resident_way(bank, set, VICTIM_TAG + other) < 0)
+              tag = VICTIM_TAG + other;
+        if (step < 2) begin
+          tag = VICTIM_TAG + step;
+          op  = step == 0 ? OP_LOAD : OP_STORE;
+        end
+        victim_request(thread, bank, set, tag, op);
+      end
+  endtask
+
+  // Misses of several banks wait while memory refuses reads, then leave
+  // round-robin: after bank b, the first bank after b that still has one.
+  task automatic case_miss_order();
+    for (int round = 0; round < 4; round++) begin
+      int          waiting [BANKS];
+      int          ids [$];
+      int          first = u_memory.read_order.size();
+      int          total = 0;
+      int          thread = 0;
+      int          status;
+      logic [63:0] rdata;
+      longint      sent;
+      longint      answered;
+      int          order [$];
+
+      u_memory.req_ready_percent = 0;
+      for (int b = 0; b < BANKS; b++) begin
+        waiting[b] = round == 0 ? 2 : random_range(0, 2);
+        for (int k = 0; k < waiting[b]; k++) begin
+          ids.push_back(post(thread, thread % PORTS, OP_LOAD, make_addr(14'h2800 + 2 * round + k, 8'h40, b, 0)));
+          thread++;
+        end
+        total += waiting[b];
+      end
+      foreach (ids[i])
+        wait_accepted(ids[i]);
+      cycles(40);
+      u_memory.req_ready_percent = 100;
+      foreach (ids[i]) begin
+        wait_for(ids[i], status, rdata, sent, answered);
+        if (status != ST_OK)
+          fail($sformatf("miss order, round %0d: load answered %0d", round, status));
+      end
+
+      for (int i = first; i < u_memory.read_order.size(); i++)
+        order.push_back(line_bank(u_memory.read_order[i]));
+      if (order.size() != total) begin
+        fail($sformatf("miss order, round %0d: %0d reads for %0d misses", round, order.size(), total));
+        continue;
+      end
+      waiting[order[0]]--;
+      for (int i = 1; i < order.size(); i++) begin
+        int expected = -1;
+        for (int step = 1; step <= BANKS && expected < 0; step++)
+          if (waiting[(order[i-1] + step) % BANKS] > 0)
+            expected = (order[i-1] + step) % BANKS;
+        if (order[i] != expected)
+          fail($sformatf("miss order, round %0d: read %0d went to bank %0d after bank %0d, expected bank %0d",
+                         round, i, order[i], order[i-1], expected));
+        waiting[order[i]]--;
+      end
+      wait_quiet();
+    end
+  endtask
+
+  task automatic test_replacement();
+    int remaining = THREADS;
+    power_on();
+    memory_defaults();
+    case_miss_order();
+
+    // a core reset clears the tags and LRU bits that the model starts from
+    wait_quiet();
+    #(core_period * 0.3);
+    core_reset_pulse();
+    wait_core_ready();
+    u_memory.latency_min = 1;
+    u_memory.latency_max = 6;
+    for (int b = 0; b < BANKS; b++)
+      for (int set = 0; set < SETS; set++) begin
+        victim_tag[b][set] = '{-1, -1};
+        victim_lru[b][set] = 0;
+        victim_lost[b][set] = 0;
+      end
+
+    $display("INFO replacement sets from edge %0d", edge_count);
+    for (int t = 0; t < THREADS; t++) begin
+      automatic int thread = t;
+      fork
+        begin
+          victim_thread(thread);
+          remaining--;
+        end
+      join_none
+    end
+    while (remaining > 0)
+      @(negedge clk_core);
+    $display("INFO replacement sets done at edge %0d: %0d hits, %0d misses, %0d evictions, %0d refusals",
+             edge_count, victim_hits, victim_misses, victim_evictions, victim_refusals);
+    wait_quiet();
     flush_all_and_check();
   endtask
 
@@ -1984,6 +2424,7 @@ module dcache_tb;
       "resets":       test_resets();
       "ahb":          test_ahb();
       "mbist":        test_mbist();
+      "replacement":  test_replacement();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     model.step(edge_count);
@@ -2014,7 +2455,7 @@ module dcache_tb;
   initial begin
     real limit_ns;
     #1;
-    limit_ns = test_name == "mbist" ? 250_000.0 : 200_000.0;
+    limit_ns = test_name == "mbist" ? 450_000.0 : test_name == "replacement" ? 400_000.0 : 200_000.0;
     #(limit_ns);
     fail($sformatf("watchdog: the run did not end within %0.0f ns", limit_ns));
     finish_run();

@@ -41,6 +41,7 @@ module memory_model
   bit          hold_fills        = 0;
   bit          hold_line         = 0;
   logic [23:0] held_line         = '0;
+  bit          held_lines        [logic [23:0]];
 
   // --------------------------------------------------------------------------
   // Counts and state seen by the tests
@@ -49,6 +50,7 @@ module memory_model
   int          reads_per_bank      [BANKS] = '{default: 0};
   int          writebacks_per_bank [BANKS] = '{default: 0};
   int          reads_of_line       [logic [23:0]];
+  logic [23:0] read_order          [$];
   int          writebacks_of_line  [logic [23:0]];
   bit          mid_fill = 0;
 
@@ -144,6 +146,7 @@ module memory_model
         entry.data[1]    = memory.read({seen_req_addr, 1'b1});
         entry.ready_edge = edge_count + random_range(latency_min, latency_max);
         reads.push_back(entry);
+        read_order.push_back(seen_req_addr);
         reads_per_bank[line_bank(seen_req_addr)]++;
         if (reads_of_line.exists(seen_req_addr))
           reads_of_line[seen_req_addr]++;
@@ -217,7 +220,8 @@ module memory_model
         if (!fill_busy && !hold_fills) begin
           automatic int choice [$];
           foreach (reads[i])
-            if (reads[i].ready_edge <= edge_count && !(hold_line && reads[i].line == held_line))
+            if (reads[i].ready_edge <= edge_count && !(hold_line && reads[i].line == held_line) &&
+                !held_lines.exists(reads[i].line))
               choice.push_back(i);
           if (choice.size() > 0) begin
             automatic int pick = choice[random_range(0, choice.size() - 1)];
