@@ -24,6 +24,7 @@ has a record of the same name in this folder.
    bank_place_2        dcache_bank  placement     -0.287    -10.608     n/r       n/r         n/r    278,095     13,924
    bank_signoff_1      dcache_bank  GDS           -0.935    -63.96      +0.044    0           0      314,490     14,001
    bank_route_2        dcache_bank  global route  n/r       n/r         n/r       1           n/r    n/r         n/r
+   mutants_1           both         function      n/r       n/r         n/r       n/r         n/r    n/r         n/r
    queue_depth         both         synthesis     n/r       n/r         n/r       n/r         n/r    n/r         10,462
    top_place_1         dcache       placement     -2.14     -1,298.9    n/r       148% M2     n/r    697,058     37,470
    top_place_2         dcache       placement     -1.14     -196.0      n/r       426,981     n/r    754,117     42,462
