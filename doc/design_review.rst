@@ -343,3 +343,66 @@ keeps them, for the reason given.
      - A flush must leave no copy of the line, so the reservation cannot
        outlive it (specification, section 3.8).
      - not tested
+
+==================================
+6. Findings of the implementation
+==================================
+
+The implementation found the faults in Table 6 by running the design through
+its flow. Each comes from a run record.
+
+.. list-table:: Table 6. Findings of the implementation
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - I1
+     - The bank's registered credit strobe crossed the L twice in one cycle,
+       out to the corner's allocator and back through the crossbar, and
+       missed setup by 2.14 ns.
+     - high
+     - The bank sends its issue decision unregistered and the corner
+       registers it (specification, section 5.2).
+     - top_place_1, top_place_5
+   * - I2
+     - A reset net that powers up asserted gave the gated registers no
+       edge, and with their gates closed the banks never cleared in
+       simulation from a zero start.
+     - high
+     - Every clock gate is held open while its reset is asserted
+       (specification, section 8).
+     - every bench run; the reset check of ``checks/``
+   * - I3
+     - The fill channel stayed open while the banks cleared their tags.
+       Closing it for the whole BIST sequence hung the drain, which waits
+       for outstanding misses.
+     - medium
+     - ``mem_fill_ready`` also needs every bank ready and ``bist_en`` low
+       (interface specification, section 3.2).
+     - ``mbist``
+   * - I4
+     - The bank's root clock gate took the crossbar's late write ports as
+       enables, and its clock pin sits about 1.44 ns ahead of the mean
+       register clock, so setup missed by 0.935 ns in the routed bank.
+     - high
+     - The write ports leave the enable, since ``wake`` is high whenever
+       the crossbar writes, which an assertion holds; the enable's other
+       inputs are budgeted to 5.0 ns.
+     - bank_signoff_1, bank_route_2
+   * - I5
+     - The corner region of about 900 x 945 um, with Metal2 to Metal5,
+       carries about 8,300 vertical crossings at its top edge against about
+       2,610 tracks: engine pins, port buffer payload, the granted-request
+       multiplexers, the output buffers and the bank responses. Global
+       routing of the top overflows by about 428,000 tracks.
+     - high
+     - Not fixed. A taller band and the write multiplexers beside their
+       banks did not relieve the corner, and a corner of 1,250 um cut the
+       overflow to 289,079 only. The corner needs about twice its vertical
+       tracks, so its size or the crossbar's structure must change; that
+       change will get its own review.
+     - top_place_7, band_study
