@@ -2071,6 +2071,43 @@ module dcache_tb;
   // Memory BIST
   // --------------------------------------------------------------------------
 
+  // Each bank's drain writebacks ascend by set, and a set's way 0 leaves
+  // before its way 1. Lines first_lines[i] and second_lines[i] share a set
+  // and were allocated in that order after the last clear.
+  function automatic void check_drain_order(string what, int start, logic [27:0] first_lines [$],
+                                            logic [27:0] second_lines [$]);
+    int          position  [logic [23:0]];
+    int          count     [logic [23:0]];
+    int          last_set  [BANKS] = '{default: -1};
+    logic [23:0] last_line [BANKS];
+
+    for (int i = start; i < u_memory.writeback_order.size(); i++) begin
+      automatic logic [23:0] line = u_memory.writeback_order[i];
+      automatic int          bank = line_bank(line);
+      automatic int          set  = int'(line[9:2]);
+      if (set < last_set[bank])
+        fail($sformatf("%s: bank %0d wrote back line %06h of set %02h after line %06h of set %02h",
+                       what, bank, line, set, last_line[bank], last_set[bank]));
+      last_set[bank]  = set;
+      last_line[bank] = line;
+      position[line]  = i;
+      count[line]     = count.exists(line) ? count[line] + 1 : 1;
+    end
+
+    foreach (first_lines[i]) begin
+      automatic logic [23:0] early = line_of(first_lines[i]);
+      automatic logic [23:0] late  = line_of(second_lines[i]);
+      if (!count.exists(early) || !count.exists(late) || count[early] != 1 || count[late] != 1)
+        fail($sformatf("%s: DIRTY lines %06h and %06h written back %0d and %0d times by the drain", what,
+                       early, late, count.exists(early) ? count[early] : 0, count.exists(late) ? count[late] : 0));
+      else if (position[late] < position[early])
+        fail($sformatf("%s: bank %0d set %02h wrote back line %06h, allocated second, before line %06h, allocated first",
+                       what, line_bank(early), int'(early[9:2]), late, early));
+    end
+    $display("INFO %s: order of %0d drain writebacks checked, %0d pairs of one set among them",
+             what, u_memory.writeback_order.size() - start, first_lines.size());
+  endfunction
+
   task automatic test_mbist();
     logic        busy;
     logic        done;
@@ -2081,6 +2118,10 @@ module dcache_tb;
     int          idle_writebacks [$];
     int          writebacks_before;
     int          writebacks_after;
+    int          sets [$];
+    logic [27:0] first_lines [$];
+    logic [27:0] second_lines [$];
+    int          drain_start;
 
     power_on();
     memory_defaults();
@@ -2163,9 +2204,29 @@ module dcache_tb;
     load_all(idle_dirty, 0, idle_dirty.size());
     foreach (idle_dirty[i])
       store_until_ok(i, i % PORTS, idle_dirty[i], fresh_data(i));
+
+    // The BIST clear points every LRU bit at way 0, so the first line of
+    // each pair takes way 0 and the second way 1. Sets D0 to DF fill one
+    // whole LRU word.
+    sets = '{8'h00, 8'h3E, 8'h9B, 8'hFF};
+    for (int set = 8'hD0; set <= 8'hDF; set++)
+      sets.push_back(set);
+    foreach (sets[s])
+      for (int b = 0; b < BANKS; b++) begin
+        first_lines.push_back(make_addr(14'h1E00, sets[s], b, s % 2));
+        second_lines.push_back(make_addr(14'h1E01, sets[s], b, (s + 1) % 2));
+      end
+    load_all(first_lines);
+    foreach (first_lines[i])
+      store_until_ok(i % THREADS, i % PORTS, first_lines[i], fresh_data(i % THREADS));
+    load_all(second_lines);
+    foreach (second_lines[i])
+      store_until_ok(i % THREADS, (i + 1) % PORTS, second_lines[i], fresh_data(i % THREADS));
     wait_quiet();
+
     foreach (idle_dirty[i])
       idle_writebacks.push_back(writebacks_of(idle_dirty[i]));
+    drain_start    = u_memory.writeback_order.size();
     bist_stretches = 0;
     bist_expected  = 1;
     tap_mbist(1, busy, done, fail_bits);
@@ -2189,6 +2250,7 @@ module dcache_tb;
       if (writebacks_of(idle_dirty[i]) != idle_writebacks[i] + 1)
         fail($sformatf("second MBIST: DIRTY line %06h written back %0d times by the drain",
                        line_of(idle_dirty[i]), writebacks_of(idle_dirty[i]) - idle_writebacks[i]));
+    check_drain_order("second MBIST", drain_start, first_lines, second_lines);
     bist_expected = 0;
     tap_mbist(0, busy, done, fail_bits);
     $display("INFO second MBIST done at edge %0d", edge_count);

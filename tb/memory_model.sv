@@ -52,6 +52,7 @@ module memory_model
   int          reads_of_line       [logic [23:0]];
   logic [23:0] read_order          [$];
   int          writebacks_of_line  [logic [23:0]];
+  logic [23:0] writeback_order     [$];
   bit          mid_fill = 0;
 
   typedef struct {
@@ -187,6 +188,7 @@ module memory_model
           memory.write({wb_half_line, 1'b0}, wb_half_data);
           memory.write({wb_half_line, 1'b1}, seen_wb_data);
           writebacks_per_bank[line_bank(wb_half_line)]++;
+          writeback_order.push_back(wb_half_line);
           if (writebacks_of_line.exists(wb_half_line))
             writebacks_of_line[wb_half_line]++;
           else
