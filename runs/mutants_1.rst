@@ -19,7 +19,7 @@ level.
    ======================  ========  ========  =====
    top, all modules        23 of 30  26 of 30  26
    top, control logic      13 of 20  19 of 20  14
-   bank, all modules       23 of 30  25 of 30  26
+   bank, all modules       23 of 30  26 of 30  26
    bank, control logic     17 of 20  19 of 20  14
    ======================  ========  ========  =====
 
@@ -35,6 +35,15 @@ The remaining survivors change nothing that the specification fixes at the
 ports: the order of one port's responses from several banks (free), the March
 test's data background or memory enables without a faulty SRAM, power-only
 clock gate enables, and a register cleared while everything that reads it is
-in reset. One bank survivor, the LRU bit of sets 208 to 223 cleared to way 1,
-shows only in the order of a drain's writebacks, which the specification now
-fixes (section 3.10).
+in reset. One bank survivor, the LRU bit of a set cleared to way 1, showed only in the
+order of a drain's writebacks. The specification now fixes that order
+(section 3.10), and the mbist run checks it on 80 pairs of lines after a BIST
+clear; on a copy of the RTL with the mutant in place it fails with:
+
+.. code-block:: text
+
+   ERROR edge 25988: second MBIST: bank 0 set d0 wrote back line 780740,
+   allocated second, before line 780340, allocated first
+
+With it the bank's draw reaches 26 of 30. Coverage of lines and branches at
+the top level passed at the same time (sign-off coverage check, 90% bar).
