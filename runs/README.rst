@@ -22,6 +22,7 @@ has a record of the same name in this folder.
    bank_synth_1        dcache_bank  synthesis     -0.007    n/r         n/r       n/r         n/r    718,264     11,239
    bank_place_1        dcache_bank  placement     +0.205    0.000       -0.539    n/r         n/r    296,489     14,773
    bank_place_2        dcache_bank  placement     -0.287    -10.608     n/r       n/r         n/r    278,095     13,924
+   bank_place_3        dcache_bank  placement     -0.167    -1.840      n/r       n/r         n/r    279,586     13,992
    bank_signoff_1      dcache_bank  GDS           -0.935    -63.96      +0.044    0           0      314,490     14,001
    bank_route_2        dcache_bank  global route  n/r       n/r         n/r       1           n/r    n/r         n/r
    mutants_1           both         function      n/r       n/r         n/r       n/r         n/r    n/r         n/r
