@@ -34,6 +34,7 @@ has a record of the same name in this folder.
    top_place_5         dcache       placement     -0.20     -0.20       +0.23     416,403     n/r    771,913     43,263
    top_place_6         dcache       placement     -0.34     -3.09       n/r       n/r         n/r    n/r         n/r
    top_place_7         dcache       placement     -0.31     -1.27       +0.23     428,207     n/r    n/r         45,200
+   top_place_8         dcache       placement     +0.12     0.00        +0.24     441,534     n/r    n/r         44,826
    band_1              dcache       placement     -0.91     -275.7      n/r       488,116     n/r    n/r         47,020
    band_2              dcache       placement     -1.38     -453.1      n/r       578,873     n/r    n/r         47,233
    band_3              dcache       placement     -0.98     -232.8      n/r       485,093     n/r    n/r         48,706
