@@ -26,7 +26,9 @@ detailed routing can fill. The flow stops on any overflow, so detailed routing w
 placements were tried: the gap's density held to 30% instead of 35%, and a
 second density hold 40 um deep under the gap's lower mouth, 40 um wider on
 each side. They moved the tight spot to (864, 576) and (950, 576) and left one or
-two tracks short, so they were reverted. The gap has been within one to three
+two tracks short, so they were reverted. A fourth build took the 10% reserve
+of Metal2 away inside the gap alone, and the router then overflowed by 69
+tracks, so that was not kept either. The gap has been within one to three
 tracks of its capacity in every bank build since the pin strip was set to
 117 um. The next attempt is to give the gap's mouth more room in the
 floorplan rather than to tune densities.
