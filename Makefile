@@ -3,6 +3,7 @@
 # ============================================================================
 
 include tools/tools.mk
+include rtl/sources.mk
 
 .PHONY: all lint bench mutants place-bank place-top synth-top pictures \
         equiv-bank early floorplan-check check-cases checks model ci clean
@@ -13,26 +14,14 @@ all: place-bank place-top
 # Sources
 # ----------------------------------------------------------------------------
 
-RTL := rtl/dcache_pkg.sv \
-       $(sort $(wildcard rtl/lib/*.sv)) \
-       $(sort $(wildcard rtl/bank/*.sv)) \
-       $(sort $(wildcard rtl/top/*.sv)) \
-       rtl/dcache.sv
+RTL := $(RTL_ALL)
 
 # ----------------------------------------------------------------------------
 # Function: lint, bench and mutants through the sign-off command
 # ----------------------------------------------------------------------------
 
 # Kit models read in place: SRAM behaviour and the clock-gate cell
-PDK_ROOT ?= /opt/pdk
-SRAM_SIM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-CELL_SIM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-KIT_SIM  := -DFUNCTIONAL \
-            $(SRAM_SIM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-            $(SRAM_SIM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-            $(SRAM_SIM)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
-            $(SRAM_SIM)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
-            -v $(CELL_SIM)/sg13g2_udp.v -v $(CELL_SIM)/sg13g2_stdcell.v
+KIT_SIM := -DFUNCTIONAL $(KIT_SRAM_MODELS) $(addprefix -v ,$(KIT_CELL_MODELS))
 
 lint:
 	verilator --lint-only -Wall -Wno-TIMESCALEMOD -Wno-SPECIFYIGN --timescale 1ns/1ps --top-module dcache rtl/lint.vlt $(RTL) $(KIT_SIM)

@@ -3,6 +3,7 @@
 # ============================================================================
 
 include tools/tools.mk
+include rtl/sources.mk
 
 .PHONY: gating xprop scan-shift checks-cases checks-inputs \
         checks-bank-netlist checks-top-place
@@ -22,20 +23,11 @@ CHECKS_LEFDIR := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 CHECKS_BANK_NETLIST ?= build/dcache_bank_equiv/3_place.v
 CHECKS_TOP_DB       ?= build/dcache/5_place.odb
 
-CHECKS_RTL := rtl/dcache_pkg.sv \
-              $(sort $(wildcard rtl/lib/*.sv)) \
-              $(sort $(wildcard rtl/bank/*.sv)) \
-              $(sort $(wildcard rtl/top/*.sv)) \
-              rtl/dcache.sv
+CHECKS_RTL := $(RTL_ALL)
 
 # Kit models: SRAM behaviour, and the cells as libraries
-CHECKS_SRAM_MODELS := $(addprefix $(CHECKS_KIT)/sg13g2_sram/verilog/, \
-                      RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-                      RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-                      RM_IHPSG13_2P_256x32_c2_bm_bist.v \
-                      RM_IHPSG13_1P_512x64_c2_bm_bist.v)
-CHECKS_CELL_MODELS := $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
-                      $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+CHECKS_SRAM_MODELS := $(KIT_SRAM_MODELS)
+CHECKS_CELL_MODELS := $(KIT_CELL_MODELS)
 
 # The tag SRAM's LEF is in the kit alone.
 CHECKS_BANK_LEFS := $(CHECKS_LEFDIR)/sg13g2_tech.lef \

@@ -3,6 +3,7 @@
 # ============================================================================
 
 include tools/tools.mk
+include rtl/sources.mk
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -16,7 +17,7 @@ TAG_MACRO  := RM_IHPSG13_2P_256x32_c2_bm_bist
 DATA_MACRO := RM_IHPSG13_1P_512x64_c2_bm_bist
 
 BANK_BUILD ?= build/dcache_bank
-BANK_RTL   ?= rtl/dcache_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/bank/*.sv))
+BANK_RTL   ?= $(RTL_PARTITION)
 BANK_SDC   ?= constraints/dcache_bank/dcache_bank.sdc
 
 # Views as sign-off reads them: the flow platform's copy where it has one,

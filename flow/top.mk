@@ -3,6 +3,7 @@
 # ============================================================================
 
 include tools/tools.mk
+include rtl/sources.mk
 
 .PHONY: synth floorplan place probe picture clean-top FORCE
 .DELETE_ON_ERROR:
@@ -19,8 +20,7 @@ TOP_SDC      := constraints/dcache/dcache.sdc
 BANK_LEF     ?= build/dcache_bank/dcache_bank.lef
 BANK_LIB     ?= build/dcache_bank/dcache_bank_slow.lib
 
-TOP_SOURCES  := rtl/dcache_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) \
-                $(sort $(wildcard rtl/top/*.sv)) rtl/bank/dcache_bank.sv rtl/dcache.sv
+TOP_SOURCES  := $(RTL_COMMON) $(RTL_TOP) rtl/bank/dcache_bank.sv rtl/dcache.sv
 
 STAGE_SCRIPTS := flow/top/libraries.tcl flow/top/outline.tcl
 
