@@ -23,6 +23,7 @@ has a record of the same name in this folder.
    bank_place_1        dcache_bank  placement     +0.205    0.000       -0.539    n/r         n/r    296,489     14,773
    bank_place_2        dcache_bank  placement     -0.287    -10.608     n/r       n/r         n/r    278,095     13,924
    bank_place_3        dcache_bank  placement     -0.167    -1.840      n/r       n/r         n/r    279,586     13,992
+   bank_route_1        dcache_bank  routing       -0.927    n/r         +0.0065   3,708       31     n/r         n/r
    bank_signoff_1      dcache_bank  GDS           -0.935    -63.96      +0.044    0           0      314,490     14,001
    bank_route_2        dcache_bank  global route  n/r       n/r         n/r       1           n/r    n/r         n/r
    mutants_1           both         function      n/r       n/r         n/r       n/r         n/r    n/r         n/r
@@ -41,6 +42,8 @@ has a record of the same name in this folder.
    band_4              dcache       placement     -0.52     -76.5       n/r       466,142     n/r    n/r         50,257
    ==================  ===========  ============  ========  ==========  ========  ==========  =====  ==========  =======
 
-The four band runs share one record, band_study. The synthesis row gives the synthesis tool's own estimate of the layout and the
+The four band runs share one record, band_study. bank_route_1 gathers five
+builds: its figures are the last build's, its overflow the first build's and
+its DRC count the second build's. The synthesis row gives the synthesis tool's own estimate of the layout and the
 area of cells and SRAMs together. Placement rows give the cell area without
 the SRAMs. The top's cells exclude the four banks.
