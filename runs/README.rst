@@ -26,6 +26,8 @@ has a record of the same name in this folder.
    bank_route_1        dcache_bank  routing       -0.927    n/r         +0.0065   3,708       31     n/r         n/r
    bank_signoff_1      dcache_bank  GDS           -0.935    -63.96      +0.044    0           0      314,490     14,001
    bank_route_2        dcache_bank  global route  n/r       n/r         n/r       1           n/r    n/r         n/r
+   bank_route_3        dcache_bank  GDS           -0.338    n/r         +0.061    0           0      279,833     14,007
+   bank_signoff_2      dcache_bank  sign-off      -0.360    -18.74      +0.062    0           0      279,833     14,007
    mutants_1           both         function      n/r       n/r         n/r       n/r         n/r    n/r         n/r
    queue_depth         both         synthesis     n/r       n/r         n/r       n/r         n/r    n/r         10,462
    top_place_1         dcache       placement     -2.14     -1,298.9    n/r       148% M2     n/r    697,058     37,470
@@ -44,6 +46,8 @@ has a record of the same name in this folder.
 
 The four band runs share one record, band_study. bank_route_1 gathers five
 builds: its figures are the last build's, its overflow the first build's and
-its DRC count the second build's. The synthesis row gives the synthesis tool's own estimate of the layout and the
+its DRC count the second build's. bank_route_3 and bank_signoff_2 give
+hold at the fast corner, and their timing is of the routed, extracted bank
+with its clock tree. The synthesis row gives the synthesis tool's own estimate of the layout and the
 area of cells and SRAMs together. Placement rows give the cell area without
 the SRAMs. The top's cells exclude the four banks.

@@ -73,8 +73,19 @@ report_corners grt_before_repair
 # against the placement's estimate, so hold is repaired again here. Setup
 # was repaired behind the tree, and a second setup repair here moved many
 # cells for little gain.
+
+# Extra hold margin at the SRAMs. It holds for this stage alone, and the
+# stage's hold reports include it.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend sram_clock_pins {*}[get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock"]
+    }
+}
+set_clock_uncertainty -hold $sram_route_hold_uncertainty_ns $sram_clock_pins
+
 global_route -start_incremental
-repair_timing -hold -hold_margin $route_hold_margin_ns
+repair_timing -hold -hold_margin $hold_margin_ns
 detailed_placement
 global_route -end_incremental -allow_congestion
 

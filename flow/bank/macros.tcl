@@ -20,7 +20,9 @@ set row_height  [expr {double([[[lindex [$block getRows] 0] getSite] getHeight])
 # macro) facing into the bank. Data SRAMs sit on the south edge, mirrored
 # about x so that their pins face north. Way 0 is west and way 1 east, each
 # flush with its side of the core, which leaves the gap between the tag
-# SRAMs for the interface logic.
+# SRAMs for the interface logic. The east tag SRAM alone stands off the
+# east edge by the routing channel. Its gap-side edge and both tag SRAMs'
+# pin-side edges lie on gcell lines.
 proc snap {value pitch} {
     expr {floor($value / $pitch + 1e-9) * $pitch}
 }
@@ -37,11 +39,13 @@ foreach inst [$block getInsts] {
 
     if {$way == 0} {
         set x 0.0
+    } elseif {$kind eq "tag"} {
+        set x [snap [expr {$core_width - $east_channel_um - $width}] $gcell_um]
     } else {
         set x [snap [expr {$core_width - $width}] $track_x_pitch]
     }
     if {$kind eq "tag"} {
-        set y [expr {round(($core_height - $pin_strip_um - $height) / $row_height) * $row_height}]
+        set y [expr {round(($core_height - $pin_strip_um - $height) / $gcell_um) * $gcell_um}]
         set orientation R0
     } else {
         set y 0.0

@@ -30,7 +30,7 @@ add_pdn_stripe  -grid core -layer Metal1 -width $rail_width_um -followpins
 add_pdn_stripe  -grid core -layer TopMetal1 -width $top_strap_width_um \
     -pitch $top_strap_pitch_um -offset $top_strap_offset_um \
     -spacing [expr {$top_strap_pitch_um / 2 - $top_strap_width_um}]
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $rail_via_columns
 
 # ----------------------------------------------------------------------------
 # SRAM grid

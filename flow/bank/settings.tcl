@@ -42,14 +42,28 @@ set signal_layers   {Metal1 Metal5}
 # Macros
 # ----------------------------------------------------------------------------
 
+# The router works on gcells of 7.2 um (15 pitches of 0.48 um) from the
+# die origin. A macro edge inside a gcell leaves it looking free to the
+# router while part of its tracks are blocked, and the gap's corners are
+# where the wires crowd, so the east tag SRAM's gap-side edge and the tag
+# SRAMs' pin-side edges are put on gcell lines.
+set gcell_um        7.2
+
 # Cell strip between the pin edge and the tag SRAMs, and the keep-out
 # around every SRAM. Rows inside a keep-out are cut. Every interface wire
-# runs along the strip to the gap between the tag SRAMs, and a strip of
-# 60 um overflowed there at global route. At about twice that the gap's
-# lower corners are still within a track of full, and 117 um routed clean
-# where 120 and 126 um did not.
-set pin_strip_um    117.0
+# runs along the strip to the gap between the tag SRAMs. A strip of 60 um
+# overflowed there at global route, and about twice that was still within
+# a track of full. At 113.2 um the tag SRAMs' pin edges lie on a gcell
+# line. The 120.4 um strip, the next such depth, left the gap's upper
+# mouth a track short.
+set pin_strip_um    113.2
 set halo_um         10.0
+
+# Channel between the east tag SRAM and the east edge. The memory, BIST and
+# status pins lie east of the gap, and about 160 nets join them to the east
+# half of the bank's middle. With the SRAM flush against the edge all of
+# them turned into the gap beside its corner, which ran out of tracks there.
+set east_channel_um 24.0
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -82,6 +96,12 @@ set top_strap_offset_um 12.60
 set sram_strap_width_um 1.60
 set sram_strap_pitch_um 12.60
 set sram_strap_offset_um 3.00
+
+# Cuts across a TopMetal1 strap in each via from a rail up to it. Five
+# cuts filled the strap's width and closed six Metal2 and Metal4 tracks at
+# every rail that the strap feeds. Two carry a rail's current and leave
+# three of those tracks free for the wires between the strip and the gap.
+set rail_via_columns    2
 
 # Supply via stacks that come closer than this to a signal pin are removed
 set pin_via_clearance_um 0.25
@@ -116,8 +136,11 @@ set hold_margin_ns      0.10
 
 # The global route stage repairs hold before its last full route, and
 # detailed routing then took up to 0.1 ns more off the SRAM data inputs at
-# the fast corner, so that stage keeps a wider margin.
-set route_hold_margin_ns 0.20
+# the fast corner. That stage gives the SRAMs' clock pins a hold
+# uncertainty of the constraints' 0.05 ns plus 0.10 ns. A margin of 0.2 ns
+# on every endpoint put some 2,100 hold buffers mostly on the scan links
+# below the gap, and the route overflowed again there.
+set sram_route_hold_uncertainty_ns 0.15
 
 # Setup slack kept in hand for the wires that routing adds
 set setup_margin_ns     0.10
