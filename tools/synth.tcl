@@ -19,6 +19,7 @@ proc setting {name {default ""}} {
 set top        [setting SYNTH_TOP]
 set sources    [setting SYNTH_SOURCES]
 set blackboxes [setting SYNTH_BLACKBOXES none]
+set kept       [setting SYNTH_KEEP_HIERARCHY none]
 set sdc        [setting SYNTH_SDC]
 set netlist    [setting SYNTH_NETLIST]
 set reports    [setting SYNTH_REPORTS]
@@ -72,6 +73,10 @@ if {$blackboxes ne "none"} {
     foreach box $blackboxes {
         lappend read_options -blackbox $box
     }
+}
+# Modules that the layout places by name keep their own level.
+if {$kept ne "none"} {
+    set_keep_hierarchy {*}$kept
 }
 read_rtl {*}$read_options {*}$sources
 link_design $top
