@@ -43,8 +43,9 @@ mutants:
 place-bank:
 	$(MAKE) -f flow/bank.mk place abstract views picture
 
+# The early checks take the placed bank's views.
 synth-top: place-bank
-	$(MAKE) -f flow/top.mk synth
+	$(MAKE) -f flow/top.mk synth BANK_VIEWS=build/dcache_bank
 
 place-top: place-bank
 	$(MAKE) -f flow/top.mk place picture
@@ -67,7 +68,7 @@ equiv-bank: place-bank
 
 early: place-bank synth-top
 	signoff run signoff/dcache_bank.toml --early build/dcache_bank/3_place.def
-	signoff run signoff/dcache.toml --early build/dcache/synth.v
+	signoff run signoff/dcache.toml --early build/dcache/synth.v -D bank_views=build/dcache_bank
 
 # ----------------------------------------------------------------------------
 # The project's own checks: clock-gating share, reset, scan shift

@@ -5,8 +5,8 @@
 include tools/tools.mk
 include rtl/sources.mk
 
-.PHONY: gating xprop scan-shift checks-cases checks-inputs \
-        checks-bank-netlist checks-top-place
+.PHONY: gating xprop scan-shift scan-shift-top checks-cases checks-inputs \
+        checks-bank-netlist checks-bank-final checks-top-place
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -22,6 +22,11 @@ CHECKS_LEFDIR := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 # Placed bank netlist with its stitched chains, and the placed top
 CHECKS_BANK_NETLIST ?= build/dcache_bank_equiv/3_place.v
 CHECKS_TOP_DB       ?= build/dcache/5_place.odb
+
+# Netlists of the top's shift check: the top's own, whose banks are cells,
+# and the routed bank that fills them
+CHECKS_TOP_NETLIST  ?= build/dcache/5_place.v
+CHECKS_BANK_FINAL   ?= build/dcache_bank/6_final.v
 
 CHECKS_RTL := $(RTL_ALL)
 
@@ -40,6 +45,9 @@ checks-inputs: checks-bank-netlist checks-top-place
 
 checks-bank-netlist:
 	$(MAKE) -f flow/bank.mk $(CHECKS_BANK_NETLIST)
+
+checks-bank-final:
+	$(MAKE) -f flow/bank.mk final
 
 checks-top-place:
 	$(MAKE) -f flow/top.mk place
@@ -112,6 +120,28 @@ scan-shift: checks-bank-netlist
 	@grep 'SCAN' $(CHECKS_BUILD)/scan/sim.log; \
 	test "$$(cat $(CHECKS_BUILD)/scan/status)" = 0 && grep -qx 'SCAN PASS' $(CHECKS_BUILD)/scan/sim.log
 
+# The top's chains: chains 0 to 7 run through the four banks and 8 to 11
+# through the top's own flops. The TAP's flops are on no chain, so they are
+# the only ones left out of the count.
+SCAN_TOP_BENCH := checks/scan_shift_top_tb.sv
+
+scan_top_flops = $$(( $$(grep -cE '^\s*dcache_bank\s' $(1)) * $(call scan_flops,$(2)) \
+                    + $$(grep -E '^\s*sg13g2_s?df' $(1) | grep -vc 'u_tap\.') ))
+
+# $(call scan_top_run,top netlist,bank netlist,folder)
+define scan_top_run
+	@mkdir -p $(3)
+	@for file in $(1) $(2); do test -s $$file || { echo "scan-shift-top: no netlist $$file"; exit 1; }; done
+	@for file in $(CHECKS_SRAM_MODELS) $(CHECKS_CELL_MODELS) $(2) $(1) $(SCAN_TOP_BENCH); do echo $$file; done > $(3)/files.f
+	@$(call NETLIST_SIM_CMD,$(3)/files.f,scan_shift_top_tb,+flops=$(call scan_top_flops,$(1),$(2))) \
+		> $(3)/sim.log 2>&1; echo $$? > $(3)/status
+endef
+
+scan-shift-top: checks-bank-final checks-top-place
+	$(call scan_top_run,$(CHECKS_TOP_NETLIST),$(CHECKS_BANK_FINAL),$(CHECKS_BUILD)/scan_top)
+	@grep 'SCAN' $(CHECKS_BUILD)/scan_top/sim.log; \
+	test "$$(cat $(CHECKS_BUILD)/scan_top/status)" = 0 && grep -qx 'SCAN PASS' $(CHECKS_BUILD)/scan_top/sim.log
+
 # ----------------------------------------------------------------------------
 # Bad inputs
 # ----------------------------------------------------------------------------
@@ -120,7 +150,7 @@ scan-shift: checks-bank-netlist
 # with the check's own failure line.
 CHECKS_CASES := $(CHECKS_BUILD)/cases
 
-checks-cases: checks-bank-netlist
+checks-cases: checks-bank-netlist checks-bank-final checks-top-place
 	@mkdir -p $(CHECKS_CASES)
 	@for case in tests/cases/gating_*.tcl; do \
 		name=$$(basename $$case .tcl); \
@@ -141,7 +171,7 @@ checks-cases: checks-bank-netlist
 		grep -q 'XPROP FAIL' $(CHECKS_CASES)/$$name.log || { echo "$$case: the check did not run"; exit 1; }; \
 		echo "$$case: rejected"; grep -m 3 '^XPROP' $(CHECKS_CASES)/$$name.log; \
 	done
-	@for case in tests/cases/scan_*.tcl; do \
+	@for case in tests/cases/scan_link_*.tcl; do \
 		name=$$(basename $$case .tcl); \
 		tclsh $$case $(CHECKS_BANK_NETLIST) $(CHECKS_CASES)/$$name.v || exit 1; \
 		$(MAKE) -s -f checks/checks.mk scan-shift -o checks-bank-netlist \
@@ -149,4 +179,15 @@ checks-cases: checks-bank-netlist
 			> $(CHECKS_CASES)/$$name.log 2>&1 && { echo "$$case: the check passed a bad netlist"; exit 1; }; \
 		grep -q 'SCAN FAIL' $(CHECKS_CASES)/$$name.log || { echo "$$case: the check did not run"; exit 1; }; \
 		echo "$$case: rejected"; grep '^SCAN' $(CHECKS_CASES)/$$name.log; \
+	done
+	@for case in tests/cases/scan_top_*.tcl; do \
+		name=$$(basename $$case .tcl); \
+		tclsh $$case $(CHECKS_TOP_NETLIST) $(CHECKS_CASES)/$$name.v || exit 1; \
+		$(MAKE) -s -f checks/checks.mk scan-shift-top -o checks-bank-final -o checks-top-place \
+			CHECKS_BUILD=$(CHECKS_CASES)/$$name CHECKS_TOP_NETLIST=$(CHECKS_CASES)/$$name.v \
+			CHECKS_BANK_FINAL=$(CHECKS_BANK_FINAL) \
+			> $(CHECKS_CASES)/$$name.log 2>&1 && { echo "$$case: the check passed a bad netlist"; exit 1; }; \
+		grep -q 'SCAN FAIL' $(CHECKS_CASES)/$$name.log && grep -q 'flops on the chains' $(CHECKS_CASES)/$$name.log \
+			|| { echo "$$case: the check did not run"; exit 1; }; \
+		echo "$$case: rejected"; grep '^SCAN' $(CHECKS_CASES)/$$name.log | grep -v ' 0 differ, 0 unknown$$'; \
 	done

@@ -16,9 +16,11 @@ TOP_BUILD    := build/dcache
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 TOP_SDC      := constraints/dcache/dcache.sdc
 
-# The bank partition's abstract and slow timing view, from the bank's flow
-BANK_LEF     ?= build/dcache_bank/dcache_bank.lef
-BANK_LIB     ?= build/dcache_bank/dcache_bank_slow.lib
+# The routed bank's abstract and slow timing view, from the bank's flow.
+# Its views carry the bank's clock insertion, which the top's tree balances.
+BANK_VIEWS   ?= build/dcache_bank/final
+BANK_LEF     ?= $(BANK_VIEWS)/dcache_bank.lef
+BANK_LIB     ?= $(BANK_VIEWS)/dcache_bank_slow.lib
 
 TOP_SOURCES  := $(RTL_COMMON) $(RTL_TOP) rtl/bank/dcache_bank.sv rtl/dcache.sv
 
@@ -47,23 +49,32 @@ endef
 $(TOP_BUILD):
 	mkdir -p $@
 
-$(BANK_LEF):
-	$(MAKE) -f flow/bank.mk abstract
-
-$(BANK_LIB):
-	$(MAKE) -f flow/bank.mk views
+# The placed bank's views (BANK_VIEWS=build/dcache_bank) serve the early
+# checks before the bank is routed.
+$(BANK_LEF) $(BANK_LIB):
+	$(MAKE) -f flow/bank.mk $(if $(filter %/final,$(BANK_VIEWS)),final-views,abstract views)
 
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
 
-# The banks stay black boxes, timed by their own view
-$(eval $(call input_sums,synth,$(TOP_SOURCES) $(TOP_SDC) $(SYNTH_SCRIPT) $(BANK_LEF) $(BANK_LIB)))
+# The banks stay black boxes, timed by their own view. The crossbar's
+# multiplexers, the allocator and the response router keep their own level,
+# so that placement finds their gates by name.
+TOP_KEPT_MODULES := crossbar_mux allocator response_router
+
+# The list is kept in a file of its own, rewritten only when it changes.
+$(TOP_BUILD)/synth_kept.txt: FORCE | $(TOP_BUILD)
+	@echo "$(TOP_KEPT_MODULES)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(eval $(call input_sums,synth,$(TOP_SOURCES) $(TOP_SDC) $(SYNTH_SCRIPT) $(BANK_LEF) $(BANK_LIB) $(TOP_BUILD)/synth_kept.txt))
 
 $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.sums
 	SYNTH_TOP=dcache \
 	SYNTH_SOURCES="$(TOP_SOURCES)" \
 	SYNTH_BLACKBOXES=dcache_bank \
+	SYNTH_KEEP_HIERARCHY="$(TOP_KEPT_MODULES)" \
 	SYNTH_SDC=$(TOP_SDC) \
 	SYNTH_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(BANK_LIB)" \
 	SYNTH_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(BANK_LEF)" \
@@ -81,7 +92,7 @@ $(eval $(call input_sums,1_floorplan,flow/top/floorplan.tcl $(STAGE_SCRIPTS) $(T
 $(eval $(call input_sums,2_pins,flow/top/pins.tcl $(STAGE_SCRIPTS) $(TOP_BUILD)/1_floorplan.def))
 $(eval $(call input_sums,3_scan,flow/top/scan.tcl $(STAGE_SCRIPTS) $(TOP_BUILD)/2_pins.def))
 $(eval $(call input_sums,4_pdn,flow/top/pdn.tcl $(STAGE_SCRIPTS) $(TOP_BUILD)/3_scan.def))
-$(eval $(call input_sums,5_place,flow/top/place.tcl $(STAGE_SCRIPTS) $(TOP_BUILD)/4_pdn.def))
+$(eval $(call input_sums,5_place,flow/top/place.tcl flow/top/stitch.tcl $(STAGE_SCRIPTS) $(TOP_BUILD)/4_pdn.def))
 
 $(TOP_BUILD)/1_floorplan.def: $(TOP_BUILD)/1_floorplan.sums
 	$(call PNR_CMD,flow/top/floorplan.tcl,$(TOP_BUILD)/1_floorplan.log)
@@ -117,6 +128,112 @@ $(TOP_BUILD)/reports/bank_interfaces.rpt: $(TOP_BUILD)/probe.sums
 	$(call PNR_CMD,flow/top/probe.tcl,$(TOP_BUILD)/probe.log)
 
 probe: $(TOP_BUILD)/reports/bank_interfaces.rpt
+
+# ----------------------------------------------------------------------------
+# Back end inputs
+# ----------------------------------------------------------------------------
+
+# Hold is repaired at the fast corner too, with the bank's fast view beside
+# its slow one.
+BANK_FAST_LIB ?= $(BANK_LIB:_slow.lib=_fast.lib)
+BANK_GDS      ?= build/dcache_bank/6_final.gds
+CELL_GDS      ?= $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+GDS_MAP       ?= $(PLATFORM_DIR)/sg13g2.map
+
+# A trial may carry global route overflow into the later stages, and cut
+# the detailed route short after this many seconds (0: no limit). Neither
+# result is a layout to hand off.
+TOP_ALLOW_CONGESTION ?= 0
+TOP_ROUTE_TIME_LIMIT ?= 0
+
+export BANK_FAST_LIB TOP_ALLOW_CONGESTION TOP_ROUTE_TIME_LIMIT
+
+.PHONY: cts grt route final netlist gds routed-picture
+
+# A stage's trial setting is kept in a file of its own, rewritten only when
+# it changes, so that the stage is run again then: $(call setting_file,name,text)
+define setting_file
+$(TOP_BUILD)/$(1).txt: FORCE | $(TOP_BUILD)
+	@echo "$(2)" > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call setting_file,grt_trial,TOP_ALLOW_CONGESTION=$(TOP_ALLOW_CONGESTION)))
+$(eval $(call setting_file,route_trial,TOP_ROUTE_TIME_LIMIT=$(TOP_ROUTE_TIME_LIMIT)))
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+$(eval $(call input_sums,5_1_cts,flow/top/cts.tcl $(TOP_BUILD)/5_place.def $(TOP_SDC) $(BANK_LIB) $(BANK_FAST_LIB)))
+
+$(TOP_BUILD)/5_1_cts.def: $(TOP_BUILD)/5_1_cts.sums
+	$(call PNR_CMD,flow/top/cts.tcl,$(TOP_BUILD)/5_1_cts.log)
+
+cts: $(TOP_BUILD)/5_1_cts.def
+
+# ----------------------------------------------------------------------------
+# Global route, detailed route and fill
+# ----------------------------------------------------------------------------
+
+$(eval $(call input_sums,5_2_grt,flow/top/grt.tcl $(TOP_BUILD)/5_1_cts.def $(TOP_SDC) $(BANK_LIB) $(BANK_FAST_LIB) $(TOP_BUILD)/grt_trial.txt))
+$(eval $(call input_sums,5_3_route,flow/top/route.tcl $(TOP_BUILD)/5_2_grt.def $(TOP_SDC) $(BANK_LIB) $(BANK_FAST_LIB) $(TOP_BUILD)/route_trial.txt))
+
+$(TOP_BUILD)/5_2_grt.def: $(TOP_BUILD)/5_2_grt.sums
+	$(call PNR_CMD,flow/top/grt.tcl,$(TOP_BUILD)/5_2_grt.log)
+
+$(TOP_BUILD)/5_3_route.def: $(TOP_BUILD)/5_3_route.sums
+	$(call PNR_CMD,flow/top/route.tcl,$(TOP_BUILD)/5_3_route.log)
+
+grt: $(TOP_BUILD)/5_2_grt.def
+route: $(TOP_BUILD)/5_3_route.def
+
+# ----------------------------------------------------------------------------
+# Final database, netlists, parasitics and GDS
+# ----------------------------------------------------------------------------
+
+$(eval $(call input_sums,6_final,flow/top/final.tcl $(TOP_BUILD)/5_3_route.def $(TOP_SDC) $(BANK_LIB) $(BANK_FAST_LIB)))
+
+$(TOP_BUILD)/6_final.def: $(TOP_BUILD)/6_final.sums
+	$(call PNR_CMD,flow/top/final.tcl,$(TOP_BUILD)/6_final.log)
+
+# The banks come in whole from their own GDS, SRAMs included.
+$(eval $(call input_sums,gds,flow/top/gds.py $(TOP_BUILD)/6_final.def $(BANK_LEF) $(BANK_GDS) $(CELL_GDS) $(GDS_MAP)))
+
+$(TOP_BUILD)/dcache.gds: $(TOP_BUILD)/gds.sums
+	GDS_DEF=$(TOP_BUILD)/6_final.def GDS_OUT=$@ GDS_TOP=dcache GDS_MAP=$(GDS_MAP) \
+	GDS_LEFS="$(abspath $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(BANK_LEF))" \
+	GDS_CELLS="$(CELL_GDS)" GDS_BLOCKS="$(BANK_GDS)" \
+	$(KLAYOUT) -b -r flow/top/gds.py > $(TOP_BUILD)/gds.log 2>&1 || { tail -20 $(TOP_BUILD)/gds.log; exit 1; }
+	@grep '^GDS:' $(TOP_BUILD)/gds.log
+
+# The routed netlist, and a copy without the scan outputs for the
+# equivalence check, whose RTL ties them low.
+$(eval $(call input_sums,netlist,flow/top/netlist.tcl $(TOP_BUILD)/6_final.def))
+
+$(TOP_BUILD)/6_final_check.v: $(TOP_BUILD)/netlist.sums
+	$(call PNR_CMD,flow/top/netlist.tcl,$(TOP_BUILD)/netlist.log)
+
+final: $(TOP_BUILD)/6_final.def
+netlist: $(TOP_BUILD)/6_final_check.v
+gds: $(TOP_BUILD)/dcache.gds
+
+# ----------------------------------------------------------------------------
+# Picture of the routed top
+# ----------------------------------------------------------------------------
+
+ROUTED_PNG := doc/images/dcache_routed.png
+
+$(eval $(call input_sums,routed_picture,flow/top/picture.tcl $(TOP_BUILD)/6_final.def $(BANK_LEF)))
+
+$(ROUTED_PNG): $(TOP_BUILD)/routed_picture.sums
+	@mkdir -p $(@D)
+	rm -f $@
+	PICTURE_DEF=$(TOP_BUILD)/6_final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	$(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit -log $(TOP_BUILD)/routed_picture.log flow/top/picture.tcl
+	test -s $@
+
+routed-picture: $(ROUTED_PNG)
 
 # ----------------------------------------------------------------------------
 # Picture

@@ -9,11 +9,15 @@ design  = "design.json"
 synth = "build/dcache/synth.v"
 def   = "build/dcache/5_place.def"
 
-# Bank partition, placed four times
+# Bank partition, placed four times: the routed bank's views, or the placed
+# bank's for the early checks (-D bank_views=build/dcache_bank)
+[vars]
+bank_views = "build/dcache_bank/final"
+
 [[macro]]
 name = "dcache_bank"
-lef  = "build/dcache_bank/dcache_bank.lef"
-lib  = { slow = "build/dcache_bank/dcache_bank_slow.lib", typical = "build/dcache_bank/dcache_bank_typ.lib", fast = "build/dcache_bank/dcache_bank_fast.lib" }
+lef  = "$bank_views/dcache_bank.lef"
+lib  = { slow = "$bank_views/dcache_bank_slow.lib", typical = "$bank_views/dcache_bank_typ.lib", fast = "$bank_views/dcache_bank_fast.lib" }
 
 # The AHB reset is released in step with hclk by the system and is timed as
 # an AHB input
@@ -37,6 +41,22 @@ vars = { SIGNOFF_MODE = "shift" }
 name = "mbist"
 sdc  = ["constraints/dcache/dcache.sdc"]
 vars = { SIGNOFF_MODE = "mbist" }
+
+# Inputs that the function does not read
+[[allow]]
+what   = "unread_input"
+names  = ["eng*_req_addr[0]", "eng*_req_addr[1]", "eng*_req_addr[2]"]
+reason = "requests address a 64-bit word; the byte mask selects the bytes, so the byte offset is not read"
+
+[[allow]]
+what   = "unread_input"
+names  = ["htrans[0]"]
+reason = "AHB-Lite NONSEQ and SEQ transfers are handled alike, so only htrans[1] tells an active transfer"
+
+[[allow]]
+what   = "unread_input"
+names  = ["hwdata[0]", "hwdata[1]", "hwdata[2]", "hwdata[3]", "hwdata[8]", "hwdata[9]", "hwdata[1?]", "hwdata[2?]", "hwdata[3?]"]
+reason = "the only writable register, ERROR_CLEAR, takes bits 4 to 7; writes to every other register are ignored"
 
 # Scan
 [[inserted]]

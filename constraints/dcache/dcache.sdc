@@ -62,7 +62,11 @@ set_case_analysis $scan_enable [get_ports scan_en]
 # bank's bist_en pin and so the SRAMs' BIST_EN. It is held at 0 in func and at 1
 # in mbist. In shift it is an ordinary scan flop and is left free.
 if {$bist_select ne ""} {
-  set bist_register [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins u_bank0/bist_en]] -filter "direction == output"]]
+  # Found by its own name, because repair buffers the net to the banks.
+  set bist_register [get_cells -filter "is_sequential == true" {u_bist.bist_en$*}]
+  if {[llength $bist_register] != 1} {
+    error "dcache.sdc: the BIST select register u_bist.bist_en is not found once"
+  }
   set_case_analysis $bist_select [get_pins -of_objects $bist_register -filter "direction == output"]
 }
 

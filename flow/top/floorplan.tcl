@@ -44,10 +44,23 @@ make_tracks TopMetal2 -x_offset 2.0  -x_pitch 4.0  -y_offset 2.0  -y_pitch 4.0
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # ----------------------------------------------------------------------------
+# Notch
+# ----------------------------------------------------------------------------
+
+# The router plans over the die's bounding box, so the notch is closed on
+# every layer, or wires to the memory pins cut through the memory
+# controller's place.
+set block [ord::get_db_block]
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+    [ord::microns_to_dbu $notch_x] [ord::microns_to_dbu $notch_y] \
+    [ord::microns_to_dbu $die_right] [ord::microns_to_dbu $die_top]
+}
+
+# ----------------------------------------------------------------------------
 # Banks
 # ----------------------------------------------------------------------------
 
-set block [ord::get_db_block]
 foreach name [lsort [array names bank_site]] {
   set inst [$block findInst $name]
   if {$inst eq "NULL" || [[$inst getMaster] getName] ne "dcache_bank"} {

@@ -69,3 +69,43 @@ set band_box       [list $core_x0 $band_y $core_right $north_y]
 set band_east_box  [list [expr {$bank1_x + $bank_width}] $band_y $core_right $north_y]
 set west_strip_box [list $core_x0 $north_y [expr {$bank0_x - $bank_halo}] $core_top]
 set memory_box     [list [expr {$bank1_x + $bank_width + $bank_halo}] $north_y $notch_core_x $core_top]
+
+# Crossbar boxes: the write multiplexers, allocator and response router
+# sit across the corner's upper part and the band's west end, between the
+# port buffers and the write pins of banks 0 and 2, below bank 0's write
+# pins and west of bank 2's. The band's part reaches past the corner, over
+# the start of bank 2's pin edge.
+set crossbar_boxes [list \
+  [list [expr {$core_x0 + 395.0}] [expr {$band_y - 296.0}] [lindex $corner_box 2] $band_y] \
+  [list [expr {$core_x0 + 395.0}] $band_y [expr {$bank2_x + 195.0}] [expr {$band_y + 224.0}]]]
+
+# Control units in the band's west end, under the west strip's wiring from
+# the north edge and clear of the crossbar boxes
+set control_box  [list [expr {$core_x0 + 95.0}] [expr {$band_y + 254.0}] \
+                       [expr {$core_x0 + 385.0}] [expr {$north_y - 5.0}]]
+
+# Each bank's queue box spans its memory-side pins (miss, writeback and
+# fill) in the half of the band on that bank's side, and also takes that
+# bank's event counters
+set memory_pins {}
+foreach mterm [$bank_master getMTerms] {
+  if {[regexp {^(miss|wb|fill)_} [$mterm getName]]} {
+    lappend memory_pins [ord::dbu_to_microns [[$mterm getBBox] xMin]]
+  }
+}
+set memory_pin_x0 [tcl::mathfunc::min {*}$memory_pins]
+set memory_pin_x1 [tcl::mathfunc::max {*}$memory_pins]
+set band_middle   [expr {($band_y + $north_y) / 2.0}]
+foreach name [array names bank_site] {
+  lassign $bank_site($name) x y orient
+  set x0 [expr {$x + $memory_pin_x0 - 15.0}]
+  set x1 [expr {min($x + $memory_pin_x1 + 5.0, $core_right)}]
+  if {$y > $band_y} {
+    set queue_box($name) [list $x0 [expr {$band_middle + 2.0}] $x1 $north_y]
+  } else {
+    set queue_box($name) [list $x0 $band_y $x1 [expr {$band_middle - 2.0}]]
+  }
+}
+
+# Memory side: the upper half of the band's east end, under the notch
+set memory_side_box [list [lindex $band_east_box 0] [expr {$band_middle + 2.0}] $core_right $north_y]

@@ -81,7 +81,9 @@ for {set port 0} {$port < 4} {incr port} {
 # Engine ports 4 to 7: south edge of the corner, west to east
 # ----------------------------------------------------------------------------
 
-set left    [expr {$core_x0 + $gap}]
+# Port 4 begins 255 um east of the corner's west edge, so that the buffers
+# of ports 3 and 4 do not both gather in the south-west corner.
+set left    [expr {$core_x0 + 255.0}]
 set span    [expr {([lindex $corner_box 2] - $left) / 4.0}]
 for {set port 4} {$port < 8} {incr port} {
   set lower [expr {$left + ($port - 4) * $span}]

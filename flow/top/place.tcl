@@ -19,55 +19,89 @@ set_dont_use {
 # Regions
 # ----------------------------------------------------------------------------
 
-# Register names carry their unit's instance path. The corner takes the port
-# buffers, crossbar, allocator, BIST controller, TAP, AHB registers and
-# counters. The band's east end, under the notch, takes the miss and
-# writeback queues and the fill distribution.
-set corner_units {u_xbar.* u_bist.* u_tap.* u_ahb.* u_reg_bridge.* u_counters.* u_reset_sync.*}
-set band_units   {u_miss_queue.* u_writeback_queue.* u_fill_router.*}
-
-proc make_region {name box patterns} {
+# Cells are held by their instance path. Registers carry their unit's
+# name, and the crossbar's multiplexers, the allocator and the response
+# router keep their own level from synthesis, so that their gates are
+# found too. The port buffers are placed freely between their pins and the
+# crossbar: boxes beside the pins walled the buses in and crowded the
+# boxes' inner edges.
+proc make_region {name boxes patterns} {
   set region [odb::dbRegion_create $::block $name]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region {*}[lmap value $box { ord::microns_to_dbu $value }]
+  foreach box $boxes {
+    odb::dbBox_create $region {*}[lmap value $box { ord::microns_to_dbu $value }]
+  }
   set group [odb::dbGroup_create $region $name]
-  set members 0
   foreach inst [$::block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
+    if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} continue
+    set path [string map {\\ {}} [$inst getName]]
     foreach pattern $patterns {
-      if {[string match $pattern [$inst getName]]} {
+      if {[regexp $pattern $path]} {
         $group addInst $inst
-        incr members
         break
       }
     }
   }
-  if {$members == 0} {
+  if {![llength [$group getInsts]]} {
     error "place: no cell matches the $name region's units"
   }
-  return $group
+  puts [format "%-22s %8d cells" "$name region" [llength [$group getInsts]]]
 }
 
-set corner_group    [make_region corner    $corner_box    $corner_units]
-set band_east_group [make_region band_east $band_east_box $band_units]
-
-# Synthesis names only the registers after their unit, so only they are held
-# to a region and the gates between them are placed freely. Holding the
-# gates too, or letting the corner's registers into the band above it, made
-# the paths to the far banks longer and the global routes no emptier.
-foreach group [list $corner_group $band_east_group] {
-  puts [format "%-22s %8d cells" "[$group getName] region" [llength [$group getInsts]]]
+# Write multiplexers, allocator, response router and queue credits
+make_region crossbar $crossbar_boxes {
+  {^u_xbar\.g_out\[} {^u_xbar\.u_allocator} {^u_xbar\.u_router} {^u_xbar\.g_credit}
 }
+
+# BIST controller, TAP, AHB registers and the core register bridge
+make_region control [list $control_box] {
+  {^u_bist} {^u_ahb} {^u_tap} {^u_reg_bridge} {^u_reset_sync}
+}
+
+# Each bank's miss and writeback buffers and event counters in the band
+# beside that bank's memory-side pins. Held together under the notch, the
+# four banks' writeback lines crowded the band's east end and spilled into
+# the notch. The counters sat under bank 0's write pins in the control box,
+# and the write wires crowded over them.
+foreach bank {0 1 2 3} {
+  make_region queues$bank [list $queue_box(u_bank$bank)] [list \
+    "^u_writeback_queue\\.gen_bank\\\[$bank\\\]\\." \
+    "^u_miss_queue\\.gen_bank\\\[$bank\\\]\\." \
+    "^u_counters\\.gen_bank\\\[$bank\\\]\\."]
+}
+
+# Queue outputs to memory and the fill distribution under the notch
+make_region band_east [list $memory_side_box] {{^u_miss_queue} {^u_writeback_queue} {^u_fill_router}}
 
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 
 # The logic areas are mostly wiring room, so cells may gather at a local
-# density well above the areas' average. Spreading them to 0.45 with
-# routability-driven placement lengthened the far-bank paths and left the
-# global route overflow as it was.
+# density well above the areas' average. Spreading them to 0.45 made the
+# paths to the far banks longer and the global routes fuller.
 global_placement -timing_driven -density 0.60
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+source flow/top/stitch.tcl
+
+# The boxes steer global placement alone. Legalization treats a box as
+# closed to every other cell, so repair and hold buffers of the nets that
+# cross a box were pushed out of it and the wires around the boxes
+# crowded. The cells stay where global placement put them.
+foreach group [$block getGroups] {
+  set region [$group getRegion]
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+  if {$region ne "NULL"} {
+    odb::dbRegion_destroy $region
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Port buffers and electrical repair
@@ -206,3 +240,4 @@ report_tns
 
 write_db  $build/5_place.odb
 write_def $build/5_place.def
+write_verilog $build/5_place.v

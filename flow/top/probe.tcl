@@ -123,12 +123,12 @@ report_checks -through [get_pins u_bank*/issue] -path_delay max -fields {fanout 
 # Global route probe
 # ----------------------------------------------------------------------------
 
-# Signal layers as set at the floorplan, with 30% of every layer kept back
-# for the detailed router. The route only measures congestion and is not
-# written out.
+# Signal layers as set at the floorplan, with a tenth of each layer kept
+# back for the detailed router, as in the global route stage.
+# The route only measures congestion and is not written out.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-foreach layer {Metal2 Metal3 Metal4 Metal5} {
-  set_global_routing_layer_adjustment $layer 0.3
+foreach {layer adjustment} {Metal2 0.10 Metal3 0.10 Metal4 0.10 Metal5 0.10} {
+  set_global_routing_layer_adjustment $layer $adjustment
 }
 
 tee -variable ::route_log -quiet [list global_route -allow_congestion -congestion_iterations 30 \

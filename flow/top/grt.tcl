@@ -1,0 +1,244 @@
+# ============================================================================
+# grt.tcl : bank diodes, global route, timing and antenna repair
+# ============================================================================
+
+set platform $::env(PLATFORM_DIR)
+set build    $::env(BUILD_DIR)
+set_thread_count $::env(NUM_THREADS)
+file mkdir $build/reports
+
+# ----------------------------------------------------------------------------
+# Slow and fast corners
+# ----------------------------------------------------------------------------
+
+define_corners slow fast
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow $::env(BANK_LIB)
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast $::env(BANK_FAST_LIB)
+
+read_db $build/5_1_cts.odb
+source $platform/setRC.tcl
+
+# scan_en and the BIST select stay free, as at the clock tree stage
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+unset_case_analysis [get_ports scan_en]
+set bist_select [get_pins -of_objects [get_nets -of_objects [get_pins u_bank0/bist_en]] -filter "direction == output"]
+unset_case_analysis [get_pins -of_objects [get_cells -of_objects $bist_select] -filter "direction == output"]
+
+set_dont_use {
+  sg13g2_decap_*  sg13g2_fill_*   sg13g2_antennanp  sg13g2_sighold
+  sg13g2_lgcp_1   sg13g2_dfrbp_2  sg13g2_sdfbbp_*
+  sg13g2_dlhq_*   sg13g2_dlhr_*   sg13g2_dlhrq_*    sg13g2_dllr_*   sg13g2_dllrq_*
+}
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+proc report_to {name command} {
+  tee -file $::build/reports/$name.rpt $command
+}
+
+proc report_corners {stage} {
+  foreach corner {slow fast} {
+    report_to ${stage}_${corner}_setup [list report_check_types -max_delay -recovery -corner $corner -digits 3]
+    report_to ${stage}_${corner}_hold  [list report_check_types -min_delay -removal -corner $corner -digits 3]
+  }
+  report_to ${stage}_wns  {report_wns -digits 3}
+  report_to ${stage}_tns  {report_tns -digits 3}
+  report_to ${stage}_hold {report_worst_slack -min -digits 3}
+}
+
+# ----------------------------------------------------------------------------
+# Router capacity
+# ----------------------------------------------------------------------------
+
+# Share of each layer kept back for the detailed router. The top's wires
+# use about 40% of the tracks, so a tenth is kept back on most layers; 30%
+# left the crossbar's box a few thousand tracks short. The crossbar's
+# vertical wires gather on Metal4 above the box, where a tenth left about
+# 760 tracks short with no gcell edge over its real track count, so Metal4
+# keeps back half as much.
+set layer_adjustments {
+  Metal2  0.10
+  Metal3  0.10
+  Metal4  0.05
+  Metal5  0.10
+}
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# A trial carries overflow on to the later stages instead of stopping here.
+set allow_congestion [expr {$::env(TOP_ALLOW_CONGESTION) eq "1"}]
+
+# The router stops with an error on overflow unless it is allowed, and a
+# trial allows it. Each call is also judged by the total of its last
+# congestion table.
+proc route_without_overflow {} {
+  set report $::build/reports/grt_congestion.rpt
+  file delete $report
+  set options [list -congestion_report_file $report -verbose]
+  if {$::allow_congestion} {
+    lappend options -allow_congestion
+  }
+  tee -variable ::route_messages [list global_route {*}$options]
+  set totals [regexp -all -inline {\nTotal\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $::route_messages]
+  if {![llength $totals]} {
+    error "grt: the global route printed no congestion table"
+  }
+  set overflow [lindex $totals end]
+  if {$overflow == 0} {
+    puts "Global route: no overflow"
+  } elseif {$::allow_congestion} {
+    puts "Global route: overflow of $overflow tracks, carried on for a trial (TOP_ALLOW_CONGESTION=1)"
+  } else {
+    error "grt: global route overflows by $overflow tracks, see reports/grt_congestion.rpt"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Diodes at the bank boundaries
+# ----------------------------------------------------------------------------
+
+# The bank's abstract has no antenna figures, so the wire that reaches a
+# bank input, and the top's gates behind a bank output, are judged nowhere.
+# Each bank input gets a diode at its pin, and each gate that a bank output
+# drives gets one beside it. The legaliser then moves them to the nearest
+# free sites. The clock pins are left out, since their tree is built.
+set block        [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes       0
+
+# The logic regions admit only their own members, so a diode whose pin or
+# gate lies in or at the edge of a region joins that region's group. Left
+# out, the diodes of bank 3's memory pins were moved some 790 um west to
+# the first free site outside the band's east end.
+set region_reach [ord::microns_to_dbu 10.0]
+set region_boxes {}
+foreach region [$block getRegions] {
+  set group [$block findGroup [$region getName]]
+  if {$group eq "NULL"} {
+    error "grt: region [$region getName] has no group of its name"
+  }
+  foreach box [$region getBoundaries] {
+    lappend region_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group]
+  }
+}
+
+proc add_diode {net x y} {
+  set diode [odb::dbInst_create $::block $::diode_master bank_diode_$::diodes]
+  [$diode findITerm A] connect $net
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  foreach box $::region_boxes {
+    lassign $box x0 y0 x1 y1 group
+    if {$x >= $x0 - $::region_reach && $x <= $x1 + $::region_reach &&
+        $y >= $y0 - $::region_reach && $y <= $y1 + $::region_reach} {
+      $group addInst $diode
+      break
+    }
+  }
+  dict set ::diode_targets $diode [list $x $y]
+  incr ::diodes
+}
+set diode_targets [dict create]
+
+set input_diodes 0
+set gate_diodes  0
+foreach bank [$block getInsts] {
+  if {![[$bank getMaster] isBlock]} continue
+  foreach iterm [$bank getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+    if {[[$iterm getMTerm] getName] eq "clk"} continue
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        error "grt: [$bank getName]/[[$iterm getMTerm] getName] has no pin shape"
+      }
+      add_diode $net $x $y
+      incr input_diodes
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        set gate [$load getInst]
+        if {![$load isInputSignal] || [[$gate getMaster] isBlock]} continue
+        add_diode $net {*}[$gate getLocation]
+        incr gate_diodes
+      }
+    }
+  }
+}
+global_connect
+detailed_placement
+check_placement -verbose
+# How far the legaliser moved the diodes from their pins and gates
+set moves {}
+dict for {diode target} $diode_targets {
+  lassign $target x0 y0
+  lassign [$diode getLocation] x1 y1
+  lappend moves [ord::dbu_to_microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
+}
+set moves [lsort -real $moves]
+puts [format "%-28s %8d" "bank input diodes" $input_diodes]
+puts [format "%-28s %8d" "bank load diodes" $gate_diodes]
+puts [format "%-28s %8.1f um" "diode move, median" [lindex $moves [expr {[llength $moves] / 2}]]]
+puts [format "%-28s %8.1f um" "diode move, 99th percentile" [lindex $moves [expr {int(0.99 * [llength $moves])}]]]
+puts [format "%-28s %8.1f um" "diode move, largest" [lindex $moves end]]
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+route_without_overflow
+
+estimate_parasitics -global_routing
+report_corners grt_before_repair
+
+# ----------------------------------------------------------------------------
+# Timing repair on the routes
+# ----------------------------------------------------------------------------
+
+set setup_margin_ns 0.05
+set hold_margin_ns  0.05
+
+# The routes' detours lengthen nets past their slew and load limits, so
+# the electrical repair runs between the setup and the hold repair.
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin_ns
+repair_design -slew_margin 10
+repair_timing -hold -hold_margin $hold_margin_ns
+detailed_placement
+global_route -end_incremental -allow_congestion
+
+# The incremental update can leave a track or two of overflow beside the
+# new cells, which a full route clears.
+route_without_overflow
+
+estimate_parasitics -global_routing
+report_corners grt_before_antennas
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+set antenna_margin_pct 10
+
+repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin_pct
+check_placement -verbose
+report_to grt_antennas {check_antennas}
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+report_corners grt
+report_to grt_paths {report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 3}
+report_to grt_skew {report_clock_skew -include_internal_latency -digits 3}
+report_to grt_limits {report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3}
+report_to grt_wire_length {report_wire_length -global_route -summary}
+report_to grt_area {report_design_area}
+
+write_guides $build/5_2_grt.guide
+write_db  $build/5_2_grt.odb
+write_def $build/5_2_grt.def
