@@ -6,7 +6,9 @@ include tools/tools.mk
 include rtl/sources.mk
 
 .PHONY: all lint bench mutants place-bank place-top synth-top pictures \
-        equiv-bank early floorplan-check check-cases checks model ci clean
+        equiv-bank early floorplan-check check-cases checks model ci clean \
+        signoff signoff-bank signoff-top signoff-checks signoff-power \
+        signoff-levels layout-bank layout-top handoff
 
 all: place-bank place-top
 
@@ -76,6 +78,49 @@ early: place-bank synth-top
 
 checks: place-bank place-top
 	$(MAKE) -f checks/checks.mk gating xprop scan-shift checks-cases
+
+# ----------------------------------------------------------------------------
+# Sign-off: every level from a clean checkout to GDS, the sign-off command
+# and the project's own scripts on the routed design (outside CI)
+# ----------------------------------------------------------------------------
+
+# Each step is a target of its own and make runs on past a failed one, so
+# that one call lists every failure.
+signoff:
+	$(MAKE) -k signoff-bank signoff-top signoff-checks signoff-power signoff-levels
+
+layout-bank:
+	$(MAKE) -f flow/bank.mk routed
+
+layout-top: layout-bank
+	$(MAKE) -f flow/top.mk gds netlist routed-picture
+
+signoff-bank: layout-bank
+	signoff run signoff/dcache_bank.toml
+
+# The top's check of its levels reads the bank's run.
+signoff-top: layout-top signoff-bank
+	signoff run signoff/dcache.toml
+
+signoff-checks: layout-top
+	$(MAKE) -f checks/checks.mk gating xprop scan-shift scan-shift-top checks-cases \
+		CHECKS_BANK_NETLIST=build/dcache_bank/6_final.v CHECKS_TOP_DB=build/dcache/6_final.odb \
+		CHECKS_TOP_NETLIST=build/dcache/6_final.v
+
+signoff-power: layout-top signoff-top
+	$(MAKE) -f checks/power.mk power-shares ir-share power-cases \
+		POWER_BANK_LIB=build/dcache_bank/final/dcache_bank_typ.lib
+
+signoff-levels: signoff-top
+	$(MAKE) -f checks/levels.mk flat-timing clock-levels tm2-spacing levels-cases \
+		LEVELS_BANK_VIEWS=build/dcache_bank/final
+
+# ----------------------------------------------------------------------------
+# Hand-off views for chip integration
+# ----------------------------------------------------------------------------
+
+handoff: layout-top
+	$(MAKE) -f flow/top.mk handoff
 
 # ----------------------------------------------------------------------------
 # Protocol and throughput models (outside CI)

@@ -400,9 +400,94 @@ its flow. Each comes from a run record.
        multiplexers, the output buffers and the bank responses. Global
        routing of the top overflows by about 428,000 tracks.
      - high
-     - Not fixed. A taller band and the write multiplexers beside their
-       banks did not relieve the corner, and a corner of 1,250 um cut the
-       overflow to 289,079 only. The corner needs about twice its vertical
-       tracks, so its size or the crossbar's structure must change; that
-       change will get its own review.
-     - top_place_7, band_study
+     - Fixed by the placement change of section 7, with the corner's size
+       and the crossbar's logic unchanged. The cause was the placement: the
+       eight write multiplexers were flattened and spread over the corner,
+       so each granted bit met them in eight places, and the four banks'
+       writeback buffers crowded the band's east end and the notch.
+     - top_place_7, band_study, top_place_9
+
+===================================
+7. Review of the placement change
+===================================
+
+The top level's logic is placed by unit, not by region: the crossbar's
+write multiplexers, allocator and response router keep their own level from
+synthesis and are placed in a box across the corner's upper part and the
+band's west end; the port buffers are placed freely; the BIST controller,
+TAP, AHB registers and register bridge sit in a box at the band's west end;
+each bank's miss and writeback buffers and event counters sit in the band
+beside that bank's memory pins; the notch is closed to the router. The boxes
+steer global placement alone. The change was reviewed as the plan was, by a
+reviewer who had no part in it and worked cases through it, and Table 7
+keeps the result. The RTL is unchanged by it.
+
+.. list-table:: Table 7. Findings of the placement review
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - P1
+     - The credit loop from bank 3's issue strobe through the credit count,
+       the allocator and the write multiplexers back to bank 3's queue runs
+       about 4.4 mm of wire and about 5.9 ns of logic in one cycle, 8.6 to
+       9.2 ns by hand against 8.573 ns.
+     - high
+     - No change: the loop is timed at every stage. It met setup at
+       placement with ideal clocks; the routed figures are in the top_route
+       records, and a miss there is listed under the top's slack.
+     - top_place_9; the top's sign-off slack
+   * - P2
+     - The control box (290 x 202 um) cannot hold 16 counters, the AHB
+       registers, bridge, BIST and TAP, and bank 0's write wires cross it.
+     - medium
+     - Fixed: the counters moved to the queue boxes beside each bank's pins;
+       the control box keeps 230 cells.
+     - top_place_9 (counters)
+   * - P3
+     - The crossbar box overlapped bank 2 by 190 x 296 um.
+     - low
+     - Fixed: the box is two rectangles, one in the corner and one in the
+       band.
+     - top_place_9
+   * - P4
+     - Splitting the queues between the bank boxes and the notch reopens
+       R3: a reload of a line could pass its writeback on the way to the
+       pins.
+     - none
+     - Not a fault: the change moves cells only. The pending-writeback rule
+       is the RTL's and is unchanged, and every path between the boxes is a
+       timed single-cycle path.
+     - the directed R3 test on the final netlist (gatesim)
+   * - P5
+     - The top's 44,200 placed cells contradict the plan's 16,000 and the
+       specification's total of 76,000.
+     - medium
+     - Not fixed: listed in signoff/pending (cells_as_placed).
+     - runs/queue_depth, top_place_9
+   * - P6
+     - Nothing shows that the changed top closes: overflow remained, and
+       neither the clock tree nor routing had been run.
+     - high
+     - The flow was taken through routing; the top_route records give the
+       figures.
+     - top_place_9, top_route records
+   * - P7
+     - Rows in the notch would let cells stand under its blockages, and
+       blockages in the abstract would keep the memory controller out.
+     - low
+     - The core's outline leaves the notch without rows. The abstract is
+       written without the notch's blockages.
+     - the top's views stage
+   * - P8
+     - With the queues spread over five places, a writeback beat in transit
+       could look like an empty queue to the BIST drain.
+     - none
+     - Not a fault: the drain condition is the RTL's registered status and
+       is unchanged by placement.
+     - the mbist run on the final netlist (gatesim)
+

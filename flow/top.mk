@@ -188,11 +188,20 @@ $(TOP_BUILD)/5_3_route.def: $(TOP_BUILD)/5_3_route.sums
 grt: $(TOP_BUILD)/5_2_grt.def
 route: $(TOP_BUILD)/5_3_route.def
 
+# Timing repair on the routed, extracted top, its cells' nets routed again
+$(eval $(call input_sums,5_4_eco,flow/top/eco.tcl $(TOP_BUILD)/5_3_route.def $(TOP_SDC) $(BANK_LIB) $(BANK_FAST_LIB)))
+
+$(TOP_BUILD)/5_4_eco.def: $(TOP_BUILD)/5_4_eco.sums
+	$(call PNR_CMD,flow/top/eco.tcl,$(TOP_BUILD)/5_4_eco.log)
+
+.PHONY: eco
+eco: $(TOP_BUILD)/5_4_eco.def
+
 # ----------------------------------------------------------------------------
 # Final database, netlists, parasitics and GDS
 # ----------------------------------------------------------------------------
 
-$(eval $(call input_sums,6_final,flow/top/final.tcl $(TOP_BUILD)/5_3_route.def $(TOP_SDC) $(BANK_LIB) $(BANK_FAST_LIB)))
+$(eval $(call input_sums,6_final,flow/top/final.tcl $(TOP_BUILD)/5_4_eco.def $(TOP_SDC) $(BANK_LIB) $(BANK_FAST_LIB)))
 
 $(TOP_BUILD)/6_final.def: $(TOP_BUILD)/6_final.sums
 	$(call PNR_CMD,flow/top/final.tcl,$(TOP_BUILD)/6_final.log)
@@ -253,3 +262,50 @@ picture: $(TOP_BUILD)/dcache_place.png
 
 clean-top:
 	rm -rf $(TOP_BUILD)
+
+# ----------------------------------------------------------------------------
+# Timing views and abstract of the routed top
+# ----------------------------------------------------------------------------
+
+TOP_VIEWS := $(TOP_BUILD)/views
+
+# One corner a session; the slow session also writes the abstract.
+define top_view
+$$(eval $$(call input_sums,view_$(1),flow/top/views.tcl flow/top/outline.tcl $(TOP_BUILD)/6_final.def $(TOP_SDC) $(BANK_VIEWS)/dcache_bank_$(1).lib))
+
+$(TOP_VIEWS)/dcache_$(1).lib: $(TOP_BUILD)/view_$(1).sums
+	@mkdir -p $(TOP_VIEWS)
+	VIEW_CORNER=$(1) VIEWS_FOLDER=$(TOP_VIEWS) BANK_VIEWS=$(BANK_VIEWS) \
+	$$(call PNR_CMD,flow/top/views.tcl,$(TOP_BUILD)/view_$(1).log)
+endef
+
+$(foreach corner,slow typ fast,$(eval $(call top_view,$(corner))))
+
+$(TOP_VIEWS)/dcache.lef: $(TOP_VIEWS)/dcache_slow.lib ;
+
+.PHONY: views handoff
+views: $(TOP_VIEWS)/dcache_slow.lib $(TOP_VIEWS)/dcache_typ.lib $(TOP_VIEWS)/dcache_fast.lib $(TOP_VIEWS)/dcache.lef
+
+# ----------------------------------------------------------------------------
+# Hand-off views for chip integration
+# ----------------------------------------------------------------------------
+
+HANDOFF := build/handoff
+
+handoff: views gds $(TOP_BUILD)/6_final.def
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/dcache $(HANDOFF)/dcache_bank
+	cp $(TOP_BUILD)/dcache.gds $(TOP_VIEWS)/dcache.lef $(TOP_VIEWS)/dcache_slow.lib \
+	   $(TOP_VIEWS)/dcache_typ.lib $(TOP_VIEWS)/dcache_fast.lib $(HANDOFF)/dcache/
+	cp $(TOP_BUILD)/6_final.v $(HANDOFF)/dcache/dcache.v
+	cp $(TOP_BUILD)/6_final.spef $(HANDOFF)/dcache/dcache.spef
+	cp $(TOP_SDC) $(HANDOFF)/dcache/dcache.sdc
+	cp $(BANK_GDS) $(HANDOFF)/dcache_bank/dcache_bank.gds
+	cp $(BANK_LEF) $(BANK_VIEWS)/dcache_bank_slow.lib $(BANK_VIEWS)/dcache_bank_typ.lib \
+	   $(BANK_VIEWS)/dcache_bank_fast.lib $(HANDOFF)/dcache_bank/
+	cp build/dcache_bank/6_final.v $(HANDOFF)/dcache_bank/dcache_bank.v
+	cp build/dcache_bank/6_final.spef $(HANDOFF)/dcache_bank/dcache_bank.spef
+	cp constraints/dcache_bank/dcache_bank.sdc $(HANDOFF)/dcache_bank/
+	cp doc/memory_pin_order.rst doc/interface.rst $(HANDOFF)/
+	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	@echo "Hand-off views in $(HANDOFF):"; cat $(HANDOFF)/SHA256SUMS

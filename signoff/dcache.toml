@@ -5,18 +5,23 @@
 include = "signoff/dcache.limits.toml"
 design  = "design.json"
 
+# The routed top: the final database's DEF and the GDS merged from it with
+# the banks' own GDS
 [files]
 synth = "build/dcache/synth.v"
-def   = "build/dcache/5_place.def"
+def   = "build/dcache/6_final.def"
+gds   = "build/dcache/dcache.gds"
 
 # Bank partition, placed four times: the routed bank's views, or the placed
 # bank's for the early checks (-D bank_views=build/dcache_bank)
 [vars]
 bank_views = "build/dcache_bank/final"
+bank_gds   = "build/dcache_bank/6_final.gds"
 
 [[macro]]
 name = "dcache_bank"
 lef  = "$bank_views/dcache_bank.lef"
+gds  = "$bank_gds"
 lib  = { slow = "$bank_views/dcache_bank_slow.lib", typical = "$bank_views/dcache_bank_typ.lib", fast = "$bank_views/dcache_bank_fast.lib" }
 
 # The AHB reset is released in step with hclk by the system and is timed as

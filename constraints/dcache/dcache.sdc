@@ -63,7 +63,7 @@ set_case_analysis $scan_enable [get_ports scan_en]
 # in mbist. In shift it is an ordinary scan flop and is left free.
 if {$bist_select ne ""} {
   # Found by its own name, because repair buffers the net to the banks.
-  set bist_register [get_cells -filter "is_sequential == true" {u_bist.bist_en$*}]
+  set bist_register [get_cells -filter "ref_name =~ sg13g2_*df*" {u_bist.bist_en$*}]
   if {[llength $bist_register] != 1} {
     error "dcache.sdc: the BIST select register u_bist.bist_en is not found once"
   }

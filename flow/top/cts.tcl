@@ -27,14 +27,17 @@ source $platform/setRC.tcl
 # then timed in func and get their hold repair, and repair sees the slew of
 # the BIST select's long net to the four banks, which it otherwise skips.
 proc bist_select_pins {} {
-  set register [get_cells -filter "is_sequential == true" {u_bist.bist_en$*}]
+  set register [get_cells -filter "ref_name =~ sg13g2_*df*" {u_bist.bist_en$*}]
   get_pins -of_objects $register -filter "direction == output"
 }
 
+# The placement's slew limit for repair holds here too, or long crossbar
+# wires are left on weak gates.
 proc read_constraints {} {
   read_sdc $::env(TOP_SDC)
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [bist_select_pins]
+  set_max_transition 0.6 [current_design]
 }
 
 read_constraints

@@ -17,7 +17,7 @@ read_liberty -corner slow $::env(BANK_LIB)
 read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 read_liberty -corner fast $::env(BANK_FAST_LIB)
 
-read_db $build/5_3_route.odb
+read_db $build/5_4_eco.odb
 source $platform/setRC.tcl
 
 # The database and DEF are written before any extraction, which drops the

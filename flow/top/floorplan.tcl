@@ -49,11 +49,14 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # The router plans over the die's bounding box, so the notch is closed on
 # every layer, or wires to the memory pins cut through the memory
-# controller's place.
+# controller's place. The blockage keeps 0.3 um off the notch's edges:
+# abutting the memory pins, which end on those edges, it counted as a
+# short with each of them, and the gap is too narrow for a wire.
 set block [ord::get_db_block]
+set notch_gap 0.3
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
-    [ord::microns_to_dbu $notch_x] [ord::microns_to_dbu $notch_y] \
+    [ord::microns_to_dbu [expr {$notch_x + $notch_gap}]] [ord::microns_to_dbu [expr {$notch_y + $notch_gap}]] \
     [ord::microns_to_dbu $die_right] [ord::microns_to_dbu $die_top]
 }
 

@@ -24,8 +24,11 @@ source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 unset_case_analysis [get_ports scan_en]
-set bist_select [get_pins -of_objects [get_nets -of_objects [get_pins u_bank0/bist_en]] -filter "direction == output"]
-unset_case_analysis [get_pins -of_objects [get_cells -of_objects $bist_select] -filter "direction == output"]
+
+# The placement's slew limit for repair holds here too: without it a
+# nand4_1 drove a 2 mm crossbar wire to bank 2 in 3.3 ns.
+set_max_transition 0.6 [current_design]
+unset_case_analysis [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_*df*" {u_bist.bist_en$*}] -filter "direction == output"]
 
 set_dont_use {
   sg13g2_decap_*  sg13g2_fill_*   sg13g2_antennanp  sg13g2_sighold
@@ -52,21 +55,29 @@ proc report_corners {stage} {
 # Router capacity
 # ----------------------------------------------------------------------------
 
-# Share of each layer kept back for the detailed router. The top's wires
-# use about 40% of the tracks, so a tenth is kept back on most layers; 30%
-# left the crossbar's box a few thousand tracks short. The crossbar's
-# vertical wires gather on Metal4 above the box, where a tenth left about
-# 760 tracks short with no gcell edge over its real track count, so Metal4
-# keeps back half as much.
+# Share of each layer kept back for the detailed router. Metal2 carries
+# the standard cells' pin access and keeps 5%; a tenth left it three tracks
+# short beside bank 2's north-west corner, where the crossbar's wires turn
+# into the band. The layers above reach no standard-cell pin, so their
+# tracks are not held back: the top's wires use about a third of them, but
+# gather above the crossbar's box, where 30% kept back left a few thousand
+# tracks short, and 5% still some 60, though no gcell edge was over its
+# real track count.
 set layer_adjustments {
-  Metal2  0.10
-  Metal3  0.10
-  Metal4  0.05
-  Metal5  0.10
+  Metal2  0.05
+  Metal3  0.0
+  Metal4  0.0
+  Metal5  0.0
 }
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+
+# A few tracks over the reserve are left to the detailed router, whose
+# violation count then decides: after the last full route the top stayed
+# two tracks over the 5% on Metal2 beside bank 2's north-west corner, where
+# no gcell edge was over its real track count.
+set overflow_left_to_detail 10
 
 # A trial carries overflow on to the later stages instead of stopping here.
 set allow_congestion [expr {$::env(TOP_ALLOW_CONGESTION) eq "1"}]
@@ -77,7 +88,9 @@ set allow_congestion [expr {$::env(TOP_ALLOW_CONGESTION) eq "1"}]
 proc route_without_overflow {} {
   set report $::build/reports/grt_congestion.rpt
   file delete $report
-  set options [list -congestion_report_file $report -verbose]
+  # The overflow was still falling after the router's 50 extra rounds
+  # of rerouting, so it gets 100.
+  set options [list -congestion_iterations 100 -congestion_report_file $report -verbose]
   if {$::allow_congestion} {
     lappend options -allow_congestion
   }
@@ -89,6 +102,8 @@ proc route_without_overflow {} {
   set overflow [lindex $totals end]
   if {$overflow == 0} {
     puts "Global route: no overflow"
+  } elseif {$overflow <= $::overflow_left_to_detail} {
+    puts "Global route: overflow of $overflow tracks, within the reserve, left to the detailed router"
   } elseif {$::allow_congestion} {
     puts "Global route: overflow of $overflow tracks, carried on for a trial (TOP_ALLOW_CONGESTION=1)"
   } else {
@@ -198,13 +213,14 @@ report_corners grt_before_repair
 # Timing repair on the routes
 # ----------------------------------------------------------------------------
 
-set setup_margin_ns 0.05
 set hold_margin_ns  0.05
 
-# The routes' detours lengthen nets past their slew and load limits, so
-# the electrical repair runs between the setup and the hold repair.
+# The routes' detours lengthen nets past their slew and load limits, and
+# hold is repaired on the routes. Setup is left to the repair on the routed
+# and extracted layout: on global routes, two rounds of setup repair left
+# the worst slack at -1.65 ns against -1.41 ns without them, and their
+# buffers made the full route overflow.
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin_ns
 repair_design -slew_margin 10
 repair_timing -hold -hold_margin $hold_margin_ns
 detailed_placement

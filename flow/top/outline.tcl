@@ -43,11 +43,17 @@ set band_y       [expr {$south_y + $bank_height}]
 set north_y      [expr {$band_y + $band_height}]
 set core_top     [expr {$north_y + $bank_height}]
 
-set bank2_x      [snap [expr {$core_x0 + $corner_width}] $site_width]
-set bank3_x      [snap [expr {$bank2_x + $bank_width + $channel}] $site_width]
+# The banks' west edges lie on the global router's gcell lines (7.2 um,
+# 15 sites, from the origin). An edge inside a gcell leaves it looking free
+# while part of its tracks are blocked, and beside bank 2's north-west
+# corner, where the crossbar's wires turn into the band, that left the
+# route a few tracks short.
+set gcell_width  7.2
+set bank2_x      [expr {ceil(($core_x0 + $corner_width) / $gcell_width) * $gcell_width}]
+set bank3_x      [expr {ceil(($bank2_x + $bank_width + $channel) / $gcell_width) * $gcell_width}]
 set core_right   [snap [expr {$bank3_x + $bank_width + $site_width / 2}] $site_width]
-set bank0_x      [snap [expr {$core_x0 + $west_strip}] $site_width]
-set bank1_x      [snap [expr {$bank0_x + $bank_width + $channel}] $site_width]
+set bank0_x      [expr {ceil(($core_x0 + $west_strip) / $gcell_width) * $gcell_width}]
+set bank1_x      [expr {ceil(($bank0_x + $bank_width + $channel) / $gcell_width) * $gcell_width}]
 set notch_core_x [snap [expr {$bank1_x + $bank_width + $memory_strip}] $site_width]
 
 set die_right    [expr {$core_right + $margin_x}]

@@ -34,7 +34,11 @@ add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 50.0 -offset 20.0
 add_pdn_stripe -grid core -layer TopMetal2 -width $tm2_width -pitch $tm2_pitch \
   -offset 0.0 -extend_to_boundary
 
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# Two cuts across a TopMetal1 strap in each via from a rail up to it, as in
+# the bank. Vias as wide as the strap closed Metal2 to Metal5 under every
+# strap, and the global route overflowed in those columns above the
+# crossbar's box.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # ----------------------------------------------------------------------------

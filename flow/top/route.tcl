@@ -25,8 +25,7 @@ source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 unset_case_analysis [get_ports scan_en]
-set bist_select [get_pins -of_objects [get_nets -of_objects [get_pins u_bank0/bist_en]] -filter "direction == output"]
-unset_case_analysis [get_pins -of_objects [get_cells -of_objects $bist_select] -filter "direction == output"]
+unset_case_analysis [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_*df*" {u_bist.bist_en$*}] -filter "direction == output"]
 
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 read_guides $build/5_2_grt.guide
