@@ -52,7 +52,10 @@ proc report_corners {prefix} {
 # Extracted wires
 # ----------------------------------------------------------------------------
 
+# The timer takes extracted wires only as read back from a SPEF.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/5_4_eco_before.spef
+read_spef  $build/5_4_eco_before.spef
 report_corners eco_before
 
 # ----------------------------------------------------------------------------
@@ -117,6 +120,8 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/5_4_eco_after.spef
+read_spef  $build/5_4_eco_after.spef
 report_corners eco_after
 
 write_db  $build/5_4_eco.odb

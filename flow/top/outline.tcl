@@ -115,3 +115,8 @@ foreach name [array names bank_site] {
 
 # Memory side: the upper half of the band's east end, under the notch
 set memory_side_box [list [lindex $band_east_box 0] [expr {$band_middle + 2.0}] $core_right $north_y]
+
+# Bank 2's north-west corner, where the crossbar's wires turn from the
+# corner into the band: cells are held to a lower density there
+set corner_mouth_box [list [expr {$bank2_x - 100.0}] [expr {$band_y - 120.0}] \
+                           [expr {$bank2_x + 60.0}] [expr {$band_y + 80.0}]]

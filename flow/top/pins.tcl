@@ -108,10 +108,12 @@ place_along $north_bits y $die_top $first \
 # Memory interface: the notch's two inner edges
 # ----------------------------------------------------------------------------
 
-# Pin shapes are 0.72 um long and lie inside the die. Offsets and pitches are
+# Pin shapes are 0.72 um long and lie inside the die, 0.3 um off the
+# notch's edges: the router takes the notch for an obstruction, and pins
+# that touched its edge counted as shorts with it. Offsets and pitches are
 # whole tracks from the notch's inner corner, so the memory controller sees
 # the same order and spacing whatever the bank size.
-set inset         0.36
+set inset         0.66
 set notch_offset  10.08
 set request_pitch 2.10
 set line_pitch    3.84

@@ -73,6 +73,11 @@ foreach bank {0 1 2 3} {
 # Queue outputs to memory and the fill distribution under the notch
 make_region band_east [list $memory_side_box] {{^u_miss_queue} {^u_writeback_queue} {^u_fill_router}}
 
+# The detailed router left some 560 shorts where the crossbar's wires turn
+# round bank 2's north-west corner into the band, so cells there stand at
+# no more than 30% density.
+create_blockage -region $corner_mouth_box -max_density 30
+
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
