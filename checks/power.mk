@@ -60,7 +60,7 @@ POWER_QUARTER_LIMIT := 40
 POWER_BENCH := tb/dcache_tb_pkg.sv tb/cache_model.sv tb/memory_model.sv \
                tb/ahb_master.sv tb/jtag_driver.sv tb/dcache_tb.sv
 POWER_TOP_NETLIST := $(POWER_BUILD)/top/$(POWER_TOP).v
-POWER_TOP_SPEF_READ = $(if $(POWER_TOP_SPEF),$(POWER_TOP_SPEF),$(POWER_BUILD)/top/estimated.spef)
+POWER_TOP_SPEF_READ = $(if $(POWER_TOP_SPEF),$(POWER_BUILD)/top/$(POWER_TOP).spef,$(POWER_BUILD)/top/estimated.spef)
 
 # ----------------------------------------------------------------------------
 # Top netlist and parasitics
@@ -79,6 +79,11 @@ power-top-views:
 	test $$status -eq 0 && test -s $(POWER_TOP_NETLIST) || \
 		{ grep -q '^POWER FAIL' $(POWER_BUILD)/top/views.log || \
 		  { echo "POWER FAIL: the top views session ended in an error"; tail -3 $(POWER_BUILD)/top/views.log; }; exit 1; }
+	@# Slashes inside names, as in the netlist; the header keeps its divider
+	@if [ -n "$(POWER_TOP_SPEF)" ]; then \
+		test -s $(POWER_TOP_SPEF) || { echo "POWER FAIL: $(POWER_TOP_SPEF) is missing"; exit 1; }; \
+		sed '/^\*DIVIDER/!s#/#__#g' $(POWER_TOP_SPEF) > $(POWER_BUILD)/top/$(POWER_TOP).spef; \
+	fi
 
 # ----------------------------------------------------------------------------
 # One workload: window, netlist simulation and power

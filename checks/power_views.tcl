@@ -41,6 +41,20 @@ if {$block eq "NULL" || [$block getName] ne [setting POWER_TOP]} {
     exit 1
 }
 
+# Modules that the layout kept as a level give names with a slash, which
+# the activity reader takes for a level of hierarchy, so their pins would
+# get no activity. The slash becomes a double underscore here, and in the
+# copy of the parasitics that the power session reads.
+set renamed 0
+foreach object [concat [$block getInsts] [$block getNets]] {
+    set name [$object getName]
+    if {[string first / $name] >= 0} {
+        $object rename [string map {/ __} $name]
+        incr renamed
+    }
+}
+puts "POWER: $renamed names with a slash renamed"
+
 # The simulation and the power session read this netlist, so its names
 # match the database and the parasitics.
 write_verilog $netlist

@@ -60,8 +60,43 @@ reason = "AHB-Lite NONSEQ and SEQ transfers are handled alike, so only htrans[1]
 
 [[allow]]
 what   = "unread_input"
-names  = ["hwdata[0]", "hwdata[1]", "hwdata[2]", "hwdata[3]", "hwdata[8]", "hwdata[9]", "hwdata[1?]", "hwdata[2?]", "hwdata[3?]"]
+names  = ["hwdata[0]", "hwdata[1]", "hwdata[2]", "hwdata[3]", "hwdata[8]", "hwdata[9]", "hwdata[10]",
+          "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]",
+          "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]",
+          "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
 reason = "the only writable register, ERROR_CLEAR, takes bits 4 to 7; writes to every other register are ignored"
+
+# Clock-domain crossings: core, AHB and TAP clocks are asynchronous
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb.request", "u_reg_bridge.acknowledge", "u_reg_bridge.core_alive",
+          "u_tap.start_request", "u_bist.start_acknowledge", "u_bist.busy", "u_bist.done"]
+reason = "handshake and status bits, each into a two-flop synchroniser of the sync_2ff wrapper"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+reason = "asserted asynchronously and released through the core's reset synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb.request_write", "u_ahb.request_word", "u_ahb.request_mask"]
+reason = "held by the AHB side from the request's rise until its acknowledge returns; the core reads them only while the synchronised request is high"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_bridge.read_data"]
+reason = "held from the acknowledge's rise until the request falls; the AHB side takes them when the synchronised acknowledge rises"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bist.fail"]
+reason = "stable from the edge that raises done until the next test ends; the TAP copies them when the synchronised done rises"
+
+[[crossing]]
+scheme = "other"
+from   = ["trst_n"]
+reason = "IEEE 1149.1 TRST resets the TAP directly; it is released with TMS high, so the TAP stays in Test-Logic-Reset whatever tck edge the release meets (specification, section 6.3)"
 
 # Scan
 [[inserted]]
