@@ -1745,6 +1745,61 @@ module dcache_tb;
     wait_quiet();
   endtask
 
+  // One port's responses from several banks. Port 6 keeps the response FIFO
+  // of bank 3 full with hits while single loads from banks 0 to 2 wait for
+  // the same output buffer, and each of those loads must still be answered.
+  localparam int SHARE_LIMIT = 3000;
+
+  bit share_stop    = 0;
+  int share_running = 0;
+
+  task automatic case_response_share();
+    logic [27:0] stream_lines [$];
+    logic [27:0] single_lines [$];
+    int          ids [3];
+    int          status;
+    $display("INFO case responses of port 6 from four banks at edge %0d", edge_count);
+    for (int i = 0; i < 8; i++)
+      stream_lines.push_back(make_addr(14'h1F00, 8'hE0 + i, 3, i % 2));
+    for (int b = 0; b < 3; b++)
+      single_lines.push_back(make_addr(14'h1F00, 8'hE8, b, b % 2));
+    load_all(stream_lines, 32, stream_lines.size());
+    load_all(single_lines, 40, single_lines.size());
+    wait_quiet();
+
+    rsp_ready_percent = 30;
+    for (int t = 0; t < 24; t++) begin
+      fork
+        automatic int thread = 32 + t;
+        begin
+          int          answer;
+          logic [63:0] rdata;
+          share_running++;
+          while (!share_stop)
+            issue(thread, 6, OP_LOAD, stream_lines[thread % 8], '0, 8'hFF, answer, rdata);
+          share_running--;
+        end
+      join_none
+    end
+    cycles(100);
+
+    foreach (single_lines[b])
+      ids[b] = post(56 + b, 6, OP_LOAD, single_lines[b]);
+    foreach (ids[b]) begin
+      wait_bounded(ids[b], $sformatf("load of bank %0d on port 6 behind bank 3", b), status,
+                   SHARE_LIMIT);
+      if (status != ST_OK)
+        fail($sformatf("load of bank %0d on port 6 behind bank 3 answered %0d", b, status));
+    end
+    $display("INFO loads behind bank 3 answered by edge %0d", edge_count);
+    share_stop = 1;
+    while (share_running > 0)
+      @(negedge clk_core);
+    share_stop = 0;
+    rsp_ready_percent = 100;
+    wait_quiet();
+  endtask
+
   task automatic test_directed();
     power_on();
     memory_defaults();
@@ -1760,6 +1815,7 @@ module dcache_tb;
     case_same_cycle();
     case_waiting_threads();
     case_lru_forward();
+    case_response_share();
     expect_status("reserved opcode", 30, 7, OP_RSVD, make_addr(14'h1A00, 8'hB0, 1, 0), ST_ERROR);
     flush_all_and_check();
   endtask
