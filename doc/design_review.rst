@@ -407,6 +407,33 @@ its flow. Each comes from a run record.
        writeback buffers crowded the band's east end and the notch.
      - top_place_7, band_study, top_place_9
 
+   * - I6
+     - The bank's abstract blocked every layer 0.63 um past its outline, over
+       its own pins, and the top's router found no access to 2,104 of them.
+       Cut back to the outline on every layer, it let the top's Metal2 and
+       Metal5 wires pass the bank's edge shapes too close (nine DRC faults).
+     - medium
+     - The margin is cut back on the pin layers alone.
+     - top_signoff_1, top_signoff_2
+   * - I7
+     - The crossbar's credit loop and write ports cross the L to bank 3 in
+       one cycle through the allocator's two iterations, and miss setup by
+       0.61 ns at sign-off, which reads the wires 0.67 ns slower than the
+       flow's own extraction.
+     - high
+     - Not fixed: listed in signoff/pending (dcache:slack). The loop needs
+       a cycle more with Q = 3 or a shorter allocator, either of which is an
+       architecture change with its own review and model run.
+     - top_signoff_1
+   * - I8
+     - Flat timing shows hold misses of up to 0.126 ns from the core reset's
+       synchronizer into bank 3's registers, and the banks' registers
+       0.35 to 0.43 ns before the top's at the slow corner, which the
+       bank's timing view hides.
+     - medium
+     - Not fixed: listed in signoff/pending (flat_timing, clock_levels).
+     - top_signoff_1 (checks)
+
 ===================================
 7. Review of the placement change
 ===================================
