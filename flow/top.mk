@@ -40,6 +40,8 @@ export TOP_SDC
 
 # Each stage depends on a file of its inputs' sums, which is rewritten only
 # when a sum changes, so a stage is redone only when an input's content does.
+# The stages pass databases that hold the bank's abstract, which the DEFs
+# do not show, so every stage also takes the abstract as an input.
 define input_sums
 $(TOP_BUILD)/$(1).sums: $(2) FORCE | $(TOP_BUILD)
 	@sha256sum $(2) > $$@.new
@@ -89,10 +91,10 @@ synth: $(TOP_BUILD)/synth.v
 # ----------------------------------------------------------------------------
 
 $(eval $(call input_sums,1_floorplan,flow/top/floorplan.tcl $(STAGE_SCRIPTS) $(TOP_BUILD)/synth.v $(TOP_SDC) $(BANK_LEF) $(BANK_LIB)))
-$(eval $(call input_sums,2_pins,flow/top/pins.tcl $(STAGE_SCRIPTS) $(TOP_BUILD)/1_floorplan.def))
-$(eval $(call input_sums,3_scan,flow/top/scan.tcl $(STAGE_SCRIPTS) $(TOP_BUILD)/2_pins.def))
-$(eval $(call input_sums,4_pdn,flow/top/pdn.tcl $(STAGE_SCRIPTS) $(TOP_BUILD)/3_scan.def))
-$(eval $(call input_sums,5_place,flow/top/place.tcl flow/top/stitch.tcl $(STAGE_SCRIPTS) $(TOP_BUILD)/4_pdn.def))
+$(eval $(call input_sums,2_pins,flow/top/pins.tcl $(STAGE_SCRIPTS) $(TOP_BUILD)/1_floorplan.def $(BANK_LEF)))
+$(eval $(call input_sums,3_scan,flow/top/scan.tcl $(STAGE_SCRIPTS) $(TOP_BUILD)/2_pins.def $(BANK_LEF)))
+$(eval $(call input_sums,4_pdn,flow/top/pdn.tcl $(STAGE_SCRIPTS) $(TOP_BUILD)/3_scan.def $(BANK_LEF)))
+$(eval $(call input_sums,5_place,flow/top/place.tcl flow/top/stitch.tcl $(STAGE_SCRIPTS) $(TOP_BUILD)/4_pdn.def $(BANK_LEF)))
 
 $(TOP_BUILD)/1_floorplan.def: $(TOP_BUILD)/1_floorplan.sums
 	$(call PNR_CMD,flow/top/floorplan.tcl,$(TOP_BUILD)/1_floorplan.log)
@@ -165,7 +167,7 @@ $(eval $(call setting_file,route_trial,TOP_ROUTE_TIME_LIMIT=$(TOP_ROUTE_TIME_LIM
 # Clock trees
 # ----------------------------------------------------------------------------
 
-$(eval $(call input_sums,5_1_cts,flow/top/cts.tcl $(TOP_BUILD)/5_place.def $(TOP_SDC) $(BANK_LIB) $(BANK_FAST_LIB)))
+$(eval $(call input_sums,5_1_cts,flow/top/cts.tcl $(TOP_BUILD)/5_place.def $(TOP_SDC) $(BANK_LIB) $(BANK_FAST_LIB $(BANK_LEF))))
 
 $(TOP_BUILD)/5_1_cts.def: $(TOP_BUILD)/5_1_cts.sums
 	$(call PNR_CMD,flow/top/cts.tcl,$(TOP_BUILD)/5_1_cts.log)
@@ -176,8 +178,8 @@ cts: $(TOP_BUILD)/5_1_cts.def
 # Global route, detailed route and fill
 # ----------------------------------------------------------------------------
 
-$(eval $(call input_sums,5_2_grt,flow/top/grt.tcl $(TOP_BUILD)/5_1_cts.def $(TOP_SDC) $(BANK_LIB) $(BANK_FAST_LIB) $(TOP_BUILD)/grt_trial.txt))
-$(eval $(call input_sums,5_3_route,flow/top/route.tcl $(TOP_BUILD)/5_2_grt.def $(TOP_SDC) $(BANK_LIB) $(BANK_FAST_LIB) $(TOP_BUILD)/route_trial.txt))
+$(eval $(call input_sums,5_2_grt,flow/top/grt.tcl $(TOP_BUILD)/5_1_cts.def $(TOP_SDC) $(BANK_LIB) $(BANK_FAST_LIB) $(TOP_BUILD)/grt_trial.txt $(BANK_LEF)))
+$(eval $(call input_sums,5_3_route,flow/top/route.tcl $(TOP_BUILD)/5_2_grt.def $(TOP_SDC) $(BANK_LIB) $(BANK_FAST_LIB) $(TOP_BUILD)/route_trial.txt $(BANK_LEF)))
 
 $(TOP_BUILD)/5_2_grt.def: $(TOP_BUILD)/5_2_grt.sums
 	$(call PNR_CMD,flow/top/grt.tcl,$(TOP_BUILD)/5_2_grt.log)
@@ -189,7 +191,7 @@ grt: $(TOP_BUILD)/5_2_grt.def
 route: $(TOP_BUILD)/5_3_route.def
 
 # Timing repair on the routed, extracted top, its cells' nets routed again
-$(eval $(call input_sums,5_4_eco,flow/top/eco.tcl $(TOP_BUILD)/5_3_route.def $(TOP_SDC) $(BANK_LIB) $(BANK_FAST_LIB)))
+$(eval $(call input_sums,5_4_eco,flow/top/eco.tcl $(TOP_BUILD)/5_3_route.def $(TOP_SDC) $(BANK_LIB) $(BANK_FAST_LIB $(BANK_LEF))))
 
 $(TOP_BUILD)/5_4_eco.def: $(TOP_BUILD)/5_4_eco.sums
 	$(call PNR_CMD,flow/top/eco.tcl,$(TOP_BUILD)/5_4_eco.log)
@@ -201,7 +203,7 @@ eco: $(TOP_BUILD)/5_4_eco.def
 # Final database, netlists, parasitics and GDS
 # ----------------------------------------------------------------------------
 
-$(eval $(call input_sums,6_final,flow/top/final.tcl $(TOP_BUILD)/5_4_eco.def $(TOP_SDC) $(BANK_LIB) $(BANK_FAST_LIB)))
+$(eval $(call input_sums,6_final,flow/top/final.tcl $(TOP_BUILD)/5_4_eco.def $(TOP_SDC) $(BANK_LIB) $(BANK_FAST_LIB $(BANK_LEF))))
 
 $(TOP_BUILD)/6_final.def: $(TOP_BUILD)/6_final.sums
 	$(call PNR_CMD,flow/top/final.tcl,$(TOP_BUILD)/6_final.log)
