@@ -42,6 +42,9 @@ has a record of the same name in this folder.
    band_2              dcache       placement     -1.38     -453.1      n/r       578,873     n/r    n/r         47,233
    band_3              dcache       placement     -0.98     -232.8      n/r       485,093     n/r    n/r         48,706
    band_4              dcache       placement     -0.52     -76.5       n/r       466,142     n/r    n/r         50,257
+   top_place_9         dcache       global route  +0.55     n/r         n/r       3           n/r    n/r         44,293
+   top_route_1         dcache       GDS           +0.056    0.000       +0.055    10          0      n/r         44,293
+   top_signoff_1       dcache       sign-off      -0.612    -173.1      -0.0006   10          9      n/r         51,532
    ==================  ===========  ============  ========  ==========  ========  ==========  =====  ==========  =======
 
 The four band runs share one record, band_study. bank_route_1 gathers five
@@ -50,4 +53,7 @@ its DRC count the second build's. bank_route_3 and bank_signoff_2 give
 hold at the fast corner, and their timing is of the routed, extracted bank
 with its clock tree. The synthesis row gives the synthesis tool's own estimate of the layout and the
 area of cells and SRAMs together. Placement rows give the cell area without
-the SRAMs. The top's cells exclude the four banks.
+the SRAMs. The top's cells exclude the four banks; top_signoff_1 counts
+them as sign-off places them, with its clock tree, repair and ECO cells.
+top_place_9 gives the flow's global route after the clock tree, and
+top_route_1 the flow's own extraction with hold at the fast corner.
