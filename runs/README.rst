@@ -14,6 +14,10 @@ unless the record says otherwise. Overflow is the global router's total over
 Metal2 to Metal5. DRC is not counted before detailed routing (n/r). Each run
 has a record of the same name in this folder.
 
+The RTL is frozen at commit ``67f462e``: the runs from bank_route_3 and
+top_place_9 on are of that RTL, and a later RTL change is recorded here with
+the report, review or failing test that calls for it.
+
 .. table:: Table 1. Runs
 
    ==================  ===========  ============  ========  ==========  ========  ==========  =====  ==========  =======
