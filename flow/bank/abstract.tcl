@@ -13,37 +13,21 @@ open_stage $stage
 write_abstract_lef -bloat_occupied_layers $folder/dcache_bank.lef
 
 # The blockages come out bloated past the outline and cover the pins on the
-# edge, so that the top's router finds no access to them. On the pins'
-# layer they are cut back to the outline. The others keep the margin: cut
-# back there too, they let the top's Metal2 and Metal5 wires run closer to
-# the bank's own shapes at its edge than the spacing rules allow.
+# edge, so that the top's router finds no access to them. They are cut back
+# to the outline.
 set lef_file [open $folder/dcache_bank.lef r]
 set lef_text [read $lef_file]
 close $lef_file
 if {![regexp {SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} $lef_text -> bank_width bank_height]} {
     error "abstract: no SIZE in the abstract"
 }
-set pin_layers {}
-foreach bterm [[ord::get_db_block] getBTerms] {
-    foreach bpin [$bterm getBPins] {
-        foreach box [$bpin getBoxes] {
-            lappend pin_layers [[$box getTechLayer] getName]
-        }
-    }
-}
-set pin_layers [lsort -unique $pin_layers]
-if {![llength $pin_layers]} {
-    error "abstract: no pin layer found"
-}
 set clipped {}
 set in_obs 0
 set cut 0
-set layer ""
 foreach line [split $lef_text "\n"] {
     if {[regexp {^\s*OBS\s*$} $line]} { set in_obs 1 }
     if {$in_obs && [regexp {^\s*END\s*$} $line]} { set in_obs 0 }
-    if {$in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {}
-    if {$in_obs && $layer in $pin_layers && [regexp {^(\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)(\s*;.*)$} $line -> lead x0 y0 x1 y1 tail]} {
+    if {$in_obs && [regexp {^(\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)(\s*;.*)$} $line -> lead x0 y0 x1 y1 tail]} {
         set box [list [expr {max($x0, 0.0)}] [expr {max($y0, 0.0)}] \
                       [expr {min($x1, $bank_width)}] [expr {min($y1, $bank_height)}]]
         if {$box ne [list $x0 $y0 $x1 $y1]} { incr cut }
@@ -54,4 +38,4 @@ foreach line [split $lef_text "\n"] {
 set lef_file [open $folder/dcache_bank.lef w]
 puts -nonewline $lef_file [join $clipped "\n"]
 close $lef_file
-puts "abstract: $cut blockages on [join $pin_layers {, }] cut back to the outline"
+puts "abstract: $cut blockages cut back to the outline"

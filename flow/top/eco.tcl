@@ -100,38 +100,16 @@ puts "ECO: $changed cells added, sized or moved, [dict size $changed_nets] nets 
 
 global_route -end_incremental
 
-# A route that stops with violations is started again, up to five times, with
-# the wires of the nets in its violations taken away: started again from
-# its wires alone it kept some 16 beside bank 2's north-west corner, and
-# each round with them taken away about halved the rest.
-for {set round 1} {$round <= 6} {incr round} {
-  if {$round > 1} {
-    set report [open $build/reports/eco_drc.rpt r]
-    set names [lsort -unique [regexp -all -inline {net:\S+} [read $report]]]
-    close $report
-    set cleared 0
-    foreach name $names {
-      set net [[ord::get_db_block] findNet [string range $name 4 end]]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-      }
-    }
-    puts "ECO route, round $round: wires of $cleared nets in the violations taken away"
-  }
-  tee -variable ::route_messages [list detailed_route \
-    -output_drc           $build/reports/eco_drc.rpt \
-    -bottom_routing_layer Metal2 \
-    -top_routing_layer    Metal5 \
-    -verbose 1]
-  set counts [regexp -all -inline {Number of violations = (\d+)} $::route_messages]
-  if {![llength $counts]} {
-    error "eco: the detailed route printed no violation count"
-  }
-  set violations [lindex $counts end]
-  puts "ECO route, round $round: $violations violations left, see reports/eco_drc.rpt"
-  if {$violations == 0} break
+tee -variable ::route_messages [list detailed_route \
+  -output_drc           $build/reports/eco_drc.rpt \
+  -bottom_routing_layer Metal2 \
+  -top_routing_layer    Metal5 \
+  -verbose 1]
+set counts [regexp -all -inline {Number of violations = (\d+)} $::route_messages]
+if {![llength $counts]} {
+  error "eco: the detailed route printed no violation count"
 }
+puts "ECO route: [lindex $counts end] violations left, see reports/eco_drc.rpt"
 
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
