@@ -413,8 +413,10 @@ its flow. Each comes from a run record.
        Cut back to the outline on every layer, it let the top's Metal2 and
        Metal5 wires pass the bank's edge shapes too close (nine DRC faults).
      - medium
-     - The margin is cut back on the pin layers alone.
-     - top_signoff_1, top_signoff_2
+     - Not fixed: cut back on the pin layers alone, the margin moved the
+       fault into the ECO's reroute beside bank 2's north-west corner, which
+       did not close; listed in signoff/pending (dcache:drc).
+     - top_signoff_1
    * - I7
      - The crossbar's credit loop and write ports cross the L to bank 3 in
        one cycle through the allocator's two iterations, and miss setup by

@@ -22,9 +22,8 @@ did not pass.
    structure    22 AHB data inputs unread and not listed (a pattern with     listed by name, passes
                 ``?`` matched nothing)
    crossings    369 crossings with no entry                                  listed by scheme, passes
-   drc          9 spacing faults, Metal2 and Metal5, along the banks' pin    blockage margin of the bank's
-                edges at y = 873.4 um                                        abstract kept off its pins'
-                                                                             layer only
+   drc          9 spacing faults, Metal2 and Metal5, along the banks' pin    open
+                edges at y = 873.4 um
    slack        setup -0.612 ns at the slow corner, credit counter to        open
                 bank 3's ``wr0_wdata``, 627 endpoints, -173.1 ns; hold
                 -0.55 ps at the fast corner, ``eng1_req_thread[0]``
@@ -37,7 +36,12 @@ added (``--only structure,crossings``), and both passed. The DRC faults lie
 where the top's wires pass the bank's edge: the bank's abstract had its
 blockages cut back to the outline on every layer so that the pins could be
 reached, and the top's wires then ran closer to the bank's own edge shapes
-than the spacing rules allow. Only the pin layers are now cut back.
+than the spacing rules allow. Cutting back only the pin layers (Metal4 and
+TopMetal1) was tried: the top then routed clean once more, but the ECO's
+reroute beside bank 2's north-west corner, where the crossbar's wires turn
+into the band, kept 17, 9, 6 and 7 violations over four rounds with the
+wires of the offending nets taken away each time, so the change was taken
+back and the faults stay listed.
 
 The flow's own extraction read the same layout at +0.056 ns; sign-off reads
 the kit's extraction rules, the technology LEF's cut resistances and
