@@ -89,3 +89,8 @@ registers, which the bank's view does not show; the clock balance between
 the levels is the tree's, which balances the top's registers against the
 views' internal delay. Not run on this layout: the reset check (``xprop``),
 which is an RTL simulation.
+
+The layout of record was rebuilt from the scripts of commit ``412fec5`` after
+the trial was taken back: the routed netlist came out byte for byte the same
+(sha256 6783d3fc), with the same ECO (655 cells, 1,196 nets) and the same
+flow slacks.
