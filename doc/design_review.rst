@@ -447,9 +447,9 @@ band's west end; the port buffers are placed freely; the BIST controller,
 TAP, AHB registers and register bridge sit in a box at the band's west end;
 each bank's miss and writeback buffers and event counters sit in the band
 beside that bank's memory pins; the notch is closed to the router. The boxes
-steer global placement alone. The change was reviewed as the plan was, by a
-reviewer who had no part in it and worked cases through it, and Table 7
-keeps the result. The RTL is unchanged by it.
+steer global placement alone. The change was reviewed as the plan was, from the
+requirements, the plan and the change alone, with concrete cases worked
+through it, and Table 7 keeps the result. The RTL is unchanged by it.
 
 .. list-table:: Table 7. Findings of the placement review
    :header-rows: 1
