@@ -33,6 +33,7 @@ the report, review or failing test that calls for it.
    bank_route_3        dcache_bank  GDS           -0.338    n/r         +0.061    0           0      279,833     14,007
    bank_signoff_2      dcache_bank  sign-off      -0.360    -18.74      +0.062    0           0      279,833     14,007
    mutants_1           both         function      n/r       n/r         n/r       n/r         n/r    n/r         n/r
+   mutants_2           dcache       function      n/r       n/r         n/r       n/r         n/r    n/r         n/r
    queue_depth         both         synthesis     n/r       n/r         n/r       n/r         n/r    n/r         10,462
    top_place_1         dcache       placement     -2.14     -1,298.9    n/r       148% M2     n/r    697,058     37,470
    top_place_2         dcache       placement     -1.14     -196.0      n/r       426,981     n/r    754,117     42,462
