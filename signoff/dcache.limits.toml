@@ -102,3 +102,10 @@ min    = 3.6
 [[goal]]
 figure = "bench_max_load_hit_cycles"
 max    = 9
+
+# Outline at RTL freeze: the L's bounding box, with both bank rows at the bank's
+# largest outline (1,650.24 x 936.2 um), the 461.16 um band and the 4,233.12 um
+# south row, is 9.88 mm2.
+[[goal]]
+figure = "die_area_um2"
+max    = 9900000

@@ -49,3 +49,11 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# Outline at RTL freeze: 52% utilization of the placed cells (279,833 um2 at the
+# frozen RTL) and the four SRAMs (492,738 um2) is 1,485,700 um2. The bounds allow
+# 52.5% at that area, and 52% with up to 30,000 um2 more cells.
+[[goal]]
+figure = "die_area_um2"
+min    = 1470000
+max    = 1545000
