@@ -6,6 +6,10 @@ proc snap {value step} {
   expr {round($value / $step) * $step}
 }
 
+proc snap_up {value step} {
+  expr {ceil($value / $step) * $step}
+}
+
 # Bank size from its abstract
 set bank_master [[ord::get_db] findMaster dcache_bank]
 set bank_width  [ord::dbu_to_microns [$bank_master getWidth]]
@@ -49,11 +53,11 @@ set core_top     [expr {$north_y + $bank_height}]
 # corner, where the crossbar's wires turn into the band, that left the
 # route a few tracks short.
 set gcell_width  7.2
-set bank2_x      [expr {ceil(($core_x0 + $corner_width) / $gcell_width) * $gcell_width}]
-set bank3_x      [expr {ceil(($bank2_x + $bank_width + $channel) / $gcell_width) * $gcell_width}]
+set bank2_x      [snap_up [expr {$core_x0 + $corner_width}] $gcell_width]
+set bank3_x      [snap_up [expr {$bank2_x + $bank_width + $channel}] $gcell_width]
 set core_right   [snap [expr {$bank3_x + $bank_width + $site_width / 2}] $site_width]
-set bank0_x      [expr {ceil(($core_x0 + $west_strip) / $gcell_width) * $gcell_width}]
-set bank1_x      [expr {ceil(($bank0_x + $bank_width + $channel) / $gcell_width) * $gcell_width}]
+set bank0_x      [snap_up [expr {$core_x0 + $west_strip}] $gcell_width]
+set bank1_x      [snap_up [expr {$bank0_x + $bank_width + $channel}] $gcell_width]
 set notch_core_x [snap [expr {$bank1_x + $bank_width + $memory_strip}] $site_width]
 
 set die_right    [expr {$core_right + $margin_x}]
