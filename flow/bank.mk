@@ -143,14 +143,14 @@ CELL_GDS    := $(call view,gds,sg13g2_stdcell.gds,sg13g2_stdcell) \
                $(call view,gds,$(TAG_MACRO).gds,sg13g2_sram) \
                $(call view,gds,$(DATA_MACRO).gds,sg13g2_sram)
 
-$(STAMPS)/gds: FORCE $(BANK_BUILD)/6_final.odb flow/bank/gds.py $(GDS_MAP) $(BANK_LEFS) $(CELL_GDS)
+$(STAMPS)/gds: FORCE $(BANK_BUILD)/6_final.odb flow/gds.py $(GDS_MAP) $(BANK_LEFS) $(CELL_GDS)
 	$(call stamp,gds)
 
 # The GDS is streamed from the final DEF, with every cell's own layout.
 $(BANK_GDS): $(STAMPS)/gds
 	GDS_DEF=$(BANK_BUILD)/6_final.def GDS_OUT=$@ GDS_TOP=dcache_bank GDS_MAP=$(GDS_MAP) \
-	GDS_LEFS="$(abspath $(BANK_LEFS))" GDS_CELLS="$(CELL_GDS)" \
-	$(KLAYOUT) -b -r flow/bank/gds.py > $(LOGS)/6_gds.log 2>&1 \
+	GDS_LEFS="$(abspath $(BANK_LEFS))" GDS_CELLS="$(CELL_GDS)" GDS_BLOCKS= \
+	$(KLAYOUT) -b -r flow/gds.py > $(LOGS)/6_gds.log 2>&1 \
 		|| { tail -20 $(LOGS)/6_gds.log; exit 1; }
 	@grep '^GDS:' $(LOGS)/6_gds.log
 

@@ -209,13 +209,13 @@ $(TOP_BUILD)/6_final.def: $(TOP_BUILD)/6_final.sums
 	$(call PNR_CMD,flow/top/final.tcl,$(TOP_BUILD)/6_final.log)
 
 # The banks come in whole from their own GDS, SRAMs included.
-$(eval $(call input_sums,gds,flow/top/gds.py $(TOP_BUILD)/6_final.def $(BANK_LEF) $(BANK_GDS) $(CELL_GDS) $(GDS_MAP)))
+$(eval $(call input_sums,gds,flow/gds.py $(TOP_BUILD)/6_final.def $(BANK_LEF) $(BANK_GDS) $(CELL_GDS) $(GDS_MAP)))
 
 $(TOP_BUILD)/dcache.gds: $(TOP_BUILD)/gds.sums
 	GDS_DEF=$(TOP_BUILD)/6_final.def GDS_OUT=$@ GDS_TOP=dcache GDS_MAP=$(GDS_MAP) \
 	GDS_LEFS="$(abspath $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(BANK_LEF))" \
 	GDS_CELLS="$(CELL_GDS)" GDS_BLOCKS="$(BANK_GDS)" \
-	$(KLAYOUT) -b -r flow/top/gds.py > $(TOP_BUILD)/gds.log 2>&1 || { tail -20 $(TOP_BUILD)/gds.log; exit 1; }
+	$(KLAYOUT) -b -r flow/gds.py > $(TOP_BUILD)/gds.log 2>&1 || { tail -20 $(TOP_BUILD)/gds.log; exit 1; }
 	@grep '^GDS:' $(TOP_BUILD)/gds.log
 
 # The routed netlist, and a copy without the scan outputs for the

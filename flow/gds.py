@@ -1,5 +1,5 @@
 # ============================================================================
-# gds.py : top GDS from the final DEF, cell and bank layouts
+# gds.py : GDS from a final DEF, cell and block layouts
 # ============================================================================
 
 import os
@@ -27,7 +27,10 @@ out_file = setting("GDS_OUT")
 map_file = setting("GDS_MAP")
 lef_files = setting("GDS_LEFS").split()
 cell_gds_files = setting("GDS_CELLS").split()
-block_gds_files = setting("GDS_BLOCKS").split()
+# A level without hardened blocks sets GDS_BLOCKS empty
+if "GDS_BLOCKS" not in os.environ:
+    fail("GDS_BLOCKS is not set")
+block_gds_files = os.environ["GDS_BLOCKS"].split()
 top_name = setting("GDS_TOP")
 
 for path in [def_file, map_file, *lef_files, *cell_gds_files, *block_gds_files]:
@@ -45,7 +48,7 @@ for path in cell_gds_files:
     cell_layouts.append(library)
 
 # The LEF paths are absolute, so the vias and cells are found wherever the
-# DEF lies. No cell takes its LEF outline: the banks stay empty here and
+# DEF lies. No cell takes its LEF outline: blocks stay empty here and
 # are filled from their own GDS below.
 options = pya.LoadLayoutOptions()
 lefdef = options.lefdef_config
@@ -64,7 +67,7 @@ if top is None:
     fail(f"the DEF holds no cell {top_name}")
 
 # ----------------------------------------------------------------------------
-# Banks from their own GDS
+# Blocks from their own GDS
 # ----------------------------------------------------------------------------
 
 # A block's outline in its GDS (the DEF die area on 189/4) must be the size
@@ -164,4 +167,4 @@ for index in list(layout.each_top_cell()):
 
 layout.write(out_file)
 print(f"GDS: {out_file}, top cell {top_name}, {len(list(top.each_inst()))} instances, "
-      f"blocks {', '.join(blocks)}, {copied} pin shapes added on drawing layers")
+      f"blocks {', '.join(blocks) or 'none'}, {copied} pin shapes added on drawing layers")
