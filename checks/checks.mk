@@ -173,16 +173,18 @@ checks-cases: checks-bank-netlist checks-bank-final checks-top-place
 	done
 	@for case in tests/cases/scan_link_*.tcl; do \
 		name=$$(basename $$case .tcl); \
-		tclsh $$case $(CHECKS_BANK_NETLIST) $(CHECKS_CASES)/$$name.v || exit 1; \
+		tclsh $$case $(CHECKS_BANK_NETLIST) $(CHECKS_CASES)/$$name.v u_responses || exit 1; \
 		$(MAKE) -s -f checks/checks.mk scan-shift -o checks-bank-netlist \
 			CHECKS_BUILD=$(CHECKS_CASES)/$$name CHECKS_BANK_NETLIST=$(CHECKS_CASES)/$$name.v \
 			> $(CHECKS_CASES)/$$name.log 2>&1 && { echo "$$case: the check passed a bad netlist"; exit 1; }; \
 		grep -q 'SCAN FAIL' $(CHECKS_CASES)/$$name.log || { echo "$$case: the check did not run"; exit 1; }; \
 		echo "$$case: rejected"; grep '^SCAN' $(CHECKS_CASES)/$$name.log; \
 	done
-	@for case in tests/cases/scan_top_*.tcl; do \
-		name=$$(basename $$case .tcl); \
-		tclsh $$case $(CHECKS_TOP_NETLIST) $(CHECKS_CASES)/$$name.v || exit 1; \
+# Top cases: the AHB registers are on the hclk chain, the miss queue on a clk_core chain
+	@for item in scan_link_cut:u_ahb scan_link_skipped:u_miss_queue scan_top_domain_mixed:; do \
+		case=tests/cases/$${item%%:*}.tcl; \
+		name=top_$${item%%:*}; \
+		tclsh $$case $(CHECKS_TOP_NETLIST) $(CHECKS_CASES)/$$name.v $${item#*:} || exit 1; \
 		$(MAKE) -s -f checks/checks.mk scan-shift-top -o checks-bank-final -o checks-top-place \
 			CHECKS_BUILD=$(CHECKS_CASES)/$$name CHECKS_TOP_NETLIST=$(CHECKS_CASES)/$$name.v \
 			CHECKS_BANK_FINAL=$(CHECKS_BANK_FINAL) \

@@ -1,17 +1,17 @@
 # ============================================================================
-# scan_link_cut.tcl : one bank scan chain link left open
+# scan_link_cut.tcl : one scan chain link left open
 # ============================================================================
 
-# Usage: tclsh scan_link_cut.tcl GOOD.v BAD.v
-lassign $argv good bad
+# Usage: tclsh scan_link_cut.tcl GOOD.v BAD.v INSTANCE
+lassign $argv good bad instance
 
 set file [open $good]
 set text [read $file]
 close $file
 
-# First response FIFO flop in the netlist
-if {![regexp -indices {sg13g2_sdfrbpq_\d+\s+(\\u_responses\.\S+)\s+\(} $text -> name]} {
-    error "no response FIFO scan flop in $good"
+# First scan flop of the instance in the netlist
+if {![regexp -indices "sg13g2_sdfrbpq_\\d+\\s+(\\\\$instance\\.\\S+)\\s+\\(" $text -> name]} {
+    error "no scan flop of $instance in $good"
 }
 set start [lindex $name 0]
 set end   [string first ";" $text $start]

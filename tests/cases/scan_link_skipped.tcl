@@ -1,9 +1,9 @@
 # ============================================================================
-# scan_link_skipped.tcl : one bank scan flop bypassed by its chain
+# scan_link_skipped.tcl : one scan flop bypassed by its chain
 # ============================================================================
 
-# Usage: tclsh scan_link_skipped.tcl GOOD.v BAD.v
-lassign $argv good bad
+# Usage: tclsh scan_link_skipped.tcl GOOD.v BAD.v INSTANCE
+lassign $argv good bad instance
 
 set file [open $good]
 set text [read $file]
@@ -18,12 +18,12 @@ foreach {match name pins} [regexp -all -inline $pattern $text] {
     }
 }
 
-# The first response FIFO flop whose output feeds the next flop's scan data
-# pin directly. That next flop then takes the skipped flop's scan data.
+# The instance's first scan flop whose output feeds the next flop's scan
+# data pin directly. That next flop then takes the skipped flop's scan data.
 set skipped ""
 foreach flop $flops {
     lassign $flop name data output
-    if {[string match {\\u_responses.*} $name]} {
+    if {[string match "\\\\$instance.*" $name]} {
         foreach other $flops {
             if {[lindex $other 1] eq $output} {
                 set skipped $name
@@ -35,7 +35,7 @@ foreach flop $flops {
     if {$skipped ne ""} break
 }
 if {$skipped eq ""} {
-    error "no response FIFO scan flop drives another scan flop directly"
+    error "no scan flop of $instance drives another scan flop directly"
 }
 
 set start [string first "$next " $text]
