@@ -123,8 +123,6 @@ scan-shift: checks-bank-netlist
 # The top's chains: chains 0 to 7 run through the four banks and 8 to 11
 # through the top's own flops. The TAP's flops are on no chain, so they are
 # the only ones left out of the count.
-SCAN_TOP_BENCH := checks/scan_shift_top_tb.sv
-
 scan_top_flops = $$(( $$(grep -cE '^\s*dcache_bank\s' $(1)) * $(call scan_flops,$(2)) \
                     + $$(grep -E '^\s*sg13g2_s?df' $(1) | grep -vc 'u_tap\.') ))
 
@@ -132,8 +130,8 @@ scan_top_flops = $$(( $$(grep -cE '^\s*dcache_bank\s' $(1)) * $(call scan_flops,
 define scan_top_run
 	@mkdir -p $(3)
 	@for file in $(1) $(2); do test -s $$file || { echo "scan-shift-top: no netlist $$file"; exit 1; }; done
-	@for file in $(CHECKS_SRAM_MODELS) $(CHECKS_CELL_MODELS) $(2) $(1) $(SCAN_TOP_BENCH); do echo $$file; done > $(3)/files.f
-	@$(call NETLIST_SIM_CMD,$(3)/files.f,scan_shift_top_tb,+flops=$(call scan_top_flops,$(1),$(2))) \
+	@for file in $(CHECKS_SRAM_MODELS) $(CHECKS_CELL_MODELS) $(2) $(1) $(SCAN_BENCH); do echo $$file; done > $(3)/files.f
+	@$(call NETLIST_SIM_CMD,$(3)/files.f,scan_shift_tb,+define+SCAN_TOP +flops=$(call scan_top_flops,$(1),$(2))) \
 		> $(3)/sim.log 2>&1; echo $$? > $(3)/status
 endef
 

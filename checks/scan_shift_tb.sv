@@ -1,17 +1,32 @@
 // ============================================================================
-// scan_shift_tb.sv : pattern shift through every bank scan chain
+// scan_shift_tb.sv : pattern shift through every scan chain of a level
 // ============================================================================
 
 `timescale 1ns/1ps
 
+// The bank's two chains by default, the top's twelve with SCAN_TOP defined
 module scan_shift_tb;
 
-  localparam int  CHAINS       = 2;
   localparam real SHIFT_PERIOD = 40.0;
   localparam int  EXTRA_BITS   = 64;
 
-  logic              clk = 0;
+`ifdef SCAN_TOP
+  localparam int  CHAINS       = 12;
+  localparam int  HCLK_CHAIN   = 11;
+  localparam real HCLK_DELAY   = 10.0;
+
+  logic              clk_core = 0;
+  logic              hclk     = 0;
+  logic              tck      = 0;
+  logic              rst_core_n;
+  logic              hresetn;
+  logic              trst_n;
+`else
+  localparam int  CHAINS       = 2;
+
+  logic              clk_core = 0;
   logic              rst_n;
+`endif
   logic              test_mode;
   logic              scan_en;
   logic [CHAINS-1:0] scan_in;
@@ -20,27 +35,53 @@ module scan_shift_tb;
   // Functional inputs are left open. In shift every flop takes its scan
   // data and every clock gate is held open by its test enable, so their
   // unknown values must not reach a chain.
+`ifdef SCAN_TOP
+  dcache dut (
+    .clk_core   (clk_core),
+    .hclk       (hclk),
+    .tck        (tck),
+    .rst_core_n (rst_core_n),
+    .hresetn    (hresetn),
+    .trst_n     (trst_n),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+`else
   dcache_bank dut (
-    .clk       (clk),
+    .clk       (clk_core),
     .rst_n     (rst_n),
     .test_mode (test_mode),
     .scan_en   (scan_en),
     .scan_in   (scan_in),
     .scan_out  (scan_out)
   );
+`endif
 
-  initial forever #(SHIFT_PERIOD / 2.0) clk = ~clk;
+  initial forever #(SHIFT_PERIOD / 2.0) clk_core = ~clk_core;
+
+`ifdef SCAN_TOP
+  // hclk rises 10 ns after clk_core. A chain that passes from a clk_core flop
+  // to an hclk flop then loses a bit at that link, and the flop count below
+  // no longer adds up.
+  initial forever #(SHIFT_PERIOD / 2.0) tck = ~tck;
+  initial begin
+    #(HCLK_DELAY);
+    forever #(SHIFT_PERIOD / 2.0) hclk = ~hclk;
+  end
+`endif
 
   // --------------------------------------------------------------------------
   // Shift
   // --------------------------------------------------------------------------
 
-  // scan_in changes and scan_out is read at the falling edge, half a period
-  // away from the rising edge that shifts.
+  // scan_in changes and scan_out is read at the falling edge of clk_core,
+  // 20 ns after its rising edge and, at the top, 10 ns after that of hclk.
   task automatic shift(input logic [CHAINS-1:0] bits, output logic [CHAINS-1:0] seen);
     scan_in = bits;
-    @(posedge clk);
-    @(negedge clk);
+    @(posedge clk_core);
+    @(negedge clk_core);
     seen = scan_out;
   endtask
 
@@ -60,7 +101,7 @@ module scan_shift_tb;
     bit [31:0] lfsr;
 
     if (!$value$plusargs("flops=%d", flops) || flops <= 0) begin
-      $error("SCAN FAIL: +flops=N, the netlist's flop count, is missing");
+      $error("SCAN FAIL: +flops=N, the chained flop count, is missing");
       $finish;
     end
 
@@ -68,11 +109,18 @@ module scan_shift_tb;
     // after its leading one.
     limit = flops + EXTRA_BITS;
 
-    rst_n     = 1'b1;
-    test_mode = 1'b1;
-    scan_en   = 1'b1;
-    scan_in   = '0;
-    @(negedge clk);
+`ifdef SCAN_TOP
+    // The TAP is held in reset, since its flops are not on a chain.
+    rst_core_n = 1'b1;
+    hresetn    = 1'b1;
+    trst_n     = 1'b0;
+`else
+    rst_n      = 1'b1;
+`endif
+    test_mode  = 1'b1;
+    scan_en    = 1'b1;
+    scan_in    = '0;
+    @(negedge clk_core);
 
     // Flush with zeros. An open or cut link leaves its chain unknown.
     for (int cycle = 0; cycle < flops; cycle++) begin
@@ -146,14 +194,24 @@ module scan_shift_tb;
         if (received[chain][cycle] !== 1'b0 && received[chain][cycle] !== 1'b1) unknown++;
         if (received[chain][cycle] !== expected) errors++;
       end
+`ifdef SCAN_TOP
+      $display("SCAN: chain %0d (%s), %0d flops, %0d bits compared, %0d differ, %0d unknown",
+               chain, chain == HCLK_CHAIN ? "hclk" : "clk_core", length[chain],
+               limit - length[chain] + 1, errors, unknown);
+`else
       $display("SCAN: chain %0d, %0d flops, %0d bits compared, %0d differ, %0d unknown",
                chain, length[chain], limit - length[chain] + 1, errors, unknown);
+`endif
       if (errors > 0) failures++;
       total += length[chain];
     end
 
-    // Every flop must sit on exactly one chain.
+    // Every flop outside the TAP must sit on exactly one chain.
+`ifdef SCAN_TOP
+    $display("SCAN: %0d flops on the chains, %0d in the netlists outside the TAP", total, flops);
+`else
     $display("SCAN: %0d flops on the chains, %0d in the netlist", total, flops);
+`endif
     if (total != flops) failures++;
 
     if (failures > 0) begin
