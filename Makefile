@@ -119,7 +119,11 @@ signoff-levels: signoff-top
 # Hand-off views for chip integration
 # ----------------------------------------------------------------------------
 
+# The memory pin order is checked on the routed top first, so that no
+# hand-off leaves with its pins out of the documented order. The views go
+# to HANDOFF (build/handoff by default).
 handoff: layout-top
+	$(MAKE) -f checks/handoff.mk pin-order pin-order-cases
 	$(MAKE) -f flow/top.mk handoff
 
 # ----------------------------------------------------------------------------

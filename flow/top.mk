@@ -266,48 +266,120 @@ clean-top:
 	rm -rf $(TOP_BUILD)
 
 # ----------------------------------------------------------------------------
-# Timing views and abstract of the routed top
+# Timing views, abstract and mode constraints of the routed top
 # ----------------------------------------------------------------------------
 
-TOP_VIEWS := $(TOP_BUILD)/views
+TOP_VIEWS    ?= $(TOP_BUILD)/views
+VIEW_CORNERS := slow typ fast
+VIEW_MODES   := func shift mbist
 
-# One corner a session; the slow session also writes the abstract.
-define top_view
-$$(eval $$(call input_sums,view_$(1),flow/top/views.tcl flow/top/outline.tcl $(TOP_BUILD)/6_final.def $(TOP_SDC) $(BANK_VIEWS)/dcache_bank_$(1).lib))
+# The routed bank, whose constraints are written here too
+HANDOFF_BANK     ?= build/dcache_bank
+HANDOFF_BANK_SDC := constraints/dcache_bank/dcache_bank.sdc
 
-$(TOP_VIEWS)/dcache_$(1).lib: $(TOP_BUILD)/view_$(1).sums
-	@mkdir -p $(TOP_VIEWS)
-	VIEW_CORNER=$(1) VIEWS_FOLDER=$(TOP_VIEWS) BANK_VIEWS=$(BANK_VIEWS) \
-	$$(call PNR_CMD,flow/top/views.tcl,$(TOP_BUILD)/view_$(1).log)
+# The sums are kept beside the views, so that a views folder of its own
+# leaves the layout's folders as they are.
+define view_sums
+$(TOP_VIEWS)/$(1).sums: $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(foreach corner,slow typ fast,$(eval $(call top_view,$(corner))))
+$(TOP_BUILD)/6_final.spef $(TOP_BUILD)/6_final.v: $(TOP_BUILD)/6_final.def ;
+
+TOP_VIEW_INPUTS  := flow/top/views.tcl $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.spef $(TOP_SDC)
+BANK_VIEW_INPUTS := flow/bank/views.tcl flow/bank/setup.tcl flow/bank/settings.tcl \
+                    $(HANDOFF_BANK)/6_final.odb $(HANDOFF_BANK)/6_final.spef $(HANDOFF_BANK_SDC)
+
+# Timing view: one corner a session, func constraints without port
+# drivers. The slow session also writes the abstract.
+define top_view
+$$(eval $$(call view_sums,view_$(1),$(TOP_VIEW_INPUTS) $(BANK_VIEWS)/dcache_bank_$(1).lib))
+
+$(TOP_VIEWS)/dcache_$(1).lib: $(TOP_VIEWS)/view_$(1).sums
+	VIEW_CORNER=$(1) VIEWS_FOLDER=$(TOP_VIEWS) BANK_VIEWS=$(BANK_VIEWS) \
+	$$(call PNR_CMD,flow/top/views.tcl,$(TOP_VIEWS)/view_$(1).log)
+	@test -s $$@
+endef
+
+# Constraints of one mode for each level, written at the slow corner
+define mode_sdc
+$$(eval $$(call view_sums,sdc_$(1),$(TOP_VIEW_INPUTS) $(BANK_LIB)))
+
+$(TOP_VIEWS)/dcache_$(1).sdc: $(TOP_VIEWS)/sdc_$(1).sums
+	VIEW_CORNER=slow VIEW_SDC_MODE=$(1) VIEWS_FOLDER=$(TOP_VIEWS) BANK_VIEWS=$(BANK_VIEWS) \
+	$$(call PNR_CMD,flow/top/views.tcl,$(TOP_VIEWS)/sdc_$(1).log)
+	@test -s $$@
+
+$$(eval $$(call view_sums,bank_sdc_$(1),$(BANK_VIEW_INPUTS)))
+
+$(TOP_VIEWS)/bank/dcache_bank_$(1).sdc: $(TOP_VIEWS)/bank_sdc_$(1).sums
+	BANK_BUILD=$(HANDOFF_BANK) BANK_SDC=$(HANDOFF_BANK_SDC) VIEW_STAGE=6_final VIEW_FOLDER=$(TOP_VIEWS)/bank \
+	VIEW_CORNER=slow VIEW_SDC_MODE=$(1) \
+	$$(call PNR_CMD,flow/bank/views.tcl,$(TOP_VIEWS)/bank_sdc_$(1).log)
+	@test -s $$@
+endef
+
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call top_view,$(corner))))
+$(foreach mode,$(VIEW_MODES),$(eval $(call mode_sdc,$(mode))))
 
 $(TOP_VIEWS)/dcache.lef: $(TOP_VIEWS)/dcache_slow.lib ;
 
 .PHONY: views handoff
-views: $(TOP_VIEWS)/dcache_slow.lib $(TOP_VIEWS)/dcache_typ.lib $(TOP_VIEWS)/dcache_fast.lib $(TOP_VIEWS)/dcache.lef
+views: $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/dcache_$(corner).lib) $(TOP_VIEWS)/dcache.lef \
+       $(foreach mode,$(VIEW_MODES),$(TOP_VIEWS)/dcache_$(mode).sdc $(TOP_VIEWS)/bank/dcache_bank_$(mode).sdc)
 
 # ----------------------------------------------------------------------------
 # Hand-off views for chip integration
 # ----------------------------------------------------------------------------
 
-HANDOFF := build/handoff
+HANDOFF ?= build/handoff
 
-handoff: views gds $(TOP_BUILD)/6_final.def
+# Parasitics of each level, CORNER standing for the corner's name. The
+# kit's extraction rules hold one model, so each corner's SPEF is the
+# level's one extraction under that corner's name.
+HANDOFF_TOP_SPEF  ?= $(TOP_BUILD)/6_final.spef
+HANDOFF_BANK_SPEF ?= $(HANDOFF_BANK)/6_final.spef
+
+# One entry a file: level:kind:corner or mode:source:name in the hand-off
+handoff_level = \
+  $(1):gds:-:$(2):$(1)/$(1).gds \
+  $(1):lef:-:$(3):$(1)/$(1).lef \
+  $(foreach corner,$(VIEW_CORNERS),$(1):liberty:$(corner):$(4)/$(1)_$(corner).lib:$(1)/$(1)_$(corner).lib) \
+  $(1):netlist:-:$(5):$(1)/$(1).v \
+  $(foreach corner,$(VIEW_CORNERS),$(1):spef:$(corner):$(subst CORNER,$(corner),$(6)):$(1)/$(1)_$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),$(1):sdc:$(mode):$(7)/$(1)_$(mode).sdc:$(1)/$(1)_$(mode).sdc)
+
+HANDOFF_DOCUMENTS := doc/integration.rst doc/interface.rst doc/memory_pin_order.rst
+
+HANDOFF_FILES := \
+  $(call handoff_level,dcache,$(TOP_BUILD)/dcache.gds,$(TOP_VIEWS)/dcache.lef,$(TOP_VIEWS),$(TOP_BUILD)/6_final.v,$(HANDOFF_TOP_SPEF),$(TOP_VIEWS)) \
+  $(call handoff_level,dcache_bank,$(BANK_GDS),$(BANK_LEF),$(BANK_VIEWS),$(HANDOFF_BANK)/6_final.v,$(HANDOFF_BANK_SPEF),$(TOP_VIEWS)/bank) \
+  $(foreach file,$(HANDOFF_DOCUMENTS),-:document:-:$(file):$(notdir $(file)))
+
+# The manifest names the commit, and whether the working tree differed
+# from it, so that a hand-off from uncommitted scripts is seen as such.
+handoff: $(foreach entry,$(HANDOFF_FILES),$(word 4,$(subst :, ,$(entry))))
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/dcache $(HANDOFF)/dcache_bank
-	cp $(TOP_BUILD)/dcache.gds $(TOP_VIEWS)/dcache.lef $(TOP_VIEWS)/dcache_slow.lib \
-	   $(TOP_VIEWS)/dcache_typ.lib $(TOP_VIEWS)/dcache_fast.lib $(HANDOFF)/dcache/
-	cp $(TOP_BUILD)/6_final.v $(HANDOFF)/dcache/dcache.v
-	cp $(TOP_BUILD)/6_final.spef $(HANDOFF)/dcache/dcache.spef
-	cp $(TOP_SDC) $(HANDOFF)/dcache/dcache.sdc
-	cp $(BANK_GDS) $(HANDOFF)/dcache_bank/dcache_bank.gds
-	cp $(BANK_LEF) $(BANK_VIEWS)/dcache_bank_slow.lib $(BANK_VIEWS)/dcache_bank_typ.lib \
-	   $(BANK_VIEWS)/dcache_bank_fast.lib $(HANDOFF)/dcache_bank/
-	cp build/dcache_bank/6_final.v $(HANDOFF)/dcache_bank/dcache_bank.v
-	cp build/dcache_bank/6_final.spef $(HANDOFF)/dcache_bank/dcache_bank.spef
-	cp constraints/dcache_bank/dcache_bank.sdc $(HANDOFF)/dcache_bank/
-	cp doc/memory_pin_order.rst doc/interface.rst $(HANDOFF)/
-	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
-	@echo "Hand-off views in $(HANDOFF):"; cat $(HANDOFF)/SHA256SUMS
+	mkdir -p $(HANDOFF)
+	@commit=$$(git rev-parse HEAD) || { echo "handoff: no commit to name"; exit 1; }; \
+	changed=$$(git --no-optional-locks status --porcelain) || { echo "handoff: the tree cannot be read"; exit 1; }; \
+	if [ -z "$$changed" ]; then tree=clean; else tree="modified, $$(echo "$$changed" | wc -l) paths differ from the commit"; fi; \
+	{ echo "commit  $$commit"; \
+	  echo "tree    $$tree"; \
+	  echo "corners slow: cells slow_1p08V_125C, SRAMs slow_1p08V_125C"; \
+	  echo "        typ:  cells typ_1p20V_25C, SRAMs typ_1p20V_25C"; \
+	  echo "        fast: cells fast_1p32V_m40C, SRAMs fast_1p32V_m55C"; \
+	  echo "sdc     written by the timing tool at the slow corner, names resolved"; \
+	  echo ""; \
+	  printf '%-34s %-12s %-9s %-6s %-64s %s\n' file level kind corner sha256 source; \
+	} > $(HANDOFF)/MANIFEST
+	@for entry in $(HANDOFF_FILES); do \
+		set -- $$(echo $$entry | tr : ' '); \
+		mkdir -p $$(dirname $(HANDOFF)/$$5); \
+		cp $$4 $(HANDOFF)/$$5 || exit 1; \
+		sum=$$(sha256sum < $(HANDOFF)/$$5 | cut -d' ' -f1); \
+		printf '%-34s %-12s %-9s %-6s %-64s %s\n' $$5 $$1 $$2 $$3 $$sum $$4 >> $(HANDOFF)/MANIFEST; \
+	done
+	@echo "Hand-off views in $(HANDOFF):"; cat $(HANDOFF)/MANIFEST

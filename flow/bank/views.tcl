@@ -9,6 +9,12 @@ if {$corner ni {slow typ fast}} {
     error "views: unknown corner '$corner'"
 }
 
+# A session with VIEW_SDC_MODE set writes that mode's constraints alone.
+set sdc_mode [environment VIEW_SDC_MODE ""]
+if {$sdc_mode ni {"" func shift mbist}} {
+    error "views: unknown mode '$sdc_mode'"
+}
+
 # ----------------------------------------------------------------------------
 # Libraries of the one corner
 # ----------------------------------------------------------------------------
@@ -36,6 +42,32 @@ set routed [expr {$stage eq "6_final"}]
 file mkdir $folder
 
 read_db $build/$stage.odb
+
+# ----------------------------------------------------------------------------
+# Constraints of one mode
+# ----------------------------------------------------------------------------
+
+# Written by the timing tool with every name resolved, so that the
+# constraints stand without the sign-off helper that the SDC sources.
+if {$sdc_mode ne ""} {
+    set ::SIGNOFF_MODE $sdc_mode
+    set ::clock_tree_built $routed
+    tee -variable ::sdc_messages -quiet [list read_sdc $sdc_file]
+    puts -nonewline $::sdc_messages
+    if {[regexp {WARNING} $::sdc_messages]} {
+        error "views: the constraints do not read clean in $sdc_mode"
+    }
+    source $platform/setRC.tcl
+    if {$routed} {
+        read_spef $build/6_final.spef
+    } else {
+        estimate_parasitics -placement
+    }
+    set mode_sdc $folder/dcache_bank_$sdc_mode.sdc
+    write_sdc -digits 4 $mode_sdc
+    puts "Constraints: $mode_sdc ($sdc_mode mode, $corner corner)"
+    exit
+}
 
 # ----------------------------------------------------------------------------
 # Constraints without port drivers

@@ -1,0 +1,671 @@
+..
+   ===========================================================================
+   integration.rst : placing the data cache in the chip
+   ===========================================================================
+
+##############################################
+Vestryn-DC Data Cache: Integration Notes
+##############################################
+
+The block ``dcache`` is an L-shaped hard macro in IHP SG13G2. It holds four
+instances of the bank partition ``dcache_bank``, the crossbar to eight engine
+ports, the miss and writeback queues to the memory controller, the AHB-Lite
+registers, the memory BIST controller and a test access port. The memory
+controller sits in the notch at the block's north-east corner, so that the
+block's memory pins face it across the notch's two inner edges. The block is
+placed unrotated and unmirrored, with its origin at the lower left corner of
+its bounding box.
+
+Tables 1 to 5, with the sentences that introduce and follow them, are written
+from the routed top's DEF and the bank's abstract by
+``checks/integration_tables.tcl`` (``make -f checks/handoff.mk
+integration-tables``) and are not edited by hand. They were last written from
+the routed layout (see run NAME).
+
+The design is not yet signed off. Its open items and their figures are listed
+in the README's status section.
+
+=========================
+1. Outline and placement
+=========================
+
+1.1 Outline
+-----------
+
+The die is the bounding box less the notch. The north row holds banks 0 and 1,
+mirrored about the x axis, and the south row holds the corner region and
+banks 2 and 3. The band of top-level logic lies between the rows.
+
+.. generated outline
+
+Table 1 gives the outline and the bank sites. The L covers 8.65 mm2.
+
+.. table:: Table 1. Outline and bank sites (um)
+
+   +-----------------------------------------+--------------------+--------------------+-------------------+
+   | Item                                    | Lower left         | Upper right        | Size              |
+   +=========================================+====================+====================+===================+
+   | Die, bounding box                       | (0.00, 0.00)       | (4233.12, 2207.52) | 4233.12 x 2207.52 |
+   +-----------------------------------------+--------------------+--------------------+-------------------+
+   | Notch                                   | (3430.08, 1338.12) | (4233.12, 2207.52) | 803.04 x 869.40   |
+   +-----------------------------------------+--------------------+--------------------+-------------------+
+   | ``u_bank0`` (mirrored about the x axis) | (64.80, 1334.34)   | (1715.04, 2203.74) | 1650.24 x 869.40  |
+   +-----------------------------------------+--------------------+--------------------+-------------------+
+   | ``u_bank1`` (mirrored about the x axis) | (1735.20, 1334.34) | (3385.44, 2203.74) | 1650.24 x 869.40  |
+   +-----------------------------------------+--------------------+--------------------+-------------------+
+   | ``u_bank2`` (upright)                   | (907.20, 3.78)     | (2557.44, 873.18)  | 1650.24 x 869.40  |
+   +-----------------------------------------+--------------------+--------------------+-------------------+
+   | ``u_bank3`` (upright)                   | (2577.60, 3.78)    | (4227.84, 873.18)  | 1650.24 x 869.40  |
+   +-----------------------------------------+--------------------+--------------------+-------------------+
+
+The notch's inner edges carry 208 memory pins, whose shapes lie 0.30 um
+inside the edges.
+
+.. end generated outline
+
+1.2 The memory controller in the notch
+--------------------------------------
+
+The memory controller takes the notch. Its pins for the read request channel
+face the notch's west edge, beside bank 1, and its pins for the writeback and
+fill channels face the notch's south edge, above the band. The edge, layer,
+first offset from the notch's inner corner, pitch and order of every memory
+pin are given in "Vestryn-DC Data Cache: Memory Interface Pin Order",
+sections 2 and 3. The offsets count from the inner corner of Table 1, so the
+controller's pins keep their order and spacing if the bank height changes.
+
+The abstract's SIZE is the bounding box, which includes the notch. The notch
+holds no blockage of the abstract on any layer, so the controller is placed in
+it as a fixed instance that overlaps the block's bounding box. The overlap is
+intended, and a placement check that compares bounding boxes will report it. The abstract's
+blockages on each memory pin's own layer cover the pin and the strip between
+it and the notch's edge (section 9), so the controller's wires must be allowed
+to reach a pin under a blockage of its macro.
+
+The memory controller must run on ``clk_core`` and be reset by ``rst_core_n``
+together with the cache, because no fill or writeback may cross a core reset
+("Vestryn-DC Data Cache: Interface Specification", section 3.3). The other
+rules that the controller keeps are given in the same section.
+
+=======
+2. Pins
+=======
+
+Engine ports 0 to 3 are on the west edge, north to south, and engine ports 4
+to 7 on the south edge of the corner region, west to east. AHB-Lite, test and
+clock pins are on the north edge of the west leg. The memory pins are on the
+notch's inner edges (section 1.2). The tables of this section are generated
+and give the centre of each bus's first and last pin along its edge, with the
+bits in the order in which they are met.
+
+.. generated pin_shapes
+
+Every pin shape on these edges is 0.20 um wide and 0.72 um deep and touches the edge.
+
+.. end generated pin_shapes
+
+2.1 West edge
+-------------
+
+.. generated pins_west
+
+Table 2 lists the 736 pins of the west edge in order.
+
+.. table:: Table 2. Pins of the west edge, north to south, y of each pin centre (um)
+
+   +---------------------+---------+--------+---------+---------+
+   | Signal              | Bits    | Layer  | First   | Last    |
+   +=====================+=========+========+=========+=========+
+   | ``eng0_req_valid``  | -       | Metal3 | 1324.26 | 1324.26 |
+   +---------------------+---------+--------+---------+---------+
+   | ``eng0_req_ready``  | -       | Metal3 | 1322.58 | 1322.58 |
+   +---------------------+---------+--------+---------+---------+
+   | ``eng0_req_op``     | 0 to 1  | Metal3 | 1320.90 | 1319.22 |
+   +---------------------+---------+--------+---------+---------+
+   | ``eng0_req_thread`` | 0 to 5  | Metal3 | 1317.54 | 1308.72 |
+   +---------------------+---------+--------+---------+---------+
+   | ``eng0_req_mask``   | 0 to 7  | Metal3 | 1307.04 | 1294.44 |
+   +---------------------+---------+--------+---------+---------+
+   | ``eng0_req_addr``   | 0 to 27 | Metal3 | 1292.76 | 1245.72 |
+   +---------------------+---------+--------+---------+---------+
+   | ``eng0_req_wdata``  | 0 to 63 | Metal3 | 1244.04 | 1133.58 |
+   +---------------------+---------+--------+---------+---------+
+   | ``eng0_rsp_valid``  | -       | Metal3 | 1131.90 | 1131.90 |
+   +---------------------+---------+--------+---------+---------+
+   | ``eng0_rsp_ready``  | -       | Metal3 | 1130.22 | 1130.22 |
+   +---------------------+---------+--------+---------+---------+
+   | ``eng0_rsp_status`` | 0 to 1  | Metal3 | 1128.54 | 1126.86 |
+   +---------------------+---------+--------+---------+---------+
+   | ``eng0_rsp_thread`` | 0 to 5  | Metal3 | 1124.76 | 1116.36 |
+   +---------------------+---------+--------+---------+---------+
+   | ``eng0_rsp_rdata``  | 0 to 63 | Metal3 | 1114.26 | 1004.22 |
+   +---------------------+---------+--------+---------+---------+
+   | ``eng1_req_valid``  | -       | Metal3 | 994.14  | 994.14  |
+   +---------------------+---------+--------+---------+---------+
+   | ``eng1_req_ready``  | -       | Metal3 | 992.46  | 992.46  |
+   +---------------------+---------+--------+---------+---------+
+   | ``eng1_req_op``     | 0 to 1  | Metal3 | 990.78  | 989.10  |
+   +---------------------+---------+--------+---------+---------+
+   | ``eng1_req_thread`` | 0 to 5  | Metal3 | 987.00  | 978.60  |
+   +---------------------+---------+--------+---------+---------+
+   | ``eng1_req_mask``   | 0 to 7  | Metal3 | 976.50  | 964.32  |
+   +---------------------+---------+--------+---------+---------+
+   | ``eng1_req_addr``   | 0 to 27 | Metal3 | 962.64  | 915.60  |
+   +---------------------+---------+--------+---------+---------+
+   | ``eng1_req_wdata``  | 0 to 63 | Metal3 | 913.92  | 803.46  |
+   +---------------------+---------+--------+---------+---------+
+   | ``eng1_rsp_valid``  | -       | Metal3 | 801.78  | 801.78  |
+   +---------------------+---------+--------+---------+---------+
+   | ``eng1_rsp_ready``  | -       | Metal3 | 800.10  | 800.10  |
+   +---------------------+---------+--------+---------+---------+
+   | ``eng1_rsp_status`` | 0 to 1  | Metal3 | 798.42  | 796.32  |
+   +---------------------+---------+--------+---------+---------+
+   | ``eng1_rsp_thread`` | 0 to 5  | Metal3 | 794.64  | 785.82  |
+   +---------------------+---------+--------+---------+---------+
+   | ``eng1_rsp_rdata``  | 0 to 63 | Metal3 | 784.14  | 674.10  |
+   +---------------------+---------+--------+---------+---------+
+   | ``eng2_req_valid``  | -       | Metal3 | 664.02  | 664.02  |
+   +---------------------+---------+--------+---------+---------+
+   | ``eng2_req_ready``  | -       | Metal3 | 662.34  | 662.34  |
+   +---------------------+---------+--------+---------+---------+
+   | ``eng2_req_op``     | 0 to 1  | Metal3 | 660.66  | 658.98  |
+   +---------------------+---------+--------+---------+---------+
+   | ``eng2_req_thread`` | 0 to 5  | Metal3 | 656.88  | 648.48  |
+   +---------------------+---------+--------+---------+---------+
+   | ``eng2_req_mask``   | 0 to 7  | Metal3 | 646.38  | 634.20  |
+   +---------------------+---------+--------+---------+---------+
+   | ``eng2_req_addr``   | 0 to 27 | Metal3 | 632.52  | 585.48  |
+   +---------------------+---------+--------+---------+---------+
+   | ``eng2_req_wdata``  | 0 to 63 | Metal3 | 583.38  | 473.34  |
+   +---------------------+---------+--------+---------+---------+
+   | ``eng2_rsp_valid``  | -       | Metal3 | 471.66  | 471.66  |
+   +---------------------+---------+--------+---------+---------+
+   | ``eng2_rsp_ready``  | -       | Metal3 | 469.98  | 469.98  |
+   +---------------------+---------+--------+---------+---------+
+   | ``eng2_rsp_status`` | 0 to 1  | Metal3 | 468.30  | 466.20  |
+   +---------------------+---------+--------+---------+---------+
+   | ``eng2_rsp_thread`` | 0 to 5  | Metal3 | 464.52  | 455.70  |
+   +---------------------+---------+--------+---------+---------+
+   | ``eng2_rsp_rdata``  | 0 to 63 | Metal3 | 454.02  | 343.98  |
+   +---------------------+---------+--------+---------+---------+
+   | ``eng3_req_valid``  | -       | Metal3 | 333.90  | 333.90  |
+   +---------------------+---------+--------+---------+---------+
+   | ``eng3_req_ready``  | -       | Metal3 | 332.22  | 332.22  |
+   +---------------------+---------+--------+---------+---------+
+   | ``eng3_req_op``     | 0 to 1  | Metal3 | 330.54  | 328.86  |
+   +---------------------+---------+--------+---------+---------+
+   | ``eng3_req_thread`` | 0 to 5  | Metal3 | 326.76  | 318.36  |
+   +---------------------+---------+--------+---------+---------+
+   | ``eng3_req_mask``   | 0 to 7  | Metal3 | 316.26  | 304.08  |
+   +---------------------+---------+--------+---------+---------+
+   | ``eng3_req_addr``   | 0 to 27 | Metal3 | 302.40  | 255.36  |
+   +---------------------+---------+--------+---------+---------+
+   | ``eng3_req_wdata``  | 0 to 63 | Metal3 | 253.26  | 143.22  |
+   +---------------------+---------+--------+---------+---------+
+   | ``eng3_rsp_valid``  | -       | Metal3 | 141.54  | 141.54  |
+   +---------------------+---------+--------+---------+---------+
+   | ``eng3_rsp_ready``  | -       | Metal3 | 139.86  | 139.86  |
+   +---------------------+---------+--------+---------+---------+
+   | ``eng3_rsp_status`` | 0 to 1  | Metal3 | 138.18  | 136.08  |
+   +---------------------+---------+--------+---------+---------+
+   | ``eng3_rsp_thread`` | 0 to 5  | Metal3 | 134.40  | 125.58  |
+   +---------------------+---------+--------+---------+---------+
+   | ``eng3_rsp_rdata``  | 0 to 63 | Metal3 | 123.90  | 13.86   |
+   +---------------------+---------+--------+---------+---------+
+
+.. end generated pins_west
+
+2.2 South edge
+--------------
+
+.. generated pins_south
+
+Table 3 lists the 736 pins of the south edge in order.
+
+.. table:: Table 3. Pins of the south edge, west to east, x of each pin centre (um)
+
+   +---------------------+---------+--------+--------+--------+
+   | Signal              | Bits    | Layer  | First  | Last   |
+   +=====================+=========+========+========+========+
+   | ``eng4_req_valid``  | -       | Metal2 | 259.68 | 259.68 |
+   +---------------------+---------+--------+--------+--------+
+   | ``eng4_req_ready``  | -       | Metal2 | 260.64 | 260.64 |
+   +---------------------+---------+--------+--------+--------+
+   | ``eng4_req_op``     | 0 to 1  | Metal2 | 261.60 | 262.08 |
+   +---------------------+---------+--------+--------+--------+
+   | ``eng4_req_thread`` | 0 to 5  | Metal2 | 263.04 | 267.36 |
+   +---------------------+---------+--------+--------+--------+
+   | ``eng4_req_mask``   | 0 to 7  | Metal2 | 267.84 | 273.60 |
+   +---------------------+---------+--------+--------+--------+
+   | ``eng4_req_addr``   | 0 to 27 | Metal2 | 274.56 | 296.64 |
+   +---------------------+---------+--------+--------+--------+
+   | ``eng4_req_wdata``  | 0 to 63 | Metal2 | 297.60 | 349.44 |
+   +---------------------+---------+--------+--------+--------+
+   | ``eng4_rsp_valid``  | -       | Metal2 | 350.40 | 350.40 |
+   +---------------------+---------+--------+--------+--------+
+   | ``eng4_rsp_ready``  | -       | Metal2 | 351.36 | 351.36 |
+   +---------------------+---------+--------+--------+--------+
+   | ``eng4_rsp_status`` | 0 to 1  | Metal2 | 351.84 | 352.80 |
+   +---------------------+---------+--------+--------+--------+
+   | ``eng4_rsp_thread`` | 0 to 5  | Metal2 | 353.76 | 357.60 |
+   +---------------------+---------+--------+--------+--------+
+   | ``eng4_rsp_rdata``  | 0 to 63 | Metal2 | 358.56 | 410.40 |
+   +---------------------+---------+--------+--------+--------+
+   | ``eng5_req_valid``  | -       | Metal2 | 420.48 | 420.48 |
+   +---------------------+---------+--------+--------+--------+
+   | ``eng5_req_ready``  | -       | Metal2 | 421.44 | 421.44 |
+   +---------------------+---------+--------+--------+--------+
+   | ``eng5_req_op``     | 0 to 1  | Metal2 | 421.92 | 422.88 |
+   +---------------------+---------+--------+--------+--------+
+   | ``eng5_req_thread`` | 0 to 5  | Metal2 | 423.84 | 427.68 |
+   +---------------------+---------+--------+--------+--------+
+   | ``eng5_req_mask``   | 0 to 7  | Metal2 | 428.64 | 434.40 |
+   +---------------------+---------+--------+--------+--------+
+   | ``eng5_req_addr``   | 0 to 27 | Metal2 | 435.36 | 457.44 |
+   +---------------------+---------+--------+--------+--------+
+   | ``eng5_req_wdata``  | 0 to 63 | Metal2 | 458.40 | 510.24 |
+   +---------------------+---------+--------+--------+--------+
+   | ``eng5_rsp_valid``  | -       | Metal2 | 510.72 | 510.72 |
+   +---------------------+---------+--------+--------+--------+
+   | ``eng5_rsp_ready``  | -       | Metal2 | 511.68 | 511.68 |
+   +---------------------+---------+--------+--------+--------+
+   | ``eng5_rsp_status`` | 0 to 1  | Metal2 | 512.64 | 513.60 |
+   +---------------------+---------+--------+--------+--------+
+   | ``eng5_rsp_thread`` | 0 to 5  | Metal2 | 514.08 | 518.40 |
+   +---------------------+---------+--------+--------+--------+
+   | ``eng5_rsp_rdata``  | 0 to 63 | Metal2 | 519.36 | 571.20 |
+   +---------------------+---------+--------+--------+--------+
+   | ``eng6_req_valid``  | -       | Metal2 | 580.80 | 580.80 |
+   +---------------------+---------+--------+--------+--------+
+   | ``eng6_req_ready``  | -       | Metal2 | 581.76 | 581.76 |
+   +---------------------+---------+--------+--------+--------+
+   | ``eng6_req_op``     | 0 to 1  | Metal2 | 582.72 | 583.68 |
+   +---------------------+---------+--------+--------+--------+
+   | ``eng6_req_thread`` | 0 to 5  | Metal2 | 584.16 | 588.48 |
+   +---------------------+---------+--------+--------+--------+
+   | ``eng6_req_mask``   | 0 to 7  | Metal2 | 589.44 | 595.20 |
+   +---------------------+---------+--------+--------+--------+
+   | ``eng6_req_addr``   | 0 to 27 | Metal2 | 595.68 | 618.24 |
+   +---------------------+---------+--------+--------+--------+
+   | ``eng6_req_wdata``  | 0 to 63 | Metal2 | 618.72 | 670.56 |
+   +---------------------+---------+--------+--------+--------+
+   | ``eng6_rsp_valid``  | -       | Metal2 | 671.52 | 671.52 |
+   +---------------------+---------+--------+--------+--------+
+   | ``eng6_rsp_ready``  | -       | Metal2 | 672.48 | 672.48 |
+   +---------------------+---------+--------+--------+--------+
+   | ``eng6_rsp_status`` | 0 to 1  | Metal2 | 672.96 | 673.92 |
+   +---------------------+---------+--------+--------+--------+
+   | ``eng6_rsp_thread`` | 0 to 5  | Metal2 | 674.88 | 678.72 |
+   +---------------------+---------+--------+--------+--------+
+   | ``eng6_rsp_rdata``  | 0 to 63 | Metal2 | 679.68 | 731.52 |
+   +---------------------+---------+--------+--------+--------+
+   | ``eng7_req_valid``  | -       | Metal2 | 741.60 | 741.60 |
+   +---------------------+---------+--------+--------+--------+
+   | ``eng7_req_ready``  | -       | Metal2 | 742.56 | 742.56 |
+   +---------------------+---------+--------+--------+--------+
+   | ``eng7_req_op``     | 0 to 1  | Metal2 | 743.04 | 744.00 |
+   +---------------------+---------+--------+--------+--------+
+   | ``eng7_req_thread`` | 0 to 5  | Metal2 | 744.96 | 748.80 |
+   +---------------------+---------+--------+--------+--------+
+   | ``eng7_req_mask``   | 0 to 7  | Metal2 | 749.76 | 755.52 |
+   +---------------------+---------+--------+--------+--------+
+   | ``eng7_req_addr``   | 0 to 27 | Metal2 | 756.48 | 778.56 |
+   +---------------------+---------+--------+--------+--------+
+   | ``eng7_req_wdata``  | 0 to 63 | Metal2 | 779.52 | 831.36 |
+   +---------------------+---------+--------+--------+--------+
+   | ``eng7_rsp_valid``  | -       | Metal2 | 832.32 | 832.32 |
+   +---------------------+---------+--------+--------+--------+
+   | ``eng7_rsp_ready``  | -       | Metal2 | 832.80 | 832.80 |
+   +---------------------+---------+--------+--------+--------+
+   | ``eng7_rsp_status`` | 0 to 1  | Metal2 | 833.76 | 834.72 |
+   +---------------------+---------+--------+--------+--------+
+   | ``eng7_rsp_thread`` | 0 to 5  | Metal2 | 835.20 | 839.52 |
+   +---------------------+---------+--------+--------+--------+
+   | ``eng7_rsp_rdata``  | 0 to 63 | Metal2 | 840.48 | 892.32 |
+   +---------------------+---------+--------+--------+--------+
+
+.. end generated pins_south
+
+2.3 North edge
+--------------
+
+.. generated pins_north
+
+Table 4 lists the 121 pins of the north edge in order.
+
+.. table:: Table 4. Pins of the north edge, west to east, x of each pin centre (um)
+
+   +----------------+---------+----------------+-------+-------+
+   | Signal         | Bits    | Layer          | First | Last  |
+   +================+=========+================+=======+=======+
+   | ``tck``        | -       | Metal2         | 5.28  | 5.28  |
+   +----------------+---------+----------------+-------+-------+
+   | ``tms``        | -       | Metal4         | 5.76  | 5.76  |
+   +----------------+---------+----------------+-------+-------+
+   | ``tdi``        | -       | Metal2         | 6.24  | 6.24  |
+   +----------------+---------+----------------+-------+-------+
+   | ``tdo``        | -       | Metal4         | 6.72  | 6.72  |
+   +----------------+---------+----------------+-------+-------+
+   | ``trst_n``     | -       | Metal2         | 7.20  | 7.20  |
+   +----------------+---------+----------------+-------+-------+
+   | ``test_mode``  | -       | Metal4         | 7.68  | 7.68  |
+   +----------------+---------+----------------+-------+-------+
+   | ``scan_en``    | -       | Metal2         | 8.16  | 8.16  |
+   +----------------+---------+----------------+-------+-------+
+   | ``scan_in``    | 0 to 11 | Metal4, Metal2 | 8.64  | 13.92 |
+   +----------------+---------+----------------+-------+-------+
+   | ``scan_out``   | 0 to 11 | Metal4, Metal2 | 14.40 | 19.68 |
+   +----------------+---------+----------------+-------+-------+
+   | ``clk_core``   | -       | Metal4         | 20.16 | 20.16 |
+   +----------------+---------+----------------+-------+-------+
+   | ``rst_core_n`` | -       | Metal2         | 20.64 | 20.64 |
+   +----------------+---------+----------------+-------+-------+
+   | ``hclk``       | -       | Metal4         | 21.12 | 21.12 |
+   +----------------+---------+----------------+-------+-------+
+   | ``hresetn``    | -       | Metal2         | 21.60 | 21.60 |
+   +----------------+---------+----------------+-------+-------+
+   | ``hsel``       | -       | Metal4         | 22.08 | 22.08 |
+   +----------------+---------+----------------+-------+-------+
+   | ``htrans``     | 0 to 1  | Metal2, Metal4 | 22.56 | 23.04 |
+   +----------------+---------+----------------+-------+-------+
+   | ``hwrite``     | -       | Metal2         | 23.52 | 23.52 |
+   +----------------+---------+----------------+-------+-------+
+   | ``hsize``      | 0 to 2  | Metal4, Metal2 | 24.00 | 24.96 |
+   +----------------+---------+----------------+-------+-------+
+   | ``hready``     | -       | Metal2         | 25.44 | 25.44 |
+   +----------------+---------+----------------+-------+-------+
+   | ``haddr``      | 0 to 11 | Metal4, Metal2 | 25.92 | 31.20 |
+   +----------------+---------+----------------+-------+-------+
+   | ``hwdata``     | 0 to 31 | Metal4, Metal2 | 31.68 | 46.56 |
+   +----------------+---------+----------------+-------+-------+
+   | ``hrdata``     | 0 to 31 | Metal4, Metal2 | 47.04 | 61.92 |
+   +----------------+---------+----------------+-------+-------+
+   | ``hreadyout``  | -       | Metal4         | 62.40 | 62.40 |
+   +----------------+---------+----------------+-------+-------+
+   | ``hresp``      | -       | Metal2         | 62.88 | 62.88 |
+   +----------------+---------+----------------+-------+-------+
+
+.. end generated pins_north
+
+========
+3. Power
+========
+
+3.1 Taps
+--------
+
+Each rail enters at six taps on TopMetal2, three on the west edge and three
+beside the south edge. The taps join the top level's TopMetal2 grid, which
+lies over the banks and joins their TopMetal1 straps (specification,
+section 9.4). The chip's grid joins the taps on TopMetal2 and must keep the
+PDK's TopMetal2 spacing rule (TM2.bR) to the block's straps where its own
+lines run beside them.
+
+.. generated taps
+
+Table 5 lists the supply taps.
+
+.. table:: Table 5. Supply taps (um)
+
+   +------+-------+-----------+------------------+------------------+------------------+
+   | Rail | Edge  | Layer     | Lower left       | Upper right      | Centre           |
+   +======+=======+===========+==================+==================+==================+
+   | VDD  | west  | TopMetal2 | (0.00, 358.78)   | (10.00, 368.78)  | (5.00, 363.78)   |
+   +------+-------+-----------+------------------+------------------+------------------+
+   | VDD  | west  | TopMetal2 | (0.00, 1078.78)  | (10.00, 1088.78) | (5.00, 1083.78)  |
+   +------+-------+-----------+------------------+------------------+------------------+
+   | VDD  | west  | TopMetal2 | (0.00, 1838.78)  | (10.00, 1848.78) | (5.00, 1843.78)  |
+   +------+-------+-----------+------------------+------------------+------------------+
+   | VDD  | south | TopMetal2 | (701.00, 38.78)  | (711.00, 48.78)  | (706.00, 43.78)  |
+   +------+-------+-----------+------------------+------------------+------------------+
+   | VDD  | south | TopMetal2 | (2112.00, 38.78) | (2122.00, 48.78) | (2117.00, 43.78) |
+   +------+-------+-----------+------------------+------------------+------------------+
+   | VDD  | south | TopMetal2 | (3522.00, 38.78) | (3532.00, 48.78) | (3527.00, 43.78) |
+   +------+-------+-----------+------------------+------------------+------------------+
+   | VSS  | west  | TopMetal2 | (0.00, 378.78)   | (10.00, 388.78)  | (5.00, 383.78)   |
+   +------+-------+-----------+------------------+------------------+------------------+
+   | VSS  | west  | TopMetal2 | (0.00, 1098.78)  | (10.00, 1108.78) | (5.00, 1103.78)  |
+   +------+-------+-----------+------------------+------------------+------------------+
+   | VSS  | west  | TopMetal2 | (0.00, 1818.78)  | (10.00, 1828.78) | (5.00, 1823.78)  |
+   +------+-------+-----------+------------------+------------------+------------------+
+   | VSS  | south | TopMetal2 | (701.00, 18.78)  | (711.00, 28.78)  | (706.00, 23.78)  |
+   +------+-------+-----------+------------------+------------------+------------------+
+   | VSS  | south | TopMetal2 | (2112.00, 18.78) | (2122.00, 28.78) | (2117.00, 23.78) |
+   +------+-------+-----------+------------------+------------------+------------------+
+   | VSS  | south | TopMetal2 | (3522.00, 18.78) | (3532.00, 28.78) | (3527.00, 23.78) |
+   +------+-------+-----------+------------------+------------------+------------------+
+
+.. end generated taps
+
+3.2 IR drop share
+-----------------
+
+The specification limits the static IR drop to 2% per rail at 1.25 times
+full-load power, which is 1.6% at full-load power ("Vestryn-DC Data Cache:
+Specification", section 10.5). It shares that limit between the block's two
+levels, 1.0% for the top level from the taps to the banks and 0.6% for the
+bank, and measures both from the taps. No share is left for the chip's grid.
+The drop of the chip's grid up to the taps therefore comes on top of the
+block's and must be budgeted by the chip. Only the margin that the routed
+block leaves below its 1.6% could be given to the chip, and that is a decision
+of the block's specification, not of these notes.
+
+Table 6 gives the figures that the chip's grid is sized from.
+
+.. table:: Table 6. Power and static IR drop at full load
+
+   ======================================  ================  ==================
+   Figure                                  Value             Run
+   ======================================  ================  ==================
+   Full-load power, cells and SRAMs        see run NAME      see run NAME
+   Drop, top level, VDD and VSS            see run NAME      see run NAME
+   Drop, bank, VDD and VSS                 see run NAME      see run NAME
+   Drop of both levels, worst rail         see run NAME      see run NAME
+   ======================================  ================  ==================
+
+=========
+4. Clocks
+=========
+
+The three clocks are asynchronous to each other and enter on the north edge
+(Table 4). Their frequencies and the domains that they drive are given in the
+specification, section 6.1. The top level's tree is built to reach each
+bank's clock pin earlier by the bank's own insertion delay, so that the
+registers of both levels are clocked together. That balance is still an open
+item of the sign-off. The timing views carry the routed tree, so a chip-level
+timing run on them sees the block's clock latency in every arc.
+
+Table 7 gives the insertion delay from each clock pin to the block's
+registers and the skew between them, per corner.
+
+.. table:: Table 7. Clock insertion delay and skew (ns)
+
+   ============  ======  ===================  ================  ==================
+   Clock         Corner  Insertion, mean      Skew              Run
+   ============  ======  ===================  ================  ==================
+   ``clk_core``  slow    see run NAME         see run NAME      see run NAME
+   ``clk_core``  typ     see run NAME         see run NAME      see run NAME
+   ``clk_core``  fast    see run NAME         see run NAME      see run NAME
+   ``hclk``      slow    see run NAME         see run NAME      see run NAME
+   ``hclk``      typ     see run NAME         see run NAME      see run NAME
+   ``hclk``      fast    see run NAME         see run NAME      see run NAME
+   ``tck``       slow    see run NAME         see run NAME      see run NAME
+   ``tck``       typ     see run NAME         see run NAME      see run NAME
+   ``tck``       fast    see run NAME         see run NAME      see run NAME
+   ============  ======  ===================  ================  ==================
+
+================
+5. Port budgets
+================
+
+The block's constraints give each port a delay outside the block at the slow
+corner. Every input is driven by an ``sg13g2_buf_4`` and every output loaded
+with 15 fF. A delay counts from the arrival of its clock at the block's
+registers, taken at the register nearest the mean arrival, which the hand-off
+constraints name as the ``-reference_pin`` of each port delay. The chip's side
+of a path has that delay, and the block's side the rest of the period less the
+setup uncertainty of 0.26 ns. Minimum delays are 0 on every port. Table 8
+gives the maximum delays by mode.
+
+.. table:: Table 8. Maximum delay outside the block (ns)
+
+   ==================================  ============  ==========  ==========  ==========
+   Ports                               Clock         ``func``    ``mbist``   ``shift``
+   ==================================  ============  ==========  ==========  ==========
+   engine ports, in and out            ``clk_core``  3.9         3.9         16.0
+   memory interface, in and out        ``clk_core``  3.4         3.4         16.0
+   AHB-Lite and ``hresetn``            ``hclk``      6.4         6.4         16.0
+   ``tms``, ``tdi``, ``tdo``           ``tck``       16.0        16.0        16.0
+   ``scan_in``, ``scan_out`` 0 to 10   ``clk_core``  3.429       3.429       16.0
+   ``scan_in``, ``scan_out`` 11        ``hclk``      5.144       5.144       16.0
+   ==================================  ============  ==========  ==========  ==========
+
+The scan and JTAG budgets are 40% of their clock's period, and in ``shift``
+every clock runs at 40 ns. ``rst_core_n`` and ``trst_n`` have no budget
+outside the block. Their paths from the pin to every register that they reach
+are bounded instead of being timed to a clock edge, ``rst_core_n`` to half a
+core period (4.287 ns, 20.0 ns in ``shift``) and ``trst_n`` to 16.0 ns, and
+have no hold check. The modes hold the test controls by case analysis as
+Table 9 gives.
+
+.. table:: Table 9. Test controls by mode
+
+   ===========  ==============  =============  ==================================
+   Mode         ``test_mode``   ``scan_en``    BIST select (``u_bist.bist_en``)
+   ===========  ==============  =============  ==================================
+   ``func``     0               0              0
+   ``mbist``    0               0              1
+   ``shift``    1               1              free
+   ===========  ==============  =============  ==================================
+
+=========
+6. Resets
+=========
+
+The three resets are active low and asserted asynchronously. Table 10 gives
+their minimum lengths, which the specification, section 6.3, derives, and how
+each is released.
+
+.. table:: Table 10. Resets
+
+   ==============  ================================  ======================================================
+   Reset           Minimum length                    Release
+   ==============  ================================  ======================================================
+   ``rst_core_n``  7 ``clk_core`` cycles (60.0 ns)   at any time, through the block's two-flop synchronizer
+   ``hresetn``     8 ``hclk`` cycles (102.9 ns)      in step with ``hclk``, timed as an AHB-Lite input
+   ``trst_n``      2 ``tck`` cycles (80 ns)          with ``tms`` held high
+   ==============  ================================  ======================================================
+
+The engines and the memory controller are reset with ``rst_core_n``. The
+resets may be asserted and released in any order. What each one clears when
+the others keep running is given in the interface specification, section 6.
+
+=======
+7. Test
+=======
+
+7.1 Scan
+--------
+
+Every flop outside the TAP is a scan flop, on one of twelve chains of one
+clock domain each. Chains 0 to 7 belong to the banks, bank b having chains 2b
+and 2b+1, chains 8 to 10 hold the top level's ``clk_core`` flops and chain 11
+its ``hclk`` flops (specification, section 7.1). ``scan_in`` and ``scan_out``
+bit n belong to chain n.
+
+``scan_en`` selects the shift path of every scan flop and opens every clock
+gate through its test enable. ``test_mode`` is a static strap. It is 1 for
+the whole scan test and bypasses the core reset synchronizer, so that
+``rst_core_n`` drives the core flops directly, and it is 0 in operation and
+memory BIST.
+
+Table 11 gives the length of each chain in the routed netlist.
+
+.. table:: Table 11. Scan chain lengths
+
+   ============  ============  ==============  ==================
+   Chains        Clock         Flops           Run
+   ============  ============  ==============  ==================
+   0 to 7        ``clk_core``  see run NAME    see run NAME
+   8 to 10       ``clk_core``  see run NAME    see run NAME
+   11            ``hclk``      see run NAME    see run NAME
+   ============  ============  ==============  ==================
+
+7.2 Test access port
+--------------------
+
+The TAP follows the IEEE 1149.1 state machine with a 4-bit instruction
+register and provides IDCODE, BYPASS and an MBIST data register that starts
+the memory BIST and reads its result. The block has no boundary-scan register.
+The IDCODE register reads 0x1DC00A6B after reset. Its manufacturer field is
+not an assigned JEDEC code, and the chip's own code is to be set at
+integration. The instruction codes and the MBIST register are given in the
+interface specification, section 5. The TAP's flops are on no scan chain, so
+the TAP stays usable while scan runs.
+
+==============
+8. Registers
+==============
+
+The AHB-Lite register slave runs on ``hclk`` and decodes ``haddr[11:0]``.
+Its register map, its wait states for registers of the core domain and its
+responses while the core is in reset are given in the interface
+specification, section 4.
+
+===================
+9. Hand-off views
+===================
+
+``make handoff`` checks the memory pin order of the routed top against the
+pin order document and then writes the views of both levels into
+``build/handoff`` (make variable ``HANDOFF``). The views are written from the
+layouts that the build folders hold, and none of them is committed. Table 12
+lists the files of one level, NAME being ``dcache`` or ``dcache_bank``.
+
+.. table:: Table 12. Hand-off files of each level
+
+   ============================  ==========  ===========================================================
+   File                          Corner      Content
+                                 or mode
+   ============================  ==========  ===========================================================
+   ``NAME/NAME.gds``                         layout; the top's GDS holds the banks' layout, SRAMs included
+   ``NAME/NAME.lef``                         abstract with pins and blockages; the top's notch is free
+   ``NAME/NAME_CORNER.lib``      each        timing view in ``func``, written without port drivers
+   ``NAME/NAME.v``                           routed netlist; the top's instantiates ``dcache_bank``
+   ``NAME/NAME_CORNER.spef``     each        parasitics of the level's own nets
+   ``NAME/NAME_MODE.sdc``        each mode   constraints of ``func``, ``shift`` or ``mbist``
+   ``MANIFEST``                              commit, tree state and the sha256 of every file
+   ============================  ==========  ===========================================================
+
+The corners are ``slow`` (cells and SRAMs at 1.08 V, 125 C), ``typ`` (1.20 V,
+25 C) and ``fast`` (cells at 1.32 V, -40 C, SRAMs at 1.32 V, -55 C). The
+folder also holds these notes, the interface specification and the memory
+pin order.
+
+The files are read as follows:
+
+* Each timing view was written in a session with only its corner's libraries
+  loaded, from the ``func`` constraints without their ``set_driving_cell``
+  line, because a driving cell on the clock port would be counted into every
+  arc. The views leave out the exceptions that name a ``-to`` point, which
+  are the bounds and hold exclusions between the block's three clocks.
+* The kit's extraction rules hold one model, so each level's three SPEF files
+  are one extraction under three names, and their sha256 in the manifest are
+  equal.
+* The constraints of each mode were written by the timing tool at the slow
+  corner, with every object named as in the routed netlist. They stand without
+  the block's own constraint scripts. The bank's ``func`` and ``mbist``
+  constraints are the same, because the bank's BIST select is a port.
+* For flat timing across the levels, the top's netlist and the bank's netlist
+  are read together, the top's SPEF is read for the top, and the bank's SPEF
+  is read once for each of ``u_bank0`` to ``u_bank3`` with its instance path.
+* The manifest's first lines give the commit (``git rev-parse HEAD``) and
+  whether the working tree held changes when the views were written, then one
+  line a file with its level, kind, corner or mode, sha256 and source.
+
+The abstracts' blockages are merged from the routed shapes of each layer, and
+on a pin's own layer they cover the pin's shape, at the top level for every
+pin and, for the memory pins, also the 0.30 um between the pin and the
+notch's edge. The block's own top level was routed to the banks' pins through
+such abstracts. A chip router that refuses a pin under a blockage of its macro
+needs the pin shapes and their way to the edge cut out of the blockages first.
