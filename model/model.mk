@@ -2,13 +2,14 @@
 # model.mk : protocol models and throughput cycle model
 # ============================================================================
 
-MODEL_SOURCE  ?= model
-MODEL_BUILD   ?= build/model
-RUMUR         ?= rumur
-RUMUR_THREADS ?= 4
-MODEL_CC      ?= cc
-MODEL_CFLAGS  ?= -std=gnu11 -O2 -mcx16
-VERILATOR     ?= verilator
+MODEL_SOURCE   ?= model
+MODEL_BUILD    ?= build/model
+RUMUR          ?= rumur
+RUMUR_THREADS  ?= 4
+MODEL_CC       ?= cc
+MODEL_CFLAGS   ?= -std=gnu11 -O2 -mcx16
+VERILATOR      ?= verilator
+VERILATOR_JOBS ?= 2
 
 .PHONY: model model-faults throughput
 
@@ -116,21 +117,36 @@ $(MODEL_BUILD)/faults/%.log: $(MODEL_BUILD)/faults/%.m
 # ----------------------------------------------------------------------------
 
 $(MODEL_BUILD)/throughput/throughput: $(MODEL_SOURCE)/throughput.sv | $(MODEL_BUILD)
-	$(VERILATOR) --binary -j 4 -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL \
+	$(VERILATOR) --binary -j $(VERILATOR_JOBS) -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL \
 	  --Mdir $(MODEL_BUILD)/throughput -o throughput $<
 
 throughput: $(MODEL_BUILD)/throughput/throughput
 	$< | grep -v '^- ' | tee $(MODEL_BUILD)/throughput.log
 
-# One credit too many must overflow a bank queue.
+# One credit too many must overflow a bank queue. The dirty bubbles stall
+# issue long enough for the queue to fill to its credit count.
 model-faults: $(MODEL_BUILD)/faults/throughput-extra-credit.log
 
 $(MODEL_BUILD)/faults/throughput-extra-credit.log: $(MODEL_SOURCE)/throughput.sv | $(MODEL_BUILD)/faults
 	sed -e 's/^\(      free_credits\[b\] *= \)queue_depth;/\1queue_depth + 1;/' $< > $(MODEL_BUILD)/faults/throughput_extra_credit.sv
 	! cmp -s $< $(MODEL_BUILD)/faults/throughput_extra_credit.sv
-	$(VERILATOR) --binary -j 4 -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL --top-module throughput \
+	$(VERILATOR) --binary -j $(VERILATOR_JOBS) -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL --top-module throughput \
 	  --Mdir $(MODEL_BUILD)/faults/throughput -o throughput $(MODEL_BUILD)/faults/throughput_extra_credit.sv
-	! $(abspath $(MODEL_BUILD)/faults/throughput/throughput) +queue_depth=4 +response_depth=7 +cycles=2000 > $@.part 2>&1
+	! $(abspath $(MODEL_BUILD)/faults/throughput/throughput) +queue_depth=4 +response_depth=7 +dirty_per_mille=50 +cycles=2000 > $@.part 2>&1
 	grep -q -F 'queue overflow' $@.part
 	mv $@.part $@
 	@echo "throughput-extra-credit: failed as expected (queue overflow)"
+
+# One landing credit too many must overflow a landing buffer. The overflow
+# needs a landing head held for several cycles, which a short run can miss.
+model-faults: $(MODEL_BUILD)/faults/throughput-extra-landing-credit.log
+
+$(MODEL_BUILD)/faults/throughput-extra-landing-credit.log: $(MODEL_SOURCE)/throughput.sv | $(MODEL_BUILD)/faults
+	sed -e 's/^\(      landing_credits\[b\] *= \)landing_depth;/\1landing_depth + 1;/' $< > $(MODEL_BUILD)/faults/throughput_extra_landing_credit.sv
+	! cmp -s $< $(MODEL_BUILD)/faults/throughput_extra_landing_credit.sv
+	$(VERILATOR) --binary -j $(VERILATOR_JOBS) -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL --top-module throughput \
+	  --Mdir $(MODEL_BUILD)/faults/throughput_landing -o throughput $(MODEL_BUILD)/faults/throughput_extra_landing_credit.sv
+	! $(abspath $(MODEL_BUILD)/faults/throughput_landing/throughput) +queue_depth=4 +response_depth=7 +landing_depth=3 +cycles=100000 > $@.part 2>&1
+	grep -q -F 'landing buffer overflow' $@.part
+	mv $@.part $@
+	@echo "throughput-extra-landing-credit: failed as expected (landing buffer overflow)"

@@ -14,9 +14,9 @@ module throughput;
   localparam int OUTPUT_ENTRIES   = 2;
   localparam int ITERATIONS       = 2;
   localparam int BANK_WRITES      = 2;
-  localparam int MAX_CREDIT_DELAY = 2;
+  localparam int MAX_CREDIT_DELAY = 3;
 
-  // Probes between the issue edge (3) and the response FIFO write (edge 8)
+  // Probes between the issue edge (3) and the edge-7 response registers
   localparam int PIPE_STAGES      = 5;
 
   // Stage that holds the registered decision (edge 5)
@@ -34,8 +34,11 @@ module throughput;
   // --------------------------------------------------------------------------
 
   // threads_per_port = 0 lets every port offer a request in every cycle.
+  // credit_delay counts the registers on the issue credit's way back after
+  // the first, so the request credit loop is credit_delay + 2 cycles.
   int queue_depth;
   int response_depth;
+  int landing_depth;
   int credit_delay;
   int dirty_per_mille;
   int threads_per_port;
@@ -47,18 +50,23 @@ module throughput;
   // Model state
   // --------------------------------------------------------------------------
 
-  request_t input_buffer  [PORTS][$];
-  request_t bank_queue    [BANKS][$];
-  request_t response_fifo [BANKS][$];
-  request_t output_buffer [PORTS][$];
-  request_t pipe          [BANKS][PIPE_STAGES];
-  bit       pipe_valid    [BANKS][PIPE_STAGES];
+  request_t input_buffer    [PORTS][$];
+  request_t crossbar_output [BANKS][$];
+  request_t bank_queue      [BANKS][$];
+  request_t response_fifo   [BANKS][$];
+  request_t landing         [BANKS][$];
+  request_t output_buffer   [PORTS][$];
+  request_t pipe            [BANKS][PIPE_STAGES];
+  bit       pipe_valid      [BANKS][PIPE_STAGES];
 
-  int       free_credits  [BANKS];
-  bit       issued        [BANKS][MAX_CREDIT_DELAY+1];
-  int       grant_pointer [BANKS];
-  int       return_pointer[PORTS];
-  int       busy_threads  [PORTS];
+  int       free_credits    [BANKS];
+  bit       issued          [BANKS][MAX_CREDIT_DELAY+1];
+  int       landing_credits [BANKS];
+  bit       rsp_credit      [BANKS];
+  bit       credit_capture  [BANKS];
+  int       grant_pointer   [BANKS];
+  int       return_pointer  [PORTS];
+  int       busy_threads    [PORTS];
 
   longint   cycle;
   longint   completed;
@@ -66,7 +74,8 @@ module throughput;
   longint   latency_sum;
   longint   latency_min;
   longint   latency_max;
-  longint   issue_count   [BANKS];
+  longint   issue_count     [BANKS];
+  longint   bypass_count;
 
   // --------------------------------------------------------------------------
   // Functions
@@ -107,22 +116,28 @@ module throughput;
       busy_threads[p]   = 0;
     end
     for (int b = 0; b < BANKS; b++) begin
+      crossbar_output[b].delete();
       bank_queue[b].delete();
       response_fifo[b].delete();
+      landing[b].delete();
       for (int s = 0; s < PIPE_STAGES; s++)
         pipe_valid[b][s] = 0;
       free_credits[b]  = queue_depth;
       for (int d = 0; d <= MAX_CREDIT_DELAY; d++)
         issued[b][d] = 0;
-      grant_pointer[b] = 0;
-      issue_count[b]   = 0;
+      landing_credits[b] = landing_depth;
+      rsp_credit[b]      = 0;
+      credit_capture[b]  = 0;
+      grant_pointer[b]   = 0;
+      issue_count[b]     = 0;
     end
-    cycle       = 0;
-    completed   = 0;
+    cycle         = 0;
+    completed     = 0;
     latency_count = 0;
     latency_sum   = 0;
-    latency_min = 1 << 30;
-    latency_max = 0;
+    latency_min   = 1 << 30;
+    latency_max   = 0;
+    bypass_count  = 0;
   endtask
 
   // --------------------------------------------------------------------------
@@ -140,6 +155,9 @@ module throughput;
     int       grants       [BANKS];
     int       furthest     [BANKS];
     bit       issue        [BANKS];
+    bit       bypass       [BANKS];
+    bit       transfer     [BANKS];
+    bit       from_fifo    [BANKS];
     int       taken        [PORTS];
     bit       popped       [BANKS];
     bit       engine_takes [PORTS];
@@ -219,14 +237,25 @@ module throughput;
       end
     end
 
-    // Bank issue, gated by the response FIFO and the dirty bubble
+    // Bank issue, from the queue head or, with the queue empty, straight
+    // from the crossbar output register (wr0)
     for (int b = 0; b < BANKS; b++) begin
       bit bubble = pipe_valid[b][DECISION_STAGE] && pipe[b][DECISION_STAGE].dirty;
-      issue[b] = bank_queue[b].size() > 0 && !bubble
-              && response_fifo[b].size() + probes_in_flight(b) + 1 <= response_depth;
+      bit waiting = bank_queue[b].size() > 0 || crossbar_output[b].size() > 0;
+      issue[b]  = waiting && !bubble
+               && response_fifo[b].size() + probes_in_flight(b) + 1 <= response_depth;
+      bypass[b] = issue[b] && bank_queue[b].size() == 0;
     end
 
-    // Response path, two responses a cycle into each output buffer
+    // Bank response out of the FIFO head or the edge-7 registers, one per
+    // cycle, only with a landing credit
+    for (int b = 0; b < BANKS; b++) begin
+      bit credit = landing_credits[b] > 0 || credit_capture[b];
+      from_fifo[b] = credit && response_fifo[b].size() > 0;
+      transfer[b]  = from_fifo[b] || (credit && pipe_valid[b][PIPE_STAGES-1]);
+    end
+
+    // Response router, landing heads into output buffers, two a cycle
     for (int b = 0; b < BANKS; b++)
       popped[b] = 0;
     for (int p = 0; p < PORTS; p++) begin
@@ -237,7 +266,7 @@ module throughput;
       taken[p] = 0;
       for (int k = 0; k < BANKS && taken[p] < room && taken[p] < 2; k++) begin
         int b = (return_pointer[p] + k) % BANKS;
-        if (response_fifo[b].size() > 0 && response_fifo[b][0].port == p) begin
+        if (landing[b].size() > 0 && landing[b][0].port == p) begin
           popped[b] = 1;
           taken[p]++;
           pointer = (b + 1) % BANKS;
@@ -260,10 +289,10 @@ module throughput;
       end
     end
 
-    // Bank response FIFO heads into output buffers
+    // Landing heads into output buffers
     for (int b = 0; b < BANKS; b++) begin
       if (popped[b]) begin
-        request_t response = response_fifo[b].pop_front();
+        request_t response = landing[b].pop_front();
         output_buffer[response.port].push_back(response);
 
         // Latency from the request edge to the edge that raises rsp_valid
@@ -277,24 +306,60 @@ module throughput;
       end
     end
 
-    // Pipelines advance, the last stage writes the response FIFO
+    // Landing credits, corner register then bank capture register
     for (int b = 0; b < BANKS; b++) begin
-      if (pipe_valid[b][PIPE_STAGES-1])
+      landing_credits[b] = landing_credits[b] + int'(credit_capture[b]) - int'(transfer[b]);
+      if (landing_credits[b] < 0)
+        $fatal(1, "bank %0d sent past its landing credits", b);
+      credit_capture[b] = rsp_credit[b];
+      rsp_credit[b]     = popped[b];
+    end
+
+    // Landing buffers capture the transfers (edge 8)
+    for (int b = 0; b < BANKS; b++) begin
+      if (transfer[b]) begin
+        if (from_fifo[b])
+          landing[b].push_back(response_fifo[b].pop_front());
+        else
+          landing[b].push_back(pipe[b][PIPE_STAGES-1]);
+      end
+      if (landing[b].size() > landing_depth)
+        $fatal(1, "bank %0d landing buffer overflow", b);
+    end
+
+    // Pipelines advance, an edge-7 response without a transfer enters the FIFO
+    for (int b = 0; b < BANKS; b++) begin
+      if (pipe_valid[b][PIPE_STAGES-1] && !(transfer[b] && !from_fifo[b]))
         response_fifo[b].push_back(pipe[b][PIPE_STAGES-1]);
+      if (response_fifo[b].size() > response_depth)
+        $fatal(1, "bank %0d response FIFO overflow", b);
       for (int s = PIPE_STAGES - 1; s > 0; s--) begin
         pipe[b][s]       = pipe[b][s-1];
         pipe_valid[b][s] = pipe_valid[b][s-1];
       end
       pipe_valid[b][0] = 0;
       if (issue[b]) begin
-        pipe[b][0]       = bank_queue[b].pop_front();
+        if (bypass[b])
+          pipe[b][0] = crossbar_output[b].pop_front();
+        else
+          pipe[b][0] = bank_queue[b].pop_front();
         pipe_valid[b][0] = 1;
-        if (measuring)
+        if (measuring) begin
           issue_count[b]++;
+          bypass_count += longint'(bypass[b]);
+        end
       end
     end
 
-    // Credit counters at the corner
+    // Requests not issued are written into the queue, wr0 ahead of wr1
+    for (int b = 0; b < BANKS; b++) begin
+      while (crossbar_output[b].size() > 0)
+        bank_queue[b].push_back(crossbar_output[b].pop_front());
+      if (bank_queue[b].size() > queue_depth)
+        $fatal(1, "bank %0d queue overflow", b);
+    end
+
+    // Credit counters at the corner, issued[0] is the bank's issue register
     for (int b = 0; b < BANKS; b++) begin
       returned = int'(issued[b][credit_delay]);
       free_credits[b] = free_credits[b] + returned - grants[b];
@@ -305,17 +370,13 @@ module throughput;
       issued[b][0] = issue[b];
     end
 
-    // Crossbar writes the bank queues
+    // Crossbar output registers (edge 2)
     for (int p = 0; p < PORTS; p++) begin
       if (granted_bank[p] >= 0) begin
         request_t moved = input_buffer[p][granted_entry[p]];
         input_buffer[p].delete(granted_entry[p]);
-        bank_queue[granted_bank[p]].push_back(moved);
+        crossbar_output[granted_bank[p]].push_back(moved);
       end
-    end
-    for (int b = 0; b < BANKS; b++) begin
-      if (bank_queue[b].size() > queue_depth)
-        $fatal(1, "bank %0d queue overflow", b);
     end
 
     // Port input buffers take the new requests
@@ -333,11 +394,14 @@ module throughput;
   // One run
   // --------------------------------------------------------------------------
 
-  task automatic run_case(int depth, int delay, int fifo_depth, int dirty, int threads);
-    real rate;
+  task automatic run_case(int depth, int delay, int fifo_depth, int landing_entries,
+                          int dirty, int threads);
+    real    rate;
+    longint issues;
     queue_depth      = depth;
     credit_delay     = delay;
     response_depth   = fifo_depth;
+    landing_depth    = landing_entries;
     dirty_per_mille  = dirty;
     threads_per_port = threads;
     random_state     = 32'h1dc0_0a6b;
@@ -348,17 +412,22 @@ module throughput;
     for (int i = 0; i < measure_cycles; i++)
       step(1);
 
+    issues = 0;
+    for (int b = 0; b < BANKS; b++)
+      issues += issue_count[b];
     rate = real'(completed) / real'(measure_cycles);
-    $display("%5d  %7d  %6d  %7d  %8d  %9.3f  %7.2f  %4d  %4d",
-             queue_depth, response_depth, credit_delay + 2, dirty_per_mille,
-             threads_per_port, rate, real'(latency_sum) / real'(latency_count),
-             latency_min, latency_max);
+    $display("%5d  %7d  %7d  %6d  %7d  %8d  %9.3f  %7.2f  %4d  %4d  %6.1f",
+             queue_depth, response_depth, landing_depth, credit_delay + 2,
+             dirty_per_mille, threads_per_port, rate,
+             real'(latency_sum) / real'(latency_count), latency_min, latency_max,
+             100.0 * real'(bypass_count) / real'(issues));
   endtask
 
   initial begin
     int depth;
     int delay;
     int fifo_depth;
+    int landing_entries;
     int dirty;
     int threads;
 
@@ -366,37 +435,39 @@ module throughput;
     measure_cycles = 100000;
     void'($value$plusargs("cycles=%d", measure_cycles));
 
-    $display("queue  rsp fifo  credit  dirty    threads   accesses   latency  min   max");
-    $display("depth  depth     loop    per mil  per port  per cycle  mean");
+    $display("queue  rsp      landing  credit  dirty    threads   accesses   latency  min   max   bypass");
+    $display("depth  depth    depth    loop    per mil  per port  per cycle  mean                 percent");
 
     if ($value$plusargs("queue_depth=%d", depth)) begin
-      delay      = 0;
-      fifo_depth = 4;
-      dirty      = 0;
-      threads    = 0;
+      delay           = 1;
+      fifo_depth      = 7;
+      landing_entries = 3;
+      dirty           = 0;
+      threads         = 0;
       void'($value$plusargs("credit_delay=%d", delay));
       void'($value$plusargs("response_depth=%d", fifo_depth));
+      void'($value$plusargs("landing_depth=%d", landing_entries));
       void'($value$plusargs("dirty_per_mille=%d", dirty));
       void'($value$plusargs("threads_per_port=%d", threads));
       if (delay > MAX_CREDIT_DELAY)
         $fatal(1, "credit_delay above %0d", MAX_CREDIT_DELAY);
-      run_case(depth, delay, fifo_depth, dirty, threads);
+      run_case(depth, delay, fifo_depth, landing_entries, dirty, threads);
     end else begin
-      // Response FIFO of four entries
-      run_case(2, 0, 4, 0, 0);
-      run_case(4, 0, 4, 0, 0);
-      run_case(8, 0, 4, 0, 0);
-      run_case(4, 1, 4, 0, 0);
+      // Design loop of 3 cycles, every depth
+      for (int entries = 3; entries <= 4; entries++) begin
+        for (int responses = 5; responses <= 8; responses++) begin
+          for (int queue = 3; queue <= 8; queue++) begin
+            run_case(queue, 1, responses, entries, 0, 0);
+            run_case(queue, 1, responses, entries, 50, 0);
+          end
+        end
+      end
 
-      // Response FIFO of seven entries
-      run_case(2, 0, 7, 0, 0);
-      run_case(4, 0, 7, 0, 0);
-      run_case(8, 0, 7, 0, 0);
-      run_case(4, 1, 7, 0, 0);
-      run_case(4, 2, 7, 0, 0);
-      run_case(2, 1, 7, 0, 0);
-      run_case(4, 0, 7, 50, 0);
-      run_case(4, 0, 7, 0, 8);
+      // Landing buffer below its loop, longer request loops, few threads
+      run_case(4, 1, 7, 2, 0, 0);
+      run_case(4, 2, 7, 3, 0, 0);
+      run_case(3, 2, 7, 3, 0, 0);
+      run_case(4, 1, 7, 3, 0, 8);
     end
     $finish;
   end
