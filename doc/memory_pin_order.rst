@@ -10,8 +10,11 @@ The memory controller sits in the notch at the north-east corner of the
 next to the miss queue, the writeback queue and the fill distribution at the
 east end of the central band. Every position is measured from the notch's
 inner corner, the one reflex corner of the L-shaped die, so the order and the
-spacing hold whatever the final bank height. Pin shapes are 0.72 by 0.20 um,
-lie inside the die and touch its edge.
+spacing hold whatever the final bank height. Pin shapes are 0.72 by 0.20 um
+and lie inside the die, 0.30 um from the notch's edge. The block's router
+takes the notch for an obstruction, and a pin that touched its edge counted as
+a short with it. The memory controller's wires reach the pins across that
+0.30 um, where the block's abstract holds no blockage.
 
 2. Edges
 ========
