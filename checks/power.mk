@@ -1,11 +1,11 @@
 # ============================================================================
-# power.mk : idle and quarter-load power shares, IR drop across levels
+# power.mk : power per workload, its shares, IR drop across levels
 # ============================================================================
 
 include tools/tools.mk
 include rtl/sources.mk
 
-.PHONY: power-shares ir-share power-cases power-top-views
+.PHONY: power-shares power-slow power-table ir-share power-cases power-top-views
 
 # Each run takes the thread count of tools.mk, so runs go one at a time.
 .NOTPARALLEL:
@@ -40,6 +40,11 @@ POWER_CELL_LIBS := $(POWER_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.
 POWER_LIBS      := $(POWER_CELL_LIBS) $(POWER_SRAM_LIBS)
 POWER_RC_SCRIPT := $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 POWER_SDC       := constraints/dcache/dcache.sdc
+
+# Slow corner (1.08 V, 125 C), for the full-load figure alone
+POWER_SLOW_SRAM_LIBS := $(POWER_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+                        $(POWER_KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+POWER_SLOW_CELL_LIBS := $(POWER_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
 # ----------------------------------------------------------------------------
 # Workloads and window
@@ -95,13 +100,14 @@ define power_file_list
 endef
 
 # Power session on one workload's run: writes PREFIX.txt and PREFIX.log.
-# $(call power_session,workload,simulation log,SRAM libraries,prefix)
+# The corner is the typical one unless its cell libraries and name are given.
+# $(call power_session,workload,simulation log,SRAM libraries,prefix[,cell libraries,corner])
 define power_session
 	read from to end < $(POWER_BUILD)/$(1)/window; \
 	rm -f $(4).txt; \
 	POWER_WORKLOAD=$(1) POWER_TOP=$(POWER_TOP) POWER_BANK=$(POWER_BANK) \
-	POWER_BANK_INSTANCES="$(POWER_INSTANCES)" \
-	POWER_LIBS="$(POWER_CELL_LIBS) $(3)" POWER_SRAM_LIBS="$(3)" \
+	POWER_BANK_INSTANCES="$(POWER_INSTANCES)" POWER_CORNER=$(if $(6),$(6),typical) \
+	POWER_LIBS="$(if $(5),$(5),$(POWER_CELL_LIBS)) $(3)" POWER_SRAM_LIBS="$(3)" \
 	POWER_BANK_NETLIST=$(POWER_BANK_NETLIST) POWER_BANK_SPEF=$(POWER_BANK_SPEF) \
 	POWER_TOP_NETLIST=$(POWER_TOP_NETLIST) POWER_TOP_SPEF=$(POWER_TOP_SPEF_READ) \
 	POWER_TOP_PARASITICS=$(if $(POWER_TOP_SPEF),extracted,estimated) \
@@ -136,16 +142,44 @@ power-run-%: power-top-views
 		+power_vcd=$(POWER_BUILD)/$*/activity.vcd) > $(POWER_BUILD)/$*/sim.log 2>&1; \
 	echo $$? > $(POWER_BUILD)/$*/sim.status
 	@$(call power_session,$*,$(POWER_BUILD)/$*/sim.log,$(POWER_SRAM_LIBS),$(POWER_BUILD)/$*/power)
-	@grep '^POWER' $(POWER_BUILD)/$*/power.log; \
-	test -s $(POWER_BUILD)/$*/power.txt && ! grep -q '^POWER FAIL' $(POWER_BUILD)/$*/power.log || \
-		{ grep -q '^POWER FAIL' $(POWER_BUILD)/$*/power.log || \
-		  { echo "POWER FAIL: the power session of $* ended in an error"; tail -3 $(POWER_BUILD)/$*/power.log; }; exit 1; }
+	@$(call power_result,$*,$(POWER_BUILD)/$*/power)
+
+# $(call power_result,workload,prefix)
+define power_result
+	grep '^POWER' $(2).log; \
+	test -s $(2).txt && ! grep -q '^POWER FAIL' $(2).log || \
+		{ grep -q '^POWER FAIL' $(2).log || \
+		  { echo "POWER FAIL: the power session of $(1) ended in an error"; tail -3 $(2).log; }; exit 1; }
+endef
 
 # ----------------------------------------------------------------------------
 # Shares
 # ----------------------------------------------------------------------------
 
 power-shares: $(addprefix power-run-,$(POWER_WORKLOADS))
+	@tclsh checks/power_shares.tcl $(POWER_IDLE_LIMIT) $(POWER_QUARTER_LIMIT) \
+		$(foreach workload,$(POWER_WORKLOADS),$(POWER_BUILD)/$(workload)/power.txt)
+
+# ----------------------------------------------------------------------------
+# Slow corner and the table of figures
+# ----------------------------------------------------------------------------
+
+# The full-load activity again, with the slow corner's cell and SRAM
+# Liberty. Both levels keep their one extraction of the final layout.
+power-slow: power-run-full_load
+	@$(call power_session,full_load,$(POWER_BUILD)/full_load/sim.log,$(POWER_SLOW_SRAM_LIBS),$(POWER_BUILD)/full_load/power_slow,$(POWER_SLOW_CELL_LIBS),slow)
+	@$(call power_result,full_load,$(POWER_BUILD)/full_load/power_slow)
+
+# POWER_RUN names the run in every row of the table.
+POWER_RUN ?= $(notdir $(POWER_BUILD))
+
+# The table is written whatever the shares give, and the target then
+# fails as the share check does.
+power-table: $(addprefix power-run-,$(POWER_WORKLOADS)) power-slow
+	@tclsh checks/power_table.tcl $(POWER_RUN) $(POWER_IDLE_LIMIT) $(POWER_QUARTER_LIMIT) \
+		$(foreach workload,$(POWER_WORKLOADS),$(POWER_BUILD)/$(workload)/power.txt) \
+		$(POWER_BUILD)/full_load/power_slow.txt > $(POWER_BUILD)/table.rst; \
+	status=$$?; cat $(POWER_BUILD)/table.rst; test $$status -eq 0
 	@tclsh checks/power_shares.tcl $(POWER_IDLE_LIMIT) $(POWER_QUARTER_LIMIT) \
 		$(foreach workload,$(POWER_WORKLOADS),$(POWER_BUILD)/$(workload)/power.txt)
 
@@ -172,7 +206,7 @@ ir-share:
 # line. The power session cases reuse the idle run, the fastest of the three.
 POWER_CASES := $(POWER_BUILD)/cases
 
-power-cases: power-run-idle
+power-cases: power-run-idle power-run-full_load
 	@rm -rf $(POWER_CASES); mkdir -p $(POWER_CASES)
 	@tclsh tests/cases/power_sram_no_clock_energy.tcl $(word 1,$(POWER_SRAM_LIBS)) \
 		$(POWER_CASES)/$(notdir $(word 1,$(POWER_SRAM_LIBS))) > /dev/null || exit 1
@@ -192,6 +226,15 @@ power-cases: power-run-idle
 		grep -q '^FAIL: power shares' $(POWER_CASES)/shares.log || { echo "$$case: the check did not run"; exit 1; }; \
 		echo "$$case: rejected"; grep '^FAIL' $(POWER_CASES)/shares.log; \
 	done
+	@# A bank's cells raised by 1 mW in a copy of the full-load result, so its
+	@# levels no longer add up to its total
+	@awk '$$1 == "level_part_mw" && $$2 == "u_bank0" { $$4 = sprintf("%.4f", $$4 + 1.0) } { print }' \
+		$(POWER_BUILD)/full_load/power.txt > $(POWER_CASES)/power_table_level_raised.txt
+	@tclsh checks/power_table.tcl case $(POWER_IDLE_LIMIT) $(POWER_QUARTER_LIMIT) \
+		$(POWER_CASES)/power_table_level_raised.txt > $(POWER_CASES)/table.log 2>&1 && \
+		{ echo "power_table_level_raised: the check passed a bad input"; exit 1; }; \
+	grep -q '^FAIL: power table' $(POWER_CASES)/table.log || { echo "power_table_level_raised: the check did not run"; exit 1; }; \
+	echo "power_table_level_raised: rejected"; grep '^FAIL' $(POWER_CASES)/table.log
 	@for case in tests/cases/ir_*/; do \
 		tclsh checks/ir_share.tcl $(IR_LIMIT) $(POWER_TOP) $${case}$(POWER_TOP).json \
 			$(POWER_BANK) $${case}$(POWER_BANK).json > $(POWER_CASES)/ir.log 2>&1 && \

@@ -21,13 +21,14 @@ proc fail {text} {
     exit 1
 }
 
-set workload [setting POWER_WORKLOAD]
-set top      [setting POWER_TOP]
-set bank     [setting POWER_BANK]
-set banks    [setting POWER_BANK_INSTANCES]
-set result   [setting POWER_RESULT]
-set from_ns  [setting POWER_FROM_NS]
-set to_ns    [setting POWER_TO_NS]
+set workload    [setting POWER_WORKLOAD]
+set corner_name [setting POWER_CORNER]
+set top         [setting POWER_TOP]
+set bank        [setting POWER_BANK]
+set banks       [setting POWER_BANK_INSTANCES]
+set result      [setting POWER_RESULT]
+set from_ns     [setting POWER_FROM_NS]
+set to_ns       [setting POWER_TO_NS]
 
 # ----------------------------------------------------------------------------
 # Netlist run
@@ -392,14 +393,87 @@ proc level_power {cells file} {
     return [milliwatts $sum]
 }
 
+# Clock tree cells: every output in the clock network. The power engine's
+# Clock group also takes the cells without an output (fill, tap and decap
+# cells, leakage alone), which are counted here with the other cells.
+proc clock_split {cells} {
+    set clocked {}
+    set other   {}
+    foreach pin [get_pins -quiet -of_objects $cells -filter "direction == output"] {
+        set name [get_full_name $pin]
+        set cell [string range $name 0 [expr {[string last / $name] - 1}]]
+        if {[sta::is_clock $pin]} {
+            dict set clocked $cell 1
+        } else {
+            dict set other $cell 1
+        }
+    }
+    set tree  {}
+    set bare  {}
+    set rest  {}
+    foreach cell $cells {
+        set name [get_full_name $cell]
+        if {[dict exists $other $name]} {
+            lappend rest $cell
+        } elseif {[dict exists $clocked $name]} {
+            lappend tree $cell
+        } else {
+            lappend bare $cell
+        }
+    }
+    return [list $tree $bare $rest]
+}
+
+# Power of a part of a level, zero for an empty part
+proc part_power {cells file} {
+    if {[llength $cells] == 0} {
+        return 0.0
+    }
+    return [level_power $cells $file]
+}
+
+# Each level apart: SRAMs, clock tree cells, and the other cells
+proc level_split {level cells} {
+    global result srams_of by_part
+    set sram_names {}
+    foreach sram $srams_of($level) {
+        dict set sram_names [get_full_name $sram] 1
+    }
+    set logic {}
+    foreach cell $cells {
+        if {![dict exists $sram_names [get_full_name $cell]]} {
+            lappend logic $cell
+        }
+    }
+    lassign [clock_split $logic] tree bare rest
+    set bare_mw [part_power $bare $result.$level.bare]
+    dict set by_part $level sram  [part_power $srams_of($level) $result.$level.srams]
+    dict set by_part $level clock [part_power $tree $result.$level.clock]
+    dict set by_part $level cells [expr {[part_power $rest $result.$level.cells] + $bare_mw}]
+    dict set by_part $level bare  $bare_mw
+    dict set by_part $level clock_cells [llength $tree]
+    dict set by_part $level bare_cells  [llength $bare]
+}
+
 set top_cells [get_cells -filter "is_hierarchical == false" *]
-dict set by_level $top [level_power $top_cells $result.$top]
+set srams_of($top) {}
 foreach instance $banks {
-    dict set by_level $instance [level_power [get_cells $instance/*] $result.$instance]
+    set srams_of($instance) {}
+}
+foreach sram $srams {
+    lappend srams_of([lindex [split [get_full_name $sram] /] 0]) $sram
+}
+level_split $top $top_cells
+foreach instance $banks {
+    level_split $instance [get_cells $instance/*]
 }
 dict for {name mw} $access_mw {
     set level [lindex [split $name /] 0]
-    dict set by_level $level [expr {[dict get $by_level $level] + $mw}]
+    dict set by_part $level sram [expr {[dict get $by_part $level sram] + $mw}]
+}
+set by_level {}
+dict for {level parts} $by_part {
+    dict set by_level $level [expr {[dict get $parts cells] + [dict get $parts sram] + [dict get $parts clock]}]
 }
 
 set sequential    [milliwatts [dict get $groups Sequential total]]
@@ -423,24 +497,53 @@ if {abs($level_sum - $total) > 1e-3 * $total} {
     fail [format "the levels add up to %.3f mW, the groups to %.3f mW" $level_sum $total]
 }
 
+# The parts of the levels must add up to the engine's own groups, so that
+# the split follows the same clock network.
+set bare_sum 0.0
+dict for {level parts} $by_part {
+    set bare_sum [expr {$bare_sum + [dict get $parts bare]}]
+}
+foreach {part group_mw} [list sram $sram_mw clock [expr {$clock - $bare_sum}] \
+                             cells [expr {$sequential + $combinational + $pad + $bare_sum}]] {
+    set part_sum 0.0
+    dict for {level parts} $by_part {
+        set part_sum [expr {$part_sum + [dict get $parts $part]}]
+    }
+    if {abs($part_sum - $group_mw) > 1e-3 * max(1.0, $group_mw)} {
+        fail [format "the levels' %s add up to %.4f mW, the power groups to %.4f mW" $part $part_sum $group_mw]
+    }
+}
+
 set output [open $result w]
 puts $output "workload        $workload"
+puts $output "corner          $corner_name"
 puts $output "window_ns       [format %.3f $window_ns]"
 puts $output "parasitics      [setting POWER_TOP_PARASITICS]"
 puts $output "total_mw        [format %.4f $total]"
 puts $output "sram_mw         [format %.4f $sram_mw]"
-puts $output "cells_mw        [format %.4f [expr {$sequential + $combinational}]]"
-puts $output "clock_mw        [format %.4f $clock]"
+puts $output "cells_mw        [format %.4f [expr {$sequential + $combinational + $bare_sum}]]"
+puts $output "clock_mw        [format %.4f [expr {$clock - $bare_sum}]]"
+puts $output "bare_cells_mw   [format %.4f $bare_sum]"
 puts $output "pad_mw          [format %.4f $pad]"
 puts $output "sram_engine_mw  [format %.4f $sram_engine_mw]"
 puts $output "sram_reads      $read_count"
 dict for {level mw} $by_level {
     puts $output "level_mw        $level [format %.4f $mw]"
 }
+dict for {level parts} $by_part {
+    puts $output [format "level_part_mw   %-8s cells %.4f sram %.4f clock %.4f" $level \
+                      [dict get $parts cells] [dict get $parts sram] [dict get $parts clock]]
+}
 close $output
 
-puts [format "POWER %s: %.3f mW over %.1f ns (SRAMs %.3f, cells %.3f, clock %.3f)" \
-          $workload $total $window_ns $sram_mw [expr {$sequential + $combinational}] $clock]
+puts [format "POWER %s, %s corner: %.3f mW over %.1f ns (SRAMs %.3f, cells %.3f, clock %.3f)" \
+          $workload $corner_name $total $window_ns $sram_mw [expr {$sequential + $combinational + $bare_sum}] \
+          [expr {$clock - $bare_sum}]]
+dict for {level parts} $by_part {
+    puts [format "POWER %s %s: cells %.3f, SRAMs %.3f, clock tree %.3f mW (%d clock tree cells; %d cells without an output, %.4f mW, counted with the cells)" \
+              $workload $level [dict get $parts cells] [dict get $parts sram] [dict get $parts clock] \
+              [dict get $parts clock_cells] [dict get $parts bare_cells] [dict get $parts bare]]
+}
 puts [format "POWER %s: SRAM clock arcs %.3f mW from the counted accesses, %.3f mW by the power engine" \
           $workload [expr {$access_pj / $window_ns}] [milliwatts $engine_clock_arcs]]
 exit 0

@@ -24,7 +24,7 @@ foreach file [lrange $argv 2 end] expected {full_load quarter_load idle} {
     set stream [open $file]
     set figures {}
     while {[gets $stream line] >= 0} {
-        if {[regexp {^(\w+)\s+(.*\S)\s*$} $line -> key value] && $key ne "level_mw"} {
+        if {[regexp {^(\w+)\s+(.*\S)\s*$} $line -> key value] && ![string match level_* $key]} {
             dict set figures $key $value
         }
     }
@@ -36,6 +36,9 @@ foreach file [lrange $argv 2 end] expected {full_load quarter_load idle} {
     }
     if {[dict get $figures workload] ne $expected} {
         fail "$file holds [dict get $figures workload], not $expected"
+    }
+    if {[dict exists $figures corner] && [dict get $figures corner] ne "typical"} {
+        fail "$file is at the [dict get $figures corner] corner, not the typical one"
     }
     foreach key $parts {
         if {![string is double -strict [dict get $figures $key]]} {
