@@ -42,8 +42,9 @@ proc um {value} {
 # Utilisation
 # ----------------------------------------------------------------------------
 
-# Port buffers and repair add cells after the floorplan is sized, so the
-# placed figure may lie up to five points over the target.
+# Placed cells and SRAMs over the core. The floorplan sizes the core on the
+# area that placement is expected to reach, so the placed figure must lie
+# within two points of the target.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -57,11 +58,19 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set placed    [expr {($cell_area + $macro_area) / $core_area}]
-verdict utilisation [expr {$placed < $utilisation - 0.02 || $placed > $utilisation + 0.05}] \
-    [format "%.1f%% placed against %.0f%% planned" [expr {100 * $placed}] [expr {100 * $utilisation}]]
+verdict utilisation [expr {abs($placed - $utilisation) > 0.02}] \
+    [format "%.1f%% placed against %.0f%% planned (cells %.0f um2, SRAMs %.0f um2, core %.0f um2)" \
+        [expr {100 * $placed}] [expr {100 * $utilisation}] $cell_area $macro_area $core_area]
 
-verdict core_width [expr {abs([um [$core dx]] - $core_width_um) > 0.001}] \
-    [format "%.2f um against %.2f um" [um [$core dx]] $core_width_um]
+verdict bank_width [expr {abs([um [$die dx]] - $bank_width_um) > 0.001}] \
+    [format "%.2f um against %.2f um" [um [$die dx]] $bank_width_um]
+
+set margins [list [um [expr {[$core xMin] - [$die xMin]}]] [um [expr {[$core yMin] - [$die yMin]}]] \
+                  [um [expr {[$die xMax] - [$core xMax]}]] [um [expr {[$die yMax] - [$core yMax]}]]]
+lassign $margins west south east north
+verdict core_margins [expr {abs($west - $core_margin_x_um) > 0.001 || abs($east - $core_margin_x_um) > 0.001 ||
+                            abs($south - $core_margin_south_um) > 0.001 || abs($north - $core_margin_north_um) > 0.001}] \
+    [format "core inside the outline by %.2f, %.2f, %.2f and %.2f um (west, south, east, north)" {*}$margins]
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -113,7 +122,7 @@ foreach inst $macros {
 # Tag SRAMs lie behind the pin strip.
 foreach inst $macros {
     if {![string match *tag* [$inst getName]]} continue
-    set strip [um [expr {[$core yMax] - [[$inst getBBox] yMax]}]]
+    set strip [um [expr {[$die yMax] - [[$inst getBBox] yMax]}]]
     verdict "strip [$inst getName]" [expr {abs($strip - $pin_strip_um) > 4}] [format "%.2f um to the pin edge" $strip]
 }
 
@@ -177,15 +186,57 @@ verdict supply_pins [expr {$supply_layers ne "TopMetal1"}] "supply pins on $supp
 
 verdict signal_layers [expr {$signal_layers ne {Metal1 Metal5}}] "settings give [join $signal_layers -]"
 
-set top_level [[[ord::get_db_tech] findLayer [lindex $signal_layers 1]] getRoutingLevel]
-set above 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
+# Wire shapes of a net as {layer x0 y0 x1 y1}, a via as one shape on each
+# of its layers
+proc wire_shapes {net} {
+    set shapes {}
     set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        set layer [$shape getTechLayer]
-        if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+    if {$wire ne "NULL"} {
+        set walker [odb::dbWireShapeItr]
+        set shape  [odb::dbShape]
+        $walker begin $wire
+        while {[$walker next $shape]} {
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                lassign [$shape getViaXY] x y
+                foreach box [$via getBoxes] {
+                    lappend shapes [list [[$box getTechLayer] getName] \
+                        [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                        [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+                }
+            } else {
+                lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+        }
+    }
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia]} {
+                foreach box [$sbox getViaBoxes] {
+                    lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            } else {
+                lappend shapes [list [[$sbox getTechLayer] getName] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+            }
+        }
+    }
+    return $shapes
+}
+
+set tech      [ord::get_db_tech]
+set top_level [[$tech findLayer [lindex $signal_layers 1]] getRoutingLevel]
+set above 0
+set net_shapes [dict create]
+foreach net [$block getNets] {
+    set shapes [wire_shapes $net]
+    dict set net_shapes [$net getName] $shapes
+    if {[$net isSpecial]} continue
+    foreach shape $shapes {
+        set layer [$tech findLayer [lindex $shape 0]]
+        if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level} {
             incr above
         }
     }
@@ -206,6 +257,163 @@ foreach layer_name {Metal1 Metal2 Metal3 Metal4 Metal5} {
     }
 }
 verdict tracks [expr {[llength $bad_tracks] > 0}] "layers off the $track_x_pitch x $track_y_pitch grid: $bad_tracks"
+
+# ----------------------------------------------------------------------------
+# Outline keep-in
+# ----------------------------------------------------------------------------
+
+# Pieces of a rectangle that none of the covering rectangles holds
+proc uncovered {box covers} {
+    set pieces [list $box]
+    foreach cover $covers {
+        lassign $cover c0 d0 c1 d1
+        set left {}
+        foreach piece $pieces {
+            lassign $piece x0 y0 x1 y1
+            if {$c0 >= $x1 || $c1 <= $x0 || $d0 >= $y1 || $d1 <= $y0} {
+                lappend left $piece
+                continue
+            }
+            if {$x0 < $c0} { lappend left [list $x0 $y0 $c0 $y1] }
+            if {$c1 < $x1} { lappend left [list $c1 $y0 $x1 $y1] }
+            set m0 [expr {max($x0, $c0)}]
+            set m1 [expr {min($x1, $c1)}]
+            if {$y0 < $d0} { lappend left [list $m0 $y0 $m1 $d0] }
+            if {$d1 < $y1} { lappend left [list $m0 $d1 $m1 $y1] }
+        }
+        set pieces $left
+    }
+    return $pieces
+}
+
+proc outline_distance {x0 y0 x1 y1} {
+    expr {min($x0 - [$::die xMin], $y0 - [$::die yMin], [$::die xMax] - $x1, [$::die yMax] - $y1)}
+}
+
+# Shapes within 5 um of the outline, as {layer net x0 y0 x1 y1 owner}: the
+# wires and vias of every net, and the pins and obstructions of the cells
+# and SRAMs, which a cell's rails overhang by 0.22 um.
+set zone [expr {round(5.0 * $dbu)}]
+set edge_shapes {}
+dict for {name shapes} $net_shapes {
+    foreach shape $shapes {
+        lassign $shape layer x0 y0 x1 y1
+        if {[outline_distance $x0 $y0 $x1 $y1] < $zone} {
+            lappend edge_shapes [list $layer $name $x0 $y0 $x1 $y1 "net $name"]
+        }
+    }
+}
+
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[outline_distance [$box xMin] [$box yMin] [$box xMax] [$box yMax]] >= $zone + $dbu} continue
+    set master [$inst getMaster]
+    set width  [$master getWidth]
+    set height [$master getHeight]
+    set boxes  [$master getObstructions]
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            lappend boxes {*}[$mpin getGeometry]
+        }
+    }
+    set mirror_x [expr {[$inst getOrient] in {MX R180}}]
+    set mirror_y [expr {[$inst getOrient] in {MY R180}}]
+    foreach shape $boxes {
+        set layer [$shape getTechLayer]
+        if {$layer eq "NULL"} continue
+        set xs [list [$shape xMin] [$shape xMax]]
+        set ys [list [$shape yMin] [$shape yMax]]
+        if {$mirror_y} { set xs [lmap x $xs { expr {$width - $x} }] }
+        if {$mirror_x} { set ys [lmap y $ys { expr {$height - $y} }] }
+        set x0 [expr {[$box xMin] + [tcl::mathfunc::min {*}$xs]}]
+        set x1 [expr {[$box xMin] + [tcl::mathfunc::max {*}$xs]}]
+        set y0 [expr {[$box yMin] + [tcl::mathfunc::min {*}$ys]}]
+        set y1 [expr {[$box yMin] + [tcl::mathfunc::max {*}$ys]}]
+        if {[outline_distance $x0 $y0 $x1 $y1] < $zone} {
+            lappend edge_shapes [list [$layer getName] "" $x0 $y0 $x1 $y1 "cell [$inst getName]"]
+        }
+    }
+}
+
+# Pin shapes by layer and net
+set pin_boxes [dict create]
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            dict lappend pin_boxes "[[$box getTechLayer] getName] [[$bterm getNet] getName]" \
+                [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+}
+
+proc pins_of {layer net} {
+    if {$net ne "" && [dict exists $::pin_boxes "$layer $net"]} {
+        return [dict get $::pin_boxes "$layer $net"]
+    }
+    return {}
+}
+
+proc describe {shape} {
+    lassign $shape layer net x0 y0 x1 y1 owner
+    format "%s %s (%.3f %.3f) (%.3f %.3f)" $owner $layer [um $x0] [um $y0] [um $x1] [um $y1]
+}
+
+# Only a pin, and the part of a wire that lies on a pin of its own net, may
+# come nearer the outline than the edge clearance.
+set clearance [expr {round($edge_clearance_um * $dbu)}]
+set inner [list [expr {[$die xMin] + $clearance}] [expr {[$die yMin] + $clearance}] \
+                [expr {[$die xMax] - $clearance}] [expr {[$die yMax] - $clearance}]]
+set intruders {}
+foreach shape $edge_shapes {
+    lassign $shape layer net x0 y0 x1 y1
+    if {[llength [uncovered [list $x0 $y0 $x1 $y1] [concat [list $inner] [pins_of $layer $net]]]]} {
+        lappend intruders [describe $shape]
+    }
+}
+verdict edge_keep_in [expr {[llength $intruders] > 0}] \
+    [format "%d of %d shapes within 5 um of the outline come nearer than %.2f um besides pins %s" \
+        [llength $intruders] [llength $edge_shapes] $edge_clearance_um [lrange $intruders 0 2]]
+
+# The abstract's blockages, where one is named, must hold every shape near
+# the outline on a routing layer, pins apart.
+set abstract [environment CHECK_ABSTRACT ""]
+if {$abstract ne ""} {
+    set lef_file [open $abstract r]
+    set lef_text [read $lef_file]
+    close $lef_file
+    set obs [dict create]
+    set in_obs 0
+    set size ""
+    foreach line [split $lef_text "\n"] {
+        regexp {^\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} $line -> size_x size_y
+        if {[regexp {^\s*OBS\s*$} $line]} { set in_obs 1 }
+        if {$in_obs && [regexp {^\s*END\s*$} $line]} { set in_obs 0 }
+        if {!$in_obs} continue
+        regexp {^\s*LAYER\s+(\S+)\s*;} $line -> obs_layer
+        if {[regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> a b c d]} {
+            dict lappend obs $obs_layer [lmap value [list $a $b $c $d] { expr {round($value * $dbu)} }]
+        }
+    }
+    verdict abstract_size [expr {![info exists size_x] || abs($size_x - [um [$die dx]]) > 0.001 || abs($size_y - [um [$die dy]]) > 0.001}] \
+        "[expr {[info exists size_x] ? "$size_x x $size_y" : "no SIZE"}] um against [um [$die dx]] x [um [$die dy]] um in $abstract"
+
+    set bare {}
+    set judged 0
+    foreach shape $edge_shapes {
+        lassign $shape layer net x0 y0 x1 y1
+        if {[[$tech findLayer $layer] getType] ne "ROUTING"} continue
+        incr judged
+        set covers [expr {[dict exists $obs $layer] ? [dict get $obs $layer] : {}}]
+        if {[llength [uncovered [list $x0 $y0 $x1 $y1] [concat $covers [pins_of $layer $net]]]]} {
+            lappend bare [describe $shape]
+        }
+    }
+    verdict abstract_cover [expr {$judged == 0 || [llength $bare] > 0}] \
+        [format "%d of %d routing-layer shapes within 5 um of the outline outside the blockages of %s %s" \
+            [llength $bare] $judged $abstract [lrange $bare 0 2]]
+} else {
+    puts "skip  abstract_cover: no abstract named in CHECK_ABSTRACT, so its blockages were not judged"
+}
 
 # ----------------------------------------------------------------------------
 # Supply connections

@@ -38,18 +38,24 @@ foreach inst [$block getInsts] {
     }
 }
 
-set rows        [expr {int(ceil(($macro_area + $cell_area) / $utilisation / $core_width_um / $row_height))}]
+set placed_area [expr {$macro_area + $placed_growth * $cell_area}]
+set core_width  [expr {$bank_width_um - 2 * $core_margin_x_um}]
+set rows        [expr {int(ceil($placed_area / $utilisation / $core_width / $row_height))}]
 set core_height [expr {$rows * $row_height}]
-set core_area   [expr {$core_width_um * $core_height}]
+set core_area   [expr {$core_width * $core_height}]
+set bank_height [expr {$core_height + $core_margin_south_um + $core_margin_north_um}]
 
-puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um (%d rows), utilisation %.1f%%" \
-    $cell_area $macro_area $core_width_um $core_height $rows \
-    [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+puts [format "Floorplan: cells %.0f um2 synthesized, %.0f um2 expected placed, macros %.0f um2" \
+    $cell_area [expr {$placed_growth * $cell_area}] $macro_area]
+puts [format "Floorplan: core %.2f x %.2f um (%d rows), bank %.2f x %.2f um (%.0f um2), utilisation %.1f%% expected placed" \
+    $core_width $core_height $rows $bank_width_um $bank_height [expr {$bank_width_um * $bank_height}] \
+    [expr {100.0 * $placed_area / $core_area}]]
 
 initialize_floorplan \
     -site      $site_name \
-    -die_area  [list 0 0 $core_width_um $core_height] \
-    -core_area [list 0 0 $core_width_um $core_height]
+    -die_area  [list 0 0 $bank_width_um $bank_height] \
+    -core_area [list $core_margin_x_um $core_margin_south_um \
+                     [expr {$bank_width_um - $core_margin_x_um}] [expr {$bank_height - $core_margin_north_um}]]
 
 # ----------------------------------------------------------------------------
 # Tracks

@@ -8,9 +8,10 @@ open_stage 2_1_floorplan
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
-set core_width  [expr {double([$core xMax] - [$core xMin]) / $dbu}]
-set core_height [expr {double([$core yMax] - [$core yMin]) / $dbu}]
-set row_height  [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
+set core_left   [expr {double([$core xMin]) / $dbu}]
+set core_right  [expr {double([$core xMax]) / $dbu}]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set bank_top    [expr {double([[$block getDieArea] yMax]) / $dbu}]
 
 # ----------------------------------------------------------------------------
 # Positions
@@ -22,7 +23,7 @@ set row_height  [expr {double([[[lindex [$block getRows] 0] getSite] getHeight])
 # flush with its side of the core, which leaves the gap between the tag
 # SRAMs for the interface logic. The east tag SRAM alone stands off the
 # east edge by the routing channel. Its gap-side edge and both tag SRAMs'
-# pin-side edges lie on gcell lines.
+# pin-side edges lie on gcell lines, which count from the bank's origin.
 proc snap {value pitch} {
     expr {floor($value / $pitch + 1e-9) * $pitch}
 }
@@ -38,17 +39,17 @@ foreach inst [$block getInsts] {
     set height [expr {double([$master getHeight]) / $dbu}]
 
     if {$way == 0} {
-        set x 0.0
+        set x $core_left
     } elseif {$kind eq "tag"} {
-        set x [snap [expr {$core_width - $east_channel_um - $width}] $gcell_um]
+        set x [snap [expr {$core_right - $east_channel_um - $width}] $gcell_um]
     } else {
-        set x [snap [expr {$core_width - $width}] $track_x_pitch]
+        set x [snap [expr {$core_right - $width}] $track_x_pitch]
     }
     if {$kind eq "tag"} {
-        set y [expr {round(($core_height - $pin_strip_um - $height) / $gcell_um) * $gcell_um}]
+        set y [expr {round(($bank_top - $pin_strip_um - $height) / $gcell_um) * $gcell_um}]
         set orientation R0
     } else {
-        set y 0.0
+        set y $core_bottom
         set orientation MX
     }
 

@@ -48,11 +48,13 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
 
-# The top rail lies on the pin edge. Where a TopMetal1 strap crosses it,
-# the via stack down to the rail can land beside a Metal4 pin, closer than
-# the spacing rule allows, and the router can move neither. Such a stack is
-# removed whole, with its landing pads, and the rail is fed from the straps
-# on either side.
+# The top rail runs under the pins. Where a TopMetal1 strap crosses it, the
+# via stack down to the rail can put its pad on the pin layer beside a pin,
+# closer than the spacing rule allows, and the router can move neither.
+# Such a stack is removed whole, with its landing pads, and the rail is fed
+# from the straps on either side. Only pads on the pin layer count, because
+# the wider pads above it removed every stack under the pins and left the
+# top rail fed from its two ends alone.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set clearance [expr {round($pin_via_clearance_um * $dbu)}]
@@ -72,11 +74,14 @@ foreach net {VDD VSS} {
     foreach swire [[$block findNet $net] getSWires] {
         foreach sbox [$swire getWires] {
             if {![$sbox isVia]} continue
-            foreach pin_box $pin_boxes {
-                lassign $pin_box x0 y0 x1 y1
-                if {[$sbox xMin] < $x1 && [$sbox xMax] > $x0 && [$sbox yMin] < $y1 && [$sbox yMax] > $y0} {
-                    lappend stacks [list [$sbox xCenter] [$sbox yCenter]]
-                    break
+            foreach box [$sbox getViaBoxes] {
+                if {[[$box getTechLayer] getName] ne $pin_layer} continue
+                foreach pin_box $pin_boxes {
+                    lassign $pin_box x0 y0 x1 y1
+                    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+                        lappend stacks [list [$sbox xCenter] [$sbox yCenter]]
+                        break
+                    }
                 }
             }
         }

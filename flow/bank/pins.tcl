@@ -96,4 +96,61 @@ foreach {group size} $group_sizes {
     incr slot
 }
 
+# ----------------------------------------------------------------------------
+# Keep-in along the outline
+# ----------------------------------------------------------------------------
+
+# The router's own spacing to these blockages keeps every wire more than
+# the clearance inside the outline. On the pin layer the north band is cut
+# into pieces between the pins.
+set tech      [ord::get_db_tech]
+set clearance [expr {round($edge_clearance_um * $dbu)}]
+set opening   [expr {round($pin_opening_um * $dbu)}]
+set x0 [$die xMin]
+set y0 [$die yMin]
+set x1 [$die xMax]
+set y1 [$die yMax]
+
+set pin_spans {}
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[[$box getTechLayer] getName] eq $pin_layer} {
+                lappend pin_spans [list [expr {[$box xMin] - $opening}] [expr {[$box xMax] + $opening}]]
+            }
+        }
+    }
+}
+set pin_spans [lsort -integer -index 0 $pin_spans]
+
+set first_level [[$tech findLayer [lindex $signal_layers 0]] getRoutingLevel]
+set last_level  [[$tech findLayer [lindex $signal_layers 1]] getRoutingLevel]
+set blockages 0
+for {set level $first_level} {$level <= $last_level} {incr level} {
+    set layer [$tech findRoutingLayer $level]
+    set bands [list \
+        [list $x0 $y0 $x1 [expr {$y0 + $clearance}]] \
+        [list $x0 $y0 [expr {$x0 + $clearance}] $y1] \
+        [list [expr {$x1 - $clearance}] $y0 $x1 $y1]]
+    if {[$layer getName] eq $pin_layer} {
+        set from $x0
+        foreach span $pin_spans {
+            lassign $span left right
+            if {$left > $from} {
+                lappend bands [list $from [expr {$y1 - $clearance}] $left $y1]
+            }
+            set from [expr {max($from, $right)}]
+        }
+        lappend bands [list $from [expr {$y1 - $clearance}] $x1 $y1]
+    } else {
+        lappend bands [list $x0 [expr {$y1 - $clearance}] $x1 $y1]
+    }
+    foreach band $bands {
+        odb::dbObstruction_create $block $layer {*}$band
+        incr blockages
+    }
+}
+puts [format "Keep-in: %d routing blockages %.2f um deep on %s to %s, %d pin openings" \
+    $blockages $edge_clearance_um {*}$signal_layers [llength $pin_spans]]
+
 save_stage 2_3_pins

@@ -34,11 +34,79 @@ create_blockage -region [list \
     [expr {double([$east_tag xMin]) / $dbu}] [expr {double([$west_tag yMax]) / $dbu}]] \
     -max_density $gap_density_pct
 
+# Below the gap's lower mouth the wires from the gap fan out into the
+# bank's middle, and at full density that area was the tightest of the
+# route, so it is held lower too.
+create_blockage -region [list \
+    [expr {double([$west_tag xMax]) / $dbu}] [expr {double([$west_tag yMin]) / $dbu - $mouth_depth_um}] \
+    [expr {double([$east_tag xMin]) / $dbu}] [expr {double([$west_tag yMin]) / $dbu}]] \
+    -max_density $mouth_density_pct
+
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 
 global_placement -timing_driven -density $place_density
+
+# ----------------------------------------------------------------------------
+# Output registers at their pins
+# ----------------------------------------------------------------------------
+
+# A registered output leaves its register through repeaters at most.
+# Global placement leaves such a register beside the logic that feeds it,
+# and the wire to the pin then counts against the output budget. Each one
+# is moved into the top rows under its pins, and the detailed placement
+# that follows legalizes it there.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+set pin_x [dict create]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] in {POWER GROUND}} continue
+    set net [$bterm getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [driver_of $net]}]
+    while {$driver ne "NULL" && [regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
+        set input [[$driver findITerm A] getNet]
+        set driver [expr {$input eq "NULL" ? "NULL" : [driver_of $input]}]
+    }
+    if {$driver eq "NULL" || [$driver findITerm SCD] eq "NULL"} continue
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    dict lappend pin_x [$driver getName] [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+
+# Registers are laid out west to east, each in the highest row where it
+# does not overlap the one before it.
+set core       [$block getCoreArea]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set registers {}
+dict for {name xs} $pin_x {
+    set mean [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    lappend registers [list $mean [$block findInst $name]]
+}
+set row_ends [dict create]
+set depth 0
+foreach entry [lsort -integer -index 0 $registers] {
+    lassign $entry x inst
+    set width [[$inst getMaster] getWidth]
+    set left  [expr {[$core xMin] + (($x - $width / 2 - [$core xMin]) / $site_width) * $site_width}]
+    set left  [expr {max([$core xMin], min($left, [$core xMax] - $width))}]
+    set row 0
+    while {[dict exists $row_ends $row] && [dict get $row_ends $row] > $left} {
+        incr row
+    }
+    dict set row_ends $row [expr {$left + $width}]
+    set depth [expr {max($depth, $row + 1)}]
+    $inst setLocation $left [expr {[$core yMax] - ($row + 1) * $row_height}]
+    $inst setPlacementStatus PLACED
+}
+puts [format "Output registers: %d registers under their pins, %d rows deep" [llength $registers] $depth]
 
 # ----------------------------------------------------------------------------
 # Scan chains
@@ -48,7 +116,6 @@ global_placement -timing_driven -density $place_density
 # half to chain 1. Each chain snakes through bands of rows from the pin
 # edge down, and starts next to the scan pins in the middle of the edge.
 set die_top    [[$block getDieArea] yMax]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set band       [expr {$scan_band_rows * $row_height}]
 
 set flops {}

@@ -14,7 +14,6 @@ read_guides $build/5_1_grt.guide
 # Detailed route
 # ----------------------------------------------------------------------------
 
-set_thread_count 4
 detailed_route \
     -output_drc $build/reports/route_drc.rpt \
     -bottom_routing_layer [lindex $signal_layers 0] \

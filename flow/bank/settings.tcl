@@ -31,12 +31,32 @@ set layout_dont_use {
 # ----------------------------------------------------------------------------
 
 # The width is the bank column of the top level, 3,438 sites of 0.48 um.
-# The height follows from the utilisation, in whole rows.
-set core_width_um   1650.24
+# The core's height follows from the utilisation of the placed cells and
+# SRAMs, in whole rows. Placement adds port, repair and hold buffers to the
+# synthesized cells, so their area is scaled by the growth that placement
+# gave at the frozen RTL (279,833 um2 placed from 252,704 um2, run
+# bank_route_3).
+set bank_width_um   1650.24
 set utilisation     0.52
+set placed_growth   1.107
 set track_x_pitch   0.48
 set track_y_pitch   0.42
 set signal_layers   {Metal1 Metal5}
+
+# The core stands inside the outline by whole tracks, so the outer rails,
+# their via stacks and the cells' rails end at least 0.95 um inside it.
+# Rows count from the bank's origin, so the south margin is a whole row.
+set core_margin_x_um     0.96
+set core_margin_south_um 3.78
+set core_margin_north_um 1.26
+
+# No bank shape but a pin comes nearer the outline than the widest spacing
+# of the technology's tables for Metal1 to Metal5 (wide lines on a long
+# parallel run), because the top level's wires pass along the edge. Every
+# routing layer is blocked for that depth, and on the pin layer the block
+# opens over each pin by one wide-line spacing on each side.
+set edge_clearance_um 0.60
+set pin_opening_um    0.24
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -53,9 +73,10 @@ set gcell_um        7.2
 # around every SRAM. Rows inside a keep-out are cut. Every interface wire
 # runs along the strip to the gap between the tag SRAMs. A strip of 60 um
 # overflowed there at global route, and about twice that was still within
-# a track of full. At 113.2 um the tag SRAMs' pin edges lie on a gcell
-# line. The 120.4 um strip, the next such depth, left the gap's upper
-# mouth a track short.
+# a track of full. The tag SRAMs' pin edges go to the gcell line nearest
+# this depth, which gave 113.23 um in the 869.4 um outline and 116.29 um
+# in the 908.46 um one (run bank_outline_1). A 120.4 um strip left the
+# gap's upper mouth a track short.
 set pin_strip_um    113.2
 set halo_um         10.0
 
@@ -69,8 +90,10 @@ set east_channel_um 24.0
 # Pins
 # ----------------------------------------------------------------------------
 
+# Pins reach 1.5 um into the bank, so that a via onto a pin finds a
+# Metal3 or Metal5 track past the edge's blocked depth.
 set pin_layer       Metal4
-set pin_size_um     {0.20 0.80}
+set pin_size_um     {0.20 1.50}
 set pin_margin_um   20.0
 
 # West to east: the corner lies west of every bank and the memory
@@ -89,10 +112,14 @@ set pin_groups {
 # Power grid
 # ----------------------------------------------------------------------------
 
+# TopMetal1 straps repeat every 25.2 um, VDD and VSS in turn. Each one's
+# via stacks close Metal3 and Metal5 tracks at every rail, so the offset
+# keeps the straps about 7 um from the tag SRAMs' gap-side edges, where the
+# wires leaving the gap's lower mouth turn east and west.
 set rail_width_um       0.44
 set top_strap_width_um  2.20
 set top_strap_pitch_um  50.40
-set top_strap_offset_um 12.60
+set top_strap_offset_um 5.00
 set sram_strap_width_um 1.60
 set sram_strap_pitch_um 12.60
 set sram_strap_offset_um 3.00
@@ -110,11 +137,20 @@ set pin_via_clearance_um 0.25
 # Placement
 # ----------------------------------------------------------------------------
 
-set place_density   0.62
+# The logic gathers under the gap between the tag SRAMs, where every
+# interface wire fans out. At 0.62 the route after hold repair overflowed
+# by a track below the gap's lower mouth. Densities from 0.50 to 0.58
+# routed clean, and 0.50 left the smallest setup miss (run bank_outline_1).
+set place_density   0.50
 
 # Highest cell density between the tag SRAMs, in percent. At 50 the global
 # route still overflowed there.
 set gap_density_pct 35
+
+# The same below the gap's lower mouth, over this depth
+set mouth_depth_um    43.2
+set mouth_density_pct 45
+
 set scan_chains     2
 set scan_band_rows  4
 
