@@ -32,9 +32,11 @@ the report, review or failing test that calls for it.
    bank_route_2        dcache_bank  global route  n/r       n/r         n/r       1           n/r    n/r         n/r
    bank_route_3        dcache_bank  GDS           -0.338    n/r         +0.061    0           0      279,833     14,007
    bank_signoff_2      dcache_bank  sign-off      -0.360    -18.74      +0.062    0           0      279,833     14,007
+   bank_outline_1      dcache_bank  sign-off      -0.325    -14.5       +0.080    0           0      280,261     14,078
    mutants_1           both         function      n/r       n/r         n/r       n/r         n/r    n/r         n/r
    mutants_2           dcache       function      n/r       n/r         n/r       n/r         n/r    n/r         n/r
    queue_depth         both         synthesis     n/r       n/r         n/r       n/r         n/r    n/r         10,462
+   crossing_model      both         model         n/r       n/r         n/r       n/r         n/r    n/r         n/r
    top_place_1         dcache       placement     -2.14     -1,298.9    n/r       148% M2     n/r    697,058     37,470
    top_place_2         dcache       placement     -1.14     -196.0      n/r       426,981     n/r    754,117     42,462
    top_place_3         dcache       placement     -1.04     -141.1      n/r       435,049     n/r    n/r         n/r
@@ -50,15 +52,27 @@ the report, review or failing test that calls for it.
    top_place_9         dcache       global route  +0.55     n/r         n/r       3           n/r    n/r         44,293
    top_route_1         dcache       GDS           +0.056    0.000       +0.055    10          0      n/r         44,293
    top_signoff_1       dcache       sign-off      -0.612    -173.1      -0.0006   10          9      n/r         51,532
+   power_workloads_1   both         power         n/r       n/r         n/r       n/r         n/r    n/r         n/r
+   mbist_final_1       both         function      n/r       n/r         n/r       n/r         n/r    n/r         n/r
    ==================  ===========  ============  ========  ==========  ========  ==========  =====  ==========  =======
 
 The four band runs share one record, band_study. bank_route_1 gathers five
 builds: its figures are the last build's, its overflow the first build's and
-its DRC count the second build's. bank_route_3 and bank_signoff_2 give
-hold at the fast corner, and their timing is of the routed, extracted bank
-with its clock tree. The synthesis row gives the synthesis tool's own estimate of the layout and the
-area of cells and SRAMs together. Placement rows give the cell area without
+its DRC count the second build's. bank_route_3, bank_signoff_2 and
+bank_outline_1 give hold at the fast corner, and their timing is of the
+routed, extracted bank with its clock tree. bank_outline_1 gives the figures
+of a partial sign-off run of its kept build, whose setup still misses on input
+port paths. The synthesis row gives the synthesis tool's own estimate of the
+layout and the area of cells and SRAMs together. Placement rows give the cell area without
 the SRAMs. The top's cells exclude the four banks; top_signoff_1 counts
 them as sign-off places them, with its clock tree, repair and ECO cells.
 top_place_9 gives the flow's global route after the clock tree, and
 top_route_1 the flow's own extraction with hold at the fast corner.
+
+Three rows are not layouts. crossing_model is a run of the throughput model,
+which gave 3.690 accesses per cycle at Q = 3. power_workloads_1 computed power
+on the final layouts of both levels: 127.07 mW at full load, 30.9% of it at
+a quarter load and 2.5% idle at the typical corner, and 104.70 mW at full load
+at the slow corner. mbist_final_1 ran memory BIST on the final netlists of
+both levels, and March C- passed on all 16 SRAMs, with every planted fault
+raising its own SRAM's fail flag and no other.
