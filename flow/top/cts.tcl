@@ -99,12 +99,59 @@ proc internal_latency {lib kind slew} {
   expr {$d0 + ($d1 - $d0) * ($slew - $s0) / ($s1 - $s0)}
 }
 
+# Rising-edge register clock pins of a clock at the top, the banks left out
+proc top_register_pins {clock} {
+  set pins {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    if {![get_property [get_cells -of_objects $pin] is_macro]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# {count min max mean} of the latencies of some clock pins at one corner
+proc latency_spread {pins clock corner} {
+  set latencies {}
+  foreach pin $pins {
+    set latency [pin_latency $pin $clock $corner]
+    if {$latency ne ""} {
+      lappend latencies $latency
+    }
+  }
+  if {![llength $latencies]} {
+    error "cts: no register of $clock has a clock arrival at $corner"
+  }
+  list [llength $latencies] \
+       [tcl::mathfunc::min {*}$latencies] \
+       [tcl::mathfunc::max {*}$latencies] \
+       [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+}
+
 # A view of a bank whose tree is not built gives a clock tree path of
 # zero, and the top's registers would then be clocked some 1.5 ns before
 # the bank's. Such a view stops the stage here.
-foreach lib [list $::env(BANK_LIB) $::env(BANK_FAST_LIB)] {
+set bank_libs [dict create slow $::env(BANK_LIB) fast $::env(BANK_FAST_LIB)]
+dict for {corner lib} $bank_libs {
   if {[internal_latency $lib max 0.1] <= 0.0} {
     error "cts: $lib gives the bank no internal clock latency, so it is no view of a routed bank"
+  }
+}
+
+# Every bank instance must be the cell that these views describe.
+set banks {u_bank0 u_bank1 u_bank2 u_bank3}
+dict for {corner lib} $bank_libs {
+  set file [open $lib r]
+  set text [read $file]
+  close $file
+  if {![regexp {\n\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)} $text -> view_cell]} {
+    error "cts: $lib describes no cell"
+  }
+  foreach bank $banks {
+    set master [get_property [get_cells $bank] ref_name]
+    if {$master ne $view_cell} {
+      error "cts: $bank is a $master, and $lib describes $view_cell"
+    }
   }
 }
 
@@ -115,8 +162,9 @@ foreach lib [list $::env(BANK_LIB) $::env(BANK_FAST_LIB)] {
 # clk_core enters at the north edge of the west strip, and the only way to
 # the corner and the band is down the strip, so its trunk follows the strip
 # and then the band to the far banks. The builder takes each bank's
-# internal insertion delay from the max_clock_tree_path of its view and
-# balances the top's registers against the bank registers behind it.
+# insertion delay from the max_clock_tree_path of its view, but balances
+# the bank pins against the top's registers only coarsely, so each bank
+# pin is trimmed after the tree.
 #
 # The library's fanout limit of 8 holds on clock nets too, so no leaf
 # cluster may be larger. The slew aim at the slow corner keeps the clock
@@ -141,51 +189,196 @@ read_constraints
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Bank clock pins
+# ----------------------------------------------------------------------------
+
+# Each bank pin must see the clock that much before the top's register mean
+# that the view's max_clock_tree_path, at the pin's slew, brings its
+# registers level with the top's. In the flat timing of the routed top
+# before this trim (run clock_levels_1), that path matched the mean of a
+# bank's registers behind its pin within 0.02 ns at the slow corner and lay
+# 0.07 ns over at the fast one, while the middle of the min and max paths
+# fell about 0.17 ns short at slow.
+proc bank_offsets {top_mean} {
+  set offsets [dict create]
+  foreach bank $::banks {
+    set pin [get_pins $bank/clk]
+    foreach corner {slow fast} {
+      set arrival [pin_latency $pin clk_core $corner]
+      if {$arrival eq ""} {
+        error "cts: clk_core does not reach $bank/clk at $corner"
+      }
+      set insertion [internal_latency [dict get $::bank_libs $corner] max [pin_slew $pin $corner]]
+      dict set offsets $bank $corner [expr {[dict get $top_mean $corner] - $arrival - $insertion}]
+    }
+  }
+  return $offsets
+}
+
+proc bank_pin_arrivals {} {
+  set arrivals [dict create]
+  foreach bank $::banks {
+    foreach corner {slow fast} {
+      dict set arrivals $bank $corner [pin_latency [get_pins $bank/clk] clk_core $corner]
+    }
+  }
+  return $arrivals
+}
+
+set core_pins [top_register_pins clk_core]
+set plain_arrivals [bank_pin_arrivals]
+
+# The offsets are judged on wires estimated with the extraction rules. On
+# the same top these put the top's register mean less each bank pin within
+# 0.04 ns of the routed figure at both corners, where the plain estimate
+# was up to 0.12 ns short at slow. The rules are read in a trial that is
+# taken back, so that repair runs on the stage's usual estimate.
+begin_trial
+set_extraction_rules_file $platform/rcx_patterns.rules
+estimate_parasitics -placement
+set forecast_mean [dict create]
+foreach corner {slow fast} {
+  dict set forecast_mean $corner [lindex [latency_spread $core_pins clk_core $corner] 3]
+}
+set wanted [bank_offsets $forecast_mean]
+end_trial -undo
+
+estimate_parasitics -placement
+dict for {bank times} [bank_pin_arrivals] {
+  foreach corner {slow fast} {
+    if {abs([dict get $times $corner] - [dict get $plain_arrivals $bank $corner]) > 0.001} {
+      error "cts: the estimate of $bank/clk did not return to the plain one after the trial"
+    }
+  }
+}
+
+# Buffers go in ahead of each bank pin, one at a time, at the place of the
+# pin's present driver. Each step takes the size that brings the worse
+# corner's offset nearest zero, and the steps end when no size brings it
+# nearer. The buffers are kept out of repair, which would otherwise remove
+# or resize them.
+set bank_delay_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set bank_delay_limit 12
+
+proc bank_error {bank added} {
+  set worst 0.0
+  foreach corner {slow fast} {
+    set left [expr {[dict get $::wanted $bank $corner] - [dict get $added $corner]}]
+    set worst [expr {max($worst, abs($left))}]
+  }
+  return $worst
+}
+
+proc add_bank_delay {bank master} {
+  set block [ord::get_db_block]
+  set net [[[$block findInst $bank] findITerm clk] getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq ""} {
+    error "cts: the clock of $bank has no driver on [$net getName]"
+  }
+  lassign [$driver getLocation] x y
+  set cell [insert_buffer -buffer_cell $master -load_pins [get_pins $bank/clk] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name ${bank}_clock_delay -net_name ${bank}_clock_delay]
+  if {[catch {get_full_name $cell} name]} {
+    set name [$cell getName]
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "cts: delay buffer $name of $bank not found"
+  }
+  if {[$driver getGroup] ne "NULL"} {
+    [$driver getGroup] addInst $inst
+  }
+  [[[$block findInst $bank] findITerm clk] getNet] setSigType CLOCK
+  return $name
+}
+
+# Delay at a bank pin since the tree was built
+proc bank_added {bank} {
+  set added [dict create]
+  foreach corner {slow fast} {
+    dict set added $corner [expr {[pin_latency [get_pins $bank/clk] clk_core $corner] - [dict get $::plain_arrivals $bank $corner]}]
+  }
+  return $added
+}
+
+set bank_delays [dict create]
+foreach bank $banks {
+  set added [dict create slow 0.0 fast 0.0]
+  set error_now [bank_error $bank $added]
+  set names {}
+  while {[llength $names] < $bank_delay_limit} {
+    set best ""
+    foreach master $bank_delay_cells {
+      begin_trial
+      add_bank_delay $bank $master
+      estimate_parasitics -placement
+      set error_trial [bank_error $bank [bank_added $bank]]
+      end_trial -undo
+      if {$error_trial < $error_now && ($best eq "" || $error_trial < [lindex $best 1])} {
+        set best [list $master $error_trial]
+      }
+    }
+    if {$best eq ""} break
+    lappend names [add_bank_delay $bank [lindex $best 0]]
+    estimate_parasitics -placement
+    set added [bank_added $bank]
+    set error_now [bank_error $bank $added]
+  }
+  if {[llength $names]} {
+    set_dont_touch [get_cells $names]
+  }
+  dict set bank_delays $bank [list $names $added $error_now]
+}
+estimate_parasitics -placement
+
+set report [open $build/reports/cts_bank_delays.rpt w]
+puts $report [format "%-8s %10s %10s %10s %10s %10s  %s" \
+  "Bank" "Want slow" "Want fast" "Added slow" "Added fast" "Left (ns)" "Buffers"]
+dict for {bank data} $bank_delays {
+  lassign $data names added left
+  set masters [lmap name $names { get_property [get_cells $name] ref_name }]
+  puts $report [format "%-8s %10.3f %10.3f %10.3f %10.3f %10.3f  %s" $bank \
+    [dict get $wanted $bank slow] [dict get $wanted $bank fast] \
+    [dict get $added slow] [dict get $added fast] $left [expr {[llength $masters] ? [join $masters] : "none"}]]
+}
+close $report
+set report [open $build/reports/cts_bank_delays.rpt r]
+puts [read $report]
+close $report
+
+# ----------------------------------------------------------------------------
 # Insertion delay and skew
 # ----------------------------------------------------------------------------
 
 proc report_clock_trees {stage} {
   set report [open $::build/reports/${stage}_clock_trees.rpt w]
-  set bank_libs [dict create slow $::env(BANK_LIB) fast $::env(BANK_FAST_LIB)]
   set header [format "%-9s %-6s %6s %9s %9s %9s %9s" \
     "Clock" "Corner" "Sinks" "Min (ns)" "Max (ns)" "Mean (ns)" "Skew (ns)"]
   puts $report "Latency at the top's rising-edge registers"
   puts $report $header
   set top_mean [dict create]
   foreach clock {clk_core hclk tck} {
-    set pins {}
-    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-      if {![get_property [get_cells -of_objects $pin] is_macro]} {
-        lappend pins $pin
-      }
-    }
+    set pins [top_register_pins $clock]
     foreach corner {slow fast} {
-      set latencies {}
-      foreach pin $pins {
-        set latency [pin_latency $pin $clock $corner]
-        if {$latency ne ""} {
-          lappend latencies $latency
-        }
-      }
-      if {![llength $latencies]} {
-        error "cts: no register of $clock has a clock arrival at $corner"
-      }
-      set low  [tcl::mathfunc::min {*}$latencies]
-      set high [tcl::mathfunc::max {*}$latencies]
-      set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+      lassign [latency_spread $pins $clock $corner] count low high mean
       dict set top_mean $clock $corner $mean
       puts $report [format "%-9s %-6s %6d %9.3f %9.3f %9.3f %9.3f" \
-        $clock $corner [llength $latencies] $low $high $mean [expr {$high - $low}]]
+        $clock $corner $count $low $high $mean [expr {$high - $low}]]
     }
   }
 
-  # A bank's registers see its pin's arrival plus its internal delay. The
-  # offset is the top's mean less the middle of that range.
+  # A bank's registers see its pin's arrival plus the insertion delay of
+  # its view. The offset is the top's mean less that sum.
   puts $report ""
-  puts $report "Latency of clk_core at each bank, with the internal delay of its view"
+  puts $report "Latency of clk_core at each bank, with the insertion delay of its view"
   puts $report [format "%-8s %-6s %9s %9s %9s %9s %9s %9s" \
     "Bank" "Corner" "Pin (ns)" "Slew (ns)" "Int. min" "Int. max" "Top mean" "Offset"]
-  foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
+  foreach bank $::banks {
     set pin [get_pins $bank/clk]
     foreach corner {slow fast} {
       set arrival [pin_latency $pin clk_core $corner]
@@ -193,12 +386,11 @@ proc report_clock_trees {stage} {
         error "cts: clk_core does not reach $bank/clk at $corner"
       }
       set slew [pin_slew $pin $corner]
-      set low  [internal_latency [dict get $bank_libs $corner] min $slew]
-      set high [internal_latency [dict get $bank_libs $corner] max $slew]
+      set low  [internal_latency [dict get $::bank_libs $corner] min $slew]
+      set high [internal_latency [dict get $::bank_libs $corner] max $slew]
       set mean [dict get $top_mean clk_core $corner]
       puts $report [format "%-8s %-6s %9.3f %9.3f %9.3f %9.3f %9.3f %9.3f" \
-        $bank $corner $arrival $slew $low $high $mean \
-        [expr {$mean - ($arrival + ($low + $high) / 2.0)}]]
+        $bank $corner $arrival $slew $low $high $mean [expr {$mean - $arrival - $high}]]
     }
   }
   close $report
