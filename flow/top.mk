@@ -167,7 +167,7 @@ $(eval $(call setting_file,route_trial,TOP_ROUTE_TIME_LIMIT=$(TOP_ROUTE_TIME_LIM
 # Clock trees
 # ----------------------------------------------------------------------------
 
-$(eval $(call input_sums,5_1_cts,flow/top/cts.tcl $(TOP_BUILD)/5_place.def $(TOP_SDC) $(BANK_LIB) $(BANK_FAST_LIB $(BANK_LEF))))
+$(eval $(call input_sums,5_1_cts,flow/top/cts.tcl $(TOP_BUILD)/5_place.def $(TOP_SDC) $(BANK_LIB) $(BANK_FAST_LIB) $(BANK_LEF)))
 
 $(TOP_BUILD)/5_1_cts.def: $(TOP_BUILD)/5_1_cts.sums
 	$(call PNR_CMD,flow/top/cts.tcl,$(TOP_BUILD)/5_1_cts.log)
@@ -191,7 +191,7 @@ grt: $(TOP_BUILD)/5_2_grt.def
 route: $(TOP_BUILD)/5_3_route.def
 
 # Timing repair on the routed, extracted top, its cells' nets routed again
-$(eval $(call input_sums,5_4_eco,flow/top/eco.tcl $(TOP_BUILD)/5_3_route.def $(TOP_SDC) $(BANK_LIB) $(BANK_FAST_LIB $(BANK_LEF))))
+$(eval $(call input_sums,5_4_eco,flow/top/eco.tcl $(TOP_BUILD)/5_3_route.def $(TOP_SDC) $(BANK_LIB) $(BANK_FAST_LIB) $(BANK_LEF)))
 
 $(TOP_BUILD)/5_4_eco.def: $(TOP_BUILD)/5_4_eco.sums
 	$(call PNR_CMD,flow/top/eco.tcl,$(TOP_BUILD)/5_4_eco.log)
@@ -203,7 +203,7 @@ eco: $(TOP_BUILD)/5_4_eco.def
 # Final database, netlists, parasitics and GDS
 # ----------------------------------------------------------------------------
 
-$(eval $(call input_sums,6_final,flow/top/final.tcl $(TOP_BUILD)/5_4_eco.def $(TOP_SDC) $(BANK_LIB) $(BANK_FAST_LIB $(BANK_LEF))))
+$(eval $(call input_sums,6_final,flow/top/final.tcl $(TOP_BUILD)/5_4_eco.def $(TOP_SDC) $(BANK_LIB) $(BANK_FAST_LIB) $(BANK_LEF)))
 
 $(TOP_BUILD)/6_final.def: $(TOP_BUILD)/6_final.sums
 	$(call PNR_CMD,flow/top/final.tcl,$(TOP_BUILD)/6_final.log)
