@@ -4,6 +4,7 @@
     "rtl/dcache_pkg.sv",
     "rtl/lib/clock_gate.sv",
     "rtl/lib/data_sram.sv",
+    "rtl/lib/reset_stage.sv",
     "rtl/lib/reset_sync.sv",
     "rtl/lib/sync_2ff.sv",
     "rtl/lib/tag_sram.sv",
@@ -55,6 +56,8 @@
       "rtl/top/port_crossbar.sv",
       "rtl/top/port_in_buffer.sv",
       "rtl/top/port_out_buffer.sv",
+      "rtl/top/request_register.sv",
+      "rtl/top/response_landing.sv",
       "rtl/top/response_router.sv",
       "rtl/top/writeback_buffer.sv",
       "rtl/top/writeback_queue.sv",

@@ -207,7 +207,7 @@ module dcache import dcache_pkg::*; (
   logic [5:0]  brsp_thread [BANKS];
   logic [1:0]  brsp_status [BANKS];
   logic [63:0] brsp_rdata  [BANKS];
-  logic        brsp_ready  [BANKS];
+  logic        brsp_credit [BANKS];
   logic        accept;
   logic        fill_accept;
   logic        ports_empty;
@@ -268,7 +268,10 @@ module dcache import dcache_pkg::*; (
   logic             bist_done;
   logic [15:0]      bist_fail;
 
+  // The checks' disable conditions read the core reset synchronously
+  /* verilator lint_off SYNCASYNCNET */
   logic rst_sync_n;
+  /* verilator lint_on SYNCASYNCNET */
 
   // ----------------------------------------------------------------------------
   // Core reset
@@ -441,7 +444,7 @@ module dcache import dcache_pkg::*; (
     .brsp_thread (brsp_thread),
     .brsp_status (brsp_status),
     .brsp_rdata  (brsp_rdata),
-    .brsp_ready  (brsp_ready)
+    .rsp_credit  (brsp_credit)
   );
 
   // ----------------------------------------------------------------------------
@@ -483,7 +486,7 @@ module dcache import dcache_pkg::*; (
     .rsp_thread     (brsp_thread[0]),
     .rsp_status     (brsp_status[0]),
     .rsp_rdata      (brsp_rdata[0]),
-    .rsp_ready      (brsp_ready[0]),
+    .rsp_credit     (brsp_credit[0]),
     .miss_valid     (miss_valid[0]),
     .miss_line      (miss_line[0]),
     .miss_credit    (miss_credit[0]),
@@ -549,7 +552,7 @@ module dcache import dcache_pkg::*; (
     .rsp_thread     (brsp_thread[1]),
     .rsp_status     (brsp_status[1]),
     .rsp_rdata      (brsp_rdata[1]),
-    .rsp_ready      (brsp_ready[1]),
+    .rsp_credit     (brsp_credit[1]),
     .miss_valid     (miss_valid[1]),
     .miss_line      (miss_line[1]),
     .miss_credit    (miss_credit[1]),
@@ -615,7 +618,7 @@ module dcache import dcache_pkg::*; (
     .rsp_thread     (brsp_thread[2]),
     .rsp_status     (brsp_status[2]),
     .rsp_rdata      (brsp_rdata[2]),
-    .rsp_ready      (brsp_ready[2]),
+    .rsp_credit     (brsp_credit[2]),
     .miss_valid     (miss_valid[2]),
     .miss_line      (miss_line[2]),
     .miss_credit    (miss_credit[2]),
@@ -681,7 +684,7 @@ module dcache import dcache_pkg::*; (
     .rsp_thread     (brsp_thread[3]),
     .rsp_status     (brsp_status[3]),
     .rsp_rdata      (brsp_rdata[3]),
-    .rsp_ready      (brsp_ready[3]),
+    .rsp_credit     (brsp_credit[3]),
     .miss_valid     (miss_valid[3]),
     .miss_line      (miss_line[3]),
     .miss_credit    (miss_credit[3]),

@@ -5,13 +5,14 @@
 package dcache_pkg;
 
   // Sizes
-  localparam int PORTS       = 8;
-  localparam int BANKS       = 4;
-  localparam int THREADS     = 64;
-  localparam int QUEUE_DEPTH = 2;
-  localparam int RSP_DEPTH   = 8;
-  localparam int MISS_SLOTS  = 2;
-  localparam int WB_SLOTS    = 2;
+  localparam int PORTS         = 8;
+  localparam int BANKS         = 4;
+  localparam int THREADS       = 64;
+  localparam int QUEUE_DEPTH   = 3;
+  localparam int RSP_DEPTH     = 6;
+  localparam int LANDING_DEPTH = 3;
+  localparam int MISS_SLOTS    = 2;
+  localparam int WB_SLOTS      = 2;
 
   // Request opcodes
   localparam logic [1:0] OP_LOAD  = 2'd0;

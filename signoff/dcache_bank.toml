@@ -34,14 +34,6 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
 
-# The reset reaches the bank already synchronised, and the top level's
-# synchroniser takes the bypass, so the bank keeps test_mode in its fixed
-# port list without reading it.
-[[allow]]
-what   = "unread_input"
-names  = ["test_mode"]
-reason = "fixed port of the partition; the reset bypass that reads it is at the top level"
-
 # ----------------------------------------------------------------------------
 # Port budgets of the partition, from the top level's floorplan
 # ----------------------------------------------------------------------------
@@ -57,13 +49,13 @@ output_pct = [0.0, 40.0]
 [[timing.port]]
 name     = ["wr0_*", "wr1_*"]
 modes    = ["func", "mbist"]
-input_ns = [0.0, 7.0]
+input_ns = [0.0, 3.8]
 
-# Same-cycle pop from the corner's response router
+# Landing credit from the corner's credit register
 [[timing.port]]
-name     = ["rsp_ready"]
+name     = ["rsp_credit"]
 modes    = ["func", "mbist"]
-input_ns = [0.0, 6.8]
+input_ns = [0.0, 4.3]
 
 # Root clock gate enable, from the port buffers at the corner
 [[timing.port]]
@@ -89,13 +81,19 @@ modes      = ["func", "mbist"]
 input_pct  = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 
-# Registered outputs
+# Response into the corner's landing buffer
 [[timing.port]]
-name      = ["rsp_valid", "rsp_port*", "rsp_thread*", "rsp_status*", "rsp_rdata*", "miss_valid", "miss_line*", "wb_start", "wb_line*", "wb_valid", "wb_data*", "wb_last", "fill_ready", "drained", "ready", "bist_fail*", "evt_*"]
+name      = ["rsp_valid", "rsp_port*", "rsp_thread*", "rsp_status*", "rsp_rdata*"]
 modes     = ["func", "mbist"]
-output_ns = [0.0, 7.45]
+output_ns = [0.0, 4.0]
 
-# Unregistered issue decision, registered at the corner
+# Other registered outputs
+[[timing.port]]
+name      = ["miss_valid", "miss_line*", "wb_start", "wb_line*", "wb_valid", "wb_data*", "wb_last", "fill_ready", "drained", "ready", "bist_fail*", "evt_*"]
+modes     = ["func", "mbist"]
+output_ns = [0.0, 6.0]
+
+# Issue strobe, registered in the bank and again at the corner
 [[timing.port]]
 name      = ["issue"]
 modes     = ["func", "mbist"]

@@ -42,8 +42,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Shift holds scan_en high, so every scan flop takes SCD and every clock
 # gate is open. In func and mbist scan_en stays free and is timed as an
 # input, which also times its tree into the SCE pins.
+# test_mode is a static strap, as at the top level. In shift the bank's
+# reset bypasses its reset stage; otherwise only the stage's flop takes
+# rst_n across the L.
 if {$mode eq "shift"} {
     set_case_analysis 1 [get_ports scan_en]
+    set_case_analysis 1 [get_ports test_mode]
+} else {
+    set_case_analysis 0 [get_ports test_mode]
 }
 
 # ----------------------------------------------------------------------------
@@ -66,7 +72,7 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 set crossbar_inputs [get_ports {wr0_* wr1_*}]
-set pop_inputs      [get_ports rsp_ready]
+set landing_inputs  [get_ports rsp_credit]
 set wake_inputs     [get_ports wake]
 set memory_inputs   [get_ports {fill_valid fill_line* fill_data* fill_last miss_credit wb_credit}]
 set control_inputs  [get_ports {rst_n drain bist_en bist_addr* bist_men bist_wen bist_ren
@@ -75,8 +81,8 @@ set test_inputs     [get_ports {test_mode scan_en}]
 set scan_inputs     [get_ports scan_in*]
 set scan_outputs    [get_ports scan_out*]
 set credit_outputs  [get_ports issue]
-set bank_outputs    [get_ports {rsp_valid rsp_port* rsp_thread* rsp_status* rsp_rdata*
-                                miss_valid miss_line* wb_start wb_line* wb_valid wb_data* wb_last
+set response_outputs [get_ports {rsp_valid rsp_port* rsp_thread* rsp_status* rsp_rdata*}]
+set bank_outputs    [get_ports {miss_valid miss_line* wb_start wb_line* wb_valid wb_data* wb_last
                                 fill_ready drained ready bist_fail* evt_*}]
 
 if {$mode eq "shift"} {
@@ -98,21 +104,23 @@ if {$mode eq "shift"} {
     # the two together exceed 8.313 ns, the budget splits the excess evenly
     # and both sides miss it by their half.
 
-    # Crossbar write ports (wr0_*, wr1_*)
-    #   top arrival, allocator and crossbar        7.34
-    #   bank pin to queue register                 1.66
-    #   excess over 8.313                          0.69
-    #   budget                                     7.0
-    set_input_delay {*}$outside -max 7.0 $crossbar_inputs
+    # Crossbar write ports (wr0_*, wr1_*), from the corner's crossbar
+    # output registers
+    #   top, register and wire across the L        1.78
+    #   bank, bypass into the tag SRAM address     2.50
+    #   room left                                  4.03
+    #   budget                                     3.8
+    set_input_delay {*}$outside -max 3.8 $crossbar_inputs
     set_input_delay {*}$outside -min 0.0 $crossbar_inputs
 
-    # Response pop (rsp_ready), same cycle as the corner takes the head
-    #   top arrival, engine rsp_ready across the L 6.86
-    #   bank pin to response FIFO register         1.63
-    #   excess over 8.313                          0.18
-    #   budget                                     6.8
-    set_input_delay {*}$outside -max 6.8 $pop_inputs
-    set_input_delay {*}$outside -min 0.0 $pop_inputs
+    # Landing credit (rsp_credit), from the corner's credit register into
+    # the bank's capture register
+    #   top, register and wire across the L        1.78
+    #   bank, pin to register                      1.51
+    #   room left                                  5.02
+    #   budget                                     4.3
+    set_input_delay {*}$outside -max 4.3 $landing_inputs
+    set_input_delay {*}$outside -min 0.0 $landing_inputs
 
     # Root clock gate inputs. The gate's clock pin sits about 1.44 ns ahead
     # of the mean register clock, because the tree hangs below it, and the
@@ -144,21 +152,30 @@ if {$mode eq "shift"} {
     set_input_delay {*}$outside -max 5.8 $test_inputs
     set_input_delay {*}$outside -min 0.0 $test_inputs
 
-    # Queue credit (issue), the bank's issue decision from its own
-    # registers, registered in the corner
-    #   bank registers and decision to the pin     2.54
-    #   top, pin to corner register with setup     2.77
-    #   room left                                  3.00
+    # Queue credit (issue), from the bank's issue register into the
+    # corner's issued register
+    #   bank register to the pin                   1.02
+    #   top, wire and setup                        1.68
+    #   room left                                  5.61
     #   left to the top                            4.2
     set_output_delay {*}$outside -max 4.2 $credit_outputs
     set_output_delay {*}$outside -min 0.0 $credit_outputs
 
-    # Registered outputs, of which the response head is the latest
-    #   bank register clock to output and wire     1.07
-    #   top, response router to the port buffers   7.56
-    #   excess over 8.313                          0.32
-    #   left to the top                            7.45
-    set_output_delay {*}$outside -max 7.45 $bank_outputs
+    # Response (rsp_*), from the edge-7 registers through registered
+    # selects into the corner's landing buffer
+    #   bank, registers, selects and wire          2.80
+    #   top, wire and landing buffer setup         1.93
+    #   room left                                  3.58
+    #   left to the top                            4.0
+    set_output_delay {*}$outside -max 4.0 $response_outputs
+    set_output_delay {*}$outside -min 0.0 $response_outputs
+
+    # Other registered outputs, of which fill_ready is the latest
+    #   bank register clock to output              2.10
+    #   top, fill_ready into the fill router       4.70
+    #   room left                                  1.51
+    #   left to the top                            6.0
+    set_output_delay {*}$outside -max 6.0 $bank_outputs
     set_output_delay {*}$outside -min 0.0 $bank_outputs
 
     # Scan ports: 40% of the period, as at the top level

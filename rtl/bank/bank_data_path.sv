@@ -185,7 +185,6 @@ module bank_data_path
   logic [1:0] r5_status;
   logic       r3_data;
   logic       r4_data;
-  logic       r5_data;
   logic       b3_valid;
   logic       b4_valid;
   logic       b5_valid;
@@ -196,6 +195,8 @@ module bank_data_path
   logic       read4_way1;
   logic       way4;
   logic       way5;
+  logic       answer5_way0;
+  logic       answer5_way1;
 
   clock_gate u_r3_gate (
     .clk     (clk),
@@ -240,7 +241,6 @@ module bank_data_path
     r5_port   <= r4_port;
     r5_thread <= r4_thread;
     r5_status <= r4_status;
-    r5_data   <= r4_data;
     way5      <= way4;
   end
 
@@ -255,8 +255,10 @@ module bank_data_path
       b3_last    <= 1'b0;
       b4_last    <= 1'b0;
       b5_last    <= 1'b0;
-      read4_way0 <= 1'b0;
-      read4_way1 <= 1'b0;
+      read4_way0   <= 1'b0;
+      read4_way1   <= 1'b0;
+      answer5_way0 <= 1'b0;
+      answer5_way1 <= 1'b0;
     end else begin
       r3_valid   <= response_now;
       r4_valid   <= r3_valid;
@@ -267,8 +269,10 @@ module bank_data_path
       b3_last    <= deferred[2];
       b4_last    <= b3_last;
       b5_last    <= b4_last;
-      read4_way0 <= sram_enable0 && sram_read;
-      read4_way1 <= sram_enable1 && sram_read;
+      read4_way0   <= sram_enable0 && sram_read;
+      read4_way1   <= sram_enable1 && sram_read;
+      answer5_way0 <= r4_valid && r4_data && !way4;
+      answer5_way1 <= r4_valid && r4_data && way4;
     end
   end
 
@@ -305,27 +309,30 @@ module bank_data_path
   end
 
   // ==========================================================================
-  // Response FIFO write and writeback beat (edge 8)
+  // Edge-7 response to the output bypass, and writeback beat (edge 8)
   // ==========================================================================
 
   logic [63:0] read_word;
 
   assign read_word = way5 ? data_out1 : data_out0;
 
-  // Replay runs only once every probe issued before its fill has answered
+  // Replay runs only once every probe issued before its fill has answered.
+  // The read data leaves the bank through one AND-OR level, whose one-hot
+  // selects are registers, and a response without data reads as zero.
   always_comb begin
     response_valid      = r5_valid || replay_valid;
     response_port       = replay_port;
     response_thread     = replay_thread;
     response_status_out = replay_status;
-    response_rdata      = replay_rdata;
     if (r5_valid) begin
       response_port       = r5_port;
       response_thread     = r5_thread;
       response_status_out = r5_status;
-      response_rdata      = r5_data ? read_word : 64'h0;
     end
   end
+
+  assign response_rdata = ({64{answer5_way0}} & data_out0) | ({64{answer5_way1}} & data_out1)
+                        | ({64{replay_valid}} & replay_rdata);
 
   logic wb_clk;
 
@@ -366,5 +373,8 @@ module bank_data_path
                                 $onehot0({decision_access, fill_second, deferred[2]}));
 
   response_check : assert property (@(posedge clk) disable iff (!rst_n) !(r5_valid && replay_valid));
+
+  answer_check : assert property (@(posedge clk) disable iff (!rst_n)
+                                  (answer5_way0 || answer5_way1) |-> (r5_valid && (answer5_way1 == way5)));
 
 endmodule

@@ -25,6 +25,7 @@ module bank_fill_buffer (
   logic accept_first;
   logic accept_last;
   logic busy_next;
+  logic first_taken;
   logic first_clk;
   logic last_clk;
 
@@ -32,9 +33,12 @@ module bank_fill_buffer (
   assign accept_last  = fill_valid && fill_ready && fill_last;
   assign busy_next    = accept_last || (busy && !done);
 
+  // The fill beats cross the L, so the word registers open on fill_ready
+  // and the beat count alone, and take the data on every edge until their
+  // beat is accepted
   clock_gate u_first_gate (
     .clk     (clk),
-    .enable  (accept_first),
+    .enable  (fill_ready && !first_taken),
     .scan_en (scan_en),
     .rst_n   (rst_n),
     .gclk    (first_clk)
@@ -46,7 +50,7 @@ module bank_fill_buffer (
 
   clock_gate u_last_gate (
     .clk     (clk),
-    .enable  (accept_last),
+    .enable  (fill_ready && first_taken),
     .scan_en (scan_en),
     .rst_n   (rst_n),
     .gclk    (last_clk)
@@ -57,17 +61,24 @@ module bank_fill_buffer (
     line  <= fill_line;
   end
 
-  // The buffer is held from the last beat until the replay has ended
+  // The buffer is held from the last beat until the replay has ended.
+  // fill_ready rises only a cycle after fill_valid, which keeps the bank's
+  // root gate open for every edge that can accept a beat.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      busy       <= 1'b0;
-      pending    <= 1'b0;
-      fill_ready <= 1'b0;
+      busy        <= 1'b0;
+      pending     <= 1'b0;
+      first_taken <= 1'b0;
+      fill_ready  <= 1'b0;
     end else begin
-      busy       <= busy_next;
-      pending    <= accept_last || (pending && !issue);
-      fill_ready <= !busy_next;
+      busy        <= busy_next;
+      pending     <= accept_last || (pending && !issue);
+      first_taken <= accept_first || (first_taken && !accept_last);
+      fill_ready  <= !busy_next && fill_valid;
     end
   end
+
+  // Checks
+  beat_check : assert property (@(posedge clk) disable iff (!rst_n) (fill_valid && fill_ready) |-> (fill_last == first_taken));
 
 endmodule

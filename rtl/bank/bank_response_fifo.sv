@@ -1,8 +1,10 @@
 // ============================================================================
-// bank_response_fifo.sv : response FIFO with registered head and issue credit
+// bank_response_fifo.sv : response FIFO behind the output bypass
 // ============================================================================
 
-module bank_response_fifo #(
+module bank_response_fifo
+  import dcache_pkg::*;
+#(
   parameter int DEPTH = 8
 ) (
   input  logic        clk,
@@ -24,13 +26,17 @@ module bank_response_fifo #(
   output logic [5:0]  rsp_thread,
   output logic [1:0]  rsp_status,
   output logic [63:0] rsp_rdata,
-  input  logic        rsp_ready
+  input  logic        rsp_credit,
+
+  output logic        busy,
+  output logic        idle
 );
 
-  localparam int STORE_DEPTH  = DEPTH - 1;
-  localparam int ENTRY_WIDTH  = 3 + 6 + 2 + 64;
-  localparam int INDEX_WIDTH  = (STORE_DEPTH > 1) ? $clog2(STORE_DEPTH) : 1;
-  localparam int COUNT_WIDTH  = $clog2(DEPTH + 1);
+  localparam int STORE_DEPTH   = DEPTH - 1;
+  localparam int ENTRY_WIDTH   = 3 + 6 + 2 + 64;
+  localparam int INDEX_WIDTH   = (STORE_DEPTH > 1) ? $clog2(STORE_DEPTH) : 1;
+  localparam int COUNT_WIDTH   = $clog2(DEPTH + 1);
+  localparam int LANDING_WIDTH = $clog2(LANDING_DEPTH + 1);
   localparam logic [INDEX_WIDTH-1:0] LAST_INDEX = INDEX_WIDTH'(STORE_DEPTH - 1);
 
   function automatic logic [INDEX_WIDTH-1:0] advance(input logic [INDEX_WIDTH-1:0] index);
@@ -40,39 +46,107 @@ module bank_response_fifo #(
     return index + 1'b1;
   endfunction
 
-  logic [ENTRY_WIDTH-1:0] write_entry;
-  logic [ENTRY_WIDTH-1:0] store_data [2**INDEX_WIDTH];
-  logic [INDEX_WIDTH-1:0] store_write_index;
-  logic [INDEX_WIDTH-1:0] store_read_index;
-  logic [COUNT_WIDTH-1:0] store_count;
-  logic                   store_valid;
-  logic                   head_free;
-  logic                   head_load;
-  logic                   store_write;
-  logic                   store_read;
-  logic                   pop;
+  logic [ENTRY_WIDTH-1:0]   write_entry;
+  logic [ENTRY_WIDTH-1:0]   head_entry;
+  logic [ENTRY_WIDTH-1:0]   store_data [2**INDEX_WIDTH];
+  logic [INDEX_WIDTH-1:0]   store_write_index;
+  logic [INDEX_WIDTH-1:0]   store_read_index;
+  logic [COUNT_WIDTH-1:0]   store_count;
+  logic                     store_valid;
+  logic                     store_room;
+  logic                     store_write;
+  logic                     store_read;
+  logic                     head_valid;
+  logic                     head_load;
+  logic                     head_clk;
+  logic [LANDING_WIDTH-1:0] landing_credits;
+  logic                     credit_captured;
+  logic                     landing_ready;
+  logic                     landing_home;
 
   assign write_entry = {write_port, write_thread, write_status, write_rdata};
   assign store_valid = (store_count != '0);
+  assign store_room  = (store_count != COUNT_WIDTH'(STORE_DEPTH));
 
-  // rsp_ready arrives late in the cycle, so it only steers the head load
-  assign pop         = rsp_valid && rsp_ready;
-  assign head_free   = !rsp_valid || rsp_ready;
-  assign head_load   = head_free && (store_valid || write);
-  assign store_read  = head_free && store_valid;
-  assign store_write = write && (store_valid || !head_free);
+  // ==========================================================================
+  // Landing credits
+  // ==========================================================================
 
+  // rsp_credit crosses the L from the corner's credit register and is taken
+  // into a register before it is used. A credit captured this cycle can be
+  // spent at once.
+  assign landing_ready = (landing_credits != '0) || credit_captured;
+  assign landing_home  = (landing_credits == LANDING_WIDTH'(LANDING_DEPTH)) && !credit_captured;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      credit_captured <= 1'b0;
+      landing_credits <= LANDING_WIDTH'(LANDING_DEPTH);
+    end else begin
+      credit_captured <= rsp_credit;
+      landing_credits <= landing_credits - LANDING_WIDTH'(rsp_valid) + LANDING_WIDTH'(credit_captured);
+    end
+  end
+
+  // ==========================================================================
+  // Output bypass (edge 8 at the corner)
+  // ==========================================================================
+
+  // The response of the edge-7 registers leaves at once when the FIFO is
+  // empty and a landing credit is held; otherwise it waits in the FIFO. The
+  // only select on the way out is the head's valid register.
+  assign rsp_valid = (head_valid || write) && landing_ready;
+
+  assign {rsp_port, rsp_thread, rsp_status, rsp_rdata} = head_valid ? head_entry : write_entry;
+
+  // ==========================================================================
+  // Head register
+  // ==========================================================================
+
+  // The head takes the oldest stored response, or the edge-7 response when
+  // nothing is stored
+  assign head_load = head_valid ? (landing_ready && (store_valid || write)) : (write && !landing_ready);
+
+  clock_gate u_head_gate (
+    .clk     (clk),
+    .enable  (head_load),
+    .scan_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (store_valid) begin
+      head_entry <= store_data[store_read_index];
+    end else begin
+      head_entry <= write_entry;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+    end else begin
+      head_valid <= head_load || (head_valid && !landing_ready);
+    end
+  end
+
+  // ==========================================================================
   // Storage behind the head
+  // ==========================================================================
+
+  assign store_read  = head_valid && landing_ready && store_valid;
+  assign store_write = write && head_valid && (store_valid || !landing_ready);
+
+  // The free entry at the write pointer opens for every edge-7 response
+  // while the head is held; the pointer moves only on a store
   for (genvar i = 0; i < STORE_DEPTH; i++) begin : g_entry
     logic                   entry_clk;
-    logic                   entry_write;
     logic [ENTRY_WIDTH-1:0] data;
-
-    assign entry_write = store_write && (store_write_index == INDEX_WIDTH'(i));
 
     clock_gate u_gate (
       .clk     (clk),
-      .enable  (entry_write),
+      .enable  (store_room && write && head_valid && (store_write_index == INDEX_WIDTH'(i))),
       .scan_en (scan_en),
       .rst_n   (rst_n),
       .gclk    (entry_clk)
@@ -106,51 +180,41 @@ module bank_response_fifo #(
     end
   end
 
-  // Head register drives the outputs
-  logic head_clk;
+  // ==========================================================================
+  // Issue credit
+  // ==========================================================================
 
-  clock_gate u_head_gate (
-    .clk     (clk),
-    .enable  (head_load),
-    .scan_en (scan_en),
-    .rst_n   (rst_n),
-    .gclk    (head_clk)
-  );
-
-  always_ff @(posedge head_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      {rsp_port, rsp_thread, rsp_status, rsp_rdata} <= '0;
-    end else if (store_valid) begin
-      {rsp_port, rsp_thread, rsp_status, rsp_rdata} <= store_data[store_read_index];
-    end else begin
-      {rsp_port, rsp_thread, rsp_status, rsp_rdata} <= write_entry;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rsp_valid <= 1'b0;
-    end else if (head_free) begin
-      rsp_valid <= store_valid || write;
-    end
-  end
-
-  // Issue credit: free entries less the responses already promised
+  // Free entries less the responses already promised, released when a
+  // response leaves the bank
   logic [COUNT_WIDTH-1:0] credits;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       credits <= COUNT_WIDTH'(DEPTH);
     end else begin
-      credits <= credits - COUNT_WIDTH'(reserve) + COUNT_WIDTH'(release_credit) + COUNT_WIDTH'(pop);
+      credits <= credits - COUNT_WIDTH'(reserve) + COUNT_WIDTH'(release_credit) + COUNT_WIDTH'(rsp_valid);
     end
   end
 
   assign credit_available = (credits != '0);
 
-  overflow_check : assert property (@(posedge clk) disable iff (!rst_n)
-                                    !(store_write && !store_read && (store_count == COUNT_WIDTH'(STORE_DEPTH))));
+  assign busy = head_valid || !landing_home;
+  assign idle = !head_valid && landing_home && (credits == COUNT_WIDTH'(DEPTH));
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  overflow_check : assert property (@(posedge clk) disable iff (!rst_n) store_write |-> store_room);
+
+  order_check : assert property (@(posedge clk) disable iff (!rst_n) store_valid |-> head_valid);
 
   credit_check : assert property (@(posedge clk) disable iff (!rst_n) credits <= COUNT_WIDTH'(DEPTH));
+
+  landing_check : assert property (@(posedge clk) disable iff (!rst_n)
+                                   landing_credits <= LANDING_WIDTH'(LANDING_DEPTH));
+
+  landing_spend_check : assert property (@(posedge clk) disable iff (!rst_n)
+                                         !(credit_captured && (landing_credits == LANDING_WIDTH'(LANDING_DEPTH))));
 
 endmodule

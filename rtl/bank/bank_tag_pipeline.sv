@@ -9,6 +9,7 @@ module bank_tag_pipeline
   input  logic        rst_n,
   input  logic        scan_en,
 
+  input  logic        request_valid,
   input  logic        queue_valid,
   input  logic [2:0]  queue_port,
   input  logic [5:0]  queue_thread,
@@ -19,6 +20,8 @@ module bank_tag_pipeline
   input  logic [7:0]  queue_mask,
   input  logic [63:0] queue_wdata,
   output logic        probe_issue,
+  output logic        probe_issued,
+  output logic        bypass_open,
 
   input  logic        fill_pending,
   input  logic        fill_busy,
@@ -118,29 +121,39 @@ module bank_tag_pipeline
   logic        bubble;
   logic        bubble_late;
   logic        issue_block;
+  logic        probe_allowed;
   logic        walk_issue;
   logic        issue_any;
+  logic        stage1_enable;
 
   assign p1_any = p1_probe || p1_fill || p1_walk;
   assign p2_any = p2_probe || p2_fill || p2_walk;
 
   // A fill reads its tags only after two cycles without issue, so every older
   // probe has decided and a dirty bubble it raised delays the fill
-  assign issue_block = bubble || clearing || bist_active;
-  assign probe_issue = queue_valid && !fill_busy && response_credit && !p1_walk && !p2_walk && !issue_block;
-  assign fill_issue  = fill_pending && !p1_any && !p2_any && !issue_block;
-  assign walk_issue  = walk_request && !queue_valid && !fill_busy && !p1_any && !p2_any && !issue_block;
-  assign issue_any   = probe_issue || fill_issue || walk_issue;
+  // A walk step goes ahead of a request that would bypass the queue; the
+  // request is then queued and issued from there
+  assign issue_block   = bubble || clearing || bist_active;
+  assign probe_allowed = !fill_busy && response_credit && !p1_walk && !p2_walk && !issue_block;
+  assign bypass_open   = probe_allowed && !walk_request;
+  assign probe_issue   = (probe_allowed && queue_valid) || (bypass_open && request_valid);
+  assign fill_issue    = fill_pending && !p1_any && !p2_any && !issue_block;
+  assign walk_issue    = walk_request && !queue_valid && !fill_busy && !p1_any && !p2_any && !issue_block;
+  assign issue_any     = probe_issue || fill_issue || walk_issue;
 
+  // request_valid holds the incoming wr0_valid, which crosses the L, so it
+  // reaches only the tag read enable and the ungated p1_probe. The address
+  // select and the stage-1 gate come from bank registers.
   assign tag_read_enable = issue_any;
+  assign stage1_enable   = probe_allowed || fill_issue || walk_issue;
 
   always_comb begin
-    tag_read_set = walk_index[8:1];
+    tag_read_set = queue_set;
+    if (walk_issue) begin
+      tag_read_set = walk_index[8:1];
+    end
     if (fill_issue) begin
       tag_read_set = fill_line[7:0];
-    end
-    if (probe_issue) begin
-      tag_read_set = queue_set;
     end
   end
 
@@ -158,7 +171,7 @@ module bank_tag_pipeline
 
   clock_gate u_p1_gate (
     .clk     (clk),
-    .enable  (issue_any),
+    .enable  (stage1_enable),
     .scan_en (scan_en),
     .rst_n   (rst_n),
     .gclk    (p1_clk)
@@ -187,6 +200,9 @@ module bank_tag_pipeline
       p1_walk  <= walk_issue;
     end
   end
+
+  // Registered issue strobe, returned to the corner as the queue credit
+  assign probe_issued = p1_probe;
 
   // ==========================================================================
   // Tag output registers and stage 2 (edge 4)
@@ -503,6 +519,8 @@ module bank_tag_pipeline
   // ==========================================================================
 
   issue_check : assert property (@(posedge clk) disable iff (!rst_n) $onehot0({probe_issue, fill_issue, walk_issue}));
+
+  stage1_check : assert property (@(posedge clk) disable iff (!rst_n) issue_any |-> stage1_enable);
 
   credit_check : assert property (@(posedge clk) disable iff (!rst_n)
                                   (miss_credits <= MISS_WIDTH'(MISS_SLOTS)) && (wb_credits <= WB_WIDTH'(WB_SLOTS)));

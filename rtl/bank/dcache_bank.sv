@@ -6,10 +6,7 @@ module dcache_bank
   import dcache_pkg::*;
 (
   input  logic        clk,
-  // The checks' disable conditions read rst_n synchronously
-  /* verilator lint_off SYNCASYNCNET */
   input  logic        rst_n,
-  /* verilator lint_on SYNCASYNCNET */
   input  logic        test_mode,
   input  logic        scan_en,
   input  logic [1:0]  scan_in,
@@ -44,7 +41,7 @@ module dcache_bank
   output logic [5:0]  rsp_thread,
   output logic [1:0]  rsp_status,
   output logic [63:0] rsp_rdata,
-  input  logic        rsp_ready,
+  input  logic        rsp_credit,
 
   output logic        miss_valid,
   output logic [21:0] miss_line,
@@ -84,13 +81,30 @@ module dcache_bank
   output logic        evt_fill_error
 );
 
-  // Scan chains are stitched in the layout; test_mode has no use in the bank
+  // Scan chains are stitched in the layout
   /* verilator lint_off UNUSEDSIGNAL */
-  logic unused_test;
+  logic unused_scan;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign unused_test = test_mode ^ scan_in[0] ^ scan_in[1];
+  assign unused_scan = scan_in[0] ^ scan_in[1];
   assign scan_out    = 2'b00;
+
+  // ==========================================================================
+  // Reset stage
+  // ==========================================================================
+
+  // The synchronised core reset is released by a register of this bank, so
+  // no release path crosses the L. The checks read the result synchronously.
+  /* verilator lint_off SYNCASYNCNET */
+  logic bank_rst_n;
+  /* verilator lint_on SYNCASYNCNET */
+
+  reset_stage u_reset_stage (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .rst_stage_n (bank_rst_n)
+  );
 
   // ==========================================================================
   // Root clock gate
@@ -101,33 +115,52 @@ module dcache_bank
   logic queue_valid;
   logic pipe_busy;
   logic data_busy;
+  logic responses_busy;
   logic fill_busy;
   logic replay_busy;
   logic drain_busy;
   logic bist_busy;
   logic clearing;
   logic bist_active;
+  logic credits_home;
+  logic fill_held;
+  logic drain_held;
 
-  // The crossbar writes the queue only from a port buffer entry for this
-  // bank, which holds wake high in the same cycle, so the late write ports
-  // stay off the root gate's enable (wake_check below)
-  assign root_enable = wake || fill_valid || miss_credit || wb_credit || drain || bist_en
-                    || bist_clear || queue_valid || pipe_busy || data_busy || rsp_valid || fill_busy || replay_busy
-                    || drain_busy || bist_busy || clearing || bist_active;
+  // Inputs that must be seen while the gate is shut are registered on the
+  // free-running clock first; only wake enters the enable directly.
+  always_ff @(posedge clk or negedge bank_rst_n) begin
+    if (!bank_rst_n) begin
+      fill_held  <= 1'b0;
+      drain_held <= 1'b0;
+    end else begin
+      fill_held  <= fill_valid;
+      drain_held <= drain;
+    end
+  end
+
+  // wake covers a request in a port buffer or in the crossbar register, so
+  // the gate is open at the edge where wr0 and wr1 are taken (wake_check).
+  // Credits still owed to the bank (miss, writeback, landing) keep it open
+  // for their return. The drain holds it open through BIST.
+  assign root_enable = wake || fill_held || drain_held || !credits_home || queue_valid || pipe_busy || data_busy
+                    || responses_busy || fill_busy || replay_busy || drain_busy || bist_busy || clearing || bist_active;
 
   clock_gate u_root_gate (
     .clk     (clk),
     .enable  (root_enable),
     .scan_en (scan_en),
-    .rst_n   (rst_n),
+    .rst_n   (bank_rst_n),
     .gclk    (clk_bank)
   );
 
   // ==========================================================================
-  // Request queue (edge 2)
+  // Request queue and bypass (edge 3)
   // ==========================================================================
 
   logic        probe_issue;
+  logic        probe_issued;
+  logic        bypass_open;
+  logic        request_valid;
   logic [2:0]  queue_port;
   logic [5:0]  queue_thread;
   logic [1:0]  queue_op;
@@ -137,13 +170,11 @@ module dcache_bank
   logic [7:0]  queue_mask;
   logic [63:0] queue_wdata;
 
-  // The issue decision leaves unregistered and the corner registers it, so
-  // the credit path crosses the L once: the decision reads only bank registers
-  assign issue = probe_issue;
+  assign issue = probe_issued;
 
   bank_request_queue u_queue (
     .clk         (clk_bank),
-    .rst_n       (rst_n),
+    .rst_n       (bank_rst_n),
     .scan_en     (scan_en),
     .wr0_valid   (wr0_valid),
     .wr0_port    (wr0_port),
@@ -163,16 +194,18 @@ module dcache_bank
     .wr1_word    (wr1_word),
     .wr1_mask    (wr1_mask),
     .wr1_wdata   (wr1_wdata),
-    .pop         (probe_issue),
+    .issue       (probe_issue),
+    .bypass_open (bypass_open),
     .head_valid  (queue_valid),
-    .head_port   (queue_port),
-    .head_thread (queue_thread),
-    .head_op     (queue_op),
-    .head_tag    (queue_tag),
-    .head_set    (queue_set),
-    .head_word   (queue_word),
-    .head_mask   (queue_mask),
-    .head_wdata  (queue_wdata)
+    .next_valid  (request_valid),
+    .next_port   (queue_port),
+    .next_thread (queue_thread),
+    .next_op     (queue_op),
+    .next_tag    (queue_tag),
+    .next_set    (queue_set),
+    .next_word   (queue_word),
+    .next_mask   (queue_mask),
+    .next_wdata  (queue_wdata)
   );
 
   // ==========================================================================
@@ -233,18 +266,20 @@ module dcache_bank
   logic [5:0]  replay_tail;
   logic        walk_done;
   logic        wb_credit_ok;
-  logic        credits_home;
   logic        replay_retry;
   logic        bist_capture;
   logic        bist_tag_men;
   logic        bist_data_men;
 
-  assign bist_capture = bist_compare;
+  // The SRAM output registers follow the arrays through the whole test, so
+  // their gates need no strobe from the top
+  assign bist_capture = bist_active;
 
   bank_tag_pipeline u_tag_pipe (
     .clk             (clk_bank),
-    .rst_n           (rst_n),
+    .rst_n           (bank_rst_n),
     .scan_en         (scan_en),
+    .request_valid   (request_valid),
     .queue_valid     (queue_valid),
     .queue_port      (queue_port),
     .queue_thread    (queue_thread),
@@ -255,6 +290,8 @@ module dcache_bank
     .queue_mask      (queue_mask),
     .queue_wdata     (queue_wdata),
     .probe_issue     (probe_issue),
+    .probe_issued    (probe_issued),
+    .bypass_open     (bypass_open),
     .fill_pending    (fill_pending),
     .fill_busy       (fill_busy),
     .fill_line       (fill_buffer_line),
@@ -385,7 +422,7 @@ module dcache_bank
 
   bank_link_table u_links (
     .clk           (clk_bank),
-    .rst_n         (rst_n),
+    .rst_n         (bank_rst_n),
     .scan_en       (scan_en),
     .clear         (clear_tables),
     .own_write     (link_own_write),
@@ -441,7 +478,7 @@ module dcache_bank
 
   bank_data_path u_data_path (
     .clk                 (clk_bank),
-    .rst_n               (rst_n),
+    .rst_n               (bank_rst_n),
     .scan_en             (scan_en),
     .data_read           (data_read),
     .data_write          (data_write),
@@ -522,14 +559,16 @@ module dcache_bank
   );
 
   // ==========================================================================
-  // Response FIFO
+  // Response FIFO and landing credits
   // ==========================================================================
+
+  logic responses_idle;
 
   bank_response_fifo #(
     .DEPTH (RSP_DEPTH)
   ) u_responses (
     .clk              (clk_bank),
-    .rst_n            (rst_n),
+    .rst_n            (bank_rst_n),
     .scan_en          (scan_en),
     .write            (fifo_write),
     .write_port       (fifo_port),
@@ -544,7 +583,9 @@ module dcache_bank
     .rsp_thread       (rsp_thread),
     .rsp_status       (rsp_status),
     .rsp_rdata        (rsp_rdata),
-    .rsp_ready        (rsp_ready)
+    .rsp_credit       (rsp_credit),
+    .busy             (responses_busy),
+    .idle             (responses_idle)
   );
 
   // ==========================================================================
@@ -555,7 +596,7 @@ module dcache_bank
 
   bank_fill_buffer u_fill (
     .clk        (clk_bank),
-    .rst_n      (rst_n),
+    .rst_n      (bank_rst_n),
     .scan_en    (scan_en),
     .fill_valid (fill_valid),
     .fill_line  (fill_line),
@@ -573,7 +614,7 @@ module dcache_bank
 
   bank_replay u_replay (
     .clk              (clk_bank),
-    .rst_n            (rst_n),
+    .rst_n            (bank_rst_n),
     .scan_en          (scan_en),
     .start            (replay_start),
     .start_head       (replay_head),
@@ -607,12 +648,12 @@ module dcache_bank
 
   bank_drain_walker u_drain (
     .clk             (clk_bank),
-    .rst_n           (rst_n),
+    .rst_n           (bank_rst_n),
     .drain           (drain),
     .bank_idle       (bank_idle),
     .wb_credit_ok    (wb_credit_ok),
     .credits_home    (credits_home),
-    .responses_empty (!rsp_valid),
+    .responses_empty (responses_idle),
     .walk_done       (walk_done),
     .walk_request    (walk_request),
     .walk_index      (walk_index),
@@ -622,7 +663,7 @@ module dcache_bank
 
   bank_clear_walker u_clear (
     .clk          (clk_bank),
-    .rst_n        (rst_n),
+    .rst_n        (bank_rst_n),
     .bist_en      (bist_en),
     .bist_active  (bist_active),
     .clearing     (clearing),
@@ -633,7 +674,7 @@ module dcache_bank
 
   bank_bist_collar u_bist (
     .clk          (clk_bank),
-    .rst_n        (rst_n),
+    .rst_n        (bank_rst_n),
     .bist_active  (bist_active),
     .bist_upper   (bist_addr[8]),
     .bist_men     (bist_men),
@@ -652,6 +693,14 @@ module dcache_bank
   );
 
   // Checks
-  wake_check : assert property (@(posedge clk) disable iff (!rst_n) (wr0_valid || wr1_valid) |-> wake);
+  wake_check : assert property (@(posedge clk) disable iff (!bank_rst_n) (wr0_valid || wr1_valid) |-> wake);
+
+  landing_wake_check : assert property (@(posedge clk) disable iff (!bank_rst_n) rsp_credit |-> root_enable);
+
+  credit_wake_check : assert property (@(posedge clk) disable iff (!bank_rst_n) (miss_credit || wb_credit) |-> root_enable);
+
+  fill_wake_check : assert property (@(posedge clk) disable iff (!bank_rst_n) fill_ready |-> root_enable);
+
+  bist_wake_check : assert property (@(posedge clk) disable iff (!bank_rst_n) (bist_en || bist_clear || bist_compare) |-> root_enable);
 
 endmodule

@@ -9,7 +9,8 @@ module bank_credit import dcache_pkg::*; (
   input  logic granted_first,
   input  logic granted_second,
   output logic room_one,
-  output logic room_two
+  output logic room_two,
+  output logic home
 );
 
   localparam int COUNT_BITS = $clog2(QUEUE_DEPTH + 1);
@@ -36,9 +37,18 @@ module bank_credit import dcache_pkg::*; (
     end
   end
 
-  // The entry freed by this cycle's issue strobe can be granted at once.
-  // This closes the credit loop in two cycles.
+  // The bank's issue register crosses the L and is registered here again.
+  // The entry it frees can be granted at once, which closes the credit loop
+  // in three cycles.
   assign room_one = one_q | issued;
   assign room_two = two_q | (one_q & issued);
+
+  assign home = (count_q == COUNT_BITS'(QUEUE_DEPTH));
+
+  // Checks
+  count_check : assert property (@(posedge clk) disable iff (!rst_n) (int'(count_q) + int'(issued)) <= QUEUE_DEPTH);
+
+  grant_check : assert property (@(posedge clk) disable iff (!rst_n)
+                                 (int'(granted_first) + int'(granted_second)) <= (int'(count_q) + int'(issued)));
 
 endmodule

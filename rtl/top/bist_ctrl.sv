@@ -262,10 +262,12 @@ module bist_ctrl import dcache_pkg::*; (
   // ----------------------------------------------------------------------------
 
   // Taken in the edge that raises done, and held until the next test ends, so
-  // the TAP can copy it whenever it sees done high.
+  // the TAP can copy it whenever it sees done high. The gate opens on the
+  // state alone, since bank_ready arrives late across the L, and bank_ready
+  // only selects between the banks' fail bits and the held result.
   clock_gate u_gate_result (
     .clk     (clk),
-    .enable  (state == WAIT_READY && &bank_ready),
+    .enable  (state == WAIT_READY),
     .scan_en (scan_en),
     .rst_n   (rst_n),
     .gclk    (result_clk)
@@ -274,7 +276,7 @@ module bist_ctrl import dcache_pkg::*; (
   always_ff @(posedge result_clk or negedge rst_n) begin
     if (!rst_n) begin
       fail <= '0;
-    end else begin
+    end else if (&bank_ready) begin
       fail <= bank_fail;
     end
   end

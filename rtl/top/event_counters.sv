@@ -17,9 +17,36 @@ module event_counters import dcache_pkg::*; (
   output logic [3:0]  fill_error
 );
 
+  logic       hit_seen   [BANKS];
+  logic       miss_seen  [BANKS];
+  logic       retry_seen [BANKS];
+  logic       wb_seen    [BANKS];
   logic [3:0] error_set;
   logic [3:0] error_clear;
-  logic       error_clk;
+
+  // ----------------------------------------------------------------------------
+  // Event capture
+  // ----------------------------------------------------------------------------
+
+  // The banks' strobes arrive late across the L, so they are registered here
+  // before they open a counter's gate. Each count lags its event by a cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        hit_seen[bank]   <= 1'b0;
+        miss_seen[bank]  <= 1'b0;
+        retry_seen[bank] <= 1'b0;
+        wb_seen[bank]    <= 1'b0;
+      end
+    end else begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        hit_seen[bank]   <= evt_hit[bank];
+        miss_seen[bank]  <= evt_miss[bank];
+        retry_seen[bank] <= evt_retry[bank];
+        wb_seen[bank]    <= evt_wb[bank];
+      end
+    end
+  end
 
   // ----------------------------------------------------------------------------
   // Counters, index 4 * bank + kind
@@ -30,7 +57,7 @@ module event_counters import dcache_pkg::*; (
       .clk     (clk),
       .rst_n   (rst_n),
       .scan_en (scan_en),
-      .strobe  (evt_hit[bank]),
+      .strobe  (hit_seen[bank]),
       .count   (count[4*bank])
     );
 
@@ -38,7 +65,7 @@ module event_counters import dcache_pkg::*; (
       .clk     (clk),
       .rst_n   (rst_n),
       .scan_en (scan_en),
-      .strobe  (evt_miss[bank]),
+      .strobe  (miss_seen[bank]),
       .count   (count[4*bank+1])
     );
 
@@ -46,7 +73,7 @@ module event_counters import dcache_pkg::*; (
       .clk     (clk),
       .rst_n   (rst_n),
       .scan_en (scan_en),
-      .strobe  (evt_retry[bank]),
+      .strobe  (retry_seen[bank]),
       .count   (count[4*bank+2])
     );
 
@@ -54,7 +81,7 @@ module event_counters import dcache_pkg::*; (
       .clk     (clk),
       .rst_n   (rst_n),
       .scan_en (scan_en),
-      .strobe  (evt_wb[bank]),
+      .strobe  (wb_seen[bank]),
       .count   (count[4*bank+3])
     );
 
@@ -66,16 +93,9 @@ module event_counters import dcache_pkg::*; (
   // Sticky fill error bits
   // ----------------------------------------------------------------------------
 
-  // A new error in the cycle of its clear stays set
-  clock_gate u_gate_error (
-    .clk     (clk),
-    .enable  (|(error_set | error_clear)),
-    .scan_en (scan_en),
-    .rst_n   (rst_n),
-    .gclk    (error_clk)
-  );
-
-  always_ff @(posedge error_clk or negedge rst_n) begin
+  // A new error in the cycle of its clear stays set. The error strobes arrive
+  // late across the L, so the four bits stay on the ungated clock.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fill_error <= '0;
     end else begin

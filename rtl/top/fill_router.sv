@@ -33,7 +33,6 @@ module fill_router import dcache_pkg::*; (
   logic        load_head;
   logic        load_spare;
   logic        head_from_spare;
-  logic        control_clk;
   logic        head_clk;
   logic        spare_clk;
 
@@ -65,15 +64,10 @@ module fill_router import dcache_pkg::*; (
   // Ready is registered and low while the spare entry is in use, so a beat is
   // never pushed while the spare is full. It is also low while the banks
   // clear their tags or run BIST, when no fill may be taken.
-  clock_gate u_gate_control (
-    .clk     (clk),
-    .enable  (push || pop || !mem_fill_ready || !accept),
-    .scan_en (scan_en),
-    .rst_n   (rst_n),
-    .gclk    (control_clk)
-  );
-
-  always_ff @(posedge control_clk or negedge rst_n) begin
+  //
+  // pop comes from the banks' fill_ready and accept from their ready, both
+  // late across the L, so these flops stay on the ungated clock.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_bank_valid  <= '0;
       spare_bank_valid <= '0;
@@ -101,9 +95,13 @@ module fill_router import dcache_pkg::*; (
   // Beat storage
   // ----------------------------------------------------------------------------
 
+  // The head gate opens on a push or a held spare, and pop only selects what
+  // the head takes. The spare takes every beat pushed behind a valid head,
+  // because ready is low while the spare is full, and its valid bit alone
+  // records whether the beat stayed.
   clock_gate u_gate_head (
     .clk     (clk),
-    .enable  (load_head),
+    .enable  (push || spare_valid),
     .scan_en (scan_en),
     .rst_n   (rst_n),
     .gclk    (head_clk)
@@ -111,7 +109,7 @@ module fill_router import dcache_pkg::*; (
 
   clock_gate u_gate_spare (
     .clk     (clk),
-    .enable  (load_spare),
+    .enable  (push && head_valid),
     .scan_en (scan_en),
     .rst_n   (rst_n),
     .gclk    (spare_clk)
@@ -122,7 +120,7 @@ module fill_router import dcache_pkg::*; (
       fill_line <= spare_line;
       fill_data <= spare_data;
       fill_last <= spare_last;
-    end else begin
+    end else if (load_head) begin
       fill_line <= mem_fill_addr[23:2];
       fill_data <= mem_fill_data;
       fill_last <= mem_fill_last;
@@ -134,5 +132,8 @@ module fill_router import dcache_pkg::*; (
     spare_data <= mem_fill_data;
     spare_last <= mem_fill_last;
   end
+
+  // Checks
+  spare_free_check : assert property (@(posedge clk) disable iff (!rst_n) push |-> !spare_valid);
 
 endmodule

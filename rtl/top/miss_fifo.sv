@@ -26,19 +26,12 @@ module miss_fifo import dcache_pkg::*; (
   // Pointers and valid bits
   // ----------------------------------------------------------------------------
 
-  clock_gate u_gate_control (
-    .clk     (clk),
-    .enable  (push | pop),
-    .scan_en (scan_en),
-    .rst_n   (rst_n),
-    .gclk    (control_clk)
-  );
-
-  always_ff @(posedge control_clk or negedge rst_n) begin
+  // push is the bank's miss_valid, which arrives late across the L, so the
+  // valid bits and the write pointer that it moves stay on the ungated clock.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_valid <= '0;
       write_index <= '0;
-      read_index  <= '0;
     end else begin
       for (int slot = 0; slot < MISS_SLOTS; slot++) begin
         if (push && write_index == INDEX_BITS'(slot)) begin
@@ -51,10 +44,22 @@ module miss_fifo import dcache_pkg::*; (
       if (push) begin
         write_index <= (write_index == LAST_INDEX) ? '0 : write_index + 1'b1;
       end
+    end
+  end
 
-      if (pop) begin
-        read_index <= (read_index == LAST_INDEX) ? '0 : read_index + 1'b1;
-      end
+  clock_gate u_gate_control (
+    .clk     (clk),
+    .enable  (pop),
+    .scan_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_index <= '0;
+    end else begin
+      read_index <= (read_index == LAST_INDEX) ? '0 : read_index + 1'b1;
     end
   end
 
@@ -65,9 +70,11 @@ module miss_fifo import dcache_pkg::*; (
   for (genvar slot = 0; slot < MISS_SLOTS; slot++) begin : gen_entry
     logic entry_clk;
 
+    // Free-entry rule: the gate opens from the FIFO's own registers and push
+    // only selects between the new line and the held one.
     clock_gate u_gate (
       .clk     (clk),
-      .enable  (push && write_index == INDEX_BITS'(slot)),
+      .enable  (!entry_valid[slot] && write_index == INDEX_BITS'(slot)),
       .scan_en (scan_en),
       .rst_n   (rst_n),
       .gclk    (entry_clk)
@@ -76,7 +83,9 @@ module miss_fifo import dcache_pkg::*; (
     logic [21:0] line_q;
 
     always_ff @(posedge entry_clk) begin
-      line_q <= push_line;
+      if (push) begin
+        line_q <= push_line;
+      end
     end
 
     assign entry_line[slot] = line_q;
@@ -84,5 +93,8 @@ module miss_fifo import dcache_pkg::*; (
 
   assign head_valid = entry_valid[read_index];
   assign head_line  = entry_line[read_index];
+
+  // Checks
+  free_entry_check : assert property (@(posedge clk) disable iff (!rst_n) push |-> !entry_valid[write_index]);
 
 endmodule

@@ -49,7 +49,7 @@ module port_crossbar import dcache_pkg::*; (
   input  logic [5:0]  brsp_thread [BANKS],
   input  logic [1:0]  brsp_status [BANKS],
   input  logic [63:0] brsp_rdata  [BANKS],
-  output logic        brsp_ready  [BANKS]
+  output logic        rsp_credit  [BANKS]
 );
 
   // Request payload: thread, op, tag, set, word, mask, wdata
@@ -90,13 +90,17 @@ module port_crossbar import dcache_pkg::*; (
     );
   end
 
-  assign ports_empty = &port_idle;
+  // Root gate enables: a request for the bank in a port buffer or in its
+  // crossbar output register, all registers at the corner
+  logic [BANKS-1:0] requested;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      wake[b] = 1'b0;
+      wake[b]      = wr0_valid[b] | wr1_valid[b];
+      requested[b] = 1'b0;
       for (int p = 0; p < PORTS; p++) begin
-        wake[b] = wake[b] | pending[p][b];
+        wake[b]      = wake[b] | pending[p][b];
+        requested[b] = requested[b] | request[p][b];
       end
     end
   end
@@ -107,6 +111,7 @@ module port_crossbar import dcache_pkg::*; (
 
   logic [BANKS-1:0] room_one;
   logic [BANKS-1:0] room_two;
+  logic [BANKS-1:0] credits_home;
   logic [PORTS-1:0] first_select  [BANKS];
   logic [PORTS-1:0] second_select [BANKS];
 
@@ -126,19 +131,18 @@ module port_crossbar import dcache_pkg::*; (
       .clk            (clk),
       .rst_n          (rst_n),
       .issue          (issue[b]),
-      .granted_first  (wr0_valid[b]),
-      .granted_second (wr1_valid[b]),
+      .granted_first  (|first_select[b]),
+      .granted_second (|second_select[b]),
       .room_one       (room_one[b]),
-      .room_two       (room_two[b])
+      .room_two       (room_two[b]),
+      .home           (credits_home[b])
     );
   end
 
   // ---------------------------------------------------------------------------
-  // Crossbar to the bank queues
+  // Crossbar and output registers (edge 2)
   // ---------------------------------------------------------------------------
 
-  // Driven straight from the grant, because each bank registers them at its
-  // request queue.
   function automatic logic [2:0] port_index(input logic [PORTS-1:0] select);
     logic [2:0] index;
     index = '0;
@@ -152,6 +156,8 @@ module port_crossbar import dcache_pkg::*; (
 
   logic [REQUEST_BITS-1:0] first_request  [BANKS];
   logic [REQUEST_BITS-1:0] second_request [BANKS];
+  logic [REQUEST_BITS-1:0] wr0_request    [BANKS];
+  logic [REQUEST_BITS-1:0] wr1_request    [BANKS];
 
   for (genvar b = 0; b < BANKS; b++) begin : g_out
     crossbar_mux #(.WIDTH(REQUEST_BITS), .COUNT(PORTS)) u_first_mux (
@@ -166,20 +172,39 @@ module port_crossbar import dcache_pkg::*; (
       .result (second_request[b])
     );
 
-    assign wr0_valid[b] = |first_select[b];
-    assign wr0_port[b]  = port_index(first_select[b]);
-    assign {wr0_thread[b], wr0_op[b], wr0_tag[b], wr0_set[b], wr0_word[b], wr0_mask[b], wr0_wdata[b]} = first_request[b];
+    request_register #(.PAYLOAD_BITS(REQUEST_BITS)) u_register (
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .scan_en        (scan_en),
+      .requested      (requested[b]),
+      .first_valid    (|first_select[b]),
+      .first_port     (port_index(first_select[b])),
+      .first_payload  (first_request[b]),
+      .second_valid   (|second_select[b]),
+      .second_port    (port_index(second_select[b])),
+      .second_payload (second_request[b]),
+      .wr0_valid      (wr0_valid[b]),
+      .wr0_port       (wr0_port[b]),
+      .wr0_payload    (wr0_request[b]),
+      .wr1_valid      (wr1_valid[b]),
+      .wr1_port       (wr1_port[b]),
+      .wr1_payload    (wr1_request[b])
+    );
 
-    assign wr1_valid[b] = |second_select[b];
-    assign wr1_port[b]  = port_index(second_select[b]);
-    assign {wr1_thread[b], wr1_op[b], wr1_tag[b], wr1_set[b], wr1_word[b], wr1_mask[b], wr1_wdata[b]} = second_request[b];
+    assign {wr0_thread[b], wr0_op[b], wr0_tag[b], wr0_set[b], wr0_word[b], wr0_mask[b], wr0_wdata[b]} = wr0_request[b];
+    assign {wr1_thread[b], wr1_op[b], wr1_tag[b], wr1_set[b], wr1_word[b], wr1_mask[b], wr1_wdata[b]} = wr1_request[b];
   end
 
   // ---------------------------------------------------------------------------
-  // Response path
+  // Landing buffers (edge 8)
   // ---------------------------------------------------------------------------
 
   logic [RESPONSE_BITS-1:0] bank_response  [BANKS];
+  logic [RESPONSE_BITS-1:0] landed         [BANKS];
+  logic                     head_valid     [BANKS];
+  logic [2:0]               head_port      [BANKS];
+  logic                     head_pop       [BANKS];
+  logic [BANKS-1:0]         landing_empty;
   logic [RESPONSE_BITS-1:0] port_response  [PORTS];
   logic                     space_one_stay [PORTS];
   logic                     space_one_pop  [PORTS];
@@ -190,16 +215,35 @@ module port_crossbar import dcache_pkg::*; (
   logic [BANKS-1:0]         first_pick     [PORTS];
   logic [BANKS-1:0]         second_pick    [PORTS];
 
-  for (genvar b = 0; b < BANKS; b++) begin : g_bank_response
+  for (genvar b = 0; b < BANKS; b++) begin : g_landing
     assign bank_response[b] = {brsp_rdata[b], brsp_thread[b], brsp_status[b]};
+
+    response_landing #(.PAYLOAD_BITS(RESPONSE_BITS)) u_landing (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .scan_en      (scan_en),
+      .brsp_valid   (brsp_valid[b]),
+      .brsp_port    (brsp_port[b]),
+      .brsp_payload (bank_response[b]),
+      .head_valid   (head_valid[b]),
+      .head_port    (head_port[b]),
+      .head_payload (landed[b]),
+      .pop          (head_pop[b]),
+      .rsp_credit   (rsp_credit[b]),
+      .empty        (landing_empty[b])
+    );
   end
+
+  // ---------------------------------------------------------------------------
+  // Response router and port output buffers (edge 9)
+  // ---------------------------------------------------------------------------
 
   response_router u_router (
     .clk            (clk),
     .rst_n          (rst_n),
-    .brsp_valid     (brsp_valid),
-    .brsp_port      (brsp_port),
-    .brsp_ready     (brsp_ready),
+    .brsp_valid     (head_valid),
+    .brsp_port      (head_port),
+    .brsp_ready     (head_pop),
     .rsp_ready      (rsp_ready),
     .space_one_stay (space_one_stay),
     .space_one_pop  (space_one_pop),
@@ -220,7 +264,7 @@ module port_crossbar import dcache_pkg::*; (
       .take_second    (take_second[p]),
       .first_pick     (first_pick[p]),
       .second_pick    (second_pick[p]),
-      .bank_payload   (bank_response),
+      .bank_payload   (landed),
       .space_one_stay (space_one_stay[p]),
       .space_one_pop  (space_one_pop[p]),
       .space_two_stay (space_two_stay[p]),
@@ -232,5 +276,19 @@ module port_crossbar import dcache_pkg::*; (
 
     assign {rsp_rdata[p], rsp_thread[p], rsp_status[p]} = port_response[p];
   end
+
+  // ---------------------------------------------------------------------------
+  // Empty ports before BIST
+  // ---------------------------------------------------------------------------
+
+  // Every request has left the port buffers and crossbar registers and has
+  // been issued, and no landed response or landing credit is left behind
+  logic [BANKS-1:0] register_valid;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_register_valid
+    assign register_valid[b] = wr0_valid[b] | wr1_valid[b];
+  end
+
+  assign ports_empty = &port_idle && !(|register_valid) && &credits_home && &landing_empty;
 
 endmodule

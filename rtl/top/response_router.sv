@@ -1,5 +1,5 @@
 // ============================================================================
-// response_router.sv : bank response heads to port output buffers
+// response_router.sv : landing buffer heads to port output buffers
 // ============================================================================
 
 module response_router import dcache_pkg::*; (
@@ -55,7 +55,8 @@ module response_router import dcache_pkg::*; (
 
     // Heads taken if the port's head stays and if it is popped. Both come
     // from registers alone, and the port's rsp_ready, which arrives late
-    // from the engine, only selects one of them on its way to the banks.
+    // from the engine, only selects one of them on its way to the landing
+    // buffers.
     assign first_stay[p]  = space_one_stay[p] & |first_pick[p];
     assign first_pop[p]   = space_one_pop[p]  & |first_pick[p];
     assign second_stay[p] = space_two_stay[p] & |second_pick[p];

@@ -4,7 +4,10 @@
 
 module writeback_buffer import dcache_pkg::*; (
   input  logic                      clk,
+  // The checks' disable conditions read the reset synchronously
+  /* verilator lint_off SYNCASYNCNET */
   input  logic                      rst_n,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic                      scan_en,
   input  logic                      wb_start,
   input  logic [21:0]               wb_line,
@@ -44,22 +47,15 @@ module writeback_buffer import dcache_pkg::*; (
   // Slots are started, filled, sent and released in the bank's own order, so
   // the oldest pending slot is always the one in flight. WB_SLOTS must be at
   // least 2, or the head would be the line in flight.
-  clock_gate u_gate_control (
-    .clk     (clk),
-    .enable  (wb_start | (wb_valid & wb_last) | head_take | flight_done),
-    .scan_en (scan_en),
-    .rst_n   (rst_n),
-    .gclk    (control_clk)
-  );
-
-  always_ff @(posedge control_clk or negedge rst_n) begin
+  //
+  // wb_start, wb_valid and wb_last arrive late across the L, so the slot
+  // states and the two pointers that they move stay on the ungated clock.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_valid <= '0;
       slot_full     <= '0;
       start_index   <= '0;
       beat_index    <= '0;
-      send_index    <= '0;
-      flight_index  <= '0;
     end else begin
       for (int slot = 0; slot < WB_SLOTS; slot++) begin
         if (wb_start && start_index == INDEX_BITS'(slot)) begin
@@ -82,7 +78,22 @@ module writeback_buffer import dcache_pkg::*; (
       if (wb_valid && wb_last) begin
         beat_index <= next_index(beat_index);
       end
+    end
+  end
 
+  clock_gate u_gate_control (
+    .clk     (clk),
+    .enable  (head_take | flight_done),
+    .scan_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      send_index   <= '0;
+      flight_index <= '0;
+    end else begin
       if (head_take) begin
         send_index <= next_index(send_index);
       end
@@ -102,9 +113,13 @@ module writeback_buffer import dcache_pkg::*; (
     logic data0_clk;
     logic data1_clk;
 
+    // Free-entry rule: the gates open from the slot's own state and pointers,
+    // and the bank's strobes only select between new and held contents. The
+    // data gates wait for the slot's start, since the bank sends a line's
+    // beats at least two cycles after its wb_start.
     clock_gate u_gate_line (
       .clk     (clk),
-      .enable  (wb_start && start_index == INDEX_BITS'(slot)),
+      .enable  (!pending_valid[slot] && start_index == INDEX_BITS'(slot)),
       .scan_en (scan_en),
       .rst_n   (rst_n),
       .gclk    (line_clk)
@@ -112,7 +127,7 @@ module writeback_buffer import dcache_pkg::*; (
 
     clock_gate u_gate_data0 (
       .clk     (clk),
-      .enable  (wb_valid && !wb_last && beat_index == INDEX_BITS'(slot)),
+      .enable  (pending_valid[slot] && !slot_full[slot] && beat_index == INDEX_BITS'(slot)),
       .scan_en (scan_en),
       .rst_n   (rst_n),
       .gclk    (data0_clk)
@@ -120,7 +135,7 @@ module writeback_buffer import dcache_pkg::*; (
 
     clock_gate u_gate_data1 (
       .clk     (clk),
-      .enable  (wb_valid && wb_last && beat_index == INDEX_BITS'(slot)),
+      .enable  (pending_valid[slot] && !slot_full[slot] && beat_index == INDEX_BITS'(slot)),
       .scan_en (scan_en),
       .rst_n   (rst_n),
       .gclk    (data1_clk)
@@ -131,15 +146,21 @@ module writeback_buffer import dcache_pkg::*; (
     logic [63:0] data1_q;
 
     always_ff @(posedge line_clk) begin
-      line_q <= wb_line;
+      if (wb_start) begin
+        line_q <= wb_line;
+      end
     end
 
     always_ff @(posedge data0_clk) begin
-      data0_q <= wb_data;
+      if (wb_valid && !wb_last) begin
+        data0_q <= wb_data;
+      end
     end
 
     always_ff @(posedge data1_clk) begin
-      data1_q <= wb_data;
+      if (wb_valid && wb_last) begin
+        data1_q <= wb_data;
+      end
     end
 
     assign pending_line[slot] = line_q;
@@ -155,5 +176,10 @@ module writeback_buffer import dcache_pkg::*; (
   assign head_line    = pending_line[send_index];
   assign head_data0   = slot_data0[send_index];
   assign flight_data1 = slot_data1[flight_index];
+
+  // Checks
+  start_free_check : assert property (@(posedge clk) disable iff (!rst_n) wb_start |-> !pending_valid[start_index]);
+
+  beat_free_check : assert property (@(posedge clk) disable iff (!rst_n) wb_valid |-> pending_valid[beat_index] && !slot_full[beat_index]);
 
 endmodule
