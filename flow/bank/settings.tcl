@@ -100,7 +100,7 @@ set pin_margin_um   20.0
 # controller east, so the crossbar ports come first and the memory side last.
 set pin_groups {
     crossbar  {wr*_valid wr*_port* wr*_thread* wr*_op* wr*_tag* wr*_set* wr*_word wr*_mask* wr*_wdata* issue}
-    response  {rsp_ready rsp_valid rsp_port* rsp_thread* rsp_status* rsp_rdata*}
+    response  {rsp_credit rsp_valid rsp_port* rsp_thread* rsp_status* rsp_rdata*}
     clock     {clk rst_n wake test_mode scan_en scan_in* scan_out*}
     bist      {bist_en bist_addr* bist_men bist_wen bist_ren bist_pattern bist_compare bist_clear bist_fail*}
     status    {drain drained ready evt_*}

@@ -48,9 +48,10 @@ proc make_region {name boxes patterns} {
   puts [format "%-22s %8d cells" "$name region" [llength [$group getInsts]]]
 }
 
-# Write multiplexers, allocator, response router and queue credits
+# Write multiplexers and their output registers, allocator, landing
+# buffers, response router and queue credits
 make_region crossbar $crossbar_boxes {
-  {^u_xbar\.g_out\[} {^u_xbar\.u_allocator} {^u_xbar\.u_router} {^u_xbar\.g_credit}
+  {^u_xbar\.g_out\[} {^u_xbar\.u_allocator} {^u_xbar\.g_landing\[} {^u_xbar\.u_router} {^u_xbar\.g_credit}
 }
 
 # BIST controller, TAP, AHB registers and the core register bridge

@@ -113,7 +113,7 @@ puts "bank interfaces over budget: $over"
 
 set paths $build/reports/bank_paths.rpt
 file delete $paths
-foreach pattern {wr0_* wr1_* rsp_ready wake} {
+foreach pattern {wr0_* wr1_* rsp_credit wake} {
   report_checks -to [get_pins u_bank*/$pattern -filter "direction == input"] \
     -path_delay max -fields {fanout cap slew} -digits 3 >> $paths
 }
