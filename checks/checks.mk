@@ -5,7 +5,7 @@
 include tools/tools.mk
 include rtl/sources.mk
 
-.PHONY: gating xprop scan-shift scan-shift-top checks-cases checks-inputs \
+.PHONY: gating xprop probe-bench scan-shift scan-shift-top checks-cases checks-inputs \
         checks-bank-netlist checks-bank-final checks-top-place
 
 # ----------------------------------------------------------------------------
@@ -97,6 +97,34 @@ xprop:
 		> $(CHECKS_BUILD)/xprop/sim.log 2>&1; status=$$?; \
 	grep 'XPROP' $(CHECKS_BUILD)/xprop/sim.log | head -40; \
 	test $$status -eq 0 && grep -qx 'XPROP PASS' $(CHECKS_BUILD)/xprop/sim.log
+
+# ----------------------------------------------------------------------------
+# Probe bench
+# ----------------------------------------------------------------------------
+
+# The testbench's runs that look inside the design: planted SRAM faults, the
+# bank gates shut in idle, and the crossing's situations reached. The
+# sign-off bench may not reach inside, so these run here.
+PROBE_BENCH := tb/dcache_tb_pkg.sv tb/cache_model.sv tb/memory_model.sv tb/ahb_master.sv \
+               tb/jtag_driver.sv tb/dcache_tb.sv tb/cover_point.sv tb/clock_gate_probe.sv \
+               tb/bank_bist_probe.sv tb/crossing_cover.sv tb/dcache_probe_tb.sv
+PROBE_TESTS := idle crossing resets mbist bist_faults
+
+# The simulator ends with status 0 on a failed run too, so only the pass
+# line counts.
+probe-bench:
+	@mkdir -p $(CHECKS_BUILD)/probe
+	@for file in $(CHECKS_RTL) $(CHECKS_SRAM_MODELS) $(CHECKS_CELL_MODELS) $(PROBE_BENCH); do echo $$file; done \
+		> $(CHECKS_BUILD)/probe/files.f
+	@for test in $(PROBE_TESTS); do \
+		$(call CHECK_SIM_CMD,$(CHECKS_BUILD)/probe/files.f,dcache_probe_tb,+test=$$test) \
+			> $(CHECKS_BUILD)/probe/$$test.log 2>&1; \
+		if grep -qx 'BENCH PASS' $(CHECKS_BUILD)/probe/$$test.log; then \
+			echo "probe $$test: pass"; \
+		else \
+			echo "probe $$test: FAIL"; grep -m 5 -E 'ERROR|FAIL' $(CHECKS_BUILD)/probe/$$test.log; exit 1; \
+		fi; \
+	done
 
 # ----------------------------------------------------------------------------
 # Scan shift

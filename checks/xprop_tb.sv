@@ -306,15 +306,128 @@ module xprop_tb;
     `ENGINE_IDLE(7)
 
     repeat (RUN_CYCLES) @(posedge clk_core);
+    test_mode_run();
 
     $display("XPROP: %0d samples of %0d control bits, %0d unknown, %0d misses sent", samples, CONTROL_BITS, unknown, misses);
-    if (unknown > 0 || samples == 0 || misses == 0) begin
+    $display("XPROP: test mode: %0d cycles of stage data, %0d bank resets or closed ports, control reset seen %0d",
+             stage_cycles, stage_faults, control_reset_seen);
+    if (unknown > 0 || samples == 0 || misses == 0 || stage_faults > 0 || stage_cycles == 0 || !control_reset_seen) begin
       $error("XPROP FAIL");
     end else begin
       $display("XPROP PASS");
     end
     $finish;
   end
+
+  // --------------------------------------------------------------------------
+  // Test mode
+  // --------------------------------------------------------------------------
+
+  // With test_mode high each bank takes its reset from the top's bypassed
+  // reset, not from its own reset stage (design review C2). The RTL has no
+  // scan chain, so the data that shifting would pass through the stage flop
+  // is forced onto it instead: a pattern of 0, 1 and unknown while the ports
+  // take loads. No bank may reset and no control output may become unknown.
+  // The same forced 0 with test_mode low must reset bank 0, which shows that
+  // a bank reset is seen.
+  localparam int STAGE_CYCLES = 48;
+
+  int stage_cycles       = 0;
+  int stage_faults       = 0;
+  bit control_reset_seen = 0;
+
+`define FORCE_STAGES(value) \
+  force dut.u_bank0.u_reset_stage.released = value; \
+  force dut.u_bank1.u_reset_stage.released = value; \
+  force dut.u_bank2.u_reset_stage.released = value; \
+  force dut.u_bank3.u_reset_stage.released = value;
+
+  function automatic bit banks_in_reset();
+    return dut.u_bank0.u_reset_stage.rst_stage_n !== 1'b1 || dut.u_bank1.u_reset_stage.rst_stage_n !== 1'b1 ||
+           dut.u_bank2.u_reset_stage.rst_stage_n !== 1'b1 || dut.u_bank3.u_reset_stage.rst_stage_n !== 1'b1;
+  endfunction
+
+  task automatic wait_ports_ready(string what);
+    int waited = 0;
+    while (eng0_req_ready !== 1'b1 && waited < READY_TIMEOUT) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (eng0_req_ready !== 1'b1) begin
+      $error("XPROP: eng0_req_ready not 1 within %0d cycles of %s", READY_TIMEOUT, what);
+      stage_faults++;
+    end
+  endtask
+
+  task automatic test_mode_run();
+    logic stage_value;
+
+    // core reset at its minimum length with the synchroniser bypassed
+    @(negedge clk_core);
+    test_mode  = 1'b1;
+    rst_core_n = 1'b0;
+    repeat (CORE_RESET_CYCLES) @(posedge clk_core);
+    #0.5;
+    rst_core_n = 1'b1;
+    wait_ports_ready("the core reset in test mode");
+
+    // stage data while every port sends a load
+    for (int cycle = 0; cycle < STAGE_CYCLES; cycle++) begin
+      @(negedge clk_core);
+      stage_value = cycle % 3 == 0 ? 1'b0 : cycle % 3 == 1 ? 1'bx : 1'b1;
+      `FORCE_STAGES(stage_value)
+      if (cycle == 4) begin
+        `ENGINE_LOAD(0)
+        `ENGINE_LOAD(1)
+        `ENGINE_LOAD(2)
+        `ENGINE_LOAD(3)
+        `ENGINE_LOAD(4)
+        `ENGINE_LOAD(5)
+        `ENGINE_LOAD(6)
+        `ENGINE_LOAD(7)
+      end else begin
+        `ENGINE_IDLE(0)
+        `ENGINE_IDLE(1)
+        `ENGINE_IDLE(2)
+        `ENGINE_IDLE(3)
+        `ENGINE_IDLE(4)
+        `ENGINE_IDLE(5)
+        `ENGINE_IDLE(6)
+        `ENGINE_IDLE(7)
+      end
+      #1.0;
+      stage_cycles++;
+      if (banks_in_reset() || eng0_req_ready !== 1'b1 || eng7_req_ready !== 1'b1) begin
+        stage_faults++;
+        if (stage_faults <= 5) begin
+          $display("XPROP: a bank was reset or a port closed in test mode at %0.3f ns (stage %b)", $realtime,
+                   stage_value);
+        end
+      end
+    end
+    release dut.u_bank0.u_reset_stage.released;
+    release dut.u_bank1.u_reset_stage.released;
+    release dut.u_bank2.u_reset_stage.released;
+    release dut.u_bank3.u_reset_stage.released;
+    repeat (RUN_CYCLES) @(posedge clk_core);
+
+    // the stage at 0 with test_mode low resets bank 0
+    @(negedge clk_core);
+    test_mode = 1'b0;
+    repeat (4) @(negedge clk_core);
+    force dut.u_bank0.u_reset_stage.released = 1'b0;
+    @(negedge clk_core);
+    #1.0;
+    control_reset_seen = dut.u_bank0.u_reset_stage.rst_stage_n === 1'b0;
+    release dut.u_bank0.u_reset_stage.released;
+    repeat (3) @(negedge clk_core);
+    if (eng0_req_ready !== 1'b0) begin
+      control_reset_seen = 0;
+    end
+    wait_ports_ready("the reset of bank 0");
+  endtask
+
+`undef FORCE_STAGES
 
   // Watchdog
   initial begin

@@ -956,11 +956,14 @@ module dcache_tb;
   // Resets
   // --------------------------------------------------------------------------
   // Minimum lengths: rst_core_n 7 clk_core cycles (at least 4 hclk cycles),
-  // hresetn 8 hclk cycles, trst_n 2 tck cycles.
+  // hresetn 8 hclk cycles, trst_n 2 tck cycles. +core_reset_cycles=N runs
+  // the core resets at another length.
 
   localparam int CORE_RESET_CYCLES = 7;
   localparam int AHB_RESET_CYCLES  = 8;
   localparam int TAP_RESET_CYCLES  = 2;
+
+  int core_reset_cycles = CORE_RESET_CYCLES;
 
   task automatic wait_core_ready(int limit = 4000);
     for (int waited = 0; waited < limit; waited++) begin
@@ -1009,7 +1012,7 @@ module dcache_tb;
   // Asserted where the caller stands, which need not be near an edge
   task automatic core_reset_pulse();
     rst_core_n = 0;
-    #(CORE_RESET_CYCLES * core_period);
+    #(core_reset_cycles * core_period);
     rst_core_n        = 1;
     core_release_edge = edge_count + 1;
   endtask
@@ -1104,46 +1107,81 @@ module dcache_tb;
     flush_all_and_check();
   endtask
 
+  // Under the probe bench every bank clock gate is sampled in each idle cycle
+  // and must be shut.
   task automatic test_idle();
     int      faults = 0;
     power_on();
     cycles(100);
     $display("FIGURE window_start_ns %0.1f", $realtime);
+    idle_window = 1;
     repeat (IDLE_CYCLES) begin
       @(negedge clk_core);
+      -> gate_sample;
       for (int p = 0; p < PORTS; p++)
         if (rsp_valid[p] !== 1'b0 || req_ready[p] !== 1'b1)
           faults++;
       if (mem_req_valid !== 1'b0 || mem_wb_valid !== 1'b0)
         faults++;
     end
+    idle_window = 0;
     $display("FIGURE window_end_ns %0.1f", $realtime);
+    cycles(1);
     if (faults > 0)
       fail($sformatf("%0d port values out of place while idle", faults));
+    if (probes_attached) begin
+      $display("INFO %0d bank clock gates sampled %0d times while idle, %0d of them judged by their clock alone",
+               bank_gates, gate_samples, idle_open_gates);
+      if (bank_gates == 0 || bank_gates % BANKS != 0 || gate_samples != longint'(bank_gates) * IDLE_CYCLES)
+        fail($sformatf("idle gate check: %0d bank clock gates, %0d samples for %0d cycles", bank_gates,
+                       gate_samples, IDLE_CYCLES));
+    end
   endtask
 
-  // Request handshake edge to the first edge that samples rsp_valid high
+  // Request handshake edge to the first edge that samples rsp_valid high.
+  // Each load is the only request for LATENCY_GAP cycles, so every bank is
+  // idle with its clock gates shut when its load arrives (design review C1).
+  localparam int LOAD_HIT_CYCLES = 9;
+  localparam int LATENCY_GAP     = 200;
+
+  function automatic logic [27:0] latency_addr(int port, int bank);
+    return make_addr(14'h0123, 8'h40 + port, bank, (port + bank) % 2);
+  endfunction
+
   task automatic test_latency();
+    logic [27:0] lines [$];
     int          worst = 0;
     int          status;
     logic [63:0] rdata;
     longint      sent;
     longint      answered;
     power_on();
-    for (int p = 0; p < PORTS; p++)
-      load_until_ok(p, p, make_addr(14'h0123, 8'h40 + p, p % BANKS, p % 2));
+    for (int b = 0; b < BANKS; b++)
+      for (int p = 0; p < PORTS; p++)
+        lines.push_back(latency_addr(p, b));
+    load_all(lines, 0, PORTS);
     wait_quiet();
-    for (int p = 0; p < PORTS; p++) begin
-      int id;
-      cycles(20);
-      id = post(p, p, OP_LOAD, make_addr(14'h0123, 8'h40 + p, p % BANKS, p % 2));
-      wait_for(id, status, rdata, sent, answered);
-      if (status != ST_OK)
-        fail($sformatf("latency load on port %0d answered %0d", p, status));
-      $display("INFO load hit on port %0d, bank %0d: %0d cycles", p, p % BANKS, answered - sent);
-      if (answered - sent > worst)
-        worst = int'(answered - sent);
-    end
+
+    for (int b = 0; b < BANKS; b++)
+      for (int p = 0; p < PORTS; p++) begin
+        int id;
+        cycles(LATENCY_GAP);
+        id = post(p, p, OP_LOAD, latency_addr(p, b));
+        for (int waited = 0; waited < 400 && !finished_status.exists(id); waited++)
+          @(negedge clk_core);
+        if (!finished_status.exists(id)) begin
+          fail($sformatf("lone load on port %0d to bank %0d: no response within 400 cycles", p, b));
+          finish_run();
+        end
+        wait_for(id, status, rdata, sent, answered);
+        if (status != ST_OK || answered - sent != LOAD_HIT_CYCLES)
+          fail($sformatf("lone load on port %0d to bank %0d answered %0d after %0d cycles, expected OK after %0d",
+                         p, b, status, answered - sent, LOAD_HIT_CYCLES));
+        if (answered - sent > worst)
+          worst = int'(answered - sent);
+      end
+    $display("INFO %0d lone loads after %0d idle cycles, every bank from every port", BANKS * PORTS,
+             LATENCY_GAP);
     $display("FIGURE load_hit_cycles %0d", worst);
   endtask
 
@@ -1833,6 +1871,77 @@ module dcache_tb;
     fail("resets: no fill between its beats with reads outstanding");
   endtask
 
+  // Core reset at its minimum length in each cycle of a request's way
+  // through the block, from the port buffer to the response handshake.
+  // Ports 0 to 6 load and port 7 stores, each to another bank than in the
+  // round before, and in every other round the engines hold rsp_ready low
+  // for six cycles in seven, so that responses wait on the way out. After
+  // the reset nothing of the dropped requests may come out, and a load that
+  // waits at a port from inside the reset must be answered.
+  localparam int    TRANSFER_CYCLES = 12;
+  localparam string TRANSFER_COVERS [2] = '{
+    "core reset with a request in a crossbar register",
+    "core reset with a response in a landing buffer"
+  };
+
+  function automatic longint cover_count(string name);
+    return cover_counts.exists(name) ? cover_counts[name] : 0;
+  endfunction
+
+  task automatic resets_across_transfers();
+    logic [27:0] lines [$];
+    longint      covered [2];
+    foreach (TRANSFER_COVERS[i])
+      covered[i] = cover_count(TRANSFER_COVERS[i]);
+    for (int p = 0; p < PORTS; p++)
+      lines.push_back(make_addr(14'h2B00, 8'h20 + p, p % BANKS, p % 2));
+    $display("INFO core reset across transfers at edge %0d", edge_count);
+    for (int round = 0; round < 2 * (TRANSFER_CYCLES + 1); round++) begin
+      int          offset = round / 2;
+      int          ids [PORTS];
+      int          first_id;
+      int          status;
+      longint      started;
+      load_all(lines, 16, PORTS);
+      wait_quiet();
+
+      rsp_ready_percent = round % 2 == 1 ? 0 : 100;
+      for (int p = 0; p < PORTS; p++) begin
+        logic [27:0] addr = lines[(p + round) % PORTS];
+        ids[p] = p == PORTS - 1 ? post(p, p, OP_STORE, addr, fresh_data(p)) : post(p, p, OP_LOAD, addr);
+      end
+      wait_accepted(ids[0]);
+      started = accept_edge.exists(ids[0]) ? accept_edge[ids[0]] : edge_count;
+      while (edge_count < started + offset)
+        @(negedge clk_core);
+      #(core_period * random_range(5, 95) / 100.0);
+      fork
+        core_reset_pulse();
+        begin
+          #(core_period);
+          first_id = post(40, round % PORTS, OP_LOAD, lines[round % PORTS]);
+        end
+      join
+      rsp_ready_percent = 100;
+      wait_bounded(first_id, $sformatf("load offered through a core reset %0d cycles into a transfer", offset),
+                   status, CLEAR_CYCLES + 400);
+      if (status != ST_OK)
+        fail($sformatf("load offered through a core reset %0d cycles into a transfer answered %0d", offset,
+                       status));
+      wait_quiet();
+    end
+    memory_defaults();
+
+    // Under the probe bench the sweep must have met both sides of the L
+    if (probes_attached)
+      foreach (TRANSFER_COVERS[i]) begin
+        longint count = cover_count(TRANSFER_COVERS[i]) - covered[i];
+        $display("INFO cover %-62s %0d resets", TRANSFER_COVERS[i], count);
+        if (count == 0)
+          fail($sformatf("resets: no %s", TRANSFER_COVERS[i]));
+      end
+  endtask
+
   task automatic test_resets();
     logic [31:0] data;
     int          outcome;
@@ -1964,6 +2073,8 @@ module dcache_tb;
     stop_traffic();
     wait_quiet();
     check_counters("after trst_n", 0, no_hits, 0);
+
+    resets_across_transfers();
 
     // all three together, from mid-traffic
     $display("INFO all resets at edge %0d", edge_count);
@@ -2314,6 +2425,153 @@ module dcache_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Memory BIST against faulty SRAMs
+  // --------------------------------------------------------------------------
+
+  // One March run through the TAP from a start to its done
+  task automatic bist_run(string what, output logic [15:0] fail_bits);
+    logic busy;
+    logic done;
+    int   polls = 0;
+    tap_mbist(0, busy, done, fail_bits);
+    tap_mbist(1, busy, done, fail_bits);
+
+    // done of the last run stays visible until the start reaches the core
+    repeat (12)
+      @(posedge tck);
+    do begin
+      tap_mbist(1, busy, done, fail_bits);
+      polls++;
+    end while (done !== 1'b1 && polls < 200);
+    if (done !== 1'b1 || busy !== 1'b0)
+      fail($sformatf("%s: done %b busy %b after %0d polls", what, done, busy, polls));
+  endtask
+
+  // The probe bench plants two faults per run: a write data bit stuck at 1
+  // in SRAM s, and an address bit stuck at 0 in SRAM s + 6 of another bank.
+  // Over 16 runs every SRAM gets each fault once, and each run must raise
+  // exactly those two fail bits, in the MBIST register and in BIST_FAIL.
+  localparam int SRAMS         = 4 * BANKS;
+  localparam int ADDRESS_SHIFT = 6;
+
+  task automatic test_bist_faults();
+    logic [15:0] fail_bits;
+    logic [15:0] expected;
+    string       what;
+    power_on();
+    if (!probes_attached) begin
+      fail("bist_faults runs only in the probe bench, which plants the faults");
+      return;
+    end
+    tap_instruction(IR_MBIST);
+
+    for (int sram = 0; sram < SRAMS; sram++) begin
+      int address_sram = (sram + ADDRESS_SHIFT) % SRAMS;
+      what             = $sformatf("BIST with a data fault in bank %0d SRAM %0d and an address fault in bank %0d SRAM %0d",
+                                   sram / 4, sram % 4, address_sram / 4, address_sram % 4);
+      expected         = (16'(1) << sram) | (16'(1) << address_sram);
+      planted_data     = sram;
+      planted_address  = address_sram;
+      -> fault_change;
+      bist_run(what, fail_bits);
+      if (fail_bits !== expected)
+        fail($sformatf("%s: fail bits %04h, expected %04h", what, fail_bits, expected));
+      ahb_read_expect({what, ", BIST_FAIL"}, REG_BIST_FAIL, 32'(expected));
+      ahb_read_expect({what, ", STATUS"}, REG_STATUS, 32'h0000_0004, 32'h0000_000E);
+    end
+
+    planted_data    = -1;
+    planted_address = -1;
+    -> fault_change;
+    bist_run("BIST after the faults are removed", fail_bits);
+    if (fail_bits !== 16'h0)
+      fail($sformatf("BIST after the faults are removed: fail bits %04h", fail_bits));
+    ahb_read_expect("STATUS after a clean BIST", REG_STATUS, 32'h0000_000C, 32'h0000_000E);
+    $display("INFO %0d BIST runs with faults, %0d BIST_EN changes checked at the banks' SRAM enables",
+             SRAMS, bist_enable_edges);
+    if (bist_enable_edges != 2 * BANKS * (SRAMS + 1))
+      fail($sformatf("BIST enable rule: %0d BIST_EN changes seen, expected %0d", bist_enable_edges,
+                     2 * BANKS * (SRAMS + 1)));
+    load_until_ok(0, 0, make_addr(14'h2A00, 8'h10, 0, 0));
+    wait_quiet();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Crossing run
+  // --------------------------------------------------------------------------
+
+  // Situations on the paths across the L, counted by the probe bench. Each
+  // must be reached at least once.
+  localparam int    CROSSING_COVER_COUNT = 10;
+  localparam string CROSSING_COVERS [CROSSING_COVER_COUNT] = '{
+    "bypass with the queue empty",
+    "queue head issued while a request arrives",
+    "request at an empty queue in the fill hold",
+    "request in the dirty-victim bubble",
+    "two grants to one bank in one cycle",
+    "BIST drain with crossbar registers and landing buffers busy",
+    "landing buffer full",
+    "no queue credit left",
+    "no landing credit left",
+    "no response FIFO credit left"
+  };
+
+  // Hits from every thread with engines slow to take responses fill the
+  // response path back to the request queues, and a BIST start then drains
+  // it. The directed cases of the dirty-victim bubble and of loads meeting a
+  // fill bring requests into the issue holds.
+  task automatic test_crossing();
+    logic [27:0] warm [$];
+    logic        busy;
+    logic        done;
+    logic [15:0] fail_bits;
+    int          polls = 0;
+    power_on();
+    if (!probes_attached) begin
+      fail("crossing runs only in the probe bench, which counts the situations");
+      return;
+    end
+    memory_defaults();
+    for (int b = 0; b < BANKS; b++)
+      for (int i = 0; i < HOT_LINES; i++)
+        warm.push_back(hot_addr(b, i, 0));
+    load_all(warm);
+    wait_quiet();
+
+    rsp_ready_percent = 30;
+    start_traffic(MODE_FULL);
+    cycles(1500);
+    tap_instruction(IR_MBIST);
+    bist_expected = 1;
+    tap_mbist(1, busy, done, fail_bits);
+    repeat (12)
+      @(posedge tck);
+    do begin
+      tap_mbist(1, busy, done, fail_bits);
+      polls++;
+    end while (done !== 1'b1 && polls < 200);
+    if (done !== 1'b1 || busy !== 1'b0 || fail_bits !== 16'h0)
+      fail($sformatf("crossing: BIST in traffic ended with done %b busy %b fail %04h", done, busy, fail_bits));
+    cycles(300);
+    stop_traffic();
+    wait_quiet();
+    bist_expected = 0;
+    tap_mbist(0, busy, done, fail_bits);
+    memory_defaults();
+
+    case_dirty_bubble();
+    case_load_meets_fill();
+    flush_all_and_check();
+
+    foreach (CROSSING_COVERS[i]) begin
+      longint count = cover_count(CROSSING_COVERS[i]);
+      $display("INFO cover %-62s %0d cycles", CROSSING_COVERS[i], count);
+      if (count == 0)
+        fail($sformatf("crossing: %s was never reached", CROSSING_COVERS[i]));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // Replacement run
   // --------------------------------------------------------------------------
 
@@ -2542,6 +2800,8 @@ module dcache_tb;
       "resets":       test_resets();
       "ahb":          test_ahb();
       "mbist":        test_mbist();
+      "bist_faults":  test_bist_faults();
+      "crossing":     test_crossing();
       "replacement":  test_replacement();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
@@ -2563,8 +2823,10 @@ module dcache_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("core_reset_cycles=%d", core_reset_cycles));
     random_seed(seed);
-    $display("INFO test %s, seed %0d, clk_core %0.3f ns", test_name, seed, core_period);
+    $display("INFO test %s, seed %0d, clk_core %0.3f ns, core reset %0d cycles", test_name, seed, core_period,
+             core_reset_cycles);
     run_test();
     finish_run();
   end
@@ -2573,7 +2835,9 @@ module dcache_tb;
   initial begin
     real limit_ns;
     #1;
-    limit_ns = test_name == "mbist" ? 450_000.0 : test_name == "replacement" ? 400_000.0 : 200_000.0;
+    limit_ns = test_name == "bist_faults" ? 1_500_000.0 : test_name == "mbist" ? 450_000.0 :
+               test_name == "replacement" || test_name == "resets" || test_name == "crossing" ? 400_000.0 :
+               200_000.0;
     #(limit_ns);
     fail($sformatf("watchdog: the run did not end within %0.0f ns", limit_ns));
     finish_run();

@@ -128,4 +128,29 @@ package dcache_tb_pkg;
 
   memory_store memory = new();
 
+  // --------------------------------------------------------------------------
+  // Probe bench
+  // --------------------------------------------------------------------------
+
+  // The probe bench wraps this testbench and reaches inside the design, which
+  // the sign-off bench must not do. Runs that need it fail without it.
+  bit     probes_attached   = 0;
+  int     planted_data      = -1;
+  int     planted_address   = -1;
+  event   fault_change;
+  bit     idle_window       = 0;
+
+  // Gates whose enable stays high while the bank is idle by the rule that
+  // late crossing inputs never reach a gate enable: a free queue entry at the
+  // write pointer and the stage-1 register are opened from registers alone.
+  // Both sit behind the bank's root gate, so they are judged by their output
+  // clock, which must stay still while idle, and not by their enable.
+  localparam string IDLE_OPEN_GATES [2] = '{".u_queue.g_entry[", ".u_tag_pipe.u_p1_gate"};
+  event   gate_sample;
+  int     bank_gates        = 0;
+  int     idle_open_gates   = 0;
+  longint gate_samples      = 0;
+  int     bist_enable_edges = 0;
+  longint cover_counts [string];
+
 endpackage
