@@ -1143,6 +1143,7 @@ module dcache_tb;
   // idle with its clock gates shut when its load arrives (design review C1).
   localparam int LOAD_HIT_CYCLES = 9;
   localparam int LATENCY_GAP     = 200;
+  localparam int LONE_MISS_LATENCY = 80;
 
   function automatic logic [27:0] latency_addr(int port, int bank);
     return make_addr(14'h0123, 8'h40 + port, bank, (port + bank) % 2);
@@ -1182,6 +1183,27 @@ module dcache_tb;
       end
     $display("INFO %0d lone loads after %0d idle cycles, every bank from every port", BANKS * PORTS,
              LATENCY_GAP);
+
+    // A lone miss to each idle bank, its fill long after the miss credit has
+    // come home, so the fill beat must open a shut root gate itself
+    u_memory.latency_min = LONE_MISS_LATENCY;
+    u_memory.latency_max = LONE_MISS_LATENCY + 20;
+    for (int b = 0; b < BANKS; b++) begin
+      int id;
+      cycles(LATENCY_GAP);
+      id = post(b, b, OP_LOAD, make_addr(14'h0456, 8'h40, b, 0));
+      for (int waited = 0; waited < 1000 && !finished_status.exists(id); waited++)
+        @(negedge clk_core);
+      if (!finished_status.exists(id)) begin
+        fail($sformatf("lone miss on port %0d to bank %0d: no response within 1000 cycles", b, b));
+        finish_run();
+      end
+      wait_for(id, status, rdata, sent, answered);
+      if (status != ST_OK)
+        fail($sformatf("lone miss to bank %0d answered %0d, expected OK", b, status));
+    end
+    $display("INFO %0d lone misses with fills %0d to %0d cycles late", BANKS, LONE_MISS_LATENCY,
+             LONE_MISS_LATENCY + 20);
     $display("FIGURE load_hit_cycles %0d", worst);
   endtask
 
