@@ -6,8 +6,9 @@ proc snap {value step} {
   expr {round($value / $step) * $step}
 }
 
+# A value already on the grid stays, whatever the rounding of the division
 proc snap_up {value step} {
-  expr {ceil($value / $step) * $step}
+  expr {ceil($value / $step - 1e-6) * $step}
 }
 
 # Bank size from its abstract
@@ -40,12 +41,16 @@ set band_height  [expr {$band_rows * $row_height}]
 # Derived outline, core coordinates in microns
 # ----------------------------------------------------------------------------
 
+# Each bank row takes whole cell rows, so that the north row's banks and the
+# band's rows stand on the row grid whatever the bank's height.
+set bank_span    [snap_up $bank_height $row_height]
+
 set core_x0      $margin_x
 set core_y0      $margin_y
 set south_y      $core_y0
-set band_y       [expr {$south_y + $bank_height}]
+set band_y       [expr {$south_y + $bank_span}]
 set north_y      [expr {$band_y + $band_height}]
-set core_top     [expr {$north_y + $bank_height}]
+set core_top     [expr {$north_y + $bank_span}]
 
 # The banks' west edges lie on the global router's gcell lines (7.2 um,
 # 15 sites, from the origin). An edge inside a gcell leaves it looking free
