@@ -520,3 +520,110 @@ through it, and Table 7 keeps the result. The RTL is unchanged by it.
        is unchanged by placement.
      - the mbist run on the final netlist (gatesim)
 
+
+===================================
+8. Review of the crossing change
+===================================
+
+The write ports, the response pop and the registered outputs of the banks
+crossed the L in a cycle that also held logic, and missed setup at both
+levels (runs top_signoff_1 and bank_signoff_2). The change moved every
+boundary register on these paths to the other side of the L: crossbar output
+registers at the corner with a bypass into the bank's tag read, responses
+leaving the bank from its data output registers into a landing buffer at the
+corner, credits registered both ways, and a reset stage in each bank. The
+plan's correction was reviewed first, from the requirements and the plan
+alone (X1, X2). The changed specification was then reviewed from the
+requirements and the specification alone, with cases worked edge by edge
+through its tables and its budgets recomputed (X3 to X9). Table 8 keeps both
+results.
+
+.. list-table:: Table 8. Findings of the reviews of the crossing change
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - X1
+     - One load to an idle bank 3. The port buffer opens bank 3's root gate
+       for edge 2, but at edge 2 the request moves into the corner's
+       crossbar output register, no port buffer holds a request for bank 3,
+       and the gate is shut at edge 3, where the bank must capture it. The
+       request and its credit are lost.
+     - high
+     - Fixed: ``wake`` also covers both slots of the bank's crossbar output
+       register, and the credits that the bank is owed keep its gate open.
+     - ``latency`` (a lone load from every port to every bank after 200
+       idle cycles, each answered in 9 cycles), ``quarter_load``
+   * - X2
+     - In shift mode the bank's reset stage is a scan flop, and the first 0
+       shifted through it resets every flop of the bank, chains included.
+     - high
+     - Fixed: with ``test_mode`` high a multiplexer after the stage takes the
+       bank's reset from the top's bypassed reset.
+     - xprop (the stage forced to 0, X and 1 with ``test_mode`` high: no
+       bank reset, no unknown output); scan shift through every chain of the
+       final netlists
+   * - X3
+     - An idle bank with one miss outstanding. Its miss credit is home and
+       ``wake`` is low, so nothing opens the root gate when the fill beat
+       arrives long after, and the beat is lost. A drain raised for BIST on
+       an idle bank is lost the same way. The specification stated the gate
+       rule twice, in two forms.
+     - medium
+     - Fixed: ``fill_valid`` and ``drain`` are captured in flops on the
+       ungated bank clock, which open the root gate, and ``fill_ready``
+       rises in the cycle after ``fill_valid`` is seen. The rule is stated
+       once (specification, section 5.3).
+     - ``latency`` (a lone miss to each idle bank, its fill 80 to 100
+       cycles late; it fails with the capture taken out of the gate's
+       enable), ``mbist`` (BIST started on an idle cache)
+   * - X4
+     - The reset stage sits on the ungated clock, about 1.0 ns ahead of the
+       bank's gated registers, so its release can reach some registers
+       before their edge and others after it.
+     - low
+     - No change: the stage's fan-out is held by the removal and recovery
+       checks of the bank's sign-off at the fast and slow corners, which
+       time the stage's early clock.
+     - the bank's sign-off slack (removal and recovery), ``resets``
+   * - X5
+     - With the block idle, the landing buffers' free entries at the write
+       pointer are clocked in every cycle, about 600 flops, which the
+       power section left out.
+     - low
+     - No change to the design: the cost is stated in the power section of
+       the specification and is inside the measured idle figure.
+     - idle power of the routed design (power-shares)
+   * - X6
+     - The "other registered outputs" row of the port budget table took the
+       bank's clock-to-output as 2.10 ns on the top side and 1.02 ns on the
+       bank side, so its left-over read 2.59 ns for 1.51.
+     - low
+     - Fixed in the table: 2.10 ns on both sides, 1.51 ns left over, and the
+       output budget of 6.0 ns leaves the bank 0.21 ns of margin.
+     - the bank's sign-off output setup
+   * - X7
+     - The model section said that no depth reached 3.6 with dirty
+       evictions, where Q = 8 with 8 response entries gives 3.622.
+     - low
+     - Fixed in the text.
+     - run crossing_model
+   * - X8
+     - The specification called the crossings "at most a two-way select"
+       and ``wake`` a register output, where the response passes the
+       hit-way, replay and FIFO selects and ``wake`` is an OR of 26 corner
+       registers.
+     - low
+     - Fixed in the text. Both paths are held to their budgets in Table 15
+       of the specification.
+     - the sign-off slack of both levels
+   * - X9
+     - Figures for 7 response entries and for a landing buffer of 4 at
+       Q = 3 were cited without a row in the model's table.
+     - low
+     - Fixed: both rows added.
+     - run crossing_model
