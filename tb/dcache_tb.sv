@@ -1760,6 +1760,37 @@ module dcache_tb;
     breach_allowed = 0;
   endtask
 
+  // All 64 threads wait on one held line in a set order, and the fill replays
+  // them in that order. The orders step by 1, -1, 21 and -21, so that every
+  // link entry's next pointer is written with neighbours that differ from
+  // it in each low bit.
+  task automatic case_link_chains();
+    int steps [4] = '{1, THREADS - 1, 21, THREADS - 21};
+    $display("INFO case link chains of every thread at edge %0d", edge_count);
+    foreach (steps[k]) begin
+      logic [27:0] addr = make_addr(14'h1E70 + k, 8'hF0, 1, 0);
+      int          ids [$];
+      int          status;
+      int          thread = 0;
+      u_memory.held_lines[line_of(addr)] = 1;
+      for (int i = 0; i < THREADS; i++) begin
+        int id;
+        id = post(thread, thread % PORTS, OP_LOAD, addr);
+        wait_accepted(id);
+        cycles(4);
+        ids.push_back(id);
+        thread = (thread + steps[k]) % THREADS;
+      end
+      u_memory.held_lines.delete();
+      foreach (ids[i]) begin
+        wait_bounded(ids[i], $sformatf("link chain of step %0d, load %0d", steps[k], i), status);
+        if (status != ST_OK)
+          fail($sformatf("link chain of step %0d: load %0d answered %0d", steps[k], i, status));
+      end
+      wait_quiet();
+    end
+  endtask
+
   // LRU of a hit forwarded to a miss of the same set in the next cycle: the
   // two requests go from one port to one bank, so they are probed in that
   // order and back to back.
@@ -1874,6 +1905,7 @@ module dcache_tb;
     case_store_meets_miss();
     case_same_cycle();
     case_waiting_threads();
+    case_link_chains();
     case_lru_forward();
     case_response_share();
     expect_status("reserved opcode", 30, 7, OP_RSVD, make_addr(14'h1A00, 8'hB0, 1, 0), ST_ERROR);
