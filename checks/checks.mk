@@ -107,7 +107,7 @@ xprop:
 # sign-off bench may not reach inside, so these run here.
 PROBE_BENCH := tb/dcache_tb_pkg.sv tb/cache_model.sv tb/memory_model.sv tb/ahb_master.sv \
                tb/jtag_driver.sv tb/dcache_tb.sv tb/cover_point.sv tb/clock_gate_probe.sv \
-               tb/bank_bist_probe.sv tb/crossing_cover.sv tb/dcache_probe_tb.sv
+               tb/bank_bist_probe.sv tb/sram_port_probe.sv tb/crossing_cover.sv tb/dcache_probe_tb.sv
 PROBE_TESTS := idle crossing resets mbist bist_faults
 
 # The simulator ends with status 0 on a failed run too, so only the pass

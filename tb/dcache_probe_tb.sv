@@ -12,6 +12,17 @@ module dcache_probe_tb;
 
   crossing_cover u_crossing_cover ();
 
+  bind RM_IHPSG13_1P_512x64_c2_bm_bist sram_port_probe u_port_probe (
+    .clk      (A_CLK),
+    .men      (A_MEN),
+    .wen      (A_WEN),
+    .ren      (A_REN),
+    .bist_en  (A_BIST_EN),
+    .bist_men (A_BIST_MEN),
+    .bist_wen (A_BIST_WEN),
+    .bist_ren (A_BIST_REN)
+  );
+
   initial
     probes_attached = 1;
 
