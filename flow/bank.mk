@@ -193,6 +193,42 @@ final-views: $(FINAL_VIEWS)/dcache_bank_slow.lib $(FINAL_VIEWS)/dcache_bank_typ.
              $(FINAL_VIEWS)/dcache_bank_fast.lib $(FINAL_VIEWS)/dcache_bank.lef
 
 # ----------------------------------------------------------------------------
+# Sign-off extraction and timing
+# ----------------------------------------------------------------------------
+
+include flow/common/timing.mk
+
+BANK_LIBS_slow := $(BANK_LIBS)
+BANK_LIBS_fast := $(call view,lib,sg13g2_stdcell_fast_1p32V_m40C.lib,sg13g2_stdcell) \
+                  $(call view,lib,$(TAG_MACRO)_fast_1p32V_m55C.lib,sg13g2_sram) \
+                  $(call view,lib,$(DATA_MACRO)_fast_1p32V_m55C.lib,sg13g2_sram)
+
+# The routed stage, the ECO's result, which must meet hold in every mode
+# and corner, and the final database
+BANK_TIMED := 5_2_route 5_3_eco 6_final
+
+$(foreach stage,$(BANK_TIMED),$(eval $(BANK_BUILD)/$(stage).def: $(BANK_BUILD)/$(stage).odb ;))
+$(foreach stage,$(BANK_TIMED),$(eval $(call stage_extraction,$(BANK_BUILD),$(stage),$(BANK_LEFS))))
+$(foreach stage,$(BANK_TIMED),$(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(eval \
+  $(call stage_timing,$(BANK_BUILD),$(stage),$(BANK_LEFS),$(BANK_SDC),$(mode),$(corner),$(BANK_LIBS_$(corner)),$(if \
+  $(filter 5_3_eco,$(stage)),TIMING_HOLD_FLOOR=0))))))
+
+# Timing repair on the routed bank's sign-off parasitics, its cells' nets
+# routed again, then timed on a new extraction
+$(eval $(call stage,eco,5_3_eco,$(BANK_BUILD)/5_2_route.odb $(BANK_BUILD)/extract/5_2_route_slow.spef \
+  $(BANK_BUILD)/extract/5_2_route_fast.spef flow/common/parasitics.tcl))
+
+.PHONY: eco timing timing-route
+eco: $(call stage_summaries,$(BANK_BUILD),5_3_eco)
+	$(call timing_table,$(BANK_BUILD),5_3_eco)
+
+timing: $(call stage_summaries,$(BANK_BUILD),6_final)
+	$(call timing_table,$(BANK_BUILD),6_final)
+
+timing-route: $(call stage_summaries,$(BANK_BUILD),5_2_route)
+	$(call timing_table,$(BANK_BUILD),5_2_route)
+
+# ----------------------------------------------------------------------------
 # Equivalence with the RTL
 # ----------------------------------------------------------------------------
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl : timing repair of the routed top on extracted wires
+# eco.tcl : timing repair of the routed top on sign-off parasitics
 # ============================================================================
 
 set platform $::env(PLATFORM_DIR)
@@ -20,13 +20,26 @@ read_liberty -corner fast $::env(BANK_FAST_LIB)
 read_db $build/5_3_route.odb
 source $platform/setRC.tcl
 
+source flow/common/parasitics.tcl
+estimate_cuts_from_lef $platform/lef/sg13g2_tech.lef
+
+# ----------------------------------------------------------------------------
+# Sign-off parasitics
+# ----------------------------------------------------------------------------
+
+# The routed top's wires as sign-off extracts them
+read_signoff_parasitics $build/extract/5_3_route
+
 # scan_en and the BIST select stay free, as in the earlier stages, so that
-# the shift paths keep their hold repair.
+# the shift and BIST paths get their hold repair in the same session.
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_*df*" {u_bist.bist_en$*}] -filter "direction == output"]
-set_max_transition 0.6 [current_design]
+
+# The port budgets asked the timer for clock arrivals, after which the
+# nets keep the reduced models of that moment. The wires are read again.
+read_signoff_parasitics $build/extract/5_3_route
 
 set_dont_use {
   sg13g2_decap_*  sg13g2_fill_*   sg13g2_antennanp  sg13g2_sighold
@@ -41,26 +54,31 @@ proc report_to {name command} {
 
 proc report_corners {prefix} {
   foreach corner {slow fast} {
-    report_to ${prefix}_${corner}_setup [list report_check_types -max_delay -corner $corner -digits 3]
-    report_to ${prefix}_${corner}_hold  [list report_check_types -min_delay -corner $corner -digits 3]
+    report_to ${prefix}_${corner}_setup [list report_check_types -max_delay -recovery -corner $corner -digits 3]
+    report_to ${prefix}_${corner}_hold  [list report_check_types -min_delay -removal -corner $corner -digits 3]
   }
-  report_to ${prefix}_wns {report_wns -digits 3}
-  report_to ${prefix}_tns {report_tns -digits 3}
+  report_to ${prefix}_wns  {report_wns -digits 3}
+  report_to ${prefix}_tns  {report_tns -digits 3}
+  report_to ${prefix}_hold {report_worst_slack -min -digits 3}
 }
 
-# ----------------------------------------------------------------------------
-# Extracted wires
-# ----------------------------------------------------------------------------
-
-# The timer takes extracted wires only as read back from a SPEF.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/5_4_eco_before.spef
-read_spef  $build/5_4_eco_before.spef
 report_corners eco_before
+report_to eco_before_ports [list report_checks -path_delay min -from [all_inputs] -group_path_count 5 -digits 4]
 
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+
+set setup_margin_ns 0.02
+
+# Hold is repaired to this slack, input paths against the SDC's minimum
+# input delay included. The repair's own cells and the nets that it
+# touches are timed on estimates here, and the input budgets count from
+# a clock arrival chosen for two corners at once. In timing_correlation_1
+# the first read the input paths up to 9.7 ps kinder than the extraction
+# after the reroute, and the second 2.7 ps, so 30 ps leaves sign-off
+# positive with room.
+set hold_margin_ns  0.03
 
 # Cells that the repair sizes, adds or moves, and their nets, are routed
 # again; every other wire stays. Cell places and masters are noted first.
@@ -69,12 +87,27 @@ foreach inst [[ord::get_db_block] getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# The earlier stages' slew aim of 0.6 ns is not set here. Held to it on
+# the sign-off wires, slew repair put buffers on crossbar nets into banks
+# 2 and 3 whose rerouted wires then carried 0.3 to 0.4 pF, and seven of
+# the eight worst paths ran through them. Liberty's limits hold instead.
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 10
-repair_timing -setup -setup_margin 0.02
-repair_timing -hold -hold_margin 0.02
+repair_timing -setup -setup_margin $setup_margin_ns
+repair_timing -hold -hold_margin $hold_margin_ns
 detailed_placement
+
+report_corners eco_repaired
+report_to eco_repaired_ports [list report_checks -path_delay min -from [all_inputs] -group_path_count 5 -digits 4]
+
+# Hold slack of each input path at the fast corner, as the repair leaves
+# it, against which the extraction after the reroute is compared
+set file [open $build/reports/eco_repaired_input_hold.txt w]
+foreach end [find_timing_paths -path_delay min -from [all_inputs] -corner fast -group_path_count 1000000] {
+  puts $file [format "%.4f %s" [get_property $end slack] [get_full_name [get_property $end endpoint]]]
+}
+close $file
 
 set changed_nets {}
 set changed 0
@@ -96,9 +129,29 @@ foreach net [dict values $changed_nets] {
     odb::dbWire_destroy $wire
   }
 }
-puts "ECO: $changed cells added, sized or moved, [dict size $changed_nets] nets routed again"
+puts "ECO: $changed cells added, sized or moved, [dict size $changed_nets] nets given new guides"
+
+# ----------------------------------------------------------------------------
+# Reroute
+# ----------------------------------------------------------------------------
 
 global_route -end_incremental
+
+# Every signal wire is then routed again on the new guides. Routed again
+# alone, the touched nets left 20 to 30 shorts beside bank 2's north-west
+# corner, where the crossbar's wires turn into the band and no track is
+# left to move them; a whole detailed route from the guides clears them,
+# as the route stage does.
+set rerouted 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+puts "ECO: $rerouted signal nets routed again from the guides"
 
 tee -variable ::route_messages [list detailed_route \
   -output_drc           $build/reports/eco_drc.rpt \
@@ -115,14 +168,8 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 
-# ----------------------------------------------------------------------------
-# Result
-# ----------------------------------------------------------------------------
-
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/5_4_eco_after.spef
-read_spef  $build/5_4_eco_after.spef
-report_corners eco_after
-
+# The result is timed afresh on the sign-off extraction of this DEF, in a
+# session for each mode and corner. The database and DEF are written
+# before any extraction, which drops the router's patches.
 write_db  $build/5_4_eco.odb
 write_def $build/5_4_eco.def
