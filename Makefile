@@ -93,7 +93,7 @@ layout-bank:
 	$(MAKE) -f flow/bank.mk routed
 
 layout-top: layout-bank
-	$(MAKE) -f flow/top.mk gds netlist routed-picture
+	$(MAKE) -f flow/top.mk eco gds netlist routed-picture
 
 signoff-bank: layout-bank
 	signoff run signoff/dcache_bank.toml

@@ -200,23 +200,29 @@ TOP_LEFS      := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_
 TOP_LIBS_slow := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(BANK_LIB)
 TOP_LIBS_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(BANK_FAST_LIB)
 
-# The routed top that the ECO repairs, the ECO's result, which must meet
-# hold in every mode and corner, and the final database
-TOP_TIMED := 5_3_route 5_4_eco 6_final
+# The routed top that the ECO repairs, each round's result, the last of
+# which must meet hold in every mode and corner, and the final database
+TOP_TIMED := 5_3_route 5_4_eco_1 5_4_eco 6_final
 
 $(foreach stage,$(TOP_TIMED),$(eval $(call stage_extraction,$(TOP_BUILD),$(stage),$(TOP_LEFS))))
 $(foreach stage,$(TOP_TIMED),$(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(eval \
   $(call stage_timing,$(TOP_BUILD),$(stage),$(TOP_LEFS),$(TOP_SDC),$(mode),$(corner),$(TOP_LIBS_$(corner)),$(if \
   $(filter 5_4_eco,$(stage)),TIMING_HOLD_FLOOR=0))))))
 
-# Timing repair on the routed top's sign-off parasitics, its cells' nets
-# routed again, then timed on a new extraction
-$(eval $(call input_sums,5_4_eco,flow/top/eco.tcl flow/common/parasitics.tcl $(TOP_BUILD)/5_3_route.def \
-  $(TOP_BUILD)/extract/5_3_route_slow.spef $(TOP_BUILD)/extract/5_3_route_fast.spef $(TOP_SDC) $(BANK_LIB) \
+# Timing repair on a routed stage's sign-off parasitics, then routed again
+# and timed on a new extraction. The second round repairs the first one's
+# result as it was routed: $(call eco_round,from,to)
+define eco_round
+$$(eval $$(call input_sums,$(2),flow/top/eco.tcl flow/common/parasitics.tcl $(TOP_BUILD)/$(1).def \
+  $(TOP_BUILD)/extract/$(1)_slow.spef $(TOP_BUILD)/extract/$(1)_fast.spef $(TOP_SDC) $(BANK_LIB) \
   $(BANK_FAST_LIB) $(BANK_LEF)))
 
-$(TOP_BUILD)/5_4_eco.def: $(TOP_BUILD)/5_4_eco.sums
-	$(call PNR_CMD,flow/top/eco.tcl,$(TOP_BUILD)/5_4_eco.log)
+$(TOP_BUILD)/$(2).def: $(TOP_BUILD)/$(2).sums
+	ECO_FROM=$(1) ECO_TO=$(2) $$(call PNR_CMD,flow/top/eco.tcl,$(TOP_BUILD)/$(2).log)
+endef
+
+$(eval $(call eco_round,5_3_route,5_4_eco_1))
+$(eval $(call eco_round,5_4_eco_1,5_4_eco))
 
 .PHONY: eco timing-route timing
 eco: $(call stage_summaries,$(TOP_BUILD),5_4_eco)

@@ -17,7 +17,11 @@ read_liberty -corner slow $::env(BANK_LIB)
 read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 read_liberty -corner fast $::env(BANK_FAST_LIB)
 
-read_db $build/5_3_route.odb
+# The stage that this round repairs and the one that it writes
+set from $::env(ECO_FROM)
+set to   $::env(ECO_TO)
+
+read_db $build/$from.odb
 source $platform/setRC.tcl
 
 source flow/common/parasitics.tcl
@@ -27,8 +31,8 @@ estimate_cuts_from_lef $platform/lef/sg13g2_tech.lef
 # Sign-off parasitics
 # ----------------------------------------------------------------------------
 
-# The routed top's wires as sign-off extracts them
-read_signoff_parasitics $build/extract/5_3_route
+# The stage's wires as sign-off extracts them
+read_signoff_parasitics $build/extract/$from
 
 # scan_en and the BIST select stay free, as in the earlier stages, so that
 # the shift and BIST paths get their hold repair in the same session.
@@ -39,7 +43,7 @@ unset_case_analysis [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2
 
 # The port budgets asked the timer for clock arrivals, after which the
 # nets keep the reduced models of that moment. The wires are read again.
-read_signoff_parasitics $build/extract/5_3_route
+read_signoff_parasitics $build/extract/$from
 
 set_dont_use {
   sg13g2_decap_*  sg13g2_fill_*   sg13g2_antennanp  sg13g2_sighold
@@ -62,8 +66,8 @@ proc report_corners {prefix} {
   report_to ${prefix}_hold {report_worst_slack -min -digits 3}
 }
 
-report_corners eco_before
-report_to eco_before_ports [list report_checks -path_delay min -from [all_inputs] -group_path_count 5 -digits 4]
+report_corners ${to}_before
+report_to ${to}_before_ports [list report_checks -path_delay min -from [all_inputs] -group_path_count 5 -digits 4]
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -91,19 +95,39 @@ foreach inst [[ord::get_db_block] getInsts] {
 # the sign-off wires, slew repair put buffers on crossbar nets into banks
 # 2 and 3 whose rerouted wires then carried 0.3 to 0.4 pF, and seven of
 # the eight worst paths ran through them. Liberty's limits hold instead.
+# Buffers that the earlier repairs strung on the failing paths go first.
+# Strings of the smallest buffers there, on the crossbar's select nets
+# between the allocator and the write multiplexers, took 2.7 to 3.4 ns of
+# the cycle; the repair builds each of those nets again after they go.
+set path_buffers {}
+foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+  foreach point [get_property $end points] {
+    set cell [get_cells -quiet -of_objects [get_property $point pin]]
+    if {$cell eq ""} continue
+    set name [get_full_name $cell]
+    if {[string match sg13g2_buf_* [get_property $cell ref_name]] && ![string match clkbuf* $name]} {
+      dict set path_buffers $name 1
+    }
+  }
+}
+puts "ECO: [dict size $path_buffers] buffers on failing paths taken out"
+
 remove_fillers
 global_route -start_incremental
+if {[dict size $path_buffers]} {
+  remove_buffers {*}[dict keys $path_buffers]
+}
 repair_design -slew_margin 10
 repair_timing -setup -setup_margin $setup_margin_ns
 repair_timing -hold -hold_margin $hold_margin_ns
 detailed_placement
 
-report_corners eco_repaired
-report_to eco_repaired_ports [list report_checks -path_delay min -from [all_inputs] -group_path_count 5 -digits 4]
+report_corners ${to}_repaired
+report_to ${to}_repaired_ports [list report_checks -path_delay min -from [all_inputs] -group_path_count 5 -digits 4]
 
 # Hold slack of each input path at the fast corner, as the repair leaves
 # it, against which the extraction after the reroute is compared
-set file [open $build/reports/eco_repaired_input_hold.txt w]
+set file [open $build/reports/${to}_repaired_input_hold.txt w]
 foreach end [find_timing_paths -path_delay min -from [all_inputs] -corner fast -group_path_count 1000000] {
   puts $file [format "%.4f %s" [get_property $end slack] [get_full_name [get_property $end endpoint]]]
 }
@@ -154,7 +178,7 @@ foreach net [[ord::get_db_block] getNets] {
 puts "ECO: $rerouted signal nets routed again from the guides"
 
 tee -variable ::route_messages [list detailed_route \
-  -output_drc           $build/reports/eco_drc.rpt \
+  -output_drc           $build/reports/${to}_drc.rpt \
   -bottom_routing_layer Metal2 \
   -top_routing_layer    Metal5 \
   -verbose 1]
@@ -162,7 +186,7 @@ set counts [regexp -all -inline {Number of violations = (\d+)} $::route_messages
 if {![llength $counts]} {
   error "eco: the detailed route printed no violation count"
 }
-puts "ECO route: [lindex $counts end] violations left, see reports/eco_drc.rpt"
+puts "ECO route: [lindex $counts end] violations left, see reports/${to}_drc.rpt"
 
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
@@ -171,5 +195,5 @@ check_placement -verbose
 # The result is timed afresh on the sign-off extraction of this DEF, in a
 # session for each mode and corner. The database and DEF are written
 # before any extraction, which drops the router's patches.
-write_db  $build/5_4_eco.odb
-write_def $build/5_4_eco.def
+write_db  $build/$to.odb
+write_def $build/$to.def
