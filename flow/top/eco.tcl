@@ -95,18 +95,23 @@ foreach inst [[ord::get_db_block] getInsts] {
 # the sign-off wires, slew repair put buffers on crossbar nets into banks
 # 2 and 3 whose rerouted wires then carried 0.3 to 0.4 pF, and seven of
 # the eight worst paths ran through them. Liberty's limits hold instead.
-# Buffers that the earlier repairs strung on the failing paths go first.
-# Strings of the smallest buffers there, on the crossbar's select nets
-# between the allocator and the write multiplexers, took 2.7 to 3.4 ns of
-# the cycle; the repair builds each of those nets again after they go.
+# In the second round, the buffers that the earlier repairs strung on the
+# paths that still fail go first. Strings of the smallest buffers there, on
+# the crossbar's select nets between the allocator and the write
+# multiplexers, took 2.7 to 3.4 ns of the cycle, and the repair builds each
+# of those nets again after they go. Taken out in the first round, with
+# every failing path of the routed top, 287 buffers left the repair at
+# -0.846 ns where it reached -0.26 ns without.
 set path_buffers {}
-foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
-  foreach point [get_property $end points] {
-    set cell [get_cells -quiet -of_objects [get_property $point pin]]
-    if {$cell eq ""} continue
-    set name [get_full_name $cell]
-    if {[string match sg13g2_buf_* [get_property $cell ref_name]] && ![string match clkbuf* $name]} {
-      dict set path_buffers $name 1
+if {$::env(ECO_UNBUFFER)} {
+  foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+    foreach point [get_property $end points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {$cell eq ""} continue
+      set name [get_full_name $cell]
+      if {[string match sg13g2_buf_* [get_property $cell ref_name]] && ![string match clkbuf* $name]} {
+        dict set path_buffers $name 1
+      }
     }
   }
 }
