@@ -9,28 +9,29 @@ set file [open $good]
 set text [read $file]
 close $file
 
-# Gate outputs and inputs
-set pattern {sg13g2_slgcp_1\s+\\u_responses\.\S+\s+\(([^;]*)\);}
-set bypass {}
-foreach {match pins} [regexp -all -inline $pattern $text] {
-    if {![regexp {\.CLK\(([^)]*)\)} $pins -> clock] || ![regexp {\.GCLK\(([^)]*)\)} $pins -> gated]} {
+# Each response FIFO gate becomes a plain buffer from its input clock to its
+# output net, so that its flops, whether on the gate's own net or behind a
+# clock tree, are clocked ungated.
+set pattern {sg13g2_slgcp_1\s+(\\u_responses\.\S+)\s+\(([^;]*)\);}
+set gates 0
+set result ""
+set start 0
+foreach {span name pins} [regexp -all -inline -indices $pattern $text] {
+    set cell [string range $text {*}$pins]
+    if {![regexp {\.CLK\(([^)]*)\)} $cell -> clock] || ![regexp {\.GCLK\(([^)]*)\)} $cell -> gated]} {
         error "a response FIFO gate has no CLK or GCLK net"
     }
-    dict set bypass $gated $clock
+    append result [string range $text $start [expr {[lindex $span 0] - 1}]]
+    append result "sg13g2_buf_1 [string range $text {*}$name] (.A($clock), .X($gated));"
+    set start [expr {[lindex $span 1] + 1}]
+    incr gates
 }
-if {[dict size $bypass] == 0} {
+append result [string range $text $start end]
+if {$gates == 0} {
     error "no response FIFO clock gate in $good"
 }
-
-# Every flop clocked by a gate output takes the gate's input clock instead.
-set moved 0
-dict for {gated clock} $bypass {
-    set from ".CLK($gated)"
-    set to   ".CLK($clock)"
-    incr moved [regsub -all "***=$from" $text [string map {\\ \\\\ & \\&} $to] text]
-}
-puts "[dict size $bypass] response FIFO gates bypassed, $moved clock pins moved"
+puts "$gates response FIFO gates replaced by buffers"
 
 set file [open $bad w]
-puts -nonewline $file $text
+puts -nonewline $file $result
 close $file
