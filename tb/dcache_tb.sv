@@ -23,6 +23,7 @@ module dcache_tb;
   logic rst_core_n = 1;
   logic hresetn    = 1;
   logic trst_n     = 1;
+  logic test_mode  = 1;
 
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
@@ -225,7 +226,7 @@ module dcache_tb;
     .hreadyout           (hreadyout),
     .hresp               (hresp),
 
-    .test_mode           (1'b0),
+    .test_mode           (test_mode),
     .scan_en             (1'b0),
     .scan_in             (12'h000),
     .scan_out            (scan_out),
@@ -977,9 +978,15 @@ module dcache_tb;
   endtask
 
   // The resets start high and fall after 1 ns, so the reset pins see a
-  // falling edge in every simulator.
+  // falling edge in every simulator. test_mode starts high and falls with
+  // them: until then each bank takes the core reset pin straight through its
+  // reset stage's bypass, so the stage flop, whose clear comes from the
+  // core's synchronizer, sees that falling edge too. A stage flop that
+  // starts released from a random state would otherwise keep its bank out
+  // of reset until the first clock edge.
   task automatic power_on();
     #1;
+    test_mode  = 0;
     rst_core_n = 0;
     hresetn    = 0;
     trst_n     = 0;
