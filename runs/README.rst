@@ -20,42 +20,45 @@ the report, review or failing test that calls for it.
 
 .. table:: Table 1. Runs
 
-   ==================  ===========  ============  ========  ==========  ========  ==========  =====  ==========  =======
-   Run                 Level        Stage         WNS       TNS         Hold      Overflow    DRC    Area um2    Cells
-   ==================  ===========  ============  ========  ==========  ========  ==========  =====  ==========  =======
-   bank_synth_1        dcache_bank  synthesis     -0.007    n/r         n/r       n/r         n/r    718,264     11,239
-   bank_place_1        dcache_bank  placement     +0.205    0.000       -0.539    n/r         n/r    296,489     14,773
-   bank_place_2        dcache_bank  placement     -0.287    -10.608     n/r       n/r         n/r    278,095     13,924
-   bank_place_3        dcache_bank  placement     -0.167    -1.840      n/r       n/r         n/r    279,586     13,992
-   bank_route_1        dcache_bank  routing       -0.927    n/r         +0.0065   3,708       31     n/r         n/r
-   bank_signoff_1      dcache_bank  GDS           -0.935    -63.96      +0.044    0           0      314,490     14,001
-   bank_route_2        dcache_bank  global route  n/r       n/r         n/r       1           n/r    n/r         n/r
-   bank_route_3        dcache_bank  GDS           -0.338    n/r         +0.061    0           0      279,833     14,007
-   bank_signoff_2      dcache_bank  sign-off      -0.360    -18.74      +0.062    0           0      279,833     14,007
-   bank_outline_1      dcache_bank  sign-off      -0.325    -14.5       +0.080    0           0      280,261     14,078
-   bank_signoff_3      dcache_bank  sign-off      +0.620    0.000       +0.088    0           0      282,194     14,512
-   mutants_1           both         function      n/r       n/r         n/r       n/r         n/r    n/r         n/r
-   mutants_2           dcache       function      n/r       n/r         n/r       n/r         n/r    n/r         n/r
-   queue_depth         both         synthesis     n/r       n/r         n/r       n/r         n/r    n/r         10,462
-   crossing_model      both         model         n/r       n/r         n/r       n/r         n/r    n/r         n/r
-   top_place_1         dcache       placement     -2.14     -1,298.9    n/r       148% M2     n/r    697,058     37,470
-   top_place_2         dcache       placement     -1.14     -196.0      n/r       426,981     n/r    754,117     42,462
-   top_place_3         dcache       placement     -1.04     -141.1      n/r       435,049     n/r    n/r         n/r
-   top_place_4         dcache       placement     -2.04     -241.8      n/r       709,002     n/r    n/r         n/r
-   top_place_5         dcache       placement     -0.20     -0.20       +0.23     416,403     n/r    771,913     43,263
-   top_place_6         dcache       placement     -0.34     -3.09       n/r       n/r         n/r    n/r         n/r
-   top_place_7         dcache       placement     -0.31     -1.27       +0.23     428,207     n/r    n/r         45,200
-   top_place_8         dcache       placement     +0.12     0.00        +0.24     441,534     n/r    n/r         44,826
-   band_1              dcache       placement     -0.91     -275.7      n/r       488,116     n/r    n/r         47,020
-   band_2              dcache       placement     -1.38     -453.1      n/r       578,873     n/r    n/r         47,233
-   band_3              dcache       placement     -0.98     -232.8      n/r       485,093     n/r    n/r         48,706
-   band_4              dcache       placement     -0.52     -76.5       n/r       466,142     n/r    n/r         50,257
-   top_place_9         dcache       global route  +0.55     n/r         n/r       3           n/r    n/r         44,293
-   top_route_1         dcache       GDS           +0.056    0.000       +0.055    10          0      n/r         44,293
-   top_signoff_1       dcache       sign-off      -0.612    -173.1      -0.0006   10          9      n/r         51,532
-   power_workloads_1   both         power         n/r       n/r         n/r       n/r         n/r    n/r         n/r
-   mbist_final_1       both         function      n/r       n/r         n/r       n/r         n/r    n/r         n/r
-   ==================  ===========  ============  ========  ==========  ========  ==========  =====  ==========  =======
+   ====================  ===========  ============  ========  ==========  ========  ==========  =====  ==========  =======
+   Run                   Level        Stage         WNS       TNS         Hold      Overflow    DRC    Area um2    Cells
+   ====================  ===========  ============  ========  ==========  ========  ==========  =====  ==========  =======
+   bank_synth_1          dcache_bank  synthesis     -0.007    n/r         n/r       n/r         n/r    718,264     11,239
+   bank_place_1          dcache_bank  placement     +0.205    0.000       -0.539    n/r         n/r    296,489     14,773
+   bank_place_2          dcache_bank  placement     -0.287    -10.608     n/r       n/r         n/r    278,095     13,924
+   bank_place_3          dcache_bank  placement     -0.167    -1.840      n/r       n/r         n/r    279,586     13,992
+   bank_route_1          dcache_bank  routing       -0.927    n/r         +0.0065   3,708       31     n/r         n/r
+   bank_signoff_1        dcache_bank  GDS           -0.935    -63.96      +0.044    0           0      314,490     14,001
+   bank_route_2          dcache_bank  global route  n/r       n/r         n/r       1           n/r    n/r         n/r
+   bank_route_3          dcache_bank  GDS           -0.338    n/r         +0.061    0           0      279,833     14,007
+   bank_signoff_2        dcache_bank  sign-off      -0.360    -18.74      +0.062    0           0      279,833     14,007
+   bank_outline_1        dcache_bank  sign-off      -0.325    -14.5       +0.080    0           0      280,261     14,078
+   bank_signoff_3        dcache_bank  sign-off      +0.620    0.000       +0.088    0           0      282,194     14,512
+   mutants_1             both         function      n/r       n/r         n/r       n/r         n/r    n/r         n/r
+   mutants_2             dcache       function      n/r       n/r         n/r       n/r         n/r    n/r         n/r
+   queue_depth           both         synthesis     n/r       n/r         n/r       n/r         n/r    n/r         10,462
+   crossing_model        both         model         n/r       n/r         n/r       n/r         n/r    n/r         n/r
+   top_place_1           dcache       placement     -2.14     -1,298.9    n/r       148% M2     n/r    697,058     37,470
+   top_place_2           dcache       placement     -1.14     -196.0      n/r       426,981     n/r    754,117     42,462
+   top_place_3           dcache       placement     -1.04     -141.1      n/r       435,049     n/r    n/r         n/r
+   top_place_4           dcache       placement     -2.04     -241.8      n/r       709,002     n/r    n/r         n/r
+   top_place_5           dcache       placement     -0.20     -0.20       +0.23     416,403     n/r    771,913     43,263
+   top_place_6           dcache       placement     -0.34     -3.09       n/r       n/r         n/r    n/r         n/r
+   top_place_7           dcache       placement     -0.31     -1.27       +0.23     428,207     n/r    n/r         45,200
+   top_place_8           dcache       placement     +0.12     0.00        +0.24     441,534     n/r    n/r         44,826
+   band_1                dcache       placement     -0.91     -275.7      n/r       488,116     n/r    n/r         47,020
+   band_2                dcache       placement     -1.38     -453.1      n/r       578,873     n/r    n/r         47,233
+   band_3                dcache       placement     -0.98     -232.8      n/r       485,093     n/r    n/r         48,706
+   band_4                dcache       placement     -0.52     -76.5       n/r       466,142     n/r    n/r         50,257
+   top_place_9           dcache       global route  +0.55     n/r         n/r       3           n/r    n/r         44,293
+   top_route_1           dcache       GDS           +0.056    0.000       +0.055    10          0      n/r         44,293
+   top_signoff_1         dcache       sign-off      -0.612    -173.1      -0.0006   10          9      n/r         51,532
+   top_signoff_2         dcache       sign-off      -0.426    -2.88       +0.044    10          0      n/r         50,288
+   power_workloads_1     both         power         n/r       n/r         n/r       n/r         n/r    n/r         n/r
+   mbist_final_1         both         function      n/r       n/r         n/r       n/r         n/r    n/r         n/r
+   timing_correlation_1  both         extraction    -0.612    -173.1      -0.0006   n/r         n/r    n/r         n/r
+   clock_levels_1        dcache       routing       -0.740    -15.7       n/r       n/r         n/r    n/r         n/r
+   ====================  ===========  ============  ========  ==========  ========  ==========  =====  ==========  =======
 
 The four band runs share one record, band_study. bank_route_1 gathers five
 builds: its figures are the last build's, its overflow the first build's and
