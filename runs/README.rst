@@ -79,4 +79,9 @@ on the final layouts of both levels: 127.07 mW at full load, 30.9% of it at
 a quarter load and 2.5% idle at the typical corner, and 104.70 mW at full load
 at the slow corner. mbist_final_1 ran memory BIST on the final netlists of
 both levels, and March C- passed on all 16 SRAMs, with every planted fault
-raising its own SRAM's fail flag and no other.
+raising its own SRAM's fail flag and no other. timing_correlation_1 gives sign-off's
+figures on the layout of top_signoff_1, which the flow's new extraction and
+timing equal to 0.1 ps. clock_levels_1 gives the flow's figures on a top
+rebuilt from the placement of top_place_9 with the trimmed clock tree,
+before its ECO. top_signoff_2 counts the top's cells as placed, before the
+clock tree and the ECO.
