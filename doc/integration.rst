@@ -20,7 +20,7 @@ Tables 1 to 5, with the sentences that introduce and follow them, are written
 from the routed top's DEF and the bank's abstract by
 ``checks/integration_tables.tcl`` (``make -f checks/handoff.mk
 integration-tables``) and are not edited by hand. They were last written from
-the routed layout (see run NAME).
+the routed layout of run top_signoff_2.
 
 The design is not yet signed off. Its open items and their figures are listed
 in the README's status section.
@@ -38,24 +38,24 @@ banks 2 and 3. The band of top-level logic lies between the rows.
 
 .. generated outline
 
-Table 1 gives the outline and the bank sites. The L covers 8.65 mm2.
+Table 1 gives the outline and the bank sites. The L covers 8.99 mm2.
 
 .. table:: Table 1. Outline and bank sites (um)
 
    +-----------------------------------------+--------------------+--------------------+-------------------+
    | Item                                    | Lower left         | Upper right        | Size              |
    +=========================================+====================+====================+===================+
-   | Die, bounding box                       | (0.00, 0.00)       | (4233.12, 2207.52) | 4233.12 x 2207.52 |
+   | Die, bounding box                       | (0.00, 0.00)       | (4233.12, 2298.24) | 4233.12 x 2298.24 |
    +-----------------------------------------+--------------------+--------------------+-------------------+
-   | Notch                                   | (3430.08, 1338.12) | (4233.12, 2207.52) | 803.04 x 869.40   |
+   | Notch                                   | (3430.08, 1383.48) | (4233.12, 2298.24) | 803.04 x 914.76   |
    +-----------------------------------------+--------------------+--------------------+-------------------+
-   | ``u_bank0`` (mirrored about the x axis) | (64.80, 1334.34)   | (1715.04, 2203.74) | 1650.24 x 869.40  |
+   | ``u_bank0`` (mirrored about the x axis) | (64.80, 1379.70)   | (1715.04, 2291.94) | 1650.24 x 912.24  |
    +-----------------------------------------+--------------------+--------------------+-------------------+
-   | ``u_bank1`` (mirrored about the x axis) | (1735.20, 1334.34) | (3385.44, 2203.74) | 1650.24 x 869.40  |
+   | ``u_bank1`` (mirrored about the x axis) | (1735.20, 1379.70) | (3385.44, 2291.94) | 1650.24 x 912.24  |
    +-----------------------------------------+--------------------+--------------------+-------------------+
-   | ``u_bank2`` (upright)                   | (907.20, 3.78)     | (2557.44, 873.18)  | 1650.24 x 869.40  |
+   | ``u_bank2`` (upright)                   | (907.20, 3.78)     | (2557.44, 916.02)  | 1650.24 x 912.24  |
    +-----------------------------------------+--------------------+--------------------+-------------------+
-   | ``u_bank3`` (upright)                   | (2577.60, 3.78)    | (4227.84, 873.18)  | 1650.24 x 869.40  |
+   | ``u_bank3`` (upright)                   | (2577.60, 3.78)    | (4227.84, 916.02)  | 1650.24 x 912.24  |
    +-----------------------------------------+--------------------+--------------------+-------------------+
 
 The notch's inner edges carry 208 memory pins, whose shapes lie 0.30 um
@@ -116,101 +116,101 @@ Table 2 lists the 736 pins of the west edge in order.
    +---------------------+---------+--------+---------+---------+
    | Signal              | Bits    | Layer  | First   | Last    |
    +=====================+=========+========+=========+=========+
-   | ``eng0_req_valid``  | -       | Metal3 | 1324.26 | 1324.26 |
+   | ``eng0_req_valid``  | -       | Metal3 | 1369.62 | 1369.62 |
    +---------------------+---------+--------+---------+---------+
-   | ``eng0_req_ready``  | -       | Metal3 | 1322.58 | 1322.58 |
+   | ``eng0_req_ready``  | -       | Metal3 | 1367.94 | 1367.94 |
    +---------------------+---------+--------+---------+---------+
-   | ``eng0_req_op``     | 0 to 1  | Metal3 | 1320.90 | 1319.22 |
+   | ``eng0_req_op``     | 0 to 1  | Metal3 | 1366.26 | 1364.16 |
    +---------------------+---------+--------+---------+---------+
-   | ``eng0_req_thread`` | 0 to 5  | Metal3 | 1317.54 | 1308.72 |
+   | ``eng0_req_thread`` | 0 to 5  | Metal3 | 1362.48 | 1353.24 |
    +---------------------+---------+--------+---------+---------+
-   | ``eng0_req_mask``   | 0 to 7  | Metal3 | 1307.04 | 1294.44 |
+   | ``eng0_req_mask``   | 0 to 7  | Metal3 | 1351.56 | 1338.96 |
    +---------------------+---------+--------+---------+---------+
-   | ``eng0_req_addr``   | 0 to 27 | Metal3 | 1292.76 | 1245.72 |
+   | ``eng0_req_addr``   | 0 to 27 | Metal3 | 1337.28 | 1288.14 |
    +---------------------+---------+--------+---------+---------+
-   | ``eng0_req_wdata``  | 0 to 63 | Metal3 | 1244.04 | 1133.58 |
+   | ``eng0_req_wdata``  | 0 to 63 | Metal3 | 1286.46 | 1172.22 |
    +---------------------+---------+--------+---------+---------+
-   | ``eng0_rsp_valid``  | -       | Metal3 | 1131.90 | 1131.90 |
+   | ``eng0_rsp_valid``  | -       | Metal3 | 1170.54 | 1170.54 |
    +---------------------+---------+--------+---------+---------+
-   | ``eng0_rsp_ready``  | -       | Metal3 | 1130.22 | 1130.22 |
+   | ``eng0_rsp_ready``  | -       | Metal3 | 1168.44 | 1168.44 |
    +---------------------+---------+--------+---------+---------+
-   | ``eng0_rsp_status`` | 0 to 1  | Metal3 | 1128.54 | 1126.86 |
+   | ``eng0_rsp_status`` | 0 to 1  | Metal3 | 1166.76 | 1165.08 |
    +---------------------+---------+--------+---------+---------+
-   | ``eng0_rsp_thread`` | 0 to 5  | Metal3 | 1124.76 | 1116.36 |
+   | ``eng0_rsp_thread`` | 0 to 5  | Metal3 | 1163.40 | 1154.16 |
    +---------------------+---------+--------+---------+---------+
-   | ``eng0_rsp_rdata``  | 0 to 63 | Metal3 | 1114.26 | 1004.22 |
+   | ``eng0_rsp_rdata``  | 0 to 63 | Metal3 | 1152.48 | 1038.24 |
    +---------------------+---------+--------+---------+---------+
-   | ``eng1_req_valid``  | -       | Metal3 | 994.14  | 994.14  |
+   | ``eng1_req_valid``  | -       | Metal3 | 1028.16 | 1028.16 |
    +---------------------+---------+--------+---------+---------+
-   | ``eng1_req_ready``  | -       | Metal3 | 992.46  | 992.46  |
+   | ``eng1_req_ready``  | -       | Metal3 | 1026.48 | 1026.48 |
    +---------------------+---------+--------+---------+---------+
-   | ``eng1_req_op``     | 0 to 1  | Metal3 | 990.78  | 989.10  |
+   | ``eng1_req_op``     | 0 to 1  | Metal3 | 1024.80 | 1022.70 |
    +---------------------+---------+--------+---------+---------+
-   | ``eng1_req_thread`` | 0 to 5  | Metal3 | 987.00  | 978.60  |
+   | ``eng1_req_thread`` | 0 to 5  | Metal3 | 1021.02 | 1011.78 |
    +---------------------+---------+--------+---------+---------+
-   | ``eng1_req_mask``   | 0 to 7  | Metal3 | 976.50  | 964.32  |
+   | ``eng1_req_mask``   | 0 to 7  | Metal3 | 1010.10 | 997.50  |
    +---------------------+---------+--------+---------+---------+
-   | ``eng1_req_addr``   | 0 to 27 | Metal3 | 962.64  | 915.60  |
+   | ``eng1_req_addr``   | 0 to 27 | Metal3 | 995.82  | 946.68  |
    +---------------------+---------+--------+---------+---------+
-   | ``eng1_req_wdata``  | 0 to 63 | Metal3 | 913.92  | 803.46  |
+   | ``eng1_req_wdata``  | 0 to 63 | Metal3 | 945.00  | 830.76  |
    +---------------------+---------+--------+---------+---------+
-   | ``eng1_rsp_valid``  | -       | Metal3 | 801.78  | 801.78  |
+   | ``eng1_rsp_valid``  | -       | Metal3 | 829.08  | 829.08  |
    +---------------------+---------+--------+---------+---------+
-   | ``eng1_rsp_ready``  | -       | Metal3 | 800.10  | 800.10  |
+   | ``eng1_rsp_ready``  | -       | Metal3 | 826.98  | 826.98  |
    +---------------------+---------+--------+---------+---------+
-   | ``eng1_rsp_status`` | 0 to 1  | Metal3 | 798.42  | 796.32  |
+   | ``eng1_rsp_status`` | 0 to 1  | Metal3 | 825.30  | 823.62  |
    +---------------------+---------+--------+---------+---------+
-   | ``eng1_rsp_thread`` | 0 to 5  | Metal3 | 794.64  | 785.82  |
+   | ``eng1_rsp_thread`` | 0 to 5  | Metal3 | 821.52  | 812.70  |
    +---------------------+---------+--------+---------+---------+
-   | ``eng1_rsp_rdata``  | 0 to 63 | Metal3 | 784.14  | 674.10  |
+   | ``eng1_rsp_rdata``  | 0 to 63 | Metal3 | 811.02  | 696.78  |
    +---------------------+---------+--------+---------+---------+
-   | ``eng2_req_valid``  | -       | Metal3 | 664.02  | 664.02  |
+   | ``eng2_req_valid``  | -       | Metal3 | 686.70  | 686.70  |
    +---------------------+---------+--------+---------+---------+
-   | ``eng2_req_ready``  | -       | Metal3 | 662.34  | 662.34  |
+   | ``eng2_req_ready``  | -       | Metal3 | 685.02  | 685.02  |
    +---------------------+---------+--------+---------+---------+
-   | ``eng2_req_op``     | 0 to 1  | Metal3 | 660.66  | 658.98  |
+   | ``eng2_req_op``     | 0 to 1  | Metal3 | 682.92  | 681.24  |
    +---------------------+---------+--------+---------+---------+
-   | ``eng2_req_thread`` | 0 to 5  | Metal3 | 656.88  | 648.48  |
+   | ``eng2_req_thread`` | 0 to 5  | Metal3 | 679.56  | 670.32  |
    +---------------------+---------+--------+---------+---------+
-   | ``eng2_req_mask``   | 0 to 7  | Metal3 | 646.38  | 634.20  |
+   | ``eng2_req_mask``   | 0 to 7  | Metal3 | 668.64  | 656.04  |
    +---------------------+---------+--------+---------+---------+
-   | ``eng2_req_addr``   | 0 to 27 | Metal3 | 632.52  | 585.48  |
+   | ``eng2_req_addr``   | 0 to 27 | Metal3 | 653.94  | 605.22  |
    +---------------------+---------+--------+---------+---------+
-   | ``eng2_req_wdata``  | 0 to 63 | Metal3 | 583.38  | 473.34  |
+   | ``eng2_req_wdata``  | 0 to 63 | Metal3 | 603.54  | 489.30  |
    +---------------------+---------+--------+---------+---------+
-   | ``eng2_rsp_valid``  | -       | Metal3 | 471.66  | 471.66  |
+   | ``eng2_rsp_valid``  | -       | Metal3 | 487.62  | 487.62  |
    +---------------------+---------+--------+---------+---------+
-   | ``eng2_rsp_ready``  | -       | Metal3 | 469.98  | 469.98  |
+   | ``eng2_rsp_ready``  | -       | Metal3 | 485.52  | 485.52  |
    +---------------------+---------+--------+---------+---------+
-   | ``eng2_rsp_status`` | 0 to 1  | Metal3 | 468.30  | 466.20  |
+   | ``eng2_rsp_status`` | 0 to 1  | Metal3 | 483.84  | 482.16  |
    +---------------------+---------+--------+---------+---------+
-   | ``eng2_rsp_thread`` | 0 to 5  | Metal3 | 464.52  | 455.70  |
+   | ``eng2_rsp_thread`` | 0 to 5  | Metal3 | 480.06  | 471.24  |
    +---------------------+---------+--------+---------+---------+
-   | ``eng2_rsp_rdata``  | 0 to 63 | Metal3 | 454.02  | 343.98  |
+   | ``eng2_rsp_rdata``  | 0 to 63 | Metal3 | 469.56  | 355.32  |
    +---------------------+---------+--------+---------+---------+
-   | ``eng3_req_valid``  | -       | Metal3 | 333.90  | 333.90  |
+   | ``eng3_req_valid``  | -       | Metal3 | 345.24  | 345.24  |
    +---------------------+---------+--------+---------+---------+
-   | ``eng3_req_ready``  | -       | Metal3 | 332.22  | 332.22  |
+   | ``eng3_req_ready``  | -       | Metal3 | 343.56  | 343.56  |
    +---------------------+---------+--------+---------+---------+
-   | ``eng3_req_op``     | 0 to 1  | Metal3 | 330.54  | 328.86  |
+   | ``eng3_req_op``     | 0 to 1  | Metal3 | 341.46  | 339.78  |
    +---------------------+---------+--------+---------+---------+
-   | ``eng3_req_thread`` | 0 to 5  | Metal3 | 326.76  | 318.36  |
+   | ``eng3_req_thread`` | 0 to 5  | Metal3 | 338.10  | 328.86  |
    +---------------------+---------+--------+---------+---------+
-   | ``eng3_req_mask``   | 0 to 7  | Metal3 | 316.26  | 304.08  |
+   | ``eng3_req_mask``   | 0 to 7  | Metal3 | 327.18  | 314.58  |
    +---------------------+---------+--------+---------+---------+
-   | ``eng3_req_addr``   | 0 to 27 | Metal3 | 302.40  | 255.36  |
+   | ``eng3_req_addr``   | 0 to 27 | Metal3 | 312.48  | 263.76  |
    +---------------------+---------+--------+---------+---------+
-   | ``eng3_req_wdata``  | 0 to 63 | Metal3 | 253.26  | 143.22  |
+   | ``eng3_req_wdata``  | 0 to 63 | Metal3 | 262.08  | 147.84  |
    +---------------------+---------+--------+---------+---------+
-   | ``eng3_rsp_valid``  | -       | Metal3 | 141.54  | 141.54  |
+   | ``eng3_rsp_valid``  | -       | Metal3 | 146.16  | 146.16  |
    +---------------------+---------+--------+---------+---------+
-   | ``eng3_rsp_ready``  | -       | Metal3 | 139.86  | 139.86  |
+   | ``eng3_rsp_ready``  | -       | Metal3 | 144.06  | 144.06  |
    +---------------------+---------+--------+---------+---------+
-   | ``eng3_rsp_status`` | 0 to 1  | Metal3 | 138.18  | 136.08  |
+   | ``eng3_rsp_status`` | 0 to 1  | Metal3 | 142.38  | 140.70  |
    +---------------------+---------+--------+---------+---------+
-   | ``eng3_rsp_thread`` | 0 to 5  | Metal3 | 134.40  | 125.58  |
+   | ``eng3_rsp_thread`` | 0 to 5  | Metal3 | 138.60  | 129.78  |
    +---------------------+---------+--------+---------+---------+
-   | ``eng3_rsp_rdata``  | 0 to 63 | Metal3 | 123.90  | 13.86   |
+   | ``eng3_rsp_rdata``  | 0 to 63 | Metal3 | 128.10  | 13.86   |
    +---------------------+---------+--------+---------+---------+
 
 .. end generated pins_west
@@ -412,9 +412,9 @@ Table 5 lists the supply taps.
    +======+=======+===========+==================+==================+==================+
    | VDD  | west  | TopMetal2 | (0.00, 358.78)   | (10.00, 368.78)  | (5.00, 363.78)   |
    +------+-------+-----------+------------------+------------------+------------------+
-   | VDD  | west  | TopMetal2 | (0.00, 1078.78)  | (10.00, 1088.78) | (5.00, 1083.78)  |
+   | VDD  | west  | TopMetal2 | (0.00, 1158.78)  | (10.00, 1168.78) | (5.00, 1163.78)  |
    +------+-------+-----------+------------------+------------------+------------------+
-   | VDD  | west  | TopMetal2 | (0.00, 1838.78)  | (10.00, 1848.78) | (5.00, 1843.78)  |
+   | VDD  | west  | TopMetal2 | (0.00, 1918.78)  | (10.00, 1928.78) | (5.00, 1923.78)  |
    +------+-------+-----------+------------------+------------------+------------------+
    | VDD  | south | TopMetal2 | (701.00, 38.78)  | (711.00, 48.78)  | (706.00, 43.78)  |
    +------+-------+-----------+------------------+------------------+------------------+
@@ -424,9 +424,9 @@ Table 5 lists the supply taps.
    +------+-------+-----------+------------------+------------------+------------------+
    | VSS  | west  | TopMetal2 | (0.00, 378.78)   | (10.00, 388.78)  | (5.00, 383.78)   |
    +------+-------+-----------+------------------+------------------+------------------+
-   | VSS  | west  | TopMetal2 | (0.00, 1098.78)  | (10.00, 1108.78) | (5.00, 1103.78)  |
+   | VSS  | west  | TopMetal2 | (0.00, 1138.78)  | (10.00, 1148.78) | (5.00, 1143.78)  |
    +------+-------+-----------+------------------+------------------+------------------+
-   | VSS  | west  | TopMetal2 | (0.00, 1818.78)  | (10.00, 1828.78) | (5.00, 1823.78)  |
+   | VSS  | west  | TopMetal2 | (0.00, 1898.78)  | (10.00, 1908.78) | (5.00, 1903.78)  |
    +------+-------+-----------+------------------+------------------+------------------+
    | VSS  | south | TopMetal2 | (701.00, 18.78)  | (711.00, 28.78)  | (706.00, 23.78)  |
    +------+-------+-----------+------------------+------------------+------------------+
@@ -457,11 +457,37 @@ Table 6 gives the figures that the chip's grid is sized from.
    ======================================  ================  ==================
    Figure                                  Value             Run
    ======================================  ================  ==================
-   Full-load power, cells and SRAMs        see run NAME      see run NAME
+   Full-load power, cells and SRAMs        134.7 mW          top_signoff_2
    Drop, top level, VDD and VSS            see run NAME      see run NAME
    Drop, bank, VDD and VSS                 see run NAME      see run NAME
    Drop of both levels, worst rail         see run NAME      see run NAME
    ======================================  ================  ==================
+
+The block's power was taken on the routed layout with the testbench's own
+activity for each workload: full load (all eight ports offering hits), a
+quarter of that load, and idle with the clocks running. Table 6a gives it
+at the typical corner, and full load at the slow corner too, with cells,
+SRAMs and the clock tree apart. A bank row is the mean of the four banks.
+The shares of idle and quarter-load power are the specification's limits.
+
+.. table:: Table 6a. Power per workload, level and part
+
+   ============  =======  ===============  ========  ========  =============  ========  ======  ===========  =============
+   Workload      Corner   Level            Cells mW  SRAMs mW  Clock tree mW  Total mW  Share   Limit        Run
+   ============  =======  ===============  ========  ========  =============  ========  ======  ===========  =============
+   full_load     typical  top level        27.581    0.000     6.763          34.344                         top_signoff_2
+   full_load     typical  bank, mean of 4  5.421     16.886    2.775          25.082                         top_signoff_2
+   full_load     typical  block            49.264    67.543    17.863         134.671   100.0%               top_signoff_2
+   quarter_load  typical  top level        10.248    0.000     4.547          14.794                         top_signoff_2
+   quarter_load  typical  bank, mean of 4  2.305     4.199     1.930          8.435                          top_signoff_2
+   quarter_load  typical  block            19.467    16.797    12.268         48.533    36.0%   at most 40%  top_signoff_2
+   idle          typical  top level        2.358     0.000     3.849          6.207                          top_signoff_2
+   idle          typical  bank, mean of 4  0.011     0.001     0.078          0.090                          top_signoff_2
+   idle          typical  block            2.402     0.004     4.162          6.569     4.9%    at most 15%  top_signoff_2
+   full_load     slow     top level        22.654    0.000     5.346          28.000                         top_signoff_2
+   full_load     slow     bank, mean of 4  4.506     14.014    2.188          20.708                         top_signoff_2
+   full_load     slow     block            40.679    56.056    14.099         110.834                        top_signoff_2
+   ============  =======  ===============  ========  ========  =============  ========  ======  ===========  =============
 
 =========
 4. Clocks
@@ -586,9 +612,9 @@ Table 11 gives the length of each chain in the routed netlist.
    ============  ============  ==============  ==================
    Chains        Clock         Flops           Run
    ============  ============  ==============  ==================
-   0 to 7        ``clk_core``  see run NAME    see run NAME
-   8 to 10       ``clk_core``  see run NAME    see run NAME
-   11            ``hclk``      see run NAME    see run NAME
+   0 to 7        ``clk_core``  1,425 or 1,426  top_signoff_2
+   8 to 10       ``clk_core``  2,727 or 2,728  top_signoff_2
+   11            ``hclk``      54              top_signoff_2
    ============  ============  ==============  ==================
 
 7.2 Test access port
