@@ -56,6 +56,7 @@ the report, review or failing test that calls for it.
    top_signoff_2         dcache       sign-off      -0.426    -2.88       +0.044    10          0      n/r         50,288
    power_workloads_1     both         power         n/r       n/r         n/r       n/r         n/r    n/r         n/r
    mbist_final_1         both         function      n/r       n/r         n/r       n/r         n/r    n/r         n/r
+   mbist_final_2         both         function      n/r       n/r         n/r       n/r         n/r    n/r         n/r
    timing_correlation_1  both         extraction    -0.612    -173.1      -0.0006   n/r         n/r    n/r         n/r
    clock_levels_1        dcache       routing       -0.740    -15.7       n/r       n/r         n/r    n/r         n/r
    ====================  ===========  ============  ========  ==========  ========  ==========  =====  ==========  =======
