@@ -458,9 +458,9 @@ Table 6 gives the figures that the chip's grid is sized from.
    Figure                                  Value             Run
    ======================================  ================  ==================
    Full-load power, cells and SRAMs        134.7 mW          top_signoff_2
-   Drop, top level, VDD and VSS            see run NAME      see run NAME
-   Drop, bank, VDD and VSS                 see run NAME      see run NAME
-   Drop of both levels, worst rail         see run NAME      see run NAME
+   Drop, top level, VDD and VSS            0.709%, 0.743%    top_signoff_2
+   Drop, bank, VDD and VSS                 0.114%, 0.086%    bank_signoff_4
+   Drop of both levels, worst rail         0.829% (VSS)      top_signoff_2
    ======================================  ================  ==================
 
 The block's power was taken on the routed layout with the testbench's own
@@ -501,23 +501,26 @@ registers of both levels are clocked together. That balance is still an open
 item of the sign-off. The timing views carry the routed tree, so a chip-level
 timing run on them sees the block's clock latency in every arc.
 
-Table 7 gives the insertion delay from each clock pin to the block's
-registers and the skew between them, per corner.
+Table 7 gives the insertion delay from each clock pin to the top level's
+registers and the skew between them, per corner, as the project's clock-level
+check reads them in the flat timing of the routed layout. The banks'
+registers lie 0.24 to 0.33 ns earlier than the top's mean at the slow corner.
+The typical corner was not timed.
 
 .. table:: Table 7. Clock insertion delay and skew (ns)
 
    ============  ======  ===================  ================  ==================
    Clock         Corner  Insertion, mean      Skew              Run
    ============  ======  ===================  ================  ==================
-   ``clk_core``  slow    see run NAME         see run NAME      see run NAME
-   ``clk_core``  typ     see run NAME         see run NAME      see run NAME
-   ``clk_core``  fast    see run NAME         see run NAME      see run NAME
-   ``hclk``      slow    see run NAME         see run NAME      see run NAME
-   ``hclk``      typ     see run NAME         see run NAME      see run NAME
-   ``hclk``      fast    see run NAME         see run NAME      see run NAME
-   ``tck``       slow    see run NAME         see run NAME      see run NAME
-   ``tck``       typ     see run NAME         see run NAME      see run NAME
-   ``tck``       fast    see run NAME         see run NAME      see run NAME
+   ``clk_core``  slow    3.568                0.366             top_signoff_2
+   ``clk_core``  typ     not measured         not measured
+   ``clk_core``  fast    1.532                0.215             top_signoff_2
+   ``hclk``      slow    0.909                0.017             top_signoff_2
+   ``hclk``      typ     not measured         not measured
+   ``hclk``      fast    0.376                0.013             top_signoff_2
+   ``tck``       slow    0.659                0.015             top_signoff_2
+   ``tck``       typ     not measured         not measured
+   ``tck``       fast    0.286                0.008             top_signoff_2
    ============  ======  ===================  ================  ==================
 
 ================

@@ -34,6 +34,7 @@ the report, review or failing test that calls for it.
    bank_signoff_2        dcache_bank  sign-off      -0.360    -18.74      +0.062    0           0      279,833     14,007
    bank_outline_1        dcache_bank  sign-off      -0.325    -14.5       +0.080    0           0      280,261     14,078
    bank_signoff_3        dcache_bank  sign-off      +0.620    0.000       +0.088    0           0      282,194     14,512
+   bank_signoff_4        dcache_bank  sign-off      +0.620    0.000       +0.088    0           0      282,194     14,512
    mutants_1             both         function      n/r       n/r         n/r       n/r         n/r    n/r         n/r
    mutants_2             dcache       function      n/r       n/r         n/r       n/r         n/r    n/r         n/r
    queue_depth           both         synthesis     n/r       n/r         n/r       n/r         n/r    n/r         10,462
@@ -64,7 +65,8 @@ the report, review or failing test that calls for it.
 The four band runs share one record, band_study. bank_route_1 gathers five
 builds: its figures are the last build's, its overflow the first build's and
 its DRC count the second build's. bank_route_3, bank_signoff_2,
-bank_outline_1 and bank_signoff_3 give hold at the fast corner, and their
+bank_outline_1, bank_signoff_3 and bank_signoff_4 give hold at the fast
+corner, and their
 timing is of the routed, extracted bank with its clock tree. bank_outline_1 gives the figures
 of a partial sign-off run of its kept build, whose setup still misses on input
 port paths. The synthesis row gives the synthesis tool's own estimate of the

@@ -106,3 +106,17 @@ mutant bar is listed as open in ``signoff/pending``.
 
 The record run (``--record``) was not made, because the mutant check fails.
 The bank's ECO stage was not used: the routed bank met timing without it.
+
+4. Second run
+=============
+
+The same layout was given to the sign-off command again, whole and with 5
+threads, from a clean worktree of commit ``05a94fa`` (run bank_signoff_4),
+with the testbench that starts with ``test_mode`` high and the mutant bar on
+the pending list. It ended OPEN on the mutant bar and the record alone, with
+the figures of Table 1; gate-level simulation passed 22 of 22.
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 918 s
+   SIGNOFF OPEN dcache_bank (not signed off): 28 passed; open: mutants, record; not applicable: frozen, rebuilt, levels, faults
