@@ -8,7 +8,7 @@ include rtl/sources.mk
 .PHONY: all lint bench mutants place-bank place-top synth-top pictures \
         equiv-bank early floorplan-check check-cases checks model ci clean \
         signoff signoff-bank signoff-top signoff-checks signoff-power \
-        signoff-levels layout-bank layout-top handoff
+        signoff-levels signoff-mbist layout-bank layout-top handoff
 
 all: place-bank place-top
 
@@ -87,7 +87,7 @@ checks: place-bank place-top
 # Each step is a target of its own and make runs on past a failed one, so
 # that one call lists every failure.
 signoff:
-	$(MAKE) -k signoff-bank signoff-top signoff-checks signoff-power signoff-levels
+	$(MAKE) -k signoff-bank signoff-top signoff-checks signoff-power signoff-levels signoff-mbist
 
 layout-bank:
 	$(MAKE) -f flow/bank.mk routed
@@ -103,17 +103,21 @@ signoff-top: layout-top signoff-bank
 	signoff run signoff/dcache.toml
 
 signoff-checks: layout-top
-	$(MAKE) -f checks/checks.mk gating xprop scan-shift scan-shift-top checks-cases \
+	$(MAKE) -f checks/checks.mk gating xprop probe-bench scan-shift scan-shift-top checks-cases \
 		CHECKS_BANK_NETLIST=build/dcache_bank/6_final.v CHECKS_TOP_DB=build/dcache/6_final.odb \
 		CHECKS_TOP_NETLIST=build/dcache/6_final.v
 
 signoff-power: layout-top signoff-top
-	$(MAKE) -f checks/power.mk power-shares ir-share power-cases \
+	$(MAKE) -f checks/power.mk power-shares ir-share power-cases power-table power-slow \
 		POWER_BANK_LIB=build/dcache_bank/final/dcache_bank_typ.lib
 
 signoff-levels: signoff-top
 	$(MAKE) -f checks/levels.mk flat-timing clock-levels tm2-spacing levels-cases \
-		LEVELS_BANK_VIEWS=build/dcache_bank/final
+		LEVELS_BANK_VIEWS=build/dcache_bank/final LEVELS_BANK_LEF=build/dcache_bank/final/dcache_bank.lef
+
+# March C- and the planted SRAM faults on the routed netlists
+signoff-mbist: layout-top
+	$(MAKE) -f checks/mbist_final.mk mbist-final
 
 # ----------------------------------------------------------------------------
 # Hand-off views for chip integration
