@@ -57,11 +57,30 @@ done
 # Candidates
 # ----------------------------------------------------------------------------
 
-cp "$netlist" "$folder/in/candidate.v"
+# eqcheck takes a register's clear only from an input or from a synchronizer
+# of its own form, and refuses the bank's one-flop reset stage behind its
+# test_mode multiplexer (REJECTED: candidate-controls-not-plain). The
+# netlist's copies therefore take that multiplexer as its test_mode = 1
+# branch, a buffer from rst_n, and the job holds test_mode at 1, so that
+# every clear comes from rst_n and the stage flop is read by nothing.
+stage=$(setting EQUIV_RESET_STAGE)
+python3 - "$netlist" "$folder/in/candidate.v" "$stage" <<'PYTHON' || exit 4
+import re, sys
+netlist, out, stage = sys.argv[1:]
+text = open(netlist).read()
+pattern = re.compile(r"sg13g2_mux2_\d+\s+(\S+)\s+\(\.A0\(\\" + re.escape(stage)
+                     + r" \),\s*\.A1\(([^)]*)\),\s*\.S\(test_mode\),\s*\.X\(([^)]*)\)\);")
+found = pattern.findall(text)
+if len(found) != 1:
+    sys.exit(f"equiv.sh: {len(found)} test_mode multiplexers after {stage}, not one")
+text = pattern.sub(lambda m: f"sg13g2_buf_1 {m.group(1)} (.A({m.group(2)}), .X({m.group(3)}));", text)
+open(out, "w").write(text)
+print(f"equiv.sh: {found[0][0]} after {stage} taken as a buffer from {found[0][1]}")
+PYTHON
 
 # The control rule counts the scan data pins as readers that the RTL lacks,
 # although scan_en holds them off. Its run takes a copy with SCD tied low.
-sed -E "s/\.SCD\([^)]*\)/.SCD(1'b0)/" "$netlist" > "$folder/in/controls.v"
+sed -E "s/\.SCD\([^)]*\)/.SCD(1'b0)/" "$folder/in/candidate.v" > "$folder/in/controls.v"
 
 # ----------------------------------------------------------------------------
 # Runs
