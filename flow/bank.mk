@@ -255,6 +255,7 @@ equiv_inputs = EQUIV_TOP=dcache_bank \
                EQUIV_LIBS="$(BANK_LIBS)" \
                EQUIV_NETLIST=$(1) \
                EQUIV_REMOVED_PORTS=scan_out \
+               EQUIV_RESET_STAGE=u_reset_stage.released \
                EQUIV_HINTS=$(BANK_BUILD)/reports/synth/stages \
                EQUIV_FOLDER=$(2)
 
