@@ -13,6 +13,7 @@ include rtl/sources.mk
 # ----------------------------------------------------------------------------
 
 TOP_BUILD    := build/dcache
+FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 TOP_SDC      := constraints/dcache/dcache.sdc
 
