@@ -55,6 +55,7 @@ the report, review or failing test that calls for it.
    top_route_1           dcache       GDS           +0.056    0.000       +0.055    10          0      n/r         44,293
    top_signoff_1         dcache       sign-off      -0.612    -173.1      -0.0006   10          9      n/r         51,532
    top_signoff_2         dcache       sign-off      -0.426    -2.88       +0.044    10          0      n/r         50,288
+   top_signoff_3         dcache       sign-off      -0.426    -2.88       +0.044    10          0      n/r         50,288
    power_workloads_1     both         power         n/r       n/r         n/r       n/r         n/r    n/r         n/r
    mbist_final_1         both         function      n/r       n/r         n/r       n/r         n/r    n/r         n/r
    mbist_final_2         both         function      n/r       n/r         n/r       n/r         n/r    n/r         n/r

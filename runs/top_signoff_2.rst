@@ -95,3 +95,21 @@ pipeline change at the corner as the fix.
 
 The record run was not made: slack is open. The levels item is open because
 the bank's own run fails on its mutant bar.
+
+4. Second run
+=============
+
+The same layout was given to the sign-off command again, whole and with 7
+threads, from a clean worktree of commit ``dad43bd`` (run top_signoff_3),
+with the testbench that starts with ``test_mode`` high and the pending list
+without the DRC row. It ended OPEN on the items of the pending list alone:
+the top's slack (-0.426 ns, as above), the levels (the bank's run is open on
+its mutant bar) and the record. Gate-level simulation passed 22 of 22, and
+DRC passed with no marker.
+
+.. code-block:: text
+
+   OPEN  slack        70 of 72 items passed, 453 s
+   OPEN  levels       0 of 1 items passed, 0 s
+   OPEN  record       0 of 1 items passed, 0 s
+   SIGNOFF OPEN dcache (not signed off): 28 passed; open: slack, levels, record; not applicable: frozen, rebuilt, faults
