@@ -344,6 +344,53 @@ keeps them, for the reason given.
        outlive it (specification, section 3.8).
      - not tested
 
+
+Table 5a lists the weaknesses that the crossing change and its runs showed.
+They are found by runs or by reasoning, and each is kept for the reason
+given.
+
+.. list-table:: Table 5a. Known weaknesses of the crossing change
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Reason for no fix
+     - Covered by
+   * - W4
+     - With 50 dirty evictions in every thousand accesses the throughput
+       model gives 3.516 accesses per cycle at Q = 3, below 3.6.
+     - low
+     - The target is stated for hits alone; only Q = 8 with 8 response
+       entries reaches 3.6 with dirty evictions.
+     - run crossing_model
+   * - W5
+     - The request queue of three entries reads its head by a two-bit
+       index; index 3 never occurs, but simulation gives x there and the
+       netlist a value of its own, so the equivalence checker's paired
+       claim stays open.
+     - low
+     - A guarded read needs a new bank layout; the sign-off command's
+       equivalence check passes on the routed bank.
+     - ``signoff/pending`` (equiv_bank)
+   * - W6
+     - A reset stage flop that starts released in simulation, with its
+       clear already low, keeps its bank out of reset until the first clock
+       edge, because an asynchronous clear that starts asserted gives no
+       edge.
+     - low
+     - Silicon clears on the level. The testbench starts with
+       ``test_mode`` high, so each stage's clear falls with the reset pin.
+     - gate-level runs of top_signoff_3 from random states (22 of 22)
+   * - W7
+     - Four survivors of the bank's mutant draw are caught only by the
+       probe bench (a gate held open, two BIST faults) or not observable at
+       the ports (two, run bank_signoff_3).
+     - low
+     - The sign-off bench may not reach inside the design.
+     - probe bench (idle, mbist, bist_faults)
+
 ==================================
 6. Findings of the implementation
 ==================================
