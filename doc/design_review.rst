@@ -384,9 +384,9 @@ given.
        ``test_mode`` high, so each stage's clear falls with the reset pin.
      - gate-level runs of top_signoff_3 from random states (22 of 22)
    * - W7
-     - Four survivors of the bank's mutant draw are caught only by the
-       probe bench (a gate held open, two BIST faults) or not observable at
-       the ports (two, run bank_signoff_3).
+     - Of the five survivors of the bank's mutant draw, three are caught
+       only by the probe bench (a gate held open, two BIST faults) and two
+       are not observable at the ports (run bank_signoff_3).
      - low
      - The sign-off bench may not reach inside the design.
      - probe bench (idle, mbist, bist_faults)
