@@ -77,7 +77,9 @@ margin (4.80 um), the west strip (60 um), two bank widths, the channel between
 banks 0 and 1 (20 um) and the memory strip (40 um) from the die's west edge,
 each step rounded to the 0.48 um site grid. In y it lies two core margins
 (3.78 um each), one bank height and the band (461.16 um) above the die's south
-edge. The floorplan run on the provisional bank abstract of 1,650 by 945 um
-put the corner at x = 3,429.60 um and y = 1,413.72 um, in a die of 4,229.76 by
-2,358.72 um. The pins stage of the flow also writes the position of every pin
-of the block to ``pin_order.txt`` in the top level's build folder.
+edge, each bank row rounded up to whole cell rows (3.78 um). The routed top
+of run top_signoff_2, with the bank of 1,650.24 by 912.24 um, has the corner
+at x = 3,430.08 um and y = 1,383.48 um, in a die of 4,233.12 by 2,298.24 um.
+The pins stage of the flow also writes the position of every pin of the block
+to ``pin_order.txt`` in the top level's build folder, and
+``checks/pin_order.tcl`` holds the routed top's pins to this document.
