@@ -642,8 +642,11 @@ results.
        pointer are clocked in every cycle, about 600 flops, which the
        power section left out.
      - low
-     - No change to the design: the cost is stated in the power section of
-       the specification and is inside the measured idle figure.
+     - No change to the design: a landing buffer takes one response a
+       cycle, so only the free entry at its write pointer is clocked, 75
+       flops a bank and about 300 in all. The cost is stated in the power
+       section of the specification and is inside the measured idle
+       figure.
      - idle power of the routed design (power-shares)
    * - X6
      - The "other registered outputs" row of the port budget table took the
