@@ -55,7 +55,7 @@ module bank_request_queue
     return index + 1'b1;
   endfunction
 
-  logic [ENTRY_WIDTH-1:0] entry_data [QUEUE_DEPTH];
+  logic [ENTRY_WIDTH-1:0] entry_data [2**INDEX_WIDTH];
   logic [ENTRY_WIDTH-1:0] wr0_entry;
   logic [ENTRY_WIDTH-1:0] wr1_entry;
   logic [ENTRY_WIDTH-1:0] head_entry;
@@ -134,6 +134,11 @@ module bank_request_queue
     end
 
     assign entry_data[i] = data;
+  end
+
+  // Index values past the last entry read zeros rather than x
+  for (genvar i = QUEUE_DEPTH; i < 2**INDEX_WIDTH; i++) begin : g_spare
+    assign entry_data[i] = '0;
   end
 
   // ==========================================================================
