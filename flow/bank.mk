@@ -156,7 +156,7 @@ $(BANK_GDS): $(STAMPS)/gds
 
 # Timing views of the routed bank, one session a corner
 define final_view
-$(STAMPS)/final_view_$(1): FORCE $(BANK_BUILD)/6_final.odb flow/bank/views.tcl $(FLOW_COMMON)
+$(STAMPS)/final_view_$(1): FORCE $(BANK_BUILD)/6_final.odb $(BANK_BUILD)/extract/6_final_$(1).spef flow/bank/views.tcl $(FLOW_COMMON)
 	$$(call stamp,final_view_$(1))
 
 $(FINAL_VIEWS)/dcache_bank_$(1).lib: $(STAMPS)/final_view_$(1)

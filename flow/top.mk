@@ -325,14 +325,14 @@ endef
 
 $(TOP_BUILD)/6_final.spef $(TOP_BUILD)/6_final.v: $(TOP_BUILD)/6_final.def ;
 
-TOP_VIEW_INPUTS  := flow/top/views.tcl $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.spef $(TOP_SDC)
+TOP_VIEW_INPUTS  := flow/top/views.tcl $(TOP_BUILD)/6_final.def $(TOP_SDC)
 BANK_VIEW_INPUTS := flow/bank/views.tcl flow/bank/setup.tcl flow/bank/settings.tcl \
-                    $(HANDOFF_BANK)/6_final.odb $(HANDOFF_BANK)/6_final.spef $(HANDOFF_BANK_SDC)
+                    $(HANDOFF_BANK)/6_final.odb $(HANDOFF_BANK)/extract/6_final_slow.spef $(HANDOFF_BANK_SDC)
 
 # Timing view: one corner a session, func constraints without port
 # drivers. The slow session also writes the abstract.
 define top_view
-$$(eval $$(call view_sums,view_$(1),$(TOP_VIEW_INPUTS) $(BANK_VIEWS)/dcache_bank_$(1).lib))
+$$(eval $$(call view_sums,view_$(1),$(TOP_VIEW_INPUTS) $(TOP_BUILD)/extract/6_final_$(1).spef $(BANK_VIEWS)/dcache_bank_$(1).lib))
 
 $(TOP_VIEWS)/dcache_$(1).lib: $(TOP_VIEWS)/view_$(1).sums
 	VIEW_CORNER=$(1) VIEWS_FOLDER=$(TOP_VIEWS) BANK_VIEWS=$(BANK_VIEWS) \
@@ -342,7 +342,7 @@ endef
 
 # Constraints of one mode for each level, written at the slow corner
 define mode_sdc
-$$(eval $$(call view_sums,sdc_$(1),$(TOP_VIEW_INPUTS) $(BANK_LIB)))
+$$(eval $$(call view_sums,sdc_$(1),$(TOP_VIEW_INPUTS) $(TOP_BUILD)/extract/6_final_slow.spef $(BANK_LIB)))
 
 $(TOP_VIEWS)/dcache_$(1).sdc: $(TOP_VIEWS)/sdc_$(1).sums
 	VIEW_CORNER=slow VIEW_SDC_MODE=$(1) VIEWS_FOLDER=$(TOP_VIEWS) BANK_VIEWS=$(BANK_VIEWS) \
@@ -373,11 +373,10 @@ views: $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/dcache_$(corner).lib) $(TOP
 
 HANDOFF ?= build/handoff
 
-# Parasitics of each level, CORNER standing for the corner's name. The
-# kit's extraction rules hold one model, so each corner's SPEF is the
-# level's one extraction under that corner's name.
-HANDOFF_TOP_SPEF  ?= $(TOP_BUILD)/6_final.spef
-HANDOFF_BANK_SPEF ?= $(HANDOFF_BANK)/6_final.spef
+# Parasitics of each level, CORNER standing for the corner's name: the
+# sign-off extraction with the corner's capacitance scaling
+HANDOFF_TOP_SPEF  ?= $(TOP_BUILD)/extract/6_final_CORNER.spef
+HANDOFF_BANK_SPEF ?= $(HANDOFF_BANK)/extract/6_final_CORNER.spef
 
 # One entry a file: level:kind:corner or mode:source:name in the hand-off
 handoff_level = \

@@ -34,14 +34,17 @@ read_liberty [view lib ${tag_macro}_$sram_tag.lib sg13g2_sram]
 read_liberty [view lib ${data_macro}_$sram_tag.lib sg13g2_sram]
 
 # The placed bank is estimated from its placement. The routed bank is
-# read with its tree propagated and the final stage's extracted
-# parasitics, so that the top level sees the real clock latency.
+# read with its tree propagated and the corner's own sign-off extraction,
+# so that the top level sees the clock latency and wire delays that flat
+# timing sees at that corner.
 set stage  [environment VIEW_STAGE 3_place]
 set folder [environment VIEW_FOLDER $build]
 set routed [expr {$stage eq "6_final"}]
 file mkdir $folder
 
 read_db $build/$stage.odb
+
+set corner_spef $build/extract/${stage}_$corner.spef
 
 # ----------------------------------------------------------------------------
 # Constraints of one mode
@@ -59,7 +62,7 @@ if {$sdc_mode ne ""} {
     }
     source $platform/setRC.tcl
     if {$routed} {
-        read_spef $build/6_final.spef
+        read_spef $corner_spef
     } else {
         estimate_parasitics -placement
     }
@@ -106,7 +109,7 @@ if {[regexp {WARNING} $::sdc_messages]} {
 
 source $platform/setRC.tcl
 if {$routed} {
-    read_spef $build/6_final.spef
+    read_spef $corner_spef
 } else {
     estimate_parasitics -placement
 }

@@ -37,6 +37,9 @@ read_liberty $::env(BANK_VIEWS)/dcache_bank_$corner.lib
 
 read_db $build/6_final.odb
 
+# The corner's own sign-off extraction
+set corner_spef $build/extract/6_final_$corner.spef
+
 proc read_constraints {file mode} {
   set ::SIGNOFF_MODE $mode
   set ::clock_tree_built 1
@@ -52,7 +55,7 @@ proc read_constraints {file mode} {
 if {$sdc_mode ne ""} {
   read_constraints $::env(TOP_SDC) $sdc_mode
   source $platform/setRC.tcl
-  read_spef $build/6_final.spef
+  read_spef $corner_spef
   set mode_sdc $folder/dcache_$sdc_mode.sdc
   write_sdc -digits 4 $mode_sdc
   puts "Constraints: $mode_sdc ($sdc_mode mode, $corner corner)"
@@ -87,7 +90,7 @@ if {$dropped == 0} {
 
 read_constraints $view_sdc func
 source $platform/setRC.tcl
-read_spef $build/6_final.spef
+read_spef $corner_spef
 
 # ----------------------------------------------------------------------------
 # Timing model
