@@ -216,7 +216,7 @@ $(foreach stage,$(BANK_TIMED),$(foreach mode,$(TIMING_MODES),$(foreach corner,$(
 # Timing repair on the routed bank's sign-off parasitics, its cells' nets
 # routed again, then timed on a new extraction
 $(eval $(call stage,eco,5_3_eco,$(BANK_BUILD)/5_2_route.odb $(BANK_BUILD)/extract/5_2_route_slow.spef \
-  $(BANK_BUILD)/extract/5_2_route_fast.spef flow/common/parasitics.tcl))
+  $(BANK_BUILD)/extract/5_2_route_fast.spef flow/common/parasitics.tcl flow/common/eco_nets.tcl))
 
 .PHONY: eco timing timing-route
 eco: $(call stage_summaries,$(BANK_BUILD),5_3_eco)

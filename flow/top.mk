@@ -168,7 +168,7 @@ $(eval $(call setting_file,route_trial,TOP_ROUTE_TIME_LIMIT=$(TOP_ROUTE_TIME_LIM
 # Clock trees
 # ----------------------------------------------------------------------------
 
-$(eval $(call input_sums,5_1_cts,flow/top/cts.tcl $(TOP_BUILD)/5_place.def $(TOP_SDC) $(BANK_LIB) $(BANK_FAST_LIB) $(BANK_LEF)))
+$(eval $(call input_sums,5_1_cts,flow/top/cts.tcl flow/top/backend.tcl $(TOP_BUILD)/5_place.def $(TOP_SDC) $(BANK_LIB) $(BANK_FAST_LIB) $(BANK_LEF)))
 
 $(TOP_BUILD)/5_1_cts.def: $(TOP_BUILD)/5_1_cts.sums
 	$(call PNR_CMD,flow/top/cts.tcl,$(TOP_BUILD)/5_1_cts.log)
@@ -179,8 +179,8 @@ cts: $(TOP_BUILD)/5_1_cts.def
 # Global route, detailed route and fill
 # ----------------------------------------------------------------------------
 
-$(eval $(call input_sums,5_2_grt,flow/top/grt.tcl $(TOP_BUILD)/5_1_cts.def $(TOP_SDC) $(BANK_LIB) $(BANK_FAST_LIB) $(TOP_BUILD)/grt_trial.txt $(BANK_LEF)))
-$(eval $(call input_sums,5_3_route,flow/top/route.tcl $(TOP_BUILD)/5_2_grt.def $(TOP_SDC) $(BANK_LIB) $(BANK_FAST_LIB) $(TOP_BUILD)/route_trial.txt $(BANK_LEF)))
+$(eval $(call input_sums,5_2_grt,flow/top/grt.tcl flow/top/backend.tcl $(TOP_BUILD)/5_1_cts.def $(TOP_SDC) $(BANK_LIB) $(BANK_FAST_LIB) $(TOP_BUILD)/grt_trial.txt $(BANK_LEF)))
+$(eval $(call input_sums,5_3_route,flow/top/route.tcl flow/top/backend.tcl $(TOP_BUILD)/5_2_grt.def $(TOP_SDC) $(BANK_LIB) $(BANK_FAST_LIB) $(TOP_BUILD)/route_trial.txt $(BANK_LEF)))
 
 $(TOP_BUILD)/5_2_grt.def: $(TOP_BUILD)/5_2_grt.sums
 	$(call PNR_CMD,flow/top/grt.tcl,$(TOP_BUILD)/5_2_grt.log)
@@ -215,9 +215,9 @@ $(foreach stage,$(TOP_TIMED),$(foreach mode,$(TIMING_MODES),$(foreach corner,$(T
 # result as it was routed, and takes the buffers on its failing paths out
 # first: $(call eco_round,from,to,unbuffer)
 define eco_round
-$$(eval $$(call input_sums,$(2),flow/top/eco.tcl flow/common/parasitics.tcl $(TOP_BUILD)/$(1).def \
-  $(TOP_BUILD)/extract/$(1)_slow.spef $(TOP_BUILD)/extract/$(1)_fast.spef $(TOP_SDC) $(BANK_LIB) \
-  $(BANK_FAST_LIB) $(BANK_LEF)))
+$$(eval $$(call input_sums,$(2),flow/top/eco.tcl flow/top/backend.tcl flow/common/parasitics.tcl \
+  flow/common/eco_nets.tcl $(TOP_BUILD)/$(1).def $(TOP_BUILD)/extract/$(1)_slow.spef \
+  $(TOP_BUILD)/extract/$(1)_fast.spef $(TOP_SDC) $(BANK_LIB) $(BANK_FAST_LIB) $(BANK_LEF)))
 
 $(TOP_BUILD)/$(2).def: $(TOP_BUILD)/$(2).sums
 	ECO_FROM=$(1) ECO_TO=$(2) ECO_UNBUFFER=$(3) $$(call PNR_CMD,flow/top/eco.tcl,$(TOP_BUILD)/$(2).log)
@@ -240,7 +240,7 @@ timing: $(call stage_summaries,$(TOP_BUILD),6_final)
 # Final database, netlists, parasitics and GDS
 # ----------------------------------------------------------------------------
 
-$(eval $(call input_sums,6_final,flow/top/final.tcl $(TOP_BUILD)/5_4_eco.def $(TOP_SDC) $(BANK_LIB) $(BANK_FAST_LIB) $(BANK_LEF)))
+$(eval $(call input_sums,6_final,flow/top/final.tcl flow/top/backend.tcl $(TOP_BUILD)/5_4_eco.def $(TOP_SDC) $(BANK_LIB) $(BANK_FAST_LIB) $(BANK_LEF)))
 
 $(TOP_BUILD)/6_final.def: $(TOP_BUILD)/6_final.sums
 	$(call PNR_CMD,flow/top/final.tcl,$(TOP_BUILD)/6_final.log)

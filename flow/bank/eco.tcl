@@ -4,9 +4,9 @@
 
 source flow/bank/setup.tcl
 source flow/common/parasitics.tcl
+source flow/common/eco_nets.tcl
 open_stage_corners 5_2_route
 estimate_cuts_from_lef $tech_lef
-set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
 # Sign-off parasitics
@@ -43,10 +43,7 @@ set eco_hold_margin_ns  0.03
 
 # Cells that the repair sizes, adds or moves, and their nets, are routed
 # again; every other wire stays.
-array set before {}
-foreach inst [$block getInsts] {
-    set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
+set before [cell_states]
 
 remove_fillers
 global_route -start_incremental
@@ -57,27 +54,8 @@ detailed_placement
 
 report_corners eco_repaired
 
-set changed_nets {}
-set changed 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {[info exists before($name)] && $before($name) eq $now} continue
-    incr changed
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set changed_nets [$net getName] $net
-        }
-    }
-}
-foreach net [dict values $changed_nets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-puts "ECO: $changed cells added, sized or moved, [dict size $changed_nets] nets routed again"
+lassign [unroute_changed_nets $before] cell_count net_count
+puts "ECO: $cell_count cells added, sized or moved, $net_count nets routed again"
 
 # ----------------------------------------------------------------------------
 # Reroute and fill

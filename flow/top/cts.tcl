@@ -2,52 +2,20 @@
 # cts.tcl : clock trees, timing repair and legalisation of the top
 # ============================================================================
 
-set platform $::env(PLATFORM_DIR)
-set build    $::env(BUILD_DIR)
-set_thread_count $::env(NUM_THREADS)
-file mkdir $build/reports
+source flow/top/backend.tcl
+open_stage 5_place
 
 # ----------------------------------------------------------------------------
-# Slow and fast corners
+# Constraints and settings
 # ----------------------------------------------------------------------------
-
-# Hold is repaired at both corners, so each bank is timed by its own view of
-# the corner.
-define_corners slow fast
-read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner slow $::env(BANK_LIB)
-read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-read_liberty -corner fast $::env(BANK_FAST_LIB)
-
-read_db $build/5_place.odb
-source $platform/setRC.tcl
-
-# The constraints hold scan_en and the BIST select by case analysis. The
-# flow leaves both free: the shift paths from Q to the next flop's SCD are
-# then timed in func and get their hold repair, and repair sees the slew of
-# the BIST select's long net to the four banks, which it otherwise skips.
-proc bist_select_pins {} {
-  set register [get_cells -filter "ref_name =~ sg13g2_*df*" {u_bist.bist_en$*}]
-  get_pins -of_objects $register -filter "direction == output"
-}
 
 # The placement's slew limit for repair holds here too, or long crossbar
 # wires are left on weak gates.
-proc read_constraints {} {
-  read_sdc $::env(TOP_SDC)
-  unset_case_analysis [get_ports scan_en]
-  unset_case_analysis [bist_select_pins]
-  set_max_transition 0.6 [current_design]
-}
-
 read_constraints
+set_max_transition 0.6 [current_design]
 
-set_dont_use {
-  sg13g2_decap_*  sg13g2_fill_*   sg13g2_antennanp  sg13g2_sighold
-  sg13g2_lgcp_1   sg13g2_dfrbp_2  sg13g2_sdfbbp_*
-  sg13g2_dlhq_*   sg13g2_dlhr_*   sg13g2_dlhrq_*    sg13g2_dllr_*   sg13g2_dllrq_*
-}
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_dont_use $layout_dont_use
+set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 
 # ----------------------------------------------------------------------------
 # Clock arrivals and the banks' internal delay
@@ -186,6 +154,7 @@ clock_tree_synthesis \
 # exists only now, so the constraints are read again.
 set ::clock_tree_built 1
 read_constraints
+set_max_transition 0.6 [current_design]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
@@ -398,20 +367,6 @@ proc report_clock_trees {stage} {
   set report [open $::build/reports/${stage}_clock_trees.rpt r]
   puts [read $report]
   close $report
-}
-
-proc report_to {name command} {
-  tee -file $::build/reports/$name.rpt $command
-}
-
-proc report_corners {stage} {
-  foreach corner {slow fast} {
-    report_to ${stage}_${corner}_setup [list report_check_types -max_delay -recovery -corner $corner -digits 3]
-    report_to ${stage}_${corner}_hold  [list report_check_types -min_delay -removal -corner $corner -digits 3]
-  }
-  report_to ${stage}_wns  {report_wns -digits 3}
-  report_to ${stage}_tns  {report_tns -digits 3}
-  report_to ${stage}_hold {report_worst_slack -min -digits 3}
 }
 
 # Cells from the clk_core port to each bank's clock pin, root first

@@ -2,29 +2,15 @@
 # eco.tcl : timing repair of the routed top on sign-off parasitics
 # ============================================================================
 
-set platform $::env(PLATFORM_DIR)
-set build    $::env(BUILD_DIR)
-set_thread_count $::env(NUM_THREADS)
-file mkdir $build/reports
-
-# ----------------------------------------------------------------------------
-# Slow and fast corners
-# ----------------------------------------------------------------------------
-
-define_corners slow fast
-read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner slow $::env(BANK_LIB)
-read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-read_liberty -corner fast $::env(BANK_FAST_LIB)
+source flow/top/backend.tcl
+source flow/common/parasitics.tcl
+source flow/common/eco_nets.tcl
 
 # The stage that this round repairs and the one that it writes
 set from $::env(ECO_FROM)
 set to   $::env(ECO_TO)
 
-read_db $build/$from.odb
-source $platform/setRC.tcl
-
-source flow/common/parasitics.tcl
+open_stage $from
 estimate_cuts_from_lef $platform/lef/sg13g2_tech.lef
 
 # ----------------------------------------------------------------------------
@@ -37,34 +23,14 @@ read_signoff_parasitics $build/extract/$from
 # scan_en and the BIST select stay free, as in the earlier stages, so that
 # the shift and BIST paths get their hold repair in the same session.
 set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_*df*" {u_bist.bist_en$*}] -filter "direction == output"]
+read_constraints
 
 # The port budgets asked the timer for clock arrivals, after which the
 # nets keep the reduced models of that moment. The wires are read again.
 read_signoff_parasitics $build/extract/$from
 
-set_dont_use {
-  sg13g2_decap_*  sg13g2_fill_*   sg13g2_antennanp  sg13g2_sighold
-  sg13g2_lgcp_1   sg13g2_dfrbp_2  sg13g2_sdfbbp_*
-  sg13g2_dlhq_*   sg13g2_dlhr_*   sg13g2_dlhrq_*    sg13g2_dllr_*   sg13g2_dllrq_*
-}
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-
-proc report_to {name command} {
-  tee -file $::build/reports/$name.rpt $command
-}
-
-proc report_corners {prefix} {
-  foreach corner {slow fast} {
-    report_to ${prefix}_${corner}_setup [list report_check_types -max_delay -recovery -corner $corner -digits 3]
-    report_to ${prefix}_${corner}_hold  [list report_check_types -min_delay -removal -corner $corner -digits 3]
-  }
-  report_to ${prefix}_wns  {report_wns -digits 3}
-  report_to ${prefix}_tns  {report_tns -digits 3}
-  report_to ${prefix}_hold {report_worst_slack -min -digits 3}
-}
+set_dont_use $layout_dont_use
+set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 
 report_corners ${to}_before
 report_to ${to}_before_ports [list report_checks -path_delay min -from [all_inputs] -group_path_count 5 -digits 4]
@@ -86,10 +52,7 @@ set hold_margin_ns  0.03
 
 # Cells that the repair sizes, adds or moves, and their nets, are routed
 # again; every other wire stays. Cell places and masters are noted first.
-array set before {}
-foreach inst [[ord::get_db_block] getInsts] {
-  set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
+set before [cell_states]
 
 # The earlier stages' slew aim of 0.6 ns is not set here. Held to it on
 # the sign-off wires, slew repair put buffers on crossbar nets into banks
@@ -138,27 +101,8 @@ foreach end [find_timing_paths -path_delay min -from [all_inputs] -corner fast -
 }
 close $file
 
-set changed_nets {}
-set changed 0
-foreach inst [[ord::get_db_block] getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[info exists before($name)] && $before($name) eq $now} continue
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set changed_nets [$net getName] $net
-    }
-  }
-}
-foreach net [dict values $changed_nets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "ECO: $changed cells added, sized or moved, [dict size $changed_nets] nets given new guides"
+lassign [unroute_changed_nets $before] cell_count net_count
+puts "ECO: $cell_count cells added, sized or moved, $net_count nets given new guides"
 
 # ----------------------------------------------------------------------------
 # Reroute
@@ -184,8 +128,8 @@ puts "ECO: $rerouted signal nets routed again from the guides"
 
 tee -variable ::route_messages [list detailed_route \
   -output_drc           $build/reports/${to}_drc.rpt \
-  -bottom_routing_layer Metal2 \
-  -top_routing_layer    Metal5 \
+  -bottom_routing_layer [lindex $signal_layers 0] \
+  -top_routing_layer    [lindex $signal_layers 1] \
   -verbose 1]
 set counts [regexp -all -inline {Number of violations = (\d+)} $::route_messages]
 if {![llength $counts]} {
@@ -193,7 +137,7 @@ if {![llength $counts]} {
 }
 puts "ECO route: [lindex $counts end] violations left, see reports/${to}_drc.rpt"
 
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fill_cells
 global_connect
 check_placement -verbose
 

@@ -2,23 +2,8 @@
 # final.tcl : final database, DEF, netlist and parasitics of the top
 # ============================================================================
 
-set platform $::env(PLATFORM_DIR)
-set build    $::env(BUILD_DIR)
-set_thread_count $::env(NUM_THREADS)
-file mkdir $build/reports
-
-# ----------------------------------------------------------------------------
-# Slow and fast corners
-# ----------------------------------------------------------------------------
-
-define_corners slow fast
-read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner slow $::env(BANK_LIB)
-read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-read_liberty -corner fast $::env(BANK_FAST_LIB)
-
-read_db $build/5_4_eco.odb
-source $platform/setRC.tcl
+source flow/top/backend.tcl
+open_stage 5_4_eco
 
 # The database and DEF are written before any extraction, which drops the
 # router's patches.
@@ -29,10 +14,6 @@ write_verilog $build/6_final.v
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-
-proc report_to {name command} {
-  tee -file $::build/reports/$name.rpt $command
-}
 
 check_placement -verbose
 report_to final_antennas    {check_antennas}

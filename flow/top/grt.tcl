@@ -2,54 +2,22 @@
 # grt.tcl : bank diodes, global route, timing and antenna repair
 # ============================================================================
 
-set platform $::env(PLATFORM_DIR)
-set build    $::env(BUILD_DIR)
-set_thread_count $::env(NUM_THREADS)
-file mkdir $build/reports
+source flow/top/backend.tcl
+open_stage 5_1_cts
 
 # ----------------------------------------------------------------------------
-# Slow and fast corners
+# Constraints and settings
 # ----------------------------------------------------------------------------
 
-define_corners slow fast
-read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner slow $::env(BANK_LIB)
-read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-read_liberty -corner fast $::env(BANK_FAST_LIB)
-
-read_db $build/5_1_cts.odb
-source $platform/setRC.tcl
-
-# scan_en and the BIST select stay free, as at the clock tree stage
 set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
-unset_case_analysis [get_ports scan_en]
+read_constraints
 
 # The placement's slew limit for repair holds here too: without it a
 # nand4_1 drove a 2 mm crossbar wire to bank 2 in 3.3 ns.
 set_max_transition 0.6 [current_design]
-unset_case_analysis [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_*df*" {u_bist.bist_en$*}] -filter "direction == output"]
 
-set_dont_use {
-  sg13g2_decap_*  sg13g2_fill_*   sg13g2_antennanp  sg13g2_sighold
-  sg13g2_lgcp_1   sg13g2_dfrbp_2  sg13g2_sdfbbp_*
-  sg13g2_dlhq_*   sg13g2_dlhr_*   sg13g2_dlhrq_*    sg13g2_dllr_*   sg13g2_dllrq_*
-}
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-
-proc report_to {name command} {
-  tee -file $::build/reports/$name.rpt $command
-}
-
-proc report_corners {stage} {
-  foreach corner {slow fast} {
-    report_to ${stage}_${corner}_setup [list report_check_types -max_delay -recovery -corner $corner -digits 3]
-    report_to ${stage}_${corner}_hold  [list report_check_types -min_delay -removal -corner $corner -digits 3]
-  }
-  report_to ${stage}_wns  {report_wns -digits 3}
-  report_to ${stage}_tns  {report_tns -digits 3}
-  report_to ${stage}_hold {report_worst_slack -min -digits 3}
-}
+set_dont_use $layout_dont_use
+set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 
 # ----------------------------------------------------------------------------
 # Router capacity

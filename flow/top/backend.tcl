@@ -1,0 +1,82 @@
+# ============================================================================
+# backend.tcl : corners, constraints and settings of the routing stages
+# ============================================================================
+
+set platform $::env(PLATFORM_DIR)
+set build    $::env(BUILD_DIR)
+set_thread_count $::env(NUM_THREADS)
+file mkdir $build/reports
+
+# ----------------------------------------------------------------------------
+# Slow and fast corners
+# ----------------------------------------------------------------------------
+
+# Hold is repaired at both corners, so each bank is timed by its own view of
+# the corner.
+define_corners slow fast
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow $::env(BANK_LIB)
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast $::env(BANK_FAST_LIB)
+
+# Database of an earlier stage
+proc open_stage {name} {
+  read_db $::build/$name.odb
+  source $::platform/setRC.tcl
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+# The constraints hold scan_en and the BIST select by case analysis. The
+# flow leaves both free: the shift paths from Q to the next flop's SCD are
+# then timed in func and get their hold repair, and repair sees the slew of
+# the BIST select's long net to the four banks, which it otherwise skips.
+proc bist_select_pins {} {
+  set register [get_cells -filter "ref_name =~ sg13g2_*df*" {u_bist.bist_en$*}]
+  get_pins -of_objects $register -filter "direction == output"
+}
+
+proc read_constraints {} {
+  read_sdc $::env(TOP_SDC)
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [bist_select_pins]
+}
+
+# ----------------------------------------------------------------------------
+# Repair and routing
+# ----------------------------------------------------------------------------
+
+# Cells that no repair step may add
+set layout_dont_use {
+  sg13g2_decap_*  sg13g2_fill_*   sg13g2_antennanp  sg13g2_sighold
+  sg13g2_lgcp_1   sg13g2_dfrbp_2  sg13g2_sdfbbp_*
+  sg13g2_dlhq_*   sg13g2_dlhr_*   sg13g2_dlhrq_*    sg13g2_dllr_*   sg13g2_dllrq_*
+}
+
+# Lowest and highest signal and clock layer
+set signal_layers {Metal2 Metal5}
+
+# Plain fill only. The decap cells break Metal1 spacing (M1.b) in the kit's
+# deck.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+proc report_to {name command} {
+  tee -file $::build/reports/$name.rpt $command
+}
+
+# Setup and hold at each corner
+proc report_corners {stage} {
+  foreach corner {slow fast} {
+    report_to ${stage}_${corner}_setup [list report_check_types -max_delay -recovery -corner $corner -digits 3]
+    report_to ${stage}_${corner}_hold  [list report_check_types -min_delay -removal -corner $corner -digits 3]
+  }
+  report_to ${stage}_wns  {report_wns -digits 3}
+  report_to ${stage}_tns  {report_tns -digits 3}
+  report_to ${stage}_hold {report_worst_slack -min -digits 3}
+}
