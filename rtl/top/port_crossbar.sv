@@ -66,7 +66,7 @@ module port_crossbar import dcache_pkg::*; (
   logic [BANKS-1:0]        request         [PORTS];
   logic [BANKS-1:0]        pending         [PORTS];
   logic [BANKS-1:0]        port_grant      [PORTS];
-  logic [REQUEST_BITS-1:0] offered_request [PORTS][BANKS];
+  logic [REQUEST_BITS-1:0] granted_request [PORTS];
   logic [PORTS-1:0]        port_idle;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_in
@@ -86,7 +86,7 @@ module port_crossbar import dcache_pkg::*; (
       .pending         (pending[p]),
       .idle            (port_idle[p]),
       .grant           (port_grant[p]),
-      .bank_payload    (offered_request[p])
+      .granted_payload (granted_request[p])
     );
   end
 
@@ -160,21 +160,15 @@ module port_crossbar import dcache_pkg::*; (
   logic [REQUEST_BITS-1:0] wr1_request    [BANKS];
 
   for (genvar b = 0; b < BANKS; b++) begin : g_out
-    logic [REQUEST_BITS-1:0] bank_request [PORTS];
-
-    for (genvar p = 0; p < PORTS; p++) begin : g_port
-      assign bank_request[p] = offered_request[p][b];
-    end
-
     crossbar_mux #(.WIDTH(REQUEST_BITS), .COUNT(PORTS)) u_first_mux (
       .select (first_select[b]),
-      .data   (bank_request),
+      .data   (granted_request),
       .result (first_request[b])
     );
 
     crossbar_mux #(.WIDTH(REQUEST_BITS), .COUNT(PORTS)) u_second_mux (
       .select (second_select[b]),
-      .data   (bank_request),
+      .data   (granted_request),
       .result (second_request[b])
     );
 

@@ -17,7 +17,7 @@ module port_in_buffer import dcache_pkg::*; #(
   output logic [BANKS-1:0]        pending,
   output logic                    idle,
   input  logic [BANKS-1:0]        grant,
-  output logic [PAYLOAD_BITS-1:0] bank_payload [BANKS]
+  output logic [PAYLOAD_BITS-1:0] granted_payload
 );
 
   localparam int ENTRIES = 3;
@@ -135,23 +135,13 @@ module port_in_buffer import dcache_pkg::*; #(
     end
   end
 
-  // Each bank is offered the payload of the one entry eligible for it,
-  // selected by the registered flags alone. The allocator's grant then only
-  // steers the crossbar's multiplexers, and no multiplexer of the buffer
-  // waits for it.
-  for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    logic [ENTRIES-1:0] eligible_for_bank;
-
-    for (genvar e = 0; e < ENTRIES; e++) begin : g_flag
-      assign eligible_for_bank[e] = eligible_q[e][b];
-    end
-
-    crossbar_mux #(.WIDTH(PAYLOAD_BITS), .COUNT(ENTRIES)) u_payload (
-      .select (eligible_for_bank),
-      .data   (payload_q),
-      .result (bank_payload[b])
-    );
-  end
+  // A port is granted at most one bank, and only one entry per bank is
+  // eligible, so the leaving entry is unique.
+  crossbar_mux #(.WIDTH(PAYLOAD_BITS), .COUNT(ENTRIES)) u_granted (
+    .select (leave),
+    .data   (payload_q),
+    .result (granted_payload)
+  );
 
   // A request can still arrive while ready is high, so the buffer only
   // counts as idle once ready has dropped.
