@@ -1,0 +1,149 @@
+# ============================================================================
+# trim.tcl : bank clock pins trimmed on routed parasitics
+# ============================================================================
+
+# The clock tree stage trims each bank pin on estimated wires. On the
+# routed top, timed with sign-off's extraction, the banks' registers still
+# came 0.15 to 0.28 ns before the top's register mean at the slow corner,
+# and 0.23 to 0.36 ns after the ECO rounds (layout of run top_signoff_2),
+# because the sign-off corner scales capacitance and the repair sizes
+# registers on the top's tree. Here each bank's delay buffers are sized
+# again on the session's parasitics, ahead of the round's repair.
+
+set trim_masters   {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set trim_max_slew  0.23
+set trim_max_added 3
+
+proc bank_delay_cells {bank} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ${bank}_clock_delay* [$inst getName]]} {
+      lappend names [$inst getName]
+    }
+  }
+  return $names
+}
+
+# Worst offset of one bank over the corners, or "" when a corner's slew at
+# its clock pin passes the tree's slew aim
+proc bank_trim_error {bank bank_libs top_mean} {
+  set pin [get_pins $bank/clk]
+  foreach corner [dict keys $bank_libs] {
+    if {[pin_slew $pin $corner] > $::trim_max_slew} {
+      return ""
+    }
+  }
+  set worst 0.0
+  dict for {corner offset} [dict get [bank_offsets $bank $bank_libs $top_mean] $bank] {
+    set worst [expr {max($worst, abs($offset))}]
+  }
+  return $worst
+}
+
+proc top_clock_mean {bank_libs} {
+  set pins [top_register_pins clk_core]
+  set mean [dict create]
+  foreach corner [dict keys $bank_libs] {
+    dict set mean $corner [lindex [latency_spread $pins clk_core $corner] 3]
+  }
+  return $mean
+}
+
+proc report_bank_offsets {file title banks bank_libs top_mean} {
+  puts $file $title
+  puts $file [format "%-8s %10s %10s  %s" "Bank" "Slow (ns)" "Fast (ns)" "Delay cells"]
+  dict for {bank offsets} [bank_offsets $banks $bank_libs $top_mean] {
+    set masters [lmap name [bank_delay_cells $bank] { get_property [get_cells $name] ref_name }]
+    puts $file [format "%-8s %10.3f %10.3f  %s" $bank [dict get $offsets slow] [dict get $offsets fast] \
+      [expr {[llength $masters] ? [join $masters] : "none"}]]
+  }
+  puts $file ""
+}
+
+# A buffer of one master ahead of a bank's delay cells, at their place
+proc add_bank_delay {bank master} {
+  set last [lindex [bank_delay_cells $bank] end]
+  set inst [[ord::get_db_block] findInst $last]
+  lassign [$inst getLocation] x y
+  unset_dont_touch [get_cells $last]
+  insert_buffer -buffer_cell $master -load_pins [get_pins $last/A] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name ${bank}_clock_delay_trim -net_name ${bank}_clock_delay_trim
+  set_dont_touch [get_cells [bank_delay_cells $bank]]
+}
+
+proc size_bank_delay {name master} {
+  set cell [get_cells $name]
+  unset_dont_touch $cell
+  replace_cell $cell $master
+  set_dont_touch $cell
+}
+
+# Each bank's delay cells take, one change at a time, the master or the
+# added buffer that brings the worse corner's offset nearest zero, until
+# no change brings it nearer. The top's mean is taken again after each
+# bank. Every change is tried and taken back before the best is made.
+proc trim_bank_clocks {banks bank_libs report} {
+  set top_mean [top_clock_mean $bank_libs]
+  set file [open $report w]
+  report_bank_offsets $file "Before the trim, bank register mean before the top's, ns" $banks $bank_libs $top_mean
+
+  foreach bank $banks {
+    if {![llength [bank_delay_cells $bank]]} {
+      error "trim: $bank has no delay cell ahead of its clock pin"
+    }
+    set error_now [bank_trim_error $bank $bank_libs $top_mean]
+    if {$error_now eq ""} {
+      set error_now 1e9
+    }
+    set added 0
+    while {$added <= $::trim_max_added} {
+      set changes {}
+      foreach name [bank_delay_cells $bank] {
+        set master_now [get_property [get_cells $name] ref_name]
+        foreach master $::trim_masters {
+          if {$master ne $master_now} {
+            lappend changes [list size_bank_delay $name $master]
+          }
+        }
+      }
+      if {$added < $::trim_max_added} {
+        foreach master $::trim_masters {
+          lappend changes [list add_bank_delay $bank $master]
+        }
+      }
+
+      set best ""
+      foreach change $changes {
+        begin_trial
+        {*}$change
+        set error_trial [bank_trim_error $bank $bank_libs $top_mean]
+        end_trial -undo
+        if {$error_trial ne "" && $error_trial < $error_now - 0.002 &&
+            ($best eq "" || $error_trial < [lindex $best 1])} {
+          set best [list $change $error_trial]
+        }
+      }
+      if {$best eq ""} break
+      lassign $best change error_now
+      {*}$change
+      if {[lindex $change 0] eq "add_bank_delay"} {
+        incr added
+      }
+      if {[lindex $change 0] eq "add_bank_delay"} {
+        set action "added a [lindex $change 2]"
+      } else {
+        set action "sized [lindex $change 1] to [lindex $change 2]"
+      }
+      puts $file [format "%-8s %s, worst offset %.3f ns" $bank $action $error_now]
+    }
+    set top_mean [top_clock_mean $bank_libs]
+  }
+
+  puts $file ""
+  report_bank_offsets $file "After the trim, bank register mean before the top's, ns" $banks $bank_libs $top_mean
+  close $file
+  set file [open $report]
+  puts [read $file]
+  close $file
+}
