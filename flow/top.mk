@@ -213,18 +213,19 @@ $(foreach stage,$(TOP_TIMED),$(foreach mode,$(TIMING_MODES),$(foreach corner,$(T
 # Timing repair on a routed stage's sign-off parasitics, then routed again
 # and timed on a new extraction. The second round repairs the first one's
 # result as it was routed, and takes the buffers on its failing paths out
-# first: $(call eco_round,from,to,unbuffer)
+# first. The last round also trims the banks' clock pins:
+# $(call eco_round,from,to,unbuffer,trim)
 define eco_round
-$$(eval $$(call input_sums,$(2),flow/top/eco.tcl flow/common/parasitics.tcl $(TOP_BUILD)/$(1).def \
+$$(eval $$(call input_sums,$(2),flow/top/eco.tcl flow/top/clock_latency.tcl flow/top/trim.tcl flow/common/parasitics.tcl $(TOP_BUILD)/$(1).def \
   $(TOP_BUILD)/extract/$(1)_slow.spef $(TOP_BUILD)/extract/$(1)_fast.spef $(TOP_SDC) $(BANK_LIB) \
   $(BANK_FAST_LIB) $(BANK_LEF)))
 
 $(TOP_BUILD)/$(2).def: $(TOP_BUILD)/$(2).sums
-	ECO_FROM=$(1) ECO_TO=$(2) ECO_UNBUFFER=$(3) $$(call PNR_CMD,flow/top/eco.tcl,$(TOP_BUILD)/$(2).log)
+	ECO_FROM=$(1) ECO_TO=$(2) ECO_UNBUFFER=$(3) ECO_TRIM=$(4) $$(call PNR_CMD,flow/top/eco.tcl,$(TOP_BUILD)/$(2).log)
 endef
 
-$(eval $(call eco_round,5_3_route,5_4_eco_1,0))
-$(eval $(call eco_round,5_4_eco_1,5_4_eco,1))
+$(eval $(call eco_round,5_3_route,5_4_eco_1,0,0))
+$(eval $(call eco_round,5_4_eco_1,5_4_eco,1,1))
 
 .PHONY: eco timing-route timing
 eco: $(call stage_summaries,$(TOP_BUILD),5_4_eco)

@@ -25,6 +25,8 @@ read_db $build/$from.odb
 source $platform/setRC.tcl
 
 source flow/common/parasitics.tcl
+source flow/top/clock_latency.tcl
+source flow/top/trim.tcl
 estimate_cuts_from_lef $platform/lef/sg13g2_tech.lef
 
 # ----------------------------------------------------------------------------
@@ -119,6 +121,14 @@ puts "ECO: [dict size $path_buffers] buffers on failing paths taken out"
 
 remove_fillers
 global_route -start_incremental
+
+# The last round sizes the banks' clock delay cells on these wires first,
+# so that its repair sees the clocks that the layout keeps.
+if {$::env(ECO_TRIM)} {
+  trim_bank_clocks {u_bank0 u_bank1 u_bank2 u_bank3} \
+    [dict create slow $::env(BANK_LIB) fast $::env(BANK_FAST_LIB)] $build/reports/${to}_trim.rpt
+}
+
 if {[dict size $path_buffers]} {
   remove_buffers {*}[dict keys $path_buffers]
 }
