@@ -145,7 +145,7 @@ check-cases: place-bank
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: bench mutants place-bank early floorplan-check
+ci: bench mutants place-bank equiv-bank early floorplan-check
 
 clean:
 	rm -rf build/*
