@@ -21,80 +21,7 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -
 # Clock arrivals and the banks' internal delay
 # ----------------------------------------------------------------------------
 
-# Latency of a clock pin at one corner: the mean of its early and late
-# arrival from the clock's rising edge, or "" if that edge does not reach it.
-proc pin_latency {pin clock corner} {
-  with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
-  if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-    return [expr {($early + $late) / 2.0}]
-  }
-  return ""
-}
-
-proc pin_slew {pin corner} {
-  with_output_to_variable text [list report_slews -scenes $corner -digits 4 $pin]
-  if {![regexp {\^ ([0-9.]+):([0-9.]+)} $text -> fastest slowest]} {
-    error "cts: no slew at [get_full_name $pin] ($corner)"
-  }
-  return $slowest
-}
-
-# The bank's internal clock tree delay, min_ or max_clock_tree_path of its
-# view, at the slew that its clock pin sees.
-proc internal_latency {lib kind slew} {
-  set file [open $lib r]
-  set text [read $file]
-  close $file
-  set start [string first {pin("clk")} $text]
-  set start [string first "timing_type : ${kind}_clock_tree_path" $text $start]
-  if {$start < 0 || ![regexp -start $start {cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"} $text -> template values]} {
-    error "cts: no $kind clock tree path on clk in $lib"
-  }
-  if {$template eq "scalar"} {
-    return $values
-  }
-  set pattern [format {lu_table_template\(%s\)\s*\{[^\}]*index_1\("([^"]*)"} $template]
-  if {![regexp $pattern $text -> index]} {
-    error "cts: no table $template in $lib"
-  }
-  set slews  [split $index ,]
-  set delays [split $values ,]
-  for {set step 1} {$step < [llength $slews] - 1 && $slew > [lindex $slews $step]} {incr step} {}
-  set s0 [lindex $slews [expr {$step - 1}]]
-  set s1 [lindex $slews $step]
-  set d0 [lindex $delays [expr {$step - 1}]]
-  set d1 [lindex $delays $step]
-  expr {$d0 + ($d1 - $d0) * ($slew - $s0) / ($s1 - $s0)}
-}
-
-# Rising-edge register clock pins of a clock at the top, the banks left out
-proc top_register_pins {clock} {
-  set pins {}
-  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-    if {![get_property [get_cells -of_objects $pin] is_macro]} {
-      lappend pins $pin
-    }
-  }
-  return $pins
-}
-
-# {count min max mean} of the latencies of some clock pins at one corner
-proc latency_spread {pins clock corner} {
-  set latencies {}
-  foreach pin $pins {
-    set latency [pin_latency $pin $clock $corner]
-    if {$latency ne ""} {
-      lappend latencies $latency
-    }
-  }
-  if {![llength $latencies]} {
-    error "cts: no register of $clock has a clock arrival at $corner"
-  }
-  list [llength $latencies] \
-       [tcl::mathfunc::min {*}$latencies] \
-       [tcl::mathfunc::max {*}$latencies] \
-       [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
-}
+source flow/top/clock_latency.tcl
 
 # A view of a bank whose tree is not built gives a clock tree path of
 # zero, and the top's registers would then be clocked some 1.5 ns before
@@ -161,29 +88,6 @@ estimate_parasitics -placement
 # Bank clock pins
 # ----------------------------------------------------------------------------
 
-# Each bank pin must see the clock that much before the top's register mean
-# that the view's max_clock_tree_path, at the pin's slew, brings its
-# registers level with the top's. In the flat timing of the routed top
-# before this trim (run clock_levels_1), that path matched the mean of a
-# bank's registers behind its pin within 0.02 ns at the slow corner and lay
-# 0.07 ns over at the fast one, while the middle of the min and max paths
-# fell about 0.17 ns short at slow.
-proc bank_offsets {top_mean} {
-  set offsets [dict create]
-  foreach bank $::banks {
-    set pin [get_pins $bank/clk]
-    foreach corner {slow fast} {
-      set arrival [pin_latency $pin clk_core $corner]
-      if {$arrival eq ""} {
-        error "cts: clk_core does not reach $bank/clk at $corner"
-      }
-      set insertion [internal_latency [dict get $::bank_libs $corner] max [pin_slew $pin $corner]]
-      dict set offsets $bank $corner [expr {[dict get $top_mean $corner] - $arrival - $insertion}]
-    }
-  }
-  return $offsets
-}
-
 proc bank_pin_arrivals {} {
   set arrivals [dict create]
   foreach bank $::banks {
@@ -197,6 +101,14 @@ proc bank_pin_arrivals {} {
 set core_pins [top_register_pins clk_core]
 set plain_arrivals [bank_pin_arrivals]
 
+# Each bank pin must see the clock that much before the top's register mean
+# that the view's max_clock_tree_path, at the pin's slew, brings its
+# registers level with the top's. In the flat timing of the routed top
+# before this trim (run clock_levels_1), that path matched the mean of a
+# bank's registers behind its pin within 0.02 ns at the slow corner and lay
+# 0.07 ns over at the fast one, while the middle of the min and max paths
+# fell about 0.17 ns short at slow.
+#
 # The offsets are judged on wires estimated with the extraction rules. On
 # the same top these put the top's register mean less each bank pin within
 # 0.04 ns of the routed figure at both corners, where the plain estimate
@@ -209,7 +121,7 @@ set forecast_mean [dict create]
 foreach corner {slow fast} {
   dict set forecast_mean $corner [lindex [latency_spread $core_pins clk_core $corner] 3]
 }
-set wanted [bank_offsets $forecast_mean]
+set wanted [bank_offsets $banks $bank_libs $forecast_mean]
 end_trial -undo
 
 estimate_parasitics -placement
