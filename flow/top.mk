@@ -203,7 +203,7 @@ TOP_LIBS_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(BANK_F
 
 # The routed top that the ECO repairs, each round's result, the last of
 # which must meet hold in every mode and corner, and the final database
-TOP_TIMED := 5_3_route 5_4_eco_1 5_4_eco 6_final
+TOP_TIMED := 5_3_route 5_4_eco_1 5_4_eco_2 5_4_eco 6_final
 
 $(foreach stage,$(TOP_TIMED),$(eval $(call stage_extraction,$(TOP_BUILD),$(stage),$(TOP_LEFS))))
 $(foreach stage,$(TOP_TIMED),$(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(eval \
@@ -213,19 +213,21 @@ $(foreach stage,$(TOP_TIMED),$(foreach mode,$(TIMING_MODES),$(foreach corner,$(T
 # Timing repair on a routed stage's sign-off parasitics, then routed again
 # and timed on a new extraction. The second round repairs the first one's
 # result as it was routed, and takes the buffers on its failing paths out
-# first. The last round also trims the banks' clock pins:
-# $(call eco_round,from,to,unbuffer,trim)
+# first and trims the banks' clock pins. The third only sizes cells on the
+# failing paths and routes their nets again:
+# $(call eco_round,from,to,unbuffer,trim,size_only)
 define eco_round
 $$(eval $$(call input_sums,$(2),flow/top/eco.tcl flow/top/backend.tcl flow/common/parasitics.tcl \
   flow/common/eco_nets.tcl flow/top/clock_latency.tcl flow/top/trim.tcl $(TOP_BUILD)/$(1).def $(TOP_BUILD)/extract/$(1)_slow.spef \
   $(TOP_BUILD)/extract/$(1)_fast.spef $(TOP_SDC) $(BANK_LIB) $(BANK_FAST_LIB) $(BANK_LEF)))
 
 $(TOP_BUILD)/$(2).def: $(TOP_BUILD)/$(2).sums
-	ECO_FROM=$(1) ECO_TO=$(2) ECO_UNBUFFER=$(3) ECO_TRIM=$(4) $$(call PNR_CMD,flow/top/eco.tcl,$(TOP_BUILD)/$(2).log)
+	ECO_FROM=$(1) ECO_TO=$(2) ECO_UNBUFFER=$(3) ECO_TRIM=$(4) ECO_SIZE_ONLY=$(5) $$(call PNR_CMD,flow/top/eco.tcl,$(TOP_BUILD)/$(2).log)
 endef
 
-$(eval $(call eco_round,5_3_route,5_4_eco_1,0,0))
-$(eval $(call eco_round,5_4_eco_1,5_4_eco,1,1))
+$(eval $(call eco_round,5_3_route,5_4_eco_1,0,0,0))
+$(eval $(call eco_round,5_4_eco_1,5_4_eco_2,1,1,0))
+$(eval $(call eco_round,5_4_eco_2,5_4_eco,0,0,1))
 
 .PHONY: eco timing-route timing
 eco: $(call stage_summaries,$(TOP_BUILD),5_4_eco)

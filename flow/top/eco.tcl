@@ -12,6 +12,11 @@ source flow/common/eco_nets.tcl
 set from $::env(ECO_FROM)
 set to   $::env(ECO_TO)
 
+# A sizing round changes only the masters of cells on failing paths and
+# routes only their nets again, so that every other wire of the routed
+# stage stays as sign-off extracted it.
+set size_only $::env(ECO_SIZE_ONLY)
+
 open_stage $from
 estimate_cuts_from_lef $platform/lef/sg13g2_tech.lef
 
@@ -42,6 +47,12 @@ report_to ${to}_before_ports [list report_checks -path_delay min -from [all_inpu
 # ----------------------------------------------------------------------------
 
 set setup_margin_ns 0.02
+
+# Each full round routes every net again, which moved the worst setup
+# path by up to 0.4 ns against its session (run top_signoff_2). A sizing
+# round keeps the wires, so its session reads close to the extraction
+# after it, and it aims 0.05 ns past zero.
+set size_margin_ns  0.05
 
 # Hold is repaired to this slack, input paths against the SDC's minimum
 # input delay included. The repair's own cells and the nets that it
@@ -85,7 +96,7 @@ puts "ECO: [dict size $path_buffers] buffers on failing paths taken out"
 remove_fillers
 global_route -start_incremental
 
-# The last round sizes the banks' clock delay cells on these wires first,
+# The second round sizes the banks' clock delay cells on these wires first,
 # so that its repair sees the clocks that the layout keeps.
 if {$::env(ECO_TRIM)} {
   trim_bank_clocks {u_bank0 u_bank1 u_bank2 u_bank3} \
@@ -95,8 +106,12 @@ if {$::env(ECO_TRIM)} {
 if {[dict size $path_buffers]} {
   remove_buffers {*}[dict keys $path_buffers]
 }
-repair_design -slew_margin 10
-repair_timing -setup -setup_margin $setup_margin_ns
+if {$size_only} {
+  repair_timing -setup -setup_margin $size_margin_ns -sequence size -skip_last_gasp
+} else {
+  repair_design -slew_margin 10
+  repair_timing -setup -setup_margin $setup_margin_ns
+}
 repair_timing -hold -hold_margin $hold_margin_ns
 detailed_placement
 
@@ -120,21 +135,23 @@ puts "ECO: $cell_count cells added, sized or moved, $net_count nets given new gu
 
 global_route -end_incremental
 
-# Every signal wire is then routed again on the new guides. Routed again
+# After a full round every signal wire is routed again on the new guides. Routed again
 # alone, the touched nets left 20 to 30 shorts beside bank 2's north-west
 # corner, where the crossbar's wires turn into the band and no track is
 # left to move them; a whole detailed route from the guides clears them,
 # as the route stage does.
-set rerouted 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr rerouted
+if {!$size_only} {
+  set rerouted 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
   }
+  puts "ECO: $rerouted signal nets routed again from the guides"
 }
-puts "ECO: $rerouted signal nets routed again from the guides"
 
 tee -variable ::route_messages [list detailed_route \
   -output_drc           $build/reports/${to}_drc.rpt \
