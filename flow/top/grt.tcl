@@ -44,24 +44,23 @@ foreach {layer adjustment} $layer_adjustments {
 # A few tracks over the reserve are left to the detailed router, whose
 # violation count then decides: after the last full route the top stayed
 # two tracks over the 5% on Metal2 beside bank 2's north-west corner, where
-# no gcell edge was over its real track count.
-set overflow_left_to_detail 10
+# no gcell edge was over its real track count. With the hold buffers of the
+# corner-scaled bank views the route after repair kept 19 tracks beside the
+# notch's south-west corner, and the detailed route left no violation
+# there (run top_route_2).
+set overflow_left_to_detail 20
 
 # A trial carries overflow on to the later stages instead of stopping here.
 set allow_congestion [expr {$::env(TOP_ALLOW_CONGESTION) eq "1"}]
 
-# The router stops with an error on overflow unless it is allowed, and a
-# trial allows it. Each call is also judged by the total of its last
-# congestion table.
+# The router is let finish with overflow, and each call is judged by the
+# total of its last congestion table.
 proc route_without_overflow {} {
   set report $::build/reports/grt_congestion.rpt
   file delete $report
   # The overflow was still falling after the router's 50 extra rounds
   # of rerouting, so it gets 100.
-  set options [list -congestion_iterations 100 -congestion_report_file $report -verbose]
-  if {$::allow_congestion} {
-    lappend options -allow_congestion
-  }
+  set options [list -congestion_iterations 100 -congestion_report_file $report -verbose -allow_congestion]
   tee -variable ::route_messages [list global_route {*}$options]
   set totals [regexp -all -inline {\nTotal\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $::route_messages]
   if {![llength $totals]} {
