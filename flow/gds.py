@@ -165,6 +165,9 @@ for index in list(layout.each_top_cell()):
     if index != top.cell_index():
         layout.delete_cell_rec(index)
 
-layout.write(out_file)
+# Without time stamps, a rebuild from the same DEF is the same file.
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(out_file, options)
 print(f"GDS: {out_file}, top cell {top_name}, {len(list(top.each_inst()))} instances, "
       f"blocks {', '.join(blocks) or 'none'}, {copied} pin shapes added on drawing layers")
