@@ -1152,6 +1152,11 @@ module dcache_tb;
   localparam int LATENCY_GAP     = 200;
   localparam int LONE_MISS_LATENCY = 80;
 
+  // A lone miss is answered exactly this many edges after its first fill
+  // beat, with the two beats back to back. One of them is the wake-up of the
+  // shut root gate, so a bank whose gate stays open while idle is a cycle early.
+  localparam int LONE_FILL_CYCLES = 11;
+
   function automatic logic [27:0] latency_addr(int port, int bank);
     return make_addr(14'h0123, 8'h40 + port, bank, (port + bank) % 2);
   endfunction
@@ -1163,6 +1168,9 @@ module dcache_tb;
     logic [63:0] rdata;
     longint      sent;
     longint      answered;
+    int          after_fill;
+    int          fill_fastest = 1_000_000;
+    int          fill_slowest = 0;
     power_on();
     for (int b = 0; b < BANKS; b++)
       for (int p = 0; p < PORTS; p++)
@@ -1193,8 +1201,9 @@ module dcache_tb;
 
     // A lone miss to each idle bank, its fill long after the miss credit has
     // come home, so the fill beat must open a shut root gate itself
-    u_memory.latency_min = LONE_MISS_LATENCY;
-    u_memory.latency_max = LONE_MISS_LATENCY + 20;
+    u_memory.latency_min      = LONE_MISS_LATENCY;
+    u_memory.latency_max      = LONE_MISS_LATENCY + 20;
+    u_memory.beat_gap_percent = 0;
     for (int b = 0; b < BANKS; b++) begin
       int id;
       cycles(LATENCY_GAP);
@@ -1208,9 +1217,15 @@ module dcache_tb;
       wait_for(id, status, rdata, sent, answered);
       if (status != ST_OK)
         fail($sformatf("lone miss to bank %0d answered %0d, expected OK", b, status));
+      after_fill = int'(answered - u_memory.first_beat_edge);
+      if (u_memory.first_beat_edge <= sent || after_fill != LONE_FILL_CYCLES)
+        fail($sformatf("lone miss to bank %0d answered %0d edges after its first fill beat, expected %0d",
+                       b, after_fill, LONE_FILL_CYCLES));
+      fill_fastest = after_fill < fill_fastest ? after_fill : fill_fastest;
+      fill_slowest = after_fill > fill_slowest ? after_fill : fill_slowest;
     end
-    $display("INFO %0d lone misses with fills %0d to %0d cycles late", BANKS, LONE_MISS_LATENCY,
-             LONE_MISS_LATENCY + 20);
+    $display("INFO %0d lone misses with fills %0d to %0d cycles late, answered %0d to %0d edges after the first beat",
+             BANKS, LONE_MISS_LATENCY, LONE_MISS_LATENCY + 20, fill_fastest, fill_slowest);
     $display("FIGURE load_hit_cycles %0d", worst);
   endtask
 

@@ -54,6 +54,7 @@ module memory_model
   int          writebacks_of_line  [logic [23:0]];
   logic [23:0] writeback_order     [$];
   bit          mid_fill = 0;
+  longint      first_beat_edge = 0;
 
   typedef struct {
     logic [23:0] line;
@@ -159,8 +160,9 @@ module memory_model
       if (fill_valid && seen_fill_ready) begin
         fill_valid = 0;
         if (fill_word == 0) begin
-          fill_word = 1;
-          mid_fill  = 1;
+          fill_word       = 1;
+          mid_fill        = 1;
+          first_beat_edge = edge_count;
           if (random_chance(beat_gap_percent))
             gap_cycles = random_range(1, 3);
         end else begin
