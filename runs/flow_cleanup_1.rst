@@ -26,20 +26,20 @@ Each stage was run twice from the same input database, once with the scripts
 of commit ``ba439a9`` and once with the new ones, with four threads in every
 run. The top started from the placed database of ``ba439a9``
 (``5_place.odb``), with the routed bank's views and GDS of the same commit.
-The old scripts ran the whole chain in ``build/h10_old_top``:
+The old scripts ran the whole chain in ``build/cleanup_old_top``:
 
 .. code-block:: sh
 
-   make -f flow/top.mk TOP_BUILD=build/h10_old_top BANK_VIEWS=build/h10_bank/final \
-        BANK_GDS=build/h10_bank/6_final.gds THREADS=4 -o build/h10_old_top/5_place.def \
-        build/h10_old_top/dcache.gds
+   make -f flow/top.mk TOP_BUILD=build/cleanup_old_top BANK_VIEWS=build/cleanup_bank/final \
+        BANK_GDS=build/cleanup_bank/6_final.gds THREADS=4 -o build/cleanup_old_top/5_place.def \
+        build/cleanup_old_top/dcache.gds
 
-Each new stage then ran in ``build/h10_new_top`` by the same command, on a
+Each new stage then ran in ``build/cleanup_new_top`` by the same command, on a
 copy of the old chain's input to that stage (database, DEF, guides and the
 sign-off SPEFs that the ECO rounds read), so that a difference in one stage
 could not reach the next. The bank's ECO stage ran once with each script
 from the routed bank's ``5_2_route.odb`` of ``ba439a9``, in
-``build/h10_old_bank`` and ``build/h10_new_bank``, by ``make -f flow/bank.mk``
+``build/cleanup_old_bank`` and ``build/cleanup_new_bank``, by ``make -f flow/bank.mk``
 with ``5_3_eco.odb`` as target. The old run extracted the routed bank first,
 and the new run read a copy of that extraction.
 
@@ -72,8 +72,10 @@ for the new one), in the date fields of 404 BGNLIB and BGNSTR records. A
 record-by-record comparison with those fields masked, made by a short script
 outside the repository, found the other records of the two files identical,
 14,192,612 in each. The same comparison flagged a copy of the new GDS in which
-one coordinate byte had been changed. ``flow/gds.py`` was not changed here,
-and both GDS files were streamed from identical ``6_final.def`` files. The
+one coordinate byte had been changed. Both GDS files were streamed from
+identical ``6_final.def`` files. Since commit ``ecc2d15`` the GDS writer
+leaves the time stamps out, and two merges of the routed bank from one DEF
+were then identical byte for byte. The
 logs differ only in the build folder's name and in the lines that give each
 step's run time and memory, and both ECO rounds and the bank's ECO printed the
 same counts with each script:
