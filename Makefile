@@ -85,7 +85,10 @@ checks: place-bank place-top
 # ----------------------------------------------------------------------------
 
 # Each step is a target of its own and make runs on past a failed one, so
-# that one call lists every failure.
+# that one call lists every failure. SIGNOFF_OPTIONS=--record writes each
+# level's figures to runs/signoff.csv, for a run that is to be committed.
+SIGNOFF_OPTIONS ?=
+
 signoff:
 	$(MAKE) -k signoff-bank signoff-top signoff-checks signoff-power signoff-levels signoff-mbist
 
@@ -96,11 +99,11 @@ layout-top: layout-bank
 	$(MAKE) -f flow/top.mk eco gds netlist routed-picture
 
 signoff-bank: layout-bank
-	signoff run signoff/dcache_bank.toml
+	signoff run signoff/dcache_bank.toml $(SIGNOFF_OPTIONS)
 
 # The top's check of its levels reads the bank's run.
 signoff-top: layout-top signoff-bank
-	signoff run signoff/dcache.toml
+	signoff run signoff/dcache.toml $(SIGNOFF_OPTIONS)
 
 signoff-checks: layout-top
 	$(MAKE) -f checks/checks.mk gating xprop probe-bench scan-shift scan-shift-top checks-cases \

@@ -19,16 +19,20 @@ LEVELS_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 LEVELS_SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 
 LEVELS_MODES   ?= func shift mbist
-LEVELS_CORNERS ?= slow fast
+LEVELS_CORNERS ?= slow typ fast
 LEVELS_SDC   := constraints/dcache/dcache.sdc
 
 # Cell and SRAM views of each corner, as sign-off names them. The tag
 # SRAM's view is in the kit alone.
 LEVELS_CORNER_slow := slow_1p08V_125C
+LEVELS_CORNER_typ  := typ_1p20V_25C
 LEVELS_CORNER_fast := fast_1p32V_m40C
 LEVELS_LIBS_slow := $(LEVELS_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                     $(LEVELS_SRAM_LIB)/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
                     $(LEVELS_PLATFORM)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+LEVELS_LIBS_typ  := $(LEVELS_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                    $(LEVELS_SRAM_LIB)/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib \
+                    $(LEVELS_PLATFORM)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
 LEVELS_LIBS_fast := $(LEVELS_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                     $(LEVELS_SRAM_LIB)/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
                     $(LEVELS_PLATFORM)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
@@ -48,6 +52,7 @@ ifeq ($(LEVELS_TRIAL),1)
 LEVELS_TOP_DB        ?= build/top_ref/5_place.odb
 LEVELS_TOP_NETLIST   ?= $(LEVELS_BUILD)/trial/dcache_place.v
 LEVELS_TOP_SPEF_slow ?= $(LEVELS_BUILD)/trial/dcache_place.spef
+LEVELS_TOP_SPEF_typ  ?= $(LEVELS_BUILD)/trial/dcache_place.spef
 LEVELS_TOP_SPEF_fast ?= $(LEVELS_BUILD)/trial/dcache_place.spef
 LEVELS_TOP_CLOCK     ?= ideal
 LEVELS_TOP_SIGNOFF   ?= build/signoff/dcache/report.json
@@ -62,6 +67,7 @@ else
 
 LEVELS_TOP_NETLIST   ?= build/signoff/dcache/layout/final.v
 LEVELS_TOP_SPEF_slow ?= build/signoff/dcache/parasitics/$(LEVELS_CORNER_slow).spef
+LEVELS_TOP_SPEF_typ  ?= build/signoff/dcache/parasitics/$(LEVELS_CORNER_typ).spef
 LEVELS_TOP_SPEF_fast ?= build/signoff/dcache/parasitics/$(LEVELS_CORNER_fast).spef
 LEVELS_TOP_CLOCK     ?= propagated
 LEVELS_TOP_SIGNOFF   ?= build/signoff/dcache/report.json
@@ -75,8 +81,10 @@ LEVELS_BANK_LEF      ?= build/dcache_bank/dcache_bank.lef
 endif
 
 LEVELS_BANK_SPEF_slow ?= $(LEVELS_BANK_SPEF_DIR)/$(LEVELS_CORNER_slow).spef
+LEVELS_BANK_SPEF_typ  ?= $(LEVELS_BANK_SPEF_DIR)/$(LEVELS_CORNER_typ).spef
 LEVELS_BANK_SPEF_fast ?= $(LEVELS_BANK_SPEF_DIR)/$(LEVELS_CORNER_fast).spef
 LEVELS_BANK_LIB_slow  ?= $(LEVELS_BANK_VIEWS)/dcache_bank_slow.lib
+LEVELS_BANK_LIB_typ   ?= $(LEVELS_BANK_VIEWS)/dcache_bank_typ.lib
 LEVELS_BANK_LIB_fast  ?= $(LEVELS_BANK_VIEWS)/dcache_bank_fast.lib
 
 # A DEF is read with these LEFs and the platform's layer map.

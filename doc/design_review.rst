@@ -366,14 +366,14 @@ given.
        entries reaches 3.6 with dirty evictions.
      - run crossing_model
    * - W5
-     - The request queue of three entries reads its head by a two-bit
-       index; index 3 never occurs, but simulation gives x there and the
+     - The request queue of three entries read its head by a two-bit
+       index; index 3 never occurs, but simulation gave x there and the
        netlist a value of its own, so the equivalence checker's paired
-       claim stays open.
-     - low
-     - A guarded read needs a new bank layout; the sign-off command's
-       equivalence check passes on the routed bank.
-     - ``signoff/pending`` (equiv_bank)
+       claim stayed open.
+     - closed
+     - The queue now reads zeros past its last entry, and the checker
+       proves the placed bank equal to its RTL.
+     - ``make equiv-bank`` in CI (``tools/README.rst``, section 4)
    * - W6
      - A reset stage flop that starts released in simulation, with its
        clear already low, keeps its bank out of reset until the first clock
@@ -384,12 +384,16 @@ given.
        ``test_mode`` high, so each stage's clear falls with the reset pin.
      - gate-level runs of top_signoff_3 from random states (22 of 22)
    * - W7
-     - Of the five survivors of the bank's mutant draw, three are caught
-       only by the probe bench (a gate held open, two BIST faults) and two
-       are not observable at the ports (run bank_signoff_3).
+     - Of the bank's mutant draw, four survive: two BIST faults (data
+       SRAM 0's BIST read enable stuck at 1, the collar's data SRAM enable
+       stuck at 0) change no port of either level in any bench run, and two
+       are not observable at the ports (run bank_signoff_3). The root gate
+       held open, a survivor before, now fails the latency run's lone-miss
+       timing (specification, section 4.4).
      - low
-     - The sign-off bench may not reach inside the design.
-     - probe bench (idle, mbist, bist_faults)
+     - The sign-off bench may not reach inside the design, and healthy
+       SRAMs give the same BIST result with either BIST fault.
+     - probe bench (mbist, bist_faults)
 
 ==================================
 6. Findings of the implementation
