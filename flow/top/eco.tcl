@@ -107,6 +107,7 @@ if {[dict size $path_buffers]} {
   remove_buffers {*}[dict keys $path_buffers]
 }
 if {$size_only} {
+  size_clock_drivers $build/reports/${to}_clock_slew.rpt
   repair_timing -setup -setup_margin $size_margin_ns -sequence size -skip_last_gasp
 } else {
   repair_design -slew_margin 10

@@ -147,3 +147,58 @@ proc trim_bank_clocks {banks bank_libs report} {
   puts [read $file]
   close $file
 }
+
+# ----------------------------------------------------------------------------
+# Clock slew
+# ----------------------------------------------------------------------------
+
+# The tree stage aims clock pins at 0.23 ns at the slow corner, which keeps
+# them under sign-off's 150 ps at the typical corner (the ratio is about
+# 0.6 on this tree). A leaf whose sinks lie far apart can still pass the aim
+# once routed: in run release_1 one buf_2 drove five registers spread over
+# 200 um, at 0.269 ns slow and 163 ps typical. Each such driver takes the
+# next larger size of its kind until its sinks meet the aim.
+set clock_slew_aim 0.23
+
+proc size_clock_drivers {report} {
+  set file [open $report w]
+  puts $file [format "%-40s %-16s %-16s %10s %10s" "Driver" "Was" "Now" "Before" "After"]
+  set sized 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {![[[$iterm getInst] getMaster] isBlock]} {
+        lappend sinks [get_pins $pin]
+      }
+    }
+    if {$driver eq "" || ![llength $sinks]} continue
+    set master [[$driver getMaster] getName]
+    if {![regexp {^(sg13g2_(?:buf|inv))_(\d+)$} $master -> kind size]} continue
+
+    set before [tcl::mathfunc::max {*}[lmap pin $sinks { pin_slew $pin slow }]]
+    if {$before <= $::clock_slew_aim} continue
+
+    set name [$driver getName]
+    set cell [get_cells $name]
+    set after $before
+    foreach larger {4 8 16} {
+      if {$larger <= $size} continue
+      replace_cell $cell ${kind}_$larger
+      set after [tcl::mathfunc::max {*}[lmap pin $sinks { pin_slew $pin slow }]]
+      if {$after <= $::clock_slew_aim} break
+    }
+    incr sized
+    puts $file [format "%-40s %-16s %-16s %10.3f %10.3f" $name $master \
+      [get_property $cell ref_name] $before $after]
+  }
+  puts $file "$sized clock drivers sized"
+  close $file
+  set file [open $report]
+  puts [read $file]
+  close $file
+}
