@@ -156,8 +156,10 @@ proc trim_bank_clocks {banks bank_libs report} {
 # them under sign-off's 150 ps at the typical corner (the ratio is about
 # 0.6 on this tree). A leaf whose sinks lie far apart can still pass the aim
 # once routed: in run release_1 one buf_2 drove five registers spread over
-# 200 um, at 0.269 ns slow and 163 ps typical. Each such driver takes the
-# next larger size of its kind until its sinks meet the aim.
+# 200 um, at 0.269 ns slow and 163 ps typical. Each such driver of
+# registers takes the next larger size of its kind until its registers meet
+# the aim. The tree's inner nodes, whose sinks are buffers and clock gates,
+# are left as built, since the check holds register pins alone.
 set clock_slew_aim 0.23
 
 proc size_clock_drivers {report} {
@@ -172,7 +174,8 @@ proc size_clock_drivers {report} {
       set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
-      } elseif {![[[$iterm getInst] getMaster] isBlock]} {
+      } elseif {![regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} [[[$iterm getInst] getMaster] getName]] &&
+                ![[[$iterm getInst] getMaster] isBlock]} {
         lappend sinks [get_pins $pin]
       }
     }
