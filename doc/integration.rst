@@ -20,10 +20,10 @@ Tables 1 to 5, with the sentences that introduce and follow them, are written
 from the routed top's DEF and the bank's abstract by
 ``checks/integration_tables.tcl`` (``make -f checks/handoff.mk
 integration-tables``) and are not edited by hand. They were last written from
-the routed layout of run top_signoff_2.
+the routed layout of release 1.0 (run release_2).
 
-The design is not yet signed off. Its open items and their figures are listed
-in the README's status section.
+These notes describe release 1.0, whose two levels are signed off (README,
+section 1). Every figure below comes from the layouts of that release.
 
 =========================
 1. Outline and placement
@@ -457,10 +457,10 @@ Table 6 gives the figures that the chip's grid is sized from.
    ======================================  ================  ==================
    Figure                                  Value             Run
    ======================================  ================  ==================
-   Full-load power, cells and SRAMs        134.7 mW          top_signoff_2
-   Drop, top level, VDD and VSS            0.709%, 0.743%    top_signoff_2
-   Drop, bank, VDD and VSS                 0.114%, 0.086%    bank_signoff_4
-   Drop of both levels, worst rail         0.829% (VSS)      top_signoff_2
+   Full-load power, cells and SRAMs        136.1 mW          release_2
+   Drop, top level, VDD and VSS            0.724%, 0.753%    release_2
+   Drop, bank, VDD and VSS                 0.082%, 0.144%    release_2
+   Drop of both levels, worst rail         0.897% (VSS)      release_2
    ======================================  ================  ==================
 
 The block's power was taken on the routed layout with the testbench's own
@@ -475,18 +475,18 @@ The shares of idle and quarter-load power are the specification's limits.
    ============  =======  ===============  ========  ========  =============  ========  ======  ===========  =============
    Workload      Corner   Level            Cells mW  SRAMs mW  Clock tree mW  Total mW  Share   Limit        Run
    ============  =======  ===============  ========  ========  =============  ========  ======  ===========  =============
-   full_load     typical  top level        27.581    0.000     6.763          34.344                         top_signoff_2
-   full_load     typical  bank, mean of 4  5.421     16.886    2.775          25.082                         top_signoff_2
-   full_load     typical  block            49.264    67.543    17.863         134.671   100.0%               top_signoff_2
-   quarter_load  typical  top level        10.248    0.000     4.547          14.794                         top_signoff_2
-   quarter_load  typical  bank, mean of 4  2.305     4.199     1.930          8.435                          top_signoff_2
-   quarter_load  typical  block            19.467    16.797    12.268         48.533    36.0%   at most 40%  top_signoff_2
-   idle          typical  top level        2.358     0.000     3.849          6.207                          top_signoff_2
-   idle          typical  bank, mean of 4  0.011     0.001     0.078          0.090                          top_signoff_2
-   idle          typical  block            2.402     0.004     4.162          6.569     4.9%    at most 15%  top_signoff_2
-   full_load     slow     top level        22.654    0.000     5.346          28.000                         top_signoff_2
-   full_load     slow     bank, mean of 4  4.506     14.014    2.188          20.708                         top_signoff_2
-   full_load     slow     block            40.679    56.056    14.099         110.834                        top_signoff_2
+   full_load     typical  top level        27.207    0.000     6.472          33.678                         release_2
+   full_load     typical  bank, mean of 4  5.591     16.895    3.114          25.600                         release_2
+   full_load     typical  block            49.571    67.578    18.929         136.077   100.0%               release_2
+   quarter_load  typical  top level        10.238    0.000     4.425          14.663                         release_2
+   quarter_load  typical  bank, mean of 4  2.365     4.201     2.003          8.569                          release_2
+   quarter_load  typical  block            19.699    16.805    12.436         48.940    36.0%   at most 40%  release_2
+   idle          typical  top level        2.357     0.000     3.837          6.194                          release_2
+   idle          typical  bank, mean of 4  0.011     0.001     0.099          0.111                          release_2
+   idle          typical  block            2.401     0.004     4.231          6.637     4.9%    at most 15%  release_2
+   full_load     slow     top level        22.365    0.000     5.114          27.479                         release_2
+   full_load     slow     bank, mean of 4  4.645     14.021    2.453          21.119                         release_2
+   full_load     slow     block            40.944    56.084    14.928         111.957                        release_2
    ============  =======  ===============  ========  ========  =============  ========  ======  ===========  =============
 
 =========
@@ -497,30 +497,32 @@ The three clocks are asynchronous to each other and enter on the north edge
 (Table 4). Their frequencies and the domains that they drive are given in the
 specification, section 6.1. The top level's tree is built to reach each
 bank's clock pin earlier by the bank's own insertion delay, so that the
-registers of both levels are clocked together. That balance is still an open
-item of the sign-off. The timing views carry the routed tree, so a chip-level
-timing run on them sees the block's clock latency in every arc.
+registers of both levels are clocked together. On the routed layout each
+bank's registers lie 0.06 to 0.16 ns before the top's mean, within the
+window of 0.30 ns at every corner. The timing views carry the routed tree,
+so a chip-level timing run on them sees the block's clock latency in every
+arc.
 
 Table 7 gives the insertion delay from each clock pin to the top level's
 registers and the skew between them, per corner, as the project's clock-level
 check reads them in the flat timing of the routed layout. The banks'
-registers lie 0.24 to 0.33 ns earlier than the top's mean at the slow corner.
-The typical corner was not timed.
+registers lie 0.14 to 0.15 ns earlier than the top's mean at the slow corner,
+0.09 to 0.12 ns at the typical and 0.06 to 0.10 ns at the fast corner.
 
 .. table:: Table 7. Clock insertion delay and skew (ns)
 
    ============  ======  ===================  ================  ==================
    Clock         Corner  Insertion, mean      Skew              Run
    ============  ======  ===================  ================  ==================
-   ``clk_core``  slow    3.568                0.366             top_signoff_2
-   ``clk_core``  typ     not measured         not measured
-   ``clk_core``  fast    1.532                0.215             top_signoff_2
-   ``hclk``      slow    0.909                0.017             top_signoff_2
-   ``hclk``      typ     not measured         not measured
-   ``hclk``      fast    0.376                0.013             top_signoff_2
-   ``tck``       slow    0.659                0.015             top_signoff_2
-   ``tck``       typ     not measured         not measured
-   ``tck``       fast    0.286                0.008             top_signoff_2
+   ``clk_core``  slow    3.020                0.428             release_2
+   ``clk_core``  typ     1.989                0.299             release_2
+   ``clk_core``  fast    1.393                0.233             release_2
+   ``hclk``      slow    1.193                0.045             release_2
+   ``hclk``      typ     0.729                0.030             release_2
+   ``hclk``      fast    0.474                0.028             release_2
+   ``tck``       slow    0.686                0.008             release_2
+   ``tck``       typ     0.434                0.007             release_2
+   ``tck``       fast    0.288                0.009             release_2
    ============  ======  ===================  ================  ==================
 
 ================
@@ -615,9 +617,9 @@ Table 11 gives the length of each chain in the routed netlist.
    ============  ============  ==============  ==================
    Chains        Clock         Flops           Run
    ============  ============  ==============  ==================
-   0 to 7        ``clk_core``  1,425 or 1,426  top_signoff_2
-   8 to 10       ``clk_core``  2,727 or 2,728  top_signoff_2
-   11            ``hclk``      54              top_signoff_2
+   0 to 7        ``clk_core``  1,425 or 1,426  release_2
+   8 to 10       ``clk_core``  2,727 or 2,728  release_2
+   11            ``hclk``      54              release_2
    ============  ============  ==============  ==================
 
 7.2 Test access port
@@ -678,9 +680,10 @@ The files are read as follows:
   line, because a driving cell on the clock port would be counted into every
   arc. The views leave out the exceptions that name a ``-to`` point, which
   are the bounds and hold exclusions between the block's three clocks.
-* The kit's extraction rules hold one model, so each level's three SPEF files
-  are one extraction under three names, and their sha256 in the manifest are
-  equal.
+* Each level's three SPEF files are its one extraction with the kit's rules,
+  the capacitance scaled by 1.12 at the slow, 1.00 at the typical and 0.88 at
+  the fast corner, as sign-off scales it. The timing views were written from
+  the same files.
 * The constraints of each mode were written by the timing tool at the slow
   corner, with every object named as in the routed netlist. They stand without
   the block's own constraint scripts. The bank's ``func`` and ``mbist``

@@ -61,6 +61,12 @@ the report, review or failing test that calls for it.
    mbist_final_2         both         function      n/r       n/r         n/r       n/r         n/r    n/r         n/r
    timing_correlation_1  both         extraction    -0.612    -173.1      -0.0006   n/r         n/r    n/r         n/r
    clock_levels_1        dcache       routing       -0.740    -15.7       n/r       n/r         n/r    n/r         n/r
+   bank_signoff_5        dcache_bank  sign-off      +0.185    0.000       +0.090    0           0      299,410     14,677
+   top_place_10          dcache       global route  -1.409    -103.2      n/r       372         n/r    n/r         n/r
+   top_route_2           dcache       GDS           +0.050    0.000       +0.073    19          0      n/r         48,365
+   flow_cleanup_1        dcache       GDS           n/r       n/r         n/r       n/r         n/r    n/r         n/r
+   release_1             both         sign-off      +0.050    0.000       +0.072    19          0      n/r         48,365
+   release_2             both         sign-off      +0.048    0.000       +0.072    19          0      n/r         48,365
    ====================  ===========  ============  ========  ==========  ========  ==========  =====  ==========  =======
 
 The four band runs share one record, band_study. bank_route_1 gathers five
@@ -89,3 +95,17 @@ timing equal to 0.1 ps. clock_levels_1 gives the flow's figures on a top
 rebuilt from the placement of top_place_9 with the trimmed clock tree,
 before its ECO. top_signoff_2 counts the top's cells as placed, before the
 clock tree and the ECO.
+
+bank_signoff_5 gives the routed bank with the guarded queue read. top_place_10
+is a trial of an RTL change that was taken back, judged at global route.
+top_route_2 gives the flow's own figures of the top with the bank clock trim
+and the sizing ECO round; its overflow is the global route's after repair,
+which the detailed router cleared. flow_cleanup_1 shows that the shared
+back-end set-up changed no result. release_1 and release_2 are runs of
+``make signoff`` from a clean checkout, with the top's figures in their rows.
+release_2 is release 1.0, with both levels signed off, and its bank figures
+are those of bank_signoff_5.
+
+``runs/signoff.csv`` is generated: the sign-off command writes it in a run
+with ``--record`` (``make signoff SIGNOFF_OPTIONS=--record``), and the
+committed file is that of release_2. It is not edited by hand.
