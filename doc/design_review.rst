@@ -464,28 +464,32 @@ its flow. Each comes from a run record.
        Cut back to the outline on every layer, it let the top's Metal2 and
        Metal5 wires pass the bank's edge shapes too close (nine DRC faults).
      - medium
-     - Not fixed: cut back on the pin layers alone, the margin moved the
-       fault into the ECO's reroute beside bank 2's north-west corner, which
-       did not close; listed in signoff/pending (dcache:drc).
-     - top_signoff_1
+     - Fixed: the bank keeps its own wiring a rule's distance inside its
+       outline except at its pins, and its abstract blocks what is there.
+       DRC is clean at both levels.
+     - top_signoff_1, top_signoff_2, release_2
    * - I7
      - The crossbar's credit loop and write ports cross the L to bank 3 in
        one cycle through the allocator's two iterations, and miss setup by
        0.61 ns at sign-off, which reads the wires 0.67 ns slower than the
        flow's own extraction.
      - high
-     - Not fixed: listed in signoff/pending (dcache:slack). The loop needs
-       a cycle more with Q = 3 or a shorter allocator, either of which is an
-       architecture change with its own review and model run.
-     - top_signoff_1
+     - Fixed: the crossing change puts a register on each side of the L
+       (section 8), and the corner's own paths into the crossbar output
+       registers close with the bank clock trim and a sizing ECO round
+       (setup +0.048 ns).
+     - top_signoff_1, top_route_2, release_2
    * - I8
      - Flat timing shows hold misses of up to 0.126 ns from the core reset's
        synchronizer into bank 3's registers, and the banks' registers
        0.35 to 0.43 ns before the top's at the slow corner, which the
        bank's timing view hides.
      - medium
-     - Not fixed: listed in signoff/pending (flat_timing, clock_levels).
-     - top_signoff_1 (checks)
+     - Fixed: each bank has a reset stage of its own, its timing views are
+       written from each corner's extraction, and the bank clock pins are
+       trimmed on sign-off parasitics. Flat timing and the clock levels pass
+       at every corner.
+     - top_signoff_1 (checks), release_2 (checks)
 
 ===================================
 7. Review of the placement change
@@ -547,8 +551,10 @@ through it, and Table 7 keeps the result. The RTL is unchanged by it.
      - The top's 44,200 placed cells contradict the plan's 16,000 and the
        specification's total of 76,000.
      - medium
-     - Not fixed: listed in signoff/pending (cells_as_placed).
-     - runs/queue_depth, top_place_9
+     - The planned size was corrected to about 100,300 cells (specification,
+       section 10.6), against which release 1.0 places about 107,100; no
+       logic was added or removed for size.
+     - runs/queue_depth, top_place_9, release_2
    * - P6
      - Nothing shows that the changed top closes: overflow remained, and
        neither the clock tree nor routing had been run.
