@@ -96,6 +96,33 @@ Every check passed, and each check's bad cases were rejected:
   SRAM's fail flag, every SRAM's flag in exactly 2 of 17 runs (1,369.3 us
   simulated), 7,172 cycles of BIST_EN in each run.
 
+Table 2 gives each SRAM's memory BIST result. Planted-fault run r (1 to 16)
+holds a data bit of SRAM r-1 and an address bit of SRAM r+5 (modulo 16)
+stuck, and run 17 plants none; its fail flags read 0000.
+
+.. table:: Table 2. Memory BIST of each SRAM on the routed netlists
+
+   ====  ==============  ========  ===============================
+   SRAM  Place           March C-  Fault runs that raised its flag
+   ====  ==============  ========  ===============================
+   0     bank 0, tag 0   pass      1 and 11
+   1     bank 0, tag 1   pass      2 and 12
+   2     bank 0, data 0  pass      3 and 13
+   3     bank 0, data 1  pass      4 and 14
+   4     bank 1, tag 0   pass      5 and 15
+   5     bank 1, tag 1   pass      6 and 16
+   6     bank 1, data 0  pass      1 and 7
+   7     bank 1, data 1  pass      2 and 8
+   8     bank 2, tag 0   pass      3 and 9
+   9     bank 2, tag 1   pass      4 and 10
+   10    bank 2, data 0  pass      5 and 11
+   11    bank 2, data 1  pass      6 and 12
+   12    bank 3, tag 0   pass      7 and 13
+   13    bank 3, tag 1   pass      8 and 14
+   14    bank 3, data 0  pass      9 and 15
+   15    bank 3, data 1  pass      10 and 16
+   ====  ==============  ========  ===============================
+
 3. Hand-off
 ===========
 
