@@ -19,6 +19,15 @@ read_liberty -corner slow $::env(BANK_LIB)
 read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 read_liberty -corner fast $::env(BANK_FAST_LIB)
 
+# The four bank instances and their views by corner
+set banks     {u_bank0 u_bank1 u_bank2 u_bank3}
+set bank_libs [dict create slow $::env(BANK_LIB) fast $::env(BANK_FAST_LIB)]
+
+# Clock slew aim at the slow corner, which keeps register clock pins under
+# sign-off's 150 ps at the typical corner (the ratio is about 0.6 on this
+# tree, as on the bank)
+set clock_slew_aim_ns 0.23
+
 # Database of an earlier stage
 proc open_stage {name} {
   read_db $::build/$name.odb

@@ -26,7 +26,6 @@ source flow/top/clock_latency.tcl
 # A view of a bank whose tree is not built gives a clock tree path of
 # zero, and the top's registers would then be clocked some 1.5 ns before
 # the bank's. Such a view stops the stage here.
-set bank_libs [dict create slow $::env(BANK_LIB) fast $::env(BANK_FAST_LIB)]
 dict for {corner lib} $bank_libs {
   if {[internal_latency $lib max 0.1] <= 0.0} {
     error "cts: $lib gives the bank no internal clock latency, so it is no view of a routed bank"
@@ -34,7 +33,6 @@ dict for {corner lib} $bank_libs {
 }
 
 # Every bank instance must be the cell that these views describe.
-set banks {u_bank0 u_bank1 u_bank2 u_bank3}
 dict for {corner lib} $bank_libs {
   set file [open $lib r]
   set text [read $file]
@@ -62,11 +60,10 @@ dict for {corner lib} $bank_libs {
 # pin is trimmed after the tree.
 #
 # The library's fanout limit of 8 holds on clock nets too, so no leaf
-# cluster may be larger. The slew aim at the slow corner keeps the clock
-# pins under 150 ps at the typical corner, as on the bank.
+# cluster may be larger.
 set cts_cluster_size 8
 set cts_max_skew_ns  0.15
-set cts_max_slew_ns  0.23
+set cts_max_slew_ns  $clock_slew_aim_ns
 
 clock_tree_synthesis \
   -sink_clustering_size $cts_cluster_size \

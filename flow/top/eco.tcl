@@ -99,8 +99,7 @@ global_route -start_incremental
 # The second round sizes the banks' clock delay cells on these wires first,
 # so that its repair sees the clocks that the layout keeps.
 if {$::env(ECO_TRIM)} {
-  trim_bank_clocks {u_bank0 u_bank1 u_bank2 u_bank3} \
-    [dict create slow $::env(BANK_LIB) fast $::env(BANK_FAST_LIB)] $build/reports/${to}_trim.rpt
+  trim_bank_clocks $banks $bank_libs $build/reports/${to}_trim.rpt
 }
 
 if {[dict size $path_buffers]} {
@@ -136,9 +135,9 @@ puts "ECO: $cell_count cells added, sized or moved, $net_count nets given new gu
 
 global_route -end_incremental
 
-# After a full round every signal wire is routed again on the new guides. Routed again
-# alone, the touched nets left 20 to 30 shorts beside bank 2's north-west
-# corner, where the crossbar's wires turn into the band and no track is
+# After a full round every signal wire is routed again on the new guides.
+# Routed again alone, the touched nets left 20 to 30 shorts beside bank 2's
+# north-west corner, where the crossbar's wires turn into the band and no track is
 # left to move them; a whole detailed route from the guides clears them,
 # as the route stage does.
 if {!$size_only} {

@@ -11,7 +11,6 @@
 # again on the session's parasitics, ahead of the round's repair.
 
 set trim_masters   {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set trim_max_slew  0.23
 set trim_max_added 3
 
 proc bank_delay_cells {bank} {
@@ -29,7 +28,7 @@ proc bank_delay_cells {bank} {
 proc bank_trim_error {bank bank_libs top_mean} {
   set pin [get_pins $bank/clk]
   foreach corner [dict keys $bank_libs] {
-    if {[pin_slew $pin $corner] > $::trim_max_slew} {
+    if {[pin_slew $pin $corner] > $::clock_slew_aim_ns} {
       return ""
     }
   }
@@ -129,8 +128,6 @@ proc trim_bank_clocks {banks bank_libs report} {
       {*}$change
       if {[lindex $change 0] eq "add_bank_delay"} {
         incr added
-      }
-      if {[lindex $change 0] eq "add_bank_delay"} {
         set action "added a [lindex $change 2]"
       } else {
         set action "sized [lindex $change 1] to [lindex $change 2]"
@@ -152,15 +149,12 @@ proc trim_bank_clocks {banks bank_libs report} {
 # Clock slew
 # ----------------------------------------------------------------------------
 
-# The tree stage aims clock pins at 0.23 ns at the slow corner, which keeps
-# them under sign-off's 150 ps at the typical corner (the ratio is about
-# 0.6 on this tree). A leaf whose sinks lie far apart can still pass the aim
-# once routed: in run release_1 one buf_2 drove five registers spread over
+# A leaf of the clock tree whose sinks lie far apart can still pass the
+# tree's slew aim once routed: in run release_1 one buf_2 drove five registers spread over
 # 200 um, at 0.269 ns slow and 163 ps typical. Each such driver of
 # registers takes the next larger size of its kind until its registers meet
 # the aim. The tree's inner nodes, whose sinks are buffers and clock gates,
 # are left as built, since the check holds register pins alone.
-set clock_slew_aim 0.23
 
 proc size_clock_drivers {report} {
   set file [open $report w]
@@ -184,7 +178,7 @@ proc size_clock_drivers {report} {
     if {![regexp {^(sg13g2_(?:buf|inv))_(\d+)$} $master -> kind size]} continue
 
     set before [tcl::mathfunc::max {*}[lmap pin $sinks { pin_slew $pin slow }]]
-    if {$before <= $::clock_slew_aim} continue
+    if {$before <= $::clock_slew_aim_ns} continue
 
     set name [$driver getName]
     set cell [get_cells $name]
@@ -193,9 +187,11 @@ proc size_clock_drivers {report} {
       if {$larger <= $size} continue
       replace_cell $cell ${kind}_$larger
       set after [tcl::mathfunc::max {*}[lmap pin $sinks { pin_slew $pin slow }]]
-      if {$after <= $::clock_slew_aim} break
+      if {$after <= $::clock_slew_aim_ns} break
     }
-    incr sized
+    if {[get_property $cell ref_name] ne $master} {
+      incr sized
+    }
     puts $file [format "%-40s %-16s %-16s %10.3f %10.3f" $name $master \
       [get_property $cell ref_name] $before $after]
   }
