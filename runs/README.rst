@@ -67,6 +67,7 @@ the report, review or failing test that calls for it.
    flow_cleanup_1        dcache       GDS           n/r       n/r         n/r       n/r         n/r    n/r         n/r
    release_1             both         sign-off      +0.050    0.000       +0.072    19          0      n/r         48,365
    release_2             both         sign-off      +0.048    0.000       +0.072    19          0      n/r         48,365
+   flow_cleanup_2        dcache       routing       n/r       n/r         n/r       n/r         n/r    n/r         n/r
    ====================  ===========  ============  ========  ==========  ========  ==========  =====  ==========  =======
 
 The four band runs share one record, band_study. bank_route_1 gathers five
@@ -101,7 +102,8 @@ is a trial of an RTL change that was taken back, judged at global route.
 top_route_2 gives the flow's own figures of the top with the bank clock trim
 and the sizing ECO round; its overflow is the global route's after repair,
 which the detailed router cleared. flow_cleanup_1 shows that the shared
-back-end set-up changed no result. release_1 and release_2 are runs of
+back-end set-up changed no result, and flow_cleanup_2 the same for the
+shared bank list and clock slew aim after the release. release_1 and release_2 are runs of
 ``make signoff`` from a clean checkout, with the top's figures in their rows.
 release_2 is release 1.0, with both levels signed off, and its bank figures
 are those of bank_signoff_5.
