@@ -12,7 +12,8 @@ through four cache banks. The engines and the memory controller run on
 ``clk_core``. The AHB-Lite registers run on ``hclk`` and the test access port
 on ``tck``. This document gives what is seen at the ports and registers of
 ``dcache`` and of its bank partition ``dcache_bank``. The internal design is
-described in the specification.
+described in the specification. Release 1.1 keeps every port and register of
+release 1.0, and the outcomes that differ are marked with their release.
 
 ===========
 1. Ports
@@ -211,10 +212,29 @@ status codes.
    ======  ======  =============================================================
 
 ``rsp_rdata`` holds data only for a load answered OK. For other responses its
-value is not specified. A load or store answered RETRY has changed nothing. A
-flush answered RETRY may already have invalidated its line and started its
-writeback, and the same flush sent again is answered OK once memory has the
-data. The specification, section 3.4, lists the cases that give RETRY.
+value is not specified. A request is answered RETRY in these cases:
+
+- The thread already waits on a miss in the bank.
+- A store or flush meets a line that waits for its fill.
+- A store miss is answered at the replay of its fill, with the line reserved
+  for the thread.
+- A load or store miss finds both ways of its set waiting for fills or
+  reserved, no miss slot, or a dirty victim and no free writeback slot.
+- A load or store miss would allocate in a set that the bank's miss record
+  keeps for another thread (release 1.1).
+- A flush hits a line reserved for another thread that has refused fewer than
+  63 flushes (release 1.1).
+- A flush hits a dirty line, or finds a writeback of its bank outstanding.
+
+The specification, section 3.4, gives the order in which the bank checks
+these cases. A load or store answered RETRY has changed no data. A store
+answered RETRY at replay leaves its line fetched and reserved for the thread.
+In release 1.1 a miss answered RETRY can also make the bank's miss record for
+its thread and set (specification, section 3.11). A flush refused by another
+thread's reservation has changed nothing but the line's count of refused
+flushes. Any other flush answered RETRY may already have invalidated its line
+and started its writeback, and the same flush sent again is answered OK once
+memory has the data.
 
 2.3 Ordering and data
 ---------------------
@@ -243,9 +263,10 @@ The cache relies on these rules of the engines:
 
 1. A thread has at most one request outstanding over all ports, from the edge
    at which the request is taken to the edge at which its response is taken.
-2. A thread whose store was answered RETRY sends that store again as its next
-   request, within a bounded time. A line fetched for the store stays reserved
-   for the thread until the store hits.
+2. A thread whose load or store was answered RETRY sends that request again,
+   unchanged, as its next request and within a bounded time. A line fetched
+   for a store stays reserved for the thread until the store hits, or until
+   flushes of other threads end the reservation as stated below.
 3. ``rsp_ready`` does not depend on ``req_ready`` or ``req_valid``.
 4. Each response is taken within a bounded time.
 5. The engines are reset with ``rst_core_n``. A request taken before a core
@@ -253,6 +274,31 @@ The cache relies on these rules of the engines:
 
 Rules 3 and 4 avoid a deadlock. When a port does not take its responses, its
 banks stop issuing and, in turn, all ports stop accepting requests.
+
+Release 1.0 relies on rule 2 for stores only. Release 1.1 relies on it for
+loads too, because the bounds below hold only for a thread that keeps to it.
+Each bound is a count of 63 refusals of other threads' requests. A bank
+decides at most one probe per cycle, so these refusals take at least 63
+cycles from the first of them, and a thread whose request reaches the bank's
+decision again within that time is not refused on their account.
+
+- A thread whose miss finds both ways of its set waiting for fills or
+  reserved, while the bank's miss record is free, takes the record (release
+  1.1). Once a way of the set can be replaced, the thread's miss allocates at
+  its first resend that finds a miss slot and, for a dirty victim, a free
+  writeback slot, unless the record has already held 63 misses of other
+  threads in the set. A thread whose miss the record holds is refused by one
+  record at most 63 times.
+- A thread whose store was answered RETRY at replay finds its line reserved,
+  and its resent store hits, unless the line has already refused 63 flushes
+  of other threads and a later flush has invalidated it (release 1.1). A
+  thread whose flush the reservation refuses is refused by one reservation at
+  most 63 times.
+
+Refusals for lack of a miss slot or a writeback slot, refusals of a thread
+that finds the miss record taken by another thread, and flushes refused while
+a writeback of their bank is outstanding have no bound. They are known
+weaknesses (specification, sections 3.4 and 3.11).
 
 ===================
 3. Memory interface
@@ -388,7 +434,8 @@ during its handshake.
 
 Flush hits are not counted as hits. The misses counter therefore exceeds the
 number of line reads sent to memory by the number of loads that joined a
-chain.
+chain. In release 1.1, misses held by the miss record and flushes refused by a
+reservation are counted as retries only.
 
 ======================
 5. Test access port
@@ -568,12 +615,19 @@ different threads A and B.
    * - A flush while another line's writeback is outstanding in its bank
      - RETRY, even when its line is clean or absent. Under continuous
        dirty evictions in that bank a flush can be refused for as long as they
-       last.
-   * - A flush of a reserved line
-     - The line is invalidated as usual and the reservation ends. The owner's
-       store, sent again, misses and fetches the line again. Flushes from
-       other threads can repeat this, and the store can then be refused
-       without limit.
+       last. This is a known weakness in both releases.
+   * - A flush (B) of a line reserved for A
+     - In release 1.1 the flush is answered RETRY while the line has refused
+       fewer than 63 flushes of other threads. The line keeps its state, data
+       and reservation, the refusal is counted, and no writeback starts. A's
+       store, sent again, hits. Once 63 flushes have been refused, a flush
+       acts as in release 1.0. In release 1.0 the line is invalidated as
+       usual and the reservation ends. A's store, sent again, misses and
+       fetches the line again, and flushes from other threads can repeat
+       this without limit.
+   * - A flush (A) of a line reserved for A
+     - The line is invalidated as usual and the reservation ends, in both
+       releases.
    * - Evict, then reload, of a DIRTY line
      - The victim's line address enters the pending-writeback table at the
        eviction's decision. A miss of the same line, even in the next cycle,
@@ -587,20 +641,37 @@ different threads A and B.
    * - A fill for no TRANSIENT line
      - Both beats are taken and dropped, nothing else changes, and the bank's
        fill error bit (STATUS bit 4+b) is set.
-   * - A miss to a set whose ways are both TRANSIENT or reserved
+   * - A miss (A) to a set whose ways are both TRANSIENT or reserved
      - RETRY, until a fill arrives for one of the ways or an owner's store
-       hits. Two threads that keep missing in one set can keep both ways
-       TRANSIENT and refuse a third thread's miss without limit.
+       hits. In release 1.1, A takes the bank's miss record for the set if
+       the record is free. In release 1.0, two threads that keep missing in
+       one set can keep both ways TRANSIENT and refuse a third thread's miss
+       without limit.
+   * - A miss (B) to the set that the miss record keeps for A (release 1.1)
+     - A miss of B that would allocate is answered RETRY with nothing
+       changed, and counted. The 63rd such miss frees the record. A miss of
+       B that is refused anyway is not counted, and a hit, a chain join or a
+       flush of B is served as usual. A's resend allocates once a way of the
+       set can be replaced and the miss and writeback slots allow it. Any
+       other probe of A in the bank frees the record too.
+   * - Misses of A and B in one bank, both with no usable victim
+       (release 1.1)
+     - Only the first to decide is recorded while the record is valid. The
+       other is refused without a bound until it takes the record itself,
+       which is a known weakness.
    * - A miss with the bank's two miss slots in use, or a DIRTY victim or
        DIRTY flush with its two writeback slots in use
-     - RETRY, with nothing changed.
+     - RETRY, with nothing changed. Other threads' misses and writebacks can
+       repeat this refusal without a bound, in both releases. The miss record
+       neither counts nor bounds it.
    * - Two DIRTY victims or DIRTY flushes in one bank at decisions less than
        three cycles apart
      - The later one is answered RETRY with nothing changed, so the beats of
        the two lines cannot interleave.
    * - Three threads storing to three lines of one set
      - Each store's fill is reserved for its thread. A third store that finds
-       both ways reserved is refused until an owner's store hits. Each store
+       both ways reserved is refused until an owner's store hits, and in
+       release 1.1 it takes the miss record if the record is free. Each store
        completes when its thread sends it again (engine rule 2).
    * - A fill and a dirty victim in one bank
      - Not visible at the ports. The fill waits for older probes to decide,
@@ -644,7 +715,9 @@ asserted asynchronously and released synchronously. All outputs are
 registered except ``issue``, the bank's issue decision, which is formed from
 bank registers only. Table 17 lists the ports, and the specification,
 section 10.7, gives their timing budgets. The two crossbar write ports,
-``wr0_*`` and ``wr1_*``, have the same fields.
+``wr0_*`` and ``wr1_*``, have the same fields. Release 1.1 keeps every port
+and handshake of release 1.0. Its held misses and refused flushes are RETRY
+responses and raise ``evt_retry`` like any other.
 
 .. table:: Table 17. Ports of dcache_bank
 
