@@ -13,7 +13,8 @@ through four cache banks. The engines and the memory controller run on
 on ``tck``. This document gives what is seen at the ports and registers of
 ``dcache`` and of its bank partition ``dcache_bank``. The internal design is
 described in the specification. Release 1.1 keeps every port and register of
-release 1.0, and the outcomes that differ are marked with their release.
+release 1.0 with its values (section 4.2), and the outcomes that differ are
+marked with their release.
 
 ===========
 1. Ports
@@ -227,11 +228,14 @@ value is not specified. A request is answered RETRY in these cases:
 - A flush hits a dirty line, or finds a writeback of its bank outstanding.
 
 The specification, section 3.4, gives the order in which the bank checks
-these cases. A load or store answered RETRY has changed no data. A store
-answered RETRY at replay leaves its line fetched and reserved for the thread.
-In release 1.1 a miss answered RETRY can also make the bank's miss record for
-its thread and set (specification, section 3.11). A flush refused by another
-thread's reservation has changed nothing but the line's count of refused
+these cases. A flush of a line that waits for its fill meets that line and is
+answered RETRY. It is never taken as a flush that finds no line, because a way
+that waits for a fill holds the line's tag. A load or store answered RETRY has
+changed no data. A store answered RETRY at replay leaves its line fetched and
+reserved for the thread. In release 1.1 a miss answered RETRY can also make
+the bank's miss record for its thread and set, and a miss that the record
+holds can name its thread as the record's successor (specification, section
+3.11). A flush refused by another thread's reservation has changed nothing but the line's count of refused
 flushes. Any other flush answered RETRY may already have invalidated its line
 and started its writeback, and the same flush sent again is answered OK once
 memory has the data.
@@ -265,8 +269,9 @@ The cache relies on these rules of the engines:
    at which the request is taken to the edge at which its response is taken.
 2. A thread whose load or store was answered RETRY sends that request again,
    unchanged, as its next request and within a bounded time. A line fetched
-   for a store stays reserved for the thread until the store hits, or until
-   flushes of other threads end the reservation as stated below.
+   for a store stays reserved for the thread until the store hits, until
+   flushes of other threads end the reservation as stated below, or until a
+   BIST run or a core reset clears the arrays.
 3. ``rsp_ready`` does not depend on ``req_ready`` or ``req_valid``.
 4. Each response is taken within a bounded time.
 5. The engines are reset with ``rst_core_n``. A request taken before a core
@@ -277,6 +282,12 @@ banks stop issuing and, in turn, all ports stop accepting requests.
 
 Release 1.0 relies on rule 2 for stores only. Release 1.1 relies on it for
 loads too, because the bounds below hold only for a thread that keeps to it.
+An engine built to release 1.0 may drop a refused load. If its thread holds
+the bank's miss record, the record stays with it until the thread's next probe
+in the bank, until 63 misses of other threads in the set have been held, or
+until a reset or a BIST run, and no new record is made in the bank in that
+time.
+
 Each bound is a count of 63 refusals of other threads' requests. A bank
 decides at most one probe per cycle, so these refusals take at least 63
 cycles from the first of them, and a thread whose request reaches the bank's
@@ -287,18 +298,34 @@ decision again within that time is not refused on their account.
   1.1). Once a way of the set can be replaced, the thread's miss allocates at
   its first resend that finds a miss slot and, for a dirty victim, a free
   writeback slot, unless the record has already held 63 misses of other
-  threads in the set. A thread whose miss the record holds is refused by one
-  record at most 63 times.
+  threads in the set.
+- A thread whose miss the record holds, while the record names no successor,
+  becomes its successor (release 1.1). The record holds it at most 63 times.
+  When the recorded thread's probe frees the record, or at the 63rd held
+  miss, the record passes to the successor with its count at zero, and the
+  bound above applies to it from then on.
 - A thread whose store was answered RETRY at replay finds its line reserved,
   and its resent store hits, unless the line has already refused 63 flushes
-  of other threads and a later flush has invalidated it (release 1.1). A
-  thread whose flush the reservation refuses is refused by one reservation at
-  most 63 times.
+  of other threads and a later flush has invalidated it (release 1.1), or a
+  BIST run has cleared the arrays since. After a BIST run the resent store
+  misses, fetches the line again and is answered RETRY at that replay, and
+  the store sent after it hits. A thread whose flush the reservation refuses
+  is refused by one reservation at most 63 times.
 
-Refusals for lack of a miss slot or a writeback slot, refusals of a thread
-that finds the miss record taken by another thread, and flushes refused while
-a writeback of their bank is outstanding have no bound. They are known
-weaknesses (specification, sections 3.4 and 3.11).
+These refusals have no bound, and they are known weaknesses (specification,
+sections 3.4 and 3.11):
+
+- a miss refused for lack of a miss slot or a writeback slot
+- a miss that the record holds while it names another thread as successor,
+  until the thread is named, because other threads held first after the
+  record has passed on are named ahead of it (release 1.1)
+- a miss that finds both ways of its set waiting for fills or reserved while
+  the record holds another set, until the thread takes the record (release
+  1.1)
+- a store or flush that meets a line waiting for its fill, when other threads
+  flush the line and miss on it again between its resends (both releases)
+- a flush refused while a writeback of its bank is outstanding (both
+  releases)
 
 ===================
 3. Memory interface
@@ -391,6 +418,13 @@ Table 9 gives the register map.
    0x010                           BIST_FAIL      RO      yes    0x00000000      bit 4b+k: bank b, SRAM k failed
    0x100 + 0x10 b + 4 k            counters       RO      yes    0x00000000      Table 11
    ==============================  =============  ======  =====  ==============  ============================================
+
+The ID register and the IDCODE (section 5.1) read the same values in release
+1.0 and release 1.1. Release 1.1 changes the bank alone, and the top level,
+which holds both, is left as released. No register or TAP field therefore
+tells the two releases apart. They are told apart by the commit and the
+checksums in the manifest of the hand-off views (integration notes, section
+10).
 
 Table 10 gives the STATUS fields. The reset values are those after
 ``rst_core_n``.
@@ -596,6 +630,12 @@ different threads A and B.
      - The store meets a TRANSIENT line and is answered RETRY, with nothing
        changed. A's load gets the filled data. B's store, sent again after
        the replay, hits and is answered OK.
+   * - A store or flush (B) of a line that other threads flush and load again
+       between B's resends
+     - Each time B meets the line TRANSIENT it is answered RETRY with
+       nothing changed. Neither the miss record nor a reservation counts
+       these refusals, and they have no bound in either release, which is a
+       known weakness.
    * - A load that meets a line while its fill is written
      - No probe is issued from the fill's last beat until its replay ends,
        and the fill reads its tags only after two cycles without issue. A
@@ -604,10 +644,14 @@ different threads A and B.
        the line's data. The fill gives no cause for RETRY, and the load
        never gets data from before the fill.
    * - A flush of a TRANSIENT line
-     - RETRY, with nothing changed. Sent again after the replay, the flush
-       finds the line CLEAN, invalidates it and is answered OK if the bank
-       has no writeback outstanding, else RETRY with the line already
-       invalid.
+     - RETRY, with nothing changed, in both releases. The flush meets the
+       TRANSIENT line and is never taken as a flush that finds no line, so it
+       is not answered OK while the fill is awaited. Sent again after the
+       replay, the flush finds the line CLEAN, invalidates it and is answered
+       OK if the bank has no writeback outstanding, else RETRY with the line
+       already invalid. A fill whose chain head is a store of another thread
+       leaves the line reserved, and the flush is then refused by the
+       reservation in release 1.1.
    * - A flush of a DIRTY line
      - The writeback starts, the line becomes INVALID and the answer is
        RETRY. Sent again, the flush misses and is answered OK once memory has
@@ -642,23 +686,43 @@ different threads A and B.
      - Both beats are taken and dropped, nothing else changes, and the bank's
        fill error bit (STATUS bit 4+b) is set.
    * - A miss (A) to a set whose ways are both TRANSIENT or reserved
-     - RETRY, until a fill arrives for one of the ways or an owner's store
-       hits. In release 1.1, A takes the bank's miss record for the set if
-       the record is free. In release 1.0, two threads that keep missing in
-       one set can keep both ways TRANSIENT and refuse a third thread's miss
+     - RETRY, until a fill leaves a way CLEAN and not reserved, an owner's
+       store hits, or a flush invalidates a way. A fill whose chain head is a
+       store leaves its way reserved, so the miss is still refused after it.
+       In release 1.1, A takes the bank's miss record for the set if the
+       record is free. In release 1.0, two threads that keep missing in one
+       set can keep both ways TRANSIENT and refuse a third thread's miss
        without limit.
    * - A miss (B) to the set that the miss record keeps for A (release 1.1)
      - A miss of B that would allocate is answered RETRY with nothing
-       changed, and counted. The 63rd such miss frees the record. A miss of
-       B that is refused anyway is not counted, and a hit, a chain join or a
-       flush of B is served as usual. A's resend allocates once a way of the
-       set can be replaced and the miss and writeback slots allow it. Any
-       other probe of A in the bank frees the record too.
+       changed, and counted. If the record names no successor yet, B becomes
+       its successor. A miss of B that is refused anyway is neither counted
+       nor named, and a hit, a chain join or a flush of B is served as usual.
+       A's resend allocates once a way of the set can be replaced and the
+       miss and writeback slots allow it. Every probe of A in the bank,
+       except a miss in the set that does not allocate, frees the record, and
+       so does the 63rd held miss. If a successor is named, the record passes
+       to it in the same set with its count at zero instead of being freed.
+   * - A miss (C) to the set of the miss record, while the record keeps it
+       for A and names B as successor (release 1.1)
+     - RETRY with nothing changed, and counted. C can be named only at a
+       hold after the record has passed to B, and a thread that B's record
+       holds first is named ahead of it. C's refusals have no bound until it
+       is named, which is a known weakness.
+   * - A miss of A in another set with no usable victim, while A holds the
+       miss record (release 1.1)
+     - RETRY. The probe frees the record, or passes it to its successor, at
+       its decision and makes no new record there. A can take the record for
+       the other set at a later resend, once the record is free. The case
+       arises only when A's engine breaks rule 2 of section 2.4, as one built
+       to release 1.0 may for a load.
    * - Misses of A and B in one bank, both with no usable victim
        (release 1.1)
-     - Only the first to decide is recorded while the record is valid. The
-       other is refused without a bound until it takes the record itself,
-       which is a known weakness.
+     - A decides first and takes the record, and B is not recorded while
+       the record is valid. If B's miss is in A's set, B is held at its first
+       resend that finds a way that can be replaced and can then be named
+       successor. In another set B is refused without a bound until it takes
+       the record itself, which is a known weakness.
    * - A miss with the bank's two miss slots in use, or a DIRTY victim or
        DIRTY flush with its two writeback slots in use
      - RETRY, with nothing changed. Other threads' misses and writebacks can
@@ -685,7 +749,11 @@ different threads A and B.
      - The bit stays set.
    * - BIST started under traffic
      - As section 5.3. All requests taken before the start are answered, and
-       stored data reach memory before the March test.
+       stored data reach memory before the March test. A store answered
+       RETRY at a replay during the drain misses when it is sent again after
+       the run, is answered RETRY at its new replay, and hits when it is sent
+       once more. A thread refused during the drain can find its set taken
+       by other threads' misses after the run.
    * - A second BIST start during a run
      - Dropped.
    * - A core register access and a core reset
