@@ -13,13 +13,15 @@ recomputed its budgets and reported only faults that it could show. A second
 review of the bank's hazards, the BIST start, the flush and the resets reported
 five more cases. The plan was then fixed, and the specification holds the
 result. The protocol and throughput models added the cases of section 4, and
-section 5 lists the weaknesses that the design keeps.
+section 5 lists the weaknesses that the design keeps. The specification of
+release 1.1 was reviewed in the same way, and section 9 keeps the result.
 
 Each table gives the failing case, its severity, the fix or the reason for
 none, and the run or check that covers it. Runs are named by the testbench's
-``+test`` argument, and all ten of them pass on the RTL (specification, section
-12). Implementation runs are named as in the run records. A check with no
-result recorded yet is marked so, and a case that no run covers is marked as
+``+test`` argument, and the ten runs of release 1.0 pass on its RTL
+(specification, section 12). Implementation runs are named as in the run
+records. A check with no result recorded yet is marked so, a run that is yet
+to be written is marked so too, and a case that no run covers is marked as
 not tested.
 
 ======================================
@@ -274,8 +276,9 @@ case back into its model.
      - ``protocol-flush-reservation``. Thread B flushes L0 while it is
        reserved for A, and A's resend misses again.
      - low
-     - None. A flush must leave no copy of the line, so the reservation
-       ends with it. The weakness stands as W3.
+     - None in release 1.0. A flush must leave no copy of the line, so the
+       reservation ends with it. The weakness stands as W3, which release 1.1
+       bounds.
      - not tested in the testbench
    * - M4
      - ``protocol-flush-wait``. A DIRTY flush answered OK at its decision is
@@ -308,8 +311,9 @@ case back into its model.
 5. Known weaknesses
 ===================
 
-The cases of Table 5 were found by reasoning and are not tested. The design
-keeps them, for the reason given.
+Table 5 lists the weaknesses that were found by reasoning and by the review
+of release 1.1, each with the reason why it is kept. Release 1.1 bounds W1
+and W3. Rows W8 to W13 are the weaknesses that release 1.1 keeps.
 
 .. list-table:: Table 5. Known weaknesses
    :header-rows: 1
@@ -318,15 +322,15 @@ keeps them, for the reason given.
    * - No.
      - Failing case
      - Severity
-     - Reason for no fix
+     - Fix, or reason for none
      - Covered by
    * - W1
-     - Two threads that keep missing in one set keep both ways TRANSIENT
-       and can refuse a third thread's miss without limit.
+     - In release 1.0, two threads that keep missing in one set keep both
+       ways TRANSIENT and can refuse a third thread's miss without limit.
      - low
-     - The third thread is refused only while the other two have a miss
-       outstanding in both ways whenever it resends. No bound is given.
-     - not tested
+     - Bounded in release 1.1 by the miss record with its successor
+       (specification, section 3.11). Release 1.0 keeps the weakness.
+     - ``starve_miss``, ``record_successive`` (to be written)
    * - W2
      - A flush is answered RETRY while any writeback of its bank is
        outstanding, so under continuous dirty evictions in that bank it can
@@ -337,11 +341,77 @@ keeps them, for the reason given.
        section 7).
      - not tested
    * - W3
-     - Flushes from other threads can end a line's reservation again and
-       again, so the owner's store can be refused without limit.
+     - In release 1.0, flushes from other threads can end a line's
+       reservation again and again, so the owner's store can be refused
+       without limit.
      - low
-     - A flush must leave no copy of the line, so the reservation cannot
-       outlive it (specification, section 3.8).
+     - Bounded in release 1.1 by the reservation's count of refused flushes
+       (specification, section 3.8). Release 1.0 keeps the weakness.
+     - ``starve_flush``
+   * - W8
+     - Release 1.1. A thread held by the miss record while the record
+       already names another successor is bounded only once it is named.
+       Each hand-over empties the successor, and a thread that the next
+       record holds first is named ahead of it, so new threads held first
+       after every hand-over can refuse it without limit.
+     - low
+     - One successor takes 7 flops. Holding every held thread in order would
+       take a queue of thread numbers in each bank, and the case needs a new
+       thread held ahead of it after every hand-over in one set.
+     - not tested
+   * - W9
+     - Release 1.1. A miss that finds no usable victim in another set while
+       the record is valid is not recorded. It is bounded only from the
+       refusal at which it takes the record itself, and other threads
+       refused for want of a victim in the bank can take the freed record
+       first.
+     - low
+     - The bank holds one record, whose matches are one registered compare
+       beside the forwarding registers. The case needs two sets of one bank
+       without a usable way at the same time.
+     - not tested
+   * - W10
+     - Both releases. A miss refused for lack of a miss credit or a free
+       writeback slot is not recorded, and other threads' misses and dirty
+       evictions in the bank can repeat the refusal without limit. The
+       recorded thread's bound starts only at a decision that finds the
+       credits.
+     - low
+     - The bank's two miss credits and two writeback credits serve all its
+       threads and come back within memory's bounded time. Keeping one for
+       a thread would hold back the misses of the others.
+     - not tested
+   * - W11
+     - Release 1.1. A reservation whose owner never sends its store again
+       keeps its way locked until a flush from another thread invalidates
+       the line after 63 refused ones, 64 flushes in all, where in release
+       1.0 the first flush ended it. A miss recorded in that set waits for
+       as long.
+     - low
+     - Engine rule 2 requires the owner to send its store again, and the
+       count still ends an abandoned reservation (specification, section
+       3.8).
+     - not tested
+   * - W12
+     - Both releases. A store or flush that meets a TRANSIENT line is
+       answered RETRY and is neither a miss for the record nor a flush for
+       the count. Other threads that flush the line and miss on it again
+       between its resends can refuse it without limit.
+     - low
+     - A chain holds a store only at its head (specification, section 3.3),
+       and a flush must wait for the fill so that no copy stays after an OK.
+       The case needs the line flushed and loaded again between each of the
+       thread's resends.
+     - not tested
+   * - W13
+     - Release 1.1. No register or TAP field tells release 1.1 from release
+       1.0, while a flush of a line reserved for another thread is answered
+       OK in one and RETRY in the other.
+     - low
+     - The change lies in the bank alone, and the top level, which holds the
+       ID register and the IDCODE, is left as released. The commit and the
+       checksums in the hand-off manifest tell the releases apart (interface
+       specification, section 4.2).
      - not tested
 
 
@@ -687,3 +757,144 @@ results.
      - low
      - Fixed: both rows added.
      - run crossing_model
+
+===========================
+9. Review of release 1.1
+===========================
+
+Release 1.1 adds the miss record and the refused-flush count to the bank
+(specification, sections 3.8 and 3.11). Its specification was reviewed from
+the requirements and the changed specification alone, with cases worked cycle
+by cycle in ordinary traffic, at the limits and across resets and mode
+changes, and the review stopped after the findings of Table 9. The record's
+successor, the fix of F1, was specified after the review and has not been
+reviewed.
+
+.. list-table:: Table 9. Findings of the review of release 1.1
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - F1
+     - Set 5 of bank 0, every thread on one port. Threads T1, T2, T3 and so
+       on take the miss record in turn. Each allocates the way kept for it,
+       which frees the record, and the next finds no usable victim one
+       decision later and makes a new record. After each fill B's resend
+       decides first and is held, once for each record, so no record reaches
+       63 holds and B is never refused for want of a victim or a credit. B
+       is refused without end, where release 1.0 lets it allocate at its
+       first miss.
+     - medium
+     - Fixed: the record names the first thread that it holds as its
+       successor. When the recorded thread releases the record, or at its
+       63rd held miss, the record passes to the successor with a count of
+       zero (specification, section 3.11). In the case above B is named at
+       its first hold, takes the record over when T1 allocates and allocates
+       at its next resend. A thread held while a successor is named keeps no
+       bound until it is named (W8).
+     - ``record_successive`` (to be written)
+   * - F2
+     - No model or test checked the changed protocol. The models held the
+       rules of release 1.0, and no bench run held a case of the record or
+       the count. F1 is a counterexample at the smallest size, one set, two
+       ways and four threads. The message model's reservation property holds
+       in release 1.1 only while the count is below its limit.
+     - medium
+     - Models of release 1.1 with the record and the refused-flush count,
+       and directed bench cases of W1 and W3 in which the refused thread
+       resends at every RETRY.
+     - protocol and pipeline models of release 1.1 (run protocol_model_1_1),
+       ``starve_miss``, ``starve_flush``
+   * - F3
+     - An engine built to release 1.0 drops a refused load, as that release
+       allows, after its thread T has taken the record for set 5. T's next
+       load in set 9 of the bank finds no usable victim. Whether that probe
+       only frees the record or also makes one for set 9 was not stated, and
+       another thread's miss in set 9 one decision later is held under one
+       reading and allocates under the other. Table 1a did not name the
+       engine rule that release 1.1 extends to loads.
+     - low
+     - Fixed in the text. Table 1a and section 1 of the specification name
+       the rule for loads. The probe releases the record at its decision and
+       makes no new one, because its registered match found the record
+       valid. The interface specification says what an engine built to
+       release 1.0 gets.
+     - specification, sections 1 and 3.11, interface specification, sections
+       2.4 and 7
+   * - F4
+     - Nothing at the registers or the TAP tells the releases apart. B's
+       flush of a CLEAN line reserved for A, with no writeback outstanding,
+       is answered OK in release 1.0 and RETRY in release 1.1, while the ID
+       register and the IDCODE read the same in both.
+     - low
+     - No change to the design. Release 1.1 changes the bank alone, and the
+       top level, which holds both values, is left as released. The commit
+       and the checksums in the hand-off manifest tell the releases apart,
+       and the documents now say so. The weakness stands as W13.
+     - specification, section 1, interface specification, section 4.2
+   * - F5
+     - A's store miss allocates L, and a BIST start arrives before the fill.
+       The drain waits for the fill, and A is answered RETRY at replay with
+       L reserved. The March test and the clearing remove L, so A's resend
+       misses and is refused at replay again, where the interface
+       specification said that it hits. A thread refused during the drain
+       was also said to find every set INVALID after the run, which fails
+       when other threads allocate in its set first.
+     - low
+     - Fixed in the text. Engine rule 2 and the bound of a refused store
+       name a BIST run or a core reset that clears the arrays, and the claim
+       of INVALID sets is dropped.
+     - interface specification, sections 2.4 and 7, specification, sections
+       3.8 and 3.11, ``mbist``
+   * - F6
+     - C's load misses on L and B's store to L meets the TRANSIENT line. After
+       the fill G flushes L and E misses on it again before B's resend,
+       which meets TRANSIENT once more. Neither the record nor the count
+       covers a store or flush that meets a TRANSIENT line, in either
+       release, and the list of refusals without a bound left it out. The
+       outcome table also said that a miss to a full set is refused until a
+       fill arrives, which is wrong when the fill's chain head is a store,
+       because that fill leaves its way reserved.
+     - low
+     - No change to the design, for the reason given in W12. The refusal is
+       listed as a known weakness of both releases, and the miss is now
+       refused until a fill leaves a way CLEAN and not reserved, an owner's
+       store hits or a flush invalidates a way.
+     - interface specification, sections 2.4 and 7, specification, section
+       3.11
+   * - F7
+     - Release 1.1 made the rows of Table 6 strictly ordered, with the flush
+       miss ahead of a store or flush that meets TRANSIENT, and did not
+       define a miss. A's load misses on L, and B's flush of L one decision
+       later matches only the TRANSIENT way. Taken as a flush miss, it is
+       answered OK with no writeback outstanding, and the fill then leaves a
+       copy of L after that OK.
+     - low
+     - Fixed in the text. Section 3.4 defines a hit, a probe that meets
+       TRANSIENT and a miss, and a flush miss is one for which no CLEAN or
+       DIRTY way and no TRANSIENT way holds the tag. A flush of a TRANSIENT
+       line therefore takes the row of a store or flush that meets TRANSIENT
+       and is answered RETRY.
+     - specification, section 3.4, interface specification, sections 2.2
+       and 7
+
+These cases held. A probe that decides one cycle after the record is made,
+freed or lapses sees the change, and held misses at consecutive decisions
+read a count that already holds the one before. While the record is valid
+the usable way stays usable, because only the recorded thread may allocate in
+the set. The windows of 63 held misses and 63 refused flushes hold against
+the shortest resend loop of 9 edges. Refused flushes at three consecutive
+decisions, and an owner's store next to another thread's flush, see each
+other's entries through the forwarding registers. Fills and replays, the
+dirty bubble and the writeback slots, the drain, the clearing, a core reset in
+mid-traffic and scan leave the record and the counts consistent, no deadlock
+was found with both ways of a set reserved or TRANSIENT or with records in
+several banks, and no port or handshake changes. The review also found the
+specification silent on the forwarding register that wins when both hold one
+set and way, on the clock gates and scan of the record's flops, and on the
+terms that release 1.1 adds to the tag loop. These are now stated
+(specification, sections 3.11 and 4.2).

@@ -22,8 +22,10 @@ from the routed top's DEF and the bank's abstract by
 integration-tables``) and are not edited by hand. They were last written from
 the routed layout of release 1.0 (run release_2).
 
-These notes describe release 1.0, whose two levels are signed off (README,
-section 1). Every figure below comes from the layouts of that release.
+These notes describe releases 1.0 and 1.1. Release 1.0 is signed off at both
+levels (README, section 1). Release 1.1 changes the logic of the bank alone,
+and its ports, pins, pin order, outline and abstract are those of release 1.0.
+Every figure below comes from the layouts of release 1.0.
 
 =========================
 1. Outline and placement
@@ -79,7 +81,7 @@ holds no blockage of the abstract on any layer, so the controller is placed in
 it as a fixed instance that overlaps the block's bounding box. The overlap is
 intended, and a placement check that compares bounding boxes will report it. The abstract's
 blockages on each memory pin's own layer cover the pin and the strip between
-it and the notch's edge (section 9), so the controller's wires must be allowed
+it and the notch's edge (section 10), so the controller's wires must be allowed
 to reach a pin under a blockage of its macro.
 
 The memory controller must run on ``clk_core`` and be reset by ``rst_core_n``
@@ -634,17 +636,45 @@ integration. The instruction codes and the MBIST register are given in the
 interface specification, section 5. The TAP's flops are on no scan chain, so
 the TAP stays usable while scan runs.
 
+==========
+8. Engines
+==========
+
+Each engine port is a valid/ready link, and every request taken gets one
+response on its port. The cache relies on the engines to keep the rules of
+the interface specification, section 2.4. A thread has at most one request
+outstanding. A thread whose load or store is answered RETRY sends that request
+again, unchanged, as its next request and within a bounded time. Release 1.0
+asks this for stores only, and release 1.1 for loads too, because its bounds
+on refusals hold only for a thread that sends its request again. An engine
+port must not make ``rsp_ready`` depend on ``req_ready`` or ``req_valid``, it
+must take each response within a bounded time, and the engines are reset
+with ``rst_core_n``.
+
+Release 1.1 answers RETRY in two cases where release 1.0 serves the request:
+
+* a load or store miss that would allocate in a set that the bank's miss
+  record keeps for another thread, at most 63 times for one record
+* a flush of a line reserved for another thread, while the line has refused
+  fewer than 63 flushes
+
+Both change no data and count as retries in the bank's counters. The
+interface specification, sections 2.2 and 7, gives the outcome of every case
+in both releases.
+
 ==============
-8. Registers
+9. Registers
 ==============
 
 The AHB-Lite register slave runs on ``hclk`` and decodes ``haddr[11:0]``.
 Its register map, its wait states for registers of the core domain and its
 responses while the core is in reset are given in the interface
-specification, section 4.
+specification, section 4. The ID register and the IDCODE read the same in
+both releases. The releases are told apart by the commit and the checksums in
+the manifest of the hand-off views (section 10).
 
 ===================
-9. Hand-off views
+10. Hand-off views
 ===================
 
 ``make handoff`` checks the memory pin order of the routed top against the

@@ -235,10 +235,10 @@ changed no data. A store answered RETRY at replay leaves its line fetched and
 reserved for the thread. In release 1.1 a miss answered RETRY can also make
 the bank's miss record for its thread and set, and a miss that the record
 holds can name its thread as the record's successor (specification, section
-3.11). A flush refused by another thread's reservation has changed nothing but the line's count of refused
-flushes. Any other flush answered RETRY may already have invalidated its line
-and started its writeback, and the same flush sent again is answered OK once
-memory has the data.
+3.11). A flush refused by another thread's reservation has changed nothing but
+the line's count of refused flushes. Any other flush answered RETRY may already
+have invalidated its line and started its writeback, and the same flush sent
+again is answered OK once memory has the data.
 
 2.3 Ordering and data
 ---------------------
