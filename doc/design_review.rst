@@ -18,7 +18,7 @@ release 1.1 was reviewed in the same way, and section 9 keeps the result.
 
 Each table gives the failing case, its severity, the fix or the reason for
 none, and the run or check that covers it. Runs are named by the testbench's
-``+test`` argument, and the ten runs of release 1.0 pass on its RTL
+``+test`` argument, and the runs of release 1.0 pass on its RTL
 (specification, section 12). Implementation runs are named as in the run
 records. A check with no result recorded yet is marked so, a run that is yet
 to be written is marked so too, and a case that no run covers is marked as

@@ -651,14 +651,15 @@ port must not make ``rsp_ready`` depend on ``req_ready`` or ``req_valid``, it
 must take each response within a bounded time, and the engines are reset
 with ``rst_core_n``.
 
-Release 1.1 answers RETRY in two cases where release 1.0 serves the request:
+Release 1.1 answers RETRY with nothing changed in two cases where release 1.0
+allocates the line or invalidates it:
 
 * a load or store miss that would allocate in a set that the bank's miss
   record keeps for another thread, at most 63 times for one record
 * a flush of a line reserved for another thread, while the line has refused
   fewer than 63 flushes
 
-Both change no data and count as retries in the bank's counters. The
+Neither changes data, and both count as retries in the bank's counters. The
 interface specification, sections 2.2 and 7, gives the outcome of every case
 in both releases.
 
