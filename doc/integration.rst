@@ -659,9 +659,17 @@ allocates the line or invalidates it:
 * a flush of a line reserved for another thread, while the line has refused
   fewer than 63 flushes
 
-Neither changes data, and both count as retries in the bank's counters. The
-interface specification, sections 2.2 and 7, gives the outcome of every case
-in both releases.
+Neither changes data, and both count as retries in the bank's counters. In
+release 1.1 the first other thread whose miss in the record's set is held or
+refused, while the record names no successor, is named its successor and
+takes the record over when the recorded thread releases it. An engine built
+to release 1.0 may drop a refused load. If its thread holds the record, or
+was named its successor by that load and takes the record over at the
+hand-over, the record stays with the thread until its next probe in the bank
+or until the record lapses, and no miss in another set of that bank is
+recorded in the meantime. The
+interface specification, sections 2.2, 2.4 and 7, gives the outcome of every
+case in both releases.
 
 ==============
 9. Registers

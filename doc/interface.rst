@@ -233,10 +233,11 @@ answered RETRY. It is never taken as a flush that finds no line, because a way
 that waits for a fill holds the line's tag. A load or store answered RETRY has
 changed no data. A store answered RETRY at replay leaves its line fetched and
 reserved for the thread. In release 1.1 a miss answered RETRY can also make
-the bank's miss record for its thread and set, and a miss that the record
-holds can name its thread as the record's successor (specification, section
-3.11). A flush refused by another thread's reservation has changed nothing but
-the line's count of refused flushes. Any other flush answered RETRY may already
+the bank's miss record for its thread and set. A miss of another thread in the
+record's set, whether the record holds it or it is refused anyway, can name
+its thread as the record's successor (specification, section 3.11). A flush
+refused by another thread's reservation has changed nothing but the line's
+count of refused flushes. Any other flush answered RETRY may already
 have invalidated its line and started its writeback, and the same flush sent
 again is answered OK once memory has the data.
 
@@ -286,7 +287,9 @@ An engine built to release 1.0 may drop a refused load. If its thread holds
 the bank's miss record, the record stays with it until the thread's next probe
 in the bank, until 63 misses of other threads in the set have been held, or
 until a reset or a BIST run, and no new record is made in the bank in that
-time.
+time. A thread whose dropped load was named the record's successor takes the
+record over at the hand-over, even when it has probed the bank since, and the
+record then stays with it in the same way. This is a known weakness (below).
 
 Each bound is a count of 63 refusals of other threads' requests. A bank
 decides at most one probe per cycle, so these refusals take at least 63
@@ -299,8 +302,11 @@ decision again within that time is not refused on their account.
   its first resend that finds a miss slot and, for a dirty victim, a free
   writeback slot, unless the record has already held 63 misses of other
   threads in the set.
-- A thread whose miss the record holds, while the record names no successor,
-  becomes its successor (release 1.1). The record holds it at most 63 times.
+- A thread whose miss in the record's set is held, or refused for want of a
+  way that can be replaced, a miss slot or a writeback slot, while the record
+  names no successor, becomes its successor (release 1.1). The record holds
+  it at most 63 times, and its misses that find both ways waiting for fills
+  or reserved are refused only for as long as the recorded thread's are.
   When the recorded thread's probe frees the record, or at the 63rd held
   miss, the record passes to the successor with its count at zero, and the
   bound above applies to it from then on.
@@ -316,12 +322,18 @@ These refusals have no bound, and they are known weaknesses (specification,
 sections 3.4 and 3.11):
 
 - a miss refused for lack of a miss slot or a writeback slot
-- a miss that the record holds while it names another thread as successor,
-  until the thread is named, because other threads held first after the
-  record has passed on are named ahead of it (release 1.1)
+- a miss in the record's set, held or refused, while the record names
+  another thread as successor, until the thread is named, because a thread
+  whose miss in the set decides first after the record has passed on is
+  named ahead of it (release 1.1)
 - a miss that finds both ways of its set waiting for fills or reserved while
-  the record holds another set, until the thread takes the record (release
-  1.1)
+  the record holds another set, until the thread takes the record, and the
+  record stays in its set for as long as other threads keep missing there
+  (release 1.1)
+- a miss that finds both ways of its set waiting for fills or reserved while
+  the record has passed to a thread whose engine, built to release 1.0,
+  dropped its load, until that thread probes the bank again or the record
+  lapses (release 1.1)
 - a store or flush that meets a line waiting for its fill, when other threads
   flush the line and miss on it again between its resends (both releases)
 - a flush refused while a writeback of its bank is outstanding (both
@@ -695,9 +707,11 @@ different threads A and B.
        without limit.
    * - A miss (B) to the set that the miss record keeps for A (release 1.1)
      - A miss of B that would allocate is answered RETRY with nothing
-       changed, and counted. If the record names no successor yet, B becomes
-       its successor. A miss of B that is refused anyway is neither counted
-       nor named, and a hit, a chain join or a flush of B is served as usual.
+       changed, and counted. A miss of B that is refused anyway, for want of
+       a way that can be replaced, a miss slot or a writeback slot, is
+       answered RETRY and not counted. If the record names no successor yet,
+       either miss makes B its successor. A hit, a chain join or a flush of
+       B is served as usual.
        A's resend allocates once a way of the set can be replaced and the
        miss and writeback slots allow it. Every probe of A in the bank,
        except a miss in the set that does not allocate, frees the record, and
@@ -705,10 +719,11 @@ different threads A and B.
        to it in the same set with its count at zero instead of being freed.
    * - A miss (C) to the set of the miss record, while the record keeps it
        for A and names B as successor (release 1.1)
-     - RETRY with nothing changed, and counted. C can be named only at a
-       hold after the record has passed to B, and a thread that B's record
-       holds first is named ahead of it. C's refusals have no bound until it
-       is named, which is a known weakness.
+     - RETRY with nothing changed, and counted if C's miss would allocate.
+       C is named at its first miss in the set after the record has passed
+       to B, unless another thread's miss in the set decides first and is
+       named ahead of it. C's refusals have no bound until it is named,
+       which is a known weakness.
    * - A miss of A in another set with no usable victim, while A holds the
        miss record (release 1.1)
      - RETRY. The probe frees the record, or passes it to its successor, at
@@ -719,10 +734,18 @@ different threads A and B.
    * - Misses of A and B in one bank, both with no usable victim
        (release 1.1)
      - A decides first and takes the record, and B is not recorded while
-       the record is valid. If B's miss is in A's set, B is held at its first
-       resend that finds a way that can be replaced and can then be named
-       successor. In another set B is refused without a bound until it takes
-       the record itself, which is a known weakness.
+       the record is valid. If B's miss is in A's set and the record names no
+       successor, the refusal names B, and B takes the record when A releases
+       it or it lapses. In another set B is refused without a bound until it takes the
+       record itself, which is a known weakness.
+   * - B is named successor of the miss record that A holds, and B's engine,
+       built to release 1.0, then drops the load (release 1.1)
+     - B's probes in the bank before the hand-over leave the successor as it
+       is. When A releases the record, it passes to B and stays with B until
+       B's next probe in the bank, a reset or a BIST run, or until 63 held
+       misses of other threads in the set make it lapse. No miss in another
+       set of the bank is recorded in that time, which is a known
+       weakness.
    * - A miss with the bank's two miss slots in use, or a DIRTY victim or
        DIRTY flush with its two writeback slots in use
      - RETRY, with nothing changed. Other threads' misses and writebacks can
