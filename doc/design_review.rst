@@ -311,9 +311,9 @@ case back into its model.
 5. Known weaknesses
 ===================
 
-Table 5 lists the weaknesses that were found by reasoning and by the review
+Table 5 lists the weaknesses that were found by reasoning and by the reviews
 of release 1.1, each with the reason why it is kept. Release 1.1 bounds W1
-and W3. Rows W8 to W13 are the weaknesses that release 1.1 keeps.
+and W3. Rows W8 to W14 are the weaknesses that release 1.1 keeps.
 
 .. list-table:: Table 5. Known weaknesses
    :header-rows: 1
@@ -330,7 +330,8 @@ and W3. Rows W8 to W13 are the weaknesses that release 1.1 keeps.
      - low
      - Bounded in release 1.1 by the miss record with its successor
        (specification, section 3.11). Release 1.0 keeps the weakness.
-     - ``starve_miss``, ``record_successive`` (to be written)
+     - ``starve_miss``, ``record_successive`` and a case of a thread refused
+       for want of a victim in the recorded set (both to be written)
    * - W2
      - A flush is answered RETRY while any writeback of its bank is
        outstanding, so under continuous dirty evictions in that bank it can
@@ -349,22 +350,25 @@ and W3. Rows W8 to W13 are the weaknesses that release 1.1 keeps.
        (specification, section 3.8). Release 1.0 keeps the weakness.
      - ``starve_flush``
    * - W8
-     - Release 1.1. A thread held by the miss record while the record
-       already names another successor is bounded only once it is named.
-       Each hand-over empties the successor, and a thread that the next
-       record holds first is named ahead of it, so new threads held first
-       after every hand-over can refuse it without limit.
+     - Release 1.1. A thread held or refused in the recorded set while the
+       record already names another successor is bounded only once it is
+       named. Each hand-over empties the successor, and a thread whose miss
+       in the set the next record meets first is named ahead of it, so new
+       threads missing first after every hand-over can refuse it without
+       limit.
      - low
-     - One successor takes 7 flops. Holding every held thread in order would
-       take a queue of thread numbers in each bank, and the case needs a new
-       thread held ahead of it after every hand-over in one set.
+     - One successor takes 7 flops. A full bound would take a mask of the
+       threads waiting in the set, with round-robin naming, 64 flops in each
+       bank, and the case needs a new thread missing in the set ahead of it
+       after every hand-over.
      - not tested
    * - W9
      - Release 1.1. A miss that finds no usable victim in another set while
        the record is valid is not recorded. It is bounded only from the
        refusal at which it takes the record itself, and other threads
        refused for want of a victim in the bank can take the freed record
-       first.
+       first. Each hand-over keeps the record in its set, so the record can
+       stay taken without end while other threads keep missing in that set.
      - low
      - The bank holds one record, whose matches are one registered compare
        beside the forwarding registers. The case needs two sets of one bank
@@ -412,6 +416,18 @@ and W3. Rows W8 to W13 are the weaknesses that release 1.1 keeps.
        ID register and the IDCODE, is left as released. The commit and the
        checksums in the hand-off manifest tell the releases apart (interface
        specification, section 4.2).
+     - not tested
+   * - W14
+     - Release 1.1 with an engine built to release 1.0. A thread whose load
+       is named successor and then dropped still takes the record over at
+       the hand-over, because its probes in the bank before it leave the
+       successor as it is. The record then stays with the thread until its
+       next probe in the bank, a reset or a BIST run, or until 63 held misses
+       of other threads in the set make it lapse, and no miss in another set
+       of the bank is recorded in that time.
+     - low
+     - The engine rule of release 1.1 forbids dropping a refused load
+       (interface specification, section 2.4).
      - not tested
 
 
@@ -767,8 +783,8 @@ Release 1.1 adds the miss record and the refused-flush count to the bank
 the requirements and the changed specification alone, with cases worked cycle
 by cycle in ordinary traffic, at the limits and across resets and mode
 changes, and the review stopped after the findings of Table 9. The record's
-successor, the fix of F1, was specified after the review and has not been
-reviewed.
+successor, the fix of F1, was specified after the review and was reviewed on
+its own, as Table 9a shows.
 
 .. list-table:: Table 9. Findings of the review of release 1.1
    :header-rows: 1
@@ -898,3 +914,64 @@ specification silent on the forwarding register that wins when both hold one
 set and way, on the clock gates and scan of the record's flops, and on the
 terms that release 1.1 adds to the tag loop. These are now stated
 (specification, sections 3.11 and 4.2).
+
+A second review, given only the requirements and the specification as changed
+for the successor, worked cases through the successor cycle by cycle. Table
+9a lists its findings.
+
+.. list-table:: Table 9a. Findings of the review of the successor
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - S1
+     - Set 5 of bank 0, five threads on one port. In each round an owner's
+       store hit makes a way usable, another thread's miss is held and named
+       one decision before the recorded thread allocates and hands the
+       record over, and C's load miss decides one decision after that. C
+       finds no usable victim, so it is neither held nor named, and the
+       record, handed over in every round, is never free for C to take. C is
+       refused without end, where the record as first specified for release
+       1.1 was freed at the allocation and C took it.
+     - medium
+     - Fixed. The first miss of another thread in the recorded set that
+       does not allocate, held or refused for want of a usable victim, a
+       miss credit or a writeback slot, names its thread as the successor
+       while the successor is empty. Only held misses are counted. In the
+       case C is named at its first refusal after a hand-over and takes the
+       record at the next one (specification, section 3.11). The residual
+       cases stand as W8 and W9.
+     - ``record_successive`` and a case of a thread refused for want of a
+       victim in the recorded set (both to be written)
+   * - S2
+     - An engine built to release 1.0 drops B's held load after B has been
+       named successor of A's record for set 5. B's next probe in the bank,
+       a hit in set 9, leaves the successor as it is. A allocates, the
+       record passes to B, and B sends nothing more to the bank. Another
+       thread's miss in set 9 that finds no usable victim is not recorded
+       until B probes the bank again, where the record as first specified
+       for release 1.1 was freed at A's allocation.
+     - low
+     - No change to the design. The engine rule of release 1.1 forbids
+       dropping a refused load (interface specification, section 2.4). The
+       weakness stands as W14, and the interface specification says what an
+       engine built to release 1.0 gets.
+     - not tested
+
+These cases held. A probe that decides one cycle after a hand-over is matched
+against the new recorded thread, and a third thread's miss there is held and
+named. A naming at one decision and a hand-over at the next pass the named
+thread on. The successor is never the recorded thread, a lapse always hands
+the record over, and a hand-over never falls on the decision of a make, a
+naming, a clearing or a hold other than the lapsing one. Fills and replays,
+the dirty bubble, the drain, the clearing, a core reset and the record's clock
+gate leave the record and its successor consistent, and no deadlock was found.
+The review also found the specification silent on which three matches are
+registered, on the successor's valid bit being read from its register, and on
+a core reset emptying the successor, and it found the note below Table 6 of
+the specification ambiguous about the thread that the record names. These are
+now stated (specification, sections 3.4 and 3.11).
