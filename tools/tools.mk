@@ -56,3 +56,7 @@ EQUIV_JOB    := tools/equiv_bank.yaml
 EQUIV_WALL   ?= 240
 EQUIV_CMD     = SYNTH=$(SYNTH) EQUIV=$(EQUIV) EQUIV_JOB=$(EQUIV_JOB) \
                 EQUIV_THREADS=$(THREADS) EQUIV_WALL=$(EQUIV_WALL) $(EQUIV_SCRIPT)
+
+# Hook of the ECO's layout stage that has the routed bank take on the ECO
+# netlist. It reads eco_netlist and sets eco_update_count.
+ECO_UPDATE_HOOK := tools/eco_update.tcl
