@@ -8,7 +8,8 @@ include rtl/sources.mk
 .PHONY: all lint bench mutants place-bank place-top synth-top pictures \
         equiv-bank early floorplan-check check-cases checks model ci clean \
         signoff signoff-bank signoff-top signoff-checks signoff-power \
-        signoff-levels signoff-mbist layout-bank layout-top handoff
+        signoff-levels signoff-mbist layout-bank layout-top handoff \
+        layout-bank-eco signoff-bank-eco
 
 all: place-bank place-top
 
@@ -90,7 +91,7 @@ checks: place-bank place-top
 SIGNOFF_OPTIONS ?=
 
 signoff:
-	$(MAKE) -k signoff-bank signoff-top signoff-checks signoff-power signoff-levels signoff-mbist
+	$(MAKE) -k signoff-bank signoff-bank-eco signoff-top signoff-checks signoff-power signoff-levels signoff-mbist
 
 layout-bank:
 	$(MAKE) -f flow/bank.mk routed
@@ -100,6 +101,13 @@ layout-top: layout-bank
 
 signoff-bank: layout-bank
 	signoff run signoff/dcache_bank.toml $(SIGNOFF_OPTIONS)
+
+# Release 1.1: the bank's ECO on the release's routed bank
+layout-bank-eco: layout-bank
+	$(MAKE) -f flow/eco.mk routed
+
+signoff-bank-eco: layout-bank-eco
+	signoff run signoff/dcache_bank_eco.toml $(SIGNOFF_OPTIONS)
 
 # The top's check of its levels reads the bank's run.
 signoff-top: layout-top signoff-bank

@@ -1,0 +1,117 @@
+# ============================================================================
+# eco_repair.tcl : timing repair of the ECO layout on sign-off parasitics
+# ============================================================================
+
+source flow/bank/setup.tcl
+source flow/common/parasitics.tcl
+source flow/common/eco_nets.tcl
+open_stage_corners 3_layout
+estimate_cuts_from_lef $tech_lef
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Sign-off parasitics
+# ----------------------------------------------------------------------------
+
+# As in the release's repair round: the constraints are read after the
+# wires, and the wires again after the port budgets.
+read_signoff_parasitics $build/extract/3_layout
+set ::clock_tree_built 1
+set ::SIGNOFF_MODE func
+tee -variable sdc_messages -quiet [list read_sdc $sdc_file]
+puts -nonewline $sdc_messages
+if {[regexp {WARNING (?!STA-3290)} $sdc_messages]} {
+    error "the constraints do not read clean"
+}
+read_signoff_parasitics $build/extract/3_layout
+
+set_dont_use $layout_dont_use
+set_routing_layers -signal [join $signal_layers -]
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+report_corners eco_repair_before
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# The margins of the release's repair round
+set eco_setup_margin_ns 0.02
+set eco_hold_margin_ns  0.03
+
+set before [cell_states]
+set statuses [dict create]
+foreach inst [$block getInsts] {
+    dict set statuses [$inst getName] [$inst getPlacementStatus]
+}
+
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin 10
+repair_timing -setup -setup_margin $eco_setup_margin_ns
+repair_timing -hold -hold_margin $eco_hold_margin_ns
+
+# Only added and resized cells may move: every cell that kept its master
+# and place is locked while the new ones are legalized.
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $statuses $name]} {
+        $inst setPlacementStatus [dict get $statuses $name]
+    }
+}
+
+report_corners eco_repair_after
+
+lassign [unroute_changed_nets $before] cell_count net_count
+puts "ECO repair: $cell_count cells added, sized or moved, $net_count nets routed again"
+
+set file [open $build/reports/eco_repair_cells.txt w]
+foreach inst [$block getInsts] {
+    set name  [$inst getName]
+    set state [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {![dict exists $before $name]} {
+        puts $file "added   [lindex $state 0] $name"
+    } elseif {[dict get $before $name] ne $state} {
+        puts $file "changed [dict get $before $name] -> $state $name"
+    }
+}
+dict for {name state} $before {
+    if {[$block findInst $name] eq "NULL" && ![string match sg13g2_fill_* [lindex $state 0]]} {
+        puts $file "removed [lindex $state 0] $name"
+    }
+}
+close $file
+
+# ----------------------------------------------------------------------------
+# Reroute and fill
+# ----------------------------------------------------------------------------
+
+global_route -end_incremental
+
+tee -variable ::route_messages [list detailed_route \
+    -output_drc $build/reports/eco_repair_drc.rpt \
+    -bottom_routing_layer [lindex $signal_layers 0] \
+    -top_routing_layer    [lindex $signal_layers 1] \
+    -verbose 1]
+set counts [regexp -all -inline {Number of violations = (\d+)} $::route_messages]
+if {![llength $counts]} {
+    error "ECO repair: the detailed route printed no violation count"
+}
+puts "ECO repair route: [lindex $counts end] violations left, see reports/eco_repair_drc.rpt"
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+report_to eco_repair_antennas {check_antennas}
+
+save_stage 4_repair
