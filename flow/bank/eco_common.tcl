@@ -128,3 +128,24 @@ proc utilization {block} {
     format "%d cells, cell area %.0f um2, macro area %.0f um2, core %.0f um2, %.2f%%" \
         $cells $cell_area $macro_area $core_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 }
+
+# The router moves wires of other nets aside where the new ones need the
+# room. Each net that keeps its wire is marked dont_touch for the detailed
+# route, which spared every port net in a trial (five were moved without
+# it, and the abstract's antenna figures changed). Returns the nets that
+# were marked.
+proc hold_wired_nets {block} {
+    set held {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isDoNotTouch] || [$net getWire] eq "NULL"} continue
+        $net setDoNotTouch 1
+        lappend held $net
+    }
+    return $held
+}
+
+proc release_nets {nets} {
+    foreach net $nets {
+        $net setDoNotTouch 0
+    }
+}

@@ -101,6 +101,15 @@ foreach inst $added {
     }
 }
 
+# Every cell of the release stays locked until the new ones are legal.
+# The clock tree step otherwise moves cells of the release aside for its
+# buffers (one by 35 um in a trial).
+foreach inst [$block getInsts] {
+    if {[dict exists $statuses [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Clock gates and leaves
 # ----------------------------------------------------------------------------
@@ -293,13 +302,7 @@ write_chains $block $scan_chains $build/reports/eco_chains.txt
 # Placement of the new cells
 # ----------------------------------------------------------------------------
 
-# Every cell of the release is locked, so that the legalizer moves only
-# the new ones into free sites beside them.
-foreach inst [$block getInsts] {
-    if {[dict exists $statuses [$inst getName]]} {
-        $inst setPlacementStatus LOCKED
-    }
-}
+# The legalizer moves only the new cells into free sites beside them.
 detailed_placement
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -337,12 +340,14 @@ foreach net [$block getNets] {
 puts "ECO route: $unwired nets without wires, [dict size $rerouted] nets to route"
 
 global_route -end_incremental
+set held [hold_wired_nets $block]
 
 tee -variable ::route_messages [list detailed_route \
     -output_drc $build/reports/eco_layout_drc.rpt \
     -bottom_routing_layer [lindex $signal_layers 0] \
     -top_routing_layer    [lindex $signal_layers 1] \
     -verbose 1]
+release_nets $held
 set counts [regexp -all -inline {Number of violations = (\d+)} $::route_messages]
 if {![llength $counts]} {
     error "ECO: the detailed route printed no violation count"

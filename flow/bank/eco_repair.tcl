@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/bank/setup.tcl
+source flow/bank/eco_common.tcl
 source flow/common/parasitics.tcl
 source flow/common/eco_nets.tcl
 open_stage_corners 3_layout
@@ -55,7 +56,10 @@ repair_timing -setup -setup_margin $eco_setup_margin_ns
 repair_timing -hold -hold_margin $eco_hold_margin_ns
 
 # Only added and resized cells may move: every cell that kept its master
-# and place is locked while the new ones are legalized.
+# and place is locked while the new ones are legalized. Locked through the
+# repair itself, the cells of the release were not sized at all, and the
+# repair added 343 buffers instead, on port nets too, which changed the
+# abstract's antenna figures.
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
@@ -97,12 +101,14 @@ close $file
 # ----------------------------------------------------------------------------
 
 global_route -end_incremental
+set held [hold_wired_nets $block]
 
 tee -variable ::route_messages [list detailed_route \
     -output_drc $build/reports/eco_repair_drc.rpt \
     -bottom_routing_layer [lindex $signal_layers 0] \
     -top_routing_layer    [lindex $signal_layers 1] \
     -verbose 1]
+release_nets $held
 set counts [regexp -all -inline {Number of violations = (\d+)} $::route_messages]
 if {![llength $counts]} {
     error "ECO repair: the detailed route printed no violation count"
