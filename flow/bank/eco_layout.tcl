@@ -256,18 +256,23 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set last  [$block findInst [lindex [lindex $order end] 0]]
     set end   [[$last findITerm Q] getNet]
     set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
-    # The pin that the chain's end reaches on its way to scan_out
+    # The new flops go in at the last buffer on the way to scan_out whose
+    # input net also feeds other loads. A buffer further back would take
+    # the chain's end away from the logic that it shares.
     set splice NULL
     set walk [driver_of $port_net]
     while {$walk ne "NULL" && [$walk getInst] ne $last} {
         set input [[$walk getInst] findITerm A]
-        if {[$input getNet] eq $end} {
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+        set driver [driver_of $net]
+        if {$net eq $end || [sink_count $net] > 1 || $driver eq "NULL"} {
             set splice $input
             break
         }
-        set walk [driver_of [$input getNet]]
+        set walk $driver
     }
-    if {$splice eq "NULL"} {
+    if {$splice eq "NULL" || [lindex [scan_source $splice] 0] ne [$last getName]} {
         error "ECO: chain $chain ends on no buffer to scan_out\[$chain\]"
     }
 

@@ -45,8 +45,10 @@ set eco_hold_margin_ns  0.03
 
 set before [cell_states]
 set statuses [dict create]
+set orients  [dict create]
 foreach inst [$block getInsts] {
     dict set statuses [$inst getName] [$inst getPlacementStatus]
+    dict set orients  [$inst getName] [$inst getOrient]
 }
 
 remove_fillers
@@ -55,14 +57,20 @@ repair_design -slew_margin 10
 repair_timing -setup -setup_margin $eco_setup_margin_ns
 repair_timing -hold -hold_margin $eco_hold_margin_ns
 
-# Only added and resized cells may move: every cell that kept its master
-# and place is locked while the new ones are legalized. Locked through the
-# repair itself, the cells of the release were not sized at all, and the
-# repair added 343 buffers instead, on port nets too, which changed the
-# abstract's antenna figures.
+# Locked through the repair itself, the cells of the layout were not
+# sized at all, and the repair added 343 buffers instead, on port nets
+# too, which changed the abstract's antenna figures. So the repair runs
+# free, and each cell of the layout then goes back to its place and
+# orientation. Cells that kept their master are locked there, and the
+# legalizer finds room for the added and sized ones, moving a sized one
+# only where it must.
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    if {![dict exists $before $name]} continue
+    lassign [dict get $before $name] master x y
+    $inst setOrient [dict get $orients $name]
+    $inst setLocation $x $y
+    if {$master eq [[$inst getMaster] getName]} {
         $inst setPlacementStatus LOCKED
     }
 }
