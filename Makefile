@@ -9,7 +9,7 @@ include rtl/sources.mk
         equiv-bank early floorplan-check check-cases checks model ci clean \
         signoff signoff-bank signoff-top signoff-checks signoff-power \
         signoff-levels signoff-mbist layout-bank layout-top handoff \
-        layout-bank-eco signoff-bank-eco
+        layout-bank-eco signoff-bank-eco equiv-bank-eco
 
 all: place-bank place-top
 
@@ -64,6 +64,11 @@ floorplan-check: place-bank
 
 equiv-bank: place-bank
 	$(MAKE) -f flow/bank.mk equiv
+
+# Release 1.1: the final ECO netlist against the patched RTL. It builds the
+# release's routed bank and the ECO to its final database.
+equiv-bank-eco:
+	$(MAKE) -f flow/eco.mk equiv
 
 # ----------------------------------------------------------------------------
 # Early sign-off: constraints and taps of each level before routing
@@ -156,7 +161,7 @@ check-cases: place-bank
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: bench mutants place-bank equiv-bank early floorplan-check
+ci: bench mutants place-bank equiv-bank equiv-bank-eco early floorplan-check
 
 clean:
 	rm -rf build/*

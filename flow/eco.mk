@@ -217,6 +217,37 @@ final-views: $(FINAL_VIEWS)/dcache_bank_slow.lib $(FINAL_VIEWS)/dcache_bank_typ.
              $(FINAL_VIEWS)/dcache_bank_fast.lib $(FINAL_VIEWS)/lef_check.txt
 
 # ----------------------------------------------------------------------------
+# Equivalence of the final ECO netlist with the 1.1 RTL
+# ----------------------------------------------------------------------------
+
+EQUIV_BUILD  := $(ECO_BUILD)_equiv
+
+$(STAMPS)/check_netlist: FORCE $(ECO_BUILD)/6_final.odb flow/bank/eco_check_netlist.tcl $(FLOW_COMMON)
+	$(call stamp,check_netlist)
+
+$(EQUIV_BUILD)/6_final_check.v: $(STAMPS)/check_netlist
+	@mkdir -p $(@D)
+	$(ECO_ENV) CHECK_NETLIST=$@ $(call PNR_CMD,flow/bank/eco_check_netlist.tcl,$(LOGS)/6_check_netlist.log) > /dev/null 2>&1 \
+		|| { tail -20 $(LOGS)/6_check_netlist.log; exit 1; }
+
+$(STAMPS)/proof: FORCE $(EQUIV_BUILD)/6_final_check.v $(ECO_SRC)/patched $(BANK_LIBS) $(EQUIV_SCRIPT) $(EQUIV_JOB)
+	$(call stamp,proof)
+
+# The settings of the release's check, on the patched copy and the ECO's
+# own synthesis stages. equiv.txt holds the verdicts, written only on a
+# proof.
+$(EQUIV_BUILD)/equiv.txt: $(STAMPS)/proof
+	@rm -f $@
+	EQUIV_TOP=dcache_bank EQUIV_SOURCES="$(eco_rtl)" EQUIV_LIBS="$(BANK_LIBS)" \
+	EQUIV_NETLIST=$(EQUIV_BUILD)/6_final_check.v EQUIV_REMOVED_PORTS=scan_out \
+	EQUIV_RESET_STAGE=u_reset_stage.released EQUIV_HINTS=$(ECO_BUILD)/reports/synth/stages \
+	EQUIV_FOLDER=$(EQUIV_BUILD)/proof $(EQUIV_CMD)
+	cp $(EQUIV_BUILD)/proof/equiv.txt $@
+
+equiv: $(EQUIV_BUILD)/equiv.txt
+	@cat $<
+
+# ----------------------------------------------------------------------------
 # Clock arrivals of the release and the ECO
 # ----------------------------------------------------------------------------
 
@@ -246,7 +277,7 @@ clock: $(CLOCK_REPORTS)
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: src synth netlist layout repair final gds routed timing timing-layout timing-repair clock clean
+.PHONY: src synth netlist layout repair final gds routed timing timing-layout timing-repair clock equiv clean
 
 src:     $(ECO_SRC)/patched
 synth:   $(ECO_BUILD)/1_synth.v
@@ -269,4 +300,4 @@ timing-repair: $(call stage_summaries,$(ECO_BUILD),4_repair)
 	$(call timing_table,$(ECO_BUILD),4_repair)
 
 clean:
-	rm -rf $(ECO_BUILD)
+	rm -rf $(ECO_BUILD) $(EQUIV_BUILD)
