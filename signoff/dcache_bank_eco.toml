@@ -27,8 +27,14 @@ except = [
     "_09909_", "_09914_", "_09915_", "_09920_", "_09925_", "_09926_",
     "_09931_", "_09936_", "_09937_", "_09941_", "_09946_", "_09947_",
     # Sized and moved
-    "_09048_", "_09067_", "_09212_", "_09257_", "_09284_", "_09365_",
-    "_09497_", "_09784_", "rebuffer2317", "rebuffer938",
+    "_08960_", "_09002_", "_09043_", "_09053_", "_09055_", "_09141_",
+    "_09257_", "_09272_", "_09275_", "_09279_", "_09376_", "_09429_",
+    "_09449_", "_09497_", "_09948_", "fanout5206", "fanout5305",
+    "rebuffer1345", "rebuffer1451", "rebuffer1524", "rebuffer1543",
+    "rebuffer2075", "rebuffer2265", "rebuffer2284", "rebuffer2295",
+    "rebuffer2303", "rebuffer2314", "rebuffer2867", "rebuffer3912",
+    "rebuffer3961", "rebuffer3963", "rebuffer3989", "rebuffer5561",
+    "rebuffer692", "rebuffer695", "rebuffer938"
 ]
 
 # Modes
