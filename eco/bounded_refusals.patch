@@ -116,10 +116,10 @@ index d3c4af3..490603c 100644
    assign wb_start   = allocate_dirty || flush_dirty || walk_clean;
 diff --git a/rtl/bank/bank_miss_record.sv b/rtl/bank/bank_miss_record.sv
 new file mode 100644
-index 0000000..48e71b1
+index 0000000..8993740
 --- /dev/null
 +++ b/rtl/bank/bank_miss_record.sv
-@@ -0,0 +1,120 @@
+@@ -0,0 +1,140 @@
 +// ============================================================================
 +// bank_miss_record.sv : the bank's record of one refused miss
 +// ============================================================================
@@ -151,20 +151,29 @@ index 0000000..48e71b1
 +
 +  localparam logic [5:0] LAST_HOLD = 6'd62;
 +
-+  // Record
++  // Record, with the first thread that it held as its successor
 +  logic       record_clk;
 +  logic       valid;
 +  logic [7:0] set;
 +  logic [5:0] thread;
 +  logic [5:0] count;
++  logic       successor_valid;
++  logic [5:0] successor;
 +  logic       lapse;
++  logic       hand_over;
++  logic [5:0] heir;
 +  logic       valid_next;
 +
-+  assign lapse = bump && (count == LAST_HOLD);
++  // A freed or lapsing record passes to its successor in the same set. The
++  // first hold names the successor, so a lapse always has one; the held
++  // thread itself stands in should it be missing.
++  assign lapse     = bump && (count == LAST_HOLD);
++  assign hand_over = release_record || lapse;
++  assign heir      = successor_valid ? successor : stage_thread;
 +
 +  always_comb begin
 +    valid_next = valid;
-+    if (release_record || lapse) begin
++    if (release_record && !successor_valid) begin
 +      valid_next = 1'b0;
 +    end
 +    if (make) begin
@@ -185,18 +194,29 @@ index 0000000..48e71b1
 +
 +  always_ff @(posedge record_clk or negedge rst_n) begin
 +    if (!rst_n) begin
-+      valid  <= 1'b0;
-+      set    <= '0;
-+      thread <= '0;
-+      count  <= '0;
++      valid           <= 1'b0;
++      set             <= '0;
++      thread          <= '0;
++      count           <= '0;
++      successor_valid <= 1'b0;
++      successor       <= '0;
 +    end else begin
 +      valid <= valid_next;
 +      if (make) begin
-+        set    <= stage_set;
-+        thread <= stage_thread;
-+        count  <= '0;
++        set             <= stage_set;
++        thread          <= stage_thread;
++        count           <= '0;
++        successor_valid <= 1'b0;
++      end else if (hand_over) begin
++        thread          <= heir;
++        count           <= '0;
++        successor_valid <= 1'b0;
 +      end else if (bump) begin
 +        count <= count + 6'd1;
++        if (!successor_valid) begin
++          successor_valid <= 1'b1;
++          successor       <= stage_thread;
++        end
 +      end
 +    end
 +  end
@@ -223,7 +243,7 @@ index 0000000..48e71b1
 +    end else begin
 +      match_valid  <= valid_next;
 +      match_set    <= make ? (next_set == stage_set) : (next_set == set);
-+      match_thread <= make ? (next_thread == stage_thread) : (next_thread == thread);
++      match_thread <= make ? (next_thread == stage_thread) : hand_over ? (next_thread == heir) : (next_thread == thread);
 +    end
 +  end
 +
