@@ -112,6 +112,7 @@ layout-bank-eco: layout-bank
 	$(MAKE) -f flow/eco.mk routed
 
 signoff-bank-eco: layout-bank-eco
+	$(MAKE) -f flow/eco.mk design
 	signoff run signoff/dcache_bank_eco.toml $(SIGNOFF_OPTIONS)
 
 # The top's check of its levels reads the bank's run.

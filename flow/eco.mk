@@ -16,11 +16,12 @@ PLATFORM   := $(FLOW_HOME)/platforms/ihp-sg13g2
 TAG_MACRO  := RM_IHPSG13_2P_256x32_c2_bm_bist
 DATA_MACRO := RM_IHPSG13_1P_512x64_c2_bm_bist
 
-# The release's routed bank, rebuilt by its own flow, and the ECO's folder
+# The release's routed bank, rebuilt by its own flow, the patched copy and
+# the ECO's folder
 BASE_BUILD  := build/dcache_bank
-ECO_BUILD   := build/dcache_bank_eco
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_SRC     := $(ECO_BUILD)/src
+ECO_SRC     := build/eco/src
+ECO_BUILD   := build/eco/dcache_bank
 BANK_SDC    := constraints/dcache_bank/dcache_bank.sdc
 
 view = $(firstword $(wildcard $(PLATFORM)/$(1)/$(2)) $(KIT)/$(3)/$(1)/$(2))
@@ -61,16 +62,25 @@ FORCE:
 # Patched copy of the RTL and testbench
 # ----------------------------------------------------------------------------
 
-$(STAMPS)/src: FORCE $(ECO_PATCHES) $(sort $(wildcard rtl/*.sv rtl/*/*.sv tb/*.sv))
+# The patches may touch the RTL, the testbench and the design
+# descriptions, so all of these are copied.
+ECO_COPIED := rtl tb design.json designs
+
+$(STAMPS)/src: FORCE $(ECO_PATCHES) $(sort $(wildcard rtl/*.sv rtl/*/*.sv tb/*.sv design.json designs/*.json))
 	$(call stamp,src)
 
 $(ECO_SRC)/patched: $(STAMPS)/src
 	@test -n "$(ECO_PATCHES)" || { echo "eco: no patch in eco/"; exit 1; }
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC)
+	cp -r $(ECO_COPIED) $(ECO_SRC)
 	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
 	touch $@
+
+# The sign-off configuration's design description, from the copy's own
+$(ECO_BUILD)/dcache_bank_eco.json: $(ECO_SRC)/patched flow/eco_design.py
+	@mkdir -p $(@D)
+	python3 flow/eco_design.py $(ECO_SRC)/designs/dcache_bank.json $(ECO_SRC) $@
 
 # Partition sources of the copy, in the order of rtl/sources.mk
 eco_rtl = $(ECO_SRC)/rtl/dcache_pkg.sv $(sort $(wildcard $(ECO_SRC)/rtl/lib/*.sv)) \
@@ -220,7 +230,7 @@ final-views: $(FINAL_VIEWS)/dcache_bank_slow.lib $(FINAL_VIEWS)/dcache_bank_typ.
 # Equivalence of the final ECO netlist with the 1.1 RTL
 # ----------------------------------------------------------------------------
 
-EQUIV_BUILD  := $(ECO_BUILD)_equiv
+EQUIV_BUILD  := build/eco/dcache_bank_equiv
 
 $(STAMPS)/check_netlist: FORCE $(ECO_BUILD)/6_final.odb flow/bank/eco_check_netlist.tcl $(FLOW_COMMON)
 	$(call stamp,check_netlist)
@@ -277,9 +287,11 @@ clock: $(CLOCK_REPORTS)
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: src synth netlist layout repair final gds routed timing timing-layout timing-repair clock equiv clean
+
+.PHONY: src design synth netlist layout repair final gds routed timing timing-layout timing-repair clock equiv clean
 
 src:     $(ECO_SRC)/patched
+design:  $(ECO_BUILD)/dcache_bank_eco.json
 synth:   $(ECO_BUILD)/1_synth.v
 netlist: $(ECO_BUILD)/2_netlist.v
 layout:  $(ECO_BUILD)/3_layout.odb
@@ -300,4 +312,4 @@ timing-repair: $(call stage_summaries,$(ECO_BUILD),4_repair)
 	$(call timing_table,$(ECO_BUILD),4_repair)
 
 clean:
-	rm -rf $(ECO_BUILD) $(EQUIV_BUILD)
+	rm -rf build/eco

@@ -5,36 +5,30 @@
 # A variant of the bank, so that it takes the bank's locked limits
 include = "signoff/dcache_bank.limits.toml"
 name    = "dcache_bank-eco"
-design  = "designs/dcache_bank_eco.json"
+design  = "build/eco/dcache_bank/dcache_bank_eco.json"
 
 # The ECO on the release's routed bank: the synthesized 1.1 netlist, and
 # the final database's DEF and the GDS streamed from it
 [files]
-synth = "build/dcache_bank_eco/1_synth.v"
-def   = "build/dcache_bank_eco/6_final.def"
-gds   = "build/dcache_bank_eco/6_final.gds"
+synth = "build/eco/dcache_bank/1_synth.v"
+def   = "build/eco/dcache_bank/6_final.def"
+gds   = "build/eco/dcache_bank/6_final.gds"
 
 # The top level keeps its layout around the bank, so the ECO keeps the
 # release's ports, pin shapes, pin order, outline and cell places.
 [frozen]
 start  = "build/dcache_bank/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "the gates that the 1.1 logic replaces, and the cells that the repair round sized up and the legalizer moved beside the new cells (reports/final_changes.txt of the ECO build)"
+reason = "the gates that the 1.1 logic replaces, and the cells that the repair round sized up and the legalizer moved beside the new cells (reports/final_changes.txt of the ECO's build)"
 except = [
     # Removed
-    "_09047_", "_09296_", "_09827_", "_09880_", "_09881_", "_09885_",
-    "_09886_", "_09892_", "_09893_", "_09898_", "_09903_", "_09904_",
-    "_09909_", "_09914_", "_09915_", "_09920_", "_09925_", "_09926_",
-    "_09931_", "_09936_", "_09937_", "_09941_", "_09946_", "_09947_",
+    "_09068_", "_09880_", "_09881_", "_09885_", "_09886_", "_09890_",
+    "_09892_", "_09893_", "_09898_", "_09903_", "_09904_", "_09909_",
+    "_09914_", "_09915_", "_09920_", "_09925_", "_09926_", "_09931_",
+    "_09936_", "_09937_", "_09946_", "_09947_",
     # Sized and moved
-    "_08960_", "_09002_", "_09043_", "_09053_", "_09055_", "_09141_",
-    "_09257_", "_09272_", "_09275_", "_09279_", "_09376_", "_09429_",
-    "_09449_", "_09497_", "_09948_", "fanout5206", "fanout5305",
-    "rebuffer1345", "rebuffer1451", "rebuffer1524", "rebuffer1543",
-    "rebuffer2075", "rebuffer2265", "rebuffer2284", "rebuffer2295",
-    "rebuffer2303", "rebuffer2314", "rebuffer2867", "rebuffer3912",
-    "rebuffer3961", "rebuffer3963", "rebuffer3989", "rebuffer5561",
-    "rebuffer692", "rebuffer695", "rebuffer938"
+    "_09048_", "_09212_", "_09284_", "_09365_", "_09366_", "_09784_",
+    "_09815_", "rebuffer938"
 ]
 
 # Modes
