@@ -68,6 +68,7 @@ the report, review or failing test that calls for it.
    release_1             both         sign-off      +0.050    0.000       +0.072    19          0      n/r         48,365
    release_2             both         sign-off      +0.048    0.000       +0.072    19          0      n/r         48,365
    flow_cleanup_2        dcache       routing       n/r       n/r         n/r       n/r         n/r    n/r         n/r
+   bank_eco_1            dcache_bank  GDS           +0.100    0.000       +0.095    n/r         0      303,467     16,385
    ====================  ===========  ============  ========  ==========  ========  ==========  =====  ==========  =======
 
 The four band runs share one record, band_study. bank_route_1 gathers five
@@ -106,7 +107,10 @@ back-end set-up changed no result, and flow_cleanup_2 the same for the
 shared bank list and clock slew aim after the release. release_1 and release_2 are runs of
 ``make signoff`` from a clean checkout, with the top's figures in their rows.
 release_2 is release 1.0, with both levels signed off, and its bank figures
-are those of bank_signoff_5.
+are those of bank_signoff_5. bank_eco_1 is the release 1.1 ECO on the
+release's routed bank, timed on sign-off extraction with hold at the fast
+corner. Its global route is incremental and reports no overflow, and its
+cells are counted without fill.
 
 ``runs/signoff.csv`` is generated: the sign-off command writes it in a run
 with ``--record`` (``make signoff SIGNOFF_OPTIONS=--record``), and the
