@@ -20,16 +20,17 @@ gds   = "build/eco/dcache_bank/6_final.gds"
 start  = "build/dcache_bank/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "the gates that the 1.1 logic replaces, and the cells that the repair round sized up and the legalizer moved beside the new cells (reports/final_changes.txt of the ECO's build)"
+# except: written by flow/frozen_except.py
 except = [
     # Removed
-    "_09068_", "_09880_", "_09881_", "_09885_", "_09886_", "_09890_",
-    "_09892_", "_09893_", "_09898_", "_09903_", "_09904_", "_09909_",
+    "_09047_", "_09054_", "_09898_", "_09903_", "_09904_", "_09909_",
     "_09914_", "_09915_", "_09920_", "_09925_", "_09926_", "_09931_",
-    "_09936_", "_09937_", "_09946_", "_09947_",
-    # Sized and moved
-    "_09048_", "_09212_", "_09284_", "_09365_", "_09366_", "_09784_",
-    "_09815_", "rebuffer938"
+    "_09936_", "_09937_", "_09941_", "_09946_", "_09947_",
+    # Moved
+    "_09067_", "_09212_", "_09284_", "_09365_", "_09366_", "_09497_",
+    "_09784_", "rebuffer2193", "rebuffer2311", "rebuffer938"
 ]
+# except: end
 
 # Modes
 [[mode]]
