@@ -152,3 +152,9 @@ ci: bench mutants place-bank equiv-bank early floorplan-check
 
 clean:
 	rm -rf build/*
+
+# ----------------------------------------------------------------------------
+# Release 1.1: the top on the ECO bank, and the project's checks on both
+# ----------------------------------------------------------------------------
+
+include checks/eco.mk
