@@ -26,49 +26,48 @@ eco-signoff-top: eco-layout-top eco-sources
 # ----------------------------------------------------------------------------
 
 # The checks run unchanged in the tree of release 1.1, which reads rtl/ and
-# tb/ from the patched copy. Their inputs are named from the repository's
-# root, and their results go to build/eco.
-ECO_ROOT := $(CURDIR)
+# tb/ from the patched copy. Their inputs are given as absolute paths, and
+# their results go to build/eco.
 ECO_CHECK = $(MAKE) -C $(ECO_TREE) -f checks/$(1).mk
 
 eco-signoff-checks: eco-layout-top eco-tree
 	$(call ECO_CHECK,checks) gating xprop probe-bench scan-shift scan-shift-top checks-cases \
 		-o checks-inputs -o checks-bank-netlist -o checks-bank-final -o checks-top-place \
-		CHECKS_BUILD=$(ECO_ROOT)/$(ECO_BUILD)/checks \
-		CHECKS_BANK_NETLIST=$(ECO_ROOT)/$(ECO_BANK_NETLIST) CHECKS_BANK_FINAL=$(ECO_ROOT)/$(ECO_BANK_NETLIST) \
-		CHECKS_TOP_DB=$(ECO_ROOT)/$(ECO_TOP)/6_final.odb CHECKS_TOP_NETLIST=$(ECO_ROOT)/$(ECO_TOP)/6_final.v
+		CHECKS_BUILD=$(abspath $(ECO_BUILD)/checks) \
+		CHECKS_BANK_NETLIST=$(abspath $(ECO_BANK_NETLIST)) CHECKS_BANK_FINAL=$(abspath $(ECO_BANK_NETLIST)) \
+		CHECKS_TOP_DB=$(abspath $(ECO_TOP)/6_final.odb) CHECKS_TOP_NETLIST=$(abspath $(ECO_TOP)/6_final.v)
 
 # IR of both levels reads each level's sign-off run of release 1.1.
 eco-signoff-power: eco-layout-top eco-tree
 	$(call ECO_CHECK,power) power-shares ir-share power-cases power-table power-slow \
-		POWER_BUILD=$(ECO_ROOT)/$(ECO_BUILD)/power \
-		POWER_TOP_DB=$(ECO_ROOT)/$(ECO_TOP)/6_final.odb POWER_TOP_SPEF=$(ECO_ROOT)/$(ECO_TOP)/6_final.spef \
-		POWER_BANK_NETLIST=$(ECO_ROOT)/$(ECO_BANK_NETLIST) POWER_BANK_SPEF=$(ECO_ROOT)/$(ECO_BANK_SPEF) \
-		POWER_BANK_LIB=$(ECO_ROOT)/$(ECO_BANK_VIEWS)/dcache_bank_typ.lib \
-		IR_TOP_REPORT=$(ECO_ROOT)/$(ECO_TOP_SIGNOFF)/report.json \
-		IR_BANK_REPORT=$(ECO_ROOT)/$(ECO_BANK_SIGNOFF)/report.json
+		POWER_BUILD=$(abspath $(ECO_BUILD)/power) \
+		POWER_TOP_DB=$(abspath $(ECO_TOP)/6_final.odb) POWER_TOP_SPEF=$(abspath $(ECO_TOP)/6_final.spef) \
+		POWER_BANK_NETLIST=$(abspath $(ECO_BANK_NETLIST)) POWER_BANK_SPEF=$(abspath $(ECO_BANK_SPEF)) \
+		POWER_BANK_LIB=$(abspath $(ECO_BANK_VIEWS)/dcache_bank_typ.lib) \
+		IR_TOP_REPORT=$(abspath $(ECO_TOP_SIGNOFF)/report.json) \
+		IR_BANK_REPORT=$(abspath $(ECO_BANK_SIGNOFF)/report.json)
 
 # Flat timing and the clock levels read the netlists and parasitics that
 # each level's sign-off run of release 1.1 wrote.
 eco-signoff-levels: eco-signoff-top eco-tree
 	$(call ECO_CHECK,levels) flat-timing clock-levels tm2-spacing levels-cases \
-		LEVELS_BUILD=$(ECO_ROOT)/$(ECO_BUILD)/levels \
-		LEVELS_TOP_NETLIST=$(ECO_ROOT)/$(ECO_TOP_SIGNOFF)/layout/final.v \
-		LEVELS_TOP_SPEF_slow=$(ECO_ROOT)/$(ECO_TOP_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
-		LEVELS_TOP_SPEF_typ=$(ECO_ROOT)/$(ECO_TOP_SIGNOFF)/parasitics/typ_1p20V_25C.spef \
-		LEVELS_TOP_SPEF_fast=$(ECO_ROOT)/$(ECO_TOP_SIGNOFF)/parasitics/fast_1p32V_m40C.spef \
-		LEVELS_TOP_SIGNOFF=$(ECO_ROOT)/$(ECO_TOP_SIGNOFF)/report.json \
-		LEVELS_BANK_NETLIST=$(ECO_ROOT)/$(ECO_BANK_SIGNOFF)/layout/final.v \
-		LEVELS_BANK_SPEF_DIR=$(ECO_ROOT)/$(ECO_BANK_SIGNOFF)/parasitics \
-		LEVELS_BANK_SIGNOFF=$(ECO_ROOT)/$(ECO_BANK_SIGNOFF)/report.json \
-		LEVELS_BANK_VIEWS=$(ECO_ROOT)/$(ECO_BANK_VIEWS) LEVELS_BANK_LEF=$(ECO_ROOT)/$(ECO_BANK_LEF) \
-		LEVELS_TM2_LAYOUT=$(ECO_ROOT)/$(ECO_TOP)/dcache.gds
+		LEVELS_BUILD=$(abspath $(ECO_BUILD)/levels) \
+		LEVELS_TOP_NETLIST=$(abspath $(ECO_TOP_SIGNOFF)/layout/final.v) \
+		LEVELS_TOP_SPEF_slow=$(abspath $(ECO_TOP_SIGNOFF)/parasitics/slow_1p08V_125C.spef) \
+		LEVELS_TOP_SPEF_typ=$(abspath $(ECO_TOP_SIGNOFF)/parasitics/typ_1p20V_25C.spef) \
+		LEVELS_TOP_SPEF_fast=$(abspath $(ECO_TOP_SIGNOFF)/parasitics/fast_1p32V_m40C.spef) \
+		LEVELS_TOP_SIGNOFF=$(abspath $(ECO_TOP_SIGNOFF)/report.json) \
+		LEVELS_BANK_NETLIST=$(abspath $(ECO_BANK_SIGNOFF)/layout/final.v) \
+		LEVELS_BANK_SPEF_DIR=$(abspath $(ECO_BANK_SIGNOFF)/parasitics) \
+		LEVELS_BANK_SIGNOFF=$(abspath $(ECO_BANK_SIGNOFF)/report.json) \
+		LEVELS_BANK_VIEWS=$(abspath $(ECO_BANK_VIEWS)) LEVELS_BANK_LEF=$(abspath $(ECO_BANK_LEF)) \
+		LEVELS_TM2_LAYOUT=$(abspath $(ECO_TOP)/dcache.gds)
 
 # March C- and the planted SRAM faults on the routed netlists of release 1.1
 eco-signoff-mbist: eco-layout-top eco-tree
 	$(call ECO_CHECK,mbist_final) mbist-final \
-		MBIST_BUILD=$(ECO_ROOT)/$(ECO_BUILD)/mbist_final \
-		MBIST_TOP_NETLIST=$(ECO_ROOT)/$(ECO_TOP)/6_final.v MBIST_BANK_NETLIST=$(ECO_ROOT)/$(ECO_BANK_NETLIST)
+		MBIST_BUILD=$(abspath $(ECO_BUILD)/mbist_final) \
+		MBIST_TOP_NETLIST=$(abspath $(ECO_TOP)/6_final.v) MBIST_BANK_NETLIST=$(abspath $(ECO_BANK_NETLIST))
 
 # Every check of release 1.1 above, past any failure
 signoff-eco:
