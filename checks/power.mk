@@ -192,11 +192,15 @@ power-table: $(addprefix power-run-,$(POWER_WORKLOADS)) power-slow
 # Specification", section 10.5). Each level's own share is judged by the
 # sign-off command, and the sum of the two levels' drops here.
 IR_LIMIT       := 1.6
-IR_TOP_REPORT  ?= build/signoff/$(POWER_TOP)/report.json
-IR_BANK_REPORT ?= build/signoff/$(POWER_BANK)/report.json
+IR_TOP_NAME    ?= $(POWER_TOP)
+IR_BANK_NAME   ?= $(POWER_BANK)
+IR_TOP_REPORT  ?= build/signoff/$(IR_TOP_NAME)/report.json
+IR_BANK_REPORT ?= build/signoff/$(IR_BANK_NAME)/report.json
 
+# Each report must carry its configuration's name, so that the levels'
+# reports are not swapped or taken from another release.
 ir-share:
-	@tclsh checks/ir_share.tcl $(IR_LIMIT) $(POWER_TOP) $(IR_TOP_REPORT) $(POWER_BANK) $(IR_BANK_REPORT)
+	@tclsh checks/ir_share.tcl $(IR_LIMIT) $(IR_TOP_NAME) $(IR_TOP_REPORT) $(IR_BANK_NAME) $(IR_BANK_REPORT)
 
 # ----------------------------------------------------------------------------
 # Bad inputs

@@ -27,9 +27,11 @@ ECO_TOP          ?= $(ECO_BUILD)/dcache
 ECO_TOP_DESIGN  ?= $(ECO_BUILD)/dcache.json
 ECO_BANK_DESIGN ?= $(ECO_BUILD)/dcache_bank.json
 
-# Sign-off runs of release 1.1, one folder a level
-ECO_TOP_SIGNOFF  ?= build/signoff/dcache_eco
-ECO_BANK_SIGNOFF ?= build/signoff/dcache_bank_eco
+# Sign-off configurations of release 1.1, and each one's run folder
+ECO_TOP_NAME     ?= dcache_eco
+ECO_BANK_NAME    ?= dcache_bank_eco
+ECO_TOP_SIGNOFF  ?= build/signoff/$(ECO_TOP_NAME)
+ECO_BANK_SIGNOFF ?= build/signoff/$(ECO_BANK_NAME)
 
 # Sources of release 1.1 with the repository's checks, scripts and tests
 # beside them, where the project's checks run unchanged
