@@ -19,7 +19,9 @@ eco-layout-top: layout-top
 
 # The top's levels check reads the ECO bank's own run, which must come first.
 eco-signoff-top: eco-layout-top eco-sources
-	signoff run signoff/$(ECO_TOP_NAME).toml $(SIGNOFF_OPTIONS)
+	signoff run signoff/$(ECO_TOP_NAME).toml -D eco_design=$(ECO_TOP_DESIGN) -D eco_top=$(ECO_TOP) \
+		-D bank_views=$(ECO_BANK_VIEWS) -D bank_gds=$(ECO_BANK_GDS) -D bank_report=$(ECO_BANK_SIGNOFF)/report.json \
+		$(SIGNOFF_OPTIONS)
 
 # ----------------------------------------------------------------------------
 # The project's checks on release 1.1

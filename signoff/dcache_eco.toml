@@ -3,7 +3,7 @@
 # ============================================================================
 
 include = "signoff/dcache.limits.toml"
-design  = "$eco_build/dcache.json"
+design  = "$eco_design"
 
 # The routed top of release 1.1: release 1.0's top, changed only by a top
 # ECO stage where the timing with the new bank views called for one, and
@@ -14,9 +14,10 @@ synth = "build/dcache/synth.v"
 def   = "$eco_top/6_final.def"
 gds   = "$eco_top/dcache.gds"
 
-# Paths of release 1.1, as flow/eco_sources.mk names them
+# Paths of release 1.1, as flow/eco_sources.mk names them; make passes its
+# own values
 [vars]
-eco_build   = "build/eco"
+eco_design  = "build/eco/dcache.json"
 eco_top     = "build/eco/dcache"
 bank_views  = "build/eco/dcache_bank/final"
 bank_gds    = "build/eco/dcache_bank/6_final.gds"
@@ -35,15 +36,15 @@ report = "$bank_report"
 # Frozen top
 # ----------------------------------------------------------------------------
 
-# Against release 1.0's routed top, whose ports, pins, outline, cells,
-# places and wires stay as they are. A top ECO stage that sizes cells and
-# routes their nets again takes netlist, base_layers and the routing
-# layers out of this list, and its run record gives the reason.
+# Against release 1.0's routed top. A top ECO stage (the sizing round of
+# flow/eco_top.mk) only sizes cells and adds buffers on failing paths and
+# routes their nets again on Metal1 to Metal5, so the ports, the logic but
+# for sizes and buffers, the clock tree, the place of every start cell, the
+# pins and their order, the outline and the top metals stay.
 [frozen]
 start  = "build/dcache/6_final.def"
-keep   = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5",
-          "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+keep   = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
 # ----------------------------------------------------------------------------
 # Ports, modes, exceptions and crossings, as in release 1.0
