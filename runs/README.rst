@@ -68,6 +68,7 @@ the report, review or failing test that calls for it.
    release_1             both         sign-off      +0.050    0.000       +0.072    19          0      n/r         48,365
    release_2             both         sign-off      +0.048    0.000       +0.072    19          0      n/r         48,365
    flow_cleanup_2        dcache       routing       n/r       n/r         n/r       n/r         n/r    n/r         n/r
+   top_eco_1             dcache       GDS           +0.048    0.000       +0.072    n/r         n/r    n/r         n/r
    ====================  ===========  ============  ========  ==========  ========  ==========  =====  ==========  =======
 
 The four band runs share one record, band_study. bank_route_1 gathers five
@@ -107,6 +108,11 @@ shared bank list and clock slew aim after the release. release_1 and release_2 a
 ``make signoff`` from a clean checkout, with the top's figures in their rows.
 release_2 is release 1.0, with both levels signed off, and its bank figures
 are those of bank_signoff_5.
+
+top_eco_1 times release 1.0's routed top again with the bank views of
+release 1.1, with hold at the fast corner, and builds its GDS with the ECO
+bank's. The bank files that it read still had release 1.0's sums, as its
+record says, so its figures are not yet those of release 1.1.
 
 ``runs/signoff.csv`` is generated: the sign-off command writes it in a run
 with ``--record`` (``make signoff SIGNOFF_OPTIONS=--record``), and the
