@@ -90,13 +90,20 @@ checks: place-bank place-top
 # and the project's own scripts on the routed design (outside CI)
 # ----------------------------------------------------------------------------
 
-# Each step is a target of its own and make runs on past a failed one, so
-# that one call lists every failure. SIGNOFF_OPTIONS=--record writes each
-# level's figures to runs/signoff.csv, for a run that is to be committed.
+# Release 1.1 is signed off: release 1.0's layouts are rebuilt by the
+# frozen flow, the bank ECO and the top of release 1.1 are built on them,
+# and each level of 1.1 is signed off with the project's checks. Each step
+# is a target of its own and make runs on past a failed one, so that one
+# call lists every failure. SIGNOFF_OPTIONS=--record writes each level's
+# figures to runs/signoff.csv, for a run that is to be committed. The
+# targets of release 1.0 (signoff-bank, signoff-top and the checks below)
+# stay, for its own commit.
 SIGNOFF_OPTIONS ?=
 
+# The bank's run comes first, since the top's check of its levels reads it,
+# and the top's steps run whatever its verdict.
 signoff:
-	$(MAKE) -k signoff-bank signoff-bank-eco signoff-top signoff-checks signoff-power signoff-levels signoff-mbist
+	$(MAKE) -k signoff-bank-eco; bank=$$?; $(MAKE) -k signoff-eco; top=$$?; test $$bank -eq 0 -a $$top -eq 0
 
 layout-bank:
 	$(MAKE) -f flow/bank.mk routed
@@ -113,7 +120,7 @@ layout-bank-eco: layout-bank
 
 signoff-bank-eco: layout-bank-eco
 	$(MAKE) -f flow/eco.mk design
-	signoff run signoff/dcache_bank_eco.toml $(SIGNOFF_OPTIONS)
+	signoff run signoff/dcache_bank_eco.toml --out $(ECO_BANK_SIGNOFF) $(SIGNOFF_OPTIONS)
 
 # The top's check of its levels reads the bank's run.
 signoff-top: layout-top signoff-bank
@@ -166,3 +173,9 @@ ci: bench mutants place-bank equiv-bank equiv-bank-eco early floorplan-check
 
 clean:
 	rm -rf build/*
+
+# ----------------------------------------------------------------------------
+# Release 1.1: the top on the ECO bank, and the project's checks on both
+# ----------------------------------------------------------------------------
+
+include checks/eco.mk

@@ -19,7 +19,6 @@ DATA_MACRO := RM_IHPSG13_1P_512x64_c2_bm_bist
 # The release's routed bank, rebuilt by its own flow, the patched copy and
 # the ECO's folder
 BASE_BUILD  := build/dcache_bank
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_SRC     := build/eco/src
 ECO_BUILD   := build/eco/dcache_bank
 BANK_SDC    := constraints/dcache_bank/dcache_bank.sdc
@@ -62,25 +61,10 @@ FORCE:
 # Patched copy of the RTL and testbench
 # ----------------------------------------------------------------------------
 
-# The patches may touch the RTL, the testbench and the design
-# descriptions, so all of these are copied.
-ECO_COPIED := rtl tb design.json designs
-
-$(STAMPS)/src: FORCE $(ECO_PATCHES) $(sort $(wildcard rtl/*.sv rtl/*/*.sv tb/*.sv design.json designs/*.json))
-	$(call stamp,src)
-
-$(ECO_SRC)/patched: $(STAMPS)/src
-	@test -n "$(ECO_PATCHES)" || { echo "eco: no patch in eco/"; exit 1; }
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r $(ECO_COPIED) $(ECO_SRC)
-	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
-	touch $@
-
-# The sign-off configuration's design description, from the copy's own
-$(ECO_BUILD)/dcache_bank_eco.json: $(ECO_SRC)/patched flow/eco_design.py
-	@mkdir -p $(@D)
-	python3 flow/eco_design.py $(ECO_SRC)/designs/dcache_bank.json $(ECO_SRC) $@
+# The copy and the design descriptions of release 1.1 are written by
+# flow/eco_sources.mk, which the top's rules and the checks share.
+$(ECO_SRC)/patch.log: FORCE
+	$(MAKE) -f flow/eco_sources.mk eco-sources
 
 # Partition sources of the copy, in the order of rtl/sources.mk
 eco_rtl = $(ECO_SRC)/rtl/dcache_pkg.sv $(sort $(wildcard $(ECO_SRC)/rtl/lib/*.sv)) \
@@ -91,7 +75,7 @@ eco_rtl = $(ECO_SRC)/rtl/dcache_pkg.sv $(sort $(wildcard $(ECO_SRC)/rtl/lib/*.sv
 # ----------------------------------------------------------------------------
 
 # Synthesis is the bank flow's own rule and script, on the patched copy.
-$(ECO_BUILD)/1_synth.v: FORCE $(ECO_SRC)/patched
+$(ECO_BUILD)/1_synth.v: FORCE $(ECO_SRC)/patch.log
 	$(MAKE) -f flow/bank.mk synth BANK_BUILD=$(ECO_BUILD) BANK_RTL="$(eco_rtl)"
 
 # The release's routed bank is the ECO's start, as its flow builds it.
@@ -240,7 +224,7 @@ $(EQUIV_BUILD)/6_final_check.v: $(STAMPS)/check_netlist
 	$(ECO_ENV) CHECK_NETLIST=$@ $(call PNR_CMD,flow/bank/eco_check_netlist.tcl,$(LOGS)/6_check_netlist.log) > /dev/null 2>&1 \
 		|| { tail -20 $(LOGS)/6_check_netlist.log; exit 1; }
 
-$(STAMPS)/proof: FORCE $(EQUIV_BUILD)/6_final_check.v $(ECO_SRC)/patched $(BANK_LIBS) $(EQUIV_SCRIPT) $(EQUIV_JOB)
+$(STAMPS)/proof: FORCE $(EQUIV_BUILD)/6_final_check.v $(ECO_SRC)/patch.log $(BANK_LIBS) $(EQUIV_SCRIPT) $(EQUIV_JOB)
 	$(call stamp,proof)
 
 # The settings of the release's check, on the patched copy and the ECO's
@@ -290,8 +274,8 @@ clock: $(CLOCK_REPORTS)
 
 .PHONY: src design synth netlist layout repair final gds routed timing timing-layout timing-repair clock equiv clean
 
-src:     $(ECO_SRC)/patched
-design:  $(ECO_BUILD)/dcache_bank_eco.json
+src:     $(ECO_SRC)/patch.log
+design:  $(ECO_SRC)/patch.log
 synth:   $(ECO_BUILD)/1_synth.v
 netlist: $(ECO_BUILD)/2_netlist.v
 layout:  $(ECO_BUILD)/3_layout.odb

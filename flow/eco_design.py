@@ -1,42 +1,61 @@
 # ============================================================================
-# eco_design.py : design description of the patched copy
+# eco_design.py : design description of a patched source copy
 # ============================================================================
 
+import argparse
 import json
+import os
 import sys
-from pathlib import Path
 
-# The copy's own description names its files from the copy's root, and
-# sign-off reads them from the project's root, so each path gains the
-# copy's folder. The specification is the project's own.
-source, folder, target = sys.argv[1:]
-with open(source) as file:
-    design = json.load(file)
+parser = argparse.ArgumentParser()
+parser.add_argument("design", help="design JSON of the patched copy")
+parser.add_argument("folder", help="the patched copy, as seen from the repository's root")
+parser.add_argument("output", help="design JSON to write")
+parser.add_argument("--covers", nargs="+", default=[],
+                    help="folders of the copy whose every .sv file the design must list")
+arguments = parser.parse_args()
 
-# A module that the patch adds must be in the copy's description too.
+def fail(message):
+    print(f"eco_design: {message}", file=sys.stderr)
+    sys.exit(1)
+
+with open(arguments.design) as stream:
+    design = json.load(stream)
+
+# ----------------------------------------------------------------------------
+# Paths into the copy
+# ----------------------------------------------------------------------------
+
+# RTL, bench and reference model come from the copy. The specification,
+# the flow and the constraints stay those of the repository.
+def moved(path):
+    target = os.path.join(arguments.folder, path)
+    if not os.path.exists(target):
+        fail(f"{arguments.design} names {path}, which the copy does not hold")
+    return target
+
+bench = design.get("bench")
+if bench is None:
+    fail(f"{arguments.design} has no bench")
+for owner, key in [(design, "files"), (design, "inc"), (bench, "files"), (bench, "inc"), (bench, "data")]:
+    if owner.get(key) is None:
+        continue
+    owner[key] = [moved(path) for path in owner[key]]
+if design.get("model"):
+    design["model"] = moved(design["model"])
+
+# A source file that the patch adds must also be listed, or the sign-off
+# command would read the design without it.
 listed = set(design["files"])
-missing = sorted(
-    str(path.relative_to(folder))
-    for path in Path(folder).glob("rtl/*/*.sv")
-    if path.parts[-2] in ("bank", "lib") and str(path.relative_to(folder)) not in listed
-)
-if missing:
-    sys.exit(f"eco_design.py: {source} does not list {', '.join(missing)}")
+for folder in arguments.covers:
+    for root, _, names in os.walk(os.path.join(arguments.folder, folder)):
+        for name in sorted(names):
+            path = os.path.join(root, name)
+            if name.endswith(".sv") and path not in listed:
+                fail(f"{arguments.design} does not list {os.path.relpath(path, arguments.folder)}")
 
-
-def moved(paths):
-    return [f"{folder}/{path}" for path in paths]
-
-
-design["files"] = moved(design["files"])
-design["inc"] = moved(design.get("inc", []))
-bench = design["bench"]
-bench["files"] = moved(bench["files"])
-bench["inc"] = moved(bench.get("inc", []))
-bench["data"] = moved(bench.get("data", []))
-design["model"] = f"{folder}/{design['model']}"
-design["flow"]["config"] = "flow/eco.mk"
-
-with open(target, "w") as file:
-    json.dump(design, file, indent=2)
-    file.write("\n")
+with open(arguments.output, "w") as stream:
+    json.dump(design, stream, indent=2)
+    stream.write("\n")
+print(f"eco_design: {arguments.output}, {len(design['files'])} RTL files and "
+      f"{len(bench['files'])} bench files from {arguments.folder}")

@@ -69,6 +69,7 @@ the report, review or failing test that calls for it.
    release_2             both         sign-off      +0.048    0.000       +0.072    19          0      n/r         48,365
    flow_cleanup_2        dcache       routing       n/r       n/r         n/r       n/r         n/r    n/r         n/r
    bank_eco_1            dcache_bank  GDS           +0.100    0.000       +0.095    n/r         0      303,467     16,385
+   top_eco_1             dcache       GDS           +0.048    0.000       +0.072    n/r         n/r    n/r         n/r
    ====================  ===========  ============  ========  ==========  ========  ==========  =====  ==========  =======
 
 The four band runs share one record, band_study. bank_route_1 gathers five
@@ -111,6 +112,11 @@ are those of bank_signoff_5. bank_eco_1 is the release 1.1 ECO on the
 release's routed bank, timed on sign-off extraction with hold at the fast
 corner. Its global route is incremental and reports no overflow, and its
 cells are counted without fill.
+
+top_eco_1 times release 1.0's routed top again with the bank views of
+release 1.1, with hold at the fast corner, and builds its GDS with the ECO
+bank's. The bank files that it read still had release 1.0's sums, as its
+record says, so its figures are not yet those of release 1.1.
 
 ``runs/signoff.csv`` is generated: the sign-off command writes it in a run
 with ``--record`` (``make signoff SIGNOFF_OPTIONS=--record``), and the

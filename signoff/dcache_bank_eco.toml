@@ -5,7 +5,7 @@
 # A variant of the bank, so that it takes the bank's locked limits
 include = "signoff/dcache_bank.limits.toml"
 name    = "dcache_bank-eco"
-design  = "build/eco/dcache_bank/dcache_bank_eco.json"
+design  = "build/eco/dcache_bank.json"
 
 # The ECO on the release's routed bank: the synthesized 1.1 netlist, and
 # the final database's DEF and the GDS streamed from it
