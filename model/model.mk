@@ -17,12 +17,26 @@ VERILATOR_JOBS ?= 2
 # Murphi models
 # ----------------------------------------------------------------------------
 
-model: $(MODEL_BUILD)/protocol.log $(MODEL_BUILD)/pipeline.log
+model: $(MODEL_BUILD)/protocol.log $(MODEL_BUILD)/pipeline.log $(MODEL_BUILD)/pipeline_record.log
 
 $(MODEL_BUILD) $(MODEL_BUILD)/faults:
 	mkdir -p $@
 
 $(MODEL_BUILD)/%.c: $(MODEL_SOURCE)/%.m | $(MODEL_BUILD)
+	$(RUMUR) --quiet --threads $(RUMUR_THREADS) --output $@ $<
+
+# A miss finds both ways of its set locked only with three threads and three
+# tags in the set. The record run takes those sizes in a single set, because
+# two sets at three threads run far past five minutes.
+RECORD_SIZES := -e 's/^\(  THREADS *: \)2;/\13;/' \
+                -e 's/^\(  SETS *: \)2;/\11;/' \
+                -e 's/^\(  TAGS *: \)2;/\13;/'
+
+$(MODEL_BUILD)/pipeline_record.m: $(MODEL_SOURCE)/pipeline.m | $(MODEL_BUILD)
+	sed $(RECORD_SIZES) $< > $@
+	test "$$(diff $< $@ | grep -c '^>')" = 3
+
+$(MODEL_BUILD)/pipeline_record.c: $(MODEL_BUILD)/pipeline_record.m
 	$(RUMUR) --quiet --threads $(RUMUR_THREADS) --output $@ $<
 
 $(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.c
@@ -42,8 +56,18 @@ $(MODEL_BUILD)/%.log: $(MODEL_BUILD)/%.verifier
 FAULTS := protocol-raw-hold protocol-flush-wait protocol-store-reserve \
           protocol-flush-reservation protocol-lost-store protocol-transient-hit \
           protocol-chain-cut protocol-writeback-stuck \
+          protocol-record-hold protocol-record-lapse protocol-record-count \
+          protocol-record-free protocol-flush-count protocol-flush-hold \
+          protocol-store-count protocol-flush-keep \
           pipeline-fill-hold pipeline-forward pipeline-bubble \
-          pipeline-lost-store pipeline-chain-cut
+          pipeline-lost-store pipeline-chain-cut \
+          pipeline-flush-hold pipeline-flush-count \
+          pipeline-record-fold pipeline-flush-rewrite pipeline-record-hold \
+          pipeline-record-lapse pipeline-record-free
+
+model_file_protocol        := $(MODEL_SOURCE)/protocol.m
+model_file_pipeline        := $(MODEL_SOURCE)/pipeline.m
+model_file_pipeline_record := $(MODEL_BUILD)/pipeline_record.m
 
 fault_model_protocol-raw-hold           := protocol
 fault_edit_protocol-raw-hold            := s/^\(  RAW_HOLD *: \)true;/\1false;/
@@ -77,6 +101,38 @@ fault_model_protocol-writeback-stuck    := protocol
 fault_edit_protocol-writeback-stuck     := s/^  wb_count > 0$$/  wb_count > 0 \& false/
 fault_expect_protocol-writeback-stuck   := deadlock
 
+fault_model_protocol-record-hold        := protocol
+fault_edit_protocol-record-hold         := s/^  elsif miss_record.valid & miss_record.thread != t then/  elsif false then/
+fault_expect_protocol-record-hold       := recorded thread refused for want of a victim after a way was freed
+
+fault_model_protocol-record-lapse       := protocol
+fault_edit_protocol-record-lapse        := s/^  if miss_record.count = BOUND then/  if false then/
+fault_expect_protocol-record-lapse      := more than BOUND misses held by one record
+
+fault_model_protocol-record-count       := protocol
+fault_edit_protocol-record-count        := s/^  miss_record.count := miss_record.count + 1;/  miss_record.count := miss_record.count;/
+fault_expect_protocol-record-count      := more than BOUND misses held by one record
+
+fault_model_protocol-record-free        := protocol
+fault_edit_protocol-record-free         := s/^   & (link\[t\].valid | engine\[t\].op = FLUSH | hit | can_allocate()) then/   \& false then/
+fault_expect_protocol-record-free       := miss record outlives the recorded miss
+
+fault_model_protocol-flush-count        := protocol
+fault_edit_protocol-flush-count         := s/^      tags\[w\].count := tags\[w\].count + 1;/      tags[w].count := tags[w].count;/
+fault_expect_protocol-flush-count       := more than BOUND flushes refused by one reservation
+
+fault_model_protocol-flush-hold         := protocol
+fault_edit_protocol-flush-hold          := s/^    elsif hit & tags\[w\].reserved & tags\[w\].owner != t & tags\[w\].count < BOUND then/    elsif false then/
+fault_expect_protocol-flush-hold        := reservation ended before BOUND flushes were refused
+
+fault_model_protocol-store-count        := protocol
+fault_edit_protocol-store-count         := s/^      store_hit(w, l);/      store_hit(w, l); if tags[w].reserved then tags[w].count := 0; end;/
+fault_expect_protocol-store-count       := more than BOUND flushes refused by one reservation
+
+fault_model_protocol-flush-keep         := protocol
+fault_edit_protocol-flush-keep          := s/^      tags\[w\].count := tags\[w\].count + 1;/      tags[w].count := tags[w].count + 1; clear_entry(w);/
+fault_expect_protocol-flush-keep        := reserved line lost before its owner resent the store
+
 fault_model_pipeline-fill-hold          := pipeline
 fault_edit_pipeline-fill-hold           := s/^\(  FILL_HOLD *: \)true;/\1false;/
 fault_expect_pipeline-fill-hold         := two accesses to one data SRAM at one edge
@@ -97,12 +153,40 @@ fault_model_pipeline-chain-cut          := pipeline
 fault_edit_pipeline-chain-cut           := s/^  last := isundefined(link\[t\]\.next);/  last := true;/
 fault_expect_pipeline-chain-cut         := liveness property "every request is answered" violated
 
+fault_model_pipeline-flush-hold         := pipeline
+fault_edit_pipeline-flush-hold          := s/^      if view\[w\].reserved & view\[w\].owner != t & view\[w\].count < BOUND then/      if false then/
+fault_expect_pipeline-flush-hold        := reservation ended before BOUND flushes were refused
+
+fault_model_pipeline-flush-count        := pipeline
+fault_edit_pipeline-flush-count         := s/^        view\[w\].count := view\[w\].count + 1;/        view[w].count := view[w].count;/
+fault_expect_pipeline-flush-count       := more than BOUND flushes refused by one reservation
+
+fault_model_pipeline-record-fold        := pipeline_record
+fault_edit_pipeline-record-fold         := s/^\(  RECORD_FOLD *: \)true;/\1false;/
+fault_expect_pipeline-record-fold       := record match registered before the record changed
+
+fault_model_pipeline-flush-rewrite      := pipeline_record
+fault_edit_pipeline-flush-rewrite       := s/^        view\[w\].count := view\[w\].count + 1;/& changed := false;/
+fault_expect_pipeline-flush-rewrite     := more than BOUND flushes refused by one reservation
+
+fault_model_pipeline-record-hold        := pipeline_record
+fault_edit_pipeline-record-hold         := s/^  if stage.record_set & !recorded then/  if false then/
+fault_expect_pipeline-record-hold       := recorded thread refused for want of a victim after a way was freed
+
+fault_model_pipeline-record-lapse       := pipeline_record
+fault_edit_pipeline-record-lapse        := s/^  if miss_record.count = BOUND then/  if false then/
+fault_expect_pipeline-record-lapse      := more than BOUND misses held by one record
+
+fault_model_pipeline-record-free        := pipeline_record
+fault_edit_pipeline-record-free         := s/^  if recorded & !(stage.record_set .*) then/  if false then/
+fault_expect_pipeline-record-free       := miss record outlives the recorded miss
+
 model-faults: $(FAULTS:%=$(MODEL_BUILD)/faults/%.log)
 
 # A sed that matches nothing would leave a passing model, so it stops here.
-$(MODEL_BUILD)/faults/%.m: $(MODEL_SOURCE)/protocol.m $(MODEL_SOURCE)/pipeline.m | $(MODEL_BUILD)/faults
-	sed -e '$(fault_edit_$*)' $(MODEL_SOURCE)/$(fault_model_$*).m > $@
-	! cmp -s $@ $(MODEL_SOURCE)/$(fault_model_$*).m
+$(MODEL_BUILD)/faults/%.m: $(model_file_protocol) $(model_file_pipeline) $(model_file_pipeline_record) | $(MODEL_BUILD)/faults
+	sed -e '$(fault_edit_$*)' $(model_file_$(fault_model_$*)) > $@
+	! cmp -s $@ $(model_file_$(fault_model_$*))
 
 $(MODEL_BUILD)/faults/%.log: $(MODEL_BUILD)/faults/%.m
 	$(RUMUR) --quiet --threads $(RUMUR_THREADS) --output $(MODEL_BUILD)/faults/$*.c $<

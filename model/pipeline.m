@@ -22,9 +22,14 @@ const
   -- Engines use the second word only, where fills and writebacks collide.
   ENGINE_WORD : 1;
 
+  -- The bank's record holds 63 misses and a reservation refuses 63 flushes.
+  -- Two keeps the states few and still lets both run out.
+  BOUND       : 2;
+
   -- Each switch set false removes one rule of the bank.
   FILL_HOLD   : true;
   FORWARD     : true;
+  RECORD_FOLD : true;
 
 -- ----------------------------------------------------------------------------
 -- Types
@@ -47,6 +52,7 @@ type
     tag      : tag_t;
     reserved : boolean;
     owner    : thread_t;
+    count    : 0..BOUND;
     head     : thread_t;
     tail     : thread_t;
   end;
@@ -59,24 +65,36 @@ type
   end;
 
   engine_t : record
-    phase : phase_t;
-    op    : op_t;
-    set   : set_t;
-    tag   : tag_t;
-    word  : word_t;
-    owns  : boolean;
+    phase           : phase_t;
+    op              : op_t;
+    set             : set_t;
+    tag             : tag_t;
+    word            : word_t;
+    owns            : boolean;
+    flushes_refused : 0..BOUND;
   end;
 
   -- Data is tracked per word as current or stale against the last store.
   line_data_t : array [word_t] of boolean;
 
+  -- The record matches are registered as a probe enters the tag output
+  -- stage, one edge ahead of its decision.
   stage_t : record
+    valid         : boolean;
+    kind          : kind_t;
+    thread        : thread_t;
+    set           : set_t;
+    tag           : tag_t;
+    ways          : array [way_t] of entry_t;
+    record_set    : boolean;
+    record_thread : boolean;
+  end;
+
+  record_t : record
     valid  : boolean;
-    kind   : kind_t;
-    thread : thread_t;
     set    : set_t;
-    tag    : tag_t;
-    ways   : array [way_t] of entry_t;
+    thread : thread_t;
+    count  : 0..BOUND;
   end;
 
   forward_t : record
@@ -123,33 +141,39 @@ type
 -- ----------------------------------------------------------------------------
 
 var
-  engine     : array [thread_t] of engine_t;
+  engine      : array [thread_t] of engine_t;
 
-  tags       : array [set_t] of array [way_t] of entry_t;
-  data       : array [set_t] of array [way_t] of line_data_t;
-  lru        : array [set_t] of way_t;
-  link       : array [thread_t] of link_t;
+  tags        : array [set_t] of array [way_t] of entry_t;
+  data        : array [set_t] of array [way_t] of line_data_t;
+  lru         : array [set_t] of way_t;
+  link        : array [thread_t] of link_t;
 
-  tag_read   : stage_t;
-  tag_out    : stage_t;
-  fwd_new    : forward_t;
-  fwd_old    : forward_t;
-  booked     : array [1..HORIZON] of array [way_t] of booking_t;
-  bubble     : boolean;
-  quiet      : 0..2;
+  tag_read    : stage_t;
+  tag_out     : stage_t;
+  fwd_new     : forward_t;
+  fwd_old     : forward_t;
+  booked      : array [1..HORIZON] of array [way_t] of booking_t;
+  bubble      : boolean;
+  quiet       : 0..2;
 
-  fill_buf   : fill_t;
-  replaying  : boolean;
-  replay_at  : thread_t;
+  fill_buf    : fill_t;
+  replaying   : boolean;
+  replay_at   : thread_t;
 
-  miss_queue : array [0..MISS_SLOTS-1] of read_t;
-  miss_count : 0..MISS_SLOTS;
-  wb_queue   : array [0..WB_SLOTS-1] of writeback_t;
-  wb_count   : 0..WB_SLOTS;
+  miss_queue  : array [0..MISS_SLOTS-1] of read_t;
+  miss_count  : 0..MISS_SLOTS;
+  wb_queue    : array [0..WB_SLOTS-1] of writeback_t;
+  wb_count    : 0..WB_SLOTS;
 
-  memory     : array [set_t] of array [tag_t] of line_data_t;
-  reads      : array [0..READS-1] of read_t;
-  read_count : 0..READS;
+  memory      : array [set_t] of array [tag_t] of line_data_t;
+  reads       : array [0..READS-1] of read_t;
+  read_count  : 0..READS;
+
+  miss_record : record_t;
+
+  -- Property counters, which the bank does not hold
+  held        : 0..BOUND;
+  way_freed   : boolean;
 
 -- ----------------------------------------------------------------------------
 -- Functions and procedures
@@ -196,11 +220,65 @@ begin
   engine[t].phase := READY;
 end;
 
-procedure drop_claims(s : set_t; g : tag_t);
+-- A flush that invalidates a line also ends its owner's claim on it.
+procedure drop_claims(s : set_t; entry : entry_t);
 begin
+  if entry.reserved then
+    assert engine[entry.owner].flushes_refused = BOUND "reservation ended before BOUND flushes were refused";
+  end;
   for u : thread_t do
-    if engine[u].owns & engine[u].set = s & engine[u].tag = g then
+    if engine[u].owns & engine[u].set = s & engine[u].tag = entry.tag then
       engine[u].owns := false;
+      undefine engine[u].flushes_refused;
+    end;
+  end;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Miss record
+-- ----------------------------------------------------------------------------
+
+procedure free_record();
+begin
+  undefine miss_record;
+  miss_record.valid := false;
+  undefine held;
+  undefine way_freed;
+end;
+
+procedure make_record(s : set_t; t : thread_t);
+begin
+  miss_record.valid  := true;
+  miss_record.set    := s;
+  miss_record.thread := t;
+  miss_record.count  := 0;
+  held               := 0;
+  way_freed          := false;
+end;
+
+procedure hold_miss(t : thread_t);
+begin
+  assert held < BOUND "more than BOUND misses held by one record";
+  held := held + 1;
+  miss_record.count := miss_record.count + 1;
+  if miss_record.count = BOUND then
+    free_record();
+  end;
+  answer_retry(t);
+end;
+
+function usable(entry : entry_t) : boolean;
+begin
+  return entry.state != TRANSIENT & !entry.reserved;
+end;
+
+procedure note_free_way();
+begin
+  if miss_record.valid then
+    for w : way_t do
+      if usable(tags[miss_record.set][w]) then
+        way_freed := true;
+      end;
     end;
   end;
 end;
@@ -268,18 +346,24 @@ end;
 -- ----------------------------------------------------------------------------
 
 procedure decide_probe(stage : stage_t; var view : array [way_t] of entry_t;
-                       var written : way_t; var two_reads : boolean);
+                       var written : way_t; var changed : boolean;
+                       var two_reads : boolean);
 var
-  t      : thread_t;
-  s      : set_t;
-  g      : tag_t;
-  d      : word_t;
-  hit    : boolean;
-  w      : way_t;
-  victim : way_t;
-  slot   : 0..WB_SLOTS-1;
+  t           : thread_t;
+  s           : set_t;
+  g           : tag_t;
+  d           : word_t;
+  hit         : boolean;
+  w           : way_t;
+  victim      : way_t;
+  slot        : 0..WB_SLOTS-1;
+  allocate_ok : boolean;
+  recorded    : boolean;
+  was_free    : boolean;
+  owner       : thread_t;
 begin
   two_reads := false;
+  changed   := false;
   t := stage.thread;
   s := stage.set;
   g := stage.tag;
@@ -297,6 +381,27 @@ begin
     written := lru[s];
   end;
 
+  assert stage.record_set = (miss_record.valid & miss_record.set = s)
+       & stage.record_thread = (miss_record.valid & miss_record.thread = t)
+       "record match registered before the record changed";
+
+  -- Victim
+  victim := lru[s];
+  if !usable(view[victim]) then
+    victim := WAYS - 1 - victim;
+  end;
+  allocate_ok := usable(view[victim])
+               & miss_count < MISS_SLOTS
+               & !(view[victim].state = DIRTY & wb_count = WB_SLOTS);
+
+  -- Every outcome of the recorded thread but a refused miss in the recorded
+  -- set frees the record.
+  was_free := !miss_record.valid;
+  recorded := stage.record_thread;
+  if recorded & !(stage.record_set & !link[t].valid & engine[t].op != FLUSH & !hit & !allocate_ok) then
+    free_record();
+  end;
+
   if link[t].valid then
     answer_retry(t);
     return;
@@ -306,6 +411,7 @@ begin
   if engine[t].owns then
     assert hit & view[w].state != TRANSIENT "reserved line lost before its owner resent the store";
     engine[t].owns := false;
+    undefine engine[t].flushes_refused;
   end;
 
   -- Hits and chain joins
@@ -317,6 +423,7 @@ begin
       link[t].store := false;
       link[t].word  := d;
       undefine link[t].next;
+      changed := true;
     else
       answer_retry(t);
     end;
@@ -329,21 +436,35 @@ begin
       lru[s] := WAYS - 1 - w;
       book(1, w, LOAD_READ, s, g, d);
       booked[1][w].thread := t;
+      changed := true;
       return;
     case STORE:
       view[w].state := DIRTY;
       if view[w].reserved & view[w].owner = t then
         view[w].reserved := false;
         undefine view[w].owner;
+        undefine view[w].count;
       end;
       book(1, w, STORE_WRITE, s, g, d);
       booked[1][w].thread := t;
+      changed := true;
       return;
     case FLUSH:
-      if view[w].state = CLEAN then
+      -- A reservation holds against the flushes of other threads, and the
+      -- raised count is forwarded, so that back-to-back flushes count.
+      if view[w].reserved & view[w].owner != t & view[w].count < BOUND then
+        owner := view[w].owner;
+        assert engine[owner].flushes_refused < BOUND "more than BOUND flushes refused by one reservation";
+        engine[owner].flushes_refused := engine[owner].flushes_refused + 1;
+        changed := true;
+        view[w].count := view[w].count + 1;
+        answer_retry(t);
+        return;
+      elsif view[w].state = CLEAN then
+        drop_claims(s, view[w]);
         invalid_entry(view[w]);
         undefine data[s][w];
-        drop_claims(s, g);
+        changed := true;
         if wb_count = 0 then
           assert memory[s][g][0] & memory[s][g][1] "flush answered OK before memory held the line";
           answer_ok(t);
@@ -364,8 +485,9 @@ begin
         booked[1][w].slot := slot;
         book(HORIZON, w, VICTIM_READ, s, g, 1);
         booked[HORIZON][w].slot := slot;
+        drop_claims(s, view[w]);
         invalid_entry(view[w]);
-        drop_claims(s, g);
+        changed := true;
         answer_retry(t);
         two_reads := true;
         return;
@@ -384,17 +506,27 @@ begin
     return;
   end;
 
-  victim := lru[s];
-  if view[victim].state = TRANSIENT | view[victim].reserved then
-    victim := WAYS - 1 - victim;
-  end;
-  if view[victim].state = TRANSIENT | view[victim].reserved
-   | miss_count = MISS_SLOTS
-   | (view[victim].state = DIRTY & wb_count = WB_SLOTS) then
+  if !allocate_ok then
+    if !usable(view[victim]) then
+      assert !(miss_record.valid & miss_record.thread = t & miss_record.set = s & way_freed)
+        "recorded thread refused for want of a victim after a way was freed";
+      -- A record freed by this decision is not taken again by its own
+      -- thread's miss in another set until that miss is resent.
+      if was_free then
+        make_record(s, t);
+      end;
+    end;
     answer_retry(t);
     return;
   end;
+
+  if stage.record_set & !recorded then
+    hold_miss(t);
+    return;
+  end;
+
   written := victim;
+  changed := true;
 
   if view[victim].state = DIRTY then
     slot := wb_count;
@@ -459,6 +591,7 @@ begin
   if link[head].store then
     view[w].reserved := true;
     view[w].owner    := head;
+    view[w].count    := 0;
   end;
 
   for d : word_t do
@@ -483,7 +616,8 @@ begin
   t := replay_at;
   assert link[t].valid "chain reaches a free link entry";
   if link[t].store then
-    engine[t].owns := true;
+    engine[t].owns    := true;
+    engine[t].flushes_refused := 0;
     answer_retry(t);
   else
     assert fill_buf.data[link[t].word] "replayed load returned stale data";
@@ -540,9 +674,12 @@ var
   probe_now : boolean;
   view      : array [way_t] of entry_t;
   written   : way_t;
+  changed   : boolean;
   two_reads : boolean;
   issued    : stage_t;
   write     : forward_t;
+  before    : record_t;
+  seen      : record_t;
 begin
   -- A waiting fill needs two edges without probe issue, so that every older
   -- probe has decided and its dirty bubble delays the fill.
@@ -568,6 +705,8 @@ begin
   end;
 
   -- Decision with forwarding
+  before    := miss_record;
+  changed   := false;
   two_reads := false;
   undefine write;
   write.valid := false;
@@ -582,9 +721,10 @@ begin
       end;
     end;
     if tag_out.kind = PROBE then
-      decide_probe(tag_out, view, written, two_reads);
+      decide_probe(tag_out, view, written, changed, two_reads);
     else
       decide_fill(tag_out, view, written);
+      changed := true;
     end;
     write.valid := true;
     write.set   := tag_out.set;
@@ -611,12 +751,29 @@ begin
     engine[t].phase := BUSY;
   end;
 
-  -- Tag write and pipeline registers
+  -- The next probe's record matches take in this decision's update.
+  if RECORD_FOLD then
+    seen := miss_record;
+  else
+    seen := before;
+  end;
+  if tag_read.valid & tag_read.kind = PROBE then
+    tag_read.record_set    := seen.valid & seen.set = tag_read.set;
+    tag_read.record_thread := seen.valid & seen.thread = tag_read.thread;
+  end;
+
+  -- Tag write and pipeline registers. A probe that changes nothing rewrites
+  -- its entry as it stands, and that write is not forwarded.
   if write.valid then
     tags[write.set][write.way] := write.entry;
   end;
   fwd_old := fwd_new;
-  fwd_new := write;
+  if changed then
+    fwd_new := write;
+  else
+    undefine fwd_new;
+    fwd_new.valid := false;
+  end;
   tag_out := tag_read;
   tag_read := issued;
   bubble := two_reads;
@@ -625,6 +782,8 @@ begin
   elsif quiet < 2 then
     quiet := quiet + 1;
   end;
+
+  note_free_way();
 end;
 
 -- ----------------------------------------------------------------------------
@@ -678,6 +837,8 @@ begin
   wb_count := 0;
   undefine reads;
   read_count := 0;
+
+  free_record();
 end;
 
 -- ----------------------------------------------------------------------------
@@ -803,6 +964,10 @@ invariant "chained threads are busy"
   forall t : thread_t do
     link[t].valid -> engine[t].phase = BUSY
   end;
+
+invariant "miss record outlives the recorded miss"
+  miss_record.valid
+  -> engine[miss_record.thread].phase != IDLE & !link[miss_record.thread].valid;
 
 liveness "every request is answered"
   forall t : thread_t do

@@ -14,6 +14,11 @@ const
   WB_SLOTS      : 2;
   READS         : 2;
 
+  -- The bank's miss record lapses at its 63rd held miss, and a reservation
+  -- refuses 63 flushes of other threads. Two keeps the states few and still
+  -- lets both run out.
+  BOUND         : 2;
+
   -- Each switch set false brings back the fault that its rule removes.
   RAW_HOLD      : true;
   FLUSH_WAIT    : true;
@@ -41,6 +46,7 @@ type
     current  : boolean;
     reserved : boolean;
     owner    : thread_t;
+    count    : 0..BOUND;
     head     : thread_t;
     tail     : thread_t;
   end;
@@ -52,10 +58,17 @@ type
   end;
 
   engine_t : record
-    phase : phase_t;
-    op    : op_t;
-    line  : line_t;
-    owns  : boolean;
+    phase           : phase_t;
+    op              : op_t;
+    line            : line_t;
+    owns            : boolean;
+    flushes_refused : 0..BOUND;
+  end;
+
+  record_t : record
+    valid  : boolean;
+    thread : thread_t;
+    count  : 0..BOUND;
   end;
 
   copy_t : record
@@ -68,20 +81,26 @@ type
 -- ----------------------------------------------------------------------------
 
 var
-  engine     : array [thread_t] of engine_t;
+  engine      : array [thread_t] of engine_t;
 
-  tags       : array [way_t] of entry_t;
-  lru        : way_t;
-  link       : array [thread_t] of link_t;
+  tags        : array [way_t] of entry_t;
+  lru         : way_t;
+  link        : array [thread_t] of link_t;
 
-  miss_queue : array [0..MISS_SLOTS-1] of line_t;
-  miss_count : 0..MISS_SLOTS;
-  wb_queue   : array [0..WB_SLOTS-1] of copy_t;
-  wb_count   : 0..WB_SLOTS;
+  miss_queue  : array [0..MISS_SLOTS-1] of line_t;
+  miss_count  : 0..MISS_SLOTS;
+  wb_queue    : array [0..WB_SLOTS-1] of copy_t;
+  wb_count    : 0..WB_SLOTS;
 
-  memory     : array [line_t] of boolean;
-  reads      : array [0..READS-1] of copy_t;
-  read_count : 0..READS;
+  memory      : array [line_t] of boolean;
+  reads       : array [0..READS-1] of copy_t;
+  read_count  : 0..READS;
+
+  miss_record : record_t;
+
+  -- Property counters, which the bank does not hold
+  held        : 0..BOUND;
+  way_freed   : boolean;
 
 -- ----------------------------------------------------------------------------
 -- Functions and procedures
@@ -102,6 +121,23 @@ begin
   return tags[w].state != TRANSIENT & !tags[w].reserved;
 end;
 
+function victim() : way_t;
+begin
+  if usable_victim(lru) then
+    return lru;
+  end;
+  return WAYS - 1 - lru;
+end;
+
+function can_allocate() : boolean;
+var v : way_t;
+begin
+  v := victim();
+  return usable_victim(v)
+       & miss_count < MISS_SLOTS
+       & !(tags[v].state = DIRTY & wb_count = WB_SLOTS);
+end;
+
 procedure clear_entry(w : way_t);
 begin
   tags[w].state    := INVALID;
@@ -109,17 +145,22 @@ begin
   undefine tags[w].line;
   undefine tags[w].current;
   undefine tags[w].owner;
+  undefine tags[w].count;
   undefine tags[w].head;
   undefine tags[w].tail;
 end;
 
 -- A flush that invalidates a line also ends its owner's claim on it.
-procedure drop_claims(l : line_t);
+procedure drop_claims(w : way_t);
 begin
+  if tags[w].reserved then
+    assert engine[tags[w].owner].flushes_refused = BOUND "reservation ended before BOUND flushes were refused";
+  end;
   if !RESERVATION_SURVIVES_FLUSH then
     for u : thread_t do
-      if engine[u].owns & engine[u].line = l then
+      if engine[u].owns & engine[u].line = tags[w].line then
         engine[u].owns := false;
+        undefine engine[u].flushes_refused;
       end;
     end;
   end;
@@ -164,34 +205,65 @@ begin
 end;
 
 -- ----------------------------------------------------------------------------
+-- Miss record
+-- ----------------------------------------------------------------------------
+
+procedure free_record();
+begin
+  miss_record.valid := false;
+  undefine miss_record.thread;
+  undefine miss_record.count;
+  undefine held;
+  undefine way_freed;
+end;
+
+procedure make_record(t : thread_t);
+begin
+  miss_record.valid  := true;
+  miss_record.thread := t;
+  miss_record.count  := 0;
+  held               := 0;
+  way_freed          := false;
+end;
+
+-- A miss of another thread that could allocate is refused, and the record
+-- lapses at its last held miss.
+procedure hold_miss(t : thread_t);
+begin
+  assert held < BOUND "more than BOUND misses held by one record";
+  held := held + 1;
+  miss_record.count := miss_record.count + 1;
+  if miss_record.count = BOUND then
+    free_record();
+  end;
+  answer_retry(t);
+end;
+
+procedure note_free_way();
+begin
+  if miss_record.valid & exists w : way_t do usable_victim(w) end then
+    way_freed := true;
+  end;
+end;
+
+-- ----------------------------------------------------------------------------
 -- Miss allocation
 -- ----------------------------------------------------------------------------
 
 procedure allocate(t : thread_t; l : line_t; store : boolean);
-var victim : way_t;
+var victim_way : way_t;
 begin
-  victim := lru;
-  if !usable_victim(victim) then
-    victim := WAYS - 1 - victim;
+  victim_way := victim();
+  if tags[victim_way].state = DIRTY then
+    push_writeback(tags[victim_way].line, tags[victim_way].current);
   end;
 
-  if !usable_victim(victim)
-   | miss_count = MISS_SLOTS
-   | (tags[victim].state = DIRTY & wb_count = WB_SLOTS) then
-    answer_retry(t);
-    return;
-  end;
-
-  if tags[victim].state = DIRTY then
-    push_writeback(tags[victim].line, tags[victim].current);
-  end;
-
-  clear_entry(victim);
-  tags[victim].state := TRANSIENT;
-  tags[victim].line  := l;
-  tags[victim].head  := t;
-  tags[victim].tail  := t;
-  lru := WAYS - 1 - victim;
+  clear_entry(victim_way);
+  tags[victim_way].state := TRANSIENT;
+  tags[victim_way].line  := l;
+  tags[victim_way].head  := t;
+  tags[victim_way].tail  := t;
+  lru := WAYS - 1 - victim_way;
 
   link[t].valid := true;
   link[t].store := store;
@@ -201,6 +273,24 @@ begin
   miss_count := miss_count + 1;
 
   engine[t].phase := WAIT;
+end;
+
+procedure miss(t : thread_t; l : line_t; store : boolean);
+begin
+  if !can_allocate() then
+    if !usable_victim(victim()) then
+      assert !(miss_record.valid & miss_record.thread = t & way_freed)
+        "recorded thread refused for want of a victim after a way was freed";
+      if !miss_record.valid then
+        make_record(t);
+      end;
+    end;
+    answer_retry(t);
+  elsif miss_record.valid & miss_record.thread != t then
+    hold_miss(t);
+  else
+    allocate(t, l, store);
+  end;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -222,6 +312,12 @@ begin
     end;
   end;
 
+  -- Every outcome of the recorded thread but a refused miss frees the record.
+  if miss_record.valid & miss_record.thread = t
+   & (link[t].valid | engine[t].op = FLUSH | hit | can_allocate()) then
+    free_record();
+  end;
+
   if link[t].valid then
     answer_retry(t);
     return;
@@ -231,6 +327,7 @@ begin
   if engine[t].owns then
     assert hit & tags[w].state != TRANSIENT "reserved line lost before its owner resent the store";
     engine[t].owns := false;
+    undefine engine[t].flushes_refused;
   end;
 
   switch engine[t].op
@@ -248,7 +345,7 @@ begin
       lru := WAYS - 1 - w;
       answer_ok(t);
     else
-      allocate(t, l, false);
+      miss(t, l, false);
     end;
 
   case STORE:
@@ -259,22 +356,28 @@ begin
       if tags[w].reserved & tags[w].owner = t then
         tags[w].reserved := false;
         undefine tags[w].owner;
+        undefine tags[w].count;
       end;
       answer_ok(t);
     else
-      allocate(t, l, true);
+      miss(t, l, true);
     end;
 
   case FLUSH:
     if hit & tags[w].state = TRANSIENT then
+      answer_retry(t);
+    elsif hit & tags[w].reserved & tags[w].owner != t & tags[w].count < BOUND then
+      assert engine[tags[w].owner].flushes_refused < BOUND "more than BOUND flushes refused by one reservation";
+      engine[tags[w].owner].flushes_refused := engine[tags[w].owner].flushes_refused + 1;
+      tags[w].count := tags[w].count + 1;
       answer_retry(t);
     elsif hit & tags[w].state = DIRTY then
       if wb_count = WB_SLOTS then
         answer_retry(t);
       else
         push_writeback(l, tags[w].current);
+        drop_claims(w);
         clear_entry(w);
-        drop_claims(l);
         if FLUSH_WAIT then
           answer_retry(t);
         else
@@ -284,8 +387,8 @@ begin
       end;
     else
       if hit then
+        drop_claims(w);
         clear_entry(w);
-        drop_claims(l);
       end;
       if FLUSH_WAIT & wb_count > 0 then
         answer_retry(t);
@@ -327,6 +430,7 @@ begin
   if STORE_RESERVE & link[t].store then
     tags[w].reserved := true;
     tags[w].owner    := t;
+    tags[w].count    := 0;
   end;
   undefine tags[w].head;
   undefine tags[w].tail;
@@ -336,7 +440,8 @@ begin
     if !done then
       assert link[t].valid "chain reaches a free link entry";
       if link[t].store then
-        engine[t].owns := true;
+        engine[t].owns    := true;
+        engine[t].flushes_refused := 0;
         answer_retry(t);
       else
         assert current "replayed load returned stale data";
@@ -368,6 +473,7 @@ begin
     engine[t].owns  := false;
     undefine engine[t].op;
     undefine engine[t].line;
+    undefine engine[t].flushes_refused;
     link[t].valid := false;
     link[t].store := false;
     undefine link[t].next;
@@ -385,6 +491,7 @@ begin
   wb_count := 0;
   undefine reads;
   read_count := 0;
+  free_record();
 end;
 
 -- ----------------------------------------------------------------------------
@@ -402,6 +509,19 @@ ruleset t : thread_t; o : op_t; l : line_t do
   end;
 end;
 
+-- The bounds rely on engines that resend a refused miss, but the bank must
+-- stay correct when one does not. An engine may therefore send another
+-- request in place of a refused load or flush.
+ruleset t : thread_t; o : op_t; l : line_t do
+  rule "engine replaces a refused request"
+    engine[t].phase = REQUEST & engine[t].op != STORE
+  ==>
+  begin
+    engine[t].op   := o;
+    engine[t].line := l;
+  end;
+end;
+
 -- Requests of different threads reach the bank in any order.
 ruleset t : thread_t do
   rule "bank probes a request"
@@ -409,6 +529,7 @@ ruleset t : thread_t do
   ==>
   begin
     probe(t);
+    note_free_way();
   end;
 end;
 
@@ -471,6 +592,7 @@ ruleset r : 0..READS-1 do
     undefine reads[READS - 1];
     read_count := read_count - 1;
     fill(copy.line, copy.current);
+    note_free_way();
   end;
 end;
 
@@ -490,6 +612,9 @@ invariant "waiting threads hold a link entry"
   forall t : thread_t do
     (engine[t].phase = WAIT) = link[t].valid
   end;
+
+invariant "miss record outlives the recorded miss"
+  miss_record.valid -> engine[miss_record.thread].phase = REQUEST;
 
 liveness "every request is answered"
   forall t : thread_t do
