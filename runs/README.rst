@@ -68,6 +68,7 @@ the report, review or failing test that calls for it.
    release_1             both         sign-off      +0.050    0.000       +0.072    19          0      n/r         48,365
    release_2             both         sign-off      +0.048    0.000       +0.072    19          0      n/r         48,365
    flow_cleanup_2        dcache       routing       n/r       n/r         n/r       n/r         n/r    n/r         n/r
+   protocol_model_1_1    dcache_bank  model         n/r       n/r         n/r       n/r         n/r    n/r         n/r
    ====================  ===========  ============  ========  ==========  ========  ==========  =====  ==========  =======
 
 The four band runs share one record, band_study. bank_route_1 gathers five
@@ -107,6 +108,10 @@ shared bank list and clock slew aim after the release. release_1 and release_2 a
 ``make signoff`` from a clean checkout, with the top's figures in their rows.
 release_2 is release 1.0, with both levels signed off, and its bank figures
 are those of bank_signoff_5.
+
+protocol_model_1_1 is not a layout. It runs the Murphi models with
+the bank's miss record and refused-flush count of release 1.1, which pass,
+and 15 planted faults of those rules, which fail.
 
 ``runs/signoff.csv`` is generated: the sign-off command writes it in a run
 with ``--record`` (``make signoff SIGNOFF_OPTIONS=--record``), and the
