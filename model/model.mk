@@ -17,7 +17,9 @@ VERILATOR_JOBS ?= 2
 # Murphi models
 # ----------------------------------------------------------------------------
 
-model: $(MODEL_BUILD)/protocol.log $(MODEL_BUILD)/pipeline.log $(MODEL_BUILD)/pipeline_record.log
+model: $(MODEL_BUILD)/protocol.log $(MODEL_BUILD)/protocol_successor.log \
+       $(MODEL_BUILD)/pipeline.log $(MODEL_BUILD)/pipeline_record.log \
+       $(MODEL_BUILD)/pipeline_successor.log
 
 $(MODEL_BUILD) $(MODEL_BUILD)/faults:
 	mkdir -p $@
@@ -36,7 +38,28 @@ $(MODEL_BUILD)/pipeline_record.m: $(MODEL_SOURCE)/pipeline.m | $(MODEL_BUILD)
 	sed $(RECORD_SIZES) $< > $@
 	test "$$(diff $< $@ | grep -c '^>')" = 3
 
-$(MODEL_BUILD)/pipeline_record.c: $(MODEL_BUILD)/pipeline_record.m
+# A thread is held by a second record before it is served only with four
+# threads and four tags in one set. At that size the message model runs with
+# engines that always resend, and the pipeline model with loads only, because
+# the full models run far past five minutes there.
+PROTOCOL_SUCCESSOR_SIZES := -e 's/^\(  THREADS *: \)3;/\14;/' \
+                            -e 's/^\(  LINES *: \)3;/\14;/' \
+                            -e 's/^\(  REPLACE *: \)true;/\1false;/'
+
+PIPELINE_SUCCESSOR_SIZES := -e 's/^\(  THREADS *: \)2;/\14;/' \
+                            -e 's/^\(  SETS *: \)2;/\11;/' \
+                            -e 's/^\(  TAGS *: \)2;/\14;/' \
+                            -e 's/^\(  LOADS_ONLY *: \)false;/\1true;/'
+
+$(MODEL_BUILD)/protocol_successor.m: $(MODEL_SOURCE)/protocol.m | $(MODEL_BUILD)
+	sed $(PROTOCOL_SUCCESSOR_SIZES) $< > $@
+	test "$$(diff $< $@ | grep -c '^>')" = 3
+
+$(MODEL_BUILD)/pipeline_successor.m: $(MODEL_SOURCE)/pipeline.m | $(MODEL_BUILD)
+	sed $(PIPELINE_SUCCESSOR_SIZES) $< > $@
+	test "$$(diff $< $@ | grep -c '^>')" = 4
+
+$(MODEL_BUILD)/pipeline_record.c $(MODEL_BUILD)/protocol_successor.c $(MODEL_BUILD)/pipeline_successor.c: $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
 	$(RUMUR) --quiet --threads $(RUMUR_THREADS) --output $@ $<
 
 $(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.c
@@ -59,15 +82,21 @@ FAULTS := protocol-raw-hold protocol-flush-wait protocol-store-reserve \
           protocol-record-hold protocol-record-lapse protocol-record-count \
           protocol-record-free protocol-flush-count protocol-flush-hold \
           protocol-store-count protocol-flush-keep \
+          protocol-successor protocol-handover-lapse protocol-successor-rename \
+          protocol-successor-keep \
           pipeline-fill-hold pipeline-forward pipeline-bubble \
           pipeline-lost-store pipeline-chain-cut \
           pipeline-flush-hold pipeline-flush-count \
           pipeline-record-fold pipeline-flush-rewrite pipeline-record-hold \
-          pipeline-record-lapse pipeline-record-free
+          pipeline-record-lapse pipeline-record-free \
+          pipeline-successor pipeline-handover-lapse pipeline-handover-fold \
+          pipeline-successor-rename
 
-model_file_protocol        := $(MODEL_SOURCE)/protocol.m
-model_file_pipeline        := $(MODEL_SOURCE)/pipeline.m
-model_file_pipeline_record := $(MODEL_BUILD)/pipeline_record.m
+model_file_protocol           := $(MODEL_SOURCE)/protocol.m
+model_file_pipeline           := $(MODEL_SOURCE)/pipeline.m
+model_file_pipeline_record    := $(MODEL_BUILD)/pipeline_record.m
+model_file_protocol_successor := $(MODEL_BUILD)/protocol_successor.m
+model_file_pipeline_successor := $(MODEL_BUILD)/pipeline_successor.m
 
 fault_model_protocol-raw-hold           := protocol
 fault_edit_protocol-raw-hold            := s/^\(  RAW_HOLD *: \)true;/\1false;/
@@ -102,7 +131,7 @@ fault_edit_protocol-writeback-stuck     := s/^  wb_count > 0$$/  wb_count > 0 \&
 fault_expect_protocol-writeback-stuck   := deadlock
 
 fault_model_protocol-record-hold        := protocol
-fault_edit_protocol-record-hold         := s/^  elsif miss_record.valid & miss_record.thread != t then/  elsif false then/
+fault_edit_protocol-record-hold         := s/^  elsif miss_record.valid & !recorded then/  elsif false then/
 fault_expect_protocol-record-hold       := recorded thread refused for want of a victim after a way was freed
 
 fault_model_protocol-record-lapse       := protocol
@@ -132,6 +161,22 @@ fault_expect_protocol-store-count       := more than BOUND flushes refused by on
 fault_model_protocol-flush-keep         := protocol
 fault_edit_protocol-flush-keep          := s/^      tags\[w\].count := tags\[w\].count + 1;/      tags[w].count := tags[w].count + 1; clear_entry(w);/
 fault_expect_protocol-flush-keep        := reserved line lost before its owner resent the store
+
+fault_model_protocol-successor          := protocol_successor
+fault_edit_protocol-successor           := s/^\(  SUCCESSOR *: \)true;/\1false;/
+fault_expect_protocol-successor         := thread held again by a later record before it was served
+
+fault_model_protocol-handover-lapse     := protocol_successor
+fault_edit_protocol-handover-lapse      := /^procedure hold_miss/,/^end;/s/^    release_record();/    free_record();/
+fault_expect_protocol-handover-lapse    := thread held again by a later record before it was served
+
+fault_model_protocol-successor-rename   := protocol
+fault_edit_protocol-successor-rename    := s/^  if SUCCESSOR & !miss_record.successor_valid then/  if SUCCESSOR then/
+fault_expect_protocol-successor-rename  := thread first held by a record passed over at its hand-over
+
+fault_model_protocol-successor-keep     := protocol
+fault_edit_protocol-successor-keep      := /^procedure release_record/,/^end;/{/successor_valid := false;/d;/undefine miss_record.successor;/d}
+fault_expect_protocol-successor-keep    := miss record outlives the recorded miss
 
 fault_model_pipeline-fill-hold          := pipeline
 fault_edit_pipeline-fill-hold           := s/^\(  FILL_HOLD *: \)true;/\1false;/
@@ -181,10 +226,27 @@ fault_model_pipeline-record-free        := pipeline_record
 fault_edit_pipeline-record-free         := s/^  if recorded & !(stage.record_set .*) then/  if false then/
 fault_expect_pipeline-record-free       := miss record outlives the recorded miss
 
+fault_model_pipeline-successor          := pipeline_successor
+fault_edit_pipeline-successor           := s/^\(  SUCCESSOR *: \)true;/\1false;/
+fault_expect_pipeline-successor         := thread held again by a later record before it was served
+
+fault_model_pipeline-handover-lapse     := pipeline_successor
+fault_edit_pipeline-handover-lapse      := /^procedure hold_miss/,/^end;/s/^    release_record();/    free_record();/
+fault_expect_pipeline-handover-lapse    := thread held again by a later record before it was served
+
+fault_model_pipeline-handover-fold      := pipeline_record
+fault_edit_pipeline-handover-fold       := s/^    seen := miss_record;/    seen := miss_record; if before.valid then seen.thread := before.thread; end;/
+fault_expect_pipeline-handover-fold     := record match registered before the record changed
+
+fault_model_pipeline-successor-rename   := pipeline_record
+fault_edit_pipeline-successor-rename    := s/^  if SUCCESSOR & !miss_record.successor_valid then/  if SUCCESSOR then/
+fault_expect_pipeline-successor-rename  := thread first held by a record passed over at its hand-over
+
 model-faults: $(FAULTS:%=$(MODEL_BUILD)/faults/%.log)
 
 # A sed that matches nothing would leave a passing model, so it stops here.
-$(MODEL_BUILD)/faults/%.m: $(model_file_protocol) $(model_file_pipeline) $(model_file_pipeline_record) | $(MODEL_BUILD)/faults
+$(MODEL_BUILD)/faults/%.m: $(model_file_protocol) $(model_file_pipeline) $(model_file_pipeline_record) \
+                          $(model_file_protocol_successor) $(model_file_pipeline_successor) | $(MODEL_BUILD)/faults
 	sed -e '$(fault_edit_$*)' $(model_file_$(fault_model_$*)) > $@
 	! cmp -s $@ $(model_file_$(fault_model_$*))
 

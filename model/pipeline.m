@@ -22,6 +22,9 @@ const
   -- Engines use the second word only, where fills and writebacks collide.
   ENGINE_WORD : 1;
 
+  -- Set true to send loads only.
+  LOADS_ONLY  : false;
+
   -- The bank's record holds 63 misses and a reservation refuses 63 flushes.
   -- Two keeps the states few and still lets both run out.
   BOUND       : 2;
@@ -30,6 +33,7 @@ const
   FILL_HOLD   : true;
   FORWARD     : true;
   RECORD_FOLD : true;
+  SUCCESSOR   : true;
 
 -- ----------------------------------------------------------------------------
 -- Types
@@ -46,6 +50,9 @@ type
   phase_t  : enum { IDLE, READY, BUSY };
   kind_t   : enum { PROBE, FILL };
   access_t : enum { LOAD_READ, STORE_WRITE, VICTIM_READ, FILL_WRITE };
+
+  -- How a thread stands towards the records that held it
+  standing_t : enum { NONE, NAMED, PASSED };
 
   entry_t : record
     state    : state_t;
@@ -91,10 +98,12 @@ type
   end;
 
   record_t : record
-    valid  : boolean;
-    set    : set_t;
-    thread : thread_t;
-    count  : 0..BOUND;
+    valid           : boolean;
+    set             : set_t;
+    thread          : thread_t;
+    count           : 0..BOUND;
+    successor_valid : boolean;
+    successor       : thread_t;
   end;
 
   forward_t : record
@@ -174,6 +183,8 @@ var
   -- Property counters, which the bank does not hold
   held        : 0..BOUND;
   way_freed   : boolean;
+  first_held  : boolean;
+  standing    : array [thread_t] of standing_t;
 
 -- ----------------------------------------------------------------------------
 -- Functions and procedures
@@ -210,6 +221,7 @@ end;
 
 procedure answer_ok(t : thread_t);
 begin
+  standing[t] := NONE;
   undefine engine[t];
   engine[t].phase := IDLE;
   engine[t].owns  := false;
@@ -238,31 +250,81 @@ end;
 -- Miss record
 -- ----------------------------------------------------------------------------
 
+-- A thread first held by a record that ends without passing to it is
+-- passed over.
 procedure free_record();
 begin
+  for u : thread_t do
+    if standing[u] = NAMED then
+      standing[u] := PASSED;
+    end;
+  end;
   undefine miss_record;
   miss_record.valid := false;
   undefine held;
   undefine way_freed;
+  undefine first_held;
 end;
 
 procedure make_record(s : set_t; t : thread_t);
 begin
+  standing[t] := NONE;
   miss_record.valid  := true;
   miss_record.set    := s;
   miss_record.thread := t;
   miss_record.count  := 0;
+  miss_record.successor_valid := false;
+  undefine miss_record.successor;
   held               := 0;
   way_freed          := false;
+  first_held         := false;
 end;
 
+-- The successor takes the record over in its set, with a count of zero.
+procedure release_record();
+var heir : thread_t;
+begin
+  if SUCCESSOR & miss_record.successor_valid then
+    heir := miss_record.successor;
+
+    -- Property counters
+    for u : thread_t do
+      if u = heir then
+        standing[u] := NONE;
+      else
+        assert standing[u] != NAMED "thread first held by a record passed over at its hand-over";
+      end;
+    end;
+    held       := 0;
+    way_freed  := false;
+    first_held := false;
+
+    miss_record.thread := heir;
+    miss_record.count  := 0;
+    miss_record.successor_valid := false;
+    undefine miss_record.successor;
+  else
+    free_record();
+  end;
+end;
+
+-- The first held miss names the successor.
 procedure hold_miss(t : thread_t);
 begin
+  assert standing[t] != PASSED "thread held again by a later record before it was served";
   assert held < BOUND "more than BOUND misses held by one record";
   held := held + 1;
+  if !first_held then
+    first_held := true;
+    standing[t] := NAMED;
+  end;
   miss_record.count := miss_record.count + 1;
+  if SUCCESSOR & !miss_record.successor_valid then
+    miss_record.successor_valid := true;
+    miss_record.successor       := t;
+  end;
   if miss_record.count = BOUND then
-    free_record();
+    release_record();
   end;
   answer_retry(t);
 end;
@@ -395,11 +457,11 @@ begin
                & !(view[victim].state = DIRTY & wb_count = WB_SLOTS);
 
   -- Every outcome of the recorded thread but a refused miss in the recorded
-  -- set frees the record.
+  -- set releases the record.
   was_free := !miss_record.valid;
   recorded := stage.record_thread;
   if recorded & !(stage.record_set & !link[t].valid & engine[t].op != FLUSH & !hit & !allocate_ok) then
-    free_record();
+    release_record();
   end;
 
   if link[t].valid then
@@ -423,6 +485,7 @@ begin
       link[t].store := false;
       link[t].word  := d;
       undefine link[t].next;
+      standing[t] := NONE;
       changed := true;
     else
       answer_retry(t);
@@ -555,6 +618,7 @@ begin
   link[t].store := engine[t].op = STORE;
   link[t].word  := d;
   undefine link[t].next;
+  standing[t] := NONE;
 
   miss_queue[miss_count].set  := s;
   miss_queue[miss_count].tag  := g;
@@ -798,6 +862,7 @@ begin
     engine[t].owns  := false;
     undefine link[t];
     link[t].valid := false;
+    standing[t] := NONE;
   end;
   for s : set_t do
     for w : way_t do
@@ -849,7 +914,7 @@ end;
 -- arrival time because the clock may also tick with nothing offered.
 ruleset t : thread_t; o : op_t; s : set_t; g : tag_t; d : ENGINE_WORD..ENGINE_WORD do
   rule "clock edge issuing a new request"
-    engine[t].phase = IDLE & probe_may_issue()
+    engine[t].phase = IDLE & probe_may_issue() & (o = LOAD | !LOADS_ONLY)
   ==>
   begin
     engine[t].op   := o;

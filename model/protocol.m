@@ -14,6 +14,9 @@ const
   WB_SLOTS      : 2;
   READS         : 2;
 
+  -- Engines may send another request in place of a refused load or flush.
+  REPLACE       : true;
+
   -- The bank's miss record lapses at its 63rd held miss, and a reservation
   -- refuses 63 flushes of other threads. Two keeps the states few and still
   -- lets both run out.
@@ -23,6 +26,7 @@ const
   RAW_HOLD      : true;
   FLUSH_WAIT    : true;
   STORE_RESERVE : true;
+  SUCCESSOR     : true;
 
   -- Set true to demand that a reservation outlive a flush from another thread.
   RESERVATION_SURVIVES_FLUSH : false;
@@ -38,6 +42,9 @@ type
   op_t     : enum { LOAD, STORE, FLUSH };
   state_t  : enum { INVALID, CLEAN, DIRTY, TRANSIENT };
   phase_t  : enum { IDLE, REQUEST, WAIT };
+
+  -- How a thread stands towards the records that held it
+  standing_t : enum { NONE, NAMED, DROPPED, PASSED };
 
   -- Data is tracked as current or stale against the last store answered OK.
   entry_t : record
@@ -66,9 +73,11 @@ type
   end;
 
   record_t : record
-    valid  : boolean;
-    thread : thread_t;
-    count  : 0..BOUND;
+    valid           : boolean;
+    thread          : thread_t;
+    count           : 0..BOUND;
+    successor_valid : boolean;
+    successor       : thread_t;
   end;
 
   copy_t : record
@@ -101,6 +110,9 @@ var
   -- Property counters, which the bank does not hold
   held        : 0..BOUND;
   way_freed   : boolean;
+  first_held  : boolean;
+  stale       : boolean;
+  standing    : array [thread_t] of standing_t;
 
 -- ----------------------------------------------------------------------------
 -- Functions and procedures
@@ -166,8 +178,18 @@ begin
   end;
 end;
 
+-- An answer or a place on a chain ends the thread's standing. A successor
+-- that dropped its held request stays marked until the record reaches it.
+procedure serve(t : thread_t);
+begin
+  if standing[t] != DROPPED then
+    standing[t] := NONE;
+  end;
+end;
+
 procedure answer_ok(t : thread_t);
 begin
+  serve(t);
   engine[t].phase := IDLE;
   undefine engine[t].op;
   undefine engine[t].line;
@@ -208,33 +230,90 @@ end;
 -- Miss record
 -- ----------------------------------------------------------------------------
 
+-- A thread first held by a record that ends without passing to it is
+-- passed over.
 procedure free_record();
 begin
+  for u : thread_t do
+    if standing[u] = NAMED then
+      standing[u] := PASSED;
+    elsif standing[u] = DROPPED then
+      standing[u] := NONE;
+    end;
+  end;
+  undefine miss_record;
   miss_record.valid := false;
-  undefine miss_record.thread;
-  undefine miss_record.count;
   undefine held;
   undefine way_freed;
+  undefine first_held;
+  undefine stale;
 end;
 
 procedure make_record(t : thread_t);
 begin
+  standing[t] := NONE;
   miss_record.valid  := true;
   miss_record.thread := t;
   miss_record.count  := 0;
+  miss_record.successor_valid := false;
+  undefine miss_record.successor;
   held               := 0;
   way_freed          := false;
+  first_held         := false;
+  stale              := false;
 end;
 
--- A miss of another thread that could allocate is refused, and the record
--- lapses at its last held miss.
+-- The successor takes the record over in its set, with a count of zero.
+procedure release_record();
+var heir : thread_t;
+begin
+  if SUCCESSOR & miss_record.successor_valid then
+    heir := miss_record.successor;
+
+    -- Property counters
+    for u : thread_t do
+      if u = heir then
+        stale := standing[u] = DROPPED;
+        standing[u] := NONE;
+      else
+        assert standing[u] != NAMED "thread first held by a record passed over at its hand-over";
+        if standing[u] = DROPPED then
+          standing[u] := NONE;
+        end;
+      end;
+    end;
+    held       := 0;
+    way_freed  := false;
+    first_held := false;
+
+    miss_record.thread := heir;
+    miss_record.count  := 0;
+    miss_record.successor_valid := false;
+    undefine miss_record.successor;
+  else
+    free_record();
+  end;
+end;
+
+-- A miss of another thread that could allocate is refused, the first one
+-- names its thread as the successor, and the record lapses at its last
+-- held miss.
 procedure hold_miss(t : thread_t);
 begin
+  assert standing[t] != PASSED "thread held again by a later record before it was served";
   assert held < BOUND "more than BOUND misses held by one record";
   held := held + 1;
+  if !first_held then
+    first_held := true;
+    standing[t] := NAMED;
+  end;
   miss_record.count := miss_record.count + 1;
+  if SUCCESSOR & !miss_record.successor_valid then
+    miss_record.successor_valid := true;
+    miss_record.successor       := t;
+  end;
   if miss_record.count = BOUND then
-    free_record();
+    release_record();
   end;
   answer_retry(t);
 end;
@@ -272,10 +351,12 @@ begin
   miss_queue[miss_count] := l;
   miss_count := miss_count + 1;
 
+  serve(t);
   engine[t].phase := WAIT;
 end;
 
-procedure miss(t : thread_t; l : line_t; store : boolean);
+-- The record is read as it stood before this probe released it.
+procedure miss(t : thread_t; l : line_t; store : boolean; recorded : boolean);
 begin
   if !can_allocate() then
     if !usable_victim(victim()) then
@@ -286,7 +367,7 @@ begin
       end;
     end;
     answer_retry(t);
-  elsif miss_record.valid & miss_record.thread != t then
+  elsif miss_record.valid & !recorded then
     hold_miss(t);
   else
     allocate(t, l, store);
@@ -299,9 +380,10 @@ end;
 
 procedure probe(t : thread_t);
 var
-  l   : line_t;
-  hit : boolean;
-  w   : way_t;
+  l        : line_t;
+  hit      : boolean;
+  w        : way_t;
+  recorded : boolean;
 begin
   l   := engine[t].line;
   hit := false;
@@ -312,10 +394,16 @@ begin
     end;
   end;
 
-  -- Every outcome of the recorded thread but a refused miss frees the record.
-  if miss_record.valid & miss_record.thread = t
+  recorded := miss_record.valid & miss_record.thread = t;
+  if recorded then
+    stale := false;
+  end;
+
+  -- Every outcome of the recorded thread but a refused miss releases the
+  -- record.
+  if recorded
    & (link[t].valid | engine[t].op = FLUSH | hit | can_allocate()) then
-    free_record();
+    release_record();
   end;
 
   if link[t].valid then
@@ -339,13 +427,14 @@ begin
       link[t].valid := true;
       link[t].store := false;
       undefine link[t].next;
+      serve(t);
       engine[t].phase := WAIT;
     elsif hit then
       assert tags[w].current "load hit returned stale data";
       lru := WAYS - 1 - w;
       answer_ok(t);
     else
-      miss(t, l, false);
+      miss(t, l, false, recorded);
     end;
 
   case STORE:
@@ -360,7 +449,7 @@ begin
       end;
       answer_ok(t);
     else
-      miss(t, l, true);
+      miss(t, l, true, recorded);
     end;
 
   case FLUSH:
@@ -477,6 +566,7 @@ begin
     link[t].valid := false;
     link[t].store := false;
     undefine link[t].next;
+    standing[t] := NONE;
   end;
   for w : way_t do
     clear_entry(w);
@@ -514,11 +604,16 @@ end;
 -- request in place of a refused load or flush.
 ruleset t : thread_t; o : op_t; l : line_t do
   rule "engine replaces a refused request"
-    engine[t].phase = REQUEST & engine[t].op != STORE
+    REPLACE & engine[t].phase = REQUEST & engine[t].op != STORE
   ==>
   begin
     engine[t].op   := o;
     engine[t].line := l;
+    if standing[t] = NAMED then
+      standing[t] := DROPPED;
+    elsif standing[t] = PASSED then
+      standing[t] := NONE;
+    end;
   end;
 end;
 
@@ -613,8 +708,10 @@ invariant "waiting threads hold a link entry"
     (engine[t].phase = WAIT) = link[t].valid
   end;
 
+-- A successor that dropped its held request still takes the record, which
+-- then waits for that thread's next probe.
 invariant "miss record outlives the recorded miss"
-  miss_record.valid -> engine[miss_record.thread].phase = REQUEST;
+  miss_record.valid -> engine[miss_record.thread].phase = REQUEST | stale;
 
 liveness "every request is answered"
   forall t : thread_t do
