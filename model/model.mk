@@ -82,15 +82,15 @@ FAULTS := protocol-raw-hold protocol-flush-wait protocol-store-reserve \
           protocol-record-hold protocol-record-lapse protocol-record-count \
           protocol-record-free protocol-flush-count protocol-flush-hold \
           protocol-store-count protocol-flush-keep \
-          protocol-successor protocol-handover-lapse protocol-successor-rename \
-          protocol-successor-keep \
+          protocol-successor protocol-successor-held protocol-handover-lapse \
+          protocol-successor-rename protocol-successor-keep \
           pipeline-fill-hold pipeline-forward pipeline-bubble \
           pipeline-lost-store pipeline-chain-cut \
           pipeline-flush-hold pipeline-flush-count \
           pipeline-record-fold pipeline-flush-rewrite pipeline-record-hold \
           pipeline-record-lapse pipeline-record-free \
-          pipeline-successor pipeline-handover-lapse pipeline-handover-fold \
-          pipeline-successor-rename
+          pipeline-successor pipeline-successor-held pipeline-handover-lapse \
+          pipeline-handover-fold pipeline-successor-rename
 
 model_file_protocol           := $(MODEL_SOURCE)/protocol.m
 model_file_pipeline           := $(MODEL_SOURCE)/pipeline.m
@@ -166,13 +166,17 @@ fault_model_protocol-successor          := protocol_successor
 fault_edit_protocol-successor           := s/^\(  SUCCESSOR *: \)true;/\1false;/
 fault_expect_protocol-successor         := thread held again by a later record before it was served
 
+fault_model_protocol-successor-held     := protocol_successor
+fault_edit_protocol-successor-held      := /^      name_successor(t);$$/d
+fault_expect_protocol-successor-held    := named thread passed over at the hand-over of its record
+
 fault_model_protocol-handover-lapse     := protocol_successor
 fault_edit_protocol-handover-lapse      := /^procedure hold_miss/,/^end;/s/^    release_record();/    free_record();/
 fault_expect_protocol-handover-lapse    := thread held again by a later record before it was served
 
 fault_model_protocol-successor-rename   := protocol
 fault_edit_protocol-successor-rename    := s/^  if SUCCESSOR & !miss_record.successor_valid then/  if SUCCESSOR then/
-fault_expect_protocol-successor-rename  := thread first held by a record passed over at its hand-over
+fault_expect_protocol-successor-rename  := named thread passed over at the hand-over of its record
 
 fault_model_protocol-successor-keep     := protocol
 fault_edit_protocol-successor-keep      := /^procedure release_record/,/^end;/{/successor_valid := false;/d;/undefine miss_record.successor;/d}
@@ -230,6 +234,10 @@ fault_model_pipeline-successor          := pipeline_successor
 fault_edit_pipeline-successor           := s/^\(  SUCCESSOR *: \)true;/\1false;/
 fault_expect_pipeline-successor         := thread held again by a later record before it was served
 
+fault_model_pipeline-successor-held     := pipeline_successor
+fault_edit_pipeline-successor-held      := /^      name_successor(t);$$/d
+fault_expect_pipeline-successor-held    := named thread passed over at the hand-over of its record
+
 fault_model_pipeline-handover-lapse     := pipeline_successor
 fault_edit_pipeline-handover-lapse      := /^procedure hold_miss/,/^end;/s/^    release_record();/    free_record();/
 fault_expect_pipeline-handover-lapse    := thread held again by a later record before it was served
@@ -240,7 +248,7 @@ fault_expect_pipeline-handover-fold     := record match registered before the re
 
 fault_model_pipeline-successor-rename   := pipeline_record
 fault_edit_pipeline-successor-rename    := s/^  if SUCCESSOR & !miss_record.successor_valid then/  if SUCCESSOR then/
-fault_expect_pipeline-successor-rename  := thread first held by a record passed over at its hand-over
+fault_expect_pipeline-successor-rename  := named thread passed over at the hand-over of its record
 
 model-faults: $(FAULTS:%=$(MODEL_BUILD)/faults/%.log)
 

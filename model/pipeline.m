@@ -183,7 +183,7 @@ var
   -- Property counters, which the bank does not hold
   held        : 0..BOUND;
   way_freed   : boolean;
-  first_held  : boolean;
+  first_named  : boolean;
   standing    : array [thread_t] of standing_t;
 
 -- ----------------------------------------------------------------------------
@@ -250,7 +250,7 @@ end;
 -- Miss record
 -- ----------------------------------------------------------------------------
 
--- A thread first held by a record that ends without passing to it is
+-- A thread named by a record that ends without passing to it is
 -- passed over.
 procedure free_record();
 begin
@@ -263,7 +263,7 @@ begin
   miss_record.valid := false;
   undefine held;
   undefine way_freed;
-  undefine first_held;
+  undefine first_named;
 end;
 
 procedure make_record(s : set_t; t : thread_t);
@@ -277,7 +277,7 @@ begin
   undefine miss_record.successor;
   held               := 0;
   way_freed          := false;
-  first_held         := false;
+  first_named         := false;
 end;
 
 -- The successor takes the record over in its set, with a count of zero.
@@ -292,12 +292,12 @@ begin
       if u = heir then
         standing[u] := NONE;
       else
-        assert standing[u] != NAMED "thread first held by a record passed over at its hand-over";
+        assert standing[u] != NAMED "named thread passed over at the hand-over of its record";
       end;
     end;
     held       := 0;
     way_freed  := false;
-    first_held := false;
+    first_named := false;
 
     miss_record.thread := heir;
     miss_record.count  := 0;
@@ -308,21 +308,32 @@ begin
   end;
 end;
 
--- The first held miss names the successor.
+-- The first miss of another thread in the set that does not allocate, held
+-- or refused, names its thread as the successor.
+procedure note_named(t : thread_t);
+begin
+  if !first_named then
+    first_named := true;
+    standing[t] := NAMED;
+  end;
+end;
+
+procedure name_successor(t : thread_t);
+begin
+  if SUCCESSOR & !miss_record.successor_valid then
+    miss_record.successor_valid := true;
+    miss_record.successor       := t;
+  end;
+end;
+
 procedure hold_miss(t : thread_t);
 begin
   assert standing[t] != PASSED "thread held again by a later record before it was served";
   assert held < BOUND "more than BOUND misses held by one record";
   held := held + 1;
-  if !first_held then
-    first_held := true;
-    standing[t] := NAMED;
-  end;
+  note_named(t);
   miss_record.count := miss_record.count + 1;
-  if SUCCESSOR & !miss_record.successor_valid then
-    miss_record.successor_valid := true;
-    miss_record.successor       := t;
-  end;
+  name_successor(t);
   if miss_record.count = BOUND then
     release_record();
   end;
@@ -578,6 +589,10 @@ begin
       if was_free then
         make_record(s, t);
       end;
+    end;
+    if stage.record_set & !recorded then
+      note_named(t);
+      name_successor(t);
     end;
     answer_retry(t);
     return;

@@ -110,7 +110,7 @@ var
   -- Property counters, which the bank does not hold
   held        : 0..BOUND;
   way_freed   : boolean;
-  first_held  : boolean;
+  first_named  : boolean;
   stale       : boolean;
   standing    : array [thread_t] of standing_t;
 
@@ -230,7 +230,7 @@ end;
 -- Miss record
 -- ----------------------------------------------------------------------------
 
--- A thread first held by a record that ends without passing to it is
+-- A thread named by a record that ends without passing to it is
 -- passed over.
 procedure free_record();
 begin
@@ -245,7 +245,7 @@ begin
   miss_record.valid := false;
   undefine held;
   undefine way_freed;
-  undefine first_held;
+  undefine first_named;
   undefine stale;
 end;
 
@@ -259,7 +259,7 @@ begin
   undefine miss_record.successor;
   held               := 0;
   way_freed          := false;
-  first_held         := false;
+  first_named         := false;
   stale              := false;
 end;
 
@@ -276,7 +276,7 @@ begin
         stale := standing[u] = DROPPED;
         standing[u] := NONE;
       else
-        assert standing[u] != NAMED "thread first held by a record passed over at its hand-over";
+        assert standing[u] != NAMED "named thread passed over at the hand-over of its record";
         if standing[u] = DROPPED then
           standing[u] := NONE;
         end;
@@ -284,7 +284,7 @@ begin
     end;
     held       := 0;
     way_freed  := false;
-    first_held := false;
+    first_named := false;
 
     miss_record.thread := heir;
     miss_record.count  := 0;
@@ -295,23 +295,34 @@ begin
   end;
 end;
 
--- A miss of another thread that could allocate is refused, the first one
--- names its thread as the successor, and the record lapses at its last
--- held miss.
+-- The first miss of another thread in the set that does not allocate, held
+-- or refused, names its thread as the successor.
+procedure note_named(t : thread_t);
+begin
+  if !first_named then
+    first_named := true;
+    standing[t] := NAMED;
+  end;
+end;
+
+procedure name_successor(t : thread_t);
+begin
+  if SUCCESSOR & !miss_record.successor_valid then
+    miss_record.successor_valid := true;
+    miss_record.successor       := t;
+  end;
+end;
+
+-- A miss of another thread that could allocate is refused, and the record
+-- lapses at its last held miss.
 procedure hold_miss(t : thread_t);
 begin
   assert standing[t] != PASSED "thread held again by a later record before it was served";
   assert held < BOUND "more than BOUND misses held by one record";
   held := held + 1;
-  if !first_held then
-    first_held := true;
-    standing[t] := NAMED;
-  end;
+  note_named(t);
   miss_record.count := miss_record.count + 1;
-  if SUCCESSOR & !miss_record.successor_valid then
-    miss_record.successor_valid := true;
-    miss_record.successor       := t;
-  end;
+  name_successor(t);
   if miss_record.count = BOUND then
     release_record();
   end;
@@ -357,7 +368,9 @@ end;
 
 -- The record is read as it stood before this probe released it.
 procedure miss(t : thread_t; l : line_t; store : boolean; recorded : boolean);
+var other_record : boolean;
 begin
+  other_record := miss_record.valid & !recorded;
   if !can_allocate() then
     if !usable_victim(victim()) then
       assert !(miss_record.valid & miss_record.thread = t & way_freed)
@@ -365,6 +378,10 @@ begin
       if !miss_record.valid then
         make_record(t);
       end;
+    end;
+    if other_record then
+      note_named(t);
+      name_successor(t);
     end;
     answer_retry(t);
   elsif miss_record.valid & !recorded then
