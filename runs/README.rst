@@ -110,8 +110,8 @@ release_2 is release 1.0, with both levels signed off, and its bank figures
 are those of bank_signoff_5.
 
 protocol_model_1_1 is not a layout. It runs the Murphi models with
-the bank's miss record and refused-flush count of release 1.1, which pass,
-and 15 planted faults of those rules, which fail.
+the bank's miss record, its successor and the refused-flush count of release
+1.1, which pass, and 25 planted faults of those rules, which fail.
 
 ``runs/signoff.csv`` is generated: the sign-off command writes it in a run
 with ``--record`` (``make signoff SIGNOFF_OPTIONS=--record``), and the
