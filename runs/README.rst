@@ -70,6 +70,7 @@ the report, review or failing test that calls for it.
    flow_cleanup_2        dcache       routing       n/r       n/r         n/r       n/r         n/r    n/r         n/r
    bank_eco_1            dcache_bank  GDS           +0.100    0.000       +0.095    n/r         0      303,467     16,385
    top_eco_1             dcache       GDS           +0.048    0.000       +0.072    n/r         n/r    n/r         n/r
+   protocol_model_1_1    dcache_bank  model         n/r       n/r         n/r       n/r         n/r    n/r         n/r
    ====================  ===========  ============  ========  ==========  ========  ==========  =====  ==========  =======
 
 The four band runs share one record, band_study. bank_route_1 gathers five
@@ -117,6 +118,10 @@ top_eco_1 times release 1.0's routed top again with the bank views of
 release 1.1, with hold at the fast corner, and builds its GDS with the ECO
 bank's. The bank files that it read still had release 1.0's sums, as its
 record says, so its figures are not yet those of release 1.1.
+
+protocol_model_1_1 is not a layout. It runs the Murphi models with
+the bank's miss record, its successor and the refused-flush count of release
+1.1, which pass, and 25 planted faults of those rules, which fail.
 
 ``runs/signoff.csv`` is generated: the sign-off command writes it in a run
 with ``--record`` (``make signoff SIGNOFF_OPTIONS=--record``), and the
