@@ -169,7 +169,7 @@ check-cases: place-bank
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: bench mutants place-bank equiv-bank equiv-bank-eco early floorplan-check
+ci: bench-eco mutants-eco place-bank equiv-bank equiv-bank-eco early early-eco floorplan-check
 
 clean:
 	rm -rf build/*

@@ -5,7 +5,7 @@
 include flow/eco_sources.mk
 
 .PHONY: eco-layout-top eco-signoff-top eco-signoff-checks eco-signoff-power \
-        eco-signoff-levels eco-signoff-mbist signoff-eco
+        eco-signoff-levels eco-signoff-mbist signoff-eco bench-eco mutants-eco early-eco
 
 # ----------------------------------------------------------------------------
 # Top level
@@ -22,6 +22,31 @@ eco-signoff-top: eco-layout-top eco-sources
 	signoff run signoff/$(ECO_TOP_NAME).toml -D eco_design=$(ECO_TOP_DESIGN) -D eco_top=$(ECO_TOP) \
 		-D bank_views=$(ECO_BANK_VIEWS) -D bank_gds=$(ECO_BANK_GDS) -D bank_report=$(ECO_BANK_SIGNOFF)/report.json \
 		$(SIGNOFF_OPTIONS)
+
+# ----------------------------------------------------------------------------
+# Function and early checks of release 1.1, for CI
+# ----------------------------------------------------------------------------
+
+# Bench, coverage and mutants of both levels on the patched copy, each in a
+# folder of its own
+bench-eco: eco-sources
+	signoff lock
+	signoff run signoff/$(ECO_TOP_NAME).toml --only lock,design,bench,coverage -D eco_design=$(ECO_TOP_DESIGN) \
+		--out build/signoff/$(ECO_TOP_NAME)_bench
+	signoff run signoff/$(ECO_BANK_NAME).toml --only lock,design,bench,coverage --out build/signoff/$(ECO_BANK_NAME)_bench
+
+mutants-eco: eco-sources
+	signoff run signoff/$(ECO_TOP_NAME).toml --only mutants -j 8 -D eco_design=$(ECO_TOP_DESIGN) \
+		--out build/signoff/$(ECO_TOP_NAME)_mutants
+	signoff run signoff/$(ECO_BANK_NAME).toml --only mutants -j 8 --out build/signoff/$(ECO_BANK_NAME)_mutants
+
+# The ECO bank's final DEF, and the top's synthesized netlist with the ECO
+# bank's views
+early-eco: eco-sources synth-top
+	$(MAKE) -f flow/eco.mk final final-views
+	signoff run signoff/$(ECO_BANK_NAME).toml --early $(ECO_BANK)/6_final.def --out build/signoff/$(ECO_BANK_NAME)_early
+	signoff run signoff/$(ECO_TOP_NAME).toml --early build/dcache/synth.v -D eco_design=$(ECO_TOP_DESIGN) \
+		-D bank_views=$(ECO_BANK_VIEWS) --out build/signoff/$(ECO_TOP_NAME)_early
 
 # ----------------------------------------------------------------------------
 # The project's checks on release 1.1
@@ -72,5 +97,6 @@ eco-signoff-mbist: eco-layout-top eco-tree
 		MBIST_BUILD=$(abspath $(ECO_BUILD)/mbist_final) \
 		MBIST_TOP_NETLIST=$(abspath $(ECO_TOP)/6_final.v) MBIST_BANK_NETLIST=$(abspath $(ECO_BANK_NETLIST))
 
-# Every check of release 1.1 above, past any failure
+# Every step of release 1.1 above; make signoff runs it with -k, past any
+# failure
 signoff-eco: eco-signoff-top eco-signoff-checks eco-signoff-power eco-signoff-levels eco-signoff-mbist

@@ -268,11 +268,28 @@ clock: $(CLOCK_REPORTS)
 	@head -qn1 $^
 
 # ----------------------------------------------------------------------------
+# Layout picture of the routed ECO bank
+# ----------------------------------------------------------------------------
+
+ECO_PICTURE := doc/images/dcache_bank_eco_routed.png
+
+$(STAMPS)/picture: FORCE $(ECO_BUILD)/6_final.odb flow/bank/picture.tcl $(FLOW_COMMON)
+	$(call stamp,picture)
+
+$(ECO_PICTURE): $(STAMPS)/picture
+	$(ECO_ENV) PICTURE_STAGE=6_final PICTURE_FILE=$@ \
+	$(call PICTURE_CMD,flow/bank/picture.tcl,$(LOGS)/6_picture.log) > /dev/null 2>&1 \
+		|| { tail -20 $(LOGS)/6_picture.log; exit 1; }
+	@test -s $@
+
+picture: $(ECO_PICTURE)
+
+# ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
 
 
-.PHONY: src design synth netlist layout repair final gds routed timing timing-layout timing-repair clock equiv clean
+.PHONY: src design synth netlist layout repair final gds routed timing timing-layout timing-repair clock equiv picture clean
 
 src:     $(ECO_SRC)/patch.log
 design:  $(ECO_SRC)/patch.log
@@ -283,7 +300,7 @@ repair:  $(ECO_BUILD)/4_repair.odb
 final:   $(ECO_BUILD)/6_final.odb
 gds:     $(ECO_GDS)
 
-routed: final gds final-views timing clock
+routed: final gds final-views timing clock picture
 
 timing: $(call stage_summaries,$(ECO_BUILD),6_final)
 	$(call timing_table,$(ECO_BUILD),6_final)
