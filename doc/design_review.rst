@@ -330,8 +330,9 @@ and W3. Rows W8 to W14 are the weaknesses that release 1.1 keeps.
      - low
      - Bounded in release 1.1 by the miss record with its successor
        (specification, section 3.11). Release 1.0 keeps the weakness.
-     - ``starve_miss``, ``record_successive`` and a case of a thread refused
-       for want of a victim in the recorded set (both to be written)
+     - ``starve_miss`` (run starvation_cases) and ``record_successive`` (no
+       result recorded yet) of ``+test=starvation``. A thread refused for
+       want of a victim in the recorded set is not tested.
    * - W2
      - A flush is answered RETRY while any writeback of its bank is
        outstanding, so under continuous dirty evictions in that bank it can
@@ -812,7 +813,9 @@ its own, as Table 9a shows.
        its first hold, takes the record over when T1 allocates and allocates
        at its next resend. A thread held while a successor is named keeps no
        bound until it is named (W8).
-     - ``record_successive`` (to be written)
+     - ``record_successive`` of ``+test=starvation`` (no result recorded
+       yet), protocol and pipeline models of release 1.1 (run
+       protocol_model_1_1)
    * - F2
      - No model or test checked the changed protocol. The models held the
        rules of release 1.0, and no bench run held a case of the record or
@@ -945,8 +948,10 @@ for the successor, worked cases through the successor cycle by cycle. Table
        case C is named at its first refusal after a hand-over and takes the
        record at the next one (specification, section 3.11). The residual
        cases stand as W8 and W9.
-     - ``record_successive`` and a case of a thread refused for want of a
-       victim in the recorded set (both to be written)
+     - ``record_successive`` of ``+test=starvation`` (no result recorded
+       yet), protocol and pipeline models of release 1.1 (run
+       protocol_model_1_1). A thread refused for want of a victim in the
+       recorded set is not tested.
    * - S2
      - An engine built to release 1.0 drops B's held load after B has been
        named successor of A's record for set 5. B's next probe in the bank,
