@@ -71,6 +71,8 @@ the report, review or failing test that calls for it.
    bank_eco_1            dcache_bank  GDS           +0.100    0.000       +0.095    n/r         0      303,467     16,385
    top_eco_1             dcache       GDS           +0.048    0.000       +0.072    n/r         n/r    n/r         n/r
    protocol_model_1_1    dcache_bank  model         n/r       n/r         n/r       n/r         n/r    n/r         n/r
+   starvation_cases      both         function      n/r       n/r         n/r       n/r         n/r    n/r         n/r
+   bench_reset_race      both         function      n/r       n/r         n/r       n/r         n/r    n/r         n/r
    ====================  ===========  ============  ========  ==========  ========  ==========  =====  ==========  =======
 
 The four band runs share one record, band_study. bank_route_1 gathers five
@@ -118,6 +120,13 @@ top_eco_1 times release 1.0's routed top again with the bank views of
 release 1.1, with hold at the fast corner, and builds its GDS with the ECO
 bank's. The bank files that it read still had release 1.0's sums, as its
 record says, so its figures are not yet those of release 1.1.
+
+starvation_cases is a bench run of the W1 and W3 cases on the RTL of release
+1.0, where the victim is refused at every resend until each case stops at 64
+refusals, and of release 1.1, where it is served at its first resend.
+bench_reset_race records a race of the testbench with the fall of the core
+reset, which the release 1.1 RTL met, and the bench's runs before and after
+its fix.
 
 protocol_model_1_1 is not a layout. It runs the Murphi models with
 the bank's miss record, its successor and the refused-flush count of release
