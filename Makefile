@@ -175,7 +175,8 @@ clean:
 	rm -rf build/*
 
 # ----------------------------------------------------------------------------
-# Release 1.1: the top on the ECO bank, and the project's checks on both
+# Release 1.1: the top on the ECO bank, the project's checks on both and
+# the hand-off views (make handoff-eco)
 # ----------------------------------------------------------------------------
 
 include checks/eco.mk

@@ -1,11 +1,12 @@
 # ============================================================================
-# eco.mk : top and project checks of release 1.1
+# eco.mk : top, project checks and hand-off of release 1.1
 # ============================================================================
 
 include flow/eco_sources.mk
 
 .PHONY: eco-layout-top eco-signoff-top eco-signoff-checks eco-signoff-power \
-        eco-signoff-levels eco-signoff-mbist signoff-eco bench-eco mutants-eco early-eco
+        eco-signoff-levels eco-signoff-mbist signoff-eco bench-eco mutants-eco early-eco \
+        handoff-eco
 
 # ----------------------------------------------------------------------------
 # Top level
@@ -100,3 +101,56 @@ eco-signoff-mbist: eco-layout-top eco-tree
 # Every step of release 1.1 above; make signoff runs it with -k, past any
 # failure
 signoff-eco: eco-signoff-top eco-signoff-checks eco-signoff-power eco-signoff-levels eco-signoff-mbist
+
+# ----------------------------------------------------------------------------
+# Hand-off views of release 1.1
+# ----------------------------------------------------------------------------
+
+ECO_RELEASE        := 1.1
+ECO_HANDOFF        ?= $(ECO_BUILD)/handoff
+ECO_HANDOFF_CHECKS ?= $(ECO_BUILD)/handoff_checks
+ECO_TOP_VIEWS      ?= $(ECO_TOP)/views
+RELEASE_TOP_LEF    ?= $(RELEASE_TOP)/views/dcache.lef
+
+# The release's view and hand-off rules, on the released top and the ECO
+# bank. The top's final DEF and GDS of release 1.1 are eco_top.mk's, and
+# are held as they are: top.mk would trace them back through the release's
+# layout stages, which the ECO top's folder does not hold.
+ECO_HANDOFF_MAKE = $(MAKE) -f flow/top.mk -o $(ECO_TOP)/6_final.def -o $(ECO_TOP)/dcache.gds \
+	TOP_BUILD=$(ECO_TOP) TOP_VIEWS=$(ECO_TOP_VIEWS) BANK_VIEWS=$(ECO_BANK_VIEWS) \
+	BANK_LEF=$(ECO_BANK_LEF) BANK_GDS=$(ECO_BANK_GDS) HANDOFF_BANK=$(ECO_BANK) \
+	HANDOFF_BANK_SPEF=$(ECO_BANK)/extract/6_final_CORNER.spef HANDOFF=$(ECO_HANDOFF)
+
+# The outline and pins are release 1.0's, so the top's abstract must equal
+# release 1.0's byte for byte: $(call abstract_check,abstract,report)
+abstract_check = \
+	if cmp -s $(RELEASE_TOP_LEF) $(1); then \
+		echo "PASS: abstract: $(1) equals $(RELEASE_TOP_LEF)" > $(2); \
+	else \
+		{ echo "FAIL: abstract: $(1) differs from $(RELEASE_TOP_LEF)"; diff $(RELEASE_TOP_LEF) $(1) | head -20; } > $(2); \
+	fi; \
+	cat $(2); grep -q '^PASS: abstract' $(2)
+
+ABSTRACT_CASE := $(ECO_HANDOFF_CHECKS)/cases/abstract_pin_moved
+
+# The memory pin order and the abstract are checked on the top of release
+# 1.1 before its views go to ECO_HANDOFF, and an abstract with one memory
+# pin moved must fail. The manifest names the release and its patch.
+handoff-eco: eco-layout-top
+	$(MAKE) -f checks/handoff.mk pin-order pin-order-cases \
+		PIN_ORDER_DEF=$(ECO_TOP)/6_final.def HANDOFF_CHECKS=$(ECO_HANDOFF_CHECKS)
+	$(MAKE) -f flow/top.mk $(RELEASE_TOP_LEF) TOP_BUILD=$(RELEASE_TOP)
+	$(ECO_HANDOFF_MAKE) views
+	@$(call abstract_check,$(ECO_TOP_VIEWS)/dcache.lef,$(ECO_HANDOFF_CHECKS)/abstract.txt)
+	@mkdir -p $(dir $(ABSTRACT_CASE))
+	@tclsh tests/cases/abstract_pin_moved.tcl $(ECO_TOP_VIEWS)/dcache.lef $(ABSTRACT_CASE).lef > $(ABSTRACT_CASE).make.log 2>&1 || \
+		{ cat $(ABSTRACT_CASE).make.log; exit 1; }
+	@if ( $(call abstract_check,$(ABSTRACT_CASE).lef,$(ABSTRACT_CASE).log) ) > /dev/null; then \
+		echo "tests/cases/abstract_pin_moved.tcl: the check passed a bad abstract"; exit 1; fi
+	@grep -q '^FAIL: abstract' $(ABSTRACT_CASE).log && grep -q '^> *RECT' $(ABSTRACT_CASE).log || \
+		{ echo "tests/cases/abstract_pin_moved.tcl: the check did not show the moved pin"; cat $(ABSTRACT_CASE).log; exit 1; }
+	@echo "tests/cases/abstract_pin_moved.tcl: rejected"
+	@grep '^FAIL' $(ABSTRACT_CASE).log
+	@rm -f $(ABSTRACT_CASE).lef
+	@patch_sum=$$(sha256sum < $(ECO_PATCH)) || exit 1; \
+	$(ECO_HANDOFF_MAKE) handoff HANDOFF_RELEASE="$(ECO_RELEASE), patch $(ECO_PATCH) sha256 $${patch_sum%% *}"

@@ -376,6 +376,10 @@ views: $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/dcache_$(corner).lib) $(TOP
 
 HANDOFF ?= build/handoff
 
+# A release after 1.0 names itself and its patch on a manifest line of its
+# own. Release 1.0's manifest has no such line.
+HANDOFF_RELEASE ?=
+
 # Parasitics of each level, CORNER standing for the corner's name: the
 # sign-off extraction with the corner's capacitance scaling
 HANDOFF_TOP_SPEF  ?= $(TOP_BUILD)/extract/6_final_CORNER.spef
@@ -407,6 +411,7 @@ handoff: $(foreach entry,$(HANDOFF_FILES),$(word 4,$(subst :, ,$(entry))))
 	if [ -z "$$changed" ]; then tree=clean; else tree="modified, $$(echo "$$changed" | wc -l) paths differ from the commit"; fi; \
 	{ echo "commit  $$commit"; \
 	  echo "tree    $$tree"; \
+	  $(if $(HANDOFF_RELEASE),echo "release $(HANDOFF_RELEASE)";) \
 	  echo "corners slow: cells slow_1p08V_125C, SRAMs slow_1p08V_125C"; \
 	  echo "        typ:  cells typ_1p20V_25C, SRAMs typ_1p20V_25C"; \
 	  echo "        fast: cells fast_1p32V_m40C, SRAMs fast_1p32V_m55C"; \
