@@ -712,6 +712,15 @@ The corners are ``slow`` (cells and SRAMs at 1.08 V, 125 C), ``typ`` (1.20 V,
 folder also holds these notes, the interface specification and the memory
 pin order.
 
+``make handoff-eco`` writes the same files for release 1.1 into
+``build/eco/handoff``. Its top is the routed top of release 1.1 (release
+1.0's, as no top ECO stage was called for in run top_eco_1) merged with the
+ECO bank's GDS, with the timing views and constraints written again from the
+bank views of release 1.1, and its bank files come from the ECO build. The
+memory pin order is checked on that top, its abstract must equal release
+1.0's byte for byte, and the manifest adds a line with the release and the
+sha256 of its patch.
+
 The files are read as follows:
 
 * Each timing view was written in a session with only its corner's libraries
