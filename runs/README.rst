@@ -71,6 +71,7 @@ the report, review or failing test that calls for it.
    bank_eco_1            dcache_bank  GDS           +0.100    0.000       +0.095    n/r         0      303,467     16,385
    top_eco_1             dcache       GDS           +0.048    0.000       +0.072    n/r         n/r    n/r         n/r
    protocol_model_1_1    dcache_bank  model         n/r       n/r         n/r       n/r         n/r    n/r         n/r
+   handoff_eco_1         both         hand-off      n/r       n/r         n/r       n/r         n/r    n/r         n/r
    ====================  ===========  ============  ========  ==========  ========  ==========  =====  ==========  =======
 
 The four band runs share one record, band_study. bank_route_1 gathers five
@@ -122,6 +123,11 @@ record says, so its figures are not yet those of release 1.1.
 protocol_model_1_1 is not a layout. It runs the Murphi models with
 the bank's miss record, its successor and the refused-flush count of release
 1.1, which pass, and 25 planted faults of those rules, which fail.
+
+handoff_eco_1 is not a layout either. It writes the hand-off views of release
+1.1 and compares them file by file with release 1.0's. Leaving out the
+extraction date of the SPEF files, only the top's GDS and timing views and
+the bank's files other than its abstract and constraints differ.
 
 ``runs/signoff.csv`` is generated: the sign-off command writes it in a run
 with ``--record`` (``make signoff SIGNOFF_OPTIONS=--record``), and the
