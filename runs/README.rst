@@ -68,7 +68,7 @@ the report, review or failing test that calls for it.
    release_1             both         sign-off      +0.050    0.000       +0.072    19          0      n/r         48,365
    release_2             both         sign-off      +0.048    0.000       +0.072    19          0      n/r         48,365
    flow_cleanup_2        dcache       routing       n/r       n/r         n/r       n/r         n/r    n/r         n/r
-   bank_eco_1            dcache_bank  GDS           +0.100    0.000       +0.095    n/r         0      303,467     16,385
+   bank_eco_1            dcache_bank  GDS           +0.071    0.000       +0.094    n/r         0      303,560     16,396
    top_eco_1             dcache       GDS           +0.048    0.000       +0.072    n/r         n/r    n/r         n/r
    protocol_model_1_1    dcache_bank  model         n/r       n/r         n/r       n/r         n/r    n/r         n/r
    starvation_cases      both         function      n/r       n/r         n/r       n/r         n/r    n/r         n/r
