@@ -149,3 +149,21 @@ proc release_nets {nets} {
         $net setDoNotTouch 0
     }
 }
+
+# Detailed route of the nets left unwired, with every wired net held, and
+# the count of violations that the router leaves
+proc route_unwired {block label report} {
+    global build signal_layers
+    set held [hold_wired_nets $block]
+    tee -variable ::route_messages [list detailed_route \
+        -output_drc $build/reports/$report.rpt \
+        -bottom_routing_layer [lindex $signal_layers 0] \
+        -top_routing_layer    [lindex $signal_layers 1] \
+        -verbose 1]
+    release_nets $held
+    set counts [regexp -all -inline {Number of violations = (\d+)} $::route_messages]
+    if {![llength $counts]} {
+        error "$label: the detailed route printed no violation count"
+    }
+    puts "$label route: [lindex $counts end] violations left, see reports/$report.rpt"
+}

@@ -345,19 +345,7 @@ foreach net [$block getNets] {
 puts "ECO route: $unwired nets without wires, [dict size $rerouted] nets to route"
 
 global_route -end_incremental
-set held [hold_wired_nets $block]
-
-tee -variable ::route_messages [list detailed_route \
-    -output_drc $build/reports/eco_layout_drc.rpt \
-    -bottom_routing_layer [lindex $signal_layers 0] \
-    -top_routing_layer    [lindex $signal_layers 1] \
-    -verbose 1]
-release_nets $held
-set counts [regexp -all -inline {Number of violations = (\d+)} $::route_messages]
-if {![llength $counts]} {
-    error "ECO: the detailed route printed no violation count"
-}
-puts "ECO route: [lindex $counts end] violations left, see reports/eco_layout_drc.rpt"
+route_unwired $block "ECO" eco_layout_drc
 
 filler_placement $fill_cells
 global_connect

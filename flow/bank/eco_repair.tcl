@@ -109,19 +109,7 @@ close $file
 # ----------------------------------------------------------------------------
 
 global_route -end_incremental
-set held [hold_wired_nets $block]
-
-tee -variable ::route_messages [list detailed_route \
-    -output_drc $build/reports/eco_repair_drc.rpt \
-    -bottom_routing_layer [lindex $signal_layers 0] \
-    -top_routing_layer    [lindex $signal_layers 1] \
-    -verbose 1]
-release_nets $held
-set counts [regexp -all -inline {Number of violations = (\d+)} $::route_messages]
-if {![llength $counts]} {
-    error "ECO repair: the detailed route printed no violation count"
-}
-puts "ECO repair route: [lindex $counts end] violations left, see reports/eco_repair_drc.rpt"
+route_unwired $block "ECO repair" eco_repair_drc
 
 filler_placement $fill_cells
 global_connect
