@@ -72,7 +72,7 @@ eco-signoff-power: eco-layout-top eco-tree
 		POWER_TOP_DB=$(abspath $(ECO_TOP)/6_final.odb) POWER_TOP_SPEF=$(abspath $(ECO_TOP)/6_final.spef) \
 		POWER_BANK_NETLIST=$(abspath $(ECO_BANK_NETLIST)) POWER_BANK_SPEF=$(abspath $(ECO_BANK_SPEF)) \
 		POWER_BANK_LIB=$(abspath $(ECO_BANK_VIEWS)/dcache_bank_typ.lib) \
-		IR_TOP_NAME=$(ECO_TOP_NAME) IR_BANK_NAME=$(ECO_BANK_NAME) \
+		IR_TOP_NAME=$(ECO_TOP_NAME) IR_BANK_NAME=$(ECO_BANK_RUN) \
 		IR_TOP_REPORT=$(abspath $(ECO_TOP_SIGNOFF)/report.json) \
 		IR_BANK_REPORT=$(abspath $(ECO_BANK_SIGNOFF)/report.json)
 

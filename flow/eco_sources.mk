@@ -30,6 +30,9 @@ ECO_BANK_DESIGN ?= $(ECO_BUILD)/dcache_bank.json
 # Sign-off configurations of release 1.1, and each one's run folder
 ECO_TOP_NAME     ?= dcache_eco
 ECO_BANK_NAME    ?= dcache_bank_eco
+# The bank's configuration names itself as a variant of the bank, and its
+# reports carry that name
+ECO_BANK_RUN     ?= dcache_bank-eco
 ECO_TOP_SIGNOFF  ?= build/signoff/$(ECO_TOP_NAME)
 ECO_BANK_SIGNOFF ?= build/signoff/$(ECO_BANK_NAME)
 

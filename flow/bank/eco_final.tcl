@@ -76,3 +76,14 @@ puts [format "ECO cells against the release: %d added, %d removed, %d resized, %
 # ----------------------------------------------------------------------------
 
 puts "ECO utilization after: [utilization $block]"
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# The layout tool's own extraction, as the release's final stage writes it,
+# which the power check reads with the bench's activity
+set ::clock_tree_built 1
+read_constraints
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_final.spef
