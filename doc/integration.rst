@@ -452,43 +452,48 @@ block's and must be budgeted by the chip. Only the margin that the routed
 block leaves below its 1.6% could be given to the chip, and that is a decision
 of the block's specification, not of these notes.
 
-Table 6 gives the figures that the chip's grid is sized from.
+Table 6 gives the figures that the chip's grid is sized from, for release
+1.1 (run release_4) and for release 1.0 (run release_2).
 
 .. table:: Table 6. Power and static IR drop at full load
 
    ======================================  ================  ==================
    Figure                                  Value             Run
    ======================================  ================  ==================
-   Full-load power, cells and SRAMs        136.1 mW          release_2
-   Drop, top level, VDD and VSS            0.724%, 0.753%    release_2
-   Drop, bank, VDD and VSS                 0.082%, 0.144%    release_2
-   Drop of both levels, worst rail         0.897% (VSS)      release_2
+   Full-load power, cells and SRAMs        136.3 mW          release_4
+   Drop, top level, VDD and VSS            0.726%, 0.756%    release_4
+   Drop, bank, VDD and VSS                 0.081%, 0.144%    release_4
+   Drop of both levels, worst rail         0.900% (VSS)      release_4
+   Full-load power, release 1.0            136.1 mW          release_2
+   Drop of both levels, release 1.0        0.897% (VSS)      release_2
    ======================================  ================  ==================
 
 The block's power was taken on the routed layout with the testbench's own
 activity for each workload: full load (all eight ports offering hits), a
 quarter of that load, and idle with the clocks running. Table 6a gives it
 at the typical corner, and full load at the slow corner too, with cells,
-SRAMs and the clock tree apart. A bank row is the mean of the four banks.
-The shares of idle and quarter-load power are the specification's limits.
+SRAMs and the clock tree apart, for release 1.1. A bank row is the mean of
+the four banks. The shares of idle and quarter-load power are the
+specification's limits. Release 1.0's figures differ by at most 0.25 mW a
+row (run release_2).
 
 .. table:: Table 6a. Power per workload, level and part
 
    ============  =======  ===============  ========  ========  =============  ========  ======  ===========  =============
    Workload      Corner   Level            Cells mW  SRAMs mW  Clock tree mW  Total mW  Share   Limit        Run
    ============  =======  ===============  ========  ========  =============  ========  ======  ===========  =============
-   full_load     typical  top level        27.207    0.000     6.472          33.678                         release_2
-   full_load     typical  bank, mean of 4  5.591     16.895    3.114          25.600                         release_2
-   full_load     typical  block            49.571    67.578    18.929         136.077   100.0%               release_2
-   quarter_load  typical  top level        10.238    0.000     4.425          14.663                         release_2
-   quarter_load  typical  bank, mean of 4  2.365     4.201     2.003          8.569                          release_2
-   quarter_load  typical  block            19.699    16.805    12.436         48.940    36.0%   at most 40%  release_2
-   idle          typical  top level        2.357     0.000     3.837          6.194                          release_2
-   idle          typical  bank, mean of 4  0.011     0.001     0.099          0.111                          release_2
-   idle          typical  block            2.401     0.004     4.231          6.637     4.9%    at most 15%  release_2
-   full_load     slow     top level        22.365    0.000     5.114          27.479                         release_2
-   full_load     slow     bank, mean of 4  4.645     14.021    2.453          21.119                         release_2
-   full_load     slow     block            40.944    56.084    14.928         111.957                        release_2
+   full_load     typical  top level        27.094    0.000     6.472          33.565                         release_4
+   full_load     typical  bank, mean of 4  5.650     16.894    3.146          25.690                         release_4
+   full_load     typical  block            49.695    67.578    19.054         136.327   100.0%               release_4
+   quarter_load  typical  top level        10.214    0.000     4.425          14.638                         release_4
+   quarter_load  typical  bank, mean of 4  2.384     4.201     2.019          8.604                          release_4
+   quarter_load  typical  block            19.750    16.805    12.499         49.054    36.0%   at most 40%  release_4
+   idle          typical  top level        2.357     0.000     3.837          6.194                          release_4
+   idle          typical  bank, mean of 4  0.011     0.001     0.099          0.111                          release_4
+   idle          typical  block            2.402     0.004     4.231          6.638     4.9%    at most 15%  release_4
+   full_load     slow     top level        22.274    0.000     5.114          27.389                         release_4
+   full_load     slow     bank, mean of 4  4.693     14.021    2.478          21.192                         release_4
+   full_load     slow     block            41.044    56.084    15.027         112.156                        release_4
    ============  =======  ===============  ========  ========  =============  ========  ======  ===========  =============
 
 =========

@@ -111,8 +111,36 @@ and 9 to 24 refused flushes a run), and they pass with their values checked.
 That copy is not part of the repository, because the sign-off bench may not
 reach inside the design.
 
+The figures above are those of the first two cases. The starvation run of
+release 1.1's patch (commit ``1658db3``) holds five more cases, each with
+its own ``+test`` name as well:
+
+- ``record_successive``: recorders take the record in turn while thread B's
+  misses keep being held (design review, finding F1). B may be refused once
+  and must allocate at the next hand-over. On the first 1.1 RTL, without the
+  successor (commit ``1e61552``), B was refused 20 times in 20 rounds and
+  the case failed.
+- ``record_lapse``: holds 1 to 63 are answered RETRY with no read, and the
+  record then passes to its successor.
+- ``record_next_decision``: a miss one decision after the record is freed,
+  made or handed over sees the change, judged from the ports.
+- ``flush_limit``: flushes 1 to 63 of other threads are refused with no
+  writeback, and the 64th ends the reservation, OK on a CLEAN line and RETRY
+  with a writeback on a DIRTY one.
+- ``flush_consecutive``: flushes of one reserved line at consecutive
+  decisions count exactly.
+
+All seven cases pass on release 1.1's RTL in the sign-off bench of the
+release runs release_3 and release_4 (17 of 17 items at the top level, 15 of
+15 at the bank). The sign-off mutant check of the bank on that RTL caught 26
+of 30 mutants, as in release 1.0. Of the four drawn in the new logic, one
+(the record's count without a reset) changes nothing at the ports, and the
+command proved it equivalent in release_3 and in the second bank run of
+release_4, but left it undecided in release_4's first bank run (25 of 30,
+below the bar).
+
 Not checked here: the residual refusals that the specification leaves
-unbounded (a thread refused while another holds the record, refusals for
-lack of a miss credit or writeback slot), the lapse of a record at 63 held
-misses, and the end of a reservation at the 64th flush. The gate-level,
-coverage and mutant checks were not run.
+unbounded (a thread held or refused while another successor is named,
+refusals for lack of a miss credit or writeback slot, a store or flush that
+keeps meeting a TRANSIENT line) and the naming of a thread refused for want
+of a victim in the recorded set (design review, finding S1).
