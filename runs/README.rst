@@ -74,6 +74,8 @@ the report, review or failing test that calls for it.
    starvation_cases      both         function      n/r       n/r         n/r       n/r         n/r    n/r         n/r
    bench_reset_race      both         function      n/r       n/r         n/r       n/r         n/r    n/r         n/r
    handoff_eco_1         both         hand-off      n/r       n/r         n/r       n/r         n/r    n/r         n/r
+   release_3             both         sign-off      +0.048    0.000       +0.072    19          0      n/r         48,365
+   release_4             both         sign-off      +0.048    0.000       +0.072    19          0      n/r         48,365
    ====================  ===========  ============  ========  ==========  ========  ==========  =====  ==========  =======
 
 The four band runs share one record, band_study. bank_route_1 gathers five
@@ -120,7 +122,7 @@ cells are counted without fill.
 top_eco_1 times release 1.0's routed top again with the bank views of
 release 1.1, with hold at the fast corner, and builds its GDS with the ECO
 bank's. The bank files that it read still had release 1.0's sums, as its
-record says, so its figures are not yet those of release 1.1.
+record says. Its last section gives the figures with the ECO bank.
 
 starvation_cases is a bench run of the W1 and W3 cases on the RTL of release
 1.0, where the victim is refused at every resend until each case stops at 64
@@ -128,6 +130,12 @@ refusals, and of release 1.1, where it is served at its first resend.
 bench_reset_race records a race of the testbench with the fall of the core
 reset, which the release 1.1 RTL met, and the bench's runs before and after
 its fix.
+
+release_3 and release_4 are runs of ``make signoff`` of release 1.1 from a
+clean checkout, with the top's figures in their rows; the top's layout is
+release 1.0's. release_3 failed on two faults of the power step's own rules,
+which the next commit mended, and release_4 is release 1.1, with the same
+layouts byte for byte.
 
 protocol_model_1_1 is not a layout. It runs the Murphi models with
 the bank's miss record, its successor and the refused-flush count of release

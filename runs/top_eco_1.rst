@@ -195,3 +195,24 @@ release 1.1 must read the same RTL files, ``build/eco/dcache_bank.json``.
 The whole sign-off of either level of release 1.1, the bank's ECO and its
 files, the IR share, the hand-off views and the stricter antenna deck were
 not run. The bench change of release 1.1 was not part of the patch used.
+
+8. With the ECO bank
+====================
+
+The same rules were run again with the ECO bank of release 1.1 in place of
+the release's bank files (``make eco-layout-top``, on the bank of run
+bank_eco_1 with the final patch). The released top, timed with the 1.1
+bank views in every mode at the three corners, met setup by +0.048 ns
+(func, slow) and hold by +0.072 ns (func, fast), the figures of release
+1.0, so the decision file read ``misses 0`` and no top ECO stage ran::
+
+   func   slow   setup      0.0479        0      0.000  u_xbar.g_out[1].u_register.wr0_payload[14]$_DFF_P_/D <- u_xbar.g_in[0].u_buffer.eligible_q[2][1]$_DFF_PP0_/Q
+   func   fast   hold       0.0725        0      0.000  u_tap.u_acknowledge_sync.stage2_q$_DFF_PN0_/D <- u_tap.u_acknowledge_sync.stage1_q$_DFF_PN0_/Q
+
+The merged GDS differed from release 1.0's in the bank cell alone
+(``PASS: GDS compare: 1 cells differ, all among dcache_bank``), and the
+comparison's bad cases were rejected. The top's frozen table was then set
+against release 1.0's netlist, because the check refuses a start DEF that
+equals the final one byte for byte, which it does when no top ECO stage
+runs. The full sign-off of this top and the checks of sections 5 and 6 ran
+in the release runs (release_3 and release_4).
