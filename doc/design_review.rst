@@ -313,7 +313,7 @@ case back into its model.
 
 Table 5 lists the weaknesses that were found by reasoning and by the reviews
 of release 1.1, each with the reason why it is kept. Release 1.1 bounds W1
-and W3. Rows W8 to W14 are the weaknesses that release 1.1 keeps.
+and W3. Rows W8 to W15 are the weaknesses that release 1.1 keeps.
 
 .. list-table:: Table 5. Known weaknesses
    :header-rows: 1
@@ -430,6 +430,18 @@ and W3. Rows W8 to W14 are the weaknesses that release 1.1 keeps.
      - The engine rule of release 1.1 forbids dropping a refused load
        (interface specification, section 2.4).
      - not tested
+   * - W15
+     - The top level's mutant check of release 1.1 passes its bars, but two
+       of its control mutants in the new logic survive: the record's match
+       gate held open in bank 1, which changes no value that the decision
+       reads, and the record's count step inverted in bank 3. The
+       starvation run's cases use banks 0 to 2, so no case makes a record
+       in bank 3.
+     - low
+     - Found by the release runs, after the release's patch was fixed. The
+       better test runs the starvation cases in every bank and belongs to
+       the next release's patch.
+     - runs release_3 and release_4 (top mutants)
 
 
 Table 5a lists the weaknesses that the crossing change and its runs showed.

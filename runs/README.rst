@@ -148,4 +148,4 @@ the bank's files other than its abstract and constraints differ.
 
 ``runs/signoff.csv`` is generated: the sign-off command writes it in a run
 with ``--record`` (``make signoff SIGNOFF_OPTIONS=--record``), and the
-committed file is that of release_2. It is not edited by hand.
+committed file holds the rows of release_2 (release 1.0) and release_4 (release 1.1). It is not edited by hand.
