@@ -15,8 +15,6 @@ include flow/eco_sources.mk
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 TOP_SDC      := constraints/dcache/dcache.sdc
-CELL_GDS     ?= $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
-GDS_MAP      ?= $(PLATFORM_DIR)/sg13g2.map
 
 ECO_BANK_LIB_slow := $(ECO_BANK_VIEWS)/dcache_bank_slow.lib
 ECO_BANK_LIB_typ  := $(ECO_BANK_VIEWS)/dcache_bank_typ.lib
@@ -155,14 +153,12 @@ final: $(ECO_TOP)/6_final.def
 # GDS with the ECO bank
 # ----------------------------------------------------------------------------
 
-$(eval $(call timing_sums,$(ECO_TOP)/gds.sums,flow/gds.py $(ECO_TOP)/6_final.def $(ECO_BANK_LEF) $(ECO_BANK_GDS) $(CELL_GDS) $(GDS_MAP)))
-
-$(ECO_TOP)/dcache.gds: $(ECO_TOP)/gds.sums
-	GDS_DEF=$(ECO_TOP)/6_final.def GDS_OUT=$@ GDS_TOP=dcache GDS_MAP=$(GDS_MAP) \
-	GDS_LEFS="$(abspath $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ECO_BANK_LEF))" \
-	GDS_CELLS="$(CELL_GDS)" GDS_BLOCKS="$(ECO_BANK_GDS)" \
-	$(KLAYOUT) -b -r flow/gds.py > $(ECO_TOP)/gds.log 2>&1 || { tail -20 $(ECO_TOP)/gds.log; exit 1; }
-	@grep '^GDS:' $(ECO_TOP)/gds.log
+# The release's own GDS rule, on this folder's final DEF and the ECO bank.
+# The DEF is held as it is, since top.mk would trace it back through the
+# release's layout stages, which this folder does not hold.
+$(ECO_TOP)/dcache.gds: $(ECO_TOP)/6_final.def FORCE
+	$(MAKE) -f flow/top.mk -o $(ECO_TOP)/6_final.def $@ \
+		TOP_BUILD=$(ECO_TOP) BANK_LEF=$(ECO_BANK_LEF) BANK_GDS=$(ECO_BANK_GDS)
 
 gds: $(ECO_TOP)/dcache.gds
 
