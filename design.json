@@ -6,6 +6,7 @@
     "rtl/lib/data_sram.sv",
     "rtl/lib/reset_stage.sv",
     "rtl/lib/reset_sync.sv",
+    "rtl/lib/revision_ties.sv",
     "rtl/lib/sync_2ff.sv",
     "rtl/lib/tag_sram.sv",
     "rtl/bank/bank_bist_collar.sv",
@@ -16,6 +17,7 @@
     "rtl/bank/bank_fill_buffer.sv",
     "rtl/bank/bank_link_table.sv",
     "rtl/bank/bank_lru.sv",
+    "rtl/bank/bank_miss_record.sv",
     "rtl/bank/bank_replay.sv",
     "rtl/bank/bank_request_queue.sv",
     "rtl/bank/bank_response_fifo.sv",
@@ -105,7 +107,8 @@
       "+test=resets",
       "+test=ahb",
       "+test=mbist",
-      "+test=replacement"
+      "+test=replacement",
+      "+test=starvation"
     ]
   },
   "spec": "doc/specification.rst",

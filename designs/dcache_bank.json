@@ -16,6 +16,7 @@
     "rtl/bank/bank_fill_buffer.sv",
     "rtl/bank/bank_link_table.sv",
     "rtl/bank/bank_lru.sv",
+    "rtl/bank/bank_miss_record.sv",
     "rtl/bank/bank_replay.sv",
     "rtl/bank/bank_request_queue.sv",
     "rtl/bank/bank_response_fifo.sv",
@@ -84,7 +85,8 @@
       "+test=resets",
       "+test=ahb",
       "+test=mbist",
-      "+test=replacement"
+      "+test=replacement",
+      "+test=starvation"
     ]
   },
   "spec": "doc/specification.rst",

@@ -267,6 +267,7 @@ module dcache import dcache_pkg::*; (
   logic             bist_busy;
   logic             bist_done;
   logic [15:0]      bist_fail;
+  logic [3:0]       revision;
 
   // The checks' disable conditions read the core reset synchronously
   /* verilator lint_off SYNCASYNCNET */
@@ -832,7 +833,8 @@ module dcache import dcache_pkg::*; (
     .request_mask  (register_mask),
     .acknowledge   (register_acknowledge),
     .read_data     (register_data),
-    .core_alive    (core_alive)
+    .core_alive    (core_alive),
+    .revision      (revision)
   );
 
   // ----------------------------------------------------------------------------
@@ -864,6 +866,10 @@ module dcache import dcache_pkg::*; (
     .fail              (bist_fail)
   );
 
+  revision_ties u_revision (
+    .revision (revision)
+  );
+
   jtag_tap u_tap (
     .tck               (tck),
     .trst_n            (trst_n),
@@ -874,7 +880,8 @@ module dcache import dcache_pkg::*; (
     .start_acknowledge (bist_start_acknowledge),
     .bist_busy         (bist_busy),
     .bist_done         (bist_done),
-    .bist_fail         (bist_fail)
+    .bist_fail         (bist_fail),
+    .revision          (revision)
   );
 
 endmodule

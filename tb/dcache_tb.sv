@@ -318,6 +318,7 @@ module dcache_tb;
 
   bit          core_reset_seen   = 0;
   longint      core_release_edge = 0;
+  realtime     core_reset_fall   = 0;
   longint      not_ready_run     = 0;
   longint      last_long_run     = 0;
   bit          bist_expected     = 0;
@@ -463,9 +464,11 @@ module dcache_tb;
         all_low = 0;
     end
 
-    // ports while the core is in reset or clearing its tags, judged once the
-    // first edges have applied the power-on reset
-    if (!rst_core_n && edge_count > 4) begin
+    // Ports while the core is in reset or clearing its tags, judged once the
+    // first edges have applied the power-on reset. An edge in the time step
+    // in which rst_core_n fell is skipped, because the order of the two
+    // events there is free and the asynchronous clear may not have settled.
+    if (!rst_core_n && edge_count > 4 && $realtime != core_reset_fall) begin
       for (int p = 0; p < PORTS; p++) begin
         if (req_ready[p] !== 1'b0)
           fail($sformatf("eng%0d_req_ready is %b in core reset", p, req_ready[p]));
@@ -534,7 +537,10 @@ module dcache_tb;
       if (seen_rsp_valid[p] && rsp_ready[p])
         take_response(p);
 
-    if (core_reset_seen || !rst_core_n) begin
+    // A core reset that fell in this same time step is taken at the next
+    // edge, as one that fell just after this edge, because the order of the
+    // two is free. The ports sampled below then count as seen before it.
+    if ((core_reset_seen || !rst_core_n) && $realtime != core_reset_fall) begin
       drop_open();
       core_reset_seen = 0;
     end
@@ -986,11 +992,12 @@ module dcache_tb;
   // of reset until the first clock edge.
   task automatic power_on();
     #1;
-    test_mode  = 0;
-    rst_core_n = 0;
-    hresetn    = 0;
-    trst_n     = 0;
-    u_jtag.tms = 1;
+    test_mode       = 0;
+    core_reset_fall = $realtime;
+    rst_core_n      = 0;
+    hresetn         = 0;
+    trst_n          = 0;
+    u_jtag.tms      = 1;
     fork
       begin
         repeat (12)
@@ -1016,9 +1023,11 @@ module dcache_tb;
     wait_core_ready();
   endtask
 
-  // Asserted where the caller stands, which need not be near an edge
+  // Asserted where the caller stands, which need not be near an edge. The
+  // time of the fall is noted ahead of the reset for the checks at clk_core.
   task automatic core_reset_pulse();
-    rst_core_n = 0;
+    core_reset_fall = $realtime;
+    rst_core_n      = 0;
     #(core_reset_cycles * core_period);
     rst_core_n        = 1;
     core_release_edge = edge_count + 1;
@@ -2294,7 +2303,8 @@ module dcache_tb;
 
     // core registers while the core is in reset
     #(core_period * random_range(5, 95) / 100.0);
-    rst_core_n = 0;
+    core_reset_fall = $realtime;
+    rst_core_n      = 0;
     repeat (6)
       @(posedge hclk);
     ahb_outcome_expect("counter in core reset", 0, counter_addr(2, COUNT_MISSES), AHB_ERROR);
@@ -2859,6 +2869,1031 @@ module dcache_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Starvation runs
+  // --------------------------------------------------------------------------
+  // A victim thread resends at every RETRY while other threads repeat the
+  // pattern of a known weakness. The victim waits for the other threads'
+  // next step before each resend, which the engines' bounded resend time
+  // allows, so that the pattern keeps its order in every round.
+
+  // Refusals of other threads that may come ahead of the victim's service
+  localparam int HELD_LIMIT     = 63;
+
+  // Refusals after which a case gives up on the victim
+  localparam int STARVE_ROUNDS  = 64;
+
+  // Cycles from an aggressor's answer to the victim's resend, so that the
+  // aggressor's next miss decides first
+  localparam int STARVE_GAP     = 8;
+  localparam int STARVE_TIMEOUT = 400;
+  localparam int STARVE_TAG     = 14'h3000;
+
+  string       bound_misses [$];
+
+  bit          aggressors_run      = 0;
+  int          aggressors_running  = 0;
+  logic [27:0] aggressor_addr      [2];
+  longint      aggressor_ok_edge   [2];
+  longint      aggressor_retries   [$];
+
+  bit          flush_window        = 0;
+  int          flush_answers       = 0;
+  int          flushers_running    = 0;
+  longint      flush_retries       [$];
+
+  // Requests answered RETRY that were taken from edge first to before last
+  function automatic int retries_since(longint edges [$], longint first, longint last);
+    int total = 0;
+    foreach (edges[i])
+      if (edges[i] >= first && edges[i] < last)
+        total++;
+    return total;
+  endfunction
+
+  // Load misses in one set, each to a line that memory holds back until the
+  // victim's next refusal. Every RETRY is resent at once.
+  task automatic starve_aggressor(int index, int thread, int bank, int set, int tag);
+    aggressors_running++;
+    while (aggressors_run) begin
+      logic [27:0] addr   = make_addr(tag, set, bank, 0);
+      int          status = ST_RETRY;
+      logic [63:0] rdata;
+      longint      sent;
+      longint      answered;
+      u_memory.held_lines[line_of(addr)] = 1;
+      aggressor_addr[index] = addr;
+      while (status == ST_RETRY) begin
+        int id = post(thread, thread % PORTS, OP_LOAD, addr);
+        wait_for(id, status, rdata, sent, answered);
+        if (status == ST_RETRY)
+          aggressor_retries.push_back(sent);
+      end
+      if (status != ST_OK)
+        fail($sformatf("W1 pattern: load of thread %0d at %07h answered %0d", thread, addr, status));
+      aggressor_ok_edge[index] = edge_count;
+      tag++;
+    end
+    aggressors_running--;
+  endtask
+
+  // W1: two threads keep both ways of one set TRANSIENT. After each refusal
+  // of the victim, one of their lines is filled, and that thread misses
+  // again in the set before the victim resends.
+  task automatic case_starve_miss(string what, logic [1:0] op, int bank, int set);
+    int          threads [2] = '{40, 41};
+    int          victim      = 42;
+    logic [27:0] addr        = make_addr(STARVE_TAG + 14'h200, set, bank, 0);
+    logic [63:0] data        = fresh_data(victim);
+    int          refused_before = 0;
+    int          refused_after  = 0;
+    int          passed_bound   = 0;
+    int          held_at_miss   = 0;
+    int          turn           = 0;
+    bit          served         = 0;
+    longint      cause_end      = -1;
+    $display("INFO case W1 %s at edge %0d", what, edge_count);
+    aggressor_retries.delete();
+    u_memory.latency_min      = 1;
+    u_memory.latency_max      = 1;
+    u_memory.line_gap_percent = 0;
+    u_memory.beat_gap_percent = 0;
+
+    // both ways TRANSIENT
+    aggressors_run = 1;
+    for (int k = 0; k < 2; k++) begin
+      automatic int index = k;
+      aggressor_ok_edge[index] = -1;
+      fork
+        starve_aggressor(index, threads[index], bank, set, STARVE_TAG + 14'h100 * index);
+      join_none
+      cycles(12);
+    end
+
+    while (!served && refused_after < STARVE_ROUNDS) begin
+      int          id;
+      int          status;
+      int          reads_before = reads_of(addr);
+      logic [63:0] rdata;
+      longint      sent;
+      longint      answered;
+      longint      released;
+      bit          refilled;
+      id = post(victim, victim % PORTS, op, addr, data, 8'hFF);
+      wait_for(id, status, rdata, sent, answered);
+      if (status == ST_OK) begin
+        served = 1;
+        continue;
+      end
+      if (status != ST_RETRY)
+        fail($sformatf("W1 %s: victim answered %0d", what, status));
+
+      // a store that fetched its line is answered RETRY at its replay
+      if (reads_of(addr) != reads_before)
+        continue;
+
+      if (cause_end >= 0 && sent > cause_end) begin
+        int held = retries_since(aggressor_retries, cause_end, answered);
+        refused_after++;
+        if (held < HELD_LIMIT)
+          passed_bound++;
+        held_at_miss = held;
+      end else begin
+        refused_before++;
+      end
+
+      // one aggressor's fill, then its next miss, then the resend
+      released = edge_count;
+      u_memory.held_lines.delete(line_of(aggressor_addr[turn]));
+      refilled = 0;
+      for (int waited = 0; !refilled; waited++) begin
+        if (waited == STARVE_TIMEOUT) begin
+          fail($sformatf("W1 %s: no fill of line %06h within %0d cycles", what,
+                         line_of(aggressor_addr[turn]), STARVE_TIMEOUT));
+          finish_run();
+        end
+        @(negedge clk_core);
+        refilled = aggressor_ok_edge[turn] > released;
+      end
+      if (cause_end < 0)
+        cause_end = aggressor_ok_edge[turn];
+      turn = 1 - turn;
+      cycles(STARVE_GAP);
+    end
+
+    // the pattern stops, and every request is answered
+    aggressors_run = 0;
+    for (int waited = 0; aggressors_running > 0; waited++) begin
+      if (waited == STARVE_TIMEOUT) begin
+        fail($sformatf("W1 %s: the other threads do not end", what));
+        finish_run();
+      end
+      u_memory.held_lines.delete();
+      @(negedge clk_core);
+    end
+    if (!served)
+      load_or_store_until_ok(victim, op, addr, data);
+    memory_defaults();
+    wait_quiet();
+
+    $display("INFO W1 %s: victim refused %0d before and %0d after a way of bank %0d set %02h was usable, other threads' misses refused %0d",
+             what, refused_before, refused_after, bank, set, retries_since(aggressor_retries, cause_end, edge_count));
+    if (passed_bound > 0)
+      bound_misses.push_back($sformatf(
+        "W1 %s: victim refused %0d times after a way of bank %0d set %02h was usable, %0d of them with fewer than %0d misses of other threads refused before (%0d at the last), bound 0",
+        what, refused_after, bank, set, passed_bound, HELD_LIMIT, held_at_miss));
+  endtask
+
+  task automatic load_or_store_until_ok(int thread, logic [1:0] op, logic [27:0] addr, logic [63:0] data);
+    if (op == OP_STORE)
+      store_until_ok(thread, thread % PORTS, addr, data);
+    else
+      load_until_ok(thread, thread % PORTS, addr);
+  endtask
+
+  // Flushes of the victim's line, sent again at every RETRY while the window
+  // is open
+  task automatic starve_flusher(int thread, logic [27:0] addr);
+    int          status = ST_RETRY;
+    logic [63:0] rdata;
+    longint      sent;
+    longint      answered;
+    flushers_running++;
+    while (status == ST_RETRY && flush_window) begin
+      int id = post(thread, thread % PORTS, OP_FLUSH, addr);
+      wait_for(id, status, rdata, sent, answered);
+      flush_answers++;
+      if (status == ST_RETRY)
+        flush_retries.push_back(sent);
+    end
+    flushers_running--;
+  endtask
+
+  // W3: the victim's store fetches and reserves its line and is answered
+  // RETRY at replay. Two other threads flush the line before each resend.
+  task automatic case_starve_flush(int bank, int set);
+    int          flushers [2] = '{45, 46};
+    int          victim       = 44;
+    logic [27:0] addr         = make_addr(STARVE_TAG + 14'h300, set, bank, 1);
+    logic [63:0] data         = fresh_data(victim);
+    int          replays      = 0;
+    int          refused      = 0;
+    int          passed_bound = 0;
+    int          held_at_miss = 0;
+    bit          served       = 0;
+    longint      replay_edge  = -1;
+    $display("INFO case W3 at edge %0d", edge_count);
+    flush_retries.delete();
+    u_memory.latency_min      = 1;
+    u_memory.latency_max      = 1;
+    u_memory.line_gap_percent = 0;
+    u_memory.beat_gap_percent = 0;
+
+    while (!served && refused < STARVE_ROUNDS) begin
+      int          id;
+      int          status;
+      int          reads_before = reads_of(addr);
+      logic [63:0] rdata;
+      longint      sent;
+      longint      answered;
+      id = post(victim, victim % PORTS, OP_STORE, addr, data, 8'hFF);
+      wait_for(id, status, rdata, sent, answered);
+      flush_window = 0;
+      if (status == ST_OK) begin
+        served = 1;
+        continue;
+      end
+      if (status != ST_RETRY)
+        fail($sformatf("W3: victim's store answered %0d", status));
+
+      // every RETRY after the first replay is a refusal
+      if (replays > 0) begin
+        int held = retries_since(flush_retries, replay_edge, answered);
+        refused++;
+        if (held < HELD_LIMIT)
+          passed_bound++;
+        held_at_miss = held;
+      end
+      if (reads_of(addr) != reads_before) begin
+        replays++;
+        replay_edge = edge_count;
+      end
+
+      // flushes by the other threads, and the resend after the first answer
+      while (flushers_running > 0)
+        @(negedge clk_core);
+      flush_window  = 1;
+      flush_answers = 0;
+      foreach (flushers[k]) begin
+        automatic int thread = flushers[k];
+        fork
+          starve_flusher(thread, addr);
+        join_none
+      end
+      for (int waited = 0; flush_answers == 0; waited++) begin
+        if (waited == STARVE_TIMEOUT) begin
+          fail($sformatf("W3: no flush answered within %0d cycles", STARVE_TIMEOUT));
+          finish_run();
+        end
+        @(negedge clk_core);
+      end
+    end
+
+    flush_window = 0;
+    if (!served)
+      store_until_ok(victim, victim % PORTS, addr, data);
+    while (flushers_running > 0)
+      @(negedge clk_core);
+    memory_defaults();
+    wait_quiet();
+
+    $display("INFO W3: victim's store answered RETRY at %0d replays and refused %0d times after the first, other threads' flushes refused %0d",
+             replays, refused, flush_retries.size());
+    if (passed_bound > 0)
+      bound_misses.push_back($sformatf(
+        "W3: victim's store refused %0d times after its line in bank %0d set %02h was fetched and reserved, %0d of them with fewer than %0d flushes of other threads refused before (%0d at the last), bound 0",
+        refused, bank, set, passed_bound, HELD_LIMIT, held_at_miss));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Miss record and refused-flush cases
+  // --------------------------------------------------------------------------
+  // Every request goes to bank 0 from port 0, so the bank probes them in the
+  // order sent. A burst is posted in one cycle: port 0 takes its requests at
+  // consecutive edges, and with the bank's queue empty and no fill due they
+  // decide at consecutive edges. The decision edge is inside the bank, so
+  // the bench judges a burst from the ports alone: the acceptance edges must
+  // follow each other and every answer given at the decision must take the
+  // same number of cycles, a closing flush miss of another set included.
+
+  localparam int PROBE_BANK    = 0;
+  localparam int PROBE_PORT    = 0;
+  localparam int PROBE_TAG     = 14'h2800;
+  localparam int PROBE_WAIT    = 800;
+  localparam int PROBE_GAP     = 12;
+  localparam int MARKER_THREAD = 63;
+
+  // Rounds of the successive-record pattern before the case gives up
+  localparam int SUCCESSIVE_ROUNDS = 20;
+
+  // Refusals of the held thread allowed in that pattern
+  localparam int SUCCESSIVE_BOUND  = 1;
+
+  typedef struct {
+    int          id;
+    int          thread;
+    logic [1:0]  op;
+    logic [27:0] addr;
+    int          reads_before;
+    longint      sent;
+    longint      answered;
+    int          status;
+    bit          allocated;
+  } probe_t;
+
+  function automatic logic [27:0] marker_addr();
+    return make_addr(PROBE_TAG + 14'h7FF, 8'hFC, PROBE_BANK, 0);
+  endfunction
+
+  function automatic logic [27:0] probe_addr(int index, int set);
+    return make_addr(PROBE_TAG + index, set, PROBE_BANK, index % 2);
+  endfunction
+
+  function automatic void case_miss(string text);
+    bound_misses.push_back(text);
+    $display("INFO miss: %s", text);
+  endfunction
+
+  // A thread that still waits is not sent again, and the case notes it
+  function automatic probe_t probe_post(int thread, logic [1:0] op, logic [27:0] addr);
+    probe_t p;
+    p.thread       = thread;
+    p.op           = op;
+    p.addr         = addr;
+    p.reads_before = reads_of(addr);
+    p.sent         = -1;
+    p.answered     = -1;
+    p.status       = -1;
+    p.allocated    = 0;
+    p.id           = -1;
+    if (open_request[thread].size() > 0)
+      case_miss($sformatf("thread %0d still waits on an earlier request, so op %0d at %07h was not sent",
+                          thread, op, addr));
+    else
+      p.id = post(thread, PROBE_PORT, op, addr, op == OP_STORE ? fresh_data(thread) : '0, 8'hFF);
+    return p;
+  endfunction
+
+  function automatic string probe_outcome(probe_t p);
+    if (p.id < 0)
+      return "not sent";
+    if (p.allocated)
+      return "allocated";
+    case (p.status)
+      ST_OK:    return "OK";
+      ST_RETRY: return "RETRY";
+      ST_ERROR: return "ERROR";
+      default:  return "no answer";
+    endcase
+  endfunction
+
+  task automatic probe_collect(inout probe_t p);
+    logic [63:0] rdata;
+    wait_for(p.id, p.status, rdata, p.sent, p.answered);
+  endtask
+
+  // A load or store is judged once it is answered or has sent its line's
+  // read, any other request once it is answered
+  function automatic bit probe_read_seen(probe_t p);
+    return (p.op == OP_LOAD || p.op == OP_STORE) && reads_of(p.addr) != p.reads_before;
+  endfunction
+
+  task automatic probe_judge(inout probe_t p, input string what);
+    if (p.id < 0)
+      return;
+    for (int waited = 0; !finished_status.exists(p.id) && !probe_read_seen(p); waited++) begin
+      if (waited == PROBE_WAIT) begin
+        fail($sformatf("%s: thread %0d neither answered nor allocated within %0d cycles", what, p.thread,
+                       PROBE_WAIT));
+        finish_run();
+      end
+      @(negedge clk_core);
+    end
+    p.allocated = probe_read_seen(p);
+    if (accept_edge.exists(p.id))
+      p.sent = accept_edge[p.id];
+    if (finished_status.exists(p.id))
+      probe_collect(p);
+  endtask
+
+  // The answer of a request that allocated, once its fill is let through
+  task automatic probe_finish(inout probe_t p, input string what);
+    if (p.id < 0 || p.status >= 0)
+      return;
+    u_memory.held_lines.delete(line_of(p.addr));
+    for (int waited = 0; !finished_status.exists(p.id); waited++) begin
+      if (waited == PROBE_WAIT) begin
+        fail($sformatf("%s: no answer for thread %0d within %0d cycles of its fill", what, p.thread, PROBE_WAIT));
+        finish_run();
+      end
+      @(negedge clk_core);
+    end
+    probe_collect(p);
+  endtask
+
+  // Outcome against the expected one: "allocated", "RETRY", "OK" or "ERROR"
+  function automatic void probe_expect(probe_t p, string expected, string what);
+    string seen = probe_outcome(p);
+    if (seen != expected)
+      case_miss($sformatf("%s: thread %0d op %0d at %07h %s, expected %s", what, p.thread, p.op, p.addr, seen,
+                          expected));
+  endfunction
+
+  // Load of a line that memory holds back, so its way stays TRANSIENT
+  task automatic hold_transient(int thread, logic [27:0] addr, output probe_t p, input string what);
+    u_memory.held_lines[line_of(addr)] = 1;
+    p = probe_post(thread, OP_LOAD, addr);
+    probe_judge(p, what);
+    probe_expect(p, "allocated", what);
+  endtask
+
+  // The fill of a TRANSIENT way, which is usable once its load is answered
+  task automatic fill_wait(inout probe_t p, input string what);
+    probe_finish(p, what);
+    if (p.op == OP_LOAD && p.status != ST_OK)
+      case_miss($sformatf("%s: waiting load of thread %0d answered %0d at its fill", what, p.thread, p.status));
+  endtask
+
+  // Single request, judged
+  task automatic probe_single(int thread, logic [1:0] op, logic [27:0] addr, output probe_t p, input string what);
+    p = probe_post(thread, op, addr);
+    probe_judge(p, what);
+  endtask
+
+  // Requests posted in the caller's cycle, closed by a flush miss of another
+  // set, judged, and held to consecutive decisions
+  task automatic probe_burst(inout probe_t probes [$], input string what);
+    probe_t marker = probe_post(MARKER_THREAD, OP_FLUSH, marker_addr());
+    longint latency = -1;
+    longint start   = -1;
+    int     order   = 0;
+    probes.push_back(marker);
+    foreach (probes[i])
+      probe_judge(probes[i], what);
+    foreach (probes[i]) begin
+      if (probes[i].id < 0)
+        continue;
+      if (start < 0)
+        start = probes[i].sent;
+      if (probes[i].sent != start + order)
+        case_miss($sformatf("%s: request %0d of the burst taken at edge %0d, the first at %0d", what, i,
+                            probes[i].sent, start));
+      order++;
+      if (!probes[i].allocated && probes[i].status >= 0) begin
+        if (latency < 0)
+          latency = probes[i].answered - probes[i].sent;
+        else if (probes[i].answered - probes[i].sent != latency)
+          case_miss($sformatf("%s: request %0d of the burst answered after %0d cycles, others after %0d", what, i,
+                              probes[i].answered - probes[i].sent, latency));
+      end
+    end
+    probes.delete(probes.size() - 1);
+  endtask
+
+  // Every held line let through, and the answers of these requests taken
+  task automatic probe_drain(inout probe_t waiting [$], input string what);
+    u_memory.held_lines.delete();
+    foreach (waiting[i])
+      probe_finish(waiting[i], what);
+    waiting.delete();
+  endtask
+
+  // Finding F1 of the design review: recorders take the record in turn.
+  // After each fill the held thread misses first, the recorder in force
+  // allocates, and the next recorder finds no usable victim.
+  task automatic case_record_successive();
+    int          set      = 8'h05;
+    int          victim   = 50;
+    logic [27:0] victim_addr = probe_addr(14'h0FF, set);
+    probe_t      waiting [$];
+    int          pending [$];
+    int          next_recorder = 1;
+    int          refused = 0;
+    int          rounds  = 0;
+    bit          served  = 0;
+    string       ending;
+    probe_t      p;
+    string       what = "record_successive";
+    $display("INFO case %s at edge %0d", what, edge_count);
+
+    // both ways TRANSIENT, and the first recorder refused
+    hold_transient(10, probe_addr(14'h0F0, set), p, what);
+    waiting.push_back(p);
+    hold_transient(11, probe_addr(14'h0F1, set), p, what);
+    waiting.push_back(p);
+    u_memory.held_lines[line_of(probe_addr(0, set))] = 1;
+    probe_single(20, OP_LOAD, probe_addr(0, set), p, what);
+    probe_expect(p, "RETRY", $sformatf("%s, first recorder", what));
+    pending.push_back(0);
+
+    while (!served && rounds < SUCCESSIVE_ROUNDS) begin
+      probe_t burst [$];
+      int     resent [$];
+      probe_t filled = waiting.pop_front();
+      rounds++;
+      fill_wait(filled, what);
+
+      // held thread, the recorders refused before, a new recorder
+      u_memory.held_lines[line_of(victim_addr)] = 1;
+      u_memory.held_lines[line_of(probe_addr(next_recorder, set))] = 1;
+      burst.push_back(probe_post(victim, OP_LOAD, victim_addr));
+      foreach (pending[i])
+        burst.push_back(probe_post(20 + pending[i], OP_LOAD, probe_addr(pending[i], set)));
+      burst.push_back(probe_post(20 + next_recorder, OP_LOAD, probe_addr(next_recorder, set)));
+      resent = pending;
+      resent.push_back(next_recorder);
+      next_recorder++;
+      probe_burst(burst, $sformatf("%s, round %0d", what, rounds));
+
+      if (burst[0].allocated) begin
+        served = 1;
+        waiting.push_back(burst[0]);
+      end else begin
+        probe_expect(burst[0], "RETRY", $sformatf("%s, round %0d, held thread", what, rounds));
+        refused++;
+      end
+      pending.delete();
+      foreach (resent[i])
+        if (burst[i + 1].allocated)
+          waiting.push_back(burst[i + 1]);
+        else
+          pending.push_back(resent[i]);
+      $display("INFO %s round %0d: held thread %s, %0d recorders allocated, %0d refused", what, rounds,
+               probe_outcome(burst[0]), resent.size() - pending.size(), pending.size());
+    end
+
+    ending = served ? "then allocated" : "not allocated";
+    $display("INFO %s: thread %0d refused %0d times in %0d rounds, %s", what, victim, refused, rounds, ending);
+    if (!served || refused > SUCCESSIVE_BOUND)
+      case_miss($sformatf("%s: thread %0d held by %0d successive records in bank %0d set %02h, %s, bound %0d",
+                          what, victim, refused, PROBE_BANK, set, ending, SUCCESSIVE_BOUND));
+
+    // every line filled, then the refused threads one at a time
+    probe_drain(waiting, what);
+    foreach (pending[i])
+      load_until_ok(20 + pending[i], PROBE_PORT, probe_addr(pending[i], set));
+    if (!served)
+      load_until_ok(victim, PROBE_PORT, victim_addr);
+    wait_quiet();
+  endtask
+
+  // A record whose thread stays away lapses at its 63rd held miss and passes
+  // to the first thread that it held. A late thread decides one cycle after
+  // the lapse and is held again, and the first holder allocates one cycle
+  // later, which passes the record on to the late thread. After the next
+  // fill the late thread allocates while the second holder is held.
+  task automatic case_record_lapse();
+    int     set      = 8'h20;
+    int     recorded = 30;
+    int     holders [8] = '{31, 32, 33, 34, 35, 36, 37, 38};
+    int     late     = 39;
+    int     held     = 0;
+    probe_t waiting [$];
+    probe_t burst [$];
+    probe_t p;
+    probe_t q;
+    probe_t r;
+    string  what = "record_lapse";
+    $display("INFO case %s at edge %0d", what, edge_count);
+
+    // record made, then one way usable
+    hold_transient(12, probe_addr(14'h0F0, set), p, what);
+    hold_transient(13, probe_addr(14'h0F1, set), q, what);
+    u_memory.held_lines[line_of(probe_addr(0, set))] = 1;
+    probe_single(recorded, OP_LOAD, probe_addr(0, set), r, what);
+    probe_expect(r, "RETRY", $sformatf("%s, recorded thread", what));
+    fill_wait(p, what);
+    for (int k = 1; k <= 9; k++)
+      u_memory.held_lines[line_of(probe_addr(k, set))] = 1;
+
+    // held misses 1 to 56, in bursts of eight with one store
+    for (int round = 0; round < 7; round++) begin
+      burst.delete();
+      foreach (holders[i])
+        burst.push_back(probe_post(holders[i], i == 3 ? OP_STORE : OP_LOAD, probe_addr(1 + i, set)));
+      probe_burst(burst, $sformatf("%s, burst %0d", what, round + 1));
+      foreach (burst[i]) begin
+        probe_expect(burst[i], "RETRY", $sformatf("%s, held miss %0d", what, held + 1));
+        if (burst[i].allocated)
+          waiting.push_back(burst[i]);
+        else
+          held++;
+      end
+    end
+
+    // held misses 57 to 63, then H9 and H1
+    burst.delete();
+    for (int i = 1; i < 8; i++)
+      burst.push_back(probe_post(holders[i], i == 3 ? OP_STORE : OP_LOAD, probe_addr(1 + i, set)));
+    burst.push_back(probe_post(late, OP_LOAD, probe_addr(9, set)));
+    burst.push_back(probe_post(holders[0], OP_LOAD, probe_addr(1, set)));
+    probe_burst(burst, $sformatf("%s, burst 8", what));
+    for (int i = 0; i < 7; i++) begin
+      probe_expect(burst[i], "RETRY", $sformatf("%s, held miss %0d", what, held + 1));
+      if (!burst[i].allocated)
+        held++;
+    end
+    probe_expect(burst[7], "RETRY", $sformatf("%s, miss one decision after the lapse", what));
+    probe_expect(burst[8], "allocated", $sformatf("%s, first held thread two decisions after the lapse", what));
+    $display("INFO %s: %0d misses held before the lapse, then thread %0d %s and thread %0d %s", what, held, late,
+             probe_outcome(burst[7]), holders[0], probe_outcome(burst[8]));
+    foreach (burst[i])
+      if (burst[i].allocated)
+        waiting.push_back(burst[i]);
+
+    // the record has passed from H1 to H9
+    fill_wait(q, what);
+    burst.delete();
+    burst.push_back(probe_post(holders[1], OP_LOAD, probe_addr(2, set)));
+    burst.push_back(probe_post(late, OP_LOAD, probe_addr(9, set)));
+    probe_burst(burst, $sformatf("%s, after the next fill", what));
+    probe_expect(burst[0], "RETRY", $sformatf("%s, other thread after H1 allocated", what));
+    probe_expect(burst[1], "allocated", $sformatf("%s, H9 after H1 allocated", what));
+    $display("INFO %s: after the next fill thread %0d %s and thread %0d %s", what, holders[1],
+             probe_outcome(burst[0]), late, probe_outcome(burst[1]));
+    foreach (burst[i])
+      if (burst[i].allocated)
+        waiting.push_back(burst[i]);
+
+    // the record now names H2, which allocates first
+    probe_drain(waiting, what);
+    load_until_ok(holders[1], PROBE_PORT, probe_addr(2, set));
+    load_until_ok(recorded, PROBE_PORT, probe_addr(0, set));
+    foreach (holders[i])
+      if (i == 3)
+        store_until_ok(holders[i], PROBE_PORT, probe_addr(1 + i, set), fresh_data(holders[i]));
+      else
+        load_until_ok(holders[i], PROBE_PORT, probe_addr(1 + i, set));
+    load_until_ok(late, PROBE_PORT, probe_addr(9, set));
+    wait_quiet();
+  endtask
+
+  // The miss record one decision after it is freed, made or handed over.
+  // F: both ways are usable, the recorded thread allocates at D and frees
+  // the record, and another thread allocates the other way at D+1. M: the
+  // record is made at D, a miss in the set of the earlier record allocates
+  // at D+1, and a miss at D+2 does not take the record. H: the heir was
+  // held, the recorded thread allocates at D and hands the record over, and
+  // at D+1 the heir allocates or another thread is held.
+  task automatic case_record_next_decision();
+    int     first    = 8'h10;
+    int     recorded = 16;
+    int     other    = 17;
+    int     third    = 18;
+    int     fourth   = 19;
+    int     stranger = 20;
+    int     heir     = 21;
+    probe_t waiting [$];
+    probe_t burst [$];
+    probe_t p;
+    probe_t q;
+    probe_t r;
+    string  what = "record_next_decision";
+    $display("INFO case %s at edge %0d", what, edge_count);
+
+    // F: freed at D, with both ways usable
+    hold_transient(14, probe_addr(14'h0F0, first), p, what);
+    hold_transient(15, probe_addr(14'h0F1, first), q, what);
+    probe_single(recorded, OP_LOAD, probe_addr(0, first), r, what);
+    probe_expect(r, "RETRY", $sformatf("%s F, recorded thread", what));
+    fill_wait(p, what);
+    fill_wait(q, what);
+    for (int k = 0; k <= 2; k++)
+      u_memory.held_lines[line_of(probe_addr(k, first))] = 1;
+    burst.push_back(probe_post(recorded, OP_LOAD, probe_addr(0, first)));
+    burst.push_back(probe_post(other, OP_LOAD, probe_addr(1, first)));
+    burst.push_back(probe_post(third, OP_LOAD, probe_addr(2, first)));
+    probe_burst(burst, $sformatf("%s F", what));
+    probe_expect(burst[0], "allocated", $sformatf("%s F, recorded thread at D", what));
+    probe_expect(burst[1], "allocated", $sformatf("%s F, other thread at D+1", what));
+    probe_expect(burst[2], "RETRY", $sformatf("%s F, third thread at D+2", what));
+    $display("INFO %s F: at D thread %0d %s, at D+1 thread %0d %s, at D+2 thread %0d %s", what, recorded,
+             probe_outcome(burst[0]), other, probe_outcome(burst[1]), third, probe_outcome(burst[2]));
+    r = burst[0];
+    for (int i = 1; i < burst.size(); i++)
+      if (burst[i].allocated)
+        waiting.push_back(burst[i]);
+
+    // the third thread took the record at D+2
+    fill_wait(r, what);
+    u_memory.held_lines[line_of(probe_addr(3, first))] = 1;
+    burst.delete();
+    burst.push_back(probe_post(fourth, OP_LOAD, probe_addr(3, first)));
+    burst.push_back(probe_post(third, OP_LOAD, probe_addr(2, first)));
+    probe_burst(burst, $sformatf("%s F, the record made at D+2", what));
+    probe_expect(burst[0], "RETRY", $sformatf("%s F, fourth thread held", what));
+    probe_expect(burst[1], "allocated", $sformatf("%s F, third thread", what));
+    foreach (burst[i])
+      if (burst[i].allocated)
+        waiting.push_back(burst[i]);
+    probe_drain(waiting, what);
+    load_until_ok(fourth, PROBE_PORT, probe_addr(3, first));
+    wait_quiet();
+
+    // M: made at D in set 11; the record's set register still names set 10
+    begin
+      int set = 8'h11;
+      hold_transient(14, probe_addr(14'h0F0, set), p, what);
+      hold_transient(15, probe_addr(14'h0F1, set), q, what);
+      u_memory.held_lines[line_of(probe_addr(0, set))] = 1;
+      u_memory.held_lines[line_of(probe_addr(4, first))] = 1;
+      burst.delete();
+      burst.push_back(probe_post(recorded, OP_LOAD, probe_addr(0, set)));
+      burst.push_back(probe_post(stranger, OP_LOAD, probe_addr(4, first)));
+      burst.push_back(probe_post(other, OP_LOAD, probe_addr(1, set)));
+      probe_burst(burst, $sformatf("%s M", what));
+      probe_expect(burst[0], "RETRY", $sformatf("%s M, recorded thread at D", what));
+      probe_expect(burst[1], "allocated", $sformatf("%s M, miss of set %02h at D+1", what, first));
+      probe_expect(burst[2], "RETRY", $sformatf("%s M, other thread at D+2", what));
+      $display("INFO %s M: at D thread %0d %s, at D+1 thread %0d %s in set %02h, at D+2 thread %0d %s", what,
+               recorded, probe_outcome(burst[0]), stranger, probe_outcome(burst[1]), first, other,
+               probe_outcome(burst[2]));
+      if (burst[1].allocated)
+        waiting.push_back(burst[1]);
+
+      // the record is the recorded thread's, not the other thread's
+      fill_wait(p, what);
+      u_memory.held_lines[line_of(probe_addr(1, set))] = 1;
+      burst.delete();
+      burst.push_back(probe_post(other, OP_LOAD, probe_addr(1, set)));
+      burst.push_back(probe_post(recorded, OP_LOAD, probe_addr(0, set)));
+      probe_burst(burst, $sformatf("%s M, after the fill", what));
+      probe_expect(burst[0], "RETRY", $sformatf("%s M, other thread after the fill", what));
+      probe_expect(burst[1], "allocated", $sformatf("%s M, recorded thread after the fill", what));
+      foreach (burst[i])
+        if (burst[i].allocated)
+          waiting.push_back(burst[i]);
+      waiting.push_back(q);
+      probe_drain(waiting, what);
+      load_until_ok(other, PROBE_PORT, probe_addr(1, set));
+      wait_quiet();
+    end
+
+    // H: handed over at D, then the heir or another thread at D+1
+    for (int variant = 0; variant < 2; variant++) begin
+      int    set  = 8'h13 + variant;
+      string name = variant == 0 ? "H, heir at D+1" : "H, other thread at D+1";
+      hold_transient(14, probe_addr(14'h0F0, set), p, what);
+      hold_transient(15, probe_addr(14'h0F1, set), q, what);
+      probe_single(recorded, OP_LOAD, probe_addr(0, set), r, what);
+      probe_expect(r, "RETRY", $sformatf("%s %s, recorded thread", what, name));
+      fill_wait(p, what);
+      probe_single(heir, OP_LOAD, probe_addr(5, set), r, what);
+      probe_expect(r, "RETRY", $sformatf("%s %s, first held thread", what, name));
+      fill_wait(q, what);
+      u_memory.held_lines[line_of(probe_addr(0, set))] = 1;
+      u_memory.held_lines[line_of(probe_addr(5, set))] = 1;
+      u_memory.held_lines[line_of(probe_addr(2, set))] = 1;
+      burst.delete();
+      burst.push_back(probe_post(recorded, OP_LOAD, probe_addr(0, set)));
+      if (variant == 0) begin
+        burst.push_back(probe_post(heir, OP_LOAD, probe_addr(5, set)));
+        burst.push_back(probe_post(third, OP_LOAD, probe_addr(2, set)));
+      end else begin
+        burst.push_back(probe_post(third, OP_LOAD, probe_addr(2, set)));
+        burst.push_back(probe_post(heir, OP_LOAD, probe_addr(5, set)));
+      end
+      probe_burst(burst, $sformatf("%s %s", what, name));
+      probe_expect(burst[0], "allocated", $sformatf("%s %s, recorded thread at D", what, name));
+      probe_expect(burst[1], variant == 0 ? "allocated" : "RETRY", $sformatf("%s %s, at D+1", what, name));
+      probe_expect(burst[2], variant == 0 ? "RETRY" : "allocated", $sformatf("%s %s, at D+2", what, name));
+      $display("INFO %s %s: at D thread %0d %s, at D+1 thread %0d %s, at D+2 thread %0d %s", what, name,
+               burst[0].thread, probe_outcome(burst[0]), burst[1].thread, probe_outcome(burst[1]), burst[2].thread,
+               probe_outcome(burst[2]));
+      foreach (burst[i])
+        if (burst[i].allocated)
+          waiting.push_back(burst[i]);
+
+      // the third thread holds the record now, and allocates first
+      probe_drain(waiting, what);
+      load_until_ok(third, PROBE_PORT, probe_addr(2, set));
+      load_until_ok(heir, PROBE_PORT, probe_addr(5, set));
+      wait_quiet();
+    end
+  endtask
+
+  // Flushes of other threads refused one at a time until the 64th, which
+  // ends the reservation. On a CLEAN line it is answered OK. On a line made
+  // DIRTY by another thread's store it starts the writeback and is answered
+  // RETRY, and the next flush misses and is answered OK.
+  task automatic case_flush_limit();
+    int     flushers [3] = '{61, 62, 57};
+    int     owner    = 60;
+    int     storer   = 55;
+    int     refused  = 0;
+    string  ending;
+    probe_t burst [$];
+    probe_t p;
+    string  what = "flush_limit";
+    $display("INFO case %s at edge %0d", what, edge_count);
+
+    for (int variant = 0; variant < 2; variant++) begin
+      int          set  = 8'h30 + variant;
+      logic [27:0] line = probe_addr(14'h040, set);
+      string       name = variant == 0 ? "CLEAN" : "DIRTY";
+      int          last;
+      refused = 0;
+
+      // the owner's store fetches and reserves the line
+      probe_single(owner, OP_STORE, line, p, what);
+      probe_expect(p, "allocated", $sformatf("%s %s, owner's store", what, name));
+      probe_finish(p, what);
+      if (p.status != ST_RETRY)
+        case_miss($sformatf("%s %s: owner's store answered %0d at its replay, expected RETRY", what, name,
+                            p.status));
+
+      // DIRTY: another thread's store between two refused flushes
+      if (variant == 1) begin
+        burst.delete();
+        burst.push_back(probe_post(flushers[0], OP_FLUSH, line));
+        burst.push_back(probe_post(storer, OP_STORE, line));
+        burst.push_back(probe_post(flushers[1], OP_FLUSH, line));
+        probe_burst(burst, $sformatf("%s %s, store between flushes", what, name));
+        probe_expect(burst[0], "RETRY", $sformatf("%s %s, flush at D", what, name));
+        probe_expect(burst[1], "OK", $sformatf("%s %s, other thread's store at D+1", what, name));
+        probe_expect(burst[2], "RETRY", $sformatf("%s %s, flush at D+2", what, name));
+        foreach (burst[i])
+          if (burst[i].op == OP_FLUSH && burst[i].status == ST_RETRY)
+            refused++;
+      end
+
+      // refused flushes, one at a time
+      last = refused;
+      for (int k = last; k < HELD_LIMIT; k++) begin
+        probe_single(flushers[k % 3], OP_FLUSH, line, p, what);
+        cycles(PROBE_GAP);
+        if (p.status == ST_RETRY && writebacks_of(line) == 0 && reads_of(line) == 1)
+          refused++;
+        else begin
+          case_miss($sformatf("%s %s: flush %0d answered %s with %0d writebacks, after %0d refused", what, name,
+                              k + 1, probe_outcome(p), writebacks_of(line), refused));
+          break;
+        end
+      end
+
+      // the 64th flush ends the reservation
+      probe_single(flushers[HELD_LIMIT % 3], OP_FLUSH, line, p, what);
+      cycles(PROBE_GAP);
+      ending = probe_outcome(p);
+      if (variant == 0) begin
+        probe_expect(p, "OK", $sformatf("%s %s, flush 64", what, name));
+      end else begin
+        probe_expect(p, "RETRY", $sformatf("%s %s, flush 64", what, name));
+        for (int waited = 0; writebacks_of(line) == 0 && waited < PROBE_WAIT; waited++)
+          @(negedge clk_core);
+        if (writebacks_of(line) != 1)
+          case_miss($sformatf("%s %s: %0d writebacks after flush 64, expected 1", what, name, writebacks_of(line)));
+        probe_single(flushers[(HELD_LIMIT + 1) % 3], OP_FLUSH, line, p, what);
+        probe_expect(p, "OK", $sformatf("%s %s, flush 65", what, name));
+      end
+      $display("INFO %s %s: %0d flushes of other threads refused, flush 64 %s, %0d writebacks", what, name,
+               refused, ending, writebacks_of(line));
+      if (refused != HELD_LIMIT)
+        case_miss($sformatf("%s %s: %0d flushes refused before the reservation ended, expected %0d", what, name,
+                            refused, HELD_LIMIT));
+
+      // the owner's store misses, fetches the line again and is refused at
+      // replay, then hits
+      probe_single(owner, OP_STORE, line, p, what);
+      probe_expect(p, "allocated", $sformatf("%s %s, owner's store after the reservation ended", what, name));
+      probe_finish(p, what);
+      probe_single(flushers[0], OP_FLUSH, line, p, what);
+      probe_expect(p, "RETRY", $sformatf("%s %s, flush of the line reserved again", what, name));
+
+      // the owner's own flush invalidates the line, so its store misses once more
+      probe_single(owner, OP_FLUSH, line, p, what);
+      probe_expect(p, "OK", $sformatf("%s %s, owner's flush", what, name));
+      store_until_ok(owner, PROBE_PORT, line, fresh_data(owner));
+      if (reads_of(line) != 3)
+        case_miss($sformatf("%s %s: line read %0d times, expected 3", what, name, reads_of(line)));
+      wait_quiet();
+    end
+  endtask
+
+  // Flushes of one reserved line at consecutive decisions. Between two
+  // flushes stand a flush, the reserved opcode (which rewrites the entry as
+  // it stands), or another thread's load hit. The 63rd refused flush is
+  // followed at D+1 by the flush that ends the reservation and at D+2 by a
+  // flush miss. Then the owner's store at D+1 after a refused flush hits and
+  // ends a reservation, so the flush at D+2 writes the line back.
+  task automatic case_flush_consecutive();
+    int          flushers [5] = '{53, 54, 58, 59, 61};
+    int          owner    = 52;
+    int          reader   = 57;
+    int          oddity   = 62;
+    int          set      = 8'h38;
+    logic [27:0] line     = probe_addr(14'h050, set);
+    int          refused  = 0;
+    int          pattern [$];
+    probe_t      burst [$];
+    probe_t      p;
+    string       what = "flush_consecutive";
+    $display("INFO case %s at edge %0d", what, edge_count);
+
+    probe_single(owner, OP_STORE, line, p, what);
+    probe_expect(p, "allocated", $sformatf("%s, owner's store", what));
+    probe_finish(p, what);
+
+    // bursts: 0 five flushes, 1 flush and reserved opcode, 2 flush and load
+    // hit, 3 three flushes; 25 + 8 + 8 + 21 refused flushes
+    pattern = '{0, 1, 2, 3, 0, 1, 2, 3, 0, 1, 2, 3, 0, 1, 2, 3, 0, 3, 3, 3};
+    foreach (pattern[n]) begin
+      int expected = pattern[n] == 0 ? 5 : pattern[n] == 3 ? 3 : 2;
+      int counted  = 0;
+      burst.delete();
+      case (pattern[n])
+        0: foreach (flushers[i])
+             burst.push_back(probe_post(flushers[i], OP_FLUSH, line));
+        1: begin
+             burst.push_back(probe_post(flushers[0], OP_FLUSH, line));
+             burst.push_back(probe_post(oddity, OP_RSVD, line));
+             burst.push_back(probe_post(flushers[1], OP_FLUSH, line));
+           end
+        2: begin
+             burst.push_back(probe_post(flushers[2], OP_FLUSH, line));
+             burst.push_back(probe_post(reader, OP_LOAD, line));
+             burst.push_back(probe_post(flushers[3], OP_FLUSH, line));
+           end
+        default: for (int i = 0; i < 3; i++)
+                   burst.push_back(probe_post(flushers[(n + i) % 5], OP_FLUSH, line));
+      endcase
+      probe_burst(burst, $sformatf("%s, burst %0d", what, n + 1));
+      foreach (burst[i]) begin
+        if (burst[i].op == OP_FLUSH) begin
+          probe_expect(burst[i], "RETRY", $sformatf("%s, burst %0d flush %0d after %0d refused", what, n + 1, i + 1,
+                                                    refused + counted));
+          if (burst[i].status == ST_RETRY)
+            counted++;
+        end else begin
+          probe_expect(burst[i], burst[i].op == OP_RSVD ? "ERROR" : "OK", $sformatf("%s, burst %0d", what, n + 1));
+        end
+      end
+      refused += counted;
+      if (counted != expected)
+        break;
+    end
+
+    // refused flush 63, then the flush that ends the reservation, then a miss
+    burst.delete();
+    for (int i = 0; i < 3; i++)
+      burst.push_back(probe_post(flushers[i], OP_FLUSH, line));
+    probe_burst(burst, $sformatf("%s, at the limit", what));
+    probe_expect(burst[0], "RETRY", $sformatf("%s, flush 63", what));
+    probe_expect(burst[1], "OK", $sformatf("%s, flush 64 at D+1", what));
+    probe_expect(burst[2], "OK", $sformatf("%s, flush 65 at D+2", what));
+    if (burst[0].status == ST_RETRY)
+      refused++;
+    $display("INFO %s: %0d flushes refused in bursts, flush 64 %s, flush 65 %s", what, refused,
+             probe_outcome(burst[1]), probe_outcome(burst[2]));
+    if (refused != HELD_LIMIT)
+      case_miss($sformatf("%s: %0d flushes refused in bursts before the reservation ended, expected %0d", what,
+                          refused, HELD_LIMIT));
+    store_until_ok(owner, PROBE_PORT, line, fresh_data(owner));
+    wait_quiet();
+
+    // the owner's store between two flushes
+    begin
+      logic [27:0] other_line = probe_addr(14'h051, set + 1);
+      int          writebacks;
+      probe_single(owner, OP_STORE, other_line, p, what);
+      probe_expect(p, "allocated", $sformatf("%s, owner's store of the second line", what));
+      probe_finish(p, what);
+      writebacks = writebacks_of(other_line);
+      burst.delete();
+      burst.push_back(probe_post(flushers[0], OP_FLUSH, other_line));
+      burst.push_back(probe_post(owner, OP_STORE, other_line));
+      burst.push_back(probe_post(flushers[1], OP_FLUSH, other_line));
+      probe_burst(burst, $sformatf("%s, owner's store between flushes", what));
+      probe_expect(burst[0], "RETRY", $sformatf("%s, flush before the owner's store", what));
+      probe_expect(burst[1], "OK", $sformatf("%s, owner's store at D+1", what));
+      probe_expect(burst[2], "RETRY", $sformatf("%s, flush of the DIRTY line at D+2", what));
+      for (int waited = 0; writebacks_of(other_line) == writebacks && waited < PROBE_WAIT; waited++)
+        @(negedge clk_core);
+      if (writebacks_of(other_line) != writebacks + 1)
+        case_miss($sformatf("%s: %0d writebacks after the flush at D+2, expected 1", what,
+                            writebacks_of(other_line) - writebacks));
+      flush_until_ok(flushers[1], PROBE_PORT, other_line);
+      wait_quiet();
+    end
+  endtask
+
+  // An empty name runs every case
+  task automatic test_starvation(string only);
+    power_on();
+    memory_defaults();
+    if (only == "" || only == "starve_miss") begin
+      case_starve_miss("load", OP_LOAD, 2, 8'h3C);
+      case_starve_miss("store", OP_STORE, 2, 8'h3D);
+    end
+    if (only == "" || only == "starve_flush")
+      case_starve_flush(1, 8'h5A);
+    if (only == "" || only == "record_successive")
+      case_record_successive();
+    if (only == "" || only == "record_lapse")
+      case_record_lapse();
+    if (only == "" || only == "record_next_decision")
+      case_record_next_decision();
+    if (only == "" || only == "flush_limit")
+      case_flush_limit();
+    if (only == "" || only == "flush_consecutive")
+      case_flush_consecutive();
+    flush_all_and_check();
+    foreach (bound_misses[i])
+      fail(bound_misses[i]);
+    if (bound_misses.size() > 0)
+      $error("%0d checks of the starvation cases failed, the first: %s", bound_misses.size(), bound_misses[0]);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Run selection and end
   // --------------------------------------------------------------------------
 
@@ -2879,6 +3914,10 @@ module dcache_tb;
       "bist_faults":  test_bist_faults();
       "crossing":     test_crossing();
       "replacement":  test_replacement();
+      "starve_miss", "starve_flush", "record_successive", "record_lapse", "record_next_decision",
+      "flush_limit", "flush_consecutive":
+                      test_starvation(test_name);
+      "starvation":   test_starvation("");
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     model.step(edge_count);

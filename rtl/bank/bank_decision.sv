@@ -27,6 +27,11 @@ module bank_decision
   input  logic        wb_idle,
   input  logic        wb_window_busy,
 
+  input  logic        record_held,
+  input  logic        record_thread,
+  input  logic        record_set,
+  input  logic        record_open,
+
   output logic        tag_write0,
   output logic        tag_write1,
   output logic        tag_rewrite0,
@@ -40,6 +45,11 @@ module bank_decision
   output logic        link_own_store,
   output logic        link_next_write,
   output logic [5:0]  link_next_index,
+
+  output logic        record_make,
+  output logic        record_bump,
+  output logic        record_name,
+  output logic        record_release,
 
   output logic        miss_start,
   output logic        wb_start,
@@ -117,6 +127,7 @@ module bank_decision
   logic [15:0] victim_entry;
   logic        victim_dirty;
   logic        wb_free;
+  logic        allocate_able;
   logic        allocate_ok;
 
   assign locked0      = (state0 == TS_TRANSIENT) || (line_valid0 && flag0);
@@ -127,7 +138,8 @@ module bank_decision
   assign victim_entry = victim_way ? entry1[15:0] : entry0[15:0];
   assign victim_dirty = (victim_entry[15:14] == TS_DIRTY);
   assign wb_free      = wb_credit_ok && !wb_window_busy;
-  assign allocate_ok  = victim_free && miss_credit_ok && (!victim_dirty || wb_free);
+  assign allocate_able = victim_free && miss_credit_ok && (!victim_dirty || wb_free);
+  assign allocate_ok   = allocate_able && !record_held;
 
   // Probe outcome
   logic is_load;
@@ -139,6 +151,7 @@ module bank_decision
   logic load_hit;
   logic store_hit;
   logic flush_hit;
+  logic flush_held;
   logic flush_clean;
   logic flush_dirty;
   logic load_join;
@@ -159,8 +172,8 @@ module bank_decision
   assign load_hit         = probe_go && is_load && hit;
   assign store_hit        = probe_go && is_store && hit;
   assign flush_hit        = probe_go && is_flush && hit;
-  assign flush_clean      = flush_hit && !hit_dirty;
-  assign flush_dirty      = flush_hit && hit_dirty && wb_free;
+  assign flush_clean      = flush_hit && !flush_held && !hit_dirty;
+  assign flush_dirty      = flush_hit && !flush_held && hit_dirty && wb_free;
   assign load_join        = probe_go && is_load && !hit && pending;
   assign line_miss        = probe_go && !is_flush && !hit && !pending;
   assign allocate         = line_miss && allocate_ok;
@@ -199,7 +212,7 @@ module bank_decision
   logic [28:0] walk_clean_entry;
   logic        owner_store;
 
-  assign hit_write     = load_hit || store_hit || flush_clean || flush_dirty;
+  assign hit_write     = load_hit || store_hit || flush_clean || flush_dirty || flush_held;
   assign pending_write = load_join || fill_match;
 
   // A probe that changes nothing still rewrites one entry as it stands: the
@@ -222,6 +235,17 @@ module bank_decision
   // A store by the owner of a reserved line releases the reservation
   assign owner_store = (hit_entry[22:17] == thread);
 
+  // A flush from another thread is refused while the reservation has
+  // refused fewer than 63 of them. It is written through the hit write, not
+  // the rewrite, so the count reaches the forwarding registers and
+  // back-to-back flushes of one line count exactly.
+  logic [5:0]  flush_count;
+  logic [28:0] held_entry;
+
+  assign flush_count = hit_entry[28:23];
+  assign flush_held  = flush_hit && hit_entry[16] && !owner_store && (flush_count != 6'd63);
+  assign held_entry  = {flush_count + 6'd1, hit_entry[22:0]};
+
   assign store_entry      = {hit_entry[28:17], hit_entry[16] && !owner_store, TS_DIRTY, hit_entry[13:0]};
   assign flush_entry      = {13'h0, TS_INVALID, tag};
   assign join_entry       = {thread, pending_entry[22:0]};
@@ -242,6 +266,9 @@ module bank_decision
     end
     if (flush_clean || flush_dirty) begin
       tag_entry[28:0] = flush_entry;
+    end
+    if (flush_held) begin
+      tag_entry[28:0] = held_entry;
     end
     if (load_join) begin
       tag_entry[28:0] = join_entry;
@@ -266,6 +293,16 @@ module bank_decision
   assign link_own_store  = is_store;
   assign link_next_write = load_join;
   assign link_next_index = pending_entry[28:23];
+
+  // Miss record: made by a miss that finds no usable victim, raised by each
+  // miss of another thread that it holds, told of another thread's miss in
+  // the set that is refused anyway, and released by the recorded thread's
+  // next probe unless that probe is again a miss in the set that does not
+  // allocate
+  assign record_make    = line_miss && !victim_free && record_open;
+  assign record_bump    = line_miss && allocate_able && record_held;
+  assign record_name    = line_miss && !allocate_able && record_held;
+  assign record_release = probe && record_thread && !(line_miss && record_set && !allocate);
 
   // Miss and writeback
   assign miss_start = allocate;

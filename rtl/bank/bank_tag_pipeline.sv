@@ -358,6 +358,14 @@ module bank_tag_pipeline
   logic        decision_hit;
   logic        decision_miss_event;
   logic        decision_retry;
+  logic        record_held;
+  logic        record_thread;
+  logic        record_set;
+  logic        record_open;
+  logic        record_make;
+  logic        record_bump;
+  logic        record_name;
+  logic        record_release;
 
   bank_decision u_decision (
     .probe            (p2_probe),
@@ -379,6 +387,10 @@ module bank_tag_pipeline
     .wb_credit_ok     (wb_credit_ok),
     .wb_idle          (wb_idle),
     .wb_window_busy   (bubble || bubble_late),
+    .record_held      (record_held),
+    .record_thread    (record_thread),
+    .record_set       (record_set),
+    .record_open      (record_open),
     .tag_write0       (decision_write0),
     .tag_write1       (decision_write1),
     .tag_rewrite0     (decision_rewrite0),
@@ -390,6 +402,10 @@ module bank_tag_pipeline
     .link_own_store   (link_own_store),
     .link_next_write  (link_next_write),
     .link_next_index  (link_next_index),
+    .record_make      (record_make),
+    .record_bump      (record_bump),
+    .record_name      (record_name),
+    .record_release   (record_release),
     .miss_start       (decision_miss),
     .wb_start         (writeback_now),
     .wb_tag           (decision_wb_tag),
@@ -414,6 +430,27 @@ module bank_tag_pipeline
   );
 
   assign data_word = decision_word_select && stage_word;
+
+  // Miss record, matched against the probe entering this stage
+  bank_miss_record u_record (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .clearing        (clearing),
+    .advance         (p1_any),
+    .next_set        (p1_set),
+    .next_thread     (p1_thread),
+    .stage_set       (stage_set),
+    .stage_thread    (stage_thread),
+    .make            (record_make),
+    .bump            (record_bump),
+    .name            (record_name),
+    .release_record  (record_release),
+    .held            (record_held),
+    .recorded_thread (record_thread),
+    .recorded_set    (record_set),
+    .open            (record_open)
+  );
 
   // Tag write port; the clear walker owns it while the arrays are cleared
   assign tag_write0     = clearing || decision_write0 || decision_rewrite0;

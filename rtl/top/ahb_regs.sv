@@ -25,10 +25,11 @@ module ahb_regs (
   output logic [3:0]  request_mask,
   input  logic        acknowledge,
   input  logic [31:0] read_data,
-  input  logic        core_alive
+  input  logic        core_alive,
+  input  logic [3:0]  revision
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5644_4301;
+  localparam logic [27:0] ID_NAME = 28'h5644_430;
 
   logic acknowledge_seen;
   logic core_alive_seen;
@@ -187,7 +188,7 @@ module ahb_regs (
     end else if (load_core_data) begin
       hrdata <= read_data;
     end else begin
-      hrdata <= is_id ? ID_VALUE : 32'd0;
+      hrdata <= is_id ? {ID_NAME, revision} : 32'd0;
     end
   end
 

@@ -12,7 +12,8 @@ module jtag_tap (
   input  logic        start_acknowledge,
   input  logic        bist_busy,
   input  logic        bist_done,
-  input  logic [15:0] bist_fail
+  input  logic [15:0] bist_fail,
+  input  logic [3:0]  revision
 );
 
   typedef enum logic [3:0] {
@@ -37,7 +38,7 @@ module jtag_tap (
   localparam logic [3:0]  IR_IDCODE    = 4'b0001;
   localparam logic [3:0]  IR_MBIST     = 4'b1000;
   localparam logic [3:0]  IR_CAPTURE   = 4'b0001;
-  localparam logic [31:0] IDCODE_VALUE = 32'h1DC0_0A6B;
+  localparam logic [27:0] IDCODE_PART  = 28'hDC0_0A6B;
 
   tap_state_t  state;
   tap_state_t  next_state;
@@ -117,7 +118,7 @@ module jtag_tap (
       dr_shift <= '0;
     end else if (state == CAPTURE_DR) begin
       case (instruction)
-        IR_IDCODE: dr_shift <= IDCODE_VALUE;
+        IR_IDCODE: dr_shift <= {revision, IDCODE_PART};
         IR_MBIST:  dr_shift <= {13'd0, fail_view, done_view, busy_seen, start_bit};
         default:   dr_shift <= '0;
       endcase
