@@ -424,19 +424,18 @@ Table 9 gives the register map.
    ==============================  =============  ======  =====  ==============  ============================================
    Offset                          Name           Access  Core   Reset           Description
    ==============================  =============  ======  =====  ==============  ============================================
-   0x000                           ID             RO      no     0x56444301      block identity and version
+   0x000                           ID             RO      no     0x56444302      block identity, revision in bits 3:0
    0x004                           STATUS         RO      yes    0x00000000      Table 10
    0x008                           ERROR_CLEAR    WO      yes                    write 1 to bit 4+b to clear bank b's fill error
    0x010                           BIST_FAIL      RO      yes    0x00000000      bit 4b+k: bank b, SRAM k failed
    0x100 + 0x10 b + 4 k            counters       RO      yes    0x00000000      Table 11
    ==============================  =============  ======  =====  ==============  ============================================
 
-The ID register and the IDCODE (section 5.1) read the same values in release
-1.0 and release 1.1. Release 1.1 changes the bank alone, and the top level,
-which holds both, is left as released. No register or TAP field therefore
-tells the two releases apart. They are told apart by the commit and the
-checksums in the manifest of the hand-off views (integration notes, section
-10).
+The revision in bits 3:0 of the ID register is also the IDCODE's version
+field (section 5.1). It is 1 in releases 1.0 and 1.1 (ID 0x56444301) and 2 in
+release 2.0. The revision is set by tie cells that a change in metal alone can
+rewire (integration notes, section on metal-only fixes), so a metal revision of
+2.0 reads a new value without a new base layer.
 
 Table 10 gives the STATUS fields. The reset values are those after
 ``rst_core_n``.
@@ -500,13 +499,14 @@ Shift-DR. Table 12 lists the instructions.
    =======  ========  ========  ==================================================
    Code     Name      Length    Data register
    =======  ========  ========  ==================================================
-   0001     IDCODE    32        0x1DC00A6B, loaded in Test-Logic-Reset
+   0001     IDCODE    32        0x2DC00A6B, loaded in Test-Logic-Reset
    1000     MBIST     19        Table 13
    1111     BYPASS    1         captures 0
    others   BYPASS    1         captures 0
    =======  ========  ========  ==================================================
 
-The IDCODE holds version 0x1 in bits 31:28, part number 0xDC00 in bits 27:12
+The IDCODE holds the revision (0x2 in release 2.0, 0x1 in releases 1.0 and
+1.1) in bits 31:28, part number 0xDC00 in bits 27:12
 and 0x535 in the manufacturer field, bits 11:1. That field is not an assigned
 JEDEC code, and the chip's own code is to be set at chip integration.
 
