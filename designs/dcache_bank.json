@@ -39,6 +39,7 @@
   "bench": {
     "top": "dcache_tb",
     "files": [
+      "rtl/lib/revision_ties.sv",
       "rtl/top/ahb_regs.sv",
       "rtl/top/allocator.sv",
       "rtl/top/bank_arbiter.sv",
