@@ -8,8 +8,7 @@ include rtl/sources.mk
 .PHONY: all lint bench mutants place-bank place-top synth-top pictures \
         equiv-bank early floorplan-check check-cases checks model ci clean \
         signoff signoff-bank signoff-top signoff-checks signoff-power \
-        signoff-levels signoff-mbist layout-bank layout-top handoff \
-        layout-bank-eco signoff-bank-eco equiv-bank-eco
+        signoff-levels signoff-mbist layout-bank layout-top handoff
 
 all: place-bank place-top
 
@@ -65,11 +64,6 @@ floorplan-check: place-bank
 equiv-bank: place-bank
 	$(MAKE) -f flow/bank.mk equiv
 
-# Release 1.1: the final ECO netlist against the patched RTL. It builds the
-# release's routed bank and the ECO to its final database.
-equiv-bank-eco:
-	$(MAKE) -f flow/eco.mk equiv
-
 # ----------------------------------------------------------------------------
 # Early sign-off: constraints and taps of each level before routing
 # ----------------------------------------------------------------------------
@@ -90,20 +84,19 @@ checks: place-bank place-top
 # and the project's own scripts on the routed design (outside CI)
 # ----------------------------------------------------------------------------
 
-# Release 1.1 is signed off: release 1.0's layouts are rebuilt by the
-# frozen flow, the bank ECO and the top of release 1.1 are built on them,
-# and each level of 1.1 is signed off with the project's checks. Each step
-# is a target of its own and make runs on past a failed one, so that one
-# call lists every failure. SIGNOFF_OPTIONS=--record writes each level's
-# figures to runs/signoff.csv, for a run that is to be committed. The
-# targets of release 1.0 (signoff-bank, signoff-top and the checks below)
-# stay, for its own commit.
+# Both levels are laid out from the sources, and each is signed off with
+# the project's checks. Each step is a target of its own and make runs on
+# past a failed one, so that one call lists every failure.
+# SIGNOFF_OPTIONS=--record writes each level's figures to runs/signoff.csv,
+# for a run that is to be committed.
 SIGNOFF_OPTIONS ?=
 
 # The bank's run comes first, since the top's check of its levels reads it,
 # and the top's steps run whatever its verdict.
 signoff:
-	$(MAKE) -k signoff-bank-eco; bank=$$?; $(MAKE) -k signoff-eco; top=$$?; test $$bank -eq 0 -a $$top -eq 0
+	$(MAKE) -k signoff-bank; bank=$$?; \
+	$(MAKE) -k signoff-top signoff-checks signoff-power signoff-levels signoff-mbist handoff; top=$$?; \
+	test $$bank -eq 0 -a $$top -eq 0
 
 layout-bank:
 	$(MAKE) -f flow/bank.mk routed
@@ -113,14 +106,6 @@ layout-top: layout-bank
 
 signoff-bank: layout-bank
 	signoff run signoff/dcache_bank.toml $(SIGNOFF_OPTIONS)
-
-# Release 1.1: the bank's ECO on the release's routed bank
-layout-bank-eco: layout-bank
-	$(MAKE) -f flow/eco.mk routed
-
-signoff-bank-eco: layout-bank-eco
-	$(MAKE) -f flow/eco.mk design
-	signoff run signoff/dcache_bank_eco.toml --out $(ECO_BANK_SIGNOFF) $(SIGNOFF_OPTIONS)
 
 # The top's check of its levels reads the bank's run.
 signoff-top: layout-top signoff-bank
@@ -169,14 +154,7 @@ check-cases: place-bank
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: bench-eco mutants-eco place-bank equiv-bank equiv-bank-eco early early-eco floorplan-check
+ci: bench mutants place-bank equiv-bank early floorplan-check
 
 clean:
 	rm -rf build/*
-
-# ----------------------------------------------------------------------------
-# Release 1.1: the top on the ECO bank, the project's checks on both and
-# the hand-off views (make handoff-eco)
-# ----------------------------------------------------------------------------
-
-include checks/eco.mk

@@ -1,44 +1,38 @@
 # ============================================================================
-# eco_sources.mk : paths and patched sources of release 1.1
+# eco_sources.mk : folders and patched sources of a bank ECO
 # ============================================================================
 
 # ----------------------------------------------------------------------------
-# Paths
+# Change and base
 # ----------------------------------------------------------------------------
 
-# Release 1.0, as the frozen flow builds it
-RELEASE_TOP  ?= build/dcache
-RELEASE_BANK ?= build/dcache_bank
+# An ECO names its RTL and bench change, and the sha256 of the released
+# routed bank's final DEF that it starts from. The flow rebuilds that bank
+# from the committed sources, and the ECO stops unless the rebuilt DEF has
+# the recorded sum.
+ECO_PATCH      ?=
+ECO_BASE       ?= build/dcache_bank
+ECO_BASE_SHA256 ?=
 
-# Release 1.1: the RTL and bench change, the patched copy of the sources,
-# the ECO bank and the top
-ECO_PATCH        ?= eco/bounded_refusals.patch
-ECO_BUILD        ?= build/eco
-ECO_SOURCE       ?= $(ECO_BUILD)/src
-ECO_BANK         ?= $(ECO_BUILD)/dcache_bank
-ECO_BANK_VIEWS   ?= $(ECO_BANK)/final
-ECO_BANK_LEF     ?= $(ECO_BANK_VIEWS)/dcache_bank.lef
-ECO_BANK_GDS     ?= $(ECO_BANK)/6_final.gds
-ECO_BANK_NETLIST ?= $(ECO_BANK)/6_final.v
-ECO_BANK_SPEF    ?= $(ECO_BANK)/6_final.spef
-ECO_TOP          ?= $(ECO_BUILD)/dcache
+ifeq ($(strip $(ECO_PATCH)),)
+$(error eco: name the change, ECO_PATCH=eco/NAME.patch)
+endif
+ifeq ($(strip $(ECO_BASE_SHA256)),)
+$(error eco: give the released bank's final DEF sum, ECO_BASE_SHA256=...)
+endif
 
-# Design descriptions of release 1.1, whose files are those of the copy
-ECO_TOP_DESIGN  ?= $(ECO_BUILD)/dcache.json
-ECO_BANK_DESIGN ?= $(ECO_BUILD)/dcache_bank.json
+# ----------------------------------------------------------------------------
+# Folders
+# ----------------------------------------------------------------------------
 
-# Sign-off configurations of release 1.1, and each one's run folder
-ECO_TOP_NAME     ?= dcache_eco
-ECO_BANK_NAME    ?= dcache_bank_eco
-# The bank's configuration names itself as a variant of the bank, and its
-# reports carry that name
-ECO_BANK_RUN     ?= dcache_bank-eco
-ECO_TOP_SIGNOFF  ?= build/signoff/$(ECO_TOP_NAME)
-ECO_BANK_SIGNOFF ?= build/signoff/$(ECO_BANK_NAME)
+ECO_ROOT   ?= build/eco
+ECO_SOURCE := $(ECO_ROOT)/src
+ECO_BANK   := $(ECO_ROOT)/dcache_bank
+ECO_TREE   := $(ECO_ROOT)/tree
 
-# Sources of release 1.1 with the repository's checks, scripts and tests
-# beside them, where the project's checks run unchanged
-ECO_TREE ?= $(ECO_BUILD)/tree
+# Design descriptions whose files are those of the copy
+ECO_TOP_DESIGN  := $(ECO_ROOT)/dcache.json
+ECO_BANK_DESIGN := $(ECO_ROOT)/dcache_bank.json
 
 # ----------------------------------------------------------------------------
 # Patched copy
@@ -50,14 +44,14 @@ ECO_SOURCE_INPUTS  := $(ECO_PATCH) design.json $(shell find $(ECO_SOURCE_FOLDERS
 .PHONY: FORCE eco-sources eco-tree
 
 # A file of the inputs' sums, rewritten only when one of them changes
-$(ECO_BUILD)/src.sums: $(ECO_SOURCE_INPUTS) FORCE
+$(ECO_ROOT)/src.sums: $(ECO_SOURCE_INPUTS) FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(ECO_SOURCE_INPUTS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # The patch must apply whole: a hunk that fails or a file that it names
 # outside the copy stops the rule.
-$(ECO_SOURCE)/patch.log: $(ECO_BUILD)/src.sums
+$(ECO_SOURCE)/patch.log: $(ECO_ROOT)/src.sums
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)
 	cp -r $(ECO_SOURCE_FOLDERS) design.json $(ECO_SOURCE)/

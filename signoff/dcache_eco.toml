@@ -1,135 +1,0 @@
-# ============================================================================
-# dcache_eco.toml : sign-off configuration of the top, release 1.1
-# ============================================================================
-
-include = "signoff/dcache.limits.toml"
-design  = "$eco_design"
-
-# The routed top of release 1.1: release 1.0's top, changed only by a top
-# ECO stage where the timing with the new bank views called for one, and
-# its GDS merged with the ECO bank's GDS. The top's RTL is that of release
-# 1.0, so its synthesis stands.
-[files]
-synth = "build/dcache/synth.v"
-def   = "$eco_top/6_final.def"
-gds   = "$eco_top/dcache.gds"
-
-# Paths of release 1.1, as flow/eco_sources.mk names them; make passes its
-# own values
-[vars]
-eco_design  = "build/eco/dcache.json"
-eco_top     = "build/eco/dcache"
-bank_views  = "build/eco/dcache_bank/final"
-bank_gds    = "build/eco/dcache_bank/6_final.gds"
-bank_report = "build/signoff/dcache_bank_eco/report.json"
-
-# Bank partition of release 1.1, placed four times. The levels check reads
-# its own run (signoff/dcache_bank_eco.toml), not release 1.0's.
-[[macro]]
-name   = "dcache_bank"
-lef    = "$bank_views/dcache_bank.lef"
-gds    = "$bank_gds"
-lib    = { slow = "$bank_views/dcache_bank_slow.lib", typical = "$bank_views/dcache_bank_typ.lib", fast = "$bank_views/dcache_bank_fast.lib" }
-report = "$bank_report"
-
-# ----------------------------------------------------------------------------
-# Frozen top
-# ----------------------------------------------------------------------------
-
-# Against release 1.0's routed netlist. The top's timing with the bank views
-# of release 1.1 met, so no top ECO stage ran and the final DEF is release
-# 1.0's byte for byte, which the check refuses as its own start. The start
-# is therefore the release's netlist: ports, cells, connections and the
-# clock tree stay, and the GDS comparison of flow/eco_top.mk shows that
-# only the bank cell differs. A top ECO stage would change the netlist and
-# needs the release's DEF as the start, with the placement, pins, pin order,
-# outline and top metals kept instead.
-[frozen]
-start  = "build/dcache/6_final.v"
-keep   = ["ports", "netlist", "logic", "clock_tree"]
-reason = "release 1.1 changes the bank alone; the top is release 1.0's"
-
-# ----------------------------------------------------------------------------
-# Ports, modes, exceptions and crossings, as in release 1.0
-# ----------------------------------------------------------------------------
-
-# The AHB reset is released in step with hclk by the system and is timed as
-# an AHB input
-[[timing.port]]
-name     = ["hresetn"]
-modes    = ["func", "mbist"]
-input_ns = [0.0, 6.4]
-
-# Modes
-[[mode]]
-name = "func"
-sdc  = ["constraints/dcache/dcache.sdc"]
-vars = { SIGNOFF_MODE = "func" }
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/dcache/dcache.sdc"]
-vars = { SIGNOFF_MODE = "shift" }
-
-[[mode]]
-name = "mbist"
-sdc  = ["constraints/dcache/dcache.sdc"]
-vars = { SIGNOFF_MODE = "mbist" }
-
-# Inputs that the function does not read
-[[allow]]
-what   = "unread_input"
-names  = ["eng*_req_addr[0]", "eng*_req_addr[1]", "eng*_req_addr[2]"]
-reason = "requests address a 64-bit word; the byte mask selects the bytes, so the byte offset is not read"
-
-[[allow]]
-what   = "unread_input"
-names  = ["htrans[0]"]
-reason = "AHB-Lite NONSEQ and SEQ transfers are handled alike, so only htrans[1] tells an active transfer"
-
-[[allow]]
-what   = "unread_input"
-names  = ["hwdata[0]", "hwdata[1]", "hwdata[2]", "hwdata[3]", "hwdata[8]", "hwdata[9]", "hwdata[10]",
-          "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]",
-          "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]",
-          "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
-reason = "the only writable register, ERROR_CLEAR, takes bits 4 to 7; writes to every other register are ignored"
-
-# Clock-domain crossings: core, AHB and TAP clocks are asynchronous
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_ahb.request", "u_reg_bridge.acknowledge", "u_reg_bridge.core_alive",
-          "u_tap.start_request", "u_bist.start_acknowledge", "u_bist.busy", "u_bist.done"]
-reason = "handshake and status bits, each into a two-flop synchroniser of the sync_2ff wrapper"
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_core_n"]
-reason = "asserted asynchronously and released through the core's reset synchroniser"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_ahb.request_write", "u_ahb.request_word", "u_ahb.request_mask"]
-reason = "held by the AHB side from the request's rise until its acknowledge returns; the core reads them only while the synchronised request is high"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_reg_bridge.read_data"]
-reason = "held from the acknowledge's rise until the request falls; the AHB side takes them when the synchronised acknowledge rises"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_bist.fail"]
-reason = "stable from the edge that raises done until the next test ends; the TAP copies them when the synchronised done rises"
-
-[[crossing]]
-scheme = "other"
-from   = ["trst_n"]
-reason = "IEEE 1149.1 TRST resets the TAP directly; it is released with TMS high, so the TAP stays in Test-Logic-Reset whatever tck edge the release meets (specification, section 6.3)"
-
-# Scan
-[[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after placement"
