@@ -132,11 +132,12 @@ signoff-mbist: layout-top
 # Hand-off views for chip integration
 # ----------------------------------------------------------------------------
 
-# The memory pin order is checked on the routed top first, so that no
-# hand-off leaves with its pins out of the documented order. The views go
+# The memory pin order, and the outline and pins against release 1.0's,
+# are checked on the routed top first, so that no hand-off leaves with its
+# pins out of place. The views go
 # to HANDOFF (build/handoff by default).
 handoff: layout-top
-	$(MAKE) -f checks/handoff.mk pin-order pin-order-cases
+	$(MAKE) -f checks/handoff.mk pin-order pin-order-cases pin-outline pin-outline-cases
 	$(MAKE) -f flow/top.mk handoff
 
 # ----------------------------------------------------------------------------

@@ -2,7 +2,7 @@
 # handoff.mk : memory pin order and integration tables of the routed top
 # ============================================================================
 
-.PHONY: pin-order pin-order-cases integration-tables
+.PHONY: pin-order pin-order-cases pin-outline pin-outline-cases integration-tables
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -13,6 +13,7 @@ PIN_ORDER_DOC  ?= doc/memory_pin_order.rst
 PIN_ORDER_DEF  ?= build/dcache/6_final.def
 BANK_ABSTRACT  ?= build/dcache_bank/final/dcache_bank.lef
 INTEGRATION    ?= doc/integration.rst
+PIN_REFERENCE  ?= checks/reference/dcache_pins_1_0.txt
 
 # ----------------------------------------------------------------------------
 # Pin order
@@ -43,6 +44,34 @@ pin-order-cases:
 	@echo "tests/cases/pin_order_swapped.tcl: rejected"
 	@grep '^FAIL' $(HANDOFF_CHECKS)/cases/pin_order_swapped.log
 	@rm -f $(HANDOFF_CHECKS)/cases/pin_order_swapped.def
+
+# ----------------------------------------------------------------------------
+# Pins and outline against release 1.0
+# ----------------------------------------------------------------------------
+
+# Chip integration places every release where it placed release 1.0, so the
+# top's outline and every pin shape must equal release 1.0's table.
+pin-outline:
+	@mkdir -p $(HANDOFF_CHECKS)
+	@tclsh checks/pin_outline.tcl compare $(PIN_ORDER_DEF) $(PIN_REFERENCE) > $(HANDOFF_CHECKS)/pin_outline.log 2>&1; \
+		status=$$?; cat $(HANDOFF_CHECKS)/pin_outline.log; \
+		if [ $$status -ne 0 ] || ! grep -q '^PASS: pins and outline' $(HANDOFF_CHECKS)/pin_outline.log; then exit 1; fi
+
+# The layout with two memory pins swapped must fail here too.
+pin-outline-cases:
+	@mkdir -p $(HANDOFF_CHECKS)/cases
+	@tclsh tests/cases/pin_order_swapped.tcl $(PIN_ORDER_DEF) $(HANDOFF_CHECKS)/cases/pin_outline_swapped.def \
+		> $(HANDOFF_CHECKS)/cases/pin_outline_swapped.make.log 2>&1 || \
+		{ cat $(HANDOFF_CHECKS)/cases/pin_outline_swapped.make.log; exit 1; }
+	@if tclsh checks/pin_outline.tcl compare $(HANDOFF_CHECKS)/cases/pin_outline_swapped.def $(PIN_REFERENCE) \
+		> $(HANDOFF_CHECKS)/cases/pin_outline_swapped.log 2>&1; then \
+		echo "tests/cases/pin_order_swapped.tcl: the pin and outline check passed a bad layout"; exit 1; fi
+	@grep -q "^FAIL: pins and outline: released, not in .*: pin mem_fill_data\[3\] " $(HANDOFF_CHECKS)/cases/pin_outline_swapped.log || \
+		{ echo "tests/cases/pin_order_swapped.tcl: the pin and outline check did not name the moved pin"; \
+		  cat $(HANDOFF_CHECKS)/cases/pin_outline_swapped.log; exit 1; }
+	@echo "tests/cases/pin_order_swapped.tcl: rejected by the pin and outline check"
+	@grep '^FAIL' $(HANDOFF_CHECKS)/cases/pin_outline_swapped.log
+	@rm -f $(HANDOFF_CHECKS)/cases/pin_outline_swapped.def
 
 # ----------------------------------------------------------------------------
 # Integration tables
