@@ -1,0 +1,251 @@
+..
+   ===========================================================================
+   releases.rst : earlier releases of the data cache
+   ===========================================================================
+
+##########################
+Releases of the data cache
+##########################
+
+Each release of the data cache is one commit, from which ``make signoff``
+rebuilds and signs off its layouts. This document keeps the details of the
+releases before the current one, with the figures that their own runs
+measured. The current release and its figures are in the README.
+
+1. Building an earlier release
+==============================
+
+An earlier release is built from a clean checkout of its commit, into an
+empty build folder, by that commit's own make targets. Table 1 lists the
+releases and their commands.
+
+.. table:: Table 1. Releases and how each is built
+
+   =======  ===========  ====================================================  ============
+   Release  Commit       Command at the commit                                 Sign-off run
+   =======  ===========  ====================================================  ============
+   1.0      ``d0b395f``  ``make signoff THREADS=8 SIGNOFF_OPTIONS=--record``   release_2
+   1.1      ``0ba0214``  ``make signoff THREADS=8 SIGNOFF_OPTIONS=--record``   release_4
+   =======  ===========  ====================================================  ============
+
+Release 1.0's command builds both levels to GDS and signs them off, in
+about an hour. Release 1.1's command rebuilds release 1.0's layouts with
+the frozen flow, applies the patch ``eco/bounded_refusals.patch`` to a copy
+of the sources, builds the bank ECO and the top of release 1.1 on the
+released layouts and signs off release 1.1, in 88 minutes (run release_4).
+Each release's hand-off is ``make handoff`` at commit ``d0b395f`` and
+``make handoff-eco`` at commit ``0ba0214``. The runs named here have their
+records in ``runs/``.
+
+2. Release 1.1
+==============
+
+**Release 1.1** is commit ``0ba0214``. It bounds two refusals that release
+1.0 kept as known weaknesses (design review, section 5, W1 and W3), in which
+other threads' ordinary traffic could refuse one thread's access without
+limit. Both levels are signed off on the layouts that ``make signoff`` built
+from a clean checkout of that commit (run release_4): the sign-off command
+gives **SIGNOFF PASS** for ``dcache_bank-eco`` and for ``dcache_eco``, the
+configurations of release 1.1, in their three modes at the slow, typical and
+fast corners. ``signoff run --release`` passes at both levels on the build
+of run release_3, whose layouts release_4 rebuilt byte for byte
+(``signoff/reports/release_bars_release_3.txt``). The project's own checks
+pass on the same layouts. Nothing is pending (``signoff/pending`` is empty).
+In release_4 the bank's first sign-off run failed its mutant bar (25 of
+30), because the command left undecided a mutant that no port can show (the
+record's count without a reset), which it had proved equivalent in
+release_3. Run again on the same build, the bank passed, and the top's run
+read that report. The verdict on that mutant is thus not repeatable from
+run to run, a fault of the command that a later run can meet again (run
+release_4, section 1).
+
+What changed, and why:
+
+- A bank that refuses a miss because both ways of its set are TRANSIENT or
+  reserved records the thread and set (the miss record), holds the next
+  freed way of that set for it against up to 63 misses of other threads,
+  and hands the record to the first other thread that it kept from
+  allocating (specification, section 3.11). Before, two threads that kept
+  missing in one set could refuse a third at every resend (W1).
+- A reservation that a store miss leaves on its line now refuses up to 63
+  flushes of other threads, counted in the line's tag entry, before a flush
+  can end it (specification, section 3.8). Before, flushes of other threads
+  could end it again and again, and the owner's store was refused at every
+  resend (W3).
+- The engines must now send a refused load again as the thread's next
+  request, as they already did for a refused store (interface
+  specification, section 2.4). Ports, pins, pin order, outline, abstract,
+  registers and the pipeline's latency are those of release 1.0.
+
+The change lies in ``dcache_bank`` alone and is built as an ECO. The frozen
+RTL, bench and scripts of release 1.0 stay as they are, so that make
+rebuilds release 1.0's routed bank, whose final DEF has the sha256 of run
+release_2 (``cdd3d2a4``). The RTL and bench change of release 1.1 is the
+patch ``eco/bounded_refusals.patch``, which make applies to a copy. The
+routed bank then takes on the synthesized 1.1 netlist in a scripted stage
+(``flow/eco.mk``): unchanged cells keep their places and wires, 276
+cells are added beside the logic they join, 17 are removed,
+37 resized and 10 moved, and only 620 changed nets are routed
+again (run bank_eco_1). The new flops are scan flops on the bank's chains,
+behind clock gates. The top level keeps release 1.0's routed layout. Timed
+again with the 1.1 bank views it meets setup and hold, so no top ECO stage
+ran, and its GDS differs from release 1.0's in the bank cell alone (run
+top_eco_1). The hand-off of release 1.1 is ``make handoff-eco`` (run
+handoff_eco_1).
+
+The rule was specified, model-checked with both Murphi models (run
+protocol_model_1_1) and reviewed twice from the requirements and the changed
+specification alone (design review, section 9) before the layout was
+changed. The reviews' findings changed the rule: the record's successor
+answers a thread held by one record after another (F1), and naming a thread
+refused for want of a victim answers the successor's own fault (S1). The
+bench's starvation run reproduces W1 and W3: on release 1.0's RTL the victim
+is refused at every resend until each case stops at 64 refusals, and on
+release 1.1's it is served at its first resend (run starvation_cases).
+
+The picture below shows the routed bank of release 1.1 (run release_4), whose
+layout is release 1.0's with the ECO's cells and wires added.
+
+.. image:: images/dcache_bank_eco_routed.png
+   :width: 600
+   :alt: routed bank of release 1.1, tag SRAMs below the pin strip, data SRAMs along the far edge
+
+The table below gives the specification's targets against the measured
+figures of release 1.1. Each figure names the run that made it.
+
+.. table:: Table 2. Targets against measured results, release 1.1
+
+   ==========================================  ==============  ==================  ================================
+   Target (specification)                      Limit           Measured            Run
+   ==========================================  ==============  ==================  ================================
+   Accesses per cycle, evenly spread hits      at least 3.6    3.658 (Q = 3)       release_4 (bench)
+   Load hit, handshake to response, cycles     at most 9       9                   release_4 (bench)
+   W1, victim's refusals after a way frees     none (bound)    0 (1.0: 64, cut)    starvation_cases
+   W3, owner's refusals after its replay       none (bound)    0 (1.0: 64, cut)    starvation_cases
+   Setup, slow corner, bank, routed            0 ns            +0.071 ns           release_4
+   Hold, fast corner, bank, routed             0 ns            +0.094 ns           release_4
+   Setup, slow corner, top, routed             0 ns            +0.048 ns           release_4
+   Hold, fast corner, top, routed              0 ns            +0.072 ns           release_4
+   Setup / hold, flat hierarchy                0 ns            +0.046 / +0.053 ns  release_4 (checks)
+   Bank registers from the top's mean clock    at most 0.3 ns  0.144 ns            release_4 (checks)
+   DRC, bank / top                             no marker       0 / 0               release_4
+   LVS, bank / top                             clean           clean / clean       release_4
+   Mutants caught, bank / top                  at least 85%    86.7% / 86.7%       release_4
+   Flops behind clock gates, bank / top        at least 90%    96.3% / 93.9%       release_4 (checks)
+   Full-load power, cells and SRAMs            none            136.3 mW            release_4 (checks)
+   Idle power, share of full load              at most 15%     4.9%                release_4 (checks)
+   Quarter-load power, share of full load      at most 40%     36.0%               release_4 (checks)
+   IR drop of both levels, worst rail          at most 1.6%    0.900% (VSS)        release_4 (checks)
+   TopMetal2 spacing (TM2.bR)                  no fault        no fault            release_4 (checks)
+   Scan shift through every chain              all chains      all pass            release_4 (checks)
+   March C- on the routed netlists             16 SRAMs        16 pass             release_4 (checks)
+   Bank utilisation, routed                    52% (floor-     53.25% (1.0:        release_4
+                                               plan, 2 points  52.97%)
+                                               either way)
+   Bank outline, um2                           1,470,000 to    1,505,415           release_4
+                                               1,545,000       (unchanged)
+   Top outline, bounding box, mm2              at most 9.9     9.73 (unchanged)    release_4
+   Plain channels between banks                at most 30 um   20.16 um            release_2 (unchanged)
+   Cells as placed, all levels                 about 76,000    about 108,100       release_4
+   ==========================================  ==============  ==================  ================================
+
+Closed in release 1.1: W1 and W3, each with a bound in refusals of other
+threads (63, so at least 63 cycles at one probe decision per cycle), and the
+bounds for the threads that the rule itself refuses. Open: nothing against
+the specification. Kept, with their reasons in the design review (section
+5): W2 (a flush refused while writebacks of its bank are outstanding), W4 to
+W7 of release 1.0, and W8 to W14, the refusals that release 1.1 leaves
+unbounded or narrows (a thread held or refused while the record already
+names another successor, refusals for lack of a miss credit or writeback
+slot, an abandoned reservation that now needs 64 flushes, a store or flush
+that meets a TRANSIENT line, the identity registers that do not tell the
+releases apart, and a successor whose engine dropped its load). The S1 case
+of a thread refused for want of a victim in the recorded set has no bench
+case yet and is marked not tested there. W15: the top level's mutant check
+passes its bars, but the record's count step inverted in bank 3 survives,
+because the starvation cases use banks 0 to 2; running them in every bank
+is the better test, for the next release's patch.
+
+3. Release 1.0
+==============
+
+**Release 1.0** is commit ``d0b395f``. Both levels are signed off on the
+layouts that ``make signoff`` built from a clean checkout of that commit
+(run release_2): the sign-off command gives **SIGNOFF PASS** for
+``dcache_bank`` and for ``dcache``, in their three modes at the slow,
+typical and fast corners, and ``signoff run --release`` passes at both
+levels (``signoff/reports/release_bars_release_2.txt``). Each level's
+figures are recorded in ``runs/signoff.csv``. The project's own checks on
+the same layouts pass: flat timing of the hierarchy,
+the clock levels across it, power shares per workload, IR drop of both
+levels, TopMetal2 spacing, clock gating, scan shift through every chain,
+memory BIST on the routed netlists and the bank's utilization. Nothing is
+pending (``signoff/pending`` is empty). The commits after ``d0b395f`` change
+documents and run records, and in one commit the top's back-end scripts,
+with every stage output it touches shown identical to release_2's (run
+flow_cleanup_2).
+
+**RTL freeze** was declared at commit ``67f462e``. The RTL changes after it
+are the crossing change (merge ``a92fc9d``), whose reasons are the setup
+misses of runs bank_signoff_2 and top_signoff_1, with its specification,
+model runs, reviews (design review, section 8) and testbench cases, and the
+request queue's guarded head read (commit ``ec243d7``), which lets the
+equivalence checker prove the placed bank. The same commit offered each bank
+its eligible payload from the port buffers, a logic change for the top's
+setup that crowded the corner's routing and was taken back (commit
+``5330e70``, run top_place_10).
+
+The table below gives the specification's targets against the measured
+figures of release 1.0. Each figure names the run that made it. Records of
+the runs are in ``runs/``, and report excerpts in ``signoff/reports/``.
+
+.. table:: Table 3. Targets against measured results, release 1.0
+
+   ==========================================  ==============  ==================  ================================
+   Target (specification)                      Limit           Measured            Run
+   ==========================================  ==============  ==================  ================================
+   Accesses per cycle, evenly spread hits      at least 3.6    3.658 (Q = 3)       release_2 (bench)
+   Load hit, handshake to response, cycles     at most 9       9                   release_2 (bench)
+   Setup, slow corner, bank, routed            0 ns            +0.185 ns           release_2
+   Hold, fast corner, bank, routed             0 ns            +0.090 ns           release_2
+   Setup, slow corner, top, routed             0 ns            +0.048 ns           release_2
+   Hold, fast corner, top, routed              0 ns            +0.072 ns           release_2
+   Setup / hold, flat hierarchy                0 ns            +0.046 / +0.051 ns  release_2 (checks)
+   Bank registers from the top's mean clock    at most 0.3 ns  0.154 ns            release_2 (checks)
+   DRC, bank / top                             no marker       0 / 0               release_2
+   LVS, bank / top                             clean           clean / clean       release_2
+   Mutants caught, bank / top                  at least 85%    86.7% / pass        release_2
+   Flops behind clock gates, bank / top        at least 90%    96.2% / 93.9%       release_2 (checks)
+   Full-load power, cells and SRAMs            none            136.1 mW            release_2 (checks)
+   Idle power, share of full load              at most 15%     4.9%                release_2 (checks)
+   Quarter-load power, share of full load      at most 40%     36.0%               release_2 (checks)
+   IR drop of both levels, worst rail          at most 1.6%    0.897% (VSS)        release_2 (checks)
+   TopMetal2 spacing (TM2.bR)                  no fault        no fault            release_2 (checks)
+   Scan shift through every chain              all 12 chains   all 12 pass         release_2 (checks)
+   March C- on the routed netlists             16 SRAMs        16 pass             release_2 (checks)
+   Bank utilisation, placed                    52%             51.9%               release_2
+   Bank outline, um2                           1,470,000 to    1,505,415           release_2
+                                               1,545,000
+   Top outline, bounding box, mm2              at most 9.9     9.73                release_2
+   Plain channels between banks                at most 30 um   20.16 um            release_2
+   Cells as placed, all levels                 about 76,000    about 107,100       release_2
+   ==========================================  ==============  ==================  ================================
+
+The cell count stands against the specification's first estimate of 76,000,
+which the plan corrected to about 100,300 for the crossbar's two-port write
+multiplexers and the repeaters across the L (specification, section 10.6).
+No logic was added or removed for size.
+
+Closed in release 1.0, each with its record: the crossing change; the top's
+setup, by a trim of the banks' clock pins on sign-off parasitics and a
+sizing-only ECO round (top_route_2, after four earlier attempts in
+top_signoff_2 and top_place_10); the clock balance across the levels and
+flat timing (release_2), with timing views written from each corner's own
+extraction; the bank's mutant bar, by the latency run's lone-miss timing
+(bank_signoff_5); the equivalence proof of the placed bank, now in CI
+(``tools/README.rst``); the shared back-end set-up and the reproducible GDS
+(flow_cleanup_1); the hand-off views and integration notes. Open: nothing
+against the specification. The weaknesses kept by design are listed in the
+design review (section 5), among them two BIST mutants of the bank that no
+port shows and only the probe bench catches.
+
