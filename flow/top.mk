@@ -95,7 +95,7 @@ $(eval $(call input_sums,1_floorplan,flow/top/floorplan.tcl $(STAGE_SCRIPTS) $(T
 $(eval $(call input_sums,2_pins,flow/top/pins.tcl $(STAGE_SCRIPTS) $(TOP_BUILD)/1_floorplan.def $(BANK_LEF)))
 $(eval $(call input_sums,3_scan,flow/top/scan.tcl $(STAGE_SCRIPTS) $(TOP_BUILD)/2_pins.def $(BANK_LEF)))
 $(eval $(call input_sums,4_pdn,flow/top/pdn.tcl $(STAGE_SCRIPTS) $(TOP_BUILD)/3_scan.def $(BANK_LEF)))
-$(eval $(call input_sums,5_place,flow/top/place.tcl flow/top/stitch.tcl $(STAGE_SCRIPTS) $(TOP_BUILD)/4_pdn.def $(BANK_LEF)))
+$(eval $(call input_sums,5_place,flow/top/place.tcl flow/top/revision.tcl flow/top/stitch.tcl $(STAGE_SCRIPTS) $(TOP_BUILD)/4_pdn.def $(BANK_LEF)))
 
 $(TOP_BUILD)/1_floorplan.def: $(TOP_BUILD)/1_floorplan.sums
 	$(call PNR_CMD,flow/top/floorplan.tcl,$(TOP_BUILD)/1_floorplan.log)
