@@ -93,7 +93,7 @@ $(eval $(call stage,macros,2_2_macros,$(BANK_BUILD)/2_1_floorplan.odb))
 $(eval $(call stage,pins,2_3_pins,$(BANK_BUILD)/2_2_macros.odb))
 $(eval $(call stage,scan,2_4_scan,$(BANK_BUILD)/2_3_pins.odb))
 $(eval $(call stage,pdn,2_5_pdn,$(BANK_BUILD)/2_4_scan.odb))
-$(eval $(call stage,place,3_place,$(BANK_BUILD)/2_5_pdn.odb))
+$(eval $(call stage,place,3_place,$(BANK_BUILD)/2_5_pdn.odb flow/common/spares.tcl))
 $(eval $(call stage,cts,4_cts,$(BANK_BUILD)/3_place.odb))
 $(eval $(call stage,grt,5_1_grt,$(BANK_BUILD)/4_cts.odb))
 $(eval $(call stage,route,5_2_route,$(BANK_BUILD)/5_1_grt.odb))
@@ -288,7 +288,7 @@ equiv: $(EQUIV_BUILD)/equiv.txt
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: synth floorplan macros pins scan pdn place abstract picture check check-cases clean \
+.PHONY: synth floorplan macros pins scan pdn place abstract picture check check-final check-cases clean \
         cts grt route final gds routed
 
 synth:     $(BANK_NETLIST)
@@ -306,7 +306,7 @@ final:     $(BANK_BUILD)/6_final.odb
 gds:       $(BANK_GDS)
 
 # Everything that the top level and sign-off take from the routed bank
-routed: final gds final-views $(FINAL_VIEWS)/dcache_bank.png
+routed: final gds final-views $(FINAL_VIEWS)/dcache_bank.png check-final
 	@grep -E '^(Global route|Supply stacks)' $(LOGS)/2_5_pdn.log $(LOGS)/5_1_grt.log
 	@echo "Timing of the routed bank, extracted, worst slack by group:"
 	@for check in slow_setup slow_hold fast_setup fast_hold; do \
@@ -314,7 +314,7 @@ routed: final gds final-views $(FINAL_VIEWS)/dcache_bank.png
 
 # Placement ends with the floorplan and scan check, which CI runs.
 place: $(BANK_BUILD)/3_place.odb
-	@grep -E '^(Floorplan|Placed|Scan chain)' $(LOGS)/2_1_floorplan.log $(LOGS)/3_place.log
+	@grep -E '^(Floorplan|Placed|Scan chain|Spares|Unclocked)' $(LOGS)/2_1_floorplan.log $(LOGS)/3_place.log
 	@echo "Setup at the slow corner, placed, before timing repair:"
 	@cat $(BANK_BUILD)/reports/place_wns_before_repair.rpt $(BANK_BUILD)/reports/place_tns_before_repair.rpt
 	@echo "Setup at the slow corner, placed, after timing repair:"
@@ -325,12 +325,19 @@ check: $(BANK_BUILD)/3_place.odb
 	$(call PNR_CMD,flow/check_floorplan.tcl,$(LOGS)/check_floorplan.log) > /dev/null 2>&1; \
 		status=$$?; grep -E '^(pass|FAIL|All)' $(LOGS)/check_floorplan.log; exit $$status
 
+# The same check on the routed bank, whose utilisation also counts the
+# clock tree, the repair buffers and the diodes
+check-final: $(BANK_BUILD)/6_final.odb
+	CHECK_DEF=$(BANK_BUILD)/6_final.def $(call PNR_CMD,flow/check_floorplan.tcl,$(LOGS)/check_final.log) > /dev/null 2>&1; \
+		status=$$?; grep -E '^(FAIL|All)|utilisation' $(LOGS)/check_final.log; exit $$status
+
 # Each bad layout in tests/cases must make the check fail.
 check-cases: $(BANK_BUILD)/3_place.odb
 	@for case in tests/cases/floorplan_*.tcl; do \
 		if CHECK_CASE=$$case $(call PNR_CMD,flow/check_floorplan.tcl,$(LOGS)/check_case.log) > /dev/null 2>&1; then \
 			echo "$$case: the check passed a bad layout"; exit 1; \
 		fi; \
+		grep -q '^FAIL' $(LOGS)/check_case.log || { echo "$$case: the check did not run"; tail -3 $(LOGS)/check_case.log; exit 1; }; \
 		echo "$$case: rejected"; grep '^FAIL' $(LOGS)/check_case.log; \
 	done
 

@@ -438,13 +438,19 @@ verdict supply_connections [expr {[llength $open_supplies] > 0}] \
 # Scan
 # ----------------------------------------------------------------------------
 
+# Spare flops stay off the chains, with every input tied low.
 set plain {}
 set scan_flops {}
+set spare_flops {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[dict exists $scan_twins $master]} {
         lappend plain [$inst getName]
-    } elseif {[$inst findITerm SCD] ne "NULL"} {
+    } elseif {[$inst findITerm SCD] eq "NULL"} {
+        continue
+    } elseif {[string match ${spare_prefix}* [$inst getName]]} {
+        lappend spare_flops $inst
+    } else {
         lappend scan_flops $inst
     }
 }
@@ -530,6 +536,31 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 verdict chain_cover [expr {[dict size $chained] != [llength $scan_flops]}] \
     "[dict size $chained] of [llength $scan_flops] scan flops on a chain"
+
+set spare_chained {}
+set spare_loose {}
+foreach inst $spare_flops {
+    if {[dict exists $chained [$inst getName]]} {
+        lappend spare_chained [$inst getName]
+    }
+    foreach pin {D SCD SCE RESET_B CLK} {
+        set net [[$inst findITerm $pin] getNet]
+        set tied 0
+        if {$net ne "NULL"} {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_tielo"} {
+                    set tied 1
+                }
+            }
+        }
+        if {!$tied} {
+            lappend spare_loose [$inst getName]/$pin
+        }
+    }
+}
+verdict spare_flops [expr {[llength $spare_chained] > 0 || [llength $spare_loose] > 0}] \
+    "[llength $spare_flops] spare flops, [llength $spare_chained] on a chain [lrange $spare_chained 0 4],\
+ [llength $spare_loose] inputs not tied low [lrange $spare_loose 0 4]"
 
 # ----------------------------------------------------------------------------
 # Verdict

@@ -174,6 +174,13 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+set spare_list $build/3_place_spares.txt
+source flow/common/spares.tcl
+
+# ----------------------------------------------------------------------------
 # Port buffers, repair and detailed placement
 # ----------------------------------------------------------------------------
 
@@ -197,11 +204,28 @@ check_placement -verbose
 
 # Every endpoint must be timed and every clock pin clocked.
 estimate_parasitics -placement
-tee -variable ::setup_messages -quiet {check_setup -verbose}
+tee -variable ::setup_messages -quiet {check_setup -verbose -no_input_delay -no_output_delay -multiple_clock \
+    -unconstrained_endpoints -loops -generated_clocks -clock_gating}
 puts -nonewline $::setup_messages
 if {[string trim $::setup_messages] ne ""} {
     error "check_setup is not clean"
 }
+
+# The spare flops have their clock tied low, so their clock pins are the
+# only ones that may be unclocked, and every one of them must be listed.
+tee -variable ::clock_messages -quiet {check_setup -verbose -no_clock}
+set unclocked [lsort [regexp -all -inline -line {^\s+\S+$} $::clock_messages]]
+set spare_clocks {}
+foreach inst [$block getInsts] {
+    if {[string match ${spare_prefix}* [$inst getName]] && [$inst findITerm SCD] ne "NULL"} {
+        lappend spare_clocks [$inst getName]/CLK
+    }
+}
+if {[lmap pin $unclocked { string trim $pin }] ne [lsort $spare_clocks]} {
+    puts -nonewline $::clock_messages
+    error "check_setup finds unclocked pins other than the [llength $spare_clocks] spare flops' clocks"
+}
+puts "Unclocked: the [llength $spare_clocks] spare flops' clock pins alone"
 
 # ----------------------------------------------------------------------------
 # Reports
@@ -209,7 +233,7 @@ if {[string trim $::setup_messages] ne ""} {
 
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
-set counts    [dict create cells 0 flops 0 clock_gates 0 buffers 0 macros 0]
+set counts    [dict create cells 0 flops 0 clock_gates 0 buffers 0 macros 0 spares 0]
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -223,7 +247,9 @@ foreach inst [$block getInsts] {
     dict incr counts cells
     set cell_area [expr {$cell_area + $area}]
     set name [$master getName]
-    if {[$inst findITerm SCD] ne "NULL"} {
+    if {[string match ${spare_prefix}* [$inst getName]]} {
+        dict incr counts spares
+    } elseif {[$inst findITerm SCD] ne "NULL"} {
         dict incr counts flops
     } elseif {$name eq "sg13g2_slgcp_1"} {
         dict incr counts clock_gates
@@ -232,9 +258,9 @@ foreach inst [$block getInsts] {
     }
 }
 
-puts [format "Placed: %d cells (%d flops, %d clock gates, %d buffers and inverters), %d macros" \
+puts [format "Placed: %d cells (%d flops, %d clock gates, %d buffers and inverters, %d spares with their ties), %d macros" \
     [dict get $counts cells] [dict get $counts flops] [dict get $counts clock_gates] \
-    [dict get $counts buffers] [dict get $counts macros]]
+    [dict get $counts buffers] [dict get $counts spares] [dict get $counts macros]]
 puts [format "Placed: cell area %.0f um2, macro area %.0f um2, core %.0f um2, utilisation %.1f%%" \
     $cell_area $macro_area $core_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 

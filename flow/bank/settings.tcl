@@ -154,6 +154,15 @@ set mouth_density_pct 45
 set scan_chains     2
 set scan_band_rows  4
 
+# Spare groups for metal-only fixes, about 2% of the placed cells. The tag
+# pipeline with its hit and state decision, the bank's tightest loop, gets
+# groups of its own beside the grid, since a fix is likeliest there.
+set spare_prefix    spare_g
+set spare_groups    22
+set spare_hot_spots {
+    {^u_tag_pipe\.}  6
+}
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
