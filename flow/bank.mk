@@ -193,6 +193,38 @@ final-views: $(FINAL_VIEWS)/dcache_bank_slow.lib $(FINAL_VIEWS)/dcache_bank_typ.
              $(FINAL_VIEWS)/dcache_bank_fast.lib $(FINAL_VIEWS)/dcache_bank.lef
 
 # ----------------------------------------------------------------------------
+# Spare cells of the routed bank and their map
+# ----------------------------------------------------------------------------
+
+SPARE_LIST := $(BANK_BUILD)/3_place_spares.txt
+SPARE_MAP  := $(FINAL_VIEWS)/dcache_bank_spares.txt
+
+# $(call spare_check,case,map,log)
+spare_check = SPARES_DB=$(BANK_BUILD)/6_final.odb SPARES_LIST=$(SPARE_LIST) SPARES_PREFIX=spare_g \
+              SPARES_CASE=$(1) SPARES_MAP=$(2) $(call PNR_CMD,checks/spares.tcl,$(3)) > /dev/null 2>&1
+
+$(STAMPS)/spares: FORCE $(BANK_BUILD)/6_final.odb $(SPARE_LIST) checks/spares.tcl
+	$(call stamp,spares)
+
+# The map is written only when every spare passes.
+$(SPARE_MAP): $(STAMPS)/spares
+	@$(call spare_check,,$@,$(LOGS)/6_spares.log); status=$$?; \
+		grep -E '^(pass|FAIL|Spares|  sg13g2|All)' $(LOGS)/6_spares.log || tail -5 $(LOGS)/6_spares.log; exit $$status
+
+# Each edit in tests/cases/spares_*.tcl must make the check fail.
+spare-cases: $(BANK_BUILD)/6_final.odb
+	@for case in tests/cases/spares_*.tcl; do \
+		if $(call spare_check,$$case,$(LOGS)/spare_case_map.txt,$(LOGS)/spare_case.log); then \
+			echo "$$case: the check passed a bad layout"; exit 1; \
+		fi; \
+		grep -q '^FAIL' $(LOGS)/spare_case.log || { echo "$$case: the check did not run"; exit 1; }; \
+		echo "$$case: rejected"; grep '^FAIL' $(LOGS)/spare_case.log; \
+	done
+
+.PHONY: spares spare-cases
+spares: $(SPARE_MAP)
+
+# ----------------------------------------------------------------------------
 # Sign-off extraction and timing
 # ----------------------------------------------------------------------------
 
@@ -306,8 +338,9 @@ final:     $(BANK_BUILD)/6_final.odb
 gds:       $(BANK_GDS)
 
 # Everything that the top level and sign-off take from the routed bank
-routed: final gds final-views $(FINAL_VIEWS)/dcache_bank.png check-final
+routed: final gds final-views $(FINAL_VIEWS)/dcache_bank.png $(SPARE_MAP) check-final
 	@grep -E '^(Global route|Supply stacks)' $(LOGS)/2_5_pdn.log $(LOGS)/5_1_grt.log
+	@grep -E '^(Spares of|pass  distance)' $(LOGS)/6_spares.log
 	@echo "Timing of the routed bank, extracted, worst slack by group:"
 	@for check in slow_setup slow_hold fast_setup fast_hold; do \
 		echo "$$check"; grep -E '^(clk|asynchronous) ' $(BANK_BUILD)/reports/final_$$check.rpt; done
