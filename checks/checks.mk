@@ -60,8 +60,12 @@ checks-top-place:
 # flop behind the root gate alone does not count as gated.
 GATING_LIMIT := 90
 
+# Spare cells of both levels carry this prefix. Their flops are on no
+# chain and behind no gate.
+SPARE_PREFIX := spare_g
+
 # $(call gating_run,design,top,log)
-gating_run = GATING_DESIGN=$(1) GATING_TOP=$(2) GATING_LIMIT=$(GATING_LIMIT) \
+gating_run = GATING_DESIGN=$(1) GATING_TOP=$(2) GATING_LIMIT=$(GATING_LIMIT) GATING_SPARES=$(SPARE_PREFIX) \
              GATING_LEFS="$(CHECKS_BANK_LEFS)" \
              $(call PNR_CMD,checks/gating.tcl,$(3)) > /dev/null 2>&1
 
@@ -132,8 +136,9 @@ probe-bench:
 
 SCAN_BENCH := checks/scan_shift_tb.sv
 
-# Every flop of the netlist, scan or not, must be found on a chain.
-scan_flops = $$(grep -cE '^\s*sg13g2_s?df' $(1))
+# Every flop of the netlist but the spares, scan or not, must be found on
+# a chain.
+scan_flops = $$(grep -E '^\s*sg13g2_s?df' $(1) | grep -vc '\s$(SPARE_PREFIX)')
 
 # $(call scan_run,netlist,folder)
 define scan_run
@@ -152,7 +157,7 @@ scan-shift: checks-bank-netlist
 # through the top's own flops. The TAP's flops are on no chain, so they are
 # the only ones left out of the count.
 scan_top_flops = $$(( $$(grep -cE '^\s*dcache_bank\s' $(1)) * $(call scan_flops,$(2)) \
-                    + $$(grep -E '^\s*sg13g2_s?df' $(1) | grep -vc 'u_tap\.') ))
+                    + $$(grep -E '^\s*sg13g2_s?df' $(1) | grep -v '\s$(SPARE_PREFIX)' | grep -vc 'u_tap\.') ))
 
 # $(call scan_top_run,top netlist,bank netlist,folder)
 define scan_top_run

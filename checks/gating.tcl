@@ -13,6 +13,7 @@ proc setting {name} {
 set design [setting GATING_DESIGN]
 set top    [setting GATING_TOP]
 set limit  [setting GATING_LIMIT]
+set spares [setting GATING_SPARES]
 
 # ----------------------------------------------------------------------------
 # Design
@@ -104,14 +105,21 @@ foreach inst [$block getInsts] {
 # Flops
 # ----------------------------------------------------------------------------
 
-set flops      0
-set any_gate   0
-set stage_gate 0
-set ungated    {}
-set sources    {}
+# Spare flops have their clock tied low and no gate. They are counted
+# apart, and the share is given and judged both without and with them.
+set flops       0
+set spare_flops 0
+set any_gate    0
+set stage_gate  0
+set ungated     {}
+set sources     {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$inst findITerm CLK] eq "NULL" || [string match *gcp_* [$master getName]]} {
+        continue
+    }
+    if {[string match ${spares}* [$inst getName]]} {
+        incr spare_flops
         continue
     }
     incr flops
@@ -144,12 +152,15 @@ if {$flops == 0} {
 }
 set any_share   [expr {100.0 * $any_gate / $flops}]
 set stage_share [expr {100.0 * $stage_gate / $flops}]
+set spare_share [expr {100.0 * $stage_gate / ($flops + $spare_flops)}]
 
 puts "Clock gating of $top, from $design"
 puts [format "  %-44s %7d" "flops" $flops]
+puts [format "  %-44s %7d" "spare flops ($spares*)" $spare_flops]
 puts [format "  %-44s %7d" "clock gates ($gate_cell)" [llength $gates]]
 puts [format "  %-44s %7d  %5.1f%%" "flops behind any gate" $any_gate $any_share]
 puts [format "  %-44s %7d  %5.1f%%" "flops behind a stage gate" $stage_gate $stage_share]
+puts [format "  %-44s %7d  %5.1f%%" "flops behind a stage gate, spares counted" $stage_gate $spare_share]
 foreach name [lsort [dict keys $roots]] {
     puts [format "  %-44s %7d gates below it" "root gate $name" [dict get $roots $name]]
 }
@@ -160,9 +171,11 @@ foreach group [lsort [dict keys $ungated]] {
     puts [format "  %-44s %7d flops" "not behind a stage gate: $group" [dict get $ungated $group]]
 }
 
-if {$stage_share < $limit} {
-    puts [format "FAIL: clock gating of %s is %.1f%%, below %s%%" $top $stage_share $limit]
+if {$stage_share < $limit || $spare_share < $limit} {
+    puts [format "FAIL: clock gating of %s is %.1f%%, and %.1f%% with the spare flops, below %s%%" \
+        $top $stage_share $spare_share $limit]
     exit 1
 }
-puts [format "PASS: clock gating of %s is %.1f%%, at least %s%%" $top $stage_share $limit]
+puts [format "PASS: clock gating of %s is %.1f%%, and %.1f%% with the spare flops, at least %s%%" \
+    $top $stage_share $spare_share $limit]
 exit 0

@@ -26,5 +26,22 @@ foreach bit {0 1} {
     odb::dbBTerm_destroy $port
 }
 
+# The equivalence checker refuses a clock gate whose enable is a constant
+# (candidate-controls-not-plain), so the copy leaves out the spare clock
+# gates. Their outputs are open and the other spares stay in.
+set spare_gates 0
+foreach inst [$block getInsts] {
+    if {[string match ${spare_prefix}* [$inst getName]] && [[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL"} {
+                [$iterm getNet] setDoNotTouch 0
+            }
+        }
+        $inst setDoNotTouch 0
+        odb::dbInst_destroy $inst
+        incr spare_gates
+    }
+}
+
 write_verilog $check_out
-puts "Netlist: $netlist_out, and $check_out without scan_out"
+puts "Netlist: $netlist_out, and $check_out without scan_out and $spare_gates spare clock gates"
