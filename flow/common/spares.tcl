@@ -48,12 +48,40 @@ foreach inst [$spare_block getInsts] {
 # Standard-cell area
 # ----------------------------------------------------------------------------
 
+# The placement blockages hold the cell density low where the wires
+# crowd, so the rows are cut there and no group goes inside one. Groups
+# placed at the bank's gap mouth overflowed the global route there.
+set spare_keep_out {}
+foreach blockage [$spare_block getBlockages] {
+    set box [$blockage getBBox]
+    lappend spare_keep_out [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
 set spare_rows {}
 set spare_row_area 0.0
 foreach row [$spare_block getRows] {
     set box [$row getBBox]
-    lappend spare_rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    set spare_row_area [expr {$spare_row_area + double([$box dx]) * [$box dy]}]
+    set pieces [list [list [$box xMin] [$box xMax]]]
+    foreach keep_out $spare_keep_out {
+        lassign $keep_out k0 l0 k1 l1
+        if {$l0 >= [$box yMax] || $l1 <= [$box yMin]} continue
+        set cut {}
+        foreach piece $pieces {
+            lassign $piece p0 p1
+            if {$k1 <= $p0 || $k0 >= $p1} {
+                lappend cut $piece
+                continue
+            }
+            if {$p0 < $k0} { lappend cut [list $p0 $k0] }
+            if {$k1 < $p1} { lappend cut [list $k1 $p1] }
+        }
+        set pieces $cut
+    }
+    foreach piece $pieces {
+        lassign $piece p0 p1
+        lappend spare_rows [list $p0 [$box yMin] $p1 [$box yMax]]
+        set spare_row_area [expr {$spare_row_area + double($p1 - $p0) * [$box dy]}]
+    }
 }
 set spare_row_height [[[lindex [$spare_block getRows] 0] getSite] getHeight]
 
@@ -129,9 +157,11 @@ foreach {pattern count} $spare_hot_spots {
 # ----------------------------------------------------------------------------
 
 # Square tiles from the core's lower-left corner, one group in each tile
-# that holds at least a fifth of a tile of rows, at the row point nearest
-# the tile's centre. The pitch is the largest that gives enough tiles, and
-# the tiles with the least row area go first where it gives more.
+# that holds at least a twentieth of a tile of rows, at the row point
+# nearest the tile's centre. The pitch is the largest that gives enough
+# tiles, and the tiles with the least row area go first where it gives
+# more. A fifth left the top's 35 um memory strip without a group, 815 to
+# 1,100 um from the nearest one.
 set grid_wanted [expr {$spare_groups - $hot_groups}]
 if {$grid_wanted < 1} {
     error "spares: $hot_groups groups at hot spots leave none of $spare_groups for the grid"
@@ -145,7 +175,7 @@ proc spare_tiles {pitch} {
         for {set y0 [$core yMin]} {$y0 < [$core yMax]} {set y0 [expr {$y0 + $pitch}]} {
             set window [list $x0 $y0 [expr {min($x0 + $pitch, [$core xMax])}] [expr {min($y0 + $pitch, [$core yMax])}]]
             lassign [spare_row_point [expr {$x0 + $pitch / 2}] [expr {$y0 + $pitch / 2}] $window] point area
-            if {$area >= 0.2 * $pitch * $pitch} {
+            if {$area >= 0.05 * $pitch * $pitch} {
                 lappend tiles [list $area $point]
             }
         }
