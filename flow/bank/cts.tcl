@@ -37,6 +37,11 @@ report_to cts_skew {report_clock_skew -digits 3}
 # Repair and legalisation
 # ----------------------------------------------------------------------------
 
+# The tree builder moves clock gates towards their registers, which can
+# leave a gate's enable on a long wire from a small gate. One such enable
+# reached a slew of 2.82 ns against the library's 2.51 at sign-off, so the
+# slews are repaired again here.
+repair_design
 repair_timing -setup -setup_margin $setup_margin_ns
 repair_timing -hold -hold_margin $hold_margin_ns
 detailed_placement
