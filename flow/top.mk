@@ -95,7 +95,7 @@ $(eval $(call input_sums,1_floorplan,flow/top/floorplan.tcl $(STAGE_SCRIPTS) $(T
 $(eval $(call input_sums,2_pins,flow/top/pins.tcl $(STAGE_SCRIPTS) $(TOP_BUILD)/1_floorplan.def $(BANK_LEF)))
 $(eval $(call input_sums,3_scan,flow/top/scan.tcl $(STAGE_SCRIPTS) $(TOP_BUILD)/2_pins.def $(BANK_LEF)))
 $(eval $(call input_sums,4_pdn,flow/top/pdn.tcl $(STAGE_SCRIPTS) $(TOP_BUILD)/3_scan.def $(BANK_LEF)))
-$(eval $(call input_sums,5_place,flow/top/place.tcl flow/top/stitch.tcl $(STAGE_SCRIPTS) $(TOP_BUILD)/4_pdn.def $(BANK_LEF)))
+$(eval $(call input_sums,5_place,flow/top/place.tcl flow/top/stitch.tcl flow/common/spares.tcl $(STAGE_SCRIPTS) $(TOP_BUILD)/4_pdn.def $(BANK_LEF)))
 
 $(TOP_BUILD)/1_floorplan.def: $(TOP_BUILD)/1_floorplan.sums
 	$(call PNR_CMD,flow/top/floorplan.tcl,$(TOP_BUILD)/1_floorplan.log)
@@ -151,7 +151,7 @@ TOP_ROUTE_TIME_LIMIT ?= 0
 
 export BANK_FAST_LIB TOP_ALLOW_CONGESTION TOP_ROUTE_TIME_LIMIT
 
-.PHONY: cts grt route final netlist gds routed-picture
+.PHONY: cts grt route final netlist gds spares routed-picture
 
 # A stage's trial setting is kept in a file of its own, rewritten only when
 # it changes, so that the stage is run again then: $(call setting_file,name,text)
@@ -265,9 +265,21 @@ $(eval $(call input_sums,netlist,flow/top/netlist.tcl $(TOP_BUILD)/6_final.def))
 $(TOP_BUILD)/6_final_check.v: $(TOP_BUILD)/netlist.sums
 	$(call PNR_CMD,flow/top/netlist.tcl,$(TOP_BUILD)/netlist.log)
 
+# The routed top's spares against the list that placement inserted, and
+# their map, written only when every spare passes
+TOP_SPARE_MAP := $(TOP_BUILD)/dcache_spares.txt
+
+$(eval $(call input_sums,spares,checks/spares.tcl $(TOP_BUILD)/6_final.def $(TOP_BUILD)/5_place_spares.txt))
+
+$(TOP_SPARE_MAP): $(TOP_BUILD)/spares.sums
+	@SPARES_DB=$(TOP_BUILD)/6_final.odb SPARES_LIST=$(TOP_BUILD)/5_place_spares.txt SPARES_PREFIX=spare_g \
+	SPARES_MAP=$@ $(call PNR_CMD,checks/spares.tcl,$(TOP_BUILD)/spares.log) > /dev/null 2>&1; status=$$?; \
+		grep -E '^(pass|FAIL|Spares|  sg13g2|All)' $(TOP_BUILD)/spares.log || tail -5 $(TOP_BUILD)/spares.log; exit $$status
+
 final: $(TOP_BUILD)/6_final.def
 netlist: $(TOP_BUILD)/6_final_check.v
 gds: $(TOP_BUILD)/dcache.gds
+spares: $(TOP_SPARE_MAP)
 
 # ----------------------------------------------------------------------------
 # Picture of the routed top

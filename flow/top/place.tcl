@@ -110,6 +110,25 @@ foreach group [$block getGroups] {
 }
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# About 2% of the placed cells, with groups of their own in the crossbar,
+# beside each bank's queues and among the AHB registers and the TAP
+set spare_prefix    spare_g
+set spare_groups    70
+set spare_hot_spots {
+  {^u_xbar\.}                                                  8
+  {^u_(miss_queue|writeback_queue|counters)\.gen_bank\[0\]\.}  2
+  {^u_(miss_queue|writeback_queue|counters)\.gen_bank\[1\]\.}  2
+  {^u_(miss_queue|writeback_queue|counters)\.gen_bank\[2\]\.}  2
+  {^u_(miss_queue|writeback_queue|counters)\.gen_bank\[3\]\.}  2
+  {^u_(ahb|tap|reg_bridge)}                                    2
+}
+set spare_list $build/5_place_spares.txt
+source flow/common/spares.tcl
+
+# ----------------------------------------------------------------------------
 # Port buffers and electrical repair
 # ----------------------------------------------------------------------------
 
