@@ -163,7 +163,7 @@ model:
 
 # Each project check rejects its bad inputs in tests/cases
 check-cases: place-bank
-	$(MAKE) -f flow/bank.mk check-cases equiv-cases
+	$(MAKE) -f flow/bank.mk check-cases equiv-cases spare-cases
 
 # ----------------------------------------------------------------------------
 # Continuous integration

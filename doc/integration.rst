@@ -754,3 +754,27 @@ pin and, for the memory pins, also the 0.30 um between the pin and the
 notch's edge. The block's own top level was routed to the banks' pins through
 such abstracts. A chip router that refuses a pin under a blockage of its macro
 needs the pin shapes and their way to the edge cut out of the blockages first.
+
+==========================
+11. Spare cells and fixes
+==========================
+
+Release 2.0 carries spare cells at both levels for a later fix in metal
+alone (specification, section 9.6). Each level's spare map lists every spare
+cell with its group, instance, cell, place and orientation in the level's own
+frame, as the level's final database holds it. The bank's map is
+``build/dcache_bank/final/dcache_bank_spares.txt`` (``make -f flow/bank.mk
+spares``) and the top's ``build/dcache/dcache_spares.txt`` (``make -f
+flow/top.mk spares``). Each is written only when every spare of its level
+passes the spare check. The maps are not yet among the files of the hand-off
+manifest.
+
+A fix uses the spares of the group nearest the logic that it changes. An
+input of a spare is freed by cutting its wire from the group's tie on
+Metal1 or Metal2 and is then wired to the new driver. A tie whose loads are
+all freed stays in place with an open output. A spare flop that a fix uses
+takes its clock from a nearby leaf net of the clock tree and its reset from
+the reset net, both in metal. A spare flop is on no scan chain, so a fix that
+must scan it re-stitches a chain in metal. Every spare, its ties and their
+place stay as the map gives them, so the base layers are those of release
+2.0.

@@ -76,6 +76,8 @@ the report, review or failing test that calls for it.
    handoff_eco_1         both         hand-off      n/r       n/r         n/r       n/r         n/r    n/r         n/r
    release_3             both         sign-off      +0.048    0.000       +0.072    19          0      n/r         48,365
    release_4             both         sign-off      +0.048    0.000       +0.072    19          0      n/r         48,365
+   spares_1              dcache_bank  GDS           +0.327    0.000       +0.059    0           0      306,563     16,684
+   spares_1              dcache       placement     +0.42     0.00        n/r       n/r         n/r    n/r         51,622
    ====================  ===========  ============  ========  ==========  ========  ==========  =====  ==========  =======
 
 The four band runs share one record, band_study. bank_route_1 gathers five
@@ -105,19 +107,21 @@ rebuilt from the placement of top_place_9 with the trimmed clock tree,
 before its ECO. top_signoff_2 counts the top's cells as placed, before the
 clock tree and the ECO.
 
-bank_signoff_5 gives the routed bank with the guarded queue read. top_place_10
-is a trial of an RTL change that was taken back, judged at global route.
-top_route_2 gives the flow's own figures of the top with the bank clock trim
-and the sizing ECO round; its overflow is the global route's after repair,
+spares_1 gives the bank with its spare cells at the sign-off extraction, with
+hold at the fast corner, and the top with its spares as placed, on the flow's
+estimate. bank_signoff_5 gives the routed bank with the guarded queue read.
+top_place_10 is a trial of an RTL change that was taken back, judged at global
+route. top_route_2 gives the flow's own figures of the top with the bank clock
+trim and the sizing ECO round; its overflow is the global route's after repair,
 which the detailed router cleared. flow_cleanup_1 shows that the shared
-back-end set-up changed no result, and flow_cleanup_2 the same for the
-shared bank list and clock slew aim after the release. release_1 and release_2 are runs of
-``make signoff`` from a clean checkout, with the top's figures in their rows.
-release_2 is release 1.0, with both levels signed off, and its bank figures
-are those of bank_signoff_5. bank_eco_1 is the release 1.1 ECO on the
+back-end set-up changed no result, and flow_cleanup_2 the same for the shared
+bank list and clock slew aim after the release. release_1 and release_2 are
+runs of ``make signoff`` from a clean checkout, with the top's figures in their
+rows. release_2 is release 1.0, with both levels signed off, and its bank
+figures are those of bank_signoff_5. bank_eco_1 is the release 1.1 ECO on the
 release's routed bank, timed on sign-off extraction with hold at the fast
-corner. Its global route is incremental and reports no overflow, and its
-cells are counted without fill.
+corner. Its global route is incremental and reports no overflow, and its cells
+are counted without fill.
 
 top_eco_1 times release 1.0's routed top again with the bank views of
 release 1.1, with hold at the fast corner, and builds its GDS with the ECO

@@ -150,7 +150,7 @@ set gap_density_pct 35
 # The same below the gap's lower mouth, over this depth. With the spare
 # groups in, 45 left the tag write data 0.027 ns short at sign-off's
 # extraction, and a group fewer among the tag pipeline overflowed by 5
-# tracks beside the mouth (run bank_spares_1).
+# tracks beside the mouth (run spares_1).
 set mouth_depth_um    43.2
 set mouth_density_pct 40
 

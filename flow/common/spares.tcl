@@ -160,8 +160,8 @@ foreach {pattern count} $spare_hot_spots {
 # that holds at least a twentieth of a tile of rows, at the row point
 # nearest the tile's centre. The pitch is the largest that gives enough
 # tiles, and the tiles with the least row area go first where it gives
-# more. A fifth left the top's 35 um memory strip without a group, 815 to
-# 1,100 um from the nearest one.
+# more. A fifth left the top's 35 um memory strip without a group, 1,100 um
+# from the nearest one.
 set grid_wanted [expr {$spare_groups - $hot_groups}]
 if {$grid_wanted < 1} {
     error "spares: $hot_groups groups at hot spots leave none of $spare_groups for the grid"
