@@ -156,9 +156,9 @@ Scan shift, placed bank                        pass, 2,882 flops on 2 chains
 ``signoff ... --only placement,goals``         PASS, die 1.5179e+06 um2
 =============================================  ================================
 
-The equivalence checker refused the netlist with spares in
-(``candidate-controls-not-plain``), because the enable of a spare clock gate
-is a constant. Its copy of the placed bank leaves out the 22 spare clock
+The equivalence checker refused the netlist with spares in, because the
+enable of a spare clock gate is a constant (``tools/README.rst``, section 4,
+gives its message). Its copy of the placed bank leaves out the 22 spare clock
 gates, and the other 396 spare cells, the 44 spare flops among them, stay in.
 The spare clock gates are thus not covered by that proof. The sign-off
 command's equiv and rtl checks read the final DEF with every spare.

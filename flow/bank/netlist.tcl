@@ -26,9 +26,9 @@ foreach bit {0 1} {
     odb::dbBTerm_destroy $port
 }
 
-# The equivalence checker refuses a clock gate whose enable is a constant
-# (candidate-controls-not-plain), so the copy leaves out the spare clock
-# gates. Their outputs are open and the other spares stay in.
+# The equivalence checker refuses a clock gate whose enable is a constant,
+# so the copy leaves out the spare clock gates. Their outputs are open and
+# the other spares stay in.
 set spare_gates 0
 foreach inst [$block getInsts] {
     if {[string match ${spare_prefix}* [$inst getName]] && [[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {

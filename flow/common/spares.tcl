@@ -271,10 +271,10 @@ global_connect
 # Legalization
 # ----------------------------------------------------------------------------
 
-# The whole design is legalized here so that the spares take their sites
-# now, and they are fixed after it (FIRM, FIXED in the DEF), so that no later legalization moves
-# them. Spare flops are not dont_touch, because the clock tree builder
-# stops on a dont_touch flop (ODB-0370).
+# The whole design is legalized here, so that the spares take their sites
+# now. They are then fixed (FIRM, FIXED in the DEF), so that no later
+# legalization moves them. Spare flops are not dont_touch, because the
+# clock tree builder stops on a dont_touch flop (ODB-0370).
 set wanted [dict create]
 foreach entry $spare_insts {
     set inst [lindex $entry 1]
