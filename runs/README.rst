@@ -77,7 +77,7 @@ the report, review or failing test that calls for it.
    release_3             both         sign-off      +0.048    0.000       +0.072    19          0      n/r         48,365
    release_4             both         sign-off      +0.048    0.000       +0.072    19          0      n/r         48,365
    spares_1              dcache_bank  GDS           +0.327    0.000       +0.059    0           0      306,563     16,684
-   spares_1              dcache       placement     +0.42     0.00        n/r       n/r         n/r    n/r         51,622
+   spares_1              dcache       final         +0.242    n/r         +0.090    12          0      n/r         58,496
    ====================  ===========  ============  ========  ==========  ========  ==========  =====  ==========  =======
 
 The four band runs share one record, band_study. bank_route_1 gathers five
@@ -108,8 +108,8 @@ before its ECO. top_signoff_2 counts the top's cells as placed, before the
 clock tree and the ECO.
 
 spares_1 gives the bank with its spare cells at the sign-off extraction, with
-hold at the fast corner, and the top with its spares as placed, on the flow's
-estimate. bank_signoff_5 gives the routed bank with the guarded queue read.
+hold at the fast corner, and the routed top with its spares from the flow's
+final report, with its global route's overflow over the reserve. bank_signoff_5 gives the routed bank with the guarded queue read.
 top_place_10 is a trial of an RTL change that was taken back, judged at global
 route. top_route_2 gives the flow's own figures of the top with the bank clock
 trim and the sizing ECO round; its overflow is the global route's after repair,

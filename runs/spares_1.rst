@@ -114,23 +114,40 @@ The route's margin at the mouth stays small. Three of the eight trials
 overflowed by one to five tracks, so a later change of netlist or spare
 layout can overflow there again.
 
-4. Top placement
-================
+4. Top level
+============
 
-The top's placement inserts 70 groups, 52 on a grid of 274.0 um tiles and
+The top's placement inserts 80 groups, 62 on a grid of 271.9 um tiles and
 18 by instance path, with 8 in ``u_xbar``, 2 in each bank's miss queue,
 writeback buffer and counters, and 2 among ``u_ahb``, ``u_tap`` and
-``u_reg_bridge``. With 64 groups the share was 1.75%. A grid tile first
-needed a fifth of its area in rows, and then a tenth. Both left the 35 um
-memory strip without a group, 1,100.8 and 815.3 um from the nearest one. A
-twentieth serves both levels (bank 323.0 um, placed top 281.5 um). The spare check passed on the placed
-top.
+``u_reg_bridge``. The top was then built through its clock tree, routing and
+ECO rounds to the final database (``make -f flow/top.mk final spares``, 17
+minutes), on the routed bank's views of section 1. The spare check passed
+on the final database, so no stage of the top moved, resized, removed or
+reconnected a spare.
 
 .. code-block:: text
 
-   Spares: 70 groups (52 on the grid, 18 at hot spots), 980 cells and 350 ties, 2.16% of 45338 placed cells, moved at most 16.80 um by legalization
-   Spares of dcache: 70 groups, 980 cells and 350 ties, 1.91% of 51265 placed standard cells
-   pass  distance: largest distance from a row sample to the nearest group 281.5 um, at (3841.9 1385.4) um, over 156648 samples
+   Spares: 80 groups (62 on the grid, 18 at hot spots), 1120 cells and 400 ties, 2.44% of 45928 placed cells, moved at most 19.08 um by legalization
+   Spares of dcache: 80 groups, 1120 cells and 400 ties, 2.01% of 55818 placed standard cells
+   pass  distance: largest distance from a row sample to the nearest group 274.5 um, at (3259.2 1374.0) um, over 156648 samples
+
+A first build with 64 groups read 1.75% at placement, and one with 70
+groups read 1.91% at placement and 1.75% on its final database, since the
+clock tree and the repairs add some 4,900 cells after insertion. A grid tile
+first needed a fifth of its area in rows, and then a tenth. Both left the
+35 um memory strip without a group, 1,100.8 and 815.3 um from the nearest
+one. A twentieth serves both levels.
+
+The routed top's own figures, from the flow's final report, are a setup
+slack of +0.242 ns in ``clk_core`` at the slow corner and a hold slack of
++0.090 ns at the fast corner. Its global route ended 7 tracks over the
+reserve and 12 after hold repair, under the top flow's allowance of 20, and
+was passed to the detailed router, which left no violation after the ECO
+rounds. Release 2.0 asks for no overflow at global route, which this top
+does not meet. These figures are of the top's scripts as they stand in this run,
+not of the floorplan and routing changes of release 2.0, and the top was not
+timed on sign-off's extraction.
 
 5. Proofs, modes and sign-off checks
 ====================================
@@ -143,13 +160,16 @@ Check                                          Result
 Floorplan check, placed and final              pass, 52.1% and 53.0%
 Floorplan check cases                          6 of 6 rejected, with the new
                                                spare flop on a chain
-Spare check, routed bank and placed top        pass
+Spare check, routed bank and routed top        pass
 Spare check cases                              4 of 4 rejected
 ``make -f flow/bank.mk equiv``                 equivalent, both runs
 Equivalence cases                              1 of 1 rejected
 Clock gating, bank                             96.3%, 94.8% with spare flops
-Clock gating, top, placed                      93.9%, 92.3% with spare flops
+Clock gating, top, placed                      93.9%, 92.1% with spare flops
 Scan shift, placed bank                        pass, 2,882 flops on 2 chains
+Scan shift, placed top with routed banks       pass, 19,764 flops on 12 chains
+Project check cases (``checks-cases``)         7 of 7 rejected
+Early sign-off of the placed bank              PASS, 4 of 4
 ``signoff ... --only equiv,rtl,structure``     PASS, 3 of 3
 ``signoff ... --only slack,electrical``        PASS, setup +0.327 ns, hold
                                                +0.059 ns
@@ -163,9 +183,8 @@ gates, and the other 396 spare cells, the 44 spare flops among them, stay in.
 The spare clock gates are thus not covered by that proof. The sign-off
 command's equiv and rtl checks read the final DEF with every spare.
 
-Not run: the top's clock tree, routing and ECO rounds with the spares to a
-final database, and with it the spare check on the routed top; the top's
-gating share on a routed netlist; scan shift through the top; the sign-off
-command's other checks at either level (DRC, LVS, IR drop and the bench
-among them). The top's floorplan, grid and routing scripts change in
-parallel, so the top's figures here are of placement only.
+Not run: the top's sign-off extraction and timing, its gating share on a
+routed netlist, and the sign-off command's other checks at either level
+(DRC, LVS, IR drop, crossings and the bench among them). The top's
+floorplan, grid and routing scripts change in parallel, so the top's layout
+figures here hold only for the scripts of this run.
