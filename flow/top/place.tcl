@@ -116,7 +116,7 @@ foreach group [$block getGroups] {
 # About 2% of the placed cells, with groups of their own in the crossbar,
 # beside each bank's queues and among the AHB registers and the TAP
 set spare_prefix    spare_g
-set spare_groups    70
+set spare_groups    80
 set spare_hot_spots {
   {^u_xbar\.}                                                  8
   {^u_(miss_queue|writeback_queue|counters)\.gen_bank\[0\]\.}  2
