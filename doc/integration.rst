@@ -766,8 +766,9 @@ frame, as the level's final database holds it. The bank's map is
 ``build/dcache_bank/final/dcache_bank_spares.txt`` (``make -f flow/bank.mk
 spares``) and the top's ``build/dcache/dcache_spares.txt`` (``make -f
 flow/top.mk spares``). Each is written only when every spare of its level
-passes the spare check. The maps are not yet among the files of the hand-off
-manifest.
+passes the spare check, and both are files of the hand-off, named in its
+manifest (``dcache/dcache_spares.txt`` and
+``dcache_bank/dcache_bank_spares.txt``).
 
 A fix uses the spares of the group nearest the logic that it changes. An
 input of a spare is freed by cutting its wire from the group's tie on

@@ -411,7 +411,13 @@ HANDOFF_DOCUMENTS := doc/integration.rst doc/interface.rst doc/memory_pin_order.
 HANDOFF_FILES := \
   $(call handoff_level,dcache,$(TOP_BUILD)/dcache.gds,$(TOP_VIEWS)/dcache.lef,$(TOP_VIEWS),$(TOP_BUILD)/6_final.v,$(HANDOFF_TOP_SPEF),$(TOP_VIEWS)) \
   $(call handoff_level,dcache_bank,$(BANK_GDS),$(BANK_LEF),$(BANK_VIEWS),$(HANDOFF_BANK)/6_final.v,$(HANDOFF_BANK_SPEF),$(TOP_VIEWS)/bank) \
+  dcache:spares:-:$(TOP_SPARE_MAP):dcache/dcache_spares.txt \
+  dcache_bank:spares:-:$(HANDOFF_BANK)/final/dcache_bank_spares.txt:dcache_bank/dcache_bank_spares.txt \
   $(foreach file,$(HANDOFF_DOCUMENTS),-:document:-:$(file):$(notdir $(file)))
+
+# The bank's spare map comes from its own flow, which checks the spares first.
+$(HANDOFF_BANK)/final/dcache_bank_spares.txt: FORCE
+	$(MAKE) -f flow/bank.mk spares BANK_BUILD=$(HANDOFF_BANK)
 
 # The manifest names the commit, and whether the working tree differed
 # from it, so that a hand-off from uncommitted scripts is seen as such.
