@@ -112,6 +112,7 @@ signoff-top: layout-top signoff-bank
 	signoff run signoff/dcache.toml $(SIGNOFF_OPTIONS)
 
 signoff-checks: layout-top
+	$(MAKE) -f flow/top.mk revision revision-cases spares
 	$(MAKE) -f checks/checks.mk gating xprop probe-bench scan-shift scan-shift-top checks-cases \
 		CHECKS_BANK_NETLIST=build/dcache_bank/6_final.v CHECKS_TOP_DB=build/dcache/6_final.odb \
 		CHECKS_TOP_NETLIST=build/dcache/6_final.v

@@ -151,7 +151,7 @@ TOP_ROUTE_TIME_LIMIT ?= 0
 
 export BANK_FAST_LIB TOP_ALLOW_CONGESTION TOP_ROUTE_TIME_LIMIT
 
-.PHONY: cts grt route final netlist gds spares routed-picture
+.PHONY: cts grt route final netlist gds spares routed-picture revision revision-cases
 
 # A stage's trial setting is kept in a file of its own, rewritten only when
 # it changes, so that the stage is run again then: $(call setting_file,name,text)
@@ -276,8 +276,30 @@ $(TOP_SPARE_MAP): $(TOP_BUILD)/spares.sums
 	SPARES_MAP=$@ $(call PNR_CMD,checks/spares.tcl,$(TOP_BUILD)/spares.log) > /dev/null 2>&1; status=$$?; \
 		grep -E '^(pass|FAIL|Spares|  sg13g2|All)' $(TOP_BUILD)/spares.log || tail -5 $(TOP_BUILD)/spares.log; exit $$status
 
+# The routed top's revision cells: eight fixed ties in one row, each bit
+# wired to one of its pair, and the wired value equal to the RTL's
+REVISION_RTL := rtl/lib/revision_ties.sv
+revision_check = REVISION_DB=$(TOP_BUILD)/6_final.odb REVISION_RTL=$(REVISION_RTL) REVISION_CASE=$(1) \
+                 $(call PNR_CMD,checks/revision.tcl,$(2)) > /dev/null 2>&1
+
+$(eval $(call input_sums,revision,checks/revision.tcl $(REVISION_RTL) $(TOP_BUILD)/6_final.def))
+
+$(TOP_BUILD)/revision.txt: $(TOP_BUILD)/revision.sums
+	@$(call revision_check,,$(TOP_BUILD)/revision.log); status=$$?; \
+		grep -E '^(FAIL|All)' $(TOP_BUILD)/revision.log || tail -5 $(TOP_BUILD)/revision.log; \
+		test $$status -eq 0 && grep '^All revision' $(TOP_BUILD)/revision.log > $@
+
+# The top with bit 0 rewired to its tie-high cell must fail.
+revision-cases: $(TOP_BUILD)/6_final.def
+	@if $(call revision_check,tests/cases/revision_bit_rewired.tcl,$(TOP_BUILD)/revision_case.log); then \
+		echo "tests/cases/revision_bit_rewired.tcl: the check passed a bad layout"; exit 1; fi
+	@grep -q '^FAIL  value' $(TOP_BUILD)/revision_case.log || \
+		{ echo "tests/cases/revision_bit_rewired.tcl: the check did not run"; tail -5 $(TOP_BUILD)/revision_case.log; exit 1; }
+	@echo "tests/cases/revision_bit_rewired.tcl: rejected"; grep '^FAIL' $(TOP_BUILD)/revision_case.log
+
 final: $(TOP_BUILD)/6_final.def
 netlist: $(TOP_BUILD)/6_final_check.v
+revision: $(TOP_BUILD)/revision.txt
 gds: $(TOP_BUILD)/dcache.gds
 spares: $(TOP_SPARE_MAP)
 
