@@ -47,6 +47,23 @@ CHECK_SIM_CMD   = $(SIM) sim -f $(1) --top $(2) --seed 1 --threads $(THREADS) +d
 # off: $(call NETLIST_SIM_CMD,file list,top,plusargs)
 NETLIST_SIM_CMD = $(SIM) sim -f $(1) --top $(2) --seed 1 --threads $(THREADS) +define+FUNCTIONAL -nospecify $(3)
 
+# The same with delays: the kit's models with their specify blocks and
+# timing checks, each SDF at its scope, the wires up to a block's ports
+# included, and every violation written to a report without an unknown on
+# the flop. A run stops once the report holds DELAY_SIM_LIMIT rows.
+# $(call DELAY_SIM_CMD,file list,top,SDF arguments,report,plusargs)
+DELAY_SIM_LIMIT ?= 1000
+DELAY_SIM_CMD   = $(SIM) sim -f $(1) --top $(2) --seed 1 --threads $(THREADS) -sdf_port_wires $(3) \
+                  -tchk_report $(4) -tchk_report_limit $(DELAY_SIM_LIMIT) $(5)
+
+# One SDF at one scope, with its minimum or maximum values:
+# $(call DELAY_SIM_SDF,min|max,scope,file)
+DELAY_SIM_SDF = -sdf $(1):$(2)=$(3)
+
+# The annotation counts and violations of such a run, as plain lines:
+# $(call DELAY_SIM_RECORD,log,report)
+DELAY_SIM_RECORD = tclsh tools/delay_sim_record.tcl $(1) $(2)
+
 # Equivalence of a netlist with its RTL. The script takes its inputs from
 # EQUIV_TOP, EQUIV_SOURCES, EQUIV_LIBS, EQUIV_NETLIST, EQUIV_REMOVED_PORTS,
 # EQUIV_HINTS and EQUIV_FOLDER in the environment, and exits 0 only on a
