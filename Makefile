@@ -8,7 +8,7 @@ include rtl/sources.mk
 .PHONY: all lint bench mutants place-bank place-top synth-top pictures \
         equiv-bank early floorplan-check check-cases checks model ci clean \
         signoff signoff-bank signoff-top signoff-checks signoff-power \
-        signoff-levels signoff-mbist layout-bank layout-top handoff \
+        signoff-levels signoff-mbist gate-delays layout-bank layout-top handoff \
         layout-bank-eco signoff-bank-eco equiv-bank-eco
 
 all: place-bank place-top
@@ -142,6 +142,13 @@ signoff-levels: signoff-top
 # March C- and the planted SRAM faults on the routed netlists
 signoff-mbist: layout-top
 	$(MAKE) -f checks/mbist_final.mk mbist-final
+
+# The routed netlists of both levels with SDF from their sign-off
+# parasitics at the slow and fast corners, and the planted bad SDF. The
+# parasitics are the sign-off runs' (signoff-bank, signoff-top) unless
+# GATE_BANK_SPEF_DIR and GATE_TOP_SPEF_DIR name others.
+gate-delays: layout-top
+	$(MAKE) -f checks/gate_delays.mk gate-delays gate-delays-cases
 
 # ----------------------------------------------------------------------------
 # Hand-off views for chip integration

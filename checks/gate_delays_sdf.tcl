@@ -1,0 +1,112 @@
+# ============================================================================
+# gate_delays_sdf.tcl : SDF of one level at one corner
+# ============================================================================
+
+set_thread_count $::env(NUM_THREADS)
+
+foreach lef $::env(SDF_LEFS) {
+  read_lef $lef
+}
+foreach lib $::env(SDF_LIBS) {
+  read_liberty $lib
+}
+read_def $::env(SDF_DEF)
+read_spef $::env(SDF_SPEF)
+
+# ----------------------------------------------------------------------------
+# Drivers, loads and arcs
+# ----------------------------------------------------------------------------
+
+# Ports as the level's constraints drive and load them. No clock is
+# defined, so every slew, the clock tree's included, is propagated from the
+# ports and no pin takes an ideal clock slew.
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.015 [all_outputs]
+
+# The timer leaves the flops' clear arcs (RESET_B to Q) out by default and
+# the SDF then gives them no delay.
+set ::sta_preset_clr_arcs_enabled 1
+
+# ----------------------------------------------------------------------------
+# Annotation of the parasitics
+# ----------------------------------------------------------------------------
+
+report_parasitic_annotation -report_unannotated
+
+# ----------------------------------------------------------------------------
+# SDF
+# ----------------------------------------------------------------------------
+
+set raw $::env(SDF_OUT).raw
+write_sdf -divider / -digits 4 $raw
+
+# The simulation copy differs from the timer's file in three ways only.
+#
+# The SRAM views condition both events of a setup or hold check, and the
+# byte mask on every access, while the kit's Verilog models condition the
+# clock event alone and the mask on writes only. Each such row is given the
+# model's form, so that it lands on the model's $setuphold; its value stays.
+#
+# The SRAM views have no arc from the BIST clock to the read data, but the
+# models have one of 1.0 ns. Both clock pins of every SRAM are on one net,
+# and of two paths that start together the simulator takes the shorter, so
+# the read data would follow each edge by 1.0 ns. The BIST clock's path
+# therefore gets the functional clock's values.
+#
+# A hardened block placed in the level (SDF_DROP_CELLS) is a cell of its
+# timing view here. Its delays inside come from its own SDF, applied to the
+# instance, so the view's arcs and checks are left out. The wires of the
+# level up to its pins stay.
+set drop_cells [expr {[info exists ::env(SDF_DROP_CELLS)] ? $::env(SDF_DROP_CELLS) : {}}]
+
+set source [open $raw]
+set target [open $::env(SDF_OUT) w]
+set block   {}
+set celltype ""
+set in_cell 0
+set counts [dict create kept 0 dropped 0 sram_rows 0 bist_paths 0]
+while {[gets $source line] >= 0} {
+  if {$line eq " (CELL"} {
+    set in_cell 1
+    set block [list $line]
+    continue
+  }
+  if {!$in_cell} {
+    puts $target $line
+    continue
+  }
+  regexp {^\s*\(CELLTYPE "([^"]+)"\)} $line -> celltype
+  if {[string match RM_IHPSG13_* $celltype] && [regexp {^\s*\((SETUP|HOLD) \(COND} $line]} {
+    set edited [regsub {\((SETUP|HOLD) \(COND \S+ (\((pos|neg)edge [^()]+\))\)} $line {(\1 \2}]
+    set edited [regsub {(_BM\[[0-9]+\]\)) \(COND (\S*)_RW_ACCESS } $edited {\1 (COND \2_W_ACCESS }]
+    if {$edited ne $line} {
+      dict incr counts sram_rows
+    }
+    set line $edited
+  }
+  lappend block $line
+  if {[string match RM_IHPSG13_* $celltype] &&
+      [regexp {^(\s*)\(IOPATH ([AB])_CLK ([AB]_DOUT\[[0-9]+\]) (.*)$} $line -> indent port pin values]} {
+    lappend block "${indent}(IOPATH ${port}_BIST_CLK $pin $values"
+    dict incr counts bist_paths
+  }
+  if {$line eq " )"} {
+    set in_cell 0
+    if {$celltype in $drop_cells} {
+      dict incr counts dropped
+    } else {
+      dict incr counts kept
+      puts $target [join $block \n]
+    }
+    set celltype ""
+  }
+}
+close $source
+close $target
+
+if {$in_cell} {
+  error "gate_delays_sdf: $raw ends inside a cell"
+}
+puts [format "SDF %s: %d cells written, %d block cells left out, %d SRAM check rows in the model's form, %d BIST read paths added" \
+        $::env(SDF_OUT) [dict get $counts kept] [dict get $counts dropped] [dict get $counts sram_rows] \
+        [dict get $counts bist_paths]]
