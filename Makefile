@@ -148,7 +148,7 @@ signoff-mbist: layout-top
 # parasitics are the sign-off runs' (signoff-bank, signoff-top) unless
 # GATE_BANK_SPEF_DIR and GATE_TOP_SPEF_DIR name others.
 gate-delays: layout-top
-	$(MAKE) -f checks/gate_delays.mk gate-delays gate-delays-cases
+	$(MAKE) -k -f checks/gate_delays.mk gate-delays gate-delays-cases
 
 # ----------------------------------------------------------------------------
 # Hand-off views for chip integration

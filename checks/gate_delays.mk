@@ -28,6 +28,7 @@ GATE_BANK_DEF     ?= build/dcache_bank/6_final.def
 GATE_TOP_NETLIST  ?= build/dcache/6_final.v
 GATE_TOP_DEF      ?= build/dcache/6_final.def
 GATE_BANK_VIEWS   ?= build/dcache_bank/final
+GATE_TOP_SDC      ?= constraints/dcache/dcache.sdc
 
 # Parasitics as the sign-off command extracted them. The flow's own
 # extraction, equal to sign-off's to 0.1 ps, can be named instead:
@@ -87,21 +88,21 @@ GATE_SDF_DIR ?= $(GATE_BUILD)/sdf
 
 # Written afresh on every call from whatever the variables name: a few
 # seconds for the bank and under a minute for the top.
-# $(call gate_sdf,level,corner,lefs,libs,def,spef,dropped cells)
+# $(call gate_sdf,level,corner,lefs,libs,def,spef,dropped cells,arrival sdc,arrival clocks)
 define gate_sdf
 	@mkdir -p $(GATE_SDF_DIR)
 	@for file in $(3) $(4) $(5) $(6); do \
 		test -s $$file || { echo "GATE FAIL: no input $$file"; exit 1; }; \
 	done
 	@NUM_THREADS=$(THREADS) SDF_LEFS="$(3)" SDF_LIBS="$(4)" SDF_DEF=$(5) SDF_SPEF=$(6) \
-	SDF_DROP_CELLS="$(7)" SDF_OUT=$(GATE_SDF_DIR)/$(1)_$(2).sdf \
+	SDF_DROP_CELLS="$(7)" SDF_ARRIVAL_SDC="$(8)" SDF_ARRIVAL_CLOCKS="$(9)" SDF_OUT=$(GATE_SDF_DIR)/$(1)_$(2).sdf \
 	$(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit checks/gate_delays_sdf.tcl \
 		> $(GATE_SDF_DIR)/$(1)_$(2).log 2>&1 || { tail -20 $(GATE_SDF_DIR)/$(1)_$(2).log; exit 1; }
 	@grep -q '^SDF .* cells written' $(GATE_SDF_DIR)/$(1)_$(2).log || \
 		{ echo "GATE FAIL: $(1) $(2) SDF not written"; exit 1; }
 	@{ echo "$(1) $(2): $(6)"; sha256sum $(5) $(6); } > $(GATE_SDF_DIR)/$(1)_$(2).inputs
 	@echo "$(1) $(2): $$(grep '^SDF ' $(GATE_SDF_DIR)/$(1)_$(2).log | cut -d: -f2-)"
-	@echo "$(1) $(2): $$(grep -E '^Found [0-9]+ (unannotated|partially)' $(GATE_SDF_DIR)/$(1)_$(2).log | tr '\n' ' ')"
+	@echo "$(1) $(2): $$(grep -E '^(Drivers without|Found [0-9]+ partially)' $(GATE_SDF_DIR)/$(1)_$(2).log | tr '\n' ' ')"
 endef
 
 gate-delays-sdf: $(foreach corner,$(GATE_CORNERS),gate-sdf-dcache_bank-$(corner) gate-sdf-dcache-$(corner))
@@ -109,7 +110,22 @@ gate-delays-sdf: $(foreach corner,$(GATE_CORNERS),gate-sdf-dcache_bank-$(corner)
 $(foreach corner,$(GATE_CORNERS),$(eval \
 gate-sdf-dcache_bank-$(corner): ; $$(call gate_sdf,dcache_bank,$(corner),$(GATE_BANK_LEFS),$(call gate_bank_libs,$(corner)),$(GATE_BANK_DEF),$(GATE_BANK_SPEF_$(corner)),)))
 $(foreach corner,$(GATE_CORNERS),$(eval \
-gate-sdf-dcache-$(corner): ; $$(call gate_sdf,dcache,$(corner),$(GATE_TOP_LEFS),$(call gate_top_libs,$(corner)),$(GATE_TOP_DEF),$(GATE_TOP_SPEF_$(corner)),dcache_bank)))
+gate-sdf-dcache-$(corner): gate-sdf-dcache_bank-$(corner) ; $$(call gate_top_level,$(corner))))
+
+# $(call gate_top_level,corner)
+define gate_top_level
+$(call gate_sdf,dcache,$(1),$(GATE_TOP_LEFS),$(call gate_top_libs,$(1)),$(GATE_TOP_DEF),$(GATE_TOP_SPEF_$(1)),dcache_bank,$(GATE_TOP_SDC),clk_core hclk tck)
+	@grep '^Mean clock arrival' $(GATE_SDF_DIR)/dcache_$(1).log | sed 's/^/dcache $(1): /'
+$(call gate_blocks,$(1))
+endef
+
+# The top's wires into each bank, folded into that bank's own copy:
+# $(call gate_blocks,corner)
+define gate_blocks
+	@tclsh checks/gate_delays_blocks.tcl $(GATE_SDF_DIR)/dcache_$(1).sdf $(GATE_SDF_DIR)/dcache_bank_$(1).sdf \
+		$(GATE_SDF_DIR)/dcache_$(1)_blocks $(GATE_BANKS) > $(GATE_SDF_DIR)/dcache_$(1)_blocks.log 2>&1; \
+	status=$$?; sed 's/^blocks: /dcache $(1): /' $(GATE_SDF_DIR)/dcache_$(1)_blocks.log; test $$status -eq 0
+endef
 
 # ----------------------------------------------------------------------------
 # Runs
@@ -118,47 +134,86 @@ gate-sdf-dcache-$(corner): ; $$(call gate_sdf,dcache,$(corner),$(GATE_TOP_LEFS),
 # SDF arguments: the bank alone, or the top with the bank's file at each of
 # its four instances. $(call gate_bank_sdf,corner,scope)
 gate_bank_sdf = $(call DELAY_SIM_SDF,$(GATE_MTM_$(1)),$(2),$(GATE_SDF_DIR)/dcache_bank_$(1).sdf)
-gate_top_sdf  = $(call DELAY_SIM_SDF,$(GATE_MTM_$(1)),$(2),$(GATE_SDF_DIR)/dcache_$(1).sdf) \
-                $(foreach bank,$(GATE_BANKS),$(call gate_bank_sdf,$(1),$(2).$(bank)))
+gate_top_sdf  = $(call DELAY_SIM_SDF,$(GATE_MTM_$(1)),$(2),$(GATE_SDF_DIR)/dcache_$(1)_blocks.sdf) \
+                $(foreach bank,$(GATE_BANKS),$(call DELAY_SIM_SDF,$(GATE_MTM_$(1)),$(2).$(bank),$(GATE_SDF_DIR)/dcache_$(1)_blocks_$(bank).sdf))
 
 # Flops on the chains: every flop of the bank netlist, and at the top four
 # banks' worth and the top's own outside the TAP
 gate_flops     = $$(grep -cE '^\s*sg13g2_s?df' $(GATE_BANK_NETLIST))
 gate_top_flops = $$(( 4 * $(gate_flops) + $$(grep -E '^\s*sg13g2_s?df' $(GATE_TOP_NETLIST) | grep -vc 'u_tap\.') ))
 
+# The top's shift is bounded to 3,000 bits: its longest chains hold 2,728
+# flops (chains 8 to 10 of the routed top), and a shift through all 19,764
+# took 13 minutes with delays. A longer chain fails the run.
+GATE_SCAN_SHIFT_TOP ?= 3000
+
 # The runs: name, files, top, SDF scope, level and plusargs
-GATE_RUNS := traffic_random traffic_ahb mbist scan_bank scan_top
+GATE_RUNS := traffic_random traffic_directed traffic_ahb mbist scan_bank scan_top
 
-gate_files_traffic_random = $(GATE_MODELS) $(GATE_BANK_NETLIST) $(GATE_TOP_NETLIST) $(GATE_TRAFFIC_BENCH) checks/gate_delays_tb.sv
-gate_files_traffic_ahb    = $(gate_files_traffic_random)
-gate_files_mbist          = $(GATE_MODELS) $(GATE_BANK_NETLIST) $(GATE_TOP_NETLIST) $(GATE_MBIST_BENCH)
-gate_files_scan_bank      = $(GATE_MODELS) $(GATE_BANK_NETLIST) checks/scan_shift_tb.sv
-gate_files_scan_top       = $(GATE_MODELS) $(GATE_BANK_NETLIST) $(GATE_TOP_NETLIST) checks/scan_shift_tb.sv
+gate_files_traffic_random   = $(GATE_MODELS) $(GATE_BANK_NETLIST) $(GATE_TOP_NETLIST) $(GATE_TRAFFIC_BENCH) checks/gate_delays_tb.sv
+gate_files_traffic_directed = $(gate_files_traffic_random)
+gate_files_traffic_ahb      = $(gate_files_traffic_random)
+gate_files_mbist            = $(GATE_MODELS) $(GATE_BANK_NETLIST) $(GATE_TOP_NETLIST) $(GATE_MBIST_BENCH) checks/gate_delays_tb.sv
+gate_files_scan_bank        = $(GATE_MODELS) $(GATE_BANK_NETLIST) checks/scan_shift_tb.sv
+gate_files_scan_top         = $(GATE_MODELS) $(GATE_BANK_NETLIST) $(GATE_TOP_NETLIST) checks/scan_shift_tb.sv
 
-gate_top_traffic_random = gate_delays_tb
-gate_top_traffic_ahb    = gate_delays_tb
-gate_top_mbist          = mbist_final_tb
-gate_top_scan_bank      = scan_shift_tb
-gate_top_scan_top       = scan_shift_tb
+gate_top_traffic_random   = gate_delays_tb
+gate_top_traffic_directed = gate_delays_tb
+gate_top_traffic_ahb      = gate_delays_tb
+gate_top_mbist            = gate_delays_tb
+gate_top_scan_bank        = scan_shift_tb
+gate_top_scan_top         = scan_shift_tb
 
-gate_sdf_traffic_random = $(call gate_top_sdf,$(1),gate_delays_tb.bench.dut)
-gate_sdf_traffic_ahb    = $(call gate_top_sdf,$(1),gate_delays_tb.bench.dut)
-gate_sdf_mbist          = $(call gate_top_sdf,$(1),mbist_final_tb.bench.dut)
-gate_sdf_scan_bank      = $(call gate_bank_sdf,$(1),scan_shift_tb.dut)
-gate_sdf_scan_top       = $(call gate_top_sdf,$(1),scan_shift_tb.dut)
+gate_sdf_traffic_random   = $(call gate_top_sdf,$(1),gate_delays_tb.bench.dut)
+gate_sdf_traffic_directed = $(call gate_top_sdf,$(1),gate_delays_tb.bench.dut)
+gate_sdf_traffic_ahb      = $(call gate_top_sdf,$(1),gate_delays_tb.bench.dut)
+gate_sdf_mbist            = $(call gate_top_sdf,$(1),gate_delays_tb.run.bench.dut)
+gate_sdf_scan_bank        = $(call gate_bank_sdf,$(1),scan_shift_tb.dut)
+gate_sdf_scan_top         = $(call gate_top_sdf,$(1),scan_shift_tb.dut)
 
-gate_args_traffic_random = +test=random +seed=1
-gate_args_traffic_ahb    = +test=ahb
-gate_args_mbist          = +test=mbist
-gate_args_scan_bank      = +flops=$(gate_flops)
-gate_args_scan_top       = +define+SCAN_TOP +flops=$(gate_top_flops)
+# Each clock's lead is its mean arrival at the top's registers, from the
+# SDF step. The scan testbench samples half a 40 ns period after its edge
+# and takes no lead. $(call gate_leads,corner)
+gate_lead  = $$(awk '$$1 == "$(2)" { print $$2 }' $(GATE_SDF_DIR)/dcache_$(1).sdf.arrival)
+gate_leads = +core_lead_ns=$(call gate_lead,$(1),clk_core) +ahb_lead_ns=$(call gate_lead,$(1),hclk) \
+             +tap_lead_ns=$(call gate_lead,$(1),tck)
+
+gate_args_traffic_random   = +test=random +seed=1 $(call gate_leads,$(1))
+gate_args_traffic_directed = +test=directed $(call gate_leads,$(1))
+gate_args_traffic_ahb      = +test=ahb $(call gate_leads,$(1))
+gate_args_mbist            = +define+GATE_MBIST +test=mbist $(call gate_leads,$(1))
+gate_args_scan_bank        = +flops=$(gate_flops)
+gate_args_scan_top         = +define+SCAN_TOP +flops=$(gate_top_flops) +shift=$(GATE_SCAN_SHIFT_TOP)
+
+# Resets: runs of the bench wrapper judge violations from the release of
+# the last power-on reset, because until then registers start unknown and
+# the first edges of the gated clocks carry unknown values, on which the
+# kit models' checks fire. They also leave out the time while any reset is
+# low, because its assertion is asynchronous and clears registers between
+# clock edges. The checks at each release (recovery, removal) and after it
+# count. Violations left out are listed and counted apart. The scan
+# testbench holds its resets and is judged throughout.
+gate_reset_traffic_random   = yes
+gate_reset_traffic_directed = yes
+gate_reset_traffic_ahb      = yes
+gate_reset_mbist            = yes
+gate_reset_scan_bank        = no
+gate_reset_scan_top         = no
+
+# The simulator counts one wire of the routed top's SDF at each corner
+# (output17048/X to the port eng5_rsp_valid, 0.4 ps) without applying it or
+# saying why. It was found by halving the file's wire rows; every sink of
+# the file is a port of its cell's model and none is written twice. That
+# many top wires may stay unapplied, and no more.
+GATE_TOP_WIRES_UNAPPLIED := 1
 
 # Pass line of each bench
-gate_pass_traffic_random = BENCH PASS
-gate_pass_traffic_ahb    = BENCH PASS
-gate_pass_mbist          = BENCH PASS
-gate_pass_scan_bank      = SCAN PASS
-gate_pass_scan_top       = SCAN PASS
+gate_pass_traffic_random   = BENCH PASS
+gate_pass_traffic_directed = BENCH PASS
+gate_pass_traffic_ahb      = BENCH PASS
+gate_pass_mbist            = BENCH PASS
+gate_pass_scan_bank        = SCAN PASS
+gate_pass_scan_top         = SCAN PASS
 
 # A run passes when the simulator ends with status 0, the bench prints its
 # pass line and no failure, every cell, path, wire and check of each SDF is
@@ -168,7 +223,7 @@ define gate_run
 	@rm -rf $(GATE_BUILD)/$(1)_$(2); mkdir -p $(GATE_BUILD)/$(1)_$(2)
 	@for file in $(gate_files_$(1)); do echo $$file; done > $(GATE_BUILD)/$(1)_$(2)/files.f
 	@start=$$(date +%s); \
-	$(call DELAY_SIM_CMD,$(GATE_BUILD)/$(1)_$(2)/files.f,$(gate_top_$(1)),$(call gate_sdf_$(1),$(2)),$(GATE_BUILD)/$(1)_$(2)/violations.tsv,$(gate_args_$(1))) \
+	$(call DELAY_SIM_CMD,$(GATE_BUILD)/$(1)_$(2)/files.f,$(gate_top_$(1)),$(call gate_sdf_$(1),$(2)),$(GATE_BUILD)/$(1)_$(2)/violations.tsv,$(call gate_args_$(1),$(2))) \
 		> $(GATE_BUILD)/$(1)_$(2)/sim.log 2>&1; \
 	echo "$$? $$(( $$(date +%s) - start ))" > $(GATE_BUILD)/$(1)_$(2)/status
 	@$(call DELAY_SIM_RECORD,$(GATE_BUILD)/$(1)_$(2)/sim.log,$(GATE_BUILD)/$(1)_$(2)/violations.tsv) \
@@ -176,15 +231,32 @@ define gate_run
 	record=$$?; read status seconds < $(GATE_BUILD)/$(1)_$(2)/status; \
 	log=$(GATE_BUILD)/$(1)_$(2)/sim.log; verdict=PASS; \
 	echo "GATE $(1) $(2): exit status $$status, wall time $$seconds s"; \
-	grep -E '^(MBIST runs|TRAFFIC|INFO [0-9]+ requests|SCAN: [0-9]+ flops)' $$log | sed 's/^/  /'; \
+	grep -E '^(MBIST runs|MBIST run [0-9]+:|TRAFFIC (clock|resets)|INFO [0-9]+ requests|SCAN: [0-9]+ flops)' $$log | \
+		sed 's/^/  /'; \
 	sed 's/^/  /' $(GATE_BUILD)/$(1)_$(2)/record.txt | head -40; \
 	test $$record -eq 0 || verdict=FAIL; \
 	test $$status -eq 0 || verdict=FAIL; \
-	grep -qx '$(gate_pass_$(1))' $$log || { echo "  no pass line"; verdict=FAIL; }; \
+	grep -qx '$(gate_pass_$(1))' $$log || { echo "  no pass line"; grep -m 3 -E '^ERROR|FAIL' $$log | sed 's/^/  /'; verdict=FAIL; }; \
 	! grep -qE 'BENCH FAIL|SCAN FAIL|TRAFFIC FAIL' $$log || verdict=FAIL; \
-	awk '$$1 == "sdf" && ($$6 != $$7 || $$9 != $$10 || $$12 != $$13 || $$15 != 0 || $$17 != $$18 || $$20 != 0 || $$22 != 0) \
+	release=0; \
+	if test $(gate_reset_$(1)) = yes; then \
+		release=$$(sed -n 's/^TRAFFIC resets released at \([0-9.]*\) ns$$/\1/p' $$log | head -1); \
+		test -n "$$release" || { echo "  no reset release"; verdict=FAIL; release=0; }; \
+	fi; \
+	awk -v release=$$release -v top_wires=$(GATE_TOP_WIRES_UNAPPLIED) \
+		'FILENAME == ARGV[1] { if ($$1 == "TRAFFIC" && $$2 == "reset") { low[pulses] = $$6; high[pulses] = $$8; pulses++ } next } \
+		$$1 == "sdf" { wires = $$2 ~ /_blocks\.sdf$$/ ? top_wires : 0 } \
+		$$1 == "sdf" && ($$6 != $$7 || $$9 != $$10 || $$13 - $$12 != wires || $$15 != 0 || $$17 != $$18 || $$20 != 0 || $$22 != 0) \
 		{ print "  not all of " $$2 " was applied"; bad = 1 } \
-		$$1 == "violations" && $$2 != 0 { bad = 1 } END { exit bad }' $(GATE_BUILD)/$(1)_$(2)/record.txt || verdict=FAIL; \
+		$$1 == "sdf" { left = $$28 + $$30 + $$32 } \
+		$$1 == "violation" { during = $$2 < release; \
+		                     for (i = 0; i < pulses; i++) if ($$2 >= low[i] && $$2 < high[i]) during = 1; \
+		                     if (during) early++; else late++ } \
+		END { if (left) { print "  " left " instances or path rows without SDF values"; bad = 1 } \
+		      printf "  violations outside resets: %d, in the power-on reset (to %.3f ns) or a later pulse: %d\n", \
+		             late, release, early; \
+		      if (late) bad = 1; exit bad }' \
+		$$log $(GATE_BUILD)/$(1)_$(2)/record.txt || verdict=FAIL; \
 	echo "GATE $$verdict: $(1) at the $(2) corner"; \
 	test $$verdict = PASS
 endef

@@ -11,7 +11,18 @@ foreach lib $::env(SDF_LIBS) {
   read_liberty $lib
 }
 read_def $::env(SDF_DEF)
+
+# A slash in a kept module's cell names is part of the name, so the SPEF is
+# read with its own divider.
+set file [open $::env(SDF_SPEF)]
+set header [read $file 2000]
+close $file
+if {![regexp -line {^\*DIVIDER\s+(\S)} $header -> divider]} {
+  error "gate_delays_sdf: $::env(SDF_SPEF) has no divider line"
+}
+sta::set_path_divider $divider
 read_spef $::env(SDF_SPEF)
+sta::set_path_divider /
 
 # ----------------------------------------------------------------------------
 # Drivers, loads and arcs
@@ -31,7 +42,46 @@ set ::sta_preset_clr_arcs_enabled 1
 # Annotation of the parasitics
 # ----------------------------------------------------------------------------
 
-report_parasitic_annotation -report_unannotated
+# A driver with loads but no wires would read far too fast, so it stops the
+# run. Drivers of nothing, such as the tag SRAMs' unused read port, are
+# listed.
+report_parasitic_annotation -report_unannotated > $::env(SDF_OUT).annotation
+set file [open $::env(SDF_OUT).annotation]
+set annotation [split [read $file] \n]
+close $file
+set unannotated -1
+set loaded {}
+set unloaded {}
+foreach line $annotation {
+  if {[regexp {^Found (\d+) unannotated drivers} $line -> unannotated]} continue
+  if {[regexp {^Found} $line]} {
+    puts $line
+    break
+  }
+  if {$unannotated < 0 || [string trim $line] eq ""} continue
+  set name [string trim $line]
+  if {[llength [get_pins -quiet $name]]} {
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+  } else {
+    set net [get_nets -quiet $name]
+  }
+  if {[llength $net] && $net ne "NULL" &&
+      [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    lappend loaded $name
+  } else {
+    lappend unloaded $name
+  }
+}
+if {$unannotated < 0} {
+  error "gate_delays_sdf: report_parasitic_annotation printed no count"
+}
+foreach name $unloaded {
+  puts "Without parasitics, driving nothing: $name"
+}
+puts "Drivers without parasitics: $unannotated, [llength $unloaded] of them driving nothing"
+if {[llength $loaded]} {
+  error "gate_delays_sdf: [llength $loaded] drivers with loads have no parasitics, such as [lindex $loaded 0]"
+}
 
 # ----------------------------------------------------------------------------
 # SDF
@@ -110,3 +160,25 @@ if {$in_cell} {
 puts [format "SDF %s: %d cells written, %d block cells left out, %d SRAM check rows in the model's form, %d BIST read paths added" \
         $::env(SDF_OUT) [dict get $counts kept] [dict get $counts dropped] [dict get $counts sram_rows] \
         [dict get $counts bist_paths]]
+
+# ----------------------------------------------------------------------------
+# Clock arrival at the registers
+# ----------------------------------------------------------------------------
+
+# The level's port budgets count from the mean clock arrival at its
+# registers, so a testbench that drives and samples the ports on the clock
+# at the pin must see that clock as early as this. It is timed after the
+# SDF is written, with the level's functional constraints and no derates.
+if {[info exists ::env(SDF_ARRIVAL_SDC)] && $::env(SDF_ARRIVAL_SDC) ne ""} {
+  set ::clock_tree_built 1
+  set ::env(SIGNOFF_MODE) func
+  read_sdc $::env(SDF_ARRIVAL_SDC)
+  unset_timing_derate
+  set target [open $::env(SDF_OUT).arrival w]
+  foreach clock $::env(SDF_ARRIVAL_CLOCKS) {
+    set arrival [mean_clock_arrival $clock]
+    puts $target [format "%s %.4f" $clock $arrival]
+    puts [format "Mean clock arrival at the registers: %s %.4f ns" $clock $arrival]
+  }
+  close $target
+}

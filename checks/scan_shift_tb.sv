@@ -86,6 +86,7 @@ module scan_shift_tb;
   endtask
 
   int flops;
+  int shift_length;
   int limit;
   int failures = 0;
 
@@ -106,8 +107,12 @@ module scan_shift_tb;
     end
 
     // A chain holds at most every flop, so each shows at least 64 bits
-    // after its leading one.
-    limit = flops + EXTRA_BITS;
+    // after its leading one. +shift=N bounds the flush and the pattern to
+    // N + 64 bits, for runs with delays, and a chain longer than N then
+    // never gives its leading one.
+    if (!$value$plusargs("shift=%d", shift_length) || shift_length <= 0 || shift_length > flops)
+      shift_length = flops;
+    limit = shift_length + EXTRA_BITS;
 
 `ifdef SCAN_TOP
     // The TAP is held in reset, since its flops are not on a chain.
@@ -123,12 +128,12 @@ module scan_shift_tb;
     @(negedge clk_core);
 
     // Flush with zeros. An open or cut link leaves its chain unknown.
-    for (int cycle = 0; cycle < flops; cycle++) begin
+    for (int cycle = 0; cycle < shift_length; cycle++) begin
       shift('0, seen);
     end
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (seen[chain] !== 1'b0) begin
-        $display("SCAN: chain %0d gives %b after %0d zeros", chain, seen[chain], flops);
+        $display("SCAN: chain %0d gives %b after %0d zeros", chain, seen[chain], shift_length);
         failures++;
       end
     end
