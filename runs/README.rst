@@ -76,6 +76,7 @@ the report, review or failing test that calls for it.
    handoff_eco_1         both         hand-off      n/r       n/r         n/r       n/r         n/r    n/r         n/r
    release_3             both         sign-off      +0.048    0.000       +0.072    19          0      n/r         48,365
    release_4             both         sign-off      +0.048    0.000       +0.072    19          0      n/r         48,365
+   gate_delays_1         both         function      n/r       n/r         n/r       n/r         n/r    n/r         n/r
    ====================  ===========  ============  ========  ==========  ========  ==========  =====  ==========  =======
 
 The four band runs share one record, band_study. bank_route_1 gathers five
@@ -91,6 +92,11 @@ the SRAMs. The top's cells exclude the four banks; top_signoff_1 counts
 them as sign-off places them, with its clock tree, repair and ECO cells.
 top_place_9 gives the flow's global route after the clock tree, and
 top_route_1 the flow's own extraction with hold at the fast corner.
+gate_delays_1 simulated the routed netlists of both levels with SDF and the
+kit models' timing checks at the slow and fast corners. No check was
+violated outside the resets, and the bench's ``ahb`` and ``mbist`` runs
+ended in its failure line on the revision that it expects. Its top is a
+layout whose ECO rounds left router violations.
 
 Three rows are not layouts. crossing_model is a run of the throughput model,
 which gave 3.690 accesses per cycle at Q = 3. power_workloads_1 computed power
