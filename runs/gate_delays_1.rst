@@ -24,14 +24,12 @@ The bank was built by ``make -f flow/bank.mk routed`` and its parasitics
 extracted by the sign-off command alone (``signoff run
 signoff/dcache_bank.toml --only parasitics --out
 build/signoff/dcache_bank_parasitics``, 22 s). The top was built by ``make
-layout-top`` on the same bank, but its final stage stopped at extraction::
-
-   Violations left: 1338 Short on Metal2, 995 Short on Metal3, 764 Short on Metal4, 556 Short on Metal5, ...
-   [WARNING DRT-9910] 5054 violations are left after 5 rounds; this call does not close the route.
-   [ERROR RCX-0577] 1530 faults of the layout; no parasitics are kept.
-
-The detailed route of ``5_3_route`` closed, and each of the three ECO rounds
-left router violations (4,105, 4,617 and 5,054). The stage had written
+layout-top`` on the same bank, but its final stage stopped at extraction,
+which found 1,530 faults of the layout (shorts between nets) and kept no
+parasitics. The detailed route of ``5_3_route`` closed, and each of the
+three ECO rounds left router violations (4,105, 4,617 and 5,054, mostly
+shorts on Metal2 to Metal5). The layout tool's lines are kept in
+``tools/layout_top_final.log``. The stage had written
 ``6_final.odb`` and ``6_final.v`` first, and make deleted ``6_final.def``.
 The DEF was written again from ``6_final.odb`` into
 ``build/gate_delays/top`` (equal to ``5_4_eco.def``), and its parasitics
