@@ -112,8 +112,9 @@ alone, five transfers).
 
 The ``ahb`` and ``mbist`` runs end in the bench's failure line because the
 bench expects revision 1 in the ID register and the IDCODE, while the RTL
-ties revision 2 (``56444302`` and ``2dc00a6b``). The RTL run of both ends
-the same way, so this is no finding of the netlists. These four runs stand
+ties revision 2 (``56444302`` and ``2dc00a6b``). Every error line of these
+runs is such a read (five in ``ahb``, two in ``mbist``), and the RTL run of
+both ends with the same lines, so this is no finding of the netlists. These four runs stand
 as misses, and ``make gate-delays`` fails.
 
 4. Clock lead
