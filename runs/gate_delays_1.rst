@@ -23,7 +23,9 @@ fast corners and the kit models' timing checks on, in the simulator
 The bank was built by ``make -f flow/bank.mk routed`` and its parasitics
 extracted by the sign-off command alone (``signoff run
 signoff/dcache_bank.toml --only parasitics --out
-build/signoff/dcache_bank_parasitics``, 22 s). The top was built by ``make
+build/signoff/dcache_bank_parasitics``, 22 s), whose files at both
+corners equal the flow's own extraction line for line but for the date. The
+top was built by ``make
 layout-top`` on the same bank, but its final stage stopped at extraction,
 which found 1,530 faults of the layout (shorts between nets) and kept no
 parasitics. The detailed route of ``5_3_route`` closed, and each of the
