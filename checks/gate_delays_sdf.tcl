@@ -36,7 +36,7 @@ set_load 0.015 [all_outputs]
 
 # The timer leaves the flops' clear arcs (RESET_B to Q) out by default and
 # the SDF then gives them no delay.
-set ::sta_preset_clr_arcs_enabled 1
+set ::sta_preset_clear_arcs_enabled 1
 
 # ----------------------------------------------------------------------------
 # Annotation of the parasitics
