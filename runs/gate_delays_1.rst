@@ -77,47 +77,52 @@ and the four unused tie cells of the revision.
 ==========
 
 The results are given in the table below. Times are wall times of the
-simulation alone. The whole call took 617 s, of which the SDF of both levels
-at both corners and the bad input took about two minutes.
+simulation alone. The whole call took 655 s, of which the SDF of both levels
+at both corners and the bad input took about two and a half minutes.
 
-==================  ======  ====  =====  =================  ==============================
-Run                 Corner  Wall  Viol.  Left out (resets)  Result
-==================  ======  ====  =====  =================  ==============================
-traffic_random      slow    38 s  0      51                 pass, 10,240 requests answered
-traffic_directed    slow    21 s  0      51                 pass, 2,571 requests
-traffic_ahb         slow    14 s  0      59                 fail, bench's ID expectation
-mbist               slow    54 s  0      51                 fail, bench's IDCODE
-                                                            expectation; March C- clear on
-                                                            all 16 SRAMs in both runs
-scan_bank           slow    11 s  0      0                  pass, 2 chains of 1,441
-scan_top            slow    103 s 0      0                  pass, 12 chains, 19,764 flops
-traffic_random      fast    34 s  0      0                  pass
-traffic_directed    fast    19 s  0      0                  pass
-traffic_ahb         fast    14 s  0      15                 fail, bench's ID expectation
-mbist               fast    51 s  0      0                  fail, bench's IDCODE
-                                                            expectation; March C- clear
-scan_bank           fast    10 s  0      0                  pass
-scan_top            fast    110 s 0      0                  pass
-==================  ======  ====  =====  =================  ==============================
+==================  ======  =====  =====  =================  ==============================
+Run                 Corner  Wall   Viol.  Left out (resets)  Result
+==================  ======  =====  =====  =================  ==============================
+traffic_random      slow    42 s   0      100                pass, 10,240 requests answered
+traffic_directed    slow    21 s   0      100                pass, 2,571 requests
+traffic_ahb         slow    15 s   0      104                fail, bench's ID expectation
+mbist               slow    59 s   0      100                fail, bench's IDCODE
+                                                             expectation; March C- clear on
+                                                             all 16 SRAMs in both runs
+scan_bank           slow    9 s    0      0                  pass, 2 chains of 1,441
+scan_top            slow    109 s  0      0                  pass, 12 chains, 19,764 flops
+traffic_random      fast    40 s   0      0                  pass
+traffic_directed    fast    20 s   0      0                  pass
+traffic_ahb         fast    14 s   0      12                 fail, bench's ID expectation
+mbist               fast    59 s   0      0                  fail, bench's IDCODE
+                                                             expectation; March C- clear
+scan_bank           fast    12 s   0      0                  pass
+scan_top            fast    112 s  0      0                  pass
+==================  ======  =====  =====  =================  ==============================
 
-No timing check was violated outside the resets in any run. The 51
-violations of the slow runs fall at 12.4 to 13 ns, at the first edges of
-the gated clocks, and are setup checks on 49 flops and two tag SRAMs. The
-eight further ones of the slow ``ahb`` run fall 3.5 ns after the core
-reset that the run asserts at 27,625.8 ns in mid-traffic, on the
-crossbar's mask registers, and the 15 of the fast run 3.8 to 4.1 ns after
-it, on bank 2's request queue, LRU and a tag SRAM and on three of the
-crossbar's input ready flags.
+No timing check was violated outside the resets in any run. The 100
+violations of the slow runs fall at 12.3 to 13.3 ns, at the first edges of
+the gated clocks, and are setup checks on 91 flops and five checks of tag
+SRAMs. The four further ones of the slow ``ahb`` run fall 3.6 to 3.7 ns
+after the core reset that the run asserts at 27,625.8 ns in mid-traffic, on
+the crossbar allocator's mask registers, and the 12 of the fast run 3.8 to
+4.1 ns after it, on bank 0's request queue and bank 2's tag SRAMs.
 The traffic runs carried transfers on every engine port, memory channel
-and the AHB port at each corner (the AHB port in the ``directed`` run
-alone, five transfers).
+and the AHB port at each corner. The AHB port carried five transfers in the
+passing ``directed`` run and 137 in the failing ``ahb`` run, whose
+transfers count too.
 
 The ``ahb`` and ``mbist`` runs end in the bench's failure line because the
 bench expects revision 1 in the ID register and the IDCODE, while the RTL
 ties revision 2 (``56444302`` and ``2dc00a6b``). Every error line of these
 runs is such a read (five in ``ahb``, two in ``mbist``), and the RTL run of
-both ends with the same lines, so this is no finding of the netlists. These four runs stand
-as misses, and ``make gate-delays`` fails.
+both ends with the same lines, so this is no finding of the netlists.
+These four runs stand as misses, and ``make gate-delays`` fails.
+
+A first call of the same target wrote the SDF with the timer's clear-arc
+variable under a wrong name, so all clear arcs (``RESET_B`` to ``Q``) had no
+delay. It gave the same verdicts, with 51 violations in the power-on reset
+of the slow runs where this one has 100.
 
 4. Clock lead
 =============
@@ -139,7 +144,8 @@ bench had sampled them. The testbench wrapper now feeds each clock to the
 design earlier by its mean arrival, which the SDF step times from the top's
 functional constraints.
 
-The random run before and after the lead is compared in the table below.
+The random run before and after the lead, both on the first call's SDF, is
+compared in the table below.
 
 ========================  ================  ================
 Slow corner, ``random``   Clock at the pin  Clock led 3.59 ns
