@@ -24,8 +24,8 @@ source flow/top/outline.tcl
 set die_polygon [list \
   0 0  $die_right 0  $die_right $notch_y  $notch_x $notch_y  $notch_x $die_top  0 $die_top]
 set core_polygon [list \
-  $core_x0 $core_y0  $core_right $core_y0  $core_right $north_y \
-  $notch_core_x $north_y  $notch_core_x $core_top  $core_x0 $core_top]
+  $core_x0 $core_y0  $core_right $core_y0  $core_right $notch_core_y \
+  $notch_core_x $notch_core_y  $notch_core_x $core_top  $core_x0 $core_top]
 
 initialize_floorplan -die_area $die_polygon -core_area $core_polygon -site CoreSite
 

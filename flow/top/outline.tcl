@@ -30,12 +30,18 @@ set channel      20.0
 set memory_strip 40.0
 set bank_halo    5.0
 
-# Band height: about 1,250 wires run along the band just east of the corner,
-# its busiest cut. Metal3 and Metal5 give 3.2 tracks per micron after the
-# router's reserve, and 15% stays free for the band's own logic, so the band
-# needs 1,250 / (3.2 x 0.85) = 460 um, or 122 rows.
-set band_rows    122
-set band_height  [expr {$band_rows * $row_height}]
+# Released outline: chip integration places the die and its notch
+# unchanged, whatever the bank's height, so the band takes the height that
+# the two bank rows leave.
+set released_die_right 4233.12
+set released_die_top   2298.24
+set released_notch_x   3430.08
+set released_notch_y   1383.48
+
+# About 1,250 wires run along the band just east of the corner, its busiest
+# cut. At 3.2 tracks per micron on Metal3 and Metal5 they alone fill
+# 390 um, so a band under 104 rows cannot carry them.
+set band_rows_least 104
 
 # ----------------------------------------------------------------------------
 # Derived outline, core coordinates in microns
@@ -49,8 +55,14 @@ set core_x0      $margin_x
 set core_y0      $margin_y
 set south_y      $core_y0
 set band_y       [expr {$south_y + $bank_span}]
-set north_y      [expr {$band_y + $band_height}]
-set core_top     [expr {$north_y + $bank_span}]
+set die_top      $released_die_top
+set core_top     [expr {$die_top - $margin_y}]
+set north_y      [expr {$core_top - $bank_span}]
+set band_height  [expr {$north_y - $band_y}]
+set band_rows    [expr {round($band_height / $row_height)}]
+if {$band_rows < $band_rows_least} {
+  error "outline: a bank of $bank_height um leaves the band $band_rows rows, under $band_rows_least"
+}
 
 # The banks' west edges lie on the global router's gcell lines (7.2 um,
 # 15 sites, from the origin). An edge inside a gcell leaves it looking free
@@ -66,9 +78,17 @@ set bank1_x      [snap_up [expr {$bank0_x + $bank_width + $channel}] $gcell_widt
 set notch_core_x [snap [expr {$bank1_x + $bank_width + $memory_strip}] $site_width]
 
 set die_right    [expr {$core_right + $margin_x}]
-set die_top      [expr {$core_top + $margin_y}]
 set notch_x      [expr {$notch_core_x + $margin_x}]
-set notch_y      [expr {$north_y + $margin_y}]
+set notch_y      $released_notch_y
+set notch_core_y [expr {$notch_y - $margin_y}]
+foreach {name released} {die_right released_die_right notch_x released_notch_x} {
+  if {abs([set $name] - [set $released]) > 1e-6} {
+    error "outline: $name is [set $name] um, and the released outline has [set $released]"
+  }
+}
+if {$north_y > $notch_core_y + 1e-6} {
+  error "outline: the north banks start at $north_y um, above the notch's south edge"
+}
 
 # Bank sites: south row upright, north row mirrored about the x axis, so every
 # pin edge faces the band

@@ -69,9 +69,12 @@ proc engine_bits {port} {
 # Engine ports 0 to 3: west edge of the band and the corner, north to south
 # ----------------------------------------------------------------------------
 
+# The ports span the band and the corner up to the notch's south edge less
+# one core margin, where the north banks stood in release 1.0, so that
+# the pins stay where they were released whatever the bank's height.
 set gap     10.0
-set top     [expr {$north_y - $gap}]
-set span    [expr {($north_y - $south_y - $gap) / 4.0}]
+set top     [expr {$notch_core_y - $gap}]
+set span    [expr {($notch_core_y - $south_y - $gap) / 4.0}]
 for {set port 0} {$port < 4} {incr port} {
   set upper [expr {$top - $port * $span}]
   place_along [engine_bits $port] x 0.0 $upper [expr {$upper - $span + $gap}] Metal3
