@@ -78,6 +78,36 @@ foreach name [lsort [array names bank_site]] {
 cut_rows -halo_width_x $bank_halo -halo_width_y $bank_halo
 
 # ----------------------------------------------------------------------------
+# Rows off the grid's straps
+# ----------------------------------------------------------------------------
+
+# A row piece that no TopMetal1 strap of VDD or of VSS crosses keeps
+# Metal1 rails that the grid generator cannot strap (PDN-0178). Such pieces
+# lie in the plain channels between banks and at their ends, where no cell
+# is wanted, so they are removed.
+proc crossed_by_strap {x0 x1 shift} {
+  set first [expr {$::core_x0 + $::tm1_offset + $shift - $::tm1_width / 2.0}]
+  set step  [expr {floor(($x0 - $first - $::tm1_width) / $::tm1_pitch) + 1}]
+  set left  [expr {$first + max($step, 0) * $::tm1_pitch}]
+  expr {$left < $x1}
+}
+
+set removed_rows  0
+set removed_sites 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set x0 [ord::dbu_to_microns [$box xMin]]
+  set x1 [ord::dbu_to_microns [$box xMax]]
+  if {[crossed_by_strap $x0 $x1 0.0] && [crossed_by_strap $x0 $x1 [expr {$tm1_pitch / 2.0}]]} continue
+  puts [format "row off the straps: %-12s x %8.2f to %8.2f, y %8.2f, %4d sites" [$row getName] \
+    $x0 $x1 [ord::dbu_to_microns [$box yMin]] [$row getSiteCount]]
+  incr removed_rows
+  incr removed_sites [$row getSiteCount]
+  odb::dbRow_destroy $row
+}
+puts "rows off the straps removed: $removed_rows, $removed_sites sites"
+
+# ----------------------------------------------------------------------------
 # Checks and report
 # ----------------------------------------------------------------------------
 

@@ -43,6 +43,13 @@ set released_notch_y   1383.48
 # 390 um, so a band under 104 rows cannot carry them.
 set band_rows_least 104
 
+# TopMetal1 straps of the core grid, VDD first and VSS half a pitch on,
+# both counted from the core's west edge to the strap's centre. Rows that
+# these straps do not cross are left out at the floorplan.
+set tm1_width      4.0
+set tm1_pitch      50.0
+set tm1_offset     20.0
+
 # ----------------------------------------------------------------------------
 # Derived outline, core coordinates in microns
 # ----------------------------------------------------------------------------

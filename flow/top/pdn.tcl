@@ -30,7 +30,7 @@ set tm2_pitch 40.0
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 50.0 -offset 20.0
+add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_width -pitch $tm1_pitch -offset $tm1_offset
 add_pdn_stripe -grid core -layer TopMetal2 -width $tm2_width -pitch $tm2_pitch \
   -offset 0.0 -extend_to_boundary
 
@@ -50,7 +50,21 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 define_pdn_grid -name banks -macro -cells dcache_bank -grid_over_boundary -halo $bank_halo
 add_pdn_connect -grid banks -layers {TopMetal1 TopMetal2}
 
-pdngen
+# A Metal1 channel that the generator leaves unstrapped (PDN-0178) means a
+# row off the straps, which the floorplan should have removed.
+tee -variable ::grid_messages pdngen
+if {![regexp {PDN-0001\] Inserting grid} $::grid_messages]} {
+  error "pdn: the grid generator's messages were not captured"
+}
+set unstrapped [regexp -all -inline {PDN-0178\] Remaining channel [^\n]*} $::grid_messages]
+foreach message $unstrapped {
+  puts "pdn: unstrapped: [regsub {^PDN-0178\] } $message {}]"
+}
+if {[llength $unstrapped]} {
+  error "pdn: [llength $unstrapped] Metal1 channels left unstrapped (PDN-0178)"
+}
+puts [format "%-36s %8d" "row removals by the grid (PDN-0253)" \
+  [llength [regexp -all -inline {PDN-0253\]} $::grid_messages]]]
 
 # ----------------------------------------------------------------------------
 # Taps
