@@ -108,6 +108,40 @@ foreach row [$block getRows] {
 puts "rows off the straps removed: $removed_rows, $removed_sites sites"
 
 # ----------------------------------------------------------------------------
+# Rows at bank 2's north-west corner
+# ----------------------------------------------------------------------------
+
+# The crossbar's wires from the corner turn into the band beside bank 2's
+# north-west corner. The rows there are cut back, so that no rail's via
+# stacks to the TopMetal1 straps close Metal2 to Metal5 tracks and no cell
+# takes them for its pins.
+lassign [lmap value $mouth_zone { ord::microns_to_dbu $value }] zone_x0 zone_y0 zone_x1 zone_y1
+set mouth_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] <= $zone_x0 || [$box xMin] >= $zone_x1 || [$box yMax] <= $zone_y0 || [$box yMin] >= $zone_y1} continue
+  set site    [$row getSite]
+  set pitch   [$site getWidth]
+  set name    [$row getName]
+  set orient  [$row getOrient]
+  set y       [$box yMin]
+  set x0      [$box xMin]
+  set x1      [$box xMax]
+  odb::dbRow_destroy $row
+  set west_sites [expr {($zone_x0 - $x0) / $pitch}]
+  if {$west_sites > 0} {
+    odb::dbRow_create $block ${name}_w $site $x0 $y $orient HORIZONTAL $west_sites $pitch
+  }
+  set east_x [expr {$x0 + int(ceil(double($zone_x1 - $x0) / $pitch)) * $pitch}]
+  set east_sites [expr {($x1 - $east_x) / $pitch}]
+  if {$east_sites > 0} {
+    odb::dbRow_create $block ${name}_e $site $east_x $y $orient HORIZONTAL $east_sites $pitch
+  }
+  incr mouth_rows
+}
+puts "rows cut back at bank 2's north-west corner: $mouth_rows"
+
+# ----------------------------------------------------------------------------
 # Checks and report
 # ----------------------------------------------------------------------------
 

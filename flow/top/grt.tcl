@@ -41,21 +41,18 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# A few tracks over the reserve are left to the detailed router, whose
-# violation count then decides: after the last full route the top stayed
-# two tracks over the 5% on Metal2 beside bank 2's north-west corner, where
-# no gcell edge was over its real track count. With the hold buffers of the
-# corner-scaled bank views the route after repair kept 19 tracks beside the
-# notch's south-west corner, and the detailed route left no violation
-# there (run top_route_2).
-set overflow_left_to_detail 20
+# The route after the hold repair is the one that the detailed router
+# follows, and it must end with no overflow. The route before the repair
+# serves the repair's wire estimates alone, so a few tracks over are let
+# pass there.
+set overflow_before_repair 20
 
 # A trial carries overflow on to the later stages instead of stopping here.
 set allow_congestion [expr {$::env(TOP_ALLOW_CONGESTION) eq "1"}]
 
 # The router is let finish with overflow, and each call is judged by the
 # total of its last congestion table.
-proc route_without_overflow {} {
+proc route_without_overflow {allowed} {
   set report $::build/reports/grt_congestion.rpt
   file delete $report
   # The overflow was still falling after the router's 50 extra rounds
@@ -69,8 +66,8 @@ proc route_without_overflow {} {
   set overflow [lindex $totals end]
   if {$overflow == 0} {
     puts "Global route: no overflow"
-  } elseif {$overflow <= $::overflow_left_to_detail} {
-    puts "Global route: overflow of $overflow tracks, within the reserve, left to the detailed router"
+  } elseif {$overflow <= $allowed} {
+    puts "Global route: overflow of $overflow tracks, within the $allowed let pass before the repair"
   } elseif {$::allow_congestion} {
     puts "Global route: overflow of $overflow tracks, carried on for a trial (TOP_ALLOW_CONGESTION=1)"
   } else {
@@ -171,7 +168,7 @@ puts [format "%-28s %8.1f um" "diode move, largest" [lindex $moves end]]
 # Global route
 # ----------------------------------------------------------------------------
 
-route_without_overflow
+route_without_overflow $overflow_before_repair
 
 estimate_parasitics -global_routing
 report_corners grt_before_repair
@@ -195,7 +192,7 @@ global_route -end_incremental -allow_congestion
 
 # The incremental update can leave a track or two of overflow beside the
 # new cells, which a full route clears.
-route_without_overflow
+route_without_overflow 0
 
 estimate_parasitics -global_routing
 report_corners grt_before_antennas

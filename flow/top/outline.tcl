@@ -77,8 +77,16 @@ if {$band_rows < $band_rows_least} {
 # corner, where the crossbar's wires turn into the band, that left the
 # route a few tracks short.
 set gcell_width  7.2
-set bank2_x      [snap_up [expr {$core_x0 + $corner_width}] $gcell_width]
-set bank3_x      [snap_up [expr {$bank2_x + $bank_width + $channel}] $gcell_width]
+set corner_edge  [snap_up [expr {$core_x0 + $corner_width}] $gcell_width]
+set bank3_x      [snap_up [expr {$corner_edge + $bank_width + $channel}] $gcell_width]
+
+# Bank 2 stands one gcell east of the corner's edge, and the channel
+# between banks 2 and 3 is that much narrower. The crossbar's wires from
+# the corner turn into the band beside bank 2's north-west corner, where
+# the gcells along the bank's west edge were a track short of them at
+# every global route.
+set mouth_width  $gcell_width
+set bank2_x      [expr {$corner_edge + $mouth_width}]
 set core_right   [snap [expr {$bank3_x + $bank_width + $site_width / 2}] $site_width]
 set bank0_x      [snap_up [expr {$core_x0 + $west_strip}] $gcell_width]
 set bank1_x      [snap_up [expr {$bank0_x + $bank_width + $channel}] $gcell_width]
@@ -106,7 +114,7 @@ array set bank_site [list \
   u_bank3 [list $bank3_x $south_y R0]]
 
 # Logic regions {x0 y0 x1 y1}
-set corner_box     [list $core_x0 $south_y [expr {$bank2_x - $bank_halo}] $band_y]
+set corner_box     [list $core_x0 $south_y [expr {$corner_edge - $bank_halo}] $band_y]
 set band_box       [list $core_x0 $band_y $core_right $north_y]
 set band_east_box  [list [expr {$bank1_x + $bank_width}] $band_y $core_right $north_y]
 set west_strip_box [list $core_x0 $north_y [expr {$bank0_x - $bank_halo}] $core_top]
@@ -153,6 +161,9 @@ foreach name [array names bank_site] {
 set memory_side_box [list [lindex $band_east_box 0] [expr {$band_middle + 2.0}] $core_right $north_y]
 
 # Bank 2's north-west corner, where the crossbar's wires turn from the
-# corner into the band: cells are held to a lower density there
+# corner into the band: no rows stand in the zone beside the bank's corner,
+# and cells are held to a lower density around it
+set mouth_zone [list [expr {$corner_edge - 60.0}] [expr {$band_y - 40.0}] \
+                     [expr {$bank2_x - $bank_halo}] [expr {$band_y + 40.0}]]
 set corner_mouth_box [list [expr {$bank2_x - 100.0}] [expr {$band_y - 120.0}] \
                            [expr {$bank2_x + 60.0}] [expr {$band_y + 80.0}]]
