@@ -79,6 +79,14 @@ proc report_to {name command} {
   tee -file $::build/reports/$name.rpt $command
 }
 
+# Lines of a report, into its file and the log
+proc write_report {path lines} {
+  set file [open $path w]
+  puts $file [join $lines \n]
+  close $file
+  puts [join $lines \n]
+}
+
 # Setup and hold at each corner
 proc report_corners {stage} {
   foreach corner {slow fast} {
@@ -88,4 +96,20 @@ proc report_corners {stage} {
   report_to ${stage}_wns  {report_wns -digits 3}
   report_to ${stage}_tns  {report_tns -digits 3}
   report_to ${stage}_hold {report_worst_slack -min -digits 3}
+}
+
+# Detailed route on the signal layers. Returns the violation count of the
+# router's last iteration, the one that stands.
+proc detailed_route_counted {drc_report args} {
+  tee -variable ::route_messages [list detailed_route \
+    -output_drc           $drc_report \
+    -bottom_routing_layer [lindex $::signal_layers 0] \
+    -top_routing_layer    [lindex $::signal_layers 1] \
+    -verbose 1 \
+    {*}$args]
+  set counts [regexp -all -inline {Number of violations = (\d+)} $::route_messages]
+  if {![llength $counts]} {
+    error "the detailed route printed no violation count"
+  }
+  lindex $counts end
 }

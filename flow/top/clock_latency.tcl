@@ -96,3 +96,69 @@ proc bank_offsets {banks bank_libs top_mean} {
   }
   return $offsets
 }
+
+# Cell that drives a net, or "" when none does
+proc net_driver {net} {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  return $driver
+}
+
+# Buffer of one master ahead of a clock pin, at the place of a given cell.
+# Returns the buffer's name.
+proc insert_clock_delay {master load_pin place name} {
+  lassign [$place getLocation] x y
+  set cell [insert_buffer -buffer_cell $master -load_pins [get_pins $load_pin] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name $name -net_name $name]
+  if {[catch {get_full_name $cell} full]} {
+    set full [$cell getName]
+  }
+  if {[[ord::get_db_block] findInst $full] eq "NULL"} {
+    error "clock latency: delay buffer $full ahead of $load_pin not found"
+  }
+  return $full
+}
+
+# Register latency of each clock, and clk_core at each bank pin with its
+# view's insertion delay, into reports/STAGE_clock_trees.rpt
+proc report_clock_trees {stage} {
+  set header [format "%-9s %-6s %6s %9s %9s %9s %9s" \
+    "Clock" "Corner" "Sinks" "Min (ns)" "Max (ns)" "Mean (ns)" "Skew (ns)"]
+  set lines [list "Latency at the top's rising-edge registers" $header]
+  set top_mean [dict create]
+  foreach clock {clk_core hclk tck} {
+    set pins [top_register_pins $clock]
+    foreach corner {slow fast} {
+      lassign [latency_spread $pins $clock $corner] count low high mean
+      dict set top_mean $clock $corner $mean
+      lappend lines [format "%-9s %-6s %6d %9.3f %9.3f %9.3f %9.3f" \
+        $clock $corner $count $low $high $mean [expr {$high - $low}]]
+    }
+  }
+
+  # A bank's registers see its pin's arrival plus the insertion delay of
+  # its view. The offset is the top's mean less that sum.
+  lappend lines "" "Latency of clk_core at each bank, with the insertion delay of its view"
+  lappend lines [format "%-8s %-6s %9s %9s %9s %9s %9s %9s" \
+    "Bank" "Corner" "Pin (ns)" "Slew (ns)" "Int. min" "Int. max" "Top mean" "Offset"]
+  foreach bank $::banks {
+    set pin [get_pins $bank/clk]
+    foreach corner {slow fast} {
+      set arrival [pin_latency $pin clk_core $corner]
+      if {$arrival eq ""} {
+        error "clock latency: clk_core does not reach $bank/clk at $corner"
+      }
+      set slew [pin_slew $pin $corner]
+      set low  [internal_latency [dict get $::bank_libs $corner] min $slew]
+      set high [internal_latency [dict get $::bank_libs $corner] max $slew]
+      set mean [dict get $top_mean clk_core $corner]
+      lappend lines [format "%-8s %-6s %9.3f %9.3f %9.3f %9.3f %9.3f %9.3f" \
+        $bank $corner $arrival $slew $low $high $mean [expr {$mean - $arrival - $high}]]
+    }
+  }
+  write_report $::build/reports/${stage}_clock_trees.rpt $lines
+}
+

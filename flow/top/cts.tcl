@@ -150,26 +150,13 @@ proc bank_error {bank added} {
 proc add_bank_delay {bank master} {
   set block [ord::get_db_block]
   set net [[[$block findInst $bank] findITerm clk] getNet]
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-  }
+  set driver [net_driver $net]
   if {$driver eq ""} {
     error "cts: the clock of $bank has no driver on [$net getName]"
   }
-  lassign [$driver getLocation] x y
-  set cell [insert_buffer -buffer_cell $master -load_pins [get_pins $bank/clk] \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name ${bank}_clock_delay -net_name ${bank}_clock_delay]
-  if {[catch {get_full_name $cell} name]} {
-    set name [$cell getName]
-  }
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    error "cts: delay buffer $name of $bank not found"
-  }
+  set name [insert_clock_delay $master $bank/clk $driver ${bank}_clock_delay]
   if {[$driver getGroup] ne "NULL"} {
-    [$driver getGroup] addInst $inst
+    [$driver getGroup] addInst [$block findInst $name]
   }
   [[[$block findInst $bank] findITerm clk] getNet] setSigType CLOCK
   return $name
@@ -214,83 +201,31 @@ foreach bank $banks {
 }
 estimate_parasitics -placement
 
-set report [open $build/reports/cts_bank_delays.rpt w]
-puts $report [format "%-8s %10s %10s %10s %10s %10s  %s" \
-  "Bank" "Want slow" "Want fast" "Added slow" "Added fast" "Left (ns)" "Buffers"]
+set lines [list [format "%-8s %10s %10s %10s %10s %10s  %s" \
+  "Bank" "Want slow" "Want fast" "Added slow" "Added fast" "Left (ns)" "Buffers"]]
 dict for {bank data} $bank_delays {
   lassign $data names added left
   set masters [lmap name $names { get_property [get_cells $name] ref_name }]
-  puts $report [format "%-8s %10.3f %10.3f %10.3f %10.3f %10.3f  %s" $bank \
+  lappend lines [format "%-8s %10.3f %10.3f %10.3f %10.3f %10.3f  %s" $bank \
     [dict get $wanted $bank slow] [dict get $wanted $bank fast] \
     [dict get $added slow] [dict get $added fast] $left [expr {[llength $masters] ? [join $masters] : "none"}]]
 }
-close $report
-set report [open $build/reports/cts_bank_delays.rpt r]
-puts [read $report]
-close $report
+write_report $build/reports/cts_bank_delays.rpt $lines
 
 # ----------------------------------------------------------------------------
 # Insertion delay and skew
 # ----------------------------------------------------------------------------
 
-proc report_clock_trees {stage} {
-  set report [open $::build/reports/${stage}_clock_trees.rpt w]
-  set header [format "%-9s %-6s %6s %9s %9s %9s %9s" \
-    "Clock" "Corner" "Sinks" "Min (ns)" "Max (ns)" "Mean (ns)" "Skew (ns)"]
-  puts $report "Latency at the top's rising-edge registers"
-  puts $report $header
-  set top_mean [dict create]
-  foreach clock {clk_core hclk tck} {
-    set pins [top_register_pins $clock]
-    foreach corner {slow fast} {
-      lassign [latency_spread $pins $clock $corner] count low high mean
-      dict set top_mean $clock $corner $mean
-      puts $report [format "%-9s %-6s %6d %9.3f %9.3f %9.3f %9.3f" \
-        $clock $corner $count $low $high $mean [expr {$high - $low}]]
-    }
-  }
-
-  # A bank's registers see its pin's arrival plus the insertion delay of
-  # its view. The offset is the top's mean less that sum.
-  puts $report ""
-  puts $report "Latency of clk_core at each bank, with the insertion delay of its view"
-  puts $report [format "%-8s %-6s %9s %9s %9s %9s %9s %9s" \
-    "Bank" "Corner" "Pin (ns)" "Slew (ns)" "Int. min" "Int. max" "Top mean" "Offset"]
-  foreach bank $::banks {
-    set pin [get_pins $bank/clk]
-    foreach corner {slow fast} {
-      set arrival [pin_latency $pin clk_core $corner]
-      if {$arrival eq ""} {
-        error "cts: clk_core does not reach $bank/clk at $corner"
-      }
-      set slew [pin_slew $pin $corner]
-      set low  [internal_latency [dict get $::bank_libs $corner] min $slew]
-      set high [internal_latency [dict get $::bank_libs $corner] max $slew]
-      set mean [dict get $top_mean clk_core $corner]
-      puts $report [format "%-8s %-6s %9.3f %9.3f %9.3f %9.3f %9.3f %9.3f" \
-        $bank $corner $arrival $slew $low $high $mean [expr {$mean - $arrival - $high}]]
-    }
-  }
-  close $report
-
-  set report [open $::build/reports/${stage}_clock_trees.rpt r]
-  puts [read $report]
-  close $report
-}
-
 # Cells from the clk_core port to each bank's clock pin, root first
 proc report_trunks {} {
   set report [open $::build/reports/cts_trunks.rpt w]
   puts $report [format "%-8s %-36s %-16s %9s %9s %7s" "Bank" "Cell" "Master" "x (um)" "y (um)" "Fanout"]
-  foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
+  foreach bank $::banks {
     set net  [[[ord::get_db_block] findInst $bank] findITerm clk]
     set net  [$net getNet]
     set rows {}
     while {[llength [$net getBTerms]] == 0} {
-      set driver ""
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-      }
+      set driver [net_driver $net]
       if {$driver eq ""} {
         error "cts: the clock of $bank has no driver on [$net getName]"
       }

@@ -141,28 +141,12 @@ global_route -end_incremental
 # left to move them; a whole detailed route from the guides clears them,
 # as the route stage does.
 if {!$size_only} {
-  set rerouted 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr rerouted
-    }
-  }
+  lassign [unroute_changed_nets {}] - rerouted
   puts "ECO: $rerouted signal nets routed again from the guides"
 }
 
-tee -variable ::route_messages [list detailed_route \
-  -output_drc           $build/reports/${to}_drc.rpt \
-  -bottom_routing_layer [lindex $signal_layers 0] \
-  -top_routing_layer    [lindex $signal_layers 1] \
-  -verbose 1]
-set counts [regexp -all -inline {Number of violations = (\d+)} $::route_messages]
-if {![llength $counts]} {
-  error "eco: the detailed route printed no violation count"
-}
-puts "ECO route: [lindex $counts end] violations left, see reports/${to}_drc.rpt"
+set violations [detailed_route_counted $build/reports/${to}_drc.rpt]
+puts "ECO route: $violations violations left, see reports/${to}_drc.rpt"
 
 filler_placement $fill_cells
 global_connect

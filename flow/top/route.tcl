@@ -29,19 +29,8 @@ if {$time_limit > 0} {
   puts "Detailed route: a trial, stopped after $time_limit s (TOP_ROUTE_TIME_LIMIT)"
 }
 
-tee -variable ::route_messages [list detailed_route \
-  -output_drc           $build/reports/route_drc.rpt \
-  -bottom_routing_layer [lindex $signal_layers 0] \
-  -top_routing_layer    [lindex $signal_layers 1] \
-  -verbose 1 \
-  {*}$limit_options]
-
-# The count of the router's last iteration is the one that stands
-set counts [regexp -all -inline {Number of violations = (\d+)} $::route_messages]
-if {![llength $counts]} {
-  error "route: the detailed route printed no violation count"
-}
-puts "Detailed route: [lindex $counts end] violations left, see reports/route_drc.rpt"
+set violations [detailed_route_counted $build/reports/route_drc.rpt {*}$limit_options]
+puts "Detailed route: $violations violations left, see reports/route_drc.rpt"
 
 # ----------------------------------------------------------------------------
 # Fill

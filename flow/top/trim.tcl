@@ -48,26 +48,21 @@ proc top_clock_mean {bank_libs} {
   return $mean
 }
 
-proc report_bank_offsets {file title banks bank_libs top_mean} {
-  puts $file $title
-  puts $file [format "%-8s %10s %10s  %s" "Bank" "Slow (ns)" "Fast (ns)" "Delay cells"]
+proc bank_offset_lines {title banks bank_libs top_mean} {
+  set lines [list $title [format "%-8s %10s %10s  %s" "Bank" "Slow (ns)" "Fast (ns)" "Delay cells"]]
   dict for {bank offsets} [bank_offsets $banks $bank_libs $top_mean] {
     set masters [lmap name [bank_delay_cells $bank] { get_property [get_cells $name] ref_name }]
-    puts $file [format "%-8s %10.3f %10.3f  %s" $bank [dict get $offsets slow] [dict get $offsets fast] \
+    lappend lines [format "%-8s %10.3f %10.3f  %s" $bank [dict get $offsets slow] [dict get $offsets fast] \
       [expr {[llength $masters] ? [join $masters] : "none"}]]
   }
-  puts $file ""
+  lappend lines ""
 }
 
 # A buffer of one master ahead of a bank's delay cells, at their place
 proc add_bank_delay {bank master} {
   set last [lindex [bank_delay_cells $bank] end]
-  set inst [[ord::get_db_block] findInst $last]
-  lassign [$inst getLocation] x y
   unset_dont_touch [get_cells $last]
-  insert_buffer -buffer_cell $master -load_pins [get_pins $last/A] \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name ${bank}_clock_delay_trim -net_name ${bank}_clock_delay_trim
+  insert_clock_delay $master $last/A [[ord::get_db_block] findInst $last] ${bank}_clock_delay_trim
   set_dont_touch [get_cells [bank_delay_cells $bank]]
 }
 
@@ -84,8 +79,7 @@ proc size_bank_delay {name master} {
 # bank. Every change is tried and taken back before the best is made.
 proc trim_bank_clocks {banks bank_libs report} {
   set top_mean [top_clock_mean $bank_libs]
-  set file [open $report w]
-  report_bank_offsets $file "Before the trim, bank register mean before the top's, ns" $banks $bank_libs $top_mean
+  set lines [bank_offset_lines "Before the trim, bank register mean before the top's, ns" $banks $bank_libs $top_mean]
 
   foreach bank $banks {
     if {![llength [bank_delay_cells $bank]]} {
@@ -132,17 +126,14 @@ proc trim_bank_clocks {banks bank_libs report} {
       } else {
         set action "sized [lindex $change 1] to [lindex $change 2]"
       }
-      puts $file [format "%-8s %s, worst offset %.3f ns" $bank $action $error_now]
+      lappend lines [format "%-8s %s, worst offset %.3f ns" $bank $action $error_now]
     }
     set top_mean [top_clock_mean $bank_libs]
   }
 
-  puts $file ""
-  report_bank_offsets $file "After the trim, bank register mean before the top's, ns" $banks $bank_libs $top_mean
-  close $file
-  set file [open $report]
-  puts [read $file]
-  close $file
+  lappend lines ""
+  lappend lines {*}[bank_offset_lines "After the trim, bank register mean before the top's, ns" $banks $bank_libs $top_mean]
+  write_report $report $lines
 }
 
 # ----------------------------------------------------------------------------
@@ -157,8 +148,7 @@ proc trim_bank_clocks {banks bank_libs report} {
 # are left as built, since the check holds register pins alone.
 
 proc size_clock_drivers {report} {
-  set file [open $report w]
-  puts $file [format "%-40s %-16s %-16s %10s %10s" "Driver" "Was" "Now" "Before" "After"]
+  set lines [list [format "%-40s %-16s %-16s %10s %10s" "Driver" "Was" "Now" "Before" "After"]]
   set sized 0
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
@@ -192,12 +182,9 @@ proc size_clock_drivers {report} {
     if {[get_property $cell ref_name] ne $master} {
       incr sized
     }
-    puts $file [format "%-40s %-16s %-16s %10.3f %10.3f" $name $master \
+    lappend lines [format "%-40s %-16s %-16s %10.3f %10.3f" $name $master \
       [get_property $cell ref_name] $before $after]
   }
-  puts $file "$sized clock drivers sized"
-  close $file
-  set file [open $report]
-  puts [read $file]
-  close $file
+  lappend lines "$sized clock drivers sized"
+  write_report $report $lines
 }
