@@ -58,11 +58,20 @@ proc bank_offset_lines {title banks bank_libs top_mean} {
   lappend lines ""
 }
 
-# A buffer of one master ahead of a bank's delay cells, at their place
+# A buffer of one master ahead of a bank's delay cells, at their place. A
+# bank that the tree stage left without one gets it ahead of its clock pin,
+# at the place of the pin's driver.
 proc add_bank_delay {bank master} {
-  set last [lindex [bank_delay_cells $bank] end]
-  unset_dont_touch [get_cells $last]
-  insert_clock_delay $master $last/A [[ord::get_db_block] findInst $last] ${bank}_clock_delay_trim
+  set block [ord::get_db_block]
+  set last  [lindex [bank_delay_cells $bank] end]
+  if {$last eq ""} {
+    set net [[[$block findInst $bank] findITerm clk] getNet]
+    insert_clock_delay $master $bank/clk [net_driver $net] ${bank}_clock_delay_trim
+    [[[$block findInst $bank] findITerm clk] getNet] setSigType CLOCK
+  } else {
+    unset_dont_touch [get_cells $last]
+    insert_clock_delay $master $last/A [$block findInst $last] ${bank}_clock_delay_trim
+  }
   set_dont_touch [get_cells [bank_delay_cells $bank]]
 }
 
@@ -82,9 +91,6 @@ proc trim_bank_clocks {banks bank_libs report} {
   set lines [bank_offset_lines "Before the trim, bank register mean before the top's, ns" $banks $bank_libs $top_mean]
 
   foreach bank $banks {
-    if {![llength [bank_delay_cells $bank]]} {
-      error "trim: $bank has no delay cell ahead of its clock pin"
-    }
     set error_now [bank_trim_error $bank $bank_libs $top_mean]
     if {$error_now eq ""} {
       set error_now 1e9
