@@ -219,7 +219,8 @@ $(foreach stage,$(TOP_TIMED),$(foreach mode,$(TIMING_MODES),$(foreach corner,$(T
 define eco_round
 $$(eval $$(call input_sums,$(2),flow/top/eco.tcl flow/top/backend.tcl flow/common/parasitics.tcl \
   flow/common/eco_nets.tcl flow/top/clock_latency.tcl flow/top/trim.tcl $(TOP_BUILD)/$(1).def \
-  $(TOP_BUILD)/extract/$(1)_slow.spef $(TOP_BUILD)/extract/$(1)_fast.spef $(TOP_SDC) $(BANK_LIB) $(BANK_FAST_LIB) $(BANK_LEF)))
+  $(TOP_BUILD)/extract/$(1)_slow.spef $(TOP_BUILD)/extract/$(1)_fast.spef $(TOP_SDC) $(BANK_LIB) $(BANK_FAST_LIB) \
+  $(TOP_BUILD)/grt_trial.txt $(BANK_LEF)))
 
 $(TOP_BUILD)/$(2).def: $(TOP_BUILD)/$(2).sums
 	ECO_FROM=$(1) ECO_TO=$(2) ECO_UNBUFFER=$(3) ECO_TRIM=$(4) ECO_SIZE_ONLY=$(5) $$(call PNR_CMD,flow/top/eco.tcl,$(TOP_BUILD)/$(2).log)

@@ -67,6 +67,55 @@ set layout_dont_use {
 # Lowest and highest signal and clock layer
 set signal_layers {Metal2 Metal5}
 
+# Share of each layer kept back for the detailed router. Metal2 carries
+# the standard cells' pin access and keeps 5%; a tenth left it three tracks
+# short beside bank 2's north-west corner, where the crossbar's wires turn
+# into the band. The layers above reach no standard-cell pin, so their
+# tracks are not held back: the top's wires use about a third of them, but
+# gather above the crossbar's box, where 30% kept back left a few thousand
+# tracks short, and 5% still some 60, though no gcell edge was over its
+# real track count.
+set router_reserve {
+  Metal2  0.05
+  Metal3  0.0
+  Metal4  0.0
+  Metal5  0.0
+}
+
+proc set_router_reserve {} {
+  foreach {layer adjustment} $::router_reserve {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+
+# A trial carries overflow on to the later stages instead of stopping.
+set allow_congestion [expr {[info exists ::env(TOP_ALLOW_CONGESTION)] && $::env(TOP_ALLOW_CONGESTION) eq "1"}]
+
+# Full global route, let finish with overflow and judged by the total of
+# its last congestion table against the tracks allowed over
+proc route_without_overflow {allowed report_name} {
+  set report $::build/reports/$report_name.rpt
+  file delete $report
+  # The overflow was still falling after the router's 50 extra rounds
+  # of rerouting, so it gets 100.
+  set options [list -congestion_iterations 100 -congestion_report_file $report -verbose -allow_congestion]
+  tee -variable ::route_messages [list global_route {*}$options]
+  set totals [regexp -all -inline {\nTotal\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $::route_messages]
+  if {![llength $totals]} {
+    error "the global route printed no congestion table"
+  }
+  set overflow [lindex $totals end]
+  if {$overflow == 0} {
+    puts "Global route: no overflow"
+  } elseif {$overflow <= $allowed} {
+    puts "Global route: overflow of $overflow tracks, within the $allowed let pass here"
+  } elseif {$::allow_congestion} {
+    puts "Global route: overflow of $overflow tracks, carried on for a trial (TOP_ALLOW_CONGESTION=1)"
+  } else {
+    error "global route overflows by $overflow tracks, see reports/$report_name.rpt"
+  }
+}
+
 # Plain fill only. The decap cells break Metal1 spacing (M1.b) in the kit's
 # deck.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

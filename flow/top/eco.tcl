@@ -135,14 +135,18 @@ puts "ECO: $cell_count cells added, sized or moved, $net_count nets given new gu
 
 global_route -end_incremental
 
-# After a full round every signal wire is routed again on the new guides.
-# Routed again alone, the touched nets left 20 to 30 shorts beside bank 2's
-# north-west corner, where the crossbar's wires turn into the band and no track is
-# left to move them; a whole detailed route from the guides clears them,
-# as the route stage does.
+# After a full round every signal wire is routed again, as the route stage
+# routes it: a new global route with the same reserve, which must end with
+# no overflow, then a whole detailed route from its guides. Routed again
+# alone, the touched nets left 20 to 30 shorts beside bank 2's north-west
+# corner, where the crossbar's wires turn into the band. Routed whole from
+# the incremental update's guides, the top of release 2.0 kept some 7,000
+# violations over the crossbar's area after each full round.
 if {!$size_only} {
   lassign [unroute_changed_nets {}] - rerouted
-  puts "ECO: $rerouted signal nets routed again from the guides"
+  puts "ECO: $rerouted signal nets routed again from a new global route"
+  set_router_reserve
+  route_without_overflow 0 ${to}_congestion
 }
 
 set violations [detailed_route_counted $build/reports/${to}_drc.rpt]

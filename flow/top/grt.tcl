@@ -23,57 +23,12 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -
 # Router capacity
 # ----------------------------------------------------------------------------
 
-# Share of each layer kept back for the detailed router. Metal2 carries
-# the standard cells' pin access and keeps 5%; a tenth left it three tracks
-# short beside bank 2's north-west corner, where the crossbar's wires turn
-# into the band. The layers above reach no standard-cell pin, so their
-# tracks are not held back: the top's wires use about a third of them, but
-# gather above the crossbar's box, where 30% kept back left a few thousand
-# tracks short, and 5% still some 60, though no gcell edge was over its
-# real track count.
-set layer_adjustments {
-  Metal2  0.05
-  Metal3  0.0
-  Metal4  0.0
-  Metal5  0.0
-}
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+set_router_reserve
 
-# The route after the hold repair is the one that the detailed router
-# follows, and it must end with no overflow. The route before the repair
-# serves the repair's wire estimates alone, so a few tracks over are let
-# pass there.
+# The route before the repair serves the repair's wire estimates alone, so
+# a few tracks over are let pass there. The route after it is the one that
+# the detailed router follows, and it must end with no overflow.
 set overflow_before_repair 20
-
-# A trial carries overflow on to the later stages instead of stopping here.
-set allow_congestion [expr {$::env(TOP_ALLOW_CONGESTION) eq "1"}]
-
-# The router is let finish with overflow, and each call is judged by the
-# total of its last congestion table.
-proc route_without_overflow {allowed} {
-  set report $::build/reports/grt_congestion.rpt
-  file delete $report
-  # The overflow was still falling after the router's 50 extra rounds
-  # of rerouting, so it gets 100.
-  set options [list -congestion_iterations 100 -congestion_report_file $report -verbose -allow_congestion]
-  tee -variable ::route_messages [list global_route {*}$options]
-  set totals [regexp -all -inline {\nTotal\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $::route_messages]
-  if {![llength $totals]} {
-    error "grt: the global route printed no congestion table"
-  }
-  set overflow [lindex $totals end]
-  if {$overflow == 0} {
-    puts "Global route: no overflow"
-  } elseif {$overflow <= $allowed} {
-    puts "Global route: overflow of $overflow tracks, within the $allowed let pass before the repair"
-  } elseif {$::allow_congestion} {
-    puts "Global route: overflow of $overflow tracks, carried on for a trial (TOP_ALLOW_CONGESTION=1)"
-  } else {
-    error "grt: global route overflows by $overflow tracks, see reports/grt_congestion.rpt"
-  }
-}
 
 # ----------------------------------------------------------------------------
 # Diodes at the bank boundaries
@@ -168,7 +123,7 @@ puts [format "%-28s %8.1f um" "diode move, largest" [lindex $moves end]]
 # Global route
 # ----------------------------------------------------------------------------
 
-route_without_overflow $overflow_before_repair
+route_without_overflow $overflow_before_repair grt_congestion
 
 estimate_parasitics -global_routing
 report_corners grt_before_repair
@@ -192,7 +147,7 @@ global_route -end_incremental -allow_congestion
 
 # The incremental update can leave a track or two of overflow beside the
 # new cells, which a full route clears.
-route_without_overflow 0
+route_without_overflow 0 grt_congestion
 
 estimate_parasitics -global_routing
 report_corners grt_before_antennas
