@@ -80,12 +80,13 @@ set gcell_width  7.2
 set corner_edge  [snap_up [expr {$core_x0 + $corner_width}] $gcell_width]
 set bank3_x      [snap_up [expr {$corner_edge + $bank_width + $channel}] $gcell_width]
 
-# Bank 2 stands one gcell east of the corner's edge, and the channel
+# Bank 2 stands two gcells east of the corner's edge, and the channel
 # between banks 2 and 3 is that much narrower. The crossbar's wires from
 # the corner turn into the band beside bank 2's north-west corner, where
 # the gcells along the bank's west edge were a track short of them at
-# every global route.
-set mouth_width  $gcell_width
+# every global route, and one gcell more still left the ECO's route a
+# track short after its hold repair.
+set mouth_width  [expr {2 * $gcell_width}]
 set bank2_x      [expr {$corner_edge + $mouth_width}]
 set core_right   [snap [expr {$bank3_x + $bank_width + $site_width / 2}] $site_width]
 set bank0_x      [snap_up [expr {$core_x0 + $west_strip}] $gcell_width]

@@ -38,7 +38,7 @@ add_pdn_stripe -grid core -layer TopMetal2 -width $tm2_width -pitch $tm2_pitch \
 # the bank. Vias as wide as the strap closed Metal2 to Metal5 under every
 # strap, and the global route overflowed in those columns above the
 # crossbar's box.
-add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 1
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # ----------------------------------------------------------------------------
