@@ -34,10 +34,12 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_width -pitch $tm1_pitch -
 add_pdn_stripe -grid core -layer TopMetal2 -width $tm2_width -pitch $tm2_pitch \
   -offset 0.0 -extend_to_boundary
 
-# Two cuts across a TopMetal1 strap in each via from a rail up to it, as in
-# the bank. Vias as wide as the strap closed Metal2 to Metal5 under every
-# strap, and the global route overflowed in those columns above the
-# crossbar's box.
+# One cut column in each via from a rail up to a TopMetal1 strap. Each
+# stack's pads close Metal2 to Metal5 tracks in the strap's gcell column:
+# vias as wide as the strap overflowed those columns above the crossbar's
+# box, and two cuts, as in the bank, still left them a track short there.
+# A rail's via carries a few microamperes, so the single cut adds no
+# drop worth counting.
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 1
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
