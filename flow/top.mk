@@ -240,6 +240,18 @@ timing-route: $(call stage_summaries,$(TOP_BUILD),5_3_route)
 timing: $(call stage_summaries,$(TOP_BUILD),6_final)
 	$(call timing_table,$(TOP_BUILD),6_final)
 
+# Clock latency of the final top's registers and bank pins, timed on its
+# sign-off extraction
+$(eval $(call input_sums,clock_trees,flow/top/clock_trees.tcl flow/top/backend.tcl flow/top/clock_latency.tcl \
+  flow/common/parasitics.tcl $(TOP_BUILD)/6_final.def $(TOP_BUILD)/extract/6_final_slow.spef \
+  $(TOP_BUILD)/extract/6_final_fast.spef $(TOP_SDC) $(BANK_LIB) $(BANK_FAST_LIB) $(BANK_LEF)))
+
+$(TOP_BUILD)/reports/final_signoff_clock_trees.rpt: $(TOP_BUILD)/clock_trees.sums
+	$(call PNR_CMD,flow/top/clock_trees.tcl,$(TOP_BUILD)/clock_trees.log)
+
+.PHONY: clock-trees
+clock-trees: $(TOP_BUILD)/reports/final_signoff_clock_trees.rpt
+
 # ----------------------------------------------------------------------------
 # Final database, netlists, parasitics and GDS
 # ----------------------------------------------------------------------------
