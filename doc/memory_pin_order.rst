@@ -72,14 +72,11 @@ the next table.
 4. Notch position
 =================
 
-The notch's inner corner follows from the floorplan. In x it lies the core
-margin (4.80 um), the west strip (60 um), two bank widths, the channel between
-banks 0 and 1 (20 um) and the memory strip (40 um) from the die's west edge,
-each step rounded to the 0.48 um site grid. In y it lies two core margins
-(3.78 um each), one bank height and the band (461.16 um) above the die's south
-edge, each bank row rounded up to whole cell rows (3.78 um). The routed top
-of run top_signoff_2, with the bank of 1,650.24 by 912.24 um, has the corner
-at x = 3,430.08 um and y = 1,383.48 um, in a die of 4,233.12 by 2,298.24 um.
+The notch's inner corner lies at x = 3,430.08 um and y = 1,383.48 um, in a
+die of 4,233.12 by 2,298.24 um, as in the routed top of release 1.0 (run
+top_signoff_2). From release 2.0 on the floorplan holds the die and the
+notch at these figures whatever the bank's height, and the band between
+the bank rows takes the height that is left.
 The pins stage of the flow also writes the position of every pin of the block
 to ``pin_order.txt`` in the top level's build folder, and
 ``checks/pin_order.tcl`` holds the routed top's pins to this document.

@@ -76,6 +76,7 @@ the report, review or failing test that calls for it.
    handoff_eco_1         both         hand-off      n/r       n/r         n/r       n/r         n/r    n/r         n/r
    release_3             both         sign-off      +0.048    0.000       +0.072    19          0      n/r         48,365
    release_4             both         sign-off      +0.048    0.000       +0.072    19          0      n/r         48,365
+   top_route_3           dcache       routing       +0.034    0.000       +0.061    0           0      n/r         50,226
    ====================  ===========  ============  ========  ==========  ========  ==========  =====  ==========  =======
 
 The four band runs share one record, band_study. bank_route_1 gathers five
@@ -145,6 +146,14 @@ handoff_eco_1 is not a layout either. It writes the hand-off views of release
 1.1 and compares them file by file with release 1.0's. Leaving out the
 extraction date of the SPEF files, only the top's GDS and timing views and
 the bank's files other than its abstract and constraints differ.
+
+top_route_3 is the top of release 2.0 on the released outline, built to
+the final database with the routed bank of release 2.0 and timed by the
+flow on sign-off's extraction, with hold at the fast corner. Its overflow
+is the global route's after the hold repair, and its DRC count the
+detailed route's of the last ECO round. Its record also gives the global
+routes of the floorplans that were tried on the way. Sign-off was not run
+on it.
 
 ``runs/signoff.csv`` is generated: the sign-off command writes it in a run
 with ``--record`` (``make signoff SIGNOFF_OPTIONS=--record``), and the
