@@ -166,11 +166,14 @@ second multiplexer take 2.7 ns of the path, strung by the earlier repairs.
 Its launch clock arrives at 3.469 ns through a buf_1 leaf and its capture
 clock at 3.096 ns behind the register's clock gate, of which the common
 path gives back 0.254 ns. The top's registers spread over 0.438 ns at the
-slow corner, where the clock tree stage estimated 0.159 ns. Two changes
+slow corner, where the clock tree stage estimated 0.159 ns. Three changes
 were tried and taken back. With the second round taking out the buffers of
 every path under 0.05 ns of slack (47 buffers), its repair ended at
 -0.926 ns and the third round at -0.872 ns. A fourth sizing round changed
-16 cells and left the worst path at +0.034 ns. Neither cause is removed,
+16 cells and left the worst path at +0.034 ns. A tree built to a skew
+bound of 0.08 ns in place of 0.15 ns raised the clock tree stage's
+register mean from 2.825 to 3.292 ns, and its third ECO round ended at
+-0.525 ns in its session; it was stopped before its final timing. Neither cause is removed,
 so this layout gives 14 ps of release 1.0's setup margin away. The clock
 insertion rose by 0.204 ns, and its cause was not traced.
 
