@@ -109,7 +109,7 @@ $(eval $(call timing_sums,$(ECO_TOP)/5_4_eco.sums,flow/top/eco.tcl flow/top/back
   $(ECO_BANK_LIB_slow) $(ECO_BANK_LIB_fast) $(ECO_BANK_LEF) $(ECO_TOP)/eco_setting.txt))
 
 $(ECO_TOP)/5_4_eco.def: $(ECO_TOP)/5_4_eco.sums
-	ECO_FROM=released ECO_TO=5_4_eco ECO_UNBUFFER=0 ECO_TRIM=$(ECO_TOP_TRIM) ECO_SIZE_ONLY=1 \
+	ECO_FROM=released ECO_TO=5_4_eco ECO_UNBUFFER=0 ECO_TRIM=$(ECO_TOP_TRIM) ECO_SIZE_ONLY=1 ECO_REROUTE_ALL=0 \
 	$(call PNR_CMD,flow/top/eco.tcl,$(ECO_TOP)/5_4_eco.log)
 
 # The release's final step on the stage's result writes 6_final.odb, .def,

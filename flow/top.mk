@@ -211,11 +211,12 @@ $(foreach stage,$(TOP_TIMED),$(foreach mode,$(TIMING_MODES),$(foreach corner,$(T
   $(filter 5_4_eco,$(stage)),TIMING_HOLD_FLOOR=0))))))
 
 # Timing repair on a routed stage's sign-off parasitics, then routed again
-# and timed on a new extraction. The second round repairs the first one's
-# result as it was routed, and takes the buffers on its failing paths out
-# first and trims the banks' clock pins. The third only sizes cells on the
-# failing paths and routes their nets again:
-# $(call eco_round,from,to,unbuffer,trim,size_only)
+# and timed on a new extraction. The first round routes every net again.
+# The second repairs the first one's result as it was routed, takes the
+# buffers on its failing paths out first and trims the banks' clock pins,
+# and routes only the nets that it changed. The third only sizes cells on
+# the failing paths and routes their nets again:
+# $(call eco_round,from,to,unbuffer,trim,size_only,reroute_all)
 define eco_round
 $$(eval $$(call input_sums,$(2),flow/top/eco.tcl flow/top/backend.tcl flow/common/parasitics.tcl \
   flow/common/eco_nets.tcl flow/top/clock_latency.tcl flow/top/trim.tcl $(TOP_BUILD)/$(1).def \
@@ -223,12 +224,12 @@ $$(eval $$(call input_sums,$(2),flow/top/eco.tcl flow/top/backend.tcl flow/commo
   $(TOP_BUILD)/grt_trial.txt $(BANK_LEF)))
 
 $(TOP_BUILD)/$(2).def: $(TOP_BUILD)/$(2).sums
-	ECO_FROM=$(1) ECO_TO=$(2) ECO_UNBUFFER=$(3) ECO_TRIM=$(4) ECO_SIZE_ONLY=$(5) $$(call PNR_CMD,flow/top/eco.tcl,$(TOP_BUILD)/$(2).log)
+	ECO_FROM=$(1) ECO_TO=$(2) ECO_UNBUFFER=$(3) ECO_TRIM=$(4) ECO_SIZE_ONLY=$(5) ECO_REROUTE_ALL=$(6) $$(call PNR_CMD,flow/top/eco.tcl,$(TOP_BUILD)/$(2).log)
 endef
 
-$(eval $(call eco_round,5_3_route,5_4_eco_1,0,0,0))
-$(eval $(call eco_round,5_4_eco_1,5_4_eco_2,1,1,0))
-$(eval $(call eco_round,5_4_eco_2,5_4_eco,0,0,1))
+$(eval $(call eco_round,5_3_route,5_4_eco_1,0,0,0,1))
+$(eval $(call eco_round,5_4_eco_1,5_4_eco_2,1,1,0,0))
+$(eval $(call eco_round,5_4_eco_2,5_4_eco,0,0,1,0))
 
 .PHONY: eco timing-route timing
 eco: $(call stage_summaries,$(TOP_BUILD),5_4_eco)

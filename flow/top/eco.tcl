@@ -135,14 +135,17 @@ puts "ECO: $cell_count cells added, sized or moved, $net_count nets given new gu
 
 global_route -end_incremental
 
-# After a full round every signal wire is routed again, as the route stage
-# routes it: a new global route with the same reserve, which must end with
-# no overflow, then a whole detailed route from its guides. Routed again
-# alone, the touched nets left 20 to 30 shorts beside bank 2's north-west
-# corner, where the crossbar's wires turn into the band. Routed whole from
-# the incremental update's guides, the top of release 2.0 kept some 7,000
-# violations over the crossbar's area after each full round.
-if {!$size_only} {
+# A round that routes every signal wire again does so as the route stage
+# does: a new global route with the same reserve, which must end with no
+# overflow, then a whole detailed route from its guides. Routed whole from
+# the incremental update's guides, the top of release 2.0 kept 4,000 to
+# 7,500 violations over the crossbar's area. Only the first round does so,
+# after the repair of the routed top. The second once did too, because its
+# touched nets alone left 20 to 30 shorts beside bank 2's north-west corner
+# before that corner's mouth was widened. Routing every net again then
+# moved the worst setup path from +0.001 to -0.146 ns, where the touched
+# nets alone leave it at +0.032 ns with no violation (run top_route_3).
+if {$::env(ECO_REROUTE_ALL)} {
   lassign [unroute_changed_nets {}] - rerouted
   puts "ECO: $rerouted signal nets routed again from a new global route"
   set_router_reserve
