@@ -76,7 +76,7 @@ the report, review or failing test that calls for it.
    handoff_eco_1         both         hand-off      n/r       n/r         n/r       n/r         n/r    n/r         n/r
    release_3             both         sign-off      +0.048    0.000       +0.072    19          0      n/r         48,365
    release_4             both         sign-off      +0.048    0.000       +0.072    19          0      n/r         48,365
-   top_route_3           dcache       routing       +0.034    0.000       +0.061    0           0      n/r         50,226
+   top_route_3           dcache       routing       +0.068    0.000       +0.053    0           0      n/r         50,226
    ====================  ===========  ============  ========  ==========  ========  ==========  =====  ==========  =======
 
 The four band runs share one record, band_study. bank_route_1 gathers five

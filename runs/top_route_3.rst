@@ -1,6 +1,6 @@
 ..
    ===========================================================================
-   top_route_3.rst : release 2.0 top on the released outline, to GDS stages
+   top_route_3.rst : release 2.0 top on the released outline, final database
    ===========================================================================
 
 #####################################################################
@@ -120,62 +120,82 @@ route from its guides (commit ``075600f``). On the one-gcell floorplan that
 route kept one track at the mouth after the round's hold repair (715 hold
 buffers), and the flow stopped. On the kept floorplan the
 first round's global route ended with no overflow and its detailed route
-with no violation.
+with no violation. The second round now routes only the nets that it
+changed (section 5), and did so with no violation.
 
 5. Timing and clock insertion
 =============================
 
-Table 2 gives the final database's figures beside release 1.0's. Release
-1.0's setup and hold are sign-off's (run release_2), its clock insertion
-the flow's on the final database's sign-off extraction (run top_route_2).
-The mbist mode gave the same figures as func, and shift met setup by
-2.984 ns at the slow corner and hold by 0.061 ns at the fast one. The
-clock figures come from ``make -f flow/top.mk clock-trees``.
+Table 2 gives the final database's figures beside release 1.0's, first
+with the second ECO round routing every net again (commit ``a6af936``),
+then with that round routing only the nets that it changed (commit
+``3b9adec``), the layout that is kept. Release 1.0's setup and hold are
+sign-off's (run release_2), its clock insertion the flow's on the final
+database's sign-off extraction (run top_route_2). The mbist mode gave the
+same figures as func. In the kept layout shift met setup by 2.969 ns at
+the slow corner and hold by 0.053 ns at the fast one. The clock figures
+come from ``make -f flow/top.mk clock-trees``.
 
 .. table:: Table 2. Final top, release 1.0 against this run
 
-   =========================================  ==============  ===============
-   Figure                                     Release 1.0     top_route_3
-   =========================================  ==============  ===============
-   Setup, slow corner, ns                     +0.048          +0.034
-   Hold, fast corner, ns                      +0.072          +0.061
-   Setup, fast corner, ns                     not recorded    +2.815
-   Hold, slow corner, ns                      not recorded    +0.220
-   Register clock mean, slow corner, ns       3.020           3.224
-   Register clock mean, fast corner, ns       1.393           1.454
-   Register clock spread, slow corner, ns     not recorded    3.042 to 3.479
-   Bank registers before the top's, slow, ns  0.060 to 0.074  -0.028 to 0.020
-   Global route overflow after repair         19 tracks       none
-   Detailed-route violations, last round      0               0
-   PDN-0178 warnings                          not recorded    0
-   Cells as placed                            not recorded    50,226
-   =========================================  ==============  ===============
+   =========================================  ============  ============  ============
+   Figure                                     Release 1.0   Full rounds   Kept
+   =========================================  ============  ============  ============
+   Setup, slow corner, ns                     +0.048        +0.034        +0.068
+   Hold, fast corner, ns                      +0.072        +0.061        +0.053
+   Setup, fast corner, ns                     not recorded  +2.815        +2.695
+   Hold, slow corner, ns                      not recorded  +0.220        +0.221
+   Register clock mean, slow corner, ns       3.020         3.224         3.257
+   Register clock mean, fast corner, ns       1.393         1.454         1.469
+   Register clock spread, slow, ns            not recorded  3.042-3.479   3.067-3.391
+   Bank registers before the top's, slow, ns  0.060-0.074   -0.028-0.020  -0.015-0.037
+   Global route overflow after repair         19 tracks     none          none
+   Detailed-route violations, last round      0             0             0
+   PDN-0178 warnings                          not recorded  0             0
+   Cells as placed                            not recorded  50,226        50,226
+   =========================================  ============  ============  ============
 
-The ECO rounds read -0.731 ns before the first round's repair, +0.001 ns
-before the second and -0.146 ns before the third, which sized 92 cells and
-left +0.010 ns in its session. The worst path at the slow corner runs from
-port 2's eligibility flags through the allocator into the payload register
-of bank 3's write multiplexer:
+With full rounds the ECO read -0.731 ns before the first round's repair,
++0.001 ns before the second and -0.146 ns before the third, which sized 92
+cells and left +0.010 ns in its session. The worst path at the slow corner
+then ran from port 2's eligibility flags through the allocator into the
+payload register of bank 3's write multiplexer:
 
 .. code-block:: text
 
    func   slow   setup      0.0336        0      0.000  u_xbar.g_out[3].u_register.wr1_payload[63]$_DFF_P_/D <- u_xbar.g_in[2].u_buffer.eligible_q[0][3]$_DFF_PP0_/Q
 
-Two things cost it. Ten buf_1 and buf_2 in series on the grant into the
-second multiplexer take 2.7 ns of the path, strung by the earlier repairs.
-Its launch clock arrives at 3.469 ns through a buf_1 leaf and its capture
-clock at 3.096 ns behind the register's clock gate, of which the common
-path gives back 0.254 ns. The top's registers spread over 0.438 ns at the
-slow corner, where the clock tree stage estimated 0.159 ns. Three changes
-were tried and taken back. With the second round taking out the buffers of
-every path under 0.05 ns of slack (47 buffers), its repair ended at
--0.926 ns and the third round at -0.872 ns. A fourth sizing round changed
-16 cells and left the worst path at +0.034 ns. A tree built to a skew
-bound of 0.08 ns in place of 0.15 ns raised the clock tree stage's
-register mean from 2.825 to 3.292 ns, and its third ECO round ended at
--0.525 ns in its session; it was stopped before its final timing. Neither cause is removed,
-so this layout gives 14 ps of release 1.0's setup margin away. The clock
-insertion rose by 0.204 ns, and its cause was not traced.
+The second round's full reroute had cost 0.168 ns against that round's
+own session (+0.022 to -0.146 ns). Ten buf_1 and buf_2 in series on the grant into the second
+multiplexer took 2.7 ns of it, strung by the earlier repairs, and its
+launch clock arrived at 3.469 ns through a buf_1 leaf while its capture
+clock arrived at 3.096 ns behind the register's clock gate, of which the
+common path gave back 0.254 ns. The full reroute was the cause that this
+layout could remove. It served to clear the shorts that the touched nets
+left beside bank 2's north-west corner, and with the mouth widened the
+second round's 270 touched nets routed with no violation. The third round
+then began at +0.032 ns and sized 31 cells, and the kept layout's worst
+path is:
+
+.. code-block:: text
+
+   func   slow   setup      0.0677        0      0.000  u_xbar.g_out[0].u_register.wr1_payload[60]$_DFF_P_/D <- u_xbar.g_in[3].u_buffer.eligible_q[2][0]$_DFF_PP0_/Q
+
+Three other changes were tried on the full-round layout and taken back.
+With the second round taking out the buffers of every path under 0.05 ns
+of slack (47 buffers), its repair ended at -0.926 ns and the third round at
+-0.872 ns. A fourth sizing round changed 16 cells and left the worst path
+at +0.034 ns. A tree built to a skew bound of 0.08 ns in place of 0.15 ns
+raised the clock tree stage's register mean from 2.825 to 3.292 ns, and
+its third ECO round ended at -0.525 ns in its session; it was stopped
+before its final timing.
+
+Hold at the fast corner meets by 0.053 ns, 0.019 ns less than in release
+1.0, with the ECO's hold margin of 0.03 ns. The clock insertion at the
+slow corner rose from 3.020 to 3.257 ns, and the registers spread over
+0.324 ns where the clock tree stage estimated 0.159 ns. The top's tree
+follows the banks, whose pins see the clock at 1.71 to 1.78 ns and whose
+views add 1.49 to 1.51 ns. The cause of the rise was not traced.
 
 6. Flow changes that keep results
 =================================
@@ -192,9 +212,11 @@ same counts (9 buffers taken out, 456 cells changed, 762 nets given new
 guides). Its full reroute now starts from a new global route (section 4),
 so the rest of that round was not compared. Every signal net with a wire
 in that layout has a cell pin, so unrouting the nets of every cell takes
-off exactly the wires that the earlier loop took off. The third ECO round
-of this build, run again as a fourth round's input, gave the same DEF
-(sha256 ``c429c924``).
+off exactly the wires that the earlier loop took off. The ECO rounds
+repeat exactly: the third round of the full-round layout, run again as a
+fourth round's input, gave the same DEF (sha256 ``c429c924``), and the
+first round, run again with the second round's new setting, gave the same
+DEF (sha256 ``38ae1336``).
 
 The clock tree stage left banks 0 and 3 without a delay buffer, because
 none brought their offsets nearer zero, and the ECO's bank clock trim then
