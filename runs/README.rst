@@ -152,8 +152,9 @@ the final database with the routed bank of release 2.0 and timed by the
 flow on sign-off's extraction, with hold at the fast corner. Its overflow
 is the global route's after the hold repair, and its DRC count the
 detailed route's of the last ECO round. Its record also gives the global
-routes of the floorplans that were tried on the way. Sign-off was not run
-on it.
+routes of the floorplans that were tried on the way. Twelve of the
+sign-off command's layout and timing checks passed on it in partial runs,
+which are no sign-off.
 
 ``runs/signoff.csv`` is generated: the sign-off command writes it in a run
 with ``--record`` (``make signoff SIGNOFF_OPTIONS=--record``), and the

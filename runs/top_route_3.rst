@@ -223,17 +223,33 @@ none brought their offsets nearer zero, and the ECO's bank clock trim then
 stopped with an error. The trim now adds a buffer ahead of such a bank's
 clock pin (commit ``6a0e5d3``), and it did so for both banks in this build.
 
-7. Not run
+7. Checks of the sign-off command
+=================================
+
+Twelve of the sign-off command's checks were run on the kept layout in two
+partial runs (``--only placement,macros,grid,routing,antenna,slack`` and
+``--only corners,parasitics,clocks,electrical,sdc,constrained``), each
+with its own output folder. All twelve passed, and sign-off's own slack
+equalled the flow's:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 214 s
+   PASS  slack        72 of 72 items passed, 120 s
+   PASS  clocks       33 of 33 items passed, 566 s
+   figures: ... setup_slack_ns=0.067668 hold_slack_ns=0.052956
+
+8. Not run
 ==========
 
-The sign-off command was not run on this layout, so neither DRC, LVS,
-antennas, static IR drop nor sign-off's own timing stands for it. The
-single-cut rail vias and the narrower channel between banks 2 and 3 are
-therefore not judged by the kit's deck, and the grid's drop is not
-measured. Flat timing, the clock-level check and the typical corner were
-not run. The pin order of the final DEF passes ``make -f checks/handoff.mk
-pin-order``, and the integration notes' tables written from it equal
-release 1.0's but for the bank sites. The memory strip without rows and
-the banks' pin edges on gcell lines (Table 1) were tried at global route
-only and left out. The head before these changes was stopped in its
-second ECO round, so it gives no final figures.
+A partial run is no sign-off. DRC, LVS, power, static IR drop and the
+function, equivalence and crossing checks were not run, and the top's GDS
+was not built. The single-cut rail vias and the 5.76 um channel between
+banks 2 and 3 are therefore not judged by the kit's deck, and the grid's
+drop is not measured. Flat timing, the clock-level check and the typical
+corner were not run. The pin order of the final DEF passes ``make -f
+checks/handoff.mk pin-order``, and the integration notes' tables written
+from it equal release 1.0's but for the bank sites. The memory strip
+without rows and the banks' pin edges on gcell lines (Table 1) were tried
+at global route only and left out. The head before these changes was
+stopped in its second ECO round, so it gives no final figures.
