@@ -73,7 +73,7 @@ the router's own estimate of what the detailed router can fill.
    Floorplan                                             Before   After    Tightest
                                                          repair   repair   area
    ====================================================  =======  =======  ========
-   die grown with the bank (head before these changes)   13       16       143%
+   die grown with the bank (flow before these changes)   13       16       143%
    released outline, rows off the straps removed         2        6        139%
    pin edges on gcell lines, memory strip without rows   4        8        142%
    bank 2 one gcell east                                 2        3        139%
@@ -251,5 +251,5 @@ corner were not run. The pin order of the final DEF passes ``make -f
 checks/handoff.mk pin-order``, and the integration notes' tables written
 from it equal release 1.0's but for the bank sites. The memory strip
 without rows and the banks' pin edges on gcell lines (Table 1) were tried
-at global route only and left out. The head before these changes was
+at global route only and left out. The flow before these changes was
 stopped in its second ECO round, so it gives no final figures.
