@@ -211,23 +211,25 @@ $(foreach stage,$(TOP_TIMED),$(foreach mode,$(TIMING_MODES),$(foreach corner,$(T
   $(filter 5_4_eco,$(stage)),TIMING_HOLD_FLOOR=0))))))
 
 # Timing repair on a routed stage's sign-off parasitics, then routed again
-# and timed on a new extraction. The second round repairs the first one's
-# result as it was routed, and takes the buffers on its failing paths out
-# first and trims the banks' clock pins. The third only sizes cells on the
-# failing paths and routes their nets again:
-# $(call eco_round,from,to,unbuffer,trim,size_only)
+# and timed on a new extraction. The first round routes every net again.
+# The second repairs the first one's result as it was routed, takes the
+# buffers on its failing paths out first and trims the banks' clock pins,
+# and routes only the nets that it changed. The third only sizes cells on
+# the failing paths and routes their nets again:
+# $(call eco_round,from,to,unbuffer,trim,size_only,reroute_all)
 define eco_round
 $$(eval $$(call input_sums,$(2),flow/top/eco.tcl flow/top/backend.tcl flow/common/parasitics.tcl \
   flow/common/eco_nets.tcl flow/top/clock_latency.tcl flow/top/trim.tcl $(TOP_BUILD)/$(1).def \
-  $(TOP_BUILD)/extract/$(1)_slow.spef $(TOP_BUILD)/extract/$(1)_fast.spef $(TOP_SDC) $(BANK_LIB) $(BANK_FAST_LIB) $(BANK_LEF)))
+  $(TOP_BUILD)/extract/$(1)_slow.spef $(TOP_BUILD)/extract/$(1)_fast.spef $(TOP_SDC) $(BANK_LIB) $(BANK_FAST_LIB) \
+  $(TOP_BUILD)/grt_trial.txt $(BANK_LEF)))
 
 $(TOP_BUILD)/$(2).def: $(TOP_BUILD)/$(2).sums
-	ECO_FROM=$(1) ECO_TO=$(2) ECO_UNBUFFER=$(3) ECO_TRIM=$(4) ECO_SIZE_ONLY=$(5) $$(call PNR_CMD,flow/top/eco.tcl,$(TOP_BUILD)/$(2).log)
+	ECO_FROM=$(1) ECO_TO=$(2) ECO_UNBUFFER=$(3) ECO_TRIM=$(4) ECO_SIZE_ONLY=$(5) ECO_REROUTE_ALL=$(6) $$(call PNR_CMD,flow/top/eco.tcl,$(TOP_BUILD)/$(2).log)
 endef
 
-$(eval $(call eco_round,5_3_route,5_4_eco_1,0,0,0))
-$(eval $(call eco_round,5_4_eco_1,5_4_eco_2,1,1,0))
-$(eval $(call eco_round,5_4_eco_2,5_4_eco,0,0,1))
+$(eval $(call eco_round,5_3_route,5_4_eco_1,0,0,0,1))
+$(eval $(call eco_round,5_4_eco_1,5_4_eco_2,1,1,0,0))
+$(eval $(call eco_round,5_4_eco_2,5_4_eco,0,0,1,0))
 
 .PHONY: eco timing-route timing
 eco: $(call stage_summaries,$(TOP_BUILD),5_4_eco)
@@ -238,6 +240,18 @@ timing-route: $(call stage_summaries,$(TOP_BUILD),5_3_route)
 
 timing: $(call stage_summaries,$(TOP_BUILD),6_final)
 	$(call timing_table,$(TOP_BUILD),6_final)
+
+# Clock latency of the final top's registers and bank pins, timed on its
+# sign-off extraction
+$(eval $(call input_sums,clock_trees,flow/top/clock_trees.tcl flow/top/backend.tcl flow/top/clock_latency.tcl \
+  flow/common/parasitics.tcl $(TOP_BUILD)/6_final.def $(TOP_BUILD)/extract/6_final_slow.spef \
+  $(TOP_BUILD)/extract/6_final_fast.spef $(TOP_SDC) $(BANK_LIB) $(BANK_FAST_LIB) $(BANK_LEF)))
+
+$(TOP_BUILD)/reports/final_signoff_clock_trees.rpt: $(TOP_BUILD)/clock_trees.sums
+	$(call PNR_CMD,flow/top/clock_trees.tcl,$(TOP_BUILD)/clock_trees.log)
+
+.PHONY: clock-trees
+clock-trees: $(TOP_BUILD)/reports/final_signoff_clock_trees.rpt
 
 # ----------------------------------------------------------------------------
 # Final database, netlists, parasitics and GDS

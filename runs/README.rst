@@ -79,6 +79,7 @@ the report, review or failing test that calls for it.
    spares_1              dcache_bank  GDS           +0.327    0.000       +0.059    0           0      306,563     16,684
    spares_1              dcache       final         +0.242    n/r         +0.090    12          0      n/r         58,496
    gate_delays_1         both         function      n/r       n/r         n/r       n/r         n/r    n/r         n/r
+   top_route_3           dcache       routing       +0.068    0.000       +0.053    0           0      n/r         50,226
    ====================  ===========  ============  ========  ==========  ========  ==========  =====  ==========  =======
 
 The four band runs share one record, band_study. bank_route_1 gathers five
@@ -155,6 +156,15 @@ handoff_eco_1 is not a layout either. It writes the hand-off views of release
 1.1 and compares them file by file with release 1.0's. Leaving out the
 extraction date of the SPEF files, only the top's GDS and timing views and
 the bank's files other than its abstract and constraints differ.
+
+top_route_3 is the top of release 2.0 on the released outline, built to
+the final database with the routed bank of release 2.0 and timed by the
+flow on sign-off's extraction, with hold at the fast corner. Its overflow
+is the global route's after the hold repair, and its DRC count the
+detailed route's of the last ECO round. Its record also gives the global
+routes of the floorplans that were tried on the way. Twelve of the
+sign-off command's layout and timing checks passed on it in partial runs,
+which are no sign-off.
 
 ``runs/signoff.csv`` is generated: the sign-off command writes it in a run
 with ``--record`` (``make signoff SIGNOFF_OPTIONS=--record``), and the

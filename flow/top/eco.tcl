@@ -135,34 +135,25 @@ puts "ECO: $cell_count cells added, sized or moved, $net_count nets given new gu
 
 global_route -end_incremental
 
-# After a full round every signal wire is routed again on the new guides.
-# Routed again alone, the touched nets left 20 to 30 shorts beside bank 2's
-# north-west corner, where the crossbar's wires turn into the band and no track is
-# left to move them; a whole detailed route from the guides clears them,
-# as the route stage does.
-if {!$size_only} {
-  set rerouted 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr rerouted
-    }
-  }
-  puts "ECO: $rerouted signal nets routed again from the guides"
+# A round that routes every signal wire again does so as the route stage
+# does: a new global route with the same reserve, which must end with no
+# overflow, then a whole detailed route from its guides. Routed whole from
+# the incremental update's guides, the top of release 2.0 kept 4,000 to
+# 7,500 violations over the crossbar's area. Only the first round does so,
+# after the repair of the routed top. The second once did too, because its
+# touched nets alone left 20 to 30 shorts beside bank 2's north-west corner
+# before that corner's mouth was widened. Routing every net again then
+# moved the worst setup path from +0.001 to -0.146 ns, where the touched
+# nets alone leave it at +0.032 ns with no violation (run top_route_3).
+if {$::env(ECO_REROUTE_ALL)} {
+  lassign [unroute_changed_nets {}] - rerouted
+  puts "ECO: $rerouted signal nets routed again from a new global route"
+  set_router_reserve
+  route_without_overflow 0 ${to}_congestion
 }
 
-tee -variable ::route_messages [list detailed_route \
-  -output_drc           $build/reports/${to}_drc.rpt \
-  -bottom_routing_layer [lindex $signal_layers 0] \
-  -top_routing_layer    [lindex $signal_layers 1] \
-  -verbose 1]
-set counts [regexp -all -inline {Number of violations = (\d+)} $::route_messages]
-if {![llength $counts]} {
-  error "eco: the detailed route printed no violation count"
-}
-puts "ECO route: [lindex $counts end] violations left, see reports/${to}_drc.rpt"
+set violations [detailed_route_counted $build/reports/${to}_drc.rpt]
+puts "ECO route: $violations violations left, see reports/${to}_drc.rpt"
 
 filler_placement $fill_cells
 global_connect

@@ -24,8 +24,8 @@ source flow/top/outline.tcl
 set die_polygon [list \
   0 0  $die_right 0  $die_right $notch_y  $notch_x $notch_y  $notch_x $die_top  0 $die_top]
 set core_polygon [list \
-  $core_x0 $core_y0  $core_right $core_y0  $core_right $north_y \
-  $notch_core_x $north_y  $notch_core_x $core_top  $core_x0 $core_top]
+  $core_x0 $core_y0  $core_right $core_y0  $core_right $notch_core_y \
+  $notch_core_x $notch_core_y  $notch_core_x $core_top  $core_x0 $core_top]
 
 initialize_floorplan -die_area $die_polygon -core_area $core_polygon -site CoreSite
 
@@ -76,6 +76,70 @@ foreach name [lsort [array names bank_site]] {
 
 # Rows stay clear of each bank by its halo
 cut_rows -halo_width_x $bank_halo -halo_width_y $bank_halo
+
+# ----------------------------------------------------------------------------
+# Rows off the grid's straps
+# ----------------------------------------------------------------------------
+
+# A row piece that no TopMetal1 strap of VDD or of VSS crosses keeps
+# Metal1 rails that the grid generator cannot strap (PDN-0178). Such pieces
+# lie in the plain channels between banks and at their ends, where no cell
+# is wanted, so they are removed.
+proc crossed_by_strap {x0 x1 shift} {
+  set first [expr {$::core_x0 + $::tm1_offset + $shift - $::tm1_width / 2.0}]
+  set step  [expr {floor(($x0 - $first - $::tm1_width) / $::tm1_pitch) + 1}]
+  set left  [expr {$first + max($step, 0) * $::tm1_pitch}]
+  expr {$left < $x1}
+}
+
+set removed_rows  0
+set removed_sites 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set x0 [ord::dbu_to_microns [$box xMin]]
+  set x1 [ord::dbu_to_microns [$box xMax]]
+  if {[crossed_by_strap $x0 $x1 0.0] && [crossed_by_strap $x0 $x1 [expr {$tm1_pitch / 2.0}]]} continue
+  puts [format "row off the straps: %-12s x %8.2f to %8.2f, y %8.2f, %4d sites" [$row getName] \
+    $x0 $x1 [ord::dbu_to_microns [$box yMin]] [$row getSiteCount]]
+  incr removed_rows
+  incr removed_sites [$row getSiteCount]
+  odb::dbRow_destroy $row
+}
+puts "rows off the straps removed: $removed_rows, $removed_sites sites"
+
+# ----------------------------------------------------------------------------
+# Rows at bank 2's north-west corner
+# ----------------------------------------------------------------------------
+
+# The crossbar's wires from the corner turn into the band beside bank 2's
+# north-west corner. The rows there are cut back, so that no rail's via
+# stacks to the TopMetal1 straps close Metal2 to Metal5 tracks and no cell
+# takes them for its pins.
+lassign [lmap value $mouth_zone { ord::microns_to_dbu $value }] zone_x0 zone_y0 zone_x1 zone_y1
+set mouth_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] <= $zone_x0 || [$box xMin] >= $zone_x1 || [$box yMax] <= $zone_y0 || [$box yMin] >= $zone_y1} continue
+  set site    [$row getSite]
+  set pitch   [$site getWidth]
+  set name    [$row getName]
+  set orient  [$row getOrient]
+  set y       [$box yMin]
+  set x0      [$box xMin]
+  set x1      [$box xMax]
+  odb::dbRow_destroy $row
+  set west_sites [expr {($zone_x0 - $x0) / $pitch}]
+  if {$west_sites > 0} {
+    odb::dbRow_create $block ${name}_w $site $x0 $y $orient HORIZONTAL $west_sites $pitch
+  }
+  set east_x [expr {$x0 + int(ceil(double($zone_x1 - $x0) / $pitch)) * $pitch}]
+  set east_sites [expr {($x1 - $east_x) / $pitch}]
+  if {$east_sites > 0} {
+    odb::dbRow_create $block ${name}_e $site $east_x $y $orient HORIZONTAL $east_sites $pitch
+  }
+  incr mouth_rows
+}
+puts "rows cut back at bank 2's north-west corner: $mouth_rows"
 
 # ----------------------------------------------------------------------------
 # Checks and report

@@ -30,15 +30,17 @@ set tm2_pitch 40.0
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 50.0 -offset 20.0
+add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_width -pitch $tm1_pitch -offset $tm1_offset
 add_pdn_stripe -grid core -layer TopMetal2 -width $tm2_width -pitch $tm2_pitch \
   -offset 0.0 -extend_to_boundary
 
-# Two cuts across a TopMetal1 strap in each via from a rail up to it, as in
-# the bank. Vias as wide as the strap closed Metal2 to Metal5 under every
-# strap, and the global route overflowed in those columns above the
-# crossbar's box.
-add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
+# One cut column in each via from a rail up to a TopMetal1 strap. Each
+# stack's pads close Metal2 to Metal5 tracks in the strap's gcell column:
+# vias as wide as the strap overflowed those columns above the crossbar's
+# box, and two cuts, as in the bank, still left them a track short there.
+# A rail's via carries a few microamperes, so the single cut adds no
+# drop worth counting.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 1
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # ----------------------------------------------------------------------------
@@ -50,7 +52,21 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 define_pdn_grid -name banks -macro -cells dcache_bank -grid_over_boundary -halo $bank_halo
 add_pdn_connect -grid banks -layers {TopMetal1 TopMetal2}
 
-pdngen
+# A Metal1 channel that the generator leaves unstrapped (PDN-0178) means a
+# row off the straps, which the floorplan should have removed.
+tee -variable ::grid_messages pdngen
+if {![regexp {PDN-0001\] Inserting grid} $::grid_messages]} {
+  error "pdn: the grid generator's messages were not captured"
+}
+set unstrapped [regexp -all -inline {PDN-0178\] Remaining channel [^\n]*} $::grid_messages]
+foreach message $unstrapped {
+  puts "pdn: unstrapped: [regsub {^PDN-0178\] } $message {}]"
+}
+if {[llength $unstrapped]} {
+  error "pdn: [llength $unstrapped] Metal1 channels left unstrapped (PDN-0178)"
+}
+puts [format "%-36s %8d" "row removals by the grid (PDN-0253)" \
+  [llength [regexp -all -inline {PDN-0253\]} $::grid_messages]]]
 
 # ----------------------------------------------------------------------------
 # Taps
