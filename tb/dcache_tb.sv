@@ -844,7 +844,10 @@ module dcache_tb;
   localparam logic [11:0] REG_STATUS      = 12'h004;
   localparam logic [11:0] REG_ERROR_CLEAR = 12'h008;
   localparam logic [11:0] REG_BIST_FAIL   = 12'h010;
-  localparam logic [31:0] ID_VALUE        = 32'h5644_4301;
+
+  // Revision of release 2.0, in ID bits 3:0 and IDCODE bits 31:28
+  localparam logic [3:0]  REVISION        = 4'd2;
+  localparam logic [31:0] ID_VALUE        = {28'h5644_430, REVISION};
 
   localparam int AHB_OKAY    = 0;
   localparam int AHB_ERROR   = 1;
@@ -858,7 +861,7 @@ module dcache_tb;
   localparam logic [3:0]  IR_IDCODE = 4'b0001;
   localparam logic [3:0]  IR_MBIST  = 4'b1000;
   localparam logic [3:0]  IR_BYPASS = 4'b1111;
-  localparam logic [31:0] IDCODE    = 32'h1DC0_0A6B;
+  localparam logic [31:0] IDCODE    = {REVISION, 16'hDC00, 11'h535, 1'b1};
 
   // March C- touches every word ten times; the tag clear follows.
   localparam int BIST_MIN_CYCLES = 10 * 512 + SETS;
@@ -940,6 +943,29 @@ module dcache_tb;
     u_jtag.dr_scan(32, '0, data);
     if (data[31:0] !== IDCODE)
       fail($sformatf("TAP %s: IDCODE reads %08h", what, data[31:0]));
+  endtask
+
+  // The ID register and the IDCODE carry one revision field
+  task automatic check_revision(string what);
+    logic [31:0] id_data;
+    logic [63:0] idcode;
+    int          outcome;
+    u_ahb.read(REG_ID, id_data, outcome);
+    tap_instruction(IR_IDCODE);
+    u_jtag.dr_scan(32, '0, idcode);
+    if (outcome != AHB_OKAY)
+      fail($sformatf("%s: ID read ended with outcome %0d", what, outcome));
+    else if (id_data[31:4] != ID_VALUE[31:4])
+      fail($sformatf("%s: ID reads %08h, block identity %07h expected", what, id_data, ID_VALUE[31:4]));
+    if (idcode[27:0] !== IDCODE[27:0])
+      fail($sformatf("%s: IDCODE reads %08h, part and manufacturer %07h expected", what, idcode[31:0],
+                     IDCODE[27:0]));
+    if (id_data[3:0] != REVISION || idcode[31:28] !== REVISION)
+      fail($sformatf("%s: revision %0d in the ID register and %0d in the IDCODE, release 2.0 is revision %0d",
+                     what, id_data[3:0], idcode[31:28], REVISION));
+    else
+      $display("INFO %s: revision %0d in the ID register (%08h) and in the IDCODE (%08h)", what, REVISION,
+               id_data, idcode[31:0]);
   endtask
 
   task automatic tap_check_bypass(string what);
@@ -2247,6 +2273,7 @@ module dcache_tb;
 
     power_on();
     memory_defaults();
+    check_revision("revision after reset");
     ahb_read_expect("ID", REG_ID, ID_VALUE);
     ahb_read_expect("STATUS after reset", REG_STATUS, 32'h0000_0001, 32'h0000_00F7);
     ahb_read_expect("BIST_FAIL after reset", REG_BIST_FAIL, 32'h0);
