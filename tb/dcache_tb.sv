@@ -3108,7 +3108,7 @@ module dcache_tb;
     int          held_at_miss = 0;
     bit          served       = 0;
     longint      replay_edge  = -1;
-    $display("INFO case W3 at edge %0d", edge_count);
+    $display("INFO case W3, bank %0d, at edge %0d", bank, edge_count);
     flush_retries.delete();
     u_memory.latency_min      = 1;
     u_memory.latency_max      = 1;
@@ -3173,8 +3173,8 @@ module dcache_tb;
     memory_defaults();
     wait_quiet();
 
-    $display("INFO W3: victim's store answered RETRY at %0d replays and refused %0d times after the first, other threads' flushes refused %0d",
-             replays, refused, flush_retries.size());
+    $display("INFO W3, bank %0d: victim's store answered RETRY at %0d replays and refused %0d times after the first, other threads' flushes refused %0d",
+             bank, replays, refused, flush_retries.size());
     if (passed_bound > 0)
       bound_misses.push_back($sformatf(
         "W3: victim's store refused %0d times after its line in bank %0d set %02h was fetched and reserved, %0d of them with fewer than %0d flushes of other threads refused before (%0d at the last), bound 0",
@@ -3184,20 +3184,22 @@ module dcache_tb;
   // --------------------------------------------------------------------------
   // Miss record and refused-flush cases
   // --------------------------------------------------------------------------
-  // Every request goes to bank 0 from port 0, so the bank probes them in the
-  // order sent. A burst is posted in one cycle: port 0 takes its requests at
+  // Every request goes to the bank under test from port 0, so the bank
+  // probes them in the order sent. A burst is posted in one cycle: port 0 takes its requests at
   // consecutive edges, and with the bank's queue empty and no fill due they
   // decide at consecutive edges. The decision edge is inside the bank, so
   // the bench judges a burst from the ports alone: the acceptance edges must
   // follow each other and every answer given at the decision must take the
   // same number of cycles, a closing flush miss of another set included.
 
-  localparam int PROBE_BANK    = 0;
   localparam int PROBE_PORT    = 0;
   localparam int PROBE_TAG     = 14'h2800;
   localparam int PROBE_WAIT    = 800;
   localparam int PROBE_GAP     = 12;
   localparam int MARKER_THREAD = 63;
+
+  // Bank under test, stepped over every bank by the run
+  int probe_bank = 0;
 
   // Rounds of the successive-record pattern before the case gives up
   localparam int SUCCESSIVE_ROUNDS = 20;
@@ -3215,14 +3217,15 @@ module dcache_tb;
     longint      answered;
     int          status;
     bit          allocated;
+    bit          joins;
   } probe_t;
 
   function automatic logic [27:0] marker_addr();
-    return make_addr(PROBE_TAG + 14'h7FF, 8'hFC, PROBE_BANK, 0);
+    return make_addr(PROBE_TAG + 14'h7FF, 8'hFC, probe_bank, 0);
   endfunction
 
   function automatic logic [27:0] probe_addr(int index, int set);
-    return make_addr(PROBE_TAG + index, set, PROBE_BANK, index % 2);
+    return make_addr(PROBE_TAG + index, set, probe_bank, index % 2);
   endfunction
 
   function automatic void case_miss(string text);
@@ -3241,6 +3244,7 @@ module dcache_tb;
     p.answered     = -1;
     p.status       = -1;
     p.allocated    = 0;
+    p.joins        = 0;
     p.id           = -1;
     if (open_request[thread].size() > 0)
       case_miss($sformatf("thread %0d still waits on an earlier request, so op %0d at %07h was not sent",
@@ -3253,6 +3257,8 @@ module dcache_tb;
   function automatic string probe_outcome(probe_t p);
     if (p.id < 0)
       return "not sent";
+    if (p.joins && p.status < 0)
+      return "joined";
     if (p.allocated)
       return "allocated";
     case (p.status)
@@ -3277,6 +3283,20 @@ module dcache_tb;
   task automatic probe_judge(inout probe_t p, input string what);
     if (p.id < 0)
       return;
+
+    // A load that joins a held chain is answered at the fill, so only its
+    // acceptance is judged here
+    if (p.joins) begin
+      for (int waited = 0; !accept_edge.exists(p.id); waited++) begin
+        if (waited == PROBE_WAIT) begin
+          fail($sformatf("%s: load of thread %0d not taken within %0d cycles", what, p.thread, PROBE_WAIT));
+          finish_run();
+        end
+        @(negedge clk_core);
+      end
+      p.sent = accept_edge[p.id];
+      return;
+    end
     for (int waited = 0; !finished_status.exists(p.id) && !probe_read_seen(p); waited++) begin
       if (waited == PROBE_WAIT) begin
         fail($sformatf("%s: thread %0d neither answered nor allocated within %0d cycles", what, p.thread,
@@ -3389,7 +3409,7 @@ module dcache_tb;
     bit          served  = 0;
     string       ending;
     probe_t      p;
-    string       what = "record_successive";
+    string       what = $sformatf("record_successive, bank %0d", probe_bank);
     $display("INFO case %s at edge %0d", what, edge_count);
 
     // both ways TRANSIENT, and the first recorder refused
@@ -3442,7 +3462,7 @@ module dcache_tb;
     $display("INFO %s: thread %0d refused %0d times in %0d rounds, %s", what, victim, refused, rounds, ending);
     if (!served || refused > SUCCESSIVE_BOUND)
       case_miss($sformatf("%s: thread %0d held by %0d successive records in bank %0d set %02h, %s, bound %0d",
-                          what, victim, refused, PROBE_BANK, set, ending, SUCCESSIVE_BOUND));
+                          what, victim, refused, probe_bank, set, ending, SUCCESSIVE_BOUND));
 
     // every line filled, then the refused threads one at a time
     probe_drain(waiting, what);
@@ -3469,7 +3489,7 @@ module dcache_tb;
     probe_t p;
     probe_t q;
     probe_t r;
-    string  what = "record_lapse";
+    string  what = $sformatf("record_lapse, bank %0d", probe_bank);
     $display("INFO case %s at edge %0d", what, edge_count);
 
     // record made, then one way usable
@@ -3564,7 +3584,7 @@ module dcache_tb;
     probe_t p;
     probe_t q;
     probe_t r;
-    string  what = "record_next_decision";
+    string  what = $sformatf("record_next_decision, bank %0d", probe_bank);
     $display("INFO case %s at edge %0d", what, edge_count);
 
     // F: freed at D, with both ways usable
@@ -3700,7 +3720,7 @@ module dcache_tb;
     string  ending;
     probe_t burst [$];
     probe_t p;
-    string  what = "flush_limit";
+    string  what = $sformatf("flush_limit, bank %0d", probe_bank);
     $display("INFO case %s at edge %0d", what, edge_count);
 
     for (int variant = 0; variant < 2; variant++) begin
@@ -3803,7 +3823,7 @@ module dcache_tb;
     int          pattern [$];
     probe_t      burst [$];
     probe_t      p;
-    string       what = "flush_consecutive";
+    string       what = $sformatf("flush_consecutive, bank %0d", probe_bank);
     $display("INFO case %s at edge %0d", what, edge_count);
 
     probe_single(owner, OP_STORE, line, p, what);
@@ -3893,26 +3913,312 @@ module dcache_tb;
     end
   endtask
 
-  // An empty name runs every case
+
+  // Finding S1 of the second review: a miss refused for want of a victim in
+  // the recorded set, one decision after a hand-over, names its thread. H is
+  // held and named, R allocates and hands the record to H, and C is refused
+  // and named. With both ways usable again, H allocates and hands the record
+  // to C, E is held one decision later, and C allocates.
+  task automatic case_record_refused_successor();
+    int     set      = 8'h24;
+    int     recorded = 24;
+    int     heir     = 25;
+    int     refused  = 26;
+    int     other    = 27;
+    probe_t waiting [$];
+    probe_t burst [$];
+    probe_t p;
+    probe_t q;
+    probe_t r;
+    string  what = $sformatf("record_refused_successor, bank %0d", probe_bank);
+    $display("INFO case %s at edge %0d", what, edge_count);
+
+    // record made, then one way usable
+    hold_transient(12, probe_addr(14'h0F0, set), p, what);
+    hold_transient(13, probe_addr(14'h0F1, set), q, what);
+    u_memory.held_lines[line_of(probe_addr(0, set))] = 1;
+    probe_single(recorded, OP_LOAD, probe_addr(0, set), r, what);
+    probe_expect(r, "RETRY", $sformatf("%s, recorded thread", what));
+    fill_wait(p, what);
+
+    // H held and named, R allocates, C refused for want of a victim
+    u_memory.held_lines[line_of(probe_addr(5, set))] = 1;
+    u_memory.held_lines[line_of(probe_addr(6, set))] = 1;
+    burst.push_back(probe_post(heir, OP_LOAD, probe_addr(5, set)));
+    burst.push_back(probe_post(recorded, OP_LOAD, probe_addr(0, set)));
+    burst.push_back(probe_post(refused, OP_LOAD, probe_addr(6, set)));
+    probe_burst(burst, $sformatf("%s, hand-over to H", what));
+    probe_expect(burst[0], "RETRY", $sformatf("%s, H held at D", what));
+    probe_expect(burst[1], "allocated", $sformatf("%s, R at D+1", what));
+    probe_expect(burst[2], "RETRY", $sformatf("%s, C without a victim at D+2", what));
+    $display("INFO %s: at D thread %0d %s, at D+1 thread %0d %s, at D+2 thread %0d %s", what, heir,
+             probe_outcome(burst[0]), recorded, probe_outcome(burst[1]), refused, probe_outcome(burst[2]));
+    foreach (burst[i])
+      if (burst[i].allocated)
+        waiting.push_back(burst[i]);
+    waiting.push_back(q);
+    probe_drain(waiting, what);
+
+    // both ways usable: H allocates, E is held, C allocates
+    u_memory.held_lines[line_of(probe_addr(5, set))] = 1;
+    u_memory.held_lines[line_of(probe_addr(6, set))] = 1;
+    u_memory.held_lines[line_of(probe_addr(7, set))] = 1;
+    burst.delete();
+    burst.push_back(probe_post(heir, OP_LOAD, probe_addr(5, set)));
+    burst.push_back(probe_post(other, OP_LOAD, probe_addr(7, set)));
+    burst.push_back(probe_post(refused, OP_LOAD, probe_addr(6, set)));
+    probe_burst(burst, $sformatf("%s, hand-over to C", what));
+    probe_expect(burst[0], "allocated", $sformatf("%s, H at D", what));
+    probe_expect(burst[1], "RETRY", $sformatf("%s, E held at D+1", what));
+    probe_expect(burst[2], "allocated", $sformatf("%s, C at D+2", what));
+    $display("INFO %s: at D thread %0d %s, at D+1 thread %0d %s, at D+2 thread %0d %s", what, heir,
+             probe_outcome(burst[0]), other, probe_outcome(burst[1]), refused, probe_outcome(burst[2]));
+    foreach (burst[i])
+      if (burst[i].allocated)
+        waiting.push_back(burst[i]);
+
+    // E was named at its hold and takes the record from C
+    probe_drain(waiting, what);
+    load_until_ok(other, PROBE_PORT, probe_addr(7, set));
+    load_until_ok(heir, PROBE_PORT, probe_addr(5, set));
+    load_until_ok(refused, PROBE_PORT, probe_addr(6, set));
+    wait_quiet();
+  endtask
+
+  // Release of the record by each kind of probe of the recorded thread R.
+  // R's record holds a set with one usable way, R's probe decides at D and
+  // E's miss in the set at D+1. A released record with no successor is
+  // freed, so E allocates. With a successor S named, the record passes to S
+  // instead, E is held and S allocates. A resend of R refused for want of a
+  // victim keeps the record, so once a way is usable E is held at D and R
+  // allocates at D+1.
+  localparam int RELEASE_KINDS = 8;
+
+  task automatic case_record_release();
+    int     recorded  = 28;
+    int     other     = 29;
+    int     successor = 27;
+    probe_t waiting [$];
+    probe_t burst [$];
+    probe_t p;
+    probe_t q;
+    probe_t r;
+    string  what = $sformatf("record_release, bank %0d", probe_bank);
+    $display("INFO case %s at edge %0d", what, edge_count);
+
+    for (int kind = 0; kind < RELEASE_KINDS; kind++) begin
+      int          set       = 8'h40 + kind;
+      logic [27:0] home      = probe_addr(0, set);
+      logic [27:0] elsewhere = make_addr(PROBE_TAG + 14'h0E0, set + 8'h40, probe_bank, 0);
+      string       name;
+      string       expected;
+      case (kind)
+        0:       name = "load hit in the set";
+        1:       name = "load that joins a chain";
+        2:       name = "flush of another set";
+        3:       name = "reserved opcode";
+        4:       name = "load miss in another set";
+        5:       name = "store hit in the set";
+        6:       name = "load hit with a successor named";
+        default: name = "refused miss in the set";
+      endcase
+
+      // R's record, both ways TRANSIENT
+      burst.delete();
+      waiting.delete();
+      hold_transient(12, probe_addr(14'h0F0, set), p, what);
+      hold_transient(13, probe_addr(14'h0F1, set), q, what);
+      u_memory.held_lines[line_of(home)] = 1;
+      probe_single(recorded, OP_LOAD, home, r, what);
+      probe_expect(r, "RETRY", $sformatf("%s, %s, recorded thread", what, name));
+      if (kind == 7) begin
+        probe_single(recorded, OP_LOAD, home, r, what);
+        probe_expect(r, "RETRY", $sformatf("%s, %s, resend without a victim", what, name));
+      end
+
+      // one way usable
+      fill_wait(p, what);
+      if (kind == 6) begin
+        u_memory.held_lines[line_of(probe_addr(2, set))] = 1;
+        probe_single(successor, OP_LOAD, probe_addr(2, set), r, what);
+        probe_expect(r, "RETRY", $sformatf("%s, %s, S held and named", what, name));
+      end
+
+      // R's probe at D, E's miss at D+1
+      u_memory.held_lines[line_of(probe_addr(1, set))] = 1;
+      if (kind == 7)
+        burst.push_back(probe_post(other, OP_LOAD, probe_addr(1, set)));
+      case (kind)
+        0, 6: burst.push_back(probe_post(recorded, OP_LOAD, p.addr));
+        1: begin
+             burst.push_back(probe_post(recorded, OP_LOAD, q.addr));
+             burst[0].joins = 1;
+           end
+        2: burst.push_back(probe_post(recorded, OP_FLUSH, elsewhere));
+        3: burst.push_back(probe_post(recorded, OP_RSVD, home));
+        4: begin
+             u_memory.held_lines[line_of(elsewhere)] = 1;
+             burst.push_back(probe_post(recorded, OP_LOAD, elsewhere));
+           end
+        5: burst.push_back(probe_post(recorded, OP_STORE, p.addr));
+        default: burst.push_back(probe_post(recorded, OP_LOAD, home));
+      endcase
+      if (kind != 7)
+        burst.push_back(probe_post(other, OP_LOAD, probe_addr(1, set)));
+      if (kind == 6)
+        burst.push_back(probe_post(successor, OP_LOAD, probe_addr(2, set)));
+      probe_burst(burst, $sformatf("%s, %s", what, name));
+      case (kind)
+        0, 2, 5, 6: expected = "OK";
+        3:          expected = "ERROR";
+        4:          expected = "allocated";
+        default:    expected = "joined";
+      endcase
+      if (kind == 7) begin
+        probe_expect(burst[0], "RETRY", $sformatf("%s, %s, E at D", what, name));
+        probe_expect(burst[1], "allocated", $sformatf("%s, %s, R at D+1", what, name));
+        $display("INFO %s, %s: E %s, then R %s", what, name, probe_outcome(burst[0]), probe_outcome(burst[1]));
+      end else begin
+        probe_expect(burst[0], expected, $sformatf("%s, %s, R at D", what, name));
+        probe_expect(burst[1], kind == 6 ? "RETRY" : "allocated", $sformatf("%s, %s, E at D+1", what, name));
+        if (kind == 6)
+          probe_expect(burst[2], "allocated", $sformatf("%s, %s, S at D+2", what, name));
+        $display("INFO %s, %s: R %s, then E %s%s", what, name, probe_outcome(burst[0]), probe_outcome(burst[1]),
+                 kind == 6 ? {", then S ", probe_outcome(burst[2])} : "");
+      end
+
+      // the joined load is answered at its chain's fill, and reads no line
+      if (kind == 1) begin
+        probe_finish(burst[0], what);
+        probe_expect(burst[0], "OK", $sformatf("%s, %s, R at its replay", what, name));
+        if (reads_of(q.addr) != 1)
+          case_miss($sformatf("%s, %s: line %06h read %0d times", what, name, line_of(q.addr), reads_of(q.addr)));
+      end
+
+      // every line filled, then the threads still refused
+      foreach (burst[i])
+        if (burst[i].allocated)
+          waiting.push_back(burst[i]);
+      waiting.push_back(q);
+      probe_drain(waiting, what);
+      if (kind >= 6)
+        load_until_ok(other, PROBE_PORT, probe_addr(1, set));
+      if (kind != 7)
+        load_until_ok(recorded, PROBE_PORT, home);
+      wait_quiet();
+    end
+  endtask
+
+  // Records made in every bank, each with a successor named, are freed by
+  // the clearing after a core reset and after a BIST run: in each bank two
+  // other threads' misses in the recorded set then both allocate.
+  task automatic record_in_every_bank(int set, string what);
+    probe_t p;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      probe_bank = bank;
+      hold_transient(8 + bank, probe_addr(14'h0F0, set), p, what);
+      hold_transient(12 + bank, probe_addr(14'h0F1, set), p, what);
+      u_memory.held_lines[line_of(probe_addr(0, set))] = 1;
+      probe_single(16 + bank, OP_LOAD, probe_addr(0, set), p, what);
+      probe_expect(p, "RETRY", $sformatf("%s, bank %0d, recorded thread", what, bank));
+      u_memory.held_lines[line_of(probe_addr(1, set))] = 1;
+      probe_single(20 + bank, OP_LOAD, probe_addr(1, set), p, what);
+      probe_expect(p, "RETRY", $sformatf("%s, bank %0d, successor without a victim", what, bank));
+    end
+  endtask
+
+  task automatic record_free_in_every_bank(int set, string what);
+    probe_t burst [$];
+    for (int bank = 0; bank < BANKS; bank++) begin
+      probe_bank = bank;
+      u_memory.held_lines[line_of(probe_addr(2, set))] = 1;
+      u_memory.held_lines[line_of(probe_addr(3, set))] = 1;
+      burst.delete();
+      burst.push_back(probe_post(24 + bank, OP_LOAD, probe_addr(2, set)));
+      burst.push_back(probe_post(28 + bank, OP_LOAD, probe_addr(3, set)));
+      probe_burst(burst, $sformatf("%s, bank %0d", what, bank));
+      probe_expect(burst[0], "allocated", $sformatf("%s, bank %0d, first miss in the set", what, bank));
+      probe_expect(burst[1], "allocated", $sformatf("%s, bank %0d, second miss in the set", what, bank));
+      $display("INFO %s, bank %0d: misses of threads %0d and %0d %s and %s", what, bank, 24 + bank, 28 + bank,
+               probe_outcome(burst[0]), probe_outcome(burst[1]));
+      u_memory.held_lines.delete();
+      foreach (burst[i])
+        probe_finish(burst[i], what);
+    end
+    wait_quiet();
+  endtask
+
+  task automatic case_record_clearing();
+    logic        busy;
+    logic        done;
+    logic [15:0] fail_bits;
+    string       what = "record_clearing";
+    $display("INFO case %s at edge %0d", what, edge_count);
+
+    // core reset with a record in every bank
+    record_in_every_bank(8'h60, {what, ", core reset"});
+    #(core_period * 0.37);
+    core_reset_pulse();
+    u_memory.held_lines.delete();
+    wait_core_ready();
+    cycles(4);
+    record_free_in_every_bank(8'h60, {what, ", after a core reset"});
+
+    // BIST run with a record in every bank; the drain waits for the held fills
+    record_in_every_bank(8'h61, {what, ", BIST"});
+    tap_instruction(IR_MBIST);
+    bist_expected  = 1;
+    bist_stretches = 0;
+    fork
+      begin
+        cycles(200);
+        u_memory.held_lines.delete();
+      end
+    join_none
+    bist_run({what, ", BIST"}, fail_bits);
+    if (fail_bits !== 16'h0)
+      fail($sformatf("%s: BIST fail bits %04h", what, fail_bits));
+    for (int waited = 0; waited < 20000 && bist_stretches == 0; waited++)
+      @(negedge clk_core);
+    bist_expected = 0;
+    tap_mbist(0, busy, done, fail_bits);
+    record_free_in_every_bank(8'h61, {what, ", after BIST"});
+    probe_bank = 0;
+  endtask
+
+  // An empty name runs every case, each in every bank
   task automatic test_starvation(string only);
     power_on();
     memory_defaults();
-    if (only == "" || only == "starve_miss") begin
-      case_starve_miss("load", OP_LOAD, 2, 8'h3C);
-      case_starve_miss("store", OP_STORE, 2, 8'h3D);
+
+    // The record cases leave each bank's record free, and they run ahead of
+    // the W1 and W3 patterns, which can leave it taken.
+    for (int bank = 0; bank < BANKS; bank++) begin
+      probe_bank = bank;
+      if (only == "" || only == "record_successive")
+        case_record_successive();
+      if (only == "" || only == "record_lapse")
+        case_record_lapse();
+      if (only == "" || only == "record_next_decision")
+        case_record_next_decision();
+      if (only == "" || only == "record_refused_successor")
+        case_record_refused_successor();
+      if (only == "" || only == "record_release")
+        case_record_release();
+      if (only == "" || only == "flush_limit")
+        case_flush_limit();
+      if (only == "" || only == "flush_consecutive")
+        case_flush_consecutive();
+      if (only == "" || only == "starve_miss") begin
+        case_starve_miss($sformatf("load, bank %0d", bank), OP_LOAD, bank, 8'h3C);
+        case_starve_miss($sformatf("store, bank %0d", bank), OP_STORE, bank, 8'h3D);
+      end
+      if (only == "" || only == "starve_flush")
+        case_starve_flush(bank, 8'h5A);
     end
-    if (only == "" || only == "starve_flush")
-      case_starve_flush(1, 8'h5A);
-    if (only == "" || only == "record_successive")
-      case_record_successive();
-    if (only == "" || only == "record_lapse")
-      case_record_lapse();
-    if (only == "" || only == "record_next_decision")
-      case_record_next_decision();
-    if (only == "" || only == "flush_limit")
-      case_flush_limit();
-    if (only == "" || only == "flush_consecutive")
-      case_flush_consecutive();
+    probe_bank = 0;
+    if (only == "" || only == "record_clearing")
+      case_record_clearing();
     flush_all_and_check();
     foreach (bound_misses[i])
       fail(bound_misses[i]);
@@ -3942,7 +4248,7 @@ module dcache_tb;
       "crossing":     test_crossing();
       "replacement":  test_replacement();
       "starve_miss", "starve_flush", "record_successive", "record_lapse", "record_next_decision",
-      "flush_limit", "flush_consecutive":
+      "record_refused_successor", "record_release", "record_clearing", "flush_limit", "flush_consecutive":
                       test_starvation(test_name);
       "starvation":   test_starvation("");
       default:        fail($sformatf("unknown test %s", test_name));
@@ -3978,6 +4284,7 @@ module dcache_tb;
     real limit_ns;
     #1;
     limit_ns = test_name == "bist_faults" ? 1_500_000.0 : test_name == "mbist" ? 450_000.0 :
+               test_name == "starvation" ? 900_000.0 :
                test_name == "replacement" || test_name == "resets" || test_name == "crossing" ? 400_000.0 :
                200_000.0;
     #(limit_ns);
