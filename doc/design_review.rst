@@ -330,9 +330,9 @@ and W3. Rows W8 to W15 are the weaknesses that release 1.1 keeps.
      - low
      - Bounded in release 1.1 by the miss record with its successor
        (specification, section 3.11). Release 1.0 keeps the weakness.
-     - ``starve_miss`` (run starvation_cases) and ``record_successive`` (no
-       result recorded yet) of ``+test=starvation``. A thread refused for
-       want of a victim in the recorded set is not tested.
+     - ``starve_miss``, ``record_successive`` and
+       ``record_refused_successor`` of ``+test=starvation``, in every bank
+       (runs starvation_cases and bench_2_0)
    * - W2
      - A flush is answered RETRY while any writeback of its bank is
        outstanding, so under continuous dirty evictions in that bank it can
@@ -413,11 +413,13 @@ and W3. Rows W8 to W15 are the weaknesses that release 1.1 keeps.
        1.0, while a flush of a line reserved for another thread is answered
        OK in one and RETRY in the other.
      - low
-     - The change lies in the bank alone, and the top level, which holds the
-       ID register and the IDCODE, is left as released. The commit and the
-       checksums in the hand-off manifest tell the releases apart (interface
-       specification, section 4.2).
-     - not tested
+     - Closed in release 2.0, whose revision field reads 2 in bits 3:0 of
+       the ID register and in the IDCODE's version field (interface
+       specification, sections 4.2 and 5.1). Releases 1.0 and 1.1 still read
+       alike, and the commit and the checksums in the hand-off manifest tell
+       them apart.
+     - ``ahb``, which reads both fields and checks the revision (run
+       bench_2_0)
    * - W14
      - Release 1.1 with an engine built to release 1.0. A thread whose load
        is named successor and then dropped still takes the record over at
@@ -438,10 +440,13 @@ and W3. Rows W8 to W15 are the weaknesses that release 1.1 keeps.
        starvation run's cases use banks 0 to 2, so no case makes a record
        in bank 3.
      - low
-     - Found by the release runs, after the release's patch was fixed. The
-       better test runs the starvation cases in every bank and belongs to
-       the next release's patch.
-     - runs release_3 and release_4 (top mutants)
+     - Found by the release runs, after the release's patch was fixed. In
+       release 2.0 the starvation cases run in every bank. In release 2.0's
+       top draw the record's hold strobe inverted in bank 3 is caught by the
+       starvation run, and the tag output gate held open in bank 1, whose
+       enable the record's match gate shares, still survives, because it
+       changes power only.
+     - runs release_3 and release_4 (top mutants), bench_2_0
 
 
 Table 5a lists the weaknesses that the crossing change and its runs showed.
@@ -491,8 +496,15 @@ given.
        timing (specification, section 4.4).
      - low
      - The sign-off bench may not reach inside the design, and healthy
-       SRAMs give the same BIST result with either BIST fault.
-     - probe bench (mbist, bist_faults)
+       SRAMs give the same BIST result with either BIST fault. Neither
+       changes what follows a BIST run either: the read-enable fault changes
+       the SRAM's output only in March write cycles, after each compare has
+       taken its read, and with the enable fault the data SRAMs keep their
+       old words, which a fill rewrites before any read after the clearing.
+       Both survive release 2.0's draw too, and a record of every output of
+       the block and of the banks through the ``mbist`` and ``starvation``
+       runs is the same with either fault as without (run bench_2_0).
+     - probe bench (mbist, bist_faults), run bench_2_0
 
 ==================================
 6. Findings of the implementation
@@ -825,8 +837,8 @@ its own, as Table 9a shows.
        its first hold, takes the record over when T1 allocates and allocates
        at its next resend. A thread held while a successor is named keeps no
        bound until it is named (W8).
-     - ``record_successive`` of ``+test=starvation`` (no result recorded
-       yet), protocol and pipeline models of release 1.1 (run
+     - ``record_successive`` of ``+test=starvation`` in every bank (run
+       bench_2_0), protocol and pipeline models of release 1.1 (run
        protocol_model_1_1)
    * - F2
      - No model or test checked the changed protocol. The models held the
@@ -960,10 +972,9 @@ for the successor, worked cases through the successor cycle by cycle. Table
        case C is named at its first refusal after a hand-over and takes the
        record at the next one (specification, section 3.11). The residual
        cases stand as W8 and W9.
-     - ``record_successive`` of ``+test=starvation`` (no result recorded
-       yet), protocol and pipeline models of release 1.1 (run
-       protocol_model_1_1). A thread refused for want of a victim in the
-       recorded set is not tested.
+     - ``record_refused_successor`` and ``record_successive`` of
+       ``+test=starvation`` in every bank (run bench_2_0), protocol and
+       pipeline models of release 1.1 (run protocol_model_1_1)
    * - S2
      - An engine built to release 1.0 drops B's held load after B has been
        named successor of A's record for set 5. B's next probe in the bank,

@@ -2217,6 +2217,39 @@ module dcache_tb;
     stop_traffic();
     wait_quiet();
     flush_all_and_check();
+    test_mode_reset();
+  endtask
+
+
+  // A core reset in test mode, with scan_en low. The core's synchronizer and
+  // each bank's reset stage are bypassed, so every bank leaves reset with
+  // rst_core_n itself, clears its arrays and serves requests. test_mode is
+  // static, so it changes only while the core reset is asserted.
+  task automatic test_mode_reset();
+    $display("INFO core reset in test mode at edge %0d", edge_count);
+    core_reset_fall = $realtime;
+    rst_core_n      = 0;
+    #(core_period * 0.5);
+    test_mode = 1;
+    #(core_reset_cycles * core_period);
+    rst_core_n        = 1;
+    core_release_edge = edge_count + 1;
+    wait_core_ready();
+    for (int b = 0; b < BANKS; b++) begin
+      load_until_ok(b, b, make_addr(14'h2B00, 8'h20, b, 0));
+      store_until_ok(b + 4, b + 4, make_addr(14'h2B00, 8'h21, b, 1), fresh_data(b + 4));
+    end
+    wait_quiet();
+    flush_all_and_check();
+
+    core_reset_fall = $realtime;
+    rst_core_n      = 0;
+    #(core_period * 0.5);
+    test_mode = 0;
+    #(core_reset_cycles * core_period);
+    rst_core_n        = 1;
+    core_release_edge = edge_count + 1;
+    wait_core_ready();
   endtask
 
   // --------------------------------------------------------------------------
@@ -4186,6 +4219,84 @@ module dcache_tb;
     probe_bank = 0;
   endtask
 
+
+  // A reserved line in way 1 whose refused flushes step its count from 0 to
+  // 62 while a chain of 53 threads waits on a line of another set. The count
+  // sits in the tail field, which every decision presents to the link
+  // table's next-pointer write, so a write that does not wait for a join
+  // corrupts a waiting thread's pointer. Every thread of the chain must be
+  // answered OK at the fill, in the order in which it joined.
+  localparam int LINK_CHAIN = 53;
+
+  task automatic case_flush_count_links();
+    int          set       = 8'h70;
+    int          flushers [3] = '{53, 54, 56};
+    int          owner     = 58;
+    int          first     = 59;
+    logic [27:0] reserved  = probe_addr(1, set);
+    logic [27:0] waited    = probe_addr(14'h060, set + 1);
+    int          refused   = 0;
+    longint      last_edge = -1;
+    probe_t      chain [$];
+    probe_t      p;
+    string       what = $sformatf("flush_count_links, bank %0d", probe_bank);
+    $display("INFO case %s at edge %0d", what, edge_count);
+
+    // a CLEAN line in way 0, then the owner's line reserved in way 1
+    probe_single(first, OP_LOAD, probe_addr(0, set), p, what);
+    probe_expect(p, "allocated", $sformatf("%s, line of way 0", what));
+    probe_finish(p, what);
+    probe_single(owner, OP_STORE, reserved, p, what);
+    probe_expect(p, "allocated", $sformatf("%s, owner's store", what));
+    probe_finish(p, what);
+    if (p.status != ST_RETRY)
+      case_miss($sformatf("%s: owner's store answered %0d at its replay, expected RETRY", what, p.status));
+
+    // the chain, held at memory
+    u_memory.held_lines[line_of(waited)] = 1;
+    probe_single(0, OP_LOAD, waited, p, what);
+    probe_expect(p, "allocated", $sformatf("%s, chain head", what));
+    chain.push_back(p);
+    for (int thread = 1; thread < LINK_CHAIN; thread++) begin
+      p = probe_post(thread, OP_LOAD, waited);
+      p.joins = 1;
+      chain.push_back(p);
+    end
+    foreach (chain[i])
+      if (i > 0)
+        probe_judge(chain[i], what);
+
+    // refused flushes, one at a time
+    for (int k = 0; k < HELD_LIMIT; k++) begin
+      probe_single(flushers[k % 3], OP_FLUSH, reserved, p, what);
+      if (p.status != ST_RETRY) begin
+        case_miss($sformatf("%s: flush %0d answered %s, after %0d refused", what, k + 1, probe_outcome(p), refused));
+        break;
+      end
+      refused++;
+    end
+
+    // the fill replays the chain in its order
+    foreach (chain[i]) begin
+      probe_finish(chain[i], what);
+      if (chain[i].status != ST_OK)
+        case_miss($sformatf("%s: chain thread %0d answered %s", what, chain[i].thread, probe_outcome(chain[i])));
+      else if (chain[i].answered <= last_edge)
+        case_miss($sformatf("%s: chain thread %0d answered at edge %0d, not after the thread before it (%0d)", what,
+                            chain[i].thread, chain[i].answered, last_edge));
+      last_edge = chain[i].answered;
+    end
+    if (reads_of(waited) != 1)
+      case_miss($sformatf("%s: line %06h read %0d times for one chain", what, line_of(waited), reads_of(waited)));
+    $display("INFO %s: %0d flushes refused, %0d threads of the chain answered in order up to edge %0d", what, refused,
+             chain.size(), last_edge);
+
+    // the owner's store still hits
+    probe_single(owner, OP_STORE, reserved, p, what);
+    probe_expect(p, "OK", $sformatf("%s, owner's store after %0d refused flushes", what, refused));
+    wait_quiet();
+  endtask
+
   // An empty name runs every case, each in every bank
   task automatic test_starvation(string only);
     power_on();
@@ -4209,6 +4320,8 @@ module dcache_tb;
         case_flush_limit();
       if (only == "" || only == "flush_consecutive")
         case_flush_consecutive();
+      if (only == "" || only == "flush_count_links")
+        case_flush_count_links();
       if (only == "" || only == "starve_miss") begin
         case_starve_miss($sformatf("load, bank %0d", bank), OP_LOAD, bank, 8'h3C);
         case_starve_miss($sformatf("store, bank %0d", bank), OP_STORE, bank, 8'h3D);
@@ -4248,7 +4361,8 @@ module dcache_tb;
       "crossing":     test_crossing();
       "replacement":  test_replacement();
       "starve_miss", "starve_flush", "record_successive", "record_lapse", "record_next_decision",
-      "record_refused_successor", "record_release", "record_clearing", "flush_limit", "flush_consecutive":
+      "record_refused_successor", "record_release", "record_clearing", "flush_limit", "flush_consecutive",
+      "flush_count_links":
                       test_starvation(test_name);
       "starvation":   test_starvation("");
       default:        fail($sformatf("unknown test %s", test_name));
