@@ -502,8 +502,8 @@ given.
        taken its read, and with the enable fault the data SRAMs keep their
        old words, which a fill rewrites before any read after the clearing.
        Both survive release 2.0's draw too, and a record of every output of
-       the block and of the banks through the ``mbist`` and ``starvation``
-       runs is the same with either fault as without (run bench_2_0).
+       the block and of the banks through all twelve runs is the same with
+       either fault as without (run bench_2_0).
      - probe bench (mbist, bist_faults), run bench_2_0
 
 ==================================

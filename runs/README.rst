@@ -76,6 +76,7 @@ the report, review or failing test that calls for it.
    handoff_eco_1         both         hand-off      n/r       n/r         n/r       n/r         n/r    n/r         n/r
    release_3             both         sign-off      +0.048    0.000       +0.072    19          0      n/r         48,365
    release_4             both         sign-off      +0.048    0.000       +0.072    19          0      n/r         48,365
+   bench_2_0             both         function      n/r       n/r         n/r       n/r         n/r    n/r         n/r
    ====================  ===========  ============  ========  ==========  ========  ==========  =====  ==========  =======
 
 The four band runs share one record, band_study. bank_route_1 gathers five
@@ -130,6 +131,11 @@ refusals, and of release 1.1, where it is served at its first resend.
 bench_reset_race records a race of the testbench with the fall of the core
 reset, which the release 1.1 RTL met, and the bench's runs before and after
 its fix.
+
+bench_2_0 is the bench and the mutant check of both levels on release 2.0's
+RTL, with the revision expected by the bench, the starvation cases in every
+bank and the new record, link and test-mode cases, each also run against a
+bad design.
 
 release_3 and release_4 are runs of ``make signoff`` of release 1.1 from a
 clean checkout, with the top's figures in their rows; the top's layout is

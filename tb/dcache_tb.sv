@@ -3218,9 +3218,9 @@ module dcache_tb;
   // Miss record and refused-flush cases
   // --------------------------------------------------------------------------
   // Every request goes to the bank under test from port 0, so the bank
-  // probes them in the order sent. A burst is posted in one cycle: port 0 takes its requests at
-  // consecutive edges, and with the bank's queue empty and no fill due they
-  // decide at consecutive edges. The decision edge is inside the bank, so
+  // probes them in the order sent. A burst is posted in one cycle: port 0
+  // takes its requests at consecutive edges, and with the bank's queue empty
+  // and no fill due they decide at consecutive edges. The decision edge is inside the bank, so
   // the bench judges a burst from the ports alone: the acceptance edges must
   // follow each other and every answer given at the decision must take the
   // same number of cycles, a closing flush miss of another set included.
@@ -4197,7 +4197,8 @@ module dcache_tb;
     cycles(4);
     record_free_in_every_bank(8'h60, {what, ", after a core reset"});
 
-    // BIST run with a record in every bank; the drain waits for the held fills
+    // BIST run with a record in every bank. The drain waits for the held
+    // fills, which are let through 200 cycles after the start.
     record_in_every_bank(8'h61, {what, ", BIST"});
     tap_instruction(IR_MBIST);
     bist_expected  = 1;
@@ -4242,7 +4243,9 @@ module dcache_tb;
     string       what = $sformatf("flush_count_links, bank %0d", probe_bank);
     $display("INFO case %s at edge %0d", what, edge_count);
 
-    // a CLEAN line in way 0, then the owner's line reserved in way 1
+    // A CLEAN line in way 0, then the owner's line reserved in way 1. No
+    // earlier case touches set 70, and the clearing pointed its LRU bit at
+    // way 0.
     probe_single(first, OP_LOAD, probe_addr(0, set), p, what);
     probe_expect(p, "allocated", $sformatf("%s, line of way 0", what));
     probe_finish(p, what);
