@@ -80,6 +80,7 @@ the report, review or failing test that calls for it.
    spares_1              dcache       final         +0.242    n/r         +0.090    12          0      n/r         58,496
    gate_delays_1         both         function      n/r       n/r         n/r       n/r         n/r    n/r         n/r
    top_route_3           dcache       routing       +0.068    0.000       +0.053    0           0      n/r         50,226
+   bench_2_0             both         function      n/r       n/r         n/r       n/r         n/r    n/r         n/r
    ====================  ===========  ============  ========  ==========  ========  ==========  =====  ==========  =======
 
 The four band runs share one record, band_study. bank_route_1 gathers five
@@ -141,6 +142,11 @@ refusals, and of release 1.1, where it is served at its first resend.
 bench_reset_race records a race of the testbench with the fall of the core
 reset, which the release 1.1 RTL met, and the bench's runs before and after
 its fix.
+
+bench_2_0 is the bench and the mutant check of both levels on release 2.0's
+RTL, with the revision expected by the bench, the starvation cases in every
+bank and the new record, link and test-mode cases, each also run against a
+bad design.
 
 release_3 and release_4 are runs of ``make signoff`` of release 1.1 from a
 clean checkout, with the top's figures in their rows; the top's layout is
