@@ -312,8 +312,10 @@ case back into its model.
 ===================
 
 Table 5 lists the weaknesses that were found by reasoning and by the reviews
-of release 1.1, each with the reason why it is kept. Release 1.1 bounds W1
-and W3. Rows W8 to W15 are the weaknesses that release 1.1 keeps.
+of releases 1.1 and 2.0, each with the reason why it is kept. Release 1.1
+bounds W1 and W3, and release 2.0 closes W13. Rows W8 to W15 are the
+weaknesses that release 1.1 keeps, and rows W16 to W21 those that release
+2.0's layout and checks showed.
 
 .. list-table:: Table 5. Known weaknesses
    :header-rows: 1
@@ -447,6 +449,59 @@ and W3. Rows W8 to W15 are the weaknesses that release 1.1 keeps.
        enable the record's match gate shares, still survives, because it
        changes power only.
      - runs release_3 and release_4 (top mutants), bench_2_0
+   * - W16
+     - Release 2.0. A fix that uses a spare flop needs a clock leaf net
+       with a free sink near its group, and the library's fanout limit of 8
+       can leave none there. The spare map names no such net.
+     - low
+     - A fix that finds no leaf with room takes its clock through the
+       group's spare clock gate, whose clock input then loads one tree net
+       (integration notes, section 11).
+     - not tested
+   * - W17
+     - Release 2.0. The equivalence checker refuses a clock gate whose
+       enable is tied, so the project's own proof of the placed bank leaves
+       the 22 spare clock gates out of its copy of the netlist.
+     - low
+     - The spare gates have no loads, and the sign-off command's
+       equivalence and RTL checks read every spare.
+     - ``make equiv-bank``; sign-off of both levels
+   * - W18
+     - Release 2.0. The global routes end with no overflow, but with little
+       room: at the bank's gap mouth three of eight spare layouts tried
+       overflowed by 1 to 5 tracks, and at the top's corner mouth the
+       tightest area is 122% of what detailed routing fills. A later
+       netlist change can overflow again.
+     - low
+     - Both flows stop on any overflow before detailed routing, so such a
+       change is seen at once.
+     - runs spares_1, top_route_3 and top_route_4
+   * - W19
+     - Release 2.0. The top's clock insertion at the slow corner rose from
+       release 1.0's 3.02 ns to about 3.26 ns, and the tree's spread over
+       the top's registers grows from 0.16 ns when the tree is built to
+       0.32 ns after routing. The cause is not traced.
+     - low
+     - Setup, hold and the clock levels across the hierarchy still meet.
+     - runs top_route_3 and top_route_4; clock level check
+   * - W20
+     - Release 2.0. The gate-level simulation with delays uses nominal SDF
+       delays without derates, uncertainty or crosstalk, a violation does
+       not make its flop unknown, violations while a reset is low are
+       counted apart, and one top wire (0.4 ps) is not applied by the
+       simulator.
+     - low
+     - Static timing at sign-off covers the derates and uncertainty, and
+       the simulation is a check of the annotated netlists' function.
+     - run gate_delays_1
+   * - W21
+     - Release 2.0. The functional ECO flow of the bank updates the routed
+       bank to a new synthesized netlist, which holds no spares, so the
+       update would remove the spare cells. It was not run in release 2.0.
+     - low
+     - The next job is a metal-only fix, made with the spares themselves and
+       without that update (integration notes, section 11).
+     - not run
 
 
 Table 5a lists the weaknesses that the crossing change and its runs showed.
@@ -1003,3 +1058,130 @@ registered, on the successor's valid bit being read from its register, and on
 a core reset emptying the successor, and it found the note below Table 6 of
 the specification ambiguous about the thread that the record names. These are
 now stated (specification, sections 3.4 and 3.11).
+
+==================================
+10. Review of the release 2.0 plan
+==================================
+
+The plan of release 2.0 (release 1.1's change in the sources, the revision
+wrapper, the spare cells and the floorplan fixes) was reviewed once before
+the layout, by a reviewer who got only the requirements and that plan. The
+reviewer worked cases through it for an ordinary build, at the limits of
+utilization, congestion, hold and IR, and across scan shift, memory BIST and
+a later metal-only fix, and ran small trial netlists of its own through the
+synthesis and layout tools. No global route, IR analysis or full-size timing
+was run for the review. Table 10 lists the findings with the fix or the
+reason for none, and the check or run that covers each.
+
+.. list-table:: Table 10. Findings of the release 2.0 review
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - V1
+     - The plan keeps both tie cells of each revision bit but gives no
+       means. In a trial, synthesis removed the unused tie-low cell, a
+       dead-logic step of the layout tool removed it again, and tie fanout
+       repair replaced the used tie-high cell with a new one beside its
+       load, so a metal-only change of the revision had no cell to move to.
+     - high
+     - Fixed. All eight cells carry a keep attribute in the RTL, are placed
+       side by side in one row of the control box before global placement,
+       fixed, and dont_touch with their nets (specification, section 7.4).
+       The flow runs no dead-logic or tie fanout step.
+     - the revision check on the routed top (eight fixed cells in one row,
+       each bit wired to one of its pair, the wired value equal to the
+       RTL's), with its case of bit 0 rewired, which fails; the bench's ahb
+       run reads revision 2 from the ID register and the IDCODE
+   * - V2
+     - dont_touch does not fix a place, so spares inserted as the plan said
+       move at each later legalization, and the spare map would not match
+       the layout.
+     - medium
+     - Fixed. Spares and ties are legalized once at insertion and then
+       fixed. The map is written from the final database.
+     - spare check of both levels' final databases (places against the
+       inserted list), with four bad cases
+   * - V3
+     - Spares inserted after global placement are not seen by the checks in
+       CI, and push functional cells aside in the corner and the tag logic.
+     - medium
+     - Partly fixed. The bank inserts them inside its placement stage, so
+       CI's floorplan check and early sign-off of the placed bank see them,
+       and utilization is measured with them (52.1% placed). The top's
+       placement is not in CI. Legalization moved no spare more than 35.8 um
+       at insertion (run spares_1).
+     - floorplan check of the placed bank in CI; runs spares_1 and
+       top_route_3
+   * - V4
+     - Nothing in the plan removes the overflow of release 1.0's top, and
+       the plan adds spare groups to the crossbar corner.
+     - medium
+     - Fixed at the cause: bank 2 stands two gcells further east, the rails'
+       vias to the TopMetal1 straps take one cut column, and both global
+       routes stop on any overflow (specification, section 9.5).
+     - runs top_route_3 and spares_1 (no overflow at either level)
+   * - V5
+     - The plan gives about 100 spare flops at the top, where its own rule
+       gives 128.
+     - low
+     - Figures corrected. The top has 80 groups, so 160 spare flops, and the
+       gating share is reported with and without them; both must meet 90%.
+     - gating check of both levels (with and without spare flops)
+   * - V6
+     - The plan's reason for leaving spare flops free of dont_touch does
+       not hold in a trial, and a dead-logic step removed a free spare flop
+       and clock gate.
+     - low
+     - No change. The spare flops stay free of dont_touch as the layout
+       tool's notes advise, the spare clock gates are dont_touch, and no
+       stage of the flow removes dead logic. The spare check holds every
+       spare, flops included, unchanged at the final stage.
+     - spare check of both levels (case of a resized spare)
+   * - V7
+     - A spare flop used by a fix needs a clock leaf with a free sink, and
+       the fanout limit of 8 may leave none near a group.
+     - low
+     - Not fixed. A fix that finds no leaf with room can take its clock from
+       the group's spare clock gate, whose input then loads one tree net.
+       The spare map lists no free leaf (weakness W16).
+     - not tested
+   * - V8
+     - Groups have tie-low cells only, so a constant 1 costs a spare
+       inverter.
+     - low
+     - No change. Every flop of the design has a reset, and an inverter on a
+       tie-low net gives the 1 where a fix needs one.
+     - not tested
+   * - V9
+     - Spare flops' clock pins are unclocked register pins, which timing
+       checks may report.
+     - low
+     - Fixed. The bank's placement check accepts unclocked pins only when
+       they are exactly the spare flops' clocks, and the sign-off command's
+       timing and electrical checks pass with them.
+     - floorplan check; sign-off of both levels
+   * - V10
+     - Fixed spare groups in the tag area could take the sites that hold
+       repair needs at the SRAM inputs.
+     - low
+     - Spare groups stay out of the placement blockages. Hold repair still
+       met every SRAM input.
+     - sign-off hold at the fast corner in every mode
+   * - V11
+     - The plan does not share the IR limit between the levels.
+     - low
+     - The share stands in the specification (section 10.5): 1.0% at the
+       top and 0.6% in the bank at full-load power, which is the 2% at 1.25
+       times full load.
+     - IR of both levels (the project's IR share check)
+   * - V12
+     - Release 1.1's patch and sign-off configurations left in the tree
+       would be applied to sources that already hold the change.
+     - low
+     - Fixed. They left the tree, since commit 0ba0214 builds release 1.1.
+     - make signoff from a clean checkout (run release_5)
