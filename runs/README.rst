@@ -81,6 +81,7 @@ the report, review or failing test that calls for it.
    gate_delays_1         both         function      n/r       n/r         n/r       n/r         n/r    n/r         n/r
    top_route_3           dcache       routing       +0.068    0.000       +0.053    0           0      n/r         50,226
    bench_2_0             both         function      n/r       n/r         n/r       n/r         n/r    n/r         n/r
+   top_route_4           dcache       routing       +0.052    0.000       +0.063    0           0      n/r         n/r
    ====================  ===========  ============  ========  ==========  ========  ==========  =====  ==========  =======
 
 The four band runs share one record, band_study. bank_route_1 gathers five
@@ -171,6 +172,11 @@ detailed route's of the last ECO round. Its record also gives the global
 routes of the floorplans that were tried on the way. Twelve of the
 sign-off command's layout and timing checks passed on it in partial runs,
 which are no sign-off.
+
+top_route_4 is the same top with the spare cells of both levels and the
+revision ties, whose wider zone without rows at the corner's mouth lets the
+global route after the hold repair end with no overflow. Its figures are
+the flow's on sign-off's extraction, with hold at the fast corner.
 
 ``runs/signoff.csv`` is generated: the sign-off command writes it in a run
 with ``--record`` (``make signoff SIGNOFF_OPTIONS=--record``), and the

@@ -163,8 +163,11 @@ set memory_side_box [list [lindex $band_east_box 0] [expr {$band_middle + 2.0}] 
 
 # Bank 2's north-west corner, where the crossbar's wires turn from the
 # corner into the band: no rows stand in the zone beside the bank's corner,
-# and cells are held to a lower density around it
-set mouth_zone [list [expr {$corner_edge - 60.0}] [expr {$band_y - 40.0}] \
+# and cells are held to a lower density around it. With the spare cells in,
+# a zone reaching 60 um west and 40 um south of the corner's edge left the
+# global route 6 to 11 tracks over its reserve there after hold repair, in
+# the strap column just west of the zone, whose rail vias take its tracks.
+set mouth_zone [list [expr {$corner_edge - 120.0}] [expr {$band_y - 80.0}] \
                      [expr {$bank2_x - $bank_halo}] [expr {$band_y + 40.0}]]
 set corner_mouth_box [list [expr {$bank2_x - 100.0}] [expr {$band_y - 120.0}] \
                            [expr {$bank2_x + 60.0}] [expr {$band_y + 80.0}]]
