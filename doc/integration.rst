@@ -779,3 +779,21 @@ the reset net, both in metal. A spare flop is on no scan chain, so a fix that
 must scan it re-stitches a chain in metal. Every spare, its ties and their
 place stay as the map gives them, so the base layers are those of release
 2.0.
+
+A new revision number is a change of the same kind. For each bit that
+changes, the stub from the bit's net to one cell of its pair in the
+revision wrapper is cut and a stub to the other cell is drawn, on Metal1
+and Metal2 with their vias, within the 15.36 um row that holds the eight
+cells in the control box (specification, section 7.4). The bit's net to
+the ID register and the TAP keeps its route.
+
+Such a fix is built by a scripted stage on release 2.0's routed database,
+which the flow rebuilds from the release's commit, and is checked as a
+change from it. Its own sign-off configuration takes the released final
+DEF as the ``[frozen]`` start and keeps ``base_layers`` (the same cells in
+the same places, fill included), ``pins``, ``pin_order``, ``outline`` and
+``ports``, so that the sign-off command fails on any change beyond the
+metal layers and vias. The fix's RTL change stands as a patch that make
+applies to a copy of the sources, the equivalence checks prove the fixed
+netlist against the patched RTL, and the revision check holds the wired
+revision to the patched wrapper's value.
