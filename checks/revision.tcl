@@ -2,13 +2,7 @@
 # revision.tcl : revision tie cells of the final top
 # ============================================================================
 
-proc setting {name} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} {
-        puts "FAIL: $name is not set"
-        exit 1
-    }
-    return $::env($name)
-}
+source checks/verdicts.tcl
 
 set design_file [setting REVISION_DB]
 set rtl_file    [setting REVISION_RTL]
@@ -37,16 +31,6 @@ set block [ord::get_db_block]
 if {$case ne ""} {
     puts "Applying $case"
     source $case
-}
-
-set failures 0
-proc verdict {name failed detail} {
-    if {$failed} {
-        puts "FAIL  $name: $detail"
-        incr ::failures
-    } else {
-        puts "pass  $name: $detail"
-    }
 }
 
 # Loads of an output pin's net, the pin itself left out

@@ -2,13 +2,7 @@
 # spares.tcl : spare cells of a final layout, and their map
 # ============================================================================
 
-proc setting {name} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} {
-        puts "FAIL: $name is not set"
-        exit 1
-    }
-    return $::env($name)
-}
+source checks/verdicts.tcl
 
 set design_file [setting SPARES_DB]
 set list_file   [setting SPARES_LIST]
@@ -31,20 +25,6 @@ set level [$block getName]
 if {$case ne ""} {
     puts "Applying $case"
     source $case
-}
-
-set failures 0
-proc verdict {name failed detail} {
-    if {$failed} {
-        puts "FAIL  $name: $detail"
-        incr ::failures
-    } else {
-        puts "pass  $name: $detail"
-    }
-}
-
-proc um {value} {
-    expr {double($value) / $::dbu}
 }
 
 # ----------------------------------------------------------------------------

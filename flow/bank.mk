@@ -203,7 +203,7 @@ SPARE_MAP  := $(FINAL_VIEWS)/dcache_bank_spares.txt
 spare_check = SPARES_DB=$(BANK_BUILD)/6_final.odb SPARES_LIST=$(SPARE_LIST) SPARES_PREFIX=spare_g \
               SPARES_CASE=$(1) SPARES_MAP=$(2) $(call PNR_CMD,checks/spares.tcl,$(3)) > /dev/null 2>&1
 
-$(STAMPS)/spares: FORCE $(BANK_BUILD)/6_final.odb $(SPARE_LIST) checks/spares.tcl
+$(STAMPS)/spares: FORCE $(BANK_BUILD)/6_final.odb $(SPARE_LIST) checks/spares.tcl checks/verdicts.tcl
 	$(call stamp,spares)
 
 # The map is written only when every spare passes.

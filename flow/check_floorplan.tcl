@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/bank/setup.tcl
+source checks/verdicts.tcl
 
 set def_file [environment CHECK_DEF $build/3_place.def]
 set case     [environment CHECK_CASE ""]
@@ -23,20 +24,6 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
 set core  [$block getCoreArea]
-set failures 0
-
-proc verdict {name failed detail} {
-    if {$failed} {
-        puts "FAIL  $name: $detail"
-        incr ::failures
-    } else {
-        puts "pass  $name: $detail"
-    }
-}
-
-proc um {value} {
-    expr {double($value) / $::dbu}
-}
 
 # ----------------------------------------------------------------------------
 # Utilisation

@@ -283,7 +283,7 @@ $(TOP_BUILD)/6_final_check.v: $(TOP_BUILD)/netlist.sums
 # their map, written only when every spare passes
 TOP_SPARE_MAP := $(TOP_BUILD)/dcache_spares.txt
 
-$(eval $(call input_sums,spares,checks/spares.tcl $(TOP_BUILD)/6_final.def $(TOP_BUILD)/5_place_spares.txt))
+$(eval $(call input_sums,spares,checks/spares.tcl checks/verdicts.tcl $(TOP_BUILD)/6_final.def $(TOP_BUILD)/5_place_spares.txt))
 
 $(TOP_SPARE_MAP): $(TOP_BUILD)/spares.sums
 	@SPARES_DB=$(TOP_BUILD)/6_final.odb SPARES_LIST=$(TOP_BUILD)/5_place_spares.txt SPARES_PREFIX=spare_g \
@@ -296,7 +296,7 @@ REVISION_RTL := rtl/lib/revision_ties.sv
 revision_check = REVISION_DB=$(TOP_BUILD)/6_final.odb REVISION_RTL=$(REVISION_RTL) REVISION_CASE=$(1) \
                  $(call PNR_CMD,checks/revision.tcl,$(2)) > /dev/null 2>&1
 
-$(eval $(call input_sums,revision,checks/revision.tcl $(REVISION_RTL) $(TOP_BUILD)/6_final.def))
+$(eval $(call input_sums,revision,checks/revision.tcl checks/verdicts.tcl $(REVISION_RTL) $(TOP_BUILD)/6_final.def))
 
 $(TOP_BUILD)/revision.txt: $(TOP_BUILD)/revision.sums
 	@$(call revision_check,,$(TOP_BUILD)/revision.log); status=$$?; \
