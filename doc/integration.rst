@@ -20,12 +20,13 @@ Tables 1 to 5, with the sentences that introduce and follow them, are written
 from the routed top's DEF and the bank's abstract by
 ``checks/integration_tables.tcl`` (``make -f checks/handoff.mk
 integration-tables``) and are not edited by hand. They were last written from
-the routed layout of release 1.0 (run release_2).
+the routed layout of release 2.0 (run top_route_4, which the release's own
+run rebuilt).
 
-These notes describe releases 1.0 and 1.1. Release 1.0 is signed off at both
-levels (README, section 1). Release 1.1 changes the logic of the bank alone,
-and its ports, pins, pin order, outline and abstract are those of release 1.0.
-Every figure below comes from the layouts of release 1.0.
+These notes describe release 2.0. Its ports, pins, pin order, outline and
+notch are those of releases 1.0 and 1.1, so the block stands where they
+stood, and only the bank sites inside the outline differ from release 1.0's.
+Each figure names the run that made it.
 
 =========================
 1. Outline and placement
@@ -51,13 +52,13 @@ Table 1 gives the outline and the bank sites. The L covers 8.99 mm2.
    +-----------------------------------------+--------------------+--------------------+-------------------+
    | Notch                                   | (3430.08, 1383.48) | (4233.12, 2298.24) | 803.04 x 914.76   |
    +-----------------------------------------+--------------------+--------------------+-------------------+
-   | ``u_bank0`` (mirrored about the x axis) | (64.80, 1379.70)   | (1715.04, 2291.94) | 1650.24 x 912.24  |
+   | ``u_bank0`` (mirrored about the x axis) | (64.80, 1372.14)   | (1715.04, 2291.94) | 1650.24 x 919.80  |
    +-----------------------------------------+--------------------+--------------------+-------------------+
-   | ``u_bank1`` (mirrored about the x axis) | (1735.20, 1379.70) | (3385.44, 2291.94) | 1650.24 x 912.24  |
+   | ``u_bank1`` (mirrored about the x axis) | (1735.20, 1372.14) | (3385.44, 2291.94) | 1650.24 x 919.80  |
    +-----------------------------------------+--------------------+--------------------+-------------------+
-   | ``u_bank2`` (upright)                   | (907.20, 3.78)     | (2557.44, 916.02)  | 1650.24 x 912.24  |
+   | ``u_bank2`` (upright)                   | (921.60, 3.78)     | (2571.84, 923.58)  | 1650.24 x 919.80  |
    +-----------------------------------------+--------------------+--------------------+-------------------+
-   | ``u_bank3`` (upright)                   | (2577.60, 3.78)    | (4227.84, 916.02)  | 1650.24 x 912.24  |
+   | ``u_bank3`` (upright)                   | (2577.60, 3.78)    | (4227.84, 923.58)  | 1650.24 x 919.80  |
    +-----------------------------------------+--------------------+--------------------+-------------------+
 
 The notch's inner edges carry 208 memory pins, whose shapes lie 0.30 um
@@ -650,13 +651,13 @@ response on its port. The cache relies on the engines to keep the rules of
 the interface specification, section 2.4. A thread has at most one request
 outstanding. A thread whose load or store is answered RETRY sends that request
 again, unchanged, as its next request and within a bounded time. Release 1.0
-asks this for stores only, and release 1.1 for loads too, because its bounds
+asks this for stores only, and releases 1.1 and 2.0 for loads too, because its bounds
 on refusals hold only for a thread that sends its request again. An engine
 port must not make ``rsp_ready`` depend on ``req_ready`` or ``req_valid``, it
 must take each response within a bounded time, and the engines are reset
 with ``rst_core_n``.
 
-Release 1.1 answers RETRY with nothing changed in two cases where release 1.0
+Releases 1.1 and 2.0 answer RETRY with nothing changed in two cases where release 1.0
 allocates the line or invalidates it:
 
 * a load or store miss that would allocate in a set that the bank's miss
@@ -665,7 +666,7 @@ allocates the line or invalidates it:
   fewer than 63 flushes
 
 Neither changes data, and both count as retries in the bank's counters. In
-release 1.1 the first other thread whose miss in the record's set is held or
+releases 1.1 and 2.0 the first other thread whose miss in the record's set is held or
 refused, while the record names no successor, is named its successor and
 takes the record over when the recorded thread releases it. An engine built
 to release 1.0 may drop a refused load. If its thread holds the record, or
@@ -692,7 +693,8 @@ the manifest of the hand-off views (section 10).
 ===================
 
 ``make handoff`` checks the memory pin order of the routed top against the
-pin order document and then writes the views of both levels into
+pin order document, and its outline and every pin shape against release
+1.0's, and then writes the views of both levels into
 ``build/handoff`` (make variable ``HANDOFF``). The views are written from the
 layouts that the build folders hold, and none of them is committed. Table 12
 lists the files of one level, NAME being ``dcache`` or ``dcache_bank``.
@@ -709,6 +711,7 @@ lists the files of one level, NAME being ``dcache`` or ``dcache_bank``.
    ``NAME/NAME.v``                           routed netlist; the top's instantiates ``dcache_bank``
    ``NAME/NAME_CORNER.spef``     each        parasitics of the level's own nets
    ``NAME/NAME_MODE.sdc``        each mode   constraints of ``func``, ``shift`` or ``mbist``
+   ``NAME/NAME_spares.txt``                  spare map: group, instance, cell, place, orientation
    ``MANIFEST``                              commit, tree state and the sha256 of every file
    ============================  ==========  ===========================================================
 
@@ -717,14 +720,9 @@ The corners are ``slow`` (cells and SRAMs at 1.08 V, 125 C), ``typ`` (1.20 V,
 folder also holds these notes, the interface specification and the memory
 pin order.
 
-``make handoff-eco`` writes the same files for release 1.1 into
-``build/eco/handoff``. Its top is the routed top of release 1.1 (release
-1.0's, as no top ECO stage was called for in run top_eco_1) merged with the
-ECO bank's GDS, with the timing views and constraints written again from the
-bank views of release 1.1, and its bank files come from the ECO build. The
-memory pin order is checked on that top, its abstract must equal release
-1.0's byte for byte, and the manifest adds a line with the release and the
-sha256 of its patch.
+The hand-off of release 1.1 is ``make handoff-eco`` at its own commit
+(``0ba0214``). Each level's spare map (section 11) is a file of the hand-off
+too.
 
 The files are read as follows:
 
