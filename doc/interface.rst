@@ -12,9 +12,11 @@ through four cache banks. The engines and the memory controller run on
 ``clk_core``. The AHB-Lite registers run on ``hclk`` and the test access port
 on ``tck``. This document gives what is seen at the ports and registers of
 ``dcache`` and of its bank partition ``dcache_bank``. The internal design is
-described in the specification. Release 1.1 keeps every port and register of
-release 1.0 with its values (section 4.2), and the outcomes that differ are
-marked with their release.
+described in the specification, which describes release 2.0. Releases 1.1
+and 2.0 keep every port and register of release 1.0 with its values, but for
+the revision field of release 2.0 (section 4.2). The outcomes that differ
+from release 1.0 are marked "release 1.1", and they hold in release 2.0 too,
+whose behaviour at the ports is release 1.1's.
 
 ===========
 1. Ports
@@ -806,8 +808,8 @@ asserted asynchronously and released synchronously. All outputs are
 registered except ``issue``, the bank's issue decision, which is formed from
 bank registers only. Table 17 lists the ports, and the specification,
 section 10.7, gives their timing budgets. The two crossbar write ports,
-``wr0_*`` and ``wr1_*``, have the same fields. Release 1.1 keeps every port
-and handshake of release 1.0. Its held misses and refused flushes are RETRY
+``wr0_*`` and ``wr1_*``, have the same fields. Releases 1.1 and 2.0 keep
+every port and handshake of release 1.0. Its held misses and refused flushes are RETRY
 responses and raise ``evt_retry`` like any other.
 
 .. table:: Table 17. Ports of dcache_bank
