@@ -107,8 +107,9 @@ layout-top: layout-bank
 signoff-bank: layout-bank
 	signoff run signoff/dcache_bank.toml $(SIGNOFF_OPTIONS)
 
-# The top's check of its levels reads the bank's run.
-signoff-top: layout-top signoff-bank
+# The top's check of its levels reads the bank's run, which make signoff
+# runs first. Called alone, the target takes the bank's run as it stands.
+signoff-top: layout-top
 	signoff run signoff/dcache.toml $(SIGNOFF_OPTIONS)
 
 signoff-checks: layout-top
