@@ -82,6 +82,7 @@ the report, review or failing test that calls for it.
    top_route_3           dcache       routing       +0.068    0.000       +0.053    0           0      n/r         50,226
    bench_2_0             both         function      n/r       n/r         n/r       n/r         n/r    n/r         n/r
    top_route_4           dcache       routing       +0.052    0.000       +0.063    0           0      n/r         n/r
+   release_5             both         sign-off      +0.052    0.000       +0.063    0           0      n/r         59,192
    ====================  ===========  ============  ========  ==========  ========  ==========  =====  ==========  =======
 
 The four band runs share one record, band_study. bank_route_1 gathers five
@@ -177,6 +178,11 @@ top_route_4 is the same top with the spare cells of both levels and the
 revision ties, whose wider zone without rows at the corner's mouth lets the
 global route after the hold repair end with no overflow. Its figures are
 the flow's on sign-off's extraction, with hold at the fast corner.
+
+release_5 is a run of ``make signoff`` of release 2.0 from a clean
+checkout, with the top's figures in its row. Both levels passed the sign-off
+command and its release bars, and every project check passed but the
+gate-level simulation with delays, so release 2.0 is not declared.
 
 ``runs/signoff.csv`` is generated: the sign-off command writes it in a run
 with ``--record`` (``make signoff SIGNOFF_OPTIONS=--record``), and the

@@ -4,36 +4,36 @@ dcache,bench_load_hit_cycles,9
 dcache,bench_quarter_accesses_per_cycle,0.883
 dcache,bench_window_end_ns,74199.4
 dcache,bench_window_start_ns,5607.4
-dcache,cell_area_um2,992419
+dcache,cell_area_um2,1.02262e+06
 dcache,core_area_um2,9.67473e+06
 dcache,die_area_um2,9.72873e+06
 dcache,excepted_endpoints,3508
 dcache,exceptions,15
-dcache,hold_slack_ns,0.072469
+dcache,hold_slack_ns,0.062664
 dcache,max_delays_ns,88.8595
 dcache,period_ns,8.573
-dcache,power_mw,136.276
-dcache,setup_slack_ns,0.047907
-dcache,synth_cells,33987
+dcache,power_mw,135.127
+dcache,setup_slack_ns,0.051743
+dcache,synth_cells,34542
 dcache,timed_endpoints,59893
-dcache,wire_length_um,8.71679e+06
+dcache,wire_length_um,8.33063e+06
 dcache_bank,bench_accesses_per_cycle,3.658
 dcache_bank,bench_load_hit_cycles,9
 dcache_bank,bench_quarter_accesses_per_cycle,0.883
 dcache_bank,bench_window_end_ns,74199.4
 dcache_bank,bench_window_start_ns,5607.4
-dcache_bank,cell_area_um2,299407
-dcache_bank,core_area_um2,1.49536e+06
-dcache_bank,die_area_um2,1.50541e+06
+dcache_bank,cell_area_um2,306563
+dcache_bank,core_area_um2,1.50782e+06
+dcache_bank,die_area_um2,1.51789e+06
 dcache_bank,excepted_endpoints,0
 dcache_bank,exceptions,3
-dcache_bank,hold_slack_ns,0.089832
+dcache_bank,hold_slack_ns,0.05874
 dcache_bank,period_ns,8.573
-dcache_bank,power_mw,24.6128
-dcache_bank,setup_slack_ns,0.184683
-dcache_bank,synth_cells,11155
-dcache_bank,timed_endpoints,26630
-dcache_bank,wire_length_um,1.48512e+06
+dcache_bank,power_mw,24.0328
+dcache_bank,setup_slack_ns,0.327152
+dcache_bank,synth_cells,11417
+dcache_bank,timed_endpoints,26981
+dcache_bank,wire_length_um,1.49004e+06
 dcache_bank-eco,bench_accesses_per_cycle,3.658
 dcache_bank-eco,bench_load_hit_cycles,9
 dcache_bank-eco,bench_quarter_accesses_per_cycle,0.883
