@@ -4,6 +4,7 @@
 
 include tools/tools.mk
 include rtl/sources.mk
+include checks/flops.mk
 
 .PHONY: gating xprop probe-bench scan-shift scan-shift-top checks-cases checks-inputs \
         checks-bank-netlist checks-bank-final checks-top-place
@@ -59,10 +60,6 @@ checks-top-place:
 # Target from "Vestryn-DC Data Cache: Specification", section 1. A bank
 # flop behind the root gate alone does not count as gated.
 GATING_LIMIT := 90
-
-# Spare cells of both levels carry this prefix. Their flops are on no
-# chain and behind no gate.
-SPARE_PREFIX := spare_g
 
 # $(call gating_run,design,top,log)
 gating_run = GATING_DESIGN=$(1) GATING_TOP=$(2) GATING_LIMIT=$(GATING_LIMIT) GATING_SPARES=$(SPARE_PREFIX) \
@@ -136,10 +133,6 @@ probe-bench:
 
 SCAN_BENCH := checks/scan_shift_tb.sv
 
-# Every flop of the netlist but the spares, scan or not, must be found on
-# a chain.
-scan_flops = $$(grep -E '^\s*sg13g2_s?df' $(1) | grep -vc '\s$(SPARE_PREFIX)')
-
 # $(call scan_run,netlist,folder)
 define scan_run
 	@mkdir -p $(2)
@@ -153,11 +146,6 @@ scan-shift: checks-bank-netlist
 	@grep 'SCAN' $(CHECKS_BUILD)/scan/sim.log; \
 	test "$$(cat $(CHECKS_BUILD)/scan/status)" = 0 && grep -qx 'SCAN PASS' $(CHECKS_BUILD)/scan/sim.log
 
-# The top's chains: chains 0 to 7 run through the four banks and 8 to 11
-# through the top's own flops. The TAP's flops are on no chain, so they are
-# the only ones left out of the count.
-scan_top_flops = $$(( $$(grep -cE '^\s*dcache_bank\s' $(1)) * $(call scan_flops,$(2)) \
-                    + $$(grep -E '^\s*sg13g2_s?df' $(1) | grep -v '\s$(SPARE_PREFIX)' | grep -vc 'u_tap\.') ))
 
 # $(call scan_top_run,top netlist,bank netlist,folder)
 define scan_top_run

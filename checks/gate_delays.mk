@@ -4,6 +4,7 @@
 
 include tools/tools.mk
 include rtl/sources.mk
+include checks/flops.mk
 
 .PHONY: gate-delays gate-delays-sdf gate-delays-cases
 
@@ -137,12 +138,9 @@ gate_bank_sdf = $(call DELAY_SIM_SDF,$(GATE_MTM_$(1)),$(2),$(GATE_SDF_DIR)/dcach
 gate_top_sdf  = $(call DELAY_SIM_SDF,$(GATE_MTM_$(1)),$(2),$(GATE_SDF_DIR)/dcache_$(1)_blocks.sdf) \
                 $(foreach bank,$(GATE_BANKS),$(call DELAY_SIM_SDF,$(GATE_MTM_$(1)),$(2).$(bank),$(GATE_SDF_DIR)/dcache_$(1)_blocks_$(bank).sdf))
 
-# Flops on the chains: every flop of the bank netlist but the spares, and
-# at the top four banks' worth and the top's own outside the TAP and the
-# spares, which stand on no chain
-GATE_SPARE_PREFIX := spare_g
-gate_flops     = $$(grep -E '^\s*sg13g2_s?df' $(GATE_BANK_NETLIST) | grep -vc '\s$(GATE_SPARE_PREFIX)')
-gate_top_flops = $$(( 4 * $(gate_flops) + $$(grep -E '^\s*sg13g2_s?df' $(GATE_TOP_NETLIST) | grep -v '\s$(GATE_SPARE_PREFIX)' | grep -vc 'u_tap\.') ))
+# Flops on the chains, counted as the scan shift check counts them
+gate_flops     = $(call scan_flops,$(GATE_BANK_NETLIST))
+gate_top_flops = $(call scan_top_flops,$(GATE_TOP_NETLIST),$(GATE_BANK_NETLIST))
 
 # The top's shift is bounded to 3,000 bits: its longest chains hold 2,728
 # flops (chains 8 to 10 of the routed top), and a shift through all 19,764
