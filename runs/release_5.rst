@@ -20,6 +20,24 @@ Every layout equals the builds of runs spares_1 and top_route_4 byte for
 byte: the bank's final DEF (sha256 ``34f1dfd5``) and the top's final DEF
 (``3933c0c1``).
 
+The pictures ``doc/images/dcache_routed.png`` and
+``doc/images/dcache_bank_routed_2_0.png`` were drawn by the flow's picture
+steps from these final DEFs.
+
+Two earlier attempts did not reach a verdict. A first clean run with
+``SIGNOFF_OPTIONS="--record --release"`` stopped at the bank's sign-off,
+because the command refuses to record in a release run:
+
+.. code-block:: text
+
+   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+It was stopped during the top's layout. A sign-off of the bank in the
+working build, on the same layout, failed its mutant bar (25 of 30, bar 26
+of 30) because the record's count without a reset was left undecided, and
+its record check, because runs/signoff.csv still held release 1.0's
+figures. Both checks passed in this run.
+
 1. Sign-off
 ===========
 
