@@ -178,13 +178,26 @@ gate_lead  = $$(awk '$$1 == "$(2)" { print $$2 }' $(GATE_SDF_DIR)/dcache_$(1).sd
 gate_leads = +core_lead_ns=$(call gate_lead,$(1),clk_core) +ahb_lead_ns=$(call gate_lead,$(1),hclk) \
              +tap_lead_ns=$(call gate_lead,$(1),tck)
 
-gate_args_traffic_random   = +test=random +seed=1 $(call gate_leads,$(1))
-gate_args_traffic_directed = +test=directed $(call gate_leads,$(1))
-gate_args_traffic_ahb      = +test=ahb $(call gate_leads,$(1))
-gate_args_mbist            = +define+GATE_MBIST +test=mbist $(call gate_leads,$(1))
+# A core reset reaches the ports through the reset tree: at the slow corner
+# of release 2.0 the last port output went low 4.96 ns after rst_core_n fell
+# (run gate_delays_2). The bench judges the ports in reset from one clk_core
+# period after the fall, and the wrapper fails a run in which any of them
+# stays high that long.
+GATE_RESET_SETTLE_NS := 8.573
+gate_reset_args = $(call gate_leads,$(1)) +core_reset_settle_ns=$(GATE_RESET_SETTLE_NS)
+
+gate_args_traffic_random   = +test=random +seed=1 $(call gate_reset_args,$(1))
+gate_args_traffic_directed = +test=directed $(call gate_reset_args,$(1))
+gate_args_traffic_ahb      = +test=ahb $(call gate_reset_args,$(1))
+gate_args_mbist            = +define+GATE_MBIST +test=mbist $(call gate_reset_args,$(1))
 gate_args_scan_bank        = +flops=$(gate_flops)
 gate_args_scan_top         = +define+SCAN_TOP +flops=$(gate_top_flops) +shift=$(GATE_SCAN_SHIFT_TOP)
 
+# The first stage of each synchroniser samples data from another clock, so
+# its setup and hold checks fire by design (20 at the AHB side's
+# acknowledgement in the slow ahb run of release 2.0). They are counted
+# apart and not judged; the crossings themselves are the sign-off command's.
+#
 # Resets: runs of the bench wrapper judge violations from the release of
 # the last power-on reset, because until then registers start unknown and
 # the first edges of the gated clocks carry unknown values, on which the
@@ -200,13 +213,6 @@ gate_reset_mbist            = yes
 gate_reset_scan_bank        = no
 gate_reset_scan_top         = no
 
-# The simulator counts one wire of the routed top's SDF at each corner
-# (output17048/X to the port eng5_rsp_valid, 0.4 ps) without applying it or
-# saying why. It was found by halving the file's wire rows; every sink of
-# the file is a port of its cell's model and none is written twice. That
-# many top wires may stay unapplied, and no more.
-GATE_TOP_WIRES_UNAPPLIED := 1
-
 # Pass line of each bench
 gate_pass_traffic_random   = BENCH PASS
 gate_pass_traffic_directed = BENCH PASS
@@ -217,8 +223,9 @@ gate_pass_scan_top         = SCAN PASS
 
 # A run passes when the simulator ends with status 0, the bench prints its
 # pass line and no failure, every cell, path, wire and check of each SDF is
-# applied with no parse error or skipped construct, and no timing check is
-# violated. $(call gate_run,run,corner)
+# applied with no parse error or skipped construct (checks/gate_delays_annotation.tcl
+# says which port wires under half a time step may stay out), and no timing
+# check is violated. $(call gate_run,run,corner)
 define gate_run
 	@rm -rf $(GATE_BUILD)/$(1)_$(2); mkdir -p $(GATE_BUILD)/$(1)_$(2)
 	@for file in $(gate_files_$(1)); do echo $$file; done > $(GATE_BUILD)/$(1)_$(2)/files.f
@@ -243,18 +250,17 @@ define gate_run
 		release=$$(sed -n 's/^TRAFFIC resets released at \([0-9.]*\) ns$$/\1/p' $$log | head -1); \
 		test -n "$$release" || { echo "  no reset release"; verdict=FAIL; release=0; }; \
 	fi; \
-	awk -v release=$$release -v top_wires=$(GATE_TOP_WIRES_UNAPPLIED) \
+	test $$record -ne 0 || tclsh checks/gate_delays_annotation.tcl $(GATE_BUILD)/$(1)_$(2)/record.txt $$log $(GATE_MTM_$(2)) || \
+		verdict=FAIL; \
+	awk -v release=$$release \
 		'FILENAME == ARGV[1] { if ($$1 == "TRAFFIC" && $$2 == "reset") { low[pulses] = $$6; high[pulses] = $$8; pulses++ } next } \
-		$$1 == "sdf" { wires = $$2 ~ /_blocks\.sdf$$/ ? top_wires : 0 } \
-		$$1 == "sdf" && ($$6 != $$7 || $$9 != $$10 || $$13 - $$12 != wires || $$15 != 0 || $$17 != $$18 || $$20 != 0 || $$22 != 0) \
-		{ print "  not all of " $$2 " was applied"; bad = 1 } \
-		$$1 == "sdf" { left = $$28 + $$30 + $$32 } \
+		$$1 == "violation" && $$3 ~ /_sync\.stage1_q\$$/ && $$5 ~ /^\$$(setup|hold|setuphold)$$/ { crossing++; next } \
 		$$1 == "violation" { during = $$2 < release; \
 		                     for (i = 0; i < pulses; i++) if ($$2 >= low[i] && $$2 < high[i]) during = 1; \
 		                     if (during) early++; else late++ } \
-		END { if (left) { print "  " left " instances or path rows without SDF values"; bad = 1 } \
-		      printf "  violations outside resets: %d, in the power-on reset (to %.3f ns) or a later pulse: %d\n", \
+		END { printf "  violations outside resets: %d, in the power-on reset (to %.3f ns) or a later pulse: %d\n", \
 		             late, release, early; \
+		      printf "  data checks at synchroniser first stages, not judged: %d\n", crossing; \
 		      if (late) bad = 1; exit bad }' \
 		$$log $(GATE_BUILD)/$(1)_$(2)/record.txt || verdict=FAIL; \
 	echo "GATE $$verdict: $(1) at the $(2) corner"; \
@@ -289,7 +295,9 @@ gate-traffic-ports:
 # ----------------------------------------------------------------------------
 
 # Each case writes a bad copy of the bank's slow SDF, and the bank's scan
-# run on it must fail with a violation at the instance that the case names.
+# run on it must fail: with a violation at the instance that the case names,
+# or, where the case names a fault (a CASE_FAULT line), with that fault in
+# the run's verdict.
 GATE_CASES  := $(GATE_BUILD)/cases
 GATE_MARGIN := 0.04
 
@@ -309,9 +317,16 @@ gate-delays-cases: gate-sdf-dcache_bank-slow
 			GATE_SDF_DIR=$(GATE_CASES)/$$name/sdf > $(GATE_CASES)/$$name/run.log 2>&1 && \
 			{ echo "$$case: the check passed a bad SDF"; exit 1; }; \
 		grep -q '^GATE FAIL' $(GATE_CASES)/$$name/run.log || { echo "$$case: the check did not run"; exit 1; }; \
-		grep -qF ".$$instance " $(GATE_CASES)/$$name/scan_bank_slow/record.txt || \
-			{ echo "$$case: no violation at $$instance"; exit 1; }; \
+		fault=$$(sed -n 's/^CASE_FAULT //p' $(GATE_CASES)/$$name/case.log); \
+		if test -n "$$fault"; then \
+			grep -F "not all of" $(GATE_CASES)/$$name/run.log | grep -qF "$$fault" || \
+				{ echo "$$case: no fault '$$fault' in the verdict"; exit 1; }; \
+		else \
+			grep -qF ".$$instance " $(GATE_CASES)/$$name/scan_bank_slow/record.txt || \
+				{ echo "$$case: no violation at $$instance"; exit 1; }; \
+		fi; \
 		echo "$$case: rejected"; \
 		grep '^GATE' $(GATE_CASES)/$$name/run.log; \
+		grep -F "not all of" $(GATE_CASES)/$$name/run.log; \
 		grep -m 4 '^violation' $(GATE_CASES)/$$name/scan_bank_slow/record.txt | sed 's/^/  /'; \
 	done

@@ -96,6 +96,11 @@ write_sdf -divider / -digits 4 $raw
 # byte mask on every access, while the kit's Verilog models condition the
 # clock event alone and the mask on writes only. Each such row is given the
 # model's form, so that it lands on the model's $setuphold; its value stays.
+# Where the rising and falling data edges of a check have one value, the
+# timer writes one row without an edge; the models hold a check for each
+# edge, and the simulator leaves such a row unapplied (one hold row of a
+# tag SRAM at the slow corner of release 2.0), so it is written as the two
+# rows that it stands for, with its value.
 #
 # The SRAM views have no arc from the BIST clock to the read data, but the
 # models have one of 1.0 ns. Both clock pins of every SRAM are on one net,
@@ -114,7 +119,7 @@ set target [open $::env(SDF_OUT) w]
 set block   {}
 set celltype ""
 set in_cell 0
-set counts [dict create kept 0 dropped 0 sram_rows 0 bist_paths 0]
+set counts [dict create kept 0 dropped 0 sram_rows 0 sram_split 0 bist_paths 0]
 while {[gets $source line] >= 0} {
   if {$line eq " (CELL"} {
     set in_cell 1
@@ -126,15 +131,26 @@ while {[gets $source line] >= 0} {
     continue
   }
   regexp {^\s*\(CELLTYPE "([^"]+)"\)} $line -> celltype
-  if {[string match RM_IHPSG13_* $celltype] && [regexp {^\s*\((SETUP|HOLD) \(COND} $line]} {
-    set edited [regsub {\((SETUP|HOLD) \(COND \S+ (\((pos|neg)edge [^()]+\))\)} $line {(\1 \2}]
-    set edited [regsub {(_BM\[[0-9]+\]\)) \(COND (\S*)_RW_ACCESS } $edited {\1 (COND \2_W_ACCESS }]
-    if {$edited ne $line} {
-      dict incr counts sram_rows
-    }
-    set line $edited
+  set rows [list $line]
+  if {[string match RM_IHPSG13_* $celltype] &&
+      [regexp {^(\s*)\((SETUP|HOLD) \(COND (\S+) ([^()\s]+)\) (.*)$} $line -> indent check cond pin rest]} {
+    set rows [list "${indent}($check (COND $cond (posedge $pin)) $rest" \
+                   "${indent}($check (COND $cond (negedge $pin)) $rest"]
+    dict incr counts sram_split
   }
-  lappend block $line
+  set edited_rows {}
+  foreach row $rows {
+    if {[string match RM_IHPSG13_* $celltype] && [regexp {^\s*\((SETUP|HOLD) \(COND} $row]} {
+      set edited [regsub {\((SETUP|HOLD) \(COND \S+ (\((pos|neg)edge [^()]+\))\)} $row {(\1 \2}]
+      set edited [regsub {(_BM\[[0-9]+\]\)) \(COND (\S*)_RW_ACCESS } $edited {\1 (COND \2_W_ACCESS }]
+      if {$edited ne $row} {
+        dict incr counts sram_rows
+      }
+      set row $edited
+    }
+    lappend edited_rows $row
+  }
+  lappend block {*}$edited_rows
   if {[string match RM_IHPSG13_* $celltype] &&
       [regexp {^(\s*)\(IOPATH ([AB])_CLK ([AB]_DOUT\[[0-9]+\]) (.*)$} $line -> indent port pin values]} {
     lappend block "${indent}(IOPATH ${port}_BIST_CLK $pin $values"
@@ -157,9 +173,9 @@ close $target
 if {$in_cell} {
   error "gate_delays_sdf: $raw ends inside a cell"
 }
-puts [format "SDF %s: %d cells written, %d block cells left out, %d SRAM check rows in the model's form, %d BIST read paths added" \
+puts [format "SDF %s: %d cells written, %d block cells left out, %d SRAM check rows in the model's form, %d SRAM rows without an edge split in two, %d BIST read paths added" \
         $::env(SDF_OUT) [dict get $counts kept] [dict get $counts dropped] [dict get $counts sram_rows] \
-        [dict get $counts bist_paths]]
+        [dict get $counts sram_split] [dict get $counts bist_paths]]
 
 # ----------------------------------------------------------------------------
 # Clock arrival at the registers

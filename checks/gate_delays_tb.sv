@@ -137,6 +137,53 @@ module gate_delays_tb;
       transfers++;
 
   // --------------------------------------------------------------------------
+  // Core reset at the ports
+  // --------------------------------------------------------------------------
+
+  // The bench judges the ports in a core reset only from +core_reset_settle_ns
+  // after rst_core_n falls. Every port output that the reset clears must be
+  // low within that time after each fall past the power-on reset.
+  real     core_settle = 0.0;
+  realtime core_clear  = 0;
+  int      core_pulses = 0;
+  bit      resets_done = 0;
+
+  function automatic bit core_outputs_low();
+    for (int p = 0; p < PORTS; p++)
+      if (`GATE_BENCH.req_ready[p] !== 1'b0 || `GATE_BENCH.rsp_valid[p] !== 1'b0)
+        return 0;
+    return `GATE_BENCH.mem_req_valid === 1'b0 && `GATE_BENCH.mem_wb_valid === 1'b0 &&
+           `GATE_BENCH.mem_fill_ready === 1'b0;
+  endfunction
+
+  initial begin
+    if (!$value$plusargs("core_reset_settle_ns=%f", core_settle))
+      $fatal(1, "TRAFFIC FAIL: +core_reset_settle_ns is needed");
+  end
+
+  always @(negedge `GATE_BENCH.rst_core_n)
+    if (resets_done) begin
+      realtime fall;
+      fall = $realtime;
+      core_pulses++;
+      fork
+        begin
+          while (!core_outputs_low() && `GATE_BENCH.rst_core_n !== 1'b1)
+            #0.001;
+          if (!core_outputs_low())
+            $display("TRAFFIC FAIL: port outputs not low in the core reset from %0.3f ns", fall);
+          else if ($realtime - fall > core_clear)
+            core_clear = $realtime - fall;
+        end
+      join_none
+    end
+
+  initial begin
+    wait (`GATE_BENCH.rst_core_n === 1'b1 && `GATE_BENCH.hresetn === 1'b1 && `GATE_BENCH.trst_n === 1'b1);
+    resets_done = 1;
+  end
+
+  // --------------------------------------------------------------------------
   // Counts
   // --------------------------------------------------------------------------
 
@@ -149,6 +196,13 @@ module gate_delays_tb;
     $display("TRAFFIC port mem_fill %0d", fills);
     $display("TRAFFIC port mem_wb %0d", writebacks);
     $display("TRAFFIC port ahb %0d", transfers);
+    if (core_pulses > 0) begin
+      $display("TRAFFIC core resets: %0d, port outputs low at most %0.3f ns after the fall", core_pulses,
+               core_clear);
+      if (core_clear > core_settle)
+        $display("TRAFFIC FAIL: port outputs low %0.3f ns after a core reset fell, over %0.3f ns", core_clear,
+                 core_settle);
+    end
   end
 
 endmodule

@@ -319,6 +319,7 @@ module dcache_tb;
   bit          core_reset_seen   = 0;
   longint      core_release_edge = 0;
   realtime     core_reset_fall   = 0;
+  real         core_reset_settle = 0.0;
   longint      not_ready_run     = 0;
   longint      last_long_run     = 0;
   bit          bist_expected     = 0;
@@ -468,7 +469,10 @@ module dcache_tb;
     // first edges have applied the power-on reset. An edge in the time step
     // in which rst_core_n fell is skipped, because the order of the two
     // events there is free and the asynchronous clear may not have settled.
-    if (!rst_core_n && edge_count > 4 && $realtime != core_reset_fall) begin
+    // A netlist with delays clears the ports through its reset tree, so its
+    // runs skip the edges within +core_reset_settle_ns of the fall.
+    if (!rst_core_n && edge_count > 4 && $realtime != core_reset_fall &&
+        $realtime - core_reset_fall > core_reset_settle) begin
       for (int p = 0; p < PORTS; p++) begin
         if (req_ready[p] !== 1'b0)
           fail($sformatf("eng%0d_req_ready is %b in core reset", p, req_ready[p]));
@@ -4389,6 +4393,7 @@ module dcache_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("core_reset_cycles=%d", core_reset_cycles));
+    void'($value$plusargs("core_reset_settle_ns=%f", core_reset_settle));
     random_seed(seed);
     $display("INFO test %s, seed %0d, clk_core %0.3f ns, core reset %0d cycles", test_name, seed, core_period,
              core_reset_cycles);
