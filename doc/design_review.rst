@@ -487,13 +487,19 @@ weaknesses that release 1.1 keeps, and rows W16 to W21 those that release
    * - W20
      - Release 2.0. The gate-level simulation with delays uses nominal SDF
        delays without derates, uncertainty or crosstalk, a violation does
-       not make its flop unknown, violations while a reset is low are
-       counted apart, and one top wire (0.4 ps) is not applied by the
-       simulator.
+       not make its flop unknown, and violations while a reset is low and
+       at a synchroniser's first stage are counted apart. The simulator
+       leaves out top port wires whose delay is under 0.5 ps (nine rows at
+       each corner). A core reset clears the port outputs through the reset
+       tree in up to 4.96 ns at the slow corner, a delay that no sign-off
+       check times, so the bench judges the ports in reset from one
+       ``clk_core`` period after the fall.
      - low
      - Static timing at sign-off covers the derates and uncertainty, and
-       the simulation is a check of the annotated netlists' function.
-     - run gate_delays_1
+       the simulation is a check of the annotated netlists' function. The
+       reset delay is measured in every core reset of the runs and fails a
+       run beyond one period.
+     - runs gate_delays_1 and gate_delays_2
    * - W21
      - Release 2.0. The functional ECO flow of the bank updates the routed
        bank to a new synthesized netlist, which holds no spares, so the

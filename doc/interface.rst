@@ -601,6 +601,13 @@ while the banks clear their arrays.
        request cleared. A start that the core has not yet taken may be lost.
      - All core state, a BIST run in progress and the AHB-Lite slave.
 
+The assertion of ``rst_core_n`` clears the port outputs of Table 15 through
+the reset tree, so they fall some nanoseconds after it, not at once. In the
+routed netlist of release 2.0 the last of them was low 4.96 ns after the
+fall at the slow corner (run gate_delays_2), within the ``clk_core`` cycle
+in which the reset is asserted. The engines are reset with ``rst_core_n``,
+so a transfer in that cycle is dropped with the rest.
+
 6.3 First access after release
 ------------------------------
 

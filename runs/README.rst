@@ -83,6 +83,7 @@ the report, review or failing test that calls for it.
    bench_2_0             both         function      n/r       n/r         n/r       n/r         n/r    n/r         n/r
    top_route_4           dcache       routing       +0.052    0.000       +0.063    0           0      n/r         n/r
    release_5             both         sign-off      +0.052    0.000       +0.063    0           0      n/r         59,192
+   gate_delays_2         both         function      n/r       n/r         n/r       n/r         n/r    n/r         n/r
    ====================  ===========  ============  ========  ==========  ========  ==========  =====  ==========  =======
 
 The four band runs share one record, band_study. bank_route_1 gathers five
@@ -183,6 +184,14 @@ release_5 is a run of ``make signoff`` of release 2.0 from a clean
 checkout, with the top's figures in its row. Both levels passed the sign-off
 command and its release bars, and every project check passed but the
 gate-level simulation with delays, so release 2.0 is not declared.
+
+gate_delays_2 found why the gate-level simulation with delays failed on
+release_5's layouts: one SRAM hold row that the SDF step left in the timer's
+form without an edge, top port wires whose delay rounds to no step of the
+simulator, a bench check of the ports at a point where the reset tree had
+not yet cleared them, and setup checks at a synchroniser's first stage. With
+the SDF step, the check and the bench mended, every run of both corners
+passed on that build.
 
 ``runs/signoff.csv`` is generated: the sign-off command writes it in a run
 with ``--record`` (``make signoff SIGNOFF_OPTIONS=--record``), and the

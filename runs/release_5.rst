@@ -112,9 +112,8 @@ inputs were rejected:
 3. Gate-level simulation with delays
 ====================================
 
-Every traffic, BIST and scan run of both corners ended with its bench's
-pass line and no timing violation outside the resets, except the scan
-runs, whose bench counted the spare flops among the chained ones:
+Every run of both corners failed. The scan runs' bench counted the spare
+flops among the chained ones:
 
 .. code-block:: text
 
@@ -122,13 +121,19 @@ runs, whose bench counted the spare flops among the chained ones:
    GATE FAIL: scan_bank at the slow corner
 
 The count now leaves the spares out, as the scan shift check does (commit
-``d4a8792``), and the bank's scan run at the fast corner passed with
-it on the same build. Every run also failed on its annotation: 9 of the
-top's 138,049 SDF wires were not applied at either corner, where the check
-allows the one wire found on the first top of release 2.0, and at the slow
+``d4a8792``). Every run also failed on its annotation: 9 of the top's
+138,049 SDF wires were not applied at either corner, where the check
+allowed the one wire found on the first top of release 2.0, and at the slow
 corner one of the bank's 55,713 timing checks was not applied and one
-instance was annotated in part. The simulator names neither, and the
-cause was not found in this run. The item stands in ``signoff/pending``.
+instance was annotated in part. The simulator names neither, and the cause
+was not found in this run. The item stood in ``signoff/pending``.
+
+This section first said that the traffic and BIST runs ended with their
+bench's pass line and no violation outside the resets. That was wrong for
+the slow ``ahb`` run, which ended in the bench's failure line on the ports
+in a core reset and had 20 setup violations outside the resets, at a
+synchroniser's first stage. Run gate_delays_2 gives the causes of all of
+these.
 
 4. Not run
 ==========
