@@ -478,12 +478,20 @@ weaknesses that release 1.1 keeps, and rows W16 to W21 those that release
      - runs spares_1, top_route_3 and top_route_4
    * - W19
      - Release 2.0. The top's clock insertion at the slow corner rose from
-       release 1.0's 3.02 ns to about 3.26 ns, and the tree's spread over
-       the top's registers grows from 0.16 ns when the tree is built to
-       0.32 ns after routing. The cause is not traced.
+       release 1.0's 3.02 ns to 3.40 ns, and the tree's spread over the
+       top's registers grows from 0.16 ns when the tree is built to 0.32 ns
+       after routing. The clock tree stage left the first levels of the
+       ``clk_core`` trunk smaller than in release 1.0 (cells of size 4 and
+       8 at its levels 2 to 7, where release 1.0 has size 16). On a
+       sampled path to a writeback buffer register the trunk reaches its
+       sixth level 0.65 ns later than in release 1.0, the lower levels make
+       up 0.19 ns, and the register is clocked 0.46 ns later.
      - low
-     - Setup, hold and the clock levels across the hierarchy still meet.
-     - runs top_route_3 and top_route_4; clock level check
+     - Setup, hold and the clock levels across the hierarchy still meet,
+       and the port budgets count from the registers' mean arrival. Sizing
+       the trunk changes the base layers, so it waits for the next
+       base-layer revision.
+     - runs top_route_3, top_route_4 and release_6; clock level check
    * - W20
      - Release 2.0. The gate-level simulation with delays uses nominal SDF
        delays without derates, uncertainty or crosstalk, a violation does

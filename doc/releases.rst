@@ -26,6 +26,7 @@ releases and their commands.
    =======  ===========  ====================================================  ============
    1.0      ``d0b395f``  ``make signoff THREADS=8 SIGNOFF_OPTIONS=--record``   release_2
    1.1      ``0ba0214``  ``make signoff THREADS=8 SIGNOFF_OPTIONS=--record``   release_4
+   2.0      ``f72fccb``  ``make signoff SIGNOFF_OPTIONS=--record``             release_6
    =======  ===========  ====================================================  ============
 
 Release 1.0's command builds both levels to GDS and signs them off, in
@@ -33,8 +34,11 @@ about an hour. Release 1.1's command rebuilds release 1.0's layouts with
 the frozen flow, applies the patch ``eco/bounded_refusals.patch`` to a copy
 of the sources, builds the bank ECO and the top of release 1.1 on the
 released layouts and signs off release 1.1, in 88 minutes (run release_4).
-Each release's hand-off is ``make handoff`` at commit ``d0b395f`` and
-``make handoff-eco`` at commit ``0ba0214``. The runs named here have their
+Release 2.0's command lays out both levels from its sources at 4 threads,
+signs them off and runs every project check, in 91 minutes (run release_6).
+Each release's hand-off is ``make handoff`` at commit ``d0b395f``,
+``make handoff-eco`` at commit ``0ba0214`` and ``make handoff`` at commit
+``f72fccb``, where make signoff also writes it. The runs named here have their
 records in ``runs/``.
 
 2. Release 1.1

@@ -84,6 +84,7 @@ the report, review or failing test that calls for it.
    top_route_4           dcache       routing       +0.052    0.000       +0.063    0           0      n/r         n/r
    release_5             both         sign-off      +0.052    0.000       +0.063    0           0      n/r         59,192
    gate_delays_2         both         function      n/r       n/r         n/r       n/r         n/r    n/r         n/r
+   release_6             both         sign-off      +0.052    0.000       +0.063    0           0      n/r         59,192
    ====================  ===========  ============  ========  ==========  ========  ==========  =====  ==========  =======
 
 The four band runs share one record, band_study. bank_route_1 gathers five
@@ -193,6 +194,14 @@ not yet cleared them, and setup checks at a synchroniser's first stage. With
 the SDF step, the check and the bench mended, every run of both corners
 passed on that build.
 
+release_6 is the run of ``make signoff`` that declares release 2.0, from a
+clean checkout of commit ``f72fccb``, with the top's figures in its row. It
+rebuilt release_5's layouts byte for byte and ended with status 0, and both
+levels passed the release bars.
+
 ``runs/signoff.csv`` is generated: the sign-off command writes it in a run
 with ``--record`` (``make signoff SIGNOFF_OPTIONS=--record``), and the
-committed file holds the rows of release_2 (release 1.0) and release_4 (release 1.1). It is not edited by hand.
+committed file holds the rows of release 2.0 (runs release_5 and release_6,
+equal), of ``dcache_bank`` and ``dcache``, with release 1.1's ECO rows
+(``dcache_bank-eco``, ``dcache_eco``) of release_4. It is not edited by
+hand.

@@ -3,9 +3,9 @@
    gate_delays_2.rst : release 2.0's netlists with delays, annotation mended
    ===========================================================================
 
-##################################################################
+####################################################################
 gate_delays_2: release 2.0's netlists with delays, annotation mended
-##################################################################
+####################################################################
 
 The gate-level simulation with delays failed in run release_5 on every run
 of both corners. This run found why, mended the SDF step and the check, and
