@@ -25,7 +25,8 @@ BANK_LIB     ?= $(BANK_VIEWS)/dcache_bank_slow.lib
 
 TOP_SOURCES  := $(RTL_COMMON) $(RTL_TOP) rtl/bank/dcache_bank.sv rtl/dcache.sv
 
-STAGE_SCRIPTS := flow/top/libraries.tcl flow/top/outline.tcl
+STAGE_SCRIPTS   := flow/top/libraries.tcl flow/top/settings.tcl flow/top/outline.tcl
+BACKEND_SCRIPTS := flow/top/backend.tcl flow/top/settings.tcl
 
 export PLATFORM_DIR
 export BUILD_DIR   := $(TOP_BUILD)
@@ -168,7 +169,7 @@ $(eval $(call setting_file,route_trial,TOP_ROUTE_TIME_LIMIT=$(TOP_ROUTE_TIME_LIM
 # Clock trees
 # ----------------------------------------------------------------------------
 
-$(eval $(call input_sums,5_1_cts,flow/top/cts.tcl flow/top/backend.tcl flow/top/clock_latency.tcl $(TOP_BUILD)/5_place.def $(TOP_SDC) $(BANK_LIB) $(BANK_FAST_LIB) $(BANK_LEF)))
+$(eval $(call input_sums,5_1_cts,flow/top/cts.tcl $(BACKEND_SCRIPTS) flow/top/clock_latency.tcl $(TOP_BUILD)/5_place.def $(TOP_SDC) $(BANK_LIB) $(BANK_FAST_LIB) $(BANK_LEF)))
 
 $(TOP_BUILD)/5_1_cts.def: $(TOP_BUILD)/5_1_cts.sums
 	$(call PNR_CMD,flow/top/cts.tcl,$(TOP_BUILD)/5_1_cts.log)
@@ -179,8 +180,8 @@ cts: $(TOP_BUILD)/5_1_cts.def
 # Global route, detailed route and fill
 # ----------------------------------------------------------------------------
 
-$(eval $(call input_sums,5_2_grt,flow/top/grt.tcl flow/top/backend.tcl $(TOP_BUILD)/5_1_cts.def $(TOP_SDC) $(BANK_LIB) $(BANK_FAST_LIB) $(TOP_BUILD)/grt_trial.txt $(BANK_LEF)))
-$(eval $(call input_sums,5_3_route,flow/top/route.tcl flow/top/backend.tcl $(TOP_BUILD)/5_2_grt.def $(TOP_SDC) $(BANK_LIB) $(BANK_FAST_LIB) $(TOP_BUILD)/route_trial.txt $(BANK_LEF)))
+$(eval $(call input_sums,5_2_grt,flow/top/grt.tcl $(BACKEND_SCRIPTS) $(TOP_BUILD)/5_1_cts.def $(TOP_SDC) $(BANK_LIB) $(BANK_FAST_LIB) $(TOP_BUILD)/grt_trial.txt $(BANK_LEF)))
+$(eval $(call input_sums,5_3_route,flow/top/route.tcl $(BACKEND_SCRIPTS) $(TOP_BUILD)/5_2_grt.def $(TOP_SDC) $(BANK_LIB) $(BANK_FAST_LIB) $(TOP_BUILD)/route_trial.txt $(BANK_LEF)))
 
 $(TOP_BUILD)/5_2_grt.def: $(TOP_BUILD)/5_2_grt.sums
 	$(call PNR_CMD,flow/top/grt.tcl,$(TOP_BUILD)/5_2_grt.log)
@@ -218,7 +219,7 @@ $(foreach stage,$(TOP_TIMED),$(foreach mode,$(TIMING_MODES),$(foreach corner,$(T
 # the failing paths and routes their nets again:
 # $(call eco_round,from,to,unbuffer,trim,size_only,reroute_all)
 define eco_round
-$$(eval $$(call input_sums,$(2),flow/top/eco.tcl flow/top/backend.tcl flow/common/parasitics.tcl \
+$$(eval $$(call input_sums,$(2),flow/top/eco.tcl $(BACKEND_SCRIPTS) flow/common/parasitics.tcl \
   flow/common/eco_nets.tcl flow/top/clock_latency.tcl flow/top/trim.tcl $(TOP_BUILD)/$(1).def \
   $(TOP_BUILD)/extract/$(1)_slow.spef $(TOP_BUILD)/extract/$(1)_fast.spef $(TOP_SDC) $(BANK_LIB) $(BANK_FAST_LIB) \
   $(TOP_BUILD)/grt_trial.txt $(BANK_LEF)))
@@ -243,7 +244,7 @@ timing: $(call stage_summaries,$(TOP_BUILD),6_final)
 
 # Clock latency of the final top's registers and bank pins, timed on its
 # sign-off extraction
-$(eval $(call input_sums,clock_trees,flow/top/clock_trees.tcl flow/top/backend.tcl flow/top/clock_latency.tcl \
+$(eval $(call input_sums,clock_trees,flow/top/clock_trees.tcl $(BACKEND_SCRIPTS) flow/top/clock_latency.tcl \
   flow/common/parasitics.tcl $(TOP_BUILD)/6_final.def $(TOP_BUILD)/extract/6_final_slow.spef \
   $(TOP_BUILD)/extract/6_final_fast.spef $(TOP_SDC) $(BANK_LIB) $(BANK_FAST_LIB) $(BANK_LEF)))
 
@@ -257,7 +258,7 @@ clock-trees: $(TOP_BUILD)/reports/final_signoff_clock_trees.rpt
 # Final database, netlists, parasitics and GDS
 # ----------------------------------------------------------------------------
 
-$(eval $(call input_sums,6_final,flow/top/final.tcl flow/top/backend.tcl $(TOP_BUILD)/5_4_eco.def $(TOP_SDC) $(BANK_LIB) $(BANK_FAST_LIB) $(BANK_LEF)))
+$(eval $(call input_sums,6_final,flow/top/final.tcl $(BACKEND_SCRIPTS) $(TOP_BUILD)/5_4_eco.def $(TOP_SDC) $(BANK_LIB) $(BANK_FAST_LIB) $(BANK_LEF)))
 
 $(TOP_BUILD)/6_final.def: $(TOP_BUILD)/6_final.sums
 	$(call PNR_CMD,flow/top/final.tcl,$(TOP_BUILD)/6_final.log)

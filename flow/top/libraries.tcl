@@ -7,6 +7,8 @@ set build    $::env(BUILD_DIR)
 
 set_thread_count $::env(NUM_THREADS)
 
+source flow/top/settings.tcl
+
 # Slow corner
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $::env(BANK_LIB)

@@ -8,12 +8,7 @@ source flow/top/outline.tcl
 
 set block [ord::get_db_block]
 
-# Cells that no repair may add
-set_dont_use {
-  sg13g2_decap_*  sg13g2_fill_*   sg13g2_antennanp  sg13g2_sighold
-  sg13g2_lgcp_1   sg13g2_dfrbp_2  sg13g2_sdfbbp_*
-  sg13g2_dlhq_*   sg13g2_dlhr_*   sg13g2_dlhrq_*    sg13g2_dllr_*   sg13g2_dllrq_*
-}
+set_dont_use $layout_dont_use
 
 # ----------------------------------------------------------------------------
 # Regions

@@ -123,13 +123,10 @@ report_checks -through [get_pins u_bank*/issue] -path_delay max -fields {fanout 
 # Global route probe
 # ----------------------------------------------------------------------------
 
-# Signal layers as set at the floorplan, with the global route stage's
-# shares of each layer kept back for the detailed router.
-# The route only measures congestion and is not written out.
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-foreach {layer adjustment} {Metal2 0.05 Metal3 0.0 Metal4 0.0 Metal5 0.0} {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+# The global route stage's layers and reserve. The route only measures
+# congestion and is not written out.
+set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+set_router_reserve
 
 tee -variable ::route_log -quiet [list global_route -allow_congestion -congestion_iterations 30 \
   -congestion_report_file $build/reports/congestion.rpt -verbose]
