@@ -2,7 +2,7 @@
 # handoff.mk : memory pin order and integration tables of the routed top
 # ============================================================================
 
-.PHONY: pin-order pin-order-cases pin-outline pin-outline-cases integration-tables
+.PHONY: pin-order pin-order-cases pin-outline pin-outline-cases swapped-def integration-tables
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -27,13 +27,19 @@ pin-order:
 		status=$$?; cat $(HANDOFF_CHECKS)/pin_order.log; \
 		if [ $$status -ne 0 ] || ! grep -q '^PASS: pin order' $(HANDOFF_CHECKS)/pin_order.log; then exit 1; fi
 
-# A layout with two memory pins swapped must fail, naming both.
-pin-order-cases:
+# One copy of the routed top with two neighbouring memory pins swapped
+# serves the pin order check and the pin and outline check.
+SWAPPED_DEF := $(HANDOFF_CHECKS)/cases/pin_order_swapped.def
+
+swapped-def:
 	@mkdir -p $(HANDOFF_CHECKS)/cases
-	@tclsh tests/cases/pin_order_swapped.tcl $(PIN_ORDER_DEF) $(HANDOFF_CHECKS)/cases/pin_order_swapped.def \
+	@tclsh tests/cases/pin_order_swapped.tcl $(PIN_ORDER_DEF) $(SWAPPED_DEF) \
 		> $(HANDOFF_CHECKS)/cases/pin_order_swapped.make.log 2>&1 || \
 		{ cat $(HANDOFF_CHECKS)/cases/pin_order_swapped.make.log; exit 1; }
-	@if tclsh checks/pin_order.tcl $(PIN_ORDER_DOC) $(HANDOFF_CHECKS)/cases/pin_order_swapped.def \
+
+# A layout with two memory pins swapped must fail, naming both.
+pin-order-cases: swapped-def
+	@if tclsh checks/pin_order.tcl $(PIN_ORDER_DOC) $(SWAPPED_DEF) \
 		> $(HANDOFF_CHECKS)/cases/pin_order_swapped.log 2>&1; then \
 		echo "tests/cases/pin_order_swapped.tcl: the check passed a bad layout"; exit 1; fi
 	@for pin in 'mem_fill_data\[3\]' 'mem_fill_data\[4\]'; do \
@@ -43,7 +49,6 @@ pin-order-cases:
 	done
 	@echo "tests/cases/pin_order_swapped.tcl: rejected"
 	@grep '^FAIL' $(HANDOFF_CHECKS)/cases/pin_order_swapped.log
-	@rm -f $(HANDOFF_CHECKS)/cases/pin_order_swapped.def
 
 # ----------------------------------------------------------------------------
 # Pins and outline against release 1.0
@@ -58,12 +63,8 @@ pin-outline:
 		if [ $$status -ne 0 ] || ! grep -q '^PASS: pins and outline' $(HANDOFF_CHECKS)/pin_outline.log; then exit 1; fi
 
 # The layout with two memory pins swapped must fail here too.
-pin-outline-cases:
-	@mkdir -p $(HANDOFF_CHECKS)/cases
-	@tclsh tests/cases/pin_order_swapped.tcl $(PIN_ORDER_DEF) $(HANDOFF_CHECKS)/cases/pin_outline_swapped.def \
-		> $(HANDOFF_CHECKS)/cases/pin_outline_swapped.make.log 2>&1 || \
-		{ cat $(HANDOFF_CHECKS)/cases/pin_outline_swapped.make.log; exit 1; }
-	@if tclsh checks/pin_outline.tcl compare $(HANDOFF_CHECKS)/cases/pin_outline_swapped.def $(PIN_REFERENCE) \
+pin-outline-cases: swapped-def
+	@if tclsh checks/pin_outline.tcl compare $(SWAPPED_DEF) $(PIN_REFERENCE) \
 		> $(HANDOFF_CHECKS)/cases/pin_outline_swapped.log 2>&1; then \
 		echo "tests/cases/pin_order_swapped.tcl: the pin and outline check passed a bad layout"; exit 1; fi
 	@grep -q "^FAIL: pins and outline: released, not in .*: pin mem_fill_data\[3\] " $(HANDOFF_CHECKS)/cases/pin_outline_swapped.log || \
@@ -71,7 +72,6 @@ pin-outline-cases:
 		  cat $(HANDOFF_CHECKS)/cases/pin_outline_swapped.log; exit 1; }
 	@echo "tests/cases/pin_order_swapped.tcl: rejected by the pin and outline check"
 	@grep '^FAIL' $(HANDOFF_CHECKS)/cases/pin_outline_swapped.log
-	@rm -f $(HANDOFF_CHECKS)/cases/pin_outline_swapped.def
 
 # ----------------------------------------------------------------------------
 # Integration tables
