@@ -125,7 +125,17 @@ port budgets count from the registers' mean arrival, so the longer insertion
 costs no margin. Sizing the trunk changes the base layers and is left to the
 next base-layer revision.
 
-5. Not run
+5. After the declaration
+========================
+
+Commits ``231e0c9`` and ``68d94dd`` set the top's dont-use list, signal
+layers and router reserve in one file, and let the two pin checks share
+one bad copy of the routed top. The top rebuilt from them on this run's
+build gave the same placement DEF (``1a9fe0bf``) and final DEF
+(``3933c0c1``), the probe's reports were unchanged, and the pin order and
+the pin and outline checks passed and rejected their case.
+
+6. Not run
 ==========
 
 The functional ECO flow was not run on release 2.0 (design review, W21), and
