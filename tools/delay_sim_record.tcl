@@ -9,6 +9,7 @@
 #   sdf FILE cells MATCHED TOTAL paths APPLIED TOTAL wires APPLIED TOTAL
 #       unresolved N checks APPLIED TOTAL errors N skipped N clamped N
 #       infeasible N partial N bare N default N
+#   step_ps N
 #   violations N
 #   violation TIME_NS INSTANCE CELL CHECK LIMIT_NS SHORT_NS
 # and exits 1 on a log or report that it cannot read.
@@ -113,6 +114,7 @@ close $source
 if {[llength $rows] != $tchk_count} {
   fail "the report holds [llength $rows] violations, the summary $tchk_count"
 }
+puts "step_ps $tchk_unit"
 puts "violations [llength $rows]"
 foreach row $rows {
   puts $row
