@@ -250,7 +250,7 @@ define gate_run
 		release=$$(sed -n 's/^TRAFFIC resets released at \([0-9.]*\) ns$$/\1/p' $$log | head -1); \
 		test -n "$$release" || { echo "  no reset release"; verdict=FAIL; release=0; }; \
 	fi; \
-	test $$record -ne 0 || tclsh checks/gate_delays_annotation.tcl $(GATE_BUILD)/$(1)_$(2)/record.txt $$log $(GATE_MTM_$(2)) || \
+	test $$record -ne 0 || tclsh checks/gate_delays_annotation.tcl $(GATE_BUILD)/$(1)_$(2)/record.txt $(GATE_MTM_$(2)) || \
 		verdict=FAIL; \
 	awk -v release=$$release \
 		'FILENAME == ARGV[1] { if ($$1 == "TRAFFIC" && $$2 == "reset") { low[pulses] = $$6; high[pulses] = $$8; pulses++ } next } \

@@ -3,16 +3,16 @@
 # gate_delays_annotation.tcl : SDF annotation of one gate-level run
 # ============================================================================
 
-# Usage: gate_delays_annotation.tcl RECORD SIM_LOG min|max
+# Usage: gate_delays_annotation.tcl RECORD min|max
 #
 # Prints a line for each SDF file of one run and exits 1 unless each was
-# applied in full. An unreadable record, log or SDF fails too.
+# applied in full. An unreadable record or SDF fails too.
 
-if {[llength $argv] != 3} {
-  puts stderr "usage: gate_delays_annotation.tcl RECORD SIM_LOG min|max"
+if {[llength $argv] != 2} {
+  puts stderr "usage: gate_delays_annotation.tcl RECORD min|max"
   exit 2
 }
-lassign $argv record_file log_file mtm
+lassign $argv record_file mtm
 if {$mtm ni {min max}} {
   puts "annotation: unknown value selection '$mtm'"
   exit 1
@@ -24,37 +24,25 @@ proc fail {message} {
 }
 
 # ----------------------------------------------------------------------------
-# Time step
-# ----------------------------------------------------------------------------
-
-if {[catch {open $log_file} source]} {
-  fail "no simulation log $log_file"
-}
-set step_ps ""
-while {[gets $source line] >= 0} {
-  if {[regexp {^\[tchk\] timing checks \(report-only, unit (\d+)ps\)} $line -> unit]} {
-    set step_ps $unit
-  }
-}
-close $source
-if {$step_ps eq "" || $step_ps <= 0} {
-  fail "no time step in $log_file"
-}
-
-# ----------------------------------------------------------------------------
 # Record
 # ----------------------------------------------------------------------------
 
 # sdf FILE scope S cells MATCHED TOTAL paths APPLIED TOTAL wires APPLIED TOTAL
 #     unresolved N checks APPLIED TOTAL errors N skipped N clamped N
 #     infeasible N partial N bare N default N
+# step_ps N
 set keys {scope 1 cells 2 paths 2 wires 2 unresolved 1 checks 2 errors 1 skipped 1
           clamped 1 infeasible 1 partial 1 bare 1 default 1}
 if {[catch {open $record_file} source]} {
   fail "no record $record_file"
 }
 set files {}
+set step_ps ""
 while {[gets $source line] >= 0} {
+  if {[lindex $line 0] eq "step_ps" && [llength $line] == 2} {
+    set step_ps [lindex $line 1]
+    continue
+  }
   if {[lindex $line 0] ne "sdf"} continue
   set words [lrange $line 2 end]
   set entry [dict create file [lindex $line 1]]
@@ -73,6 +61,9 @@ while {[gets $source line] >= 0} {
 close $source
 if {[llength $files] == 0} {
   fail "no SDF annotation in $record_file"
+}
+if {![string is integer -strict $step_ps] || $step_ps <= 0} {
+  fail "no time step in $record_file"
 }
 
 # ----------------------------------------------------------------------------

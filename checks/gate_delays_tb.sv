@@ -143,7 +143,6 @@ module gate_delays_tb;
   // The bench judges the ports in a core reset only from +core_reset_settle_ns
   // after rst_core_n falls. Every port output that the reset clears must be
   // low within that time after each fall past the power-on reset.
-  real     core_settle = 0.0;
   realtime core_clear  = 0;
   int      core_pulses = 0;
   bit      resets_done = 0;
@@ -157,7 +156,7 @@ module gate_delays_tb;
   endfunction
 
   initial begin
-    if (!$value$plusargs("core_reset_settle_ns=%f", core_settle))
+    if (!$test$plusargs("core_reset_settle_ns="))
       $fatal(1, "TRAFFIC FAIL: +core_reset_settle_ns is needed");
   end
 
@@ -199,9 +198,9 @@ module gate_delays_tb;
     if (core_pulses > 0) begin
       $display("TRAFFIC core resets: %0d, port outputs low at most %0.3f ns after the fall", core_pulses,
                core_clear);
-      if (core_clear > core_settle)
+      if (core_clear > `GATE_BENCH.core_reset_settle)
         $display("TRAFFIC FAIL: port outputs low %0.3f ns after a core reset fell, over %0.3f ns", core_clear,
-                 core_settle);
+                 `GATE_BENCH.core_reset_settle);
     end
   end
 

@@ -12,7 +12,6 @@
 set instance {u_tag0\.u_macro}
 set source [open $::env(CASE_SDF)]
 set target [open $::env(CASE_OUT) w]
-set celltype ""
 set current ""
 set joined 0
 set value ""
