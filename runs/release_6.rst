@@ -133,7 +133,12 @@ layers and router reserve in one file, and let the two pin checks share
 one bad copy of the routed top. The top rebuilt from them on this run's
 build gave the same placement DEF (``1a9fe0bf``) and final DEF
 (``3933c0c1``), the probe's reports were unchanged, and the pin order and
-the pin and outline checks passed and rejected their case.
+the pin and outline checks passed and rejected their case. Commits
+``be06ef2`` and ``c528bc6`` let the gate-level annotation check take the
+simulator's time step from the run's record and the wrapper take the reset
+limit from the bench. On this run's build every gate-level run of both
+corners passed again, the four bad SDF copies were rejected, and the reset
+check failed with its limit set to 4.0 ns.
 
 6. Not run
 ==========
