@@ -253,34 +253,67 @@ module bank_decision
   assign fill_entry       = {6'h0, pending_entry[22:17], head_store, TS_CLEAN, tag};
   assign walk_clean_entry = {walk_entry[28:16], TS_CLEAN, walk_entry[13:0]};
 
+  logic [31:0] written_entry;
+
   always_comb begin
-    tag_entry = 32'h0;
+    written_entry = 32'h0;
     if (same_write) begin
-      tag_entry[28:0] = same_entry;
+      written_entry[28:0] = same_entry;
     end
     if (load_hit) begin
-      tag_entry[28:0] = hit_entry;
+      written_entry[28:0] = hit_entry;
     end
     if (store_hit) begin
-      tag_entry[28:0] = store_entry;
+      written_entry[28:0] = store_entry;
     end
     if (flush_clean || flush_dirty) begin
-      tag_entry[28:0] = flush_entry;
+      written_entry[28:0] = flush_entry;
     end
     if (flush_held) begin
-      tag_entry[28:0] = held_entry;
+      written_entry[28:0] = held_entry;
     end
     if (load_join) begin
-      tag_entry[28:0] = join_entry;
+      written_entry[28:0] = join_entry;
     end
     if (allocate) begin
-      tag_entry[28:0] = allocate_entry;
+      written_entry[28:0] = allocate_entry;
     end
     if (fill_match) begin
-      tag_entry[28:0] = fill_entry;
+      written_entry[28:0] = fill_entry;
     end
     if (walk_clean) begin
-      tag_entry[28:0] = walk_clean_entry;
+      written_entry[28:0] = walk_clean_entry;
+    end
+  end
+
+  // Reservation count. A probe that writes a reserved line back and leaves
+  // it reserved raises the line's count by one, and the raise that finds 63
+  // ends the reservation, the count wrapping to zero. A refused flush has
+  // raised it already. An INVALID entry never carries the flag, so the
+  // state test leaves out TRANSIENT alone.
+  //
+  // Rewrites bypass the forwarding registers, so a younger probe of the set
+  // can lose a raise. Every such write must raise, or lost raises could
+  // recur without end.
+  logic [5:0] written_count;
+  logic       written_reserved;
+  logic       flush_written;
+  logic       count_raise;
+  logic       count_full;
+
+  assign written_count    = written_entry[28:23];
+  assign written_reserved = written_entry[16] && (written_entry[15:14] != TS_TRANSIENT);
+  assign flush_written    = is_flush && (tag_write0 || tag_write1);
+  assign count_raise      = probe && written_reserved && !flush_written;
+  assign count_full       = (written_count == 6'd63);
+
+  always_comb begin
+    tag_entry = written_entry;
+    if (count_raise) begin
+      tag_entry[28:23] = written_count + 6'd1;
+    end
+    if (count_raise && count_full) begin
+      tag_entry[16] = 1'b0;
     end
   end
 
