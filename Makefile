@@ -101,8 +101,10 @@ signoff:
 layout-bank:
 	$(MAKE) -f flow/bank.mk routed
 
+# Release 2.1 changes release 2.0's layouts in metal (flow/base.mk), so
+# the top's final database is the change's and the top is not routed anew.
 layout-top: layout-bank
-	$(MAKE) -f flow/top.mk eco gds netlist routed-picture
+	$(MAKE) -f flow/top.mk synth final gds netlist routed-picture
 
 signoff-bank: layout-bank
 	signoff run signoff/dcache_bank.toml $(SIGNOFF_OPTIONS)
@@ -113,6 +115,7 @@ signoff-top: layout-top
 	signoff run signoff/dcache.toml $(SIGNOFF_OPTIONS)
 
 signoff-checks: layout-top
+	$(MAKE) -f flow/bank.mk metal-held-cases spare-cases tag-loop
 	$(MAKE) -f flow/top.mk revision revision-cases spares
 	$(MAKE) -f checks/checks.mk gating xprop probe-bench scan-shift scan-shift-top checks-cases \
 		CHECKS_BANK_NETLIST=build/dcache_bank/6_final.v CHECKS_TOP_DB=build/dcache/6_final.odb \
@@ -147,7 +150,7 @@ gate-delays: layout-top
 # to HANDOFF (build/handoff by default).
 handoff: layout-top
 	$(MAKE) -f checks/handoff.mk pin-order pin-order-cases pin-outline pin-outline-cases
-	$(MAKE) -f flow/top.mk handoff
+	$(MAKE) -f flow/top.mk mask-changes-cases handoff
 
 # ----------------------------------------------------------------------------
 # Protocol and throughput models (outside CI)

@@ -9,8 +9,13 @@ set list_file   [setting SPARES_LIST]
 set map_file    [setting SPARES_MAP]
 set prefix      [setting SPARES_PREFIX]
 set case        [expr {[info exists ::env(SPARES_CASE)] ? $::env(SPARES_CASE) : ""}]
+set used_file   [expr {[info exists ::env(SPARES_USED)] ? $::env(SPARES_USED) : ""}]
 
-foreach file [list $design_file $list_file] {
+set inputs [list $design_file $list_file]
+if {$used_file ne ""} {
+    lappend inputs $used_file
+}
+foreach file $inputs {
     if {![file exists $file]} {
         puts "FAIL: $file is missing"
         exit 1
@@ -45,6 +50,21 @@ foreach line [split [read $file] \n] {
 close $file
 verdict inserted_list [expr {[llength $unread] > 0 || [dict size $inserted] == 0}] \
     "[dict size $inserted] spare cells listed in $list_file, [llength $unread] lines unread [lrange $unread 0 1]"
+
+# Spares that a change in metal wired, from its record: each must be a
+# listed spare, and its output must drive a net.
+set used [dict create]
+if {$used_file ne ""} {
+    set file [open $used_file]
+    foreach line [split [read $file] \n] {
+        if {[string trim $line] eq "" || [string match "#*" $line]} continue
+        dict set used [lindex $line 0] [lindex $line 2]
+    }
+    close $file
+}
+set strangers [lmap name [dict keys $used] { expr {[dict exists $inserted $name] ? [continue] : $name} }]
+verdict used_listed [expr {[llength $strangers] > 0}] \
+    "[dict size $used] spares used by the change in metal, [llength $strangers] of them not listed spares [lrange $strangers 0 4]"
 
 # ----------------------------------------------------------------------------
 # Cells, masters and places
@@ -98,6 +118,7 @@ verdict dont_touch [expr {[llength $touchable] > 0}] \
 # open.
 set untied {}
 set connected {}
+set unwired {}
 set crowded {}
 dict for {group members} $groups {
     set ties {}
@@ -127,6 +148,18 @@ dict for {group members} $groups {
     }
     foreach inst $members {
         if {[lsearch -exact $ties $inst] >= 0} continue
+        if {[dict exists $used [$inst getName]]} {
+            set output ""
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set output [$iterm getNet]
+                }
+            }
+            if {$output eq "NULL" || $output eq "" || [$output getName] ne [dict get $used [$inst getName]]} {
+                lappend unwired [$inst getName]
+            }
+            continue
+        }
         foreach iterm [$inst getITerms] {
             if {[$iterm isSpecial] || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
             set net [$iterm getNet]
@@ -155,6 +188,8 @@ verdict tie_loads [expr {[llength $crowded] > 0}] \
     "[llength $crowded] ties with more than 8 loads or a load outside their group [lrange $crowded 0 2]"
 verdict outputs_open [expr {[llength $connected] > 0}] \
     "[llength $connected] spare outputs connected [lrange $connected 0 2]"
+verdict used_wired [expr {[llength $unwired] > 0}] \
+    "[llength $unwired] used spares whose output is not on the recorded net [lrange $unwired 0 4]"
 
 # ----------------------------------------------------------------------------
 # Counts and share
@@ -183,6 +218,7 @@ foreach inst [$block getInsts] {
 }
 puts [format "Spares of %s: %d groups, %d cells and %d ties, %.2f%% of %d placed standard cells" \
     $level [dict size $groups] $spare_cells $spare_ties [expr {$placed ? 100.0 * $spare_cells / $placed : 0}] $placed]
+puts [format "Spares used by the change in metal: %d cells, %d left" [dict size $used] [expr {$spare_cells - [dict size $used]}]]
 foreach master [lsort [dict keys $masters]] {
     puts [format "  %-22s %6d" $master [dict get $masters $master]]
 }
@@ -194,9 +230,11 @@ foreach master [lsort [dict keys $masters]] {
 # Each row is sampled every ten sites and at its ends. The distance is
 # Manhattan, from the sample to the mean centre of a group's cells. A group
 # enters the two samples on either side of it, and two sweeps along the
-# row carry its distance to the rest.
+# row carry its distance to the rest. Only groups of which the change in
+# metal used no cell count.
 set centres {}
 dict for {group members} $groups {
+    if {[llength [lmap inst $members { expr {[dict exists $used [$inst getName]] ? 1 : [continue]} }]]} continue
     set sum_x 0.0
     set sum_y 0.0
     foreach inst $members {
@@ -254,7 +292,7 @@ foreach row [$block getRows] {
     incr samples $count
 }
 verdict distance [expr {$samples == 0 || ![llength $centres]}] \
-    [format "largest distance from a row sample to the nearest group %.1f um, at (%.1f %.1f) um, over %d samples" \
+    [format "largest distance from a row sample to the nearest unused group %.1f um, at (%.1f %.1f) um, over %d samples" \
         [um $farthest] {*}[lmap value $farthest_at { um $value }] $samples]
 
 # ----------------------------------------------------------------------------
@@ -269,16 +307,18 @@ set entries {}
 dict for {group members} $groups {
     foreach inst $members {
         lassign [$inst getLocation] x y
-        lappend entries [list $group [$inst getName] [[$inst getMaster] getName] [um $x] [um $y] [$inst getOrient]]
+        set state [expr {[dict exists $used [$inst getName]] ? "used" : "free"}]
+        lappend entries [list $group [$inst getName] [[$inst getMaster] getName] [um $x] [um $y] [$inst getOrient] $state]
     }
 }
 file mkdir [file dirname $map_file]
 set file [open $map_file.new w]
 puts $file "# Spare cells of $level in its final layout, written by checks/spares.tcl"
 puts $file "# x and y are the lower-left corner of the placed cell, as in the DEF, in microns."
-puts $file [format "# %-6s %-28s %-18s %12s %12s %s" group instance master x_um y_um orient]
+puts $file "# state is used for a spare that a change in metal wired, else free."
+puts $file [format "# %-6s %-28s %-18s %12s %12s %-6s %s" group instance master x_um y_um orient state]
 foreach entry [lsort -integer -index 0 [lsort -index 1 $entries]] {
-    puts $file [format "%-8d %-28s %-18s %12.3f %12.3f %s" {*}$entry]
+    puts $file [format "%-8d %-28s %-18s %12.3f %12.3f %-6s %s" {*}$entry]
 }
 close $file
 file rename -force $map_file.new $map_file

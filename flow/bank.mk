@@ -97,7 +97,62 @@ $(eval $(call stage,place,3_place,$(BANK_BUILD)/2_5_pdn.odb flow/common/spares.t
 $(eval $(call stage,cts,4_cts,$(BANK_BUILD)/3_place.odb))
 $(eval $(call stage,grt,5_1_grt,$(BANK_BUILD)/4_cts.odb))
 $(eval $(call stage,route,5_2_route,$(BANK_BUILD)/5_1_grt.odb))
+
+# The final bank: laid out from the sources, or, for a change in metal,
+# the base release's final bank with the change wired from its spares and
+# routed with every other wire held
+include flow/base.mk
+
+ifeq ($(BASE_COMMIT),)
 $(eval $(call stage,final,6_final,$(BANK_BUILD)/5_2_route.odb))
+SPARE_LIST := $(BANK_BUILD)/3_place_spares.txt
+BANK_LOGS_PLACED := $(LOGS)
+SPARES_USED :=
+else
+METAL_SCRIPTS := flow/bank/metal.tcl flow/bank/metal_patch.tcl flow/bank/metal_final.tcl flow/common/metal_eco.tcl \
+                 flow/metal_splice.py checks/metal_held.py
+
+$(STAMPS)/6_final: FORCE $(BASE_SUMS) $(BASE_BANK)/6_final.odb $(METAL_SCRIPTS) $(FLOW_COMMON)
+	$(call stamp,6_final)
+
+$(BANK_BUILD)/6_final.odb: $(STAMPS)/6_final
+	METAL_BASE=$(BASE_BANK) $(call PNR_CMD,flow/bank/metal.tcl,$(LOGS)/6_metal.log) > /dev/null 2>&1 \
+		|| { tail -20 $(LOGS)/6_metal.log; exit 1; }
+	@grep '^ECO' $(LOGS)/6_metal.log
+	python3 flow/metal_splice.py $(BASE_BANK)/6_final.def $(BANK_BUILD)/6_0_metal_route.def \
+		$(BANK_BUILD)/reports/metal_touched.txt $(BANK_BUILD)/6_0_metal.def
+	$(call PNR_CMD,flow/bank/metal_final.tcl,$(LOGS)/6_final.log) > /dev/null 2>&1 \
+		|| { tail -20 $(LOGS)/6_final.log; exit 1; }
+	python3 checks/metal_held.py $(BASE_BANK)/6_final.def $(BANK_BUILD)/6_final.def $(BANK_BUILD)/reports/metal_touched.txt
+
+$(BASE_BANK)/6_final.odb $(BASE_BANK)/3_place_spares.txt $(BASE_BANK)/final/dcache_bank.lef: $(BASE_SUMS) ;
+
+SPARE_LIST  := $(BASE_BANK)/3_place_spares.txt
+BANK_LOGS_PLACED := $(BASE_BANK)/logs
+SPARES_USED := $(BANK_BUILD)/reports/metal_spares_used.txt
+
+# Setup slack of the tag write data at the slow corner, the base's beside
+# the change's, from the sign-off extraction of both
+$(BANK_BUILD)/reports/tag_loop.txt: $(BANK_BUILD)/timing/6_final/func_slow/summary.txt flow/tag_loop.py
+	env -u MAKEFLAGS $(MAKE) -C $(BASE_SOURCE) -f flow/bank.mk $(BASE_BANK:$(BASE_SOURCE)/%=%)/timing/6_final/func_slow/summary.txt \
+		THREADS=$(THREADS) > $(LOGS)/base_timing.log 2>&1 || { tail -20 $(LOGS)/base_timing.log; exit 1; }
+	python3 flow/tag_loop.py $(BASE_BANK)/timing/6_final/func_slow/endpoints.txt \
+		$(BANK_BUILD)/timing/6_final/func_slow/endpoints.txt > $@
+	@cat $@
+
+.PHONY: tag-loop
+tag-loop: $(BANK_BUILD)/reports/tag_loop.txt
+
+# The held-wire check must fail on a copy with one untouched wire moved.
+metal-held-cases: $(BANK_BUILD)/6_final.odb
+	@python3 tests/cases/metal_held_wire_moved.py $(BANK_BUILD)/6_final.def $(LOGS)/metal_held_case.def \
+		$(BANK_BUILD)/reports/metal_touched.txt
+	@if python3 checks/metal_held.py $(BASE_BANK)/6_final.def $(LOGS)/metal_held_case.def \
+		$(BANK_BUILD)/reports/metal_touched.txt > $(LOGS)/metal_held_case.log; then \
+		echo "tests/cases/metal_held_wire_moved.py: the check passed a bad layout"; exit 1; fi
+	@echo "tests/cases/metal_held_wire_moved.py: rejected"; grep '^FAIL' $(LOGS)/metal_held_case.log
+
+endif
 
 $(STAMPS)/abstract: FORCE $(BANK_BUILD)/3_place.odb flow/bank/abstract.tcl $(FLOW_COMMON)
 	$(call stamp,abstract)
@@ -188,6 +243,15 @@ $(FINAL_VIEWS)/dcache_bank.png: $(STAMPS)/final_picture
 		|| { tail -20 $(LOGS)/6_picture.log; exit 1; }
 	@test -s $@
 
+# After a change in metal the top keeps its layout, so the changed bank's
+# abstract must be the base's.
+ifneq ($(BASE_COMMIT),)
+$(FINAL_VIEWS)/lef_check.txt: $(FINAL_VIEWS)/dcache_bank.lef $(BASE_BANK)/final/dcache_bank.lef checks/lef_same.py
+	@python3 checks/lef_same.py $(FINAL_VIEWS)/dcache_bank.lef $(BASE_BANK)/final/dcache_bank.lef > $@.new \
+		|| { cat $@.new; rm -f $@.new; exit 1; }
+	@mv $@.new $@; cat $@
+endif
+
 .PHONY: final-views
 final-views: $(FINAL_VIEWS)/dcache_bank_slow.lib $(FINAL_VIEWS)/dcache_bank_typ.lib \
              $(FINAL_VIEWS)/dcache_bank_fast.lib $(FINAL_VIEWS)/dcache_bank.lef
@@ -196,14 +260,13 @@ final-views: $(FINAL_VIEWS)/dcache_bank_slow.lib $(FINAL_VIEWS)/dcache_bank_typ.
 # Spare cells of the routed bank and their map
 # ----------------------------------------------------------------------------
 
-SPARE_LIST := $(BANK_BUILD)/3_place_spares.txt
 SPARE_MAP  := $(FINAL_VIEWS)/dcache_bank_spares.txt
 
 # $(call spare_check,case,map,log)
 spare_check = SPARES_DB=$(BANK_BUILD)/6_final.odb SPARES_LIST=$(SPARE_LIST) SPARES_PREFIX=spare_g \
-              SPARES_CASE=$(1) SPARES_MAP=$(2) $(call PNR_CMD,checks/spares.tcl,$(3)) > /dev/null 2>&1
+              SPARES_CASE=$(1) SPARES_MAP=$(2) SPARES_USED=$(SPARES_USED) $(call PNR_CMD,checks/spares.tcl,$(3)) > /dev/null 2>&1
 
-$(STAMPS)/spares: FORCE $(BANK_BUILD)/6_final.odb $(SPARE_LIST) checks/spares.tcl checks/verdicts.tcl
+$(STAMPS)/spares: FORCE $(BANK_BUILD)/6_final.odb $(SPARE_LIST) $(SPARES_USED) checks/spares.tcl checks/verdicts.tcl
 	$(call stamp,spares)
 
 # The map is written only when every spare passes.
@@ -221,7 +284,7 @@ spare-cases: $(BANK_BUILD)/6_final.odb
 		echo "$$case: rejected"; grep '^FAIL' $(LOGS)/spare_case.log; \
 	done
 
-.PHONY: spares spare-cases
+.PHONY: spares spare-cases metal-held-cases
 spares: $(SPARE_MAP)
 
 # ----------------------------------------------------------------------------
@@ -338,9 +401,9 @@ final:     $(BANK_BUILD)/6_final.odb
 gds:       $(BANK_GDS)
 
 # Everything that the top level and sign-off take from the routed bank
-routed: final gds final-views $(FINAL_VIEWS)/dcache_bank.png $(SPARE_MAP) check-final
-	@grep -E '^(Global route|Supply stacks)' $(LOGS)/2_5_pdn.log $(LOGS)/5_1_grt.log
-	@grep -E '^(Spares of|pass  distance)' $(LOGS)/6_spares.log
+routed: synth final gds final-views $(FINAL_VIEWS)/dcache_bank.png $(SPARE_MAP) check-final $(if $(BASE_COMMIT),$(FINAL_VIEWS)/lef_check.txt)
+	@grep -E '^(Global route|Supply stacks)' $(BANK_LOGS_PLACED)/2_5_pdn.log $(BANK_LOGS_PLACED)/5_1_grt.log
+	@grep -E '^(Spares of|Spares used|pass  distance)' $(LOGS)/6_spares.log
 	@echo "Timing of the routed bank, extracted, worst slack by group:"
 	@for check in slow_setup slow_hold fast_setup fast_hold; do \
 		echo "$$check"; grep -E '^(clk|asynchronous) ' $(BANK_BUILD)/reports/final_$$check.rpt; done

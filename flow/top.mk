@@ -258,10 +258,37 @@ clock-trees: $(TOP_BUILD)/reports/final_signoff_clock_trees.rpt
 # Final database, netlists, parasitics and GDS
 # ----------------------------------------------------------------------------
 
+# The final top: laid out from the sources, or, for a change in metal,
+# the base release's final top with the change wired and routed with every
+# other wire held
+include flow/base.mk
+
+ifeq ($(BASE_COMMIT),)
 $(eval $(call input_sums,6_final,flow/top/final.tcl $(BACKEND_SCRIPTS) $(TOP_BUILD)/5_4_eco.def $(TOP_SDC) $(BANK_LIB) $(BANK_FAST_LIB) $(BANK_LEF)))
 
 $(TOP_BUILD)/6_final.def: $(TOP_BUILD)/6_final.sums
 	$(call PNR_CMD,flow/top/final.tcl,$(TOP_BUILD)/6_final.log)
+
+TOP_SPARE_LIST := $(TOP_BUILD)/5_place_spares.txt
+TOP_SPARES_USED :=
+else
+TOP_METAL_SCRIPTS := flow/top/metal.tcl flow/top/metal_patch.tcl flow/top/metal_final.tcl flow/common/metal_eco.tcl \
+                     flow/metal_splice.py checks/metal_held.py rtl/lib/revision_ties.sv
+
+$(eval $(call input_sums,6_final,$(TOP_METAL_SCRIPTS) $(BACKEND_SCRIPTS) $(BASE_SUMS) $(TOP_SDC) $(BANK_LIB) $(BANK_FAST_LIB) $(BANK_LEF)))
+
+$(TOP_BUILD)/6_final.def: $(TOP_BUILD)/6_final.sums
+	METAL_BASE=$(BASE_TOP) $(call PNR_CMD,flow/top/metal.tcl,$(TOP_BUILD)/6_metal.log) > /dev/null 2>&1 \
+		|| { tail -20 $(TOP_BUILD)/6_metal.log; exit 1; }
+	@grep '^ECO' $(TOP_BUILD)/6_metal.log
+	python3 flow/metal_splice.py $(BASE_TOP)/6_final.def $(TOP_BUILD)/6_0_metal_route.def \
+		$(TOP_BUILD)/reports/metal_touched.txt $(TOP_BUILD)/6_0_metal.def
+	$(call PNR_CMD,flow/top/metal_final.tcl,$(TOP_BUILD)/6_final.log)
+	python3 checks/metal_held.py $(BASE_TOP)/6_final.def $@ $(TOP_BUILD)/reports/metal_touched.txt
+
+TOP_SPARE_LIST := $(BASE_TOP)/5_place_spares.txt
+TOP_SPARES_USED := $(TOP_BUILD)/reports/metal_spares_used.txt
+endif
 
 # The banks come in whole from their own GDS, SRAMs included.
 $(eval $(call input_sums,gds,flow/gds.py $(TOP_BUILD)/6_final.def $(BANK_LEF) $(BANK_GDS) $(CELL_GDS) $(GDS_MAP)))
@@ -284,11 +311,11 @@ $(TOP_BUILD)/6_final_check.v: $(TOP_BUILD)/netlist.sums
 # their map, written only when every spare passes
 TOP_SPARE_MAP := $(TOP_BUILD)/dcache_spares.txt
 
-$(eval $(call input_sums,spares,checks/spares.tcl checks/verdicts.tcl $(TOP_BUILD)/6_final.def $(TOP_BUILD)/5_place_spares.txt))
+$(eval $(call input_sums,spares,checks/spares.tcl checks/verdicts.tcl $(TOP_BUILD)/6_final.def $(TOP_SPARE_LIST) $(TOP_SPARES_USED)))
 
 $(TOP_SPARE_MAP): $(TOP_BUILD)/spares.sums
-	@SPARES_DB=$(TOP_BUILD)/6_final.odb SPARES_LIST=$(TOP_BUILD)/5_place_spares.txt SPARES_PREFIX=spare_g \
-	SPARES_MAP=$@ $(call PNR_CMD,checks/spares.tcl,$(TOP_BUILD)/spares.log) > /dev/null 2>&1; status=$$?; \
+	@SPARES_DB=$(TOP_BUILD)/6_final.odb SPARES_LIST=$(TOP_SPARE_LIST) SPARES_PREFIX=spare_g \
+	SPARES_USED=$(TOP_SPARES_USED) SPARES_MAP=$@ $(call PNR_CMD,checks/spares.tcl,$(TOP_BUILD)/spares.log) > /dev/null 2>&1; status=$$?; \
 		grep -E '^(pass|FAIL|Spares|  sg13g2|All)' $(TOP_BUILD)/spares.log || tail -5 $(TOP_BUILD)/spares.log; exit $$status
 
 # The routed top's revision cells: eight fixed ties in one row, each bit
@@ -304,7 +331,7 @@ $(TOP_BUILD)/revision.txt: $(TOP_BUILD)/revision.sums
 		grep -E '^(FAIL|All)' $(TOP_BUILD)/revision.log || tail -5 $(TOP_BUILD)/revision.log; \
 		test $$status -eq 0 && grep '^All revision' $(TOP_BUILD)/revision.log > $@
 
-# The top with bit 0 rewired to its tie-high cell must fail.
+# The top with bit 1 rewired to its tie-low cell must fail.
 revision-cases: $(TOP_BUILD)/6_final.def
 	@if $(call revision_check,tests/cases/revision_bit_rewired.tcl,$(TOP_BUILD)/revision_case.log); then \
 		echo "tests/cases/revision_bit_rewired.tcl: the check passed a bad layout"; exit 1; fi
@@ -425,9 +452,9 @@ views: $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/dcache_$(corner).lib) $(TOP
 
 HANDOFF ?= build/handoff
 
-# A release after 1.0 names itself and its patch on a manifest line of its
+# A release after 1.0 names itself and its base on a manifest line of its
 # own. Release 1.0's manifest has no such line.
-HANDOFF_RELEASE ?=
+HANDOFF_RELEASE ?= 2.1 (release 2.0 changed in metal from commit $(BASE_COMMIT))
 
 # Parasitics of each level, CORNER standing for the corner's name: the
 # sign-off extraction with the corner's capacitance scaling
@@ -452,6 +479,25 @@ HANDOFF_FILES := \
   dcache_bank:spares:-:$(HANDOFF_BANK)/final/dcache_bank_spares.txt:dcache_bank/dcache_bank_spares.txt \
   $(foreach file,$(HANDOFF_DOCUMENTS),-:document:-:$(file):$(notdir $(file)))
 
+# A change in metal names the masks that differ from its base release's,
+# from the two merged GDS files.
+PYTHON_EXE ?= python3
+ifneq ($(BASE_COMMIT),)
+HANDOFF_MASKS := $(TOP_BUILD)/mask_changes.txt
+
+$(HANDOFF_MASKS): $(TOP_BUILD)/dcache.gds $(BASE_SUMS) checks/mask_changes.py
+	$(PYTHON_EXE) checks/mask_changes.py $(BASE_TOP)/dcache.gds $(TOP_BUILD)/dcache.gds $@
+
+# The check must fail on a copy of the bank with one cell moved.
+mask-changes-cases: $(BANK_GDS)
+	@$(PYTHON_EXE) tests/cases/mask_cell_moved.py $(BANK_GDS) $(TOP_BUILD)/mask_case.gds
+	@if $(PYTHON_EXE) checks/mask_changes.py $(BANK_GDS) $(TOP_BUILD)/mask_case.gds $(TOP_BUILD)/mask_case.txt \
+		> $(TOP_BUILD)/mask_case.log; then echo "tests/cases/mask_cell_moved.py: the check passed a bad layout"; exit 1; fi
+	@echo "tests/cases/mask_cell_moved.py: rejected"; grep '^FAIL' $(TOP_BUILD)/mask_case.log
+
+HANDOFF_FILES += dcache:masks:-:$(HANDOFF_MASKS):dcache/mask_changes.txt
+endif
+
 # The bank's spare map comes from its own flow, which checks the spares first.
 $(HANDOFF_BANK)/final/dcache_bank_spares.txt: FORCE
 	$(MAKE) -f flow/bank.mk spares BANK_BUILD=$(HANDOFF_BANK)
@@ -467,6 +513,7 @@ handoff: $(foreach entry,$(HANDOFF_FILES),$(word 4,$(subst :, ,$(entry))))
 	{ echo "commit  $$commit"; \
 	  echo "tree    $$tree"; \
 	  $(if $(HANDOFF_RELEASE),echo "release $(HANDOFF_RELEASE)";) \
+	  $(if $(HANDOFF_MASKS),echo "masks   $$(tail -n 1 $(HANDOFF_MASKS))";) \
 	  echo "corners slow: cells slow_1p08V_125C, SRAMs slow_1p08V_125C"; \
 	  echo "        typ:  cells typ_1p20V_25C, SRAMs typ_1p20V_25C"; \
 	  echo "        fast: cells fast_1p32V_m40C, SRAMs fast_1p32V_m55C"; \
