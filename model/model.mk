@@ -19,10 +19,18 @@ VERILATOR_JOBS ?= 2
 
 model: $(MODEL_BUILD)/protocol.log $(MODEL_BUILD)/protocol_successor.log \
        $(MODEL_BUILD)/pipeline.log $(MODEL_BUILD)/pipeline_record.log \
-       $(MODEL_BUILD)/pipeline_successor.log
+       $(MODEL_BUILD)/pipeline_successor.log \
+       $(MODEL_BUILD)/pipeline21.log $(MODEL_BUILD)/pipeline21_record.log \
+       $(MODEL_BUILD)/raise_bound.log
 
 $(MODEL_BUILD) $(MODEL_BUILD)/faults:
 	mkdir -p $@
+
+# Writes of one reserved entry until release 2.1's count ends it
+$(MODEL_BUILD)/raise_bound.log: $(MODEL_SOURCE)/raise_bound.py | $(MODEL_BUILD)
+	python3 $< > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	mv $@.new $@
+	tail -n 3 $@
 
 $(MODEL_BUILD)/%.c: $(MODEL_SOURCE)/%.m | $(MODEL_BUILD)
 	$(RUMUR) --quiet --threads $(RUMUR_THREADS) --output $@ $<
@@ -59,7 +67,29 @@ $(MODEL_BUILD)/pipeline_successor.m: $(MODEL_SOURCE)/pipeline.m | $(MODEL_BUILD)
 	sed $(PIPELINE_SUCCESSOR_SIZES) $< > $@
 	test "$$(diff $< $@ | grep -c '^>')" = 4
 
-$(MODEL_BUILD)/pipeline_record.c $(MODEL_BUILD)/protocol_successor.c $(MODEL_BUILD)/pipeline_successor.c: $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
+# Release 2.1 raises the count of a reserved line at every probe that writes
+# it back. A raise is lost only when two threads other than the owner decide
+# in the set within two cycles, so the runs of that rule take three threads
+# in one set. At the record sizes the full model runs past five minutes, so
+# the record run at release 2.1 is cut to engines that send no flushes.
+PIPELINE21_SIZES := -e 's/^\(  THREADS *: \)2;/\13;/' \
+                    -e 's/^\(  SETS *: \)2;/\11;/' \
+                    -e 's/^\(  RAISE *: \)false;/\1true;/'
+
+PIPELINE21_RECORD_SIZES := $(RECORD_SIZES) \
+                           -e 's/^\(  RAISE *: \)false;/\1true;/' \
+                           -e 's/^\(  FLUSHES *: \)true;/\1false;/'
+
+$(MODEL_BUILD)/pipeline21.m: $(MODEL_SOURCE)/pipeline.m | $(MODEL_BUILD)
+	sed $(PIPELINE21_SIZES) $< > $@
+	test "$$(diff $< $@ | grep -c '^>')" = 3
+
+$(MODEL_BUILD)/pipeline21_record.m: $(MODEL_SOURCE)/pipeline.m | $(MODEL_BUILD)
+	sed $(PIPELINE21_RECORD_SIZES) $< > $@
+	test "$$(diff $< $@ | grep -c '^>')" = 5
+
+$(MODEL_BUILD)/pipeline_record.c $(MODEL_BUILD)/protocol_successor.c $(MODEL_BUILD)/pipeline_successor.c \
+$(MODEL_BUILD)/pipeline21.c $(MODEL_BUILD)/pipeline21_record.c: $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
 	$(RUMUR) --quiet --threads $(RUMUR_THREADS) --output $@ $<
 
 $(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.c
@@ -90,13 +120,17 @@ FAULTS := protocol-raw-hold protocol-flush-wait protocol-store-reserve \
           pipeline-record-fold pipeline-flush-rewrite pipeline-record-hold \
           pipeline-record-lapse pipeline-record-free \
           pipeline-successor pipeline-successor-held pipeline-handover-lapse \
-          pipeline-handover-fold pipeline-successor-rename
+          pipeline-handover-fold pipeline-successor-rename \
+          pipeline21-raise pipeline21-lost-raise pipeline21-raise-end \
+          pipeline21-flush-raise pipeline21-early-end pipeline21-record-raise
 
 model_file_protocol           := $(MODEL_SOURCE)/protocol.m
 model_file_pipeline           := $(MODEL_SOURCE)/pipeline.m
 model_file_pipeline_record    := $(MODEL_BUILD)/pipeline_record.m
 model_file_protocol_successor := $(MODEL_BUILD)/protocol_successor.m
 model_file_pipeline_successor := $(MODEL_BUILD)/pipeline_successor.m
+model_file_pipeline21         := $(MODEL_BUILD)/pipeline21.m
+model_file_pipeline21_record  := $(MODEL_BUILD)/pipeline21_record.m
 
 fault_model_protocol-raw-hold           := protocol
 fault_edit_protocol-raw-hold            := s/^\(  RAW_HOLD *: \)true;/\1false;/
@@ -250,11 +284,38 @@ fault_model_pipeline-successor-rename   := pipeline_record
 fault_edit_pipeline-successor-rename    := s/^  if SUCCESSOR & !miss_record.successor_valid then/  if SUCCESSOR then/
 fault_expect_pipeline-successor-rename  := named thread passed over at the hand-over of its record
 
+fault_model_pipeline21-raise            := pipeline21
+fault_edit_pipeline21-raise             := /^        raise_count(view\[written\], op = FLUSH & changed);$$/d
+fault_expect_pipeline21-raise           := reservation seen after 3 x (BOUND+1) writes of its entry
+
+fault_model_pipeline21-lost-raise       := pipeline21
+fault_edit_pipeline21-lost-raise        := s/^\(  ENDING *: \)3 \* (BOUND + 1);/\1BOUND + 1;/
+fault_expect_pipeline21-lost-raise      := reservation seen after 3 x (BOUND+1) writes of its entry
+
+# Every loss within the window also comes before BOUND + 1 writes, so this
+# fault turns the count check off to show the window fail on its own.
+fault_model_pipeline21-raise-end        := pipeline21
+fault_edit_pipeline21-raise-end         := s/^    if entry.count < BOUND then/    if false then/;s/^      if engine\[t\].writes <= BOUND then/      if false then/
+fault_expect_pipeline21-raise-end       := reserved line lost within the window of its first raise
+
+fault_model_pipeline21-flush-raise      := pipeline21
+fault_edit_pipeline21-flush-raise       := s/^        raise_count(view\[written\], op = FLUSH & changed);/        raise_count(view[written], false);/
+fault_expect_pipeline21-flush-raise     := reserved line lost before BOUND + 1 writes of its entry
+
+fault_model_pipeline21-early-end        := pipeline21
+fault_edit_pipeline21-early-end         := s/^    if entry.count < BOUND then/    if entry.count < BOUND - 1 then/
+fault_expect_pipeline21-early-end       := reserved line lost before BOUND + 1 writes of its entry
+
+fault_model_pipeline21-record-raise     := pipeline21_record
+fault_edit_pipeline21-record-raise      := /^        raise_count(view\[written\], op = FLUSH & changed);$$/d
+fault_expect_pipeline21-record-raise    := reservation seen after 3 x (BOUND+1) writes of its entry
+
 model-faults: $(FAULTS:%=$(MODEL_BUILD)/faults/%.log)
 
 # A sed that matches nothing would leave a passing model, so it stops here.
 $(MODEL_BUILD)/faults/%.m: $(model_file_protocol) $(model_file_pipeline) $(model_file_pipeline_record) \
-                          $(model_file_protocol_successor) $(model_file_pipeline_successor) | $(MODEL_BUILD)/faults
+                          $(model_file_protocol_successor) $(model_file_pipeline_successor) \
+                          $(model_file_pipeline21) $(model_file_pipeline21_record) | $(MODEL_BUILD)/faults
 	sed -e '$(fault_edit_$*)' $(model_file_$(fault_model_$*)) > $@
 	! cmp -s $@ $(model_file_$(fault_model_$*))
 

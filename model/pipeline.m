@@ -22,8 +22,9 @@ const
   -- Engines use the second word only, where fills and writebacks collide.
   ENGINE_WORD : 1;
 
-  -- Set true to send loads only.
+  -- Set true to send loads only, or false to send no flushes.
   LOADS_ONLY  : false;
+  FLUSHES     : true;
 
   -- The bank's record holds 63 misses and a reservation refuses 63 flushes.
   -- Two keeps the states few and still lets both run out.
@@ -34,6 +35,18 @@ const
   FORWARD     : true;
   RECORD_FOLD : true;
   SUCCESSOR   : true;
+
+  -- Set true for release 2.1, in which every probe that writes a reserved
+  -- line back raises its count, and at the bound ends the reservation.
+  RAISE       : false;
+
+  -- Release 2.1 bounds. The ending needs BOUND raises and one decision more,
+  -- so an owner's store that decides within BOUND + 1 cycles of the first
+  -- raise must hit, one cycle more than the bank's stated window. Raises
+  -- written through the rewrite path can be lost, and at most
+  -- 3 x (BOUND + 1) writes may see the line reserved.
+  WINDOW      : BOUND + 1;
+  ENDING      : 3 * (BOUND + 1);
 
 -- ----------------------------------------------------------------------------
 -- Types
@@ -79,6 +92,9 @@ type
     word            : word_t;
     owns            : boolean;
     flushes_refused : 0..BOUND;
+    raised          : boolean;
+    elapsed         : 0..WINDOW;
+    writes          : 0..ENDING;
   end;
 
   -- Data is tracked per word as current or stale against the last store.
@@ -232,16 +248,24 @@ begin
   engine[t].phase := READY;
 end;
 
+procedure drop_claim(u : thread_t);
+begin
+  engine[u].owns := false;
+  undefine engine[u].flushes_refused;
+  undefine engine[u].raised;
+  undefine engine[u].elapsed;
+  undefine engine[u].writes;
+end;
+
 -- A flush that invalidates a line also ends its owner's claim on it.
 procedure drop_claims(s : set_t; entry : entry_t);
 begin
-  if entry.reserved then
+  if entry.reserved & !RAISE then
     assert engine[entry.owner].flushes_refused = BOUND "reservation ended before BOUND flushes were refused";
   end;
   for u : thread_t do
     if engine[u].owns & engine[u].set = s & engine[u].tag = entry.tag then
-      engine[u].owns := false;
-      undefine engine[u].flushes_refused;
+      drop_claim(u);
     end;
   end;
 end;
@@ -352,6 +376,45 @@ begin
       if usable(tags[miss_record.set][w]) then
         way_freed := true;
       end;
+    end;
+  end;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Reservation count of release 2.1
+-- ----------------------------------------------------------------------------
+
+-- Counts, against the owner, every decision of another thread that writes
+-- the line while it sees it reserved. The counters are read as they stood
+-- before the decision, because a flush that invalidates the line drops the
+-- owner's claim with them.
+procedure note_write(t : thread_t; entry : entry_t;
+                     before : array [thread_t] of engine_t);
+var owner : thread_t;
+begin
+  if (entry.state = CLEAN | entry.state = DIRTY) & entry.reserved & entry.owner != t then
+    owner := entry.owner;
+    assert before[owner].writes < ENDING "reservation seen after 3 x (BOUND+1) writes of its entry";
+    if engine[owner].owns then
+      engine[owner].writes := before[owner].writes + 1;
+      if !before[owner].raised then
+        engine[owner].raised  := true;
+        engine[owner].elapsed := 0;
+      end;
+    end;
+  end;
+end;
+
+-- A refused flush written through the write path has raised the count.
+procedure raise_count(var entry : entry_t; flush_written : boolean);
+begin
+  if (entry.state = CLEAN | entry.state = DIRTY) & entry.reserved & !flush_written then
+    if entry.count < BOUND then
+      entry.count := entry.count + 1;
+    else
+      entry.reserved := false;
+      undefine entry.owner;
+      undefine entry.count;
     end;
   end;
 end;
@@ -481,10 +544,21 @@ begin
   end;
 
   -- A store refused at replay must find its reserved line on the resend.
+  -- In release 2.1 that holds within the window that begins at the first
+  -- raise, and until BOUND + 1 writes of other threads have seen the line
+  -- reserved.
   if engine[t].owns then
-    assert hit & view[w].state != TRANSIENT "reserved line lost before its owner resent the store";
-    engine[t].owns := false;
-    undefine engine[t].flushes_refused;
+    if !RAISE then
+      assert hit & view[w].state != TRANSIENT "reserved line lost before its owner resent the store";
+    else
+      if !engine[t].raised | engine[t].elapsed < WINDOW then
+        assert hit & view[w].state != TRANSIENT "reserved line lost within the window of its first raise";
+      end;
+      if engine[t].writes <= BOUND then
+        assert hit & view[w].state != TRANSIENT "reserved line lost before BOUND + 1 writes of its entry";
+      end;
+    end;
+    drop_claim(t);
   end;
 
   -- Hits and chain joins
@@ -697,6 +771,10 @@ begin
   if link[t].store then
     engine[t].owns    := true;
     engine[t].flushes_refused := 0;
+    if RAISE then
+      engine[t].raised := false;
+      engine[t].writes := 0;
+    end;
     answer_retry(t);
   else
     assert fill_buf.data[link[t].word] "replayed load returned stale data";
@@ -759,7 +837,19 @@ var
   write     : forward_t;
   before    : record_t;
   seen      : record_t;
+  op        : op_t;
+  viewed    : array [way_t] of entry_t;
+  owners    : array [thread_t] of engine_t;
 begin
+  -- Window counters of release 2.1
+  if RAISE then
+    for u : thread_t do
+      if engine[u].owns & engine[u].raised & engine[u].elapsed < WINDOW then
+        engine[u].elapsed := engine[u].elapsed + 1;
+      end;
+    end;
+  end;
+
   -- A waiting fill needs two edges without probe issue, so that every older
   -- probe has decided and its dirty bubble delays the fill.
   fill_now  := fill_waiting() & !issue_blocked() & (!FILL_HOLD | quiet = 2);
@@ -800,7 +890,14 @@ begin
       end;
     end;
     if tag_out.kind = PROBE then
+      op     := engine[tag_out.thread].op;
+      viewed := view;
+      owners := engine;
       decide_probe(tag_out, view, written, changed, two_reads);
+      if RAISE then
+        note_write(tag_out.thread, viewed[written], owners);
+        raise_count(view[written], op = FLUSH & changed);
+      end;
     else
       decide_fill(tag_out, view, written);
       changed := true;
@@ -930,6 +1027,7 @@ end;
 ruleset t : thread_t; o : op_t; s : set_t; g : tag_t; d : ENGINE_WORD..ENGINE_WORD do
   rule "clock edge issuing a new request"
     engine[t].phase = IDLE & probe_may_issue() & (o = LOAD | !LOADS_ONLY)
+    & (o != FLUSH | FLUSHES)
   ==>
   begin
     engine[t].op   := o;
