@@ -14,7 +14,8 @@ review of the bank's hazards, the BIST start, the flush and the resets reported
 five more cases. The plan was then fixed, and the specification holds the
 result. The protocol and throughput models added the cases of section 4, and
 section 5 lists the weaknesses that the design keeps. The specification of
-release 1.1 was reviewed in the same way, and section 9 keeps the result.
+release 1.1 was reviewed in the same way, and section 9 keeps the result. The
+plans of releases 2.0 and 2.1 were reviewed too (sections 10 and 11).
 
 Each table gives the failing case, its severity, the fix or the reason for
 none, and the run or check that covers it. Runs are named by the testbench's
@@ -313,9 +314,10 @@ case back into its model.
 
 Table 5 lists the weaknesses that were found by reasoning and by the reviews
 of releases 1.1 and 2.0, each with the reason why it is kept. Release 1.1
-bounds W1 and W3, and release 2.0 closes W13. Rows W8 to W15 are the
-weaknesses that release 1.1 keeps, and rows W16 to W21 those that release
-2.0's layout and checks showed.
+bounds W1 and W3, release 2.0 closes W13, and release 2.1 bounds W11 but for
+the refusals stated in its row. Rows W8 to W15 are the weaknesses that
+release 1.1 keeps, rows W16 to W21 those that release 2.0's layout and
+checks showed, and row W22 the one that the plan of release 2.1 shows.
 
 .. list-table:: Table 5. Known weaknesses
    :header-rows: 1
@@ -389,16 +391,27 @@ weaknesses that release 1.1 keeps, and rows W16 to W21 those that release
        a thread would hold back the misses of the others.
      - not tested
    * - W11
-     - Release 1.1. A reservation whose owner never sends its store again
-       keeps its way locked until a flush from another thread invalidates
-       the line after 63 refused ones, 64 flushes in all, where in release
-       1.0 the first flush ended it. A miss recorded in that set waits for
-       as long.
+     - Releases 1.1 and 2.0. A reservation whose owner never sends its store
+       again keeps its way locked until a flush from another thread
+       invalidates the line after 63 refused ones, 64 flushes in all, where
+       in release 1.0 the first flush ended it. A miss recorded in that set
+       waits for as long. Release 2.1 keeps two parts of it. A miss refused
+       while its set's LRU way is TRANSIENT rewrites that entry and raises
+       no count, so such refusals last until that line's fill, whose time
+       the specification does not bound. Raises written through the rewrite
+       path bypass the forwarding registers and can be lost to a probe of
+       the set at either of the next two decisions, so ending a reservation
+       takes up to 192 writes of its entry, not 64.
      - low
-     - Engine rule 2 requires the owner to send its store again, and the
-       count still ends an abandoned reservation (specification, section
-       3.8).
-     - not tested
+     - Bounded in release 2.1, in which every probe that writes the entry of a
+       reserved line and leaves it reserved raises the count, and the raise at
+       63 ends the reservation (specification, section 3.8). The LRU bit moves
+       only at hits and allocations, and the TRANSIENT line's fill makes a way
+       usable or starts a reservation whose count the refusals raise.
+       Forwarding the rewrites would need the forwarding registers' early tag
+       match to change, beyond a metal-only fix.
+     - not tested in releases 1.1 and 2.0. In release 2.1 (figure from
+       run release_7), bench and models
    * - W12
      - Both releases. A store or flush that meets a TRANSIENT line is
        answered RETRY and is neither a miss for the record nor a flush for
@@ -516,6 +529,22 @@ weaknesses that release 1.1 keeps, and rows W16 to W21 those that release
      - The next job is a metal-only fix, made with the spares themselves and
        without that update (integration notes, section 11).
      - not run
+   * - W22
+     - Release 2.1. The owner's resent store is sure to hit only within the
+       63 cycles that begin with the first raise of its line's count, and
+       loads and stores of other threads that hit the line, and misses
+       refused in its set, now raise the count, where in releases 1.1 and
+       2.0 only flushes of other threads did. An owner whose resend comes
+       later can find the line replaced by a miss, fetch it again and be
+       answered RETRY at that replay. If its resends keep coming later than
+       the window while other threads keep the line and its set busy, this
+       repeats without limit, as W3 did in release 1.0.
+     - low
+     - Engine rule 2 asks for the resend within a bounded time, and the
+       window keeps release 1.1's length. A longer window needs a wider
+       count in bits 31:29 of the tag word, which the forwarding registers
+       do not hold, and that is more than this metal-only release changes.
+     - not tested
 
 
 Table 5a lists the weaknesses that the crossing change and its runs showed.
@@ -1199,3 +1228,89 @@ reason for none, and the check or run that covers each.
      - low
      - Fixed. They left the tree, since commit 0ba0214 builds release 1.1.
      - make signoff from a clean checkout (run release_5)
+
+
+==================================
+11. Review of the release 2.1 plan
+==================================
+
+The plan of release 2.1 (the raise of the reservation count by every probe
+that writes a reserved line's entry, revision 3, and the fix in metal with
+release 2.0's spare cells) was reviewed once, by a reviewer who got only the
+requirements and that plan. The reviewer looked for faults in ordinary
+operation, at the limits and across the modes (functional, scan shift and
+memory BIST). Table 11 lists the findings with the fix or the reason for
+none, and the check or run that covers each.
+
+.. list-table:: Table 11. Findings of the release 2.1 review
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - The raise logic takes about 30 spare gates in four groups 80 to
+       200 um from the written entry's drivers, which are weak cells, and
+       adds five gate levels and two to four such hops to paths that had
+       1.43 to 2.15 ns of slack at the slow corner. A change in metal
+       cannot size a cell.
+     - high
+     - Confirmed. Three layouts of the patch were routed and timed (run
+       metal_eco_1): the written entry's bits miss setup at the slow
+       corner by 1.28 ns at best. The miss stays open with that figure
+       (signoff/pending). Taking the count's carries from the forwarding
+       multiplexer's outputs, which are early, is the next attempt and
+       needs a proof of those nets' functions.
+     - runs metal_eco_1 and release_7
+   * - S2
+     - With both ways reserved, refused misses raise the LRU way's count,
+       which can be a live reservation made after an abandoned one, so a
+       live owner that resends later than its window loses its line.
+     - medium
+     - Kept. The owner's window of 63 cycles holds for every reservation,
+       and an owner that resends within it hits (weakness W22).
+     - ``reserve_both_ways`` and ``reserve_owner_window`` of
+       ``+test=starvation``
+   * - S3
+     - Loads and stores of other threads now raise the count, so the
+       number of flushes that a reservation refuses depends on the
+       traffic between them, where releases 1.1 and 2.0 refuse exactly 63.
+     - medium
+     - Fixed in the documents. The specification (section 3.8) and the
+       interface specification (section 7) give the release 2.1 rule
+       and its bounds, and the bench checks bounds, not a fixed count.
+     - ``flush_consecutive`` and the release 2.1 cases of
+       ``+test=starvation``
+   * - S4
+     - The plan changes the RTL in place, so a build of the RTL no longer
+       gives release 2.0's base layers.
+     - medium
+     - By design. The sources hold release 2.1, and the base is release
+       2.0's layouts as the flow of commit f72fccb builds them from that
+       commit, held to run release_6's checksums. The sign-off
+       configurations keep the base layers, pins, pin order, outline and
+       ports against that base, and equiv and rtl prove the final
+       netlists against release 2.1's RTL.
+     - make signoff (run release_7)
+   * - S5
+     - Scan patterns made for release 2.0 expect release 2.0's capture
+       values at the forwarding register's count bits.
+     - low
+     - Kept. The project hands over no capture patterns; its scan check is
+       the shift of every chain, which the change does not touch.
+     - scan shift of both levels (run release_7)
+   * - S6
+     - The plan names two different strobes for the refused flush's
+       exception. With the exception taken as every flush, a flush that
+       rewrites a reserved line as it stands writes back an older count,
+       and a search of write sequences shows that raises can then be lost
+       without end.
+     - low
+     - Fixed. Only a flush written through the write path, the refused
+       flush, is left out (the ``f1_we`` input). Every other probe that
+       writes the entry back raises the count.
+     - exhaustive search of write sequences (specification, section
+       3.8); the patch's gates against the rule (run metal_eco_1)

@@ -23,10 +23,11 @@ integration-tables``) and are not edited by hand. They were last written from
 the routed layout of release 2.0 (run top_route_4, which the release's own
 run rebuilt).
 
-These notes describe release 2.0. Its ports, pins, pin order, outline and
-notch are those of releases 1.0 and 1.1, so the block stands where they
-stood, and only the bank sites inside the outline differ from release 1.0's.
-Each figure names the run that made it.
+These notes describe release 2.1, a metal-only revision of release 2.0 whose
+base layers are release 2.0's. Its ports, pins, pin order, outline and notch
+are those of releases 1.0 to 2.0, so the block stands where they stood, and
+only the bank sites inside the outline differ from release 1.0's. Each
+figure names the run that made it.
 
 =========================
 1. Outline and placement
@@ -647,35 +648,38 @@ the TAP stays usable while scan runs.
 ==========
 
 Each engine port is a valid/ready link, and every request taken gets one
-response on its port. The cache relies on the engines to keep the rules of
-the interface specification, section 2.4. A thread has at most one request
+response on its port. The cache relies on the engines to keep the rules of the
+interface specification, section 2.4. A thread has at most one request
 outstanding. A thread whose load or store is answered RETRY sends that request
 again, unchanged, as its next request and within a bounded time. Release 1.0
-asks this for stores only, and releases 1.1 and 2.0 for loads too, because its bounds
-on refusals hold only for a thread that sends its request again. An engine
-port must not make ``rsp_ready`` depend on ``req_ready`` or ``req_valid``, it
-must take each response within a bounded time, and the engines are reset
-with ``rst_core_n``.
+asks this for stores only, and later releases for loads too, because their
+bounds on refusals hold only for a thread that sends its request again. An
+engine port must not make ``rsp_ready`` depend on ``req_ready`` or
+``req_valid``, it must take each response within a bounded time, and the
+engines are reset with ``rst_core_n``.
 
-Releases 1.1 and 2.0 answer RETRY with nothing changed in two cases where release 1.0
-allocates the line or invalidates it:
+Releases 1.1, 2.0 and 2.1 answer RETRY with nothing changed in two cases
+where release 1.0 allocates the line or invalidates it:
 
 * a load or store miss that would allocate in a set that the bank's miss
   record keeps for another thread, at most 63 times for one record
-* a flush of a line reserved for another thread, while the line has refused
-  fewer than 63 flushes
+* a flush of a line reserved for another thread, while the line's count is
+  below 63
 
 Neither changes data, and both count as retries in the bank's counters. In
-releases 1.1 and 2.0 the first other thread whose miss in the record's set is held or
-refused, while the record names no successor, is named its successor and
-takes the record over when the recorded thread releases it. An engine built
-to release 1.0 may drop a refused load. If its thread holds the record, or
-was named its successor by that load and takes the record over at the
-hand-over, the record stays with the thread until its next probe in the bank
-or until the record lapses, and no miss in another set of that bank is
-recorded in the meantime. The
-interface specification, sections 2.2, 2.4 and 7, gives the outcome of every
-case in both releases.
+releases 1.1 to 2.1 the first other thread whose miss in the record's set is
+held or refused, while the record names no successor, is named its successor
+and takes the record over when the recorded thread releases it. In release
+2.1 the count of a reserved line also rises at loads and other threads'
+stores that hit it and at misses refused in its set while it is the set's
+LRU way, and the reservation ends at its 64th raise. An owner's resent store
+is then sure to hit only within the 63 cycles that begin with the first
+raise. An engine built to release 1.0 may drop a refused load. If its thread
+holds the record, or was named its successor by that load and takes the
+record over at the hand-over, the record stays with the thread until its
+next probe in the bank or until the record lapses, and no miss in another
+set of that bank is recorded in the meantime. The interface specification,
+sections 2.2, 2.4 and 7, gives the outcome of every case in every release.
 
 ==============
 9. Registers
@@ -684,9 +688,10 @@ case in both releases.
 The AHB-Lite register slave runs on ``hclk`` and decodes ``haddr[11:0]``.
 Its register map, its wait states for registers of the core domain and its
 responses while the core is in reset are given in the interface
-specification, section 4. The ID register and the IDCODE read the same in
-both releases. The releases are told apart by the commit and the checksums in
-the manifest of the hand-off views (section 10).
+specification, section 4. The ID register and the IDCODE read revision 3 in
+release 2.1, 2 in release 2.0 and 1 in releases 1.0 and 1.1. Releases 1.0
+and 1.1 are told apart by the commit and the checksums in the manifest of
+the hand-off views (section 10).
 
 ===================
 10. Hand-off views
@@ -724,6 +729,13 @@ The hand-off of release 1.1 is ``make handoff-eco`` at its own commit
 (``0ba0214``). Each level's spare map (section 11) is a file of the hand-off
 too.
 
+Release 2.1 changes metal and via layers alone, so its GDS differs from
+release 2.0's on those masks only. Its manifest names, for each level, the
+GDS layers whose shapes differ from those of release 2.0's hand-off, which
+must all be metal or via layers. The masks that changed are Metal1 to Metal5
+and Via1 to Via4, in the bank and in the top (run metal_eco_1). Every other mask of both levels is release 2.0's, and the
+abstracts, pins and outline are unchanged.
+
 The files are read as follows:
 
 * Each timing view was written in a session with only its corner's libraries
@@ -757,16 +769,16 @@ needs the pin shapes and their way to the edge cut out of the blockages first.
 11. Spare cells and fixes
 ==========================
 
-Release 2.0 carries spare cells at both levels for a later fix in metal
-alone (specification, section 9.6). Each level's spare map lists every spare
-cell with its group, instance, cell, place and orientation in the level's own
-frame, as the level's final database holds it. The bank's map is
-``build/dcache_bank/final/dcache_bank_spares.txt`` (``make -f flow/bank.mk
-spares``) and the top's ``build/dcache/dcache_spares.txt`` (``make -f
-flow/top.mk spares``). Each is written only when every spare of its level
-passes the spare check, and both are files of the hand-off, named in its
-manifest (``dcache/dcache_spares.txt`` and
-``dcache_bank/dcache_bank_spares.txt``).
+Release 2.0 carries spare cells at both levels for a later fix in metal alone
+(specification, section 9.6), and release 2.1 is the first such fix. Each
+level's spare map lists every spare cell with its group, instance, cell, place
+and orientation in the level's own frame, as the level's final database holds
+it. The bank's map is ``build/dcache_bank/final/dcache_bank_spares.txt``
+(``make -f flow/bank.mk spares``) and the top's
+``build/dcache/dcache_spares.txt`` (``make -f flow/top.mk spares``). Each is
+written only when every spare of its level passes the spare check, and both
+are files of the hand-off, named in its manifest (``dcache/dcache_spares.txt``
+and ``dcache_bank/dcache_bank_spares.txt``).
 
 A fix uses the spares of the group nearest the logic that it changes. An
 input of a spare is freed by cutting its wire from the group's tie on
@@ -785,13 +797,27 @@ and Metal2 with their vias, within the 15.36 um row that holds the eight
 cells in the control box (specification, section 7.4). The bit's net to
 the ID register and the TAP keeps its route.
 
-Such a fix is built by a scripted stage on release 2.0's routed database,
-which the flow rebuilds from the release's commit, and is checked as a
-change from it. Its own sign-off configuration takes the released final
-DEF as the ``[frozen]`` start and keeps ``base_layers`` (the same cells in
-the same places, fill included), ``pins``, ``pin_order``, ``outline`` and
-``ports``, so that the sign-off command fails on any change beyond the
-metal layers and vias. The fix's RTL change stands as a patch that make
-applies to a copy of the sources, the equivalence checks prove the fixed
-netlist against the patched RTL, and the revision check holds the wired
-revision to the patched wrapper's value.
+Such a fix is built by a scripted stage on release 2.0's routed databases,
+which the flow rebuilds from a checkout of the release's commit
+(``f72fccb``) and checks against the final DEF and GDS checksums of run
+release_6 before the stage starts. The fix is then checked as a change from
+them. Its own sign-off configuration takes the released final DEF as the
+``[frozen]`` start and keeps ``base_layers`` (the same cells in the same
+places, fill included), ``pins``, ``pin_order``, ``outline`` and ``ports``,
+so that the sign-off command fails on any change beyond the metal layers and
+vias. The equivalence checks prove the fixed netlist against the RTL of the
+fix, and the revision check holds the wired revision to the wrapper's value.
+
+Release 2.1 was built in this way. Its RTL and bench stand in the sources
+themselves, and make applies no patch at build time. In the bank, the raise
+of the reservation count (specification, section 3.8) takes the
+29 combinational spares of groups g1, g2, g3, g4 and g10 (specification,
+section 9.6). Their inputs are freed from their ties on Metal1 and Metal2, the new
+nets are routed on Metal1 to Metal5, and every other wire is kept. The
+written-entry nets of bits 16 and 23 to 28 get the new logic as their
+drivers, and their old drivers feed it. No spare flop and no spare clock
+gate is used, so the scan chains and clock tree are release 2.0's. The top
+moves the stub of revision bit 0 to its tie-high cell and takes the new
+bank's timing views. The spare map of each level marks the spares that the
+fix uses. The bank's change reroutes 26 nets and adds 29, the top's reroutes 2, and
+every other net of both levels keeps its wire exactly (run metal_eco_1).

@@ -12,11 +12,15 @@ through four cache banks. The engines and the memory controller run on
 ``clk_core``. The AHB-Lite registers run on ``hclk`` and the test access port
 on ``tck``. This document gives what is seen at the ports and registers of
 ``dcache`` and of its bank partition ``dcache_bank``. The internal design is
-described in the specification, which describes release 2.0. Releases 1.1
-and 2.0 keep every port and register of release 1.0 with its values, but for
-the revision field of release 2.0 (section 4.2). The outcomes that differ
-from release 1.0 are marked "release 1.1", and they hold in release 2.0 too,
-whose behaviour at the ports is release 1.1's.
+described in the specification, which describes release 2.1, a metal-only
+revision of release 2.0. Releases 1.1, 2.0 and 2.1 keep every port and
+register of release 1.0 with its values, but for the revision field of
+releases 2.0 and 2.1 (section 4.2). The outcomes that differ from release
+1.0 are marked "release 1.1", and they hold in releases 2.0 and 2.1 too,
+except where an outcome marked "release 2.1" replaces them. Release 2.0
+behaves at the ports as release 1.1 does. Release 2.1 differs where a
+reserved line's entry is written by probes other than its owner's store
+(specification, section 3.8).
 
 ===========
 1. Ports
@@ -225,8 +229,9 @@ value is not specified. A request is answered RETRY in these cases:
   reserved, no miss slot, or a dirty victim and no free writeback slot.
 - A load or store miss would allocate in a set that the bank's miss record
   keeps for another thread (release 1.1).
-- A flush hits a line reserved for another thread that has refused fewer than
-  63 flushes (release 1.1).
+- A flush hits a line reserved for another thread whose count is below 63
+  (release 1.1). The count is that of refused flushes, and in release 2.1
+  also of the other probes that wrote the line's entry (section 2.4).
 - A flush hits a dirty line, or finds a writeback of its bank outstanding.
 
 The specification, section 3.4, gives the order in which the bank checks
@@ -239,9 +244,11 @@ the bank's miss record for its thread and set. A miss of another thread in the
 record's set, whether the record holds it or it is refused anyway, can name
 its thread as the record's successor (specification, section 3.11). A flush
 refused by another thread's reservation has changed nothing but the line's
-count of refused flushes. Any other flush answered RETRY may already
-have invalidated its line and started its writeback, and the same flush sent
-again is answered OK once memory has the data.
+count. Any other flush answered RETRY may already have invalidated its line
+and started its writeback, and the same flush sent again is answered OK once
+memory has the data. In release 2.1 a request answered RETRY or ERROR can
+also have raised the count of a reserved line of its set, or ended that
+reservation, which changes no data.
 
 2.3 Ordering and data
 ---------------------
@@ -273,8 +280,9 @@ The cache relies on these rules of the engines:
 2. A thread whose load or store was answered RETRY sends that request again,
    unchanged, as its next request and within a bounded time. A line fetched
    for a store stays reserved for the thread until the store hits, until
-   flushes of other threads end the reservation as stated below, or until a
-   BIST run or a core reset clears the arrays.
+   flushes of other threads or, in release 2.1, other probes of the line end
+   the reservation as stated below, or until a BIST run or a core reset
+   clears the arrays.
 3. ``rsp_ready`` does not depend on ``req_ready`` or ``req_valid``.
 4. Each response is taken within a bounded time.
 5. The engines are reset with ``rst_core_n``. A request taken before a core
@@ -293,8 +301,9 @@ time. A thread whose dropped load was named the record's successor takes the
 record over at the hand-over, even when it has probed the bank since, and the
 record then stays with it in the same way. This is a known weakness (below).
 
-Each bound is a count of 63 refusals of other threads' requests. A bank
-decides at most one probe per cycle, so these refusals take at least 63
+Each bound is a count of 63 refusals of other threads' requests, or in
+release 2.1, for a reservation, of 63 raises of its count. A bank decides at
+most one probe per cycle, so these refusals or raises take at least 63
 cycles from the first of them, and a thread whose request reaches the bank's
 decision again within that time is not refused on their account.
 
@@ -319,6 +328,28 @@ decision again within that time is not refused on their account.
   misses, fetches the line again and is answered RETRY at that replay, and
   the store sent after it hits. A thread whose flush the reservation refuses
   is refused by one reservation at most 63 times.
+- In release 2.1 the line's count also rises at every load hit of the line,
+  at every store hit of another thread, at every probe of a thread that
+  waits in the bank or with the reserved opcode that hits the line, and at
+  every flush of the line that finds it DIRTY and no free writeback slot.
+  It rises too at every probe of the set that no line of its tag meets and
+  that changes nothing while the line is the set's LRU way: a refused or
+  held miss, a flush miss, a probe of a waiting thread and the reserved
+  opcode (specification, section 3.8). The raise that finds the count
+  at 63 ends the reservation and leaves the line in the cache, not
+  reserved. The owner's resent store hits if it decides within the 63 cycles
+  that begin with the first raise. A store that decides later hits if the
+  line is still in the cache, and otherwise misses, fetches the line again
+  and is answered RETRY at that replay, and the store sent after it hits
+  within the same window.
+- In release 2.1 a reserved line whose owner does not return can be replaced
+  after at most 192 probes have written its entry while it was reserved, and
+  after 64 when no two of them are closer than three cycles. A thread whose
+  miss in the set is refused while the line is the set's LRU way raises the
+  count at each refusal, so its own resends end the reservation, and it
+  allocates at a later resend that finds a miss slot and, for a dirty
+  victim, a free writeback slot, unless the miss record keeps the set for
+  another thread.
 
 These refusals have no bound, and they are known weaknesses (specification,
 sections 3.4 and 3.11):
@@ -337,9 +368,20 @@ sections 3.4 and 3.11):
   dropped its load, until that thread probes the bank again or the record
   lapses (release 1.1)
 - a store or flush that meets a line waiting for its fill, when other threads
-  flush the line and miss on it again between its resends (both releases)
-- a flush refused while a writeback of its bank is outstanding (both
-  releases)
+  flush the line and miss on it again between its resends (every release)
+- a flush refused while a writeback of its bank is outstanding (every
+  release)
+- a miss in a set where one way holds a reservation whose owner does not
+  return and the other way waits for a fill or is reserved, until a flush
+  of another thread invalidates the line after 63 refused ones (releases 1.1
+  and 2.0)
+- in release 2.1, a miss refused while the LRU way of its set waits for a
+  fill and the other way is reserved, until that fill, because such a
+  refusal raises no count
+- in release 2.1, an owner's store whose resends keep deciding more than 63
+  cycles after the first raise of its line's count, while other threads
+  keep the line and its set busy, because the line can be evicted before
+  each resend
 
 ===================
 3. Memory interface
@@ -426,7 +468,7 @@ Table 9 gives the register map.
    ==============================  =============  ======  =====  ==============  ============================================
    Offset                          Name           Access  Core   Reset           Description
    ==============================  =============  ======  =====  ==============  ============================================
-   0x000                           ID             RO      no     0x56444302      block identity, revision in bits 3:0
+   0x000                           ID             RO      no     0x56444303      block identity, revision in bits 3:0
    0x004                           STATUS         RO      yes    0x00000000      Table 10
    0x008                           ERROR_CLEAR    WO      yes                    write 1 to bit 4+b to clear bank b's fill error
    0x010                           BIST_FAIL      RO      yes    0x00000000      bit 4b+k: bank b, SRAM k failed
@@ -434,10 +476,11 @@ Table 9 gives the register map.
    ==============================  =============  ======  =====  ==============  ============================================
 
 The revision in bits 3:0 of the ID register is also the IDCODE's version
-field (section 5.1). It is 1 in releases 1.0 and 1.1 (ID 0x56444301) and 2 in
-release 2.0. The revision is set by tie cells that a change in metal alone can
-rewire (integration notes, section on metal-only fixes), so a metal revision of
-2.0 reads a new value without a new base layer.
+field (section 5.1). It is 1 in releases 1.0 and 1.1 (ID 0x56444301), 2 in
+release 2.0 (ID 0x56444302) and 3 in release 2.1 (ID 0x56444303). The
+revision is set by tie cells that a change in metal alone can rewire
+(integration notes, section 11), so a metal revision of 2.0 reads a new
+value without a new base layer. Release 2.1 is such a revision.
 
 Table 10 gives the STATUS fields. The reset values are those after
 ``rst_core_n``.
@@ -501,14 +544,15 @@ Shift-DR. Table 12 lists the instructions.
    =======  ========  ========  ==================================================
    Code     Name      Length    Data register
    =======  ========  ========  ==================================================
-   0001     IDCODE    32        0x2DC00A6B, loaded in Test-Logic-Reset
+   0001     IDCODE    32        0x3DC00A6B, loaded in Test-Logic-Reset
    1000     MBIST     19        Table 13
    1111     BYPASS    1         captures 0
    others   BYPASS    1         captures 0
    =======  ========  ========  ==================================================
 
-The IDCODE holds the revision (0x2 in release 2.0, 0x1 in releases 1.0 and
-1.1) in bits 31:28, part number 0xDC00 in bits 27:12
+The IDCODE holds the revision (0x3 in release 2.1, 0x2 in release 2.0 with
+IDCODE 0x2DC00A6B, 0x1 in releases 1.0 and 1.1) in bits 31:28, part number
+0xDC00 in bits 27:12
 and 0x535 in the manufacturer field, bits 11:1. That field is not an assigned
 JEDEC code, and the chip's own code is to be set at chip integration.
 
@@ -628,7 +672,9 @@ An instruction scan can begin at the first ``tck`` edge.
 
 Table 16 gives the outcome wherever requests can meet on one address or one
 resource, and says where the order is free. The cases name two
-different threads A and B.
+different threads A and B. In release 2.1 a request answered RETRY or ERROR
+"with nothing changed" can still have raised the count of a reserved line of
+its set (section 2.4), which changes no data.
 
 .. list-table:: Table 16. Outcomes where requests meet
    :header-rows: 1
@@ -655,7 +701,7 @@ different threads A and B.
        between B's resends
      - Each time B meets the line TRANSIENT it is answered RETRY with
        nothing changed. Neither the miss record nor a reservation counts
-       these refusals, and they have no bound in either release, which is a
+       these refusals, and they have no bound in any release, which is a
        known weakness.
    * - A load that meets a line while its fill is written
      - No probe is issued from the fill's last beat until its replay ends,
@@ -665,7 +711,7 @@ different threads A and B.
        the line's data. The fill gives no cause for RETRY, and the load
        never gets data from before the fill.
    * - A flush of a TRANSIENT line
-     - RETRY, with nothing changed, in both releases. The flush meets the
+     - RETRY, with nothing changed, in every release. The flush meets the
        TRANSIENT line and is never taken as a flush that finds no line, so it
        is not answered OK while the fill is awaited. Sent again after the
        replay, the flush finds the line CLEAN, invalidates it and is answered
@@ -680,7 +726,7 @@ different threads A and B.
    * - A flush while another line's writeback is outstanding in its bank
      - RETRY, even when its line is clean or absent. Under continuous
        dirty evictions in that bank a flush can be refused for as long as they
-       last. This is a known weakness in both releases.
+       last. This is a known weakness in every release.
    * - A flush (B) of a line reserved for A
      - In release 1.1 the flush is answered RETRY while the line has refused
        fewer than 63 flushes of other threads. The line keeps its state, data
@@ -689,10 +735,36 @@ different threads A and B.
        acts as in release 1.0. In release 1.0 the line is invalidated as
        usual and the reservation ends. A's store, sent again, misses and
        fetches the line again, and flushes from other threads can repeat
-       this without limit.
+       this without limit. In release 2.1 the flush is refused while the
+       line's count is below 63, and the count also rises at the other
+       probes of section 2.4, so fewer flushes can be refused. A's store,
+       sent again, is sure to hit only within the 63 cycles that begin with
+       the first raise of the count.
    * - A flush (A) of a line reserved for A
-     - The line is invalidated as usual and the reservation ends, in both
-       releases.
+     - The line is invalidated as usual and the reservation ends, in every
+       release. A DIRTY line with no free writeback slot is kept and the
+       flush is answered RETRY, and in release 2.1 that flush raises the
+       count.
+   * - A load or store (B) that hits a line reserved for A (release 2.1)
+     - Served as usual, and a store leaves the line DIRTY and reserved. The
+       line's count rises by one, and the raise that finds it at 63 ends the
+       reservation, with the line kept. A's store, sent again, hits if it
+       decides within the 63 cycles that begin with the first raise. In
+       releases 1.1 and 2.0 the count stays as it is.
+   * - A miss (B) in the set of a line reserved for A, a flush (C) of that
+       line and A's resent store (release 2.1)
+     - The bank decides them one at a time, in the order of section 2.3,
+       which is free between ports. C's flush is answered RETRY while the
+       count is below 63, and each refusal raises it. B's miss allocates in
+       the other way if that way can be replaced. Otherwise it is refused or
+       held, and it raises the count when the reserved line is the set's
+       LRU way. A's store that decides before the reservation ends hits, is
+       answered OK and ends the reservation without a raise. The line is
+       then DIRTY and not reserved, so C's resent flush starts its
+       writeback (RETRY, then OK) and B's resent miss can replace it. If the
+       reservation has ended first, A's store hits while the line is still
+       in the cache, and otherwise misses, fetches the line again and is
+       answered RETRY at that replay.
    * - Evict, then reload, of a DIRTY line
      - The victim's line address enters the pending-writeback table at the
        eviction's decision. A miss of the same line, even in the next cycle,
@@ -713,7 +785,36 @@ different threads A and B.
        In release 1.1, A takes the bank's miss record for the set if the
        record is free. In release 1.0, two threads that keep missing in one
        set can keep both ways TRANSIENT and refuse a third thread's miss
-       without limit.
+       without limit. In release 2.1 a reservation can also end without its
+       owner, as the next rows give.
+   * - Misses to a set whose two ways are both reserved (release 2.1)
+     - RETRY. Each refused or held miss raises the count of the line in the
+       set's LRU way, and a hit on either line raises that line's count. A
+       hit on the line in the LRU way points the LRU bit at the other line,
+       whose count the next refusals raise. A line's reservation ends after
+       at most 192 writes of its entry, and after 64 when no two are closer
+       than three cycles. The next miss that finds a miss slot and, for a
+       DIRTY line, a free writeback slot then replaces that line, unless the
+       miss record keeps the set for another thread. The owner's store, sent
+       again later, misses and fetches its line again.
+   * - Misses to a set with one way reserved and the other TRANSIENT
+       (release 2.1)
+     - RETRY. While the LRU bit points at the reserved way, each refusal
+       raises its count as in the row above. While it points at the
+       TRANSIENT way, a refusal raises nothing, and a hit on the reserved
+       line points the LRU bit there. Those refusals last until the fill,
+       which leaves its way CLEAN, so the next miss can replace it, or
+       reserved for a store at the head of its chain, whose count the next
+       refusals raise. The fill time has no bound at the ports, so this is
+       a known weakness.
+   * - The miss record in a set with a reserved way (release 2.1)
+     - The recorded thread's refused misses and the held misses of other
+       threads raise the count of the reserved line while it is the set's
+       LRU way, as any refusal does. When its reservation ends, the way can
+       be replaced, and the recorded thread allocates it at its first resend
+       that finds a miss slot and, for a DIRTY line, a free writeback slot,
+       unless the record has lapsed. Misses of other threads that would
+       allocate are held until then, and counted.
    * - A miss (B) to the set that the miss record keeps for A (release 1.1)
      - A miss of B that would allocate is answered RETRY with nothing
        changed, and counted. A miss of B that is refused anyway, for want of
@@ -758,7 +859,7 @@ different threads A and B.
    * - A miss with the bank's two miss slots in use, or a DIRTY victim or
        DIRTY flush with its two writeback slots in use
      - RETRY, with nothing changed. Other threads' misses and writebacks can
-       repeat this refusal without a bound, in both releases. The miss record
+       repeat this refusal without a bound, in every release. The miss record
        neither counts nor bounds it.
    * - Two DIRTY victims or DIRTY flushes in one bank at decisions less than
        three cycles apart
@@ -768,7 +869,12 @@ different threads A and B.
      - Each store's fill is reserved for its thread. A third store that finds
        both ways reserved is refused until an owner's store hits, and in
        release 1.1 it takes the miss record if the record is free. Each store
-       completes when its thread sends it again (engine rule 2).
+       completes when its thread sends it again (engine rule 2). In release
+       2.1 the third store's refusals also raise the count of the LRU way's
+       line, and it replaces that line once the reservation has ended. That
+       line's owner, if it has not sent its store again within the 63 cycles
+       that begin with the first raise, then misses and fetches the line
+       again.
    * - A fill and a dirty victim in one bank
      - Not visible at the ports. The fill waits for older probes to decide,
        so its data writes and the victim's reads never share a data SRAM
@@ -815,9 +921,10 @@ asserted asynchronously and released synchronously. All outputs are
 registered except ``issue``, the bank's issue decision, which is formed from
 bank registers only. Table 17 lists the ports, and the specification,
 section 10.7, gives their timing budgets. The two crossbar write ports,
-``wr0_*`` and ``wr1_*``, have the same fields. Releases 1.1 and 2.0 keep
-every port and handshake of release 1.0. Its held misses and refused flushes are RETRY
-responses and raise ``evt_retry`` like any other.
+``wr0_*`` and ``wr1_*``, have the same fields. Releases 1.1, 2.0 and 2.1
+keep every port and handshake of release 1.0. Their held misses and refused
+flushes are RETRY responses and raise ``evt_retry`` like any other, and a
+raise of a reservation count in release 2.1 raises no event.
 
 .. table:: Table 17. Ports of dcache_bank
 

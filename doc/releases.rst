@@ -1,6 +1,6 @@
 ..
    ===========================================================================
-   releases.rst : earlier releases of the data cache
+   releases.rst : releases of the data cache
    ===========================================================================
 
 ##########################
@@ -8,26 +8,27 @@ Releases of the data cache
 ##########################
 
 Each release of the data cache is one commit, from which ``make signoff``
-rebuilds and signs off its layouts. This document keeps the details of the
-releases before the current one, with the figures that their own runs
-measured. The current release and its figures are in the README.
+rebuilds and signs off its layouts. This document keeps the details of each
+release, with the figures that its own runs measured. The current release
+and its targets are also summed up in the README.
 
-1. Building an earlier release
-==============================
+1. Building a release
+=====================
 
-An earlier release is built from a clean checkout of its commit, into an
+A release is built from a clean checkout of its commit, into an
 empty build folder, by that commit's own make targets. Table 1 lists the
 releases and their commands.
 
 .. table:: Table 1. Releases and how each is built
 
-   =======  ===========  ====================================================  ============
-   Release  Commit       Command at the commit                                 Sign-off run
-   =======  ===========  ====================================================  ============
-   1.0      ``d0b395f``  ``make signoff THREADS=8 SIGNOFF_OPTIONS=--record``   release_2
-   1.1      ``0ba0214``  ``make signoff THREADS=8 SIGNOFF_OPTIONS=--record``   release_4
-   2.0      ``f72fccb``  ``make signoff SIGNOFF_OPTIONS=--record``             release_6
-   =======  ===========  ====================================================  ============
+   =======  ===========================  ===================================================  ============
+   Release  Commit                       Command at the commit                                Sign-off run
+   =======  ===========================  ===================================================  ============
+   1.0      ``d0b395f``                  ``make signoff THREADS=8 SIGNOFF_OPTIONS=--record``  release_2
+   1.1      ``0ba0214``                  ``make signoff THREADS=8 SIGNOFF_OPTIONS=--record``  release_4
+   2.0      ``f72fccb``                  ``make signoff SIGNOFF_OPTIONS=--record``            release_6
+   2.1      (figure from run release_7)  (figure from run release_7)                          release_7
+   =======  ===========================  ===================================================  ============
 
 Release 1.0's command builds both levels to GDS and signs them off, in
 about an hour. Release 1.1's command rebuilds release 1.0's layouts with
@@ -38,10 +39,136 @@ Release 2.0's command lays out both levels from its sources at 4 threads,
 signs them off and runs every project check, in 91 minutes (run release_6).
 Each release's hand-off is ``make handoff`` at commit ``d0b395f``,
 ``make handoff-eco`` at commit ``0ba0214`` and ``make handoff`` at commit
-``f72fccb``, where make signoff also writes it. The runs named here have their
-records in ``runs/``.
+``f72fccb``, where make signoff also writes it. Release 2.1's command
+rebuilds release 2.0's routed databases from commit ``f72fccb``, checks them
+against run release_6's checksums and builds the fix in metal on them
+(integration notes, section 11). Its time and hand-off are (figure from run
+release_7). The runs named here have their records in ``runs/``.
 
-2. Release 1.1
+2. Release 2.1
+==============
+
+**Release 2.1** is a metal-only revision of release 2.0, at commit (figure
+from run release_7). The base layers of both levels are release 2.0's, and
+only metal and via layers differ. A reservation whose owner does not send
+its store again now ends after at most 192 writes of its line's entry,
+because every probe that writes the entry of a reserved line raises its
+count (specification, section 3.8, and design review, section 5, W11). The ID register
+and the IDCODE read revision 3. The sign-off run, the figures against the
+targets and the masks that changed are (figure from run release_7).
+
+3. Release 2.0
+==============
+
+**Release 2.0** is commit ``f72fccb``, signed off at both levels. ``make
+signoff`` from a clean checkout of that commit (run release_6) gave
+**SIGNOFF PASS** for ``dcache_bank`` and ``dcache`` in their three modes at
+the slow, typical and fast corners, every project check passed, and make
+ended with status 0. ``signoff run --release`` passed at both levels on its
+build (``signoff/reports/release_bars_release_6.txt``). Nothing is pending
+(``signoff/pending`` is empty).
+
+Release 2.0 is the block's second base-layer revision. Both levels are laid
+out anew from the sources, which hold release 1.1's bounded refusals
+(specification, sections 3.8 and 3.11). Ports, outline, notch, pins and pin
+order, the memory-side pin order, the pipeline's latency and every target
+are those of release 1.0, and the pin and outline check holds the routed top
+to release 1.0's table. What changed:
+
+- a revision field, 2 in release 2.0, in the ID register and the IDCODE,
+  set by tie cells that a change in metal alone can rewire (specification,
+  section 7.4)
+- spare cells at both levels, about 2% of each level's placed cells in
+  groups spread over the rows and denser in the tag pipeline, the crossbar,
+  the queues and the registers, with a spare map in the hand-off
+  (specification, section 9.6, and integration notes, section 11)
+- the layout findings of release 1.0 fixed at their cause: no row where the
+  grid leaves its rails unstrapped, global routes with no overflow at both
+  levels, and the top's back-end scripts folded (runs top_route_3 and
+  top_route_4)
+- bench cases in every bank for the miss record, the S1 case, the record's
+  release and clearing, and a gate-level simulation of both routed netlists
+  with delays and timing checks at the slow and fast corners (runs
+  bench_2_0, gate_delays_1 and gate_delays_2)
+
+The picture below shows the routed bank of release 2.0 (run release_5,
+whose layouts run release_6 rebuilt byte for byte).
+
+.. image:: images/dcache_bank_routed_2_0.png
+   :width: 600
+   :alt: routed bank of release 2.0
+
+The table below gives the specification's targets against the figures of
+release 2.0 and, where a figure moved, release 1.0's. Each figure names the
+run that made it.
+
+.. table:: Table 2. Targets against measured results, release 2.0
+
+   ==========================================  ==============  ====================  ====================
+   Target (specification)                      Limit           Release 2.0           Run
+   ==========================================  ==============  ====================  ====================
+   Accesses per cycle, evenly spread hits      at least 3.6    3.658 (Q = 3)         release_6 (bench)
+   Load hit, handshake to response, cycles     at most 9       9                     release_6 (bench)
+   Setup, slow corner, bank, routed            0 ns            +0.327 (1.0: +0.185)  release_6
+   Hold, fast corner, bank, routed             0 ns            +0.059 (1.0: +0.090)  release_6
+   Setup, slow corner, top, routed             0 ns            +0.052 (1.0: +0.048)  release_6
+   Hold, fast corner, top, routed              0 ns            +0.063 (1.0: +0.072)  release_6
+   Setup / hold, flat hierarchy                0 ns            +0.051 / +0.059 ns    release_6 (checks)
+   Bank registers from the top's mean clock    at most 0.3 ns  0.105 ns              release_6 (checks)
+   Top clock insertion, slow corner            none            3.402 (1.0: 3.020)    release_6
+   DRC, bank / top                             no marker       0 / 0                 release_6
+   LVS, bank / top                             clean           clean / clean         release_6
+   Mutants caught, bank / top                  at least 85%    86.7% / 90.0%         release_6
+   Flops behind clock gates, bank / top        at least 90%    96.3% / 93.9% (with   release_6 (checks)
+                                                               spares 94.8 / 92.1%)
+   Full-load power, cells and SRAMs            none            134.7 mW              release_6 (checks)
+   Idle power, share of full load              at most 15%     5.0%                  release_6 (checks)
+   Quarter-load power, share of full load      at most 40%     35.9%                 release_6 (checks)
+   IR drop of both levels, worst rail          at most 1.6%    0.944% (VSS)          release_6 (checks)
+   TopMetal2 spacing (TM2.bR)                  no fault        no fault              release_6 (checks)
+   Scan shift through every chain              all chains      all pass              release_6 (checks)
+   March C- on the routed netlists             16 SRAMs        16 pass               release_6 (checks)
+   Gate-level runs with delays, both corners   all pass        all pass              release_6 (checks)
+   Revision field, ID and IDCODE               differs 1.x     2 (1.x: 1)            release_6 (bench,
+                                                                                     checks)
+   Spare cells, bank / top                     about 2%        1.96% / 1.98%         release_6 (checks)
+   Largest distance to a spare group           recorded        323.0 / 280.6 um      release_6 (checks)
+   Global route overflow, bank / top           none            none / none           release_6
+   Rows with unstrapped Metal1 rails, top      none            none                  release_6
+   Bank utilisation, routed                    52% (2 points)  53.0%                 release_6
+   Bank outline, um2                           1,470,000 to    1,517,891             release_6
+                                               1,545,000
+   Top outline and pins                        release 1.0's   equal                 release_6 (hand-off)
+   Plain channels between banks                at most 30 um   20.16 and 5.76 um     top_route_4
+   Cells as placed, all levels (sign-off's     about 76,000    125,928 (1.0:         release_6
+   count, diodes and ties included)                            123,313)
+   ==========================================  ==============  ====================  ====================
+
+Release 1.0's figures stand beside those that moved. The cell count stands
+against the specification's first estimate, which the plan corrected for the
+crossbar and the repeaters across the L (specification, section 10.6). Setup
+at the top is above release 1.0's and hold is 9 ps below it. The top's clock
+insertion is 0.38 ns longer, with its skew down from 0.43 to 0.25 ns, because
+the clock tree stage left the first levels of the trunk smaller (design
+review, section 5, W19, and run release_6, section 3). The figures of
+release_6 equal release_5's, whose layouts it rebuilt byte for byte.
+
+Closed in release 2.0: release 1.1's change in the sources, the revision
+field (W13), the spare cells with their map, the layout findings of release
+1.0, the starvation cases in every bank (W15) with the S1 case and the
+record's release and clearing, the review of the plan (design review,
+section 10), and the gate-level simulation of both routed netlists with
+delays at the slow and fast corners (run gate_delays_2). Nothing is
+pending. Kept, with their reasons in the design review
+(section 5): W2, W4 to W12 and W14 of the earlier releases, and W16 to W21
+of release 2.0 (a clock leaf with room for a spare flop, the spare clock
+gates left out of the project's own equivalence proof, little room in both
+global routes, the top's longer clock insertion, the limits of the
+gate-level simulation, and the functional ECO flow that would remove the
+spares). The two BIST mutants of W7 still survive, because no port of the
+bank shows either, so they have no case.
+
+4. Release 1.1
 ==============
 
 **Release 1.1** is commit ``0ba0214``. It bounds two refusals that release
@@ -117,7 +244,7 @@ layout is release 1.0's with the ECO's cells and wires added.
 The table below gives the specification's targets against the measured
 figures of release 1.1. Each figure names the run that made it.
 
-.. table:: Table 2. Targets against measured results, release 1.1
+.. table:: Table 3. Targets against measured results, release 1.1
 
    ==========================================  ==============  ==================  ================================
    Target (specification)                      Limit           Measured            Run
@@ -170,7 +297,7 @@ passes its bars, but the record's count step inverted in bank 3 survives,
 because the starvation cases use banks 0 to 2; running them in every bank
 is the better test, for the next release's patch.
 
-3. Release 1.0
+5. Release 1.0
 ==============
 
 **Release 1.0** is commit ``d0b395f``. Both levels are signed off on the
@@ -203,7 +330,7 @@ The table below gives the specification's targets against the measured
 figures of release 1.0. Each figure names the run that made it. Records of
 the runs are in ``runs/``, and report excerpts in ``signoff/reports/``.
 
-.. table:: Table 3. Targets against measured results, release 1.0
+.. table:: Table 4. Targets against measured results, release 1.0
 
    ==========================================  ==============  ==================  ================================
    Target (specification)                      Limit           Measured            Run

@@ -85,6 +85,8 @@ the report, review or failing test that calls for it.
    release_5             both         sign-off      +0.052    0.000       +0.063    0           0      n/r         59,192
    gate_delays_2         both         function      n/r       n/r         n/r       n/r         n/r    n/r         n/r
    release_6             both         sign-off      +0.052    0.000       +0.063    0           0      n/r         59,192
+   protocol_model_2_1    both         models        n/r       n/r         n/r       n/r         n/r    n/r         n/r
+   metal_eco_1           dcache_bank  ECO (metal)   -1.875    -18.370     +0.314    0           0      306,563     16,684
    ====================  ===========  ============  ========  ==========  ========  ==========  =====  ==========  =======
 
 The four band runs share one record, band_study. bank_route_1 gathers five
@@ -198,6 +200,12 @@ release_6 is the run of ``make signoff`` that declares release 2.0, from a
 clean checkout of commit ``f72fccb``, with the top's figures in its row. It
 rebuilt release_5's layouts byte for byte and ended with status 0, and both
 levels passed the release bars.
+
+protocol_model_2_1 runs the pipeline model with release 2.1's raise of the
+reservation count, and metal_eco_1 builds release 2.1's change in metal on
+release 2.0's layouts, rebuilt from their commit. Its row gives the bank,
+whose tag loop misses setup through the change's spare cells, at the
+sign-off extraction. The top's change, the revision stub, moves no figure.
 
 ``runs/signoff.csv`` is generated: the sign-off command writes it in a run
 with ``--record`` (``make signoff SIGNOFF_OPTIONS=--record``), and the

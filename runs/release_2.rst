@@ -133,18 +133,7 @@ both levels were written with their manifest. The manifest names commit
 picture, which the flow draws into ``doc/images``, and ``runs/signoff.csv``,
 which the record run wrote.
 
-4. Antennas beyond sign-off
-===========================
-
-The kit's antenna deck passes a net that any diffusion reaches, even where
-only a higher metal joins the driver, and the sign-off command's antenna
-check reads the routed top with the banks as abstracts. After the run, a
-stricter form of the kit's deck, which excuses a net only for a diode of
-its own over 0.16 um2, was run in KLayout on the merged GDS of the top
-(``build/dcache/dcache.gds``, banks and SRAMs included). The copy of the
-deck stays outside the repository. It gave no marker, in 18.5 minutes.
-
-5. Not run
+4. Not run
 ==========
 
 Gate-level simulation with delays was not run.

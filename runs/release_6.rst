@@ -80,16 +80,7 @@ reported one infeasible pair of negative limits for each SRAM at the slow
 corner, which the check prints and does not judge. The four bad SDF copies
 of ``gate-delays-cases`` were rejected.
 
-3. Antennas beyond sign-off
-===========================
-
-The stricter form of the kit's antenna deck, which excuses a net only for a
-diode of its own over 0.16 um2, ran in KLayout on the merged GDS of the top
-of release_5's build (banks and SRAMs included), which equals this run's.
-The copy of the deck stays outside the repository. It gave no marker, in 24
-minutes.
-
-4. Clock insertion of the top
+3. Clock insertion of the top
 =============================
 
 The top's mean clock arrival at its registers at the slow corner is 3.402
@@ -125,7 +116,7 @@ port budgets count from the registers' mean arrival, so the longer insertion
 costs no margin. Sizing the trunk changes the base layers and is left to the
 next base-layer revision.
 
-5. After the declaration
+4. After the declaration
 ========================
 
 Commits ``231e0c9`` and ``68d94dd`` set the top's dont-use list, signal
@@ -140,7 +131,7 @@ limit from the bench. On this run's build every gate-level run of both
 corners passed again, the four bad SDF copies were rejected, and the reset
 check failed with its limit set to 4.0 ns.
 
-6. Not run
+5. Not run
 ==========
 
 The functional ECO flow was not run on release 2.0 (design review, W21), and
