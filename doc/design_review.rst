@@ -410,8 +410,9 @@ checks showed, and row W22 the one that the plan of release 2.1 shows.
        usable or starts a reservation whose count the refusals raise.
        Forwarding the rewrites would need the forwarding registers' early tag
        match to change, beyond a metal-only fix.
-     - not tested in releases 1.1 and 2.0. In release 2.1 (figure from
-       run release_7), bench and models
+     - not tested in releases 1.1 and 2.0. In release 2.1 the ``abandon_*``
+       cases of ``+test=starvation`` in every bank (run bench_2_1), and the
+       models pipeline21 and pipeline21_record (run protocol_model_2_1)
    * - W12
      - Both releases. A store or flush that meets a TRANSIENT line is
        answered RETRY and is neither a miss for the record nor a flush for
@@ -1272,8 +1273,8 @@ none, and the check or run that covers each.
      - medium
      - Kept. The owner's window of 63 cycles holds for every reservation,
        and an owner that resends within it hits (weakness W22).
-     - ``reserve_both_ways`` and ``reserve_owner_window`` of
-       ``+test=starvation``
+     - ``abandon_both_ways`` and ``abandon_owner`` of
+       ``+test=starvation`` (run bench_2_1)
    * - S3
      - Loads and stores of other threads now raise the count, so the
        number of flushes that a reservation refuses depends on the
@@ -1282,8 +1283,8 @@ none, and the check or run that covers each.
      - Fixed in the documents. The specification (section 3.8) and the
        interface specification (section 7) give the release 2.1 rule
        and its bounds, and the bench checks bounds, not a fixed count.
-     - ``flush_consecutive`` and the release 2.1 cases of
-       ``+test=starvation``
+     - ``flush_consecutive``, ``flush_limit`` and the ``abandon_*`` cases
+       of ``+test=starvation`` (run bench_2_1)
    * - S4
      - The plan changes the RTL in place, so a build of the RTL no longer
        gives release 2.0's base layers.

@@ -849,8 +849,8 @@ module dcache_tb;
   localparam logic [11:0] REG_ERROR_CLEAR = 12'h008;
   localparam logic [11:0] REG_BIST_FAIL   = 12'h010;
 
-  // Revision of release 2.0, in ID bits 3:0 and IDCODE bits 31:28
-  localparam logic [3:0]  REVISION        = 4'd2;
+  // Revision of release 2.1, in ID bits 3:0 and IDCODE bits 31:28
+  localparam logic [3:0]  REVISION        = 4'd3;
   localparam logic [31:0] ID_VALUE        = {28'h5644_430, REVISION};
 
   localparam int AHB_OKAY    = 0;
@@ -965,7 +965,7 @@ module dcache_tb;
       fail($sformatf("%s: IDCODE reads %08h, part and manufacturer %07h expected", what, idcode[31:0],
                      IDCODE[27:0]));
     if (id_data[3:0] != REVISION || idcode[31:28] !== REVISION)
-      fail($sformatf("%s: revision %0d in the ID register and %0d in the IDCODE, release 2.0 is revision %0d",
+      fail($sformatf("%s: revision %0d in the ID register and %0d in the IDCODE, release 2.1 is revision %0d",
                      what, id_data[3:0], idcode[31:28], REVISION));
     else
       $display("INFO %s: revision %0d in the ID register (%08h) and in the IDCODE (%08h)", what, REVISION,
@@ -3249,6 +3249,7 @@ module dcache_tb;
     int          thread;
     logic [1:0]  op;
     logic [27:0] addr;
+    logic [63:0] wdata;
     int          reads_before;
     longint      sent;
     longint      answered;
@@ -3276,6 +3277,7 @@ module dcache_tb;
     p.thread       = thread;
     p.op           = op;
     p.addr         = addr;
+    p.wdata        = op == OP_STORE ? fresh_data(thread) : '0;
     p.reads_before = reads_of(addr);
     p.sent         = -1;
     p.answered     = -1;
@@ -3287,7 +3289,7 @@ module dcache_tb;
       case_miss($sformatf("thread %0d still waits on an earlier request, so op %0d at %07h was not sent",
                           thread, op, addr));
     else
-      p.id = post(thread, PROBE_PORT, op, addr, op == OP_STORE ? fresh_data(thread) : '0, 8'hFF);
+      p.id = post(thread, PROBE_PORT, op, addr, p.wdata, 8'hFF);
     return p;
   endfunction
 
@@ -3394,12 +3396,15 @@ module dcache_tb;
   endtask
 
   // Requests posted in the caller's cycle, closed by a flush miss of another
-  // set, judged, and held to consecutive decisions
-  task automatic probe_burst(inout probe_t probes [$], input string what);
+  // set, judged, and held to consecutive decisions. An allocation with a
+  // DIRTY victim delays the probes after it by its bubble, so a caller can
+  // judge the answer times only up to the first allocation.
+  task automatic probe_burst(inout probe_t probes [$], input string what, input bit until_allocation = 0);
     probe_t marker = probe_post(MARKER_THREAD, OP_FLUSH, marker_addr());
     longint latency = -1;
     longint start   = -1;
     int     order   = 0;
+    bit     timed   = 1;
     probes.push_back(marker);
     foreach (probes[i])
       probe_judge(probes[i], what);
@@ -3412,7 +3417,9 @@ module dcache_tb;
         case_miss($sformatf("%s: request %0d of the burst taken at edge %0d, the first at %0d", what, i,
                             probes[i].sent, start));
       order++;
-      if (!probes[i].allocated && probes[i].status >= 0) begin
+      if (until_allocation && probes[i].allocated)
+        timed = 0;
+      if (timed && !probes[i].allocated && probes[i].status >= 0) begin
         if (latency < 0)
           latency = probes[i].answered - probes[i].sent;
         else if (probes[i].answered - probes[i].sent != latency)
@@ -3745,10 +3752,11 @@ module dcache_tb;
     end
   endtask
 
-  // Flushes of other threads refused one at a time until the 64th, which
-  // ends the reservation. On a CLEAN line it is answered OK. On a line made
-  // DIRTY by another thread's store it starts the writeback and is answered
-  // RETRY, and the next flush misses and is answered OK.
+  // Flushes of other threads refused one at a time until the count reaches
+  // 63, and the next flush ends the reservation. On a CLEAN line it is
+  // answered OK. On a line made DIRTY by another thread's store it starts the
+  // writeback and is answered RETRY, and the next flush misses and is
+  // answered OK.
   task automatic case_flush_limit();
     int     flushers [3] = '{61, 62, 57};
     int     owner    = 60;
@@ -3765,7 +3773,11 @@ module dcache_tb;
       logic [27:0] line = probe_addr(14'h040, set);
       string       name = variant == 0 ? "CLEAN" : "DIRTY";
       int          last;
+      int          limit;
       refused = 0;
+
+      // Release 2.1: the other thread's store hit raises the count too
+      limit = variant == 0 ? HELD_LIMIT : HELD_LIMIT - 1;
 
       // the owner's store fetches and reserves the line
       probe_single(owner, OP_STORE, line, p, what);
@@ -3792,7 +3804,7 @@ module dcache_tb;
 
       // refused flushes, one at a time
       last = refused;
-      for (int k = last; k < HELD_LIMIT; k++) begin
+      for (int k = last; k < limit; k++) begin
         probe_single(flushers[k % 3], OP_FLUSH, line, p, what);
         cycles(PROBE_GAP);
         if (p.status == ST_RETRY && writebacks_of(line) == 0 && reads_of(line) == 1)
@@ -3804,26 +3816,27 @@ module dcache_tb;
         end
       end
 
-      // the 64th flush ends the reservation
-      probe_single(flushers[HELD_LIMIT % 3], OP_FLUSH, line, p, what);
+      // the next flush ends the reservation
+      probe_single(flushers[limit % 3], OP_FLUSH, line, p, what);
       cycles(PROBE_GAP);
       ending = probe_outcome(p);
       if (variant == 0) begin
-        probe_expect(p, "OK", $sformatf("%s %s, flush 64", what, name));
+        probe_expect(p, "OK", $sformatf("%s %s, flush %0d", what, name, limit + 1));
       end else begin
-        probe_expect(p, "RETRY", $sformatf("%s %s, flush 64", what, name));
+        probe_expect(p, "RETRY", $sformatf("%s %s, flush %0d", what, name, limit + 1));
         for (int waited = 0; writebacks_of(line) == 0 && waited < PROBE_WAIT; waited++)
           @(negedge clk_core);
         if (writebacks_of(line) != 1)
-          case_miss($sformatf("%s %s: %0d writebacks after flush 64, expected 1", what, name, writebacks_of(line)));
-        probe_single(flushers[(HELD_LIMIT + 1) % 3], OP_FLUSH, line, p, what);
-        probe_expect(p, "OK", $sformatf("%s %s, flush 65", what, name));
+          case_miss($sformatf("%s %s: %0d writebacks after flush %0d, expected 1", what, name, writebacks_of(line),
+                              limit + 1));
+        probe_single(flushers[(limit + 1) % 3], OP_FLUSH, line, p, what);
+        probe_expect(p, "OK", $sformatf("%s %s, flush %0d", what, name, limit + 2));
       end
-      $display("INFO %s %s: %0d flushes of other threads refused, flush 64 %s, %0d writebacks", what, name,
-               refused, ending, writebacks_of(line));
-      if (refused != HELD_LIMIT)
+      $display("INFO %s %s: %0d flushes of other threads refused, flush %0d %s, %0d writebacks", what, name,
+               refused, limit + 1, ending, writebacks_of(line));
+      if (refused != limit)
         case_miss($sformatf("%s %s: %0d flushes refused before the reservation ended, expected %0d", what, name,
-                            refused, HELD_LIMIT));
+                            refused, limit));
 
       // the owner's store misses, fetches the line again and is refused at
       // replay, then hits
@@ -3844,8 +3857,8 @@ module dcache_tb;
   endtask
 
   // Flushes of one reserved line at consecutive decisions. Between two
-  // flushes stand a flush, the reserved opcode (which rewrites the entry as
-  // it stands), or another thread's load hit. The 63rd refused flush is
+  // flushes stand a flush, the reserved opcode (which rewrites the entry),
+  // or another thread's load hit. The flush that raises the count to 63 is
   // followed at D+1 by the flush that ends the reservation and at D+2 by a
   // flush miss. Then the owner's store at D+1 after a refused flush hits and
   // ends a reservation, so the flush at D+2 writes the line back.
@@ -3857,6 +3870,7 @@ module dcache_tb;
     int          set      = 8'h38;
     logic [27:0] line     = probe_addr(14'h050, set);
     int          refused  = 0;
+    int          loads    = 0;
     int          pattern [$];
     probe_t      burst [$];
     probe_t      p;
@@ -3868,8 +3882,8 @@ module dcache_tb;
     probe_finish(p, what);
 
     // bursts: 0 five flushes, 1 flush and reserved opcode, 2 flush and load
-    // hit, 3 three flushes; 25 + 8 + 8 + 21 refused flushes
-    pattern = '{0, 1, 2, 3, 0, 1, 2, 3, 0, 1, 2, 3, 0, 1, 2, 3, 0, 3, 3, 3};
+    // hit, 3 three flushes; 25 + 10 + 8 + 15 refused flushes
+    pattern = '{0, 1, 2, 3, 0, 1, 2, 3, 0, 1, 2, 3, 0, 1, 2, 3, 0, 3, 1};
     foreach (pattern[n]) begin
       int expected = pattern[n] == 0 ? 5 : pattern[n] == 3 ? 3 : 2;
       int counted  = 0;
@@ -3902,25 +3916,32 @@ module dcache_tb;
         end
       end
       refused += counted;
+
+      // Release 2.1: the load hit raises the count as well. The reserved
+      // opcode's raise goes by the rewrite path and is lost, because the
+      // flush at the next decision takes the forwarded entry of the one before.
+      if (pattern[n] == 2)
+        loads++;
       if (counted != expected)
         break;
     end
 
-    // refused flush 63, then the flush that ends the reservation, then a miss
+    // the flush that raises the count to 63, the flush that ends the
+    // reservation, then a miss
     burst.delete();
     for (int i = 0; i < 3; i++)
       burst.push_back(probe_post(flushers[i], OP_FLUSH, line));
     probe_burst(burst, $sformatf("%s, at the limit", what));
-    probe_expect(burst[0], "RETRY", $sformatf("%s, flush 63", what));
-    probe_expect(burst[1], "OK", $sformatf("%s, flush 64 at D+1", what));
-    probe_expect(burst[2], "OK", $sformatf("%s, flush 65 at D+2", what));
+    probe_expect(burst[0], "RETRY", $sformatf("%s, flush %0d", what, refused + 1));
+    probe_expect(burst[1], "OK", $sformatf("%s, flush %0d at D+1", what, refused + 2));
+    probe_expect(burst[2], "OK", $sformatf("%s, flush %0d at D+2", what, refused + 3));
     if (burst[0].status == ST_RETRY)
       refused++;
-    $display("INFO %s: %0d flushes refused in bursts, flush 64 %s, flush 65 %s", what, refused,
-             probe_outcome(burst[1]), probe_outcome(burst[2]));
-    if (refused != HELD_LIMIT)
-      case_miss($sformatf("%s: %0d flushes refused in bursts before the reservation ended, expected %0d", what,
-                          refused, HELD_LIMIT));
+    $display("INFO %s: %0d flushes refused in bursts beside %0d load hits, then flushes %s and %s", what, refused,
+             loads, probe_outcome(burst[1]), probe_outcome(burst[2]));
+    if (refused != HELD_LIMIT - loads)
+      case_miss($sformatf("%s: %0d flushes refused in bursts beside %0d load hits before the reservation ended, expected %0d",
+                          what, refused, loads, HELD_LIMIT - loads));
     store_until_ok(owner, PROBE_PORT, line, fresh_data(owner));
     wait_quiet();
 
@@ -4304,13 +4325,614 @@ module dcache_tb;
     wait_quiet();
   endtask
 
+  // --------------------------------------------------------------------------
+  // Abandoned reservations
+  // --------------------------------------------------------------------------
+  // The owner of a reserved line does not send its store again. Every probe
+  // of another thread that writes the line's entry raises its count, and the
+  // raise that finds 63 ends the reservation. Requests sent one at a time
+  // decide at least three cycles apart, so each sees the entry that the one
+  // before wrote and the 64th write ends the reservation. A burst decides at
+  // consecutive decisions, where a refused miss's rewrite bypasses the
+  // forwarding registers and raises can be lost, up to 192 writes.
+
+  localparam int RAISE_LIMIT      = 64;
+  localparam int LOST_RAISE_LIMIT = 192;
+  localparam int OWNER_A          = 60;
+  localparam int OWNER_B          = 61;
+  localparam int HOLDER           = 59;
+  localparam int STORER           = 58;
+  localparam int PARKED           = 57;
+  localparam int HITTER           = 53;
+  localparam int PARK_SET         = 8'h9F;
+
+  // Answer of a request that allocated, given at its replay
+  function automatic void replay_expect(probe_t p, int expected, string what);
+    if (p.status != expected)
+      case_miss($sformatf("%s: thread %0d op %0d at %07h answered %0d at its replay, expected %0d", what, p.thread,
+                          p.op, p.addr, p.status, expected));
+  endfunction
+
+  // The owner's store fetches and reserves its line, and is refused at replay
+  task automatic reserve_line(int owner, logic [27:0] line, input string what);
+    probe_t p;
+    probe_single(owner, OP_STORE, line, p, what);
+    probe_expect(p, "allocated", $sformatf("%s, owner's store", what));
+    probe_finish(p, what);
+    if (p.status != ST_RETRY)
+      case_miss($sformatf("%s: owner's store answered %0d at its replay, expected RETRY", what, p.status));
+  endtask
+
+  // A record kept in another set for a thread that stays away, so that no
+  // miss of the case makes a record or is held
+  task automatic park_record(string what);
+    probe_t p;
+    probe_t q;
+    probe_t r;
+    hold_transient(55, probe_addr(14'h0F0, PARK_SET), p, what);
+    hold_transient(56, probe_addr(14'h0F1, PARK_SET), q, what);
+    probe_single(PARKED, OP_LOAD, probe_addr(14'h0F2, PARK_SET), r, what);
+    probe_expect(r, "RETRY", $sformatf("%s, thread of the parked record", what));
+    fill_wait(p, what);
+    fill_wait(q, what);
+  endtask
+
+  task automatic unpark_record();
+    load_until_ok(PARKED, PROBE_PORT, probe_addr(14'h0F2, PARK_SET));
+    flush_until_ok(55, PROBE_PORT, probe_addr(14'h0F0, PARK_SET));
+    flush_until_ok(56, PROBE_PORT, probe_addr(14'h0F1, PARK_SET));
+    flush_until_ok(PARKED, PROBE_PORT, probe_addr(14'h0F2, PARK_SET));
+  endtask
+
+  // Requests sent one at a time, each once the one before is answered or has
+  // allocated, until one is not refused or the list ends. A miss's line is
+  // held at memory, so that the way it allocates stays TRANSIENT.
+  task automatic spaced_refusals(int threads [$], logic [1:0] ops [$], logic [27:0] lines [$], int limit,
+                                 output int refused, output int refused_flushes, output probe_t served,
+                                 output bit found, input string what);
+    refused         = 0;
+    refused_flushes = 0;
+    found           = 0;
+    for (int k = 0; k < limit && !found; k++) begin
+      int     i = k % threads.size();
+      probe_t p;
+      if (ops[i] != OP_FLUSH)
+        u_memory.held_lines[line_of(lines[i])] = 1;
+      probe_single(threads[i], ops[i], lines[i], p, what);
+      served = p;
+      if (probe_outcome(p) != "RETRY") begin
+        found = 1;
+      end else begin
+        refused++;
+        if (ops[i] == OP_FLUSH)
+          refused_flushes++;
+      end
+    end
+  endtask
+
+  // Bursts in which every thread sends its request once, at consecutive
+  // decisions, until a request is not refused. Only the refusals decided
+  // before it are counted. Requests that allocated are kept for the drain.
+  task automatic burst_refusals(int threads [$], logic [1:0] ops [$], logic [27:0] lines [$], int rounds,
+                                output int refused, output int refused_flushes, output probe_t served,
+                                output bit found, inout probe_t waiting [$], input string what);
+    refused         = 0;
+    refused_flushes = 0;
+    found           = 0;
+    for (int round = 0; round < rounds && !found; round++) begin
+      probe_t burst [$];
+      foreach (threads[i]) begin
+        if (ops[i] != OP_FLUSH)
+          u_memory.held_lines[line_of(lines[i])] = 1;
+        burst.push_back(probe_post(threads[i], ops[i], lines[i]));
+      end
+      probe_burst(burst, $sformatf("%s, burst %0d", what, round + 1), 1);
+      foreach (burst[i]) begin
+        if (burst[i].allocated)
+          waiting.push_back(burst[i]);
+        if (found)
+          continue;
+        if (probe_outcome(burst[i]) != "RETRY") begin
+          found  = 1;
+          served = burst[i];
+        end else begin
+          refused++;
+          if (burst[i].op == OP_FLUSH)
+            refused_flushes++;
+        end
+      end
+    end
+  endtask
+
+  // Load resent while refused, whose data must match
+  task automatic load_expect(int thread, logic [27:0] addr, logic [63:0] expected, input string what);
+    int          status = ST_RETRY;
+    logic [63:0] rdata;
+    for (int attempt = 0; attempt < 200 && status == ST_RETRY; attempt++) begin
+      issue(thread, PROBE_PORT, OP_LOAD, addr, '0, 8'hFF, status, rdata);
+      if (status == ST_RETRY)
+        cycles(2);
+    end
+    if (status != ST_OK || rdata !== expected)
+      case_miss($sformatf("%s: load of %07h answered %0d with %016h, expected OK with %016h", what, addr, status,
+                          rdata, expected));
+  endtask
+
+  // The reserved line's writebacks once it has been replaced, and its data
+  task automatic check_replaced(logic [27:0] line, int writebacks, logic [63:0] data, input string what);
+    for (int waited = 0; writebacks_of(line) < writebacks && waited < PROBE_WAIT; waited++)
+      @(negedge clk_core);
+    if (writebacks_of(line) != writebacks)
+      case_miss($sformatf("%s: line %06h written back %0d times, expected %0d", what, line_of(line),
+                          writebacks_of(line), writebacks));
+    else if (memory.read(doubleword_of(line)) !== data)
+      case_miss($sformatf("%s: memory holds %016h at %07h, expected %016h", what, memory.read(doubleword_of(line)),
+                          line, data));
+  endtask
+
+  // Misses of other threads alone end the reservation of a line whose
+  // other way is TRANSIENT: one at a time on a CLEAN line, exactly 64
+  // refusals, and in bursts on a line made DIRTY by another thread's store,
+  // 64 to 192 writes with that store. The miss that then allocates replaces
+  // the line, with a writeback when DIRTY.
+  task automatic case_abandon_misses();
+    string what = $sformatf("abandon_misses, bank %0d", probe_bank);
+    $display("INFO case %s at edge %0d", what, edge_count);
+    park_record(what);
+
+    for (int variant = 0; variant < 2; variant++) begin
+      int          set  = 8'h90 + variant;
+      logic [27:0] line = probe_addr(14'h100, set);
+      logic [63:0] data = memory.read(doubleword_of(line));
+      string       name = variant == 0 ? "CLEAN, one at a time" : "DIRTY, in bursts";
+      int          threads [$];
+      logic [1:0]  ops [$];
+      logic [27:0] lines [$];
+      probe_t      waiting [$];
+      probe_t      holder;
+      probe_t      served;
+      probe_t      p;
+      int          refused;
+      int          refused_flushes;
+      int          writes;
+      bit          found;
+
+      // reserved line in the LRU way, the other way TRANSIENT
+      reserve_line(OWNER_A, line, $sformatf("%s %s", what, name));
+      if (variant == 1) begin
+        probe_single(STORER, OP_STORE, line, p, what);
+        probe_expect(p, "OK", $sformatf("%s %s, other thread's store hit", what, name));
+        data = p.wdata;
+      end
+      hold_transient(HOLDER, probe_addr(14'h110, set), holder, what);
+
+      for (int t = 0; t < (variant == 0 ? 8 : 40); t++) begin
+        threads.push_back(t);
+        ops.push_back(OP_LOAD);
+        lines.push_back(probe_addr(14'h120 + t, set));
+      end
+      if (variant == 0)
+        spaced_refusals(threads, ops, lines, LOST_RAISE_LIMIT + 8, refused, refused_flushes, served, found, what);
+      else
+        burst_refusals(threads, ops, lines, 8, refused, refused_flushes, served, found, waiting, what);
+      if (found && served.allocated && variant == 0)
+        waiting.push_back(served);
+
+      // the store hit is a write of the entry too
+      writes = refused + variant;
+      $display("INFO %s %s: %0d misses refused, %0d writes of the reserved entry, then thread %0d %s", what, name,
+               refused, writes, served.thread, found ? probe_outcome(served) : "not served");
+      if (!found || !served.allocated)
+        case_miss($sformatf("%s %s: no miss allocated after %0d refused", what, name, refused));
+      else if (variant == 0 && writes != RAISE_LIMIT)
+        case_miss($sformatf("%s %s: a miss allocated after %0d writes one at a time, expected %0d", what, name,
+                            writes, RAISE_LIMIT));
+      else if (writes < RAISE_LIMIT || writes > LOST_RAISE_LIMIT)
+        case_miss($sformatf("%s %s: a miss allocated after %0d writes in bursts, bound %0d to %0d", what, name,
+                            writes, RAISE_LIMIT, LOST_RAISE_LIMIT));
+      check_replaced(line, variant, data, $sformatf("%s %s", what, name));
+
+      waiting.push_back(holder);
+      probe_drain(waiting, what);
+      load_expect(STORER, line, data, $sformatf("%s %s, line read again", what, name));
+      wait_quiet();
+    end
+    unpark_record();
+    wait_quiet();
+  endtask
+
+  // Refused flushes and refused misses end the reservation together. One at
+  // a time on a DIRTY line: the other thread's store, 31 flushes and 31
+  // misses in turn, then the 32nd miss ends the reservation and the 33rd
+  // replaces the line with its writeback. In bursts of flushes and misses in
+  // turn on a CLEAN line: 63 to 192 refusals, then a flush is answered OK or
+  // a miss allocates.
+  task automatic case_abandon_flushes();
+    string what = $sformatf("abandon_flushes, bank %0d", probe_bank);
+    $display("INFO case %s at edge %0d", what, edge_count);
+    park_record(what);
+
+    for (int variant = 0; variant < 2; variant++) begin
+      int          set  = 8'h92 + variant;
+      logic [27:0] line = probe_addr(14'h100, set);
+      logic [63:0] data = memory.read(doubleword_of(line));
+      string       name = variant == 0 ? "DIRTY, one at a time" : "CLEAN, in bursts";
+      int          threads [$];
+      logic [1:0]  ops [$];
+      logic [27:0] lines [$];
+      probe_t      waiting [$];
+      probe_t      holder;
+      probe_t      served;
+      probe_t      p;
+      int          refused;
+      int          refused_flushes;
+      bit          found;
+
+      reserve_line(OWNER_A, line, $sformatf("%s %s", what, name));
+      if (variant == 0) begin
+        probe_single(STORER, OP_STORE, line, p, what);
+        probe_expect(p, "OK", $sformatf("%s %s, other thread's store hit", what, name));
+        data = p.wdata;
+      end
+      hold_transient(HOLDER, probe_addr(14'h110, set), holder, what);
+
+      if (variant == 0) begin
+        for (int k = 0; k < 62; k++) begin
+          threads.push_back(k % 2 == 0 ? 40 + (k / 2) % 12 : (k / 2) % 8);
+          ops.push_back(k % 2 == 0 ? OP_FLUSH : OP_LOAD);
+          lines.push_back(k % 2 == 0 ? line : probe_addr(14'h120 + (k / 2) % 8, set));
+        end
+        for (int k = 0; k < 2; k++) begin
+          threads.push_back(31 % 8 + k);
+          ops.push_back(OP_LOAD);
+          lines.push_back(probe_addr(14'h120 + 31 % 8 + k, set));
+        end
+        spaced_refusals(threads, ops, lines, threads.size(), refused, refused_flushes, served, found, what);
+      end else begin
+        for (int k = 0; k < 24; k++) begin
+          threads.push_back(k % 2 == 0 ? 40 + k / 2 : k / 2);
+          ops.push_back(k % 2 == 0 ? OP_FLUSH : OP_LOAD);
+          lines.push_back(k % 2 == 0 ? line : probe_addr(14'h120 + k / 2, set));
+        end
+        burst_refusals(threads, ops, lines, 12, refused, refused_flushes, served, found, waiting, what);
+      end
+      if (found && served.allocated && variant == 0)
+        waiting.push_back(served);
+
+      $display("INFO %s %s: %0d refused, %0d of them flushes, then thread %0d op %0d %s", what, name, refused,
+               refused_flushes, served.thread, served.op, found ? probe_outcome(served) : "not served");
+      if (variant == 0) begin
+        if (!found || !served.allocated || refused != 63 || refused_flushes != 31)
+          case_miss($sformatf("%s %s: %0d refused, %0d flushes among them, then %s, expected 63 and 31, then allocated",
+                              what, name, refused, refused_flushes, found ? probe_outcome(served) : "nothing"));
+      end else begin
+        if (!found || !(served.allocated || served.op == OP_FLUSH && served.status == ST_OK))
+          case_miss($sformatf("%s %s: nothing served after %0d refused", what, name, refused));
+        else if (refused < RAISE_LIMIT - 1 || refused > LOST_RAISE_LIMIT || refused_flushes > HELD_LIMIT)
+          case_miss($sformatf("%s %s: %0d refused with %0d flushes before the reservation ended, bound %0d to %0d with at most %0d flushes",
+                              what, name, refused, refused_flushes, RAISE_LIMIT - 1, LOST_RAISE_LIMIT, HELD_LIMIT));
+      end
+      check_replaced(line, variant == 0 ? 1 : 0, data, $sformatf("%s %s", what, name));
+
+      waiting.push_back(holder);
+      probe_drain(waiting, what);
+      load_expect(STORER, line, data, $sformatf("%s %s, line read again", what, name));
+      wait_quiet();
+    end
+    unpark_record();
+    wait_quiet();
+  endtask
+
+  // Both ways of a set reserved, for two owners that stay away. A load hit
+  // on the LRU way's line raises its count and points the LRU bit at the
+  // other line, so the misses end that reservation first, 64 of them, and
+  // then the hit line's, 63 more. Each owner's store, sent at last, misses,
+  // fetches its line again and is refused at replay, and the next one hits.
+  task automatic case_abandon_both_ways();
+    int          set    = 8'h94;
+    logic [27:0] line_a = probe_addr(14'h100, set);
+    logic [27:0] line_b = probe_addr(14'h101, set);
+    int          owners [2] = '{OWNER_A, OWNER_B};
+    int          expected [2] = '{RAISE_LIMIT, RAISE_LIMIT - 1};
+    int          refused [2];
+    int          refused_flushes;
+    int          threads [$];
+    logic [1:0]  ops [$];
+    logic [27:0] lines [$];
+    probe_t      waiting [$];
+    probe_t      served;
+    probe_t      p;
+    bit          found;
+    string       what = $sformatf("abandon_both_ways, bank %0d", probe_bank);
+    $display("INFO case %s at edge %0d", what, edge_count);
+    park_record(what);
+
+    // A's line is the LRU way until the hit
+    reserve_line(OWNER_A, line_a, what);
+    reserve_line(OWNER_B, line_b, what);
+    probe_single(HITTER, OP_LOAD, line_a, p, what);
+    probe_expect(p, "OK", $sformatf("%s, load hit on A's line", what));
+
+    for (int phase = 0; phase < 2; phase++) begin
+      threads.delete();
+      ops.delete();
+      lines.delete();
+      for (int t = 0; t < 8; t++) begin
+        threads.push_back(8 * phase + t);
+        ops.push_back(OP_LOAD);
+        lines.push_back(probe_addr(14'h120 + 8 * phase + t, set));
+      end
+      spaced_refusals(threads, ops, lines, LOST_RAISE_LIMIT + 8, refused[phase], refused_flushes, served, found,
+                      what);
+      if (found && served.allocated)
+        waiting.push_back(served);
+      if (!found || !served.allocated || refused[phase] != expected[phase])
+        case_miss($sformatf("%s: %s after %0d misses refused, expected allocated after %0d", what,
+                            found ? probe_outcome(served) : "nothing served", refused[phase], expected[phase]));
+    end
+    $display("INFO %s: B's line replaced after %0d refused misses, then A's after %0d", what, refused[0], refused[1]);
+    if (writebacks_of(line_a) != 0 || writebacks_of(line_b) != 0)
+      case_miss($sformatf("%s: CLEAN lines written back %0d and %0d times", what, writebacks_of(line_a),
+                          writebacks_of(line_b)));
+    probe_drain(waiting, what);
+
+    // the owners come back
+    foreach (owners[i]) begin
+      logic [27:0] line = i == 0 ? line_a : line_b;
+      probe_single(owners[i], OP_STORE, line, p, what);
+      probe_expect(p, "allocated", $sformatf("%s, owner %0d's store after its reservation ended", what, owners[i]));
+      probe_finish(p, what);
+      replay_expect(p, ST_RETRY, $sformatf("%s, owner %0d's store", what, owners[i]));
+      probe_single(owners[i], OP_STORE, line, p, what);
+      probe_expect(p, "OK", $sformatf("%s, owner %0d's store sent again", what, owners[i]));
+      if (reads_of(line) != 2)
+        case_miss($sformatf("%s: line %06h read %0d times, expected 2", what, line_of(line), reads_of(line)));
+    end
+    unpark_record();
+    wait_quiet();
+  endtask
+
+  // A reserved line beside a TRANSIENT one. After a hit on the reserved line
+  // the LRU bit points at the TRANSIENT way, and refused misses raise
+  // nothing: 70 of them, then a flush of another thread is still refused.
+  // With a load at the chain head, the fill leaves the way CLEAN and the next
+  // miss allocates there, and then 62 misses end the reservation, whose count
+  // the hit and the flush had raised to 2. With a store at the head the fill
+  // reserves that way for a second owner, whose reservation 64 misses end
+  // first.
+  localparam int TRANSIENT_REFUSALS = 70;
+
+  task automatic case_abandon_transient();
+    string what = $sformatf("abandon_transient, bank %0d", probe_bank);
+    $display("INFO case %s at edge %0d", what, edge_count);
+    park_record(what);
+
+    for (int variant = 0; variant < 2; variant++) begin
+      int          set    = 8'h95 + variant;
+      logic [27:0] line   = probe_addr(14'h100, set);
+      logic [27:0] head   = probe_addr(14'h110, set);
+      string       name   = variant == 0 ? "load at the head" : "store at the head";
+      int          expected [2];
+      int          refused;
+      int          refused_flushes;
+      int          threads [$];
+      logic [1:0]  ops [$];
+      logic [27:0] lines [$];
+      probe_t      waiting [$];
+      probe_t      holder;
+      probe_t      served;
+      probe_t      p;
+      bit          found;
+
+      reserve_line(OWNER_A, line, $sformatf("%s %s", what, name));
+      u_memory.held_lines[line_of(head)] = 1;
+      probe_single(HOLDER, variant == 0 ? OP_LOAD : OP_STORE, head, holder, what);
+      probe_expect(holder, "allocated", $sformatf("%s %s, the TRANSIENT line", what, name));
+      probe_single(HITTER, OP_LOAD, line, p, what);
+      probe_expect(p, "OK", $sformatf("%s %s, load hit on the reserved line", what, name));
+
+      // refusals while the LRU way is TRANSIENT
+      for (int t = 0; t < 8; t++) begin
+        threads.push_back(t);
+        ops.push_back(OP_LOAD);
+        lines.push_back(probe_addr(14'h120 + t, set));
+      end
+      spaced_refusals(threads, ops, lines, TRANSIENT_REFUSALS, refused, refused_flushes, served, found, what);
+      if (found || refused != TRANSIENT_REFUSALS)
+        case_miss($sformatf("%s %s: thread %0d %s after %0d misses refused with the LRU way TRANSIENT", what, name,
+                            served.thread, probe_outcome(served), refused));
+      probe_single(40, OP_FLUSH, line, p, what);
+      probe_expect(p, "RETRY", $sformatf("%s %s, flush after %0d refusals with the LRU way TRANSIENT", what, name,
+                                         refused));
+      $display("INFO %s %s: %0d misses refused with the LRU way TRANSIENT, then a flush %s", what, name, refused,
+               probe_outcome(p));
+
+      // the fill, then refusals on the reserved LRU way
+      probe_finish(holder, what);
+      replay_expect(holder, variant == 0 ? ST_OK : ST_RETRY, $sformatf("%s %s, head of the chain", what, name));
+      expected = variant == 0 ? '{0, RAISE_LIMIT - 2} : '{RAISE_LIMIT, RAISE_LIMIT - 2};
+      for (int phase = 0; phase < 2; phase++) begin
+        int first = phase == 0 ? 0 : 8;
+        threads.delete();
+        ops.delete();
+        lines.delete();
+        for (int t = 0; t < 8; t++) begin
+          threads.push_back(first + t);
+          ops.push_back(OP_LOAD);
+          lines.push_back(probe_addr(14'h120 + first + t, set));
+        end
+        spaced_refusals(threads, ops, lines, LOST_RAISE_LIMIT + 8, refused, refused_flushes, served, found, what);
+        if (found && served.allocated)
+          waiting.push_back(served);
+        $display("INFO %s %s: after the fill, %0d misses refused, then thread %0d %s", what, name, refused,
+                 served.thread, found ? probe_outcome(served) : "not served");
+        if (!found || !served.allocated || refused != expected[phase])
+          case_miss($sformatf("%s %s: %s after %0d misses refused, expected allocated after %0d", what, name,
+                              found ? probe_outcome(served) : "nothing served", refused, expected[phase]));
+      end
+      probe_drain(waiting, what);
+      wait_quiet();
+    end
+    unpark_record();
+    wait_quiet();
+  endtask
+
+  // The miss record in the set of a reserved line while its reservation
+  // ends. R's refused miss makes the record, and its resends keep it while
+  // the misses of other threads are refused. The 64th write ends the
+  // reservation, the next miss of another thread is held, and R's resend
+  // after it allocates.
+  task automatic case_abandon_record();
+    int          set      = 8'h97;
+    int          recorded = 40;
+    logic [27:0] line     = probe_addr(14'h100, set);
+    int          threads [$];
+    logic [1:0]  ops [$];
+    logic [27:0] lines [$];
+    int          refused;
+    int          refused_flushes;
+    probe_t      waiting [$];
+    probe_t      holder;
+    probe_t      served;
+    bit          found;
+    string       what = $sformatf("abandon_record, bank %0d", probe_bank);
+    $display("INFO case %s at edge %0d", what, edge_count);
+
+    reserve_line(OWNER_A, line, what);
+    hold_transient(HOLDER, probe_addr(14'h110, set), holder, what);
+
+    // R at writes 1, 21, 41 and 61, other threads between, a held miss at
+    // 65 and R at 66
+    for (int k = 0; k < 66; k++) begin
+      int thread = k % 20 == 0 || k == 65 ? recorded : 41 + k % 7;
+      threads.push_back(thread);
+      ops.push_back(OP_LOAD);
+      lines.push_back(probe_addr(14'h120 + thread, set));
+    end
+    spaced_refusals(threads, ops, lines, threads.size(), refused, refused_flushes, served, found, what);
+    if (found && served.allocated)
+      waiting.push_back(served);
+    $display("INFO %s: %0d misses refused or held, then thread %0d %s", what, refused, served.thread,
+             found ? probe_outcome(served) : "not served");
+    if (!found || !served.allocated || served.thread != recorded || refused != RAISE_LIMIT + 1)
+      case_miss($sformatf("%s: thread %0d %s after %0d misses refused or held, expected thread %0d allocated after %0d",
+                          what, served.thread, found ? probe_outcome(served) : "not served", refused, recorded,
+                          RAISE_LIMIT + 1));
+
+    // every line filled, then the other threads in turn
+    waiting.push_back(holder);
+    probe_drain(waiting, what);
+    for (int t = 41; t < 48; t++)
+      load_until_ok(t, PROBE_PORT, probe_addr(14'h120 + t, set));
+    wait_quiet();
+  endtask
+
+  // The owner's store against its window. 62 probes of other threads raise
+  // the count at consecutive decisions from D, flushes and load hits in
+  // turn, and the owner's store at D+62 hits. A reservation ended by 63
+  // refused flushes and a load hit leaves the line in the cache, and the
+  // owner's store hits. One ended by misses loses its line, and the owner's
+  // store misses, is refused at replay with the line reserved again, and
+  // the next one hits.
+  localparam int WINDOW_OWNER = 62;
+
+  task automatic case_abandon_owner();
+    string what = $sformatf("abandon_owner, bank %0d", probe_bank);
+    $display("INFO case %s at edge %0d", what, edge_count);
+
+    for (int variant = 0; variant < 3; variant++) begin
+      int          set  = 8'h98 + variant;
+      logic [27:0] line = probe_addr(14'h100, set);
+      string       name;
+      int          threads [$];
+      logic [1:0]  ops [$];
+      logic [27:0] lines [$];
+      int          refused;
+      int          refused_flushes;
+      probe_t      burst [$];
+      probe_t      waiting [$];
+      probe_t      holder;
+      probe_t      served;
+      probe_t      p;
+      logic [63:0] data;
+      bit          found;
+      case (variant)
+        0:       name = "store at D+62";
+        1:       name = "store after an end in the cache";
+        default: name = "store after an end by misses";
+      endcase
+      reserve_line(WINDOW_OWNER, line, $sformatf("%s %s", what, name));
+
+      case (variant)
+        0: begin
+          for (int t = 0; t < WINDOW_OWNER; t++)
+            burst.push_back(probe_post(t, t % 2 == 0 ? OP_FLUSH : OP_LOAD, line));
+          burst.push_back(probe_post(WINDOW_OWNER, OP_STORE, line));
+          probe_burst(burst, $sformatf("%s %s", what, name));
+          foreach (burst[i])
+            if (i < WINDOW_OWNER)
+              probe_expect(burst[i], i % 2 == 0 ? "RETRY" : "OK", $sformatf("%s %s, raise at D+%0d", what, name, i));
+          p = burst[WINDOW_OWNER];
+          probe_expect(p, "OK", $sformatf("%s %s, owner's store at D+%0d", what, name, WINDOW_OWNER));
+        end
+        1: begin
+          for (int t = 0; t < 12; t++) begin
+            threads.push_back(40 + t);
+            ops.push_back(OP_FLUSH);
+            lines.push_back(line);
+          end
+          spaced_refusals(threads, ops, lines, HELD_LIMIT, refused, refused_flushes, served, found, what);
+          if (found || refused != HELD_LIMIT)
+            case_miss($sformatf("%s %s: %0d flushes refused, expected %0d", what, name, refused, HELD_LIMIT));
+          probe_single(HITTER, OP_LOAD, line, p, what);
+          probe_expect(p, "OK", $sformatf("%s %s, load hit at count 63", what, name));
+          probe_single(WINDOW_OWNER, OP_STORE, line, p, what);
+          probe_expect(p, "OK", $sformatf("%s %s, owner's store", what, name));
+        end
+        default: begin
+          hold_transient(HOLDER, probe_addr(14'h110, set), holder, what);
+          threads.push_back(40);
+          ops.push_back(OP_LOAD);
+          lines.push_back(probe_addr(14'h120, set));
+          spaced_refusals(threads, ops, lines, LOST_RAISE_LIMIT + 8, refused, refused_flushes, served, found, what);
+          if (!found || !served.allocated || refused != RAISE_LIMIT)
+            case_miss($sformatf("%s %s: %s after %0d misses refused, expected allocated after %0d", what, name,
+                                found ? probe_outcome(served) : "nothing served", refused, RAISE_LIMIT));
+          if (found && served.allocated)
+            waiting.push_back(served);
+          waiting.push_back(holder);
+          probe_drain(waiting, what);
+          probe_single(WINDOW_OWNER, OP_STORE, line, p, what);
+          probe_expect(p, "allocated", $sformatf("%s %s, owner's store", what, name));
+          probe_finish(p, what);
+          replay_expect(p, ST_RETRY, $sformatf("%s %s, owner's store", what, name));
+          probe_single(41, OP_FLUSH, line, p, what);
+          probe_expect(p, "RETRY", $sformatf("%s %s, flush of the line reserved again", what, name));
+          probe_single(WINDOW_OWNER, OP_STORE, line, p, what);
+          probe_expect(p, "OK", $sformatf("%s %s, owner's store sent again", what, name));
+          if (reads_of(line) != 2)
+            case_miss($sformatf("%s %s: line read %0d times, expected 2", what, name, reads_of(line)));
+        end
+      endcase
+      data = p.wdata;
+      $display("INFO %s %s: owner's store %s", what, name, probe_outcome(p));
+
+      // the line is DIRTY and no longer reserved
+      probe_single(42, OP_FLUSH, line, p, what);
+      probe_expect(p, "RETRY", $sformatf("%s %s, flush of the owner's DIRTY line", what, name));
+      check_replaced(line, 1, data, $sformatf("%s %s", what, name));
+      flush_until_ok(42, PROBE_PORT, line);
+      wait_quiet();
+    end
+  endtask
+
   // An empty name runs every case, each in every bank
   task automatic test_starvation(string only);
     power_on();
     memory_defaults();
 
-    // The record cases leave each bank's record free, and they run ahead of
-    // the W1 and W3 patterns, which can leave it taken.
+    // The record and reservation cases leave each bank's record free, and
+    // they run ahead of the W1 and W3 patterns, which can leave it taken.
     for (int bank = 0; bank < BANKS; bank++) begin
       probe_bank = bank;
       if (only == "" || only == "record_successive")
@@ -4329,6 +4951,18 @@ module dcache_tb;
         case_flush_consecutive();
       if (only == "" || only == "flush_count_links")
         case_flush_count_links();
+      if (only == "" || only == "abandon_misses")
+        case_abandon_misses();
+      if (only == "" || only == "abandon_flushes")
+        case_abandon_flushes();
+      if (only == "" || only == "abandon_both_ways")
+        case_abandon_both_ways();
+      if (only == "" || only == "abandon_transient")
+        case_abandon_transient();
+      if (only == "" || only == "abandon_record")
+        case_abandon_record();
+      if (only == "" || only == "abandon_owner")
+        case_abandon_owner();
       if (only == "" || only == "starve_miss") begin
         case_starve_miss($sformatf("load, bank %0d", bank), OP_LOAD, bank, 8'h3C);
         case_starve_miss($sformatf("store, bank %0d", bank), OP_STORE, bank, 8'h3D);
@@ -4369,7 +5003,8 @@ module dcache_tb;
       "replacement":  test_replacement();
       "starve_miss", "starve_flush", "record_successive", "record_lapse", "record_next_decision",
       "record_refused_successor", "record_release", "record_clearing", "flush_limit", "flush_consecutive",
-      "flush_count_links":
+      "flush_count_links", "abandon_misses", "abandon_flushes", "abandon_both_ways", "abandon_transient",
+      "abandon_record", "abandon_owner":
                       test_starvation(test_name);
       "starvation":   test_starvation("");
       default:        fail($sformatf("unknown test %s", test_name));
@@ -4406,7 +5041,7 @@ module dcache_tb;
     real limit_ns;
     #1;
     limit_ns = test_name == "bist_faults" ? 1_500_000.0 : test_name == "mbist" ? 450_000.0 :
-               test_name == "starvation" ? 900_000.0 :
+               test_name == "starvation" ? 1_500_000.0 :
                test_name == "replacement" || test_name == "resets" || test_name == "crossing" ? 400_000.0 :
                200_000.0;
     #(limit_ns);
