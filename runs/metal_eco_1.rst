@@ -155,7 +155,16 @@ driver of bit 24 takes 1.08 ns to drive the branches to three groups, and
 the count's chain through g3, g2 and g10 adds four spares of 0.4 to 0.8 ns
 each, because each drives a long wire with size 1 or 2.
 
-The miss stays open (``signoff/pending``). A change in metal cannot size a
+The sign-off command's own timing of this layout (``signoff run --only
+logic,timing,layout,decks``) gave the same -1.8751 ns in the func and mbist
+modes, and every other check of those groups passed, the frozen base
+layers, pins, pin order, outline and ports with no change and 55 nets
+rerouted. At the top the banks' timing view carries the miss as a minimum
+period of 10.455 ns at their clock pins (-1.882 ns), and flat timing of the
+hierarchy gives -1.882 ns at the slow corner in the same two modes. The
+gate-level runs with delays passed at both corners with no violation
+outside resets, since their traffic raises few counts and the SDF has no
+derates. The miss stays open (``signoff/pending``). A change in metal cannot size a
 cell or place one nearer, so the next attempt must shorten the logic that
 follows the written entry: the count's carries and its test for 63 can be
 taken from the forwarding multiplexer's outputs per way, which settle about
