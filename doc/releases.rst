@@ -27,7 +27,7 @@ releases and their commands.
    1.0      ``d0b395f``                  ``make signoff THREADS=8 SIGNOFF_OPTIONS=--record``  release_2
    1.1      ``0ba0214``                  ``make signoff THREADS=8 SIGNOFF_OPTIONS=--record``  release_4
    2.0      ``f72fccb``                  ``make signoff SIGNOFF_OPTIONS=--record``            release_6
-   2.1      (figure from run release_7)  (figure from run release_7)                          release_7
+   2.1      ``15319fc``                  ``make signoff SIGNOFF_OPTIONS=--record``            release_7
    =======  ===========================  ===================================================  ============
 
 Release 1.0's command builds both levels to GDS and signs them off, in
@@ -42,20 +42,28 @@ Each release's hand-off is ``make handoff`` at commit ``d0b395f``,
 ``f72fccb``, where make signoff also writes it. Release 2.1's command
 rebuilds release 2.0's routed databases from commit ``f72fccb``, checks them
 against run release_6's checksums and builds the fix in metal on them
-(integration notes, section 11). Its time and hand-off are (figure from run
-release_7). The runs named here have their records in ``runs/``.
+(integration notes, section 11). It took 110.5 minutes at 4 threads and writes
+the hand-off (run release_7). The runs named here have their records in ``runs/``.
 
 2. Release 2.1
 ==============
 
-**Release 2.1** is a metal-only revision of release 2.0, at commit (figure
-from run release_7). The base layers of both levels are release 2.0's, and
-only metal and via layers differ. A reservation whose owner does not send
-its store again now ends after at most 192 writes of its line's entry,
-because every probe that writes the entry of a reserved line raises its
-count (specification, section 3.8, and design review, section 5, W11). The ID register
-and the IDCODE read revision 3. The sign-off run, the figures against the
-targets and the masks that changed are (figure from run release_7).
+**Release 2.1** (commit ``15319fc``) is a metal-only revision of release
+2.0, and it is not signed off. The base layers of both levels are release
+2.0's, and only Metal1 to Metal5 and Via1 to Via4 differ. A reservation
+whose owner does not send its store again now ends after at most 192
+writes of its line's entry, because every probe that writes the entry of a
+reserved line back raises its count (specification, section 3.8, and design
+review, section 5, W11). The ID register and the IDCODE read revision 3.
+
+``make signoff`` from a clean checkout of that commit (run release_7) gave
+SIGNOFF OPEN at both levels. The open items are one miss and its images:
+the bank's tag loop misses setup at the slow corner by 1.875 ns through the
+change's spare cells, the top reads it as the banks' minimum period
+(-1.882 ns), and flat timing of the hierarchy gives -1.882 ns
+(``signoff/pending``; run metal_eco_1, section 4). Every other check of the
+sign-off command and of the project passed, with the figures of the
+README's Table 1.
 
 3. Release 2.0
 ==============

@@ -87,6 +87,7 @@ the report, review or failing test that calls for it.
    release_6             both         sign-off      +0.052    0.000       +0.063    0           0      n/r         59,192
    protocol_model_2_1    both         models        n/r       n/r         n/r       n/r         n/r    n/r         n/r
    metal_eco_1           dcache_bank  ECO (metal)   -1.875    -18.370     +0.314    0           0      306,563     16,684
+   release_7             both         sign-off      -1.875    -18.370     +0.059    0           0      n/r         125,928
    ====================  ===========  ============  ========  ==========  ========  ==========  =====  ==========  =======
 
 The four band runs share one record, band_study. bank_route_1 gathers five
@@ -206,6 +207,12 @@ reservation count, and metal_eco_1 builds release 2.1's change in metal on
 release 2.0's layouts, rebuilt from their commit. Its row gives the bank,
 whose tag loop misses setup through the change's spare cells, at the
 sign-off extraction. The top's change, the revision stub, moves no figure.
+
+release_7 is the run of ``make signoff`` of release 2.1 from a clean
+checkout of commit ``15319fc``. Its row gives the bank's tag loop, the one
+open item, and the cell count of both levels. It rebuilt metal_eco_1's
+layouts byte for byte, and make ended with status 2 on the flat timing of
+the hierarchy, which the same miss sets.
 
 ``runs/signoff.csv`` is generated: the sign-off command writes it in a run
 with ``--record`` (``make signoff SIGNOFF_OPTIONS=--record``), and the

@@ -9,12 +9,12 @@ dcache,core_area_um2,9.67473e+06
 dcache,die_area_um2,9.72873e+06
 dcache,excepted_endpoints,3508
 dcache,exceptions,15
-dcache,hold_slack_ns,0.062664
+dcache,hold_slack_ns,0.062667
 dcache,max_delays_ns,88.8595
 dcache,period_ns,8.573
-dcache,power_mw,135.127
-dcache,setup_slack_ns,0.051743
-dcache,synth_cells,34542
+dcache,power_mw,135.188
+dcache,setup_slack_ns,0.051742
+dcache,synth_cells,35227
 dcache,timed_endpoints,59893
 dcache,wire_length_um,8.33063e+06
 dcache_bank,bench_accesses_per_cycle,3.658
@@ -27,13 +27,13 @@ dcache_bank,core_area_um2,1.50782e+06
 dcache_bank,die_area_um2,1.51789e+06
 dcache_bank,excepted_endpoints,0
 dcache_bank,exceptions,3
-dcache_bank,hold_slack_ns,0.05874
+dcache_bank,hold_slack_ns,0.058739
 dcache_bank,period_ns,8.573
-dcache_bank,power_mw,24.0328
-dcache_bank,setup_slack_ns,0.327152
-dcache_bank,synth_cells,11417
+dcache_bank,power_mw,24.0478
+dcache_bank,setup_slack_ns,-1.87511
+dcache_bank,synth_cells,11749
 dcache_bank,timed_endpoints,26981
-dcache_bank,wire_length_um,1.49004e+06
+dcache_bank,wire_length_um,1.49617e+06
 dcache_bank-eco,bench_accesses_per_cycle,3.658
 dcache_bank-eco,bench_load_hit_cycles,9
 dcache_bank-eco,bench_quarter_accesses_per_cycle,0.883
