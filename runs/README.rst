@@ -216,7 +216,7 @@ the hierarchy, which the same miss sets.
 
 ``runs/signoff.csv`` is generated: the sign-off command writes it in a run
 with ``--record`` (``make signoff SIGNOFF_OPTIONS=--record``), and the
-committed file holds the rows of release 2.0 (runs release_5 and release_6,
-equal), of ``dcache_bank`` and ``dcache``, with release 1.1's ECO rows
+committed file holds the rows of release 2.1 (run release_7) of
+``dcache_bank`` and ``dcache``, with release 1.1's ECO rows
 (``dcache_bank-eco``, ``dcache_eco``) of release_4. It is not edited by
 hand.
