@@ -95,7 +95,14 @@ before the hand-off.
 ===============
 
 ``signoff run --release`` at both levels, each into a folder of its own, on
-this build: see ``signoff/reports/release_bars_release_7.txt``.
+this build, compared the lock and the recorded figures (19 and 20 of them,
+all equal) and failed on the open items alone, since the release bars
+admit nothing open::
+
+   SIGNOFF FAIL dcache_bank (not signed off): 30 passed; failed: slack; not applicable: rebuilt, levels, faults
+   SIGNOFF FAIL dcache (not signed off): 30 passed; failed: slack, levels; not applicable: rebuilt, faults
+
+The excerpt is ``signoff/reports/release_bars_release_7.txt``.
 
 5. Not run
 ==========
