@@ -26,8 +26,13 @@ run rebuilt).
 These notes describe release 2.1, a metal-only revision of release 2.0 whose
 base layers are release 2.0's. Its ports, pins, pin order, outline and notch
 are those of releases 1.0 to 2.0, so the block stands where they stood, and
-only the bank sites inside the outline differ from release 1.0's. Each
-figure names the run that made it.
+only the bank sites inside the outline differ from release 1.0's. Release
+2.1 is not signed off: its banks' tag loop misses setup at the slow corner
+by 1.875 ns, and its timing views carry that miss as a minimum period of
+10.455 ns at the banks' clock pins (run release_7). A chip that needs
+116.64 MHz at the slow corner takes release 2.0 (commit ``f72fccb``), whose
+outline, pins and views are otherwise the same. Each figure names the run
+that made it.
 
 =========================
 1. Outline and placement
