@@ -31,7 +31,7 @@ only the bank sites inside the outline differ from release 1.0's. Release
 by 1.875 ns, and its timing views carry that miss as a minimum period of
 10.455 ns at the banks' clock pins (run release_7). A chip that needs
 116.64 MHz at the slow corner takes release 2.0 (commit ``f72fccb``), whose
-outline, pins and views are otherwise the same. Each figure names the run
+outline and pins are the same. Each figure names the run
 that made it.
 
 =========================
