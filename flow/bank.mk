@@ -109,7 +109,7 @@ SPARE_LIST := $(BANK_BUILD)/3_place_spares.txt
 BANK_LOGS_PLACED := $(LOGS)
 SPARES_USED :=
 else
-METAL_SCRIPTS := flow/bank/metal.tcl flow/bank/metal_patch.tcl flow/bank/metal_final.tcl flow/common/metal_eco.tcl \
+METAL_SCRIPTS := flow/bank/metal.tcl flow/bank/metal_patch.tcl flow/bank/final.tcl flow/common/metal_eco.tcl \
                  flow/metal_splice.py checks/metal_held.py
 
 $(STAMPS)/6_final: FORCE $(BASE_SUMS) $(BASE_BANK)/6_final.odb $(METAL_SCRIPTS) $(FLOW_COMMON)
@@ -121,7 +121,7 @@ $(BANK_BUILD)/6_final.odb: $(STAMPS)/6_final
 	@grep '^ECO' $(LOGS)/6_metal.log
 	python3 flow/metal_splice.py $(BASE_BANK)/6_final.def $(BANK_BUILD)/6_0_metal_route.def \
 		$(BANK_BUILD)/reports/metal_touched.txt $(BANK_BUILD)/6_0_metal.def
-	$(call PNR_CMD,flow/bank/metal_final.tcl,$(LOGS)/6_final.log) > /dev/null 2>&1 \
+	METAL_DEF=$(BANK_BUILD)/6_0_metal.def $(call PNR_CMD,flow/bank/final.tcl,$(LOGS)/6_final.log) > /dev/null 2>&1 \
 		|| { tail -20 $(LOGS)/6_final.log; exit 1; }
 	python3 checks/metal_held.py $(BASE_BANK)/6_final.def $(BANK_BUILD)/6_final.def $(BANK_BUILD)/reports/metal_touched.txt
 

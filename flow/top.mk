@@ -272,7 +272,7 @@ $(TOP_BUILD)/6_final.def: $(TOP_BUILD)/6_final.sums
 TOP_SPARE_LIST := $(TOP_BUILD)/5_place_spares.txt
 TOP_SPARES_USED :=
 else
-TOP_METAL_SCRIPTS := flow/top/metal.tcl flow/top/metal_patch.tcl flow/top/metal_final.tcl flow/common/metal_eco.tcl \
+TOP_METAL_SCRIPTS := flow/top/metal.tcl flow/top/metal_patch.tcl flow/top/final.tcl flow/common/metal_eco.tcl \
                      flow/metal_splice.py checks/metal_held.py rtl/lib/revision_ties.sv
 
 $(eval $(call input_sums,6_final,$(TOP_METAL_SCRIPTS) $(BACKEND_SCRIPTS) $(BASE_SUMS) $(TOP_SDC) $(BANK_LIB) $(BANK_FAST_LIB) $(BANK_LEF)))
@@ -283,7 +283,7 @@ $(TOP_BUILD)/6_final.def: $(TOP_BUILD)/6_final.sums
 	@grep '^ECO' $(TOP_BUILD)/6_metal.log
 	python3 flow/metal_splice.py $(BASE_TOP)/6_final.def $(TOP_BUILD)/6_0_metal_route.def \
 		$(TOP_BUILD)/reports/metal_touched.txt $(TOP_BUILD)/6_0_metal.def
-	$(call PNR_CMD,flow/top/metal_final.tcl,$(TOP_BUILD)/6_final.log)
+	METAL_DEF=$(TOP_BUILD)/6_0_metal.def $(call PNR_CMD,flow/top/final.tcl,$(TOP_BUILD)/6_final.log)
 	python3 checks/metal_held.py $(BASE_TOP)/6_final.def $@ $(TOP_BUILD)/reports/metal_touched.txt
 
 TOP_SPARE_LIST := $(BASE_TOP)/5_place_spares.txt

@@ -3,7 +3,28 @@
 # ============================================================================
 
 source flow/bank/setup.tcl
-open_stage_corners 5_2_route
+
+# A change in metal ends with its spliced DEF (flow/bank/metal.tcl), which
+# keeps no dont_touch marks, so those of the base are put back.
+if {[info exists ::env(METAL_DEF)]} {
+  source flow/common/metal_eco.tcl
+  define_corners slow fast
+  foreach lib $slow_libs {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $fast_libs {
+    read_liberty -corner fast $lib
+  }
+  read_lef $tech_lef
+  foreach lef $cell_lefs {
+    read_lef $lef
+  }
+  read_def $::env(METAL_DEF)
+  source $platform/setRC.tcl
+  eco_read_dont_touch $build/reports/metal_dont_touch.txt
+} else {
+  open_stage_corners 5_2_route
+}
 
 # The database and DEF are written before any extraction, which drops the
 # router's patches.
@@ -15,6 +36,9 @@ write_verilog $build/6_final.v
 # ----------------------------------------------------------------------------
 
 check_placement -verbose
+if {[info exists ::env(METAL_DEF)]} {
+  report_to final_wiring {check_wiring -verbose}
+}
 report_to final_antennas    {check_antennas}
 report_to final_area        {report_design_area}
 report_to final_cells       {report_cell_usage}

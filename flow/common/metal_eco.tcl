@@ -236,22 +236,23 @@ proc eco_route {bottom top reports} {
   }
   global_route -end_incremental
 
-  set held 0
+  set held {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
     if {[dict exists $::eco_touched [$net getName]]} continue
-    incr held [eco_hold_wire $net]
+    if {[eco_hold_wire $net]} {
+      lappend held $net
+    }
   }
   puts [format "ECO: %d nets touched, %d wires held, %d spares used" \
-    [dict size $::eco_touched] $held [llength $::eco_used]]
+    [dict size $::eco_touched] [llength $held] [llength $::eco_used]]
 
   detailed_route -output_drc $reports/metal_route_drc.rpt \
     -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
 
   # The held wires leave the session again, so that its DEF holds only the
   # touched nets' routes.
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND} || ![$net isSpecial]} continue
+  foreach net $held {
     foreach swire [$net getSWires] {
       odb::dbSWire_destroy $swire
     }
@@ -266,6 +267,18 @@ proc eco_write_touched {file_name} {
     puts $file $name
   }
   close $file
+}
+
+# One change on the loaded base: the patch, the route with every other wire
+# held, and the files that the splice and the final stage read. The patch
+# is sourced at the global level, where its names are the edits' names.
+proc eco_change {patch bottom top reports} {
+  eco_begin $bottom $top
+  uplevel #0 [list source $patch]
+  eco_route $bottom $top $reports
+  eco_write_dont_touch $reports/metal_dont_touch.txt
+  eco_write_touched    $reports/metal_touched.txt
+  eco_write_used       $reports/metal_spares_used.txt
 }
 
 # Record of the used spares: spare, cell, output net, then each input.

@@ -3,7 +3,20 @@
 # ============================================================================
 
 source flow/top/backend.tcl
-open_stage 5_4_eco
+
+# A change in metal ends with its spliced DEF (flow/top/metal.tcl), which
+# keeps no dont_touch marks, so those of the base are put back.
+if {[info exists ::env(METAL_DEF)]} {
+  source flow/common/metal_eco.tcl
+  read_lef $platform/lef/sg13g2_tech.lef
+  read_lef $platform/lef/sg13g2_stdcell.lef
+  read_lef $::env(BANK_LEF)
+  read_def $::env(METAL_DEF)
+  source $platform/setRC.tcl
+  eco_read_dont_touch $build/reports/metal_dont_touch.txt
+} else {
+  open_stage 5_4_eco
+}
 
 # The database and DEF are written before any extraction, which drops the
 # router's patches.
@@ -16,6 +29,9 @@ write_verilog $build/6_final.v
 # ----------------------------------------------------------------------------
 
 check_placement -verbose
+if {[info exists ::env(METAL_DEF)]} {
+  report_to final_wiring {check_wiring -verbose}
+}
 report_to final_antennas    {check_antennas}
 report_to final_area        {report_design_area}
 report_to final_cells       {report_cell_usage}
