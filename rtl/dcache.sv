@@ -804,7 +804,7 @@ module dcache import dcache_pkg::*; (
     .core_alive    (core_alive),
     .count         (count),
     .fill_error    (fill_error),
-    .core_ready    (&bank_ready),
+    .core_ready    (accept),
     .bist_busy     (bist_busy),
     .bist_done     (bist_done),
     .bist_pass     (bist_done && bist_fail == 16'd0),

@@ -139,8 +139,12 @@ module ahb_regs (
   // Request payload
   // ----------------------------------------------------------------------------
 
-  // Loaded only while the request is low, and held until it falls again
-  clock_gate u_gate_payload (
+  // Loaded only while the request is low, and held until it falls again.
+  // The payload and mask gates stay shut in reset, because the core may
+  // still serve a request that its synchroniser took before the reset.
+  clock_gate #(
+    .OPEN_IN_RESET (1'b0)
+  ) u_gate_payload (
     .clk     (hclk),
     .enable  (access && core_action),
     .scan_en (scan_en),
@@ -155,7 +159,9 @@ module ahb_regs (
   end
 
   // Write data arrives in the data phase, before the request is raised
-  clock_gate u_gate_mask (
+  clock_gate #(
+    .OPEN_IN_RESET (1'b0)
+  ) u_gate_mask (
     .clk     (hclk),
     .enable  (pending && request_write && !request),
     .scan_en (scan_en),

@@ -38,7 +38,7 @@ module core_reg_bridge import dcache_pkg::*; (
   // ----------------------------------------------------------------------------
 
   // The word, write flag and mask are held by the bus side while the request
-  // is high, and are sampled only in the serve cycle.
+  // is high, an AHB reset included, and are sampled only in the serve cycle.
   sync_2ff #(
     .RESET_VALUE (1'b0)
   ) u_request_sync (
@@ -76,7 +76,11 @@ module core_reg_bridge import dcache_pkg::*; (
     end
   end
 
-  clock_gate u_gate_data (
+  // Shut in reset, so that a reset cannot change the snapshot while an
+  // acknowledge already in the AHB side's synchroniser still reads it.
+  clock_gate #(
+    .OPEN_IN_RESET (1'b0)
+  ) u_gate_data (
     .clk     (clk),
     .enable  (serve && !request_write),
     .scan_en (scan_en),

@@ -51,7 +51,12 @@ module jtag_tap (
   logic        acknowledge_seen;
   logic        busy_seen;
   logic        done_seen;
+  logic        busy_last;
+  logic        done_last;
+  logic        status_steady;
+  logic        busy_view;
   logic        done_view;
+  logic        done_next;
   logic [15:0] fail_view;
 
   // ----------------------------------------------------------------------------
@@ -119,7 +124,7 @@ module jtag_tap (
     end else if (state == CAPTURE_DR) begin
       case (instruction)
         IR_IDCODE: dr_shift <= {revision, IDCODE_PART};
-        IR_MBIST:  dr_shift <= {13'd0, fail_view, done_view, busy_seen, start_bit};
+        IR_MBIST:  dr_shift <= {13'd0, fail_view, done_view, busy_view, start_bit};
         default:   dr_shift <= '0;
       endcase
     end else if (state == SHIFT_DR) begin
@@ -205,15 +210,29 @@ module jtag_tap (
     .q     (done_seen)
   );
 
+  // busy falls and done rises at one core edge, but their synchronisers can
+  // resolve a tck cycle apart. The view takes the pair only once it has
+  // held for two edges, so a capture never shows a state between two.
+  assign status_steady = busy_seen == busy_last && done_seen == done_last;
+  assign done_next     = status_steady ? done_seen : done_view;
+
   // The fail bits are stable from the edge that raises done until the next
-  // test ends, so they are copied on the rising edge of done as seen here.
+  // test ends, so they are copied when done rises in the view.
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
+      busy_last <= 1'b0;
+      done_last <= 1'b0;
+      busy_view <= 1'b0;
       done_view <= 1'b0;
       fail_view <= '0;
     end else begin
-      done_view <= done_seen;
-      if (!done_seen) begin
+      busy_last <= busy_seen;
+      done_last <= done_seen;
+      if (status_steady) begin
+        busy_view <= busy_seen;
+      end
+      done_view <= done_next;
+      if (!done_next) begin
         fail_view <= '0;
       end else if (!done_view) begin
         fail_view <= bist_fail;
