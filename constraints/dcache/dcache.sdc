@@ -45,9 +45,10 @@ set_timing_derate -late  1.05 -net_delay
 # Mode
 # ----------------------------------------------------------------------------
 
-# Test controls are static in every mode, so they are held by case analysis.
+# test_mode and scan_en are static in every mode, so they are held by case
+# analysis. The BIST select is held in mbist alone.
 switch $mode {
-  func  { set test_mode 0; set scan_enable 0; set bist_select 0 }
+  func  { set test_mode 0; set scan_enable 0; set bist_select {} }
   shift { set test_mode 1; set scan_enable 1; set bist_select {} }
   mbist { set test_mode 0; set scan_enable 0; set bist_select 1 }
 }
@@ -59,8 +60,10 @@ set_case_analysis $test_mode [get_ports test_mode]
 set_case_analysis $scan_enable [get_ports scan_en]
 
 # The BIST select is the BIST controller's bist_en register, which drives every
-# bank's bist_en pin and so the SRAMs' BIST_EN. It is held at 0 in func and at 1
-# in mbist. In shift it is an ordinary scan flop and is left free.
+# bank's bist_en pin and so the SRAMs' BIST_EN. A run starts from functional
+# operation, and the register rises after the drain and falls after the March
+# test, so func times it as a register, both edges included. mbist times the
+# March test, through which it holds 1. In shift it is an ordinary scan flop.
 if {$bist_select ne ""} {
   # Found by its own name, because repair buffers the net to the banks.
   set bist_register [get_cells -filter "ref_name =~ sg13g2_*df*" {u_bist.bist_en$*}]

@@ -38,10 +38,10 @@ proc open_stage {name} {
 # Constraints
 # ----------------------------------------------------------------------------
 
-# The constraints hold scan_en and the BIST select by case analysis. The
-# flow leaves both free: the shift paths from Q to the next flop's SCD are
-# then timed in func and get their hold repair, and repair sees the slew of
-# the BIST select's long net to the four banks, which it otherwise skips.
+# The constraints hold scan_en by case analysis, and the BIST select in
+# mbist. The flow leaves both free: the shift paths from Q to the next
+# flop's SCD are then timed in func and get their hold repair, and repair
+# sees the BIST select's long net to the four banks in every mode.
 proc bist_select_pins {} {
   set register [get_cells -filter "ref_name =~ sg13g2_*df*" {u_bist.bist_en$*}]
   get_pins -of_objects $register -filter "direction == output"
