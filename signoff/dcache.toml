@@ -89,17 +89,17 @@ reason = "asserted asynchronously and released through the core's reset synchron
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ahb.request_write", "u_ahb.request_word", "u_ahb.request_mask"]
-reason = "held by the AHB side from the request's rise until its acknowledge returns; the core reads them only while the synchronised request is high"
+reason = "loaded only while the request is low, behind clock gates that stay shut in an AHB reset, so held from the request's rise until its acknowledge returns, through an AHB reset too; the core reads them only while the synchronised request is high"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_reg_bridge.read_data"]
-reason = "held from the acknowledge's rise until the request falls; the AHB side takes them when the synchronised acknowledge rises"
+reason = "loaded in the cycle before the acknowledge rises, behind a clock gate that stays shut in a core reset, so held until the next read, through a core reset too; the AHB side takes them when the synchronised acknowledge rises"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_bist.fail"]
-reason = "stable from the edge that raises done until the next test ends; the TAP copies them when the synchronised done rises"
+reason = "stable from the edge that raises done until the next test starts or a core reset clears them with done; the TAP copies them when done rises in its view, two tck edges after its synchroniser"
 
 [[crossing]]
 scheme = "other"
