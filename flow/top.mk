@@ -331,7 +331,7 @@ $(TOP_BUILD)/revision.txt: $(TOP_BUILD)/revision.sums
 		grep -E '^(FAIL|All)' $(TOP_BUILD)/revision.log || tail -5 $(TOP_BUILD)/revision.log; \
 		test $$status -eq 0 && grep '^All revision' $(TOP_BUILD)/revision.log > $@
 
-# The top with bit 1 rewired to its tie-low cell must fail.
+# The top with bit 2 rewired to its tie-low cell must fail.
 revision-cases: $(TOP_BUILD)/6_final.def
 	@if $(call revision_check,tests/cases/revision_bit_rewired.tcl,$(TOP_BUILD)/revision_case.log); then \
 		echo "tests/cases/revision_bit_rewired.tcl: the check passed a bad layout"; exit 1; fi

@@ -849,8 +849,8 @@ module dcache_tb;
   localparam logic [11:0] REG_ERROR_CLEAR = 12'h008;
   localparam logic [11:0] REG_BIST_FAIL   = 12'h010;
 
-  // Revision of release 2.1, in ID bits 3:0 and IDCODE bits 31:28
-  localparam logic [3:0]  REVISION        = 4'd3;
+  // Revision of release 2.2, in ID bits 3:0 and IDCODE bits 31:28
+  localparam logic [3:0]  REVISION        = 4'd4;
   localparam logic [31:0] ID_VALUE        = {28'h5644_430, REVISION};
 
   localparam int AHB_OKAY    = 0;
@@ -965,7 +965,7 @@ module dcache_tb;
       fail($sformatf("%s: IDCODE reads %08h, part and manufacturer %07h expected", what, idcode[31:0],
                      IDCODE[27:0]));
     if (id_data[3:0] != REVISION || idcode[31:28] !== REVISION)
-      fail($sformatf("%s: revision %0d in the ID register and %0d in the IDCODE, release 2.1 is revision %0d",
+      fail($sformatf("%s: revision %0d in the ID register and %0d in the IDCODE, release 2.2 is revision %0d",
                      what, id_data[3:0], idcode[31:28], REVISION));
     else
       $display("INFO %s: revision %0d in the ID register (%08h) and in the IDCODE (%08h)", what, REVISION,

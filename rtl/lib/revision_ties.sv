@@ -6,7 +6,7 @@ module revision_ties (
   output logic [3:0] revision
 );
 
-  localparam logic [3:0] VALUE = 4'd3;
+  localparam logic [3:0] VALUE = 4'd4;
 
   logic [3:0] high;
   logic [3:0] low;
