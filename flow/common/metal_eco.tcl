@@ -64,6 +64,27 @@ proc eco_split {net_name new_name} {
   return $new_name
 }
 
+# Moves one input of a placed cell from its net to another.
+proc eco_connect {inst_name pin_name net_name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "eco: no instance $inst_name"
+  }
+  set iterm [$inst findITerm $pin_name]
+  if {$iterm eq "NULL" || ![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+    error "eco: $inst_name/$pin_name is not a wired input"
+  }
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    error "eco: no net $net_name"
+  }
+  eco_touch [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  eco_touch $net
+}
+
 # Wires a spare: each input named in pins leaves its tie and takes the
 # given net, and the output drives out. Every input of a used spare must
 # be named, so that none stays on a tie.
