@@ -642,7 +642,8 @@ Table 11 gives the length of each chain in the routed netlist.
 The TAP follows the IEEE 1149.1 state machine with a 4-bit instruction
 register and provides IDCODE, BYPASS and an MBIST data register that starts
 the memory BIST and reads its result. The block has no boundary-scan register.
-The IDCODE register reads 0x1DC00A6B after reset. Its manufacturer field is
+After reset the IDCODE register holds the value of the interface
+specification, section 5.1 (Table 12). Its manufacturer field is
 not an assigned JEDEC code, and the chip's own code is to be set at
 integration. The instruction codes and the MBIST register are given in the
 interface specification, section 5. The TAP's flops are on no scan chain, so
