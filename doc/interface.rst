@@ -578,7 +578,12 @@ are ignored by Update-DR. A request that reaches the core while a run is
 in progress is dropped. If the banks are clearing, the run starts once they are
 ready. A Capture-DR from 10 ``tck`` cycles after that Update-DR shows busy high
 and done low until the run ends. A run takes the drain, then 7,168 cycles of
-March test, then the clearing of 256 cycles, about 64 us with an empty cache.
+March test, then the clearing of 256 cycles. On an empty cache it lasts about
+9,000 ``clk_core`` cycles (77 us) from that Update-DR until the ports accept
+requests again. About 15 of them bring the start into the core and close the
+ports, about 1,540 drain the banks (specification, section 3.10), about 7,170
+hold the March test and the gaps around the BIST enable, and about 260 clear
+the banks and open the ports.
 
 5.3 A BIST run at the ports
 ---------------------------
