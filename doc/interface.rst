@@ -585,6 +585,19 @@ ports, about 1,540 drain the banks (specification, section 3.10), about 7,170
 hold the March test and the gaps around the BIST enable, and about 260 clear
 the banks and open the ports.
 
+The start leaves the TAP on later ``tck`` edges, through a four-phase
+handshake with the core. ``tck`` must therefore run for at least 8 cycles
+after the rising edge that leaves that Update-DR, with the core out of reset,
+for the handshake to complete. The TAP raises its request at the first of
+these edges. The core's acknowledge follows each change of the request within
+4 ``clk_core`` cycles (34.3 ns, less than a ``tck`` cycle at the frequencies
+of Table 1), and the TAP sees each change of the acknowledge through its
+two-flop synchroniser within 3 edges. It lowers the request at the edge after
+it sees the acknowledge, at the fifth edge at the latest, and sees the
+acknowledge fall by the eighth. If ``tck`` stops before the first of these
+edges, no run starts until it runs again. If it stops while the request is
+high, every core reset lets the same start begin another run (Table 16).
+
 5.3 A BIST run at the ports
 ---------------------------
 
@@ -904,9 +917,10 @@ its set (section 2.4), which changes no data.
        value read before the reset or with ERROR. The order is free. Accesses
        during the reset end with ERROR.
    * - A BIST start and a core reset
-     - A start written to the MBIST register during a core reset, or shortly
-       before it, can begin a run after the reset, once the banks are ready.
-       A run in progress at the reset is abandoned.
+     - A start written to the MBIST register during a core reset, or whose
+       handshake (section 5.2) has not completed when the reset begins, can
+       begin a run after the reset, once the banks are ready. A run in
+       progress at the reset is abandoned.
    * - Each reset alone in mid-transfer
      - As Table 15. A core reset drops engine requests and responses and
        memory beats in flight together with the memory controller. An
