@@ -448,8 +448,9 @@ A transfer is taken when ``hsel``, ``hready`` and ``htrans[1]`` are high
 32 bits wide at word addresses, and ``haddr[1:0]`` are ignored. A read returns
 the whole word for any ``hsize``. A write to ERROR_CLEAR takes effect only if it
 writes byte lane 0 (a word, a halfword at ``haddr[1]`` = 0 or a byte at
-``haddr[1:0]`` = 0). Writes to read-only registers are ignored. Addresses not
-in Table 9 read as 0, ignore writes and answer OKAY.
+``haddr[1:0]`` = 0). ERROR_CLEAR reads as 0. Writes to read-only registers
+are ignored. Addresses not in Table 9 read as 0, ignore writes and answer
+OKAY.
 
 The registers marked core in Table 9 live in the ``clk_core`` domain and are
 reached by a request and acknowledge handshake. An access to them holds
