@@ -454,8 +454,14 @@ OKAY.
 
 The registers marked core in Table 9 live in the ``clk_core`` domain and are
 reached by a request and acknowledge handshake. An access to them holds
-``hreadyout`` low for up to 8 ``hclk`` cycles, or up to 16 when it follows
-another core register access directly. While the core is in reset, an access
+``hreadyout`` low for up to 8 ``hclk`` cycles, or up to 16 when its address
+phase is sampled at the edge that completes another core register access or
+at one of the 3 ``hclk`` edges after it. Such an access first waits for the
+earlier handshake to return to zero. The earlier request falls one edge
+before its access completes, the core lowers its acknowledge within 4
+``clk_core`` cycles (34.3 ns), and the bus side sees that through its two-flop
+synchroniser within 3 ``hclk`` edges, so a new request may have to wait
+until the fifth edge after the completion. While the core is in reset, an access
 to a core register ends with the two-cycle ERROR response (``hresp`` high with
 ``hreadyout`` low for one cycle, then with ``hreadyout`` high).
 
