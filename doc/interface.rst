@@ -461,7 +461,9 @@ earlier handshake to return to zero. The earlier request falls one edge
 before its access completes, the core lowers its acknowledge within 4
 ``clk_core`` cycles (34.3 ns), and the bus side sees that through its two-flop
 synchroniser within 3 ``hclk`` edges, so a new request may have to wait
-until the fifth edge after the completion. While the core is in reset, an access
+until the fifth edge after the completion. These bounds hold with
+``clk_core`` and ``hclk`` at the frequencies of Table 1, or with a slower
+``hclk``. While the core is in reset, an access
 to a core register ends with the two-cycle ERROR response (``hresp`` high with
 ``hreadyout`` low for one cycle, then with ``hreadyout`` high).
 
