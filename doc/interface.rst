@@ -463,9 +463,12 @@ before its access completes, the core lowers its acknowledge within 4
 synchroniser within 3 ``hclk`` edges, so a new request may have to wait
 until the fifth edge after the completion. These bounds hold with
 ``clk_core`` and ``hclk`` at the frequencies of Table 1, or with a slower
-``hclk``. While the core is in reset, an access
-to a core register ends with the two-cycle ERROR response (``hresp`` high with
-``hreadyout`` low for one cycle, then with ``hreadyout`` high).
+``hclk``. Other accesses (the ID register, reads of ERROR_CLEAR, writes to
+read-only registers and unmapped addresses) complete without wait states.
+While the core is in reset, every access to a core register ends with the
+two-cycle ERROR response (``hresp`` high with ``hreadyout`` low for one
+cycle, then with ``hreadyout`` high), reads of ERROR_CLEAR and writes to
+STATUS, BIST_FAIL and the counters included.
 
 4.2 Register map
 ----------------
