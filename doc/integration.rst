@@ -693,8 +693,9 @@ sections 2.2, 2.4 and 7, gives the outcome of every case in every release.
 
 The AHB-Lite register slave runs on ``hclk`` and decodes ``haddr[11:0]``.
 Its register map, its wait states for registers of the core domain and its
-responses while the core is in reset are given in the interface
-specification, section 4. The ID register and the IDCODE read revision 3 in
+responses during and just after a core reset are given in the interface
+specification, sections 4 and 6.3.
+The ID register and the IDCODE read revision 3 in
 release 2.1, 2 in release 2.0 and 1 in releases 1.0 and 1.1. Releases 1.0
 and 1.1 are told apart by the commit and the checksums in the manifest of
 the hand-off views (section 10).

@@ -465,10 +465,12 @@ until the fifth edge after the completion. These bounds hold with
 ``clk_core`` and ``hclk`` at the frequencies of Table 1, or with a slower
 ``hclk``. Other accesses (the ID register, reads of ERROR_CLEAR, writes to
 read-only registers and unmapped addresses) complete without wait states.
-While the core is in reset, every access to a core register ends with the
-two-cycle ERROR response (``hresp`` high with ``hreadyout`` low for one
-cycle, then with ``hreadyout`` high), reads of ERROR_CLEAR and writes to
-STATUS, BIST_FAIL and the counters included.
+While the core is in reset, and after ``rst_core_n`` is released until the bus
+side sees the core running (up to 5 ``hclk`` cycles after the release, section
+6.3), every access to a core register ends with the two-cycle ERROR response
+(``hresp`` high with ``hreadyout`` low for one cycle, then with ``hreadyout``
+high), reads of ERROR_CLEAR and writes to STATUS, BIST_FAIL and the counters
+included.
 
 4.2 Register map
 ----------------
@@ -692,6 +694,15 @@ the first cycle in which ``req_ready`` is high.
 After ``hresetn`` is released, a transfer whose address phase is sampled at the
 first ``hclk`` edge is taken. With the core running, a core register access
 made then completes with OKAY and the current value.
+
+After ``rst_core_n`` is released, core register accesses still end with ERROR
+until the bus side sees the core running. The core raises its running flag at
+the third ``clk_core`` edge after the release, two edges of the reset
+synchroniser and one of the flag (25.7 ns), and the bus side's two-flop
+synchroniser takes up to 3 ``hclk`` cycles more (38.6 ns). That is 64.3 ns, or
+5.0 ``hclk`` cycles at the clocks of the specification, Table 8, so an access
+whose address phase is sampled at the sixth ``hclk`` edge after the release or
+later is taken.
 
 After ``trst_n`` is released with ``tms`` high, the TAP is in Test-Logic-Reset.
 An instruction scan can begin at the first ``tck`` edge.
@@ -927,7 +938,8 @@ its set (section 2.4), which changes no data.
    * - A core register access and a core reset
      - An access that meets the start of a core reset ends either with the
        value read before the reset or with ERROR. The order is free. Accesses
-       during the reset end with ERROR.
+       during the reset, and for up to 5 ``hclk`` cycles after its release
+       (section 6.3), end with ERROR.
    * - A BIST start and a core reset
      - A start written to the MBIST register during a core reset, or whose
        handshake (section 5.2) has not completed when the reset begins, can
