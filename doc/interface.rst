@@ -176,7 +176,8 @@ A request is taken at a rising edge of ``clk_core`` at which ``req_valid`` and
 ``req_ready`` are both high. The cache samples the request fields only at that
 edge. ``req_ready`` does not depend on ``req_valid``. It is low while the core
 is in reset, while the banks clear their arrays, and from the start of a BIST
-run until the banks have cleared after it.
+run until the banks have cleared after it. An engine may lower ``req_valid``,
+or change the request, before the request is taken.
 
 A response is offered with ``rsp_valid`` high and is held, with its fields
 unchanged, until an edge at which ``rsp_ready`` is high. ``rsp_valid`` does not
@@ -429,7 +430,8 @@ The memory controller must keep these rules:
    before the read was accepted.
 3. Each read gets exactly one fill. Fills of different reads can return in any
    order. The two beats of one line can have idle cycles between them, but no
-   beat of another line.
+   beat of another line. A fill beat that has not been taken may be withdrawn
+   or changed.
 4. Reads and writebacks are accepted within a bounded time, whether or not the
    cache takes fills at the time.
 
