@@ -176,7 +176,8 @@ A request is taken at a rising edge of ``clk_core`` at which ``req_valid`` and
 ``req_ready`` are both high. The cache samples the request fields only at that
 edge. ``req_ready`` does not depend on ``req_valid``. It is low while the core
 is in reset, while the banks clear their arrays, and from the start of a BIST
-run until the banks have cleared after it.
+run until the banks have cleared after it. An engine may lower ``req_valid``,
+or change the request, before the request is taken.
 
 A response is offered with ``rsp_valid`` high and is held, with its fields
 unchanged, until an edge at which ``rsp_ready`` is high. ``rsp_valid`` does not
@@ -429,7 +430,8 @@ The memory controller must keep these rules:
    before the read was accepted.
 3. Each read gets exactly one fill. Fills of different reads can return in any
    order. The two beats of one line can have idle cycles between them, but no
-   beat of another line.
+   beat of another line. A fill beat that has not been taken may be withdrawn
+   or changed.
 4. Reads and writebacks are accepted within a bounded time, whether or not the
    cache takes fills at the time.
 
@@ -448,15 +450,29 @@ A transfer is taken when ``hsel``, ``hready`` and ``htrans[1]`` are high
 32 bits wide at word addresses, and ``haddr[1:0]`` are ignored. A read returns
 the whole word for any ``hsize``. A write to ERROR_CLEAR takes effect only if it
 writes byte lane 0 (a word, a halfword at ``haddr[1]`` = 0 or a byte at
-``haddr[1:0]`` = 0). Writes to read-only registers are ignored. Addresses not
-in Table 9 read as 0, ignore writes and answer OKAY.
+``haddr[1:0]`` = 0). ERROR_CLEAR reads as 0. Writes to read-only registers
+are ignored. Addresses not in Table 9 read as 0, ignore writes and answer
+OKAY.
 
 The registers marked core in Table 9 live in the ``clk_core`` domain and are
 reached by a request and acknowledge handshake. An access to them holds
-``hreadyout`` low for up to 8 ``hclk`` cycles, or up to 16 when it follows
-another core register access directly. While the core is in reset, an access
-to a core register ends with the two-cycle ERROR response (``hresp`` high with
-``hreadyout`` low for one cycle, then with ``hreadyout`` high).
+``hreadyout`` low for up to 8 ``hclk`` cycles, or up to 16 when its address
+phase is sampled at the edge that completes another core register access or
+at one of the 3 ``hclk`` edges after it. Such an access first waits for the
+earlier handshake to return to zero. The earlier request falls one edge
+before its access completes, the core lowers its acknowledge within 4
+``clk_core`` cycles (34.3 ns), and the bus side sees that through its two-flop
+synchroniser within 3 ``hclk`` edges, so a new request may have to wait
+until the fifth edge after the completion. These bounds hold with
+``clk_core`` and ``hclk`` at the frequencies of Table 1, or with a slower
+``hclk``. Other accesses (the ID register, reads of ERROR_CLEAR, writes to
+read-only registers and unmapped addresses) complete without wait states.
+While the core is in reset, and after ``rst_core_n`` is released until the bus
+side sees the core running (up to 5 ``hclk`` cycles after the release, section
+6.3), every access to a core register ends with the two-cycle ERROR response
+(``hresp`` high with ``hreadyout`` low for one cycle, then with ``hreadyout``
+high), reads of ERROR_CLEAR and writes to STATUS, BIST_FAIL and the counters
+included.
 
 4.2 Register map
 ----------------
@@ -578,7 +594,25 @@ are ignored by Update-DR. A request that reaches the core while a run is
 in progress is dropped. If the banks are clearing, the run starts once they are
 ready. A Capture-DR from 10 ``tck`` cycles after that Update-DR shows busy high
 and done low until the run ends. A run takes the drain, then 7,168 cycles of
-March test, then the clearing of 256 cycles, about 64 us with an empty cache.
+March test, then the clearing of 256 cycles. On an empty cache it lasts about
+9,000 ``clk_core`` cycles (77 us) from that Update-DR until the ports accept
+requests again. About 15 of them bring the start into the core and close the
+ports, about 1,540 drain the banks (specification, section 3.10), about 7,170
+hold the March test and the gaps around the BIST enable, and about 260 clear
+the banks and open the ports.
+
+The start leaves the TAP on later ``tck`` edges, through a four-phase
+handshake with the core. ``tck`` must therefore run for at least 8 cycles
+after the rising edge that leaves that Update-DR, with the core out of reset,
+for the handshake to complete. The TAP raises its request at the first of
+these edges. The core's acknowledge follows each change of the request within
+4 ``clk_core`` cycles (34.3 ns, less than a ``tck`` cycle at the frequencies
+of Table 1), and the TAP sees each change of the acknowledge through its
+two-flop synchroniser within 3 edges. It lowers the request at the edge after
+it sees the acknowledge, at the fifth edge at the latest, and sees the
+acknowledge fall by the eighth. If ``tck`` stops before the first of these
+edges, no run starts until it runs again. If it stops while the request is
+high, every core reset lets the same start begin another run (Table 16).
 
 5.3 A BIST run at the ports
 ---------------------------
@@ -662,6 +696,15 @@ the first cycle in which ``req_ready`` is high.
 After ``hresetn`` is released, a transfer whose address phase is sampled at the
 first ``hclk`` edge is taken. With the core running, a core register access
 made then completes with OKAY and the current value.
+
+After ``rst_core_n`` is released, core register accesses still end with ERROR
+until the bus side sees the core running. The core raises its running flag at
+the third ``clk_core`` edge after the release, two edges of the reset
+synchroniser and one of the flag (25.7 ns), and the bus side's two-flop
+synchroniser takes up to 3 ``hclk`` cycles more (38.6 ns). That is 64.3 ns, or
+5.0 ``hclk`` cycles at the clocks of the specification, Table 8, so an access
+whose address phase is sampled at the sixth ``hclk`` edge after the release or
+later is taken.
 
 After ``trst_n`` is released with ``tms`` high, the TAP is in Test-Logic-Reset.
 An instruction scan can begin at the first ``tck`` edge.
@@ -897,11 +940,13 @@ its set (section 2.4), which changes no data.
    * - A core register access and a core reset
      - An access that meets the start of a core reset ends either with the
        value read before the reset or with ERROR. The order is free. Accesses
-       during the reset end with ERROR.
+       during the reset, and for up to 5 ``hclk`` cycles after its release
+       (section 6.3), end with ERROR.
    * - A BIST start and a core reset
-     - A start written to the MBIST register during a core reset, or shortly
-       before it, can begin a run after the reset, once the banks are ready.
-       A run in progress at the reset is abandoned.
+     - A start written to the MBIST register during a core reset, or whose
+       handshake (section 5.2) has not completed when the reset begins, can
+       begin a run after the reset, once the banks are ready. A run in
+       progress at the reset is abandoned.
    * - Each reset alone in mid-transfer
      - As Table 15. A core reset drops engine requests and responses and
        memory beats in flight together with the memory controller. An
