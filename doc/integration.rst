@@ -23,13 +23,14 @@ integration-tables``) and are not edited by hand. They were last written from
 the routed layout of release 2.0 (run top_route_4, which the release's own
 run rebuilt).
 
-These notes describe release 2.1, a metal-only revision of release 2.0 whose
+These notes describe release 2.2, a metal-only revision of release 2.0 whose
 base layers are release 2.0's. Its ports, pins, pin order, outline and notch
 are those of releases 1.0 to 2.0, so the block stands where they stood, and
 only the bank sites inside the outline differ from release 1.0's. Release
-2.1 is not signed off: its banks' tag loop misses setup at the slow corner
-by 1.875 ns, and its timing views carry that miss as a minimum period of
-10.455 ns at the banks' clock pins (run release_7). A chip that needs
+2.2 keeps release 2.1's bank, and like release 2.1 it is not signed off:
+the banks' tag loop misses setup at the slow corner by 1.875 ns, and their
+timing views carry that miss as a minimum period of 10.455 ns at the banks'
+clock pins (run release_7). A chip that needs
 116.64 MHz at the slow corner takes release 2.0 (commit ``f72fccb``), whose
 outline and pins are the same. Each figure names the run
 that made it.
@@ -695,8 +696,9 @@ The AHB-Lite register slave runs on ``hclk`` and decodes ``haddr[11:0]``.
 Its register map, its wait states for registers of the core domain and its
 responses during and just after a core reset are given in the interface
 specification, sections 4 and 6.3.
-The ID register and the IDCODE read revision 3 in
-release 2.1, 2 in release 2.0 and 1 in releases 1.0 and 1.1. Releases 1.0
+The ID register and the IDCODE read revision 4 in
+release 2.2, 3 in release 2.1, 2 in release 2.0 and 1 in releases 1.0 and
+1.1. Releases 1.0
 and 1.1 are told apart by the commit and the checksums in the manifest of
 the hand-off views (section 10).
 
@@ -777,7 +779,8 @@ needs the pin shapes and their way to the edge cut out of the blockages first.
 ==========================
 
 Release 2.0 carries spare cells at both levels for a later fix in metal alone
-(specification, section 9.6), and release 2.1 is the first such fix. Each
+(specification, section 9.6). Release 2.1 is the first such fix, and
+release 2.2 the second. Each
 level's spare map lists every spare cell with its group, instance, cell, place
 and orientation in the level's own frame, as the level's final database holds
 it. The bank's map is ``build/dcache_bank/final/dcache_bank_spares.txt``
@@ -828,3 +831,14 @@ moves the stub of revision bit 0 to its tie-high cell and takes the new
 bank's timing views. The spare map of each level marks the spares that the
 fix uses. The bank's change reroutes 26 nets and adds 29, the top's reroutes 2, and
 every other net of both levels keeps its wire exactly (run metal_eco_1).
+
+Release 2.2 was built in the same way on the same base, with release 2.1's
+bank. Its top takes 13 spares of groups g16, g17, g22, g27 and g73
+(specification, section 9.6): STATUS bit 0 from the ports' accept term, the
+three clock gates of the register crossing shut in reset, and the TAP's view
+of busy and done. Three of the spares are flops, which take their clock from
+the TAP's leaf net of the ``tck`` tree and their reset from the TAP's reset
+net, and stay out of the scan chains as the TAP's other flops do. The revision
+stubs of bits 1 and 2 move to their other cells. The top's change reroutes 28
+nets and adds 13, and every other net keeps its wire exactly (run
+metal_eco_2).

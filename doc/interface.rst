@@ -12,15 +12,17 @@ through four cache banks. The engines and the memory controller run on
 ``clk_core``. The AHB-Lite registers run on ``hclk`` and the test access port
 on ``tck``. This document gives what is seen at the ports and registers of
 ``dcache`` and of its bank partition ``dcache_bank``. The internal design is
-described in the specification, which describes release 2.1, a metal-only
-revision of release 2.0. Releases 1.1, 2.0 and 2.1 keep every port and
-register of release 1.0 with its values, but for the revision field of
-releases 2.0 and 2.1 (section 4.2). The outcomes that differ from release
-1.0 are marked "release 1.1", and they hold in releases 2.0 and 2.1 too,
-except where an outcome marked "release 2.1" replaces them. Release 2.0
-behaves at the ports as release 1.1 does. Release 2.1 differs where a
-reserved line's entry is written by probes other than its owner's store
-(specification, section 3.8).
+described in the specification, which describes release 2.2, a metal-only
+revision of release 2.0. Releases 1.1 to 2.2 keep every port and register of
+release 1.0 with its values, but for the revision field of releases 2.0 to
+2.2 (section 4.2). The outcomes that differ from release 1.0 are marked
+"release 1.1", and they hold in releases 2.0 to 2.2 too, except where an
+outcome marked "release 2.1" replaces them. Release 2.0 behaves at the ports
+as release 1.1 does. Release 2.1 differs where a reserved line's entry is
+written by probes other than its owner's store (specification, section 3.8),
+and its outcomes hold in release 2.2. Release 2.2 corrects STATUS bit 0
+during a BIST run, the register accesses that meet a reset and the TAP's
+capture of busy and done, to the rules below.
 
 ===========
 1. Ports
@@ -484,7 +486,7 @@ Table 9 gives the register map.
    ==============================  =============  ======  =====  ==============  ============================================
    Offset                          Name           Access  Core   Reset           Description
    ==============================  =============  ======  =====  ==============  ============================================
-   0x000                           ID             RO      no     0x56444303      block identity, revision in bits 3:0
+   0x000                           ID             RO      no     0x56444304      block identity, revision in bits 3:0
    0x004                           STATUS         RO      yes    0x00000000      Table 10
    0x008                           ERROR_CLEAR    WO      yes                    write 1 to bit 4+b to clear bank b's fill error
    0x010                           BIST_FAIL      RO      yes    0x00000000      bit 4b+k: bank b, SRAM k failed
@@ -493,10 +495,11 @@ Table 9 gives the register map.
 
 The revision in bits 3:0 of the ID register is also the IDCODE's version
 field (section 5.1). It is 1 in releases 1.0 and 1.1 (ID 0x56444301), 2 in
-release 2.0 (ID 0x56444302) and 3 in release 2.1 (ID 0x56444303). The
-revision is set by tie cells that a change in metal alone can rewire
-(integration notes, section 11), so a metal revision of 2.0 reads a new
-value without a new base layer. Release 2.1 is such a revision.
+release 2.0 (ID 0x56444302), 3 in release 2.1 (ID 0x56444303) and 4 in
+release 2.2 (ID 0x56444304). The revision is set by tie cells that a change
+in metal alone can rewire (integration notes, section 11), so a metal
+revision of 2.0 reads a new value without a new base layer. Releases 2.1
+and 2.2 are such revisions.
 
 Table 10 gives the STATUS fields. The reset values are those after
 ``rst_core_n``.
@@ -560,16 +563,16 @@ Shift-DR. Table 12 lists the instructions.
    =======  ========  ========  ==================================================
    Code     Name      Length    Data register
    =======  ========  ========  ==================================================
-   0001     IDCODE    32        0x3DC00A6B, loaded in Test-Logic-Reset
+   0001     IDCODE    32        0x4DC00A6B, loaded in Test-Logic-Reset
    1000     MBIST     19        Table 13
    1111     BYPASS    1         captures 0
    others   BYPASS    1         captures 0
    =======  ========  ========  ==================================================
 
-The IDCODE holds the revision (0x3 in release 2.1, 0x2 in release 2.0 with
-IDCODE 0x2DC00A6B, 0x1 in releases 1.0 and 1.1) in bits 31:28, part number
-0xDC00 in bits 27:12
-and 0x535 in the manufacturer field, bits 11:1. That field is not an assigned
+The IDCODE holds the revision (0x4 in release 2.2, 0x3 in release 2.1 with
+IDCODE 0x3DC00A6B, 0x2 in release 2.0 with IDCODE 0x2DC00A6B, 0x1 in
+releases 1.0 and 1.1) in bits 31:28, part number 0xDC00 in bits 27:12 and
+0x535 in the manufacturer field, bits 11:1. That field is not an assigned
 JEDEC code, and the chip's own code is to be set at chip integration.
 
 5.2 MBIST register
@@ -593,7 +596,8 @@ further run needs the bit written to 0 and then to 1 again. The other fields
 are ignored by Update-DR. A request that reaches the core while a run is
 in progress is dropped. If the banks are clearing, the run starts once they are
 ready. A Capture-DR from 10 ``tck`` cycles after that Update-DR shows busy high
-and done low until the run ends. A run takes the drain, then 7,168 cycles of
+and done low until the run ends, and busy low and done high after it, with
+no capture between the two that shows both low. A run takes the drain, then 7,168 cycles of
 March test, then the clearing of 256 cycles. On an empty cache it lasts about
 9,000 ``clk_core`` cycles (77 us) from that Update-DR until the ports accept
 requests again. About 15 of them bring the start into the core and close the
@@ -622,7 +626,7 @@ already taken are served to the end, and each gets its response. Misses are
 filled and replayed, and all DIRTY lines are written back, so memory traffic
 continues for a while. ``mem_fill_ready`` then stays low until the banks have
 cleared after the March test. The registers stay readable, with STATUS
-showing busy. When the banks are ready, ``req_ready`` rises again. Data stored
+showing busy and core ready low. When the banks are ready, ``req_ready`` rises again. Data stored
 before the run are kept in memory, and the first requests after it miss.
 
 =========
