@@ -635,7 +635,8 @@ its flow. Each comes from a run record.
        simulation from a zero start.
      - high
      - Every clock gate is held open while its reset is asserted
-       (specification, section 8).
+       (specification, section 8), but for the three gates of the register
+       crossing, which release 2.2 keeps shut (section 12, P2).
      - every bench run; the reset check of ``checks/``
    * - I3
      - The fill channel stayed open while the banks cleared their tags.
