@@ -88,6 +88,7 @@ the report, review or failing test that calls for it.
    protocol_model_2_1    both         models        n/r       n/r         n/r       n/r         n/r    n/r         n/r
    metal_eco_1           dcache_bank  ECO (metal)   -1.875    -18.370     +0.314    0           0      306,563     16,684
    release_7             both         sign-off      -1.875    -18.370     +0.059    0           0      n/r         125,928
+   metal_eco_2           dcache       ECO (metal)   +0.052    0.000       +0.071    0           0      n/r         56,522
    ====================  ===========  ============  ========  ==========  ========  ==========  =====  ==========  =======
 
 The four band runs share one record, band_study. bank_route_1 gathers five
@@ -213,6 +214,11 @@ checkout of commit ``15319fc``. Its row gives the bank's tag loop, the one
 open item, and the cell count of both levels. It rebuilt metal_eco_1's
 layouts byte for byte, and make ended with status 2 on the flat timing of
 the hierarchy, which the same miss sets.
+
+metal_eco_2 builds release 2.2's change in metal on release 2.0's top, with
+release 2.1's bank. Its row gives the top's own paths at the sign-off
+extraction (hold at the fast corner) and its placed standard cells, as the
+spare check counts them.
 
 ``runs/signoff.csv`` is generated: the sign-off command writes it in a run
 with ``--record`` (``make signoff SIGNOFF_OPTIONS=--record``), and the
