@@ -324,6 +324,9 @@ module dcache_tb;
   longint      last_long_run     = 0;
   bit          bist_expected     = 0;
   int          bist_stretches    = 0;
+  longint      open_edges        = 0;
+  longint      closed_edges      = 0;
+  realtime     reopen_time       = 0;
 
   initial begin
     for (int p = 0; p < PORTS; p++) begin
@@ -489,12 +492,19 @@ module dcache_tb;
                          edge_count - core_release_edge));
     end
 
+    if (all_low)
+      closed_edges++;
+    else
+      open_edges++;
+
     // long stretches with every port closed
     if (all_low && rst_core_n) begin
       not_ready_run++;
     end else begin
       if (not_ready_run >= 2000)
         long_stretch_end();
+      if (not_ready_run > 0 && rst_core_n)
+        reopen_time = $realtime - core_period / 2.0;
       not_ready_run = 0;
     end
 
@@ -2057,6 +2067,110 @@ module dcache_tb;
       end
   endtask
 
+  // core_reset_read: a core reset that meets a read of counter 1 of bank 0,
+  // which one load miss has set to 1, ends it with ERROR or with 1. The
+  // reset falls at a random point of each half hclk cycle from 1 to 10
+  // clk_core cycles after the edge that takes the address, which spans the
+  // handshake.
+  localparam int READ_RESET_TIMES  = 12;
+  localparam int READ_RESET_CYCLES = 8;
+
+  task automatic case_core_reset_read();
+    logic [11:0] address = counter_addr(0, COUNT_MISSES);
+    int          errors  = 0;
+    $display("INFO core_reset_read at edge %0d", edge_count);
+    for (int i = 0; i < READ_RESET_TIMES; i++) begin
+      logic [31:0] data;
+      int          outcome;
+      real         delay = core_period + (i + random_range(0, 99) / 100.0) * ahb_period / 2.0;
+      load_until_ok(0, 0, make_addr(14'h2C00 + 14'(i), 8'h44, 0, 0));
+      wait_quiet();
+      ahb_read_expect("core_reset_read, misses of bank 0 before the read", address, 32'h1);
+      @(negedge hclk);
+      fork
+        u_ahb.read(address, data, outcome, 1);
+        begin
+          @(posedge hclk);
+          #(delay);
+          core_reset_fall = $realtime;
+          rst_core_n      = 0;
+          #(READ_RESET_CYCLES * core_period);
+          rst_core_n        = 1;
+          core_release_edge = edge_count + 1;
+        end
+      join
+      if (outcome == AHB_ERROR)
+        errors++;
+      else if (outcome != AHB_OKAY || data != 32'h1)
+        fail($sformatf("core_reset_read: core reset %0.1f ns after the address phase of a read of %03h, which held 1: outcome %0d, data %08h; it must end with ERROR or with the value before the reset (interface, Table 16)",
+                       delay, address, outcome, data));
+      wait_core_ready();
+    end
+    $display("INFO core_reset_read: %0d of %0d reads ended with ERROR", errors, READ_RESET_TIMES);
+  endtask
+
+  // ahb_reset_read: hresetn in each eighth of the first four hclk cycles of
+  // a counter read, never on an edge, leaves every fill error bit set. In
+  // reset the bus drives a word write of all ones to ERROR_CLEAR with hsel
+  // low and IDLE, which AHB-Lite allows a manager in reset, so a read cut
+  // by the reset must not turn into that write.
+  localparam int AHB_RESET_TIMES = 32;
+
+  task automatic ahb_reset_bus();
+    u_ahb.hsel   = 0;
+    u_ahb.htrans = 2'b00;
+    u_ahb.haddr  = REG_ERROR_CLEAR;
+    u_ahb.hwrite = 1;
+    u_ahb.hsize  = 3'b010;
+    u_ahb.hwdata = '1;
+  endtask
+
+  task automatic case_ahb_reset_read();
+    int cleared = 0;
+    int outcome;
+    $display("INFO ahb_reset_read at edge %0d", edge_count);
+    for (int b = 0; b < BANKS; b++)
+      u_memory.inject_fill(24'hFFFF_F0 + 24'(b), 64'h0BAD, 64'h1BAD);
+    wait_status("ahb_reset_read, stray fill in every bank", 32'h0000_00F0, 32'h0000_00F0);
+    for (int i = 0; i < AHB_RESET_TIMES; i++) begin
+      int          bank = i % BANKS;
+      logic [31:0] data;
+      logic [31:0] status;
+      @(negedge hclk);
+      fork
+        u_ahb.read(counter_addr(bank, COUNT_HITS), data, outcome, 1);
+        begin
+          #((i + 0.5) * ahb_period / 8.0);
+          hresetn = 0;
+          #0.001;
+          ahb_reset_bus();
+          repeat (AHB_RESET_CYCLES) begin
+            @(negedge hclk);
+            #0.001;
+            ahb_reset_bus();
+          end
+        end
+      join
+      @(negedge hclk);
+      u_ahb.haddr  = '0;
+      u_ahb.hwrite = 0;
+      u_ahb.hwdata = '0;
+      hresetn      = 1;
+      u_ahb.read(REG_STATUS, status, outcome, 1);
+      if (outcome != AHB_OKAY || status[7:4] != 4'hF) begin
+        cleared++;
+        fail($sformatf("ahb_reset_read: hresetn %0d.5/8 hclk cycles into a read of counter 0 of bank %0d, then STATUS %08h (outcome %0d); hresetn keeps the fill error bits, and a read is no ERROR_CLEAR write (interface, Table 15)",
+                       i, bank, status, outcome));
+        for (int b = 0; b < BANKS; b++)
+          u_memory.inject_fill(24'hFFFF_F0 + 24'(b), 64'h0BAD, 64'h1BAD);
+        wait_status("ahb_reset_read, stray fill in every bank again", 32'h0000_00F0, 32'h0000_00F0);
+      end
+    end
+    $display("INFO ahb_reset_read: %0d of %0d resets cleared a fill error bit", cleared, AHB_RESET_TIMES);
+    u_ahb.write(REG_ERROR_CLEAR, 32'h0000_00F0, outcome);
+    wait_status("ahb_reset_read, ERROR_CLEAR at the end", 32'h0000_00F0, 32'h0000_0000);
+  endtask
+
   task automatic test_resets();
     logic [31:0] data;
     int          outcome;
@@ -2166,6 +2280,8 @@ module dcache_tb;
       ahb_read_expect("counter after a core reset", first_counter, 0);
       ahb_read_expect("ID after a core reset", REG_ID, ID_VALUE);
     end
+    case_core_reset_read();
+    case_ahb_reset_read();
 
     // trst_n alone, mid-traffic, with an instruction scan right after
     $display("INFO trst_n alone at edge %0d", edge_count);
@@ -2425,6 +2541,160 @@ module dcache_tb;
              what, u_memory.writeback_order.size() - start, first_lines.size());
   endfunction
 
+  // status_ready_bist: STATUS read back to back while status_watch is set.
+  // The core takes the register in one clk_core cycle of the read, so core
+  // ready may read 1 only if a port was ready at some edge of the read, and
+  // 0 only if every port was closed at some edge of it.
+  bit status_watch    = 0;
+  bit status_watching = 0;
+
+  task automatic status_against_ports(string what);
+    logic [31:0] data;
+    int          outcome;
+    int          reads     = 0;
+    int          not_ready = 0;
+    int          wrong     = 0;
+    while (status_watch) begin
+      longint open_before   = open_edges;
+      longint closed_before = closed_edges;
+      string  fault         = "";
+      u_ahb.read(REG_STATUS, data, outcome);
+      reads++;
+      if (outcome != AHB_OKAY || $isunknown(data))
+        fault = $sformatf("STATUS read gave %08h with outcome %0d", data, outcome);
+      else if (data[0] && open_edges == open_before)
+        fault = $sformatf("STATUS reads %08h, core ready, while no port accepted requests", data);
+      else if (!data[0] && closed_edges == closed_before)
+        fault = $sformatf("STATUS reads %08h, core not ready, while the ports accepted requests", data);
+      if (outcome == AHB_OKAY && !data[0])
+        not_ready++;
+      if (fault != "") begin
+        if (wrong == 0)
+          fail($sformatf("status_ready_bist, %s: %s (interface, Table 10 bit 0 and section 2.1)", what, fault));
+        wrong++;
+      end
+    end
+    $display("INFO status_ready_bist, %s: %0d STATUS reads, %0d with core ready low, %0d against the ports",
+             what, reads, not_ready, wrong);
+    if (wrong > 1)
+      fail($sformatf("status_ready_bist, %s: %0d of %0d STATUS reads disagree with req_ready", what, wrong, reads));
+    if (not_ready == 0)
+      fail($sformatf("status_ready_bist, %s: no STATUS read in the run showed core ready low", what));
+    status_watching = 0;
+  endtask
+
+  task automatic status_watch_start(string what);
+    status_watch    = 1;
+    status_watching = 1;
+    fork
+      status_against_ports(what);
+    join_none
+  endtask
+
+  task automatic status_watch_stop();
+    status_watch = 0;
+    wait (!status_watching);
+  endtask
+
+  // mbist_capture_end: from 10 tck cycles after the start's Update-DR until
+  // done is read, every capture of the MBIST register shows busy 1 done 0 or
+  // busy 0 done 1. The capture loop takes seven tck cycles, and run d
+  // captures first 10 + d cycles after the Update-DR, so it meets one tck
+  // edge in seven. Each start's scan begins in the first third of a
+  // clk_core cycle and the cache is idle, so the runs end within 0.1 tck
+  // cycle of one another (the rise of req_ready marks the end). The runs go
+  // on until every tck edge from the last one before the end to the first
+  // at which a run read done has been captured, which takes seven runs at
+  // most. STATUS is watched in the first run.
+  localparam int  CAPTURE_START  = 10;
+  localparam int  CAPTURE_CYCLES = 7;
+  localparam real CAPTURE_SPREAD = 0.1;
+
+  realtime core_rise = 0;
+
+  always @(posedge clk_core)
+    core_rise = $realtime;
+
+  task automatic mbist_capture_run(int run, int delay, output real lead, output int done_edge);
+    logic        busy;
+    logic        done;
+    logic [15:0] fail_bits;
+    logic [63:0] data;
+    logic        unused;
+    realtime     update;
+    realtime     captured;
+    real         phase;
+    int          captures = 0;
+    string       what = $sformatf("mbist_capture_end, run %0d", run);
+
+    tap_mbist(0, busy, done, fail_bits);
+    for (int waited = 0; waited < 8 && $realtime - core_rise >= core_period / 3.0; waited++)
+      u_jtag.step(0, 0, unused);
+    if (run == 0)
+      status_watch_start(what);
+    tap_mbist(1, busy, done, fail_bits);
+    update = $realtime;
+    phase  = update - core_rise;
+    repeat (CAPTURE_START + delay - 3)
+      u_jtag.step(0, 0, unused);
+    do begin
+      u_jtag.dr_capture(3, data, captured);
+      captures++;
+      if (data[2:1] !== 2'b01 && data[2:1] !== 2'b10)
+        fail($sformatf("%s: capture %0d tck cycles after the start's Update-DR reads start %b busy %b done %b; from 10 cycles on busy 1 done 0 until the run ends, then busy 0 done 1 (interface, section 5.2)",
+                       what, int'((captured - update) / tap_period), data[0], data[1], data[2]));
+    end while (data[2] !== 1'b1 && captures < 400);
+    u_jtag.step(0, 0, unused);
+    if (run == 0)
+      status_watch_stop();
+    tap_mbist(0, busy, done, fail_bits);
+    if (busy !== 1'b0 || done !== 1'b1 || fail_bits !== 16'h0)
+      fail($sformatf("%s: after the run the MBIST register reads busy %b done %b fail %04h", what, busy, done,
+                     fail_bits));
+
+    lead      = (reopen_time - update) / tap_period;
+    done_edge = int'((captured - update) / tap_period);
+    if (data[2] !== 1'b1 || reopen_time < update) begin
+      fail($sformatf("%s: done not read in %0d captures, or the ports did not open again", what, captures));
+      done_edge = -1;
+    end else
+      $display("INFO %s: Update-DR %0.2f ns after a clk_core edge, ports open %0.2f tck cycles after it, captures from %0d cycles, done read at %0d",
+               what, phase, lead, CAPTURE_START + delay, done_edge);
+  endtask
+
+  task automatic case_mbist_capture_end();
+    bit  met [CAPTURE_CYCLES] = '{default: 0};
+    int  delay = 0;
+    int  runs  = 0;
+    int  first_done;
+    int  done_edge;
+    real first;
+    real last;
+    real lead;
+    tap_instruction(IR_MBIST);
+    while (delay >= 0) begin
+      mbist_capture_run(runs, delay, lead, done_edge);
+      if (done_edge < 0)
+        return;
+      met[delay] = 1;
+      first      = runs == 0 || lead < first ? lead : first;
+      last       = runs == 0 || lead > last ? lead : last;
+      first_done = runs == 0 || done_edge < first_done ? done_edge : first_done;
+      runs++;
+
+      // next edge around the end that no run has met
+      delay = -1;
+      for (int edge_index = int'($floor(first)); edge_index < first_done && delay < 0; edge_index++)
+        if (!met[(edge_index - CAPTURE_START) % CAPTURE_CYCLES])
+          delay = (edge_index - CAPTURE_START) % CAPTURE_CYCLES;
+    end
+    $display("INFO mbist_capture_end: %0d runs, ends %0.2f to %0.2f tck cycles after the start's Update-DR, every edge from %0d to %0d captured",
+             runs, first, last, int'($floor(first)), first_done - 1);
+    if (last - first > CAPTURE_SPREAD)
+      fail($sformatf("mbist_capture_end: the runs end over %0.2f tck cycles, so their captures need not meet each tck edge around the end",
+                     last - first));
+  endtask
+
   task automatic test_mbist();
     logic        busy;
     logic        done;
@@ -2546,6 +2816,7 @@ module dcache_tb;
     drain_start    = u_memory.writeback_order.size();
     bist_stretches = 0;
     bist_expected  = 1;
+    status_watch_start("second MBIST");
     tap_mbist(1, busy, done, fail_bits);
     $display("INFO second MBIST started at edge %0d with the cache idle", edge_count);
 
@@ -2557,6 +2828,7 @@ module dcache_tb;
       tap_mbist(1, busy, done, fail_bits);
       polls++;
     end while (done !== 1'b1 && polls < 200);
+    status_watch_stop();
     if (done !== 1'b1 || busy !== 1'b0 || fail_bits !== 16'h0)
       fail($sformatf("second MBIST: done %b busy %b fail %04h", done, busy, fail_bits));
     for (int waited = 0; waited < 20000 && bist_stretches == 0; waited++)
@@ -2572,6 +2844,8 @@ module dcache_tb;
     tap_mbist(0, busy, done, fail_bits);
     $display("INFO second MBIST done at edge %0d", edge_count);
     flush_all_and_check();
+
+    case_mbist_capture_end();
   endtask
 
   // --------------------------------------------------------------------------
@@ -4998,6 +5272,8 @@ module dcache_tb;
       "resets":       test_resets();
       "ahb":          test_ahb();
       "mbist":        test_mbist();
+      "core_reset_read", "ahb_reset_read", "mbist_capture_end":
+                      test_register_case(test_name);
       "bist_faults":  test_bist_faults();
       "crossing":     test_crossing();
       "replacement":  test_replacement();
@@ -5012,6 +5288,18 @@ module dcache_tb;
     model.step(edge_count);
     if (model.open_checks() != 0)
       fail($sformatf("%0d model checks never decided", model.open_checks()));
+  endtask
+
+  // One case of the resets or mbist run alone, from power-on
+  task automatic test_register_case(string name);
+    power_on();
+    memory_defaults();
+    case (name)
+      "core_reset_read":   case_core_reset_read();
+      "ahb_reset_read":    case_ahb_reset_read();
+      "mbist_capture_end": case_mbist_capture_end();
+      default:             ;
+    endcase
   endtask
 
   function automatic void finish_run();
@@ -5040,7 +5328,8 @@ module dcache_tb;
   initial begin
     real limit_ns;
     #1;
-    limit_ns = test_name == "bist_faults" ? 1_500_000.0 : test_name == "mbist" ? 450_000.0 :
+    limit_ns = test_name == "bist_faults" ? 1_500_000.0 : test_name == "mbist" ? 1_400_000.0 :
+               test_name == "mbist_capture_end" ? 900_000.0 :
                test_name == "starvation" ? 1_500_000.0 :
                test_name == "replacement" || test_name == "resets" || test_name == "crossing" ? 400_000.0 :
                200_000.0;

@@ -58,4 +58,19 @@ module jtag_driver (
     step(0, 0, unused);
   endtask
 
+  // Run-Test/Idle or Update-DR to Update-DR, shifting out the first bits of
+  // the selected data register and zeros in. From Update-DR the loop takes
+  // seven cycles. The time is that of the capture edge.
+  task automatic dr_capture(input int length, output logic [63:0] data_out, output realtime captured);
+    logic unused;
+    data_out = '0;
+    step(1, 0, unused);
+    step(0, 0, unused);
+    step(0, 0, unused);
+    captured = $realtime;
+    for (int i = 0; i < length; i++)
+      step(i == length - 1, 0, data_out[i]);
+    step(1, 0, unused);
+  endtask
+
 endmodule
