@@ -81,6 +81,7 @@ the report, review or failing test that calls for it.
    gate_delays_1         both         function      n/r       n/r         n/r       n/r         n/r    n/r         n/r
    top_route_3           dcache       routing       +0.068    0.000       +0.053    0           0      n/r         50,226
    bench_2_0             both         function      n/r       n/r         n/r       n/r         n/r    n/r         n/r
+   bench_2_2             both         function      n/r       n/r         n/r       n/r         n/r    n/r         n/r
    top_route_4           dcache       routing       +0.052    0.000       +0.063    0           0      n/r         n/r
    release_5             both         sign-off      +0.052    0.000       +0.063    0           0      n/r         59,192
    gate_delays_2         both         function      n/r       n/r         n/r       n/r         n/r    n/r         n/r
@@ -154,6 +155,11 @@ bench_2_0 is the bench and the mutant check of both levels on release 2.0's
 RTL, with the revision expected by the bench, the starvation cases in every
 bank and the new record, link and test-mode cases, each also run against a
 bad design.
+
+bench_2_2 adds four cases to the bench of both levels, for STATUS core ready
+during a BIST run, core register reads that meet a core reset or
+``hresetn``, and the MBIST register's captures at a run's end. They fail on
+release 2.1's RTL and pass on the mended RTL of commit ``dabf26c``.
 
 release_3 and release_4 are runs of ``make signoff`` of release 1.1 from a
 clean checkout, with the top's figures in their rows; the top's layout is
