@@ -1316,3 +1316,66 @@ none, and the check or run that covers each.
        writes the entry back raises the count.
      - exhaustive search of write sequences (specification, section
        3.8); the patch's gates against the rule (run metal_eco_1)
+
+===================================
+12. Faults found in release 2.1
+===================================
+
+Table 12 lists faults of release 2.1's top level that simulation at the
+block's ports showed with legal input, and one constraint that timed too
+little. Release 2.2 mends each at its cause, in metal (run metal_eco_2), and
+each RTL fault has a bench case that fails on release 2.1's RTL and passes
+on release 2.2's (run bench_2_2).
+
+.. list-table:: Table 12. Faults of release 2.1
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - A BIST start from an idle cache. The ports close a few cycles after
+       the start reaches the core, but STATUS reads 0x00000003 through the
+       whole drain, so bit 0 (core ready) says that the ports accept
+       requests when they do not.
+     - medium
+     - Fixed. STATUS bit 0 takes the ports' own accept term, all banks
+       ready and no BIST run.
+     - ``status_ready_bist`` in ``+test=mbist``
+   * - P2
+     - A counter read whose handshake meets the start of a core reset after
+       the core has acknowledged it. The reset reloads the read snapshot,
+       which has no reset and sits behind a gate that opens in reset, and
+       the AHB side still takes it: the read ends OKAY with the cleared
+       value, or with bits sampled while they change. Under ``hresetn`` the
+       request payload and mask reload from the bus alike, and the core can
+       serve a read as an ERROR_CLEAR write of all ones.
+     - high
+     - Fixed. The three gates of the register crossing stay shut in reset
+       (specification, sections 6.3 and 8), so each register holds what
+       its domain sent before the reset.
+     - ``core_reset_read`` and ``ahb_reset_read`` in ``+test=resets``
+   * - P3
+     - A Capture-DR of the MBIST register at the edge where a run ends reads
+       busy 0 and done 0, because busy was taken from its synchroniser and
+       done one flop later. Two synchronisers can also resolve a cycle
+       apart, so a tester that polls until busy falls and then requires
+       done rejects a good die.
+     - medium
+     - Fixed. The TAP copies both synchronised bits once more, and its view
+       takes the pair only when neither copy differs (specification,
+       section 6.2).
+     - ``mbist_capture_end`` in ``+test=mbist``
+   * - P4
+     - The BIST select register was held at 0 in ``func`` and at 1 in
+       ``mbist`` by case analysis, with the reason that test controls are
+       static. It rises and falls in every BIST run, which starts from
+       functional operation, so no mode timed its paths into the four
+       banks.
+     - medium
+     - Fixed. ``func`` times the register, and its bank pins meet setup by
+       2.94 ns and hold by 0.64 ns (run metal_eco_2).
+     - sign-off timing of ``func`` (run release_8)

@@ -62,8 +62,85 @@ the bank's tag loop misses setup at the slow corner by 1.875 ns through the
 change's spare cells, the top reads it as the banks' minimum period
 (-1.882 ns), and flat timing of the hierarchy gives -1.882 ns
 (``signoff/pending``; run metal_eco_1, section 4). Every other check of the
-sign-off command and of the project passed, with the figures of the
-README's Table 1.
+sign-off command and of the project passed, with the figures of Table 2.
+
+The table below gives the specification's targets against the figures of
+release 2.1 and, where a figure moved, release 2.0's. Each figure names the
+run that made it.
+
+.. table:: Table 2. Targets against measured results, release 2.1
+
+   ==========================================  ==============  ========================  ====================
+   Target (specification)                      Limit           Release 2.1               Run
+   ==========================================  ==============  ========================  ====================
+   Accesses per cycle, evenly spread hits      at least 3.6    3.658 (Q = 3)             release_7 (bench)
+   Load hit, handshake to response, cycles     at most 9       9                         release_7 (bench)
+   Setup, slow corner, bank, routed            0 ns            **-1.875** (2.0:          release_7
+                                                               +0.327), open
+   Hold, fast corner, bank, routed             0 ns            +0.059                    release_7
+   Setup, slow corner, top, routed             0 ns            +0.052, banks' minimum    release_7
+                                                               period **-1.882**, open
+   Hold, fast corner, top, routed              0 ns            +0.063                    release_7
+   Setup / hold, flat hierarchy                0 ns            **-1.882** (2.0:          release_7 (checks)
+                                                               +0.051), open / +0.059
+   Bank registers from the top's mean clock    at most 0.3 ns  0.083 ns (2.0: 0.105)     release_7 (checks)
+   Top clock insertion, slow corner            none            3.402 (1.0: 3.020)        release_7
+   Base layers against release 2.0             unchanged       0 changes; 55 / 1 nets    release_7 (frozen)
+                                                               rerouted
+   Masks changed from release 2.0              metal and via   Metal1 to Metal5, Via1    release_7 (hand-off)
+                                                               to Via4
+   DRC, bank / top                             no marker       0 / 0                     release_7
+   LVS, bank / top                             clean           clean / clean             release_7
+   Mutants caught, bank / top                  at least 85%    86.7% / 90.0%             release_7
+   Flops behind clock gates, bank / top        at least 90%    96.3% / 93.9% (with       release_7 (checks)
+                                                               spares 94.8 / 92.1%)
+   Full-load power, cells and SRAMs            none            134.8 mW (2.0: 134.7)     release_7 (checks)
+   Idle power, share of full load              at most 15%     5.0%                      release_7 (checks)
+   Quarter-load power, share of full load      at most 40%     36.0% (2.0: 35.9%)        release_7 (checks)
+   IR drop of both levels, worst rail          at most 1.6%    0.944% (VSS)              release_7 (checks)
+   TopMetal2 spacing (TM2.bR)                  no fault        no fault                  release_7 (checks)
+   Scan shift through every chain              all chains      all pass                  release_7 (checks)
+   March C- on the routed netlists             16 SRAMs        16 pass                   release_7 (checks)
+   Gate-level runs with delays, both corners   all pass        all pass                  release_7 (checks)
+   Revision field, ID and IDCODE               differs 2.0     3 (2.0: 2, 1.x: 1)        release_7 (bench,
+                                                                                         checks)
+   Spare cells, bank / top                     about 2%        1.96% / 1.98%, 29 /       release_7 (checks)
+                                                               0 used
+   Largest distance to an unused spare group   recorded        328.9 / 280.6 um (2.0,    release_7 (checks)
+                                                               any group: 323.0 /
+                                                               280.6)
+   Bank utilisation, routed                    52% (2 points)  53.0%                     release_7
+   Bank outline, um2                           1,470,000 to    1,517,891                 release_7
+                                               1,545,000
+   Top outline and pins                        release 1.0's   equal                     release_7 (hand-off)
+   Plain channels between banks                at most 30 um   20.16 and 5.76 um         top_route_4
+   Cells as placed, all levels (sign-off's     about 76,000    125,928 (1.0:             release_7
+   count, diodes and ties included)                            123,313)
+   ==========================================  ==============  ========================  ====================
+
+Release 2.0's and release 1.0's figures stand beside those that moved. The
+cell count stands against the specification's first estimate, which the
+plan corrected for the crossbar and the repeaters across the L
+(specification, section 10.6). The bank's clock arrives 0.02 ns later at its
+registers than in release 2.0, since the new wires couple to its leaves.
+The gate-level runs pass with no violation outside resets, but their
+traffic raises few counts and their SDF has no derates, so they do not
+exercise the missing paths (run metal_eco_1, section 4).
+
+Closed in release 2.1: the end of abandoned reservations (W11, bounded), the
+revision field's third value, the first change in metal on this layout with
+its base rebuilt and checked, bench cases in every bank for each case of the
+change (run bench_2_1), the pipeline model with the raise (run
+protocol_model_2_1), and the review of the release 2.1 plan (design review,
+section 11). Open: the tag loop's setup miss at both levels and in flat
+timing, with its cause and the next attempt in run metal_eco_1, section 4.
+Left for a later base-layer revision: the top's clock trunk sizes (W19,
+insertion 3.40 ns against release 1.0's 3.02 ns) and the cell count (125,928
+placed). Kept, with their reasons in the design review (section 5): W2, W4
+to W10, W12 and W14 of the earlier releases, W16 to W21 of release 2.0, and
+W22 of release 2.1 (a late owner can lose its line). The two BIST mutants of
+W7 still survive, because no port of the bank shows either, so they have no
+case. No mutant of the new count logic was drawn (run bench_2_1).
 
 3. Release 2.0
 ==============
@@ -110,7 +187,7 @@ The table below gives the specification's targets against the figures of
 release 2.0 and, where a figure moved, release 1.0's. Each figure names the
 run that made it.
 
-.. table:: Table 2. Targets against measured results, release 2.0
+.. table:: Table 3. Targets against measured results, release 2.0
 
    ==========================================  ==============  ====================  ====================
    Target (specification)                      Limit           Release 2.0           Run
@@ -252,7 +329,7 @@ layout is release 1.0's with the ECO's cells and wires added.
 The table below gives the specification's targets against the measured
 figures of release 1.1. Each figure names the run that made it.
 
-.. table:: Table 3. Targets against measured results, release 1.1
+.. table:: Table 4. Targets against measured results, release 1.1
 
    ==========================================  ==============  ==================  ================================
    Target (specification)                      Limit           Measured            Run
@@ -338,7 +415,7 @@ The table below gives the specification's targets against the measured
 figures of release 1.0. Each figure names the run that made it. Records of
 the runs are in ``runs/``, and report excerpts in ``signoff/reports/``.
 
-.. table:: Table 4. Targets against measured results, release 1.0
+.. table:: Table 5. Targets against measured results, release 1.0
 
    ==========================================  ==============  ==================  ================================
    Target (specification)                      Limit           Measured            Run

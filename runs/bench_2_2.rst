@@ -12,8 +12,8 @@ The top-level bench gained four cases for three faults of release 2.1's RTL
 a core reset or ``hresetn`` that met a core register read corrupted its
 result, and a capture of the MBIST register could read busy and done both low
 at a run's end. The cases were written from the interface specification
-(sections 2.1, 4, 5.2 and 6, Tables 10, 13, 15 and 16) by another engineer
-than the RTL's. The bench already has the twelve runs that sign-off allows,
+(sections 2.1, 4, 5.2 and 6, Tables 10, 13, 15 and 16), apart from the
+RTL's design. The bench already has the twelve runs that sign-off allows,
 so the cases sit in the ``mbist`` and ``resets`` runs. Three of them also
 run alone under their own ``+test`` name, and status_ready_bist runs inside
 mbist_capture_end. The bank partition's sign-off bench is the same testbench,
