@@ -317,7 +317,8 @@ of releases 1.1 and 2.0, each with the reason why it is kept. Release 1.1
 bounds W1 and W3, release 2.0 closes W13, and release 2.1 bounds W11 but for
 the refusals stated in its row. Rows W8 to W15 are the weaknesses that
 release 1.1 keeps, rows W16 to W21 those that release 2.0's layout and
-checks showed, and row W22 the one that the plan of release 2.1 shows.
+checks showed, row W22 the one that the plan of release 2.1 shows, and row
+W23 one that release 2.2's bench cases show.
 
 .. list-table:: Table 5. Known weaknesses
    :header-rows: 1
@@ -546,6 +547,19 @@ checks showed, and row W22 the one that the plan of release 2.1 shows.
        count in bits 31:29 of the tag word, which the forwarding registers
        do not hold, and that is more than this metal-only release changes.
      - not tested
+   * - W23
+     - Release 2.2. A capture loop that shifts fewer than 19 bits of the
+       MBIST register writes the start bit at its Update-DR from a captured
+       bit that is not start, such as the fail bit of bank 0's way 0 tag
+       SRAM after three shifts. After a run that fails in that SRAM, such
+       a loop requests a new run by itself.
+     - low
+     - Kept. The interface specification (section 5.2) gives the start bit
+       as written by every Update-DR of the register, so test software
+       shifts in the start value it means. Changing the register's update
+       is more than this metal-only release changes.
+     - ``mbist_capture_end`` checks the fail bits after each run (run
+       bench_2_2)
 
 
 Table 5a lists the weaknesses that the crossing change and its runs showed.
