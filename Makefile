@@ -101,7 +101,7 @@ signoff:
 layout-bank:
 	$(MAKE) -f flow/bank.mk routed
 
-# Release 2.1 changes release 2.0's layouts in metal (flow/base.mk), so
+# Releases 2.1 and 2.2 change release 2.0's layouts in metal (flow/base.mk), so
 # the top's final database is the change's and the top is not routed anew.
 layout-top: layout-bank
 	$(MAKE) -f flow/top.mk synth final gds netlist routed-picture

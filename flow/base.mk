@@ -2,7 +2,7 @@
 # base.mk : released layouts that a change in metal starts from
 # ============================================================================
 
-# Release 2.1 changes release 2.0 in metal alone. Its base is release
+# Releases 2.1 and 2.2 change release 2.0 in metal alone. Their base is release
 # 2.0's routed bank and top, rebuilt by the flow of that release's commit
 # from its committed sources in a folder of their own, and held to the
 # checksums that run release_6 recorded. An empty BASE_COMMIT lays every

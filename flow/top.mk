@@ -454,7 +454,7 @@ HANDOFF ?= build/handoff
 
 # A release after 1.0 names itself and its base on a manifest line of its
 # own. Release 1.0's manifest has no such line.
-HANDOFF_RELEASE ?= 2.1 (release 2.0 changed in metal from commit $(BASE_COMMIT))
+HANDOFF_RELEASE ?= 2.2 (release 2.0 changed in metal from commit $(BASE_COMMIT))
 
 # Parasitics of each level, CORNER standing for the corner's name: the
 # sign-off extraction with the corner's capacitance scaling

@@ -12,13 +12,13 @@ synth = "build/dcache/synth.v"
 def   = "build/dcache/6_final.def"
 gds   = "build/dcache/dcache.gds"
 
-# Release 2.1 changes release 2.0's final top in metal alone: the
+# Release 2.2 changes release 2.0's final top in metal alone: the
 # same cells in the same places, fill included, with the same pins,
 # outline and ports.
 [frozen]
 start  = "build/base/src/build/dcache/6_final.def"
 keep   = ["base_layers", "pins", "pin_order", "outline", "ports"]
-reason = "release 2.1 is a metal-only revision of release 2.0, whose routed layouts flow/base.mk rebuilds from commit f72fccb"
+reason = "release 2.2 is a metal-only revision of release 2.0, whose routed layouts flow/base.mk rebuilds from commit f72fccb"
 
 # Bank partition, placed four times: the routed bank's views, or the placed
 # bank's for the early checks (-D bank_views=build/dcache_bank)

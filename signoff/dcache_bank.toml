@@ -11,13 +11,13 @@ synth = "build/dcache_bank/1_synth.v"
 def   = "build/dcache_bank/6_final.def"
 gds   = "build/dcache_bank/6_final.gds"
 
-# Release 2.1 changes release 2.0's final bank in metal alone: the
+# Releases 2.1 and 2.2 change release 2.0's final bank in metal alone: the
 # same cells in the same places, fill included, with the same pins,
 # outline and ports.
 [frozen]
 start  = "build/base/src/build/dcache_bank/6_final.def"
 keep   = ["base_layers", "pins", "pin_order", "outline", "ports"]
-reason = "release 2.1 is a metal-only revision of release 2.0, whose routed layouts flow/base.mk rebuilds from commit f72fccb"
+reason = "releases 2.1 and 2.2 are metal-only revisions of release 2.0, whose routed layouts flow/base.mk rebuilds from commit f72fccb"
 
 # Modes
 [[mode]]
