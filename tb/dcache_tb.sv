@@ -2600,20 +2600,30 @@ module dcache_tb;
   // done is read, every capture of the MBIST register shows busy 1 done 0 or
   // busy 0 done 1. The capture loop takes seven tck cycles, and run d
   // captures first 10 + d cycles after the Update-DR, so it meets one tck
-  // edge in seven. Each start's scan begins in the first third of a
-  // clk_core cycle and the cache is idle, so the runs end within 0.1 tck
-  // cycle of one another (the rise of req_ready marks the end). The runs go
+  // edge in seven. The first start's scan begins in the first third of a
+  // clk_core cycle, each later one within 0.25 ns of the same phase, and
+  // the cache is idle, so the runs end within 0.1 tck cycle of one another
+  // (the rise of req_ready marks the end). A looser phase lets the start's
+  // synchroniser take it a clk_core cycle later in some runs, with clock
+  // insertion delays. The runs go
   // on until every tck edge from the last one before the end to the first
   // at which a run read done has been captured, which takes seven runs at
   // most. STATUS is watched in the first run.
   localparam int  CAPTURE_START  = 10;
   localparam int  CAPTURE_CYCLES = 7;
   localparam real CAPTURE_SPREAD = 0.1;
+  localparam real CAPTURE_PHASE  = 0.25;
 
   realtime core_rise = 0;
+  real     capture_phase;
 
   always @(posedge clk_core)
     core_rise = $realtime;
+
+  function automatic bit capture_phase_met();
+    real offset = $realtime - core_rise - capture_phase;
+    return offset <= CAPTURE_PHASE && offset >= -CAPTURE_PHASE;
+  endfunction
 
   task automatic mbist_capture_run(int run, int delay, output real lead, output int done_edge);
     logic        busy;
@@ -2628,8 +2638,16 @@ module dcache_tb;
     string       what = $sformatf("mbist_capture_end, run %0d", run);
 
     tap_mbist(0, busy, done, fail_bits);
-    for (int waited = 0; waited < 8 && $realtime - core_rise >= core_period / 3.0; waited++)
-      u_jtag.step(0, 0, unused);
+    if (run == 0) begin
+      for (int waited = 0; waited < 8 && $realtime - core_rise >= core_period / 3.0; waited++)
+        u_jtag.step(0, 0, unused);
+      capture_phase = $realtime - core_rise;
+    end else begin
+      for (int waited = 0; waited < 400 && !capture_phase_met(); waited++)
+        u_jtag.step(0, 0, unused);
+      if (!capture_phase_met())
+        fail($sformatf("%s: no tck edge within %0.2f ns of the first run's phase in 400 cycles", what, CAPTURE_PHASE));
+    end
     if (run == 0)
       status_watch_start(what);
     tap_mbist(1, busy, done, fail_bits);
