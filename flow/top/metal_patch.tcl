@@ -34,6 +34,15 @@ for {set bit 0} {$bit < 4} {incr bit} {
   }
 }
 
+# A net that the patch names must be in the base, because eco_gate makes
+# any net it does not find.
+proc base_net {name} {
+  if {[[ord::get_db_block] findNet $name] eq "NULL"} {
+    error "eco: no net $name in the base"
+  }
+  return $name
+}
+
 # ----------------------------------------------------------------------------
 # STATUS core ready, group 27
 # ----------------------------------------------------------------------------
@@ -50,11 +59,12 @@ eco_connect _19138_ B2 status_core_ready
 # ----------------------------------------------------------------------------
 
 # Each gate's old enable is enable || !reset, so enable && reset is that
-# term and the reset together. A multiplexer whose select and low input
-# are both the reset gives the AND in one cell.
-set ahb_reset  [eco_pin_net _19051_ B]
+# term and the reset together: a NAND and an inverter, or a multiplexer
+# whose select and low input are both the reset. Each reset is taken from
+# a branch of its tree with room under the fanout limit of 8.
 set payload_or [eco_pin_net u_ahb.u_gate_payload.u_cell GATE]
-eco_gate spare_g16_mux {A0 $ahb_reset A1 $payload_or S $ahb_reset} ahb_payload_gate
+eco_gate spare_g16_nand1 {A $payload_or B [base_net net2616]} ahb_payload_gate_n
+eco_gate spare_g16_inv1  {A ahb_payload_gate_n} ahb_payload_gate
 eco_connect u_ahb.u_gate_payload.u_cell GATE ahb_payload_gate
 
 set mask_reset [eco_pin_net _19057_ B1]
@@ -78,8 +88,13 @@ eco_connect u_reg_bridge.u_gate_data.u_cell GATE bridge_data_gate
 set busy_seen [eco_pin_net {u_tap.u_busy_sync.stage2_q$_DFF_PN0_} Q]
 set done_seen [eco_pin_net {u_tap.u_done_sync.stage2_q$_DFF_PN0_} Q]
 set done_view [eco_pin_net {u_tap.done_view$_DFF_PN0_} Q]
-set tap_clock [eco_pin_net {u_tap.done_view$_DFF_PN0_} CLK]
-set tap_reset [eco_pin_net {u_tap.done_view$_DFF_PN0_} RESET_B]
+
+# The TAP's leaf nets of the tck tree are full, so the spare buffer of
+# group 17 makes one more leaf from the level above them. The reset comes
+# from the branch of the trst_n tree with the fewest loads.
+eco_gate spare_g17_buf {A [base_net clknet_3_3__f_tck]} tap_view_clock
+set tap_clock tap_view_clock
+set tap_reset [base_net net2666]
 
 proc tap_flop {spare data out} {
   set scan_data   [eco_pin_net $spare SCD]
