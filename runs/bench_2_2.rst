@@ -50,10 +50,10 @@ Table 1 gives each case, its run, the rule that it checks and its input.
                                                       read in the first cycle after the release must keep the bits.
    ===================  ======  ====================  ===============================================================
 
-Each start of mbist_capture_end is scanned from the first third of a
-``clk_core`` cycle, so the runs end within 0.07 ``tck`` cycle of one another
-(1925.87 to 1925.94 cycles after the Update-DR, at the rise of ``req_ready``),
-and a given ``tck`` edge stands at the same place against the end in every
+The first start of mbist_capture_end is scanned from the first third of a
+``clk_core`` cycle and each later one within 0.25 ns of the same phase, so
+the runs end within 0.01 ``tck`` cycle of one another (1925.91 to 1925.92
+cycles after the Update-DR, at the rise of ``req_ready``), and a given ``tck`` edge stands at the same place against the end in every
 run. The first run captures from 10 cycles on. The edges that matter run
 from the last one before the end (1925) to the last one before the earliest
 capture that read done, and each later run is aimed at the first of them
@@ -194,3 +194,21 @@ simulator. Table 4 gives the outcome.
   a write with ``hsel`` high in reset stays with the older ``hresetn`` case.
 - The gate-level runs, coverage and the mutant check were not rerun. They
   repeat every run, so the longer ``mbist`` run costs them the same share.
+
+7. Gate-level runs with delays
+==============================
+
+The first version of mbist_capture_end let each start fall anywhere in the
+first third of a ``clk_core`` cycle, and took up to eight ``tck`` cycles to
+find one. In the gate-level ``mbist`` run with the routed netlists' delays
+at the slow corner (``make -f checks/gate_delays.mk gate-run-mbist-slow``),
+one start fell 2.56 ns after a ``clk_core`` edge, where another at 2.22 ns
+did not, and the start's synchroniser took it a cycle later. That run ended
+0.21 ``tck`` cycle after the others, and the case failed its own guard::
+
+   ERROR edge 83362: mbist_capture_end: the runs end over 0.21 tck cycles, so their captures need not meet each tck edge around the end
+
+Each later start now waits, up to 400 ``tck`` cycles, for a phase within
+0.25 ns of the first start's. The gate-level ``mbist`` runs then passed at
+both corners, with every start 0.66 to 0.89 ns after a ``clk_core`` edge and
+the ends within 0.01 ``tck`` cycle, and the case's checks are unchanged.
