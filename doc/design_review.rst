@@ -1391,5 +1391,5 @@ on release 2.2's (run bench_2_2).
        banks.
      - medium
      - Fixed. ``func`` times the register, and its bank pins meet setup by
-       2.94 ns and hold by 0.64 ns (run metal_eco_2).
+       2.93 ns and hold by 0.65 ns (run metal_eco_2).
      - sign-off timing of ``func`` (run release_8)

@@ -833,12 +833,13 @@ fix uses. The bank's change reroutes 26 nets and adds 29, the top's reroutes 2, 
 every other net of both levels keeps its wire exactly (run metal_eco_1).
 
 Release 2.2 was built in the same way on the same base, with release 2.1's
-bank. Its top takes 13 spares of groups g16, g17, g22, g27 and g73
+bank. Its top takes 15 spares of groups g16, g17, g22, g27 and g73
 (specification, section 9.6): STATUS bit 0 from the ports' accept term, the
 three clock gates of the register crossing shut in reset, and the TAP's view
-of busy and done. Three of the spares are flops, which take their clock from
-the TAP's leaf net of the ``tck`` tree and their reset from the TAP's reset
-net, and stay out of the scan chains as the TAP's other flops do. The revision
-stubs of bits 1 and 2 move to their other cells. The top's change reroutes 28
-nets and adds 13, and every other net keeps its wire exactly (run
-metal_eco_2).
+of busy and done. Three of the spares are flops. They take their clock from
+a new leaf of the ``tck`` tree, which a spare buffer drives from the level
+above the TAP's full leaves, and their reset from a branch of the ``trst_n``
+tree, and they stay out of the scan chains as the TAP's other flops do. The
+revision stubs of bits 1 and 2 move to their other cells. The top's change
+reroutes 27 nets and adds 15, and every other net keeps its wire exactly
+(run metal_eco_2).

@@ -28,6 +28,7 @@ releases and their commands.
    1.1      ``0ba0214``                  ``make signoff THREADS=8 SIGNOFF_OPTIONS=--record``  release_4
    2.0      ``f72fccb``                  ``make signoff SIGNOFF_OPTIONS=--record``            release_6
    2.1      ``15319fc``                  ``make signoff SIGNOFF_OPTIONS=--record``            release_7
+   2.2      ``6e8731d``                  ``make signoff SIGNOFF_OPTIONS=--record``            release_8
    =======  ===========================  ===================================================  ============
 
 Release 1.0's command builds both levels to GDS and signs them off, in
@@ -43,9 +44,21 @@ Each release's hand-off is ``make handoff`` at commit ``d0b395f``,
 rebuilds release 2.0's routed databases from commit ``f72fccb``, checks them
 against run release_6's checksums and builds the fix in metal on them
 (integration notes, section 11). It took 110.5 minutes at 4 threads and writes
-the hand-off (run release_7). The runs named here have their records in ``runs/``.
+the hand-off (run release_7). Release 2.2's command does the same with
+release 2.1's bank and release 2.2's top, in @@MINUTES@@ minutes (run
+release_8). The runs named here have their records in ``runs/``.
 
-2. Release 2.1
+2. Release 2.2
+==============
+
+**Release 2.2** (commit ``6e8731d``) is a metal-only revision of release
+2.0 with release 2.1's bank, and it is not signed off. Its top level mends
+STATUS bit 0 during a BIST run, the register crossing's reset behaviour and
+the TAP's capture of busy and done, times the BIST select in ``func``, and
+reads revision 4 (design review, section 12). Its figures stand in the
+README's Table 1 (run release_8).
+
+3. Release 2.1
 ==============
 
 **Release 2.1** (commit ``15319fc``) is a metal-only revision of release
@@ -142,7 +155,7 @@ W22 of release 2.1 (a late owner can lose its line). The two BIST mutants of
 W7 still survive, because no port of the bank shows either, so they have no
 case. No mutant of the new count logic was drawn (run bench_2_1).
 
-3. Release 2.0
+4. Release 2.0
 ==============
 
 **Release 2.0** is commit ``f72fccb``, signed off at both levels. ``make
@@ -253,7 +266,7 @@ gate-level simulation, and the functional ECO flow that would remove the
 spares). The two BIST mutants of W7 still survive, because no port of the
 bank shows either, so they have no case.
 
-4. Release 1.1
+5. Release 1.1
 ==============
 
 **Release 1.1** is commit ``0ba0214``. It bounds two refusals that release
@@ -382,7 +395,7 @@ passes its bars, but the record's count step inverted in bank 3 survives,
 because the starvation cases use banks 0 to 2; running them in every bank
 is the better test, for the next release's patch.
 
-5. Release 1.0
+6. Release 1.0
 ==============
 
 **Release 1.0** is commit ``d0b395f``. Both levels are signed off on the

@@ -89,7 +89,7 @@ the report, review or failing test that calls for it.
    protocol_model_2_1    both         models        n/r       n/r         n/r       n/r         n/r    n/r         n/r
    metal_eco_1           dcache_bank  ECO (metal)   -1.875    -18.370     +0.314    0           0      306,563     16,684
    release_7             both         sign-off      -1.875    -18.370     +0.059    0           0      n/r         125,928
-   metal_eco_2           dcache       ECO (metal)   +0.052    0.000       +0.071    0           0      n/r         56,522
+   metal_eco_2           dcache       ECO (metal)   +0.052    0.000       +0.063    0           0      n/r         56,522
    ====================  ===========  ============  ========  ==========  ========  ==========  =====  ==========  =======
 
 The four band runs share one record, band_study. bank_route_1 gathers five

@@ -71,12 +71,15 @@ inputs moved.
                                        ``u_bist.active`` (``_25472_``)
    ``_19138_`` B2      a22oi           STATUS bit 0 select takes accept, not the banks'
                                        ready
-   spare_g16_mux       mux2            payload gate: old enable AND ``hresetn`` (select
-                                       and low input both the reset)
+   spare_g16_nand1     nand2           payload gate: old enable NAND ``hresetn``
+   spare_g16_inv1      inv             payload gate, inverted again
    spare_g16_nand0     nand2           mask gate: old enable NAND ``hresetn``
    spare_g16_inv0      inv             mask gate, inverted again
    spare_g17_mux       mux2            snapshot gate: old enable AND the core reset
-   spare_g17_flop0     sdfrbpq         busy, copied once more (``tck``, ``trst_n`` net)
+                                       (select and low input both the reset)
+   spare_g17_buf       buf             a new ``tck`` leaf for the three flops, from the
+                                       tree level above the TAP's leaves
+   spare_g17_flop0     sdfrbpq         busy, copied once more (``trst_n`` branch)
    spare_g17_flop1     sdfrbpq         done, copied once more
    spare_g17_xor       xor2            busy differs from its copy
    spare_g27_xor       xor2            done differs from its copy
@@ -97,17 +100,32 @@ and 2.
 =====================================
 
 The first route stopped with no access point for the output of group 27's
-multiplexer, which the held wires shut in. Group 22's multiplexer took its
-term, and the second route ended with no violation::
+multiplexer, which the held wires shut in, and group 22's multiplexer took
+its term. That layout routed clean, but the sign-off command's electrical
+check (rehearsal of ``make signoff`` on it) failed on fanout at every mode
+and corner::
+
+   clkbuf_leaf_1_tck/X                       8     11     -3 (VIOLATED)
+   rebuffer2615/X                            8     10     -2 (VIOLATED)
+   rebuffer2674/X                            8      9        (VIOLATED)
+
+The three flops had gone on a ``tck`` leaf that already drove 8 clock pins,
+the payload gate's multiplexer twice on an ``hresetn`` branch of 8 loads,
+and the flops' resets on a ``trst_n`` branch of 6. Every leaf of the TAP's
+tree drives 8, so group 17's buffer now makes a ninth leaf from
+``clknet_3_3__f_tck`` (one load before). The flops take their reset from the
+``trst_n`` branch with 3 loads, and the payload gate takes a NAND and an
+inverter on an ``hresetn`` branch of 7. The final route ended with no
+violation, and the electrical check then passed 28 of 28 items::
 
    ECO: revision bit 1 moved to u_revision.g_bit[1].u_low
    ECO: revision bit 2 moved to u_revision.g_bit[2].u_high
-   ECO: 41 nets touched, 57586 wires held, 13 spares used
-   Splice: 28 nets rerouted, 13 added, 57641 held
+   ECO: 42 nets touched, 57587 wires held, 15 spares used
+   Splice: 27 nets rerouted, 15 added, 57642 held
    pass  sections: every line outside NETS is the base's
-   pass  held: 57641 untouched nets as in the base, 41 touched
+   pass  held: 57642 untouched nets as in the base, 42 touched
 
-The spare check passed with 13 spares used and 1,107 left. The largest
+The spare check passed with 15 spares used and 1,105 left. The largest
 distance from a row to a group with no used cell is 453.4 um, against
 280.6 um with none used, because groups g16, g17, g22, g27 and g73 now
 count as used. The revision check reads 4, and its bad case (bit 2
@@ -133,18 +151,19 @@ them, in ns.
    Endpoint                                  Setup,      Hold,
                                              slow        fast
    ========================================  ==========  ==========
-   whole top, worst                          +0.0517     +0.0710
-   ``u_bank3/bist_en`` (worst of four)       +2.936      +0.641
-   ``u_reg_bridge.read_data[0]`` D           +1.910      +0.408
-   snapshot gate                             +3.699      +0.628
-   payload gate                              +3.446      +0.498
-   mask gate                                 +4.345      +0.402
-   spare flops and ``done_view`` (``tck``)   +36.2       +0.168
+   whole top, worst                          +0.0517     +0.0630
+   ``u_bank3/bist_en`` (worst of four)       +2.925      +0.645
+   ``u_reg_bridge.read_data[0]`` D           +1.930      +0.408
+   snapshot gate                             +3.700      +0.628
+   payload gate                              +3.595      +0.477
+   mask gate                                 +4.344      +0.402
+   spare flops and ``fail_view`` (``tck``)   +36.2       +0.161
    ========================================  ==========  ==========
 
 The BIST select's four bank pins now have setup and hold checks in
 ``func``, where no mode had them before, and meet them with more than
-0.6 ns to spare. The top's minimum period at the banks' clock pins is
+0.6 ns to spare. The whole top's worst hold at the fast corner, +0.063 ns at
+a TAP synchroniser, is release 2.1's. The top's minimum period at the banks' clock pins is
 still the bank's tag loop (release 2.1, pending).
 
 6. Not checked here
