@@ -7,16 +7,16 @@ dcache,bench_window_start_ns,5607.4
 dcache,cell_area_um2,1.02262e+06
 dcache,core_area_um2,9.67473e+06
 dcache,die_area_um2,9.72873e+06
-dcache,excepted_endpoints,3508
+dcache,excepted_endpoints,3526
 dcache,exceptions,15
-dcache,hold_slack_ns,0.062667
+dcache,hold_slack_ns,0.06298
 dcache,max_delays_ns,88.8595
 dcache,period_ns,8.573
-dcache,power_mw,135.188
-dcache,setup_slack_ns,0.051742
-dcache,synth_cells,35227
-dcache,timed_endpoints,59893
-dcache,wire_length_um,8.33063e+06
+dcache,power_mw,135.194
+dcache,setup_slack_ns,0.051708
+dcache,synth_cells,33530
+dcache,timed_endpoints,59916
+dcache,wire_length_um,8.3334e+06
 dcache_bank,bench_accesses_per_cycle,3.658
 dcache_bank,bench_load_hit_cycles,9
 dcache_bank,bench_quarter_accesses_per_cycle,0.883
