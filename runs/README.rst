@@ -90,6 +90,7 @@ the report, review or failing test that calls for it.
    metal_eco_1           dcache_bank  ECO (metal)   -1.875    -18.370     +0.314    0           0      306,563     16,684
    release_7             both         sign-off      -1.875    -18.370     +0.059    0           0      n/r         125,928
    metal_eco_2           dcache       ECO (metal)   +0.052    0.000       +0.063    0           0      n/r         56,522
+   release_8             both         sign-off      -1.875    -18.370     +0.059    0           0      n/r         125,928
    ====================  ===========  ============  ========  ==========  ========  ==========  =====  ==========  =======
 
 The four band runs share one record, band_study. bank_route_1 gathers five
@@ -226,9 +227,14 @@ release 2.1's bank. Its row gives the top's own paths at the sign-off
 extraction (hold at the fast corner) and its placed standard cells, as the
 spare check counts them.
 
+release_8 is the run of ``make signoff`` of release 2.2 from a clean
+checkout of commit ``6e8731d``. Its row gives the bank's tag loop, still
+the one open item, and the cell count of both levels. It rebuilt release
+2.1's bank and metal_eco_2's top byte for byte.
+
 ``runs/signoff.csv`` is generated: the sign-off command writes it in a run
 with ``--record`` (``make signoff SIGNOFF_OPTIONS=--record``), and the
-committed file holds the rows of release 2.1 (run release_7) of
+committed file holds the rows of release 2.2 (run release_8) of
 ``dcache_bank`` and ``dcache``, with release 1.1's ECO rows
 (``dcache_bank-eco``, ``dcache_eco``) of release_4. It is not edited by
 hand.
