@@ -738,11 +738,12 @@ The hand-off of release 1.1 is ``make handoff-eco`` at its own commit
 (``0ba0214``). Each level's spare map (section 11) is a file of the hand-off
 too.
 
-Release 2.1 changes metal and via layers alone, so its GDS differs from
-release 2.0's on those masks only. Its manifest names, for each level, the
-GDS layers whose shapes differ from those of release 2.0's hand-off, which
-must all be metal or via layers. The masks that changed are Metal1 to Metal5
-and Via1 to Via4, in the bank and in the top (run metal_eco_1). Every other mask of both levels is release 2.0's, and the
+Releases 2.1 and 2.2 change metal and via layers alone, so their GDS differs
+from release 2.0's on those masks only. The manifest names, for each level,
+the GDS layers whose shapes differ from those of release 2.0's hand-off,
+which must all be metal or via layers. The masks that changed are Metal1 to
+Metal5 and Via1 to Via4, in the bank and in the top, in both releases (runs
+metal_eco_1 and release_8). Every other mask of both levels is release 2.0's, and the
 abstracts, pins and outline are unchanged.
 
 The files are read as follows:

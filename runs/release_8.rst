@@ -67,8 +67,33 @@ netlist of release 2.2's RTL has 33,530 cells against 35,227. The
    ===============================================  ====================================
    Check                                            Result
    ===============================================  ====================================
-@@CHECKROWS@@
+   Base, its sums, the held wires                   pass, 16,603 and 57,642 untouched
+                                                    nets as in the base
+   Floorplan and scan, final bank                   pass, 53.0% against 52%
+   Spares, bank / top                               pass, 29 / 15 used, 1,105 of 1,120
+                                                    left at the top, largest distance to
+                                                    an unused group 328.9 / 453.4 um
+   Revision of the routed top                       revision 4, as the RTL
+   Clock gating, bank / top                         96.3% / 93.9%, with spare flops
+                                                    94.8% / 92.1%
+   Reset (four-state run), probe bench, scan shift  pass, every chain of both levels
+   Power shares, typical corner                     full load 134.8 mW, quarter 36.0%,
+                                                    idle 5.0%
+   IR drop of both levels, worst rail               0.945% (VSS), limit 1.6%
+   Flat timing, slow corner, func and mbist         **setup -1.882 ns**, pending
+   Flat timing, other modes and corners, hold       pass, hold +0.059 ns
+   Clock levels, bank registers before top mean     0.053 to 0.083 ns (slow corner)
+   TopMetal2 spacing                                no fault
+   March C- on the routed netlists                  16 SRAMs pass, planted faults found
+   Gate-level runs with delays, both corners        @@GATE@@
+   Memory pin order, pins and outline               @@PINS@@
+   Tag loop, worst setup of the write data          -1.875 ns (release 2.0: +1.428)
+   Masks changed from release 2.0                   @@MASKS@@
    ===============================================  ====================================
+
+Every bad input of the project's checks was rejected (the revision case now
+on bit 2). The gate-level runs' ``mbist`` run now holds the four new cases
+of run bench_2_2.
 
 4. Release bars
 ===============
