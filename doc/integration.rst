@@ -30,7 +30,7 @@ only the bank sites inside the outline differ from release 1.0's. Release
 2.2 keeps release 2.1's bank, and like release 2.1 it is not signed off:
 the banks' tag loop misses setup at the slow corner by 1.875 ns, and their
 timing views carry that miss as a minimum period of 10.455 ns at the banks'
-clock pins (run release_7). A chip that needs
+clock pins (runs release_7 and release_8). A chip that needs
 116.64 MHz at the slow corner takes release 2.0 (commit ``f72fccb``), whose
 outline and pins are the same. Each figure names the run
 that made it.
