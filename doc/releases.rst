@@ -45,7 +45,7 @@ rebuilds release 2.0's routed databases from commit ``f72fccb``, checks them
 against run release_6's checksums and builds the fix in metal on them
 (integration notes, section 11). It took 110.5 minutes at 4 threads and writes
 the hand-off (run release_7). Release 2.2's command does the same with
-release 2.1's bank and release 2.2's top, in @@MINUTES@@ minutes (run
+release 2.1's bank and release 2.2's top, in 150 minutes (run
 release_8). The runs named here have their records in ``runs/``.
 
 2. Release 2.2

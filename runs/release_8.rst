@@ -9,8 +9,10 @@ release_8: make signoff of release 2.2 from a clean checkout
 
 ``make signoff SIGNOFF_OPTIONS=--record`` ran from a clean clone of commit
 ``6e8731d`` into an empty build folder, at the thread count of
-``tools/tools.mk`` (4), in @@MINUTES@@ minutes. The clone stood beside the
-lock folder, so the sign-off command compared the lock. @@MAKEEND@@
+``tools/tools.mk`` (4), in 150 minutes, on a machine that the CI run and the release bars shared. The clone stood beside the
+lock folder, so the sign-off command compared the lock. Make ended with status 2,
+on the flat timing of the hierarchy alone, which stands in
+``signoff/pending``.
 
 Two earlier runs of the same target did not declare the release. A
 rehearsal on commit ``e2674f5`` (old bench) failed the top's electrical
@@ -85,15 +87,24 @@ netlist of release 2.2's RTL has 33,530 cells against 35,227. The
    Clock levels, bank registers before top mean     0.053 to 0.083 ns (slow corner)
    TopMetal2 spacing                                no fault
    March C- on the routed netlists                  16 SRAMs pass, planted faults found
-   Gate-level runs with delays, both corners        @@GATE@@
-   Memory pin order, pins and outline               @@PINS@@
+   Gate-level runs with delays, both corners        all 12 pass, no violation outside
+                                                    resets, transfers on all 20 ports
+   Memory pin order, pins and outline               equal to release 1.0's
    Tag loop, worst setup of the write data          -1.875 ns (release 2.0: +1.428)
-   Masks changed from release 2.0                   @@MASKS@@
+   Masks changed from release 2.0                   Metal1 to Metal5, Via1 to Via4
    ===============================================  ====================================
 
 Every bad input of the project's checks was rejected (the revision case now
 on bit 2). The gate-level runs' ``mbist`` run now holds the four new cases
 of run bench_2_2.
+
+The hand-off views are in ``build/handoff``, with both spare maps and a
+manifest that names release 2.2, its base commit and the masks that
+changed. The manifest's tree line reads two paths modified:
+``runs/signoff.csv``, which the ``--record`` run writes before the
+hand-off, and ``doc/images/dcache_routed.png``, which the layout draws anew
+and which commit ``6e8731d`` held from the layout before the fanout
+mend. The picture of this layout is committed after the release commit.
 
 4. Release bars
 ===============
