@@ -115,10 +115,12 @@ this build:
 .. code-block:: text
 
    SIGNOFF FAIL dcache_bank (not signed off): 30 passed; failed: slack; not applicable: rebuilt, levels, faults
-   @@TOPRELEASE@@
+   SIGNOFF FAIL dcache (not signed off): 30 passed; failed: slack, levels; not applicable: rebuilt, faults
 
-The bank's run compared the lock and its recorded figures and failed on
-the open item alone, since the release bars admit nothing open. The excerpt
+Both runs compared the lock and the recorded figures (19 and 20 of them,
+all equal) and failed on the open items alone, since the release bars
+admit nothing open. The top's levels check reads the bank's failed release
+run. The excerpt
 is ``signoff/reports/release_bars_release_8.txt``.
 
 5. CI
